@@ -211,12 +211,16 @@ build/route/wae.def: build/route/inputs.sha256
 	@test -s $@ || { echo "route: flow/route.tcl wrote no $@"; exit 1; }
 
 # Extracted timing at both corners
-build/final/inputs.sha256: build/route/wae.def FORCE
-	$(call hash_inputs,build/route/wae.def flow/finish.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS))
+# The routed layout that extraction, the GDS, the views and sign-off read
+ROUTED_DEF := build/route/wae.def
+ROUTED_DB := build/route/wae.odb
+
+build/final/inputs.sha256: $(ROUTED_DEF) FORCE
+	$(call hash_inputs,$(ROUTED_DEF) flow/finish.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS))
 
 build/final/timing.rpt: build/final/inputs.sha256
 	@rm -f $@
-	$(call run_script,finish,build/route/wae.odb)
+	$(call run_script,finish,$(ROUTED_DB))
 	@test -s $@ || { echo "finish: flow/finish.tcl wrote no $@"; exit 1; }
 
 # GDS of the routed layout with the kit's cells and SRAMs, merged by KLayout
@@ -229,13 +233,13 @@ LAYOUT_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 # The SRAMs' bit-cell kit holds placeholder cells without shapes
 GDS_ALLOW_EMPTY := ^RM_IHPSG13_1P_BITKIT_16x2_
 
-build/final/gds.sha256: build/route/wae.def FORCE
-	$(call hash_inputs,build/route/wae.def flow/merge_gds.py $(KLAYOUT_TECH) $(LAYOUT_LEFS) $(LAYOUT_GDS),$(shell klayout -v 2>&1))
+build/final/gds.sha256: $(ROUTED_DEF) FORCE
+	$(call hash_inputs,$(ROUTED_DEF) flow/merge_gds.py $(KLAYOUT_TECH) $(LAYOUT_LEFS) $(LAYOUT_GDS),$(shell klayout -v 2>&1))
 
 build/final/wae.gds: build/final/gds.sha256
 	@echo "final: merging $@, log in build/final/merge_gds.log"
 	@rm -f $@
-	@klayout -b -r flow/merge_gds.py -rd def=build/route/wae.def -rd gds=$@ -rd lyt=$(KLAYOUT_TECH) \
+	@klayout -b -r flow/merge_gds.py -rd def=$(ROUTED_DEF) -rd gds=$@ -rd lyt=$(KLAYOUT_TECH) \
 		-rd lefs="$(LAYOUT_LEFS)" -rd cells="$(LAYOUT_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 		> build/final/merge_gds.log 2>&1 || { tail -20 build/final/merge_gds.log; exit 1; }
 	@grep "^gds:" build/final/merge_gds.log | sed 's/^gds:/  /'
@@ -248,13 +252,13 @@ VIEW_CORNERS := slow typ fast
 views: build/views/wae.lef
 
 build/views/inputs.sha256: build/final/timing.rpt build/final/wae.gds FORCE
-	$(call hash_inputs,build/route/wae.def build/final/wae.spef build/final/wae.gds flow/views.tcl $(FLOW_INPUTS),$(FLOW_SETTINGS) $(VIEW_CORNERS))
+	$(call hash_inputs,$(ROUTED_DEF) build/final/wae.spef build/final/wae.gds flow/views.tcl $(FLOW_INPUTS),$(FLOW_SETTINGS) $(VIEW_CORNERS))
 
 build/views/wae.lef: build/views/inputs.sha256
 	@rm -f $@
 	@for corner in $(VIEW_CORNERS); do \
 		echo "views: running flow/views.tcl at $$corner, log in build/views/views_$$corner.log"; \
-		VIEW_CORNER=$$corner SPEF_IN=build/final/wae.spef DB_IN=build/route/wae.odb SDC_FILE=$(TOP_SDC) \
+		VIEW_CORNER=$$corner SPEF_IN=build/final/wae.spef DB_IN=$(ROUTED_DB) SDC_FILE=$(TOP_SDC) \
 			STAGE_DIR=build/views THREADS=$(THREADS) LAYOUT_AIM=$(LAYOUT_AIM) \
 			$(call PNR,build/views/views_$$corner.log) flow/views.tcl > build/views/views_$$corner.out 2>&1 \
 			|| { tail -20 build/views/views_$$corner.out; exit 1; }; \
@@ -265,26 +269,26 @@ build/views/wae.lef: build/views/inputs.sha256
 
 # The README's small picture of the routed layout, at 4 um a pixel
 .PHONY: layout-picture
-layout-picture: build/route/wae.def
-	@QT_QPA_PLATFORM=offscreen DEF_IN=build/route/wae.def PICTURE=runs/wae_layout.png STAGE_DIR=build/final RESOLUTION=4.0 \
+layout-picture: $(ROUTED_DEF)
+	@QT_QPA_PLATFORM=offscreen DEF_IN=$(ROUTED_DEF) PICTURE=runs/wae_layout.png STAGE_DIR=build/final RESOLUTION=4.0 \
 		$(OPENROAD) flow/route_picture.tcl > build/final/picture_small.log 2>&1 || { tail -20 build/final/picture_small.log; exit 1; }
 	@echo "layout-picture: wrote runs/wae_layout.png"
 
 # Picture of the routed layout, and the supply feed points for sign-off
-build/final/picture.sha256: build/route/wae.def FORCE
-	$(call hash_inputs,build/route/wae.def flow/route_picture.tcl flow/common.tcl,$(shell openroad -version 2>&1))
+build/final/picture.sha256: $(ROUTED_DEF) FORCE
+	$(call hash_inputs,$(ROUTED_DEF) flow/route_picture.tcl flow/common.tcl,$(shell openroad -version 2>&1))
 
 build/final/wae_routed.png: build/final/picture.sha256
 	@echo "final: drawing $@"
-	@QT_QPA_PLATFORM=offscreen DEF_IN=build/route/wae.def PICTURE=$@ STAGE_DIR=build/final \
+	@QT_QPA_PLATFORM=offscreen DEF_IN=$(ROUTED_DEF) PICTURE=$@ STAGE_DIR=build/final \
 		$(OPENROAD) flow/route_picture.tcl > build/final/picture.log 2>&1 || { tail -20 build/final/picture.log; exit 1; }
 	@test -s $@
 
-build/final/feed.sha256: build/route/wae.def FORCE
-	$(call hash_inputs,build/route/wae.def flow/feed_points.py,)
+build/final/feed.sha256: $(ROUTED_DEF) FORCE
+	$(call hash_inputs,$(ROUTED_DEF) flow/feed_points.py,)
 
 build/final/power_sources.toml: build/final/feed.sha256
-	@python3 flow/feed_points.py build/route/wae.def $@
+	@python3 flow/feed_points.py $(ROUTED_DEF) $@
 
 # Equivalence of the last netlist with the RTL: the placed one, with its scan chains, once placement exists
 EQUIV_PLACED := $(if $(wildcard flow/place.tcl),1,0)
@@ -398,11 +402,11 @@ CURRENT_CONFIG := build/checks/signoff/wae.toml
 
 current-report: $(CURRENT_PARTIAL)/report.json
 
-build/checks/signoff/inputs.sha256: build/route/wae.def build/final/power_sources.toml FORCE
-	$(call hash_inputs,signoff/wae.toml signoff/wae.limits.toml build/route/wae.def build/final/power_sources.toml checks/routed_signoff_config.py,$(shell signoff --version 2>&1))
+build/checks/signoff/inputs.sha256: $(ROUTED_DEF) build/final/power_sources.toml FORCE
+	$(call hash_inputs,signoff/wae.toml signoff/wae.limits.toml $(ROUTED_DEF) build/final/power_sources.toml checks/routed_signoff_config.py,$(shell signoff --version 2>&1))
 
 $(CURRENT_PARTIAL)/report.json: build/checks/signoff/inputs.sha256
-	@python3 checks/routed_signoff_config.py signoff/wae.toml build/route/wae.def $(CURRENT_CONFIG) \
+	@python3 checks/routed_signoff_config.py signoff/wae.toml $(ROUTED_DEF) $(CURRENT_CONFIG) \
 		--sources build/final/power_sources.toml
 	@echo "current-report: power and ir on the routed layout, log in build/checks/so-ir.log"
 	@signoff run $(CURRENT_CONFIG) --only power,ir -j $(THREADS) --out $(CURRENT_PARTIAL) > build/checks/so-ir.log 2>&1 \
