@@ -65,3 +65,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_line_cycles"
 max = 3052
+
+# Outline fixed at RTL freeze: 2981.28 x 2128.14 um from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6344000
+max = 6345000
