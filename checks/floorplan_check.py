@@ -13,6 +13,8 @@ UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.005
+OUTLINE = (2981.28, 2128.14)
+OUTLINE_CORE = (2961.12, 2105.46)
 KEEPOUT_SIZE = (120.0, 90.0)
 KEEPOUT_CENTRE = (0.40, 0.55)
 KEEPOUT_HALO = 10.0
@@ -260,6 +262,17 @@ def main():
     report("die_aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE and setting == ASPECT,
            f"die {die_width:.2f} x {die_height:.2f} um, width over height {aspect:.4f}, setting {setting}, "
            f"target {ASPECT} +- {ASPECT_TOLERANCE}")
+
+    # Outline fixed at RTL freeze, in the layout and in the flow's settings
+    core_size = (core[2] - core[0], core[3] - core[1])
+    fixed = [settings.get(name, "nan") for name in ("die_width", "die_height", "core_width", "core_height")]
+    fixed = [float(value) for value in fixed]
+    report("outline", all(abs(a - b) <= MANUFACTURING_GRID for a, b in
+                          zip((die_width, die_height) + core_size, OUTLINE + OUTLINE_CORE))
+           and fixed == list(OUTLINE + OUTLINE_CORE),
+           f"die {die_width:.2f} x {die_height:.2f} um, core {core_size[0]:.2f} x {core_size[1]:.2f} um, "
+           f"settings {' '.join(f'{value:g}' for value in fixed)}, fixed at "
+           f"{OUTLINE[0]} x {OUTLINE[1]} um with a {OUTLINE_CORE[0]} x {OUTLINE_CORE[1]} um core")
 
     # Keep-out place and size
     expected_x = KEEPOUT_CENTRE[0] * die_width

@@ -602,8 +602,13 @@ Floorplan
 The die is a rectangle with its width 1.4 times its height. The core is the
 die less a margin on each side. It is sized so that the standard cells after
 the scan swap plus the six macros fill 46% of it. The macros take 1,355,990
-um2. The outline is fixed at RTL freeze from the synthesized and scan-mapped
-cell area.
+um2. The outline was sized at RTL freeze from the synthesized and scan-mapped
+cell area and is now fixed: a die of 2981.28 x 2128.14 um (6,344,581 um2)
+with a core of 2961.12 x 2105.46 um, 10.08 um in from the die's east and
+west edges and 11.34 um from its north and south edges. The frozen netlist
+fills 46.03% of that core. The floorplan takes the outline as a setting and
+reports the utilization that the netlist it reads gives in the fixed core,
+so a new netlist never moves the die, the pins or the supply feed points.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,14 @@ set scan_master sg13g2_sdfrbpq_1
 set core_chains 7
 set ring_chain 7
 
-# Sizes of the floorplan
+# Outline, fixed at RTL freeze
+# The frozen netlist (RTL of d29da95, 11,310 flops counted as scan cells, 1,513,560 um2 of cells and
+# 1,355,989 um2 of macros) filled 46.03% of this core at a 1.4 aspect. A new netlist changes only the
+# utilization that the floorplan reports, never the die, the pins or the feed points.
+set die_width 2981.28
+set die_height 2128.14
+set core_width 2961.12
+set core_height 2105.46
 set target_utilization 0.46
 set die_aspect 1.4
 # Margins are whole sites and rows, as the core's corner snaps to the site grid

@@ -37,7 +37,7 @@ set macro_area [microns [microns $macro_area]]
 puts [format "layout: %d flops, standard cells %.1f um2 as scan cells, macros %.1f um2" \
     $flop_count $cell_area $macro_area]
 
-# Solve for the die height, then snap the core to whole rows and sites
+# Place the fixed die and core on whole rows and sites
 foreach lib [[ord::get_db] getLibs] {
     if {[set site [$lib findSite CoreSite]] ne "NULL"} {
         break
@@ -45,19 +45,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set mx [expr {2.0 * $core_margin_x}]
-set my [expr {2.0 * $core_margin_y}]
-set a $die_aspect
-set b [expr {-($mx + $die_aspect * $my)}]
-set c [expr {$mx * $my - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {round(($die_height - $my) / $row_height)}]
-set sites [expr {round(($die_aspect * $die_height - $mx) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + $mx}]
-set die_height [expr {$core_height + $my}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 0.001 || abs($sites * $site_width - $core_width) > 0.001
+        || abs($core_width + 2.0 * $core_margin_x - $die_width) > 0.001
+        || abs($core_height + 2.0 * $core_margin_y - $die_height) > 0.001} {
+    error "the fixed core $core_width x $core_height um is not whole sites and rows inside the die"
+}
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_margin_x + $core_width}]
@@ -68,6 +62,16 @@ initialize_floorplan -site CoreSite \
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "layout: die %.2f x %.2f um, core %.2f x %.2f um, %d rows, utilization %.2f%%" \
     $die_width $die_height $core_width $core_height $rows [expr {100.0 * $utilization}]]
+
+# Report the die that this netlist would give at the starting utilization, for comparison only
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set mx [expr {2.0 * $core_margin_x}]
+set my [expr {2.0 * $core_margin_y}]
+set b [expr {-($mx + $die_aspect * $my)}]
+set c [expr {$mx * $my - $core_target}]
+set derived_height [expr {(-$b + sqrt($b * $b - 4.0 * $die_aspect * $c)) / (2.0 * $die_aspect)}]
+puts [format "layout: at %.0f%% this netlist would need a die of %.2f x %.2f um; the outline stays fixed" \
+    [expr {100.0 * $target_utilization}] [expr {$die_aspect * $derived_height}] $derived_height]
 
 # Make tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

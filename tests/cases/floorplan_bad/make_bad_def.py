@@ -78,6 +78,12 @@ def main():
     keepout = [int(v) for v in re.search(r"- LAYER Metal1 RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
     centre = ((keepout[0] + keepout[2]) // 2, (keepout[1] + keepout[3]) // 2)
 
+    # outline: widen the die by one site
+    grown = die[2] + round(0.48 * units)
+    text = text.replace(f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} )",
+                        f"DIEAREA ( {die[0]} {die[1]} ) ( {grown} {die[3]} )", 1)
+    print("make_bad_def: widened the die by one site")
+
     # keepout_cells: move a standard cell into the keep-out
     match = re.search(r"^(\s+- \S+ sg13g2_\w+ .*?\+ PLACED \( )(\d+) (\d+)( \) \w+ ;)", text, re.M)
     text = text[:match.start(2)] + f"{centre[0]} {centre[1]}" + text[match.end(3):]
