@@ -267,12 +267,14 @@ build/views/wae.lef: build/views/inputs.sha256
 	@cp build/final/wae.gds build/final/wae.spef build/views/
 	@test -s $@
 
-# The README's small picture of the routed layout, at 4 um a pixel
+# The run record's picture of the routed layout, and the README's overview of cells, macros,
+# keep-out and pins, both at 4 um a pixel
 .PHONY: layout-picture
 layout-picture: $(ROUTED_DEF)
 	@QT_QPA_PLATFORM=offscreen DEF_IN=$(ROUTED_DEF) PICTURE=runs/wae_layout.png STAGE_DIR=build/final RESOLUTION=4.0 \
 		$(OPENROAD) flow/route_picture.tcl > build/final/picture_small.log 2>&1 || { tail -20 build/final/picture_small.log; exit 1; }
 	@echo "layout-picture: wrote runs/wae_layout.png"
+	@python3 flow/overview_picture.py $(ROUTED_DEF) runs/wae_overview.png
 
 # Picture of the routed layout, and the supply feed points for sign-off
 build/final/picture.sha256: $(ROUTED_DEF) FORCE
