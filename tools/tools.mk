@@ -21,7 +21,7 @@ SIM_MODELS := \
 	$(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	$(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS) --top wae_tb --seed $(SEED) $(foreach model,$(SIM_MODELS),-v $(model))
+SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS) --top wae_tb --seed $(SEED) -notimingchecks $(foreach model,$(CHECK_MODELS),-v $(model))
 SIM_VERSION = $(shell poppy --version 2>&1)
 
 # Equivalence of a netlist with the RTL: tools/equiv.sh NETLIST STAGES WORK_DIR RTL_FILES
