@@ -6,9 +6,18 @@ source [file dirname [info script]]/common.tcl
 set corner_cells {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set corner_srams {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
+# Take the cells' Liberty of the platform, which sign-off times with
+# The kit's newer cell Liberty gives pin capacitance as a range, which costs 0.15 ns of setup and 40 ps of hold
+# at the slow corner against sign-off. The SRAM Liberty is the same file in both.
+set cell_libs $platform/lib
+
 # Signals and clocks may use TopMetal1, never TopMetal2
 set route_layers Metal2-TopMetal1
 set rc_rules $platform/rcx_patterns.rules
+
+# Capacitance of each corner over the one extraction, as sign-off scales it
+set rc_scales {slow 1.12 fast 0.88}
+
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Take the tool's own options for the tree and the wiring check where the flow names them
@@ -39,7 +48,7 @@ proc read_stage_corners {tree_built} {
     define_corners {*}[dict keys $::corner_cells]
     read_db $::env(DB_IN)
     dict for {corner suffix} $::corner_cells {
-        read_liberty -corner $corner $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+        read_liberty -corner $corner $::cell_libs/sg13g2_stdcell_$suffix.lib
         foreach master $::sram_masters {
             read_liberty -corner $corner $::kit/sg13g2_sram/lib/${master}_[dict get $::corner_srams $corner].lib
         }
@@ -47,6 +56,31 @@ proc read_stage_corners {tree_built} {
     read_constraints $tree_built
     set_routing_layers -signal $::route_layers -clock $::route_layers
     set_dont_use $::dont_use_cells
+}
+
+# Read an extraction at each corner, with its capacitance scaled
+# The copies differ from the extraction only in the SPEF's capacitance unit.
+proc read_corner_parasitics {spef} {
+    dict for {corner scale} $::rc_scales {
+        set copy [file rootname $spef]_$corner.spef
+        set in [open $spef r]
+        set out [open $copy w]
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> unit name]} {
+                puts $out "*C_UNIT [expr {$unit * $scale}] $name"
+                break
+            }
+            puts $out $line
+        }
+        if {[eof $in]} {
+            error "no capacitance unit in $spef"
+        }
+        fcopy $in $out
+        close $in
+        close $out
+        read_spef -corner $corner $copy
+        puts "layout: read $copy at $corner, capacitance times $scale"
+    }
 }
 
 # Join supplies of cells added by the stage

@@ -3,10 +3,10 @@
 source [file dirname [info script]]/corners.tcl
 read_stage_corners 1
 
-# Extract with the platform's rules and time on them; the routed database was saved before, since extraction drops patches
+# Extract with the platform's rules and time each corner on its scaled copy; the routed database was saved before, since extraction drops patches
 extract_parasitics -ext_model_file $rc_rules
 write_spef $stage_dir/wae.spef
-read_spef $stage_dir/wae.spef
+read_corner_parasitics $stage_dir/wae.spef
 report_corner_timing "extracted"
 
 # Report the worst paths, the clocks and the electrical limits at each corner
