@@ -9,3 +9,14 @@ proc tree_skew_options {skew} {
 proc wiring_faults {} {
     return [check_wiring]
 }
+
+# Keep the cells that a post-route repair leaves alone where they stand, and their sizes
+# The kind few asks for a setup repair that changes a few cells at a time.
+proc eco_repair_options {kind} {
+    set options {-skip_cell_moves -skip_placing_again}
+    switch $kind {
+        few {lappend options -few_cells}
+        setup {lappend options -skip_size_down}
+    }
+    return $options
+}
