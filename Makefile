@@ -62,9 +62,9 @@ build/synth-hier/cells.txt: build/synth-hier/inputs.sha256
 NETLIST ?= build/synth/wae.v
 FLOORPLAN_SCRIPTS := floorplan scan_swap pdn
 PLACE_SCRIPTS := place scan_stitch
-BACKEND_SCRIPTS := corners cts global_route route finish route_picture
+BACKEND_SCRIPTS := corners cts global_route route eco finish route_picture
 FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views
-FLOW_TOOLS := flow/merge_gds.py flow/feed_points.py
+FLOW_TOOLS := flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) $(FLOW_TOOLS),$(wildcard flow/*))
 FLOW_INPUTS = $(FLOW_SHARED) $(TOP_SDC) /opt/signoff/sdc.tcl $(LAYOUT_AIM)
 FLOW_SETTINGS = $(PNR_VERSION) $(KIT_LIBS)
@@ -210,10 +210,25 @@ build/route/wae.def: build/route/inputs.sha256
 	$(call run_script,route,build/groute/wae_gr.odb)
 	@test -s $@ || { echo "route: flow/route.tcl wrote no $@"; exit 1; }
 
+# Post-route ECO: repair at both corners on extracted wires and reroute the touched nets
+# With nothing to repair it hands the routed layout on unchanged.
+.PHONY: eco
+eco: build/eco/wae.def
+
+build/eco/inputs.sha256: build/route/wae.def FORCE
+	$(call hash_inputs,build/route/wae.def flow/eco.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS) threads=$(ROUTE_THREADS))
+
+build/eco/wae.def: export LAYOUT_BACKEND := $(LAYOUT_BACKEND)
+build/eco/wae.def: THREADS = $(ROUTE_THREADS)
+build/eco/wae.def: build/eco/inputs.sha256
+	@rm -f $@
+	$(call run_script,eco,build/route/wae.odb)
+	@test -s $@ || { echo "eco: flow/eco.tcl wrote no $@"; exit 1; }
+
 # Extracted timing at both corners
 # The routed layout that extraction, the GDS, the views and sign-off read
-ROUTED_DEF := build/route/wae.def
-ROUTED_DB := build/route/wae.odb
+ROUTED_DEF := build/eco/wae.def
+ROUTED_DB := build/eco/wae.odb
 
 build/final/inputs.sha256: $(ROUTED_DEF) FORCE
 	$(call hash_inputs,$(ROUTED_DEF) flow/finish.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS))
@@ -358,7 +373,7 @@ define expect_failures
 endef
 
 # Scan shift through every chain of the routed netlist, or of the placed one before routing
-SCAN_STAGE := $(if $(wildcard build/route/wae.def),route,place)
+SCAN_STAGE := $(if $(wildcard build/eco/wae.def),eco,$(if $(wildcard build/route/wae.def),route,place))
 SCAN_CHECK := checks/scan_shift.py
 SCAN_CUT := tests/cases/scan_cut
 SCAN_RUN = python3 $(SCAN_CHECK) --chains build/place/chains.rpt --simulator "$(call GATE_SIM,scan_shift_tb)"
@@ -499,7 +514,7 @@ cases:
 
 clean:
 	rm -rf build/synth build/synth-hier build/floorplan build/place build/equiv build/model build/sim \
-		build/signoff-ci build/signoff-early build/floorplan-bad build/cts build/groute build/route build/final \
+		build/signoff-ci build/signoff-early build/floorplan-bad build/cts build/groute build/route build/eco build/final \
 		build/congestion-bad
 
 FORCE:

@@ -1,0 +1,274 @@
+# Post-route ECO
+
+source [file dirname [info script]]/corners.tcl
+read_stage_corners 1
+
+# Repair only what misses on the extracted wires
+# Setup repair then aims 30 ps past zero, since rerouted wires come out a little slower than its estimate.
+set setup_aim 0.03
+set hold_aim 0.0
+set hold_cell sg13g2_dlygate4sd3_1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+if {![llength [info procs eco_repair_options]]} {
+    proc eco_repair_options {kind} {
+        return {}
+    }
+}
+
+# Time on extracted wires and count the slew, capacitance and fanout misses
+proc time_extracted {title} {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $::stage_dir/eco.spef
+    read_corner_parasitics $::stage_dir/eco.spef
+    report_corner_timing $title
+    set setup inf
+    set hold inf
+    foreach corner [dict keys $::corner_cells] {
+        set setup [expr {min($setup, [worst_slack -max -scene $corner])}]
+        set hold [expr {min($hold, [worst_slack -min -scene $corner])}]
+    }
+    set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count]]
+    puts [format "layout: %s: %d slew, %d capacitance and %d fanout violations" $title {*}$limits]
+    return [list $setup $hold {*}$limits]
+}
+
+# Note each cell's master and place, and each signal net's pins
+proc cell_states {} {
+    set states {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+# Hand the routed layout on as it came
+proc pass_through {} {
+    set source [file rootname $::env(DB_IN)]
+    file copy -force $source.odb $::stage_dir/wae.odb
+    file copy -force $source.def $::stage_dir/wae.def
+    puts "layout: eco: handed $source.odb and .def on unchanged"
+}
+
+proc write_summary {items} {
+    set summary [open $::stage_dir/eco.txt w]
+    dict for {key value} $items {
+        if {[string is double -strict $value] && ![string is integer -strict $value]} {
+            set value [format %.4f $value]
+        }
+        puts $summary "$key $value"
+    }
+    close $summary
+}
+
+set start [clock seconds]
+lassign [time_extracted "before the ECO"] setup_before hold_before slew cap fanout
+set limits_before [expr {$slew + $cap + $fanout}]
+set repair_setup [expr {$setup_before < 0.0}]
+set repair_hold [expr {$hold_before < 0.0}]
+set repair_limits [expr {$limits_before > 0}]
+
+# Stop here when nothing misses
+if {!$repair_setup && !$repair_hold && !$repair_limits} {
+    puts "layout: eco: nothing misses, so nothing is repaired"
+    puts "layout: eco: 0 cells changed, 0 nets rerouted"
+    puts [format "layout: eco: setup worst %.3f ns before and after, hold worst %.3f ns before and after" \
+        $setup_before $hold_before]
+    pass_through
+    write_summary [list cells_changed 0 nets_rerouted 0 setup_before $setup_before setup_after $setup_before \
+        hold_before $hold_before hold_after $hold_before limits_before $limits_before limits_after $limits_before]
+    exit 0
+}
+
+# Repair on the extracted wires, with the router following each edit
+set cells_before [cell_states]
+set pins_before [net_pins]
+remove_fillers
+global_route -start_incremental
+if {$repair_limits} {
+    repair_design
+}
+if {$repair_setup} {
+    repair_timing -setup -setup_margin $setup_aim {*}[eco_repair_options few]
+}
+
+# Repair setup in full where a few cells were not enough
+if {$repair_setup && [worst_slack -max] < 0.0} {
+    repair_timing -setup -setup_margin $setup_aim {*}[eco_repair_options setup]
+}
+if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_aim {*}[eco_repair_options hold]
+}
+
+# Put a delay cell before each end that hold repair left
+# Hold repair can stop with a few ends short; one delay cell on the end's own pin mends them.
+set patched {}
+if {$repair_hold} {
+    foreach corner [dict keys $corner_cells] {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_aim \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {[get_property $pin is_port] || $name in $patched} {
+                continue
+            }
+            set index [llength $patched]
+            insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$index \
+                -net_name eco_hold_net_$index
+            lappend patched $name
+        }
+    }
+    puts "layout: eco: [llength $patched] delay cells put before ends that hold repair left"
+}
+
+# Legalise the new and changed cells while the others stay locked
+set cells_repaired [cell_states]
+set locked {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_repaired $name]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+filler_placement $fill_cells
+connect_supplies
+
+# Compare cells and nets with the routed layout
+set cells_after [cell_states]
+set added {}
+set resized {}
+set moved {}
+set removed {}
+set touched {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        lappend added $name
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+        lappend resized $name
+    } elseif {[dict get $cells_before $name] ne $state} {
+        lappend moved $name
+    } else {
+        continue
+    }
+    lappend touched {*}[signal_nets [[block] findInst $name]]
+}
+dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        lappend removed $name
+    }
+}
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend touched $name
+    }
+}
+set touched [lsort -unique $touched]
+set changed [expr {[llength $added] + [llength $resized] + [llength $moved] + [llength $removed]}]
+set report [open $stage_dir/changes.txt w]
+puts $report "# Cells changed by flow/eco.tcl"
+foreach kind {added resized moved removed} {
+    foreach name [set $kind] {
+        set state [expr {[dict exists $cells_after $name] ? [dict get $cells_after $name] : [dict get $cells_before $name]}]
+        puts $report "$kind $name [lindex $state 0]"
+    }
+}
+foreach name $touched {
+    puts $report "rerouted $name"
+}
+close $report
+puts [format "layout: eco: %d cells changed (%d added, %d resized, %d moved, %d removed), %d nets to reroute" \
+    $changed [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $touched]]
+
+# Hand the layout on as it came when the repair changed no cell
+if {$changed == 0} {
+    puts "layout: eco: the repair changed nothing"
+    puts "layout: eco: 0 cells changed, 0 nets rerouted"
+    puts [format "layout: eco: setup worst %.3f ns before and after, hold worst %.3f ns before and after" \
+        $setup_before $hold_before]
+    pass_through
+    write_summary [list cells_changed 0 nets_rerouted 0 setup_before $setup_before setup_after $setup_before \
+        hold_before $hold_before hold_after $hold_before limits_before $limits_before limits_after $limits_before]
+    exit 0
+}
+
+# Take the touched nets' wires away and route them again
+foreach name $touched {
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "layout: eco: detailed routing left $violations violations"
+
+# Check the wiring, the rules and the antennas afresh
+set faults [wiring_faults]
+puts "layout: eco: the wiring check found $faults faults"
+drt::check_drc -output_file $stage_dir/drc.rpt
+set markers 0
+set drc [open $stage_dir/drc.rpt]
+while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $drc
+puts "layout: eco: check_drc found $markers violations, in $stage_dir/drc.rpt"
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "layout: eco: check_antennas found $antennas violations"
+print_area "after the ECO"
+save_stage wae
+
+# Time the result on fresh extraction, after saving, since extraction drops patches
+lassign [time_extracted "after the ECO"] setup_after hold_after slew cap fanout
+set limits_after [expr {$slew + $cap + $fanout}]
+puts "layout: eco: $changed cells changed, [llength $touched] nets rerouted"
+puts [format "layout: eco: setup worst %.3f ns before and %.3f ns after, hold worst %.3f ns before and %.3f ns after" \
+    $setup_before $setup_after $hold_before $hold_after]
+puts "layout: eco: took [expr {[clock seconds] - $start}] s"
+write_summary [list cells_changed $changed cells_added [llength $added] cells_resized [llength $resized] \
+    cells_moved [llength $moved] cells_removed [llength $removed] nets_rerouted [llength $touched] \
+    setup_before $setup_before setup_after $setup_after hold_before $hold_before hold_after $hold_after \
+    limits_before $limits_before limits_after $limits_after route_violations $violations \
+    wiring_faults $faults drc_markers $markers antenna_violations $antennas]
+
+# Stop the flow on any fault left, after saving the layout for a look
+if {$violations || $faults || $markers || $antennas} {
+    error "the ECO left $violations route violations, $faults wiring faults, $markers rule markers and $antennas antenna violations"
+}
