@@ -261,26 +261,63 @@ build/final/wae.gds: build/final/gds.sha256
 	@test -s $@
 
 # Hand-off views in build/views: GDS, abstract LEF, a Liberty model at each corner, the netlist with and
-# without supplies, SPEF and SDC. Each corner's model is written in a session of its own.
+# without supplies, SPEF and the SDC of both modes. Each corner's model is written in a session of its
+# own, from VIEWS_SDC, which holds no port driver or load.
 VIEW_CORNERS := slow typ fast
-.PHONY: views
+VIEWS_SDC := constraints/views.sdc
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+.PHONY: views views-check views-check-bad
 views: build/views/wae.lef
 
 build/views/inputs.sha256: build/final/timing.rpt build/final/wae.gds FORCE
-	$(call hash_inputs,$(ROUTED_DEF) build/final/wae.spef build/final/wae.gds flow/views.tcl $(FLOW_INPUTS),$(FLOW_SETTINGS) $(VIEW_CORNERS))
+	$(call hash_inputs,$(ROUTED_DEF) build/final/wae.spef build/final/wae.gds flow/views.tcl $(VIEWS_SDC) $(MODE_SDCS) $(FLOW_INPUTS),$(FLOW_SETTINGS) $(VIEW_CORNERS))
 
 build/views/wae.lef: build/views/inputs.sha256
-	@rm -f $@
+	@rm -f $@ build/views/wae.sdc
 	@for corner in $(VIEW_CORNERS); do \
 		echo "views: running flow/views.tcl at $$corner, log in build/views/views_$$corner.log"; \
-		VIEW_CORNER=$$corner SPEF_IN=build/final/wae.spef DB_IN=$(ROUTED_DB) SDC_FILE=$(TOP_SDC) \
+		VIEW_CORNER=$$corner SPEF_IN=build/final/wae.spef DB_IN=$(ROUTED_DB) SDC_FILE=$(VIEWS_SDC) \
 			STAGE_DIR=build/views THREADS=$(THREADS) LAYOUT_AIM=$(LAYOUT_AIM) \
 			$(call PNR,build/views/views_$$corner.log) flow/views.tcl > build/views/views_$$corner.out 2>&1 \
 			|| { tail -20 build/views/views_$$corner.out; exit 1; }; \
 		grep "^layout:" build/views/views_$$corner.out | sed 's/^layout:/  /'; \
 	done
-	@cp build/final/wae.gds build/final/wae.spef build/views/
+	@cp build/final/wae.gds build/final/wae.spef build/final/wae_slow.spef build/final/wae_fast.spef build/views/
+	@cp constraints/func.sdc build/views/wae_func.sdc
+	@cp constraints/shift.sdc build/views/wae_shift.sdc
 	@test -s $@
+
+# Read the views back: the abstract against the routed DEF, and each corner's model in a one-instance
+# wrapper with the functional port budgets against sign-off's flat timing of the same layout
+# (VIEWS_SIGNOFF, a whole run or one of --only slack). An output's slack must agree within
+# VIEWS_TOLERANCE_PS, and no input may read better than sign-off by more. The reset ports are exempt,
+# since their bound ignores clock latency, which the model holds inside its arcs.
+VIEWS_CHECK := checks/views_check.py
+VIEWS_SIGNOFF ?= build/signoff/wae
+VIEWS_TOLERANCE_PS := 50
+VIEWS_BAD := tests/cases/views_bad
+VIEWS_RUN = python3 $(VIEWS_CHECK) --def $(ROUTED_DEF) --tech-lef $(TECH_LEF) \
+	--cell-lib-dir $(KIT_LIBS)/sg13g2_stdcell/lib --func-sdc $(TOP_SDC) --views-sdc $(VIEWS_SDC) \
+	--signoff $(VIEWS_SIGNOFF) --tolerance-ps $(VIEWS_TOLERANCE_PS) --exempt rst_n ring_rst_n
+
+views-check: build/views/wae.lef
+	@echo "views-check: log in build/checks/views/check.log"
+	@mkdir -p build/checks/views
+	@$(VIEWS_RUN) --views build/views --work build/checks/views > build/checks/views/check.log 2>&1 \
+		|| { grep -v "^FAIL slack" build/checks/views/check.log; exit 1; }
+	@grep -v "^FAIL slack" build/checks/views/check.log
+
+views-check-bad: build/views/wae.lef
+	@rm -rf build/checks/views-bad
+	@python3 $(VIEWS_BAD)/make_bad_views.py build/views build/checks/views-bad/views
+	$(call expect_failures,views-check-bad,$(VIEWS_RUN) --views build/checks/views-bad/views --work build/checks/views-bad --parts abstract,build/checks/views-bad/check.log,$(FAILED_ITEMS),$(VIEWS_BAD)/expected_failures.txt)
+
+# Metal density of the GDS by layer, over the outline and over the kit's 800 um density windows
+# It reads the GDS as it stands and builds nothing, so run it after make finish.
+DENSITY_GDS ?= build/final/wae.gds
+.PHONY: metal-density
+metal-density:
+	python3 flow/metal_density.py $(DENSITY_GDS)
 
 # The run record's picture of the routed layout, and the README's overview of cells, macros,
 # keep-out and pins, both at 4 um a pixel
@@ -449,7 +486,8 @@ signoff-ci:
 # Whole sign-off: every stage, the sign-off command, then the project's own checks
 # A failing own check whose name stands in signoff/pending is open, not failed.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congestion-bad check-scan check-scan-bad \
-	check-fourstate check-fourstate-bad check-current check-current-bad check-antenna-strict check-antenna-strict-bad
+	check-fourstate check-fourstate-bad check-current check-current-bad check-antenna-strict check-antenna-strict-bad \
+	views-check views-check-bad
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
 signoff: finish
