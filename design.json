@@ -67,7 +67,8 @@
       "+test=mesh",
       "+test=order",
       "+test=slow_walk",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -103,6 +103,17 @@ Opcode  Step                    Arguments                             What the b
 0D      ``FIGURE_LINES``                                              reads ``LINE_MAX`` and prints the figure
 0E      ``COMMIT_WAIT``         timeout 31:0                          reads ``CONTROL`` until bit 0 is clear, and
                                                                       fails after the timeout in ``clk`` cycles
+10      ``SWEEP_COMMIT``        reset kind 1:0, unit 4, offset        writes 1 to ``CONTROL``, pulses ``strb_field``
+                                23:8, field delay 31:24               the field delay in ``clk`` cycles after the
+                                                                      launch, and resets at the offset (see Reset
+                                                                      sweep)
+11      ``SWEEP_STATUS``        reset kind 1:0, unit 4, offset        reads ``STATUS``, resets at the offset, and fails
+                                23:8, mask 39:24, value 55:40         on a value other than the one before the reset
+                                                                      or, after a core reset, 0
+12      ``COMMIT_OUTCOME``      allowed 1:0 (bit 0 cancelled, bit 1   reads ``LINE_MAX`` and fails if the last commit
+                                applied)                              went a way that is not allowed
+18      ``LINE_RANGE``          low 47:32, high 15:0                  reads ``LINE_MAX``, prints it, and fails unless
+                                                                      it lies from low to high
 FF      ``END``                                                       drains, then checks that the whole stream has
                                                                       arrived and nothing more
 ======  ======================  ====================================  ===============================================
@@ -148,8 +159,11 @@ Run                Covers                                                       
                    degrees with both faces overlapping, in perspective, eight
                    lines of 1,920 pixels strobed every 3,052 cycles with
                    ``adr_ready`` high; prints the line-time figure
-``synthetic``      a line of 4,800 fragments, every one nearer than the one     R1
-                   before it, repeated eight times; prints the figure
+``synthetic``      a line of 4,800 fragments, every one nearer than the one     R1, S5
+                   before it, repeated eight times; prints the figure; then
+                   the same runs over 32 columns, so that one line crosses
+                   930 triangles and overruns, and an empty line strobed on
+                   time behind it
 ``backpressure``   random ``adr_ready`` and random vertex gaps across the end   R7
                    of a field
 ``resets``         a core reset during a line and during a mesh, a ring reset   R2, R5, R6
@@ -172,22 +186,138 @@ Run                Covers                                                       
                    short span, equal 1/w from four spans, back faces ending
                    on u = 0 and v = 0
 ``slow_walk``      a 4,800-fragment line whose first row pairs reach the line   (plan,
-                   only in their last column; prints the figure                 Line time)
+                   only in their last column; prints the figure; then two       Line time)
+                   such lines 1/16 pixel apart in one field, the second on a
+                   search of its own
 ``extremes``       row pairs that cross the line in bands of columns apart      (plan,
                    from each other, all 15 in one line, with the same and a     Walker,
                    new sample y next; vertices above, below and beside the      Span
                    picture; spans from w = 1/8 to 1/2 with u and v near their   setup)
                    tops; spans of 59 to 112 pixels between w = 4 and 8 with
                    1/w falling along x on two lines and rising on two
+``reset_sweep``    ``ring_rst_n``, ``rst_n`` and both at their minimum length   R2
+                   in every cycle of a commit and of a status read, each
+                   followed by an access in the first cycle after the
+                   release, a commit and a checked line
 =================  ===========================================================  ==========
+
+The ``workload`` case is the worst page turn that the case generator finds
+on a grid of curls past 90 degrees. The generator counts each line's busiest
+bank as the plan's Line time section does, and the simulator decided among
+the lines that tie for the worst count. The run's ``line_cycles`` is the
+line-time figure of the hand-off, and the run gives the activity for power.
+The run record *Worst page-turn workload* gives the grid, the count and the
+measured lines.
 
 The ``slow_walk`` run holds the walker's look-ahead search and its choice of
 lane to the line time (design review S3). It fails on a figure over 3,052
-cycles like the other figure runs.
+cycles like the other figure runs. Its last two lines sample y 1/16 pixel
+apart, so the second line starts on the search that ran after the first
+line's walk, and a ``LINE_RANGE`` step holds that pair to 3,052 cycles too.
+Walked in full, as when the walker never returns to idle after a walk, the
+second line takes 3,254 cycles.
+
+The overrun line at the end of ``synthetic`` (design review S5) crosses all 930
+triangles of a 32 x 16 zigzag in 4,800 fragments. Its setup alone needs at
+least 930 x 16 / 3 = 4,960 cycles at three lanes, so the line strobed 3,052
+cycles after it is held. The bench then checks that ``STATUS.overrun`` is set,
+that every word of both lines arrives in order, and that ``LINE_MAX`` lies
+between 4,960 cycles and the model's upper bound for the fill (6,822 cycles).
+The specification's count for the line, 16 cycles a span, is 4,989 cycles.
 
 R11 is covered in the sense that the bench holds the design bit for bit to
 the model, whose record format the item fixed. The accuracy figure itself
 comes from the model's own test.
+
+Reset sweep
+~~~~~~~~~~~
+
+The ``reset_sweep`` run moves a reset through every cycle of the two
+transfers between the clocks. Each sweep step sends one ring frame and counts
+an offset in ``clk`` or ``ring_clk`` cycles from the ``ring_clk`` edge that
+takes the frame's header, one ``ring_clk`` cycle before the launch. At a
+random phase of that cycle it asserts its resets together and holds them for
+exactly 320 ns, the minimum length. Every offset runs three times: with
+``ring_rst_n`` alone, ``rst_n`` alone and both together.
+
+==========  =====================================================  ==================
+Transfer    Frame and span                                         Offsets
+==========  =====================================================  ==================
+commit      a write of 1 to ``CONTROL``, then ``strb_field`` 20    0 to 56 ``clk``,
+            ``clk`` cycles after the launch edge. The transfer     0 to 15
+            ends when ``CONTROL`` would read 0 again, at most      ``ring_clk``
+            240 ns and 26 ``clk`` cycles after the header edge.
+status      a read of ``STATUS``. The status handshake runs on     0 to 40 ``clk``,
+            its own, and one round takes at most 6 ``ring_clk``    0 to 11
+            and 6 ``clk`` edges, after the frame's two cycles.     ``ring_clk``
+==========  =====================================================  ==================
+
+The spans were counted from the synchronisers in the RTL, and each sweep runs
+two cycles past its end. Because the status handshake is not visible at the
+ports, the status sweep covers one whole round of it after the read, so that
+every phase of the round meets a reset. That gives 378 steps. After each
+step the bench checks the following.
+
+* The frame of the step. A word that was due after ``ring_rst_n`` fell must
+  be missing, and every other word must be there and right. The ``STATUS``
+  read returns the copy from before the reset, or 0 if a core reset came
+  before its data word was taken.
+* An access in the first cycle after the release: a ring read of a staging
+  register, and after a core reset a field strobe, which must be held through
+  the sweep of the resolve banks and then act.
+* After a core reset, ``STATUS`` and ``LINE_MAX`` read 0 in the first ring
+  frame, ``CONTROL`` reads 0 and the staging register is unchanged.
+* After a ring reset alone, ``CONTROL`` reads 0, the staging register is
+  unchanged, and ``STATUS`` holds the core's value again.
+* Whether an interrupted commit took effect (``COMMIT_OUTCOME``, after a ring
+  reset alone).
+* A new commit with a random ``Y0`` and a ``WIDTH`` of 8 to 64 pixels, and a
+  line under it, checked word by word against the model. A 2 x 2 mesh then
+  waits in the back tile for the next step's field action, so every line
+  after a ring reset alone shows a mesh and every line after a core reset
+  shows both tiles empty.
+
+After a ring reset alone, the interface specification lets an interrupted
+commit take effect only if the core had already copied it. The bench tells the
+two outcomes apart by ``LINE_MAX``, which an applied commit clears and a line
+sets, so it reads 0 exactly when the interrupted commit was applied. The
+generator expects the commit cancelled when the reset comes more than 3
+``clk`` cycles before the field strobe is sampled, applied when it comes more
+than 8 cycles after, and accepts either in between. The specification gives
+neither the time from a sampled field strobe to the copy nor the time a ring
+reset takes to reach the core, so these two margins are the generator's
+choice. After a core reset the commit's outcome cannot be seen, since the live
+set returns to its defaults.
+
+The sign-off's bench runs start every register at 0. Within the run each step
+starts from the state that the step before left: new staging values, a new
+mesh or empty tiles, and a random reset phase. The run was also started from
+random register and memory contents in Verilator (``--x-initial unique`` with
+``+verilator+rand+reset+2``, seeds 2, 3 and 4) and in the simulator, with
+the design's registers drawn at random (seed 2).
+
+The run passes on the RTL in Verilator and in the simulator. In the sign-off's
+bench check it simulates 8.0 ms in 12.2 s, of 23.7 s for all twelve runs. Of
+the 73 commit steps with a ring reset alone, the generator expects 26
+cancelled, 31 applied and 16 open, and in the open ones the design applied 11
+and cancelled 5. The run was also made against copies of the RTL with one
+fault each:
+
+=========================================================  =================================================
+Fault in the copy                                          Result
+=========================================================  =================================================
+the ring side keeps its ``STATUS`` copy through a core     fails, 41 errors: ``STATUS`` reads 0002 in the
+reset                                                      first frame after the release, 0000 expected
+neither reset drops the commit request on the ring side    fails, 42 errors: ``CONTROL`` reads 1 after the
+                                                           reset, and the next writes are refused
+the core copies the staging registers at every field       fails, 26 errors: an interrupted commit is
+action                                                     applied where the model expects it cancelled
+the core copies without masking the request by the ring    passes: the ring reset clears the request at
+reset                                                      once, so the mask changes nothing at the ports
+the ring reset alone leaves the request standing           passes: the ring side also drops the request
+                                                           while it sees the core in reset, and its own
+                                                           reset clears that view
+=========================================================  =================================================
 
 Assertions
 ----------
@@ -322,6 +452,23 @@ Run                Result     ``line_cycles``
 ``extremes``       pass
 =================  =========  =================
 
+With the cases of the overrun and the searched pair (RTL of commit
+``76a7b1d``), both runs pass in Verilator and in the simulator:
+
+=================  ==========================  ============  ============
+Run                Step                        ``LINE_MAX``  Bounds
+=================  ==========================  ============  ============
+``synthetic``      overrun line, 930 spans     5,610         4,960-6,822
+``slow_walk``      searched pair, DY = 1/16    2,806         1-3,052
+=================  ==========================  ============  ============
+
+The overrun line takes 5,610 cycles, 621 more than the specification's count.
+That is 18.1 cycles a span in each lane rather than 16, so three lanes set up
+about 506 spans in a 3,052-cycle line, not 572. The run's upper bound is the
+model's, so it does not fail on this. The line strobed after it is held and
+its own time, from its strobe, is not seen, because ``LINE_MAX`` keeps the
+longest line.
+
 The eleven runs take about 7 s together in Verilator. The sign-off's own bench
 run prints the figures of its run, which can differ by a few cycles with the
 random phase of the ring clock.
@@ -330,35 +477,56 @@ Surviving mutants
 -----------------
 
 The sign-off's mutant run of the whole sign-off record (commit ``7e14ca2``)
-killed 26 of 30 mutants of all kinds and 15 of 20 control mutants. The
-survivors are open weaknesses of the bench; none has a better test yet.
+killed 26 of 30 mutants of all kinds and 15 of 20 control mutants. A run of
+the mutant check alone on the working tree with the cases of the overrun and
+the searched pair drew the same mutants. It killed mutant 104 (``slow_walk``)
+and 16 of 20 control mutants, and 25 of 30 of all kinds, because mutant 8,
+which ``workload`` killed before, survived the regenerated ``workload`` case.
 
 =============================================  ===============================================
 Survivor                                       What is known
 =============================================  ===============================================
-``wae_walk.v`` line 72, ``above[12]`` stuck    The term only lets the walker skip a row pair
-at 0 in ``pair_hit``                           wholly above the line. Stuck, the pair is read
-                                               and yields no crossing, so only time changes.
-                                               A line whose time depends on that skip would
-                                               show it.
-``wae_lane.v`` line 225, ``cross_diff_ab ==    Found redundant with the step's other terms;
-0`` stuck at 0 in lane 1's ``same_x``          the mutant may be equivalent.
-``wae_xbar.v`` line 35, round-robin constant   Changes only the order of grants, which the
-bit inverted for bank 1                        ordering rule keeps from the stream; only a
-                                               check of fairness or of time would show it.
-``wae_sync.v`` line 16, ``core_sync.stage2``   With the clock running, the first stage holds
-never reset                                    0 in reset and the second takes it at the next
-                                               ``ring_clk`` edge, so a reset of the specified
-                                               length clears both: equivalent there.
-``wae_lane.v`` line 611, lane 1's              Not analysed.
-``span_cur[1]`` inverted (control)
-``wae_bank.v`` lines 37 and 38, one node of    Needs pairs of fragments on one pixel whose
-the key compare's prefix tree stuck at 0 in    keys agree in the upper bits of one group and
-the result compare of banks 2 and 3 (three     differ in its lower bits, with the first read
-mutants, control)                              back from the SRAM: two surfaces crossing at a
-                                               shallow angle.
-``wae_walk.v`` line 302, ``finish`` stuck at   Not analysed.
-0 (control)
+``wae_walk.v`` line 302, ``finish`` stuck at   Killed by ``slow_walk``. The walker stays out
+0 (control)                                    of idle, so it never searches again, and the
+                                               searched pair is walked in full (3,254 cycles).
+``wae_walk.v`` line 72, ``above[12]`` stuck    The row ranges are used only by a line that
+at 0 in ``pair_hit``                           starts before its search has finished. The
+                                               pair is then read (64 words) and yields no
+                                               crossing, so only time changes. No bench line
+                                               is walked in full against a bound. The
+                                               specification gives none for such a line,
+                                               and the 3,052-cycle rule, which it does not
+                                               exempt, is missed by a full walk of the
+                                               ``slow_walk`` line (3,254 cycles).
+``wae_xbar.v`` line 35, round-robin constant   The specification names round robin but no
+bit inverted for bank 1                        fairness or time rule that the ports show
+                                               beyond 3,052 cycles a line. The order rule
+                                               keeps the grant order out of the stream. No
+                                               case was built.
+``wae_lane.v`` line 611, lane 1's              The exported ``cur`` of lane 1 runs up to
+``span_cur[1]`` inverted (control)             two pixels ahead of the fragments taken, and
+                                               lane 1 checks its own next x at a wrong
+                                               place. A younger span in another lane can
+                                               then reach a pixel first, which shows on
+                                               equal 1/w. It needs lane 1 to hold the older
+                                               of two equal spans and to stall there. No
+                                               case was built.
+``wae_bank.v`` lines 37 and 38, one node of    The nodes are in ``beats_result``, the
+the key compare's prefix tree stuck at 0 in    compare against the result register: the
+the result compare of banks 2 and 3 (three     second fragment of a pixel is read in the
+mutants, control)                              cycle after the first, which still waits to
+                                               be written. That happens only when the
+                                               queue holds the two next to each other and
+                                               the read two cycles before lost. Three
+                                               crossing surfaces at a shallow angle gave
+                                               compares against the last-write register
+                                               and the SRAM but not this one, so they were
+                                               left out.
+``wae_bank.v`` line 37, bank 1's               Killed by ``workload`` before its case was
+``beats_result`` node inverted                 regenerated. Survives the new ``workload``.
+``wae_lane.v`` line 225, ``same_x``, and       Handled by equivalence proof.
+``wae_sync.v`` line 16, ``core_sync.stage2``
+never reset
 =============================================  ===============================================
 
 Checks on the netlist and the layout

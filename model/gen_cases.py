@@ -3,9 +3,14 @@
 
 import math
 import os
+import random
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import wae_model  # noqa: E402
 
 from wae_model import (  # noqa: E402
     ADR_READY, COMMIT_WAIT, CORE_RESET, DRAIN, END, FIELD, FIGURE_LINES, LINE, MESH, MESH_WAIT,
@@ -14,7 +19,8 @@ from wae_model import (  # noqa: E402
     ScenarioError, bank_counts, encode_op, line_fragments, line_ys, matrix_registers,
     run_scenario, tile_fields, vertex_word, winner_count, xform_vertex, rnd,
     span_setup, span_steps, triangles_for_line, span_fragments, record_key, readout_word,
-    quad_triangles, crosses, edge_crossing,
+    quad_triangles, crosses, edge_crossing, bank_winners, line_time_count,
+    LANES, LINE_RANGE, SETUP_CYCLES, fill_time_bounds,
 )
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -146,9 +152,12 @@ def screen_point(sx, sy, w):
     return (int(round(sx * 256 * w)), int(round(sy * 256 * w)), int(round((w - 1) * 65536)))
 
 
-def page_curl(focal=1500.0, radius=200.0, axis_deg=4.0, axis_point=(1100.0, 600.0), tilt=-0.3):
-    """Page curled about a tilted axis, rolled past 90 degrees, in perspective."""
+def page_curl(focal=1500.0, radius=200.0, axis_deg=4.0, axis_point=(1100.0, 600.0), tilt=-0.3,
+              curl_deg=180.0):
+    """Page curled about a tilted axis, rolled past 90 degrees, in perspective. The page
+    wraps curl_deg around the roll and leaves it flat along the tangent."""
     cols, rows = 32, 16
+    wrap = math.radians(curl_deg)
     along_dir = (math.cos(math.radians(axis_deg)), math.sin(math.radians(axis_deg)))
     curl_dir = (along_dir[1], -along_dir[0])
     points = []
@@ -161,10 +170,12 @@ def page_curl(focal=1500.0, radius=200.0, axis_deg=4.0, axis_point=(1100.0, 600.
             along = dx * along_dir[0] + dy * along_dir[1]
             if s <= 0:
                 offset, z = s, 0.0
-            elif s <= math.pi * radius:
+            elif s <= wrap * radius:
                 offset, z = radius * math.sin(s / radius), radius * (1 - math.cos(s / radius))
             else:
-                offset, z = -(s - math.pi * radius), 2 * radius
+                run = s - wrap * radius
+                offset = radius * math.sin(wrap) + run * math.cos(wrap)
+                z = radius * (1 - math.cos(wrap)) + run * math.sin(wrap)
             x = axis_point[0] + along * along_dir[0] + offset * curl_dir[0]
             y = axis_point[1] + along * along_dir[1] + offset * curl_dir[1]
             z -= (y - 540.0) * tilt
@@ -227,30 +238,184 @@ def line_stats(tile_words, cols, rows, du, dv, ys, width):
             "wins": winner_count(frags, width) if frags else 0}
 
 
+# Worst page turn
+
+TURN_CURLS = range(95, 180, 10)
+TURN_AXES = range(0, 360, 45)
+TURN_RADII = (100.0, 200.0, 400.0)
+TURN_FOCALS = (1000.0, 1500.0, 3000.0)
+TURN_CENTRE = (960.0, 540.0)
+TURN_NEAREST_W = 0.25
+TURN_CURLS_COUNTED = 32
+TURN_LINES_COUNTED = 6
+TURN_LINE_GAP = 8
+TURN_WINDOW = 8
+
+# The count ties on many curls and lines, all two full layers of winning fragments. Of
+# the tied lines the simulator measured this one slowest, since the count leaves out the
+# lanes' order stalls.
+TURN_PICK = (115, 180, 200.0, 1000.0)
+TURN_PICK_LINE = 791
+
+
+def screen_lines(tiles, width, height=1080):
+    """Crossing triangles and each bank's fragments on every picture line, from span ends
+    in floating point, so a bank's count can be off by one for each span."""
+    corners = np.array([tile_fields(t)[:2] for t in tiles], dtype=float).reshape(16, 32, 2)
+    a, b = corners[:-1, :-1], corners[:-1, 1:]
+    c, d = corners[1:, :-1], corners[1:, 1:]
+    tris = np.concatenate([np.stack((a, c, d)), np.stack((a, d, b))], axis=1).reshape(3, -1, 2)
+
+    # one entry for each line that each triangle crosses
+    first = np.maximum(np.ceil(tris[..., 1].min(axis=0) / 256), 0).astype(np.int64)
+    last = np.minimum(np.ceil(tris[..., 1].max(axis=0) / 256) - 1, height - 1).astype(np.int64)
+    runs = np.maximum(last - first + 1, 0)
+    owner = np.repeat(np.arange(runs.size), runs)
+    line = first[owner] + np.arange(owner.size) - np.repeat(np.cumsum(runs) - runs, runs)
+    xs_, ys_ = tris[:, owner, 0], tris[:, owner, 1]
+    ys = line * 256.0
+
+    # span ends where the line meets two edges
+    left = np.full(line.shape, np.inf)
+    right = np.full(line.shape, -np.inf)
+    for p, q in ((0, 1), (1, 2), (2, 0)):
+        low, high = np.minimum(ys_[p], ys_[q]), np.maximum(ys_[p], ys_[q])
+        hit = (low <= ys) & (ys < high)
+        rise = np.where(ys_[q] == ys_[p], 1.0, ys_[q] - ys_[p])
+        x = xs_[p] + (ys - ys_[p]) * (xs_[q] - xs_[p]) / rise
+        left = np.where(hit, np.minimum(left, x), left)
+        right = np.where(hit, np.maximum(right, x), right)
+
+    # pixel range of each span, counted per bank
+    span_xs = np.maximum(np.ceil((left - 128) / 256), 0).astype(np.int64)
+    span_xe = np.minimum(np.ceil((right - 128) / 256) - 1, width - 1).astype(np.int64)
+    banks = []
+    for bank in range(4):
+        count = np.floor_divide(span_xe - bank, 4) - np.floor_divide(span_xs - 1 - bank, 4)
+        banks.append(np.bincount(line, np.where(span_xe >= span_xs, count, 0), minlength=height))
+    return np.bincount(line, minlength=height), np.stack(banks, axis=1).astype(np.int64)
+
+
+def line_counts(tiles, ys, width):
+    """Exact crossing triangles, fragments and winners per bank of one line."""
+    triangles = triangles_for_line(tiles, 32, 16, DU_PAGE, DV_PAGE, ys)
+    frags = []
+    for tri in triangles:
+        frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
+    banks, wins = bank_counts(frags), bank_winners(frags, width)
+    return {"triangles": len(triangles), "fragments": len(frags), "banks": banks, "wins": wins,
+            "cycles": line_time_count(len(triangles), banks, wins, width)}
+
+
+def turn_mesh(curl, axis, radius, focal):
+    points, matrix = page_curl(focal=focal, radius=radius, axis_deg=axis, axis_point=TURN_CENTRE,
+                               curl_deg=curl)
+    return points, matrix, transformed(points, matrix)
+
+
+def worst_page_turn(width=1920):
+    """Screens every curl of the grid on every picture line, then counts exactly the
+    busiest lines of the busiest curls, lines apart from each other. Returns every line
+    that ties for the longest count."""
+    screened = []
+    for curl in TURN_CURLS:
+        for axis in TURN_AXES:
+            for radius in TURN_RADII:
+                for focal in TURN_FOCALS:
+                    _, _, tiles = turn_mesh(curl, axis, radius, focal)
+                    if min(2 ** 19 / tile_fields(t)[2] for t in tiles) < TURN_NEAREST_W:
+                        continue
+                    triangles, banks = screen_lines(tiles, width)
+                    bound = {}
+                    for y in range(len(triangles)):
+                        if triangles[y]:
+                            fragments = list(banks[y])
+                            bound[y] = (line_time_count(int(triangles[y]), fragments, fragments, width),
+                                        fragments)
+                    if bound:
+                        screened.append((max(b for b, _ in bound.values()), (curl, axis, radius, focal), bound))
+    screened.sort(key=lambda item: -item[0])
+
+    # the bound takes every fragment as a winner; the screen's spans may end a pixel off
+    worst, counted, miss = [], 0, 0
+    for _, curl, bound in screened[:TURN_CURLS_COUNTED]:
+        tiles = turn_mesh(*curl)[2]
+        picked = []
+        for y in sorted(bound, key=lambda y: -bound[y][0]):
+            if len(picked) == TURN_LINES_COUNTED:
+                break
+            if any(abs(y - other) < TURN_LINE_GAP for other in picked):
+                continue
+            picked.append(y)
+            counts = line_counts(tiles, y * 256, width)
+            miss = max([miss] + [abs(f - g) for f, g in zip(bound[y][1], counts["banks"])])
+            counted += 1
+            if not worst or counts["cycles"] > worst[0][2]["cycles"]:
+                worst = []
+            if not worst or counts["cycles"] == worst[0][2]["cycles"]:
+                worst.append((curl, y, counts))
+    return worst, {"curls": len(screened), "counted": counted, "miss": miss}
+
+
+def turn_window(curl, worst_y, width=1920):
+    """Eight field lines near the worst with the most cycles in all. The worst count must
+    fall on a line after the first, which has no drain of a previous line beside it."""
+    _, _, tiles = turn_mesh(*curl)
+    field = {}
+    for y in range(worst_y - 2 * (TURN_WINDOW - 1), worst_y + 4 * TURN_WINDOW, 2):
+        if 0 <= y < 1080:
+            field[y] = line_counts(tiles, y * 256, width)
+    top = field[worst_y]["cycles"]
+    starts = [y for y in field if y + 2 * (TURN_WINDOW - 1) in field and y <= worst_y + 2 * (TURN_WINDOW - 1)
+              and any(field[y + 2 * i]["cycles"] == top for i in range(1, TURN_WINDOW))]
+    start = max(starts, key=lambda y: (sum(field[y + 2 * i]["cycles"] for i in range(TURN_WINDOW)), -y))
+    return start, [field[start + 2 * i] for i in range(TURN_WINDOW)]
+
+
 # Cases
 
 def case_workload():
     case = Case("workload")
-    points, matrix = page_curl()
-    tiles = transformed(points, matrix)
-
-    # rank every line of both fields and keep the worst window of eight
-    ranked = []
-    for y0 in range(0, 1076, 2):
-        stats = line_stats(tiles, 32, 16, DU_PAGE, DV_PAGE, line_ys(y0 * 16, 32, 0), 1920)
-        ranked.append((y0, stats))
-    window = 8
-    best = max(range(len(ranked) - window + 1),
-               key=lambda i: sum(ranked[i + j][1]["fragments"] for j in range(window)))
-    y0 = ranked[best][0]
-    case.notes.append("field lines from y = %d, DY = 2.0" % y0)
+    worst, search = worst_page_turn()
+    tied = set(curl for curl, _, _ in worst)
+    if TURN_PICK not in tied:
+        raise ScenarioError("curl %s is not among the %d that tie for the worst count" % (TURN_PICK, len(tied)))
+    counts = line_counts(turn_mesh(*TURN_PICK)[2], TURN_PICK_LINE * 256, 1920)
+    if counts["cycles"] != worst[0][2]["cycles"]:
+        raise ScenarioError("line %d counts %d cycles, not the worst" % (TURN_PICK_LINE, counts["cycles"]))
+    y0, window = turn_window(TURN_PICK, TURN_PICK_LINE)
+    points, matrix, tiles = turn_mesh(*TURN_PICK)
+    case.notes.append("%d curls screened on every line, %d lines counted exactly, screen off by %d "
+                      "fragments a bank at most" % (search["curls"], search["counted"], search["miss"]))
+    case.notes.append("%d curls tie at %d cycles: %s" % (len(tied), counts["cycles"], sorted(tied)))
+    case.notes.append("curl %d degrees, axis %d degrees, radius %d, focal %d: line %d"
+                      % (TURN_PICK + (TURN_PICK_LINE,)))
     depth = [2 ** 19 / tile_fields(t)[2] for t in tiles]
-    case.notes.append("w from %.3f to %.3f" % (min(depth), max(depth)))
+    case.notes.append("field lines from y = %d, DY = 2.0, w from %.3f to %.3f" % (y0, min(depth), max(depth)))
+    for i, line in enumerate(window):
+        case.notes.append("line %4d  %3d triangles  %4d fragments  busiest bank %4d  wins %4d  count %4d"
+                          % (y0 + 2 * i, line["triangles"], line["fragments"], max(line["banks"]),
+                             line["wins"][line["banks"].index(max(line["banks"]))], line["cycles"]))
+
+    # Lead with the busiest eight lines of the full-roll curl, whose near-equal keys in bank 1 the
+    # worst turn does not give; the commit that follows clears LINE_MAX for the figure
+    roll_points, roll_matrix = page_curl()
+    roll_tiles = transformed(roll_points, roll_matrix)
+    ranked = [(y, line_stats(roll_tiles, 32, 16, DU_PAGE, DV_PAGE, line_ys(y * 16, 32, 0), 1920)["fragments"])
+              for y in range(0, 1076, 2)]
+    roll_start = max(range(len(ranked) - 7), key=lambda i: sum(ranked[i + j][1] for j in range(8)))
+    roll_y0 = ranked[roll_start][0]
+    case.notes.append("led by the full-roll curl's field lines from y = %d, DY = 2.0" % roll_y0)
+    case.setup(registers(matrix=roll_matrix, y0=roll_y0 * 16, dy=0x20))
+    case.show_mesh(0, mesh_words(roll_points))
+    case.lines(8)
+    case.drain()
+    case.add(LINE_RANGE, low=1, high=LINE_TIME)
 
     regs = registers(matrix=matrix, y0=y0 * 16, dy=0x20)
     case.setup(regs)
-    case.show_mesh(0, mesh_words(points))
-    case.lines(window)
+    case.show_mesh(1, mesh_words(points))
+    case.lines(TURN_WINDOW)
     case.drain()
     case.figure()
     case.end()
@@ -289,6 +454,7 @@ def case_synthetic():
     case.lines(8)
     case.drain()
     case.figure()
+    overrun_lines(case)
     case.end()
     return case
 
@@ -760,6 +926,78 @@ def case_order():
     return case
 
 
+# Line that overruns on span setup
+
+def overrun_grid():
+    """The synthetic line's fifteen runs spread over 32 columns, so that the line crosses
+    all 930 triangles of the mesh in 4,800 fragments."""
+    two = synthetic_grid()
+    left = [row[0][0] for row in two]
+    right = [row[1][0] for row in two]
+    depths = [row[0][2] for row in two]
+    return zigzag(SYNTHETIC_YS, 64, left, right, depths, cols=32)
+
+
+def overrun_lines(case):
+    """Adds the overrun line of design review S5 and an empty line strobed on time after it.
+
+    LINE_MAX must lie within the model's bounds of the fill, the lower one set by the lanes'
+    setup alone. The specification's count, at 16 cycles a span, is printed beside them."""
+    points = grid_points(overrun_grid())
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = SYNTHETIC_YS * 256
+    counts = line_counts_at(tiles, 32, ys, 1920)
+    if counts["triangles"] * SETUP_CYCLES // LANES <= LINE_TIME:
+        raise ScenarioError("overrun line crosses only %d triangles" % counts["triangles"])
+    low, high = fill_time_bounds(counts)
+    case.notes.append("overrun line: %d triangles, %d fragments, banks %s, count %d cycles, LINE_MAX %d to %d"
+                      % (counts["triangles"], counts["fragments"], counts["banks"], counts["cycles"], low, high))
+
+    # 32 columns, and the next line 70 pixels lower, past the mesh
+    case.registers({REG_MESH: (15 << 8) | 31, REG_DY: 70 * 16})
+    case.commit()
+    case.wait(50)
+    case.field()
+    case.commit_wait()
+    case.show_mesh(len(case.meshes), mesh_words(points))
+    case.line()
+    case.wait(LINE_TIME - 1)
+    case.line()
+    case.wait(200)
+    case.read(REG_STATUS)
+    case.drain()
+    case.add(LINE_RANGE, low=low, high=high)
+
+
+def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE):
+    triangles = triangles_for_line(tiles, cols, 16, du, dv, ys)
+    frags = []
+    for tri in triangles:
+        frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
+    banks, wins = bank_counts(frags), bank_winners(frags, width)
+    return {"triangles": len(triangles), "fragments": len(frags), "banks": banks, "wins": wins,
+            "cycles": line_time_count(len(triangles), banks, wins, width)}
+
+
+def searched_lines(case, points, ys):
+    """Adds two slow walk lines 1/16 pixel apart, so that the second line needs a search of
+    its own to meet the line time."""
+    tiles = transformed(points, DEPTH_MATRIX)
+    for line in range(2):
+        stats = line_stats(tiles, 32, 16, DU_PAGE, DV_PAGE, ys + 16 * line, 1920)
+        if stats["fragments"] > 4800:
+            raise ScenarioError("searched line %d has %d fragments" % (line, stats["fragments"]))
+    case.write(REG_DY, 1)
+    case.commit()
+    case.wait(50)
+    case.field()
+    case.commit_wait()
+    case.wait(FIELD_TO_LINE)
+    case.lines(2)
+    case.drain()
+    case.add(LINE_RANGE, low=1, high=LINE_TIME)
+
+
 def slow_walk_grid(last_run=700, shift=0):
     """Row pairs 0 to 7 reach the line only through column 31, which sags below it.
 
@@ -817,6 +1055,7 @@ def case_slow_walk():
     case.lines(4)
     case.drain()
     case.figure()
+    searched_lines(case, points, ys)
     case.end()
     return case
 
@@ -1098,14 +1337,257 @@ def case_extremes():
     return case
 
 
+# Reset sweep
+
+SWEEP_COMMIT = 0x10
+SWEEP_STATUS = 0x11
+COMMIT_OUTCOME = 0x12
+
+SWEEP_CORE = 1
+SWEEP_RING = 2
+SWEEP_BOTH = 3
+SWEEP_KINDS = (SWEEP_RING, SWEEP_CORE, SWEEP_BOTH)
+CLK_NS = wae_model.CLK_PS / 1000.0
+RING_NS = wae_model.RING_CLK_PS / 1000.0
+RESET_MIN_NS = 320.0
+
+# The field strobe follows the launch by the model's slowest commit synchroniser, so the
+# commit is due at that field action when no reset comes.
+SWEEP_FIELD_DELAY = 20
+
+# Offsets count from the ring_clk edge that takes the frame's header, one ring cycle before
+# the launch. Counted from the synchronisers at the longest: the commit's request reaches
+# the core in 2 clk cycles, its acknowledge leaves 2 clk cycles after the sampled field
+# strobe, and crosses to the ring side and back (3 ring_clk and 3 clk edges) and to the ring
+# side again (2 ring_clk edges) before CONTROL reads 0. That ends 240 ns + 26 clk cycles
+# after the header edge. The status handshake runs on its own: one round takes at most
+# 6 ring_clk and 6 clk edges, after the two cycles of the read frame. Each sweep runs two
+# cycles past the end.
+COMMIT_END_NS = 40.0 + 6 * RING_NS + (SWEEP_FIELD_DELAY + 6) * CLK_NS
+STATUS_END_NS = 2 * RING_NS + 6 * RING_NS + 6 * CLK_NS
+SWEEP_SPANS = [
+    (SWEEP_COMMIT, 0, int(math.ceil(COMMIT_END_NS / CLK_NS)) + 2),
+    (SWEEP_COMMIT, 1, int(math.ceil(COMMIT_END_NS / RING_NS)) + 2),
+    (SWEEP_STATUS, 0, int(math.ceil(STATUS_END_NS / CLK_NS)) + 2),
+    (SWEEP_STATUS, 1, int(math.ceil(STATUS_END_NS / RING_NS)) + 2),
+]
+
+# The specification gives no latency from a sampled field strobe to the copy, nor how soon
+# a ring reset reaches the core. An interrupted commit may go either way from 3 clk cycles
+# before the strobe is sampled to 8 after.
+OPEN_BEFORE = 3
+OPEN_AFTER = 8
+
+
+def assert_window(unit, offset):
+    """Earliest and latest assertion of a sweep's resets, in ns after the header edge."""
+    if unit:
+        return RING_NS * offset + 0.2 * RING_NS, RING_NS * offset + 0.8 * RING_NS
+    return CLK_NS * (max(offset, 1) - 1) + 0.2 * CLK_NS, CLK_NS * offset + 0.8 * CLK_NS
+
+
+BaseScenario = wae_model.Scenario
+
+
+class SweepScenario(BaseScenario):
+    """The scenario with the reset sweep steps; every other step runs as before."""
+
+    def run(self):
+        script = self.ops
+        self.live_unsure = False
+        self.sweep_values = {}
+        self.outcomes = {}
+        for position, op in enumerate(script):
+            code = op["op"]
+            if code in (SWEEP_COMMIT, SWEEP_STATUS):
+                self.sweep_step(position, op)
+            elif code == COMMIT_OUTCOME:
+                self.commit_outcome(position)
+            else:
+                reads, drains = len(self.reads), len(self.drains)
+                self.ops = [op]
+                BaseScenario.run(self)
+                self.reads[reads:] = [(position,) + read[1:] for read in self.reads[reads:]]
+                self.drains[drains:] = [(position,) + drain[1:] for drain in self.drains[drains:]]
+        self.ops = script
+        return self
+
+    def start_line(self):
+        if self.live_unsure:
+            raise ScenarioError("line at cycle %d with an undecided live set" % self.now)
+        BaseScenario.start_line(self)
+
+    def field_action(self):
+        BaseScenario.field_action(self)
+        if self.commit_copied:
+            self.live_unsure = False
+
+    def status_value(self):
+        if self.now < self.ring_status_zero_until:
+            return 0, 0xFFFF
+        st = self.status_at(self.now - self.timing["status_lag"])
+        return st["overrun"] | (st["repeat"] << 1) | (st["cut"] << 2) | (st["count"] << 8), 0xFF07
+
+    def sweep_step(self, position, op):
+        core, ring = op["kind"] & SWEEP_CORE, op["kind"] & SWEEP_RING
+        low, high = assert_window(op["unit"], op["offset"])
+        if self.now < self.ring_reset_until or self.in_reset() or self.ring_pending:
+            raise ScenarioError("sweep step at cycle %d meets a reset or a pending commit" % self.now)
+        start = self.now
+        end = start + int(math.ceil((high + RESET_MIN_NS + 2 * RING_NS) / CLK_NS)) + 1
+
+        if op["op"] == SWEEP_STATUS:
+            self.sweep_values[position] = self.status_value()
+        elif not core:
+            # the field strobe is sampled in this window, after the launch edge
+            strobe_low = RING_NS + SWEEP_FIELD_DELAY * CLK_NS
+            strobe_high = strobe_low + CLK_NS
+            if high < strobe_low - OPEN_BEFORE * CLK_NS:
+                outcome = "cancelled"
+            elif low > strobe_high + OPEN_AFTER * CLK_NS:
+                outcome = "applied"
+            else:
+                outcome = "open"
+            self.advance(start + int(math.ceil(strobe_high / CLK_NS)) - self.now)
+            self.ring_pending = outcome == "applied"
+            self.commit_seen_at = self.now if outcome == "applied" else None
+            self.commit_copied = False
+            fields = self.field_count
+            self.strobe("F")
+            if self.field_count != fields + 1:
+                raise ScenarioError("sweep field strobe at cycle %d is held" % self.now)
+            self.advance(1)
+            if outcome == "open":
+                self.line_max_zero = None
+                self.live_unsure = True
+
+        if core:
+            self.cut_block()
+            self.core_reset(start, end - start - 3)
+            self.ring_status_zero_until = end + self.timing["ring_reset_sync"]
+        if ring:
+            self.ring_pending = False
+            self.commit_copied = False
+            self.commit_seen_at = None
+            self.ring_reset_until = end
+            self.ring_status_zero_until = end + self.timing["ring_reset_sync"]
+        self.advance(end - self.now)
+
+    def commit_outcome(self, position):
+        if self.now < self.ring_status_zero_until:
+            raise ScenarioError("LINE_MAX read at cycle %d before the ring side copies it again" % self.now)
+        self.ring_frame()
+        self.outcomes[position] = {True: 2, False: 1, None: 3}[self.line_max_zero]
+
+
+def run_sweep_scenario(ops, meshes):
+    """Runs the sweep case at both bounds and fills in the words of its own steps."""
+    wae_model.Scenario = SweepScenario
+    try:
+        result = run_scenario(ops, meshes)
+    finally:
+        wae_model.Scenario = BaseScenario
+    fast, slow = result["fast"], result["slow"]
+    for position, op in enumerate(ops):
+        code = op["op"]
+        word = (code << 56) | (op.get("offset", 0) << 8) | (op.get("unit", 0) << 4) | op.get("kind", 0)
+        if code == SWEEP_COMMIT:
+            op["word"] = word | (SWEEP_FIELD_DELAY << 24)
+        elif code == SWEEP_STATUS:
+            value_fast, mask_fast = fast.sweep_values[position]
+            value_slow, mask_slow = slow.sweep_values[position]
+            mask = mask_fast & mask_slow & ~(value_fast ^ value_slow) & 0xFFFF
+            op["word"] = word | ((value_fast & mask) << 40) | (mask << 24)
+        elif code == COMMIT_OUTCOME:
+            if fast.outcomes[position] != slow.outcomes[position]:
+                raise ScenarioError("commit outcome at op %d depends on timing" % position)
+            op["word"] = word | fast.outcomes[position]
+    return result
+
+
+def sweep_quad():
+    corners = [(-8, 0), (72, 0), (-8, 400), (72, 400)]
+    return mesh_words([screen_point(x, y, 1.0) for x, y in corners])
+
+
+def sweep_registers(case, rng):
+    case.write(REG_Y0, rng.randrange(16 * 16, 380 * 16))
+    case.write(REG_WIDTH, rng.randrange(2, 17) << 2)
+
+
+def sweep_iteration(case, rng, step, unit, offset, kind):
+    core, ring = kind & SWEEP_CORE, kind & SWEEP_RING
+    if step == SWEEP_COMMIT:
+        sweep_registers(case, rng)
+    case.add(step, kind=kind, unit=unit, offset=offset)
+
+    # first access after the release, then the outcome; after a core reset the ring side
+    # must show STATUS and LINE_MAX as 0 at once
+    if core:
+        if not ring:
+            case.field()
+        case.read(REG_STATUS)
+        if ring:
+            case.field()
+        case.read(REG_LINE_MAX)
+        case.read(REG_Y0)
+        case.read(REG_CONTROL)
+    else:
+        case.read(REG_Y0)
+        case.read(REG_CONTROL)
+        case.wait(40)
+        case.add(COMMIT_OUTCOME)
+        case.read(REG_STATUS)
+
+    # a new commit and a line under it
+    sweep_registers(case, rng)
+    case.commit()
+    if not core:
+        case.wait(30)
+        case.field()
+    case.line()
+    case.commit_wait()
+    case.drain()
+
+    # the mesh that the next sweep's field action shows
+    case.mesh(0, sweep_quad())
+    case.mesh_wait()
+
+
+def case_reset_sweep():
+    case = Case("reset_sweep")
+    case.runner = run_sweep_scenario
+    rng = random.Random(20)
+    case.setup(registers(cols=2, rows=2, y0=200 * 16, dy=0x10, width=16))
+    case.mesh(0, sweep_quad())
+    case.mesh_wait()
+    case.wait(100)
+    case.field()
+    case.line()
+    case.drain()
+    case.mesh(0, sweep_quad())
+    case.mesh_wait()
+
+    count = 0
+    for step, unit, span in SWEEP_SPANS:
+        for offset in range(span):
+            for kind in SWEEP_KINDS:
+                sweep_iteration(case, rng, step, unit, offset, kind)
+                count += 1
+    case.notes.append("%d sweep steps over offsets %s" % (count, [span for _, _, span in SWEEP_SPANS]))
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_synthetic, case_backpressure, case_resets, case_reset_both,
-         case_ring, case_field_end, case_mesh, case_order, case_slow_walk, case_extremes]
+         case_ring, case_field_end, case_mesh, case_order, case_slow_walk, case_extremes,
+         case_reset_sweep]
 
 
 # Output
 
 def finish(case):
-    result = run_scenario(case.ops, case.meshes)
+    result = getattr(case, "runner", run_scenario)(case.ops, case.meshes)
     for position, op in enumerate(case.ops):
         if op["op"] == RING_READ:
             value, mask = result["reads"][position]
@@ -1125,7 +1607,7 @@ def write_case(case, result):
             os.remove(os.path.join(folder, old))
     with open(os.path.join(folder, "script.hex"), "w") as out:
         for op in case.ops:
-            out.write("%016x\n" % encode_op(op))
+            out.write("%016x\n" % op.get("word", encode_op(op)))
     for number, words in sorted(case.meshes.items()):
         with open(os.path.join(folder, "mesh%d.hex" % number), "w") as out:
             for word in words:

@@ -275,6 +275,34 @@ def winner_count(fragments, width):
     return wins
 
 
+def bank_winners(fragments, width):
+    kept = [None] * width
+    wins = [0, 0, 0, 0]
+    for x, rec in fragments:
+        if kept[x] is None or record_key(rec) > record_key(kept[x]):
+            kept[x] = rec
+            wins[x & 3] += 1
+    return wins
+
+
+# Line time
+
+LANES = 3
+LINE_START = 11 + 16 + 2
+LINE_FINISH = 3
+SETUP_CYCLES = 16
+
+
+def line_time_count(triangles, bank_fragments, bank_wins, width, lanes=LANES):
+    """Line time of the specification's count: the busiest bank's reads and writes, one
+    access a cycle, plus a drain read for every fourth pixel of the previous line, or the
+    lanes' span setup when spans are short."""
+    accesses = max(f + w for f, w in zip(bank_fragments, bank_wins))
+    banks = LINE_START + accesses + width // 4 + LINE_FINISH
+    setup = LINE_START + SETUP_CYCLES * ceil_div(triangles, lanes)
+    return max(banks, setup)
+
+
 
 # Script opcodes
 
@@ -292,13 +320,14 @@ DRAIN = 0x0B
 ADR_READY = 0x0C
 FIGURE_LINES = 0x0D
 COMMIT_WAIT = 0x0E
+LINE_RANGE = 0x18
 END = 0xFF
 
 OPCODE_NAMES = {RING_WRITE: "RING_WRITE", RING_WRITE_REFUSED: "RING_WRITE_REFUSED",
                 RING_READ: "RING_READ", MESH: "MESH", MESH_WAIT: "MESH_WAIT", FIELD: "FIELD",
                 LINE: "LINE", WAIT: "WAIT", CORE_RESET: "CORE_RESET", RING_RESET: "RING_RESET",
                 DRAIN: "DRAIN", ADR_READY: "ADR_READY", FIGURE_LINES: "FIGURE_LINES",
-                COMMIT_WAIT: "COMMIT_WAIT", END: "END"}
+                COMMIT_WAIT: "COMMIT_WAIT", LINE_RANGE: "LINE_RANGE", END: "END"}
 
 
 def encode_op(op):
@@ -314,6 +343,8 @@ def encode_op(op):
         word |= op["arg"]
     elif code == DRAIN:
         word |= (op.get("entries", 0) << 32) | op["arg"]
+    elif code == LINE_RANGE:
+        word |= (op["low"] << 32) | op["high"]
     return word
 
 
@@ -397,6 +428,14 @@ LINES_PER_FIELD = 1022
 CLK_PS = 9708
 RING_CLK_PS = 40000
 RING_RELEASE = 3
+
+
+def fill_time_bounds(stats):
+    """Shortest and longest fill of a line that the scenarios allow. Lanes set up at most
+    LANES * 3,052 / 16 spans a line, so a line of many short spans fills no faster."""
+    worst = max(stats["banks"])
+    setup = SETUP_CYCLES * stats["triangles"] // LANES
+    return max(4 + worst, setup), max(200 + 2 * worst + 480 + 4 * stats["triangles"], 680 + setup)
 
 
 class ScenarioError(Exception):
@@ -516,10 +555,7 @@ class Scenario:
         return self.cache[key]
 
     def fill_time(self, stats):
-        worst = max(stats["banks"])
-        if self.timing is FAST:
-            return 4 + worst
-        return 200 + 2 * worst + 480 + 4 * stats["triangles"]
+        return fill_time_bounds(stats)[0 if self.timing is FAST else 1]
 
     def line_can_start(self):
         if self.in_reset() or self.now < self.sweep_until or self.fill is not None:
@@ -753,7 +789,7 @@ class Scenario:
             elif code == RING_READ:
                 value, mask = self.ring_read(op["addr"])
                 self.reads.append((position, value, mask & op.get("limit_mask", 0xFFFF)))
-            elif code == FIGURE_LINES:
+            elif code in (FIGURE_LINES, LINE_RANGE):
                 self.ring_frame()
             elif code == MESH:
                 if self.sender is not None and self.sender["next"] < len(self.sender["words"]):

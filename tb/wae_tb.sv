@@ -36,10 +36,19 @@ module wae_tb;
   localparam logic [7:0] OP_COMMIT_WAIT = 8'h0E;
   localparam logic [7:0] OP_END = 8'hFF;
 
+  // Name the reset sweep steps
+  localparam logic [7:0] OP_SWEEP_COMMIT = 8'h10;
+  localparam logic [7:0] OP_SWEEP_STATUS = 8'h11;
+  localparam logic [7:0] OP_COMMIT_OUTCOME = 8'h12;
+
+  // Name the line time step
+  localparam logic [7:0] OP_LINE_RANGE = 8'h18;
+
   // Name the registers used
   localparam logic [7:0] REG_WIDTH = 8'h1D;
   localparam logic [7:0] REG_CONTROL = 8'h1E;
   localparam logic [7:0] REG_LINE_MAX = 8'h20;
+  localparam logic [7:0] REG_STATUS_SWEEP = 8'h1F;
 
   // Drive both clocks
   real clk_period_ns = 9.708;
@@ -140,6 +149,10 @@ module wae_tb;
       OP_FIGURE_LINES: return "FIGURE_LINES";
       OP_COMMIT_WAIT: return "COMMIT_WAIT";
       OP_END: return "END";
+      OP_SWEEP_COMMIT: return "SWEEP_COMMIT";
+      OP_SWEEP_STATUS: return "SWEEP_STATUS";
+      OP_COMMIT_OUTCOME: return "COMMIT_OUTCOME";
+      OP_LINE_RANGE: return "LINE_RANGE";
       default: return $sformatf("opcode %02h", opcode);
     endcase
   endfunction
@@ -535,6 +548,171 @@ module wae_tb;
     end
   endtask
 
+  // Reset sweep
+  // A sweep step sends one frame and, from the edge that takes its header, counts offset
+  // cycles of clk or ring_clk, then asserts its resets at a random phase of that cycle for
+  // exactly the minimum length.
+  realtime sweep_assert_ns = 0.0;
+  realtime sweep_launch_ns = 0.0;
+  realtime sweep_header_check_ns = 0.0;
+  realtime sweep_data_check_ns = 0.0;
+  int sweep_applied = 0;
+  int sweep_cancelled = 0;
+  int sweep_steps = 0;
+  int sweep_cut_frames = 0;
+
+  task automatic sweep_reset(input bit core, input bit ring, input bit ring_unit, input int offset);
+    int phase;
+    @(posedge ring_clk);
+    if (ring_unit) begin
+      repeat (offset) @(posedge ring_clk);
+      // Keep clear of the falling edge, where the frame is sampled
+      phase = $urandom_range(20, 69);
+      if (phase >= 45)
+        phase += 10;
+      #(RING_PERIOD_NS * phase / 100.0);
+    end else begin
+      repeat (offset) @(posedge clk);
+      #(clk_period_ns * $urandom_range(20, 80) / 100.0);
+    end
+    sweep_assert_ns = $realtime;
+    if (core)
+      rst_n = 1'b0;
+    if (ring)
+      ring_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    fork
+      if (core) repeat (2) @(posedge clk);
+      if (ring) repeat (2) @(posedge ring_clk);
+    join
+  endtask
+
+  // Pulse the field strobe a fixed number of clk cycles after the launch edge
+  task automatic sweep_field(input int field_delay);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    repeat (field_delay) @(posedge clk);
+    @(negedge clk);
+    strb_field = 1'b1;
+    @(negedge clk);
+    strb_field = 1'b0;
+  endtask
+
+  // Start on a falling ring_clk edge
+  task automatic sweep_frame(input bit write, input logic [7:0] address, input logic [15:0] data,
+                             output bit header_seen, output logic [15:0] header_back,
+                             output bit data_seen, output logic [15:0] data_back);
+    ring_in_valid = 1'b1;
+    ring_in_data = {write, 1'b0, 4'd0, 2'b00, address};
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    sweep_header_check_ns = $realtime;
+    header_seen = ring_out_valid === 1'b1;
+    header_back = ring_out_data;
+    ring_in_data = data;
+    ring_window_start = ring_edges;
+    @(posedge ring_clk);
+    sweep_launch_ns = $realtime;
+    @(negedge ring_clk);
+    sweep_data_check_ns = $realtime;
+    data_seen = ring_out_valid === 1'b1;
+    data_back = ring_out_data;
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'($urandom);
+  endtask
+
+  // Judge a frame that a reset may have cut: with the ring reset low before a check, that
+  // word must be missing, else it must be there and right
+  function automatic void sweep_judge(input bit ring, input bit write, input logic [7:0] address,
+                                      input logic [15:0] data, input bit header_seen,
+                                      input logic [15:0] header_back, input bit data_seen);
+    logic [15:0] expected_header;
+    bit header_due;
+    bit data_due;
+    expected_header = {write, 1'b0, 4'hF, 2'b00, address};
+    header_due = !ring || sweep_assert_ns > sweep_header_check_ns;
+    data_due = !ring || sweep_assert_ns > sweep_data_check_ns;
+    if (header_seen != header_due)
+      report_error($sformatf("step %0d: header to %02h %s after a ring reset at %0.3f ns",
+                             step_index, address, header_seen ? "returned" : "missing",
+                             sweep_assert_ns));
+    else if (header_seen && header_back !== expected_header)
+      report_error($sformatf("step %0d: returned header %04h for the frame to %02h, expected %04h",
+                             step_index, header_back, address, expected_header));
+    if (data_seen != data_due)
+      report_error($sformatf("step %0d: data word to %02h %s after a ring reset at %0.3f ns",
+                             step_index, address, data_seen ? "returned" : "missing",
+                             sweep_assert_ns));
+    if (!data_due)
+      sweep_cut_frames++;
+  endfunction
+
+  task automatic sweep_commit(input logic [63:0] word);
+    bit core;
+    bit ring;
+    bit header_seen;
+    bit data_seen;
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    core = word[0];
+    ring = word[1];
+    sweep_steps++;
+    @(negedge ring_clk);
+    fork
+      sweep_frame(1'b1, REG_CONTROL, 16'h0001, header_seen, header_back, data_seen, data_back);
+      sweep_reset(core, ring, word[4], int'(word[23:8]));
+      sweep_field(int'(word[31:24]));
+    join
+    sweep_judge(ring, 1'b1, REG_CONTROL, 16'h0001, header_seen, header_back, data_seen);
+    if (data_seen && data_back !== 16'h0001)
+      report_error($sformatf("step %0d: write data 0001 to %02h returned as %04h", step_index,
+                             REG_CONTROL, data_back));
+    width_pending = width_staged;
+    commit_pending = 1'b0;
+    line_in_field = 0;
+    if (core)
+      width_live = DEFAULT_WIDTH;
+    else
+      field_number++;
+  endtask
+
+  task automatic sweep_status(input logic [63:0] word);
+    bit core;
+    bit ring;
+    bit header_seen;
+    bit data_seen;
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    logic [15:0] mask;
+    logic [15:0] value;
+    core = word[0];
+    ring = word[1];
+    mask = word[39:24];
+    value = word[55:40];
+    sweep_steps++;
+    @(negedge ring_clk);
+    fork
+      sweep_frame(1'b0, REG_STATUS_SWEEP, 16'($urandom), header_seen, header_back, data_seen,
+                  data_back);
+      sweep_reset(core, ring, word[4], int'(word[23:8]));
+    join
+    sweep_judge(ring, 1'b0, REG_STATUS_SWEEP, 16'h0000, header_seen, header_back, data_seen);
+
+    // The value is the copy from before the reset, or 0 once the ring side has seen a core
+    // reset that came before the data word was taken
+    if (data_seen && (data_back & mask) !== (value & mask)
+        && !(core && sweep_assert_ns < sweep_launch_ns && (data_back & mask) == 16'h0000))
+      report_error($sformatf("step %0d: STATUS reads %04h with a reset at %0.3f ns, expected %04h under mask %04h",
+                             step_index, data_back, sweep_assert_ns, value, mask));
+    if (core) begin
+      width_live = DEFAULT_WIDTH;
+      line_in_field = 0;
+      commit_pending = 1'b0;
+    end
+  endtask
+
   // Load the case
   function automatic bit file_exists(string name);
     int handle;
@@ -627,6 +805,9 @@ module wae_tb;
         OP_DRAIN: budget += longint'(word[31:0]) + longint'(QUIET_CYCLES) + 100;
         OP_COMMIT_WAIT: budget += longint'(word[31:0]) + 200;
         OP_END: budget += longint'(END_TIMEOUT) + longint'(QUIET_CYCLES);
+        OP_SWEEP_COMMIT, OP_SWEEP_STATUS: budget += longint'(word[23:8]) * 5 + 200;
+        OP_COMMIT_OUTCOME: budget += 60;
+        OP_LINE_RANGE: budget += 60;
         default: budget += 10;
       endcase
     end
@@ -640,6 +821,9 @@ module wae_tb;
     run_finished = 1'b1;
     $display("wae_tb: %0d words received, %0d of %0d expected words matched, %0d cut by resets",
              words_received, matched_words, expect_words, cut_words);
+    if (sweep_steps > 0)
+      $display("wae_tb: %0d reset sweep steps, %0d frames cut, interrupted commits %0d applied and %0d cancelled",
+               sweep_steps, sweep_cut_frames, sweep_applied, sweep_cancelled);
     $display("wae_tb: %0d mismatches, %0d extra words, %0d errors", mismatch_count, extra_count,
              error_count);
     if (error_count == 0) begin
@@ -674,6 +858,7 @@ module wae_tb;
       OP_DRAIN: return 5;
       OP_ADR_READY: return 6;
       OP_FIGURE_LINES: return 7;
+      OP_LINE_RANGE: return 7;
       default: return 8;
     endcase
   endfunction
@@ -851,6 +1036,16 @@ module wae_tb;
             report_error("LINE_MAX reads 0, no line was measured");
         end
 
+        // Hold LINE_MAX to the model's bounds, for lines outside the 3,052-cycle rule
+        OP_LINE_RANGE: begin
+          ring_access(1'b0, REG_LINE_MAX, 16'($urandom), 1'b0, value);
+          flush_group(i);
+          $display("wae_tb: LINE_MAX %0d cycles, bounds %0d to %0d", value, word[47:32], word[15:0]);
+          if (value < word[47:32] || value > word[15:0])
+            report_error($sformatf("step %0d: LINE_MAX %0d outside %0d to %0d", i, value, word[47:32],
+                                   word[15:0]));
+        end
+
         OP_COMMIT_WAIT: begin
           start = clk_cycle;
           value = 16'h0001;
@@ -873,6 +1068,27 @@ module wae_tb;
             report_error("the address stream is still busy at the end");
           flush_group(i);
           ended = 1'b1;
+        end
+
+        OP_SWEEP_COMMIT:
+          sweep_commit(word);
+
+        OP_SWEEP_STATUS:
+          sweep_status(word);
+
+        // LINE_MAX is 0 exactly when the last commit was applied with no line since
+        OP_COMMIT_OUTCOME: begin
+          ring_access(1'b0, REG_LINE_MAX, 16'($urandom), 1'b0, value);
+          if (value == 0 && !word[1])
+            report_error($sformatf("step %0d: the interrupted commit was applied, the model expects it cancelled", i));
+          else if (value != 0 && !word[0])
+            report_error($sformatf("step %0d: the interrupted commit was cancelled, the model expects it applied", i));
+          if (value == 0)
+            sweep_applied++;
+          else
+            sweep_cancelled++;
+          if (value == 0 && word[1])
+            width_live = width_pending;
         end
 
         default:
