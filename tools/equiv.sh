@@ -98,6 +98,9 @@ set -e
 grep -E "Verdict" eqcheck.out || tail -5 eqcheck.out
 if [ $status -ne 0 ]; then
     echo "equiv: FAIL (eqcheck exit $status; 1 differs, 2 no answer, 3 to 5 refused or could not run)"
+    if [ $status -eq 1 ]; then
+        echo "equiv: DIFFERENT"
+    fi
     exit 1
 fi
 echo "equiv: PASS"
