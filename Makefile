@@ -362,6 +362,52 @@ build/equiv/pass: build/equiv/inputs.sha256
 	@SCAN=$(EQUIV_PLACED) $(EQUIV) $(EQUIV_NETLIST) build/synth/stages build/equiv/proof $(RTL_FILES)
 	@touch $@
 
+# Equivalence of the routed netlist, the one that sign-off reads, with the RTL, and its failure on a
+# copy with one gate complemented in the cone of a multiplier register. The routed database is taken
+# as it stands, so run these after routing.
+.PHONY: equiv-routed equiv-routed-bad prove-mutants prove-mutants-bad
+EQUIV_ROUTED ?= build/equiv-routed
+EQUIV_BAD := tests/cases/equiv_bad
+EQUIV_BAD_REGISTER := \u_xform.product[20]
+
+$(EQUIV_ROUTED)/routed.v: $(ROUTED_DB)
+	@mkdir -p $(@D)
+	@DB_IN=$(ROUTED_DB) NETLIST_OUT=$@ $(call PNR,$(@D)/netlist.log) tools/write_routed_netlist.tcl \
+		> $(@D)/netlist.out 2>&1 || { tail -20 $(@D)/netlist.out; exit 1; }
+	@grep "^netlist:" $(@D)/netlist.out
+
+$(EQUIV_ROUTED)/inputs.sha256: $(EQUIV_ROUTED)/routed.v FORCE
+	$(call hash_inputs,$(EQUIV_ROUTED)/routed.v $(RTL_FILES) tools/equiv.sh tools/drop_port.py,lanes=$(LANES) $(EQUIV_VERSION))
+
+$(EQUIV_ROUTED)/pass: $(EQUIV_ROUTED)/inputs.sha256
+	@rm -f $@
+	@SCAN=1 $(EQUIV) $(EQUIV_ROUTED)/routed.v build/synth/stages $(EQUIV_ROUTED)/proof $(RTL_FILES)
+	@touch $@
+
+equiv-routed: $(EQUIV_ROUTED)/pass
+
+equiv-routed-bad: $(EQUIV_ROUTED)/routed.v
+	@rm -rf $(EQUIV_ROUTED)-bad && mkdir -p $(EQUIV_ROUTED)-bad
+	@python3 $(EQUIV_BAD)/make_bad_netlist.py $< $(EQUIV_ROUTED)-bad/routed.v '$(EQUIV_BAD_REGISTER)'
+	@status=0; SCAN=1 $(EQUIV) $(EQUIV_ROUTED)-bad/routed.v build/synth/stages $(EQUIV_ROUTED)-bad/proof $(RTL_FILES) \
+		> $(EQUIV_ROUTED)-bad/check.log 2>&1 || status=$$?; cat $(EQUIV_ROUTED)-bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^equiv: DIFFERENT" $(EQUIV_ROUTED)-bad/check.log; then \
+		echo "equiv-routed-bad: the proof failed as it should, with a difference"; \
+	else echo "equiv-routed-bad: expected a difference, got exit $$status"; exit 1; fi
+
+# Proofs that two surviving mutants are equivalent to the RTL, and the failure of the same proofs
+# on mutants that are not. Each case's time limit is timeout_s in its case.json, and a case that
+# runs out of time fails.
+MUTANT_PROOFS := mutant_sync_stage2 mutant_lane_same_x
+MUTANT_PROOFS_BAD := mutant_sync_stage1_bad mutant_lane_same_x_bad
+PROVE_MUTANTS ?= build/prove-mutants
+
+prove-mutants:
+	python3 tests/equiv/prove_mutants.py --work $(PROVE_MUTANTS) $(MUTANT_PROOFS)
+
+prove-mutants-bad:
+	python3 tests/equiv/prove_mutants.py --work $(PROVE_MUTANTS)-bad $(MUTANT_PROOFS_BAD)
+
 # Constraints and taps before routing, on the placed layout once it exists
 EARLY_INPUT := $(if $(wildcard flow/place.tcl),build/place/wae.def,build/synth/wae.v)
 

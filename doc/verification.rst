@@ -524,9 +524,15 @@ mutants, control)                              cycle after the first, which stil
                                                left out.
 ``wae_bank.v`` line 37, bank 1's               Killed by ``workload`` before its case was
 ``beats_result`` node inverted                 regenerated. Survives the new ``workload``.
-``wae_lane.v`` line 225, ``same_x``, and       Handled by equivalence proof.
-``wae_sync.v`` line 16, ``core_sync.stage2``
-never reset
+``wae_lane.v`` line 225, lane 1's ``same_x``   Equivalent to the RTL, proved on ``wae_lane``
+stuck at 0                                     (``make prove-mutants``). Equal crossings
+                                               already give ``span_xs`` > ``span_xe``, so
+                                               ``empty`` is set without ``same_x``.
+``wae_sync.v`` line 16, ``core_sync.stage2``   Equivalent to the RTL, proved on ``wae_ring``
+never reset                                    (``make prove-mutants``) for a ring reset of
+                                               at least 8 ``ring_clk`` cycles. ``stage1``
+                                               is held at 0 in reset, so ``stage2`` loads 0
+                                               at the first edge.
 =============================================  ===============================================
 
 Checks on the netlist and the layout
@@ -558,3 +564,108 @@ Check                     What it holds
                           from the kit's, which counts a diode only where each layer's
                           ratio sees it
 ========================  ==============================================================
+
+Equivalence
+-----------
+
+``make equiv`` proves the last netlist equal to the RTL. That is the placed
+netlist with its scan chains once placement exists, and the synthesized one
+before. ``make equiv-routed`` proves the routed netlist, the one that sign-off
+reads, written from the routed database with the fill cells left out. Run it
+after routing, because it takes the database as it stands. Both run the
+equivalence checker on a reference of the RTL, and only exit 0 passes.
+
+The claim holds at the 52 outputs and at the pins of the six SRAM macros,
+which are compared as boxes. It rests on these conditions:
+
+* ``scan_en`` is held at 0 and ``scan_out`` is taken off both sides, so
+  operation is proved and shift is not.
+* Registers are free, that is, not paired one to one, and the RTL may power
+  up in whatever state serves. A register that differs but never reaches an
+  output or a macro pin is not found, and reset behaviour is left to the
+  simulations.
+* The RTL leaves two values open in ``wae`` (an ``x`` constant and an index
+  out of range), so an ``x`` of the RTL may match any value.
+* Both clocks are listed, so glitches on clocks and resets are not looked for.
+  Sign-off's crossings check covers the crossings.
+* One netlist cell that only loads a net is let off.
+
+``make equiv-routed-bad`` is its twin. It swaps the XNOR gate that drives the
+D pin of ``u_xform.product[20]`` for an XOR in a copy of the routed netlist
+(``tests/cases/equiv_bad/make_bad_netlist.py``) and passes only if the proof
+finds a difference.
+
+=========================  ============================================  ==================  ====
+Run                        Netlist                                       Result              Time
+=========================  ============================================  ==================  ====
+``make equiv-routed``      ``build/route/wae.odb`` of 16:28 UTC, 1,857   equivalent, exit 0  81 s
+                           compare points (52 outputs, 1,712 macro
+                           pins, 93 more register inputs)
+``make equiv-routed-bad``  the same with the XOR                         different, exit 1   96 s
+=========================  ============================================  ==================  ====
+
+Both runs were made on 2026-12-23 on three threads, against the routed layout
+before the post-route ECO. ``ROUTED_DB`` now names ``build/eco/wae.odb``, so
+rerun both once the ECO has written it. The twin's difference showed at
+``u_tile.tile0.macro.A_DIN[7]`` after 33 cycles. ``make equiv`` was not rerun
+on this layout.
+
+Sign-off's own RTL check pairs the registers one to one and gives each compare
+point 3,000 SAT conflicts. In the second whole sign-off run (commit
+``7e14ca2``), 265 of 35,694 compare points were left undecided and rest on
+20,000 random cycles there. None of them is unmatched or renamed, so no
+``[[retimed]]`` entry is justified. Their cones are arithmetic: the
+``u_xform.product`` multiplier, the walker's records and adders
+(``u_walk.quad_b``, ``u_walk.quad_d`` and others), the readout's Newton steps
+(``u_readout.s2_d``, ``s3_r``, ``s4_word``) and the compares behind the three
+lanes' ``blocked`` registers. The routed-netlist proof does not decide these
+points one by one. It covers their cones wherever they reach an output or a
+macro pin.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``make prove-mutants`` proves the two surviving mutants of ``wae_sync.v`` and
+``wae_lane.v`` equivalent to the RTL, and ``make prove-mutants-bad`` checks
+that the same proofs find a difference in two mutants that are wrong.
+``tests/equiv/prove_mutants.py`` applies each case's patch to a second copy of
+the sources, builds a Yosys miter of the two flattened copies, starts both in
+one arbitrary state and proves with SymbiYosys that the outputs stay equal.
+Each case in ``tests/cases/mutant_*/`` holds the patch, its settings
+(``case.json``, with the time limit ``timeout_s``) and its assumptions
+(``environment.svh``). A case that runs out of time fails.
+
+The ``wae_sync.v`` cases run on ``wae_ring``, with ``test_mode`` and
+``scan_en`` at 0 and ``ring_clk`` toggling. ``ring_rst_n`` is low at the start
+and rises only after at least 8 rising edges of ``ring_clk``, the minimum
+reset of the interface specification. ``clk`` and the other inputs are free.
+
+The ``wae_lane.v`` cases run on ``wae_lane`` alone (``LANES`` 3, ``INDEX`` 1)
+with every input free after a first cycle in reset. The two multipliers of
+each copy are cut to free products (``multiplier_cut.v``), and a product is
+assumed equal in both copies only when its operands are. This abstraction is
+sound, because the real multipliers meet the assumption, so any difference
+of the design is also one of the abstraction. Without the cut, induction
+stalled on the two copies' identical multipliers and reachability gave no
+answer in an hour. The induction also asserts that every register pair but
+``same_x`` stays equal, and that ``same_x`` at step 10 comes with an empty
+span. The bad lane case, ``same_x`` stuck at 1, drops that invariant for the
+mutated copy.
+
+==========================  ==============================  =======  ====================  =====
+Case                        Method                          Limit    Result                Time
+==========================  ==============================  =======  ====================  =====
+``mutant_sync_stage2``      property-directed reachability  900 s    equivalent            133 s
+``mutant_lane_same_x``      2-induction, multipliers cut    1,200 s  equivalent            79 s
+``mutant_sync_stage1_bad``  property-directed reachability  900 s    different at step 8   61 s
+``mutant_lane_same_x_bad``  16-induction, multipliers cut   1,200 s  different at step 12  270 s
+==========================  ==============================  =======  ====================  =====
+
+These are the runs of both targets on 2026-12-23, one thread each, with the
+work folder outside ``build``. Reachability took 96 s and 235 s in two earlier
+runs of the stage2 case. The bad lane case differs first in the register
+``empty``, on a trace from reset that the base case found.
+
+Note that the lane proof shows the mutant equal to the RTL only at the ports
+of the lane, and that the proof's preparation models the lane's asynchronous
+reset as a synchronous one. The mutation does not touch the reset.
