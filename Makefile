@@ -224,6 +224,8 @@ build/eco/wae.def: build/eco/inputs.sha256
 	@rm -f $@
 	$(call run_script,eco,build/route/wae.odb)
 	@test -s $@ || { echo "eco: flow/eco.tcl wrote no $@"; exit 1; }
+	@# A layout handed on unchanged keeps the routed files' dates, which make would take for stale
+	@touch $@ build/eco/wae.odb
 
 # Extracted timing at both corners
 # The routed layout that extraction, the GDS, the views and sign-off read
