@@ -123,5 +123,5 @@ writing the reference model showed a fifth (S5).
    * - S5
      - medium
      - A lane sets up one span in 16 cycles. A line that crosses many small triangles is limited by setup: a 32-column zigzag crossing 930 triangles needs at least 4,960 cycles at three lanes.
-     - Open. Three lanes set up at most 572 spans a line. The page-turn workload crosses about 190 triangles a line. The limit is stated in the specification.
+     - Open. Three lanes set up at most 572 spans a line by the specification, about 506 as measured. The worst page turn crosses 124 triangles a line. The limit is stated in the specification, and a line beyond it overruns with the overrun reported.
      - Bench run ``synthetic`` (its last line crosses 930 triangles in 4,800 fragments). The line takes 5,610 cycles (``LINE_MAX``), the next strobe is held and sets ``STATUS.overrun``, and no word of that line or the next is lost, added or reordered. At 18.1 cycles a span, three lanes set up about 506 spans a line, not 572.

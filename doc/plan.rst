@@ -572,8 +572,10 @@ total                                 2,942      of 3,052
 
 Span setup bounds a line too. Each lane sets up one span in at most 16
 cycles, so ``LANES`` lanes take at most ``LANES * 3,052 / 16`` crossing
-triangles a line (572 at three lanes) when the spans are short. The page-turn
-workload crosses about 190 a line.
+triangles a line (572 at three lanes) when the spans are short. The bench's
+930-triangle line measured 18.1 cycles a span in each lane, which gives about
+506 at three lanes; the difference is open. The worst page turn that the
+case generator finds crosses 124 a line.
 
 The drain reads of the previous line run alongside, ahead of the raster
 output, and take whatever slot the fill leaves free.

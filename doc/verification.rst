@@ -155,9 +155,10 @@ are those of the Design review whose cover is a bench case.
 =================  ===========================================================  ==========
 Run                Covers                                                       Review
 =================  ===========================================================  ==========
-``workload``       the page-turn workload: a 32 x 16 mesh curled past 90        R11
-                   degrees with both faces overlapping, in perspective, eight
-                   lines of 1,920 pixels strobed every 3,052 cycles with
+``workload``       the page-turn workload: eight lines of a full-roll curl,     R11
+                   held to 3,052 cycles, then the eight worst lines of the
+                   worst curl past 90 degrees with both faces overlapping, in
+                   perspective, 1,920 pixels strobed every 3,052 cycles with
                    ``adr_ready`` high; prints the line-time figure
 ``synthetic``      a line of 4,800 fragments, every one nearer than the one     R1, S5
                    before it, repeated eight times; prints the figure; then
@@ -206,6 +207,10 @@ on a grid of curls past 90 degrees. The generator counts each line's busiest
 bank as the plan's Line time section does, and the simulator decided among
 the lines that tie for the worst count. The run's ``line_cycles`` is the
 line-time figure of the hand-off, and the run gives the activity for power.
+The run leads with the busiest eight lines of a curl rolled a full half turn
+(the case before the search), because their keys give bank 1's result compare
+the near-equal pairs that kill one mutant. The commit after them clears
+``LINE_MAX``, so the figure is the worst page turn's alone.
 The run record *Worst page-turn workload* gives the grid, the count and the
 measured lines.
 
@@ -469,19 +474,19 @@ model's, so it does not fail on this. The line strobed after it is held and
 its own time, from its strobe, is not seen, because ``LINE_MAX`` keeps the
 longest line.
 
-The eleven runs take about 7 s together in Verilator. The sign-off's own bench
+The twelve runs take about 24 s together in Verilator, ``reset_sweep`` about
+12 s of it. The sign-off's own bench
 run prints the figures of its run, which can differ by a few cycles with the
 random phase of the ring clock.
 
 Surviving mutants
 -----------------
 
-The sign-off's mutant run of the whole sign-off record (commit ``7e14ca2``)
-killed 26 of 30 mutants of all kinds and 15 of 20 control mutants. A run of
-the mutant check alone on the working tree with the cases of the overrun and
-the searched pair drew the same mutants. It killed mutant 104 (``slow_walk``)
-and 16 of 20 control mutants, and 25 of 30 of all kinds, because mutant 8,
-which ``workload`` killed before, survived the regenerated ``workload`` case.
+The sign-off's mutant check draws the same 30 mutants of all kinds and 20
+control mutants each run. In the whole sign-off of the release layout
+(``runs/signoff_whole.rst``, third run) it caught 26 of 30 and 16 of 20, with
+two survivors proved equivalent to the RTL. The table lists every mutant that
+survived a whole run since commit ``7e14ca2`` and what became of it.
 
 =============================================  ===============================================
 Survivor                                       What is known
@@ -522,8 +527,10 @@ mutants, control)                              cycle after the first, which stil
                                                compares against the last-write register
                                                and the SRAM but not this one, so they were
                                                left out.
-``wae_bank.v`` line 37, bank 1's               Killed by ``workload`` before its case was
-``beats_result`` node inverted                 regenerated. Survives the new ``workload``.
+``wae_bank.v`` line 37, bank 1's               Killed by ``workload``. The worst page turn
+``beats_result`` node inverted                 alone does not kill it, so the run leads with
+                                               the busiest eight lines of the full-roll
+                                               curl, which did.
 ``wae_lane.v`` line 225, lane 1's ``same_x``   Equivalent to the RTL, proved on ``wae_lane``
 stuck at 0                                     (``make prove-mutants``). Equal crossings
                                                already give ``span_xs`` > ``span_xe``, so

@@ -21,26 +21,31 @@ log. ``build/eco/eco.txt`` holds the figures of each run, and
 and every net rerouted. Extraction, the GDS, the views, the feed points, the
 scan check and sign-off read the ECO's layout.
 
-Current layout
+Release layout
 --------------
 
-On the current layout (119,020 cells) nothing misses, so the stage changed
-nothing and took 10 s with 4 threads:
+On the release layout (109,716 cells, the whole sign-off at commit
+``c32ea5b``) nothing misses on the extracted wires, with the capacitance
+scaled for each corner as sign-off scales it, so the stage changed nothing
+and took 5 s with 4 threads:
 
 ::
 
-    before the ECO at slow: setup worst 0.259 ns, TNS 0.000 ns, hold worst 0.196 ns, TNS 0.000 ns
-    before the ECO at fast: setup worst 2.837 ns, TNS 0.000 ns, hold worst 0.049 ns, TNS 0.000 ns
+    before the ECO at slow: setup worst 1.283 ns, TNS 0.000 ns, hold worst 0.204 ns, TNS 0.000 ns
+    before the ECO at fast: setup worst 3.434 ns, TNS 0.000 ns, hold worst 0.057 ns, TNS 0.000 ns
     before the ECO: 0 slew, 0 capacitance and 0 fanout violations
     eco: nothing misses, so nothing is repaired
     eco: 0 cells changed, 0 nets rerouted
-    eco: setup worst 0.259 ns before and after, hold worst 0.049 ns before and after
+    eco: setup worst 1.283 ns before and after, hold worst 0.057 ns before and after
 
 The handed-on ``.odb`` and ``.def`` are byte for byte those of routing, so
 routing's own checks stand: 0 router violations, 0 ``check_drc`` markers, 0
-antenna violations and 0 wiring faults. A partial sign-off (slack and
-electrical) on the ECO's DEF passed, with setup slack 1.464 ns and hold slack
-0.083 ns, in 443 s.
+antenna violations and 0 wiring faults. On the layout before it (119,020
+cells, commit ``7e14ca2``) the stage changed nothing too.
+
+The first version of the stage copied the routed files with their dates,
+older than its own stamp, so make ran it again at every later call. It now
+dates its outputs when it writes them.
 
 Degraded copy
 -------------
@@ -82,6 +87,6 @@ The degraded copy broke no slew, capacitance or fanout limit, so the stage's
 ``repair_design`` branch has not run, and hold repair left no end for the
 delay cells that the stage puts before such ends. The router never stopped on
 a pin it could not reach, so the stage has no step that widens the reroute
-for that case. The degraded layout was not given to sign-off. Like
-``flow/finish.tcl``, the stage extracts with the platform's nominal rules at
-both corners.
+for that case. The degraded layout was not given to sign-off, and it was
+repaired on the nominal extraction at both corners, before the stage took the
+per-corner capacitance scaling of ``flow/finish.tcl``.

@@ -107,7 +107,11 @@ run reads the same figure:
     figures: bench_line_cycles=2351
 
 The worst page-turn line takes 2,351 of 3,052 cycles, 701 cycles (23%) short
-of the line time. The workload run takes 1.4 s in the sign-off's simulator.
+of the line time. The run now leads with the busiest eight lines of the
+earlier case (curl 180 degrees), held to 3,052 cycles, because one mutant of
+bank 1's result compare survived the worst curl alone. The commit after them
+clears ``LINE_MAX``, and the figure stayed at 2,351 in the simulator and in
+the whole sign-off of commit ``c32ea5b``. The workload run takes 1.4 s in the sign-off's simulator.
 The sign-off's power check, run on the existing layout with this run's
 activity, gave 68.609 mW, against 67.143 mW with the earlier case. The search
 adds about 16 s to the generation of the case.
