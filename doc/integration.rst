@@ -6,13 +6,12 @@ SRAM macros inside, routed on Metal1 to TopMetal1. TopMetal2 is left to the
 chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
-Unless a table names another source, the figures come from the layout built
-at commit ``7e14ca2`` and from its whole sign-off, the second run in
-``runs/signoff_whole.rst`` (``SIGNOFF PASS``). Outline, pins, supplies and scan
-chains are fixed by the floorplan and the frozen netlist. The figures that
-routing moves, such as clock insertion, static drop and metal density, are
-kept in the tables marked "layout figures", which must be refreshed from the
-release layout.
+Unless a table names another source, the figures come from the release
+layout, built at commit ``c32ea5b``, and from its whole sign-off, the third
+run in ``runs/signoff_whole.rst`` (``SIGNOFF PASS``). Outline, pins, supplies
+and scan chains are fixed by the floorplan and the frozen netlist. The
+figures that routing moves, such as clock insertion, static drop and metal
+density, are kept in the tables marked "layout figures".
 
 Views
 -----
@@ -153,7 +152,8 @@ block puts no cell in it or in its 10 um halo, and no wire on Metal1, Metal2
 or Metal3 in it. Metal4 and higher layers of the block pass over it, and the
 chip's TopMetal2 may pass over it too. The contents below were read from
 ``build/final/wae.gds`` of commit ``7e14ca2``. The wires above the keep-out
-follow the routing, so check them again on the release layout.
+follow the routing and were not read again from the release layout; the
+floorplan check held the release layout's Metal1 to Metal3 clear of it.
 
 ================================  ==========================================================
 Item                              Value
@@ -211,16 +211,16 @@ at the workload's power at the typical corner:
 =================  ==========================================================
 Figure             Value
 =================  ==========================================================
-Static drop, VDD   0.055% (0.663 mV) at x 1494.72, y 1058.89 um, limit 3%
-Static drop, VSS   0.084% (1.0 mV) at x 1490.64, y 1070.13 um, limit 3%
-Power              67.1 mW, of which the clock takes 15.7 mW, the SRAMs 6.1 mW
-                   and leakage 0.03 mW
+Static drop, VDD   0.072% (0.858 mV) at x 1492.46, y 1058.76 um, limit 3%
+Static drop, VSS   0.080% (0.961 mV) at x 1490.64, y 1070.13 um, limit 3%
+Power              68.9 mW, of which the clock takes 16.8 mW, the SRAMs 7.8 mW
+                   and leakage 0.02 mW
 =================  ==========================================================
 
 Both worst points lie by the clock root at the die centre.
 
 Drops at the two levels add. The block's share of a 3% rail budget is its
-own 0.084%, measured from the feed points down, so the chip's grid from its
+own 0.080%, measured from the feed points down, so the chip's grid from its
 supply pads to the feed points can take the remaining 2.9%. The check
 ``check-current`` found the DC current density of every supply wire and via
 within the technology LEF's limits in the same run.
@@ -251,13 +251,13 @@ Layout figures, clock arrival from each pin, in ns:
 ===========================================  ===============  ========  ===============
 Figure                                       Slow             Typical   Fast
 ===========================================  ===============  ========  ===============
-``clk``, mean arrival at registers           2.834            1.785     1.197
-``clk``, register arrival range              2.694 to 2.836             1.141 to 1.235
-``clk``, SRAM clock lead on the registers    0.884 to 0.990             0.375 to 0.410
-``clk``, port registers from the mean        0.084            0.049     0.040
-``ring_clk``, mean arrival at registers      0.962            0.608     0.401
-``ring_clk``, arrival range, derated         0.833 to 1.062             0.352 to 0.455
-``ring_clk``, port registers from the mean   0.050            0.031     0.024
+``clk``, mean arrival at registers           2.928            1.848     1.237
+``clk``, register arrival range              2.852 to 3.044             1.148 to 1.242
+``clk``, SRAM clock lead on the registers    0.919 to 1.054             0.360 to 0.422
+``clk``, port registers from the mean        0.102            0.058     0.034
+``ring_clk``, mean arrival at registers      0.977            0.628     0.425
+``ring_clk``, arrival range, derated         0.878 to 1.070             0.367 to 0.446
+``ring_clk``, port registers from the mean   0.058            0.036     0.026
 ===========================================  ===============  ========  ===============
 
 Mean arrivals and port registers come from the sign-off report. The
@@ -265,7 +265,7 @@ register range and SRAM lead of ``clk`` are the flow's own extraction of the
 same layout (``build/final/finish.log``, the mean of early and late
 arrival), and the ``ring_clk`` range is its clock latency report with the 5%
 derates (``build/final/timing.rpt``). Sign-off also gives a clock skew of
-0.172 ns for ``clk`` at slow and a worst clock slew of 84.0 ps at typical
+0.177 ns for ``clk`` at slow and a worst clock slew of 63.7 ps at typical
 (limit 150 ps).
 
 Resets
@@ -390,12 +390,12 @@ Layout figures, from ``make metal-density`` on ``build/final/wae.gds``:
 ===========  =======  ===========  ===========
 Layer        Outline  Window min   Window max
 ===========  =======  ===========  ===========
-Metal1       24.78%   19.66%       28.82%
-Metal2       13.60%   6.10%        20.38%
-Metal3       15.05%   6.35%        22.64%
-Metal4       15.98%   4.77%        24.12%
-Metal5       10.70%   4.83%        14.98%
-TopMetal1    9.51%    5.89%        17.99%
+Metal1       24.44%   19.53%       28.64%
+Metal2       13.68%   6.53%        20.52%
+Metal3       16.13%   7.49%        23.46%
+Metal4       15.89%   4.27%        23.93%
+Metal5       9.29%    3.66%        13.50%
+TopMetal1    7.60%    5.80%        17.15%
 TopMetal2    0%       0%           0%
 ===========  =======  ===========  ===========
 
@@ -405,8 +405,8 @@ and TopMetal2. Every layer of the block is under each minimum, and many
 windows lie wholly inside the outline, so the chip's fill has to cover the
 block too. Fill inside the outline adds capacitance that the block's
 sign-off did not see. Re-time the block with the fill in its extraction, or
-show that the added delay stays within the slack (1.463 ns setup at slow,
-0.083 ns hold at fast).
+show that the added delay stays within the slack (1.359 ns setup at slow,
+0.055 ns hold at fast).
 
 Antennas
 --------
@@ -419,7 +419,8 @@ a diode, a cumulative ratio of 200 on each metal and 20 on each via layer. Every
 (1.41 um2), which protects the net. No input has a diode except ``ring_clk``,
 whose net inside runs on TopMetal1 and carries one.
 
-Layout figures, from ``build/views/wae.lef``:
+Layout figures, from ``build/views/wae.lef`` of the layout of commit
+``7e14ca2``; they were not read again from the release layout:
 
 ===============================================  ==========  ===============  ==========
 Inputs                                           Gate (um2)  Largest ratio    Diode
@@ -458,7 +459,7 @@ Layout figures, from the sign-off report and ``make check-antenna-strict``:
 Check                   Result
 ======================  ===================================================
 DRC                     0 markers from 862 rules
-LVS                     clean, 405,087 instances, 119,504 nets and 161
+LVS                     clean, 396,493 instances, 110,200 nets and 161
                         ports compared
 Antennas, sign-off      0 nets over a rule
 Antennas, strict deck   0 markers in 31 rules

@@ -21,6 +21,10 @@ crossbar_congestion (strip, 0.60)     frozen   extracted       0.145    0.000   
 signoff_whole (first, 0.60)           frozen   sign-off        1.689    0.000    0.082    0         n/a   1,665,757
 crossbar_congestion (0.45, west gap)  frozen   extracted       0.259    0.000    0.049    0         0     1,694,780
 signoff_whole (second, 0.45)          frozen   sign-off        1.463    0.000    0.083    0         0     1,694,780
+timing_correlation (aim after place)  frozen   extracted       1.452    0.000    0.094    0         0     1,694,780
+timing_correlation (rerun, ported)    frozen   sign-off        1.359    0.000    0.055    0         n/a   n/a
+eco (release layout, no change)       frozen   extracted       1.283    0.000    0.057    0         0     1,618,309
+signoff_whole (third, release)        frozen   sign-off        1.359    0.000    0.055    0         0     1,618,309
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
 The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
@@ -30,3 +34,10 @@ it with 31 clock gates (96,481 cells), and the frozen one that of commit
 gives the cell counts for each lane count. Sign-off's own timing of the three
 routed layouts read setup 1.537, 1.376 and 1.743 ns and hold 0.091, 0.119 and
 0.069 ns.
+
+The timing correlation record compares the flow's worst setup path with
+sign-off's arc by arc on the layout of commit ``7e14ca2``; its first row is
+that layout re-extracted with the new timing set-up, its second the whole
+flow rerun with it. The ECO record gives what the post-route stage changed,
+the views read-back record the abstract and the models against the routed
+layout, and the worst page-turn record the search for the workload's curl.

@@ -76,6 +76,91 @@ Report lines, from the run's log:
     PASS check-current
     own checks: 0 failed
 
+Third run, release layout
+-------------------------
+
+The third run ran at commit ``c32ea5b`` on a new build folder, from a clean
+clone, on 10 threads with ``RECORD=1``. Since the second run the flow gained
+the fixed outline, the timing set-up that matches sign-off (the placement
+keeps its aim, the later stages time by the tables with the capacitance
+scaled per corner), the post-route ECO stage and the views' own SDC; the
+bench gained ``reset_sweep``, the worst page-turn workload, the overrun line
+and the searched line pair. Every stage from synthesis to GDS took 6
+minutes, and the ECO found nothing to repair. The sign-off ended in
+``SIGNOFF PASS wae: 30 passed; not applicable: frozen, levels, faults,
+record``, with DRC last at 4,998 s.
+
+=======================================  =====================  =====================
+Figure                                   Second run             Third run
+=======================================  =====================  =====================
+setup, func, slow / typical / fast (ns)  1.463 / 2.929 / 3.537  1.359 / 2.829 / 3.458
+hold, func, fast / typical / slow (ns)   0.083 / 0.176 / 0.294  0.055 / 0.117 / 0.212
+setup, shift, slow (ns)                  13.414                 13.140
+clk latency, skew, port skew (ns)        2.834, 0.172, 0.084    2.928, 0.177, 0.102
+clock slew, worst (ps)                   84.0                   63.7
+static drop, VDD / VSS                   0.055% / 0.084%        0.072% / 0.080%
+power, workload at typical (mW)          67.1                   68.9
+cells after routing                      119,020                109,716
+cell area (um2)                          1,694,780              1,618,309
+wire length (um), vias                   6,748,728, 936,962     6,605,404, 837,651
+DRC markers, LVS                         0 of 862 rules, clean  0 of 862 rules, clean
+bench line_cycles                        1,907                  2,351
+lines, branches covered                  98.9%, 97.0%           99.1%, 97.2%
+mutants, all / control                   86.7% / 75.0%          86.7% / 80.0%
+die area (um2)                           6,344,581              6,344,581 (goal met)
+=======================================  =====================  =====================
+
+Repair at the tree and after routing now reads what sign-off reads, so it
+stops once sign-off's margins are met: 9,300 fewer cells, 0.10 ns less setup
+slack at slow and 28 ps less hold slack at fast, all still positive. The
+workload's figure rose because the workload is now the worst page turn.
+
+Report lines, from the run's log:
+
+::
+
+    PASS  bench        16 of 16 items passed, 34 s
+    PASS  mutants      2 of 2 items passed, 881 s
+    PASS  rtl          7 of 7 items passed, 896 s
+    PASS  ir           2 of 2 items passed, 1108 s
+    PASS  lvs          11 of 11 items passed, 1276 s
+    PASS  drc          3 of 3 items passed, 4998 s
+    SIGNOFF PASS wae: 30 passed; not applicable: frozen, levels, faults, record
+    PASS check-floorplan
+    PASS check-congestion
+    PASS check-scan
+    PASS check-fourstate
+    PASS check-current
+    PASS check-antenna-strict
+    OPEN views-check, listed in signoff/pending
+    PASS views-check-bad
+    own checks: 0 failed
+
+Every stage and check, the stricter antenna deck and the views included,
+took 129 minutes. The views' timing comparison found 218 port slacks beyond
+its 50 ps tolerance and stands open (views read-back record).
+
+The release run, ``signoff run signoff/wae.toml --release``, then ran on the
+same build folder from a clean clone of commit ``518237f``, which adds to
+``c32ea5b`` only the equivalence job, the mutant proofs, the dates of the ECO
+stage's outputs, documents and the figures recorded by the third run. It
+compared them:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1678 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS wae: 31 passed; not applicable: frozen, levels, faults
+
+It took 28 minutes on 10 threads. During the third run's DRC, a make call for
+the stricter antenna check started the ECO stage again, because its outputs
+then kept the routed files' older dates (since fixed). It was stopped at once, the ECO's DEF, which it had deleted, was copied
+back from routing (the two are byte for byte the same), and the ECO's log of
+the third run was lost. Its figures are in the run's make log and in
+``build/eco/eco.txt``.
+
 What the run left out
 ---------------------
 
@@ -87,13 +172,15 @@ The sign-off's notes name what it did not judge:
 * ``black boxes, not checked inside``: the kit's two SRAMs, in DRC and LVS.
 * ``not a full proof: 265 of 35694 compare points rest on 20000 random
   cycles`` in the RTL against the routed netlist (the lanes' ``blocked``
-  registers and 262 more).
+  registers and 262 more); 267 in the third run. ``make equiv-routed``
+  proves the routed netlist equal to the RTL at every output and macro pin.
 * ``frozen``, ``levels``, ``faults`` and ``record`` had nothing to judge:
   the configuration freezes nothing, the block holds no hardened partition,
   it lists no fault of its own, and this run wrote the record rather than
   compared it.
-* Mutants that survive: four of all and five of the control bar, listed in
-  the verification plan.
+* Mutants that survive: four of all and five of the control bar in the
+  second run; in the third, two of all and four of the control bar without a
+  better test, and two proved equivalent. The verification plan lists them.
 
 The stricter antenna check (``make check-antenna-strict``) was added after
 this run started, and ran on the same GDS apart from it, in 35 minutes on
