@@ -62,9 +62,9 @@ build/synth-hier/cells.txt: build/synth-hier/inputs.sha256
 NETLIST ?= build/synth/wae.v
 FLOORPLAN_SCRIPTS := floorplan scan_swap pdn
 PLACE_SCRIPTS := place scan_stitch
-BACKEND_SCRIPTS := corners cts global_route route eco finish route_picture
-FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views
-FLOW_TOOLS := flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py
+BACKEND_SCRIPTS := corners cts global_route route eco fill finish route_picture
+FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views views_sdc write_model
+FLOW_TOOLS := flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) $(FLOW_TOOLS),$(wildcard flow/*))
 FLOW_INPUTS = $(FLOW_SHARED) $(TOP_SDC) /opt/signoff/sdc.tcl $(LAYOUT_AIM)
 FLOW_SETTINGS = $(PNR_VERSION) $(KIT_LIBS)
@@ -227,10 +227,25 @@ build/eco/wae.def: build/eco/inputs.sha256
 	@# A layout handed on unchanged keeps the routed files' dates, which make would take for stale
 	@touch $@ build/eco/wae.odb
 
+# Metal fill of Metal1 to TopMetal1 in the database, outside the keep-out and its halo, which the GDS
+# and sign-off's routing check then carry; build/fill/fill.rpt gives its shapes and area by layer.
+# The extraction reads no fill, so make fill-timing bounds its capacitance.
+.PHONY: fill
+fill: build/fill/wae.def
+
+build/fill/inputs.sha256: build/eco/wae.def FORCE
+	$(call hash_inputs,build/eco/wae.def flow/fill.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(FLOW_INPUTS),$(FLOW_SETTINGS))
+
+build/fill/wae.def: build/fill/inputs.sha256
+	@rm -f $@
+	$(call run_script,fill,build/eco/wae.odb)
+	@test -s $@ || { echo "fill: flow/fill.tcl wrote no $@"; exit 1; }
+	@touch $@ build/fill/wae.odb
+
 # Extracted timing at both corners
-# The routed layout that extraction, the GDS, the views and sign-off read
-ROUTED_DEF := build/eco/wae.def
-ROUTED_DB := build/eco/wae.odb
+# The routed and filled layout that extraction, the GDS, the views and sign-off read
+ROUTED_DEF := build/fill/wae.def
+ROUTED_DB := build/fill/wae.odb
 
 build/final/inputs.sha256: $(ROUTED_DEF) FORCE
 	$(call hash_inputs,$(ROUTED_DEF) flow/finish.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS))
@@ -263,63 +278,183 @@ build/final/wae.gds: build/final/gds.sha256
 	@test -s $@
 
 # Hand-off views in build/views: GDS, abstract LEF, a Liberty model at each corner, the netlist with and
-# without supplies, SPEF and the SDC of both modes. Each corner's model is written in a session of its
-# own, from VIEWS_SDC, which holds no port driver or load.
+# without supplies, SPEF and the SDC of both modes. The models come from the flat timing of the routed
+# netlist: flow/write_model.tcl times every port in one corner and mode a session, and
+# flow/write_model.py joins the modes of a corner into one Liberty file.
 VIEW_CORNERS := slow typ fast
-VIEWS_SDC := constraints/views.sdc
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+MODEL_MODES := func shift
+MODEL_SLEWS := 0.02 0.06 0.15 0.4
+MODEL_LOADS := 0.005 0.02 0.06 0.2
+MODEL_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+MODEL_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+# Cells' and SRAMs' Liberty suffix and the extraction of each corner
+MODEL_CORNER_slow := slow_1p08V_125C slow_1p08V_125C build/final/wae_slow.spef
+MODEL_CORNER_typ := typ_1p20V_25C typ_1p20V_25C build/final/wae.spef
+MODEL_CORNER_fast := fast_1p32V_m40C fast_1p32V_m55C build/final/wae_fast.spef
+MODEL_JOBS = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODEL_MODES),$(corner):$(mode):$(subst $(space),:,$(MODEL_CORNER_$(corner)))))
+space := $(subst ,, )
 .PHONY: views views-check views-check-bad
-views: build/views/wae.lef
+views: build/views/wae.lef build/views/wae_reference.tsv
 
 build/views/inputs.sha256: build/final/timing.rpt build/final/wae.gds FORCE
-	$(call hash_inputs,$(ROUTED_DEF) build/final/wae.spef build/final/wae.gds flow/views.tcl $(VIEWS_SDC) $(MODE_SDCS) $(FLOW_INPUTS),$(FLOW_SETTINGS) $(VIEW_CORNERS))
+	$(call hash_inputs,$(ROUTED_DEF) build/final/wae.spef build/final/wae.gds flow/views.tcl flow/write_model.tcl flow/write_model.py $(MODE_SDCS) $(FLOW_INPUTS),$(FLOW_SETTINGS) $(VIEW_CORNERS) $(MODEL_SLEWS) $(MODEL_LOADS) $(shell sta -version 2>&1))
 
 build/views/wae.lef: build/views/inputs.sha256
-	@rm -f $@ build/views/wae.sdc
-	@for corner in $(VIEW_CORNERS); do \
-		echo "views: running flow/views.tcl at $$corner, log in build/views/views_$$corner.log"; \
-		VIEW_CORNER=$$corner SPEF_IN=build/final/wae.spef DB_IN=$(ROUTED_DB) SDC_FILE=$(VIEWS_SDC) \
-			STAGE_DIR=build/views THREADS=$(THREADS) LAYOUT_AIM=$(LAYOUT_AIM) \
-			$(call PNR,build/views/views_$$corner.log) flow/views.tcl > build/views/views_$$corner.out 2>&1 \
-			|| { tail -20 build/views/views_$$corner.out; exit 1; }; \
-		grep "^layout:" build/views/views_$$corner.out | sed 's/^layout:/  /'; \
+	@rm -rf $@ build/views/wae.sdc build/views/model build/views/wae_*.lib
+	@echo "views: running flow/views.tcl, log in build/views/views.log"
+	@DB_IN=$(ROUTED_DB) STAGE_DIR=build/views THREADS=$(THREADS) \
+		$(call PNR,build/views/views.log) flow/views.tcl > build/views/views.out 2>&1 \
+		|| { tail -20 build/views/views.out; exit 1; }
+	@grep "^layout:" build/views/views.out | sed 's/^layout:/  /'
+	@# Time the ports of each corner and mode, THREADS sessions at once with a thread each
+	@mkdir -p build/views/model; start=$$(date +%s); running=0; failed=0; \
+	for job in $(MODEL_JOBS); do \
+		IFS=: read corner mode cells srams spef <<< "$$job"; \
+		if [ $$running -ge $(THREADS) ]; then wait -n || failed=1; running=$$((running - 1)); fi; \
+		echo "views: timing the ports at $$corner in $$mode, log in build/views/model/$${corner}_$$mode.log"; \
+		VIEW_CORNER=$$corner MODEL_MODE=$$mode MODE_SDC=constraints/$$mode.sdc NETLIST=build/views/wae.v \
+			CELL_LIB=$(MODEL_CELL_LIBS)/sg13g2_stdcell_$$cells.lib SPEF_IN=$$spef \
+			SRAM_LIBS="$(foreach master,$(MODEL_SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(master)_$$srams.lib)" \
+			MODEL_SLEWS="$(MODEL_SLEWS)" MODEL_LOADS="$(MODEL_LOADS)" FIGURES=build/views/model/$${corner}_$$mode.tsv \
+			sta -no_splash -no_init -threads 1 -exit flow/write_model.tcl > build/views/model/$${corner}_$$mode.log 2>&1 \
+			|| { echo "views: flow/write_model.tcl failed at $$corner in $$mode"; tail -5 build/views/model/$${corner}_$$mode.log; exit 1; } & \
+		running=$$((running + 1)); \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || failed=1; running=$$((running - 1)); done; \
+	test $$failed -eq 0; \
+	echo "views: ports timed in $$(( $$(date +%s) - start )) s"
+	@for job in $(foreach corner,$(VIEW_CORNERS),$(corner):$(word 1,$(MODEL_CORNER_$(corner)))); do \
+		IFS=: read corner cells <<< "$$job"; \
+		python3 flow/write_model.py --figures $(foreach mode,$(MODEL_MODES),build/views/model/$${corner}_$(mode).tsv) \
+			--cell-lib $(MODEL_CELL_LIBS)/sg13g2_stdcell_$$cells.lib --library wae_$$cells --ports build/views/wae.v \
+			--out build/views/wae_$$cells.lib | sed 's/^write_model:/  /'; \
 	done
 	@cp build/final/wae.gds build/final/wae.spef build/final/wae_slow.spef build/final/wae_fast.spef build/views/
-	@cp constraints/func.sdc build/views/wae_func.sdc
-	@cp constraints/shift.sdc build/views/wae_shift.sdc
 	@test -s $@
 
 # Read the views back: the abstract against the routed DEF, and each corner's model in a one-instance
-# wrapper with the functional port budgets against sign-off's flat timing of the same layout
-# (VIEWS_SIGNOFF, a whole run or one of --only slack). An output's slack must agree within
-# VIEWS_TOLERANCE_PS, and no input may read better than sign-off by more. The reset ports are exempt,
-# since their bound ignores clock latency, which the model holds inside its arcs.
+# wrapper against flat timing of the routed netlist, both in the static timer with the views' SPEF and
+# the same Liberty, in each mode. Every port's setup and hold slack (recovery and removal at the
+# resets) must agree within VIEWS_TOLERANCE_PS and read no more than VIEWS_BETTER_PS better than
+# flat. Both sides count each budget from the reference register of VIEWS_REFERENCE, or, where
+# that is empty, from the one that the flat session chooses. The reset pins' bound in the mode
+# files ignores clock latency, which a model holds in its arcs, so both sides time the resets
+# against each clock with a zero budget from its reference register instead.
 VIEWS_CHECK := checks/views_check.py
 VIEWS_SIGNOFF ?= build/signoff/wae
 VIEWS_TOLERANCE_PS := 50
+VIEWS_BETTER_PS := 10
+VIEWS_REFERENCE ?= build/views/wae_reference.tsv
 VIEWS_BAD := tests/cases/views_bad
 VIEWS_RUN = python3 $(VIEWS_CHECK) --def $(ROUTED_DEF) --tech-lef $(TECH_LEF) \
-	--cell-lib-dir $(KIT_LIBS)/sg13g2_stdcell/lib --func-sdc $(TOP_SDC) --views-sdc $(VIEWS_SDC) \
-	--signoff $(VIEWS_SIGNOFF) --tolerance-ps $(VIEWS_TOLERANCE_PS) --exempt rst_n ring_rst_n
+	--cell-lib-dir $(MODEL_CELL_LIBS) --sram-lib-dir $(KIT_LIBS)/sg13g2_sram/lib --sram-masters $(MODEL_SRAMS) \
+	$(foreach mode,$(MODEL_MODES),--mode $(mode) constraints/$(mode).sdc) --resets rst_n ring_rst_n \
+	$(if $(VIEWS_REFERENCE),--reference $(VIEWS_REFERENCE)) --signoff $(VIEWS_SIGNOFF) --threads $(THREADS) \
+	--tolerance-ps $(VIEWS_TOLERANCE_PS) --better-ps $(VIEWS_BETTER_PS)
 
-views-check: build/views/wae.lef
+views-check: build/views/wae.lef $(VIEWS_REFERENCE)
 	@echo "views-check: log in build/checks/views/check.log"
 	@mkdir -p build/checks/views
-	@$(VIEWS_RUN) --views build/views --work build/checks/views > build/checks/views/check.log 2>&1 \
-		|| { grep -v "^FAIL slack" build/checks/views/check.log; exit 1; }
-	@grep -v "^FAIL slack" build/checks/views/check.log
+	@start=$$(date +%s); $(VIEWS_RUN) --views build/views --work build/checks/views > build/checks/views/check.log 2>&1 \
+		|| { grep -v "^FAIL slack" build/checks/views/check.log; exit 1; }; \
+	grep -v "^FAIL slack" build/checks/views/check.log; echo "views-check: took $$(( $$(date +%s) - start )) s"
 
-views-check-bad: build/views/wae.lef
+views-check-bad: build/views/wae.lef $(VIEWS_REFERENCE)
 	@rm -rf build/checks/views-bad
 	@python3 $(VIEWS_BAD)/make_bad_views.py build/views build/checks/views-bad/views
-	$(call expect_failures,views-check-bad,$(VIEWS_RUN) --views build/checks/views-bad/views --work build/checks/views-bad --parts abstract,build/checks/views-bad/check.log,$(FAILED_ITEMS),$(VIEWS_BAD)/expected_failures.txt)
+	$(call expect_failures,views-check-bad,$(VIEWS_RUN) --views build/checks/views-bad/views --work build/checks/views-bad --corners slow,build/checks/views-bad/check.log,$(FAILED_ITEMS),$(VIEWS_BAD)/expected_failures.txt)
 
-# Metal density of the GDS by layer, over the outline and over the kit's 800 um density windows
-# It reads the GDS as it stands and builds nothing, so run it after make finish.
+# Plain constraints of each mode at each corner, and the reference register of each clock's port
+# budgets. Each is written in an OpenROAD session of its own on the routed DEF, which picks the
+# reference register as sign-off does.
+SDC_MODES := func shift
+SDC_VIEWS := $(foreach mode,$(SDC_MODES),$(VIEW_CORNERS:%=build/views/wae_$(mode)_%.sdc))
+
+build/views/sdc.sha256: build/final/timing.rpt FORCE
+	$(call hash_inputs,$(ROUTED_DEF) build/final/wae.spef flow/views_sdc.tcl flow/common.tcl $(MODE_SDCS) /opt/signoff/sdc.tcl,$(shell openroad -version 2>&1) $(KIT_LIBS) $(SDC_MODES) $(VIEW_CORNERS))
+
+build/views/wae_reference.tsv: build/views/sdc.sha256
+	@rm -f $@ $(SDC_VIEWS)
+	@printf 'mode\tcorner\tclock\treference_pin\tlate_ns\tearly_ns\n' > $@.partial
+	@for mode in $(SDC_MODES); do for corner in $(VIEW_CORNERS); do \
+		echo "views: running flow/views_sdc.tcl for $$mode at $$corner, log in build/views/sdc_$${mode}_$$corner.log"; \
+		VIEW_CORNER=$$corner SDC_MODE=$$mode SDC_FILE=constraints/$$mode.sdc DEF_IN=$(ROUTED_DEF) \
+			SPEF_IN=build/final/wae.spef REFERENCE_TSV=$@.partial STAGE_DIR=build/views THREADS=$(THREADS) \
+			$(OPENROAD) flow/views_sdc.tcl > build/views/sdc_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 build/views/sdc_$${mode}_$$corner.log; exit 1; }; \
+		grep "^layout:" build/views/sdc_$${mode}_$$corner.log | sed 's/^layout:/  /'; \
+	done; done
+	@mv $@.partial $@
+
+# Read each plain file back in the timer, on the routed netlist with its corner's SPEF and Liberty,
+# against sign-off's flat timing of the same layout (SDC_SIGNOFF, a whole run or one of --only timing).
+# The constraints as read, the reference registers, the worst slack of each check and every endpoint's
+# slack must be sign-off's, the slacks within SDC_TOLERANCE_PS.
+SDC_CHECK := checks/sdc_readback.py
+SDC_BAD := tests/cases/sdc_bad
+SDC_SIGNOFF ?= build/signoff/wae
+SDC_TOLERANCE_PS ?= 10
+SDC_RUN = python3 $(SDC_CHECK) --def $(ROUTED_DEF) --signoff $(SDC_SIGNOFF) --tolerance-ps $(SDC_TOLERANCE_PS) \
+	--cell-lib-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib --sram-lib-dir $(KIT_LIBS)/sg13g2_sram/lib --threads $(THREADS)
+.PHONY: sdc-check sdc-check-bad
+
+sdc-check: build/views/wae_reference.tsv build/views/wae.lef
+	$(SDC_RUN) --views build/views --work build/checks/sdc
+
+sdc-check-bad: build/views/wae_reference.tsv build/views/wae.lef
+	@rm -rf build/checks/sdc-bad
+	@python3 $(SDC_BAD)/make_bad_sdc.py build/views build/checks/sdc-bad/views
+	$(call expect_failures,sdc-check-bad,$(SDC_RUN) --views build/checks/sdc-bad/views --work build/checks/sdc-bad --pairs func/slow shift/fast,build/checks/sdc-bad/check.log,$(FAILED_ITEMS),$(SDC_BAD)/expected_failures.txt)
+
+# Metal density by layer before and after fill, over the outline and over 800 um windows wholly inside
+# it at every DENSITY_STEP_UM from each edge, held to the kit's density rules, and its failure on a bad
+# copy. It reads the filled GDS as it stands, so run it after make finish. The layout before fill is
+# merged from the ECO stage's DEF for this comparison alone.
 DENSITY_GDS ?= build/final/wae.gds
-.PHONY: metal-density
-metal-density:
-	python3 flow/metal_density.py $(DENSITY_GDS)
+DENSITY_BEFORE_GDS := build/fill/wae_unfilled.gds
+DENSITY_STEP_UM ?= 100
+DENSITY_BAD := tests/cases/fill_density_bad
+DENSITY_RUN = python3 flow/metal_density.py --step $(DENSITY_STEP_UM) --threads $(THREADS)
+.PHONY: metal-density metal-density-bad
+metal-density: $(DENSITY_BEFORE_GDS)
+	$(DENSITY_RUN) $(DENSITY_GDS) --before $(DENSITY_BEFORE_GDS)
+
+metal-density-bad:
+	@mkdir -p build/checks/density-bad
+	@python3 $(DENSITY_BAD)/make_bad_gds.py $(DENSITY_GDS) build/checks/density-bad/wae.gds
+	$(call expect_failures,metal-density-bad,$(DENSITY_RUN) build/checks/density-bad/wae.gds,build/checks/density-bad/check.log,$(FAILED_ITEMS),$(DENSITY_BAD)/expected_failures.txt)
+
+# Timing of the filled layout with every fill shape grounded, in both modes at every corner, and its
+# failure with ten times the fill's capacitance. Sign-off's extraction reads no fill, so this check
+# re-extracts the routed DEF with the fill on a ground net and raises the flow's extraction by the
+# difference. The bad run takes the good run's extraction, which it makes first where missing.
+FILL_TIMING_BAD := tests/cases/fill_timing_bad
+FILL_TIMING_RUN = python3 checks/fill_timing.py --def $(ROUTED_DEF) --spef build/final/wae.spef --threads $(THREADS)
+.PHONY: fill-timing fill-timing-bad
+fill-timing: build/final/timing.rpt
+	@echo "fill-timing: log in build/checks/fill-timing/check.log"
+	@mkdir -p build/checks/fill-timing
+	@$(FILL_TIMING_RUN) --work build/checks/fill-timing > build/checks/fill-timing/check.log 2>&1 \
+		|| { cat build/checks/fill-timing/check.log; exit 1; }
+	@cat build/checks/fill-timing/check.log
+
+fill-timing-bad: $(if $(wildcard build/checks/fill-timing/grounded.spef),build/final/timing.rpt,fill-timing)
+	@mkdir -p build/checks/fill-timing-bad
+	@python3 $(FILL_TIMING_BAD)/make_bad_spef.py build/final/wae.spef build/checks/fill-timing/grounded.spef \
+		build/checks/fill-timing-bad/grounded.spef
+	$(call expect_failures,fill-timing-bad,$(FILL_TIMING_RUN) --work build/checks/fill-timing-bad --grounded build/checks/fill-timing-bad/grounded.spef,build/checks/fill-timing-bad/check.log,$(FAILED_ITEMS),$(FILL_TIMING_BAD)/expected_failures.txt)
+
+build/fill/unfilled.sha256: build/eco/wae.def FORCE
+	$(call hash_inputs,build/eco/wae.def flow/merge_gds.py $(KLAYOUT_TECH) $(LAYOUT_LEFS) $(LAYOUT_GDS),$(shell klayout -v 2>&1))
+
+$(DENSITY_BEFORE_GDS): build/fill/unfilled.sha256
+	@echo "metal-density: merging $@, log in build/fill/merge_unfilled.log"
+	@rm -f $@
+	@klayout -b -r flow/merge_gds.py -rd def=build/eco/wae.def -rd gds=$@ -rd lyt=$(KLAYOUT_TECH) \
+		-rd lefs="$(LAYOUT_LEFS)" -rd cells="$(LAYOUT_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		> build/fill/merge_unfilled.log 2>&1 || { tail -20 build/fill/merge_unfilled.log; exit 1; }
+	@test -s $@
 
 # The run record's picture of the routed layout, and the README's overview of cells, macros,
 # keep-out and pins, both at 4 um a pixel
@@ -417,22 +552,27 @@ early: $(EARLY_INPUT)
 	signoff run signoff/wae.toml --early $(EARLY_INPUT) -j $(THREADS) --out build/signoff-early
 
 # Floorplan and scan check on the placed layout, and its failure on a bad copy
+# Once the fill stage has run, the check also holds its fill to the keep-out and the outline, and the bad
+# run adds a bad copy of the filled layout. Before that (as in CI) the fill is not checked.
 FLOORPLAN_CHECK := checks/floorplan_check.py
 BAD_FLOORPLAN := tests/cases/floorplan_bad
+BAD_FILL := tests/cases/fill_bad
+FILLED_DEF := $(wildcard build/fill/wae.def)
 
 check-floorplan: build/place/wae.def
-	$(FLOORPLAN_CHECK) build/place/wae.def --floorplan build/floorplan/wae.def
+	$(FLOORPLAN_CHECK) build/place/wae.def --floorplan build/floorplan/wae.def $(if $(FILLED_DEF),--filled $(FILLED_DEF))
 
 floorplan-check: check-floorplan
 
 check-floorplan-bad: build/place/wae.def
 	@mkdir -p build/floorplan-bad
 	@python3 $(BAD_FLOORPLAN)/make_bad_def.py build/place/wae.def build/floorplan-bad/wae.def
+	$(if $(FILLED_DEF),@python3 $(BAD_FILL)/make_bad_fill.py $(FILLED_DEF) build/floorplan-bad/wae_filled.def)
 	@status=0; $(FLOORPLAN_CHECK) build/floorplan-bad/wae.def --floorplan build/floorplan/wae.def \
-		> build/floorplan-bad/check.log 2>&1 || status=$$?; \
+		$(if $(FILLED_DEF),--filled build/floorplan-bad/wae_filled.def) > build/floorplan-bad/check.log 2>&1 || status=$$?; \
 	cat build/floorplan-bad/check.log; \
 	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' build/floorplan-bad/check.log | sort | xargs); \
-	expected=$$(sort $(BAD_FLOORPLAN)/expected_failures.txt | xargs); \
+	expected=$$(cat $(BAD_FLOORPLAN)/expected_failures.txt $(if $(FILLED_DEF),$(BAD_FILL)/expected_failures.txt) | sort | xargs); \
 	if [ $$status -eq 1 ] && [ "$$failed" = "$$expected" ]; then \
 		echo "check-floorplan-bad: the check failed as it should, on $$failed"; \
 	else \
@@ -535,7 +675,7 @@ signoff-ci:
 # A failing own check whose name stands in signoff/pending is open, not failed.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congestion-bad check-scan check-scan-bad \
 	check-fourstate check-fourstate-bad check-current check-current-bad check-antenna-strict check-antenna-strict-bad \
-	views-check views-check-bad
+	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
 signoff: finish

@@ -30,6 +30,7 @@ RING_CHAIN = 7
 MANUFACTURING_GRID = 0.005
 TOP_LAYER = "TopMetal1"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+FILL_EDGE_SPACE = {"Metal1": 0.42, "Metal2": 0.42, "Metal3": 0.42, "Metal4": 0.42, "Metal5": 0.42, "TopMetal1": 3.0}
 
 results = []
 
@@ -189,18 +190,74 @@ def wire_shapes(body, units):
     return shapes
 
 
+# Fill of the filled DEF: on its layers only, off the keep-out and its halo, and off the outline
+def check_fill(path):
+    progress(f"reading the fill of {path}")
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
+    fills = re.search(r"^FILLS\s+(\d+)\s*;(.*?)^END\s+FILLS", text, re.S | re.M)
+    if not (units and die and blockages and fills):
+        report("fill", False, f"{path} lacks its units, die, blockages or fills")
+        return
+    units = int(units.group(1))
+    die = [int(v) / units for v in die.groups()]
+    keepout = re.search(r"-\s+LAYER\s+Metal1\s.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                        blockages.group(1), re.S)
+    if keepout is None:
+        report("fill", False, f"{path} has no Metal1 blockage for the keep-out")
+        return
+    keepout = [int(v) / units for v in keepout.groups()]
+    halo_box = (keepout[0] - KEEPOUT_HALO, keepout[1] - KEEPOUT_HALO, keepout[2] + KEEPOUT_HALO, keepout[3] + KEEPOUT_HALO)
+
+    # Read each fill shape, refusing any line that is not a plain rectangle
+    shapes = {}
+    problems = []
+    records = [record.strip() for record in fills.group(2).split(";") if record.strip()]
+    shape = re.compile(r"-\s+LAYER\s+(\S+)(?:\s+\+\s+(?:OPC|MASK\s+\d+))*\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)$")
+    for record in records:
+        match = shape.match(record)
+        if match is None:
+            problems.append(f"unread fill {record[:60]}")
+            continue
+        layer = match.group(1)
+        box = [int(v) / units for v in match.group(2, 3, 4, 5)]
+        shapes[layer] = shapes.get(layer, 0) + 1
+        if layer not in FILL_EDGE_SPACE:
+            problems.append(f"fill on {layer} at {box[0]:.2f} {box[1]:.2f}")
+            continue
+        if overlaps(box, halo_box):
+            problems.append(f"{layer} fill at {box[0]:.2f} {box[1]:.2f} in the keep-out or its halo")
+        edge = min(box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3])
+        if edge < FILL_EDGE_SPACE[layer] - 0.5 / units:
+            problems.append(f"{layer} fill at {box[0]:.2f} {box[1]:.2f}, {edge:.3f} um from the outline")
+    if len(records) != int(fills.group(1)):
+        problems.append(f"{len(records)} fill shapes, the section announces {fills.group(1)}")
+    missing = [layer for layer in FILL_EDGE_SPACE if not shapes.get(layer)]
+    if missing:
+        problems.append(f"no fill on {', '.join(missing)}")
+    counts = ", ".join(f"{layer} {shapes.get(layer, 0)}" for layer in LAYER_ORDER if shapes.get(layer))
+    report("fill", not problems,
+           f"{len(records)} fill shapes ({counts}), outside the keep-out and its {KEEPOUT_HALO:.0f} um halo, "
+           f"{FILL_EDGE_SPACE['Metal1']} um from the outline on Metal1 to Metal5 and "
+           f"{FILL_EDGE_SPACE['TopMetal1']} um on TopMetal1"
+           + (f": {len(problems)} faults, " + "; ".join(problems[:5]) if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check of wae")
     parser.add_argument("placed", help="placed DEF (build/place/wae.def)")
     parser.add_argument("--floorplan", default="build/floorplan/wae.def", help="DEF of the floorplan stage")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL")
+    parser.add_argument("--filled", help="DEF of the fill stage (build/fill/wae.def), for the fill item")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
     lefs = [os.path.join(platform, name + ".lef")
             for name in ("sg13g2_tech", "sg13g2_stdcell", TILE_MASTER, BANK_MASTER)]
-    for path in [args.placed, args.floorplan] + lefs:
+    for path in [args.placed, args.floorplan] + lefs + ([args.filled] if args.filled else []):
         if not os.path.isfile(path):
             report("inputs", False, f"{path} is missing")
             print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
@@ -586,6 +643,12 @@ def main():
     report("routing_layers", not problems,
            f"signal layers {settings.get('signal_layers')}, none above {TOP_LAYER}"
            + (": " + "; ".join(problems[:4]) if problems else ""))
+
+    # Fill, once the fill stage has run
+    if args.filled:
+        check_fill(args.filled)
+    else:
+        progress("fill not checked: no filled DEF given, since the fill stage has not run")
 
     passed = sum(results)
     failed = len(results) - passed

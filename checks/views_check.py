@@ -9,14 +9,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-CORNERS = {
-    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
-    "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
-    "fast": ("fast_1p32V_m40C", "fast_1p32V_m40C"),
-}
 HERE = Path(__file__).resolve().parent
-FORBIDDEN_IN_VIEWS_SDC = ("set_driving_cell", "set_load", "set_input_delay", "set_output_delay",
-                          "set_input_transition", "set_case_analysis", "set_max_delay", "set_false_path")
 
 failures = []
 
@@ -33,29 +26,6 @@ def run(command, log, env=None):
     if status != 0:
         print(Path(log).read_text()[-2000:])
         raise SystemExit(f"views-check: {' '.join(command)} exited {status}, log in {log}")
-
-
-def commands(path):
-    return [line.strip() for line in Path(path).read_text().splitlines()
-            if line.strip() and not line.strip().startswith("#")]
-
-
-# Views SDC: a part of the functional SDC, without port drivers, loads or budgets
-def check_views_sdc(views_sdc, func_sdc):
-    func_lines = set(commands(func_sdc))
-    count = 0
-    for line in commands(views_sdc):
-        word = line.split()[0]
-        if word in FORBIDDEN_IN_VIEWS_SDC:
-            fail("sdc/" + word, f"{views_sdc} sets {word}, which belongs in the mode SDCs")
-        elif word not in ("if", "}", "set") and line not in func_lines:
-            fail("sdc/" + word, f"'{line}' of {views_sdc} is not in {func_sdc}")
-        count += 1
-    for line in func_lines:
-        if line.split()[0] in ("create_clock", "set_clock_uncertainty", "set_timing_derate") \
-                and line not in commands(views_sdc):
-            fail("sdc/" + line.split()[0], f"'{line}' of {func_sdc} is missing from {views_sdc}")
-    print(f"views-check: {views_sdc} read, {count} lines")
 
 
 # Routed DEF: units, die, pins and the layers that carry shapes
@@ -291,36 +261,85 @@ def write_wrapper(netlist, top, path):
     return names
 
 
-# Wrapper SDC from the functional SDC: the block's budgets count from its mean clock arrival, which
-# is the arrival at the block's clock pin plus the mean arrival inside the block that the views
-# session recorded
-def write_wrapper_sdc(func_sdc, arrivals, instance, path):
+# Corner: the sign-off folder, the cells' and SRAMs' Liberty suffix, and the views' SPEF
+CORNER_FILES = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C", "slow_1p08V_125C", "wae_slow.spef"),
+    "typ": ("typ_1p20V_25C", "typ_1p20V_25C", "typ_1p20V_25C", "wae.spef"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m40C", "fast_1p32V_m55C", "wae_fast.spef"),
+}
+CHECK_NAMES = {"max": "setup", "min": "hold"}
+
+
+def read_dump(path):
+    dump = {"slack": {}, "reference": {}, "counted": {}, "clock_pin": {}, "reset": {}, "skipped": set()}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] in ("input", "output"):
+            direction, side, port, role, slack = fields
+            dump["slack"][(direction, port, side, role)] = float(slack)
+        elif fields[0] == "reference":
+            dump["reference"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
+        elif fields[0] == "counted":
+            dump["counted"][(fields[1], fields[2], fields[4])] = float(fields[5])
+        elif fields[0] == "clock_pin":
+            dump["clock_pin"][fields[1]] = (float(fields[2]), float(fields[3]))
+        elif fields[0] == "reset":
+            dump["reset"][fields[1]] = fields[2]
+        elif fields[0] == "skipped":
+            dump["skipped"].add(fields[1])
+        else:
+            raise SystemExit(f"views-check: {path}:{number}: unread line '{line}'")
+    return dump
+
+
+# Reference registers: mode, corner, clock, pin, late and early arrival
+REFERENCE_HEADER = "mode\tcorner\tclock\treference_pin\tlate_ns\tearly_ns"
+
+
+def read_reference(path):
+    rows = Path(path).read_text().splitlines()
+    if not rows or rows[0] != REFERENCE_HEADER:
+        raise SystemExit(f"views-check: {path} does not begin with the header '{REFERENCE_HEADER}'")
+    found = {}
+    for number, line in enumerate(rows[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise SystemExit(f"views-check: {path}:{number}: unread line '{line}'")
+        mode, corner, clock, pin, late, early = fields
+        found[(mode, corner, clock)] = (pin, float(late), float(early))
+    return found
+
+
+# Wrapper SDC from a mode file: each budget counts from the reference register's arrival, late
+# for -max and early for -min as the flat timer counted it
+def write_wrapper_sdc(mode_sdc, references, counted, instance, path):
     clocks = {}
     out = []
     left_out = []
-    for number, line in enumerate(Path(func_sdc).read_text().splitlines(), 1):
+    lines = Path(mode_sdc).read_text().splitlines()
+    for number, line in enumerate(lines, 1):
         text = line.strip()
         if text.endswith("\\"):
-            raise SystemExit(f"views-check: {func_sdc}:{number} continues over lines, which this check does not read")
+            raise SystemExit(f"views-check: {mode_sdc}:{number} continues over lines, which this check does not read")
         if text.startswith("source ") and "sdc.tcl" in text:
             continue
         match = re.fullmatch(r"set (\w+) \[at_mean_arrival (\w+)\]", text)
         if match:
             variable, clock = match.groups()
             clocks[variable] = clock
-            out.append(f"set {variable} [list -clock {clock} -reference_pin [get_pins {instance}/{clock}]]")
+            out.append(f"set {variable} [list -clock {clock}]")
             continue
         match = re.fullmatch(r"(set_(input|output)_delay) \{\*\}\$(\w+) -(max|min) (-?[0-9.]+) (.*)", text)
         if match:
-            command, kind, variable, side, value, rest = match.groups()
+            command, direction, variable, side, value, rest = match.groups()
             if variable not in clocks:
-                raise SystemExit(f"views-check: {func_sdc}:{number} uses ${variable}, not set from at_mean_arrival")
-            shift = arrivals[clocks[variable]]
-            value = float(value) + shift if kind == "input" else float(value) - shift
+                raise SystemExit(f"views-check: {mode_sdc}:{number} uses ${variable}, not set from at_mean_arrival")
+            shift = arrival_counted(references, counted, clocks[variable], direction, side)
+            value = float(value) + shift if direction == "input" else float(value) - shift
             out.append(f"{command} {{*}}${variable} -{side} {value:.6f} {rest}")
             continue
         if re.search(r"set_(input|output)_delay", text):
-            raise SystemExit(f"views-check: {func_sdc}:{number} is a port budget that this check does not read")
+            raise SystemExit(f"views-check: {mode_sdc}:{number} is a port budget that this check does not read")
         if "get_cells" in text or "get_pins" in text:
             left_out.append(number)
             continue
@@ -332,192 +351,253 @@ def write_wrapper_sdc(func_sdc, arrivals, instance, path):
     return left_out
 
 
-# Sign-off's flat timing of one mode and corner
-def read_signoff(folder, corner_dir):
-    facts = Path(folder) / "timing" / "func" / corner_dir / "sta.tsv"
-    if not facts.is_file():
-        raise SystemExit(f"views-check: no {facts}; run sign-off's slack check on this layout first")
-    flat = {"input": defaultdict(dict), "output": defaultdict(dict), "budget": {}, "reference": {},
-            "period": {}, "uncertainty": {}}
-    for line in facts.read_text().splitlines():
-        fields = line.split("\t")
-        if fields[0] == "slack":
-            side, role, at_port, slack, end, start = fields[1], fields[2], fields[3], float(fields[4]), fields[5], fields[6]
-            if at_port == "1":
-                flat["output"][end][side] = min(slack, flat["output"][end].get(side, slack))
-            elif "/" not in start and "." not in start:
-                flat["input"][start][side] = min(slack, flat["input"][start].get(side, slack))
-        elif fields[0] == "reference":
-            flat["reference"][fields[1]] = float(fields[3])
-        elif fields[0] == "clock":
-            flat["period"][fields[1]] = float(fields[2])
-        elif fields[0] == "sdc" and fields[1] == "set_clock_uncertainty":
-            flat["uncertainty"][(fields[-1], fields[2].lstrip("-"))] = float(fields[3])
-        elif fields[0] == "sdc" and fields[1] == "set_output_delay":
-            clock = fields[4].split(":")[1]
-            side = fields[5].lstrip("-")
-            port = fields[-1].split(":", 1)[1]
-            flat["budget"][(port, side)] = (clock, float(fields[2]))
-    return flat
-
-
-def flat_clock_to_output(flat, port, side):
-    clock, budget = flat["budget"][(port, side)]
-    slack = flat["output"][port][side]
-    reference = flat["reference"][clock]
-    if side == "max":
-        return flat["period"][clock] - flat["uncertainty"][(clock, "setup")] + reference - budget - slack
-    return slack + reference - budget + flat["uncertainty"][(clock, "hold")]
+def arrival_counted(references, counted, clock, direction, side):
+    _pin, late, early = references[clock]
+    key = (direction, side, clock)
+    if key not in counted:
+        # A clock without such a port has no budget of this kind to shift
+        return late if side == "max" else early
+    used = counted[key]
+    return late if abs(used - late) < abs(used - early) else early
 
 
 def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def check_timing(args, work, corner, names):
-    corner_dir, cell_suffix = CORNERS[corner]
-    views = Path(args.views)
-    arrivals = {}
-    arrival_file = views / f"wae_{cell_suffix}_arrival.tcl"
-    for line in arrival_file.read_text().splitlines():
-        match = re.fullmatch(r"set clock_arrival\((\w+)\) (\S+)", line.strip())
-        if match:
-            arrivals[match.group(1)] = float(match.group(2))
-    if set(arrivals) != {"clk", "ring_clk"}:
-        raise SystemExit(f"views-check: {arrival_file} does not give both clocks' arrival")
-
-    instance = f"u_{args.top}"
-    sdc = work / f"wrapper_{corner}.sdc"
-    left_out = write_wrapper_sdc(args.func_sdc, arrivals, instance, sdc)
-    dump = work / f"timing_{corner}.tsv"
-    run(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit", str(HERE / "views_timing.tcl")],
-        work / f"timing_{corner}.log",
-        {"CELL_LIB": str(Path(args.cell_lib_dir) / f"sg13g2_stdcell_{cell_suffix}.lib"),
-         "MODEL_LIB": str(views / f"wae_{cell_suffix}.lib"), "WRAPPER": str(work / "wrapper.v"),
-         "WRAPPER_TOP": f"{args.top}_wrapper", "WRAPPER_SDC": str(sdc), "INSTANCE": instance,
-         "TIMING_DUMP": str(dump)})
-    model = {"input": defaultdict(dict), "output": defaultdict(dict), "clock": defaultdict(dict)}
-    for line in dump.read_text().splitlines():
-        fields = line.split("\t")
-        if fields[0] == "clock":
-            model["clock"][fields[2]][fields[1]] = float(fields[3])
-        else:
-            model[fields[0]][fields[2]][fields[1]] = (float(fields[3]), float(fields[4]))
-
-    flat = read_signoff(args.signoff, corner_dir)
-    tolerance = args.tolerance_ps / 1000.0
-    rows = []
-    groups = {}
-    for direction in ("input", "output"):
-        for port in sorted(set(model[direction]) | set(flat[direction])):
-            for side in ("max", "min"):
-                mine = model[direction][port].get(side)
-                theirs = flat[direction][port].get(side)
-                check = "setup" if side == "max" else "hold"
-                item = f"slack/{corner}/{port}/{check}"
-                if group_of(port) in args.exempt:
-                    status = "exempt"
-                elif mine is None and theirs is None:
-                    continue
-                elif direction == "input" and theirs is None:
-                    status = "unlisted"
-                elif mine is None or theirs is None:
-                    status = "missing"
-                    fail(item, f"{'the model' if mine is None else 'sign-off'} has no {check} path at this port")
-                elif direction == "input" and mine[0] - theirs <= tolerance:
-                    status = "ok"
-                elif abs(mine[0] - theirs) > tolerance:
-                    status = "differs"
-                    fail(item, f"model {mine[0]:.3f} ns, flat {theirs:.3f} ns, "
-                         f"{1000 * (mine[0] - theirs):+.0f} ps against a tolerance of {args.tolerance_ps:.0f} ps")
-                else:
-                    status = "ok"
-                row = [direction, port, check, mine[0] if mine else None, theirs, status]
-                if direction == "output" and mine and theirs is not None:
-                    row += [mine[1], flat_clock_to_output(flat, port, side)]
-                else:
-                    row += [None, None]
-                rows.append(row)
-                key = (direction, group_of(port), check)
-                if key not in groups or (row[3] is not None and (groups[key][3] is None or row[3] < groups[key][3])):
-                    groups[key] = row
-
-    # Per-port record and the table by interface
-    with open(work / f"compare_{corner}.tsv", "w") as out:
-        out.write("direction\tport\tcheck\tmodel_slack\tflat_slack\tstatus\tmodel_clock_to_output\tflat_clock_to_output\n")
-        for row in rows:
-            out.write("\t".join("" if value is None else (f"{value:.4f}" if isinstance(value, float) else value)
-                                for value in row) + "\n")
-    print(f"views-check: {corner}: wrapper SDC {sdc} (func.sdc lines {left_out} name inner cells and are left out)")
-    for clock in sorted(arrivals):
-        at_pin = model["clock"][clock]
-        mean = (at_pin["max"] + at_pin["min"]) / 2 + arrivals[clock]
-        print(f"views-check: {corner}: {clock} mean arrival {mean:.3f} ns in the wrapper "
-              f"({(at_pin['max'] + at_pin['min']) / 2:.3f} to the pin, {arrivals[clock]:.3f} inside), "
-              f"sign-off reference {flat['reference'].get(clock, float('nan')):.3f} ns")
-    print(f"views-check: {corner}: worst of each interface, ns (model, flat, difference in ps)")
-    for (direction, group, check), row in sorted(groups.items()):
-        mine, theirs = row[3], row[4]
-        difference = "" if mine is None or theirs is None else f"{1000 * (mine - theirs):+.0f}"
-        text = f"  {direction:6s} {group:15s} {check:5s} {fmt(mine):>8s} {fmt(theirs):>8s} {difference:>6s}"
-        if row[6] is not None:
-            text += f"  clock-to-output {row[6]:.3f} {row[7]:.3f} {1000 * (row[6] - row[7]):+.0f}"
-        print(text + ("  (exempt)" if row[5] == "exempt" else ""))
-    compared = [row for row in rows if row[5] in ("ok", "differs")]
-    if compared:
-        spread = max(abs(row[3] - row[4]) for row in compared)
-        print(f"views-check: {corner}: {len(compared)} port slacks compared, largest difference {1000 * spread:.0f} ps, "
-              f"{sum(row[5] == 'differs' for row in rows)} beyond {args.tolerance_ps:.0f} ps; "
-              f"{sum(row[5] == 'unlisted' for row in rows)} input slacks that sign-off lists at no endpoint, "
-              f"{sum(row[5] == 'exempt' for row in rows)} exempt")
-    else:
-        fail(f"slack/{corner}", "no port slack could be compared")
-
-
 def fmt(value):
     return "-" if value is None else f"{value:.3f}"
 
 
-def same_layout(signoff, routed_def):
-    report = Path(signoff) / "report.json"
-    if not report.is_file():
-        raise SystemExit(f"views-check: no {report}")
-    inputs = json.loads(report.read_text()).get("inputs", {})
-    digest = hashlib.sha256(Path(routed_def).read_bytes()).hexdigest()
-    if inputs.get(routed_def) != digest:
-        fail("signoff/layout", f"{report} is not of {routed_def} as it is now (sha256 {digest[:12]})")
-        return False
-    return True
+# Flat SDC: the mode file itself, or, where the views name the reference registers, the mode
+# file with each budget counted from those
+def write_flat_sdc(mode_sdc, pins, path):
+    out = []
+    for line in Path(mode_sdc).read_text().splitlines():
+        match = re.fullmatch(r"set (\w+) \[at_mean_arrival (\w+)\]", line.strip())
+        if match:
+            variable, clock = match.groups()
+            if clock not in pins:
+                raise SystemExit(f"views-check: the reference file names no register for {clock}")
+            line = f"set {variable} [list -clock {clock} -reference_pin [get_pins {{{pins[clock]}}}]]"
+        out.append(line)
+    Path(path).write_text("\n".join(out) + "\n")
+
+
+def flat_session(args, work, corner, mode, mode_sdc, given):
+    _corner_dir, cell_suffix, sram_suffix, spef = CORNER_FILES[corner]
+    views = Path(args.views)
+    dump = work / f"flat_{mode}_{corner}.tsv"
+    pins = {clock: pin for (row_mode, row_corner, clock), (pin, _late, _early) in given.items()
+            if (row_mode, row_corner) == (mode, corner)}
+    if args.reference:
+        flat_sdc = work / f"flat_{mode}_{corner}.sdc"
+        write_flat_sdc(mode_sdc, pins, flat_sdc)
+        mode_sdc = str(flat_sdc)
+    run(["sta", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", str(HERE / "views_flat.tcl")],
+        work / f"flat_{mode}_{corner}.log",
+        {"CELL_LIB": str(Path(args.cell_lib_dir) / f"sg13g2_stdcell_{cell_suffix}.lib"),
+         "SRAM_LIBS": " ".join(str(Path(args.sram_lib_dir) / f"{master}_{sram_suffix}.lib") for master in args.sram_masters),
+         "NETLIST": str(views / "wae.v"), "TOP": args.top, "SPEF_IN": str(views / spef),
+         "MODE_SDC": mode_sdc, "RESET_PORTS": " ".join(args.resets),
+         "REFERENCE_PINS": " ".join(f"{clock} {{{pin}}}" for clock, pin in sorted(pins.items())),
+         "TIMING_DUMP": str(dump)})
+    return read_dump(dump)
+
+
+def wrapper_session(args, work, corner, mode, mode_sdc, references, counted):
+    _corner_dir, cell_suffix, _sram_suffix, _spef = CORNER_FILES[corner]
+    instance = f"u_{args.top}"
+    sdc = work / f"wrapper_{mode}_{corner}.sdc"
+    left_out = write_wrapper_sdc(mode_sdc, references, counted, instance, sdc)
+    dump = work / f"wrapper_{mode}_{corner}.tsv"
+    run(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit", str(HERE / "views_timing.tcl")],
+        work / f"wrapper_{mode}_{corner}.log",
+        {"CELL_LIB": str(Path(args.cell_lib_dir) / f"sg13g2_stdcell_{cell_suffix}.lib"),
+         "MODEL_LIB": str(Path(args.views) / f"wae_{cell_suffix}.lib"), "WRAPPER": str(work / "wrapper.v"),
+         "WRAPPER_TOP": f"{args.top}_wrapper", "WRAPPER_SDC": str(sdc), "INSTANCE": instance,
+         "RESET_PORTS": " ".join(args.resets),
+         "REFERENCE_ARRIVALS": " ".join(f"{clock} {late:.6f} {early:.6f}" for clock, (_pin, late, early) in sorted(references.items())),
+         "TIMING_DUMP": str(dump)})
+    return read_dump(dump), left_out, sdc
+
+
+def compare(args, work, corner, mode, flat, model):
+    tolerance = args.tolerance_ps / 1000.0
+    better = args.better_ps / 1000.0
+    rows = []
+    keys = sorted(set(flat["slack"]) | set(model["slack"]))
+    for key in keys:
+        direction, port, side, role = key
+        theirs = flat["slack"].get(key)
+        mine = model["slack"].get(key)
+        item = f"slack/{mode}/{corner}/{port}/{role}"
+        if group_of(port) in args.exempt or port in args.exempt:
+            status = "exempt"
+        elif mine is None or theirs is None:
+            status = "missing"
+            fail(item, f"{'the model' if mine is None else 'flat timing'} has no {role} path at this port")
+        elif mine - theirs > better:
+            status = "better"
+            fail(item, f"model {mine:.3f} ns, flat {theirs:.3f} ns, {1000 * (mine - theirs):+.0f} ps better than flat "
+                 f"(at most {args.better_ps:.0f} ps)")
+        elif abs(mine - theirs) > tolerance:
+            status = "differs"
+            fail(item, f"model {mine:.3f} ns, flat {theirs:.3f} ns, "
+                 f"{1000 * (mine - theirs):+.0f} ps against a tolerance of {args.tolerance_ps:.0f} ps")
+        else:
+            status = "ok"
+        rows.append((direction, port, side, role, mine, theirs, status))
+
+    with open(work / f"compare_{mode}_{corner}.tsv", "w") as out:
+        out.write("direction\tport\tcheck\trole\tmodel_slack\tflat_slack\tdifference_ps\tstatus\n")
+        for direction, port, side, role, mine, theirs, status in rows:
+            difference = "" if mine is None or theirs is None else f"{1000 * (mine - theirs):.1f}"
+            out.write(f"{direction}\t{port}\t{CHECK_NAMES[side]}\t{role}\t{fmt(mine)}\t{fmt(theirs)}\t{difference}\t{status}\n")
+
+    # Worst of each interface, and the spread
+    groups = {}
+    for row in rows:
+        key = (row[0], group_of(row[1]), row[3])
+        if row[5] is not None and (key not in groups or groups[key][5] is None or row[5] < groups[key][5]):
+            groups[key] = row
+    print(f"views-check: {mode} at {corner}: worst of each interface, ns (model, flat, difference in ps)")
+    for (direction, group, role), row in sorted(groups.items()):
+        mine, theirs = row[4], row[5]
+        difference = "" if mine is None or theirs is None else f"{1000 * (mine - theirs):+.0f}"
+        print(f"  {direction:6s} {group:15s} {role:8s} {fmt(mine):>8s} {fmt(theirs):>8s} {difference:>6s}"
+              + ("  (exempt)" if row[6] == "exempt" else ""))
+    compared = [row for row in rows if row[6] in ("ok", "differs", "better")]
+    if not compared:
+        fail(f"slack/{mode}/{corner}", "no port slack could be compared")
+        return
+    spread = max(compared, key=lambda row: abs(row[4] - row[5]))
+    optimistic = max(compared, key=lambda row: row[4] - row[5])
+    print(f"views-check: {mode} at {corner}: {len(compared)} port slacks compared, largest difference "
+          f"{1000 * (spread[4] - spread[5]):+.1f} ps ({spread[1]} {spread[3]}), most optimistic "
+          f"{1000 * (optimistic[4] - optimistic[5]):+.1f} ps ({optimistic[1]} {optimistic[3]}); "
+          f"{sum(row[6] == 'differs' for row in rows)} beyond {args.tolerance_ps:.0f} ps, "
+          f"{sum(row[6] == 'better' for row in rows)} better by over {args.better_ps:.0f} ps, "
+          f"{sum(row[6] == 'missing' for row in rows)} missing, {sum(row[6] == 'exempt' for row in rows)} exempt")
+
+
+# Sign-off's flat timing of the functional mode, for a second table only
+def signoff_table(args, corner, flat):
+    corner_dir = CORNER_FILES[corner][0]
+    facts = Path(args.signoff) / "timing" / "func" / corner_dir / "sta.tsv"
+    if not facts.is_file():
+        print(f"views-check: func at {corner}: no {facts}, so no table against sign-off")
+        return
+    report = Path(args.signoff) / "report.json"
+    inputs = json.loads(report.read_text()).get("inputs", {}) if report.is_file() else {}
+    if inputs.get(args.routed_def) != hashlib.sha256(Path(args.routed_def).read_bytes()).hexdigest():
+        print(f"views-check: func at {corner}: {report} is not of {args.routed_def} as it is now, so no table against sign-off")
+        return
+    theirs = {}
+    for line in facts.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and len(fields) > 6:
+            side, at_port, slack, end, start = fields[1], fields[3], float(fields[4]), fields[5], fields[6]
+            if at_port == "1":
+                key = ("output", end, side)
+            elif "/" not in start and "." not in start:
+                key = ("input", start, side)
+            else:
+                continue
+            theirs[key] = min(slack, theirs.get(key, slack))
+    ours = {}
+    for (direction, port, side, _role), slack in flat["slack"].items():
+        ours[(direction, port, side)] = min(slack, ours.get((direction, port, side), slack))
+    groups = {}
+    for key, slack in theirs.items():
+        if key in ours:
+            group = (key[0], group_of(key[1]), key[2])
+            if group not in groups or slack < groups[group][0]:
+                groups[group] = (slack, ours[key])
+    print(f"views-check: func at {corner}: flat timing here against sign-off's worst paths ({facts}), ns")
+    for (direction, group, side), (slack, mine) in sorted(groups.items()):
+        print(f"  {direction:6s} {group:15s} {CHECK_NAMES[side]:5s} {mine:8.3f} {slack:8.3f} {1000 * (mine - slack):+6.0f}")
+
+
+def check_timing(args, work, corner, references_out):
+    given = read_reference(args.reference) if args.reference else {}
+    for mode, mode_sdc in args.modes.items():
+        flat = flat_session(args, work, corner, mode, mode_sdc, given)
+        for clock, (pin, late, early) in sorted(flat["reference"].items()):
+            references_out.append((mode, corner, clock, pin, late, early))
+        for (direction, side, clock), used in sorted(flat["counted"].items()):
+            _pin, late, early = flat["reference"][clock]
+            which = "late" if abs(used - late) < 0.0005 else "early" if abs(used - early) < 0.0005 else None
+            print(f"views-check: {mode} at {corner}: an {direction}'s -{side} budget counts from {used:.4f} ns, "
+                  f"the reference register's {which or 'neither late nor early'} arrival of {clock} "
+                  f"({late:.4f} late, {early:.4f} early)")
+            if which is None:
+                fail(f"reference/{mode}/{corner}/{clock}", f"the {direction} -{side} budget counts from neither arrival")
+        write_reference(work / "reference.tsv", references_out)
+        if not args.reference:
+            given = read_reference(work / "reference.tsv")
+        references = {}
+        for clock in flat["reference"]:
+            if (mode, corner, clock) not in given:
+                raise SystemExit(f"views-check: {args.reference} has no reference of {clock} for {mode} at {corner}")
+            references[clock] = given[(mode, corner, clock)]
+            pin, late, early = references[clock]
+            flat_pin, flat_late, flat_early = flat["reference"][clock]
+            print(f"views-check: {mode} at {corner}: {clock} budgets count from {pin}, {late:.4f} ns late and "
+                  f"{early:.4f} early in the reference file, {flat_late:.4f} and {flat_early:.4f} in flat timing")
+            if pin != flat_pin:
+                fail(f"reference/{mode}/{corner}/{clock}", f"flat timing counts from {flat_pin}, the reference file names {pin}")
+        model, left_out, sdc = wrapper_session(args, work, corner, mode, mode_sdc, references, flat["counted"])
+        print(f"views-check: {mode} at {corner}: wrapper SDC {sdc} ({Path(mode_sdc).name} lines {left_out} name inner "
+              f"cells and are left out)")
+        for clock, (late, early) in sorted(model["clock_pin"].items()):
+            print(f"views-check: {mode} at {corner}: {clock} reaches the model's pin at {late:.4f} ns late, "
+                  f"{early:.4f} early; reference {references[clock][0]} {references[clock][1]:.4f}/{references[clock][2]:.4f}")
+        compare(args, work, corner, mode, flat, model)
+        if mode == "func" and args.signoff:
+            signoff_table(args, corner, flat)
+
+
+def write_reference(path, rows):
+    lines = [REFERENCE_HEADER] + ["\t".join([mode, corner, clock, pin, f"{late:.6f}", f"{early:.6f}"])
+                                  for mode, corner, clock, pin, late, early in rows]
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the hand-off views with the routed block and sign-off's timing")
+    parser = argparse.ArgumentParser(description="Compare the hand-off views with the routed block and its flat timing")
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="routed_def", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lib-dir", required=True)
-    parser.add_argument("--func-sdc", required=True)
-    parser.add_argument("--views-sdc", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--sram-lib-dir", required=True)
+    parser.add_argument("--sram-masters", nargs="+", required=True)
+    parser.add_argument("--mode", dest="mode_list", nargs=2, action="append", metavar=("NAME", "SDC"), required=True)
+    parser.add_argument("--resets", nargs="*", default=[], help="reset ports, timed against every clock from its reference register")
+    parser.add_argument("--reference", help="reference registers to count the wrapper's budgets from; "
+                        "by default those that the flat sessions find")
+    parser.add_argument("--signoff", help="a sign-off folder, for a second table of the functional mode")
     parser.add_argument("--work", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--better-ps", type=float, required=True)
     parser.add_argument("--exempt", nargs="*", default=[])
-    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--corners", nargs="+", default=list(CORNER_FILES))
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--top", default="wae")
-    parser.add_argument("--parts", nargs="+", choices=("sdc", "abstract", "timing"), default=["sdc", "abstract", "timing"])
+    parser.add_argument("--parts", nargs="+", choices=("abstract", "timing"), default=["abstract", "timing"])
     args = parser.parse_args()
+    args.modes = dict(args.mode_list)
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    if "sdc" in args.parts:
-        check_views_sdc(args.views_sdc, args.func_sdc)
     if "abstract" in args.parts:
         check_abstract(args, work)
-    if "timing" in args.parts and same_layout(args.signoff, args.routed_def):
+    if "timing" in args.parts:
         names = write_wrapper(Path(args.views) / "wae.v", args.top, work / "wrapper.v")
         print(f"views-check: wrapper {work / 'wrapper.v'} with {len(names)} ports")
+        references = []
         for corner in args.corners:
-            check_timing(args, work, corner, names)
+            check_timing(args, work, corner, references)
     if failures:
         print(f"views-check: {len(failures)} failures")
         return 1

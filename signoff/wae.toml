@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/wae.v"
-def = "build/eco/wae.def"
+def = "build/fill/wae.def"
 gds = "build/final/wae.gds"
 
 # The feed points follow the outline, fixed at RTL freeze
