@@ -125,3 +125,45 @@ writing the reference model showed a fifth (S5).
      - A lane sets up one span in 16 cycles. A line that crosses many small triangles is limited by setup: a 32-column zigzag crossing 930 triangles needs at least 4,960 cycles at three lanes.
      - Open. Three lanes set up at most 572 spans a line by the specification, about 506 as measured. The worst page turn crosses 124 triangles a line. The limit is stated in the specification, and a line beyond it overruns with the overrun reported.
      - Bench run ``synthetic`` (its last line crosses 930 triangles in 4,800 fragments). The line takes 5,610 cycles (``LINE_MAX``), the next strobe is held and sets ``STATUS.overrun``, and no word of that line or the next is lost, added or reordered. At 18.1 cycles a span, three lanes set up about 506 spans a line, not 572.
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (timing models, stand-alone constraints and metal
+fill) was read once more against the release 1.0 layout and its records before
+work began. Each finding is covered by a run of the whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - The wrapper around a timing model counts every port budget from the mean clock arrival that the views recorded. Flat timing counts ``-max`` budgets from the late arrival and ``-min`` budgets from the early arrival at one reference register, with no reconvergence credit. An exact model then reads about 146 ps (slow), 92 ps (typical) and 62 ps (fast) better than flat timing on every port, and only a pessimistic model meets a 10 ps bound.
+     - The wrapper counts from the late and early arrival of the same reference register at each corner. Both arrivals are recorded with the views and given in the integration notes.
+     - ``make views-check``, both modes at slow, typical and fast, on the same timer as flat timing.
+   * - V2
+     - high
+     - A single resolved SDC for each mode, read at a corner other than its own, is off by about 1.7 ns at fast, since the budgets then start near 3 ns instead of 1.30 ns. The timer also picks a different reference register at each corner.
+     - Plain SDC for each mode with ``-reference_pin`` naming the register that the timer chose, one file for each mode and corner where the choice differs. The read-back is an own check of the whole run, with a doctored twin.
+     - ``make sdc-check`` and ``make sdc-check-bad`` in ``make signoff``.
+   * - V3
+     - high
+     - The router's stock fill rules place fill up to the outline. The chip's wires run at minimum spacing beside the obstructed block, and the kit asks for 0.42 um between Metal(n) fill and metal and 3 um on TopMetal1, so chip DRC fails along the edges of a macro that the chip cannot edit. Fill over the keep-out on Metal4 to TopMetal1 also leaves no room for the monitor's via stacks.
+     - Fill stays at least 0.42 um (Metal1 to Metal5) and 3 um (TopMetal1) inside the outline, and out of the keep-out and its halo on every layer.
+     - ``make check-floorplan`` (fill item, with its twin) and the whole run's DRC on the filled GDS.
+   * - V4
+     - medium
+     - The kit's window rules cover Metal1 to Metal5 only. TopMetal1 has a 25% global minimum and Metal1 to Metal5 a 35% one, so a plan that checks windows alone passes a block at 7.6% on TopMetal1. Windows laid from the block's corner at a 400 um step miss the offsets that a chip lays.
+     - Over its outline the block meets the global minimums and the window rules as far as fill can reach, with any shortfall stated in um2. Windows are stepped by 100 um or less.
+     - ``make metal-density`` and ``make metal-density-bad`` in ``make signoff``, and one sign-off run of the kit's density rules (``runs/fill_density.rst``).
+   * - V5
+     - medium
+     - Fill adds capacitance net by net. A bound applied to today's worst paths misses a scan hop whose capture clock leaf lies in a sparse area that receives dense fill, and hold at fast has only 55 ps. Fill on the clock tree also moves the budgets' reference, so views written before fill are stale.
+     - Where extraction does not see fill, every net's wire capacitance is raised by its layers' bound, clock nets included, and every path of both modes is timed at every corner. The views are built from the filled layout.
+     - ``make fill-timing`` and ``make fill-timing-bad`` in ``make signoff``: both modes at every corner with every fill shape grounded (``runs/fill_density.rst``).

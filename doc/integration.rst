@@ -18,10 +18,9 @@ Views
 
 ``make views`` builds the hand-off views in ``build/views`` from the routed
 layout and its extraction, and runs the stages before them where their inputs
-changed. Each Liberty model is written in a session that loads its own corner
-alone, from ``constraints/views.sdc``, which holds the clocks, their
-uncertainty and the 5% derates but no port driver or load. ``make
-views-check`` reads the views back (``runs/views_readback.rst``).
+changed. The Liberty models are written from flat timing of the routed
+netlist, as the section Timing models describes. ``make views-check`` reads
+the views back (``runs/views_readback.rst``).
 
 ===============================  ==========================================================
 File                             Contents
@@ -31,31 +30,25 @@ File                             Contents
                                  TopMetal1 supply straps as pins, Metal4 to TopMetal1
                                  blocked over the whole outline, Metal1 to Metal3 blocked
                                  over all of it but the keep-out
-``wae_slow_1p08V_125C.lib``      timing model at slow, 1.08 V, 125 C
-``wae_typ_1p20V_25C.lib``        timing model at typical, 1.2 V, 25 C
-``wae_fast_1p32V_m40C.lib``      timing model at fast, 1.32 V, -40 C (the SRAMs' fast
-                                 model is the kit's -55 C one)
-``wae_*_arrival.tcl``            mean clock arrival at the registers for each corner and
-                                 clock, which the port budgets count from
+``wae_slow_1p08V_125C.lib``      timing model at slow, 1.08 V, 125 C, both modes
+``wae_typ_1p20V_25C.lib``        timing model at typical, 1.2 V, 25 C, both modes
+``wae_fast_1p32V_m40C.lib``      timing model at fast, 1.32 V, -40 C, both modes (the
+                                 SRAMs' fast model is the kit's -55 C one)
 ``wae.v``, ``wae_pg.v``          routed netlist, without and with supply connections
 ``wae.spef``                     parasitics from the flow's extraction at nominal RC
 ``wae_slow.spef``,               the same with capacitance scaled by 1.12 and 0.88, as the
 ``wae_fast.spef``                slow and fast timing use it
-``wae_func.sdc``,                the block's constraints in each mode, copies of
-``wae_shift.sdc``                ``constraints/func.sdc`` and ``constraints/shift.sdc``
+``wae_MODE_CORNER.sdc``          the block's constraints in each mode (``func``, ``shift``)
+                                 at each corner (``slow``, ``typ``, ``fast``), in plain
+                                 SDC (see Constraints)
+``wae_reference.tsv``            the register that each mode, corner and clock counts its
+                                 port budgets from, with its late and early clock arrival
 ===============================  ==========================================================
 
-The mode files source sign-off's SDC helpers (``/opt/signoff/sdc.tcl``) for
-the mean clock arrival, so a chip flow that reads them needs those helpers
-too. The platform's extraction rules hold one process corner, so the slow and
-fast parasitics are scaled copies, not separate extractions.
-
-The models already carry the block's 5% derates. Set the cell derate of the
-``wae`` instance to 1.0 in the chip's timing, or its arcs are derated twice.
-The models read the vertex inputs' setup 2.0 to 2.9 ns worse than flat timing
-of the block, and the strobe inputs up to 0.1 ns better. Until the cause is
-found, time the vertex stream and the strobes at the chip with the block's
-netlist and SPEF rather than with the models (``runs/views_readback.rst``).
+The SPEF is OpenROAD's extraction of the routed DEF, with the platform's rules
+and the technology LEF's via resistance, which is the file that sign-off
+extracts and times. The platform's extraction rules hold one process corner,
+so the slow and fast parasitics are scaled copies, not separate extractions.
 
 Place the block unrotated or mirrored (N, FN, S, FS). A turn by 90 degrees
 would turn the SRAMs' poly out of the kit's direction and put the TopMetal1
@@ -242,8 +235,9 @@ pins. The SRAM branches reach their pins ahead of the registers, which helps
 the SRAM read and the hold at the SRAM inputs. The ``ring_clk`` tree serves
 only the ring node, which sits in the south-west by its pins.
 
-The port budgets count from the mean clock arrival at the block's registers,
-so your clock tree sees the block as a sink with the insertion delay below.
+The port budgets count from the register nearest the mean clock arrival at
+the block's registers, so your clock tree sees the block as a sink with about
+the insertion delay below.
 The Liberty models carry it in their arcs.
 
 Layout figures, clock arrival from each pin, in ns:
@@ -301,7 +295,8 @@ Port budgets
 The budgets are the external delays of ``constraints/func.sdc``. An input
 budget is the time your logic may use after the clock edge, and an output
 budget the time your logic needs before the next edge. Both count from the
-mean clock arrival at the block's registers. Every input is timed as driven by
+clock arrival at one register of the block, the one nearest the mean arrival
+of its clock (see Constraints). Every input is timed as driven by
 ``sg13g2_buf_4`` and every output with a 20 fF load. The minimum delay is 0 on
 every port, so the block holds an input that changes at the clock edge, and
 its outputs change no earlier than the edge.
@@ -323,6 +318,112 @@ Scan chain 7       ``scan_in[7]``, ``scan_out[7]``                ``ring_clk``  
 In shift mode both clocks run at 40 ns and every port has 20 ns in and out
 (``constraints/shift.sdc``). ``scan_en`` and ``test_mode`` are held constant
 in each mode, so neither is timed.
+
+Constraints
+-----------
+
+Take the block's constraints from ``build/views/wae_MODE_CORNER.sdc``, one
+file for each mode (``func``, ``shift``) and corner (``slow``, ``typ``,
+``fast``). Each is ``constraints/func.sdc`` or ``constraints/shift.sdc`` as the
+timer read it on the routed layout at that corner, written out again by
+``flow/views_sdc.tcl`` in ``make views``. It holds the clocks, their
+uncertainty, the 5% derates, the case analysis, the port drivers and loads,
+the port budgets, and the bounds on the crossings and resets with their
+reasons. It sources no file and uses no variable, so your timer reads it
+alone. Times are in ns and loads in pF.
+
+The mode files count each budget from the mean clock arrival at the block's
+registers, which sign-off's SDC script turns into the register nearest that
+mean once the tree is built. The plain files name that register's clock pin
+with ``-reference_pin``. A ``-max`` budget counts from the late arrival of the
+clock edge at that register and a ``-min`` budget from the early one. On the
+vertex stream, for example, an input may change until 3.9 ns after the late
+arrival, and not before the early arrival.
+The register is picked afresh at each corner, and is the same in both modes.
+The head of each file names it, and ``build/views/wae_reference.tsv`` lists
+them all.
+
+Layout figures, with the arrivals from the block's ``clk`` and ``ring_clk``
+pins and the 5% derates, in ns:
+
+======  ============  =================================================  =====  =====
+Corner  Clock         Reference register (clock pin), both modes         Late   Early
+======  ============  =================================================  =====  =====
+slow    ``clk``       ``u_walk.run_any[2]$_DFFE_PP_/CLK``                3.074  2.781
+slow    ``ring_clk``  ``u_ring.stage[26].value[0]$_DFF_P_/CLK``          1.025  0.928
+typ     ``clk``       ``u_xform.acc[31]$_DFF_P_/CLK``                    1.940  1.756
+typ     ``ring_clk``  ``u_ring.stage[19].value[7]$_DFF_P_/CLK``          0.660  0.597
+fast    ``clk``       ``g_lane[1].u_lane.vertex_x[0][1]$_DFFE_PP_/CLK``  1.299  1.175
+fast    ``ring_clk``  ``u_ring.stage[13].value[1]$_DFF_P_/CLK``          0.446  0.404
+======  ============  =================================================  =====  =====
+
+The figures are those of the release layout rebuilt at commit ``abc072a``,
+and its filled layout gives the same. The mean of late and early equals the
+arrival that sign-off's timing checks of the same layout give at each corner. Another layout picks other registers.
+
+To time the block flat, read its netlist (``wae.v``), the SPEF of the corner
+(``wae_slow.spef``, ``wae.spef`` or ``wae_fast.spef``) and the cell and SRAM
+Liberty of that corner, then the file of the mode and corner. The reference
+pin lies inside the block, so a timer that sees only the Liberty model cannot
+find it. Count the budgets there as the section Timing models describes, since
+the arrivals in the table include the driver at the block's clock port.
+
+``make sdc-check`` reads each file back in the timer with the block's netlist,
+SPEF and Liberty, and compares the constraints as read, the reference
+registers, the worst slack of each check and the slack of every endpoint with
+sign-off's timing of the same layout (``runs/sdc_readback.rst``).
+
+Timing models
+-------------
+
+Each Liberty model holds one cell, ``wae``, whose arcs are the block's flat
+timing at its ports, so the chip can time the block without its netlist.
+``flow/write_model.tcl`` reads the routed netlist, the corner's SPEF and the
+cell and SRAM Liberty of the corner in the static timer, one corner and mode
+a session. It reads the mode file without its port budgets, loads and data
+port drivers, gives every port a zero budget on one clock at a time, and
+takes the worst path from or to each port at four input slews and four
+output loads. It then times each input once more behind the mode's driver
+(``sg13g2_buf_4``), and the constraint tables are moved to agree with that
+point. ``flow/write_model.py`` joins both modes of a corner into one file.
+
+=======================  =========================================  ==========================
+Arc                      Table                                      Counts from the clock pin
+=======================  =========================================  ==========================
+setup, recovery          constraint against the input's slew,       early capture arrival
+                         rise and fall
+hold, removal            the same                                   late capture arrival
+clock to output, late    delay and slew against the load, SDF       late launch arrival
+                         condition ``late``
+clock to output, early   the same, SDF condition ``early``          early launch arrival
+=======================  =========================================  ==========================
+
+Every arc counts from the clock's arrival at the model's clock pin, so the
+insertion delay of the block's tree and its 5% derates are inside the arcs,
+and the clock uncertainty is not. Set the cell derate of the ``wae``
+instance to 1.0 in your timing, or its arcs are derated twice. Your timer
+takes the late clock-to-output arc for setup and the early one for hold. An
+input pin's capacitance is that of its whole net inside the block.
+
+Where the two modes time a port differently, each arc between that port and
+its clock carries a condition: ``!scan_en & !test_mode`` in operation and
+``scan_en & test_mode`` in shift. Set case analysis on both pins as the mode
+files do. With the pins free, your timer takes the worse of the two modes.
+
+To give the block's port budgets to a timer that sees only the model, count
+each budget from the reference register's arrival (see Constraints). That
+arrival is the one at the block's clock pin plus the register's latency
+inside the block, which is its late or early arrival in
+``wae_reference.tsv`` less the delay of the ``sg13g2_buf_4`` driver at the
+block's clock port in the same timing (at slow 0.076 ns late and 0.069 ns
+early on ``clk``). The block's mean arrival is no stand-in: at slow the late
+arrival at the reference register is about 0.15 ns after it.
+
+The reset pins' bound in the mode files (``set_max_delay -ignore_clock_latency``)
+cannot act on a model, because a model's arcs count from its clock pin. The
+models carry each reset's true recovery and removal arcs against each clock
+instead. Time the resets at the chip against those arcs, with the budget of
+your reset driver.
 
 Scan
 ----
@@ -380,33 +481,75 @@ SRAM pin                                                   Tied to
 Fill and density
 ----------------
 
-The block draws no metal fill, and its timing was extracted without any.
-``make metal-density`` measures the drawn metal of the GDS by layer
-(``flow/metal_density.py``), over the whole outline and over windows of 800
-um stepped by 400 um, as the kit's local density rule lays them out.
+The block carries its own metal fill on Metal1 to Metal5 and TopMetal1. The
+fill stage (``make fill``) draws it into the database after the ECO stage, so
+the routed DEF holds it as fill and ``wae.gds`` holds it on the kit's fill
+datatype (22) of each metal, in a cell ``wae_DEF_FILL`` placed once in
+``wae``. The fill keeps 0.42 um from the outline on Metal1 to Metal5 and 3 um
+on TopMetal1, the kit's fill-to-metal space, so your metal may run right up to
+the block's edge. It stays out of the keep-out and its 10 um halo on every
+layer, which leaves the monitor's via stacks their room up to TopMetal2. The
+block draws nothing on TopMetal2 and no front-end fill. Do not let the chip's
+fill tool add metal inside the outline on Metal1 to TopMetal1, which the
+abstract blocks anyway.
 
-Layout figures, from ``make metal-density`` on ``build/final/wae.gds``:
+Layout figures, from ``build/fill/fill.rpt`` and ``make metal-density`` of the
+fill stage's first build, on the ECO layout of commit ``abc072a``
+(``runs/fill_density.rst``). The windows are every 800 um window wholly inside
+the outline, stepped by 100 um from each edge:
 
-===========  =======  ===========  ===========
-Layer        Outline  Window min   Window max
-===========  =======  ===========  ===========
-Metal1       24.44%   19.53%       28.64%
-Metal2       13.68%   6.53%        20.52%
-Metal3       16.13%   7.49%        23.46%
-Metal4       15.89%   4.27%        23.93%
-Metal5       9.29%    3.66%        13.50%
-TopMetal1    7.60%    5.80%        17.15%
-TopMetal2    0%       0%           0%
-===========  =======  ===========  ===========
+===========  =========  ===========  ===========  ===========  ===========
+Layer        Fill       Fill area    Outline,     Outline,     Window min,
+             shapes     (um2)        no fill      filled       filled
+===========  =========  ===========  ===========  ===========  ===========
+Metal1       159,075    1,281,403    24.44%       44.64%       42.04%
+Metal2       238,418    1,433,477    13.68%       36.28%       29.60%
+Metal3       203,565    1,332,503    16.13%       37.13%       28.52%
+Metal4       212,113    1,622,847    15.89%       41.47%       30.42%
+Metal5       294,374    2,431,423    9.29%        47.61%       35.10%
+TopMetal1    33,285     1,664,250    7.60%        33.83%       27.29%
+TopMetal2    none       none         0%           0%           0%
+===========  =========  ===========  ===========  ===========  ===========
 
-The kit's density deck asks 35% to 60% over the chip and 25% to 75% in every
-800 um window on Metal1 to Metal5, and 25% to 70% over the chip on TopMetal1
-and TopMetal2. Every layer of the block is under each minimum, and many
-windows lie wholly inside the outline, so the chip's fill has to cover the
-block too. Fill inside the outline adds capacitance that the block's
-sign-off did not see. Re-time the block with the fill in its extraction, or
-show that the added delay stays within the slack (1.359 ns setup at slow,
-0.055 ns hold at fast).
+The block meets every rule of the kit's density deck on its own metal: 35% to
+60% over its outline and 25% to 75% in every window on Metal1 to Metal5, and
+25% to 70% on TopMetal1. The lowest windows of Metal2 to Metal5 cover the
+keep-out, which holds no fill, and the dense logic south of it. The front end
+meets the GatPoly minimum (25.48%) and the Activ window rules. Two global rules
+are left to the chip:
+
+===========  =====================  ===========================================
+Rule         Block                  Chip's task
+===========  =====================  ===========================================
+TM2.c, 25%   0% (nothing drawn)     Bring the die to 25% TopMetal2 with your
+                                    grid and fill; the block's outline alone
+                                    needs 1,586,145 um2 for it
+AFil.g, 35%  32.13% Activ, no fill  Give the rest of the die enough Activ over
+                                    35% (Activ fill) to make up the block's
+                                    182,159 um2
+===========  =====================  ===========================================
+
+Sign-off extracts the wires without their fill, so its slack (1.359 ns
+setup at slow, 0.055 ns hold at fast) is that of the unfilled layout.
+``make fill-timing`` times the filled block with every fill shape counted as
+grounded metal in sign-off's extraction, which bounds the floating fill from
+above. It added 147.75 pF to the 941.09 pF of the block's nets. Worst slack
+in ns, at each corner with sign-off's scaling of the capacitance:
+
+======  ======  ===========  ==========
+Mode    Corner  Setup (ns)   Hold (ns)
+======  ======  ===========  ==========
+func    slow    0.982        0.210
+func    typ     2.681        0.115
+func    fast    3.371        0.056
+shift   slow    12.835       0.210
+shift   typ     15.593       0.115
+shift   fast    17.103       0.056
+======  ======  ===========  ==========
+
+These figures hold for the block's own fill. Your TopMetal2 over the block,
+wires or fill, adds capacitance to its TopMetal1 wires (the supply straps and
+``ring_clk``), which the block's figures do not include.
 
 Antennas
 --------
@@ -480,9 +623,10 @@ What was not checked
   outline.
 * Only the scan shift was timed and simulated. Capture with ``test_mode``
   high and test patterns were not, and there is no memory BIST.
-* The Liberty models were not compared with flat timing of the block. They
-  leave out exceptions with ``-through`` or ``-to``, which can make them
-  tighter than the block. All three share the one extraction at nominal RC,
-  while sign-off scaled the capacitance by 1.12 at slow and 0.88 at fast.
+* The Liberty models agree with flat timing of the block within 6 ps at every
+  port, corner and mode (``runs/views_readback.rst``), at the sign-off
+  driver and the 20 fF load only. Other drivers and loads rest on tables of
+  four points. The comparison leaves out the crossing bounds, which name
+  inner cells, and times the resets against a zero budget.
 * In the equivalence of the RTL with the routed netlist, 265 of 35,694 compare
   points rest on 20,000 random cycles rather than a proof.

@@ -32,7 +32,7 @@ the capacitance of its own extraction by 1.12 at the slow corner and 0.88 at
 the fast one, so the slow and fast models are built on lighter and heavier
 wires than sign-off's. The constraints go out as ``wae_func.sdc`` and
 ``wae_shift.sdc``, copies of the two mode files. They source sign-off's SDC
-helpers, so a top that reads them needs those helpers too.
+script, so a top that reads them needs that script too.
 
 Abstract
 --------
@@ -210,3 +210,158 @@ and the strobes read up to 0.1 ns better in the models than flat. The cause
 of the vertex inputs' difference is not found; the item stands open in
 ``signoff/pending``.
 
+
+Models from flat timing
+-----------------------
+
+This read-back ran on the release layout rebuilt at commit ``abc072a``, with
+the fill stage's layout (``build/fill``) and the finishing stage's OpenROAD
+extraction. Sign-off's timing run of the same layout before fill
+(``build/signoff/wae``) gave the same worst slacks as the flow's timing after
+fill (setup 1.358 ns at slow, hold 0.053 ns at fast).
+
+The check now compares like with like. For each corner and mode, a flat
+session reads the routed netlist, the views' SPEF of the corner, the cell and
+SRAM Liberty of the corner and the mode file in the static timer, and takes
+every port's worst setup and hold slack (recovery and removal at the
+resets). The wrapper around the model is timed in the same timer with the
+same Liberty and the same mode file. Where sign-off names a port at a
+worst path, the flat session gives sign-off's slack to the picosecond, for
+example ``vtx_data`` setup 1.686 ns and ``scan_out`` setup 1.718 ns at slow.
+For ``vtx_valid`` and ``ring_in_data`` sign-off lists only paths better than
+the port's worst, so its figure bounds theirs from above.
+
+Both sides count every budget from the reference register of
+``build/views/wae_reference.tsv``. The flat session measured which arrival
+the timer takes there: the late one for ``-max`` and the early one for
+``-min``, on inputs and outputs alike, with no reconvergence credit. At slow,
+on ``clk``, that is 3.074 ns for ``-max`` and 2.781 ns for ``-min``. The
+release 1.0 wrapper counted both from the mean arrival, 2.928 ns, which
+alone put an exact model 146 ps on the better side for setup.
+
+Terms of the flat check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table takes the functional mode at slow, on the worst vertex input, the
+strobe with the least setup slack and the worst scan output, in ns. Each arc
+is the model's figure at the slews that the wrapper gives it (input 0.037,
+0.101 and ``clk`` 0.107 ns). The flat figure equivalent to an input's setup
+arc is the data path plus library setup less the capture latency from the
+``clk`` port. For an output it is the arrival less the clock's arrival at the
+port. The release 1.0 writer's figures are those of a model written again
+from this layout in the same way.
+
+=========================================  ============  ===========  ============
+Term                                       vtx_data[63]  strb_line    scan_out[2]
+=========================================  ============  ===========  ============
+Budget from the reference register (late)  3.074         3.074        3.074
+Budget                                     3.900         4.900        4.854
+Driver at the port                         0.008         0.070
+Data path to the register or port          3.200         0.385        2.843
+Clock at the ``clk`` port (driver)         0.069 early   0.069 early  0.076 late
+Clock latency past the port                2.732 early   2.696 early  2.991 late
+Library setup                              0.341         0.313
+Reconvergence credit                       0             0            0
+Uncertainty                                0.300         0.300        0.300
+Flat slack                                 1.686         3.430        1.718
+Flat slack with the derates at 1.0         2.133         3.744        1.853
+Flat figure of the arc                     0.809         -1.998       5.834
+Arc, release 1.0 writer                    2.737         -1.894       6.334
+Arc, release 1.0 writer without its aim    0.799         -1.998       5.571
+Arc, new model                             0.809         -1.997       5.834
+Slack through the new model                1.682         3.429        1.723
+=========================================  ============  ===========  ============
+
+The release 1.0 models came from the router's own model writer, in a
+session that read ``constraints/views.sdc`` and the router's sign-off aim.
+``flow/views.tcl`` does not read ``flow/corners.tcl``, so the aim took its
+placement defaults (coupling 2, input stacking 1, a 1.04 share for the clock
+gate) and not the tables-only settings of the later stages. The model's data
+delays therefore count a crosstalk push and input stacking that sign-off's
+tables do not have, on top of the 5% derates. The router's own path report
+reads the ``vtx_data[63]`` path 4.620 ns long against 3.200 ns flat, and the
+model writer added a further 0.46 ns with the aim on. Its capture latency
+was within 0.05 ns of flat and its library setup the same. With the aim off, the writer's input arcs agree
+with flat within 10 ps, but its clock-to-output arcs leave out the 5% late
+derate (``scan_out[2]`` 5.571 ns against 5.834 ns, 263 ps on the better side).
+The writer cannot give right arcs for this block either way, so the models
+now come from a generator of the project's own (``flow/write_model.tcl`` and
+``flow/write_model.py``, described in the integration notes under Timing
+models).
+
+Fix
+~~~
+
+The generator times every port of the flat block at four input slews and
+four output loads, for each clock and mode, and writes setup, hold, recovery
+and removal constraints and late and early clock-to-output arcs, all
+counted from the model's clock pin. Three faults of the timer shaped it:
+
+* A load set after the SPEF was read is timed with the old reduction, which
+  read ``scan_out`` 31 ps early. The generator reads the SPEF again at each
+  load.
+* An ideal slew at the port times the port's own wire differently from a
+  driven port, 17 ps on ``scan_in[4]``, whose port net carries 0.072 pF of
+  wire. Each constraint table is moved to agree with a last point behind the
+  mode's ``sg13g2_buf_4`` driver (by up to 19 ps at slow).
+* An arc without a condition beside conditional arcs between the same pins
+  is taken for the default arc and turned off by case analysis, which hid
+  the resets' removal arcs. A port and clock pair carries conditional arcs
+  for both modes or none.
+
+The reset pins' bound in the mode files ignores clock latency, which a model
+cannot, so both sides of the check time the resets against each clock with a
+zero budget from its reference register. No port is exempt.
+
+``make views-check`` took 18 minutes with the models rebuilt: the port
+timing 852 s in four sessions of one thread at a time, the abstract and
+netlists under a minute, and the check itself 245 s on 4 threads.
+
+Results
+~~~~~~~
+
+Differences of the model's slack from flat in ps, positive where the model
+reads better, over 314 port slacks in operation and 316 in shift at each
+corner:
+
+======  =====  =======  =============================  ==============================
+Corner  Mode   Largest  Most optimistic                Most pessimistic
+======  =====  =======  =============================  ==============================
+slow    func   5.6      +5.6 ``ring_in_valid`` hold    -5.2 ``ring_in_valid`` setup
+slow    shift  5.6      +5.6 ``ring_in_valid`` hold    -5.2 ``ring_in_valid`` setup
+typ     func   5.1      +5.1 ``ring_in_data[0]`` hold  -4.8 ``ring_in_valid`` setup
+typ     shift  5.1      +5.1 ``ring_in_data[0]`` hold  -4.8 ``ring_in_valid`` setup
+fast    func   4.5      +4.5 ``ring_in_data[1]`` hold  -4.1 ``ring_in_data[6]`` setup
+fast    shift  4.5      +4.5 ``ring_in_data[1]`` hold  -4.1 ``ring_in_data[6]`` setup
+======  =====  =======  =============================  ==============================
+
+::
+
+    views-check: func at slow: 314 port slacks compared, largest difference +5.6 ps (ring_in_valid hold), most optimistic +5.6 ps (ring_in_valid hold); 0 beyond 50 ps, 0 better by over 10 ps, 0 missing, 0 exempt
+    views-check: abstract and models agree with the routed block
+
+What difference remains is mostly the driver's delay at the clock pin, which
+the timer works out on the block's extracted port net in flat timing and on
+the model's pin capacitance in the wrapper (late at slow, 0.072 ns in the
+wrapper against 0.076 ns flat).
+
+``make views-check-bad`` now also makes the slow model's setup arcs of
+``vtx_valid`` 100 ps easier (``tests/cases/views_bad/make_bad_views.py``), and
+the check fails on them in both modes beside the moved pin and the closed
+keep-out:
+
+::
+
+    FAIL slack/func/slow/vtx_valid/setup: model 1.808 ns, flat 1.712 ns, +96 ps better than flat (at most 10 ps)
+    FAIL slack/shift/slow/vtx_valid/setup: model 16.000 ns, flat 15.904 ns, +96 ps better than flat (at most 10 ps)
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The models were compared with flat timing at the sign-off driver and the
+  20 fF load. Other drivers and loads rest on the tables between four points.
+* Both sides leave out the crossing bounds of the mode files, which name
+  inner cells, and they time the resets against a zero budget, not the mode
+  files' bound.
+* The hold of the ports was not compared with sign-off, which lists only each
+  endpoint's worst path.
