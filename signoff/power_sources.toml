@@ -1,4 +1,4 @@
-# Feed points where the chip's TopMetal2 straps, 150 um apart, cross the TopMetal1 straps; written by flow/feed_points.py from build/eco/wae.def
+# Feed points where the chip's TopMetal2 straps, 150 um apart, cross the TopMetal1 straps; written by flow/feed_points.py from build/fill/wae.def
 [power]
 sources.VDD = [
     ["TopMetal1", 61.48, 85.71],
