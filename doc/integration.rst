@@ -611,8 +611,11 @@ Antennas, strict deck   0 markers in 31 rules
 What was not checked
 --------------------
 
-* Sign-off does not judge metal density, and the block has no fill. The
-  density of Activ and GatPoly was not measured.
+* The whole sign-off does not run the kit's density deck. It ran once, on
+  the same filled layout, with a configuration of its own
+  (``signoff/wae_density.toml``, ``runs/fill_density.rst``).
+* Sign-off's extraction does not see the fill. ``make fill-timing`` bounds
+  its capacitance with every fill shape grounded.
 * The insides of the SRAMs were not checked in DRC or LVS.
 * Nothing was checked of the monitor in the keep-out, its connections or its
   coupling with the block.
@@ -628,5 +631,5 @@ What was not checked
   driver and the 20 fF load only. Other drivers and loads rest on tables of
   four points. The comparison leaves out the crossing bounds, which name
   inner cells, and times the resets against a zero budget.
-* In the equivalence of the RTL with the routed netlist, 265 of 35,694 compare
+* In the equivalence of the RTL with the routed netlist, 267 of 35,694 compare
   points rest on 20,000 random cycles rather than a proof.

@@ -25,6 +25,8 @@ timing_correlation (aim after place)  frozen   extracted       1.452    0.000   
 timing_correlation (rerun, ported)    frozen   sign-off        1.359    0.000    0.055    0         n/a   n/a
 eco (release layout, no change)       frozen   extracted       1.283    0.000    0.057    0         0     1,618,309
 signoff_whole (third, release)        frozen   sign-off        1.359    0.000    0.055    0         0     1,618,309
+fill_density (fill grounded)          frozen   extracted       0.982    0.000    0.056    0         n/a   1,618,309
+release_1_1 (whole run, filled)       frozen   sign-off        1.359    0.000    0.055    0         0     1,618,309
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
 The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
@@ -41,3 +43,8 @@ that layout re-extracted with the new timing set-up, its second the whole
 flow rerun with it. The ECO record gives what the post-route stage changed,
 the views read-back record the abstract and the models against the routed
 layout, and the worst page-turn record the search for the workload's curl.
+The fill and density record gives the fill stage, the density before and
+after it and the filled layout's timing with every fill shape grounded. The
+SDC read-back record compares the plain constraints with sign-off's timing,
+and the release 1.1 record its whole run and release run against release
+1.0.
