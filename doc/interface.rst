@@ -138,6 +138,15 @@ fragments completes within 3,052 cycles: the line's last fragment is written
 and the previous line's last address is accepted. ``LINE_MAX`` gives the
 longest such time since the last commit.
 
+``LINE_LAST`` gives the time of the last line to finish, counted the same
+way from that line's own strobe. It is loaded when the line finishes,
+whether or not ``LINE_MAX`` changes, and a commit does not clear it. A line
+whose strobe was held counts from the strobe, so its time includes the wait
+until it could start. A dropped strobe starts no line and leaves
+``LINE_LAST`` unchanged. Both registers reach the ring side with ``STATUS``
+and can be a few ring cycles old, so a line's time can be read until about
+100 cycles before the next line finishes.
+
 Register ring
 -------------
 
@@ -254,9 +263,14 @@ coefficient is signed 24 bits, held in a pair of registers: ``_LO`` holds bits
      - 15:0
      - longest line time in cycles, saturating
      - 0
+   * - 0x21
+     - ``LINE_LAST``
+     - 15:0
+     - time of the last line to finish, in cycles from its strobe, saturating
+     - 0
 
-``STATUS`` and ``LINE_MAX`` are read only: writes to them are taken and
-ignored. They are copied from the core in the background and can be a few
+``STATUS``, ``LINE_MAX`` and ``LINE_LAST`` are read only: writes to them are
+taken and ignored. They are copied from the core in the background and can be a few
 ring cycles old. The sticky bits cover the current field, since each field
 action clears them. The count of meshes cut short clears only on a core
 reset. ``WIDTH`` bits 11:2 of 0 mean 512 quads (2,048 pixels, the bank's
@@ -321,7 +335,7 @@ Pending commit            cancelled                    cancelled, unless the cor
 Tiles                     both empty                   unchanged
 Line and field state      idle, strobes ignored        unchanged
 Resolve banks             swept (1,024 cycles)         unchanged
-``STATUS``, ``LINE_MAX``  0                            0 on the ring side, then
+Status registers          0                            0 on the ring side, then
                                                        copied again from the core
 Vertex stream             ``vtx_ready`` low            unaffected
 Address stream            ``adr_valid`` low, line in   unaffected
@@ -329,6 +343,8 @@ Address stream            ``adr_valid`` low, line in   unaffected
 Ring                      passes frames                ``ring_out_valid`` low,
                                                        words dropped
 ========================  ===========================  ===========================
+
+The status registers are ``STATUS``, ``LINE_MAX`` and ``LINE_LAST``.
 
 After ``rst_n`` rises, the core accepts a vertex two or three cycles later.
 After ``ring_rst_n`` rises, the ring node takes the first frame that starts

@@ -291,10 +291,12 @@ YS. In a row pair it reads two tile words a column, keeping the previous
 column's two, and tests and issues the quad's two triangles. It reads at most
 2 x 32 x 15 = 960 words a line. It gives each triangle a 6-bit sequence
 number, counted from 0 at the line's start, and hands it to the
-lowest-numbered open lane. A lane is open when its setup slot is free and
-its stepping slot is empty or has fewer than 32 fragments left (``a_xe -
-a_cur`` from its order state), twice the setup time. While no lane is open
-the triangle waits in the walker. A set-up span that waited in a lane behind
+lowest-numbered open lane. A lane is open when it can take a triangle
+(``tri_ready``) and has fewer than 32 pixels, twice the setup time, still to
+step ahead of the new span. Those are the pixels left in its stepping slot,
+in its span register and in a span that ends its setup in the same cycle,
+from the lane's order state. While no lane is open the triangle waits in the
+walker. A set-up span that waited in a lane behind
 a long span would hold back every younger span over its x range in the
 other lanes, while the walker holds back only the triangles behind it. The
 choice of lane changes no triangle, order or sequence number.
@@ -324,10 +326,18 @@ use one search.
 Span lane
 ~~~~~~~~~
 
-A lane has a setup slot and a stepping slot. Setup of the next span overlaps
-stepping of the current one and takes at most 16 cycles. A set-up span moves
-to the stepping slot when that slot is free. Empty spans finish without a
-fragment.
+A lane has a setup slot, a span register and a stepping slot. Setup of the
+next span overlaps stepping of the current one. With work waiting, a lane
+takes a triangle every 16 cycles, counted from one take to the next: the take
+starts step 1, and the next take falls in step 16. At the edge that ends step
+16 the set-up span is captured whole into the span register (start values,
+gradients, both ends, back flag and sequence number), so the next triangle
+can be loaded at the same edge. The span register moves to the stepping slot
+when that slot is free. If the span register is still full at the end of
+step 16, the setup slot stays in step 16 and takes nothing until the span
+register moves on, so a set-up span is held and never dropped. An empty span
+ends after step 11 without a fragment, and the lane can take again in the
+next cycle.
 
 Fragments to one pixel must reach their bank in walk order. A lane's
 stepping span S, at its next x, may offer a fragment only if, for every other
@@ -335,11 +345,12 @@ span O older than S (in any lane and either slot):
 
 * O is not in setup, and
 * x < O.cur or x > O.xe, where O.cur is the x of O's next fragment that the
-  crossbar has not yet accepted, or O.xs if O is set up and waiting.
+  crossbar has not yet accepted, or O.xs if O is set up and waiting (in step
+  16 or in the span register).
 
 A fragment counts as ahead of its span until the crossbar accepts it, not
 when the lane offers it. Older and younger follow from the sequence numbers
-modulo 64; at most 2 x ``LANES`` spans are live. Using a value of O.cur up to
+modulo 64; at most 3 x ``LANES`` spans are live. Using a value of O.cur up to
 a cycle old is safe, since cur only grows.
 
 Crossbar
@@ -452,12 +463,12 @@ Walker to lanes
 Signal                Width  Meaning
 ====================  =====  ======================================================
 ``tri_valid[i]``      1      triangle offered to lane i
-``tri_ready[i]``      1      lane i's setup slot is free
+``tri_ready[i]``      1      lane i takes a triangle offered this cycle
 ``tri_p0..p2``        114    each vertex ``{SX[19:0], SY[19:0], AQ[22:0], AU[25:0],
                              AV[24:0]}``, broadcast
 ``tri_seq``           6      sequence number
 ``walk_done``         1      the line's last triangle has been issued
-``order_state_all``   59     per lane, the lanes' order state (below), which the
+``order_state_all``   88     per lane, the lanes' order state (below), which the
                              walker reads to choose a lane
 ====================  =====  ======================================================
 
@@ -469,10 +480,12 @@ search) from ``wae_ctrl``.
 Lane order state
 ~~~~~~~~~~~~~~~~
 
-Each lane exports, and every lane reads all lanes', the state of its two
-spans: ``{a_valid, a_seq[5:0], a_cur[10:0], a_xe[10:0], b_valid, b_done,
-b_seq[5:0], b_xs[10:0], b_xe[10:0]}`` (59 bits), where a is the stepping
-span and b the span in the setup slot (``b_done`` when set up).
+Each lane exports, and every lane reads all lanes', the state of its three
+spans: ``{r_valid, r_seq[5:0], r_xs[10:0], r_xe[10:0], a_valid, a_seq[5:0],
+a_cur[10:0], a_xe[10:0], b_valid, b_done, b_seq[5:0], b_xs[10:0],
+b_xe[10:0]}`` (88 bits), where a is the stepping span, r the span register
+and b the span in the setup slot (``b_done`` in step 16, when its ends are
+final).
 
 Lanes to crossbar
 ~~~~~~~~~~~~~~~~~
@@ -570,12 +583,47 @@ last write after its read             3          pipeline
 total                                 2,942      of 3,052
 ====================================  =========  ===========================
 
-Span setup bounds a line too. Each lane sets up one span in at most 16
-cycles, so ``LANES`` lanes take at most ``LANES * 3,052 / 16`` crossing
-triangles a line (572 at three lanes) when the spans are short. The bench's
-930-triangle line measured 18.1 cycles a span in each lane, which gives about
-506 at three lanes; the difference is open. The worst page turn that the
-case generator finds crosses 124 a line.
+Span setup bounds a line of many short spans. The 16 cycles of a setup are
+counted from one take to the next in a lane with work waiting. The walker
+gives one triangle a cycle to the lowest open lane, so lane i takes its first
+triangle i cycles after lane 0. For N crossing triangles, and a triangle
+waiting whenever a lane can take one, the fill of such a line ends at most
+
+    11 + (LANES - 1) + 16 x ceil(N / LANES) + n + 8
+
+cycles after the line strobe, where n is the last span's length in pixels:
+
+====================================  =========  ===========================
+Term                                  Cycles     Note
+====================================  =========  ===========================
+line strobe to first take             11         control, walker start, reads
+first take of the last lane           2          ``LANES`` - 1
+setups of the busiest lane            16 each    ceil(N / ``LANES``) takes
+last span's fragments                 n          one a cycle
+capture to the last write             8          span register, stepping slot,
+                                                 crossbar, queue, bank
+====================================  =========  ===========================
+
+A line of short spans therefore meets 3,052 cycles with up to 567 crossing
+triangles at three lanes when its last span has at most 7 pixels, close to
+``LANES * 3,052 / 16`` = 572. The bench's overrun line, 930 crossing
+triangles in 1,920 pixels whose last span has 5, counts
+11 + 2 + 16 x 310 + 5 + 8 = 4,986 cycles. The worst page turn that the case
+generator finds crosses 124 a line.
+
+The walker issues up to two triangles in three cycles, well above the three
+in 16 that the lanes take, but it loads a quad only after both triangles of
+the previous one have gone. A lane whose step 16 falls in the cycle after a
+quad's second triangle therefore waits one or two cycles for the next quad,
+and keeps that phase. On the overrun line that happens five times in lanes 1
+and 2 and adds 6 cycles to the count.
+
+A line whose strobe is held counts from its strobe. Its time is the wait
+until it can start, which is the previous line's fill end less this line's
+strobe, plus its own count from its start. The line held behind the overrun
+line drains the overrun line's 1,920 pixels, so its own count is that of the
+drain (about 1,950 cycles), and its time is about 3,880 cycles. The line
+after it starts on time and meets 3,052 cycles again.
 
 The drain reads of the previous line run alongside, ahead of the raster
 output, and take whatever slot the fill leaves free.

@@ -39,7 +39,7 @@ module wae #(
     wire [33*16-1:0] stage_data;
     wire             commit_req;
     wire             commit_ack;
-    wire [31:0]      status_data;
+    wire [47:0]      status_data;
     wire             status_req;
     wire             status_ack;
 
@@ -105,7 +105,7 @@ module wae #(
     wire [5:0]       tri_seq;
 
     // lanes to crossbar
-    wire [LANES*59-1:0] order_state_all;
+    wire [LANES*88-1:0] order_state_all;
     wire [LANES-1:0]    frag_valid;
     wire [LANES*66-1:0] frag_data;
     wire [LANES-1:0]    frag_accept;
@@ -296,7 +296,7 @@ module wae #(
                 .tri_p2          (tri_p2),
                 .tri_seq         (tri_seq),
                 .order_state_all (order_state_all),
-                .order_state     (order_state_all[lane*59 +: 59]),
+                .order_state     (order_state_all[lane*88 +: 88]),
                 .frag_valid      (frag_valid[lane]),
                 .frag_data       (frag_data[lane*66 +: 66]),
                 .frag_accept     (frag_accept[lane]),

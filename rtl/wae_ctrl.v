@@ -15,7 +15,7 @@ module wae_ctrl #(
     input  wire [33*16-1:0] stage_data,
     input  wire             commit_req,
     output wire             commit_ack,
-    output wire [31:0]      status_data,
+    output wire [47:0]      status_data,
     output wire             status_req,
     input  wire             status_ack,
 
@@ -141,11 +141,12 @@ module wae_ctrl #(
     reg        cut;
     reg [7:0]  cut_count;
     reg [15:0] line_max;
+    reg [15:0] line_last;
 
     // Handshakes
     reg        ack;
     reg        status_pending;
-    reg [31:0] status_word;
+    reg [47:0] status_word;
 
     // The fill is complete when the walker has issued its last triangle and
     // lanes, crossbar and banks are empty. Each unit's idle flag is a register
@@ -505,6 +506,7 @@ module wae_ctrl #(
             previous_open <= 1'b0;
             drain_end <= 16'd0;
             line_max <= 16'd0;
+            line_last <= 16'd0;
         end else begin
             if (line_start_now) begin
                 line_timer <= start_age;
@@ -530,6 +532,11 @@ module wae_ctrl #(
                 line_max <= 16'd0;
             end else if (finish & (finish_time > line_max)) begin
                 line_max <= finish_time;
+            end
+
+            // keep every line's own time, which a commit leaves alone
+            if (finish) begin
+                line_last <= finish_time;
             end
         end
     end
@@ -587,7 +594,7 @@ module wae_ctrl #(
     // while the ring node copies it
     always @(posedge clk) begin
         if (status_load) begin
-            status_word <= {line_max, cut_count, 5'd0, cut, repeated, overrun};
+            status_word <= {line_last, line_max, cut_count, 5'd0, cut, repeated, overrun};
         end
     end
 

@@ -15,35 +15,36 @@ module wae_lane #(
     input  wire [113:0]         tri_p1,
     input  wire [113:0]         tri_p2,
     input  wire [5:0]           tri_seq,
-    input  wire [LANES*59-1:0]  order_state_all,
-    output wire [58:0]          order_state,
+    input  wire [LANES*88-1:0]  order_state_all,
+    output wire [87:0]          order_state,
     output wire                 frag_valid,
     output wire [65:0]          frag_data,
     input  wire                 frag_accept,
     output wire                 lane_idle
 );
 
-    // setup slot states
-    localparam [1:0] SLOT_FREE = 2'd0;
-    localparam [1:0] SLOT_SETUP = 2'd1;
-    localparam [1:0] SLOT_DONE = 2'd2;
-
     // setup slot control
-    reg [1:0]  slot_state;
     reg [16:1] step;
     reg [5:0]  setup_seq;
+    wire       setting_up = |step;
 
-    wire take = tri_valid & (slot_state == SLOT_FREE);
-    assign tri_ready = (slot_state == SLOT_FREE);
-
-    // stepping slot control
+    // span register and stepping slot control
+    reg        ready_valid;
     reg        stepping;
     reg        acc_valid;
     reg        out_valid;
     reg        blocked;
-    wire       move = (slot_state == SLOT_DONE) & ~stepping;
+    wire       move = ready_valid & ~stepping;
     wire       accepted = frag_accept & frag_valid;
     wire       advance = ~out_valid | accepted;
+
+    // A finished setup is captured at the end of step 16 only if the span
+    // register is free by then, else the slot stays in step 16. The next
+    // triangle can be taken at the same edge, since the capture saves every
+    // value that its loads overwrite.
+    wire capture = step[16] & (~ready_valid | move);
+    assign tri_ready = ~setting_up | capture;
+    wire take = tri_valid & tri_ready;
 
     // vertex registers
     // The crossing of edge A overwrites entry 0, that of edge B entry 1, and
@@ -90,7 +91,6 @@ module wae_lane #(
     reg        empty;
     reg signed [39:0] gradient_q;
     reg signed [39:0] gradient_u;
-    reg signed [39:0] gradient_v;
 
     wire signed [52:0] product0;
     wire signed [52:0] product1;
@@ -103,16 +103,6 @@ module wae_lane #(
 
     integer v;
     always @(posedge clk) begin
-        for (v = 0; v < 3; v = v + 1) begin
-            if (take) begin
-                vertex_x[v] <= tri_word[v][113:94];
-                vertex_y[v] <= tri_word[v][93:74];
-                vertex_q[v] <= tri_word[v][73:51];
-                vertex_u[v] <= tri_word[v][50:25];
-                vertex_v[v] <= tri_word[v][24:0];
-            end
-        end
-
         // edge crossings and span start values over the vertices
         if (step[7])
             vertex_x[0] <= product0[43:24];
@@ -128,14 +118,23 @@ module wae_lane #(
             vertex_u[0] <= product0[49:24];
         if (step[10])
             vertex_u[1] <= product1[49:24];
-        if (step[16])
-            vertex_u[2] <= product0[49:24];
         if (step[10])
             vertex_v[0] <= product0[48:24];
         if (step[11])
             vertex_v[1] <= product1[48:24];
         if (step[15])
             vertex_v[2] <= product1[48:24];
+
+        // load the next triangle, over the writes above in step 16
+        for (v = 0; v < 3; v = v + 1) begin
+            if (take) begin
+                vertex_x[v] <= tri_word[v][113:94];
+                vertex_y[v] <= tri_word[v][93:74];
+                vertex_q[v] <= tri_word[v][73:51];
+                vertex_u[v] <= tri_word[v][50:25];
+                vertex_v[v] <= tri_word[v][24:0];
+            end
+        end
     end
 
     // select a vertex by a one-hot end
@@ -268,8 +267,6 @@ module wae_lane #(
             gradient_q <= gradient;
         if (step[15])
             gradient_u <= gradient;
-        if (step[16])
-            gradient_v <= gradient;
     end
 
     // products held for a later stage
@@ -388,6 +385,9 @@ module wae_lane #(
     //   14    Du * r             Dv * r              F, Gq
     //   15    F * Dq + q_L       F * Dv + v_L        Gu
     //   16    F * Du + u_L                           Gv
+    //
+    // Operands, modes and gradient_hold are not loaded in step 16, so its
+    // results stay valid while the slot waits there for the span register.
 
     // multiplier 0 operands
     always @(posedge clk) begin
@@ -486,30 +486,61 @@ module wae_lane #(
     // setup sequence
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_state <= SLOT_FREE;
             step <= 16'd0;
             setup_seq <= 6'd0;
         end else if (line_start) begin
-            slot_state <= SLOT_FREE;
             step <= 16'd0;
         end else begin
-            if (take) begin
-                slot_state <= SLOT_SETUP;
+            if (take)
                 setup_seq <= tri_seq;
-            end else if (step[11] & empty) begin
-                slot_state <= SLOT_FREE;
-            end else if (step[16]) begin
-                slot_state <= SLOT_DONE;
-            end else if (move) begin
-                slot_state <= SLOT_FREE;
-            end
 
-            // an empty span stops after step 10
+            // an empty span stops after step 10, a full span register holds step 16
             if (step[11] & empty)
                 step <= 16'd0;
+            else if (step[16] & ~capture)
+                step <= step;
             else
                 step <= {step[15:1], take};
         end
+    end
+
+    // span register
+    reg        [22:0] ready_q;
+    reg        [25:0] ready_u;
+    reg        [24:0] ready_v;
+    reg signed [39:0] ready_gradient_q;
+    reg signed [39:0] ready_gradient_u;
+    reg signed [39:0] ready_gradient_v;
+    reg        [10:0] ready_xs;
+    reg        [10:0] ready_xe;
+    reg               ready_back;
+    reg        [5:0]  ready_seq;
+
+    // capture u/w's start and its gradient from step 16's own results
+    always @(posedge clk) begin
+        if (capture) begin
+            ready_q <= vertex_q[2];
+            ready_u <= product0[49:24];
+            ready_v <= vertex_v[2];
+            ready_gradient_q <= gradient_q;
+            ready_gradient_u <= gradient_u;
+            ready_gradient_v <= gradient;
+            ready_xs <= span_xs[10:0];
+            ready_xe <= span_xe[10:0];
+            ready_back <= back;
+            ready_seq <= setup_seq;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ready_valid <= 1'b0;
+        else if (line_start)
+            ready_valid <= 1'b0;
+        else if (capture)
+            ready_valid <= 1'b1;
+        else if (move)
+            ready_valid <= 1'b0;
     end
 
     // stepping slot
@@ -583,17 +614,17 @@ module wae_lane #(
 
     always @(posedge clk) begin
         if (move) begin
-            acc_q <= {5'd0, vertex_q[2], 12'h800};
-            acc_u <= {2'd0, vertex_u[2], 12'h800};
-            acc_v <= {3'd0, vertex_v[2], 12'h800};
-            step_q <= gradient_q;
-            step_u <= gradient_u;
-            step_v <= gradient_v;
-            acc_x <= span_xs[10:0];
-            acc_last <= (span_xs[10:0] == span_xe[10:0]);
-            span_back <= back;
-            span_seq <= setup_seq;
-            span_last <= span_xe[10:0];
+            acc_q <= {5'd0, ready_q, 12'h800};
+            acc_u <= {2'd0, ready_u, 12'h800};
+            acc_v <= {3'd0, ready_v, 12'h800};
+            step_q <= ready_gradient_q;
+            step_u <= ready_gradient_u;
+            step_v <= ready_gradient_v;
+            acc_x <= ready_xs;
+            acc_last <= (ready_xs == ready_xe);
+            span_back <= ready_back;
+            span_seq <= ready_seq;
+            span_last <= ready_xe;
         end else if (advance & acc_valid) begin
             acc_q <= next_q;
             acc_u <= next_u;
@@ -622,7 +653,7 @@ module wae_lane #(
             if (move) begin
                 stepping <= 1'b1;
                 acc_valid <= 1'b1;
-                span_cur <= span_xs[10:0];
+                span_cur <= ready_xs;
             end else begin
                 if (advance & acc_valid & acc_last)
                     acc_valid <= 1'b0;
@@ -651,7 +682,11 @@ module wae_lane #(
                 assign blocks_now[lane] = 1'b0;
                 assign blocks_after[lane] = 1'b0;
             end else begin : foreign
-                wire [58:0] state = order_state_all[59*lane +: 59];
+                wire [87:0] state = order_state_all[88*lane +: 88];
+                wire        o_r_valid = state[87];
+                wire [5:0]  o_r_seq = state[86:81];
+                wire [11:0] o_r_xs = {1'b0, state[80:70]};
+                wire [11:0] o_r_xe = {1'b0, state[69:59]};
                 wire        o_a_valid = state[58];
                 wire [5:0]  o_a_seq = state[57:52];
                 wire [11:0] o_a_cur = {1'b0, state[51:41]};
@@ -663,19 +698,25 @@ module wae_lane #(
                 wire [11:0] o_b_xe = {1'b0, state[10:0]};
 
                 // older means 1 to 31 behind modulo 64
+                wire [5:0] age_r = span_seq - o_r_seq;
                 wire [5:0] age_a = span_seq - o_a_seq;
                 wire [5:0] age_b = span_seq - o_b_seq;
+                wire       older_r = o_r_valid & (age_r != 6'd0) & ~age_r[5];
                 wire       older_a = o_a_valid & (age_a != 6'd0) & ~age_a[5];
                 wire       older_b = o_b_valid & (age_b != 6'd0) & ~age_b[5];
 
+                wire in_r_now = (cur_now >= o_r_xs) & (cur_now <= o_r_xe);
+                wire in_r_after = (cur_plus >= o_r_xs) & (cur_plus <= o_r_xe);
                 wire in_a_now = (cur_now >= o_a_cur) & (cur_now <= o_a_xe);
                 wire in_a_after = (cur_plus >= o_a_cur) & (cur_plus <= o_a_xe);
                 wire in_b_now = (cur_now >= o_b_xs) & (cur_now <= o_b_xe);
                 wire in_b_after = (cur_plus >= o_b_xs) & (cur_plus <= o_b_xe);
 
                 // a span in setup holds back every younger fragment
-                assign blocks_now[lane] = (older_a & in_a_now) | (older_b & (~o_b_done | in_b_now));
-                assign blocks_after[lane] = (older_a & in_a_after) | (older_b & (~o_b_done | in_b_after));
+                assign blocks_now[lane] = (older_r & in_r_now) | (older_a & in_a_now)
+                    | (older_b & (~o_b_done | in_b_now));
+                assign blocks_after[lane] = (older_r & in_r_after) | (older_a & in_a_after)
+                    | (older_b & (~o_b_done | in_b_after));
             end
         end
     endgenerate
@@ -693,9 +734,11 @@ module wae_lane #(
     assign frag_valid = out_valid & ~blocked;
     assign frag_data = out_data;
 
-    assign order_state = {stepping, span_seq, span_cur, span_last,
-        slot_state != SLOT_FREE, slot_state == SLOT_DONE, setup_seq, span_xs[10:0], span_xe[10:0]};
+    // step 16's ends are final, so from then on the span blocks only its own range
+    assign order_state = {ready_valid, ready_seq, ready_xs, ready_xe,
+        stepping, span_seq, span_cur, span_last,
+        setting_up, step[16], setup_seq, span_xs[10:0], span_xe[10:0]};
 
-    assign lane_idle = ~stepping & (slot_state == SLOT_FREE);
+    assign lane_idle = ~stepping & ~ready_valid & ~setting_up;
 
 endmodule

@@ -19,8 +19,8 @@ module wae_ring (
     output wire             commit_req,
     input  wire             commit_ack,
 
-    // {LINE_MAX, STATUS}, held by the core while status_req is high
-    input  wire [31:0]      status_data,
+    // {LINE_LAST, LINE_MAX, STATUS}, held by the core while status_req is high
+    input  wire [47:0]      status_data,
     input  wire             status_req,
     output wire             status_ack
 );
@@ -29,6 +29,7 @@ module wae_ring (
     localparam [7:0] ADDR_CONTROL    = 8'h1E;
     localparam [7:0] ADDR_STATUS     = 8'h1F;
     localparam [7:0] ADDR_LINE_MAX   = 8'h20;
+    localparam [7:0] ADDR_LINE_LAST  = 8'h21;
 
     // Synchronise the ring reset
     wire ring_reset_n;
@@ -162,15 +163,15 @@ module wae_ring (
 
     // Copy the status word
     reg        status_taken;
-    reg [31:0] status_copy;
+    reg [47:0] status_copy;
 
     always @(posedge ring_clk or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
             status_taken <= 1'b0;
-            status_copy <= 32'd0;
+            status_copy <= 48'd0;
         end else if (!core_running) begin
             status_taken <= 1'b0;
-            status_copy <= 32'd0;
+            status_copy <= 48'd0;
         end else begin
             status_taken <= status_req_seen;
             if (status_req_seen & ~status_taken) begin
@@ -193,6 +194,8 @@ module wae_ring (
             read_value = status_copy[15:0];
         end else if (frame_addr == ADDR_LINE_MAX) begin
             read_value = status_copy[31:16];
+        end else if (frame_addr == ADDR_LINE_LAST) begin
+            read_value = status_copy[47:32];
         end else begin
             read_value = 16'd0;
         end

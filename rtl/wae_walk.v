@@ -26,7 +26,7 @@ module wae_walk #(
 
     output wire [LANES-1:0] tri_valid,
     input  wire [LANES-1:0] tri_ready,
-    input  wire [LANES*59-1:0] order_state_all,
+    input  wire [LANES*88-1:0] order_state_all,
     output wire [113:0]     tri_p0,
     output wire [113:0]     tri_p1,
     output wire [113:0]     tri_p2,
@@ -193,17 +193,30 @@ module wae_walk #(
     reg         pending1;
     reg [5:0]   seq;
 
-    // A triangle waits here rather than in the setup slot of a lane that is
-    // stepping a long span, because a set-up span that waits for its lane
-    // holds back every younger span over its x range in the other lanes.
+    // A triangle waits here rather than in a lane with 32 or more pixels
+    // still to step ahead of it, because a set-up span that waits for its
+    // lane holds back every younger span over its x range in the other lanes.
+    // The pixels ahead are those of the stepping span, the span register and
+    // a span that finishes its setup in this cycle.
     wire [LANES-1:0] lane_open;
 
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_open
-            wire        stepping = order_state_all[lane * 59 + 58];
-            wire [10:0] left = order_state_all[lane * 59 + 30 +: 11] - order_state_all[lane * 59 + 41 +: 11];
-            assign lane_open[lane] = tri_ready[lane] & (~stepping | (left < NEAR));
+            wire [87:0] state = order_state_all[lane * 88 +: 88];
+            wire        waiting = state[87];
+            wire        stepping = state[58];
+            wire        finishing = state[29] & state[28];
+            wire [10:0] waiting_left = state[69:59] - state[80:70];
+            wire [10:0] stepping_left = state[40:30] - state[51:41];
+            wire [10:0] finishing_left = state[10:0] - state[21:11];
+
+            // count each span's pixels less one, and one more per span behind the first
+            wire [12:0] ahead = ({13{waiting}} & {2'd0, waiting_left})
+                + ({13{stepping}} & {2'd0, stepping_left})
+                + ({13{finishing}} & {2'd0, finishing_left})
+                + {11'd0, waiting & stepping} + {11'd0, finishing & (waiting | stepping)};
+            assign lane_open[lane] = tri_ready[lane] & (ahead < {2'd0, NEAR});
         end
     endgenerate
 
