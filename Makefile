@@ -579,6 +579,26 @@ check-floorplan-bad: build/place/wae.def
 		echo "check-floorplan-bad: expected exit 1 and failures $$expected, got exit $$status and $$failed"; exit 1; \
 	fi
 
+# The floorplan with two pins moved off their stretch must stop and name exactly those two
+BAD_PINS := tests/cases/pins_bad
+
+.PHONY: check-pins-bad
+check-pins-bad: $(NETLIST)
+	@mkdir -p build/pins-bad
+	@python3 $(BAD_PINS)/make_bad_pins.py flow/pins.tcl build/pins-bad/pins.tcl
+	@status=0; NETLIST=$(NETLIST) SDC_FILE=$(TOP_SDC) STAGE_DIR=build/pins-bad THREADS=$(THREADS) \
+		LAYOUT_AIM=$(LAYOUT_AIM) PINS_FILE=build/pins-bad/pins.tcl \
+		$(call PNR,build/pins-bad/floorplan.log) flow/floorplan.tcl > build/pins-bad/floorplan.out 2>&1 || status=$$?; \
+	failed=$$(grep -o "pins off their stretch: .*" build/pins-bad/floorplan.out | head -1 \
+		| sed 's/^pins off their stretch: //; s/ ([^)]*)//g; s/,//g' | tr ' ' '\n' | sort | xargs); \
+	expected=$$(sort $(BAD_PINS)/expected_failures.txt | xargs); \
+	if [ $$status -ne 0 ] && [ "$$failed" = "$$expected" ]; then \
+		echo "check-pins-bad: the floorplan stopped as it should, on $$failed"; \
+	else \
+		tail -5 build/pins-bad/floorplan.out; \
+		echo "check-pins-bad: expected a stop on $$expected, got exit $$status and $$failed"; exit 1; \
+	fi
+
 # Checks of the project's own on built files, each with a run on a bad input that must fail
 # A bad run must exit 1 and fail on exactly the items in the case's expected_failures.txt.
 # $(call expect_failures,NAME,COMMAND,LOG,SED_SCRIPT,EXPECTED)
@@ -678,7 +698,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congest
 	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
-signoff: finish
+signoff: finish release-1.1
 	@signoff run signoff/wae.toml $(if $(filter 1,$(RECORD)),--record) -j $(THREADS) --out build/signoff/wae; \
 	verdict=$$?; failed=0; for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check CURRENT_REPORT=build/signoff/wae; then echo "PASS $$check"; \
@@ -688,7 +708,7 @@ signoff: finish
 	echo "own checks: $$failed failed"; test $$failed -eq 0 -a $$verdict -eq 0
 
 # Test steps in order; each runs, and a step that cannot run fails
-TEST_STEPS := signoff-ci synth floorplan place equiv early check-floorplan check-floorplan-bad
+TEST_STEPS := signoff-ci synth floorplan check-pins-bad place equiv early check-floorplan check-floorplan-bad
 
 define test_step
 echo "=== $(1)"; if $(MAKE) --no-print-directory $(1); then echo "PASS $(1)"; passed=$$((passed + 1)); \
@@ -708,6 +728,20 @@ sim:
 	@mkdir -p build/sim
 	$(SIM) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +period_ns=9.708 2>&1 | tee build/sim/$(TEST).log
 	@tail -1 build/sim/$(TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(TEST) did not end in BENCH PASS"; exit 1; }
+
+# Release 1.1 layout, rebuilt from its release commit in a folder of its own, so that the
+# released block stays buildable as the head moves on (the start of the frozen comparison)
+RELEASE_1_1_COMMIT := 360e19a7aa7101fdef73f1dca47ab6b47f055382
+RELEASE_1_1_DIR := build/release-1.1
+
+.PHONY: release-1.1
+release-1.1:
+	@rm -rf $(RELEASE_1_1_DIR)/src
+	@mkdir -p $(RELEASE_1_1_DIR)/src $(RELEASE_1_1_DIR)/build
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)/src
+	@ln -sfn ../build $(RELEASE_1_1_DIR)/src/build
+	$(MAKE) -C $(RELEASE_1_1_DIR)/src finish THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
+	@echo "release 1.1: layout in $(RELEASE_1_1_DIR)/build/fill/wae.def"
 
 # Murphi models and the model's own checks, outside CI
 .PHONY: model-accuracy model-selftest

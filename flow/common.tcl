@@ -38,8 +38,6 @@ set keepout_layers {Metal1 Metal2 Metal3}
 
 # Routing stops at TopMetal1, since TopMetal2 belongs to the chip
 set signal_layers Metal2-Metal5
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
 
 proc read_libraries {} {
     foreach lib [concat \

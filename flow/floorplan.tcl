@@ -231,26 +231,54 @@ foreach port [get_ports *] {
     }
 }
 
-# Vertex stream in the channel between the tiles
-set pin_inset 10.0
-set_io_pin_constraint -pin_names [dict get $pin_groups west] \
-    -region [format "left:%.2f-%.2f" [expr {$channel_y0 + $pin_inset}] [expr {$channel_y1 - $pin_inset}]]
-
-# Address stream on the east edge between the banks
-set_io_pin_constraint -pin_names [dict get $pin_groups east] \
-    -region [format "right:%.2f-%.2f" [expr {$middle - 100.0}] [expr {$middle + 100.0}]]
-
-# Ring and its scan chain on the south edge west of bank 2
-set_io_pin_constraint -pin_names [dict get $pin_groups south_west] \
-    -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + $pin_inset}] [expr {$west_x - $macro_halo}]]
-
-# Clock, resets, strobes and the other chains through the gap between banks 2 and 3
-set_io_pin_constraint -pin_names [dict get $pin_groups south_gap] \
-    -region [format "bottom:%.2f-%.2f" [expr {$gap_x0 + 2.0}] [expr {$gap_x1 - 2.0}]]
-dict for {edge names} $pin_groups {
-    puts "layout: pins $edge [llength $names]: [lsort -dictionary $names]"
+# Place the pins where release 1.1 has them, since the chip holds that abstract
+if {[info exists ::env(PINS_FILE)]} {
+    source $::env(PINS_FILE)
+} else {
+    source [file dirname [info script]]/pins.tcl
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Check that each port's pin lies on its edge's stretch: the vertex stream in the channel between
+# the tiles, the address stream on the east edge between the banks, the ring and its scan chain on
+# the south edge west of bank 2, and the clock, resets, strobes and other chains through the gap
+# between banks 2 and 3
+set pin_inset 10.0
+set stretches [dict create \
+    west [list left [expr {$channel_y0 + $pin_inset}] [expr {$channel_y1 - $pin_inset}]] \
+    east [list right [expr {$middle - 100.0}] [expr {$middle + 100.0}]] \
+    south_west [list bottom [expr {$core_x0 + $pin_inset}] [expr {$west_x - $macro_halo}]] \
+    south_gap [list bottom [expr {$gap_x0 + 2.0}] [expr {$gap_x1 - 2.0}]]]
+set die [[block] getDieArea]
+set misplaced {}
+dict for {group names} $pin_groups {
+    lassign [dict get $stretches $group] edge low high
+    foreach name $names {
+        set bpins [[[block] findBTerm $name] getBPins]
+        if {[llength $bpins] != 1 || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+            lappend misplaced "$name (not placed)"
+            continue
+        }
+        set box [[lindex $bpins 0] getBBox]
+        if {$edge eq "left"} {
+            set on_edge [expr {[$box xMin] == [$die xMin]}]
+            set along [expr {([$box yMin] + [$box yMax]) / 2.0 / [dbu 1.0]}]
+        } elseif {$edge eq "right"} {
+            set on_edge [expr {[$box xMax] == [$die xMax]}]
+            set along [expr {([$box yMin] + [$box yMax]) / 2.0 / [dbu 1.0]}]
+        } else {
+            set on_edge [expr {[$box yMin] == [$die yMin]}]
+            set along [expr {([$box xMin] + [$box xMax]) / 2.0 / [dbu 1.0]}]
+        }
+        if {!$on_edge || $along < $low || $along > $high} {
+            lappend misplaced [format "%s (%s at %.2f, stretch %.2f to %.2f)" $name $edge $along $low $high]
+        }
+    }
+    puts "layout: pins $group [llength $names]: [lsort -dictionary $names]"
+}
+if {[llength $misplaced] > 0} {
+    error "pins off their stretch: [join $misplaced {, }]"
+}
+puts "layout: [llength [[block] getBTerms]] pins placed as in release 1.1, each on its stretch"
 
 save_stage wae_fp
 
