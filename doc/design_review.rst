@@ -167,3 +167,47 @@ work began. Each finding is covered by a run of the whole sign-off.
      - Fill adds capacitance net by net. A bound applied to today's worst paths misses a scan hop whose capture clock leaf lies in a sparse area that receives dense fill, and hold at fast has only 55 ps. Fill on the clock tree also moves the budgets' reference, so views written before fill are stale.
      - Where extraction does not see fill, every net's wire capacitance is raised by its layers' bound, clock nets included, and every path of both modes is timed at every corner. The views are built from the filled layout.
      - ``make fill-timing`` and ``make fill-timing-bad`` in ``make signoff``: both modes at every corner with every fill shape grounded (``runs/fill_density.rst``).
+
+Release 1.2 plan
+----------------
+
+Release 1.2 changes the span lane after RTL freeze, because the bench's
+overrun line measured 18.1 cycles a span in each lane against the
+specification's 16 (finding S5). Its plan was read once for faults against
+the release 1.1 RTL, bench and records before the RTL changed. Each finding
+is covered by a bench run or a run of the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Holding the line strobed after an overrun to 3,052 cycles fails on any correct RTL. At exactly 16 cycles a take the overrun line's fill ends near cycle 4,990, so the held line starts about 1,940 cycles after its strobe and must still drain the overrun line's 1,920 pixels, about 3,890 cycles in all. ``LINE_MAX`` keeps the longest line, so the bench cannot read that line's own time.
+     - ``LINE_LAST`` (0x21) gives each line's own time from its strobe. The held line is held to its own count, the overrun line's fill end less the held line's strobe plus its line count, and the line after it to 3,052 cycles.
+     - Bench run ``synthetic``: the overrun line, the held line and the recovered line, each against its bound through ``LINE_LAST``.
+   * - E2
+     - high
+     - A take in step 16 overwrites vertex 2's entries that still hold the finishing span's start 1/w and v/w, and a take that wins over step 16 while the stepping slot is busy loses the set-up span, which then drops out of the order interlock. A ``tri_ready`` that does not match the take lets the walker advance its sequence over a triangle that no lane took.
+     - The set-up span is captured whole (start values, gradients, ends, back flag, sequence) into a span register at the edge where the next take happens. A lane takes in step 16 only when that capture happens at the same edge, and otherwise holds step 16. The span register is a third entry of the order interlock. ``tri_ready`` is the take condition itself.
+     - Bench run ``backpressure``: a long span followed by short ones with ``adr_ready`` held low, checked word for word against the model. Bench run ``order``. The lane unit test (``tests/unit/lane``).
+   * - E3
+     - medium
+     - A fixed head and tail on 16 x ceil(N / ``LANES``) is not an upper bound. Lane i starts i cycles after lane 0, and the last span's fragments and the bank pipeline come after the last setup, so a last span 60 pixels wide ends some 55 cycles past such a count.
+     - The specification counts a setup-bound line as 11 + (``LANES`` - 1) + 16 x ceil(N / ``LANES``) + n + 8, with n the last span's length, and the bench's bound follows it with a stated margin well under the 310 cycles that 17 cycles a span would add.
+     - Bench run ``synthetic`` on the release 1.2 RTL passes, and the same bench on the release 1.1 RTL fails on the overrun line (``runs/bench_release_1_1.rst``).
+   * - E4
+     - medium
+     - The bench already has twelve runs, the sign-off's most, and most of its 40 seconds. Tests for the surviving mutants add lines, so the runs' streams cannot all stay as they are. The crossbar's round-robin bit and the walker's ``above[12]`` change only an order or a time that the specification may leave free.
+     - Release 1.1's lines keep their words and new lines are checked against the model. Each new case names its run and its seconds. A mutant that changes only what the specification leaves free gets the rule that the function needs, tested at the ports, or stays listed with the reasoning.
+     - The verification plan's survivor table and run table, and the whole run's mutant figures (``runs/release_1_2.rst``).
+   * - E5
+     - medium
+     - Rebuilding everything from the new RTL gives a new layout with nothing to show that the chip's view of the block is unchanged, and nothing rebuilds release 1.1 once the head has moved on.
+     - ``make release-1.1`` rebuilds the release 1.1 layout from its release commit in a build folder of its own. The flow places every pin where release 1.1 has it (``flow/pins.tcl``), and the sign-off's ``frozen`` check compares the new layout with release 1.1, keeping ports, pins, pin order and outline.
+     - ``signoff/wae_frozen.toml`` run with ``--only frozen``, recorded in ``runs/release_1_2.rst``.
