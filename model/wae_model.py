@@ -291,17 +291,41 @@ LANES = 3
 LINE_START = 11 + 16 + 2
 LINE_FINISH = 3
 SETUP_CYCLES = 16
+TAKE_START = 11
+
+# Capture of the last span to its last write, provisional until the figure is measured
+SETUP_TAIL = 8
+
+# Drain of a line once it is due, which the slow timing bound below uses too
+DRAIN_LATENCY = 40
 
 
-def line_time_count(triangles, bank_fragments, bank_wins, width, lanes=LANES):
+def setup_line_count(triangles, last_span, lanes=LANES):
+    """Line time of the specification's count for a line bound by span setup: the first take,
+    the last lane's first take, the busiest lane's takes 16 cycles apart, the last span's
+    fragments and the tail from its capture to its last write."""
+    return TAKE_START + (lanes - 1) + SETUP_CYCLES * ceil_div(triangles, lanes) + last_span + SETUP_TAIL
+
+
+def line_time_count(triangles, bank_fragments, bank_wins, width, lanes=LANES, last_span=0):
     """Line time of the specification's count: the busiest bank's reads and writes, one
     access a cycle, plus a drain read for every fourth pixel of the previous line, or the
     lanes' span setup when spans are short."""
     accesses = max(f + w for f, w in zip(bank_fragments, bank_wins))
     banks = LINE_START + accesses + width // 4 + LINE_FINISH
-    setup = LINE_START + SETUP_CYCLES * ceil_div(triangles, lanes)
+    setup = setup_line_count(triangles, last_span, lanes) if triangles else 0
     return max(banks, setup)
 
+
+def drain_count(width):
+    """Cycles from a line's fill end until its last address is accepted, adr_ready high."""
+    return DRAIN_LATENCY + width
+
+
+def held_line_count(wait, own_count, previous_width):
+    """Line time of a held line, from its strobe: the wait until the previous line's fill
+    ends, then its own count or the previous line's drain, which starts with it."""
+    return wait + max(own_count, drain_count(previous_width))
 
 
 # Script opcodes
@@ -321,13 +345,15 @@ ADR_READY = 0x0C
 FIGURE_LINES = 0x0D
 COMMIT_WAIT = 0x0E
 LINE_RANGE = 0x18
+LAST_RANGE = 0x19
 END = 0xFF
 
 OPCODE_NAMES = {RING_WRITE: "RING_WRITE", RING_WRITE_REFUSED: "RING_WRITE_REFUSED",
                 RING_READ: "RING_READ", MESH: "MESH", MESH_WAIT: "MESH_WAIT", FIELD: "FIELD",
                 LINE: "LINE", WAIT: "WAIT", CORE_RESET: "CORE_RESET", RING_RESET: "RING_RESET",
                 DRAIN: "DRAIN", ADR_READY: "ADR_READY", FIGURE_LINES: "FIGURE_LINES",
-                COMMIT_WAIT: "COMMIT_WAIT", LINE_RANGE: "LINE_RANGE", END: "END"}
+                COMMIT_WAIT: "COMMIT_WAIT", LINE_RANGE: "LINE_RANGE", LAST_RANGE: "LAST_RANGE",
+                END: "END"}
 
 
 def encode_op(op):
@@ -345,6 +371,8 @@ def encode_op(op):
         word |= (op.get("entries", 0) << 32) | op["arg"]
     elif code == LINE_RANGE:
         word |= (op["low"] << 32) | op["high"]
+    elif code == LAST_RANGE:
+        word |= (op.get("relative", 0) << 55) | ((op["low"] & 0xFFFF) << 32) | (op["high"] & 0xFFFF)
     return word
 
 
@@ -367,6 +395,7 @@ REG_WIDTH = 0x1D
 REG_CONTROL = 0x1E
 REG_STATUS = 0x1F
 REG_LINE_MAX = 0x20
+REG_LINE_LAST = 0x21
 
 STAGING_BITS = {}
 for _r in range(3):
@@ -421,7 +450,7 @@ FAST = {"name": "fast", "frame": 12, "commit_sync": 3, "commit_ack": 15, "status
         "vertex_gap": 1, "reset_release": 2, "sweep": 1024, "drain_latency": 3,
         "random_ready_gap": 1, "ring_reset_sync": 8}
 SLOW = {"name": "slow", "frame": 48, "commit_sync": 20, "commit_ack": 80, "status_lag": 60,
-        "vertex_gap": 32, "reset_release": 3, "sweep": 1100, "drain_latency": 40,
+        "vertex_gap": 32, "reset_release": 3, "sweep": 1100, "drain_latency": DRAIN_LATENCY,
         "random_ready_gap": 8, "ring_reset_sync": 40}
 
 LINES_PER_FIELD = 1022
@@ -458,6 +487,7 @@ class Line:
         self.field = field
         self.words = words
         self.stats = stats
+        self.previous = None
         self.filled = False
         self.drained = False
 
@@ -510,6 +540,9 @@ class Scenario:
         self.status = {"overrun": 0, "repeat": 0, "cut": 0, "count": 0}
         self.status_history = [(start, dict(self.status))]
         self.line_max_zero = True
+        self.line_last_zero = True
+        self.previous_line = None
+        self.unfinished = []
         self.commit_seen_at = None
         self.commit_copied = False
         if not power_up:
@@ -565,6 +598,9 @@ class Scenario:
     def start_line(self):
         words, stats = self.line_content(self.line_counter)
         line = Line(self.line_counter, self.field_count, words, stats)
+        line.previous = self.previous_line
+        self.previous_line = line
+        self.unfinished.append(line)
         self.line_counter += 1
         self.fill = (line, self.now + self.fill_time(stats))
         self.undrained.append(line)
@@ -694,6 +730,12 @@ class Scenario:
                     self.undrained.remove(self.drain["line"])
                     self.drain = None
 
+        # a line finishes with its fill and the previous line's last address
+        while self.unfinished and self.unfinished[0].filled and \
+                (self.unfinished[0].previous is None or self.unfinished[0].previous.drained):
+            self.unfinished.pop(0)
+            self.line_last_zero = False
+
         # strobe queue
         while self.queue:
             if self.queue[0] == "L" and self.line_can_start():
@@ -774,6 +816,8 @@ class Scenario:
             return (st["overrun"] | (st["repeat"] << 1) | (st["cut"] << 2) | (st["count"] << 8)), 0xFF07
         if addr == REG_LINE_MAX:
             return 0, (0xFFFF if self.line_max_zero else 0)
+        if addr == REG_LINE_LAST:
+            return 0, (0xFFFF if self.line_last_zero else 0)
         return 0, 0xFFFF
 
     # bench operations
@@ -789,7 +833,7 @@ class Scenario:
             elif code == RING_READ:
                 value, mask = self.ring_read(op["addr"])
                 self.reads.append((position, value, mask & op.get("limit_mask", 0xFFFF)))
-            elif code in (FIGURE_LINES, LINE_RANGE):
+            elif code in (FIGURE_LINES, LINE_RANGE, LAST_RANGE):
                 self.ring_frame()
             elif code == MESH:
                 if self.sender is not None and self.sender["next"] < len(self.sender["words"]):
@@ -1202,6 +1246,15 @@ def test_scenario():
                              {"op": ADR_READY, "arg": 0}, {"op": DRAIN, "arg": 60000}])
     check(len(result["entries"]) == 4 * 16, "held and dropped strobes: %d words" % len(result["entries"]))
     check(result["entries"][0] == 0 and result["entries"][4] >> 32 == 1, "covered pixels of the test mesh")
+
+    # LINE_LAST reads 0 until a line finishes, and a commit clears LINE_MAX but not LINE_LAST
+    read_last = {"op": RING_READ, "addr": REG_LINE_LAST}
+    read_max = {"op": RING_READ, "addr": REG_LINE_MAX}
+    commit = [{"op": RING_WRITE, "addr": REG_CONTROL, "data": 1}, {"op": WAIT, "arg": 50},
+              {"op": FIELD}, {"op": COMMIT_WAIT, "arg": 20000}]
+    result = small_scenario([read_last, line, gap, read_last, read_max] + commit + [read_last, read_max])
+    masks = [result["reads"][position][1] for position in sorted(result["reads"])[-5:]]
+    check(masks == [0xFFFF, 0, 0, 0, 0xFFFF], "LINE_LAST and LINE_MAX masks %s" % masks)
 
     # a core reset makes the open lines a prefix block
     result = small_scenario([line, gap, {"op": DRAIN, "arg": 60000}, line, {"op": WAIT, "arg": 300},
