@@ -41,13 +41,15 @@ module wae_tb;
   localparam logic [7:0] OP_SWEEP_STATUS = 8'h11;
   localparam logic [7:0] OP_COMMIT_OUTCOME = 8'h12;
 
-  // Name the line time step
+  // Name the line time steps
   localparam logic [7:0] OP_LINE_RANGE = 8'h18;
+  localparam logic [7:0] OP_LAST_RANGE = 8'h19;
 
   // Name the registers used
   localparam logic [7:0] REG_WIDTH = 8'h1D;
   localparam logic [7:0] REG_CONTROL = 8'h1E;
   localparam logic [7:0] REG_LINE_MAX = 8'h20;
+  localparam logic [7:0] REG_LINE_LAST = 8'h21;
   localparam logic [7:0] REG_STATUS_SWEEP = 8'h1F;
 
   // Drive both clocks
@@ -153,6 +155,7 @@ module wae_tb;
       OP_SWEEP_STATUS: return "SWEEP_STATUS";
       OP_COMMIT_OUTCOME: return "COMMIT_OUTCOME";
       OP_LINE_RANGE: return "LINE_RANGE";
+      OP_LAST_RANGE: return "LAST_RANGE";
       default: return $sformatf("opcode %02h", opcode);
     endcase
   endfunction
@@ -807,7 +810,7 @@ module wae_tb;
         OP_END: budget += longint'(END_TIMEOUT) + longint'(QUIET_CYCLES);
         OP_SWEEP_COMMIT, OP_SWEEP_STATUS: budget += longint'(word[23:8]) * 5 + 200;
         OP_COMMIT_OUTCOME: budget += 60;
-        OP_LINE_RANGE: budget += 60;
+        OP_LINE_RANGE, OP_LAST_RANGE: budget += 60;
         default: budget += 10;
       endcase
     end
@@ -858,7 +861,7 @@ module wae_tb;
       OP_DRAIN: return 5;
       OP_ADR_READY: return 6;
       OP_FIGURE_LINES: return 7;
-      OP_LINE_RANGE: return 7;
+      OP_LINE_RANGE, OP_LAST_RANGE: return 7;
       default: return 8;
     endcase
   endfunction
@@ -893,10 +896,14 @@ module wae_tb;
     longint limit;
     bit ok;
     bit ended;
+    int last_read;
+    int low;
+    int high;
 
     for (int op = 0; op < 256; op++)
       group_ops[op] = 0;
     ended = 1'b0;
+    last_read = -1;
 
     // Load the case
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1046,6 +1053,28 @@ module wae_tb;
                                    word[15:0]));
         end
 
+        // Hold LINE_LAST to bounds, or with bit 55 to offsets from the previous LAST_RANGE read
+        OP_LAST_RANGE: begin
+          ring_access(1'b0, REG_LINE_LAST, 16'($urandom), 1'b0, value);
+          flush_group(i);
+          if (word[55]) begin
+            low = last_read + int'(signed'(word[47:32]));
+            high = last_read + int'(signed'(word[15:0]));
+          end else begin
+            low = int'(word[47:32]);
+            high = int'(word[15:0]);
+          end
+          $display("wae_tb: LINE_LAST %0d cycles, bounds %0d to %0d%s", value, low, high,
+                   word[55] ? $sformatf(" (%0d from %0d)", int'(value) - last_read, last_read) : "");
+          if (word[54:48] != 0 || word[31:16] != 0)
+            report_error($sformatf("step %0d: LAST_RANGE word %h has bits set outside its fields", i, word));
+          else if (word[55] && last_read < 0)
+            report_error($sformatf("step %0d: no earlier LAST_RANGE to count from", i));
+          else if (int'(value) < low || int'(value) > high)
+            report_error($sformatf("step %0d: LINE_LAST %0d outside %0d to %0d", i, value, low, high));
+          last_read = int'(value);
+        end
+
         OP_COMMIT_WAIT: begin
           start = clk_cycle;
           value = 16'h0001;
@@ -1098,6 +1127,8 @@ module wae_tb;
 
     if (ok && !ended && !run_finished)
       report_error("the script has no END step");
+    else if (ok && ended && step_index + 1 < script_count)
+      report_error($sformatf("%0d steps after END were never run", script_count - step_index - 1));
 
     // Check for missing words
     if (!run_finished && ok) begin
