@@ -21,6 +21,7 @@ from wae_model import (  # noqa: E402
     span_setup, span_steps, triangles_for_line, span_fragments, record_key, readout_word,
     quad_triangles, crosses, edge_crossing, bank_winners, line_time_count,
     LANES, LINE_RANGE, SETUP_CYCLES, fill_time_bounds,
+    LAST_RANGE, REG_LINE_LAST, drain_count, held_line_count, setup_line_count,
 )
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -104,6 +105,12 @@ class Case:
 
     def commit_wait(self, timeout=20000):
         self.add(COMMIT_WAIT, arg=timeout)
+
+    def last_range(self, low, high):
+        self.add(LAST_RANGE, low=low, high=high)
+
+    def last_unchanged(self):
+        self.add(LAST_RANGE, low=0, high=0, relative=1)
 
     def end(self):
         self.add(END)
@@ -450,10 +457,12 @@ def case_synthetic():
 
     regs = registers(cols=2, rows=16, y0=SYNTHETIC_YS * 16, dy=0)
     case.setup(regs)
+    case.read(REG_LINE_LAST)
     case.show_mesh(0, mesh_words(points))
     case.lines(8)
     case.drain()
     case.figure()
+    case.last_range(fill_time_bounds(line_counts_at(tiles, 2, SYNTHETIC_YS * 256, 1920))[0], LINE_TIME)
     overrun_lines(case)
     case.end()
     return case
@@ -938,11 +947,21 @@ def overrun_grid():
     return zigzag(SYNTHETIC_YS, 64, left, right, depths, cols=32)
 
 
-def overrun_lines(case):
-    """Adds the overrun line of design review S5 and an empty line strobed on time after it.
+# Read LINE_LAST this long after the bound of the line it shows, for the ring side's copy
+LAST_READ_LAG = 150
 
-    LINE_MAX must lie within the model's bounds of the fill, the lower one set by the lanes'
-    setup alone. The specification's count, at 16 cycles a span, is printed beside them."""
+# Ring frames before a step that the schedule counts, as the bench takes about 20 cycles each
+FRAME_CYCLES = 20
+
+
+def overrun_lines(case):
+    """Adds the overrun line of design review S5, the line strobed on time behind it, which
+    is held, and the line after that, each with its LINE_LAST.
+
+    The overrun line is held to the specification's count for a setup-bound line and the held
+    line to its wait for the overrun line's fill end plus its own count, which is the drain of
+    the overrun line. LINE_MAX, the overrun line's time, must also lie within the model's
+    bounds of the fill, the lower one set by the lanes' setup alone."""
     points = grid_points(overrun_grid())
     tiles = transformed(points, DEPTH_MATRIX)
     ys = SYNTHETIC_YS * 256
@@ -953,20 +972,51 @@ def overrun_lines(case):
     case.notes.append("overrun line: %d triangles, %d fragments, banks %s, count %d cycles, LINE_MAX %d to %d"
                       % (counts["triangles"], counts["fragments"], counts["banks"], counts["cycles"], low, high))
 
+    # bounds of the three lines
+    overrun_count = setup_line_count(counts["triangles"], counts["last_span"])
+    empty = line_counts_at(tiles, 32, ys + 70 * 256, 1920)
+    if empty["triangles"]:
+        raise ScenarioError("the line after the overrun line crosses %d triangles" % empty["triangles"])
+    held_count = held_line_count(overrun_count - LINE_TIME, empty["cycles"], 1920)
+    held_low, held_high = 1920 - LINE_TIME, drain_count(1920) - LINE_TIME
+    after_low = low + 2 * 1920 - 2 * LINE_TIME - 100
+
+    # a read that comes before its line finishes shows the line before, outside the bounds
+    if not (overrun_count + held_high < low and LINE_TIME < low + held_low and after_low > 0):
+        raise ScenarioError("the three lines' bounds overlap")
+    case.notes.append("overrun line %d to %d cycles (last span %d pixels), held line %d more to %d more, "
+                      "at most %d; the line after %d to %d"
+                      % (low, overrun_count, counts["last_span"], held_low, held_high, held_count,
+                         after_low, LINE_TIME))
+
     # 32 columns, and the next line 70 pixels lower, past the mesh
     case.registers({REG_MESH: (15 << 8) | 31, REG_DY: 70 * 16})
     case.commit()
     case.wait(50)
     case.field()
     case.commit_wait()
+    case.last_unchanged()
+    case.read(REG_LINE_MAX)
     case.show_mesh(len(case.meshes), mesh_words(points))
     case.line()
     case.wait(LINE_TIME - 1)
     case.line()
     case.wait(200)
     case.read(REG_STATUS)
+
+    # each line's time, read after its bound and before the next line can finish
+    overrun_read = overrun_count + LAST_READ_LAG
+    case.wait(overrun_read - (LINE_TIME + 201 + FRAME_CYCLES))
+    case.last_range(low, overrun_count)
+    case.wait(2 * LINE_TIME - (overrun_read + FRAME_CYCLES))
+    case.line()
+    held_read = overrun_count + drain_count(1920) + LAST_READ_LAG
+    case.wait(held_read - 2 * LINE_TIME - 1)
+    case.add(LAST_RANGE, low=held_low, high=held_high, relative=1)
+    case.wait(3 * LINE_TIME + LAST_READ_LAG - (held_read + FRAME_CYCLES))
+    case.last_range(after_low, LINE_TIME)
     case.drain()
-    case.add(LINE_RANGE, low=low, high=high)
+    case.add(LINE_RANGE, low=low, high=min(high, overrun_count))
 
 
 def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE):
@@ -975,8 +1025,10 @@ def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE):
     for tri in triangles:
         frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
     banks, wins = bank_counts(frags), bank_winners(frags, width)
+    last_span = len(span_fragments(span_setup(*triangles[-1], ys, width))) if triangles else 0
     return {"triangles": len(triangles), "fragments": len(frags), "banks": banks, "wins": wins,
-            "cycles": line_time_count(len(triangles), banks, wins, width)}
+            "last_span": last_span,
+            "cycles": line_time_count(len(triangles), banks, wins, width, last_span=last_span)}
 
 
 def searched_lines(case, points, ys):
