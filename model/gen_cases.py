@@ -483,6 +483,7 @@ def case_backpressure():
     case.lines(3, spacing=6000)
     case.drain(timeout=80000)
     case.adr_ready(0)
+    held_step_lines(case)
     case.end()
     return case
 
@@ -1017,6 +1018,87 @@ def overrun_lines(case):
     case.last_range(after_low, LINE_TIME)
     case.drain()
     case.add(LINE_RANGE, low=low, high=min(high, overrun_count))
+
+
+# Lane whose span register is full at the end of a setup
+
+HELD_YS = 300
+
+# Spans in walk order and the lane that takes each: lane 0 steps the 100-pixel span while the
+# first short span waits in its span register and the second in step 16
+HELD_SPANS = [(4, 0), (300, 1), (300, 2), (100, 0), (8, 1), (8, 2), (4, 0), (4, 0)]
+HELD_PLACES = [16, 400, 900, 1000]
+
+
+def held_step_grid():
+    """Four row pairs that cross the line, each one quad whose two triangles give two spans
+    of set lengths side by side. The rows of the other row pairs lie on one side of it."""
+    sides = [-1, 1, 1, -1, -1, 1, 1, -1] + [-1] * 8
+    grid = []
+    for r, side in enumerate(sides):
+        y = HELD_YS + 8 * side
+        if r < 8:
+            pair, lower = r // 2, r % 2
+            left = HELD_PLACES[pair]
+            lengths = [length for length, _ in HELD_SPANS[2 * pair:2 * pair + 2]]
+            right = left + 2 * (lengths[0] if lower else lengths[1])
+        else:
+            left, right = HELD_PLACES[-1], HELD_PLACES[-1] + 8
+        grid.append([(left, y, 1.0), (right, y, 1.0)])
+    return grid
+
+
+def held_step_lines(case):
+    """Adds lines in which a setup waits in step 16 behind a full span register, first with the
+    address stream moving, then stopped with strobes held and one dropped, then moving in
+    stretches. LINE_LAST is read around the stop, a ring reset and a core reset."""
+    points = grid_points(held_step_grid())
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = HELD_YS * 256
+    triangles = triangles_for_line(tiles, 2, 16, DU_PAGE, DV_PAGE, ys)
+    lengths = [len(span_fragments(span_setup(*tri, ys, 1920))) for tri in triangles]
+    if lengths != [length for length, _ in HELD_SPANS]:
+        raise ScenarioError("held step 16 line has spans %s" % lengths)
+    case.notes.append("held step 16 line: spans %s in walk order, lanes %s"
+                      % (lengths, [lane for _, lane in HELD_SPANS]))
+
+    regs = registers(cols=2, rows=16, y0=HELD_YS * 16, dy=0, width=1920)
+    case.registers(regs)
+    case.commit()
+    case.wait(50)
+    case.field()
+    case.commit_wait()
+    case.show_mesh(len(case.meshes), mesh_words(points))
+    case.lines(2)
+    case.wait(LAST_READ_LAG)
+    case.last_range(1, LINE_TIME)
+
+    # stream stopped: the third line finishes, the fourth waits for the third's drain, the
+    # fifth and sixth are held and the seventh strobe is dropped
+    case.adr_ready(2)
+    case.lines(1)
+    case.wait(LAST_READ_LAG)
+    case.last_range(1, LINE_TIME)
+    for _ in range(4):
+        case.line()
+        case.wait(100)
+    case.read(REG_STATUS)
+    case.last_unchanged()
+    case.ring_reset()
+    case.wait(300)
+    case.last_unchanged()
+
+    # stream moving in stretches
+    for _ in range(4):
+        case.adr_ready(0)
+        case.wait(700)
+        case.adr_ready(2)
+        case.wait(500)
+    case.adr_ready(0)
+    case.drain()
+    case.core_reset()
+    case.read(REG_LINE_LAST)
+    case.read(REG_LINE_MAX)
 
 
 def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE):
