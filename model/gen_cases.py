@@ -954,6 +954,9 @@ LAST_READ_LAG = 150
 # Ring frames before a step that the schedule counts, as the bench takes about 20 cycles each
 FRAME_CYCLES = 20
 
+# Allow one take over the count for the walker's gaps between quads, which the count leaves out
+WALK_MARGIN = 16
+
 
 def overrun_lines(case):
     """Adds the overrun line of design review S5, the line strobed on time behind it, which
@@ -974,7 +977,7 @@ def overrun_lines(case):
                       % (counts["triangles"], counts["fragments"], counts["banks"], counts["cycles"], low, high))
 
     # bounds of the three lines
-    overrun_count = setup_line_count(counts["triangles"], counts["last_span"])
+    overrun_count = setup_line_count(counts["triangles"], counts["last_span"]) + WALK_MARGIN
     empty = line_counts_at(tiles, 32, ys + 70 * 256, 1920)
     if empty["triangles"]:
         raise ScenarioError("the line after the overrun line crosses %d triangles" % empty["triangles"])
@@ -985,10 +988,10 @@ def overrun_lines(case):
     # a read that comes before its line finishes shows the line before, outside the bounds
     if not (overrun_count + held_high < low and LINE_TIME < low + held_low and after_low > 0):
         raise ScenarioError("the three lines' bounds overlap")
-    case.notes.append("overrun line %d to %d cycles (last span %d pixels), held line %d more to %d more, "
-                      "at most %d; the line after %d to %d"
-                      % (low, overrun_count, counts["last_span"], held_low, held_high, held_count,
-                         after_low, LINE_TIME))
+    case.notes.append("overrun line %d to %d cycles (last span %d pixels, margin %d), held line %d more "
+                      "to %d more, at most %d; the line after %d to %d"
+                      % (low, overrun_count, counts["last_span"], WALK_MARGIN, held_low, held_high,
+                         held_count, after_low, LINE_TIME))
 
     # 32 columns, and the next line 70 pixels lower, past the mesh
     case.registers({REG_MESH: (15 << 8) | 31, REG_DY: 70 * 16})

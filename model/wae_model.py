@@ -293,7 +293,7 @@ LINE_FINISH = 3
 SETUP_CYCLES = 16
 TAKE_START = 11
 
-# Capture of the last span to its last write, provisional until the figure is measured
+# Capture of the last span to its last write
 SETUP_TAIL = 8
 
 # Drain of a line once it is due, which the slow timing bound below uses too
