@@ -1028,9 +1028,13 @@ def overrun_lines(case):
 HELD_YS = 300
 
 # Spans in walk order and the lane that takes each: lane 0 steps the 100-pixel span while the
-# first short span waits in its span register and the second in step 16
-HELD_SPANS = [(4, 0), (300, 1), (300, 2), (100, 0), (8, 1), (8, 2), (4, 0), (4, 0)]
+# first short span after it waits in its span register and the second in step 16
+HELD_SPANS = [(4, 0), (300, 1), (300, 2), (100, 0), (4, 0), (4, 0), (4, 0), (4, 0)]
 HELD_PLACES = [16, 400, 900, 1000]
+
+# The stream runs this long after each strobe, and stops until the next, so that each line's
+# drain runs on into the next line's fill
+HELD_STREAM = 2000
 
 
 def held_step_grid():
@@ -1053,8 +1057,8 @@ def held_step_grid():
 
 def held_step_lines(case):
     """Adds lines in which a setup waits in step 16 behind a full span register, first with the
-    address stream moving, then stopped with strobes held and one dropped, then moving in
-    stretches. LINE_LAST is read around the stop, a ring reset and a core reset."""
+    address stream in stretches, then stopped with strobes held and one dropped. LINE_LAST is
+    read around the stop, a ring reset and a core reset."""
     points = grid_points(held_step_grid())
     tiles = transformed(points, DEPTH_MATRIX)
     ys = HELD_YS * 256
@@ -1072,12 +1076,21 @@ def held_step_lines(case):
     case.field()
     case.commit_wait()
     case.show_mesh(len(case.meshes), mesh_words(points))
-    case.lines(2)
+
+    # stream in stretches, each line's drain under the next line's fill
+    for _ in range(4):
+        case.adr_ready(0)
+        case.line()
+        case.wait(HELD_STREAM - 1)
+        case.adr_ready(2)
+        case.wait(LINE_TIME - HELD_STREAM)
+    case.adr_ready(0)
+    case.lines(1)
     case.wait(LAST_READ_LAG)
     case.last_range(1, LINE_TIME)
 
-    # stream stopped: the third line finishes, the fourth waits for the third's drain, the
-    # fifth and sixth are held and the seventh strobe is dropped
+    # stream stopped: the sixth line finishes, the seventh waits for the sixth's drain, the
+    # eighth and ninth are held and the tenth strobe is dropped
     case.adr_ready(2)
     case.lines(1)
     case.wait(LAST_READ_LAG)
@@ -1090,13 +1103,6 @@ def held_step_lines(case):
     case.ring_reset()
     case.wait(300)
     case.last_unchanged()
-
-    # stream moving in stretches
-    for _ in range(4):
-        case.adr_ready(0)
-        case.wait(700)
-        case.adr_ready(2)
-        case.wait(500)
     case.adr_ready(0)
     case.drain()
     case.core_reset()
