@@ -114,6 +114,10 @@ Opcode  Step                    Arguments                             What the b
                                 applied)                              went a way that is not allowed
 18      ``LINE_RANGE``          low 47:32, high 15:0                  reads ``LINE_MAX``, prints it, and fails unless
                                                                       it lies from low to high
+19      ``LAST_RANGE``          relative 55, low 47:32, high 15:0     reads ``LINE_LAST``, prints it, and fails unless
+                                                                      it lies from low to high; with relative set,
+                                                                      low and high are signed offsets from the value
+                                                                      that the previous ``LAST_RANGE`` read
 FF      ``END``                                                       drains, then checks that the whole stream has
                                                                       arrived and nothing more
 ======  ======================  ====================================  ===============================================
@@ -144,6 +148,9 @@ The following rules complete the table.
   on afterwards. The design accepts them and drops them, because none of them
   has the ``first`` bit.
 * A ring read sends a random data word, which the node replaces.
+* An opcode that the table does not list, a step after ``END``, a
+  ``LAST_RANGE`` word with bits set outside its fields and a relative
+  ``LAST_RANGE`` with no earlier one each fail the run.
 
 Runs
 ----
@@ -163,10 +170,15 @@ Run                Covers                                                       
 ``synthetic``      a line of 4,800 fragments, every one nearer than the one     R1, S5
                    before it, repeated eight times; prints the figure; then
                    the same runs over 32 columns, so that one line crosses
-                   930 triangles and overruns, and an empty line strobed on
-                   time behind it
+                   930 triangles and overruns, then two empty lines strobed
+                   on time behind it, both held, each line's ``LINE_LAST``
+                   held to its bound
 ``backpressure``   random ``adr_ready`` and random vertex gaps across the end   R7
-                   of a field
+                   of a field; then lines in which a setup waits in step 16
+                   behind a full span register, with the stream in
+                   stretches, then stopped with strobes held and one
+                   dropped; ``LINE_LAST`` across the stop, a ring reset and
+                   a core reset
 ``resets``         a core reset during a line and during a mesh, a ring reset   R2, R5, R6
                    during a commit before and after the copy, an access in
                    the first cycle after each reset, a field with both tiles
@@ -222,13 +234,65 @@ line's walk, and a ``LINE_RANGE`` step holds that pair to 3,052 cycles too.
 Walked in full, as when the walker never returns to idle after a walk, the
 second line takes 3,254 cycles.
 
-The overrun line at the end of ``synthetic`` (design review S5) crosses all 930
-triangles of a 32 x 16 zigzag in 4,800 fragments. Its setup alone needs at
-least 930 x 16 / 3 = 4,960 cycles at three lanes, so the line strobed 3,052
-cycles after it is held. The bench then checks that ``STATUS.overrun`` is set,
-that every word of both lines arrives in order, and that ``LINE_MAX`` lies
-between 4,960 cycles and the model's upper bound for the fill (6,822 cycles).
-The specification's count for the line, 16 cycles a span, is 4,989 cycles.
+The overrun line at the end of ``synthetic`` (design review S5) crosses all
+930 triangles of a 32 x 16 zigzag in 4,800 fragments. Its setup alone needs
+at least 930 x 16 / 3 = 4,960 cycles at three lanes, so the line strobed
+3,052 cycles after it is held until the overrun line's fill ends. The line
+strobed another 3,052 cycles later is held too, because it waits for the
+overrun line's drain. The bench checks that ``STATUS.overrun`` is set and
+that every word of the three lines arrives in order. It reads ``LINE_LAST``
+after each line's bound and before the next line can finish, and holds each
+line to the count of the specification's Line time section:
+
+=============  ==========================  ==================================================
+Line           ``LINE_LAST``               Bound
+=============  ==========================  ==================================================
+overrun line   4,960 to 5,002              the lanes' setup alone, up to the count
+                                           11 + 2 + 16 x 310 + 5 + 8 = 4,986 and a margin
+                                           of 16
+held line      1,132 to 1,092 less than    its wait, the overrun line's time less 3,052,
+               the overrun line's          plus the overrun line's drain, 1,920 addresses
+                                           at one a cycle and at most 40 cycles more
+line after it  2,596 to 3,052              two drains of 1,920 addresses behind the
+                                           overrun line's fill, up to the line time
+=============  ==========================  ==================================================
+
+The margin of 16 cycles, one take, allows for the walker's gaps between
+quads, which the count leaves out and which add 6 cycles on this line. It is
+about a twentieth of the 310 cycles that 17 cycles a span would add. The 40
+cycles are the model's bound for the start of a drain. ``LINE_MAX``, which
+holds the overrun line's time, must lie from 4,960 to 5,002 as well, in
+place of the model's fill bound of 6,822. The three ranges lie apart, so a
+read that comes before its line finishes shows the line before it and fails.
+Earlier in the run, ``LINE_LAST`` reads 0 after the power-up reset, holds the
+eighth 4,800-fragment line to 1,215 to 3,052 cycles, and keeps that value
+through the commit that clears ``LINE_MAX``.
+
+The lines at the end of ``backpressure`` make a setup wait in step 16 (the
+specification's Span lane section). Each line crosses eight spans, all apart
+in x. In walk order they are 4 pixels in lane 0, 300 in lane 1, 300 in lane
+2, a span A of 100 pixels in lane 0, then four of 4 pixels. The long spans
+keep lanes 1 and 2 closed, so the walker gives every short span to lane 0.
+Lane 0 opens again when A has fewer than 32 pixels left and takes the first
+short span. It takes the second at the end of the first one's step 16, where
+the first is captured into the span register, so the second reaches the end
+of its own step 16 about 31 cycles after the first was taken, and it is held
+there unless A has stepped its last 31 pixels by then. A cannot, because
+three spans step at once, every fragment wins and takes a read and a write,
+and the stream, low from 2,000 cycles after each strobe until the next,
+leaves each line's drain to run on under the next line's fill and take one
+bank access in four. The banks then give each of the three spans about half
+a fragment a cycle, so A's last 31 pixels take about 60 cycles and the second
+short span waits about 30 cycles in step 16. The first line and the two lines
+with the stream stopped have no drain under their fill, where two thirds of a
+fragment a cycle leaves a wait of about 15 cycles. The bench cannot see the
+wait itself. It checks every word of the nine lines against the model, and
+against a copy of the RTL that captures at the end of step 16 even with the
+span register full, the first short span (pixels 900 to 903) goes missing and
+the run fails. With the stream stopped, the sixth line finishes, the seventh
+waits for the sixth line's drain, the eighth and ninth are held and a tenth
+strobe is dropped. ``LINE_LAST`` must then keep the sixth line's time, and
+keep it again after a ring reset, and read 0 after a core reset.
 
 R11 is covered in the sense that the bench holds the design bit for bit to
 the model, whose record format the item fixed. The accuracy figure itself
@@ -397,6 +461,7 @@ and at the end a summary and the verdict:
    wae_tb: case NAME, S steps, E expected words, C cut blocks
      T us  steps A-B: LINE xL, WAIT xW (R words in)
    FIGURE line_cycles N
+   wae_tb: LINE_LAST N cycles, bounds L to H (D from P)
    wae_tb: R words received, M of E expected words matched, K cut by resets
    wae_tb: 0 mismatches, 0 extra words, 0 errors
    BENCH PASS
@@ -405,15 +470,18 @@ and at the end a summary and the verdict:
 the last commit, from the line strobe until the line's last fragment is
 written and the previous line's last address has been accepted. The limit is
 3,052 cycles. The bench prints the figure before it fails a run on it, and
-also fails a figure of 0, since then no line was measured. On failure the
-verdict is ``BENCH FAIL`` after a ``$error``.
+also fails a figure of 0, since then no line was measured. A ``LINE_RANGE``
+or ``LAST_RANGE`` step prints the register's value and its bounds, and a
+relative ``LAST_RANGE`` adds its offset D from the previous read P. On
+failure the verdict is ``BENCH FAIL`` after a ``$error``.
 
 Not checked
 -----------
 
 * Anything inside the design: walk order at the banks (the R4 assertion
-  belongs to the lane's own tests), forwarding, queue order. The bench sees
-  only their effect on the address stream.
+  belongs to the lane's own tests), forwarding, queue order, and whether a
+  setup waits in step 16. The bench sees only their effect on the address
+  stream and the line times.
 * Ring frames with a hop count other than 0, and rings of more than one
   node.
 * How soon ``vtx_ready`` rises after a reset beyond the first edge, and that
@@ -438,46 +506,78 @@ write that was not refused, a ring frame one cycle late, ``vtx_ready`` high
 in reset, a line time over 3,052, a ``LINE_MAX`` of 0, a hung mesh (the
 watchdog), a stream that does not drain, and a missing case.
 
-On the RTL at three lanes (commit ``d29da95``), every run passes in
-Verilator, also with every register started at random:
+On the RTL with the span register (commit ``912e75a``), every run passes in
+Verilator as the sign-off's bench check runs it. The seconds are each run's
+wall time, the median of three bench checks on a shared machine, beside the
+same for release 1.1 (commit ``360e19a`` with its own bench and cases).
+Simulated is the time of the ``END`` step:
 
-=================  =========  =================
-Run                Result     ``line_cycles``
-=================  =========  =================
-``workload``       pass       1,907
-``synthetic``      pass       2,891
-``backpressure``   pass
-``resets``         pass
-``reset_both``     pass
-``ring``           pass
-``field_end``      pass
-``mesh``           pass
-``order``          pass
-``slow_walk``      pass       2,896
-``extremes``       pass
-=================  =========  =================
+=================  =========  =================  ==========  =======  ===============
+Run                Result     ``line_cycles``    Simulated   Seconds  Seconds, 1.1
+=================  =========  =================  ==========  =======  ===============
+``workload``       pass       2,344              849 us      1.23     1.36
+``synthetic``      pass       2,891              619 us      1.09     1.03
+``backpressure``   pass                          1,023 us    1.80     1.03
+``resets``         pass                          960 us      1.44     1.41
+``reset_both``     pass                          494 us      0.86     0.83
+``ring``           pass                          545 us      0.81     0.89
+``field_end``      pass                          454 us      0.68     0.71
+``mesh``           pass                          1,047 us    1.93     1.23
+``order``          pass                          519 us      0.91     0.92
+``slow_walk``      pass       2,892              463 us      0.67     0.83
+``extremes``       pass                          783 us      1.38     1.10
+``reset_sweep``    pass                          8,015 us    11.03    10.63
+=================  =========  =================  ==========  =======  ===============
 
-With the cases of the overrun and the searched pair (RTL of commit
-``76a7b1d``), both runs pass in Verilator and in the simulator:
+The bench check took 28.1, 33.5 and 32.2 s of its 40 s, the build included
+(27.7, 31.9 and 30.6 s for release 1.1). Only ``synthetic`` (13 us more) and
+``backpressure`` (362 us more) simulate longer than before, and the other
+runs' seconds move with the load of the machine. The steps that hold a line
+time to bounds read:
 
-=================  ==========================  ============  ============
-Run                Step                        ``LINE_MAX``  Bounds
-=================  ==========================  ============  ============
-``synthetic``      overrun line, 930 spans     5,610         4,960-6,822
-``slow_walk``      searched pair, DY = 1/16    2,806         1-3,052
-=================  ==========================  ============  ============
+=================  =====================================  ======  ===========
+Run                Step                                   Cycles  Bounds
+=================  =====================================  ======  ===========
+``workload``       ``LINE_MAX``, full-roll lines          1,840   1-3,052
+``synthetic``      ``LINE_LAST``, eighth line             2,887   1,215-3,052
+``synthetic``      ``LINE_LAST`` after the commit         2,887   unchanged
+``synthetic``      ``LINE_LAST``, overrun line            4,992   4,960-5,002
+``synthetic``      ``LINE_LAST``, held line               3,875   3,860-3,900
+``synthetic``      ``LINE_LAST``, line after it           2,760   2,596-3,052
+``synthetic``      ``LINE_MAX``, overrun sequence         4,992   4,960-5,002
+``backpressure``   ``LINE_LAST``, fifth held-step line    492     1-3,052
+``backpressure``   ``LINE_LAST``, sixth, stream stopped   398     1-3,052
+``backpressure``   ``LINE_LAST`` after the dropped        398     unchanged
+                   strobe and after the ring reset
+``slow_walk``      ``LINE_MAX``, searched pair            2,802   1-3,052
+=================  =====================================  ======  ===========
 
-The overrun line takes 5,610 cycles, 621 more than the specification's count.
-That is 18.1 cycles a span in each lane rather than 16, so three lanes set up
-about 506 spans in a 3,052-cycle line, not 572. The run's upper bound is the
-model's, so it does not fail on this. The line strobed after it is held and
-its own time, from its strobe, is not seen, because ``LINE_MAX`` keeps the
-longest line.
+The overrun line takes 4,992 cycles, 6 more than the count, which the
+walker's gaps between quads explain (the specification's Line time section).
+On release 1.1 it took 5,610, 18.1 cycles a span. The held line takes 3,875
+cycles, 1,117 less than the overrun line, so its own count, the overrun
+line's drain, is 1,935 cycles. The line after it takes 2,760 to 2,776
+cycles with the seed of the ring's random gaps, which moves its strobe. The
+sign-off's own bench run prints the figures of its run, which can differ by a
+few cycles with the random phase of the ring clock.
 
-The twelve runs take about 24 s together in Verilator, ``reset_sweep`` about
-12 s of it. The sign-off's own bench
-run prints the figures of its run, which can differ by a few cycles with the
-random phase of the ring clock.
+The new checks were also run against copies of the RTL with one fault each:
+
+=========================================================  ===============================================
+Fault in the copy                                          Result
+=========================================================  ===============================================
+a setup is captured at the end of step 16 even with the    ``backpressure`` fails: the held-step lines
+span register full                                         lose their first short span (pixels 900 to
+                                                           903), and the run's earlier page-turn lines
+                                                           and ``workload`` fail on it too
+a commit clears ``LINE_LAST``                              ``synthetic`` fails: ``LINE_LAST`` reads 0
+                                                           after the commit, 2,887 expected
+``LINE_LAST`` is loaded only when ``LINE_MAX`` changes     ``synthetic`` fails: the held line and the
+                                                           line after it read 4,992
+=========================================================  ===============================================
+
+The bench of release 1.2 fails on release 1.1, on the overrun line among
+others, as the run record *Bench of release 1.2 on release 1.1* shows.
 
 Surviving mutants
 -----------------
