@@ -47,4 +47,5 @@ The fill and density record gives the fill stage, the density before and
 after it and the filled layout's timing with every fill shape grounded. The
 SDC read-back record compares the plain constraints with sign-off's timing,
 and the release 1.1 record its whole run and release run against release
-1.0.
+1.0. The record of the release 1.2 bench on release 1.1 shows the bench failing
+on the older span lane.
