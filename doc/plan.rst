@@ -622,8 +622,10 @@ A line whose strobe is held counts from its strobe. Its time is the wait
 until it can start, which is the previous line's fill end less this line's
 strobe, plus its own count from its start. The line held behind the overrun
 line drains the overrun line's 1,920 pixels, so its own count is that of the
-drain (about 1,950 cycles), and its time is about 3,880 cycles. The line
-after it starts on time and meets 3,052 cycles again.
+drain: 1,920 addresses at one a cycle with ``adr_ready`` high, after at most
+40 cycles of pipeline. Its time is therefore about 3,880 cycles. The line
+after it waits about 850 cycles for the end of that drain and still meets
+3,052 cycles.
 
 The drain reads of the previous line run alongside, ahead of the raster
 output, and take whatever slot the fill leaves free.
