@@ -145,22 +145,50 @@ long span, 66 held by the bank and 6 held by the order interlock, and set up
 two empty spans in 11 steps each. Lower lane first was not seen on either
 line.
 
-Next release's lane
--------------------
+Two forms of the lane
+---------------------
 
-In the next release the lane drops ``SLOT_DONE``. A finished setup is
-captured at the edge that ends step 16 (``capture``), into a span register
-(``ready_valid``) or straight on to the stepping slot, and a take can come in
-step 16 with that capture. ``run.sh`` picks the form from
-``rtl/wae_lane.v``, a ``ready_valid`` declaration or ``SLOT_DONE``, and fails
-on both or neither. The second form binds ``capture`` and ``ready_valid``
-instead of ``slot_state`` and ``move``. It counts a step 16 with a take as a
-setup step and a step 16 without ``capture`` as held by the stepping slot,
-with the same split. It was run once on a scratch copy of the lane rewritten
-that way, which sent wrong fragment values, so its figures say nothing of the
-next release. The probe read it without an unparsed line and counted 16.00
-cycles a take on the overrun line, and the held categories and lower lane
-first on ``slow_walk``.
+``run.sh`` reads the lane in either form, picked from ``rtl/wae_lane.v`` by a
+``ready_valid`` declaration or ``SLOT_DONE``, and fails on both or neither.
+The form with a span register binds ``capture`` and ``ready_valid`` instead
+of ``slot_state`` and ``move``. It counts a step 16 with a take as a setup
+step and a step 16 without ``capture`` as held by the stepping slot, with
+the same split as a held ``SLOT_DONE``.
+
+Release 1.2
+-----------
+
+The same probe ran on the release 1.2 RTL, in which a set-up span is captured
+into a span register at the end of step 16 and the next take comes in step
+16 itself (``tests/probe/run.sh``, commit ``6050af4`` with the release 1.2
+bench). The overrun line then takes 4,992 cycles from its strobe:
+
+=================================  ===============  ===============  ===============
+                                   Lane 0           Lane 1           Lane 2
+=================================  ===============  ===============  ===============
+takes and spans                    310              310              310
+setup steps, spans                 4,944 (16.00)    4,944 (16.00)    4,944 (16.00)
+hand-off, FREE cycle of the take   0                2 (0.01)         3 (0.01)
+free, walker supply                0                1 (0.00)         2 (0.01)
+every other category               0                0                0
+take to take, total and mean       4,944 (16.00)    4,947 (16.01)    4,949 (16.02)
+before the first take              10               11               13
+after the last take                36               32               28
+=================================  ===============  ===============  ===============
+
+Every lane now takes a triangle every 16 cycles. The 5 cycles that lanes 1
+and 2 lose come from the walker, which loads a quad only after both triangles
+of the previous quad have gone: a lane whose step 16 falls in the cycle after
+a quad's second triangle waits one or two cycles and keeps that phase. The
+specification's count for the line is 4,986 cycles, and the line takes 6 more
+for these waits. The run printed:
+
+::
+
+    span_cycles: line start at cycle 46963, fill end at cycle 51953, LINE_MAX 4992, 1 strobe(s) held
+    span_cycles: the bench read the same LINE_MAX
+    span_cycles: 930 triangles and 4800 fragments, as the case generator counts
+    span_cycles: PASS
 
 Failing checks
 --------------
@@ -180,8 +208,7 @@ Not measured
 Only the overrun line of ``synthetic`` is tabulated, in Verilator alone, on
 the RTL and not on a netlist. The simulator of the sign-off flow did not run
 the probe. The cycles before the first take and after the last take are
-totals, not split into categories. The second form has not met the next
-release's RTL. It assumes the names ``take``, ``step``, ``empty``,
+totals, not split into categories. The second form was run on the release 1.2 RTL (section Release 1.2). It assumes the names ``take``, ``step``, ``empty``,
 ``capture`` and ``ready_valid``, and that ``capture`` is high for both kinds
 of capture, so a rename stops the build and another meaning of ``capture``
 would sort step 16 wrongly. Since every cycle gets exactly one category or
