@@ -238,6 +238,40 @@ def triangle_words(tri, span, frags):
     return words
 
 
+def span_of(rng, ys, width, wanted, tries=200000):
+    """A random triangle whose span on the line passes the test wanted."""
+    for _ in range(tries):
+        tri, kind = random_triangle(rng, ys, width, "walker")
+        span = model.span_setup(tri[0], tri[1], tri[2], ys, width)
+        if wanted(span):
+            return tri, kind, span
+    raise SystemExit("lane vectors: no triangle found for a long-short line")
+
+
+def long_short_lines(rng, lines, triangles):
+    """Lines of one long span followed by short ones, again and again."""
+    def long_span(span):
+        return not span["empty"] and span["xe"] - span["xs"] + 1 >= 600
+
+    def short_span(span):
+        return not span["empty"] and span["xe"] - span["xs"] + 1 <= 12
+
+    out = []
+    for _ in range(lines):
+        ys = rng.randrange(-(1 << 18), 1 << 18)
+        width = rng.choice([1920, 2048])
+        chosen = []
+        while len(chosen) < triangles:
+            chosen.append(span_of(rng, ys, width, long_span))
+            for _ in range(rng.randrange(3, 12)):
+                if rng.randrange(8) == 0:
+                    chosen.append(span_of(rng, ys, width, lambda span: span["empty"]))
+                else:
+                    chosen.append(span_of(rng, ys, width, short_span))
+        out.append((ys, width, chosen[:triangles]))
+    return out
+
+
 def line_ys_value(rng):
     return rng.choice([rng.randrange(-(1 << 19), 1 << 19), rng.randrange(0, 600 * 256),
                        rng.randrange(-(1 << 19) + 1, -(1 << 19) + 5000), rng.randrange((1 << 19) - 5000, 1 << 19)])
@@ -250,7 +284,29 @@ def main():
     parser.add_argument("--lines", type=int, default=60)
     parser.add_argument("--triangles", type=int, default=24)
     parser.add_argument("--hunt", type=int, default=30000)
+    parser.add_argument("--pattern", choices=["random", "long-short"], default="random")
     args = parser.parse_args()
+
+    if args.pattern == "long-short":
+        words = []
+        triangles = 0
+        fragments = 0
+        longest = 0
+        for ys, width, chosen in long_short_lines(random.Random(args.seed), args.lines, args.triangles):
+            words.append((TAG_LINE << 124) | ((width & 0xFFF) << 32) | (ys & 0x1FFFFF))
+            for tri, _, span in chosen:
+                frags = model.span_fragments(span)
+                words.extend(triangle_words(tri, span, frags))
+                triangles += 1
+                fragments += len(frags)
+                longest = max(longest, len(frags))
+        words.append(TAG_END << 124)
+        with open(args.out, "w") as handle:
+            for word in words:
+                handle.write("%032x\n" % word)
+        print("lane vectors: %d long-short lines, %d triangles, %d fragments, longest span %d -> %s"
+              % (args.lines, triangles, fragments, longest, args.out))
+        return
 
     rng = random.Random(args.seed)
     words = []
