@@ -4,16 +4,18 @@ set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
-build="$root/build/lane"
+build="${OUT:-$root/build/lane}"
+source_dir="${RTL:-$root/rtl}"
 mkdir -p "$build"
 
-rtl=("$root/rtl/wae_lane.v" "$root/rtl/wae_lane_multiplier.v" "$root/rtl/wae_lane_adder.v"
-     "$root/rtl/wae_lane_prefix.v" "$root/rtl/wae_recip_table.v")
+rtl=("$source_dir/wae_lane.v" "$source_dir/wae_lane_multiplier.v" "$source_dir/wae_lane_adder.v"
+     "$source_dir/wae_lane_prefix.v" "$source_dir/wae_recip_table.v")
 
 # vectors from the reference model
 echo "== vectors"
 python3 "$here/gen_lane_vectors.py" --out "$build/vectors_a.hex" --seed 11 --lines 60 --triangles 24
 python3 "$here/gen_lane_vectors.py" --out "$build/vectors_b.hex" --seed 23 --lines 40 --triangles 40
+python3 "$here/gen_lane_vectors.py" --out "$build/vectors_c.hex" --seed 31 --lines 10 --triangles 40 --pattern long-short
 
 # one simulator build per lane count
 for lanes in 1 2 4; do
@@ -87,11 +89,13 @@ run four_lanes_slow 4 +vectors="$build/vectors_b.hex" +seed=6 +accept=35 +gap=5
 
 run model_lane_a interlock +vectors="$build/vectors_a.hex" +seed=9
 run model_lane_b interlock +vectors="$build/vectors_b.hex" +seed=10
+run model_lane_c interlock +vectors="$build/vectors_c.hex" +seed=11
 
 control broken_interlock 4 '^pixel order by line' +vectors="$build/vectors_b.hex" +seed=7 +accept=35 +gap=0 +break_interlock
 control corrupt_fragment 1 '^triangles' +vectors="$build/vectors_a.hex" +seed=8 +accept=100 +gap=0 +corrupt=12345
 
 control hidden_setup interlock '^offers clear' +vectors="$build/vectors_b.hex" +seed=10 +hide_setup
+control hidden_register interlock '^offers clear' +vectors="$build/vectors_b.hex" +seed=10 +hide_register
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

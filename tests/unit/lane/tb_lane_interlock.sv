@@ -21,13 +21,15 @@ module tb_lane_interlock;
     reg [113:0] tri_p1;
     reg [113:0] tri_p2;
     reg [5:0] tri_seq;
-    wire [58:0] real_state;
-    reg [58:0] model_state;
-    wire [58:0] shown_state;
+    wire [87:0] real_state;
+    reg [87:0] model_state;
+    wire [87:0] shown_state;
     bit hide_setup;
+    bit hide_register;
 
-    // the negative control shows a span in setup as set up
-    assign shown_state = hide_setup ? (model_state | {30'd0, model_state[29], 28'd0}) : model_state;
+    // the negative controls show a span in setup as set up, or hide the span register
+    assign shown_state = hide_setup ? (model_state | (88'(model_state[29]) << 28))
+                       : hide_register ? (model_state & ~(88'd1 << 87)) : model_state;
     wire frag_valid;
     wire [65:0] frag_data;
     reg frag_accept;
@@ -70,6 +72,10 @@ module tb_lane_interlock;
     logic [65:0] expected [$];
 
     // model lane slots
+    bit r_valid;
+    int r_seq;
+    int r_xs;
+    int r_xe;
     bit a_valid;
     int a_seq;
     int a_cur;
@@ -87,6 +93,7 @@ module tb_lane_interlock;
     int exact_passed = 0;
     int exact_failed = 0;
     int blocked_by_setup = 0;
+    int blocked_by_register = 0;
     int triangles_passed = 0;
     int triangles_failed = 0;
     int cycle = 0;
@@ -98,19 +105,41 @@ module tb_lane_interlock;
     int position = 0;
     bit bad = 0;
 
-    function automatic logic [58:0] pack_state();
-        return {a_valid, a_seq[5:0], a_cur[10:0], a_xe[10:0], b_valid, b_done, b_seq[5:0], b_xs[10:0], b_xe[10:0]};
+    // the order state, with random fields where a span is not valid or its ends not final
+    function automatic logic [87:0] pack_state();
+        logic [87:0] state;
+        state = {24'($urandom), $urandom, $urandom};
+        state[87] = r_valid;
+        if (r_valid)
+            state[86:59] = {r_seq[5:0], r_xs[10:0], r_xe[10:0]};
+        state[58] = a_valid;
+        if (a_valid)
+            state[57:30] = {a_seq[5:0], a_cur[10:0], a_xe[10:0]};
+        state[29:28] = {b_valid, b_done};
+        if (b_valid)
+            state[27:22] = b_seq[5:0];
+        if (b_valid && b_done)
+            state[21:0] = {b_xs[10:0], b_xe[10:0]};
+        return state;
     endfunction
 
     // does this model state hold back a fragment at x of span seq
-    function automatic bit blocks(logic [58:0] state, int x, logic [5:0] seq, output bit by_setup);
+    function automatic bit blocks(logic [87:0] state, int x, logic [5:0] seq, output bit by_setup,
+                                  output bit by_register);
+        logic [5:0] age_r;
         logic [5:0] age_a;
         logic [5:0] age_b;
         bit hold;
+        age_r = seq - state[86:81];
         age_a = seq - state[57:52];
         age_b = seq - state[27:22];
         hold = 0;
         by_setup = 0;
+        by_register = 0;
+        if (state[87] && age_r != 0 && age_r < 32 && x >= state[80:70] && x <= state[69:59]) begin
+            hold = 1;
+            by_register = 1;
+        end
         if (state[58] && age_a != 0 && age_a < 32 && x >= state[51:41] && x <= state[40:30])
             hold = 1;
         if (state[29] && age_b != 0 && age_b < 32) begin
@@ -135,31 +164,39 @@ module tb_lane_interlock;
         end
     endtask
 
-    // advance the model lane by one cycle
+    // advance the model lane by one cycle: step, move the span register on, capture step 16, set up
     task automatic model_step(int width);
+        if (a_valid && $urandom_range(99) < step_percent) begin
+            a_cur++;
+            if (a_cur > a_xe)
+                a_valid = 0;
+        end
+        if (!a_valid && r_valid) begin
+            a_valid = 1;
+            a_seq = r_seq;
+            a_cur = r_xs;
+            a_xe = r_xe;
+            r_valid = 0;
+        end
+        if (!r_valid && b_valid && b_done) begin
+            r_valid = 1;
+            r_seq = b_seq;
+            r_xs = b_xs;
+            r_xe = b_xe;
+            b_valid = 0;
+            b_done = 0;
+        end
         if (b_valid && !b_done) begin
             if (b_wait == 0)
                 b_done = 1;
             else
                 b_wait--;
         end
-        if (a_valid && $urandom_range(99) < step_percent) begin
-            a_cur++;
-            if (a_cur > a_xe)
-                a_valid = 0;
-        end
-        if (!a_valid && b_valid && b_done) begin
-            a_valid = 1;
-            a_seq = b_seq;
-            a_cur = b_xs;
-            a_xe = b_xe;
-            b_valid = 0;
-            b_done = 0;
-        end
     endtask
 
     task automatic tick(int width);
         bit by_setup;
+        bit by_register;
         bit hold;
         int x;
         logic [5:0] seq;
@@ -171,12 +208,12 @@ module tb_lane_interlock;
 
         // the model changes at the falling edge, so the lane's view of it is
         // never older than this cycle's; never offered past an older span
-        hold = blocks(model_state, x, seq, by_setup);
+        hold = blocks(model_state, x, seq, by_setup, by_register);
         if (frag_valid) begin
             if (hold) begin
                 safety_failed++;
                 if (safety_failed < 4)
-                    $display("FAIL safety: cycle %0d, x %0d of span %0d offered past state %015h", cycle, x, seq,
+                    $display("FAIL safety: cycle %0d, x %0d of span %0d offered past state %022h", cycle, x, seq,
                              model_state);
             end else
                 safety_passed++;
@@ -186,12 +223,14 @@ module tb_lane_interlock;
         if (dut.out_valid) begin
             if (hold && by_setup)
                 blocked_by_setup++;
+            if (hold && by_register)
+                blocked_by_register++;
             if (frag_valid == !hold)
                 exact_passed++;
             else begin
                 exact_failed++;
                 if (exact_failed < 4)
-                    $display("FAIL interlock: cycle %0d, x %0d span %0d valid %0d, state %015h", cycle, x,
+                    $display("FAIL interlock: cycle %0d, x %0d span %0d valid %0d, state %022h", cycle, x,
                              seq, frag_valid, model_state);
             end
         end
@@ -229,6 +268,7 @@ module tb_lane_interlock;
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
         hide_setup = $test$plusargs("hide_setup");
+        hide_register = $test$plusargs("hide_register");
         $readmemh(path, words);
         n = 0;
         while (words[n][127:124] != TAG_END) begin
@@ -255,6 +295,7 @@ module tb_lane_interlock;
         end
         $display("loaded %0d lines, %0d triangles", line_ys_list.size(), tcount.size());
 
+        r_valid = 0;
         a_valid = 0;
         b_valid = 0;
         b_done = 0;
@@ -313,9 +354,9 @@ module tb_lane_interlock;
 
             // drain both lanes
             timeout = 0;
-            while (tail != head || !lane_idle || a_valid || b_valid) begin
+            while (tail != head || !lane_idle || r_valid || a_valid || b_valid) begin
                 close_empty();
-                if (tail == head && lane_idle && !a_valid && !b_valid)
+                if (tail == head && lane_idle && !r_valid && !a_valid && !b_valid)
                     break;
                 tick(width);
                 if (++timeout > 400000) begin
@@ -328,10 +369,11 @@ module tb_lane_interlock;
 
         $display("triangles: %0d passed, %0d failed", triangles_passed, triangles_failed);
         $display("offers clear of older spans: %0d passed, %0d failed", safety_passed, safety_failed);
-        $display("offered exactly when clear: %0d passed, %0d failed (%0d held by a span in setup)",
-                 exact_passed, exact_failed, blocked_by_setup);
+        $display("offered exactly when clear: %0d passed, %0d failed (%0d held by a span in setup, %0d by a span register)",
+                 exact_passed, exact_failed, blocked_by_setup, blocked_by_register);
         $display("%0d passed, %0d failed", triangles_passed + safety_passed + exact_passed,
-                 triangles_failed + safety_failed + exact_failed + (blocked_by_setup == 0 ? 1 : 0));
+                 triangles_failed + safety_failed + exact_failed + (blocked_by_setup == 0 ? 1 : 0)
+                     + (blocked_by_register == 0 ? 1 : 0));
         $finish;
     end
 
