@@ -44,7 +44,8 @@ run() {
     echo "== run $name"
     local log="$build/run_$name.log"
     "$build/obj_$lanes/$binary" "$@" > "$log" 2>&1 || true
-    grep -E "^(loaded|triangles|pixel order|setup within|set-up spans|one fragment|idle at|offer)" "$log" | sed 's/^/   /'
+    grep -E "^(loaded|triangles|pixel order|setup within|set-up spans|span register|slot model|takes with|step 16|one fragment|idle at|offer)" \
+        "$log" | sed 's/^/   /'
     local line
     line="$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -1 || true)"
     if [ -z "$line" ]; then
@@ -71,7 +72,7 @@ control() {
     "$build/obj_$lanes/$binary" "$@" > "$log" 2>&1 || true
     local line
     line="$(grep -E "$pattern" "$log" | tail -1 || true)"
-    if [ -n "$line" ] && [ "$(echo "$line" | sed -E 's/.* ([0-9]+) failed$/\1/')" -gt 0 ]; then
+    if [ -n "$line" ] && [ "$(echo "$line" | sed -E 's/.* ([0-9]+) failed.*/\1/')" -gt 0 ]; then
         echo "   fault seen: $line"
         passed=$((passed + 1))
     else
@@ -80,12 +81,19 @@ control() {
     fi
 }
 
-run one_lane_full_rate 1 +vectors="$build/vectors_a.hex" +seed=1 +accept=100 +gap=0 +rate
-run one_lane_random 1 +vectors="$build/vectors_b.hex" +seed=2 +accept=55 +gap=20
-run two_lanes 2 +vectors="$build/vectors_a.hex" +seed=3 +accept=50 +gap=10
-run two_lanes_slow 2 +vectors="$build/vectors_b.hex" +seed=4 +accept=20 +gap=0
-run four_lanes 4 +vectors="$build/vectors_a.hex" +seed=5 +accept=70 +gap=0
-run four_lanes_slow 4 +vectors="$build/vectors_b.hex" +seed=6 +accept=35 +gap=5
+run one_lane_full_rate 1 +vectors="$build/vectors_a.hex" +seed=1 +accept=100 +gap=0 +rate +expect_every16
+run one_lane_random 1 +vectors="$build/vectors_b.hex" +seed=2 +accept=55 +gap=20 +offer_busy=30
+run two_lanes 2 +vectors="$build/vectors_a.hex" +seed=3 +accept=50 +gap=10 +offer_busy=30
+run two_lanes_slow 2 +vectors="$build/vectors_b.hex" +seed=4 +accept=20 +gap=0 +expect_held
+run four_lanes 4 +vectors="$build/vectors_a.hex" +seed=5 +accept=70 +gap=0 +expect_every16
+run four_lanes_slow 4 +vectors="$build/vectors_b.hex" +seed=6 +accept=35 +gap=5 +offer_busy=30
+
+# a long span, then short ones that fill the span register and hold step 16, under accept stalls
+run one_lane_long_short 1 +vectors="$build/vectors_c.hex" +seed=12 +accept=85 +gap=0 +stall=8 +offer_busy=20 \
+    +expect_held +expect_every16
+run two_lanes_long_short 2 +vectors="$build/vectors_c.hex" +seed=13 +accept=70 +gap=0 +stall=8 +expect_held
+run four_lanes_long_short 4 +vectors="$build/vectors_c.hex" +seed=14 +accept=60 +gap=0 +stall=5 +offer_busy=20 \
+    +expect_held
 
 run model_lane_a interlock +vectors="$build/vectors_a.hex" +seed=9
 run model_lane_b interlock +vectors="$build/vectors_b.hex" +seed=10
@@ -96,6 +104,7 @@ control corrupt_fragment 1 '^triangles' +vectors="$build/vectors_a.hex" +seed=8 
 
 control hidden_setup interlock '^offers clear' +vectors="$build/vectors_b.hex" +seed=10 +hide_setup
 control hidden_register interlock '^offers clear' +vectors="$build/vectors_b.hex" +seed=10 +hide_register
+control late_capture_model 2 '^slot model' +vectors="$build/vectors_a.hex" +seed=3 +accept=50 +gap=10 +late_model
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

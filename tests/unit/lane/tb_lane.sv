@@ -26,8 +26,8 @@ module tb_lane;
     reg [113:0] tri_p1;
     reg [113:0] tri_p2;
     reg [5:0] tri_seq;
-    wire [NLANES*59-1:0] order_state_all;
-    wire [NLANES*59-1:0] order_state_seen;
+    wire [NLANES*88-1:0] order_state_all;
+    wire [NLANES*88-1:0] order_state_seen;
     wire [NLANES-1:0] frag_valid;
     wire [NLANES*66-1:0] frag_data;
     reg [NLANES-1:0] frag_accept;
@@ -38,7 +38,7 @@ module tb_lane;
 
     always #5 clk = ~clk;
 
-    // set-up span inside each lane, for the white-box setup check
+    // set-up span in step 16, and the span register, inside each lane
     wire [39:0] setup_gq [NLANES];
     wire [39:0] setup_gu [NLANES];
     wire [39:0] setup_gv [NLANES];
@@ -48,19 +48,40 @@ module tb_lane;
     wire [11:0] setup_xs [NLANES];
     wire [12:0] setup_xe [NLANES];
     wire        setup_back [NLANES];
+    wire [39:0] register_gq [NLANES];
+    wire [39:0] register_gu [NLANES];
+    wire [39:0] register_gv [NLANES];
+    wire [22:0] register_sq [NLANES];
+    wire [25:0] register_su [NLANES];
+    wire [24:0] register_sv [NLANES];
+    wire [10:0] register_xs [NLANES];
+    wire [10:0] register_xe [NLANES];
+    wire        register_back [NLANES];
+    wire [5:0]  register_seq [NLANES];
 
     genvar g;
     generate
         for (g = 0; g < NLANES; g = g + 1) begin : lane
+            // Gv and u/w's start are step 16's own results, not yet in a register
             assign setup_gq[g] = dut.gradient_q;
             assign setup_gu[g] = dut.gradient_u;
-            assign setup_gv[g] = dut.gradient_v;
+            assign setup_gv[g] = dut.gradient;
             assign setup_sq[g] = dut.vertex_q[2];
-            assign setup_su[g] = dut.vertex_u[2];
+            assign setup_su[g] = dut.product0[49:24];
             assign setup_sv[g] = dut.vertex_v[2];
             assign setup_xs[g] = dut.span_xs;
             assign setup_xe[g] = dut.span_xe;
             assign setup_back[g] = dut.back;
+            assign register_gq[g] = dut.ready_gradient_q;
+            assign register_gu[g] = dut.ready_gradient_u;
+            assign register_gv[g] = dut.ready_gradient_v;
+            assign register_sq[g] = dut.ready_q;
+            assign register_su[g] = dut.ready_u;
+            assign register_sv[g] = dut.ready_v;
+            assign register_xs[g] = dut.ready_xs;
+            assign register_xe[g] = dut.ready_xe;
+            assign register_back[g] = dut.ready_back;
+            assign register_seq[g] = dut.ready_seq;
 
             wae_lane #(.LANES(NLANES), .INDEX(g)) dut (
                 .clk(clk),
@@ -75,7 +96,7 @@ module tb_lane;
                 .tri_p2(tri_p2),
                 .tri_seq(tri_seq),
                 .order_state_all(order_state_seen),
-                .order_state(order_state_all[59*g +: 59]),
+                .order_state(order_state_all[88*g +: 88]),
                 .frag_valid(frag_valid[g]),
                 .frag_data(frag_data[66*g +: 66]),
                 .frag_accept(frag_accept[g]),
@@ -98,6 +119,7 @@ module tb_lane;
     logic [65:0] expected [$];
     logic [127:0] triangle_gradient [$];
     logic [127:0] triangle_start [$];
+    int triangle_seq [$];
 
     // results
     int triangles_passed = 0;
@@ -108,16 +130,33 @@ module tb_lane;
     int latency_failed = 0;
     int setup_passed = 0;
     int setup_failed = 0;
-    bit was_done [NLANES];
+    int register_passed = 0;
+    int register_failed = 0;
+    int slot_passed = 0;
+    int slot_failed = 0;
+    int slot_errors = 0;
+    int slot_cycles = 0;
+    int spacing_16 = 0;
+    int spacing_12 = 0;
+    int spacing_held = 0;
+    int spacing_failed = 0;
+    int held_cycles = 0;
+    int busy_offers = 0;
     int rate_passed = 0;
     int rate_failed = 0;
     int idle_failed = 0;
+    int coverage_failed = 0;
     int corrupt_index = -1;
 
     // run settings
     int accept_percent = 70;
     int gap_percent = 30;
+    int offer_busy_percent = 0;
+    int stall_permille = 0;
     bit check_rate = 0;
+    bit expect_every16 = 0;
+    bit expect_held = 0;
+    bit late_model = 0;
     bit trace = 0;
 
     // per lane progress through its triangles
@@ -127,19 +166,48 @@ module tb_lane;
     int lane_position [NLANES];
     bit lane_triangle_bad [NLANES];
     int lane_last_cycle [NLANES];
-    int lane_last_x [NLANES];
     int take_cycle [NLANES];
     bit take_pending [NLANES];
     int outstanding = 0;
     int cycle = 0;
 
+    // step 16 check of each lane's set-up span
+    bit in_step16 [NLANES];
+    bit step16_bad [NLANES];
+
+    // the testbench's walker: a triangle on offer and the lane meant to take it
+    bit presenting = 0;
+    bit offer_take [NLANES];
+    int offer_triangle = 0;
+    bit offer_dummy [NLANES];
+
+    // slot model of each lane: setup step (0 free), span register, stepping slot
+    int model_step [NLANES];
+    int model_setup [NLANES];
+    bit model_register [NLANES];
+    int model_register_t [NLANES];
+    bit model_stepping [NLANES];
+    int model_stepping_t [NLANES];
+    int model_accepted [NLANES];
+    bit model_captured [NLANES];
+    bit model_late [NLANES];
+    bit model_bad [NLANES];
+    bit accepted_now [NLANES];
+
+    // take spacing with work waiting
+    int spacing_last [NLANES];
+    int spacing_min [NLANES];
+    bit spacing_open [NLANES];
+    int spacing_hold [NLANES];
+
     // per pixel order of accepted fragments
     int pixel_last [0:2047];
     int line_order_errors = 0;
 
-    // accept willingness and bank arbitration
+    // accept willingness, stalls and bank arbitration
     reg [NLANES-1:0] willing;
     int rotate = 0;
+    int stall_left = 0;
 
     always_comb begin
         logic [3:0] bank_taken;
@@ -159,6 +227,22 @@ module tb_lane;
 
     function automatic string hex66(logic [65:0] value);
         return $sformatf("x=%0d rec=%014h", value[65:55], value[54:0]);
+    endfunction
+
+    function automatic bit span_empty(int t);
+        return triangle_start[t][100];
+    endfunction
+
+    function automatic logic [10:0] span_first(int t);
+        return triangle_start[t][84:74];
+    endfunction
+
+    function automatic logic [10:0] span_last(int t);
+        return triangle_start[t][96:86];
+    endfunction
+
+    function automatic logic [87:0] state_of(int i);
+        return order_state_all[88*i +: 88];
     endfunction
 
     // close out finished triangles of a lane, counting them
@@ -247,6 +331,7 @@ module tb_lane;
                     triangle_p1.push_back(words[n + 2][113:0]);
                     triangle_p2.push_back(words[n + 3][113:0]);
                     triangle_first.push_back(expected.size());
+                    triangle_seq.push_back(-1);
                     if (words[n + 4][127:124] != TAG_GRADIENT || words[n + 5][127:124] != TAG_START) begin
                         $display("FAIL vectors: setup words missing at word %0d", n);
                         $finish;
@@ -269,59 +354,295 @@ module tb_lane;
                  expected.size());
     endtask
 
-    // one clock of the crossbar and checker, at the falling edge
+    // From 16 cycles after a take (12 after an empty span), a lane with work
+    // waiting for it takes at once, unless step 16 waits for a full span register.
+    task automatic check_spacing(int i, bit took);
+        bit waiting;
+        logic [87:0] state;
+        state = state_of(i);
+        waiting = presenting;
+        for (int k = 0; k < i; k++)
+            if (tri_ready[k])
+                waiting = 0;
+        if (took) begin
+            if (spacing_last[i] >= 0 && spacing_open[i]) begin
+                int interval;
+                interval = cycle - spacing_last[i];
+                if (interval == spacing_min[i] + spacing_hold[i]) begin
+                    if (spacing_hold[i] > 0)
+                        spacing_held++;
+                    else if (spacing_min[i] == 12)
+                        spacing_12++;
+                    else
+                        spacing_16++;
+                end else begin
+                    spacing_failed++;
+                    if (spacing_failed < 4)
+                        $display("FAIL spacing: lane %0d took after %0d cycles, expected %0d + %0d held", i,
+                                 interval, spacing_min[i], spacing_hold[i]);
+                end
+            end
+            spacing_last[i] = cycle;
+            spacing_min[i] = span_empty(offer_triangle) ? 12 : 16;
+            spacing_open[i] = 1;
+            spacing_hold[i] = 0;
+        end else if (spacing_last[i] >= 0 && spacing_open[i] && cycle - spacing_last[i] >= spacing_min[i]) begin
+            if (!waiting)
+                spacing_open[i] = 0;
+            else if (spacing_min[i] == 16 && state[87] && state[58])
+                spacing_hold[i]++;
+            else begin
+                spacing_failed++;
+                spacing_open[i] = 0;
+                if (spacing_failed < 4)
+                    $display("FAIL spacing: lane %0d took nothing %0d cycles after its last take, with work waiting",
+                             i, cycle - spacing_last[i]);
+            end
+        end
+    endtask
+
+    // the slot model's next state from this cycle's take and accept
+    task automatic advance_model(int i, bit took);
+        bit move;
+        bit capture;
+        int step;
+        if (line_start) begin
+            model_step[i] = 0;
+            model_register[i] = 0;
+            model_stepping[i] = 0;
+            return;
+        end
+        move = model_register[i] && !model_stepping[i];
+        capture = model_step[i] == 16 && (!model_register[i] || move);
+        if (late_model && capture && !model_late[i]) begin
+            capture = 0;
+            model_late[i] = 1;
+        end else if (capture)
+            model_late[i] = 0;
+        step = model_step[i];
+
+        // setup slot
+        if (step == 11 && span_empty(model_setup[i]))
+            model_step[i] = 0;
+        else if (step == 16 && !capture)
+            model_step[i] = 16;
+        else if (step == 0 || step == 16)
+            model_step[i] = took ? 1 : 0;
+        else
+            model_step[i] = step + 1;
+
+        // stepping slot, then span register
+        if (move) begin
+            model_stepping[i] = 1;
+            model_stepping_t[i] = model_register_t[i];
+            model_accepted[i] = 0;
+        end else if (accepted_now[i]) begin
+            model_accepted[i]++;
+            if (model_accepted[i] == triangle_count[model_stepping_t[i]])
+                model_stepping[i] = 0;
+        end
+        if (capture) begin
+            model_register[i] = 1;
+            model_register_t[i] = model_setup[i];
+            model_captured[i] = 1;
+        end else if (move)
+            model_register[i] = 0;
+        if (took)
+            model_setup[i] = offer_triangle;
+    endtask
+
+    function automatic bit model_ready(int i);
+        return model_step[i] == 0 || (model_step[i] == 16 && !(model_register[i] && model_stepping[i]));
+    endfunction
+
+    // the lane's tri_ready, order state and idle flag against the slot model
+    task automatic compare_model(int i);
+        logic [87:0] state;
+        logic [87:0] want;
+        logic [87:0] mask;
+        int t;
+        state = state_of(i);
+        want = '0;
+        mask = '0;
+        mask[87] = 1'b1;
+        want[87] = model_register[i];
+        if (model_register[i]) begin
+            t = model_register_t[i];
+            mask[86:59] = '1;
+            want[86:59] = {6'(triangle_seq[t]), span_first(t), span_last(t)};
+        end
+        mask[58] = 1'b1;
+        want[58] = model_stepping[i];
+        if (model_stepping[i]) begin
+            t = model_stepping_t[i];
+            mask[57:30] = '1;
+            want[57:30] = {6'(triangle_seq[t]), span_first(t) + 11'(model_accepted[i]), span_last(t)};
+        end
+        mask[29:28] = 2'b11;
+        want[29:28] = {model_step[i] != 0, model_step[i] == 16};
+        if (model_step[i] != 0) begin
+            t = model_setup[i];
+            mask[27:22] = '1;
+            want[27:22] = 6'(triangle_seq[t]);
+        end
+        if (model_step[i] == 16) begin
+            mask[21:0] = '1;
+            want[21:0] = {span_first(t), span_last(t)};
+        end
+        slot_cycles++;
+        if ((state & mask) !== want || tri_ready[i] !== model_ready(i)
+                || lane_idle[i] !== (model_step[i] == 0 && !model_register[i] && !model_stepping[i])) begin
+            model_bad[i] = 1;
+            slot_errors++;
+            if (slot_errors < 4)
+                $display("FAIL slot model: cycle %0d lane %0d state %022h tri_ready %b idle %b, model step %0d%s%s, want %022h under %022h",
+                         cycle, i, state, tri_ready[i], lane_idle[i], model_step[i],
+                         model_register[i] ? " register" : "", model_stepping[i] ? " stepping" : "", want, mask);
+        end
+    endtask
+
+    // set-up span in every cycle of step 16 against the model's, counted once a triangle
+    task automatic check_step16(int i);
+        bit done_now;
+        done_now = order_state_all[88*i + 29] && order_state_all[88*i + 28];
+        if (done_now) begin
+            int t;
+            logic [127:0] gw;
+            logic [127:0] sw;
+            t = lane_fifo[i][(lane_tail[i] + 4095) % 4096];
+            gw = triangle_gradient[t];
+            sw = triangle_start[t];
+            if (!in_step16[i]) begin
+                in_step16[i] = 1;
+                step16_bad[i] = 0;
+            end
+            if (sw[100]) begin
+                if (!step16_bad[i])
+                    $display("FAIL setup: lane %0d set up triangle %0d, which is empty", i, t);
+                step16_bad[i] = 1;
+            end else if (setup_gq[i] !== gw[119:80] || setup_gu[i] !== gw[79:40] || setup_gv[i] !== gw[39:0]
+                         || setup_sq[i] !== sw[22:0] || setup_su[i] !== sw[48:23] || setup_sv[i] !== sw[73:49]
+                         || setup_xs[i] !== sw[85:74] || setup_xe[i] !== sw[98:86] || setup_back[i] !== sw[99]) begin
+                if (!step16_bad[i] && setup_failed < 4)
+                    $display("FAIL setup: cycle %0d lane %0d triangle %0d G %h %h %h S %h %h %h xs %0d xe %0d back %0d",
+                             cycle, i, t, setup_gq[i], setup_gu[i], setup_gv[i], setup_sq[i], setup_su[i], setup_sv[i],
+                             setup_xs[i], $signed(setup_xe[i]), setup_back[i]);
+                step16_bad[i] = 1;
+            end
+            if (order_state_all[88*i + 87] && order_state_all[88*i + 58])
+                held_cycles++;
+        end else if (in_step16[i]) begin
+            in_step16[i] = 0;
+            if (step16_bad[i])
+                setup_failed++;
+            else
+                setup_passed++;
+        end
+    endtask
+
+    // span register after a capture against the model's set-up span
+    task automatic check_register(int i);
+        int t;
+        logic [127:0] gw;
+        logic [127:0] sw;
+        t = model_register_t[i];
+        gw = triangle_gradient[t];
+        sw = triangle_start[t];
+        if (register_gq[i] !== gw[119:80] || register_gu[i] !== gw[79:40] || register_gv[i] !== gw[39:0]
+                || register_sq[i] !== sw[22:0] || register_su[i] !== sw[48:23] || register_sv[i] !== sw[73:49]
+                || register_xs[i] !== sw[84:74] || register_xe[i] !== sw[96:86] || register_back[i] !== sw[99]
+                || register_seq[i] !== 6'(triangle_seq[t])) begin
+            register_failed++;
+            if (register_failed < 4)
+                $display("FAIL span register: cycle %0d lane %0d triangle %0d G %h %h %h S %h %h %h xs %0d xe %0d back %0d seq %0d",
+                         cycle, i, t, register_gq[i], register_gu[i], register_gv[i], register_sq[i], register_su[i],
+                         register_sv[i], register_xs[i], register_xe[i], register_back[i], register_seq[i]);
+        end else
+            register_passed++;
+    endtask
+
+    // one clock of the walker, crossbar and checker
     task automatic tick();
-        @(negedge clk);
-        willing = '0;
+        bit took [NLANES];
+        bit any_take;
+
+        // before the edge that closes this cycle: takes, spacing, offers to busy lanes, the model's next state
+        any_take = 0;
+        for (int i = 0; i < NLANES; i++) begin
+            took[i] = tri_valid[i] && offer_take[i];
+            any_take |= offer_take[i];
+        end
+        if (!line_start) begin
+            for (int i = 0; i < NLANES; i++)
+                check_spacing(i, took[i]);
+            for (int i = 0; i < NLANES; i++) begin
+                offer_dummy[i] = 0;
+                if (!offer_take[i] && !tri_ready[i] && $urandom_range(99) < offer_busy_percent) begin
+                    offer_dummy[i] = 1;
+                    tri_valid[i] = 1'b1;
+                    busy_offers++;
+                end
+            end
+            // a busy lane that took one of these would show it in its order state
+            if (!any_take) begin
+                tri_p0 = {18'($urandom), $urandom, $urandom, $urandom};
+                tri_p1 = {18'($urandom), $urandom, $urandom, $urandom};
+                tri_p2 = {18'($urandom), $urandom, $urandom, $urandom};
+                tri_seq = 6'($urandom);
+            end
+        end
         for (int i = 0; i < NLANES; i++)
-            willing[i] = ($urandom_range(99) < accept_percent);
+            advance_model(i, took[i]);
+
+        // after the edge, at the falling edge
+        @(negedge clk);
+        for (int i = 0; i < NLANES; i++)
+            if (offer_dummy[i]) begin
+                tri_valid[i] = 1'b0;
+                offer_dummy[i] = 0;
+            end
+        willing = '0;
+        if (stall_left > 0)
+            stall_left--;
+        else begin
+            for (int i = 0; i < NLANES; i++)
+                willing[i] = ($urandom_range(99) < accept_percent);
+            if ($urandom_range(999) < stall_permille)
+                stall_left = $urandom_range(20, 300);
+        end
         rotate = $urandom_range(NLANES - 1);
         #1;
-        for (int i = 0; i < NLANES; i++)
-            if (frag_valid[i] && frag_accept[i])
-                check_transfer(i);
-
-        // set-up span against the model's, when the slot turns done
         for (int i = 0; i < NLANES; i++) begin
-            bit done_now;
-            done_now = order_state_all[59*i + 29] && order_state_all[59*i + 28];
-            if (done_now && !was_done[i]) begin
-                int t;
-                logic [127:0] gw;
-                logic [127:0] sw;
-                t = lane_fifo[i][(lane_tail[i] + 4095) % 4096];
-                gw = triangle_gradient[t];
-                sw = triangle_start[t];
-                if (sw[100]) begin
-                    setup_failed++;
-                    $display("FAIL setup: lane %0d set up triangle %0d, which is empty", i, t);
-                end else if (setup_gq[i] !== gw[119:80] || setup_gu[i] !== gw[79:40] || setup_gv[i] !== gw[39:0]
-                             || setup_sq[i] !== sw[22:0] || setup_su[i] !== sw[48:23] || setup_sv[i] !== sw[73:49]
-                             || setup_xs[i] !== sw[85:74] || setup_xe[i] !== sw[98:86] || setup_back[i] !== sw[99]) begin
-                    setup_failed++;
-                    if (setup_failed < 4)
-                        $display("FAIL setup: lane %0d triangle %0d G %h %h %h S %h %h %h xs %0d xe %0d back %0d", i, t,
-                                 setup_gq[i], setup_gu[i], setup_gv[i], setup_sq[i], setup_su[i], setup_sv[i],
-                                 setup_xs[i], $signed(setup_xe[i]), setup_back[i]);
-                end else
-                    setup_passed++;
-            end
-            was_done[i] = done_now;
+            accepted_now[i] = frag_valid[i] && frag_accept[i];
+            if (accepted_now[i])
+                check_transfer(i);
         end
 
-        // setup within 16 cycles of the take
         for (int i = 0; i < NLANES; i++) begin
-            if (take_pending[i] && cycle - take_cycle[i] == 16) begin
+            compare_model(i);
+            check_step16(i);
+            if (model_captured[i]) begin
+                model_captured[i] = 0;
+                check_register(i);
+            end
+        end
+
+        // set up 16 cycles after the take, or free by then if the span is empty
+        for (int i = 0; i < NLANES; i++) begin
+            if (take_pending[i] && cycle - take_cycle[i] == 15) begin
+                int t;
                 logic b_valid;
                 logic b_done;
-                b_valid = order_state_all[59*i + 29];
-                b_done = order_state_all[59*i + 28];
+                t = lane_fifo[i][(lane_tail[i] + 4095) % 4096];
+                b_valid = order_state_all[88*i + 29];
+                b_done = order_state_all[88*i + 28];
                 take_pending[i] = 0;
-                if (!b_valid || b_done)
+                if (span_empty(t) ? !b_valid : (b_valid && b_done))
                     latency_passed++;
                 else begin
                     latency_failed++;
-                    $display("FAIL latency: lane %0d not set up 16 cycles after the take", i);
+                    $display("FAIL latency: lane %0d %s 16 cycles after the take", i,
+                             span_empty(t) ? "not free" : "not in step 16");
                 end
             end
         end
@@ -344,9 +665,16 @@ module tb_lane;
             accept_percent = 70;
         if (!$value$plusargs("gap=%d", gap_percent))
             gap_percent = 30;
+        if (!$value$plusargs("offer_busy=%d", offer_busy_percent))
+            offer_busy_percent = 0;
+        if (!$value$plusargs("stall=%d", stall_permille))
+            stall_permille = 0;
         trace = $test$plusargs("trace");
         if ($test$plusargs("rate"))
             check_rate = 1;
+        expect_every16 = $test$plusargs("expect_every16");
+        expect_held = $test$plusargs("expect_held");
+        late_model = $test$plusargs("late_model");
         break_interlock = $test$plusargs("break_interlock");
         if (!$value$plusargs("corrupt=%d", corrupt_index))
             corrupt_index = -1;
@@ -356,9 +684,22 @@ module tb_lane;
             lane_position[i] = 0;
             lane_triangle_bad[i] = 0;
             take_pending[i] = 0;
-            was_done[i] = 0;
+            in_step16[i] = 0;
+            step16_bad[i] = 0;
             lane_head[i] = 0;
             lane_tail[i] = 0;
+            offer_take[i] = 0;
+            offer_dummy[i] = 0;
+            model_step[i] = 0;
+            model_setup[i] = 0;
+            model_register[i] = 0;
+            model_stepping[i] = 0;
+            model_captured[i] = 0;
+            model_late[i] = 0;
+            model_bad[i] = 0;
+            accepted_now[i] = 0;
+            spacing_last[i] = -1;
+            spacing_open[i] = 0;
         end
         willing = '0;
         repeat (3) @(negedge clk);
@@ -382,6 +723,10 @@ module tb_lane;
             for (int x = 0; x < 2048; x++)
                 pixel_last[x] = -1;
             line_order_errors = 0;
+            for (int i = 0; i < NLANES; i++) begin
+                spacing_last[i] = -1;
+                model_bad[i] = 0;
+            end
             tick();
             line_start = 1'b0;
 
@@ -391,10 +736,7 @@ module tb_lane;
                 int chosen;
                 while ($urandom_range(99) < gap_percent)
                     tick();
-                tri_p0 = triangle_p0[t];
-                tri_p1 = triangle_p1[t];
-                tri_p2 = triangle_p2[t];
-                tri_seq = seq[5:0];
+                presenting = 1;
                 chosen = -1;
                 timeout = 0;
                 while (chosen < 0) begin
@@ -410,19 +752,36 @@ module tb_lane;
                         end
                     end
                 end
+                tri_p0 = triangle_p0[t];
+                tri_p1 = triangle_p1[t];
+                tri_p2 = triangle_p2[t];
+                tri_seq = seq[5:0];
+                triangle_seq[t] = seq % 64;
                 tri_valid = '0;
                 tri_valid[chosen] = 1'b1;
+                offer_take[chosen] = 1;
+                offer_triangle = t;
                 if (trace)
                     $display("%0d: triangle %0d to lane %0d, %0d fragments", cycle, t, chosen, triangle_count[t]);
                 lane_fifo[chosen][lane_tail[chosen]] = t;
                 lane_tail[chosen] = (lane_tail[chosen] + 1) % 4096;
                 outstanding++;
-                if (take_pending[chosen])
-                    latency_passed++;
+                if (take_pending[chosen]) begin
+                    int previous;
+                    previous = lane_fifo[chosen][(lane_tail[chosen] + 4094) % 4096];
+                    if (span_empty(previous))
+                        latency_passed++;
+                    else begin
+                        latency_failed++;
+                        $display("FAIL latency: lane %0d took again before step 16", chosen);
+                    end
+                end
                 take_cycle[chosen] = cycle;
                 take_pending[chosen] = 1;
                 tick();
                 tri_valid = '0;
+                offer_take[chosen] = 0;
+                presenting = 0;
                 seq++;
             end
 
@@ -438,7 +797,7 @@ module tb_lane;
                 if (timeout > 200000) begin
                     $display("FAIL timeout: line %0d did not drain, %0d triangles outstanding", line, outstanding);
                     for (int i = 0; i < NLANES; i++)
-                        $display("  lane %0d state %015h valid %b idle %b", i, order_state_all[59*i +: 59],
+                        $display("  lane %0d state %022h valid %b idle %b", i, order_state_all[88*i +: 88],
                                  frag_valid[i], lane_idle[i]);
                     triangles_failed += outstanding;
                     $finish;
@@ -450,20 +809,44 @@ module tb_lane;
                 order_failed++;
                 $display("FAIL order: line %0d has %0d fragments out of walk order", line, line_order_errors);
             end
+            for (int i = 0; i < NLANES; i++) begin
+                if (model_bad[i])
+                    slot_failed++;
+                else
+                    slot_passed++;
+            end
             lines_run++;
             tick();
+        end
+
+        // runs meant to reach the span register's hold and the 16-cycle take must reach them
+        if (expect_every16 && spacing_16 == 0) begin
+            coverage_failed++;
+            $display("FAIL coverage: no take 16 cycles after the one before");
+        end
+        if (expect_held && (spacing_held == 0 || held_cycles == 0)) begin
+            coverage_failed++;
+            $display("FAIL coverage: step 16 never waited for a full span register");
         end
 
         $display("triangles: %0d passed, %0d failed", triangles_passed, triangles_failed);
         $display("pixel order by line: %0d passed, %0d failed", order_passed, order_failed);
         $display("setup within 16 cycles: %0d passed, %0d failed", latency_passed, latency_failed);
         $display("set-up spans against the model: %0d passed, %0d failed", setup_passed, setup_failed);
+        $display("span register against the model: %0d passed, %0d failed", register_passed, register_failed);
+        $display("slot model by line and lane: %0d passed, %0d failed (%0d lane cycles, %0d offers to busy lanes)",
+                 slot_passed, slot_failed, slot_cycles, busy_offers);
+        $display("takes with work waiting: %0d passed, %0d failed (%0d at 16 cycles, %0d at 12 after an empty span, %0d held)",
+                 spacing_16 + spacing_12 + spacing_held, spacing_failed, spacing_16, spacing_12, spacing_held);
+        $display("step 16 held by a full span register: %0d lane cycles", held_cycles);
         if (check_rate)
             $display("one fragment a clock: %0d passed, %0d failed", rate_passed, rate_failed);
         $display("idle at line start: %0d failed", idle_failed);
         $display("%0d passed, %0d failed",
-                 triangles_passed + order_passed + latency_passed + rate_passed + setup_passed,
-                 triangles_failed + order_failed + latency_failed + rate_failed + idle_failed + setup_failed);
+                 triangles_passed + order_passed + latency_passed + rate_passed + setup_passed + register_passed
+                     + slot_passed + spacing_16 + spacing_12 + spacing_held,
+                 triangles_failed + order_failed + latency_failed + rate_failed + idle_failed + setup_failed
+                     + register_failed + slot_failed + spacing_failed + coverage_failed);
         $finish;
     end
 
