@@ -146,6 +146,7 @@ module tb_lane;
     int rate_failed = 0;
     int idle_failed = 0;
     int coverage_failed = 0;
+    int timeout_failed = 0;
     int corrupt_index = -1;
 
     // run settings
@@ -492,12 +493,17 @@ module tb_lane;
         slot_cycles++;
         if ((state & mask) !== want || tri_ready[i] !== model_ready(i)
                 || lane_idle[i] !== (model_step[i] == 0 && !model_register[i] && !model_stepping[i])) begin
+            string slots;
+            slots = "";
+            if (model_register[i])
+                slots = {slots, " register"};
+            if (model_stepping[i])
+                slots = {slots, " stepping"};
             model_bad[i] = 1;
             slot_errors++;
             if (slot_errors < 4)
-                $display("FAIL slot model: cycle %0d lane %0d state %022h tri_ready %b idle %b, model step %0d%s%s, want %022h under %022h",
-                         cycle, i, state, tri_ready[i], lane_idle[i], model_step[i],
-                         model_register[i] ? " register" : "", model_stepping[i] ? " stepping" : "", want, mask);
+                $display("FAIL slot model: cycle %0d lane %0d state %022h tri_ready %b idle %b, model step %0d%s, want %022h under %022h",
+                         cycle, i, state, tri_ready[i], lane_idle[i], model_step[i], slots, want, mask);
         end
     endtask
 
@@ -649,6 +655,27 @@ module tb_lane;
         cycle++;
     endtask
 
+    task automatic report();
+        $display("triangles: %0d passed, %0d failed", triangles_passed, triangles_failed);
+        $display("pixel order by line: %0d passed, %0d failed", order_passed, order_failed);
+        $display("setup within 16 cycles: %0d passed, %0d failed", latency_passed, latency_failed);
+        $display("set-up spans against the model: %0d passed, %0d failed", setup_passed, setup_failed);
+        $display("span register against the model: %0d passed, %0d failed", register_passed, register_failed);
+        $display("slot model by line and lane: %0d passed, %0d failed (%0d lane cycles, %0d offers to busy lanes)",
+                 slot_passed, slot_failed, slot_cycles, busy_offers);
+        $display("takes with work waiting: %0d passed, %0d failed (%0d at 16 cycles, %0d at 12 after an empty span, %0d held)",
+                 spacing_16 + spacing_12 + spacing_held, spacing_failed, spacing_16, spacing_12, spacing_held);
+        $display("step 16 held by a full span register: %0d lane cycles", held_cycles);
+        if (check_rate)
+            $display("one fragment a clock: %0d passed, %0d failed", rate_passed, rate_failed);
+        $display("idle at line start: %0d failed", idle_failed);
+        $display("%0d passed, %0d failed",
+                 triangles_passed + order_passed + latency_passed + rate_passed + setup_passed + register_passed
+                     + slot_passed + spacing_16 + spacing_12 + spacing_held,
+                 triangles_failed + order_failed + latency_failed + rate_failed + idle_failed + setup_failed
+                     + register_failed + slot_failed + spacing_failed + coverage_failed + timeout_failed);
+    endtask
+
     initial begin
         string path;
         int seed;
@@ -748,6 +775,8 @@ module tb_lane;
                         timeout++;
                         if (timeout > 100000) begin
                             $display("FAIL timeout: no lane free for triangle %0d", t);
+                            timeout_failed++;
+                            report();
                             $finish;
                         end
                     end
@@ -800,6 +829,8 @@ module tb_lane;
                         $display("  lane %0d state %022h valid %b idle %b", i, order_state_all[88*i +: 88],
                                  frag_valid[i], lane_idle[i]);
                     triangles_failed += outstanding;
+                    timeout_failed++;
+                    report();
                     $finish;
                 end
             end
@@ -829,24 +860,7 @@ module tb_lane;
             $display("FAIL coverage: step 16 never waited for a full span register");
         end
 
-        $display("triangles: %0d passed, %0d failed", triangles_passed, triangles_failed);
-        $display("pixel order by line: %0d passed, %0d failed", order_passed, order_failed);
-        $display("setup within 16 cycles: %0d passed, %0d failed", latency_passed, latency_failed);
-        $display("set-up spans against the model: %0d passed, %0d failed", setup_passed, setup_failed);
-        $display("span register against the model: %0d passed, %0d failed", register_passed, register_failed);
-        $display("slot model by line and lane: %0d passed, %0d failed (%0d lane cycles, %0d offers to busy lanes)",
-                 slot_passed, slot_failed, slot_cycles, busy_offers);
-        $display("takes with work waiting: %0d passed, %0d failed (%0d at 16 cycles, %0d at 12 after an empty span, %0d held)",
-                 spacing_16 + spacing_12 + spacing_held, spacing_failed, spacing_16, spacing_12, spacing_held);
-        $display("step 16 held by a full span register: %0d lane cycles", held_cycles);
-        if (check_rate)
-            $display("one fragment a clock: %0d passed, %0d failed", rate_passed, rate_failed);
-        $display("idle at line start: %0d failed", idle_failed);
-        $display("%0d passed, %0d failed",
-                 triangles_passed + order_passed + latency_passed + rate_passed + setup_passed + register_passed
-                     + slot_passed + spacing_16 + spacing_12 + spacing_held,
-                 triangles_failed + order_failed + latency_failed + rate_failed + idle_failed + setup_failed
-                     + register_failed + slot_failed + spacing_failed + coverage_failed);
+        report();
         $finish;
     end
 
