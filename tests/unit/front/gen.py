@@ -766,6 +766,23 @@ def walk_script(seed, count):
         s.searched_line(ys_all[int(len(ys_all) * q)] + 5, "fold-search")
 
     search_cases(s)
+
+    # Spans in the span register and in step 16 count as well, summed over the lane
+    s.emit("case lane-choice-summed-spans")
+    swap_in(s, s.new_mesh(32, 16, "grid"))
+    s.emit("busy 3")
+    for mode in (0, 1, 2):
+        s.emit("ready %d" % mode)
+        s.lines_for(3)
+
+    # Lanes with 31, 32 and 33 pixels ahead, in one to three spans
+    s.emit("case lane-choice-near-32")
+    s.emit("busy 4")
+    for mode in (0, 1, 2):
+        s.emit("ready %d" % mode)
+        s.lines_for(3)
+    s.emit("busy 0")
+    s.emit("ready 0")
     s.emit("end")
     return s.lines
 

@@ -42,7 +42,7 @@ module tb_walk;
     logic             walk_done;
     logic [LANES-1:0] tri_valid;
     logic [LANES-1:0] tri_ready = '0;
-    logic [LANES*59-1:0] order_state_all = '0;
+    logic [LANES*88-1:0] order_state_all = '0;
     logic [113:0]     tri_p0;
     logic [113:0]     tri_p1;
     logic [113:0]     tri_p2;
@@ -106,40 +106,145 @@ module tb_walk;
         end
     end
 
-    // Stepping spans: 0 none, 1 random, 2 a long span in lane 0
+    // Spans ahead of a new one in each lane's order state: 0 none, 1 random,
+    // 2 a long stepping span in lane 0, 3 long and summed spans in lanes 0 to 2,
+    // 4 totals of 31 to 33 pixels
     int busy_mode = 0;
+
+    localparam int NEAR_PIXELS = 32;
+
+    // Place one span of the given length in entry 0 (span register), 1 (stepping) or 2 (step 16)
+    function automatic logic [87:0] place_span(logic [87:0] state, int entry, int length);
+        logic [10:0] first;
+        logic [10:0] last;
+        first = 11'($urandom_range(0, 2048 - length));
+        last = first + 11'(length - 1);
+        case (entry)
+            0: begin
+                state[87] = 1'b1;
+                state[80:70] = first;
+                state[69:59] = last;
+            end
+            1: begin
+                state[58] = 1'b1;
+                state[51:41] = first;
+                state[40:30] = last;
+            end
+            default: begin
+                state[29:28] = 2'b11;
+                state[21:11] = first;
+                state[10:0] = last;
+            end
+        endcase
+        return state;
+    endfunction
+
+    // Random fields with no valid span, then spans in count random entries adding up to total pixels
+    function automatic logic [87:0] spans_totalling(int total, int count);
+        logic [87:0] state;
+        int parts[3];
+        int entries[3];
+        int cut0;
+        int cut1;
+        state = {24'($urandom), $urandom, $urandom};
+        state[87] = 1'b0;
+        state[58] = 1'b0;
+        case ($urandom_range(0, 2))
+            0: state[29:28] = 2'b00;
+            1: state[29:28] = 2'b01;
+            default: state[29:28] = 2'b10;
+        endcase
+        if (count == 0) return state;
+
+        // cut the total into count parts of at least one pixel each
+        cut0 = $urandom_range(1, total - count + 1);
+        cut1 = (count == 3) ? $urandom_range(cut0 + 1, total - 1) : total;
+        parts[0] = (count == 1) ? total : cut0;
+        parts[1] = (count == 2) ? total - cut0 : cut1 - cut0;
+        parts[2] = total - cut1;
+
+        // spread them over distinct entries
+        entries[0] = 0;
+        entries[1] = 1;
+        entries[2] = 2;
+        entries.shuffle();
+        for (int k = 0; k < count; k++)
+            state = place_span(state, entries[k], parts[k]);
+        return state;
+    endfunction
+
     always @(negedge clk) begin
         for (int i = 0; i < LANES; i++) begin
-            logic [10:0] cur;
-            logic [10:0] left;
-            cur = 11'($urandom_range(0, 1400));
-            left = ($urandom_range(0, 1) == 1) ? 11'($urandom_range(0, 40)) : 11'($urandom_range(0, 500));
-            order_state_all[i * 59 +: 59] <= {$urandom, $urandom};
+            int count;
+            int total;
+            logic [87:0] state;
             case (busy_mode)
-                0: order_state_all[i * 59 + 58] <= 1'b0;
+                0: state = spans_totalling(0, 0);
                 1: begin
-                    order_state_all[i * 59 + 58] <= ($urandom_range(0, 2) != 0);
-                    order_state_all[i * 59 + 41 +: 11] <= cur;
-                    order_state_all[i * 59 + 30 +: 11] <= cur + left;
+                    count = $urandom_range(0, 3);
+                    case ($urandom_range(0, 9))
+                        0, 1, 2, 3, 4: total = count + $urandom_range(0, 40);
+                        5, 6, 7: total = count + $urandom_range(0, 100);
+                        default: total = count + $urandom_range(0, 2048 - count);
+                    endcase
+                    state = spans_totalling(count == 0 ? 0 : total, count);
                 end
-                default: begin
-                    order_state_all[i * 59 + 58] <= (i == 0);
-                    order_state_all[i * 59 + 41 +: 11] <= 11'd100;
-                    order_state_all[i * 59 + 30 +: 11] <= 11'd400;
+                2: begin
+                    state = spans_totalling(0, 0);
+                    if (i == 0) begin
+                        state[58] = 1'b1;
+                        state[51:41] = 11'd100;
+                        state[40:30] = 11'd400;
+                    end
                 end
+                3: begin
+                    if (i == 0) begin
+                        state = spans_totalling(0, 0);
+                        state = place_span(state, $urandom_range(0, 1) ? 0 : 2, 301);
+                        if ($urandom_range(0, 1)) state = place_span(state, 1, $urandom_range(1, 20));
+                    end else if (i == 1) begin
+                        state = spans_totalling($urandom_range(NEAR_PIXELS + 1, 80), $urandom_range(2, 3));
+                    end else if (i == 2) begin
+                        total = $urandom_range(1, NEAR_PIXELS - 1);
+                        count = $urandom_range(1, 3);
+                        state = spans_totalling(total, count > total ? total : count);
+                    end else begin
+                        state = spans_totalling(0, 0);
+                    end
+                end
+                default: state = spans_totalling($urandom_range(NEAR_PIXELS - 1, NEAR_PIXELS + 1), $urandom_range(1, 3));
             endcase
+            order_state_all[i * 88 +: 88] <= state;
         end
     end
 
-    // Lanes that may take a triangle: setup slot free and stepping under 32 fragments
+    // Pixels still to step ahead of a new span: the stepping span's, the span
+    // register's and a span in step 16
+    function automatic int pixels_ahead(int i);
+        logic [87:0] state;
+        int ahead;
+        state = order_state_all[i * 88 +: 88];
+        ahead = 0;
+        if (state[87]) ahead += int'(state[69:59]) - int'(state[80:70]) + 1;
+        if (state[58]) ahead += int'(state[40:30]) - int'(state[51:41]) + 1;
+        if (state[29] && state[28]) ahead += int'(state[10:0]) - int'(state[21:11]) + 1;
+        return ahead;
+    endfunction
+
+    // Lanes that may take a triangle: tri_ready and fewer than 32 pixels ahead
     function automatic logic [LANES-1:0] open_lanes();
         logic [LANES-1:0] open;
-        for (int i = 0; i < LANES; i++) begin
-            logic [10:0] left;
-            left = order_state_all[i * 59 + 30 +: 11] - order_state_all[i * 59 + 41 +: 11];
-            open[i] = tri_ready[i] && (!order_state_all[i * 59 + 58] || left < 11'd32);
-        end
+        for (int i = 0; i < LANES; i++)
+            open[i] = tri_ready[i] && pixels_ahead(i) < NEAR_PIXELS;
         return open;
+    endfunction
+
+    function automatic string ahead_list();
+        string text;
+        text = "";
+        for (int i = 0; i < LANES; i++)
+            text = {text, $sformatf(" %0d", pixels_ahead(i))};
+        return text;
     endfunction
 
     int passed = 0;
@@ -205,7 +310,8 @@ module tb_walk;
                 open = open_lanes();
                 for (int i = LANES - 1; i >= 0; i--) if (open[i]) lane = i;
                 if (!$onehot(tri_valid) || lane < 0 || !tri_valid[lane])
-                    error($sformatf("tri_valid %b with tri_ready %b and open lanes %b", tri_valid, tri_ready, open));
+                    error($sformatf("cycle %0d: tri_valid %b with tri_ready %b, open lanes %b, pixels ahead%s",
+                                    cycles, tri_valid, tri_ready, open, ahead_list()));
                 if (done_seen) error("triangle after walk_done");
                 if (issued >= count) begin
                     error($sformatf("ys %h: extra triangle %h", ys, tri_p0));
@@ -216,6 +322,9 @@ module tb_walk;
                     if (tri_seq !== issued[5:0]) error($sformatf("triangle %0d has seq %0d", issued, tri_seq));
                 end
                 issued++;
+            end else if (walk.have && open_lanes() != '0) begin
+                error($sformatf("cycle %0d: triangle held with open lanes %b, pixels ahead%s", cycles, open_lanes(),
+                                ahead_list()));
             end
             if (walk_done) begin
                 if (!done_seen && issued != count) error($sformatf("ys %h: walk_done after %0d of %0d triangles", ys, issued, count));
