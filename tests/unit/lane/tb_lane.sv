@@ -655,6 +655,22 @@ module tb_lane;
         cycle++;
     endtask
 
+    // pixel order and slot model of the line just run, or cut short
+    task automatic close_line(int line);
+        if (line_order_errors == 0)
+            order_passed++;
+        else begin
+            order_failed++;
+            $display("FAIL order: line %0d has %0d fragments out of walk order", line, line_order_errors);
+        end
+        for (int i = 0; i < NLANES; i++) begin
+            if (model_bad[i])
+                slot_failed++;
+            else
+                slot_passed++;
+        end
+    endtask
+
     task automatic report();
         $display("triangles: %0d passed, %0d failed", triangles_passed, triangles_failed);
         $display("pixel order by line: %0d passed, %0d failed", order_passed, order_failed);
@@ -776,6 +792,7 @@ module tb_lane;
                         if (timeout > 100000) begin
                             $display("FAIL timeout: no lane free for triangle %0d", t);
                             timeout_failed++;
+                            close_line(line);
                             report();
                             $finish;
                         end
@@ -830,22 +847,12 @@ module tb_lane;
                                  frag_valid[i], lane_idle[i]);
                     triangles_failed += outstanding;
                     timeout_failed++;
+                    close_line(line);
                     report();
                     $finish;
                 end
             end
-            if (line_order_errors == 0)
-                order_passed++;
-            else begin
-                order_failed++;
-                $display("FAIL order: line %0d has %0d fragments out of walk order", line, line_order_errors);
-            end
-            for (int i = 0; i < NLANES; i++) begin
-                if (model_bad[i])
-                    slot_failed++;
-                else
-                    slot_passed++;
-            end
+            close_line(line);
             lines_run++;
             tick();
         end

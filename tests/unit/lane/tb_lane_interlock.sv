@@ -257,6 +257,18 @@ module tb_lane_interlock;
         cycle++;
     endtask
 
+    int timeout_failed = 0;
+
+    task automatic report();
+        $display("triangles: %0d passed, %0d failed", triangles_passed, triangles_failed);
+        $display("offers clear of older spans: %0d passed, %0d failed", safety_passed, safety_failed);
+        $display("offered exactly when clear: %0d passed, %0d failed (%0d held by a span in setup, %0d by a span register)",
+                 exact_passed, exact_failed, blocked_by_setup, blocked_by_register);
+        $display("%0d passed, %0d failed", triangles_passed + safety_passed + exact_passed,
+                 triangles_failed + safety_failed + exact_failed + timeout_failed + (blocked_by_setup == 0 ? 1 : 0)
+                     + (blocked_by_register == 0 ? 1 : 0));
+    endtask
+
     initial begin
         string path;
         int seed;
@@ -348,6 +360,8 @@ module tb_lane_interlock;
                     tick(width);
                 if (++timeout > 400000) begin
                     $display("FAIL timeout issuing line %0d", line);
+                    timeout_failed++;
+                    report();
                     $finish;
                 end
             end
@@ -361,19 +375,16 @@ module tb_lane_interlock;
                 tick(width);
                 if (++timeout > 400000) begin
                     $display("FAIL timeout draining line %0d", line);
+                    triangles_failed += (tail - head + 4096) % 4096;
+                    timeout_failed++;
+                    report();
                     $finish;
                 end
             end
             tick(width);
         end
 
-        $display("triangles: %0d passed, %0d failed", triangles_passed, triangles_failed);
-        $display("offers clear of older spans: %0d passed, %0d failed", safety_passed, safety_failed);
-        $display("offered exactly when clear: %0d passed, %0d failed (%0d held by a span in setup, %0d by a span register)",
-                 exact_passed, exact_failed, blocked_by_setup, blocked_by_register);
-        $display("%0d passed, %0d failed", triangles_passed + safety_passed + exact_passed,
-                 triangles_failed + safety_failed + exact_failed + (blocked_by_setup == 0 ? 1 : 0)
-                     + (blocked_by_register == 0 ? 1 : 0));
+        report();
         $finish;
     end
 
