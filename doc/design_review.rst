@@ -113,7 +113,7 @@ writing the reference model showed a fifth (S5).
    * - S3
      - medium
      - Row pairs that reach the line only in their last column make the walker read 256 words before the banks get work; the line ends near 3,100 cycles.
-     - While idle, the walker searches the front tile for the next line's y and then reads each row pair only across its crossing columns. The bench line's walk falls from about 600 reads to 74. The walker then gives a triangle only to a lane whose stepping span has fewer than 32 fragments left, and otherwise holds it. A long span had waited about 200 cycles in a setup slot behind another and held back the two other lanes over its x range, so the line took 3,231 cycles at three lanes. It now takes 2,896.
+     - While idle, the walker searches the front tile for the next line's y and then reads each row pair only across its crossing columns. The bench line's walk falls from about 600 reads to 74. The walker then gives a triangle only to a lane with at most 32 pixels still to step ahead of it (from release 1.2, in its stepping slot, its span register and a span in step 16), and otherwise holds it. A long span had waited about 200 cycles in a setup slot behind another and held back the two other lanes over its x range, so the line took 3,231 cycles at three lanes. It now takes 2,896.
      - Bench run ``slow_walk`` (fails above 3,052 cycles). Front unit test (reads of every line, searches cut short by a line start, swaps before the walk, rows that move, the lane taking each triangle under random and long stepping spans).
    * - S4
      - medium

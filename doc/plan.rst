@@ -292,7 +292,7 @@ column's two, and tests and issues the quad's two triangles. It reads at most
 2 x 32 x 15 = 960 words a line. It gives each triangle a 6-bit sequence
 number, counted from 0 at the line's start, and hands it to the
 lowest-numbered open lane. A lane is open when it can take a triangle
-(``tri_ready``) and has fewer than 32 pixels, twice the setup time, still to
+(``tri_ready``) and has at most 32 pixels, twice the setup time, still to
 step ahead of the new span. Those are the pixels left in its stepping slot,
 in its span register and in a span that ends its setup in the same cycle,
 from the lane's order state. While no lane is open the triangle waits in the

@@ -193,7 +193,7 @@ module wae_walk #(
     reg         pending1;
     reg [5:0]   seq;
 
-    // A triangle waits here rather than in a lane with 32 or more pixels
+    // A triangle waits here rather than in a lane with more than 32 pixels
     // still to step ahead of it, because a set-up span that waits for its
     // lane holds back every younger span over its x range in the other lanes.
     // The pixels ahead are those of the stepping span, the span register and

@@ -231,11 +231,11 @@ module tb_walk;
         return ahead;
     endfunction
 
-    // Lanes that may take a triangle: tri_ready and fewer than 32 pixels ahead
+    // Lanes that may take a triangle: tri_ready and at most 32 pixels ahead
     function automatic logic [LANES-1:0] open_lanes();
         logic [LANES-1:0] open;
         for (int i = 0; i < LANES; i++)
-            open[i] = tri_ready[i] && pixels_ahead(i) < NEAR_PIXELS;
+            open[i] = tri_ready[i] && pixels_ahead(i) <= NEAR_PIXELS;
         return open;
     endfunction
 
