@@ -800,7 +800,8 @@ def pair_rows(pairs):
     """Two-column mesh whose row pairs 0, 2, 4, ... cross the line and the rest do not.
 
     An entry ("span", (x0, x1, w)) puts one row 1/256 pixel from the line, so one triangle
-    covers pixels x0 to x1 - 1 at depth w. An entry ("quad", (A, B, C, D)) gives the four
+    covers pixels x0 to x1 - 1 at depth w. An entry ("ramp", (x0, x1, w0, w1)) does the same
+    with depth w0 at x0 and w1 at x1. An entry ("quad", (A, B, C, D)) gives the four
     vertices in pixels. Unused pairs get a span of zero width, whose two triangles are
     issued and stay empty. Every vertex lands exactly where it is asked for.
     """
@@ -809,14 +810,14 @@ def pair_rows(pairs):
     for k in range(8):
         upper_above = k % 2 == 0
         kind, spec = pairs[k] if k < len(pairs) else ("span", (1500, 1500, 1.0))
-        if kind == "span":
-            x0, x1, w = spec
+        if kind in ("span", "ramp"):
+            x0, x1, w0, w1 = spec if kind == "ramp" else spec + spec[2:]
             near = line - 1 if upper_above else line + 1
             far = line + (FAR if upper_above else -FAR) * 256
             window = (-2, 0) if upper_above else (0, 2)
             for y in (near, far):
-                points += [exact_point(x0 * 256, y, w, (-2, 2), window),
-                           exact_point(x1 * 256, y, w, (-2, 2), window)]
+                points += [exact_point(x0 * 256, y, w0, (-2, 2), window),
+                           exact_point(x1 * 256, y, w1, (-2, 2), window)]
         else:
             for x, y, w in spec:
                 points.append(exact_point(int(x * 256), int(y * 256), w, (-2, 2), (-2, 2)))
@@ -922,8 +923,82 @@ def case_order():
         case.show_mesh(number, mesh_words(points))
         case.lines(1)
         case.drain()
+
+    near_equal_lines(case, len(meshes))
     case.end()
     return case
+
+
+# Near-equal 1/w in a bank's forwarding. A far span ends on the first pixel of two ramps of
+# 1/w and holds them there until both are set up, so that they then step one pixel apart. The
+# later ramp runs the other way, a fraction of a key nearer, so it wins on some pixels by one key
+# and loses on the rest, and the previous line's drain under a random adr_ready pushes the bank
+# to read a pixel's second fragment in the cycle after its first.
+NEAR_KEY = 0x1CCD0
+NEAR_RUN = (100, 900)
+NEAR_SLOPE = 80
+NEAR_LEAD = (0.2, 0.7)
+NEAR_LINES = 3
+NEAR_LINE_GAP = 100
+NEAR_MINIMUM = 20
+
+
+def key_depth(key):
+    """Depth w whose 1/w gives the key, for keys of exponent 3 (w from 1 to 2); a fraction
+    of a key lies between two keys."""
+    return 2.0 ** 19 / ((key - (1 << 16)) * 8.0)
+
+
+def pixel_fragments(tiles, cols, du, dv, ys, width):
+    """Records of each pixel in walk order."""
+    fragments = [[] for _ in range(width)]
+    for tri in triangles_for_line(tiles, cols, 16, du, dv, ys):
+        for x, rec in span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)):
+            fragments[x].append(rec)
+    return fragments
+
+
+def near_equal_counts(fragments):
+    """Counts, in banks 2 and 3, the pixels whose second fragment wins with a key that
+    agrees with the first above bit 8, above bit 4, and above bit 4 with bits 3:2 deciding
+    and bits 1:0 not larger, where the two give different address words."""
+    counts = {"bits 7:0": [0, 0], "bits 3:0": [0, 0], "bits 3:2": [0, 0]}
+    for x, recs in enumerate(fragments):
+        if x % 4 < 2 or len(recs) != 2 or readout_word(recs[0]) == readout_word(recs[1]):
+            continue
+        later, first = record_key(recs[1]), record_key(recs[0])
+        if later <= first:
+            continue
+        bank = x % 4 - 2
+        counts["bits 7:0"][bank] += later >> 8 == first >> 8
+        counts["bits 3:0"][bank] += later >> 4 == first >> 4
+        counts["bits 3:2"][bank] += later >> 4 == first >> 4 and (later >> 2) & 3 > (first >> 2) & 3 \
+            and later & 3 <= first & 3
+    return counts
+
+
+def near_equal_lines(case, number):
+    """Adds a mesh of two ramps of near-equal 1/w and three lines strobed together over it."""
+    x0, x1 = NEAR_RUN
+    low, high = NEAR_KEY - NEAR_SLOPE, NEAR_KEY + NEAR_SLOPE
+    pairs = [("span", (20, x0 + 2, 1.5)),
+             ("ramp", (x0, x1, key_depth(low), key_depth(high))),
+             ("ramp", (x1, x0, key_depth(high + NEAR_LEAD[1]), key_depth(low + NEAR_LEAD[0])))]
+    points = pair_rows(pairs)
+    tiles = transformed(points, DEPTH_MATRIX)
+    counts = near_equal_counts(pixel_fragments(tiles, 2, ORDER_DU, ORDER_DV, ORDER_YS * 256, 1024))
+    for name, banks in sorted(counts.items()):
+        if min(banks) < NEAR_MINIMUM:
+            raise ScenarioError("near-equal 1/w: %d and %d pixels in banks 2 and 3 decided in %s"
+                                % (banks[0], banks[1], name))
+    case.notes.append("mesh %d: near-equal 1/w, pixels of banks 2 and 3 where the later fragment wins, "
+                      "decided in %s" % (number, ", ".join("%s: %d and %d" % (name, banks[0], banks[1])
+                                                           for name, banks in sorted(counts.items()))))
+    case.show_mesh(number, mesh_words(points))
+    case.adr_ready(1)
+    case.lines(NEAR_LINES, spacing=NEAR_LINE_GAP)
+    case.drain()
+    case.adr_ready(0)
 
 
 # Line that overruns on span setup
