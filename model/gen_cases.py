@@ -925,6 +925,7 @@ def case_order():
         case.drain()
 
     near_equal_lines(case, len(meshes))
+    stair_line(case, len(meshes) + 1)
     case.end()
     return case
 
@@ -999,6 +1000,40 @@ def near_equal_lines(case, number):
     case.lines(NEAR_LINES, spacing=NEAR_LINE_GAP)
     case.drain()
     case.adr_ready(0)
+
+
+# Equal 1/w where spans meet. Each span starts two pixels before the end of the span before it,
+# at the same 1/w and turned the other way, and waits there for the older span. Each start is a
+# multiple of four, where a lane that reads bit 1 of its own x wrongly would pass the older span
+# at once. Three of the four spans wait, so every lane holds a waiting span at some time.
+STAIR_RUNS = [(20, 262), (260, 502), (500, 742), (740, 982)]
+STAIR_KEY = 0x1CCD0
+
+
+def stair_line(case, number):
+    """Adds a mesh of four spans that overlap in pairs by two pixels, and one line over it."""
+    pairs = []
+    for k, (x0, x1) in enumerate(STAIR_RUNS):
+        ends = (x0, x1) if k % 2 == 0 else (x1, x0)
+        pairs.append(("span", ends + (key_depth(STAIR_KEY),)))
+    points = pair_rows(pairs)
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = ORDER_YS * 256
+    winners, _ = winning_spans(tiles, 2, 16, ORDER_DU, ORDER_DV, ys, 1024)
+    fragments = pixel_fragments(tiles, 2, ORDER_DU, ORDER_DV, ys, 1024)
+    for k, (x0, _) in enumerate(STAIR_RUNS[1:]):
+        expect_winners("equal 1/w where spans meet", winners, (x0, x0 + 1), k)
+        for x in (x0, x0 + 1):
+            recs = fragments[x]
+            if len(recs) != 2 or record_key(recs[0]) != record_key(recs[1]) \
+                    or readout_word(recs[0]) == readout_word(recs[1]):
+                raise ScenarioError("equal 1/w where spans meet: pixel %d is not a meeting of two "
+                                    "spans at equal 1/w with different words" % x)
+    case.notes.append("mesh %d: equal 1/w where spans meet, at pixels %s" % (
+        number, ", ".join("%d and %d" % (x0, x0 + 1) for x0, _ in STAIR_RUNS[1:])))
+    case.show_mesh(number, mesh_words(points))
+    case.line()
+    case.drain()
 
 
 # Line that overruns on span setup
