@@ -1166,8 +1166,72 @@ def case_slow_walk():
     case.drain()
     case.figure()
     searched_lines(case, points, ys)
+    full_walk_lines(case)
     case.end()
     return case
+
+
+# A line walked without its search. Rows 0 to 13 lie above the line, and rows 14 and 15 reach
+# it only through column 31 of row 14, so row pairs 13 and 14 are the only ones in range and
+# the line's time is mostly their reads. An empty line strobed 300 cycles before it leaves the
+# search no time to finish.
+WALK_YS = SYNTHETIC_YS
+WALK_DY = 300
+WALK_WIDTH = 128
+WALK_GAP = 300
+
+
+def full_walk_grid():
+    grid = []
+    for r in range(16):
+        row = []
+        for c in range(32):
+            if r < 14:
+                y = WALK_YS - 240 + 15 * r
+            elif r == 14:
+                y = WALK_YS + 20 if c == 31 else WALK_YS - 20
+            else:
+                y = WALK_YS - 15
+            row.append((4.0 * c, y, 1.5))
+        grid.append(row)
+    return grid
+
+
+def pairs_in_range(tiles, cols, rows, ys):
+    """Row pairs whose combined y range holds the sample y."""
+    row_ys = [[tile_fields(tiles[r * cols + c])[1] for c in range(cols)] for r in range(rows)]
+    return [r for r in range(rows - 1) if min(row_ys[r] + row_ys[r + 1]) <= ys < max(row_ys[r] + row_ys[r + 1])]
+
+
+def full_walk_lines(case):
+    """Adds an empty line and, 300 cycles later, a line walked in full, and holds that line to
+    the line-time count with the reads of its row pairs in range added."""
+    points = grid_points(full_walk_grid())
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = WALK_YS * 256
+    pairs = pairs_in_range(tiles, 32, 16, ys)
+    if pairs != [13, 14] or pairs_in_range(tiles, 32, 16, ys - WALK_DY * 256):
+        raise ScenarioError("full walk: row pairs %s in range" % pairs)
+    counts = line_counts_at(tiles, 32, ys, WALK_WIDTH)
+
+    # The specification's count, which assumes the search, and two tile words a column for each
+    # row pair in range
+    count = counts["cycles"] + 2 * 32 * len(pairs)
+    case.notes.append("full walk: row pairs %s in range, %d triangles, %d fragments, count %d cycles "
+                      "and %d with the walk" % (pairs, counts["triangles"], counts["fragments"],
+                                                counts["cycles"], count))
+
+    case.registers({REG_Y0: (WALK_YS - WALK_DY) * 16, REG_DY: WALK_DY * 16, REG_WIDTH: WALK_WIDTH})
+    case.commit()
+    case.wait(50)
+    case.field()
+    case.commit_wait()
+    case.show_mesh(len(case.meshes), mesh_words(points))
+    case.line()
+    case.wait(WALK_GAP - 1)
+    case.line()
+    case.drain()
+    case.add(LINE_RANGE, low=1, high=count)
 
 
 EXTREME_DU = 2200
