@@ -185,11 +185,12 @@ Run                Covers                                                       
 ``order``          two fragments to one pixel with one to four others between   R3, R4, R8
                    them in the same bank, a folded quad after a long and a
                    short span, equal 1/w from four spans, back faces ending
-                   on u = 0 and v = 0
+                   on u = 0 and v = 0; two ramps of near-equal 1/w that the
+                   banks read back to back; spans that meet at equal 1/w
 ``slow_walk``      a 4,800-fragment line whose first row pairs reach the line   (plan,
-                   only in their last column; prints the figure; then two       Line time)
-                   such lines 1/16 pixel apart in one field, the second on a
-                   search of its own
+                   only in their last column; prints the figure; then two       Line time,
+                   such lines 1/16 pixel apart in one field, the second on a    Walker)
+                   search of its own; then a line walked in full
 ``extremes``       row pairs that cross the line in bands of columns apart      (plan,
                    from each other, all 15 in one line, with the same and a     Walker,
                    new sample y next; vertices above, below and beside the      Span
@@ -221,6 +222,48 @@ apart, so the second line starts on the search that ran after the first
 line's walk, and a ``LINE_RANGE`` step holds that pair to 3,052 cycles too.
 Walked in full, as when the walker never returns to idle after a walk, the
 second line takes 3,254 cycles.
+
+The last line of ``slow_walk`` starts 300 cycles after an empty line, before
+the search for its sample y has finished, so the walker reads every row pair
+in range in full. Only row pairs 13 and 14 of its mesh hold the line, and
+only in their last column. A ``LINE_RANGE`` step holds the line to the plan's
+line-time count, which assumes the search (67 cycles), with two tile words a
+column added for each row pair in range: 67 + 2 x 64 = 195 cycles. The RTL
+takes 161 cycles. A walker that also reads a row pair out of range takes 64
+cycles more and fails. The run passes, and such a walker fails, with the
+empty line strobed 200 to 450 cycles ahead.
+
+The last two meshes of ``order`` set up meetings whose timing the bench
+cannot choose, so each is built to recur on many pixels. In the first, a far
+span ends on the first pixel of two ramps of 1/w across 800 pixels and holds
+both there until both are set up, so that they then step one pixel apart. The
+later ramp runs the other way and is a fraction of a key nearer, so it wins
+on some pixels by one key and loses on the rest. Three lines are strobed 100
+cycles apart under a random ``adr_ready``, so the drain of the line before
+pushes the banks to read a pixel's second fragment in the cycle after its
+first, while the first still waits in the result register. The generator
+checks that banks 2 and 3 each get at least 20 pixels where the later
+fragment wins with a key equal to the first's above bit 8, above bit 4, and
+above bit 4 with bits 3:2 deciding. In the second mesh, four spans at one 1/w
+overlap in pairs by two pixels, each turned the other way from the one
+before. Each younger span starts on a multiple of four pixels and waits there
+for the older one, which must keep both shared pixels. Three of the four
+spans wait, so every lane holds a waiting span once.
+
+These lines were added for surviving mutants (see Surviving mutants). Their
+cost was measured with the sign-off's bench binaries of commit ``a27c6eb``
+and of commit ``360e19a``, as the least CPU time of ten runs each, because
+the machine was shared. The simulated time does not depend on the load.
+
+=============  ============================================  =============  =============
+Run            Lines added                                   Simulated      CPU seconds
+=============  ============================================  =============  =============
+``order``      near-equal ramps, three lines; spans meeting  519 -> 708 us  0.59 -> 0.69
+               at equal 1/w, one line
+``slow_walk``  an empty line and a line walked in full       463 -> 612 us  0.56 -> 0.64
+=============  ============================================  =============  =============
+
+An earlier set of ten at a lighter load gave 0.45 -> 0.63 s and 0.42 -> 0.61 s.
 
 The overrun line at the end of ``synthetic`` (design review S5) crosses all 930
 triangles of a 32 x 16 zigzag in 4,800 fragments. Its setup alone needs at
@@ -475,7 +518,11 @@ its own time, from its strobe, is not seen, because ``LINE_MAX`` keeps the
 longest line.
 
 The twelve runs take about 24 s together in Verilator, ``reset_sweep`` about
-12 s of it. The sign-off's own bench
+12 s of it. On commit ``a27c6eb`` the sign-off's bench check passed three
+times on a shared machine, with 21.7, 25.7 and 23.4 s of simulation for all
+twelve runs, against 21.2, 22.4 and 22.1 s for commit ``360e19a`` in runs
+interleaved with them. Most of the spread is the machine's load. The
+sign-off's own bench
 run prints the figures of its run, which can differ by a few cycles with the
 random phase of the ring clock.
 
@@ -485,8 +532,15 @@ Surviving mutants
 The sign-off's mutant check draws the same 30 mutants of all kinds and 20
 control mutants each run. In the whole sign-off of the release layout
 (``runs/signoff_whole.rst``, third run) it caught 26 of 30 and 16 of 20, with
-two survivors proved equivalent to the RTL. The table lists every mutant that
-survived a whole run since commit ``7e14ca2`` and what became of it.
+two survivors proved equivalent to the RTL. Run alone on the cases of commit
+``a27c6eb`` (``signoff run signoff/wae.toml --only mutants -j 4``, 332 s), it
+caught 27 of 30 and 20 of 20. The survivors were the crossbar mutant and the
+two that ``make prove-mutants`` proves equivalent. The table lists every mutant that
+survived a whole run since commit ``7e14ca2`` and what became of it. The
+kills of the walker's ``above[12]``, lane 1's ``span_cur[1]`` and the three
+``beats_result`` nodes were also shown on copies of the RTL with the mutation
+applied by hand, where the named run fails and passes without it. The
+figures of the crossbar mutant come from such a copy in Verilator.
 
 =============================================  ===============================================
 Survivor                                       What is known
@@ -494,39 +548,45 @@ Survivor                                       What is known
 ``wae_walk.v`` line 302, ``finish`` stuck at   Killed by ``slow_walk``. The walker stays out
 0 (control)                                    of idle, so it never searches again, and the
                                                searched pair is walked in full (3,254 cycles).
-``wae_walk.v`` line 72, ``above[12]`` stuck    The row ranges are used only by a line that
-at 0 in ``pair_hit``                           starts before its search has finished. The
-                                               pair is then read (64 words) and yields no
-                                               crossing, so only time changes. No bench line
-                                               is walked in full against a bound. The
-                                               specification gives none for such a line,
-                                               and the 3,052-cycle rule, which it does not
-                                               exempt, is missed by a full walk of the
-                                               ``slow_walk`` line (3,254 cycles).
-``wae_xbar.v`` line 35, round-robin constant   The specification names round robin but no
-bit inverted for bank 1                        fairness or time rule that the ports show
-                                               beyond 3,052 cycles a line. The order rule
-                                               keeps the grant order out of the stream. No
-                                               case was built.
-``wae_lane.v`` line 611, lane 1's              The exported ``cur`` of lane 1 runs up to
-``span_cur[1]`` inverted (control)             two pixels ahead of the fragments taken, and
-                                               lane 1 checks its own next x at a wrong
-                                               place. A younger span in another lane can
-                                               then reach a pixel first, which shows on
-                                               equal 1/w. It needs lane 1 to hold the older
-                                               of two equal spans and to stall there. No
-                                               case was built.
-``wae_bank.v`` lines 37 and 38, one node of    The nodes are in ``beats_result``, the
-the key compare's prefix tree stuck at 0 in    compare against the result register: the
-the result compare of banks 2 and 3 (three     second fragment of a pixel is read in the
-mutants, control)                              cycle after the first, which still waits to
-                                               be written. That happens only when the
-                                               queue holds the two next to each other and
-                                               the read two cycles before lost. Three
-                                               crossing surfaces at a shallow angle gave
-                                               compares against the last-write register
-                                               and the SRAM but not this one, so they were
-                                               left out.
+``wae_walk.v`` line 72, ``above[12]`` stuck    Killed by ``slow_walk``. Its last line is
+at 0 in ``pair_hit``                           walked in full and held to the line-time
+                                               count plus two tile words a column for each
+                                               row pair in range (195 cycles). The walker
+                                               then also reads row pair 12, which lies
+                                               above the line, and the line takes 226
+                                               cycles instead of 161.
+``wae_xbar.v`` line 35, round-robin constant   Survives. Bank 1 then grants the lowest
+bit inverted for bank 1                        offering lane other than the one after the
+                                               last granted, still one grant a cycle while
+                                               any lane offers. The order rule keeps the
+                                               grant order out of the stream, so only time
+                                               changes, and it changes both ways: over 182
+                                               random sets of three to eight spans on one
+                                               to three lines, ``LINE_MAX`` differed in 54,
+                                               from 93 cycles less to 88 more, and the
+                                               ``workload`` figure fell from 2,351 to
+                                               2,342. A lane waits at most until the spans
+                                               in the other lanes end. No rule at the ports
+                                               needs round robin, so no case was added.
+``wae_lane.v`` line 611, lane 1's              Killed by ``order``. In its last mesh each
+``span_cur[1]`` inverted (control)             younger span waits at its first pixel, a
+                                               multiple of four, for an older span at the
+                                               same 1/w. Lane 1 then checks x + 2 and
+                                               passes at once, so its span takes pixels 740
+                                               and 741 first. The same inversion in lane 0
+                                               or lane 2 fails there too, at pixels 260 and
+                                               500.
+``wae_bank.v`` lines 37 and 38, one node of    Killed by ``order``, with 111 words wrong
+the key compare's prefix tree stuck at 0 in    for line 38 in bank 3, 106 for line 37 in
+the result compare of banks 2 and 3 (three     bank 3 and 22 for line 37 in bank 2. The
+mutants, control)                              nodes are in ``beats_result``, the compare
+                                               against the result register, which a
+                                               pixel's second fragment meets when it is
+                                               read in the cycle after the first. The
+                                               near-equal ramps of ``order`` give banks 2
+                                               and 3 such reads on many pixels where the
+                                               second fragment wins by a key that agrees
+                                               above bit 8 or bit 4.
 ``wae_bank.v`` line 37, bank 1's               Killed by ``workload``. The worst page turn
 ``beats_result`` node inverted                 alone does not kill it, so the run leads with
                                                the busiest eight lines of the full-roll
