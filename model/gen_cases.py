@@ -810,7 +810,8 @@ def pair_rows(pairs):
     """Two-column mesh whose row pairs 0, 2, 4, ... cross the line and the rest do not.
 
     An entry ("span", (x0, x1, w)) puts one row 1/256 pixel from the line, so one triangle
-    covers pixels x0 to x1 - 1 at depth w. An entry ("quad", (A, B, C, D)) gives the four
+    covers pixels x0 to x1 - 1 at depth w. An entry ("ramp", (x0, x1, w0, w1)) does the same
+    with depth w0 at x0 and w1 at x1. An entry ("quad", (A, B, C, D)) gives the four
     vertices in pixels. Unused pairs get a span of zero width, whose two triangles are
     issued and stay empty. Every vertex lands exactly where it is asked for.
     """
@@ -819,14 +820,14 @@ def pair_rows(pairs):
     for k in range(8):
         upper_above = k % 2 == 0
         kind, spec = pairs[k] if k < len(pairs) else ("span", (1500, 1500, 1.0))
-        if kind == "span":
-            x0, x1, w = spec
+        if kind in ("span", "ramp"):
+            x0, x1, w0, w1 = spec if kind == "ramp" else spec + spec[2:]
             near = line - 1 if upper_above else line + 1
             far = line + (FAR if upper_above else -FAR) * 256
             window = (-2, 0) if upper_above else (0, 2)
             for y in (near, far):
-                points += [exact_point(x0 * 256, y, w, (-2, 2), window),
-                           exact_point(x1 * 256, y, w, (-2, 2), window)]
+                points += [exact_point(x0 * 256, y, w0, (-2, 2), window),
+                           exact_point(x1 * 256, y, w1, (-2, 2), window)]
         else:
             for x, y, w in spec:
                 points.append(exact_point(int(x * 256), int(y * 256), w, (-2, 2), (-2, 2)))
@@ -932,8 +933,117 @@ def case_order():
         case.show_mesh(number, mesh_words(points))
         case.lines(1)
         case.drain()
+
+    near_equal_lines(case, len(meshes))
+    stair_line(case, len(meshes) + 1)
     case.end()
     return case
+
+
+# Near-equal 1/w in a bank's forwarding. A far span ends on the first pixel of two ramps of
+# 1/w and holds them there until both are set up, so that they then step one pixel apart. The
+# later ramp runs the other way, a fraction of a key nearer, so it wins on some pixels by one key
+# and loses on the rest, and the previous line's drain under a random adr_ready pushes the bank
+# to read a pixel's second fragment in the cycle after its first.
+NEAR_KEY = 0x1CCD0
+NEAR_RUN = (100, 900)
+NEAR_SLOPE = 80
+NEAR_LEAD = (0.2, 0.7)
+NEAR_LINES = 3
+NEAR_LINE_GAP = 100
+NEAR_MINIMUM = 20
+
+
+def key_depth(key):
+    """Depth w whose 1/w gives the key, for keys of exponent 3 (w from 1 to 2); a fraction
+    of a key lies between two keys."""
+    return 2.0 ** 19 / ((key - (1 << 16)) * 8.0)
+
+
+def pixel_fragments(tiles, cols, du, dv, ys, width):
+    """Records of each pixel in walk order."""
+    fragments = [[] for _ in range(width)]
+    for tri in triangles_for_line(tiles, cols, 16, du, dv, ys):
+        for x, rec in span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)):
+            fragments[x].append(rec)
+    return fragments
+
+
+def near_equal_counts(fragments):
+    """Counts, in banks 2 and 3, the pixels whose second fragment wins with a key that
+    agrees with the first above bit 8, above bit 4, and above bit 4 with bits 3:2 deciding
+    and bits 1:0 not larger, where the two give different address words."""
+    counts = {"bits 7:0": [0, 0], "bits 3:0": [0, 0], "bits 3:2": [0, 0]}
+    for x, recs in enumerate(fragments):
+        if x % 4 < 2 or len(recs) != 2 or readout_word(recs[0]) == readout_word(recs[1]):
+            continue
+        later, first = record_key(recs[1]), record_key(recs[0])
+        if later <= first:
+            continue
+        bank = x % 4 - 2
+        counts["bits 7:0"][bank] += later >> 8 == first >> 8
+        counts["bits 3:0"][bank] += later >> 4 == first >> 4
+        counts["bits 3:2"][bank] += later >> 4 == first >> 4 and (later >> 2) & 3 > (first >> 2) & 3 \
+            and later & 3 <= first & 3
+    return counts
+
+
+def near_equal_lines(case, number):
+    """Adds a mesh of two ramps of near-equal 1/w and three lines strobed together over it."""
+    x0, x1 = NEAR_RUN
+    low, high = NEAR_KEY - NEAR_SLOPE, NEAR_KEY + NEAR_SLOPE
+    pairs = [("span", (20, x0 + 2, 1.5)),
+             ("ramp", (x0, x1, key_depth(low), key_depth(high))),
+             ("ramp", (x1, x0, key_depth(high + NEAR_LEAD[1]), key_depth(low + NEAR_LEAD[0])))]
+    points = pair_rows(pairs)
+    tiles = transformed(points, DEPTH_MATRIX)
+    counts = near_equal_counts(pixel_fragments(tiles, 2, ORDER_DU, ORDER_DV, ORDER_YS * 256, 1024))
+    for name, banks in sorted(counts.items()):
+        if min(banks) < NEAR_MINIMUM:
+            raise ScenarioError("near-equal 1/w: %d and %d pixels in banks 2 and 3 decided in %s"
+                                % (banks[0], banks[1], name))
+    case.notes.append("mesh %d: near-equal 1/w, pixels of banks 2 and 3 where the later fragment wins, "
+                      "decided in %s" % (number, ", ".join("%s: %d and %d" % (name, banks[0], banks[1])
+                                                           for name, banks in sorted(counts.items()))))
+    case.show_mesh(number, mesh_words(points))
+    case.adr_ready(1)
+    case.lines(NEAR_LINES, spacing=NEAR_LINE_GAP)
+    case.drain()
+    case.adr_ready(0)
+
+
+# Equal 1/w where spans meet. Each span starts two pixels before the end of the span before it,
+# at the same 1/w and turned the other way, and waits there for the older span. Each start is a
+# multiple of four, where a lane that reads bit 1 of its own x wrongly would pass the older span
+# at once. Three of the four spans wait, so every lane holds a waiting span at some time.
+STAIR_RUNS = [(20, 262), (260, 502), (500, 742), (740, 982)]
+STAIR_KEY = 0x1CCD0
+
+
+def stair_line(case, number):
+    """Adds a mesh of four spans that overlap in pairs by two pixels, and one line over it."""
+    pairs = []
+    for k, (x0, x1) in enumerate(STAIR_RUNS):
+        ends = (x0, x1) if k % 2 == 0 else (x1, x0)
+        pairs.append(("span", ends + (key_depth(STAIR_KEY),)))
+    points = pair_rows(pairs)
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = ORDER_YS * 256
+    winners, _ = winning_spans(tiles, 2, 16, ORDER_DU, ORDER_DV, ys, 1024)
+    fragments = pixel_fragments(tiles, 2, ORDER_DU, ORDER_DV, ys, 1024)
+    for k, (x0, _) in enumerate(STAIR_RUNS[1:]):
+        expect_winners("equal 1/w where spans meet", winners, (x0, x0 + 1), k)
+        for x in (x0, x0 + 1):
+            recs = fragments[x]
+            if len(recs) != 2 or record_key(recs[0]) != record_key(recs[1]) \
+                    or readout_word(recs[0]) == readout_word(recs[1]):
+                raise ScenarioError("equal 1/w where spans meet: pixel %d is not a meeting of two "
+                                    "spans at equal 1/w with different words" % x)
+    case.notes.append("mesh %d: equal 1/w where spans meet, at pixels %s" % (
+        number, ", ".join("%d and %d" % (x0, x0 + 1) for x0, _ in STAIR_RUNS[1:])))
+    case.show_mesh(number, mesh_words(points))
+    case.line()
+    case.drain()
 
 
 # Line that overruns on span setup
@@ -1199,8 +1309,72 @@ def case_slow_walk():
     case.drain()
     case.figure()
     searched_lines(case, points, ys)
+    full_walk_lines(case)
     case.end()
     return case
+
+
+# A line walked without its search. Rows 0 to 13 lie above the line, and rows 14 and 15 reach
+# it only through column 31 of row 14, so row pairs 13 and 14 are the only ones in range and
+# the line's time is mostly their reads. An empty line strobed 300 cycles before it leaves the
+# search no time to finish.
+WALK_YS = SYNTHETIC_YS
+WALK_DY = 300
+WALK_WIDTH = 128
+WALK_GAP = 300
+
+
+def full_walk_grid():
+    grid = []
+    for r in range(16):
+        row = []
+        for c in range(32):
+            if r < 14:
+                y = WALK_YS - 240 + 15 * r
+            elif r == 14:
+                y = WALK_YS + 20 if c == 31 else WALK_YS - 20
+            else:
+                y = WALK_YS - 15
+            row.append((4.0 * c, y, 1.5))
+        grid.append(row)
+    return grid
+
+
+def pairs_in_range(tiles, cols, rows, ys):
+    """Row pairs whose combined y range holds the sample y."""
+    row_ys = [[tile_fields(tiles[r * cols + c])[1] for c in range(cols)] for r in range(rows)]
+    return [r for r in range(rows - 1) if min(row_ys[r] + row_ys[r + 1]) <= ys < max(row_ys[r] + row_ys[r + 1])]
+
+
+def full_walk_lines(case):
+    """Adds an empty line and, 300 cycles later, a line walked in full, and holds that line to
+    the line-time count with the reads of its row pairs in range added."""
+    points = grid_points(full_walk_grid())
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = WALK_YS * 256
+    pairs = pairs_in_range(tiles, 32, 16, ys)
+    if pairs != [13, 14] or pairs_in_range(tiles, 32, 16, ys - WALK_DY * 256):
+        raise ScenarioError("full walk: row pairs %s in range" % pairs)
+    counts = line_counts_at(tiles, 32, ys, WALK_WIDTH)
+
+    # The specification's count, which assumes the search, and two tile words a column for each
+    # row pair in range
+    count = counts["cycles"] + 2 * 32 * len(pairs)
+    case.notes.append("full walk: row pairs %s in range, %d triangles, %d fragments, count %d cycles "
+                      "and %d with the walk" % (pairs, counts["triangles"], counts["fragments"],
+                                                counts["cycles"], count))
+
+    case.registers({REG_Y0: (WALK_YS - WALK_DY) * 16, REG_DY: WALK_DY * 16, REG_WIDTH: WALK_WIDTH})
+    case.commit()
+    case.wait(50)
+    case.field()
+    case.commit_wait()
+    case.show_mesh(len(case.meshes), mesh_words(points))
+    case.line()
+    case.wait(WALK_GAP - 1)
+    case.line()
+    case.drain()
+    case.add(LINE_RANGE, low=1, high=count)
 
 
 EXTREME_DU = 2200
