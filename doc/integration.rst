@@ -13,6 +13,37 @@ and scan chains are fixed by the floorplan and the frozen netlist. The
 figures that routing moves, such as clock insertion, static drop and metal
 density, are kept in the tables marked "layout figures".
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes the span lanes and adds one status register. The
+abstract is release 1.1's: the ports, the pin shapes, their order along each
+edge and the outline are unchanged, as sign-off's ``frozen`` check shows
+against the release 1.1 layout (``make release-1.1`` rebuilds it). The
+chip's floorplan, its supply grid over the block and its routing to the pins
+need no change. Replace every other view with release 1.2's: the GDS,
+netlists, SPEF, Liberty models and SDC all come from the new layout.
+
+==================================  =====================  =======================
+Item                                Release 1.1            Release 1.2
+==================================  =====================  =======================
+span setup, take to take            18 cycles              16 cycles
+bench's overrun line, 930 crossing  5,610 cycles           4,992 cycles
+triangles
+register 0x21                       unused, reads 0        ``LINE_LAST``, the own
+                                                           time of the last line
+                                                           to finish
+abstract (``wae.lef``)              release 1.1            unchanged
+port budgets and mode files         release 1.1            unchanged
+==================================  =====================  =======================
+
+The address stream carries the same words for every input as before. Only
+their timing changes, because a line of many short spans now fills within
+the specification's count of 16 cycles a span in each lane. A line that
+overruns still holds the next strobe and sets ``STATUS.overrun``. Read
+``LINE_LAST`` after each line to see that line's own time, since
+``LINE_MAX`` keeps only the longest one since the last commit.
+
 Views
 -----
 

@@ -314,7 +314,10 @@ skips the row pairs that have no crossing and reads each other row pair
 from its first crossing column to the right-hand column of its last.
 Otherwise it walks every row pair in range, as above. Either way the
 triangles, their order and their sequence numbers are the same. Only reads
-that would find nothing are left out.
+that would find nothing are left out. A line walked in full reads two tile
+words a column, one a cycle, from the row pairs whose combined y range holds
+YS and from no other, so it takes at most 2 x ``cols`` cycles more for each
+such row pair than the count of the section Line time.
 
 The search never holds up a line. It reads the tile only while the walk is
 done, and a line start drops a search that has not finished, which then

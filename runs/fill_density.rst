@@ -246,13 +246,17 @@ Open
 ----
 
 * Sign-off's extraction reads no fill, so its slack check passes on the
-  unfilled wires. ``make fill-timing`` stands in for it and is not yet among
-  the own checks of ``make signoff``.
+  unfilled wires. ``make fill-timing`` and its twin stand in for it among the
+  own checks of ``make signoff``, first in the whole run of release 1.1
+  (``runs/release_1_1.rst``).
 * The density run ends in ``SIGNOFF FAIL`` on AFil.g and TM2.c, which are the
   chip's: the block draws no front-end fill and nothing on TopMetal2. The
   integration notes give the block's figures and the chip's task.
 * The check counts the block's fill alone. Fill or wires that the chip lays
   on TopMetal2 over the block add capacitance to its TopMetal1 wires, which
   was not measured.
-* Not run on the filled layout here: the whole sign-off, LVS, antennas and
-  the views' read-back. The fill is floating metal and joins no net.
+* This run did not take the filled layout through the whole sign-off, LVS,
+  the strict antenna deck or the views' read-back. The whole runs of release
+  1.1 (``runs/release_1_1.rst``) and release 1.2 (``runs/release_1_2.rst``)
+  did, each ending in ``SIGNOFF PASS`` with every own check passing. The fill
+  is floating metal and joins no net.
