@@ -105,7 +105,7 @@ def main():
 
     # port_edges: move vtx_valid to the north edge
     start, end = section(text, "PINS")
-    pin = re.compile(r"^\s+- vtx_valid .*?\+ PLACED \( (\d+) (\d+) \) (\w+) ;", re.S | re.M).search(text, start, end)
+    pin = re.compile(r"^\s+- vtx_valid .*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\w+) ;", re.S | re.M).search(text, start, end)
     text = text[:pin.start(1)] + f"{die[2] // 2} {die[3] - 360} ) S ;" + text[pin.end(3) + 2:]
     print("make_bad_def: moved vtx_valid to the north edge")
 
