@@ -9,7 +9,13 @@ read_stage
 # Metal2 to Metal4 is 85.4%, and setup after global routing is better (see the crossbar congestion
 # run record).
 set place_density 0.45
-global_placement -timing_driven -density $place_density
+
+# Place for routability as well
+# With the span registers, timing-driven placement alone put about 190 cells of the tiles and the
+# walker south of the lower tile. Their wires to the tiles' pins in the channel turn its corner
+# through the strip east of it, which filled Metal2 there to 95.9% at global routing. Routability
+# mode spreads the cells under that demand and leaves 89.2%.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Report setup at the slow corner from the placement's wires
 estimate_parasitics -placement
