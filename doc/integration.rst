@@ -6,9 +6,9 @@ SRAM macros inside, routed on Metal1 to TopMetal1. TopMetal2 is left to the
 chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
-Unless a table names another source, the figures come from the release
-layout, built at commit ``c32ea5b``, and from its whole sign-off, the third
-run in ``runs/signoff_whole.rst`` (``SIGNOFF PASS``). Outline, pins, supplies
+Unless a table names another source, the figures come from the release 1.2
+layout, built at commit ``cb3053c``, and from its whole sign-off
+(``runs/release_1_2.rst``, ``SIGNOFF PASS``). Outline, pins, supplies
 and scan chains are fixed by the floorplan and the frozen netlist. The
 figures that routing moves, such as clock insertion, static drop and metal
 density, are kept in the tables marked "layout figures".
@@ -235,16 +235,17 @@ at the workload's power at the typical corner:
 =================  ==========================================================
 Figure             Value
 =================  ==========================================================
-Static drop, VDD   0.072% (0.858 mV) at x 1492.46, y 1058.76 um, limit 3%
-Static drop, VSS   0.080% (0.961 mV) at x 1490.64, y 1070.13 um, limit 3%
-Power              68.9 mW, of which the clock takes 16.8 mW, the SRAMs 7.8 mW
+Static drop, VDD   0.063% (0.751 mV), limit 3%
+Static drop, VSS   0.079% (0.944 mV), limit 3%
+Power              71.4 mW, of which the clock takes 17.3 mW, the SRAMs 7.9 mW
                    and leakage 0.02 mW
 =================  ==========================================================
 
-Both worst points lie by the clock root at the die centre.
+In release 1.1 both worst points lay by the clock root at the die centre.
+Their places were not read out for release 1.2.
 
 Drops at the two levels add. The block's share of a 3% rail budget is its
-own 0.080%, measured from the feed points down, so the chip's grid from its
+own 0.079%, measured from the feed points down, so the chip's grid from its
 supply pads to the feed points can take the remaining 2.9%. The check
 ``check-current`` found the DC current density of every supply wire and via
 within the technology LEF's limits in the same run.
@@ -276,21 +277,23 @@ Layout figures, clock arrival from each pin, in ns:
 ===========================================  ===============  ========  ===============
 Figure                                       Slow             Typical   Fast
 ===========================================  ===============  ========  ===============
-``clk``, mean arrival at registers           2.928            1.848     1.237
-``clk``, register arrival range              2.852 to 3.044             1.148 to 1.242
-``clk``, SRAM clock lead on the registers    0.919 to 1.054             0.360 to 0.422
+``clk``, mean arrival at registers           2.885            1.824     1.231
+``clk``, register arrival range              2.840 to 2.954             1.194 to 1.309
+``clk``, SRAM clock lead on the registers    0.890 to 1.113             0.390 to 0.482
 ``clk``, port registers from the mean        0.102            0.058     0.034
-``ring_clk``, mean arrival at registers      0.977            0.628     0.425
+``ring_clk``, mean arrival at registers      0.991            0.635     0.431
 ``ring_clk``, arrival range, derated         0.878 to 1.070             0.367 to 0.446
 ``ring_clk``, port registers from the mean   0.058            0.036     0.026
 ===========================================  ===============  ========  ===============
 
-Mean arrivals and port registers come from the sign-off report. The
+Mean arrivals come from the sign-off report of release 1.2. The rows of
+port registers and the ``ring_clk`` range are release 1.1's and were not
+measured again. The
 register range and SRAM lead of ``clk`` are the flow's own extraction of the
 same layout (``build/final/finish.log``, the mean of early and late
 arrival), and the ``ring_clk`` range is its clock latency report with the 5%
 derates (``build/final/timing.rpt``). Sign-off also gives a clock skew of
-0.177 ns for ``clk`` at slow and a worst clock slew of 63.7 ps at typical
+0.115 ns for ``clk`` at slow and a worst clock slew of 93.9 ps at typical
 (limit 150 ps).
 
 Resets
@@ -380,16 +383,16 @@ pins and the 5% derates, in ns:
 ======  ============  =================================================  =====  =====
 Corner  Clock         Reference register (clock pin), both modes         Late   Early
 ======  ============  =================================================  =====  =====
-slow    ``clk``       ``u_walk.run_any[2]$_DFFE_PP_/CLK``                3.074  2.781
-slow    ``ring_clk``  ``u_ring.stage[26].value[0]$_DFF_P_/CLK``          1.025  0.928
-typ     ``clk``       ``u_xform.acc[31]$_DFF_P_/CLK``                    1.940  1.756
-typ     ``ring_clk``  ``u_ring.stage[19].value[7]$_DFF_P_/CLK``          0.660  0.597
-fast    ``clk``       ``g_lane[1].u_lane.vertex_x[0][1]$_DFFE_PP_/CLK``  1.299  1.175
-fast    ``ring_clk``  ``u_ring.stage[13].value[1]$_DFF_P_/CLK``          0.446  0.404
+slow    ``clk``       ``u_readout.out_word[6]$_DFFE_PP0P_/CLK``          3.030  2.741
+slow    ``ring_clk``  ``u_ring.stage[4].value[1]$_DFF_P_/CLK``           1.041  0.942
+typ     ``clk``       ``g_lane[2].u_lane.step_u[1]$_DFFE_PP_/CLK``       1.915  1.733
+typ     ``ring_clk``  ``u_ring.stage[21].value[1]$_DFF_P_/CLK``          0.667  0.604
+fast    ``clk``       ``g_lane[0].u_lane.shift_a[1]$_DFFE_PP_/CLK``      1.293  1.170
+fast    ``ring_clk``  ``u_ring.stage[14].value[5]$_DFF_P_/CLK``          0.453  0.410
 ======  ============  =================================================  =====  =====
 
-The figures are those of the release layout rebuilt at commit ``abc072a``,
-and its filled layout gives the same. The mean of late and early equals the
+The figures are those of the release 1.2 layout (``build/views/wae_reference.tsv``
+of its whole run). The mean of late and early equals the
 arrival that sign-off's timing checks of the same layout give at each corner. Another layout picks other registers.
 
 To time the block flat, read its netlist (``wae.v``), the SPEF of the corner

@@ -606,7 +606,7 @@ few cycles with the random phase of the ring clock.
 
 The new checks were also run against copies of the RTL with one fault each:
 
-=========================================================  ========================================
+=========================================================  ===============================================
 Fault in the copy                                          Result
 =========================================================  ===============================================
 a setup is captured at the end of step 16 even with the    ``backpressure`` fails: the held-step lines
@@ -632,13 +632,16 @@ Surviving mutants
 -----------------
 
 The sign-off's mutant check draws the same 30 mutants of all kinds and 20
-control mutants each run. In the whole sign-off of the release layout
+control mutants each run. In the whole sign-off of release 1.0
 (``runs/signoff_whole.rst``, third run) it caught 26 of 30 and 16 of 20, with
-two survivors proved equivalent to the RTL. Run alone on the cases of commit
-``a27c6eb`` (``signoff run signoff/wae.toml --only mutants -j 4``, 332 s), it
-caught 27 of 30 and 20 of 20. The survivors were the crossbar mutant and the
-two that ``make prove-mutants`` proves equivalent. The table lists every mutant that
-survived a whole run since commit ``7e14ca2`` and what became of it. The
+two survivors proved equivalent to the RTL. In the whole sign-off of release
+1.2 (``runs/release_1_2.rst``) it caught 27 of 30 and 20 of 20, and the tool
+replaced three more as proved equivalent. The survivors were the crossbar
+mutant and the two that ``make prove-mutants`` proves equivalent, whose
+proofs passed again on the release 1.2 lane. The table lists every mutant
+that survived a whole run since commit ``7e14ca2`` and what became of it,
+with the line numbers of release 1.1's RTL (lane 1's ``span_cur`` is at line
+642 and ``same_x`` at line 224 of release 1.2's ``wae_lane.v``). The
 kills of the walker's ``above[12]``, lane 1's ``span_cur[1]`` and the three
 ``beats_result`` nodes were also shown on copies of the RTL with the mutation
 applied by hand, where the named run fails and passes without it. The

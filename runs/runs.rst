@@ -27,12 +27,13 @@ eco (release layout, no change)       frozen   extracted       1.283    0.000   
 signoff_whole (third, release)        frozen   sign-off        1.359    0.000    0.055    0         0     1,618,309
 fill_density (fill grounded)          frozen   extracted       0.982    0.000    0.056    0         n/a   1,618,309
 release_1_1 (whole run, filled)       frozen   sign-off        1.359    0.000    0.055    0         0     1,618,309
+release_1_2 (whole run, filled)       span     sign-off        1.289    0.000    0.049    0         0     1,679,886
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
 The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
 ``build/synth/wae.v`` (95,554 cells), and the gated one a later synthesis of
 it with 31 clock gates (96,481 cells), and the frozen one that of commit
-``d29da95`` (96,481 cells, 11,310 registers). The first synthesis record
+``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The first synthesis record
 gives the cell counts for each lane count. Sign-off's own timing of the three
 routed layouts read setup 1.537, 1.376 and 1.743 ns and hold 0.091, 0.119 and
 0.069 ns.
@@ -49,3 +50,6 @@ SDC read-back record compares the plain constraints with sign-off's timing,
 and the release 1.1 record its whole run and release run against release
 1.0. The record of the release 1.2 bench on release 1.1 shows the bench failing
 on the older span lane.
+The release 1.2 record gives its whole run and release run against release
+1.1, and the span cycles record where each lane's cycles go on the overrun
+line in both releases.
