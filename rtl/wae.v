@@ -191,6 +191,7 @@ module wae #(
     wae_xform u_xform (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .vtx_valid     (vtx_valid),
         .vtx_ready     (vtx_ready),
         .vtx_data      (vtx_data),
@@ -220,6 +221,7 @@ module wae #(
     wae_tile u_tile (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .wr_en         (wr_en),
         .wr_addr       (wr_addr),
         .wr_data       (wr_data),
@@ -252,6 +254,7 @@ module wae #(
     ) u_walk (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .walk_start    (walk_start),
         .line_ys       (line_ys),
         .next_ys       (next_ys),
@@ -286,6 +289,7 @@ module wae #(
             ) u_lane (
                 .clk             (clk),
                 .rst_n           (core_rst_n),
+                .scan_en         (scan_en),
                 .line_start      (line_start),
                 .line_ys         (line_ys),
                 .line_width      (line_width),
@@ -311,6 +315,7 @@ module wae #(
     ) u_xbar (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .frag_valid  (frag_valid),
         .frag_data   (frag_data),
         .frag_accept (frag_accept),
@@ -327,6 +332,7 @@ module wae #(
             wae_bank u_bank (
                 .clk         (clk),
                 .rst_n       (core_rst_n),
+                .scan_en     (scan_en),
                 .fill_half   (fill_half),
                 .fill_tag    (fill_tag),
                 .q_valid     (q_valid[bank]),
@@ -347,6 +353,7 @@ module wae #(
     wae_readout u_readout (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .drain_start (drain_start),
         .drain_half  (drain_half),
         .drain_tag   (drain_tag),

@@ -3,6 +3,7 @@
 module wae_bank (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire      scan_en,
     input  wire        fill_half,
     input  wire [8:0]  fill_tag,
     input  wire        q_valid,

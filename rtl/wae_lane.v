@@ -6,6 +6,7 @@ module wae_lane #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire               scan_en,
     input  wire                 line_start,
     input  wire [20:0]          line_ys,
     input  wire [11:0]          line_width,

@@ -3,6 +3,7 @@
 module wae_readout (
     input  wire            clk,
     input  wire            rst_n,
+    input  wire          scan_en,
     input  wire            drain_start,
     input  wire            drain_half,
     input  wire [8:0]      drain_tag,

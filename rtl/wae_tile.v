@@ -3,6 +3,7 @@
 module wae_tile (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire        scan_en,
 
     input  wire          wr_en,
     input  wire [8:0]    wr_addr,

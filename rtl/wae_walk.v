@@ -5,6 +5,7 @@ module wae_walk #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire           scan_en,
 
     input  wire             walk_start,
     input  wire [20:0]      line_ys,

@@ -5,6 +5,7 @@ module wae_xbar #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire             scan_en,
     input  wire [LANES-1:0]   frag_valid,
     input  wire [LANES*66-1:0] frag_data,
     output wire [LANES-1:0]   frag_accept,

@@ -3,6 +3,7 @@
 module wae_xform (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire        scan_en,
 
     input  wire          vtx_valid,
     output wire          vtx_ready,
