@@ -698,7 +698,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congest
 	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
-signoff: finish release-1.1
+signoff: finish release-1.2
 	@signoff run signoff/wae.toml $(if $(filter 1,$(RECORD)),--record) -j $(THREADS) --out build/signoff/wae; \
 	verdict=$$?; failed=0; for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check CURRENT_REPORT=build/signoff/wae; then echo "PASS $$check"; \
@@ -729,19 +729,23 @@ sim:
 	$(SIM) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +period_ns=9.708 2>&1 | tee build/sim/$(TEST).log
 	@tail -1 build/sim/$(TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(TEST) did not end in BENCH PASS"; exit 1; }
 
-# Release 1.1 layout, rebuilt from its release commit in a folder of its own, so that the
-# released block stays buildable as the head moves on (the start of the frozen comparison)
+# Released layouts, each rebuilt from its release commit in a folder of its own, so that a
+# released block stays buildable as the head moves on (release 1.2 is the start of the frozen comparison)
 RELEASE_1_1_COMMIT := 360e19a7aa7101fdef73f1dca47ab6b47f055382
-RELEASE_1_1_DIR := build/release-1.1
+RELEASE_1_2_COMMIT := cb3053c104511cdb594a9001baebbd1174d6d65e
 
-.PHONY: release-1.1
-release-1.1:
-	@rm -rf $(RELEASE_1_1_DIR)/src
-	@mkdir -p $(RELEASE_1_1_DIR)/src $(RELEASE_1_1_DIR)/build
-	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)/src
-	@ln -sfn ../build $(RELEASE_1_1_DIR)/src/build
-	$(MAKE) -C $(RELEASE_1_1_DIR)/src finish THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
-	@echo "release 1.1: layout in $(RELEASE_1_1_DIR)/build/fill/wae.def"
+define release_target
+.PHONY: release-$(1)
+release-$(1):
+	@rm -rf build/release-$(1)/src
+	@mkdir -p build/release-$(1)/src build/release-$(1)/build
+	git archive $(2) | tar -x -C build/release-$(1)/src
+	@ln -sfn ../build build/release-$(1)/src/build
+	$$(MAKE) -C build/release-$(1)/src finish THREADS=$$(THREADS) ROUTE_THREADS=$$(ROUTE_THREADS)
+	@echo "release $(1): layout in build/release-$(1)/build/fill/wae.def"
+endef
+$(eval $(call release_target,1.1,$(RELEASE_1_1_COMMIT)))
+$(eval $(call release_target,1.2,$(RELEASE_1_2_COMMIT)))
 
 # Murphi models and the model's own checks, outside CI
 .PHONY: model-accuracy model-selftest

@@ -206,8 +206,10 @@ foreach iterm $logic_pins {
     $iterm connect $logic_net
 }
 
-# Find the nets behind clock gates, which get a tree only when they are named too
-proc gated_nets {net} {
+# Find the nets behind clock gates, each with its depth below the head
+# A net behind a gate gets a tree only when it is named, and a buffer or inverter between
+# gates adds no depth.
+proc gated_nets {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
@@ -215,30 +217,38 @@ proc gated_nets {net} {
         }
         set inst [sta::db_to_sta_inst [$iterm getInst]]
         set cell [get_lib_cells -of_objects $inst]
-        if {![get_property $cell is_clock_gate] && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        set is_gate [get_property $cell is_clock_gate]
+        if {!$is_gate && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
             continue
         }
+        set below [expr {$is_gate ? $depth + 1 : $depth}]
         foreach output [[$iterm getInst] getITerms] {
             set gated [$output getNet]
             if {[$output isOutputSignal] && $gated ne "NULL"} {
-                lappend found $gated {*}[gated_nets $gated]
+                lappend found [list $gated $below] {*}[gated_nets $gated $below]
             }
         }
     }
     return $found
 }
-set gated {}
+set gated [dict create]
 foreach net [list $logic_net $ring_net] {
-    lappend gated {*}[gated_nets $net]
+    foreach entry [gated_nets $net 0] {
+        lassign $entry gated_net depth
+        dict lappend gated $depth [$gated_net getName]
+    }
 }
-puts "layout: [llength $gated] clock nets behind gates"
+set depths [lsort -integer -decreasing [dict keys $gated]]
+foreach depth $depths {
+    puts "layout: [llength [dict get $gated $depth]] clock nets behind gates at depth $depth"
+}
 
-# Build the trees behind the gates first, then those on the logic head and on ring_clk
-# The second build keeps the trees behind gates and takes their delay into account, so the
-# gates' registers come out level with the rest.
+# Build the trees behind the gates first, deepest first, then those on the logic head and ring_clk
+# A parent and a child net built in one call leave the child's registers late, so each depth gets
+# its own build. Each later build keeps the trees below it and takes their delay into account.
 connect_supplies
-if {[llength $gated]} {
-    clock_tree_synthesis -clk_nets [lmap net $gated {$net getName}] \
+foreach depth $depths {
+    clock_tree_synthesis -clk_nets [dict get $gated $depth] \
         -sink_clustering_size $cluster_size {*}[tree_skew_options $max_skew]
 }
 clock_tree_synthesis -clk_nets [list [$logic_net getName] [$ring_net getName]] \

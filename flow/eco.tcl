@@ -92,7 +92,38 @@ set start [clock seconds]
 lassign [time_extracted "before the ECO"] setup_before hold_before slew cap fanout
 set limits_before [expr {$slew + $cap + $fanout}]
 set repair_setup [expr {$setup_before < 0.0}]
-set repair_hold [expr {$hold_before < 0.0}]
+# Measure the port budgets' reference at the fast corner against sign-off's
+# Sign-off times one corner at a time and takes the register nearest that corner's mean arrival. This
+# session holds both corners and takes one register for both, which can sit off sign-off's at the fast
+# corner. Hold repair then aims past zero by the difference, so that the ports' hold is not read better
+# than sign-off reads it.
+proc fast_reference_offset {} {
+    set latencies {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -rise_clock -clock_pins] {
+        dict set latencies [get_full_name $pin] [pin_latency $pin fast]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set nearest {}
+    set nearest_gap inf
+    dict for {name latency} $latencies {
+        set gap [expr {abs($latency - $mean)}]
+        if {$gap < $nearest_gap || ($gap == $nearest_gap && [string compare $name $nearest] < 0)} {
+            set nearest $name
+            set nearest_gap $gap
+        }
+    }
+    set used [get_full_name [lindex $::core [expr {[lsearch $::core -reference_pin] + 1}]]]
+    if {![dict exists $latencies $used]} {
+        error "the constraints' reference $used is no clk register"
+    }
+    set offset [expr {[dict get $latencies $used] - [dict get $latencies $nearest]}]
+    puts [format "layout: eco: port reference at fast: %s (%.3f ns) here, %s (%.3f ns) by the fast corner's mean, %+.3f ns" \
+        $used [dict get $latencies $used] $nearest [dict get $latencies $nearest] $offset]
+    return $offset
+}
+set reference_offset [fast_reference_offset]
+set hold_aim [expr {max($hold_aim, abs($reference_offset))}]
+set repair_hold [expr {$hold_before < $hold_aim}]
 set repair_limits [expr {$limits_before > 0}]
 
 # Stop here when nothing misses

@@ -12,11 +12,10 @@ gds = "build/final/wae.gds"
 committed = "signoff/power_sources.toml"
 built = "build/final/power_sources.toml"
 
-# The chip holds release 1.1's abstract, so the span register may change the logic and its
-# placement but never the ports, their pin shapes and order, or the outline (make release-1.1
-# rebuilds the start)
+# The chip holds the released abstract, so the clock gates may change the logic and its placement
+# but never the ports, their pin shapes and order, or the outline (make release-1.2 rebuilds the start)
 [frozen]
-start = "build/release-1.1/build/fill/wae.def"
+start = "build/release-1.2/build/fill/wae.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
