@@ -211,3 +211,46 @@ is covered by a bench run or a run of the sign-off.
      - Rebuilding everything from the new RTL gives a new layout with nothing to show that the chip's view of the block is unchanged, and nothing rebuilds release 1.1 once the head has moved on.
      - ``make release-1.1`` rebuilds the release 1.1 layout from its release commit in a build folder of its own. The flow places every pin where release 1.1 has it (``flow/pins.tcl``), and the sign-off's ``frozen`` check compares the new layout with release 1.1, keeping ports, pins, pin order and outline.
      - ``signoff/wae_frozen.toml`` run with ``--only frozen``, recorded in ``runs/release_1_2.rst``.
+
+Release 1.3 plan
+----------------
+
+Release 1.3 gates the core's clocks to lower the workload's power, with the
+function, ports, pins and outline of release 1.2 and the bench unchanged.
+Its plan was read once for faults in operation, at limits and mode changes,
+and against the budgets, on the release 1.2 RTL, clock tree records and flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - An enable taken from a unit's own state is low in the cycle that wakes the unit. The transform holds ``ready`` high between meshes, so the cycle that accepts a mesh's first vertex loads the matrix, mesh size and step behind a shut gate, and the vertex is acknowledged and lost. A lane takes a triangle while idle, and the readout starts on ``drain_start`` while not busy.
+     - Each unit's enable is its busy state or its incoming request (``vtx_valid`` and ``vtx_ready``, ``tri_valid`` and ``tri_ready``, ``drain_start``, ``q_pop``, the drain request, ``sweep_start``, ``tile_swap``, ``line_start``). These paths are timed into the gates, ``vtx_valid`` with its 3.9 ns input budget.
+     - Bench runs ``mesh``, ``workload`` and ``field_end``, and each gate's assertion in every bench run. The gate enables' setup slack at the slow corner (``build/final/clocks.rpt``).
+   * - P2
+     - high
+     - The bench's reset has no falling edge after time zero. A gate that follows a unit's idle state stays shut through reset, its registers keep their start values, and from a random start the readout's ``out_valid`` can stay high.
+     - Every gate in the RTL opens while its domain's reset is asserted, as the live registers' gate does.
+     - Sign-off's gate simulation from three random starts and all ones, and bench runs ``resets``, ``reset_both`` and ``reset_sweep``.
+   * - P3
+     - medium
+     - A rule that forbids a gate to stop a register in any cycle where release 1.2 loads it forbids the gates this release needs, because release 1.2 loads many registers every cycle and qualifies them with valid bits (each bank's stage data and capture, the readout's stages, a lane's output word).
+     - A gate may stop a register only while its value is not used, either while its valid bit is low or while it cannot reach an output or another register's used value before its next qualified load. Each gate's rule is stated in that form, around resets, strobes, a commit and a ring reset too.
+     - Each gate's assertion, run by every bench run.
+   * - P4
+     - medium
+     - Gates nested two deep with one tree build for all gated nets leave the child's registers 0.9 ns late at the slow corner (``runs/cts_clock_gates.rst``). A gated net of ten registers or fewer may get no tree.
+     - The clock tree stage finds every gated net by query with its depth and builds the nets deepest first, one build for each depth, then the head and ``ring_clk``. Every gate stops 16 registers or more.
+     - Insertion delay and skew of ``clk`` and ``ring_clk`` at the slow and fast corners (``build/final/clocks.rpt``), recorded against release 1.2, and sign-off's clock and slack checks.
+   * - P5
+     - medium
+     - An assertion in a unit test runs once on its unit's stimulus and never on the locked cases, so a later edit that drops an enable term still passes CI.
+     - Each gate's rule is an assertion in the RTL beside the gate, which every bench run in CI and sign-off checks.
+     - The bench in CI and sign-off, and a test that drops one term of a gate's enable and sees the assertion fail.

@@ -99,8 +99,14 @@ set repair_setup [expr {$setup_before < 0.0}]
 # than sign-off reads it.
 proc fast_reference_offset {} {
     set latencies {}
-    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -rise_clock -clock_pins] {
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} {
+            continue
+        }
         dict set latencies [get_full_name $pin] [pin_latency $pin fast]
+    }
+    if {![dict size $latencies]} {
+        error "no clk registers to take the port reference from"
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
     set nearest {}
