@@ -20,6 +20,7 @@ module wae_xbar #(
 
     genvar b;
     genvar i;
+    genvar slot;
     generate
         for (b = 0; b < 4; b = b + 1) begin : bank
 
@@ -55,12 +56,12 @@ module wae_xbar #(
             end
 
             // four-entry queue
-            reg [63:0] entry [0:3];
-            reg [1:0]  write_pointer;
-            reg [1:0]  read_pointer;
-            reg [2:0]  count;
-            wire       pop = q_pop[b] & (count != 3'd0);
-            wire [2:0] count_next = count + {2'd0, push} - {2'd0, pop};
+            wire [4*64-1:0] words;
+            reg  [1:0]      write_pointer;
+            reg  [1:0]      read_pointer;
+            reg  [2:0]      count;
+            wire            pop = q_pop[b] & (count != 3'd0);
+            wire [2:0]      count_next = count + {2'd0, push} - {2'd0, pop};
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -81,13 +82,38 @@ module wae_xbar #(
                 end
             end
 
-            always @(posedge clk) begin
-                if (push)
-                    entry[write_pointer] <= incoming;
+            // Take the enable from the registered ready and the offers, not
+            // from the round-robin pick, to keep it short.
+            wire offered = request != {LANES{1'b0}};
+
+            for (slot = 0; slot < 4; slot = slot + 1) begin : entry
+                wire       write = push & (write_pointer == slot);
+                wire       entry_enable = ready & offered & (write_pointer == slot) | ~rst_n;
+                wire       entry_clock;
+                reg [63:0] word;
+
+                // Entry: open only on a write to it
+                wae_clock_gate entry_gate (
+                    .clk     (clk),
+                    .en      (entry_enable),
+                    .scan_en (scan_en),
+                    .gclk    (entry_clock)
+                );
+
+                always @(posedge clk) begin
+                    if (!entry_enable)
+                        assert (!write) else $error("xbar bank %0d entry %0d written while its gate is shut", b, slot);
+                end
+
+                always @(posedge entry_clock) begin
+                    word <= incoming;
+                end
+
+                assign words[64 * slot +: 64] = word;
             end
 
             assign q_valid[b] = count != 3'd0;
-            assign q_data[64 * b +: 64] = entry[read_pointer];
+            assign q_data[64 * b +: 64] = words[64 * read_pointer +: 64];
             assign bank_empty[b] = count == 3'd0;
         end
     endgenerate

@@ -16,9 +16,9 @@ failed=0
 for lanes in $LANE_COUNTS; do
     # build for this lane count
     echo "xbar: building for $lanes lanes"
-    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+    if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
             --top-module tb_xbar -GLANES="$lanes" -Mdir "$WORK/obj$lanes" -o sim \
-            "$HERE/tb_xbar.sv" "$XBAR_RTL" > "$WORK/build$lanes.log" 2>&1; then
+            "$HERE/tb_xbar.sv" "$XBAR_RTL" "$ROOT/rtl/wae_clock_gate.v" "$ROOT/tests/models/sg13g2_slgcp_1.v" > "$WORK/build$lanes.log" 2>&1; then
         tail -20 "$WORK/build$lanes.log"
         failed=$((failed + 1))
         continue

@@ -22,6 +22,7 @@ module tb_xbar #(
     ) dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .frag_valid  (frag_valid),
         .frag_data   (frag_data),
         .frag_accept (frag_accept),
