@@ -116,12 +116,6 @@ module wae_bank (
         .dout (sram_read_data)
     );
 
-    // Nothing but this flop may load the macro's output, whose read takes
-    // most of the cycle.
-    always @(posedge clk) begin
-        capture <= sram_read_data;
-    end
-
     // Compare against the newest record for the word. Writes still pending
     // are in the result register and the buffer. A write made in the cycle
     // after the read went out is in the SRAM but not in the captured data,
@@ -165,13 +159,35 @@ module wae_bank (
         end
     end
 
+    // Issue register: open on a pop of the queue head
+    wire issue_enable = q_pop | ~rst_n;
+    wire issue_clock;
+    wire issue_load = q_valid & ~sweep_pending & ~sweep_active & (~issue_valid | fill_go);
+
+    wae_clock_gate issue_gate (
+        .clk     (clk),
+        .en      (issue_enable),
+        .scan_en (scan_en),
+        .gclk    (issue_clock)
+    );
+
     always @(posedge clk) begin
-        if (q_pop)
-            issue_data <= q_data;
+        if (!issue_enable)
+            assert (!issue_load) else $error("bank issue gate shut on a pop of the queue head");
+    end
+
+    always @(posedge issue_clock) begin
+        issue_data <= q_data;
     end
 
     // Stage data loads every cycle and the valid bits qualify it, so the
     // buffer always holds the result displaced in the previous cycle.
+    wire compare_valid_next = access_valid;
+    wire result_valid_next = compare_valid & wins;
+    wire buffer_valid_next = result_valid & ~write_result;
+    wire last_valid_next = write_buffer | write_result;
+    wire drain_return_next = drain_access;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_valid <= 1'b0;
@@ -183,31 +199,146 @@ module wae_bank (
             drain_return <= 1'b0;
         end else begin
             access_valid <= fill_go;
-            compare_valid <= access_valid;
-            result_valid <= compare_valid & wins;
-            buffer_valid <= result_valid & ~write_result;
-            last_valid <= write_buffer | write_result;
+            compare_valid <= compare_valid_next;
+            result_valid <= result_valid_next;
+            buffer_valid <= buffer_valid_next;
+            last_valid <= last_valid_next;
             drain_access <= drain_go;
-            drain_return <= drain_access;
+            drain_return <= drain_return_next;
         end
     end
 
+    // A stage gate may stay shut while the stage's data goes unused: each
+    // assertion below allows a shut gate only if the valid bit of the stage
+    // is low in the next cycle or the held word equals the incoming one.
+
+    // Access stage: open while a record waits to issue
+    wire access_enable = issue_valid | ~rst_n;
+    wire access_clock;
+
+    wae_clock_gate access_gate (
+        .clk     (clk),
+        .en      (access_enable),
+        .scan_en (scan_en),
+        .gclk    (access_clock)
+    );
+
     always @(posedge clk) begin
+        if (!access_enable)
+            assert (!fill_go || access_data == issue_data) else $error("bank access gate shut on a fill read");
+    end
+
+    always @(posedge access_clock) begin
         access_data <= issue_data;
+    end
+
+    // Compare stage: open while the access stage is valid
+    wire compare_enable = access_valid | ~rst_n;
+    wire compare_clock;
+
+    wae_clock_gate compare_gate (
+        .clk     (clk),
+        .en      (compare_enable),
+        .scan_en (scan_en),
+        .gclk    (compare_clock)
+    );
+
+    always @(posedge clk) begin
+        if (!compare_enable)
+            assert (!compare_valid_next || compare_data == access_data) else $error("bank compare gate shut on a valid access");
+    end
+
+    always @(posedge compare_clock) begin
         compare_data <= access_data;
+    end
+
+    // Result register: open while the compare stage is valid
+    wire result_enable = compare_valid | ~rst_n;
+    wire result_clock;
+
+    wae_clock_gate result_gate (
+        .clk     (clk),
+        .en      (result_enable),
+        .scan_en (scan_en),
+        .gclk    (result_clock)
+    );
+
+    always @(posedge clk) begin
+        if (!result_enable)
+            assert (!result_valid_next || result_data == compare_data) else $error("bank result gate shut on a winning compare");
+    end
+
+    always @(posedge result_clock) begin
         result_data <= compare_data;
+    end
+
+    // Write buffer: open while the result is valid
+    wire buffer_enable = result_valid | ~rst_n;
+    wire buffer_clock;
+
+    wae_clock_gate buffer_gate (
+        .clk     (clk),
+        .en      (buffer_enable),
+        .scan_en (scan_en),
+        .gclk    (buffer_clock)
+    );
+
+    always @(posedge clk) begin
+        if (!buffer_enable)
+            assert (!buffer_valid_next || buffer_data == result_data) else $error("bank buffer gate shut on a displaced write");
+    end
+
+    always @(posedge buffer_clock) begin
         buffer_data <= result_data;
     end
 
-    // last write, for the compare two cycles after a read
+    // Last write: open while a write waits in the result or the buffer
+    wire last_enable = result_valid | buffer_valid | ~rst_n;
+    wire last_clock;
+    wire [27:0] last_next = buffer_valid ? {buffer_data[63:55], buffer_data[53:35]}
+                                         : {result_data[63:55], result_data[53:35]};
+
+    wae_clock_gate last_gate (
+        .clk     (clk),
+        .en      (last_enable),
+        .scan_en (scan_en),
+        .gclk    (last_clock)
+    );
+
     always @(posedge clk) begin
-        if (buffer_valid) begin
-            last_index <= buffer_data[63:55];
-            last_key <= buffer_data[53:35];
-        end else begin
-            last_index <= result_data[63:55];
-            last_key <= result_data[53:35];
-        end
+        if (!last_enable)
+            assert (!last_valid_next || {last_index, last_key} == last_next) else $error("bank last-write gate shut on a write");
+    end
+
+    // last write, for the compare two cycles after a read
+    always @(posedge last_clock) begin
+        last_index <= last_next[27:19];
+        last_key <= last_next[18:0];
+    end
+
+    // Capture: open in the cycle after a fill read or a drain read
+    wire capture_enable = access_valid | drain_access | ~rst_n;
+    wire capture_clock;
+
+    wae_clock_gate capture_gate (
+        .clk     (clk),
+        .en      (capture_enable),
+        .scan_en (scan_en),
+        .gclk    (capture_clock)
+    );
+
+    // The capture is read in the compare stage and as drain data, so a shut
+    // gate must leave neither stage valid, unless the word is unchanged.
+    always @(posedge clk) begin
+        if (!capture_enable)
+            assert (!(compare_valid_next | drain_return_next) || capture == sram_read_data)
+                else $error("bank capture gate shut before a compare or a drain return");
+    end
+
+    // Nothing but this flop may load the macro's output, whose read takes
+    // most of the cycle.
+    always @(posedge capture_clock) begin
+        capture <= sram_read_data;
     end
 
     // sweep, once the fragments taken before the request have been written

@@ -12,9 +12,10 @@ mkdir -p "$WORK"
 
 # build
 echo "bank: building"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
         --top-module tb_bank -Mdir "$WORK/obj" -o sim \
         "$HERE/tb_bank.sv" "$HERE/sram_model.sv" "$BANK_RTL" "$ROOT/rtl/wae_sram_1024x64.v" \
+        "$ROOT/rtl/wae_clock_gate.v" "$ROOT/tests/models/sg13g2_slgcp_1.v" \
         > "$WORK/build.log" 2>&1; then
     tail -20 "$WORK/build.log"
     echo "0 passed, 1 failed"

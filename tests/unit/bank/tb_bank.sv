@@ -24,6 +24,7 @@ module tb_bank;
     wae_bank dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .fill_half   (fill_half),
         .fill_tag    (fill_tag),
         .q_valid     (q_valid),
