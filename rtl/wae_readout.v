@@ -65,22 +65,43 @@ module wae_readout (
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    request_left <= 10'd0;
-                    request_index <= 9'd0;
                     credit <= 2'd0;
                     request <= 1'b0;
                 end else if (start) begin
-                    request_left <= line_records[9:0];
-                    request_index <= 9'd0;
                     credit <= 2'd0;
                     request <= line_records != 13'd0;
                 end else begin
-                    if (fire) begin
-                        request_left <= request_left - 10'd1;
-                        request_index <= request_index + 9'd1;
-                    end
                     credit <= credit_next;
                     request <= left_after & (credit_next != 2'd2);
+                end
+            end
+
+            // Read address and count: open on a drain start and while a read is requested
+            wire address_enable = drain_start | request | ~rst_n;
+            wire address_clock;
+
+            wae_clock_gate address_gate (
+                .clk     (clk),
+                .en      (address_enable),
+                .scan_en (scan_en),
+                .gclk    (address_clock)
+            );
+
+            always @(posedge clk) begin
+                if (!address_enable)
+                    assert (!(start | fire)) else $error("readout bank %0d address gate shut on a start or a read", b);
+            end
+
+            always @(posedge address_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    request_left <= 10'd0;
+                    request_index <= 9'd0;
+                end else if (start) begin
+                    request_left <= line_records[9:0];
+                    request_index <= 9'd0;
+                end else if (fire) begin
+                    request_left <= request_left - 10'd1;
+                    request_index <= request_index + 9'd1;
                 end
             end
 
@@ -102,11 +123,44 @@ module wae_readout (
             // keep covered, back, qm, uq and vq
             wire [51:0] record_in = {rdata[63:55] == tag, rdata[54], rdata[49:35], rdata[34:0]};
 
+            // Slot 0: open when a record returns into it
+            wire slot0_enable = rvalid & ~write_slot | ~rst_n;
+            wire slot0_clock;
+
+            wae_clock_gate slot0_gate (
+                .clk     (clk),
+                .en      (slot0_enable),
+                .scan_en (scan_en),
+                .gclk    (slot0_clock)
+            );
+
             always @(posedge clk) begin
-                if (rvalid & ~write_slot)
-                    slot0 <= record_in;
-                if (rvalid & write_slot)
-                    slot1 <= record_in;
+                if (!slot0_enable)
+                    assert (!rvalid || write_slot) else $error("readout bank %0d slot 0 gate shut on a record for it", b);
+            end
+
+            always @(posedge slot0_clock) begin
+                slot0 <= record_in;
+            end
+
+            // Slot 1: open when a record returns into it
+            wire slot1_enable = rvalid & write_slot | ~rst_n;
+            wire slot1_clock;
+
+            wae_clock_gate slot1_gate (
+                .clk     (clk),
+                .en      (slot1_enable),
+                .scan_en (scan_en),
+                .gclk    (slot1_clock)
+            );
+
+            always @(posedge clk) begin
+                if (!slot1_enable)
+                    assert (!rvalid || !write_slot) else $error("readout bank %0d slot 1 gate shut on a record for it", b);
+            end
+
+            always @(posedge slot1_clock) begin
+                slot1 <= record_in;
             end
 
             assign head_valid[b] = fill != 2'd0;
@@ -121,7 +175,23 @@ module wae_readout (
     reg out_last;
     wire sent = out_valid & adr_ready;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Line state: open while busy and on a drain start
+    wire line_enable = busy | drain_start | ~rst_n;
+    wire line_clock;
+
+    wae_clock_gate line_gate (
+        .clk     (clk),
+        .en      (line_enable),
+        .scan_en (scan_en),
+        .gclk    (line_clock)
+    );
+
+    always @(posedge clk) begin
+        if (!line_enable)
+            assert (!(start | pop | sent & out_last)) else $error("readout line gate shut on a start, a pop or the end of a line");
+    end
+
+    always @(posedge line_clock or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
             half <= 1'b0;
@@ -147,18 +217,24 @@ module wae_readout (
     assign drain_busy = busy;
 
     // shift valid and last flags
-    reg [4:1] valid_pipe;
-    reg [4:1] last_pipe;
+    reg  [4:1] valid_pipe;
+    reg  [4:1] last_pipe;
+    wire [4:1] valid_next = advance ? {valid_pipe[3:1], pop} : valid_pipe;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_pipe <= 4'd0;
             last_pipe <= 4'd0;
-        end else if (advance) begin
-            valid_pipe <= {valid_pipe[3:1], pop};
-            last_pipe <= {last_pipe[3:1], pixels_left == 12'd1};
+        end else begin
+            valid_pipe <= valid_next;
+            if (advance)
+                last_pipe <= {last_pipe[3:1], pixels_left == 12'd1};
         end
     end
+
+    // A stage gate opens only when the stage takes a valid pixel. Each
+    // assertion allows a shut gate only if the stage's valid bit is low in
+    // the next cycle or the stage holds the word it would have loaded.
 
     // select the bank in turn
     wire [51:0] picked = head_record[52*pick +: 52];
@@ -171,16 +247,32 @@ module wae_readout (
         .r0    (seed)
     );
 
-    reg [15:0] s1_r0;
-    reg [14:0] s1_qm;
-    reg [36:0] s1_pass;
+    reg  [15:0] s1_r0;
+    reg  [14:0] s1_qm;
+    reg  [36:0] s1_pass;
+    wire [67:0] stage1_in = {seed, picked[49:35], picked[51:50], picked[34:0]};
+
+    // Stage 1: open on a pop
+    wire stage1_enable = pop | ~rst_n;
+    wire stage1_clock;
+
+    wae_clock_gate stage1_gate (
+        .clk     (clk),
+        .en      (stage1_enable),
+        .scan_en (scan_en),
+        .gclk    (stage1_clock)
+    );
 
     always @(posedge clk) begin
-        if (advance) begin
-            s1_r0 <= seed;
-            s1_qm <= picked[49:35];
-            s1_pass <= {picked[51:50], picked[34:0]};
-        end
+        if (!stage1_enable)
+            assert (!valid_next[1] || {s1_r0, s1_qm, s1_pass} == (advance ? stage1_in : {s1_r0, s1_qm, s1_pass}))
+                else $error("readout stage 1 gate shut on a valid pixel");
+    end
+
+    always @(posedge stage1_clock) begin
+        s1_r0 <= stage1_in[67:52];
+        s1_qm <= stage1_in[51:37];
+        s1_pass <= stage1_in[36:0];
     end
 
     // stage 2: d = 2^31 - m * r0
@@ -188,16 +280,32 @@ module wae_readout (
     wire [23:0] seed_product = {1'b1, s1_qm} * s1_r0;
     wire [23:0] residual = 24'd0 - seed_product;
 
-    reg [23:0] s2_d;
-    reg [15:0] s2_r0;
-    reg [36:0] s2_pass;
+    reg  [23:0] s2_d;
+    reg  [15:0] s2_r0;
+    reg  [36:0] s2_pass;
+    wire [76:0] stage2_in = {residual, s1_r0, s1_pass};
+
+    // Stage 2: open when stage 1 moves on a valid pixel
+    wire stage2_enable = advance & valid_pipe[1] | ~rst_n;
+    wire stage2_clock;
+
+    wae_clock_gate stage2_gate (
+        .clk     (clk),
+        .en      (stage2_enable),
+        .scan_en (scan_en),
+        .gclk    (stage2_clock)
+    );
 
     always @(posedge clk) begin
-        if (advance) begin
-            s2_d <= residual;
-            s2_r0 <= s1_r0;
-            s2_pass <= s1_pass;
-        end
+        if (!stage2_enable)
+            assert (!valid_next[2] || {s2_d, s2_r0, s2_pass} == (advance ? stage2_in : {s2_d, s2_r0, s2_pass}))
+                else $error("readout stage 2 gate shut on a valid pixel");
+    end
+
+    always @(posedge stage2_clock) begin
+        s2_d <= stage2_in[76:53];
+        s2_r0 <= stage2_in[52:37];
+        s2_pass <= stage2_in[36:0];
     end
 
     // stage 3: r = r0 + RND(r0 * d, 31)
@@ -206,14 +314,30 @@ module wae_readout (
     wire signed [46:0] newton_product = $signed({1'b0, s2_r0}) * $signed(s2_d);
     wire [46:0] newton_sum = {s2_r0, 31'd0} + 47'h0000_4000_0000 + newton_product;
 
-    reg [14:0] s3_r;
-    reg [36:0] s3_pass;
+    reg  [14:0] s3_r;
+    reg  [36:0] s3_pass;
+    wire [51:0] stage3_in = {newton_sum[45:31], s2_pass};
+
+    // Stage 3: open when stage 2 moves on a valid pixel
+    wire stage3_enable = advance & valid_pipe[2] | ~rst_n;
+    wire stage3_clock;
+
+    wae_clock_gate stage3_gate (
+        .clk     (clk),
+        .en      (stage3_enable),
+        .scan_en (scan_en),
+        .gclk    (stage3_clock)
+    );
 
     always @(posedge clk) begin
-        if (advance) begin
-            s3_r <= newton_sum[45:31];
-            s3_pass <= s2_pass;
-        end
+        if (!stage3_enable)
+            assert (!valid_next[3] || {s3_r, s3_pass} == (advance ? stage3_in : {s3_r, s3_pass}))
+                else $error("readout stage 3 gate shut on a valid pixel");
+    end
+
+    always @(posedge stage3_clock) begin
+        s3_r <= stage3_in[51:37];
+        s3_pass <= stage3_in[36:0];
     end
 
     // stage 4: round u and v at bit 17 and clamp
@@ -226,11 +350,28 @@ module wae_readout (
     wire [15:0] u = u_sum[33] ? 16'hFFFF : u_sum[32:17];
     wire [14:0] v = v_sum[32] ? 15'h7FFF : v_sum[31:17];
 
-    reg [32:0] s4_word;
+    reg  [32:0] s4_word;
+    wire [32:0] stage4_in = covered ? {1'b1, back, u, v} : 33'd0;
+
+    // Stage 4: open when stage 3 moves on a valid pixel
+    wire stage4_enable = advance & valid_pipe[3] | ~rst_n;
+    wire stage4_clock;
+
+    wae_clock_gate stage4_gate (
+        .clk     (clk),
+        .en      (stage4_enable),
+        .scan_en (scan_en),
+        .gclk    (stage4_clock)
+    );
 
     always @(posedge clk) begin
-        if (advance)
-            s4_word <= covered ? {1'b1, back, u, v} : 33'd0;
+        if (!stage4_enable)
+            assert (!valid_next[4] || s4_word == (advance ? stage4_in : s4_word))
+                else $error("readout stage 4 gate shut on a valid pixel");
+    end
+
+    always @(posedge stage4_clock) begin
+        s4_word <= stage4_in;
     end
 
     // hold the word for the sink
@@ -240,31 +381,57 @@ module wae_readout (
     reg [32:0] skid_word;
     reg        skid_last;
 
+    wire       stalled = out_valid & ~adr_ready;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (stalled) begin
+            if (incoming)
+                skid_valid <= 1'b1;
+        end else if (skid_valid) begin
+            out_valid <= 1'b1;
+            skid_valid <= 1'b0;
+        end else begin
+            out_valid <= incoming;
+        end
+    end
+
+    // Output and skid words: open while a word waits in the skid register
+    // or leaves stage 4
+    wire output_enable = skid_valid | valid_pipe[4] | ~rst_n;
+    wire output_clock;
+
+    wae_clock_gate output_gate (
+        .clk     (clk),
+        .en      (output_enable),
+        .scan_en (scan_en),
+        .gclk    (output_clock)
+    );
+
+    always @(posedge clk) begin
+        if (!output_enable)
+            assert (!incoming && !(skid_valid && !stalled)) else $error("readout output gate shut on a word to load");
+    end
+
+    always @(posedge output_clock or negedge rst_n) begin
+        if (!rst_n) begin
             out_last <= 1'b0;
             out_word <= 33'd0;
-            skid_valid <= 1'b0;
             skid_last <= 1'b0;
             skid_word <= 33'd0;
-        end else if (out_valid & ~adr_ready) begin
+        end else if (stalled) begin
             if (incoming) begin
-                skid_valid <= 1'b1;
                 skid_last <= incoming_last;
                 skid_word <= s4_word;
             end
         end else if (skid_valid) begin
-            out_valid <= 1'b1;
             out_last <= skid_last;
             out_word <= skid_word;
-            skid_valid <= 1'b0;
-        end else begin
-            out_valid <= incoming;
-            if (incoming) begin
-                out_last <= incoming_last;
-                out_word <= s4_word;
-            end
+        end else if (incoming) begin
+            out_last <= incoming_last;
+            out_word <= s4_word;
         end
     end
 

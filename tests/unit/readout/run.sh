@@ -11,9 +11,10 @@ mkdir -p "$WORK"
 
 # build the simulation
 echo "building"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
         --top-module tb_readout -Mdir "$WORK/obj" -o sim \
         "$HERE/tb_readout.sv" "$RTL" "$ROOT/rtl/wae_recip_table.v" \
+        "$ROOT/rtl/wae_clock_gate.v" "$ROOT/tests/models/sg13g2_slgcp_1.v" \
         > "$WORK/build.log" 2>&1; then
     tail -20 "$WORK/build.log"
     echo "0 passed, 1 failed"

@@ -31,6 +31,7 @@ module tb_readout;
     wae_readout dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .drain_start (drain_start),
         .drain_half  (drain_half),
         .drain_tag   (drain_tag),
