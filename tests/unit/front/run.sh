@@ -33,7 +33,7 @@ build() {
     local name=$1
     shift
     echo "front: building $name"
-    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
             --top-module "${name%%_lanes*}" -Mdir "$out/obj_$name" -o "$name" "$@" \
             "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
             > "$out/build_$name.log" 2>&1; then
@@ -44,14 +44,16 @@ build() {
     fi
 }
 
+gate=("$rtl/wae_clock_gate.v" "$root/tests/models/sg13g2_slgcp_1.v")
+
 built_xform=0
 build tb_xform "$here/tb_xform.sv" "$rtl/wae_xform.v" "$rtl/wae_tile.v" \
-    "$rtl/wae_sram_512x64.v" "$rtl/wae_recip_table.v" && built_xform=1
+    "$rtl/wae_sram_512x64.v" "$rtl/wae_recip_table.v" "${gate[@]}" && built_xform=1
 
 walkers=""
 for lanes in 3 4 5; do
     build "tb_walk_lanes$lanes" -GLANES=$lanes "$here/tb_walk.sv" "$rtl/wae_walk.v" \
-        "$rtl/wae_tile.v" "$rtl/wae_sram_512x64.v" && walkers="$walkers $lanes"
+        "$rtl/wae_tile.v" "$rtl/wae_sram_512x64.v" "${gate[@]}" && walkers="$walkers $lanes"
 done
 
 for seed in $seeds; do
