@@ -106,35 +106,15 @@ module wae_xform (
             ready <= 1'b0;
             busy <= 1'b0;
             step <= 5'd0;
-            in_mesh <= 1'b0;
             hold <= 1'b0;
             complete <= 1'b0;
             cut <= 1'b0;
-            next_index <= 9'd0;
-            next_col <= 5'd0;
-            next_row <= 4'd0;
-            vertex_index <= 9'd0;
-            vertex_col <= 5'd0;
-            vertex_row <= 4'd0;
-            vertex_first <= 1'b0;
-            vertex_last <= 1'b0;
-            vertex_row_end <= 1'b0;
         end else begin
             cut <= accept & word_first & in_mesh;
 
             if (start) begin
                 busy <= 1'b1;
                 step <= 5'd0;
-                vertex_index <= start_index;
-                vertex_col <= start_col;
-                vertex_row <= start_row;
-                vertex_first <= word_first;
-                vertex_last <= start_last;
-                vertex_row_end <= start_row_end;
-                next_index <= start_index + 9'd1;
-                next_col <= start_row_end ? 5'd0 : start_col + 5'd1;
-                next_row <= start_row_end ? start_row + 4'd1 : start_row;
-                in_mesh <= ~start_last;
                 hold <= start_last;
             end else if (busy) begin
                 step <= step + 5'd1;
@@ -163,19 +143,104 @@ module wae_xform (
         end
     end
 
-    // Latch the live set with the first vertex
+    // Mesh constants: open on the take of a mesh's first word. The
+    // transform holds ready between meshes, so the take comes while busy
+    // is still low and the enable is taken from the port, not from busy.
+    wire constants_load = accept & word_first;
+    wire constants_open = (vtx_valid & ready & word_first) | ~rst_n;
+    wire constants_clock;
+
+    wae_clock_gate constants_gate (
+        .clk     (clk),
+        .en      (constants_open),
+        .scan_en (scan_en),
+        .gclk    (constants_clock)
+    );
+
+    always @(posedge constants_clock) begin
+        matrix <= live_matrix;
+        cols_m1 <= live_cols_m1;
+        rows_m1 <= live_rows_m1;
+        du <= live_du;
+        dv <= live_dv;
+    end
+
+    // Check the constants are never taken during a vertex and that every
+    // first vertex in work had them taken with it
+    reg constants_taken;
+
     always @(posedge clk) begin
-        if (accept & word_first) begin
-            matrix <= live_matrix;
-            cols_m1 <= live_cols_m1;
-            rows_m1 <= live_rows_m1;
-            du <= live_du;
-            dv <= live_dv;
+        constants_taken <= constants_open;
+        if (rst_n & ~constants_open) begin
+            assert (!constants_load) else $error("xform: mesh constants missed a first word");
         end
-        if (start) begin
-            vx <= {{3{vtx_data[62]}}, vtx_data[62:42]};
-            vy <= {{3{vtx_data[41]}}, vtx_data[41:21]};
-            vz <= {{3{vtx_data[20]}}, vtx_data[20:0]};
+        if (rst_n & constants_open) begin
+            assert (!busy) else $error("xform: mesh constants changed during a vertex");
+        end
+        if (rst_n & busy & (step == 5'd0) & vertex_first) begin
+            assert (constants_taken) else $error("xform: first vertex started behind a shut gate");
+        end
+    end
+
+    // Vertex and its place in the mesh: open on every take that starts a
+    // vertex, the first of a mesh included
+    wire vertex_load = start;
+    wire vertex_open = (vtx_valid & ready & (word_first | in_mesh)) | ~rst_n;
+    wire vertex_clock;
+
+    wae_clock_gate vertex_gate (
+        .clk     (clk),
+        .en      (vertex_open),
+        .scan_en (scan_en),
+        .gclk    (vertex_clock)
+    );
+
+    always @(posedge vertex_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            in_mesh <= 1'b0;
+            next_index <= 9'd0;
+            next_col <= 5'd0;
+            next_row <= 4'd0;
+            vertex_index <= 9'd0;
+            vertex_col <= 5'd0;
+            vertex_row <= 4'd0;
+            vertex_first <= 1'b0;
+            vertex_last <= 1'b0;
+            vertex_row_end <= 1'b0;
+        end else begin
+            vertex_index <= start_index;
+            vertex_col <= start_col;
+            vertex_row <= start_row;
+            vertex_first <= word_first;
+            vertex_last <= start_last;
+            vertex_row_end <= start_row_end;
+            next_index <= start_index + 9'd1;
+            next_col <= start_row_end ? 5'd0 : start_col + 5'd1;
+            next_row <= start_row_end ? start_row + 4'd1 : start_row;
+            in_mesh <= ~start_last;
+        end
+    end
+
+    always @(posedge vertex_clock) begin
+        vx <= {{3{vtx_data[62]}}, vtx_data[62:42]};
+        vy <= {{3{vtx_data[41]}}, vtx_data[41:21]};
+        vz <= {{3{vtx_data[20]}}, vtx_data[20:0]};
+    end
+
+    // Check every vertex in work was taken behind an open gate, and that
+    // its registers hold while it is in work
+    reg vertex_taken;
+
+    always @(posedge clk) begin
+        vertex_taken <= vertex_open;
+        if (rst_n & ~vertex_open) begin
+            assert (!vertex_load) else $error("xform: vertex gate missed a start");
+        end
+        if (rst_n & vertex_open) begin
+            assert (!busy) else $error("xform: vertex registers changed during a vertex");
+        end
+        if (rst_n & busy & (step == 5'd0)) begin
+            assert (vertex_taken) else $error("xform: vertex started behind a shut gate");
         end
     end
 
@@ -232,8 +297,21 @@ module wae_xform (
     wire [19:0] range_min = (first_in_row | below) ? sy : row_min;
     wire [19:0] range_max = (first_in_row | above) ? sy : row_max;
 
+    // Multiplier and accumulator: open while a vertex is in work. Between
+    // vertices the step rests past the write, so nothing picks up their
+    // values until step 0 has reloaded the operands.
+    wire datapath_open = busy | ~rst_n;
+    wire datapath_clock;
+
+    wae_clock_gate datapath_gate (
+        .clk     (clk),
+        .en      (datapath_open),
+        .scan_en (scan_en),
+        .gclk    (datapath_clock)
+    );
+
     // Operand schedule over the one multiplier
-    always @(posedge clk) begin
+    always @(posedge datapath_clock) begin
         case (step)
             5'd0: begin
                 op_a <= m20;
@@ -302,56 +380,233 @@ module wae_xform (
             5'd8: acc <= bias_y + product;
             default: acc <= acc + product;
         endcase
+    end
 
-        if (step == 5'd5) begin
-            w <= w_sat;
+    // Check the step rests outside the schedule while idle, so the
+    // multiplier's stopped values feed no stage
+    always @(posedge clk) begin
+        if (rst_n & ~datapath_open) begin
+            assert ((step == 5'd0) || (step > STEP_WRITE)) else $error("xform: idle inside the step schedule");
         end
-        if (step == 5'd8) begin
-            x_sum <= sum_sat;
-        end
-        if (step == 5'd11) begin
-            y_sum <= sum_sat;
-        end
+    end
 
+    // w: open in step 5
+    wire w_load = (step == 5'd5);
+    wire w_open = (busy & (step == 5'd5)) | ~rst_n;
+    wire w_clock;
+
+    wae_clock_gate w_gate (
+        .clk     (clk),
+        .en      (w_open),
+        .scan_en (scan_en),
+        .gclk    (w_clock)
+    );
+
+    always @(posedge w_clock) begin
+        w <= w_sat;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & ~w_open) begin
+            assert (!w_load) else $error("xform: w step reached while idle");
+        end
+    end
+
+    // Mantissa and shift: open in step 6
+    wire normal_load = (step == 5'd6);
+    wire normal_open = (busy & (step == 5'd6)) | ~rst_n;
+    wire normal_clock;
+
+    wae_clock_gate normal_gate (
+        .clk     (clk),
+        .en      (normal_open),
+        .scan_en (scan_en),
+        .gclk    (normal_clock)
+    );
+
+    always @(posedge normal_clock) begin
         // Normalise w to a 16-bit mantissa
-        if (step == 5'd6) begin
-            if (w[18]) begin
-                mant <= w[18:3];
-                aq_shift <= 3'd1;
-            end else if (w[17]) begin
-                mant <= w[17:2];
-                aq_shift <= 3'd2;
-            end else if (w[16]) begin
-                mant <= w[16:1];
-                aq_shift <= 3'd3;
-            end else if (w[15]) begin
-                mant <= w[15:0];
-                aq_shift <= 3'd4;
-            end else if (w[14]) begin
-                mant <= {w[14:0], 1'b0};
-                aq_shift <= 3'd5;
-            end else begin
-                mant <= {w[13:0], 2'b0};
-                aq_shift <= 3'd6;
-            end
+        if (w[18]) begin
+            mant <= w[18:3];
+            aq_shift <= 3'd1;
+        end else if (w[17]) begin
+            mant <= w[17:2];
+            aq_shift <= 3'd2;
+        end else if (w[16]) begin
+            mant <= w[16:1];
+            aq_shift <= 3'd3;
+        end else if (w[15]) begin
+            mant <= w[15:0];
+            aq_shift <= 3'd4;
+        end else if (w[14]) begin
+            mant <= {w[14:0], 1'b0};
+            aq_shift <= 3'd5;
+        end else begin
+            mant <= {w[13:0], 2'b0};
+            aq_shift <= 3'd6;
         end
+    end
 
-        if (step == 5'd9) begin
-            seed <= seed_table;
+    always @(posedge clk) begin
+        if (rst_n & ~normal_open) begin
+            assert (!normal_load) else $error("xform: mantissa step reached while idle");
         end
-        if (step == 5'd13) begin
-            aq <= aq_next;
-        end
-        if (step == 5'd16) begin
-            sx <= screen_sat;
-        end
-        if (step == 5'd17) begin
-            sy <= screen_sat;
-        end
+    end
 
-        if (write) begin
-            row_min <= range_min;
-            row_max <= range_max;
+    // X: open in step 8
+    wire x_sum_load = (step == 5'd8);
+    wire x_sum_open = (busy & (step == 5'd8)) | ~rst_n;
+    wire x_sum_clock;
+
+    wae_clock_gate x_sum_gate (
+        .clk     (clk),
+        .en      (x_sum_open),
+        .scan_en (scan_en),
+        .gclk    (x_sum_clock)
+    );
+
+    always @(posedge x_sum_clock) begin
+        x_sum <= sum_sat;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & ~x_sum_open) begin
+            assert (!x_sum_load) else $error("xform: X step reached while idle");
+        end
+    end
+
+    // Reciprocal seed: open in step 9
+    wire seed_load = (step == 5'd9);
+    wire seed_open = (busy & (step == 5'd9)) | ~rst_n;
+    wire seed_clock;
+
+    wae_clock_gate seed_gate (
+        .clk     (clk),
+        .en      (seed_open),
+        .scan_en (scan_en),
+        .gclk    (seed_clock)
+    );
+
+    always @(posedge seed_clock) begin
+        seed <= seed_table;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & ~seed_open) begin
+            assert (!seed_load) else $error("xform: seed step reached while idle");
+        end
+    end
+
+    // Y: open in step 11
+    wire y_sum_load = (step == 5'd11);
+    wire y_sum_open = (busy & (step == 5'd11)) | ~rst_n;
+    wire y_sum_clock;
+
+    wae_clock_gate y_sum_gate (
+        .clk     (clk),
+        .en      (y_sum_open),
+        .scan_en (scan_en),
+        .gclk    (y_sum_clock)
+    );
+
+    always @(posedge y_sum_clock) begin
+        y_sum <= sum_sat;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & ~y_sum_open) begin
+            assert (!y_sum_load) else $error("xform: Y step reached while idle");
+        end
+    end
+
+    // 1/w: open in step 13
+    wire recip_load = (step == 5'd13);
+    wire recip_open = (busy & (step == 5'd13)) | ~rst_n;
+    wire recip_clock;
+
+    wae_clock_gate recip_gate (
+        .clk     (clk),
+        .en      (recip_open),
+        .scan_en (scan_en),
+        .gclk    (recip_clock)
+    );
+
+    always @(posedge recip_clock) begin
+        aq <= aq_next;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & ~recip_open) begin
+            assert (!recip_load) else $error("xform: 1/w step reached while idle");
+        end
+    end
+
+    // SX: open in step 16
+    wire sx_load = (step == 5'd16);
+    wire sx_open = (busy & (step == 5'd16)) | ~rst_n;
+    wire sx_clock;
+
+    wae_clock_gate sx_gate (
+        .clk     (clk),
+        .en      (sx_open),
+        .scan_en (scan_en),
+        .gclk    (sx_clock)
+    );
+
+    always @(posedge sx_clock) begin
+        sx <= screen_sat;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & ~sx_open) begin
+            assert (!sx_load) else $error("xform: SX step reached while idle");
+        end
+    end
+
+    // SY: open in step 17
+    wire sy_load = (step == 5'd17);
+    wire sy_open = (busy & (step == 5'd17)) | ~rst_n;
+    wire sy_clock;
+
+    wae_clock_gate sy_gate (
+        .clk     (clk),
+        .en      (sy_open),
+        .scan_en (scan_en),
+        .gclk    (sy_clock)
+    );
+
+    always @(posedge sy_clock) begin
+        sy <= screen_sat;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & ~sy_open) begin
+            assert (!sy_load) else $error("xform: SY step reached while idle");
+        end
+    end
+
+    // Row y range: open in the write step. It carries over from one
+    // vertex to the next in a row, so the gate must never open on an idle
+    // step, which would load it without a write.
+    wire range_load = write;
+    wire range_open = (step == STEP_WRITE) | ~rst_n;
+    wire range_clock;
+
+    wae_clock_gate range_gate (
+        .clk     (clk),
+        .en      (range_open),
+        .scan_en (scan_en),
+        .gclk    (range_clock)
+    );
+
+    always @(posedge range_clock) begin
+        row_min <= range_min;
+        row_max <= range_max;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & range_open) begin
+            assert (range_load) else $error("xform: row range gate open without a write");
         end
     end
 
