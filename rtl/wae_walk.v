@@ -49,7 +49,6 @@ module wae_walk #(
     integer row;
     integer lowest;
     integer bit_index;
-    integer slot;
 
     // Row pairs that can hold the line
     wire signed [12:0] line_row = line_ys[20:8];
@@ -346,41 +345,217 @@ module wae_walk #(
         end
     end
 
-    // Line and pair constants, addresses
+    // Line constants: open on a walk start
+    wire line_load = walk_start;
+    wire line_open = walk_start | ~rst_n;
+    wire line_clock;
+
+    wae_clock_gate line_gate (
+        .clk     (clk),
+        .en      (line_open),
+        .scan_en (scan_en),
+        .gclk    (line_clock)
+    );
+
+    always @(posedge line_clock) begin
+        ys <= line_ys;
+        cols_m1 <= front_cols_m1;
+        du <= front_du;
+        dv <= front_dv;
+    end
+
+    // Check the line constants take every walk start and hold through the walk
     always @(posedge clk) begin
-        if (walk_start) begin
-            ys <= line_ys;
-            cols_m1 <= front_cols_m1;
-            du <= front_du;
-            dv <= front_dv;
+        if (rst_n & ~line_open) begin
+            assert (!line_load) else $error("walk: line constants missed a walk start");
         end
+    end
+
+    // Row pair v: open in the pair step
+    wire pair_load = (state == PAIR);
+    wire pair_open = (state == PAIR) | ~rst_n;
+    wire pair_clock;
+
+    wae_clock_gate pair_gate (
+        .clk     (clk),
+        .en      (pair_open),
+        .scan_en (scan_en),
+        .gclk    (pair_clock)
+    );
+
+    always @(posedge pair_clock) begin
+        v_top <= pair_v_sat;
+        v_bottom <= pair_v_next_sat;
+    end
+
+    // Check v is taken in every pair step
+    always @(posedge clk) begin
+        if (rst_n & ~pair_open) begin
+            assert (!pair_load) else $error("walk: row pair v missed a pair step");
+        end
+    end
+
+    // Addresses: open in the pair step and on each bottom read of a column
+    wire address_load = (state == PAIR) | (issue & bottom);
+    wire address_open = (state == PAIR) | (issue & bottom) | ~rst_n;
+    wire address_clock;
+
+    wae_clock_gate address_gate (
+        .clk     (clk),
+        .en      (address_open),
+        .scan_en (scan_en),
+        .gclk    (address_clock)
+    );
+
+    always @(posedge address_clock) begin
         if (state == PAIR) begin
             addr_top <= pair_top;
             addr_bottom <= pair_top + {3'd0, cols};
-            v_top <= pair_v_sat;
-            v_bottom <= pair_v_next_sat;
-        end else if (issue & bottom) begin
+        end else begin
             addr_top <= addr_top + 9'd1;
             addr_bottom <= addr_bottom + 9'd1;
         end
+    end
+
+    // Check the addresses step on every bottom read
+    always @(posedge clk) begin
+        if (rst_n & ~address_open) begin
+            assert (!address_load) else $error("walk: addresses missed a pair step or a bottom read");
+        end
+    end
+
+    // Read metadata, first stage: open on a read
+    wire flight1_open = issue | ~rst_n;
+    wire flight1_clock;
+
+    wae_clock_gate flight1_gate (
+        .clk     (clk),
+        .en      (flight1_open),
+        .scan_en (scan_en),
+        .gclk    (flight1_clock)
+    );
+
+    always @(posedge flight1_clock) begin
         flight1_meta <= issue_meta;
+    end
+
+    // Read metadata, second stage: open while the first stage holds a read
+    wire flight2_open = flight1_valid | ~rst_n;
+    wire flight2_clock;
+
+    wae_clock_gate flight2_gate (
+        .clk     (clk),
+        .en      (flight2_open),
+        .scan_en (scan_en),
+        .gclk    (flight2_clock)
+    );
+
+    always @(posedge flight2_clock) begin
         flight2_meta <= flight1_meta;
     end
 
-    // Queue and quad
+    // Check no read is in flight in a stage stopped at the edge before
+    reg flight1_shut;
+    reg flight2_shut;
+
     always @(posedge clk) begin
+        flight1_shut <= ~flight1_open;
+        flight2_shut <= ~flight2_open;
+        if (rst_n & flight1_shut) begin
+            assert (!flight1_valid) else $error("walk: read in flight behind the first stage's shut gate");
+        end
+        if (rst_n & flight2_shut) begin
+            assert (!flight2_valid) else $error("walk: read in flight behind the second stage's shut gate");
+        end
+    end
+
+    // Queue entries: the head opens while a word returns or the queue
+    // holds one, the second entry while the queue holds one, the last
+    // while a word returns to a queue of two or more
+    wire [1:0] push_slot = queue_count - {1'b0, pop};
+    wire queue0_load = pop | (push & (push_slot == 2'd0));
+    wire queue1_load = pop | (push & (push_slot == 2'd1));
+    wire queue2_load = push & (push_slot[1] == 1'b1);
+    wire queue0_open = flight2_valid | ~queue_empty | ~rst_n;
+    wire queue1_open = ~queue_empty | ~rst_n;
+    wire queue2_open = (flight2_valid & queue_count[1]) | ~rst_n;
+    wire queue0_clock;
+    wire queue1_clock;
+    wire queue2_clock;
+
+    wae_clock_gate queue0_gate (
+        .clk     (clk),
+        .en      (queue0_open),
+        .scan_en (scan_en),
+        .gclk    (queue0_clock)
+    );
+
+    wae_clock_gate queue1_gate (
+        .clk     (clk),
+        .en      (queue1_open),
+        .scan_en (scan_en),
+        .gclk    (queue1_clock)
+    );
+
+    wae_clock_gate queue2_gate (
+        .clk     (clk),
+        .en      (queue2_open),
+        .scan_en (scan_en),
+        .gclk    (queue2_clock)
+    );
+
+    always @(posedge queue0_clock) begin
         if (pop) begin
             queue0 <= queue1;
+        end
+        if (push & (push_slot == 2'd0)) begin
+            queue0 <= incoming;
+        end
+    end
+
+    always @(posedge queue1_clock) begin
+        if (pop) begin
             queue1 <= queue2;
         end
-        if (push) begin
-            case (queue_count - {1'b0, pop})
-                2'd0: queue0 <= incoming;
-                2'd1: queue1 <= incoming;
-                default: queue2 <= incoming;
-            endcase
+        if (push & (push_slot == 2'd1)) begin
+            queue1 <= incoming;
         end
+    end
 
+    always @(posedge queue2_clock) begin
+        if (push & push_slot[1]) begin
+            queue2 <= incoming;
+        end
+    end
+
+    // Check no entry is written behind its shut gate
+    always @(posedge clk) begin
+        if (rst_n & ~queue0_open) begin
+            assert (!queue0_load) else $error("walk: queue head written behind a shut gate");
+        end
+        if (rst_n & ~queue1_open) begin
+            assert (!queue1_load) else $error("walk: second queue entry written behind a shut gate");
+        end
+        if (rst_n & ~queue2_open) begin
+            assert (!queue2_load) else $error("walk: last queue entry written behind a shut gate");
+        end
+    end
+
+    // Operands: open while a word waits at the source and the operand
+    // register is free or can move on. A top word cannot move on while
+    // both triangles of the quad still wait, which keeps the lanes' ready
+    // off the enable.
+    wire operand_open = (source_valid & (~operand_valid | operand_bottom | ~(pending0 & pending1))) | ~rst_n;
+    wire operand_clock;
+
+    wae_clock_gate operand_gate (
+        .clk     (clk),
+        .en      (operand_open),
+        .scan_en (scan_en),
+        .gclk    (operand_clock)
+    );
+
+    always @(posedge operand_clock) begin
         if (load) begin
             operand_bottom <= source_bottom;
             operand_first <= source_first;
@@ -390,16 +565,65 @@ module wae_walk #(
             operand_aq <= source[22:0];
             operand_u <= source_u;
         end
+    end
 
+    // Check every operand load passes an open gate
+    always @(posedge clk) begin
+        if (rst_n & ~operand_open) begin
+            assert (!load) else $error("walk: operand load behind a shut gate");
+        end
+    end
+
+    // Bottom right corner: open on a bottom word in the operand register,
+    // which always moves on
+    wire corner_load = accept & operand_bottom;
+    wire corner_open = (operand_valid & operand_bottom) | ~rst_n;
+    wire corner_clock;
+
+    wae_clock_gate corner_gate (
+        .clk     (clk),
+        .en      (corner_open),
+        .scan_en (scan_en),
+        .gclk    (corner_clock)
+    );
+
+    always @(posedge corner_clock) begin
+        quad_d <= record;
+    end
+
+    // Check the corner is taken exactly with each bottom word
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (corner_open == corner_load) else $error("walk: bottom right corner gate differs from its load");
+        end
+    end
+
+    // Other corners: open on a top word in the operand register unless
+    // both triangles of the quad still wait
+    wire quad_load = accept & ~operand_bottom;
+    wire quad_open = (operand_valid & ~operand_bottom & ~(pending0 & pending1)) | ~rst_n;
+    wire quad_clock;
+
+    wae_clock_gate quad_gate (
+        .clk     (clk),
+        .en      (quad_open),
+        .scan_en (scan_en),
+        .gclk    (quad_clock)
+    );
+
+    always @(posedge quad_clock) begin
         if (accept) begin
-            if (operand_bottom) begin
-                quad_d <= record;
-            end else begin
-                quad_a <= quad_b;
-                quad_c <= quad_d;
-                quad_b <= record;
-                right_first <= operand_first;
-            end
+            quad_a <= quad_b;
+            quad_c <= quad_d;
+            quad_b <= record;
+            right_first <= operand_first;
+        end
+    end
+
+    // Check every top word moving on passes an open gate
+    always @(posedge clk) begin
+        if (rst_n & ~quad_open) begin
+            assert (!quad_load) else $error("walk: top word moved on behind a shut gate");
         end
     end
 
@@ -467,10 +691,30 @@ module wae_walk #(
         end
     end
 
-    // Search counters
+    // Search registers: open when a search starts and while it runs
+    wire search_load = search_go | search_issue | search_return;
+    wire search_open = search_go | search_active | ~rst_n;
+    wire search_clock;
+
+    wae_clock_gate search_gate (
+        .clk     (clk),
+        .en      (search_open),
+        .scan_en (scan_en),
+        .gclk    (search_clock)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             search_moved <= 1'b0;
+        end else if (search_go) begin
+            search_moved <= 1'b0;
+        end else begin
+            search_moved <= search_ys != next_ys;
+        end
+    end
+
+    always @(posedge search_clock or negedge rst_n) begin
+        if (!rst_n) begin
             search_ys <= 21'd0;
             search_addr <= 9'd0;
             search_col <= 5'd0;
@@ -478,7 +722,6 @@ module wae_walk #(
             return_col <= 5'd0;
             return_row <= 4'd0;
         end else if (search_go) begin
-            search_moved <= 1'b0;
             search_ys <= next_ys;
             search_addr <= 9'd0;
             search_col <= 5'd0;
@@ -486,7 +729,6 @@ module wae_walk #(
             return_col <= 5'd0;
             return_row <= 4'd0;
         end else begin
-            search_moved <= search_ys != next_ys;
             if (search_issue) begin
                 search_addr <= search_addr + 9'd1;
                 if (search_row_end) begin
@@ -507,30 +749,80 @@ module wae_walk #(
         end
     end
 
-    // Low flags of the row above, replaced as the row below comes in
+    // Check every read and return of a search falls inside the search
     always @(posedge clk) begin
-        if (search_return) begin
-            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
-                if (return_col == bit_index) begin
-                    row_low[bit_index] <= return_low;
-                end
-            end
-            corner_above <= above_here;
-            corner_below <= return_low;
-            run_open <= open_next;
-            run_start <= start_next;
-            run_end <= end_next;
+        if (rst_n & ~search_open) begin
+            assert (!search_load) else $error("walk: search registers stepped behind a shut gate");
         end
     end
 
-    // Record the crossing columns of each row pair
-    always @(posedge clk) begin
-        for (slot = 0; slot < 15; slot = slot + 1) begin
-            if (record_write & (record_pair == slot)) begin
-                run_first[slot * 5 +: 5] <= start_next;
-                run_last[slot * 5 +: 5] <= end_next;
-                run_any[slot] <= open_next;
+    // Low flags of the row above and the open run: open on each return
+    wire return_open = search_return | ~rst_n;
+    wire return_clock;
+
+    wae_clock_gate return_gate (
+        .clk     (clk),
+        .en      (return_open),
+        .scan_en (scan_en),
+        .gclk    (return_clock)
+    );
+
+    // Replace the low flags as the row below comes in
+    always @(posedge return_clock) begin
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+            if (return_col == bit_index) begin
+                row_low[bit_index] <= return_low;
             end
+        end
+        corner_above <= above_here;
+        corner_below <= return_low;
+        run_open <= open_next;
+        run_start <= start_next;
+        run_end <= end_next;
+    end
+
+    // Check these registers change only for the search in progress
+    always @(posedge clk) begin
+        if (rst_n & return_open) begin
+            assert (search_active) else $error("walk: search return outside a search");
+        end
+    end
+
+    // Crossing columns of each row pair: open on each row pair's record
+    wire [14:0] record_load;
+    wire record_open = record_write | ~rst_n;
+    wire record_clock;
+
+    wae_clock_gate record_gate (
+        .clk     (clk),
+        .en      (record_open),
+        .scan_en (scan_en),
+        .gclk    (record_clock)
+    );
+
+    genvar pair_slot;
+    generate
+        for (pair_slot = 0; pair_slot < 15; pair_slot = pair_slot + 1) begin : g_run
+            assign record_load[pair_slot] = search_return & return_row_end & (return_row == pair_slot + 1);
+
+            always @(posedge record_clock) begin
+                if (record_pair == pair_slot) begin
+                    run_first[pair_slot * 5 +: 5] <= start_next;
+                    run_last[pair_slot * 5 +: 5] <= end_next;
+                    run_any[pair_slot] <= open_next;
+                end
+            end
+        end
+    endgenerate
+
+    // Check no row pair is recorded behind the shut gate, and that the
+    // records hold while a walk reads them
+    always @(posedge clk) begin
+        if (rst_n & ~record_open) begin
+            assert (record_load == 15'd0) else $error("walk: row pair recorded behind a shut gate");
+        end
+        if (rst_n & record_open) begin
+            assert (state == IDLE) else $error("walk: row pair records changed during a walk");
         end
     end
 
