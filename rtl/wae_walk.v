@@ -469,15 +469,20 @@ module wae_walk #(
         end
     end
 
-    // Queue entries: the head opens while a word returns or the queue
-    // holds one, the second entry while the queue holds one, the last
-    // while a word returns to a queue of two or more
+    // A word at the source can move on unless a top word waits in the
+    // operand register for both triangles of its quad. Taken from the
+    // pending triangles, which keeps the lanes' ready off the enables.
+    wire operand_move = ~operand_valid | operand_bottom | ~(pending0 & pending1);
+
+    // Queue entries: the head opens while a word returns or the queue can
+    // pop, the second entry while the queue holds a word that returns or
+    // can pop, the last while a word returns to a queue of two or more
     wire [1:0] push_slot = queue_count - {1'b0, pop};
     wire queue0_load = pop | (push & (push_slot == 2'd0));
     wire queue1_load = pop | (push & (push_slot == 2'd1));
     wire queue2_load = push & (push_slot[1] == 1'b1);
-    wire queue0_open = flight2_valid | ~queue_empty | ~rst_n;
-    wire queue1_open = ~queue_empty | ~rst_n;
+    wire queue0_open = flight2_valid | (~queue_empty & operand_move) | ~rst_n;
+    wire queue1_open = (~queue_empty & (flight2_valid | operand_move)) | ~rst_n;
     wire queue2_open = (flight2_valid & queue_count[1]) | ~rst_n;
     wire queue0_clock;
     wire queue1_clock;
@@ -541,11 +546,8 @@ module wae_walk #(
         end
     end
 
-    // Operands: open while a word waits at the source and the operand
-    // register is free or can move on. A top word cannot move on while
-    // both triangles of the quad still wait, which keeps the lanes' ready
-    // off the enable.
-    wire operand_open = (source_valid & (~operand_valid | operand_bottom | ~(pending0 & pending1))) | ~rst_n;
+    // Operands: open while a word waits at the source and can move on
+    wire operand_open = (source_valid & operand_move) | ~rst_n;
     wire operand_clock;
 
     wae_clock_gate operand_gate (
