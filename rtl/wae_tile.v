@@ -116,8 +116,20 @@ module wae_tile (
         end
     end
 
-    // Check each tile's mesh data is taken on every first write into it
+    // Check each tile's mesh data is taken on every first write into it,
+    // and holds that mesh's du after it
+    reg [1:0]  mesh_taken;
+    reg [15:0] mesh_taken_du;
+
     always @(posedge clk) begin
+        mesh_taken <= {2{rst_n & mesh_load}} & {back, ~back};
+        mesh_taken_du <= mesh_du;
+        if (rst_n & mesh_taken[0]) begin
+            assert (du0 == mesh_taken_du) else $error("tile: mesh data of tile 0 not taken on its first write");
+        end
+        if (rst_n & mesh_taken[1]) begin
+            assert (du1 == mesh_taken_du) else $error("tile: mesh data of tile 1 not taken on its first write");
+        end
         if (rst_n & ~mesh0_open) begin
             assert (!(mesh_load & (back == 1'b0))) else $error("tile: mesh data of tile 0 missed a first write");
         end

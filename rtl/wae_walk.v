@@ -364,10 +364,19 @@ module wae_walk #(
         dv <= front_dv;
     end
 
-    // Check the line constants take every walk start and hold through the walk
+    // Check every walk start reaches the line constants, and that the walk
+    // then works on the y it started with
+    reg        line_started;
+    reg [20:0] line_started_ys;
+
     always @(posedge clk) begin
+        line_started <= rst_n & line_load;
+        line_started_ys <= line_ys;
         if (rst_n & ~line_open) begin
             assert (!line_load) else $error("walk: line constants missed a walk start");
+        end
+        if (rst_n & line_started) begin
+            assert (ys == line_started_ys) else $error("walk: walk started without its line's y");
         end
     end
 
@@ -388,10 +397,18 @@ module wae_walk #(
         v_bottom <= pair_v_next_sat;
     end
 
-    // Check v is taken in every pair step
+    // Check v is taken in every pair step and holds the pair's v after it
+    reg        pair_taken;
+    reg [14:0] pair_taken_v;
+
     always @(posedge clk) begin
+        pair_taken <= rst_n & pair_load;
+        pair_taken_v <= pair_v_sat;
         if (rst_n & ~pair_open) begin
             assert (!pair_load) else $error("walk: row pair v missed a pair step");
+        end
+        if (rst_n & pair_taken) begin
+            assert (v_top == pair_taken_v) else $error("walk: row pair v not taken in its pair step");
         end
     end
 
@@ -417,10 +434,19 @@ module wae_walk #(
         end
     end
 
-    // Check the addresses step on every bottom read
+    // Check the addresses start in every pair step and step on every bottom
+    // read
+    reg       address_taken;
+    reg [8:0] address_taken_top;
+
     always @(posedge clk) begin
+        address_taken <= rst_n & address_load;
+        address_taken_top <= (state == PAIR) ? pair_top : addr_top + 9'd1;
         if (rst_n & ~address_open) begin
             assert (!address_load) else $error("walk: addresses missed a pair step or a bottom read");
+        end
+        if (rst_n & address_taken) begin
+            assert (addr_top == address_taken_top) else $error("walk: address not taken in a pair step or a bottom read");
         end
     end
 
@@ -593,10 +619,19 @@ module wae_walk #(
         quad_d <= record;
     end
 
-    // Check the corner is taken exactly with each bottom word
+    // Check the corner is taken exactly with each bottom word, and holds
+    // that word's position after it
+    reg        corner_taken;
+    reg [39:0] corner_taken_position;
+
     always @(posedge clk) begin
+        corner_taken <= rst_n & corner_load;
+        corner_taken_position <= record[114:75];
         if (rst_n) begin
             assert (corner_open == corner_load) else $error("walk: bottom right corner gate differs from its load");
+        end
+        if (rst_n & corner_taken) begin
+            assert (quad_d[114:75] == corner_taken_position) else $error("walk: bottom word not taken into the corner");
         end
     end
 
