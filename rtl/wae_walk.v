@@ -786,10 +786,19 @@ module wae_walk #(
         end
     end
 
-    // Check every read and return of a search falls inside the search
+    // Check every read and return of a search falls inside the search, and
+    // that a search starts on the y it was started for
+    reg        search_started;
+    reg [20:0] search_started_ys;
+
     always @(posedge clk) begin
+        search_started <= rst_n & search_go;
+        search_started_ys <= next_ys;
         if (rst_n & ~search_open) begin
             assert (!search_load) else $error("walk: search registers stepped behind a shut gate");
+        end
+        if (rst_n & search_started) begin
+            assert (search_ys == search_started_ys) else $error("walk: search started without its y");
         end
     end
 
@@ -818,10 +827,19 @@ module wae_walk #(
         run_end <= end_next;
     end
 
-    // Check these registers change only for the search in progress
+    // Check these registers change only for the search in progress, and
+    // take each returning word's low flag
+    reg return_taken;
+    reg return_taken_low;
+
     always @(posedge clk) begin
+        return_taken <= rst_n & search_return;
+        return_taken_low <= return_low;
         if (rst_n & return_open) begin
             assert (search_active) else $error("walk: search return outside a search");
+        end
+        if (rst_n & return_taken) begin
+            assert (corner_below == return_taken_low) else $error("walk: search return not taken");
         end
     end
 
@@ -852,9 +870,19 @@ module wae_walk #(
         end
     endgenerate
 
-    // Check no row pair is recorded behind the shut gate, and that the
-    // records hold while a walk reads them
+    // Check no row pair is recorded behind the shut gate, that a record
+    // is taken, and that the records hold while a walk reads them
+    reg       record_taken;
+    reg [3:0] record_taken_pair;
+    reg [4:0] record_taken_last;
+
     always @(posedge clk) begin
+        record_taken <= rst_n & record_write;
+        record_taken_pair <= record_pair;
+        record_taken_last <= end_next;
+        if (rst_n & record_taken) begin
+            assert (run_last[record_taken_pair * 5 +: 5] == record_taken_last) else $error("walk: row pair record not taken");
+        end
         if (rst_n & ~record_open) begin
             assert (record_load == 15'd0) else $error("walk: row pair recorded behind a shut gate");
         end
