@@ -165,12 +165,15 @@ module wae_xform (
         dv <= live_dv;
     end
 
-    // Check the constants are never taken during a vertex and that every
-    // first vertex in work had them taken with it
-    reg constants_taken;
+    // Check the constants are never taken during a vertex, that every
+    // first vertex in work was a take of them, and that they hold the
+    // mesh size of that take
+    reg       constants_taken;
+    reg [8:0] constants_taken_mesh;
 
     always @(posedge clk) begin
-        constants_taken <= constants_open;
+        constants_taken <= rst_n & constants_load;
+        constants_taken_mesh <= {live_rows_m1, live_cols_m1};
         if (rst_n & ~constants_open) begin
             assert (!constants_load) else $error("xform: mesh constants missed a first word");
         end
@@ -178,7 +181,10 @@ module wae_xform (
             assert (!busy) else $error("xform: mesh constants changed during a vertex");
         end
         if (rst_n & busy & (step == 5'd0) & vertex_first) begin
-            assert (constants_taken) else $error("xform: first vertex started behind a shut gate");
+            assert (constants_taken) else $error("xform: first vertex started without a take of its constants");
+        end
+        if (rst_n & constants_taken) begin
+            assert ({rows_m1, cols_m1} == constants_taken_mesh) else $error("xform: mesh constants not taken with a first word");
         end
     end
 
@@ -227,12 +233,14 @@ module wae_xform (
         vz <= {{3{vtx_data[20]}}, vtx_data[20:0]};
     end
 
-    // Check every vertex in work was taken behind an open gate, and that
-    // its registers hold while it is in work
-    reg vertex_taken;
+    // Check every vertex in work was a start, that its registers hold the
+    // started word and that they hold while it is in work
+    reg        vertex_taken;
+    reg [20:0] vertex_taken_x;
 
     always @(posedge clk) begin
-        vertex_taken <= vertex_open;
+        vertex_taken <= rst_n & vertex_load;
+        vertex_taken_x <= vtx_data[62:42];
         if (rst_n & ~vertex_open) begin
             assert (!vertex_load) else $error("xform: vertex gate missed a start");
         end
@@ -240,7 +248,10 @@ module wae_xform (
             assert (!busy) else $error("xform: vertex registers changed during a vertex");
         end
         if (rst_n & busy & (step == 5'd0)) begin
-            assert (vertex_taken) else $error("xform: vertex started behind a shut gate");
+            assert (vertex_taken) else $error("xform: vertex in work without a start");
+        end
+        if (rst_n & vertex_taken) begin
+            assert (vx[20:0] == vertex_taken_x) else $error("xform: started word not taken");
         end
     end
 
