@@ -125,10 +125,10 @@ module wae_tile (
         mesh_taken <= {2{rst_n & mesh_load}} & {back, ~back};
         mesh_taken_du <= mesh_du;
         if (rst_n & mesh_taken[0]) begin
-            assert (du0 == mesh_taken_du) else $error("tile: mesh data of tile 0 not taken on its first write");
+            assert (du0 === mesh_taken_du) else $error("tile: mesh data of tile 0 not taken on its first write");
         end
         if (rst_n & mesh_taken[1]) begin
-            assert (du1 == mesh_taken_du) else $error("tile: mesh data of tile 1 not taken on its first write");
+            assert (du1 === mesh_taken_du) else $error("tile: mesh data of tile 1 not taken on its first write");
         end
         if (rst_n & ~mesh0_open) begin
             assert (!(mesh_load & (back == 1'b0))) else $error("tile: mesh data of tile 0 missed a first write");
@@ -265,10 +265,10 @@ module wae_tile (
     // Check a shut capture holds what its macro drives
     always @(posedge clk) begin
         if (rst_n & ~capture0_open) begin
-            assert (capture0 == dout0) else $error("tile: capture 0 stopped while tile 0 drives new data");
+            assert (capture0 === dout0) else $error("tile: capture 0 stopped while tile 0 drives new data");
         end
         if (rst_n & ~capture1_open) begin
-            assert (capture1 == dout1) else $error("tile: capture 1 stopped while tile 1 drives new data");
+            assert (capture1 === dout1) else $error("tile: capture 1 stopped while tile 1 drives new data");
         end
     end
 

@@ -376,7 +376,7 @@ module wae_walk #(
             assert (!line_load) else $error("walk: line constants missed a walk start");
         end
         if (rst_n & line_started) begin
-            assert (ys == line_started_ys) else $error("walk: walk started without its line's y");
+            assert (ys === line_started_ys) else $error("walk: walk started without its line's y");
         end
     end
 
@@ -408,7 +408,7 @@ module wae_walk #(
             assert (!pair_load) else $error("walk: row pair v missed a pair step");
         end
         if (rst_n & pair_taken) begin
-            assert (v_top == pair_taken_v) else $error("walk: row pair v not taken in its pair step");
+            assert (v_top === pair_taken_v) else $error("walk: row pair v not taken in its pair step");
         end
     end
 
@@ -446,7 +446,7 @@ module wae_walk #(
             assert (!address_load) else $error("walk: addresses missed a pair step or a bottom read");
         end
         if (rst_n & address_taken) begin
-            assert (addr_top == address_taken_top) else $error("walk: address not taken in a pair step or a bottom read");
+            assert (addr_top === address_taken_top) else $error("walk: address not taken in a pair step or a bottom read");
         end
     end
 
@@ -628,10 +628,10 @@ module wae_walk #(
         corner_taken <= rst_n & corner_load;
         corner_taken_position <= record[114:75];
         if (rst_n) begin
-            assert (corner_open == corner_load) else $error("walk: bottom right corner gate differs from its load");
+            assert (corner_open === corner_load) else $error("walk: bottom right corner gate differs from its load");
         end
         if (rst_n & corner_taken) begin
-            assert (quad_d[114:75] == corner_taken_position) else $error("walk: bottom word not taken into the corner");
+            assert (quad_d[114:75] === corner_taken_position) else $error("walk: bottom word not taken into the corner");
         end
     end
 
@@ -798,7 +798,7 @@ module wae_walk #(
             assert (!search_load) else $error("walk: search registers stepped behind a shut gate");
         end
         if (rst_n & search_started) begin
-            assert (search_ys == search_started_ys) else $error("walk: search started without its y");
+            assert (search_ys === search_started_ys) else $error("walk: search started without its y");
         end
     end
 
@@ -839,7 +839,7 @@ module wae_walk #(
             assert (search_active) else $error("walk: search return outside a search");
         end
         if (rst_n & return_taken) begin
-            assert (corner_below == return_taken_low) else $error("walk: search return not taken");
+            assert (corner_below === return_taken_low) else $error("walk: search return not taken");
         end
     end
 
@@ -881,7 +881,7 @@ module wae_walk #(
         record_taken_pair <= record_pair;
         record_taken_last <= end_next;
         if (rst_n & record_taken) begin
-            assert (run_last[record_taken_pair * 5 +: 5] == record_taken_last) else $error("walk: row pair record not taken");
+            assert (run_last[record_taken_pair * 5 +: 5] === record_taken_last) else $error("walk: row pair record not taken");
         end
         if (rst_n & ~record_open) begin
             assert (record_load == 15'd0) else $error("walk: row pair recorded behind a shut gate");

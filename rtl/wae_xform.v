@@ -184,7 +184,7 @@ module wae_xform (
             assert (constants_taken) else $error("xform: first vertex started without a take of its constants");
         end
         if (rst_n & constants_taken) begin
-            assert ({rows_m1, cols_m1} == constants_taken_mesh) else $error("xform: mesh constants not taken with a first word");
+            assert ({rows_m1, cols_m1} === constants_taken_mesh) else $error("xform: mesh constants not taken with a first word");
         end
     end
 
@@ -251,7 +251,7 @@ module wae_xform (
             assert (vertex_taken) else $error("xform: vertex in work without a start");
         end
         if (rst_n & vertex_taken) begin
-            assert (vx[20:0] == vertex_taken_x) else $error("xform: started word not taken");
+            assert (vx[20:0] === vertex_taken_x) else $error("xform: started word not taken");
         end
     end
 
