@@ -778,3 +778,8 @@ clean:
 		build/congestion-bad
 
 FORCE:
+
+# Power by class, unit and register group of a signed-off layout, with its idle power
+POWER_SIGNOFF ?= build/signoff/wae
+power-record:
+	checks/power_record.sh $(POWER_SIGNOFF) build/power-record

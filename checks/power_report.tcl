@@ -43,12 +43,14 @@ if {[info exists ::env(POWER_ACTIVITY)] && $::env(POWER_ACTIVITY) ne ""} {
     namespace eval ::so {}
     source $::env(POWER_ACTIVITY)
 } elseif {[info exists ::env(POWER_VCD)] && $::env(POWER_VCD) ne ""} {
-    # clocks only set the period that unannotated pins would fall back on
+    # The VCD reader wants the clocks, but they go again once it is read: a clock would override
+    # the VCD on every pin that it reaches, which takes in the macros' outputs, since their read
+    # arc is combinational in these views.
     create_clock -name clk -period 9.708 [get_ports clk]
     create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
-    set_propagated_clock [all_clocks]
     puts "power_report: activity from $::env(POWER_VCD) under [need POWER_SCOPE]"
     read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+    delete_clock [all_clocks]
 } else {
     error "power_report: set POWER_ACTIVITY or POWER_VCD"
 }

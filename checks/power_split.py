@@ -6,7 +6,6 @@ import json
 import math
 import os
 import re
-import statistics
 import subprocess
 import sys
 from collections import defaultdict
@@ -253,7 +252,6 @@ def main():
     parser.add_argument("--power", help="instance power table, by default the sign-off's")
     parser.add_argument("--nets", help="connectivity dump, written from the layout if missing")
     parser.add_argument("--expect-mw", type=float, help="total to reach, by default the sign-off report's")
-    parser.add_argument("--idle", help="idle instance power table, for the clock power of each register")
     parser.add_argument("--duty", help="duty table of the probe")
     parser.add_argument("--clocks", default="clk,ring_clk")
     parser.add_argument("--label", default="workload")
@@ -507,9 +505,7 @@ def main():
     print(f"power_split: {args.label} total {split_total * 1e3:.4f} mW, sign-off report {signoff_mw:.4f} mW"
           + (f", expected {expect_mw:.4f} mW, PASS" if expect_mw is not None else ""))
 
-    if args.idle or args.duty:
-        if not (args.idle and args.duty):
-            fail("the register groups need both --idle and --duty")
+    if args.duty:
         register_groups(args, power, masters, registers, unit, local, clock_cells, sinks, domain, gated, pins,
                         outputs)
 
@@ -540,22 +536,7 @@ def read_duty(path):
 
 
 def register_groups(args, power, masters, registers, unit, local, clock_cells, sinks, domain, gated, pins, outputs):
-    idle = read_power(args.idle)
     duty = read_duty(args.duty)
-    missing = [inst for inst in registers if inst not in idle]
-    if missing:
-        fail(f"{len(missing)} registers are not in the idle table, first {missing[:3]}")
-
-    # A still register's idle internal power is its clock pin's, so the median over each cell and clock
-    # stands for the clock power of one register. Registers behind a gate are left out of it.
-    samples = defaultdict(list)
-    for inst in registers:
-        if inst not in gated:
-            samples[(masters[inst], domain[inst])].append(idle[inst][1])
-    pin_power = {key: statistics.median(values) for key, values in samples.items()}
-    for inst in registers:
-        if (masters[inst], domain[inst]) not in pin_power:
-            fail(f"no ungated {masters[inst]} on {domain[inst]} to take the clock pin power from")
 
     # leaf clock cells shared out over the clock pins they drive
     leaf_share = {}
@@ -585,7 +566,7 @@ def register_groups(args, power, masters, registers, unit, local, clock_cells, s
                 if name != "other":
                     fail(f"no registers in {where} {name}")
                 continue
-            clock_w = sum(pin_power[(masters[inst], domain[inst])] for inst in members)
+            clock_w = sum(power[inst][1] for inst in members)
             leaf_w = sum(leaf_share.get(inst, 0.0) for inst in members)
             data_w = sum(power[inst][1] + power[inst][2] for inst in members)
             is_gated = all(inst in gated for inst in members)
@@ -597,22 +578,19 @@ def register_groups(args, power, masters, registers, unit, local, clock_cells, s
                 fail(f"no duty for {where} {name}")
             width, load_duty, valid_duty = duty[(where, name)]
             enable = min(load_duty, valid_duty)
-            if is_gated:
-                now = clock_w * enable + leaf_w
-                saving = 0.0
-            else:
-                now = clock_w + leaf_w
-                saving = now * (1 - enable)
+            now = clock_w + leaf_w
+            saving = 0.0 if is_gated else now * (1 - enable)
             rows.append((where, name, len(members), width, load_duty, valid_duty, enable, clock_w, leaf_w, data_w,
                          now, saving, is_gated))
 
-    with open(os.path.join(args.out, "groups.tsv"), "w") as file:
+    with open(os.path.join(args.out, f"groups_{args.label}.tsv"), "w") as file:
         file.write("unit\tgroup\tregisters\trtl_width\tload_duty\tvalid_duty\tgate_duty\tflop_clock_w\t"
                    "leaf_clock_w\tregister_w\tclock_now_w\tsaving_w\tgated\n")
         for row in rows:
             file.write("\t".join("" if value is None else (f"{value:.6f}" if isinstance(value, float) else str(value))
                                  for value in row) + "\n")
-    print(f"power_split: register groups, clock power from the median idle register and the leaf buffers")
+    print(f"power_split: register groups of the {args.label} table, clock power from the registers' internal power "
+          f"and their share of the leaf clock cells")
     print(f"{'unit':<10} {'group':<14} {'regs':>5} {'rtl':>5} {'load %':>7} {'valid %':>8} {'flop mW':>8} "
           f"{'leaf mW':>8} {'now mW':>8} {'saving mW':>10}")
     for where, name, count, width, load_duty, valid_duty, enable, clock_w, leaf_w, data_w, now, saving, is_gated \
@@ -624,8 +602,10 @@ def register_groups(args, power, masters, registers, unit, local, clock_cells, s
         print(f"{where:<10} {name:<14} {count:>5} {width:>5} {100 * load_duty:>7.2f} {100 * valid_duty:>8.2f} "
               f"{clock_w * 1e3:>8.3f} {leaf_w * 1e3:>8.3f} {now * 1e3:>8.3f} "
               + ("     gated" if is_gated else f"{saving * 1e3:>10.3f}"))
+    gateable = sum(row[10] for row in rows if row[1] != "other" and not row[12])
     print(f"power_split: clock power of the registers now {sum(row[10] for row in rows) * 1e3:.3f} mW, "
-          f"saving if every group is gated {sum(row[11] or 0.0 for row in rows) * 1e3:.3f} mW")
+          f"{gateable * 1e3:.3f} mW of it in groups not yet gated, "
+          f"saving if every group is gated at its duty {sum(row[11] or 0.0 for row in rows) * 1e3:.3f} mW")
 
 
 if __name__ == "__main__":
