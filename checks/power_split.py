@@ -205,8 +205,8 @@ def read_nets(path):
     return masters, pins, outputs, inputs, ports
 
 
+# clock cells with their parents, the sinks of each and the clock of every cell and sink
 def trace_clocks(clock_ports, masters, pins, outputs, ports):
-    """Clock cells, their sinks and the domain of each."""
     cells = {}
     sinks = defaultdict(list)
     domain = {}
@@ -448,7 +448,6 @@ def main():
 
     # sum the table by unit and class, leakage apart
     table = defaultdict(float)
-    total = 0.0
     counts = defaultdict(int)
     with open(os.path.join(args.out, f"attribution_{args.label}.tsv"), "w") as file:
         file.write("instance\tcell\tclass\tunit\tdynamic_w\tleakage_w\n")
@@ -460,7 +459,6 @@ def main():
             table[(where, name)] += internal + switching
             table[(where, "leakage")] += leakage
             counts[(where, name)] += 1
-            total += internal + switching + leakage
             file.write(f"{inst}\t{cell}\t{name}\t{where}\t{internal + switching:.6e}\t{leakage:.6e}\n")
 
     # the split must hold the whole table, and the table the expected total
@@ -506,8 +504,7 @@ def main():
           + (f", expected {expect_mw:.4f} mW, PASS" if expect_mw is not None else ""))
 
     if args.duty:
-        register_groups(args, power, masters, registers, unit, local, clock_cells, sinks, domain, gated, pins,
-                        outputs)
+        register_groups(args, power, registers, unit, local, sinks, gated, pins, outputs)
 
 
 def depth(cell, parents):
@@ -535,7 +532,7 @@ def read_duty(path):
     return duty
 
 
-def register_groups(args, power, masters, registers, unit, local, clock_cells, sinks, domain, gated, pins, outputs):
+def register_groups(args, power, registers, unit, local, sinks, gated, pins, outputs):
     duty = read_duty(args.duty)
 
     # leaf clock cells shared out over the clock pins they drive
