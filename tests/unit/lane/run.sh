@@ -9,7 +9,9 @@ source_dir="${RTL:-$root/rtl}"
 mkdir -p "$build"
 
 rtl=("$source_dir/wae_lane.v" "$source_dir/wae_lane_multiplier.v" "$source_dir/wae_lane_adder.v"
-     "$source_dir/wae_lane_prefix.v" "$source_dir/wae_recip_table.v")
+     "$source_dir/wae_lane_prefix.v" "$source_dir/wae_recip_table.v" "$source_dir/wae_clock_gate.v"
+     "$root/tests/models/sg13g2_slgcp_1.v")
+threads="${THREADS:-3}"
 
 # vectors from the reference model
 echo "== vectors"
@@ -20,13 +22,13 @@ python3 "$here/gen_lane_vectors.py" --out "$build/vectors_c.hex" --seed 31 --lin
 # one simulator build per lane count
 for lanes in 1 2 4; do
     echo "== build, $lanes lane(s)"
-    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
         -GNLANES=$lanes --top-module tb_lane -Mdir "$build/obj_$lanes" -o tb_lane \
         "$here/tb_lane.sv" "${rtl[@]}" > "$build/build_$lanes.log" 2>&1 \
         || { tail -20 "$build/build_$lanes.log"; exit 1; }
 done
 echo "== build, lane beside a model lane"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_lane_interlock -Mdir "$build/obj_interlock" -o tb_lane_interlock \
     "$here/tb_lane_interlock.sv" "${rtl[@]}" > "$build/build_interlock.log" 2>&1 \
     || { tail -20 "$build/build_interlock.log"; exit 1; }

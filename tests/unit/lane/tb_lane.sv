@@ -86,6 +86,7 @@ module tb_lane;
             wae_lane #(.LANES(NLANES), .INDEX(g)) dut (
                 .clk(clk),
                 .rst_n(rst_n),
+                .scan_en(1'b0),
                 .line_start(line_start),
                 .line_ys(line_ys),
                 .line_width(line_width),

@@ -41,6 +41,7 @@ module tb_lane_interlock;
     wae_lane #(.LANES(2), .INDEX(0)) dut (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .line_start(line_start),
         .line_ys(line_ys),
         .line_width(line_width),
