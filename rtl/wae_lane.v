@@ -47,6 +47,12 @@ module wae_lane #(
     assign tri_ready = ~setting_up | capture;
     wire take = tri_valid & tri_ready;
 
+    // Capture as the clock gates see it. This reads the stepping slot's valid
+    // bits where the capture reads its stepping flag, so the gates' rules
+    // also check that both agree.
+    wire slot_busy = acc_valid | out_valid;
+    wire ready_enable = step[16] & ~(ready_valid & slot_busy);
+
     // vertex registers
     // The crossing of edge A overwrites entry 0, that of edge B entry 1, and
     // the span's start values entry 2, each once its last reader is done.
@@ -517,20 +523,33 @@ module wae_lane #(
     reg               ready_back;
     reg        [5:0]  ready_seq;
 
-    // capture u/w's start and its gradient from step 16's own results
+    // Span register: open when step 16 ends into a free register
+    wire ready_clock;
+
+    wae_clock_gate ready_gate (
+        .clk     (clk),
+        .en      (ready_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (ready_clock)
+    );
+
     always @(posedge clk) begin
-        if (capture) begin
-            ready_q <= vertex_q[2];
-            ready_u <= product0[49:24];
-            ready_v <= vertex_v[2];
-            ready_gradient_q <= gradient_q;
-            ready_gradient_u <= gradient_u;
-            ready_gradient_v <= gradient;
-            ready_xs <= span_xs[10:0];
-            ready_xe <= span_xe[10:0];
-            ready_back <= back;
-            ready_seq <= setup_seq;
-        end
+        assert (!rst_n || ready_enable == capture)
+            else $error("span register: clock gate differs from the capture");
+    end
+
+    // capture u/w's start and its gradient from step 16's own results
+    always @(posedge ready_clock) begin
+        ready_q <= vertex_q[2];
+        ready_u <= product0[49:24];
+        ready_v <= vertex_v[2];
+        ready_gradient_q <= gradient_q;
+        ready_gradient_u <= gradient_u;
+        ready_gradient_v <= gradient;
+        ready_xs <= span_xs[10:0];
+        ready_xe <= span_xe[10:0];
+        ready_back <= back;
+        ready_seq <= setup_seq;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -613,19 +632,57 @@ module wae_lane #(
     wire [17:0] record_u = (|shifted_u[25:18]) ? 18'h3FFFF : shifted_u[17:0];
     wire [16:0] record_v = (|shifted_v[24:17]) ? 17'h1FFFF : shifted_v[16:0];
 
+    // Span constants: open when a full span register meets an empty slot
+    wire span_enable = ready_valid & ~slot_busy;
+    wire span_clock;
+
+    wae_clock_gate span_gate (
+        .clk     (clk),
+        .en      (span_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (span_clock)
+    );
+
     always @(posedge clk) begin
+        assert (!rst_n || span_enable == move)
+            else $error("span constants: clock gate differs from the load");
+    end
+
+    always @(posedge span_clock) begin
+        step_q <= ready_gradient_q;
+        step_u <= ready_gradient_u;
+        step_v <= ready_gradient_v;
+        span_back <= ready_back;
+        span_seq <= ready_seq;
+        span_last <= ready_xe;
+    end
+
+    // Accumulators: open on a move and while a valid accumulator can go on.
+    // The crossbar's accept arrives late, so the gate opens whenever the
+    // output word is free or offered, and the load still waits for advance.
+    wire step_possible = ~out_valid | ~blocked;
+    wire accumulator_enable = move | (acc_valid & step_possible);
+    wire accumulator_clock;
+
+    wae_clock_gate accumulator_gate (
+        .clk     (clk),
+        .en      (accumulator_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (accumulator_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || accumulator_enable || !(move | (advance & acc_valid)))
+            else $error("accumulators loaded behind a shut gate");
+    end
+
+    always @(posedge accumulator_clock) begin
         if (move) begin
             acc_q <= {5'd0, ready_q, 12'h800};
             acc_u <= {2'd0, ready_u, 12'h800};
             acc_v <= {3'd0, ready_v, 12'h800};
-            step_q <= ready_gradient_q;
-            step_u <= ready_gradient_u;
-            step_v <= ready_gradient_v;
             acc_x <= ready_xs;
             acc_last <= (ready_xs == ready_xe);
-            span_back <= ready_back;
-            span_seq <= ready_seq;
-            span_last <= ready_xe;
         end else if (advance & acc_valid) begin
             acc_q <= next_q;
             acc_u <= next_u;
@@ -633,7 +690,26 @@ module wae_lane #(
             acc_x <= acc_x + 11'd1;
             acc_last <= (acc_x + 11'd1 == span_last);
         end
+    end
 
+    // Output word: open while a valid accumulator can move into it. A word
+    // loaded while acc_valid is low is never offered, so the gate skips it.
+    wire output_enable = acc_valid & step_possible;
+    wire output_clock;
+
+    wae_clock_gate output_gate (
+        .clk     (clk),
+        .en      (output_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (output_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || output_enable || !(advance & acc_valid))
+            else $error("valid output word lost behind a shut gate");
+    end
+
+    always @(posedge output_clock) begin
         if (advance) begin
             out_data <= {acc_x, span_back, 1'b0, exponent_q, shifted_q[14:0], record_u, record_v};
             out_last <= acc_last;
