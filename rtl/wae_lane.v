@@ -47,20 +47,69 @@ module wae_lane #(
     assign tri_ready = ~setting_up | capture;
     wire take = tri_valid & tri_ready;
 
-    // Capture as the clock gates see it. This reads the stepping slot's valid
-    // bits where the capture reads its stepping flag, so the gates' rules
-    // also check that both agree.
+    // Capture and take as the clock gates see them. These read the stepping
+    // slot's valid bits where the loads read its stepping flag, so the gates'
+    // rules also check that both agree.
     wire slot_busy = acc_valid | out_valid;
     wire ready_enable = step[16] & ~(ready_valid & slot_busy);
+    wire take_enable = tri_valid & (~setting_up | ready_enable);
+
+    // setup steps that load each group, which open its clock gate
+    localparam [16:1] CROSSING7_STEPS = 16'b0000_0000_0100_0000;
+    localparam [16:1] CROSSING8_STEPS = 16'b0000_0000_1000_0000;
+    localparam [16:1] CROSSING9_STEPS = 16'b0000_0001_0000_0000;
+    localparam [16:1] CROSSING10_STEPS = 16'b0000_0010_0000_0000;
+    localparam [16:1] CROSSING11_STEPS = 16'b0000_0100_0000_0000;
+    localparam [16:1] START_STEPS = 16'b0100_0000_0000_0000;
+    localparam [16:1] EDGE_STEPS = 16'b0000_0000_0000_0001;
+    localparam [16:1] HEIGHT_STEPS = 16'b0000_0001_0000_0001;
+    localparam [16:1] ENDS_STEPS = 16'b0000_0001_0000_0000;
+    localparam [16:1] GRADIENT_Q_STEPS = 16'b0010_0000_0000_0000;
+    localparam [16:1] GRADIENT_U_STEPS = 16'b0100_0000_0000_0000;
+    localparam [16:1] PRODUCT_HOLD_STEPS = 16'b0011_0000_0011_0010;
+    localparam [16:1] GRADIENT_HOLD_STEPS = 16'b0111_0000_0000_0000;
+    localparam [16:1] OPERAND_A0_STEPS = 16'b0010_1110_0010_1110;
+    localparam [16:1] OPERAND_B0_STEPS = 16'b0111_1111_1110_1110;
+    localparam [16:1] OPERAND_C0_STEPS = 16'b0110_0001_1110_0000;
+    localparam [16:1] OPERAND_A1_STEPS = 16'b0010_1000_0101_1111;
+    localparam [16:1] OPERAND_B1_STEPS = 16'b0011_1011_1101_1111;
+    localparam [16:1] OPERAND_C1_STEPS = 16'b0010_0011_1100_0000;
 
     // vertex registers
     // The crossing of edge A overwrites entry 0, that of edge B entry 1, and
     // the span's start values entry 2, each once its last reader is done.
-    reg signed [19:0] vertex_x [0:2];
+    // An entry's attributes are separate registers, grouped by the step
+    // that overwrites them, each group behind its own clock gate.
     reg signed [19:0] vertex_y [0:2];
-    reg        [22:0] vertex_q [0:2];
-    reg        [25:0] vertex_u [0:2];
-    reg        [24:0] vertex_v [0:2];
+    reg signed [19:0] vertex0_x;
+    reg signed [19:0] vertex1_x;
+    reg signed [19:0] vertex2_x;
+    reg        [22:0] vertex0_q;
+    reg        [22:0] vertex1_q;
+    reg        [22:0] vertex2_q;
+    reg        [25:0] vertex0_u;
+    reg        [25:0] vertex1_u;
+    reg        [25:0] vertex2_u;
+    reg        [24:0] vertex0_v;
+    reg        [24:0] vertex1_v;
+    reg        [24:0] vertex2_v;
+    wire signed [19:0] vertex_x [0:2];
+    wire       [22:0] vertex_q [0:2];
+    wire       [25:0] vertex_u [0:2];
+    wire       [24:0] vertex_v [0:2];
+
+    assign vertex_x[0] = vertex0_x;
+    assign vertex_x[1] = vertex1_x;
+    assign vertex_x[2] = vertex2_x;
+    assign vertex_q[0] = vertex0_q;
+    assign vertex_q[1] = vertex1_q;
+    assign vertex_q[2] = vertex2_q;
+    assign vertex_u[0] = vertex0_u;
+    assign vertex_u[1] = vertex1_u;
+    assign vertex_u[2] = vertex2_u;
+    assign vertex_v[0] = vertex0_v;
+    assign vertex_v[1] = vertex1_v;
+    assign vertex_v[2] = vertex2_v;
 
     // multiplier operands and their addend modes
     reg signed [25:0] operand_a0;
@@ -109,38 +158,177 @@ module wae_lane #(
     assign tri_word[2] = tri_p2;
 
     integer v;
-    always @(posedge clk) begin
-        // edge crossings and span start values over the vertices
-        if (step[7])
-            vertex_x[0] <= product0[43:24];
-        if (step[8])
-            vertex_x[1] <= product1[43:24];
-        if (step[8])
-            vertex_q[0] <= product0[46:24];
-        if (step[9])
-            vertex_q[1] <= product1[46:24];
-        if (step[15])
-            vertex_q[2] <= product0[46:24];
-        if (step[9])
-            vertex_u[0] <= product0[49:24];
-        if (step[10])
-            vertex_u[1] <= product1[49:24];
-        if (step[10])
-            vertex_v[0] <= product0[48:24];
-        if (step[11])
-            vertex_v[1] <= product1[48:24];
-        if (step[15])
-            vertex_v[2] <= product1[48:24];
 
-        // load the next triangle, over the writes above in step 16
-        for (v = 0; v < 3; v = v + 1) begin
-            if (take) begin
-                vertex_x[v] <= tri_word[v][113:94];
-                vertex_y[v] <= tri_word[v][93:74];
-                vertex_q[v] <= tri_word[v][73:51];
-                vertex_u[v] <= tri_word[v][50:25];
-                vertex_v[v] <= tri_word[v][24:0];
-            end
+    // Triangle registers: open on a take
+    wire triangle_enable = take_enable;
+    wire triangle_clock;
+
+    wae_clock_gate triangle_gate (
+        .clk     (clk),
+        .en      (triangle_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (triangle_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || triangle_enable == take)
+            else $error("triangle: clock gate differs from the load");
+    end
+
+    always @(posedge triangle_clock) begin
+        for (v = 0; v < 3; v = v + 1)
+            vertex_y[v] <= tri_word[v][93:74];
+        vertex2_x <= tri_word[2][113:94];
+        vertex2_u <= tri_word[2][50:25];
+    end
+
+    // Edge A's x: open on a take and in step 7
+    wire crossing7_enable = take_enable | (|(step & CROSSING7_STEPS));
+    wire crossing7_clock;
+
+    wae_clock_gate crossing7_gate (
+        .clk     (clk),
+        .en      (crossing7_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (crossing7_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || crossing7_enable == (take | step[7]))
+            else $error("edge A's x: clock gate differs from the load");
+    end
+
+    always @(posedge crossing7_clock) begin
+        if (take)
+            vertex0_x <= tri_word[0][113:94];
+        else
+            vertex0_x <= product0[43:24];
+    end
+
+    // Edge B's x and edge A's q: open on a take and in step 8
+    wire crossing8_enable = take_enable | (|(step & CROSSING8_STEPS));
+    wire crossing8_clock;
+
+    wae_clock_gate crossing8_gate (
+        .clk     (clk),
+        .en      (crossing8_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (crossing8_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || crossing8_enable == (take | step[8]))
+            else $error("step 8 crossings: clock gate differs from the load");
+    end
+
+    always @(posedge crossing8_clock) begin
+        if (take) begin
+            vertex1_x <= tri_word[1][113:94];
+            vertex0_q <= tri_word[0][73:51];
+        end else begin
+            vertex1_x <= product1[43:24];
+            vertex0_q <= product0[46:24];
+        end
+    end
+
+    // Edge B's q and edge A's u: open on a take and in step 9
+    wire crossing9_enable = take_enable | (|(step & CROSSING9_STEPS));
+    wire crossing9_clock;
+
+    wae_clock_gate crossing9_gate (
+        .clk     (clk),
+        .en      (crossing9_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (crossing9_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || crossing9_enable == (take | step[9]))
+            else $error("step 9 crossings: clock gate differs from the load");
+    end
+
+    always @(posedge crossing9_clock) begin
+        if (take) begin
+            vertex1_q <= tri_word[1][73:51];
+            vertex0_u <= tri_word[0][50:25];
+        end else begin
+            vertex1_q <= product1[46:24];
+            vertex0_u <= product0[49:24];
+        end
+    end
+
+    // Edge B's u and edge A's v: open on a take and in step 10
+    wire crossing10_enable = take_enable | (|(step & CROSSING10_STEPS));
+    wire crossing10_clock;
+
+    wae_clock_gate crossing10_gate (
+        .clk     (clk),
+        .en      (crossing10_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (crossing10_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || crossing10_enable == (take | step[10]))
+            else $error("step 10 crossings: clock gate differs from the load");
+    end
+
+    always @(posedge crossing10_clock) begin
+        if (take) begin
+            vertex1_u <= tri_word[1][50:25];
+            vertex0_v <= tri_word[0][24:0];
+        end else begin
+            vertex1_u <= product1[49:24];
+            vertex0_v <= product0[48:24];
+        end
+    end
+
+    // Edge B's v: open on a take and in step 11
+    wire crossing11_enable = take_enable | (|(step & CROSSING11_STEPS));
+    wire crossing11_clock;
+
+    wae_clock_gate crossing11_gate (
+        .clk     (clk),
+        .en      (crossing11_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (crossing11_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || crossing11_enable == (take | step[11]))
+            else $error("edge B's v: clock gate differs from the load");
+    end
+
+    always @(posedge crossing11_clock) begin
+        if (take)
+            vertex1_v <= tri_word[1][24:0];
+        else
+            vertex1_v <= product1[48:24];
+    end
+
+    // Span start values: open on a take and in step 15
+    wire start_enable = take_enable | (|(step & START_STEPS));
+    wire start_clock;
+
+    wae_clock_gate start_gate (
+        .clk     (clk),
+        .en      (start_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (start_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || start_enable == (take | step[15]))
+            else $error("span start values: clock gate differs from the load");
+    end
+
+    always @(posedge start_clock) begin
+        if (take) begin
+            vertex2_q <= tri_word[2][73:51];
+            vertex2_v <= tri_word[2][24:0];
+        end else begin
+            vertex2_q <= product0[46:24];
+            vertex2_v <= product1[48:24];
         end
     end
 
@@ -176,15 +364,29 @@ module wae_lane #(
     wire signed [20:0] rise_b = pick_y(upper_b, vertex_y[0], vertex_y[1], vertex_y[2])
         - pick_y(lower_b, vertex_y[0], vertex_y[1], vertex_y[2]);
 
+    // Edge choice: open in step 1
+    wire edge_enable = |(step & EDGE_STEPS);
+    wire edge_clock;
+
+    wae_clock_gate edge_gate (
+        .clk     (clk),
+        .en      (edge_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (edge_clock)
+    );
+
     always @(posedge clk) begin
-        if (step[1]) begin
-            a_end_a <= lower_a;
-            b_end_a <= upper_a;
-            a_end_b <= lower_b;
-            b_end_b <= upper_b;
-            degenerate <= ~(cross01 | cross12 | cross20);
-            height_b <= rise_b[19:0];
-        end
+        assert (!rst_n || edge_enable == step[1])
+            else $error("edge choice: clock gate differs from the load");
+    end
+
+    always @(posedge edge_clock) begin
+        a_end_a <= lower_a;
+        b_end_a <= upper_a;
+        a_end_b <= lower_b;
+        b_end_b <= upper_b;
+        degenerate <= ~(cross01 | cross12 | cross20);
+        height_b <= rise_b[19:0];
     end
 
     // reciprocal seed, shared by both edges and the span
@@ -227,22 +429,54 @@ module wae_lane #(
     wire signed [20:0] end_limit = (start_right < width_signed) ? start_right : width_signed;
     wire signed [20:0] last_pixel = end_limit - 21'sd1;
 
+    // Span ends: open in step 9
+    wire ends_enable = |(step & ENDS_STEPS);
+    wire ends_clock;
+
+    wae_clock_gate ends_gate (
+        .clk     (clk),
+        .en      (ends_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (ends_clock)
+    );
+
     always @(posedge clk) begin
-        if (step[9]) begin
-            left_is_a <= a_is_left;
-            same_x <= (cross_diff_ab == 21'sd0);
-            span_xs <= start_left[20] ? 12'd0 : start_left[11:0];
-            span_xe <= last_pixel[12:0];
-        end
+        assert (!rst_n || ends_enable == step[9])
+            else $error("span ends: clock gate differs from the load");
+    end
+
+    always @(posedge ends_clock) begin
+        left_is_a <= a_is_left;
+        same_x <= (cross_diff_ab == 21'sd0);
+        span_xs <= start_left[20] ? 12'd0 : start_left[11:0];
+        span_xe <= last_pixel[12:0];
+    end
+
+    always @(posedge clk) begin
         if (step[10])
             empty <= degenerate | same_x | ($signed({1'b0, span_xs}) > span_xe);
     end
 
-    // edge height, then span width, for the reciprocal
+    // Edge height, then span width: open in steps 1 and 9
+    wire height_enable = |(step & HEIGHT_STEPS);
+    wire height_clock;
+
+    wae_clock_gate height_gate (
+        .clk     (clk),
+        .en      (height_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (height_clock)
+    );
+
     always @(posedge clk) begin
+        assert (!rst_n || height_enable == (step[1] | step[9]))
+            else $error("height: clock gate differs from the load");
+    end
+
+    always @(posedge height_clock) begin
         if (step[1])
             height_a <= rise_a[19:0];
-        else if (step[9])
+        else
             height_a <= a_is_left ? cross_diff_ba[19:0] : cross_diff_ab[19:0];
     end
 
@@ -269,22 +503,89 @@ module wae_lane #(
     wire signed [39:0] gradient = gradient_fits ? gradient_wide[39:0]
         : (gradient_wide[47] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}});
 
+    // Gradient of q: open in step 14
+    wire gradient_q_enable = |(step & GRADIENT_Q_STEPS);
+    wire gradient_q_clock;
+
+    wae_clock_gate gradient_q_gate (
+        .clk     (clk),
+        .en      (gradient_q_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (gradient_q_clock)
+    );
+
     always @(posedge clk) begin
-        if (step[14])
-            gradient_q <= gradient;
-        if (step[15])
-            gradient_u <= gradient;
+        assert (!rst_n || gradient_q_enable == step[14])
+            else $error("gradient of q: clock gate differs from the load");
     end
 
-    // products held for a later stage
+    always @(posedge gradient_q_clock) begin
+        gradient_q <= gradient;
+    end
+
+    // Gradient of u: open in step 15
+    wire gradient_u_enable = |(step & GRADIENT_U_STEPS);
+    wire gradient_u_clock;
+
+    wae_clock_gate gradient_u_gate (
+        .clk     (clk),
+        .en      (gradient_u_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (gradient_u_clock)
+    );
+
     always @(posedge clk) begin
+        assert (!rst_n || gradient_u_enable == step[15])
+            else $error("gradient of u: clock gate differs from the load");
+    end
+
+    always @(posedge gradient_u_clock) begin
+        gradient_u <= gradient;
+    end
+
+    // Held product: open in steps 2, 5, 6, 13 and 14
+    wire product_hold_enable = |(step & PRODUCT_HOLD_STEPS);
+    wire product_hold_clock;
+
+    wae_clock_gate product_hold_gate (
+        .clk     (clk),
+        .en      (product_hold_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (product_hold_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || product_hold_enable == (step[2] | step[6] | step[13] | step[14] | step[5]))
+            else $error("held product: clock gate differs from the load");
+    end
+
+    always @(posedge product_hold_clock) begin
         if (step[2] | step[6] | step[13] | step[14])
             product_hold <= product1[43:0];
-        else if (step[5])
+        else
             product_hold <= product0[43:0];
+    end
+
+    // Held gradient product: open in steps 13 to 15
+    wire gradient_hold_enable = |(step & GRADIENT_HOLD_STEPS);
+    wire gradient_hold_clock;
+
+    wae_clock_gate gradient_hold_gate (
+        .clk     (clk),
+        .en      (gradient_hold_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (gradient_hold_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || gradient_hold_enable == (step[13] | step[14] | step[15]))
+            else $error("held gradient product: clock gate differs from the load");
+    end
+
+    always @(posedge gradient_hold_clock) begin
         if (step[13] | step[14])
             gradient_hold <= product0[43:0];
-        else if (step[15])
+        else
             gradient_hold <= product_hold;
     end
 
@@ -397,25 +698,32 @@ module wae_lane #(
     // results stay valid while the slot waits there for the span register.
 
     // multiplier 0 operands
+    // Multiplier 0's a and mode: open in steps 2 to 4, 6, 10 to 12 and 14
+    wire operand_a0_enable = |(step & OPERAND_A0_STEPS);
+    wire operand_a0_clock;
+
+    wae_clock_gate operand_a0_gate (
+        .clk     (clk),
+        .en      (operand_a0_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (operand_a0_clock)
+    );
+
     always @(posedge clk) begin
+        assert (!rst_n || operand_a0_enable == (step[4] | step[12] | step[3] | step[11] | step[2] | step[10] |
+                step[6] | step[14]))
+            else $error("multiplier 0's a: clock gate differs from the load");
+    end
+
+    always @(posedge operand_a0_clock) begin
         if (step[4] | step[12])
             operand_a0 <= {9'd0, recip0};
         else if (step[3] | step[11])
             operand_a0 <= {10'd0, ~operand_b0[15:0]};
         else if (step[2] | step[10])
             operand_a0 <= {10'd0, mantissa};
-        else if (step[6] | step[14])
+        else
             operand_a0 <= {1'b0, fraction};
-
-        if (step[3] | step[11])
-            operand_b0 <= {{3{product0[23]}}, product0[23:0]};
-        else if (step[2] | step[10])
-            operand_b0 <= seed_inverted;
-        else if (step[4] | lerp_a | step[12] | step[13] | step[14] | step[15])
-            operand_b0 <= difference0;
-
-        if (lerp_a | step[14] | step[15])
-            operand_c0 <= subtrahend0;
 
         if (step[2] | step[10])
             mode0 <= 3'b001;
@@ -423,12 +731,75 @@ module wae_lane #(
             mode0 <= 3'b010;
         else if (step[4] | step[12])
             mode0 <= 3'b000;
-        else if (step[6] | step[14])
+        else
             mode0 <= 3'b100;
     end
 
-    // multiplier 1 operands
+    // Multiplier 0's b: open in steps 2 to 4 and 6 to 15
+    wire operand_b0_enable = |(step & OPERAND_B0_STEPS);
+    wire operand_b0_clock;
+
+    wae_clock_gate operand_b0_gate (
+        .clk     (clk),
+        .en      (operand_b0_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (operand_b0_clock)
+    );
+
     always @(posedge clk) begin
+        assert (!rst_n || operand_b0_enable == (step[3] | step[11] | step[2] | step[10] | step[4] | lerp_a |
+                step[12] | step[13] | step[14] | step[15]))
+            else $error("multiplier 0's b: clock gate differs from the load");
+    end
+
+    always @(posedge operand_b0_clock) begin
+        if (step[3] | step[11])
+            operand_b0 <= {{3{product0[23]}}, product0[23:0]};
+        else if (step[2] | step[10])
+            operand_b0 <= seed_inverted;
+        else
+            operand_b0 <= difference0;
+    end
+
+    // Multiplier 0's lerp base: open in steps 6 to 9, 14 and 15
+    wire operand_c0_enable = |(step & OPERAND_C0_STEPS);
+    wire operand_c0_clock;
+
+    wae_clock_gate operand_c0_gate (
+        .clk     (clk),
+        .en      (operand_c0_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (operand_c0_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || operand_c0_enable == (lerp_a | step[14] | step[15]))
+            else $error("multiplier 0's lerp base: clock gate differs from the load");
+    end
+
+    always @(posedge operand_c0_clock) begin
+        operand_c0 <= subtrahend0;
+    end
+
+    // multiplier 1 operands
+    // Multiplier 1's a and mode: open in steps 1 to 5, 7, 12 and 14
+    wire operand_a1_enable = |(step & OPERAND_A1_STEPS);
+    wire operand_a1_clock;
+
+    wae_clock_gate operand_a1_gate (
+        .clk     (clk),
+        .en      (operand_a1_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (operand_a1_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || operand_a1_enable == (step[5] | step[12] | step[4] | step[3] | step[1] | step[2] |
+                step[7] | step[14]))
+            else $error("multiplier 1's a: clock gate differs from the load");
+    end
+
+    always @(posedge operand_a1_clock) begin
         if (step[5])
             operand_a1 <= {9'd0, recip1};
         else if (step[12])
@@ -439,18 +810,8 @@ module wae_lane #(
             operand_a1 <= {10'd0, mantissa};
         else if (step[1] | step[2])
             operand_a1 <= {{5{area_dx[20]}}, area_dx};
-        else if (step[7] | step[14])
+        else
             operand_a1 <= {1'b0, fraction};
-
-        if (step[4])
-            operand_b1 <= {{3{product1[23]}}, product1[23:0]};
-        else if (step[3])
-            operand_b1 <= seed_inverted;
-        else if (step[1] | step[2] | step[5] | lerp_b | step[12] | step[13] | step[14])
-            operand_b1 <= difference1;
-
-        if (lerp_b | step[14])
-            operand_c1 <= subtrahend1;
 
         if (step[1])
             mode1 <= 5'b01000;
@@ -462,8 +823,54 @@ module wae_lane #(
             mode1 <= 5'b00010;
         else if (step[5] | step[12])
             mode1 <= 5'b00000;
-        else if (step[7] | step[14])
+        else
             mode1 <= 5'b00100;
+    end
+
+    // Multiplier 1's b: open in steps 1 to 5, 7 to 10 and 12 to 14
+    wire operand_b1_enable = |(step & OPERAND_B1_STEPS);
+    wire operand_b1_clock;
+
+    wae_clock_gate operand_b1_gate (
+        .clk     (clk),
+        .en      (operand_b1_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (operand_b1_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || operand_b1_enable == (step[4] | step[3] | step[1] | step[2] | step[5] | lerp_b |
+                step[12] | step[13] | step[14]))
+            else $error("multiplier 1's b: clock gate differs from the load");
+    end
+
+    always @(posedge operand_b1_clock) begin
+        if (step[4])
+            operand_b1 <= {{3{product1[23]}}, product1[23:0]};
+        else if (step[3])
+            operand_b1 <= seed_inverted;
+        else
+            operand_b1 <= difference1;
+    end
+
+    // Multiplier 1's lerp base: open in steps 7 to 10 and 14
+    wire operand_c1_enable = |(step & OPERAND_C1_STEPS);
+    wire operand_c1_clock;
+
+    wae_clock_gate operand_c1_gate (
+        .clk     (clk),
+        .en      (operand_c1_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (operand_c1_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || operand_c1_enable == (lerp_b | step[14]))
+            else $error("multiplier 1's lerp base: clock gate differs from the load");
+    end
+
+    always @(posedge operand_c1_clock) begin
+        operand_c1 <= subtrahend1;
     end
 
     // addends: Newton constants, lerp base with its rounding half, area terms
@@ -491,23 +898,35 @@ module wae_lane #(
     );
 
     // setup sequence
-    always @(posedge clk or negedge rst_n) begin
+    // An empty span stops after step 10, a full span register holds step 16.
+    wire [16:1] step_next = (line_start | (step[11] & empty)) ? 16'd0
+        : (step[16] & ~capture) ? step : {step[15:1], take};
+    wire        seq_load = take & ~line_start;
+
+    // Setup sequence: open while setting up and on an offered triangle
+    wire sequence_enable = setting_up | tri_valid;
+    wire sequence_clock;
+
+    wae_clock_gate sequence_gate (
+        .clk     (clk),
+        .en      (sequence_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (sequence_clock)
+    );
+
+    always @(posedge clk) begin
+        assert (!rst_n || sequence_enable || (step_next == step && !seq_load))
+            else $error("setup sequence moved behind a shut gate");
+    end
+
+    always @(posedge sequence_clock or negedge rst_n) begin
         if (!rst_n) begin
             step <= 16'd0;
             setup_seq <= 6'd0;
-        end else if (line_start) begin
-            step <= 16'd0;
         end else begin
-            if (take)
+            step <= step_next;
+            if (seq_load)
                 setup_seq <= tri_seq;
-
-            // an empty span stops after step 10, a full span register holds step 16
-            if (step[11] & empty)
-                step <= 16'd0;
-            else if (step[16] & ~capture)
-                step <= step;
-            else
-                step <= {step[15:1], take};
         end
     end
 
