@@ -108,5 +108,47 @@ control hidden_setup interlock '^offers clear' +vectors="$build/vectors_b.hex" +
 control hidden_register interlock '^offers clear' +vectors="$build/vectors_b.hex" +seed=10 +hide_register
 control late_capture_model 2 '^slot model' +vectors="$build/vectors_a.hex" +seed=3 +accept=50 +gap=10 +late_model
 
+# a clock gate that misses a load must trip its own rule
+gate_control() {
+    local name="$1"
+    local from="$2"
+    local to="$3"
+    echo "== control $name"
+    local mutant="$build/rtl_$name"
+    mkdir -p "$mutant"
+    cp "${rtl[@]}" "$mutant/"
+    sed -i "s/$from/$to/" "$mutant/wae_lane.v"
+    if cmp -s "$source_dir/wae_lane.v" "$mutant/wae_lane.v"; then
+        echo "   fault not injected"
+        failed=$((failed + 1))
+        return
+    fi
+    local files=()
+    local file
+    for file in "${rtl[@]}"; do
+        files+=("$mutant/$(basename "$file")")
+    done
+    verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+        -GNLANES=1 --top-module tb_lane -Mdir "$build/obj_$name" -o tb_lane \
+        "$here/tb_lane.sv" "${files[@]}" > "$build/build_$name.log" 2>&1 \
+        || { tail -20 "$build/build_$name.log"; exit 1; }
+    local log="$build/control_$name.log"
+    "$build/obj_$name/tb_lane" +vectors="$build/vectors_c.hex" +seed=12 +accept=85 +gap=0 +stall=8 > "$log" 2>&1 || true
+    local line
+    line="$(grep -m1 "Assertion failed" "$log" || true)"
+    if [ -n "$line" ]; then
+        echo "   fault seen: ${line#*%Error: }"
+        passed=$((passed + 1))
+    else
+        echo "   fault NOT seen"
+        failed=$((failed + 1))
+    fi
+}
+
+gate_control operand_b0_step15 "OPERAND_B0_STEPS = 16'b0111" "OPERAND_B0_STEPS = 16'b0011"
+gate_control ready_busy_slot "ready_enable = step\[16\] & ~(ready_valid & slot_busy)" "ready_enable = step[16] \& ~ready_valid"
+gate_control sequence_idle_offer "sequence_enable = setting_up | tri_valid;" "sequence_enable = setting_up;"
+gate_control accumulator_offered "step_possible = ~out_valid | ~blocked;" "step_possible = ~out_valid;"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
