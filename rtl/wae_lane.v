@@ -170,9 +170,12 @@ module wae_lane #(
         .gclk    (triangle_clock)
     );
 
+    // Every rule passes on unknown values, which a four-state simulation
+    // holds from time zero until the first reset.
     always @(posedge clk) begin
-        assert (!rst_n || triangle_enable == take)
-            else $error("triangle: clock gate differs from the load");
+        if (rst_n)
+            assert ((triangle_enable ^ take) !== 1'b1)
+                else $error("triangle: clock gate differs from the load");
     end
 
     always @(posedge triangle_clock) begin
@@ -194,8 +197,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || crossing7_enable == (take | step[7]))
-            else $error("edge A's x: clock gate differs from the load");
+        if (rst_n)
+            assert ((crossing7_enable ^ (take | step[7])) !== 1'b1)
+                else $error("edge A's x: clock gate differs from the load");
     end
 
     always @(posedge crossing7_clock) begin
@@ -217,8 +221,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || crossing8_enable == (take | step[8]))
-            else $error("step 8 crossings: clock gate differs from the load");
+        if (rst_n)
+            assert ((crossing8_enable ^ (take | step[8])) !== 1'b1)
+                else $error("step 8 crossings: clock gate differs from the load");
     end
 
     always @(posedge crossing8_clock) begin
@@ -243,8 +248,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || crossing9_enable == (take | step[9]))
-            else $error("step 9 crossings: clock gate differs from the load");
+        if (rst_n)
+            assert ((crossing9_enable ^ (take | step[9])) !== 1'b1)
+                else $error("step 9 crossings: clock gate differs from the load");
     end
 
     always @(posedge crossing9_clock) begin
@@ -269,8 +275,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || crossing10_enable == (take | step[10]))
-            else $error("step 10 crossings: clock gate differs from the load");
+        if (rst_n)
+            assert ((crossing10_enable ^ (take | step[10])) !== 1'b1)
+                else $error("step 10 crossings: clock gate differs from the load");
     end
 
     always @(posedge crossing10_clock) begin
@@ -295,8 +302,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || crossing11_enable == (take | step[11]))
-            else $error("edge B's v: clock gate differs from the load");
+        if (rst_n)
+            assert ((crossing11_enable ^ (take | step[11])) !== 1'b1)
+                else $error("edge B's v: clock gate differs from the load");
     end
 
     always @(posedge crossing11_clock) begin
@@ -318,8 +326,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || start_enable == (take | step[15]))
-            else $error("span start values: clock gate differs from the load");
+        if (rst_n)
+            assert ((start_enable ^ (take | step[15])) !== 1'b1)
+                else $error("span start values: clock gate differs from the load");
     end
 
     always @(posedge start_clock) begin
@@ -376,8 +385,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || edge_enable == step[1])
-            else $error("edge choice: clock gate differs from the load");
+        if (rst_n)
+            assert ((edge_enable ^ step[1]) !== 1'b1)
+                else $error("edge choice: clock gate differs from the load");
     end
 
     always @(posedge edge_clock) begin
@@ -441,8 +451,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || ends_enable == step[9])
-            else $error("span ends: clock gate differs from the load");
+        if (rst_n)
+            assert ((ends_enable ^ step[9]) !== 1'b1)
+                else $error("span ends: clock gate differs from the load");
     end
 
     always @(posedge ends_clock) begin
@@ -469,8 +480,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || height_enable == (step[1] | step[9]))
-            else $error("height: clock gate differs from the load");
+        if (rst_n)
+            assert ((height_enable ^ (step[1] | step[9])) !== 1'b1)
+                else $error("height: clock gate differs from the load");
     end
 
     always @(posedge height_clock) begin
@@ -515,8 +527,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || gradient_q_enable == step[14])
-            else $error("gradient of q: clock gate differs from the load");
+        if (rst_n)
+            assert ((gradient_q_enable ^ step[14]) !== 1'b1)
+                else $error("gradient of q: clock gate differs from the load");
     end
 
     always @(posedge gradient_q_clock) begin
@@ -535,8 +548,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || gradient_u_enable == step[15])
-            else $error("gradient of u: clock gate differs from the load");
+        if (rst_n)
+            assert ((gradient_u_enable ^ step[15]) !== 1'b1)
+                else $error("gradient of u: clock gate differs from the load");
     end
 
     always @(posedge gradient_u_clock) begin
@@ -555,8 +569,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || product_hold_enable == (step[2] | step[6] | step[13] | step[14] | step[5]))
-            else $error("held product: clock gate differs from the load");
+        if (rst_n)
+            assert ((product_hold_enable ^ (step[2] | step[6] | step[13] | step[14] | step[5])) !== 1'b1)
+                else $error("held product: clock gate differs from the load");
     end
 
     always @(posedge product_hold_clock) begin
@@ -578,8 +593,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || gradient_hold_enable == (step[13] | step[14] | step[15]))
-            else $error("held gradient product: clock gate differs from the load");
+        if (rst_n)
+            assert ((gradient_hold_enable ^ (step[13] | step[14] | step[15])) !== 1'b1)
+                else $error("held gradient product: clock gate differs from the load");
     end
 
     always @(posedge gradient_hold_clock) begin
@@ -710,9 +726,10 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || operand_a0_enable == (step[4] | step[12] | step[3] | step[11] | step[2] | step[10] |
-                step[6] | step[14]))
-            else $error("multiplier 0's a: clock gate differs from the load");
+        if (rst_n)
+            assert ((operand_a0_enable ^ (step[4] | step[12] | step[3] | step[11] | step[2] | step[10] |
+                    step[6] | step[14])) !== 1'b1)
+                else $error("multiplier 0's a: clock gate differs from the load");
     end
 
     always @(posedge operand_a0_clock) begin
@@ -747,9 +764,10 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || operand_b0_enable == (step[3] | step[11] | step[2] | step[10] | step[4] | lerp_a |
-                step[12] | step[13] | step[14] | step[15]))
-            else $error("multiplier 0's b: clock gate differs from the load");
+        if (rst_n)
+            assert ((operand_b0_enable ^ (step[3] | step[11] | step[2] | step[10] | step[4] | lerp_a |
+                    step[12] | step[13] | step[14] | step[15])) !== 1'b1)
+                else $error("multiplier 0's b: clock gate differs from the load");
     end
 
     always @(posedge operand_b0_clock) begin
@@ -773,8 +791,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || operand_c0_enable == (lerp_a | step[14] | step[15]))
-            else $error("multiplier 0's lerp base: clock gate differs from the load");
+        if (rst_n)
+            assert ((operand_c0_enable ^ (lerp_a | step[14] | step[15])) !== 1'b1)
+                else $error("multiplier 0's lerp base: clock gate differs from the load");
     end
 
     always @(posedge operand_c0_clock) begin
@@ -794,9 +813,10 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || operand_a1_enable == (step[5] | step[12] | step[4] | step[3] | step[1] | step[2] |
-                step[7] | step[14]))
-            else $error("multiplier 1's a: clock gate differs from the load");
+        if (rst_n)
+            assert ((operand_a1_enable ^ (step[5] | step[12] | step[4] | step[3] | step[1] | step[2] |
+                    step[7] | step[14])) !== 1'b1)
+                else $error("multiplier 1's a: clock gate differs from the load");
     end
 
     always @(posedge operand_a1_clock) begin
@@ -839,9 +859,10 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || operand_b1_enable == (step[4] | step[3] | step[1] | step[2] | step[5] | lerp_b |
-                step[12] | step[13] | step[14]))
-            else $error("multiplier 1's b: clock gate differs from the load");
+        if (rst_n)
+            assert ((operand_b1_enable ^ (step[4] | step[3] | step[1] | step[2] | step[5] | lerp_b |
+                    step[12] | step[13] | step[14])) !== 1'b1)
+                else $error("multiplier 1's b: clock gate differs from the load");
     end
 
     always @(posedge operand_b1_clock) begin
@@ -865,8 +886,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || operand_c1_enable == (lerp_b | step[14]))
-            else $error("multiplier 1's lerp base: clock gate differs from the load");
+        if (rst_n)
+            assert ((operand_c1_enable ^ (lerp_b | step[14])) !== 1'b1)
+                else $error("multiplier 1's lerp base: clock gate differs from the load");
     end
 
     always @(posedge operand_c1_clock) begin
@@ -915,8 +937,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || sequence_enable || (step_next == step && !seq_load))
-            else $error("setup sequence moved behind a shut gate");
+        if (rst_n)
+            assert ((~sequence_enable & ((step_next != step) | seq_load)) !== 1'b1)
+                else $error("setup sequence moved behind a shut gate");
     end
 
     always @(posedge sequence_clock or negedge rst_n) begin
@@ -953,8 +976,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || ready_enable == capture)
-            else $error("span register: clock gate differs from the capture");
+        if (rst_n)
+            assert ((ready_enable ^ capture) !== 1'b1)
+                else $error("span register: clock gate differs from the capture");
     end
 
     // capture u/w's start and its gradient from step 16's own results
@@ -1063,8 +1087,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || span_enable == move)
-            else $error("span constants: clock gate differs from the load");
+        if (rst_n)
+            assert ((span_enable ^ move) !== 1'b1)
+                else $error("span constants: clock gate differs from the load");
     end
 
     always @(posedge span_clock) begin
@@ -1091,8 +1116,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || accumulator_enable || !(move | (advance & acc_valid)))
-            else $error("accumulators loaded behind a shut gate");
+        if (rst_n)
+            assert ((~accumulator_enable & (move | (advance & acc_valid))) !== 1'b1)
+                else $error("accumulators loaded behind a shut gate");
     end
 
     always @(posedge accumulator_clock) begin
@@ -1124,8 +1150,9 @@ module wae_lane #(
     );
 
     always @(posedge clk) begin
-        assert (!rst_n || output_enable || !(advance & acc_valid))
-            else $error("valid output word lost behind a shut gate");
+        if (rst_n)
+            assert ((~output_enable & advance & acc_valid) !== 1'b1)
+                else $error("valid output word lost behind a shut gate");
     end
 
     always @(posedge output_clock) begin
