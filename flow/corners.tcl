@@ -203,3 +203,19 @@ proc print_area {title} {
     puts [format "layout: %s: %d cells, %.0f um2, with macros %.1f%% of the core" \
         $title $cells $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
+
+# Extract a routed DEF in OpenROAD, with the platform's rules and the technology LEF's via resistance
+# The router's own extraction gave 3% more capacitance, twice the coupling and a quarter of the
+# resistance of sign-off's, 76 ps less setup slack at the slow corner and 35 ps more hold slack at the
+# fast one. OpenROAD's extraction of the same DEF is the SPEF that sign-off times.
+proc extract_in_openroad {def spef} {
+    set script [file rootname $spef]_extract.tcl
+    set stream [open $script w]
+    puts $stream [join [concat [list [list read_lef $::tech_lef] [list read_lef $::cell_lef]] \
+        [lmap master $::sram_masters {list read_lef $::platform/lef/$master.lef}] \
+        [list [list read_def $def] {define_process_corner -ext_model_index 0 X} \
+            [list extract_parasitics -ext_model_file $::rc_rules] [list write_spef $spef]]] "\n"]
+    close $stream
+    puts "layout: extracting $def in OpenROAD, log in [file rootname $spef]_extract.log"
+    exec openroad -no_splash -no_init -threads 1 -exit $script > [file rootname $spef]_extract.log 2>@1
+}

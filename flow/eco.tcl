@@ -4,9 +4,10 @@ source [file dirname [info script]]/corners.tcl
 read_stage_corners 1
 
 # Repair only what misses on the extracted wires
-# Setup repair then aims 30 ps past zero, since rerouted wires come out a little slower than its estimate.
+# Setup and hold repair then aim 30 ps past zero, since rerouted wires come out a little different
+# from the repair's estimate.
 set setup_aim 0.03
-set hold_aim 0.0
+set hold_aim 0.03
 set hold_cell sg13g2_dlygate4sd3_1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 if {![llength [info procs eco_repair_options]]} {
@@ -16,9 +17,9 @@ if {![llength [info procs eco_repair_options]]} {
 }
 
 # Time on extracted wires and count the slew, capacitance and fanout misses
-proc time_extracted {title} {
-    extract_parasitics -ext_model_file $::rc_rules
-    write_spef $::stage_dir/eco.spef
+# Both read a DEF of the layout as it stands, as sign-off extracts it.
+proc time_extracted {title def} {
+    extract_in_openroad $def $::stage_dir/eco.spef
     read_corner_parasitics $::stage_dir/eco.spef
     report_corner_timing $title
     set setup inf
@@ -89,7 +90,7 @@ proc write_summary {items} {
 }
 
 set start [clock seconds]
-lassign [time_extracted "before the ECO"] setup_before hold_before slew cap fanout
+lassign [time_extracted "before the ECO" [file rootname $::env(DB_IN)].def] setup_before hold_before slew cap fanout
 set limits_before [expr {$slew + $cap + $fanout}]
 set repair_setup [expr {$setup_before < 0.0}]
 # Measure the port budgets' reference at the fast corner against sign-off's
@@ -293,7 +294,7 @@ print_area "after the ECO"
 save_stage wae
 
 # Time the result on fresh extraction, after saving, since extraction drops patches
-lassign [time_extracted "after the ECO"] setup_after hold_after slew cap fanout
+lassign [time_extracted "after the ECO" $stage_dir/wae.def] setup_after hold_after slew cap fanout
 set limits_after [expr {$slew + $cap + $fanout}]
 puts "layout: eco: $changed cells changed, [llength $touched] nets rerouted"
 puts [format "layout: eco: setup worst %.3f ns before and %.3f ns after, hold worst %.3f ns before and %.3f ns after" \

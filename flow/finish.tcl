@@ -3,23 +3,12 @@
 source [file dirname [info script]]/corners.tcl
 read_stage_corners 1
 
-# Extract the routed DEF in OpenROAD, with the platform's rules and the technology LEF's via resistance
-# The router's own extraction gave 3% more capacitance, twice the coupling and a quarter of the
-# resistance of sign-off's, and 76 ps less setup slack at the slow corner. OpenROAD's extraction of the
-# same DEF is the SPEF that sign-off times, so the views and the reports below time what sign-off does.
+# Extract the routed DEF as sign-off does
 set routed_def [file rootname $::env(DB_IN)].def
 if {![file exists $routed_def]} {
     error "no $routed_def beside $::env(DB_IN) to extract"
 }
-set extract_script $stage_dir/extract.tcl
-set stream [open $extract_script w]
-puts $stream [join [concat [list [list read_lef $tech_lef] [list read_lef $cell_lef]] \
-    [lmap master $sram_masters {list read_lef $platform/lef/$master.lef}] \
-    [list [list read_def $routed_def] {define_process_corner -ext_model_index 0 X} \
-        [list extract_parasitics -ext_model_file $rc_rules] [list write_spef $stage_dir/wae.spef]]] "\n"]
-close $stream
-puts "layout: extracting $routed_def in OpenROAD, log in $stage_dir/extract.log"
-exec openroad -no_splash -no_init -threads 1 -exit $extract_script > $stage_dir/extract.log 2>@1
+extract_in_openroad $routed_def $stage_dir/wae.spef
 
 # Time each corner on its scaled copy
 read_corner_parasitics $stage_dir/wae.spef
