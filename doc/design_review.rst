@@ -253,4 +253,4 @@ and against the budgets, on the release 1.2 RTL, clock tree records and flow.
      - medium
      - An assertion in a unit test runs once on its unit's stimulus and never on the locked cases, so a later edit that drops an enable term still passes CI.
      - Each gate's rule is an assertion in the RTL beside the gate, which every bench run in CI and sign-off checks.
-     - The bench in CI and sign-off, and a test that drops one term of a gate's enable and sees the assertion fail.
+     - The bench in CI and sign-off. ``tests/unit/readout/missed_start.sh`` drops ``drain_start`` from the readout's line gate in a copy of the RTL and passes only if that gate's assertion fails, and the lane unit test breaks four gate enables in turn and sees each gate's rule fail.
