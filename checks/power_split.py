@@ -57,7 +57,7 @@ GROUPS = {
     ],
     "tiles": [
         ("row_ranges", r"(ymin0|ymin1|ymax0|ymax1)\["),
-        ("mesh", r"(cols_m1|rows_m1|du|dv)\["),
+        ("mesh", r"(cols[01]?_m1|rows[01]?_m1|du[01]?|dv[01]?)\["),
         ("capture", r"(capture0|capture1)\["),
     ],
     "walker": [
