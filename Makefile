@@ -255,6 +255,15 @@ build/final/timing.rpt: build/final/inputs.sha256
 	$(call run_script,finish,$(ROUTED_DB))
 	@test -s $@ || { echo "finish: flow/finish.tcl wrote no $@"; exit 1; }
 
+# Each clock gate's enable at the slow corner, the worst of each unit, on the final extraction
+.PHONY: gate-enables
+gate-enables: build/final/enables/gate_enables.rpt
+	@cat $<
+
+build/final/enables/gate_enables.rpt: build/final/timing.rpt flow/gate_enables.tcl
+	@mkdir -p $(@D)
+	$(call run_script,gate_enables,$(ROUTED_DB))
+
 # GDS of the routed layout with the kit's cells and SRAMs, merged by KLayout
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 LAYOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
