@@ -7,12 +7,12 @@ HERE=$ROOT/tests/unit/bank
 WORK=${BANK_WORK:-$ROOT/build/bank/unit}
 BANK_RTL=${BANK_RTL:-$ROOT/rtl/wae_bank.v}
 SEEDS=${SEEDS:-"1 2 3"}
-TESTS=${TESTS:-"back_to_back gap_1 gap_2 gap_3 gap_4 equal_keys ascending descending stale_tags random_small random_wide drain_pressure drain_collisions sweep_fields sweep_mid_fill r1_packing"}
+TESTS=${TESTS:-"back_to_back gap_1 gap_2 gap_3 gap_4 equal_keys ascending descending stale_tags random_small random_wide drain_pressure drain_collisions sweep_fields sweep_mid_fill stale_buffer r1_packing"}
 mkdir -p "$WORK"
 
 # build
 echo "bank: building"
-if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
         --top-module tb_bank -Mdir "$WORK/obj" -o sim \
         "$HERE/tb_bank.sv" "$HERE/sram_model.sv" "$BANK_RTL" "$ROOT/rtl/wae_sram_1024x64.v" \
         "$ROOT/rtl/wae_clock_gate.v" "$ROOT/tests/models/sg13g2_slgcp_1.v" \

@@ -40,7 +40,7 @@ module tb_bank;
     );
 
     // test settings
-    typedef enum int { RANDOM, BACK_TO_BACK, GAP, EQUAL_KEYS, ASCENDING, DESCENDING, SPANS } pattern_t;
+    typedef enum int { RANDOM, BACK_TO_BACK, GAP, EQUAL_KEYS, ASCENDING, DESCENDING, SPANS, STALE_BUFFER } pattern_t;
 
     string    test_name;
     int       seed = 1;
@@ -143,6 +143,11 @@ module tb_bank;
         feed.push_back({index[8:0], make_record(key)});
     endfunction
 
+    // word and key that closed the previous directed line
+    int stale_lines = 0;
+    int stale_index = 0;
+    int stale_key = 0;
+
     // The feed only grows, so the queue head process owns its pointer.
     function automatic void make_line(int count);
         int index;
@@ -179,6 +184,26 @@ module tb_bank;
                     // every fragment wins: passes over the line with rising keys
                     index = (feed.size() - base) % words;
                     add(index, 1000 + (feed.size() - base) / words);
+                end
+                STALE_BUFFER: begin
+                    // The line opens on the word that closed the previous
+                    // line, with a key at or below its key. The write buffer
+                    // still holds that record, but not as a valid entry, so
+                    // the opening record must be written.
+                    add(stale_index, stale_lines % 2 ? stale_key : 1 + stale_lines);
+                    index = (5 + 7 * stale_lines) % words;
+                    for (int i = 0; i < count - 2; i++) begin
+                        do
+                            other = below(words);
+                        while (other == index || other == stale_index);
+                        add(other, make_key());
+                    end
+
+                    // close on a new word with the highest key so far
+                    stale_index = index;
+                    stale_key = 300000 + 1000 * stale_lines;
+                    add(stale_index, stale_key);
+                    stale_lines++;
                 end
                 default: add(below(index_range), make_key());
             endcase
@@ -244,6 +269,21 @@ module tb_bank;
                 expected_pending--;
             end
         end
+    end
+
+    // Count compares against a word that only a held buffer record matches,
+    // to show that the directed lines reach the case. Count the closing
+    // records displaced into the buffer as well.
+    int stale_compares = 0;
+    int displaced_closes = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && dut.compare_valid && !dut.buffer_valid && !dut.hit_result && !dut.hit_last
+                && dut.capture_stale && dut.buffer_data[63:55] == dut.compare_index
+                && dut.compare_key <= dut.buffer_data[53:35])
+            stale_compares <= stale_compares + 1;
+        if (rst_n && dut.buffer_valid && dut.buffer_data[53:35] >= 19'd300000)
+            displaced_closes <= displaced_closes + 1;
     end
 
     // The port must be used in every cycle in which work waits.
@@ -457,6 +497,7 @@ module tb_bank;
             "drain_collisions": begin pattern = GAP; gap = 1; index_range = 3; words = 64; fragments = 200; lines = 12; ask_rate = 40; end
             "sweep_fields": begin fields = 3; lines = 3; index_range = 4; feed_rate = 60; ask_rate = 70; end
             "sweep_mid_fill": begin sweep_mid_fill = 1; fields = 3; lines = 2; index_range = 4; end
+            "stale_buffer": begin pattern = STALE_BUFFER; fields = 2; lines = 4; fragments = 12; end
             "r1_packing": begin
                 lines = 2;
                 words = 480;
@@ -494,6 +535,14 @@ module tb_bank;
             $display("  field %0d", field);
             run_field();
             sweep();
+        end
+
+        // every directed line after the first opens on a held buffer record
+        if (pattern == STALE_BUFFER) begin
+            $display("FIGURE stale_compares %0d displaced_closes %0d", stale_compares, displaced_closes);
+            if (stale_compares < fields * lines - 1)
+                fail($sformatf("%0d compares against a held buffer record, expected %0d", stale_compares,
+                               fields * lines - 1));
         end
 
         if (dut.sram.macro.conflicts != 0)
