@@ -628,6 +628,29 @@ times on a shared machine, with 21.7, 25.7 and 23.4 s of simulation for all
 twelve runs, against 21.2, 22.4 and 22.1 s for commit ``360e19a`` in runs
 interleaved with them. Most of the spread is the machine's load.
 
+Clock gate assertions
+---------------------
+
+Every clock gate in the RTL has an immediate assertion beside it that states
+when the gate may be shut, against the release 1.2 load condition of its
+registers or the valid bit that qualifies their value. Verilator checks them
+in every bench run, in CI and in sign-off, and a failed assertion fails the
+run. ``tests/unit/readout/missed_start.sh`` shows that they can fail: it
+takes ``drain_start`` out of the readout's line gate in a copy of the RTL
+and passes only when that gate's assertion fires on the copy and the
+readout unit test passes on the RTL. The lane unit test breaks four gate
+enables in turn (a setup step, the capture, the idle take and the offered
+output word) and expects each gate's rule to fail.
+
+Some rules can only fail on a wrong hookup of the gate. Where a group's gate
+opens exactly on its load, as for the lanes' single-step setup groups, the
+transform's schedule and range registers and the tile's row ranges, the
+assertion reads the same condition that the enable holds. The stage rules
+of the banks and the readout accept a shut gate whose held word equals the
+new one, so a miss on equal data goes unseen there. The assertions do not
+fail on unknown values, so the four-state check does not trip on them
+before the first reset.
+
 Surviving mutants
 -----------------
 
@@ -636,7 +659,9 @@ control mutants each run. In the whole sign-off of release 1.0
 (``runs/signoff_whole.rst``, third run) it caught 26 of 30 and 16 of 20, with
 two survivors proved equivalent to the RTL. In the whole sign-off of release
 1.2 (``runs/release_1_2.rst``) it caught 27 of 30 and 20 of 20, and the tool
-replaced three more as proved equivalent. The survivors were the crossbar
+replaced three more as proved equivalent. The clock gates of release 1.3
+change the RTL and so the draw. Its run on the release 1.3 layout caught 28
+of 30 and 19 of 20 (``runs/release_1_3.rst``). The survivors were the crossbar
 mutant and the two that ``make prove-mutants`` proves equivalent, whose
 proofs passed again on the release 1.2 lane. The table lists every mutant
 that survived a whole run since commit ``7e14ca2`` and what became of it,
@@ -705,6 +730,20 @@ never reset                                    (``make prove-mutants``) for a ri
                                                at least 8 ``ring_clk`` cycles. ``stage1``
                                                is held at 0 in reset, so ``stage2`` loads 0
                                                at the first edge.
+``wae_lane.v`` line 777, lane 1's              Survives the bench since release 1.3. The
+``seed_inverted[1]`` stuck at 1 in             lane unit test (``tests/unit/lane``) fails on
+``operand_b0``                                 it, with a span register that differs from
+                                               the model. The bench is locked, so no case
+                                               was added there.
+``wae_bank.v`` line 127, bank 1's              Survives the bench since release 1.3, where
+``buffer_valid`` stuck at 1 in                 the buffer stage's gate holds the last record
+``hit_buffer`` (control)                       instead of loading every cycle. It shows only
+                                               when the first record of a line or field has
+                                               the held record's index and a key at or below
+                                               its key, and the write is then lost. The bank
+                                               unit test's ``stale_buffer`` case fails on it
+                                               (``tests/unit/bank/buffer_hit_miss.sh``); the
+                                               bench is locked.
 =============================================  ===============================================
 
 Checks on the netlist and the layout
