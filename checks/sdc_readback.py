@@ -169,8 +169,9 @@ def compare(args, work, mode, corner, references):
             fail(item, f"{pin} in the views, {their_pin} at sign-off")
         elif abs((late + early) / 2 - their_mean) > tolerance:
             fail(item, f"mean arrival {(late + early) / 2:.4f} ns in the views, {their_mean:.4f} ns at sign-off")
+        # The head rounds to 1 ps and the table to 0.1 ps, so the two may differ by 0.55 ps
         elif clock not in in_head or in_head[clock][0] != pin or \
-                max(abs(in_head[clock][1] - late), abs(in_head[clock][2] - early)) > 0.0005:
+                max(abs(in_head[clock][1] - late), abs(in_head[clock][2] - early)) > 0.00055:
             fail(item, f"the head of {sdc.name} gives {in_head.get(clock)}, the reference table {listed[clock]}")
         else:
             print(f"sdc-check: {label}: {clock} counts from {pin}, late {late:.3f} ns, early {early:.3f} ns, "
