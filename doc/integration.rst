@@ -6,12 +6,46 @@ SRAM macros inside, routed on Metal1 to TopMetal1. TopMetal2 is left to the
 chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
-Unless a table names another source, the figures come from the release 1.2
-layout, built at commit ``cb3053c``, and from its whole sign-off
-(``runs/release_1_2.rst``, ``SIGNOFF PASS``). Outline, pins, supplies
+Unless a table names another source, the figures come from the release 1.3
+layout, built at commit ``b1a5e62``, and from its whole sign-off
+(``runs/release_1_3.rst``, ``SIGNOFF PASS``). Outline, pins, supplies
 and scan chains are fixed by the floorplan and the frozen netlist. The
 figures that routing moves, such as clock insertion, static drop and metal
 density, are kept in the tables marked "layout figures".
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 gates the block's clocks and changes nothing at its ports. The
+ports, the pin shapes, their order along each edge and the outline are
+release 1.2's (and so release 1.1's), as sign-off's
+``frozen`` check shows against the release 1.2 layout (``make release-1.2``
+rebuilds it). The address stream carries the same words at the same cycles
+for every input. Replace every other view with release 1.3's.
+
+==================================  =====================  =======================
+Item                                Release 1.2            Release 1.3
+==================================  =====================  =======================
+power, workload at typical          71.4 mW                26.7 mW
+power, idle with clocks running     66.1 mW                6.5 mW
+registers behind clock gates        742 of 11,904          11,229 of 11,905
+``clk`` mean arrival, slow / fast   2.885 / 1.231 ns       2.929 / 1.263 ns
+``ring_clk`` mean arrival, slow     0.991 / 0.431 ns       0.901 / 0.401 ns
+and fast
+abstract (``wae.lef``), pins        release 1.1            unchanged
+abstract, pins' antenna areas       release 1.2's          new on 101 pins
+port budgets and mode files         release 1.1            unchanged
+==================================  =====================  =======================
+
+The abstract's size, and every pin's direction, use, layer and shape, equal
+release 1.2's. The metal areas that the pins' antenna figures give change
+with the routing inside the block, so take the new ``wae.lef`` for the
+chip's antenna check.
+
+The block's supply current now follows its work, from 6.5 mW in idle to
+26.7 mW averaged over the workload. The gates open at the clock edge that
+takes a mesh's first vertex or a line start, so the current steps
+up from one cycle to the next.
 
 Changes in release 1.2
 ----------------------
@@ -235,17 +269,20 @@ at the workload's power at the typical corner:
 =================  ==========================================================
 Figure             Value
 =================  ==========================================================
-Static drop, VDD   0.063% (0.751 mV), limit 3%
-Static drop, VSS   0.079% (0.944 mV), limit 3%
-Power              71.4 mW, of which the clock takes 17.3 mW, the SRAMs 7.9 mW
-                   and leakage 0.02 mW
+Static drop, VDD   0.058% (0.698 mV), limit 3%
+Static drop, VSS   0.066% (0.792 mV), limit 3%
+Power              26.7 mW, of which the clock takes 7.2 mW, the registers
+                   8.3 mW, the SRAMs 7.9 mW and leakage 0.03 mW
+Power, idle        6.5 mW with both clocks running and every input still
+                   (``checks/power_idle.sh``, ``runs/release_1_3.rst``)
 =================  ==========================================================
 
-In release 1.1 both worst points lay by the clock root at the die centre.
-Their places were not read out for release 1.2.
+Both worst points lie by the clock root at the die centre, the VDD one at
+the root buffer and the VSS one at the first buffer of an SRAM branch, as in
+release 1.1.
 
 Drops at the two levels add. The block's share of a 3% rail budget is its
-own 0.079%, measured from the feed points down, so the chip's grid from its
+own 0.066%, measured from the feed points down, so the chip's grid from its
 supply pads to the feed points can take the remaining 2.9%. The check
 ``check-current`` found the DC current density of every supply wire and via
 within the technology LEF's limits in the same run.
@@ -277,24 +314,25 @@ Layout figures, clock arrival from each pin, in ns:
 ===========================================  ===============  ========  ===============
 Figure                                       Slow             Typical   Fast
 ===========================================  ===============  ========  ===============
-``clk``, mean arrival at registers           2.885            1.824     1.231
-``clk``, register arrival range              2.840 to 2.954             1.194 to 1.309
-``clk``, SRAM clock lead on the registers    0.890 to 1.113             0.390 to 0.482
-``clk``, port registers from the mean        0.102            0.058     0.034
-``ring_clk``, mean arrival at registers      0.991            0.635     0.431
-``ring_clk``, arrival range, derated         0.878 to 1.070             0.367 to 0.446
-``ring_clk``, port registers from the mean   0.058            0.036     0.026
+``clk``, mean arrival at registers           2.929            1.863     1.263
+``clk``, register arrival range              2.830 to 3.082             1.203 to 1.374
+``clk``, SRAM clock lead on the registers    0.913 to 1.087             0.413 to 0.480
+``clk``, port registers from the mean        0.084            0.052     0.034
+``ring_clk``, mean arrival at registers      0.901            0.585     0.401
+``ring_clk``, register arrival range         0.867 to 0.940             0.388 to 0.420
+``ring_clk``, port registers from the mean   0.038            0.027     0.020
 ===========================================  ===============  ========  ===============
 
-Mean arrivals come from the sign-off report of release 1.2. The rows of
-port registers and the ``ring_clk`` range are release 1.1's and were not
-measured again. The
-register range and SRAM lead of ``clk`` are the flow's own extraction of the
-same layout (``build/final/finish.log``, the mean of early and late
-arrival), and the ``ring_clk`` range is its clock latency report with the 5%
-derates (``build/final/timing.rpt``). Sign-off also gives a clock skew of
-0.115 ns for ``clk`` at slow and a worst clock slew of 93.9 ps at typical
-(limit 150 ps).
+Mean arrivals and the rows of port registers (the largest distance of a
+port register's arrival from the mean) come from the sign-off report of
+release 1.3. The register ranges and the SRAM lead are the flow's own
+extraction of the same layout (``build/final/clocks.rpt`` and
+``build/final/finish.log``, the mean of early and late arrival). Most
+registers now sit behind clock gates, whose trees are balanced with the
+rest only coarsely, so the register range of ``clk`` is 0.252 ns wide at
+slow, against 0.114 ns in release 1.2. The port registers stay within
+0.084 ns of the mean. Sign-off gives a worst clock slew of 84.2 ps at
+typical (limit 150 ps).
 
 Resets
 ------
@@ -383,15 +421,15 @@ pins and the 5% derates, in ns:
 ======  ============  =================================================  =====  =====
 Corner  Clock         Reference register (clock pin), both modes         Late   Early
 ======  ============  =================================================  =====  =====
-slow    ``clk``       ``u_readout.out_word[6]$_DFFE_PP0P_/CLK``          3.030  2.741
-slow    ``ring_clk``  ``u_ring.stage[4].value[1]$_DFF_P_/CLK``           1.041  0.942
-typ     ``clk``       ``g_lane[2].u_lane.step_u[1]$_DFFE_PP_/CLK``       1.915  1.733
-typ     ``ring_clk``  ``u_ring.stage[21].value[1]$_DFF_P_/CLK``          0.667  0.604
-fast    ``clk``       ``g_lane[0].u_lane.shift_a[1]$_DFFE_PP_/CLK``      1.293  1.170
-fast    ``ring_clk``  ``u_ring.stage[14].value[5]$_DFF_P_/CLK``          0.453  0.410
+slow    ``clk``       ``g_lane[1].u_lane.vertex2_q[18]$_DFF_P_/CLK``     3.076  2.783
+slow    ``ring_clk``  ``u_ring.stage[18].value[12]$_DFF_P_/CLK``         0.946  0.856
+typ     ``clk``       ``g_lane[0].u_lane.ready_q[9]$_DFF_P_/CLK``        1.956  1.770
+typ     ``ring_clk``  ``u_ring.stage[18].value[9]$_DFF_P_/CLK``          0.614  0.556
+fast    ``clk``       ``u_tile.ymin0[56]$_DFFE_PP_/CLK``                 1.326  1.200
+fast    ``ring_clk``  ``u_ring.stage[8].value[15]$_DFF_P_/CLK``          0.421  0.381
 ======  ============  =================================================  =====  =====
 
-The figures are those of the release 1.2 layout (``build/views/wae_reference.tsv``
+The figures are those of the release 1.3 layout (``build/views/wae_reference.tsv``
 of its whole run). The mean of late and early equals the
 arrival that sign-off's timing checks of the same layout give at each corner. Another layout picks other registers.
 

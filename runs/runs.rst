@@ -28,12 +28,13 @@ signoff_whole (third, release)        frozen   sign-off        1.359    0.000   
 fill_density (fill grounded)          frozen   extracted       0.982    0.000    0.056    0         n/a   1,618,309
 release_1_1 (whole run, filled)       frozen   sign-off        1.359    0.000    0.055    0         0     1,618,309
 release_1_2 (whole run, filled)       span     sign-off        1.289    0.000    0.049    0         0     1,679,886
+release_1_3 (whole run, filled)       gates    sign-off        1.316    0.000    0.071    0         0     1,657,825
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
 The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
 ``build/synth/wae.v`` (95,554 cells), and the gated one a later synthesis of
 it with 31 clock gates (96,481 cells), and the frozen one that of commit
-``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The first synthesis record
+``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The gates netlist is that of commit ``ecb646f`` with 200 clock gates (84,928 cells, 11,905 registers). The first synthesis record
 gives the cell counts for each lane count. Sign-off's own timing of the three
 routed layouts read setup 1.537, 1.376 and 1.743 ns and hold 0.091, 0.119 and
 0.069 ns.
@@ -52,4 +53,8 @@ and the release 1.1 record its whole run and release run against release
 on the older span lane.
 The release 1.2 record gives its whole run and release run against release
 1.1, and the span cycles record where each lane's cycles go on the overrun
-line in both releases.
+line in both releases. The release 1.2 power record splits that release's
+workload power by class and unit, gives each register group's load duty and
+the power of an idle block, and plans the clock gates. The release 1.3
+record gives the gates, the power and clock figures, its whole run and
+release run against release 1.2.
