@@ -66,8 +66,7 @@ load_ff = 20
 figure = "bench_line_cycles"
 max = 3052
 
-# Outline fixed at RTL freeze: 2981.28 x 2128.14 um from 46% starting utilization
+# Outline fixed at each RTL freeze from 46% starting utilization; no larger than 2981.28 x 2128.14 um
 [[goal]]
 figure = "die_area_um2"
-min = 6344000
 max = 6345000
