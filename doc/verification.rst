@@ -880,3 +880,45 @@ runs of the stage2 case. The bad lane case differs first in the register
 Note that the lane proof shows the mutant equal to the RTL only at the ports
 of the lane, and that the proof's preparation models the lane's asynchronous
 reset as a synchronous one. The mutation does not touch the reset.
+
+Proofs against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 trims registers that release 1.3 held wider or twice. Each unit
+so changed is proved to act as its release 1.3 RTL at its ports with
+``make prove-release``. The equivalence checker cannot make these proofs,
+because it pairs registers by name or behaviour and leaves a register
+without a partner free: on the trimmed transform it reported differences at
+the row range outputs and the tile address, which rest on the 68 registers
+that have no partner. ``tests/equiv/prove_release.py`` therefore takes the
+unit's files at the release 1.3 commit as one copy and the working tree's as
+the other, builds a Yosys miter of the two flattened copies without their
+assertions and proves with SymbiYosys, by induction, that the outputs agree.
+Registers of one name and width in both copies power up alike and are
+asserted equal in every cycle, except those that the unit's
+``environment.svh`` relates itself, together with the changed registers and
+the outputs. The unit's ``case.json`` in ``tests/equiv/UNIT/`` lists those
+registers, the depth and the time limit, and any multiplier that is cut to
+a free product, tied between the copies as in the lane's mutant proof.
+
+The transform's proof starts in reset with ``clk`` toggling and
+``scan_en`` at 0, and every other input free. The tile word is compared
+where ``wr_en`` is high and the row range where ``row_range_we`` is high,
+because the tile reads them only then. Outside those cycles the two copies
+can differ after a reset and before the first vertex, since the datapath
+loads unknown values while the reset holds its gates open. The invariants
+state the step schedule (a busy step is 0 to 18, an idle one 0 or 19), the
+control flags around a complete mesh, the next position as a function of
+the last one, and, by step of the schedule, from which step each datapath
+register holds the same value in both copies. A copy in which the
+mantissa's second case took ``w[16:1]`` was not proved (the induction
+failed), which shows the proof can fail.
+
+=========  ==========================================  =======  ==========  ====
+Unit       Method                                      Limit    Result      Time
+=========  ==========================================  =======  ==========  ====
+transform  8-induction (4 cycles), multiplier cut      900 s    equivalent  11 s
+=========  ==========================================  =======  ==========  ====
+
+Note that these proofs hold at the ports of each unit alone. The locked bench
+and the unit tests cover the units together.

@@ -44,10 +44,6 @@ module wae_xform (
     reg        complete;
     reg        cut;
 
-    reg [8:0]  next_index;
-    reg [4:0]  next_col;
-    reg [3:0]  next_row;
-
     reg [8:0]  vertex_index;
     reg [4:0]  vertex_col;
     reg [3:0]  vertex_row;
@@ -63,24 +59,22 @@ module wae_xform (
     reg [15:0]  dv;
 
     // Datapath
-    reg signed [23:0] vx;
-    reg signed [23:0] vy;
-    reg signed [23:0] vz;
+    reg signed [20:0] vx;
+    reg signed [20:0] vy;
+    reg signed [20:0] vz;
     reg signed [23:0] op_a;
     reg signed [23:0] op_b;
     reg signed [47:0] product;
     reg signed [47:0] acc;
-    reg [18:0]        w;
     reg [15:0]        mant;
     reg [2:0]         aq_shift;
-    reg [15:0]        seed;
     reg [22:0]        aq;
     reg [23:0]        x_sum;
     reg [23:0]        y_sum;
     reg [19:0]        sx;
     reg [19:0]        sy;
-    reg [19:0]        row_min;
-    reg [19:0]        row_max;
+    reg [11:0]        row_min;
+    reg [11:0]        row_max;
 
     wire accept = ready & vtx_valid;
     wire word_first = vtx_data[63];
@@ -90,6 +84,13 @@ module wae_xform (
 
     wire [4:0] live_cols_m1 = live_mesh[4:0];
     wire [3:0] live_rows_m1 = live_mesh[11:8];
+
+    // Step on from the last vertex. Only a first word starts outside a
+    // mesh, so the vertex registers hold a started vertex whenever the
+    // step is taken.
+    wire [8:0] next_index = vertex_index + 9'd1;
+    wire [4:0] next_col = vertex_row_end ? 5'd0 : vertex_col + 5'd1;
+    wire [3:0] next_row = vertex_row_end ? vertex_row + 4'd1 : vertex_row;
 
     // Position of the accepted word in its mesh
     wire [4:0] start_cols_m1 = word_first ? live_cols_m1 : cols_m1;
@@ -204,9 +205,6 @@ module wae_xform (
     always @(posedge vertex_clock or negedge rst_n) begin
         if (!rst_n) begin
             in_mesh <= 1'b0;
-            next_index <= 9'd0;
-            next_col <= 5'd0;
-            next_row <= 4'd0;
             vertex_index <= 9'd0;
             vertex_col <= 5'd0;
             vertex_row <= 4'd0;
@@ -220,17 +218,14 @@ module wae_xform (
             vertex_first <= word_first;
             vertex_last <= start_last;
             vertex_row_end <= start_row_end;
-            next_index <= start_index + 9'd1;
-            next_col <= start_row_end ? 5'd0 : start_col + 5'd1;
-            next_row <= start_row_end ? start_row + 4'd1 : start_row;
             in_mesh <= ~start_last;
         end
     end
 
     always @(posedge vertex_clock) begin
-        vx <= {{3{vtx_data[62]}}, vtx_data[62:42]};
-        vy <= {{3{vtx_data[41]}}, vtx_data[41:21]};
-        vz <= {{3{vtx_data[20]}}, vtx_data[20:0]};
+        vx <= vtx_data[62:42];
+        vy <= vtx_data[41:21];
+        vz <= vtx_data[20:0];
     end
 
     // Check every vertex in work was a start, that its registers hold the
@@ -251,7 +246,7 @@ module wae_xform (
             assert (vertex_taken) else $error("xform: vertex in work without a start");
         end
         if (rst_n & vertex_taken) begin
-            assert (vx[20:0] === vertex_taken_x) else $error("xform: started word not taken");
+            assert (vx === vertex_taken_x) else $error("xform: started word not taken");
         end
     end
 
@@ -269,6 +264,11 @@ module wae_xform (
     wire signed [23:0] m22 = matrix[10*24 +: 24];
     wire signed [23:0] m23 = matrix[11*24 +: 24];
 
+    // Sign-extend the vertex to the multiplier's width
+    wire signed [23:0] vx_wide = {{3{vx[20]}}, vx};
+    wire signed [23:0] vy_wide = {{3{vy[20]}}, vy};
+    wire signed [23:0] vz_wide = {{3{vz[20]}}, vz};
+
     // Offset column with the rounding half of RND(., 16)
     wire [47:0] bias_w = {{8{m23[23]}}, m23, 16'h8000};
     wire [47:0] bias_x = {{8{m03[23]}}, m03, 16'h8000};
@@ -283,11 +283,39 @@ module wae_xform (
     wire w_high = |acc[46:35];
     wire [18:0] w_sat = w_low ? 19'h02000 : (w_high ? 19'h7FFFF : acc[34:16]);
 
-    // Reciprocal seed and Newton residual
-    wire [15:0] seed_table;
+    // Normalise w to a 16-bit mantissa
+    reg [15:0] w_mant;
+    reg [2:0]  w_shift;
+
+    always @(*) begin
+        if (w_sat[18]) begin
+            w_mant = w_sat[18:3];
+            w_shift = 3'd1;
+        end else if (w_sat[17]) begin
+            w_mant = w_sat[17:2];
+            w_shift = 3'd2;
+        end else if (w_sat[16]) begin
+            w_mant = w_sat[16:1];
+            w_shift = 3'd3;
+        end else if (w_sat[15]) begin
+            w_mant = w_sat[15:0];
+            w_shift = 3'd4;
+        end else if (w_sat[14]) begin
+            w_mant = {w_sat[14:0], 1'b0};
+            w_shift = 3'd5;
+        end else begin
+            w_mant = {w_sat[13:0], 2'b0};
+            w_shift = 3'd6;
+        end
+    end
+
+    // Reciprocal seed and Newton residual. The mantissa holds from step 5
+    // to the next vertex's step 5, so the seed is read from the table in
+    // steps 9 to 13 and needs no register.
+    wire [15:0] seed;
     wae_recip_table recip_table (
         .index (mant[14:8]),
-        .r0    (seed_table)
+        .r0    (seed)
     );
     wire [31:0] residual = 32'h80000000 - product[31:0];
 
@@ -301,12 +329,15 @@ module wae_xform (
     wire screen_overflow = ~(&screen_sum[47:38] | ~|screen_sum[47:38]);
     wire [19:0] screen_sat = screen_overflow ? {screen_sum[47], {19{~screen_sum[47]}}} : screen_sum[38:19];
 
-    // Row y range, restarted at column 0
+    // Row y range, restarted at column 0. Only the whole-pixel bits of SY
+    // leave the transform, and the least and greatest of those bits equal
+    // those bits of the least and greatest SY, so the range keeps no more.
+    wire [11:0] sy_pixel = sy[19:8];
     wire first_in_row = (vertex_col == 5'd0);
-    wire below = $signed(sy) < $signed(row_min);
-    wire above = $signed(sy) > $signed(row_max);
-    wire [19:0] range_min = (first_in_row | below) ? sy : row_min;
-    wire [19:0] range_max = (first_in_row | above) ? sy : row_max;
+    wire below = $signed(sy_pixel) < $signed(row_min);
+    wire above = $signed(sy_pixel) > $signed(row_max);
+    wire [11:0] range_min = (first_in_row | below) ? sy_pixel : row_min;
+    wire [11:0] range_max = (first_in_row | above) ? sy_pixel : row_max;
 
     // Multiplier and accumulator: open while a vertex is in work. Between
     // vertices the step rests past the write, so nothing picks up their
@@ -326,43 +357,43 @@ module wae_xform (
         case (step)
             5'd0: begin
                 op_a <= m20;
-                op_b <= vx;
+                op_b <= vx_wide;
             end
             5'd1: begin
                 op_a <= m21;
-                op_b <= vy;
+                op_b <= vy_wide;
             end
             5'd2: begin
                 op_a <= m22;
-                op_b <= vz;
+                op_b <= vz_wide;
             end
             5'd3: begin
                 op_a <= m00;
-                op_b <= vx;
+                op_b <= vx_wide;
             end
             5'd4: begin
                 op_a <= m01;
-                op_b <= vy;
+                op_b <= vy_wide;
             end
             5'd5: begin
                 op_a <= m02;
-                op_b <= vz;
+                op_b <= vz_wide;
             end
             5'd6: begin
                 op_a <= m10;
-                op_b <= vx;
+                op_b <= vx_wide;
             end
             5'd7: begin
                 op_a <= m11;
-                op_b <= vy;
+                op_b <= vy_wide;
             end
             5'd8: begin
                 op_a <= m12;
-                op_b <= vz;
+                op_b <= vz_wide;
             end
             5'd9: begin
                 op_a <= {8'b0, mant};
-                op_b <= {8'b0, seed_table};
+                op_b <= {8'b0, seed};
             end
             5'd11: begin
                 op_a <= {8'b0, seed};
@@ -401,7 +432,7 @@ module wae_xform (
         end
     end
 
-    // w: open in step 5
+    // Mantissa and shift of w: open in step 5
     wire w_load = (step == 5'd5);
     wire w_open = (busy & (step == 5'd5)) | ~rst_n;
     wire w_clock;
@@ -414,53 +445,13 @@ module wae_xform (
     );
 
     always @(posedge w_clock) begin
-        w <= w_sat;
+        mant <= w_mant;
+        aq_shift <= w_shift;
     end
 
     always @(posedge clk) begin
         if (rst_n & ~w_open) begin
             assert (!w_load) else $error("xform: w step reached while idle");
-        end
-    end
-
-    // Mantissa and shift: open in step 6
-    wire normal_load = (step == 5'd6);
-    wire normal_open = (busy & (step == 5'd6)) | ~rst_n;
-    wire normal_clock;
-
-    wae_clock_gate normal_gate (
-        .clk     (clk),
-        .en      (normal_open),
-        .scan_en (scan_en),
-        .gclk    (normal_clock)
-    );
-
-    always @(posedge normal_clock) begin
-        // Normalise w to a 16-bit mantissa
-        if (w[18]) begin
-            mant <= w[18:3];
-            aq_shift <= 3'd1;
-        end else if (w[17]) begin
-            mant <= w[17:2];
-            aq_shift <= 3'd2;
-        end else if (w[16]) begin
-            mant <= w[16:1];
-            aq_shift <= 3'd3;
-        end else if (w[15]) begin
-            mant <= w[15:0];
-            aq_shift <= 3'd4;
-        end else if (w[14]) begin
-            mant <= {w[14:0], 1'b0};
-            aq_shift <= 3'd5;
-        end else begin
-            mant <= {w[13:0], 2'b0};
-            aq_shift <= 3'd6;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst_n & ~normal_open) begin
-            assert (!normal_load) else $error("xform: mantissa step reached while idle");
         end
     end
 
@@ -483,28 +474,6 @@ module wae_xform (
     always @(posedge clk) begin
         if (rst_n & ~x_sum_open) begin
             assert (!x_sum_load) else $error("xform: X step reached while idle");
-        end
-    end
-
-    // Reciprocal seed: open in step 9
-    wire seed_load = (step == 5'd9);
-    wire seed_open = (busy & (step == 5'd9)) | ~rst_n;
-    wire seed_clock;
-
-    wae_clock_gate seed_gate (
-        .clk     (clk),
-        .en      (seed_open),
-        .scan_en (scan_en),
-        .gclk    (seed_clock)
-    );
-
-    always @(posedge seed_clock) begin
-        seed <= seed_table;
-    end
-
-    always @(posedge clk) begin
-        if (rst_n & ~seed_open) begin
-            assert (!seed_load) else $error("xform: seed step reached while idle");
         end
     end
 
@@ -638,7 +607,7 @@ module wae_xform (
     // A ymax of 2048 wraps to -2048, which no real bound takes
     assign row_range_we = write & vertex_row_end;
     assign row_range_row = vertex_row;
-    assign row_ymin = range_min[19:8];
-    assign row_ymax = range_max[19:8] + 12'd1;
+    assign row_ymin = range_min;
+    assign row_ymax = range_max + 12'd1;
 
 endmodule
