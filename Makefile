@@ -556,7 +556,7 @@ prove-mutants-bad:
 
 # Proofs that each unit changed for release 2.0 acts as its release 1.3 RTL at its ports
 RELEASE_1_3_COMMIT := 0008fc872f1432e6a0323e4cbe9cc6da1c2a5f6b
-RELEASE_PROOFS := xform
+RELEASE_PROOFS := xform field
 PROVE_RELEASE ?= build/prove-release
 
 .PHONY: prove-release

@@ -914,11 +914,22 @@ register holds the same value in both copies. A copy in which the
 mantissa's second case took ``w[16:1]`` was not proved (the induction
 failed), which shows the proof can fail.
 
-=========  ==========================================  =======  ==========  ====
-Unit       Method                                      Limit    Result      Time
-=========  ==========================================  =======  ==========  ====
-transform  8-induction (4 cycles), multiplier cut      900 s    equivalent  11 s
-=========  ==========================================  =======  ==========  ====
+Control and the ring node are proved together, joined as in the top by
+``tests/equiv/field/field_pair.v``, because bits 7:3 of the status word are
+0 in release 1.3 only from the core's first load of the word on, and the
+ring node copies the word only after that load. The proof starts with both
+resets low, lets both clocks run freely and compares every port in every
+cycle. Its invariants relate the trimmed registers to release 1.3's and tie
+a status word that has never been loaded to an idle handshake. A copy in
+which the line's fraction bits repeated bit 4 was not proved (the induction
+failed, and the base case found no trace within the limit).
+
+=============  =======================================  =====  ==========  ====
+Unit           Method                                   Limit  Result      Time
+=============  =======================================  =====  ==========  ====
+transform      8-induction (4 cycles), multiplier cut   900 s  equivalent  11 s
+control, ring  12-induction, both clocks free           900 s  equivalent  47 s
+=============  =======================================  =====  ==========  ====
 
 Note that these proofs hold at the ports of each unit alone. The locked bench
 and the unit tests cover the units together.

@@ -115,7 +115,7 @@ module wae_ctrl #(
     reg        sweep_pulse;
     reg        swap_pulse;
     reg        drain_pulse;
-    reg [20:0] ys_line;
+    reg [20:3] ys_line;
     reg        half_fill;
     reg [8:0]  tag_fill;
     reg        half_drain;
@@ -146,7 +146,8 @@ module wae_ctrl #(
     // Handshakes
     reg        ack;
     reg        status_pending;
-    reg [47:0] status_word;
+    reg [47:8] status_word;
+    reg [2:0]  status_sticky;
 
     // The fill is complete when the walker has issued its last triangle and
     // lanes, crossbar and banks are empty. Each unit's idle flag is a register
@@ -390,7 +391,7 @@ module wae_ctrl #(
             sweep_pulse <= 1'b0;
             swap_pulse <= 1'b0;
             drain_pulse <= 1'b0;
-            ys_line <= 21'd0;
+            ys_line <= 18'd0;
             half_fill <= 1'b0;
             tag_fill <= 9'd0;
             half_drain <= 1'b0;
@@ -444,7 +445,7 @@ module wae_ctrl #(
             end
 
             if (line_start_now) begin
-                ys_line <= ys_clamped;
+                ys_line <= ys_clamped[20:3];
                 half_fill <= line_index[0];
                 tag_fill <= line_index[9:1];
             end
@@ -458,7 +459,8 @@ module wae_ctrl #(
 
     assign walk_start = walk_pulse;
     assign line_start = walk_pulse;
-    assign line_ys = ys_line;
+    // The clamped fraction bits are all ones or all zeros, so one register holds them
+    assign line_ys = {ys_line, {3{ys_line[3]}}};
     // ys_sum already holds the sum of the next line to start
     assign next_ys = ys_clamped;
     assign fill_half = half_fill;
@@ -591,14 +593,15 @@ module wae_ctrl #(
     end
 
     // The held word has no reset: a reset that cleared it could change it
-    // while the ring node copies it
+    // while the ring node copies it. STATUS bits 7:3 read as 0 and are not held.
     always @(posedge clk) begin
         if (status_load) begin
-            status_word <= {line_last, line_max, cut_count, 5'd0, cut, repeated, overrun};
+            status_word <= {line_last, line_max, cut_count};
+            status_sticky <= {cut, repeated, overrun};
         end
     end
 
     assign status_req = status_pending;
-    assign status_data = status_word;
+    assign status_data = {status_word, 5'd0, status_sticky};
 
 endmodule

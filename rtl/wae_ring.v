@@ -19,7 +19,8 @@ module wae_ring (
     output wire             commit_req,
     input  wire             commit_ack,
 
-    // {LINE_LAST, LINE_MAX, STATUS}, held by the core while status_req is high
+    // {LINE_LAST, LINE_MAX, STATUS}, held by the core while status_req is high;
+    // STATUS bits 7:3 are not read
     input  wire [47:0]      status_data,
     input  wire             status_req,
     output wire             status_ack
@@ -161,21 +162,25 @@ module wae_ring (
 
     assign commit_req = request;
 
-    // Copy the status word
+    // Copy the status word but STATUS bits 7:3, which read as 0
     reg        status_taken;
-    reg [47:0] status_copy;
+    reg [47:8] status_copy;
+    reg [2:0]  status_sticky;
 
     always @(posedge ring_clk or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
             status_taken <= 1'b0;
-            status_copy <= 48'd0;
+            status_copy <= 40'd0;
+            status_sticky <= 3'd0;
         end else if (!core_running) begin
             status_taken <= 1'b0;
-            status_copy <= 48'd0;
+            status_copy <= 40'd0;
+            status_sticky <= 3'd0;
         end else begin
             status_taken <= status_req_seen;
             if (status_req_seen & ~status_taken) begin
-                status_copy <= status_data;
+                status_copy <= status_data[47:8];
+                status_sticky <= status_data[2:0];
             end
         end
     end
@@ -191,7 +196,7 @@ module wae_ring (
         end else if (frame_addr == ADDR_CONTROL) begin
             read_value = {15'd0, pending};
         end else if (frame_addr == ADDR_STATUS) begin
-            read_value = status_copy[15:0];
+            read_value = {status_copy[15:8], 5'd0, status_sticky};
         end else if (frame_addr == ADDR_LINE_MAX) begin
             read_value = status_copy[31:16];
         end else if (frame_addr == ADDR_LINE_LAST) begin

@@ -19,8 +19,12 @@ ANYSEQ = re.compile(r"\\\$anyseq\s+#\(\s*\.WIDTH\(32'd(\d+)\)\s*\)\s*(\S+)\s*\(\
 
 
 def copy_release(case, commit, folder):
-    """Write the unit's files as they stand at the released commit."""
+    """Write the unit's files as they stand at the released commit, and the proof's own harness."""
     folder.mkdir(parents=True)
+    for name in case.get("harness", []):
+        target = folder / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / name, target)
     for name in case["files"] + case.get("models", []):
         target = folder / name
         target.parent.mkdir(parents=True, exist_ok=True)
@@ -31,7 +35,7 @@ def copy_release(case, commit, folder):
 
 def copy_current(case, folder):
     folder.mkdir(parents=True)
-    for name in case["files"] + case.get("models", []):
+    for name in case.get("harness", []) + case["files"] + case.get("models", []):
         target = folder / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / name, target)
@@ -39,7 +43,7 @@ def copy_current(case, folder):
 
 def read_design(case, folder, name):
     """Read one copy without its assertions, which the proof does not judge."""
-    files = " ".join(str(folder / item) for item in case["files"] + case.get("models", []))
+    files = " ".join(str(folder / item) for item in case.get("harness", []) + case["files"] + case.get("models", []))
     parameters = "".join(" -G %s=%s" % item for item in case.get("parameters", {}).items())
     return ["read_slang --ignore-assertions --top %s%s %s" % (case["top"], parameters, files),
             "hierarchy -check -top %s" % case["top"], "setundef -undriven -anyseq", "proc", "flatten",

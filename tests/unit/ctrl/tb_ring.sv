@@ -346,7 +346,7 @@ module tb_ring;
             status_data = 32'hXXXXXXXX;
             wait (status_ack === 1'b0);
             read(8'h1F, value);
-            expect_true(value == word[15:0], "STATUS copy");
+            expect_true(value == {word[15:8], 5'd0, word[2:0]}, "STATUS copy, bits 7:3 read as 0");
             read(8'h20, value);
             expect_true(value == word[31:16], "LINE_MAX copy");
         end
