@@ -554,14 +554,15 @@ prove-mutants:
 prove-mutants-bad:
 	python3 tests/equiv/prove_mutants.py --work $(PROVE_MUTANTS)-bad $(MUTANT_PROOFS_BAD)
 
-# Proofs that each unit changed for release 2.0 acts as its release 1.3 RTL at its ports
-RELEASE_1_3_COMMIT := 0008fc872f1432e6a0323e4cbe9cc6da1c2a5f6b
-RELEASE_PROOFS := xform field
-PROVE_RELEASE ?= build/prove-release
+# Proofs that the transform, and control with the ring node, act as their release 1.3 RTL at their
+# ports, with outputs compared where their readers take them
+FIELD_BASE_COMMIT := 0008fc872f1432e6a0323e4cbe9cc6da1c2a5f6b
+FIELD_PROOFS := xform field
+PROVE_FIELD ?= build/prove-field
 
-.PHONY: prove-release
-prove-release:
-	python3 tests/equiv/prove_release.py --work $(PROVE_RELEASE) --reference $(RELEASE_1_3_COMMIT) $(RELEASE_PROOFS)
+.PHONY: prove-field
+prove-field:
+	python3 tests/equiv/prove_field.py --work $(PROVE_FIELD) --reference $(FIELD_BASE_COMMIT) $(FIELD_PROOFS)
 
 # Constraints and taps before routing, on the placed layout once it exists
 EARLY_INPUT := $(if $(wildcard flow/place.tcl),build/place/wae.def,build/synth/wae.v)

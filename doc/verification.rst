@@ -886,11 +886,11 @@ Proofs against release 1.3
 
 Release 2.0 trims registers that release 1.3 held wider or twice. Each unit
 so changed is proved to act as its release 1.3 RTL at its ports with
-``make prove-release``. The equivalence checker cannot make these proofs,
+``make prove-field``. The equivalence checker cannot make these proofs,
 because it pairs registers by name or behaviour and leaves a register
 without a partner free: on the trimmed transform it reported differences at
 the row range outputs and the tile address, which rest on the 68 registers
-that have no partner. ``tests/equiv/prove_release.py`` therefore takes the
+that have no partner. ``tests/equiv/prove_field.py`` therefore takes the
 unit's files at the release 1.3 commit as one copy and the working tree's as
 the other, builds a Yosys miter of the two flattened copies without their
 assertions and proves with SymbiYosys, by induction, that the outputs agree.

@@ -60,7 +60,7 @@ def build_miter(case, work):
                "write_verilog -noattr miter.v"]
     (work / "miter.ys").write_text("\n".join(script) + "\n")
     if run(["yosys", "-q", "-l", "miter.log", "miter.ys"], work / "miter.out", work) != 0:
-        raise SystemExit("prove_release: the miter did not build, see %s" % (work / "miter.log"))
+        raise SystemExit("prove_field: the miter did not build, see %s" % (work / "miter.log"))
 
 
 def add_environment(case_dir, case, work):
@@ -69,14 +69,14 @@ def add_environment(case_dir, case, work):
     text = ANYSEQ.sub(lambda match: "(* anyseq *) wire [%d:0] \\free%s ;\n  assign %s = \\free%s ;"
                       % (int(match.group(1)) - 1, match.group(2), match.group(3), match.group(2)), text)
     if case.get("cuts") and "proof_cut" not in text:
-        raise SystemExit("prove_release: the cut products were not found in the miter")
+        raise SystemExit("prove_field: the cut products were not found in the miter")
     registers = {"gold": {}, "gate": {}}
     for width, side, name in REG.findall(text):
         registers[side][name] = width.strip()
     declared = len(ANY_REG.findall(text))
     found = len(registers["gold"]) + len(registers["gate"])
     if declared != found:
-        raise SystemExit("prove_release: %d of %d registers of the miter not understood" % (declared - found, declared))
+        raise SystemExit("prove_field: %d of %d registers of the miter not understood" % (declared - found, declared))
 
     # Registers of one name and width in both copies start alike; the unit's file relates the rest
     common = sorted(name for name, width in registers["gold"].items() if registers["gate"].get(name) == width)
@@ -129,7 +129,7 @@ def prove(name, commit, work_root):
             path = work / side / cut["file"]
             text = path.read_text()
             if text.count(cut["text"]) != 1:
-                raise SystemExit("prove_release: %s is not once in the %s copy of %s" % (cut["text"], side, cut["file"]))
+                raise SystemExit("prove_field: %s is not once in the %s copy of %s" % (cut["text"], side, cut["file"]))
             text = text.replace(cut["text"], cut["replace"].replace("FREE", "proof_cut%d" % index))
             ports_end = re.search(r"^\s*\);\s*$", text, re.M).end()
             declaration = "\n\n    wire %s proof_cut%d;\n" % (cut["type"], index)
