@@ -82,8 +82,13 @@ endef
 floorplan: build/floorplan/wae.def
 place: build/place/wae.def build/place/wae_placed.png
 
+# DERIVE_OUTLINE=1 takes the outline that the netlist gives at the starting utilization, for a trial
+# before RTL freeze; without it the floorplan takes the outline fixed in flow/common.tcl
+DERIVE_OUTLINE ?= 0
+export DERIVE_OUTLINE
+
 build/floorplan/inputs.sha256: $(NETLIST) FORCE
-	$(call hash_inputs,$(NETLIST) $(FLOORPLAN_SCRIPTS:%=flow/%.tcl) $(FLOW_INPUTS),$(FLOW_SETTINGS))
+	$(call hash_inputs,$(NETLIST) $(FLOORPLAN_SCRIPTS:%=flow/%.tcl) $(FLOW_INPUTS),$(FLOW_SETTINGS) derive=$(DERIVE_OUTLINE))
 
 build/floorplan/wae.def: build/floorplan/inputs.sha256
 	@rm -f $@
@@ -594,9 +599,8 @@ BAD_PINS := tests/cases/pins_bad
 .PHONY: check-pins-bad
 check-pins-bad: $(NETLIST)
 	@mkdir -p build/pins-bad
-	@python3 $(BAD_PINS)/make_bad_pins.py flow/pins.tcl build/pins-bad/pins.tcl
 	@status=0; NETLIST=$(NETLIST) SDC_FILE=$(TOP_SDC) STAGE_DIR=build/pins-bad THREADS=$(THREADS) \
-		LAYOUT_AIM=$(LAYOUT_AIM) PINS_FILE=build/pins-bad/pins.tcl \
+		LAYOUT_AIM=$(LAYOUT_AIM) PINS_FILE=$(BAD_PINS)/bad_pins.tcl \
 		$(call PNR,build/pins-bad/floorplan.log) flow/floorplan.tcl > build/pins-bad/floorplan.out 2>&1 || status=$$?; \
 	failed=$$(grep -o "pins off their stretch: .*" build/pins-bad/floorplan.out | head -1 \
 		| sed 's/^pins off their stretch: //; s/ ([^)]*)//g; s/,//g' | tr ' ' '\n' | sort | xargs); \
@@ -707,7 +711,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congest
 	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
-signoff: finish release-1.2
+signoff: finish release-1.3
 	@signoff run signoff/wae.toml $(if $(filter 1,$(RECORD)),--record) -j $(THREADS) --out build/signoff/wae; \
 	verdict=$$?; failed=0; for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check CURRENT_REPORT=build/signoff/wae; then echo "PASS $$check"; \
@@ -739,9 +743,10 @@ sim:
 	@tail -1 build/sim/$(TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(TEST) did not end in BENCH PASS"; exit 1; }
 
 # Released layouts, each rebuilt from its release commit in a folder of its own, so that a
-# released block stays buildable as the head moves on (release 1.2 is the start of the frozen comparison)
+# released block stays buildable as the head moves on (release 1.3 is the start of the frozen comparison)
 RELEASE_1_1_COMMIT := 360e19a7aa7101fdef73f1dca47ab6b47f055382
 RELEASE_1_2_COMMIT := cb3053c104511cdb594a9001baebbd1174d6d65e
+RELEASE_1_3_COMMIT := b1a5e6205fc6e147cefde145bc2f8dffe59e14d3
 
 define release_target
 .PHONY: release-$(1)
@@ -755,6 +760,7 @@ release-$(1):
 endef
 $(eval $(call release_target,1.1,$(RELEASE_1_1_COMMIT)))
 $(eval $(call release_target,1.2,$(RELEASE_1_2_COMMIT)))
+$(eval $(call release_target,1.3,$(RELEASE_1_3_COMMIT)))
 
 # Murphi models and the model's own checks, outside CI
 .PHONY: model-accuracy model-selftest

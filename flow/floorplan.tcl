@@ -37,7 +37,7 @@ set macro_area [microns [microns $macro_area]]
 puts [format "layout: %d flops, standard cells %.1f um2 as scan cells, macros %.1f um2" \
     $flop_count $cell_area $macro_area]
 
-# Place the fixed die and core on whole rows and sites
+# Find the site and row sizes
 foreach lib [[ord::get_db] getLibs] {
     if {[set site [$lib findSite CoreSite]] ne "NULL"} {
         break
@@ -45,12 +45,43 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
+
+# Derive the outline that this netlist gives at the starting utilization, on whole rows and sites
+# The core is the die less the fixed margins, so the die's height solves
+# (aspect * h - 2 * margin_x) * (h - 2 * margin_y) = cells and macros / utilization.
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set mx [expr {2.0 * $core_margin_x}]
+set my [expr {2.0 * $core_margin_y}]
+set b [expr {-($mx + $die_aspect * $my)}]
+set c [expr {$mx * $my - $core_target}]
+set derived_height [expr {(-$b + sqrt($b * $b - 4.0 * $die_aspect * $c)) / (2.0 * $die_aspect)}]
+set derived_rows [expr {round(($derived_height - $my) / $row_height)}]
+set derived_core_height [expr {$derived_rows * $row_height}]
+set derived_die_height [expr {$derived_core_height + $my}]
+set derived_sites [expr {round(($die_aspect * $derived_die_height - $mx) / $site_width)}]
+set derived_core_width [expr {$derived_sites * $site_width}]
+set derived_die_width [expr {$derived_core_width + $mx}]
+puts [format "layout: at %.0f%% this netlist gives a die of %.2f x %.2f um and a core of %.2f x %.2f um, %.2f%% full" \
+    [expr {100.0 * $target_utilization}] $derived_die_width $derived_die_height \
+    $derived_core_width $derived_core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($derived_core_width * $derived_core_height)}]]
+
+# Take the derived outline for a trial before RTL freeze, else the fixed one
+if {[info exists ::env(DERIVE_OUTLINE)] && $::env(DERIVE_OUTLINE)} {
+    set die_width [format %.2f $derived_die_width]
+    set die_height [format %.2f $derived_die_height]
+    set core_width [format %.2f $derived_core_width]
+    set core_height [format %.2f $derived_core_height]
+    puts "layout: outline derived from this netlist, for a trial only"
+}
+
+# Place the die and core on whole rows and sites
 set rows [expr {round($core_height / $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
 if {abs($rows * $row_height - $core_height) > 0.001 || abs($sites * $site_width - $core_width) > 0.001
         || abs($core_width + 2.0 * $core_margin_x - $die_width) > 0.001
         || abs($core_height + 2.0 * $core_margin_y - $die_height) > 0.001} {
-    error "the fixed core $core_width x $core_height um is not whole sites and rows inside the die"
+    error "the core $core_width x $core_height um is not whole sites and rows inside the die"
 }
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
@@ -62,16 +93,6 @@ initialize_floorplan -site CoreSite \
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "layout: die %.2f x %.2f um, core %.2f x %.2f um, %d rows, utilization %.2f%%" \
     $die_width $die_height $core_width $core_height $rows [expr {100.0 * $utilization}]]
-
-# Report the die that this netlist would give at the starting utilization, for comparison only
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set mx [expr {2.0 * $core_margin_x}]
-set my [expr {2.0 * $core_margin_y}]
-set b [expr {-($mx + $die_aspect * $my)}]
-set c [expr {$mx * $my - $core_target}]
-set derived_height [expr {(-$b + sqrt($b * $b - 4.0 * $die_aspect * $c)) / (2.0 * $die_aspect)}]
-puts [format "layout: at %.0f%% this netlist would need a die of %.2f x %.2f um; the outline stays fixed" \
-    [expr {100.0 * $target_utilization}] [expr {$die_aspect * $derived_height}] $derived_height]
 
 # Make tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -231,23 +252,31 @@ foreach port [get_ports *] {
     }
 }
 
-# Place the pins where release 1.1 has them, since the chip holds that abstract
-if {[info exists ::env(PINS_FILE)]} {
-    source $::env(PINS_FILE)
-} else {
-    source [file dirname [info script]]/pins.tcl
-}
-
-# Check that each port's pin lies on its edge's stretch: the vertex stream in the channel between
-# the tiles, the address stream on the east edge between the banks, the ring and its scan chain on
-# the south edge west of bank 2, and the clock, resets, strobes and other chains through the gap
-# between banks 2 and 3
+# Find each group's stretch along its edge and the centre its pins spread from: the vertex stream in
+# the channel between the tiles, the address stream about mid-height on the east edge, the ring and its
+# scan chain on the south edge west of bank 2, and the clock, resets, strobes and other chains through
+# the gap between banks 2 and 3
 set pin_inset 10.0
 set stretches [dict create \
     west [list left [expr {$channel_y0 + $pin_inset}] [expr {$channel_y1 - $pin_inset}]] \
     east [list right [expr {$middle - 100.0}] [expr {$middle + 100.0}]] \
     south_west [list bottom [expr {$core_x0 + $pin_inset}] [expr {$west_x - $macro_halo}]] \
     south_gap [list bottom [expr {$gap_x0 + 2.0}] [expr {$gap_x1 - 2.0}]]]
+set pin_centres [dict create \
+    west [expr {($channel_y0 + $channel_y1) / 2.0}] \
+    east $middle \
+    south_west [expr {($core_x0 + $pin_inset + $west_x - $macro_halo) / 2.0}] \
+    south_gap [expr {($gap_x0 + $gap_x1) / 2.0}]]
+
+# Place the pins in release 1.3's order along each edge
+set flow_dir [file dirname [info script]]
+if {[info exists ::env(PINS_FILE)]} {
+    source $::env(PINS_FILE)
+} else {
+    source $flow_dir/pins.tcl
+}
+
+# Check that each port's pin lies on its edge's stretch
 set die [[block] getDieArea]
 set misplaced {}
 dict for {group names} $pin_groups {
@@ -278,7 +307,7 @@ dict for {group names} $pin_groups {
 if {[llength $misplaced] > 0} {
     error "pins off their stretch: [join $misplaced {, }]"
 }
-puts "layout: [llength [[block] getBTerms]] pins placed as in release 1.1, each on its stretch"
+puts "layout: [llength [[block] getBTerms]] pins placed in release 1.3's order, each on its stretch"
 
 save_stage wae_fp
 
@@ -291,6 +320,8 @@ foreach {name value} [list \
         macro_area_um2 [format %.1f $macro_area] \
         target_utilization_pct [format %.1f [expr {100.0 * $target_utilization}]] \
         utilization_pct [format %.2f [expr {100.0 * $utilization}]] \
+        derived_die_um [format "%.2f %.2f" $derived_die_width $derived_die_height] \
+        derived_core_um [format "%.2f %.2f" $derived_core_width $derived_core_height] \
         die_width_um [format %.2f $die_width] \
         die_height_um [format %.2f $die_height] \
         die_aspect [format %.4f [expr {$die_width / $die_height}]] \

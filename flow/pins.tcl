@@ -1,160 +1,51 @@
-# Pins of the release 1.1 layout, written by flow/write_pins.py from its DEF; do not edit
-place_pin -pin_name {adr_data[0]} -layer Metal3 -location {2980.920 1035.300} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[10]} -layer Metal3 -location {2980.920 1016.820} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[11]} -layer Metal3 -location {2980.920 1002.540} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[12]} -layer Metal3 -location {2980.920 996.660} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[13]} -layer Metal3 -location {2980.920 994.980} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[14]} -layer Metal3 -location {2980.920 1003.380} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[15]} -layer Metal3 -location {2980.920 965.580} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[16]} -layer Metal3 -location {2980.920 967.260} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[17]} -layer Metal3 -location {2980.920 969.780} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[18]} -layer Metal3 -location {2980.920 971.460} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[19]} -layer Metal3 -location {2980.920 973.140} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[1]} -layer Metal3 -location {2980.920 1039.500} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[20]} -layer Metal3 -location {2980.920 976.500} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[21]} -layer Metal3 -location {2980.920 978.180} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[22]} -layer Metal3 -location {2980.920 985.740} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[23]} -layer Metal3 -location {2980.920 984.900} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[24]} -layer Metal3 -location {2980.920 968.100} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[25]} -layer Metal3 -location {2980.920 970.620} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[26]} -layer Metal3 -location {2980.920 964.740} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[27]} -layer Metal3 -location {2980.920 972.300} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[28]} -layer Metal3 -location {2980.920 979.860} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[29]} -layer Metal3 -location {2980.920 968.940} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[2]} -layer Metal3 -location {2980.920 986.580} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[30]} -layer Metal3 -location {2980.920 966.420} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[31]} -layer Metal3 -location {2980.920 1030.260} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[32]} -layer Metal3 -location {2980.920 1038.660} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[3]} -layer Metal3 -location {2980.920 995.820} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[4]} -layer Metal3 -location {2980.920 1024.380} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[5]} -layer Metal3 -location {2980.920 1010.940} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[6]} -layer Metal3 -location {2980.920 1012.620} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[7]} -layer Metal3 -location {2980.920 1032.780} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[8]} -layer Metal3 -location {2980.920 1023.540} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_data[9]} -layer Metal3 -location {2980.920 1011.780} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_ready} -layer Metal3 -location {2980.920 974.820} -pin_size {0.720 0.200}
-place_pin -pin_name {adr_valid} -layer Metal3 -location {2980.920 975.660} -pin_size {0.720 0.200}
-place_pin -pin_name {clk} -layer Metal2 -location {2156.640 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_clk} -layer Metal2 -location {539.040 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[0]} -layer Metal2 -location {527.520 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[10]} -layer Metal2 -location {477.600 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[11]} -layer Metal2 -location {383.520 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[12]} -layer Metal2 -location {540.960 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[13]} -layer Metal2 -location {540.000 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[14]} -layer Metal2 -location {431.520 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[15]} -layer Metal2 -location {385.440 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[1]} -layer Metal2 -location {523.680 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[2]} -layer Metal2 -location {416.160 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[3]} -layer Metal2 -location {410.400 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[4]} -layer Metal2 -location {382.560 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[5]} -layer Metal2 -location {384.480 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[6]} -layer Metal2 -location {415.200 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[7]} -layer Metal2 -location {490.080 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[8]} -layer Metal2 -location {570.720 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_data[9]} -layer Metal2 -location {522.720 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_in_valid} -layer Metal2 -location {582.240 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[0]} -layer Metal2 -location {572.640 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[10]} -layer Metal2 -location {577.440 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[11]} -layer Metal2 -location {584.160 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[12]} -layer Metal2 -location {583.200 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[13]} -layer Metal2 -location {592.800 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[14]} -layer Metal2 -location {587.040 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[15]} -layer Metal2 -location {589.920 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[1]} -layer Metal2 -location {575.520 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[2]} -layer Metal2 -location {495.840 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[3]} -layer Metal2 -location {493.920 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[4]} -layer Metal2 -location {496.800 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[5]} -layer Metal2 -location {494.880 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[6]} -layer Metal2 -location {492.960 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[7]} -layer Metal2 -location {497.760 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[8]} -layer Metal2 -location {574.560 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_data[9]} -layer Metal2 -location {564.960 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_out_valid} -layer Metal2 -location {596.640 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {ring_rst_n} -layer Metal2 -location {684.000 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {rst_n} -layer Metal2 -location {2148.960 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_en} -layer Metal2 -location {2149.920 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_in[0]} -layer Metal2 -location {2158.560 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_in[1]} -layer Metal2 -location {2157.600 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_in[2]} -layer Metal2 -location {2160.480 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_in[3]} -layer Metal2 -location {2161.440 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_in[4]} -layer Metal2 -location {2162.400 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_in[5]} -layer Metal2 -location {2183.520 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_in[6]} -layer Metal2 -location {2184.480 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_in[7]} -layer Metal2 -location {20.640 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_out[0]} -layer Metal2 -location {2155.680 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_out[1]} -layer Metal2 -location {2153.760 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_out[2]} -layer Metal2 -location {2154.720 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_out[3]} -layer Metal2 -location {2159.520 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_out[4]} -layer Metal2 -location {2169.120 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_out[5]} -layer Metal2 -location {2165.280 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_out[6]} -layer Metal2 -location {2172.000 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {scan_out[7]} -layer Metal2 -location {1349.280 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {strb_field} -layer Metal2 -location {2150.880 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {strb_line} -layer Metal2 -location {2151.840 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {test_mode} -layer Metal2 -location {2152.800 0.360} -pin_size {0.200 0.720}
-place_pin -pin_name {vtx_data[0]} -layer Metal3 -location {0.360 1007.580} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[10]} -layer Metal3 -location {0.360 1042.860} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[11]} -layer Metal3 -location {0.360 1023.540} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[12]} -layer Metal3 -location {0.360 1017.660} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[13]} -layer Metal3 -location {0.360 985.740} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[14]} -layer Metal3 -location {0.360 1010.100} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[15]} -layer Metal3 -location {0.360 994.140} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[16]} -layer Metal3 -location {0.360 993.300} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[17]} -layer Metal3 -location {0.360 1012.620} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[18]} -layer Metal3 -location {0.360 1034.460} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[19]} -layer Metal3 -location {0.360 989.100} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[1]} -layer Metal3 -location {0.360 987.420} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[20]} -layer Metal3 -location {0.360 1031.100} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[21]} -layer Metal3 -location {0.360 1016.820} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[22]} -layer Metal3 -location {0.360 988.260} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[23]} -layer Metal3 -location {0.360 1043.700} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[24]} -layer Metal3 -location {0.360 1044.540} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[25]} -layer Metal3 -location {0.360 1018.500} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[26]} -layer Metal3 -location {0.360 1041.180} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[27]} -layer Metal3 -location {0.360 1029.420} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[28]} -layer Metal3 -location {0.360 1000.860} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[29]} -layer Metal3 -location {0.360 1045.380} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[2]} -layer Metal3 -location {0.360 1035.300} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[30]} -layer Metal3 -location {0.360 992.460} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[31]} -layer Metal3 -location {0.360 1040.340} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[32]} -layer Metal3 -location {0.360 1022.700} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[33]} -layer Metal3 -location {0.360 1015.980} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[34]} -layer Metal3 -location {0.360 984.900} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[35]} -layer Metal3 -location {0.360 998.340} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[36]} -layer Metal3 -location {0.360 1008.420} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[37]} -layer Metal3 -location {0.360 994.980} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[38]} -layer Metal3 -location {0.360 1026.060} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[39]} -layer Metal3 -location {0.360 1032.780} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[3]} -layer Metal3 -location {0.360 1046.220} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[40]} -layer Metal3 -location {0.360 989.940} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[41]} -layer Metal3 -location {0.360 1036.140} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[42]} -layer Metal3 -location {0.360 1011.780} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[43]} -layer Metal3 -location {0.360 995.820} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[44]} -layer Metal3 -location {0.360 1033.620} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[45]} -layer Metal3 -location {0.360 1024.380} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[46]} -layer Metal3 -location {0.360 1021.020} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[47]} -layer Metal3 -location {0.360 1031.940} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[48]} -layer Metal3 -location {0.360 1039.500} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[49]} -layer Metal3 -location {0.360 997.500} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[4]} -layer Metal3 -location {0.360 1020.180} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[50]} -layer Metal3 -location {0.360 1037.820} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[51]} -layer Metal3 -location {0.360 1005.060} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[52]} -layer Metal3 -location {0.360 1036.980} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[53]} -layer Metal3 -location {0.360 1028.580} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[54]} -layer Metal3 -location {0.360 1015.140} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[55]} -layer Metal3 -location {0.360 986.580} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[56]} -layer Metal3 -location {0.360 996.660} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[57]} -layer Metal3 -location {0.360 1005.900} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[58]} -layer Metal3 -location {0.360 1000.020} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[59]} -layer Metal3 -location {0.360 1006.740} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[5]} -layer Metal3 -location {0.360 1042.020} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[60]} -layer Metal3 -location {0.360 1009.260} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[61]} -layer Metal3 -location {0.360 991.620} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[62]} -layer Metal3 -location {0.360 1030.260} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[63]} -layer Metal3 -location {0.360 973.980} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[6]} -layer Metal3 -location {0.360 1038.660} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[7]} -layer Metal3 -location {0.360 999.180} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[8]} -layer Metal3 -location {0.360 1047.060} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_data[9]} -layer Metal3 -location {0.360 1004.220} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_ready} -layer Metal3 -location {0.360 974.820} -pin_size {0.720 0.200}
-place_pin -pin_name {vtx_valid} -layer Metal3 -location {0.360 975.660} -pin_size {0.720 0.200}
+# Pins of wae
+
+# Read the release order along each edge
+set order_file [open $flow_dir/pin_order.txt]
+set edge_order [dict create]
+set pin_shape [dict create]
+foreach line [split [read $order_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    if {[llength $line] != 5} {
+        error "pin_order.txt: unparsed line: $line"
+    }
+    lassign $line edge name layer width height
+    dict lappend edge_order $edge $name
+    dict set pin_shape $name [list $layer $width $height]
+}
+close $order_file
+
+# Spread each group at two tracks from its centre, on the tracks of its pin layer
+# Metal3 tracks step 0.42 um up the east and west edges and Metal2 tracks 0.48 um along the south edge.
+set group_edge {west left east right south_west bottom south_gap bottom}
+set edge_track {left 0.42 right 0.42 bottom 0.48}
+dict for {group names} $pin_groups {
+    set edge [dict get $group_edge $group]
+    set ordered [lmap name [dict get $edge_order $edge] {
+        expr {$name in $names ? $name : [continue]}
+    }]
+    if {[llength $ordered] != [llength $names]} {
+        set missing [lmap name $names {expr {$name in $ordered ? [continue] : $name}}]
+        error "pins of group $group not on the $edge edge in pin_order.txt: $missing"
+    }
+    set track [dict get $edge_track $edge]
+    set pitch [expr {2.0 * $track}]
+    set first [expr {[dict get $pin_centres $group] - ([llength $ordered] - 1) * $pitch / 2.0}]
+    set first [expr {round($first / $track) * $track}]
+    set index 0
+    foreach name $ordered {
+        lassign [dict get $pin_shape $name] layer width height
+        set along [expr {$first + $index * $pitch}]
+        switch $edge {
+            left {set location [list [expr {$width / 2.0}] $along]}
+            right {set location [list [expr {$die_width - $width / 2.0}] $along]}
+            bottom {set location [list $along [expr {$height / 2.0}]]}
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+        incr index
+    }
+    puts [format "layout: pins %s from %.2f to %.2f on the %s edge" $group $first \
+        [expr {$first + ([llength $ordered] - 1) * $pitch}] $edge]
+}

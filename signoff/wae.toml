@@ -12,11 +12,12 @@ gds = "build/final/wae.gds"
 committed = "signoff/power_sources.toml"
 built = "build/final/power_sources.toml"
 
-# The chip holds the released abstract, so the clock gates may change the logic and its placement
-# but never the ports, their pin shapes and order, or the outline (make release-1.2 rebuilds the start)
+# Release 2.0 gives the chip a smaller abstract: the outline and the pins' places move with it, while
+# the ports and the order of the pins along each edge stay those of release 1.3 (make release-1.3
+# rebuilds the start)
 [frozen]
-start = "build/release-1.2/build/fill/wae.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/release-1.3/build/fill/wae.def"
+keep = ["ports", "pin_order"]
 
 [[mode]]
 name = "func"
