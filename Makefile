@@ -796,3 +796,54 @@ FORCE:
 POWER_SIGNOFF ?= build/signoff/wae
 power-record:
 	checks/power_record.sh $(POWER_SIGNOFF) build/power-record
+
+# Standard-cell area by unit and class on the floorplan's count, the cells that the later stages add,
+# and each register group's width and placed setup slack. AREA_BUILD is a built tree (synth, floorplan
+# to eco) and AREA_HIER a synthesis that kept the hierarchy.
+AREA_BUILD ?= build
+AREA_HIER ?= build/synth-hier
+AREA_OUT ?= build/area-split
+AREA_STAGES := floorplan=floorplan/wae_scan.odb place=place/wae_gp.odb stitch=place/wae.odb cts=cts/wae.odb \
+	groute=groute/wae_gr.odb route=route/wae.odb eco=eco/wae.odb
+AREA_SPLIT = python3 checks/area_split.py $(AREA_BUILD)/synth/wae.v --floorplan-report $(AREA_BUILD)/floorplan/floorplan.rpt \
+	--out $(AREA_OUT) --hierarchy $(AREA_HIER) \
+	--cells $(foreach item,$(AREA_STAGES),$(firstword $(subst =, ,$(item)))=$(AREA_OUT)/cells/$(firstword $(subst =, ,$(item))).tsv) \
+	--slack signoff=$(AREA_OUT)/slack_corners.tsv placement=$(AREA_OUT)/slack_placement.tsv
+AREA_BAD := $(AREA_OUT)-bad
+
+.PHONY: area-split area-split-bad
+area-split:
+	@mkdir -p $(AREA_OUT)/cells
+	@for item in $(AREA_STAGES); do stage=$${item%%=*}; layout=$(AREA_BUILD)/$${item#*=}; \
+		echo "area-split: cells of $$layout"; \
+		AREA_LAYOUT=$$layout AREA_CELLS=$(AREA_OUT)/cells/$$stage.tsv $(call PNR,$(AREA_OUT)/cells/$$stage.log) \
+			checks/area_cells.tcl > $(AREA_OUT)/cells/$$stage.out 2>&1 || { tail -5 $(AREA_OUT)/cells/$$stage.out; exit 1; }; \
+	done
+	@for view in corners placement; do echo "area-split: register slack on the placed layout, $$view view"; \
+		DB_IN=$(AREA_BUILD)/place/wae.odb SDC_FILE=$(TOP_SDC) STAGE_DIR=$(AREA_OUT) THREADS=$(THREADS) \
+		LAYOUT_AIM=$(LAYOUT_AIM) LAYOUT_BACKEND=$(LAYOUT_BACKEND) SLACK_VIEW=$$view SLACK_TABLE=$(AREA_OUT)/slack_$$view.tsv \
+		$(call PNR,$(AREA_OUT)/slack_$$view.log) checks/register_slack.tcl > $(AREA_OUT)/slack_$$view.out 2>&1 \
+			|| { tail -5 $(AREA_OUT)/slack_$$view.out; exit 1; }; \
+		grep "^register_slack:" $(AREA_OUT)/slack_$$view.out; \
+	done
+	$(AREA_SPLIT) | tee $(AREA_OUT)/split.log
+
+# Each bad input must stop the split with its own message; the cut cell list needs area-split first
+area-split-bad:
+	@rm -rf $(AREA_BAD) && mkdir -p $(AREA_BAD)
+	@lines=$$(wc -l < $(AREA_BUILD)/synth/wae.v); head -n $$((lines / 2)) $(AREA_BUILD)/synth/wae.v > $(AREA_BAD)/cut.v
+	@sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nand2_1 + /' $(AREA_BUILD)/synth/wae.v > $(AREA_BAD)/unparsed.v
+	@sed 's/^cell_area_um2 .*/cell_area_um2            1450168.0/' $(AREA_BUILD)/floorplan/floorplan.rpt > $(AREA_BAD)/floorplan.rpt
+	@head -n 1000 $(AREA_OUT)/cells/eco.tsv > $(AREA_BAD)/eco.tsv
+	@failed=0; for case in "cut|$(AREA_BAD)/cut.v|ends inside a module, the netlist is cut short" \
+		"unparsed|$(AREA_BAD)/unparsed.v|unparsed line: sg13g2_nand2_1 \+" \
+		"total|--floorplan-report $(AREA_BAD)/floorplan.rpt|floorplan count 1450471.3 um2, expected 1450168.0 um2" \
+		"cells|--cells floorplan=$(AREA_OUT)/cells/floorplan.tsv eco=$(AREA_BAD)/eco.tsv|eco.tsv: no END line"; do \
+		name=$${case%%|*}; rest=$${case#*|}; input=$${rest%%|*}; pattern=$${rest#*|}; \
+		netlist=$(AREA_BUILD)/synth/wae.v; options="--floorplan-report $(AREA_BUILD)/floorplan/floorplan.rpt"; \
+		case $$name in cut|unparsed) netlist=$$input;; *) options="$$input";; esac; \
+		status=0; python3 checks/area_split.py $$netlist $$options --out $(AREA_BAD)/$$name > $(AREA_BAD)/$$name.log 2>&1 || status=$$?; \
+		if [ $$status -eq 1 ] && grep -Eq "FAIL .*$$pattern" $(AREA_BAD)/$$name.log; then \
+			echo "area-split-bad: $$name: $$(grep FAIL $(AREA_BAD)/$$name.log)"; \
+		else echo "area-split-bad: $$name: expected exit 1 and /$$pattern/, got exit $$status"; tail -3 $(AREA_BAD)/$$name.log; failed=1; fi; \
+	done; test $$failed -eq 0 && echo "area-split-bad: the split failed as it should on every bad input"
