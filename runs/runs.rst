@@ -57,4 +57,7 @@ line in both releases. The release 1.2 power record splits that release's
 workload power by class and unit, gives each register group's load duty and
 the power of an idle block, and plans the clock gates. The release 1.3
 record gives the gates, the power and clock figures, its whole run and
-release run against release 1.2.
+release run against release 1.2. The release 1.3 area record splits the
+floorplan's cell count by unit and class, lists the cells that the stages
+after the floorplan add, and gives each register group's width and placed
+slack, with the candidates for the area recovery of release 2.0.
