@@ -7,7 +7,7 @@ floorplan's count and 1,657,824.5 um2 in its routed layout, fill left out.
 This record splits the first figure by unit and class, lists the cells that
 the stages after the floorplan add, and gives every register group's width
 and placed setup slack, as the base for the area recovery of release 2.0.
-Its target is about 1,171,800 um2 on the floorplan's count, 278,671 um2
+Release 2.0 aims at about 1,171,800 um2 on the floorplan's count, 278,671 um2
 (19.2%) below release 1.3. The candidates found here reach about 77,000 um2
 with every one taken, so the target is not within reach of register and
 width trims (see Recovery below).
@@ -32,8 +32,8 @@ kit's LEFs itself and reproduces the floorplan report exactly:
    area_split: 11905 flops, standard cells 1,450,471.3 um2 with flops as sg13g2_sdfrbpq_1 (63.504 um2), macros 1,355,989.4 um2
    area_split: unit table 1,450,471.3 um2 against the floorplan's 1,450,471.3 um2, PASS
 
-The release 2.0 plan quotes 1,450,168 um2, 303.3 um2 (0.02%) less. No count
-of this netlist gives that figure. Flops at 63.5 instead of 63.504 um2 give
+A figure of 1,450,168 um2 has also been quoted for this release, 303.3 um2
+(0.02%) less. No count of this netlist gives it. Flops at 63.5 instead of 63.504 um2 give
 1,450,423.7, the Liberty's area of ``sg13g2_a22oi_1`` (10.8486 against the
 LEF's 10.8864 um2, 12,124 cells) gives 1,450,013.0, and both together give
 1,449,965.4. This record keeps the floorplan's own 1,450,471.3 um2. The
@@ -137,8 +137,8 @@ the floorplan, and fails unless the parts add up to the change of area.
    eco          103939   1,657,824.5      168     1,226.5        0         0.0        0        0.0     1,226.5
 
 The routed layout holds 207,353.3 um2 more than the floorplan count. The
-release 2.0 plan's "about 207,700 um2" is the same routed area less its own
-1,450,168 um2. By kind, from the names the stages give and from the
+figure of about 207,700 um2 quoted for these cells is the same routed area
+less 1,450,168 um2. By kind, from the names the stages give and from the
 ``scan_en`` nets:
 
 ==================================================  ======  ==========  ==========================================
