@@ -62,7 +62,6 @@ module wae_lane #(
     localparam [16:1] CROSSING11_STEPS = 16'b0000_0100_0000_0000;
     localparam [16:1] START_STEPS = 16'b0100_0000_0000_0000;
     localparam [16:1] EDGE_STEPS = 16'b0000_0000_0000_0001;
-    localparam [16:1] HEIGHT_STEPS = 16'b0000_0001_0000_0001;
     localparam [16:1] ENDS_STEPS = 16'b0000_0001_0000_0000;
     localparam [16:1] GRADIENT_Q_STEPS = 16'b0010_0000_0000_0000;
     localparam [16:1] GRADIENT_U_STEPS = 16'b0100_0000_0000_0000;
@@ -133,8 +132,6 @@ module wae_lane #(
     reg [2:0]  a_end_b;
     reg [2:0]  b_end_b;
     reg        degenerate;
-    reg [19:0] height_a;
-    reg [19:0] height_b;
     reg [4:0]  shift_a;
     reg [4:0]  shift_b;
     reg [43:0] product_hold;
@@ -368,11 +365,6 @@ module wae_lane #(
     wire [2:0] lower_b = |(edge_b_i & at_or_below) ? edge_b_i : edge_b_j;
     wire [2:0] upper_b = |(edge_b_i & at_or_below) ? edge_b_j : edge_b_i;
 
-    wire signed [20:0] rise_a = pick_y(upper_a, vertex_y[0], vertex_y[1], vertex_y[2])
-        - pick_y(lower_a, vertex_y[0], vertex_y[1], vertex_y[2]);
-    wire signed [20:0] rise_b = pick_y(upper_b, vertex_y[0], vertex_y[1], vertex_y[2])
-        - pick_y(lower_b, vertex_y[0], vertex_y[1], vertex_y[2]);
-
     // Edge choice: open in step 1
     wire edge_enable = |(step & EDGE_STEPS);
     wire edge_clock;
@@ -396,11 +388,19 @@ module wae_lane #(
         a_end_b <= lower_b;
         b_end_b <= upper_b;
         degenerate <= ~(cross01 | cross12 | cross20);
-        height_b <= rise_b[19:0];
     end
 
+    // Edge heights from the chosen ends in steps 2 and 3, and the span's
+    // width in step 10. The y and x entries hold still from step 1 to 3 and
+    // from step 9 to 10, so these need no registers of their own.
+    wire signed [20:0] height_a = pick_y(b_end_a, vertex_y[0], vertex_y[1], vertex_y[2])
+        - pick_y(a_end_a, vertex_y[0], vertex_y[1], vertex_y[2]);
+    wire signed [20:0] height_b = pick_y(b_end_b, vertex_y[0], vertex_y[1], vertex_y[2])
+        - pick_y(a_end_b, vertex_y[0], vertex_y[1], vertex_y[2]);
+    wire signed [20:0] span_width;
+
     // reciprocal seed, shared by both edges and the span
-    wire [19:0] normalize_in = step[3] ? height_b : height_a;
+    wire [19:0] normalize_in = step[3] ? height_b[19:0] : (step[10] ? span_width[19:0] : height_a[19:0]);
 
     function [4:0] leading_zeros;
         input [19:0] value;
@@ -439,6 +439,8 @@ module wae_lane #(
     wire signed [20:0] end_limit = (start_right < width_signed) ? start_right : width_signed;
     wire signed [20:0] last_pixel = end_limit - 21'sd1;
 
+    assign span_width = a_is_left ? cross_diff_ba : cross_diff_ab;
+
     // Span ends: open in step 9
     wire ends_enable = |(step & ENDS_STEPS);
     wire ends_clock;
@@ -466,30 +468,6 @@ module wae_lane #(
     always @(posedge clk) begin
         if (step[10])
             empty <= degenerate | same_x | ($signed({1'b0, span_xs}) > span_xe);
-    end
-
-    // Edge height, then span width: open in steps 1 and 9
-    wire height_enable = |(step & HEIGHT_STEPS);
-    wire height_clock;
-
-    wae_clock_gate height_gate (
-        .clk     (clk),
-        .en      (height_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (height_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((height_enable ^ (step[1] | step[9])) !== 1'b1)
-                else $error("height: clock gate differs from the load");
-    end
-
-    always @(posedge height_clock) begin
-        if (step[1])
-            height_a <= rise_a[19:0];
-        else
-            height_a <= a_is_left ? cross_diff_ba[19:0] : cross_diff_ab[19:0];
     end
 
     // exponents of the edge and span reciprocals
