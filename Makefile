@@ -559,6 +559,20 @@ prove-mutants:
 prove-mutants-bad:
 	python3 tests/equiv/prove_mutants.py --work $(PROVE_MUTANTS)-bad $(MUTANT_PROOFS_BAD)
 
+# The span lane proved equal to release 1.3's at its ports, for each lane index of three. The bad
+# target breaks the lane's surviving mutant (seed_inverted[1] stuck at 1) in a copy and expects the
+# proof to find the difference within 8 cycles of a reset.
+.PHONY: prove-lane prove-lane-bad
+PROVE_LANE ?= build/prove-lane
+PROVE_LANE_CASE := tests/equiv/lane_release_1_3.json
+
+prove-lane:
+	python3 tests/equiv/prove_lane.py --work $(PROVE_LANE) $(PROVE_LANE_CASE)
+
+prove-lane-bad:
+	python3 tests/equiv/prove_lane.py --work $(PROVE_LANE)-bad --indexes 1 --depth 8 --expect different \
+		--mutate 'operand_b0 <= seed_inverted;' 'operand_b0 <= seed_inverted | 27'"'"'sd2;' $(PROVE_LANE_CASE)
+
 # Constraints and taps before routing, on the placed layout once it exists
 EARLY_INPUT := $(if $(wildcard flow/place.tcl),build/place/wae.def,build/synth/wae.v)
 

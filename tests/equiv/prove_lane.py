@@ -45,7 +45,7 @@ def gates_as_enables(text):
     return text, len(gates)
 
 
-def copy_sources(case, folder, commit):
+def copy_sources(case, folder, commit, mutation=None):
     """Copy the case's files, from the commit where one is given, with every clock gate as an enable."""
     folder.mkdir(parents=True)
     names = []
@@ -55,6 +55,11 @@ def copy_sources(case, folder, commit):
                                   capture_output=True, text=True).stdout
         else:
             text = (ROOT / name).read_text()
+        if mutation and name == "rtl/wae_lane.v":
+            if text.count(mutation[0]) != 1:
+                raise SystemExit("prove_lane: %r is not in %s exactly once" % (mutation[0], name))
+            text = text.replace(mutation[0], mutation[1])
+
         # Drop the gates' own rules, which the simulator checks, and take each gate as an enable
         text = CHECK.sub("\n", text)
         count = 0
@@ -116,6 +121,10 @@ def add_environment(case, work):
     lines = ["", "  // Power up both lanes in one state where they hold the same registers"]
     for name in common:
         lines.append("  always @* if ($initstate) assume (\\gold.%s  == \\gate.%s );" % (name, name))
+    for gold_name, gate_name in case.get("renamed", []):
+        if gold_name not in registers["gold"] or gate_name not in registers["gate"]:
+            raise SystemExit("prove_lane: no registers %s and %s to pair at power-up" % (gold_name, gate_name))
+        lines.append("  always @* if ($initstate) assume (\\gold.%s  == \\gate.%s );" % (gold_name, gate_name))
     lines += ["", "  // Keep the paired registers alike"]
     for name in common:
         if base(name) not in unpaired:
@@ -133,7 +142,7 @@ def write_job(case, work):
     (work / "proof.sby").write_text("\n".join(job))
 
 
-def prove(case, index, work_root):
+def prove(case, index, work_root, mutation):
     work = work_root / ("index%d" % index)
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
@@ -141,7 +150,7 @@ def prove(case, index, work_root):
     case["parameters"] = dict(case["parameters"], INDEX=index)
 
     gold = copy_sources(case, work / "gold", case["golden_commit"])
-    gate = copy_sources(case, work / "gate", None)
+    gate = copy_sources(case, work / "gate", None, mutation)
     gated = [count for _, count in gold if count] + [count for _, count in gate if count]
     print("prove_lane: lane %d, golden at %s, %s clock gates taken as enables" % (
         index, case["golden_commit"][:7], " and ".join(str(count) for count in gated)), flush=True)
@@ -169,15 +178,19 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--expect", default="equivalent", choices=["equivalent", "different"])
     parser.add_argument("--indexes", default="0,1,2")
+    parser.add_argument("--depth", type=int, help="induction depth in place of the case's")
+    parser.add_argument("--mutate", nargs=2, metavar=("FROM", "TO"), help="text of the current wae_lane.v to replace")
     parser.add_argument("case", type=Path)
     args = parser.parse_args()
     args.work = args.work.resolve()
     args.work.mkdir(parents=True, exist_ok=True)
     case = json.loads(args.case.read_text())
+    if args.depth:
+        case["depth"] = args.depth
 
     passed = failed = 0
     for index in [int(item) for item in args.indexes.split(",")]:
-        verdict = prove(case, index, args.work)
+        verdict = prove(case, index, args.work, args.mutate)
         if verdict == args.expect:
             print("PASS lane %d: %s as expected" % (index, verdict))
             passed += 1
