@@ -64,7 +64,6 @@ module wae_lane #(
     localparam [16:1] EDGE_STEPS = 16'b0000_0000_0000_0001;
     localparam [16:1] ENDS_STEPS = 16'b0000_0001_0000_0000;
     localparam [16:1] GRADIENT_Q_STEPS = 16'b0010_0000_0000_0000;
-    localparam [16:1] GRADIENT_U_STEPS = 16'b0100_0000_0000_0000;
     localparam [16:1] PRODUCT_HOLD_STEPS = 16'b0011_0000_0011_0010;
     localparam [16:1] GRADIENT_HOLD_STEPS = 16'b0111_0000_0000_0000;
     localparam [16:1] OPERAND_A0_STEPS = 16'b0010_1110_0010_1110;
@@ -79,7 +78,9 @@ module wae_lane #(
     // the span's start values entry 2, each once its last reader is done.
     // An entry's attributes are separate registers, grouped by the step
     // that overwrites them, each group behind its own clock gate.
-    reg signed [19:0] vertex_y [0:2];
+    reg signed [19:0] vertex0_y;
+    reg signed [19:0] vertex1_y;
+    reg signed [19:0] vertex2_y;
     reg signed [19:0] vertex0_x;
     reg signed [19:0] vertex1_x;
     reg signed [19:0] vertex2_x;
@@ -92,11 +93,15 @@ module wae_lane #(
     reg        [24:0] vertex0_v;
     reg        [24:0] vertex1_v;
     reg        [24:0] vertex2_v;
+    wire signed [19:0] vertex_y [0:2];
     wire signed [19:0] vertex_x [0:2];
     wire       [22:0] vertex_q [0:2];
     wire       [25:0] vertex_u [0:2];
     wire       [24:0] vertex_v [0:2];
 
+    assign vertex_y[0] = vertex0_y;
+    assign vertex_y[1] = vertex1_y;
+    assign vertex_y[2] = vertex2_y;
     assign vertex_x[0] = vertex0_x;
     assign vertex_x[1] = vertex1_x;
     assign vertex_x[2] = vertex2_x;
@@ -135,15 +140,12 @@ module wae_lane #(
     reg [4:0]  shift_a;
     reg [4:0]  shift_b;
     reg [43:0] product_hold;
-    reg [43:0] gradient_hold;
     reg        back;
     reg        left_is_a;
     reg        same_x;
     reg [11:0] span_xs;
     reg signed [12:0] span_xe;
     reg        empty;
-    reg signed [39:0] gradient_q;
-    reg signed [39:0] gradient_u;
 
     wire signed [52:0] product0;
     wire signed [52:0] product1;
@@ -154,9 +156,7 @@ module wae_lane #(
     assign tri_word[1] = tri_p1;
     assign tri_word[2] = tri_p2;
 
-    integer v;
-
-    // Triangle registers: open on a take
+    // Vertex 2's y: open on a take
     wire triangle_enable = take_enable;
     wire triangle_clock;
 
@@ -176,10 +176,74 @@ module wae_lane #(
     end
 
     always @(posedge triangle_clock) begin
-        for (v = 0; v < 3; v = v + 1)
-            vertex_y[v] <= tri_word[v][93:74];
-        vertex2_x <= tri_word[2][113:94];
-        vertex2_u <= tri_word[2][50:25];
+        vertex2_y <= tri_word[2][93:74];
+    end
+
+    // The y entries and vertex 2's x and u are not read after step 9, so
+    // steps 13 to 15 park the gradient work in them rather than in registers
+    // of its own: the products behind Gq and Gu and then Gu in vertex 2's x
+    // and u, and Gq in the first two y entries. All of it is captured at the
+    // end of step 16, where a take may load the entries again.
+    wire signed [39:0] gradient_q = {vertex1_y, vertex0_y};
+    wire signed [39:0] gradient_u = {vertex2_x[13:0], vertex2_u};
+    wire        [43:0] gradient_hold = {vertex2_x[17:0], vertex2_u};
+    wire signed [39:0] gradient;
+
+    // Vertex 0 and 1's y, then Gq: open on a take and in step 14
+    wire gradient_q_enable = take_enable | (|(step & GRADIENT_Q_STEPS));
+    wire gradient_q_clock;
+
+    wae_clock_gate gradient_q_gate (
+        .clk     (clk),
+        .en      (gradient_q_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (gradient_q_clock)
+    );
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert ((gradient_q_enable ^ (take | step[14])) !== 1'b1)
+                else $error("y entries and Gq: clock gate differs from the load");
+    end
+
+    always @(posedge gradient_q_clock) begin
+        if (take) begin
+            vertex0_y <= tri_word[0][93:74];
+            vertex1_y <= tri_word[1][93:74];
+        end else begin
+            vertex0_y <= gradient[19:0];
+            vertex1_y <= gradient[39:20];
+        end
+    end
+
+    // Vertex 2's x and u, then the gradient products and Gu: open on a take and in steps 13 to 15
+    wire gradient_hold_enable = take_enable | (|(step & GRADIENT_HOLD_STEPS));
+    wire gradient_hold_clock;
+
+    wae_clock_gate gradient_hold_gate (
+        .clk     (clk),
+        .en      (gradient_hold_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (gradient_hold_clock)
+    );
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert ((gradient_hold_enable ^ (take | step[13] | step[14] | step[15])) !== 1'b1)
+                else $error("vertex 2's x and u and the gradient work: clock gate differs from the load");
+    end
+
+    always @(posedge gradient_hold_clock) begin
+        if (take) begin
+            vertex2_x <= tri_word[2][113:94];
+            vertex2_u <= tri_word[2][50:25];
+        end else if (step[15]) begin
+            vertex2_x <= {{6{gradient[39]}}, gradient[39:26]};
+            vertex2_u <= gradient[25:0];
+        end else begin
+            vertex2_x <= {{2{product0[43]}}, product0[43:26]};
+            vertex2_u <= product0[25:0];
+        end
     end
 
     // Edge A's x: open on a take and in step 7
@@ -486,54 +550,14 @@ module wae_lane #(
     wire [24:0] fraction = fraction_over ? 25'h1000000 : fraction_rounded[25:1];
 
     // G: sat(SHR(D * r, k - 4), -2^39, 2^39 - 1), as ((X << 5 >>> k) + 1) >>> 1
-    wire signed [48:0] gradient_scaled = $signed({gradient_hold, 5'd0}) >>> shift_a;
+    // Gv's product stays in product_hold from step 14 on.
+    wire        [43:0] gradient_product = step[16] ? product_hold : gradient_hold;
+    wire signed [48:0] gradient_scaled = $signed({gradient_product, 5'd0}) >>> shift_a;
     wire signed [48:0] gradient_rounded = gradient_scaled + 49'sd1;
     wire signed [47:0] gradient_wide = gradient_rounded[48:1];
     wire               gradient_fits = (gradient_wide[47:39] == {9{gradient_wide[39]}});
-    wire signed [39:0] gradient = gradient_fits ? gradient_wide[39:0]
+    assign gradient = gradient_fits ? gradient_wide[39:0]
         : (gradient_wide[47] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}});
-
-    // Gradient of q: open in step 14
-    wire gradient_q_enable = |(step & GRADIENT_Q_STEPS);
-    wire gradient_q_clock;
-
-    wae_clock_gate gradient_q_gate (
-        .clk     (clk),
-        .en      (gradient_q_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (gradient_q_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((gradient_q_enable ^ step[14]) !== 1'b1)
-                else $error("gradient of q: clock gate differs from the load");
-    end
-
-    always @(posedge gradient_q_clock) begin
-        gradient_q <= gradient;
-    end
-
-    // Gradient of u: open in step 15
-    wire gradient_u_enable = |(step & GRADIENT_U_STEPS);
-    wire gradient_u_clock;
-
-    wae_clock_gate gradient_u_gate (
-        .clk     (clk),
-        .en      (gradient_u_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (gradient_u_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((gradient_u_enable ^ step[15]) !== 1'b1)
-                else $error("gradient of u: clock gate differs from the load");
-    end
-
-    always @(posedge gradient_u_clock) begin
-        gradient_u <= gradient;
-    end
 
     // Held product: open in steps 2, 5, 6, 13 and 14
     wire product_hold_enable = |(step & PRODUCT_HOLD_STEPS);
@@ -557,30 +581,6 @@ module wae_lane #(
             product_hold <= product1[43:0];
         else
             product_hold <= product0[43:0];
-    end
-
-    // Held gradient product: open in steps 13 to 15
-    wire gradient_hold_enable = |(step & GRADIENT_HOLD_STEPS);
-    wire gradient_hold_clock;
-
-    wae_clock_gate gradient_hold_gate (
-        .clk     (clk),
-        .en      (gradient_hold_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (gradient_hold_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((gradient_hold_enable ^ (step[13] | step[14] | step[15])) !== 1'b1)
-                else $error("held gradient product: clock gate differs from the load");
-    end
-
-    always @(posedge gradient_hold_clock) begin
-        if (step[13] | step[14])
-            gradient_hold <= product0[43:0];
-        else
-            gradient_hold <= product_hold;
     end
 
     // step 3: back face from the sign of area - 1
@@ -688,8 +688,9 @@ module wae_lane #(
     //   15    F * Dq + q_L       F * Dv + v_L        Gu
     //   16    F * Du + u_L                           Gv
     //
-    // Operands, modes and gradient_hold are not loaded in step 16, so its
-    // results stay valid while the slot waits there for the span register.
+    // Operands, modes and the parked gradient work are not loaded in step 16,
+    // so its results stay valid while the slot waits there for the span
+    // register.
 
     // multiplier 0 operands
     // Multiplier 0's a and mode: open in steps 2 to 4, 6, 10 to 12 and 14

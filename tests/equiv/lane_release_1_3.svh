@@ -27,3 +27,53 @@
     if (\gold.lane.step [10])
       assert (\gold.lane.height_a == \gate.lane.span_width [19:0]);
   end
+
+  // The y entries and vertex 2's x and u until step 13, then the gradient work parked in them
+  always @* begin
+    assert (\gate.lane.vertex2_y == \gold.lane.vertex_y[2] );
+    if (|\gold.lane.step [14:1]) begin
+      assert (\gate.lane.vertex0_y == \gold.lane.vertex_y[0] );
+      assert (\gate.lane.vertex1_y == \gold.lane.vertex_y[1] );
+    end
+    if (\gold.lane.step [15] || \gold.lane.step [16])
+      assert ({\gate.lane.vertex1_y , \gate.lane.vertex0_y } == \gold.lane.gradient_q );
+    if (|\gold.lane.step [13:1]) begin
+      assert (\gate.lane.vertex2_x == \gold.lane.vertex2_x );
+      assert (\gate.lane.vertex2_u == \gold.lane.vertex2_u );
+    end
+    if (\gold.lane.step [14] || \gold.lane.step [15])
+      assert ({\gate.lane.vertex2_x , \gate.lane.vertex2_u } == {{2{\gold.lane.gradient_hold [43]}}, \gold.lane.gradient_hold });
+    if (\gold.lane.step [16]) begin
+      assert ({\gate.lane.vertex2_x , \gate.lane.vertex2_u } == {{6{\gold.lane.gradient_u [39]}}, \gold.lane.gradient_u });
+      assert (\gold.lane.gradient_hold == \gold.lane.product_hold );
+    end
+  end
+
+  // The slot's valid bits agree with its stepping flag, as the gates assume, and the gradients
+  // in the span register and the stepping slot agree wherever they are valid
+  always @* begin
+    assert (\gold.lane.stepping == (\gold.lane.acc_valid || \gold.lane.out_valid ));
+    if (\gold.lane.out_valid )
+      assert (\gold.lane.out_last == !\gold.lane.acc_valid );
+    if (\gold.lane.ready_valid ) begin
+      assert (\gate.lane.ready_gradient_q == \gold.lane.ready_gradient_q );
+      assert (\gate.lane.ready_gradient_u == \gold.lane.ready_gradient_u );
+      assert (\gate.lane.ready_gradient_v == \gold.lane.ready_gradient_v );
+    end
+    if (\gold.lane.stepping ) begin
+      assert (\gate.lane.step_q == \gold.lane.step_q );
+      assert (\gate.lane.step_u == \gold.lane.step_u );
+      assert (\gate.lane.step_v == \gold.lane.step_v );
+    end
+  end
+
+  // A reset loads the edge choice from whatever the y entries hold, and step 1 loads it again
+  always @* begin
+    if (|\gold.lane.step [16:2]) begin
+      assert (\gate.lane.a_end_a == \gold.lane.a_end_a );
+      assert (\gate.lane.b_end_a == \gold.lane.b_end_a );
+      assert (\gate.lane.a_end_b == \gold.lane.a_end_b );
+      assert (\gate.lane.b_end_b == \gold.lane.b_end_b );
+      assert (\gate.lane.degenerate == \gold.lane.degenerate );
+    end
+  end
