@@ -640,7 +640,7 @@ takes ``drain_start`` out of the readout's line gate in a copy of the RTL
 and passes only when that gate's assertion fires on the copy and the
 readout unit test passes on the RTL. The lane unit test breaks four gate
 enables in turn (a setup step, the capture, the idle take and the offered
-output word) and expects each gate's rule to fail.
+fragment) and expects each gate's rule to fail.
 
 Some rules can only fail on a wrong hookup of the gate. Where a group's gate
 opens exactly on its load, as for the lanes' single-step setup groups, the

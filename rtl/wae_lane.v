@@ -32,12 +32,10 @@ module wae_lane #(
     // span register and stepping slot control
     reg        ready_valid;
     reg        stepping;
-    reg        acc_valid;
     reg        out_valid;
     reg        blocked;
     wire       move = ready_valid & ~stepping;
     wire       accepted = frag_accept & frag_valid;
-    wire       advance = ~out_valid | accepted;
 
     // A finished setup is captured at the end of step 16 only if the span
     // register is free by then, else the slot stays in step 16. The next
@@ -47,10 +45,8 @@ module wae_lane #(
     assign tri_ready = ~setting_up | capture;
     wire take = tri_valid & tri_ready;
 
-    // Capture and take as the clock gates see them. These read the stepping
-    // slot's valid bits where the loads read its stepping flag, so the gates'
-    // rules also check that both agree.
-    wire slot_busy = acc_valid | out_valid;
+    // capture and take as the clock gates see them
+    wire slot_busy = stepping;
     wire ready_enable = step[16] & ~(ready_valid & slot_busy);
     wire take_enable = tri_valid & (~setting_up | ready_enable);
 
@@ -990,16 +986,12 @@ module wae_lane #(
     reg               span_back;
     reg        [10:0] span_cur;
     reg        [10:0] span_last;
-    reg        [10:0] acc_x;
-    reg               acc_last;
     reg signed [39:0] acc_q;
     reg signed [39:0] acc_u;
     reg signed [39:0] acc_v;
     reg signed [39:0] step_q;
     reg signed [39:0] step_u;
     reg signed [39:0] step_v;
-    reg        [65:0] out_data;
-    reg               out_last;
 
     // accumulators on the square-root carry-select adder with Brent-Kung
     // prefix, section 4, with block carries as in the carry-select adder with
@@ -1080,11 +1072,16 @@ module wae_lane #(
         span_last <= ready_xe;
     end
 
-    // Accumulators: open on a move and while a valid accumulator can go on.
-    // The crossbar's accept arrives late, so the gate opens whenever the
-    // output word is free or offered, and the load still waits for advance.
-    wire step_possible = ~out_valid | ~blocked;
-    wire accumulator_enable = move | (acc_valid & step_possible);
+    // The accumulators hold the fragment on offer, and its record is formed
+    // from them on the way out, so the slot needs no output word. An accept
+    // steps them on to the next pixel.
+    wire at_last = (span_cur == span_last);
+
+    // Accumulators: open on a move and while the fragment is offered. The
+    // crossbar's accept arrives late, so the gate opens on the offer and the
+    // load still waits for the accept.
+    wire offered = out_valid & ~blocked;
+    wire accumulator_enable = move | offered;
     wire accumulator_clock;
 
     wae_clock_gate accumulator_gate (
@@ -1096,7 +1093,7 @@ module wae_lane #(
 
     always @(posedge clk) begin
         if (rst_n)
-            assert ((~accumulator_enable & (move | (advance & acc_valid))) !== 1'b1)
+            assert ((~accumulator_enable & (move | accepted)) !== 1'b1)
                 else $error("accumulators loaded behind a shut gate");
     end
 
@@ -1105,67 +1102,33 @@ module wae_lane #(
             acc_q <= {5'd0, ready_q, 12'h800};
             acc_u <= {2'd0, ready_u, 12'h800};
             acc_v <= {3'd0, ready_v, 12'h800};
-            acc_x <= ready_xs;
-            acc_last <= (ready_xs == ready_xe);
-        end else if (advance & acc_valid) begin
+        end else if (accepted) begin
             acc_q <= next_q;
             acc_u <= next_u;
             acc_v <= next_v;
-            acc_x <= acc_x + 11'd1;
-            acc_last <= (acc_x + 11'd1 == span_last);
         end
     end
 
-    // Output word: open while a valid accumulator can move into it. A word
-    // loaded while acc_valid is low is never offered, so the gate skips it.
-    wire output_enable = acc_valid & step_possible;
-    wire output_clock;
-
-    wae_clock_gate output_gate (
-        .clk     (clk),
-        .en      (output_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (output_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((~output_enable & advance & acc_valid) !== 1'b1)
-                else $error("valid output word lost behind a shut gate");
-    end
-
-    always @(posedge output_clock) begin
-        if (advance) begin
-            out_data <= {acc_x, span_back, 1'b0, exponent_q, shifted_q[14:0], record_u, record_v};
-            out_last <= acc_last;
-        end
-    end
-
+    // A span is offered from the cycle after its move until its last pixel is accepted.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stepping <= 1'b0;
-            acc_valid <= 1'b0;
             out_valid <= 1'b0;
             span_cur <= 11'd0;
         end else if (line_start) begin
             stepping <= 1'b0;
-            acc_valid <= 1'b0;
             out_valid <= 1'b0;
-        end else begin
-            if (move) begin
-                stepping <= 1'b1;
-                acc_valid <= 1'b1;
-                span_cur <= ready_xs;
-            end else begin
-                if (advance & acc_valid & acc_last)
-                    acc_valid <= 1'b0;
-                if (accepted)
-                    span_cur <= span_cur + 11'd1;
-                if (accepted & out_last)
-                    stepping <= 1'b0;
+        end else if (move) begin
+            stepping <= 1'b1;
+            span_cur <= ready_xs;
+        end else if (accepted) begin
+            span_cur <= span_cur + 11'd1;
+            if (at_last) begin
+                stepping <= 1'b0;
+                out_valid <= 1'b0;
             end
-            if (advance)
-                out_valid <= acc_valid;
+        end else if (stepping) begin
+            out_valid <= 1'b1;
         end
     end
 
@@ -1233,8 +1196,8 @@ module wae_lane #(
             blocked <= |blocks_now;
     end
 
-    assign frag_valid = out_valid & ~blocked;
-    assign frag_data = out_data;
+    assign frag_valid = offered;
+    assign frag_data = {span_cur, span_back, 1'b0, exponent_q, shifted_q[14:0], record_u, record_v};
 
     // step 16's ends are final, so from then on the span blocks only its own range
     assign order_state = {ready_valid, ready_seq, ready_xs, ready_xe,

@@ -77,3 +77,27 @@
       assert (\gate.lane.degenerate == \gold.lane.degenerate );
     end
   end
+
+  // The older lane's output word and accumulator stage against accumulators that hold the
+  // fragment on offer
+  wire \last_offered = (\gold.lane.span_cur == \gold.lane.span_last );
+  always @* begin
+    assert (\gold.lane.acc_valid == (\gold.lane.stepping && !(\gold.lane.out_valid && \last_offered )));
+    if (\gold.lane.out_valid ) begin
+      assert (\gold.lane.out_last == \last_offered );
+      assert (\gold.lane.out_data == \gate.lane.frag_data );
+    end
+    if (\gold.lane.acc_valid ) begin
+      assert (\gold.lane.acc_x == \gold.lane.span_cur + {10'd0, \gold.lane.out_valid });
+      assert (\gold.lane.acc_last == (\gold.lane.acc_x == \gold.lane.span_last ));
+      if (\gold.lane.out_valid ) begin
+        assert (\gold.lane.acc_q == \gate.lane.acc_q + \gate.lane.step_q );
+        assert (\gold.lane.acc_u == \gate.lane.acc_u + \gate.lane.step_u );
+        assert (\gold.lane.acc_v == \gate.lane.acc_v + \gate.lane.step_v );
+      end else begin
+        assert (\gold.lane.acc_q == \gate.lane.acc_q );
+        assert (\gold.lane.acc_u == \gate.lane.acc_u );
+        assert (\gold.lane.acc_v == \gate.lane.acc_v );
+      end
+    end
+  end

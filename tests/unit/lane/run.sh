@@ -148,7 +148,7 @@ gate_control() {
 gate_control operand_b0_step15 "OPERAND_B0_STEPS = 16'b0111" "OPERAND_B0_STEPS = 16'b0011"
 gate_control ready_busy_slot "ready_enable = step\[16\] & ~(ready_valid & slot_busy)" "ready_enable = step[16] \& ~ready_valid"
 gate_control sequence_idle_offer "sequence_enable = setting_up | tri_valid;" "sequence_enable = setting_up;"
-gate_control accumulator_offered "step_possible = ~out_valid | ~blocked;" "step_possible = ~out_valid;"
+gate_control accumulator_offered "accumulator_enable = move | offered;" "accumulator_enable = move;"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
