@@ -112,7 +112,7 @@ module wae_lane #(
     assign vertex_v[2] = vertex2_v;
 
     // multiplier operands and their addend modes
-    reg signed [25:0] operand_a0;
+    reg        [24:0] operand_a0;
     reg signed [26:0] operand_b0;
     reg signed [26:0] operand_c0;
     reg        [2:0]  mode0;
@@ -709,13 +709,13 @@ module wae_lane #(
 
     always @(posedge operand_a0_clock) begin
         if (step[4] | step[12])
-            operand_a0 <= {9'd0, recip0};
+            operand_a0 <= {8'd0, recip0};
         else if (step[3] | step[11])
-            operand_a0 <= {10'd0, ~operand_b0[15:0]};
+            operand_a0 <= {9'd0, ~operand_b0[15:0]};
         else if (step[2] | step[10])
-            operand_a0 <= {10'd0, mantissa};
+            operand_a0 <= {9'd0, mantissa};
         else
-            operand_a0 <= {1'b0, fraction};
+            operand_a0 <= fraction;
 
         if (step[2] | step[10])
             mode0 <= 3'b001;
@@ -880,8 +880,9 @@ module wae_lane #(
         | {53{mode1[MODE_AREA1]}}
         | ({53{mode1[MODE_AREA2]}} & {{9{product_hold[43]}}, product_hold});
 
+    // Multiplier 0's a is never negative, so its sign bit is a constant 0.
     wae_lane_multiplier #(.A_WIDTH(26), .B_WIDTH(27), .P_WIDTH(53)) multiplier0 (
-        .a(operand_a0),
+        .a({1'b0, operand_a0}),
         .b(operand_b0),
         .c(addend0),
         .p(product0)
