@@ -342,6 +342,16 @@ register moves on, so a set-up span is held and never dropped. An empty span
 ends after step 11 without a fragment, and the lane can take again in the
 next cycle.
 
+The edge heights and the span's width are read from the vertex entries in
+the steps that use them (2, 3 and 10), because those entries do not change
+between the step that chose the ends and that use. The y entries and vertex 2's x and u are not read after step 9, so steps 13 to 15
+park the gradient work in them: the products behind Gq and Gu, then Gu, in
+vertex 2's x and u, and Gq in the first two y entries. The span register
+captures all of it at the end of step 16, where a take may load the entries
+again. The stepping slot has no output word. Its accumulators hold the
+fragment on offer, whose record is formed from them on the way to the
+crossbar, and an accept steps them to the next pixel.
+
 Fragments to one pixel must reach their bank in walk order. A lane's
 stepping span S, at its next x, may offer a fragment only if, for every other
 span O older than S (in any lane and either slot):

@@ -880,3 +880,49 @@ runs of the stage2 case. The bad lane case differs first in the register
 Note that the lane proof shows the mutant equal to the RTL only at the ports
 of the lane, and that the proof's preparation models the lane's asynchronous
 reset as a synchronous one. The mutation does not touch the reset.
+
+Lane against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 takes registers out of the span lane without moving a cycle, and
+``make prove-lane`` proves the lane equal to release 1.3's (commit
+``0008fc8``) at its ports, once for each lane index of three.
+``tests/equiv/prove_lane.py`` builds a miter of the two lanes, each inside
+``tests/equiv/lane_ports.v``, and proves it by 3-induction. The case
+``tests/equiv/lane_release_1_3.json`` names the registers that only one lane
+holds, and ``lane_release_1_3.svh`` states where each of them agrees with
+the other lane's registers: the heights and span width in steps 2, 3 and 10,
+the parked gradient work from step 13 on, and the older lane's output word
+and accumulator stage against accumulators that hold the fragment on offer.
+Every other register is asserted equal in both lanes.
+
+The claim rests on these conditions:
+
+* Both lanes start in reset, and ``scan_en`` is held at 0.
+* Each clock gate is taken as the enable that it is with ``scan_en`` at 0, and
+  the asynchronous reset as a synchronous one.
+* The two multipliers of each lane are cut to free products, equal in both
+  lanes for equal operands, as in the mutant proofs.
+* The fragment word is compared only while it is offered, because the
+  crossbar reads a lane's word only in a cycle where the lane offers it.
+
+``make prove-lane-bad`` sets ``seed_inverted[1]`` of ``operand_b0`` to 1 in a
+copy of the current lane and passes only if the proof finds the difference
+within 8 cycles of a reset. The equivalence checker's own mode with free
+registers gave no answer on the first of these changes, with the reset named,
+``scan_en`` held at 0, and registers without a reset chosen after it.
+
+=======================  ============================  ===================  =====
+Run                      Lane                          Result               Time
+=======================  ============================  ===================  =====
+``make prove-lane``      lane 0                        equivalent           615 s
+``make prove-lane``      lane 1                        equivalent           626 s
+``make prove-lane``      lane 2                        equivalent           632 s
+``make prove-lane-bad``  lane 1, ``seed_inverted[1]``  different at step 4  20 s
+=======================  ============================  ===================  =====
+
+These are the runs on the RTL of the area recovery's last lane change, one
+lane index to a run with the arguments that ``make prove-lane`` gives, each
+on one thread beside other work, on 2026-12-24. Note that the proof covers
+the lane at its ports. The crossbar's reading of the fragment word only
+while it is offered is taken from the RTL of ``wae_xbar``, not proved.
