@@ -243,6 +243,43 @@ foreach depth $depths {
     puts "layout: [llength [dict get $gated $depth]] clock nets behind gates at depth $depth"
 }
 
+# Give a buffer to each gated net that its build left without one
+# The tree builder can leave a net of ten registers or fewer on the gate's own output, which the
+# gate's drive and the sign-off's clock check do not allow. The buffer sits at the registers' middle.
+set bare_net_cell sg13g2_buf_8
+set bare_nets 0
+proc buffer_bare_gated_nets {names} {
+    set added 0
+    foreach name $names {
+        set net [[block] findNet $name]
+        set driver {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+                lassign [box_centre [$iterm getBBox]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $xs] || $driver eq ""} {
+            continue
+        }
+        set x [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+        set y [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        insert_buffer -buffer_cell $::bare_net_cell -net [get_nets -of_objects [sta::db_to_sta_pin $driver]] \
+            -location [list $x $y] -buffer_name gated_tree_$::bare_nets -net_name gated_tree_net_$::bare_nets
+        puts "layout: [llength $xs] registers on $name had no tree, buffered by gated_tree_$::bare_nets"
+        incr ::bare_nets
+        incr added
+    }
+    if {$added} {
+        detailed_placement
+    }
+}
+
 # Build the trees behind the gates first, deepest first, then those on the logic head and ring_clk
 # A parent and a child net built in one call leave the child's registers late, so each depth gets
 # its own build. Each later build keeps the trees below it and takes their delay into account.
@@ -250,9 +287,11 @@ connect_supplies
 foreach depth $depths {
     clock_tree_synthesis -clk_nets [dict get $gated $depth] \
         -sink_clustering_size $cluster_size {*}[tree_skew_options $max_skew]
+    buffer_bare_gated_nets [dict get $gated $depth]
 }
 clock_tree_synthesis -clk_nets [list [$logic_net getName] [$ring_net getName]] \
     -sink_clustering_size $cluster_size {*}[tree_skew_options $max_skew]
+puts "layout: $bare_nets gated nets buffered after their build"
 estimate_parasitics -placement
 
 # Measure the logic at its registers, which the SRAMs' branches are tuned against
