@@ -133,8 +133,41 @@ set hold_aim [expr {max($hold_aim, abs($reference_offset))}]
 set repair_hold [expr {$hold_before < $hold_aim}]
 set repair_limits [expr {$limits_before > 0}]
 
+# Measure the clk registers' arrival on the extracted wires, and its spread
+# The tree is balanced on estimated wires, whose resistance is about half of the extraction's (the
+# technology LEF gives 20 ohm a via), so branches with more wire come out late after routing.
+set clock_spread_aim 0.10
+proc clk_register_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc mean_latency {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_latency $pin $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc clock_spread {pins corner} {
+    set latencies [lmap pin $pins {pin_latency $pin $corner}]
+    return [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]
+}
+
+set clk_registers [clk_register_pins]
+set spread_slow_before [clock_spread $clk_registers slow]
+set spread_fast_before [clock_spread $clk_registers fast]
+set trim_clock [expr {$spread_slow_before > $clock_spread_aim}]
+puts [format "layout: eco: clk registers spread %.3f ns at slow, %.3f ns at fast" $spread_slow_before $spread_fast_before]
+
 # Stop here when nothing misses
-if {!$repair_setup && !$repair_hold && !$repair_limits} {
+if {!$repair_setup && !$repair_hold && !$repair_limits && !$trim_clock} {
     puts "layout: eco: nothing misses, so nothing is repaired"
     puts "layout: eco: 0 cells changed, 0 nets rerouted"
     puts [format "layout: eco: setup worst %.3f ns before and after, hold worst %.3f ns before and after" \
@@ -150,6 +183,156 @@ set cells_before [cell_states]
 set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
+
+# Resize the tree's cells from the head down, each towards the mean arrival of the registers below it
+# This runs ahead of the repairs, which time new wires by estimate, so that every size is judged on
+# the extraction. Only the tree builder's own cells of clk are resized, never the trunk, the heads or
+# the SRAM branches, so the SRAMs' lead stays as built. A size that costs worst setup or hold slack
+# is taken back. A cell with at most a cluster's registers below it keeps the leaves' slew limit.
+set trim_tolerance 0.010
+set trim_samples 6
+set trim_fast_weight 1.0
+set trim_hold_aim 0.08
+
+# Slew limits at the slow corner
+# 0.18 ns at a leaf read 0.12 ns at the typical corner, under the 150 ps that sign-off allows a clock pin.
+set leaf_slew_limit 0.18
+set branch_slew_limit 0.25
+
+proc registers_below {inst} {
+    set found {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [sta::db_to_sta_pin $iterm]
+            if {[get_property $pin is_register_clock]} {
+                lappend found $pin
+            } else {
+                lappend found {*}[registers_below [$iterm getInst]]
+            }
+        }
+    }
+    return $found
+}
+
+proc sample_of {pins count} {
+    set step [expr {max(1, [llength $pins] / $count)}]
+    set sample {}
+    for {set i 0} {$i < [llength $pins] && [llength $sample] < $count} {incr i $step} {
+        lappend sample [lindex $pins $i]
+    }
+    return $sample
+}
+
+proc trim_cell {inst sample slew_limit} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+        return 0
+    }
+    set cell [sta::db_to_sta_inst $inst]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set best_size $size
+    set best_cost inf
+    foreach candidate {1 2 4 8 16} {
+        replace_cell $cell ${family}_$candidate
+        if {[get_property $output slew_max] > $slew_limit && $candidate != $size} {
+            continue
+        }
+        set cost [expr {abs([mean_latency $sample slow] - $::trim_mean_slow) \
+            + $::trim_fast_weight * abs([mean_latency $sample fast] - $::trim_mean_fast)}]
+        if {$candidate == $size} {
+            set cost [expr {$cost - $::trim_tolerance}]
+        }
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_size $candidate
+        }
+    }
+    replace_cell $cell ${family}_$best_size
+    return [expr {$best_size != $size}]
+}
+
+set clock_cells_resized 0
+if {$trim_clock} {
+    set trim_mean_slow [mean_latency $clk_registers slow]
+    set trim_mean_fast [mean_latency $clk_registers fast]
+    set setup_floor [worst_slack -max -scene slow]
+    set hold_floor [worst_slack -min -scene fast]
+    set is_clk_register [dict create]
+    foreach pin $clk_registers {
+        dict set is_clk_register [get_full_name $pin] 1
+    }
+
+    # List the tree's cells level by level, passing through the clock gates
+    set level [list [[block] findInst clk_logic_buffer]]
+    set tree_cells {}
+    while {[llength $level]} {
+        set next {}
+        foreach inst $level {
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                foreach iterm [[$output getNet] getITerms] {
+                    set load [$iterm getInst]
+                    if {[$iterm isInputSignal] && ([string match clkbuf_* [$load getName]]
+                            || [[$load getMaster] getName] eq "sg13g2_slgcp_1")} {
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        lappend tree_cells {*}[lmap inst $next {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set inst
+        }]
+        set level $next
+    }
+
+    # Resize each cell whose registers stray from the mean
+    set taken_back 0
+    foreach inst $tree_cells {
+        set below [lmap pin [registers_below $inst] {
+            if {![dict exists $is_clk_register [get_full_name $pin]]} continue
+            set pin
+        }]
+        if {![llength $below]} {
+            continue
+        }
+        set sample [sample_of $below $trim_samples]
+        if {abs([mean_latency $sample slow] - $trim_mean_slow) <= 2 * $trim_tolerance
+                && abs([mean_latency $sample fast] - $trim_mean_fast) <= $trim_tolerance} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set slew_limit [expr {[llength $below] <= 8 ? $leaf_slew_limit : $branch_slew_limit}]
+        if {![trim_cell $inst $sample $slew_limit]} {
+            continue
+        }
+        if {[worst_slack -max -scene slow] < $setup_floor || [worst_slack -min -scene fast] < $hold_floor} {
+            replace_cell [sta::db_to_sta_inst $inst] $master
+            incr taken_back
+            continue
+        }
+        incr clock_cells_resized
+    }
+    puts "layout: eco: resized $clock_cells_resized of [llength $tree_cells] clk tree cells, $taken_back sizes taken back for slack"
+    puts [format "layout: eco: clk registers spread after resizing %.3f ns at slow, %.3f ns at fast" \
+        [clock_spread $clk_registers slow] [clock_spread $clk_registers fast]]
+
+    # Patch every end under 80 ps of hold, which keeps the 70 ps that the ECO reached before the trim
+    # Resizing moves capture clocks, which leaves a few ends between the repair's aim and 70 ps, and
+    # rerouting takes a few ps more.
+    set repair_hold [expr {[worst_slack -min] < $hold_aim}]
+    set patch_aim [expr {max($hold_aim, $trim_hold_aim)}]
+} else {
+    set patch_aim $hold_aim
+}
+
 if {$repair_limits} {
     repair_design
 }
@@ -168,9 +351,9 @@ if {$repair_hold} {
 # Put a delay cell before each end that hold repair left
 # Hold repair can stop with a few ends short; one delay cell on the end's own pin mends them.
 set patched {}
-if {$repair_hold} {
+if {$repair_hold || $trim_clock} {
     foreach corner [dict keys $corner_cells] {
-        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_aim \
+        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $patch_aim \
                 -group_path_count 1000 -endpoint_path_count 1] {
             set pin [get_property $path endpoint]
             set name [get_full_name $pin]
@@ -301,6 +484,8 @@ puts [format "layout: eco: setup worst %.3f ns before and %.3f ns after, hold wo
     $setup_before $setup_after $hold_before $hold_after]
 puts "layout: eco: took [expr {[clock seconds] - $start}] s"
 write_summary [list cells_changed $changed cells_added [llength $added] cells_resized [llength $resized] \
+    clock_cells_resized $clock_cells_resized clk_spread_slow_before $spread_slow_before \
+    clk_spread_fast_before $spread_fast_before \
     cells_moved [llength $moved] cells_removed [llength $removed] nets_rerouted [llength $touched] \
     setup_before $setup_before setup_after $setup_after hold_before $hold_before hold_after $hold_after \
     limits_before $limits_before limits_after $limits_after route_violations $violations \
