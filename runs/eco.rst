@@ -14,6 +14,12 @@ layout is saved. Setup repair first changes a few cells at a time, and runs
 in full only where that leaves a miss. It aims 30 ps past zero, because the
 rerouted wires come out a little slower than the repair's estimate.
 
+Where the registers of ``clk`` spread by more than 0.10 ns at the slow corner
+on the extracted wires, the stage first resizes the clock tree's own cells
+towards the mean arrival, from the logic head down, and then puts a delay
+cell before every end under 80 ps of hold (``runs/cts_skew.rst``). The
+trunk, the heads and the SRAM branches keep their cells.
+
 Where nothing misses, or the repair changes no cell, the stage copies the
 routed ``.odb`` and ``.def`` into ``build/eco`` unchanged and says so in its
 log. ``build/eco/eco.txt`` holds the figures of each run, and

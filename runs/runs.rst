@@ -29,6 +29,7 @@ fill_density (fill grounded)          frozen   extracted       0.982    0.000   
 release_1_1 (whole run, filled)       frozen   sign-off        1.359    0.000    0.055    0         0     1,618,309
 release_1_2 (whole run, filled)       span     sign-off        1.289    0.000    0.049    0         0     1,679,886
 release_1_3 (whole run, filled)       gates    sign-off        1.316    0.000    0.071    0         0     1,657,825
+cts_skew (clock resized in the ECO)   gates    extracted       1.343    0.000    0.078    0         0     1,647,756
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
 The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
@@ -57,4 +58,6 @@ line in both releases. The release 1.2 power record splits that release's
 workload power by class and unit, gives each register group's load duty and
 the power of an idle block, and plans the clock gates. The release 1.3
 record gives the gates, the power and clock figures, its whole run and
-release run against release 1.2.
+release run against release 1.2. The clock skew record finds where the skew of
+``clk`` grows after routing, and evens it out in the ECO stage on the
+extracted wires.
