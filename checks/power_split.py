@@ -62,7 +62,7 @@ GROUPS = {
     ],
     "walker": [
         ("line", r"(ys|cols_m1|du|dv)\["),
-        ("address", r"(addr_top|addr_bottom|v_top|v_bottom)\["),
+        ("address", r"(addr_top|addr_bottom|row_top)\["),
         ("flight", r"flight[12]_meta\["),
         ("queue", r"queue[012]\["),
         ("operand", r"operand_(sx|sy|aq|u|v)\[|operand_(bottom|first)\$"),

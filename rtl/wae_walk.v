@@ -121,8 +121,7 @@ module wae_walk #(
     reg        bottom;
     reg [8:0]  addr_top;
     reg [8:0]  addr_bottom;
-    reg [14:0] v_top;
-    reg [14:0] v_bottom;
+    reg [3:0]  row_top;
     reg [2:0]  credit_used;
 
     // Lowest row pair left
@@ -144,34 +143,34 @@ module wae_walk #(
     wire [5:0]  cols = {1'b0, cols_m1} + 6'd1;
     wire [9:0]  pair_base = pair * cols;
     wire [8:0]  pair_top = pair_base[8:0] + {4'd0, pair_first};
-    wire [19:0] pair_v = pair * dv;
-    wire [19:0] pair_v_next = pair_v + {4'd0, dv};
-    wire [14:0] pair_v_sat = (pair_v > 20'd32767) ? 15'h7FFF : pair_v[14:0];
-    wire [14:0] pair_v_next_sat = (pair_v_next > 20'd32767) ? 15'h7FFF : pair_v_next[14:0];
 
     wire issue = (state == SCAN) & (credit_used != CREDITS);
     wire column_end = (col == end_col);
 
-    // Read pipeline metadata: bottom row, first column, column, v
+    // Read pipeline metadata: bottom row, first column, column, row. The
+    // row rather than its v travels with the word, and v is formed at the
+    // operand register, to keep the pipeline and queue narrow.
     reg        flight1_valid;
-    reg [21:0] flight1_meta;
+    reg [10:0] flight1_meta;
     reg        flight2_valid;
-    reg [21:0] flight2_meta;
-    wire [21:0] issue_meta = {bottom, leading, col, bottom ? v_bottom : v_top};
+    reg [10:0] flight2_meta;
+    wire [3:0]  issue_row = row_top + {3'd0, bottom};
+    wire [10:0] issue_meta = {bottom, leading, col, issue_row};
 
     // Queue of tile words waiting for the operand register
-    reg [85:0] queue0;
-    reg [85:0] queue1;
-    reg [85:0] queue2;
+    reg [74:0] queue0;
+    reg [74:0] queue1;
+    reg [74:0] queue2;
     reg [1:0]  queue_count;
 
     wire queue_empty = (queue_count == 2'd0);
-    wire [85:0] incoming = {flight2_meta, rd_data};
-    wire [85:0] source = queue_empty ? incoming : queue0;
+    wire [74:0] incoming = {flight2_meta, rd_data};
+    wire [74:0] source = queue_empty ? incoming : queue0;
     wire source_valid = ~queue_empty | flight2_valid;
-    wire source_bottom = source[85];
-    wire source_first = source[84];
-    wire [4:0] source_col = source[83:79];
+    wire source_bottom = source[74];
+    wire source_first = source[73];
+    wire [4:0] source_col = source[72:68];
+    wire [3:0] source_row = source[67:64];
 
     // Multiplier operands, straight from flops
     reg         operand_valid;
@@ -236,6 +235,10 @@ module wae_walk #(
     // u of the column, saturating
     wire [20:0] u_product = source_col * du;
     wire [15:0] source_u = (u_product[20:16] != 5'd0) ? 16'hFFFF : u_product[15:0];
+
+    // v of the row, saturating
+    wire [19:0] v_product = source_row * dv;
+    wire [14:0] source_v = (v_product > 20'd32767) ? 15'h7FFF : v_product[14:0];
 
     // Attributes, RND(., 13)
     wire [38:0] au_product = operand_u * operand_aq + 39'd4096;
@@ -380,7 +383,7 @@ module wae_walk #(
         end
     end
 
-    // Row pair v: open in the pair step
+    // Row pair's top row: open in the pair step
     wire pair_load = (state == PAIR);
     wire pair_open = (state == PAIR) | ~rst_n;
     wire pair_clock;
@@ -393,22 +396,21 @@ module wae_walk #(
     );
 
     always @(posedge pair_clock) begin
-        v_top <= pair_v_sat;
-        v_bottom <= pair_v_next_sat;
+        row_top <= pair;
     end
 
-    // Check v is taken in every pair step and holds the pair's v after it
-    reg        pair_taken;
-    reg [14:0] pair_taken_v;
+    // Check the row is taken in every pair step and holds the pair after it
+    reg       pair_taken;
+    reg [3:0] pair_taken_row;
 
     always @(posedge clk) begin
         pair_taken <= rst_n & pair_load;
-        pair_taken_v <= pair_v_sat;
+        pair_taken_row <= pair;
         if (rst_n & ~pair_open) begin
-            assert (!pair_load) else $error("walk: row pair v missed a pair step");
+            assert (!pair_load) else $error("walk: row pair's row missed a pair step");
         end
         if (rst_n & pair_taken) begin
-            assert (v_top === pair_taken_v) else $error("walk: row pair v not taken in its pair step");
+            assert (row_top === pair_taken_row) else $error("walk: row pair's row not taken in its pair step");
         end
     end
 
@@ -587,7 +589,7 @@ module wae_walk #(
         if (load) begin
             operand_bottom <= source_bottom;
             operand_first <= source_first;
-            operand_v <= source[78:64];
+            operand_v <= source_v;
             operand_sx <= source[63:44];
             operand_sy <= source[43:24];
             operand_aq <= source[22:0];

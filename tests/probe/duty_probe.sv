@@ -107,7 +107,7 @@ bind wae_walk wae_duty_probe #(
                   + $bits(operand_v) + 2),
               32'($bits(queue0) + $bits(queue1) + $bits(queue2)),
               32'($bits(flight1_meta) + $bits(flight2_meta)),
-              32'($bits(addr_top) + $bits(addr_bottom) + $bits(v_top) + $bits(v_bottom)),
+              32'($bits(addr_top) + $bits(addr_bottom) + $bits(row_top)),
               32'($bits(ys) + $bits(cols_m1) + $bits(du) + $bits(dv))})
 ) duty_probe (
     .clk     (clk),
