@@ -511,7 +511,7 @@ build/equiv/pass: build/equiv/inputs.sha256
 # Equivalence of the routed netlist, the one that sign-off reads, with the RTL, and its failure on a
 # copy with one gate complemented in the cone of a multiplier register. The routed database is taken
 # as it stands, so run these after routing.
-.PHONY: equiv-routed equiv-routed-bad prove-mutants prove-mutants-bad
+.PHONY: equiv-routed equiv-routed-bad prove-mutants prove-mutants-bad prove-release prove-release-bad
 EQUIV_ROUTED ?= build/equiv-routed
 EQUIV_BAD := tests/cases/equiv_bad
 EQUIV_BAD_REGISTER := \u_xform.product[20]
@@ -553,6 +553,18 @@ prove-mutants:
 
 prove-mutants-bad:
 	python3 tests/equiv/prove_mutants.py --work $(PROVE_MUTANTS)-bad $(MUTANT_PROOFS_BAD)
+
+# Proofs that a unit's RTL still equals its release 2.0 starting point (release 1.3), and the
+# failure of the same proof on a copy with a fault. A case lives in tests/equiv/NAME/.
+RELEASE_PROOFS := walk
+RELEASE_PROOFS_BAD := walk_bad
+PROVE_RELEASE ?= build/prove-release
+
+prove-release:
+	python3 tests/equiv/prove_release.py --work $(PROVE_RELEASE) $(RELEASE_PROOFS)
+
+prove-release-bad:
+	python3 tests/equiv/prove_release.py --work $(PROVE_RELEASE)-bad $(RELEASE_PROOFS_BAD)
 
 # Constraints and taps before routing, on the placed layout once it exists
 EARLY_INPUT := $(if $(wildcard flow/place.tcl),build/place/wae.def,build/synth/wae.v)

@@ -880,3 +880,56 @@ runs of the stage2 case. The bad lane case differs first in the register
 Note that the lane proof shows the mutant equal to the RTL only at the ports
 of the lane, and that the proof's preparation models the lane's asynchronous
 reset as a synchronous one. The mutation does not touch the reset.
+
+Release proofs
+~~~~~~~~~~~~~~
+
+A change to a unit that is meant to keep every output cycle for cycle is
+proved against release 1.3 (commit ``0008fc8``) with ``make prove-release``.
+``tests/equiv/prove_release.py`` takes the unit's files from that commit and
+from the work tree, builds a Yosys miter of the two flattened copies and
+proves with SymbiYosys, by induction, that their outputs stay equal in every
+step from a reset. The clock gates are modelled by the project's own model
+of the gate cell, so each step is half a clock cycle and ``clk`` toggles in
+every step. The unit's own assertions are left out, since the bench checks
+them. Every register that both copies hold under one name and width is
+powered up alike and asserted equal in every step. The others are listed in
+the case as changed, and its ``environment.svh`` states how they relate.
+``make prove-release-bad`` runs the same proof on a copy with a fault and
+passes only if no proof is found.
+
+The equivalence checker was tried first, in its mode that lets registers
+merge and move. It gave no answer on the walker's read metadata, because it
+found no relation between a register that holds v and one that holds the
+row that v comes from.
+
+The ``walk`` case proves ``wae_walk`` (``LANES`` 3) with every input free
+after a start in reset and ``scan_en`` at 0. Release 2.0 carries each tile
+word's row through the read pipeline and queue, where release 1.3 carried its
+v, and forms v at the operand register. The case asserts that a word in
+flight or queued holds the release's bottom flag, first flag, column and
+data, and a row whose v is the release's, and that the row pair's top row
+gives the release's top and bottom v while a pair is read. The products are
+cut to free values. The two attribute products, the column's u and the row
+pair's base address are assumed equal in both copies when their operands are.
+Each product of a row and dv is taken from a free table of 16 entries that
+holds still while dv does. These abstractions are sound, because the real
+multipliers meet them, so any difference of the design is also one of the
+abstraction. Without the cuts, the base case of 6 steps had not finished
+after 38 minutes. The ``walk_bad`` case drops the bottom row's step from the
+row that a read carries.
+
+==============  =====================================  =======  =========================  =====
+Case            Method                                 Limit    Result                     Time
+==============  =====================================  =======  =========================  =====
+``walk``        4-step induction, products cut         3,600 s  equivalent                 124 s
+``walk_bad``    4-step induction, products cut         1,800 s  no proof (the read's row   56 s
+                                                                fails its relation)
+==============  =====================================  =======  =========================  =====
+
+These are the runs of both targets on 2026-12-24, one thread each, on a
+shared machine. The ``walk`` case proves the walker only at its ports, with
+``scan_en`` at 0, so scan shift is not covered. Its base case starts from
+reset and is 4 steps long, so a reachable difference that first shows after
+two clock cycles is found only as a failed induction, and ``walk_bad`` ends
+that way.
