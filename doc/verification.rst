@@ -909,7 +909,14 @@ word's row through the read pipeline and queue, where release 1.3 carried its
 v, and forms v at the operand register. The case asserts that a word in
 flight or queued holds the release's bottom flag, first flag, column and
 data, and a row whose v is the release's, and that the row pair's top row
-gives the release's top and bottom v while a pair is read. The products are
+gives the release's top and bottom v while a pair is read. The walker of
+release 2.0 also keeps no third queue entry: while three words wait, the
+third is the last word read, which still stands at ``rd_data`` and in the
+second flight stage. The case relates the release's third entry to those,
+and asserts that the credits in use equal the words in flight, queued and in
+the operand register. It assumes that ``rd_data`` holds while three words
+wait, which the tile does because no read can be in flight then, and which
+the walker asserts in every bench run. The products are
 cut to free values. The two attribute products, the column's u and the row
 pair's base address are assumed equal in both copies when their operands are.
 Each product of a row and dv is taken from a free table of 16 entries that
@@ -922,8 +929,8 @@ row that a read carries.
 ==============  =====================================  =======  =========================  =====
 Case            Method                                 Limit    Result                     Time
 ==============  =====================================  =======  =========================  =====
-``walk``        4-step induction, products cut         3,600 s  equivalent                 124 s
-``walk_bad``    4-step induction, products cut         1,800 s  no proof (the read's row   56 s
+``walk``        4-step induction, products cut         3,600 s  equivalent                 101 s
+``walk_bad``    4-step induction, products cut         1,800 s  no proof (the read's row   24 s
                                                                 fails its relation)
 ==============  =====================================  =======  =========================  =====
 

@@ -157,10 +157,12 @@ module wae_walk #(
     wire [3:0]  issue_row = row_top + {3'd0, bottom};
     wire [10:0] issue_meta = {bottom, leading, col, issue_row};
 
-    // Queue of tile words waiting for the operand register
+    // Queue of tile words waiting for the operand register. A third word
+    // waiting is held where it arrived, in the tile's capture and the second
+    // flight stage, because the credits let no read be in flight while three
+    // words wait.
     reg [74:0] queue0;
     reg [74:0] queue1;
-    reg [74:0] queue2;
     reg [1:0]  queue_count;
 
     wire queue_empty = (queue_count == 2'd0);
@@ -504,17 +506,14 @@ module wae_walk #(
 
     // Queue entries: the head opens while a word returns or the queue can
     // pop, the second entry while the queue holds a word that returns or
-    // can pop, the last while a word returns to a queue of two or more
+    // can pop
     wire [1:0] push_slot = queue_count - {1'b0, pop};
     wire queue0_load = pop | (push & (push_slot == 2'd0));
     wire queue1_load = pop | (push & (push_slot == 2'd1));
-    wire queue2_load = push & (push_slot[1] == 1'b1);
     wire queue0_open = flight2_valid | (~queue_empty & operand_move) | ~rst_n;
     wire queue1_open = (~queue_empty & (flight2_valid | operand_move)) | ~rst_n;
-    wire queue2_open = (flight2_valid & queue_count[1]) | ~rst_n;
     wire queue0_clock;
     wire queue1_clock;
-    wire queue2_clock;
 
     wae_clock_gate queue0_gate (
         .clk     (clk),
@@ -530,13 +529,6 @@ module wae_walk #(
         .gclk    (queue1_clock)
     );
 
-    wae_clock_gate queue2_gate (
-        .clk     (clk),
-        .en      (queue2_open),
-        .scan_en (scan_en),
-        .gclk    (queue2_clock)
-    );
-
     always @(posedge queue0_clock) begin
         if (pop) begin
             queue0 <= queue1;
@@ -546,31 +538,29 @@ module wae_walk #(
         end
     end
 
+    // Take the second entry from the arriving word, or on a pop of a full
+    // queue from the third word, which the same path still shows
     always @(posedge queue1_clock) begin
-        if (pop) begin
-            queue1 <= queue2;
-        end
-        if (push & (push_slot == 2'd1)) begin
+        if (queue1_load) begin
             queue1 <= incoming;
         end
     end
 
-    always @(posedge queue2_clock) begin
-        if (push & push_slot[1]) begin
-            queue2 <= incoming;
-        end
-    end
+    // Check no entry is written behind its shut gate, and that the third
+    // word holds at the tile while three words wait
+    reg [63:0] queue_word_last;
 
-    // Check no entry is written behind its shut gate
     always @(posedge clk) begin
+        queue_word_last <= rd_data;
+        if (rst_n & (queue_count == 2'd3)) begin
+            assert (rd_data === queue_word_last) else $error("walk: third queued word changed at the tile");
+            assert (!flight1_valid & !flight2_valid) else $error("walk: read in flight while three words wait");
+        end
         if (rst_n & ~queue0_open) begin
             assert (!queue0_load) else $error("walk: queue head written behind a shut gate");
         end
         if (rst_n & ~queue1_open) begin
             assert (!queue1_load) else $error("walk: second queue entry written behind a shut gate");
-        end
-        if (rst_n & ~queue2_open) begin
-            assert (!queue2_load) else $error("walk: last queue entry written behind a shut gate");
         end
     end
 

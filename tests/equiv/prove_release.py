@@ -83,12 +83,12 @@ def add_environment(case_dir, case, work):
     changed = set(case["changed"])
     paired = []
     for name in sorted(set(registers["gold"]) | set(registers["gate"])):
-        if name.split("[")[0] in changed:
+        if re.split(r"[\[.]", name)[0] in changed:
             continue
         if registers["gold"].get(name) != registers["gate"].get(name):
             raise SystemExit("prove_release: register %s differs between the copies and is not listed as changed" % name)
         paired.append(name)
-    unused = changed - {name.split("[")[0] for name in list(registers["gold"]) + list(registers["gate"])}
+    unused = changed - {re.split(r"[\[.]", name)[0] for name in list(registers["gold"]) + list(registers["gate"])}
     if unused:
         raise SystemExit("prove_release: listed as changed but in neither copy: %s" % ", ".join(sorted(unused)))
 

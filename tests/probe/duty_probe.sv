@@ -105,7 +105,7 @@ bind wae_walk wae_duty_probe #(
               32'($bits(quad_a) + $bits(quad_b) + $bits(quad_c) + $bits(quad_d) + 1),
               32'($bits(operand_sx) + $bits(operand_sy) + $bits(operand_aq) + $bits(operand_u)
                   + $bits(operand_v) + 2),
-              32'($bits(queue0) + $bits(queue1) + $bits(queue2)),
+              32'($bits(queue0) + $bits(queue1)),
               32'($bits(flight1_meta) + $bits(flight2_meta)),
               32'($bits(addr_top) + $bits(addr_bottom) + $bits(row_top)),
               32'($bits(ys) + $bits(cols_m1) + $bits(du) + $bits(dv))})

@@ -49,8 +49,15 @@
                     && \gold.queue0 [78:64] == row_v(\gate.queue0 [67:64]);
   wire queue1_alike = \gold.queue1 [85:79] == \gate.queue1 [74:68] && \gold.queue1 [63:0] == \gate.queue1 [63:0]
                     && \gold.queue1 [78:64] == row_v(\gate.queue1 [67:64]);
-  wire queue2_alike = \gold.queue2 [85:79] == \gate.queue2 [74:68] && \gold.queue2 [63:0] == \gate.queue2 [63:0]
-                    && \gold.queue2 [78:64] == row_v(\gate.queue2 [67:64]);
+
+  // The third queued word stands at the tile and in the second flight stage
+  wire queue2_alike = \gold.queue2 [85:79] == \gate.flight2_meta [10:4] && \gold.queue2 [63:0] == in_rd_data
+                    && \gold.queue2 [78:64] == row_v(\gate.flight2_meta [3:0]);
+
+  // The tile holds its last word while three words wait, as the walker asserts
+  reg [63:0] rd_data_last;
+  always @($global_clock) rd_data_last <= in_rd_data;
+  always @* if (clock_seen && \gold.queue_count == 2'd3) assume (in_rd_data == rd_data_last);
 
   // The pair's rows while it is read
   wire rows_alike = \gate.row_top <= 4'd14
@@ -73,6 +80,14 @@
     if (\gold.queue_count > 2'd1) assert (queue1_alike);
     if (\gold.queue_count > 2'd2) assert (queue2_alike);
     if (\gold.state == 2'd2) assert (rows_alike);
+  end
+
+  // Each credit in use is one word in flight, queued or in the operand register
+  always @* begin
+    assert (\gold.credit_used <= 3'd4);
+    assert (\gold.credit_used == {2'd0, \gold.flight1_valid } + {2'd0, \gold.flight2_valid }
+                                + {1'd0, \gold.queue_count } + {2'd0, \gold.operand_valid });
+    if (\gold.queue_count != 2'd0) assert (\gold.operand_valid );
   end
 
   // Same operands, same attribute products, in both copies
