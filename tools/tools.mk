@@ -28,6 +28,10 @@ SIM_VERSION = $(shell poppy --version 2>&1)
 EQUIV = THREADS=$(THREADS) CELL_LIB=$(CELL_LIB) SRAM_LIBS="$(SRAM_LIBS)" LANES="$(LANES)" bash tools/equiv.sh
 EQUIV_VERSION = $(shell eqcheck --version 2>&1; gatesyn --version 2>&1)
 
+# Equivalence of a unit's RTL with an earlier RTL:
+# tools/equiv_rtl.sh TOP WORK_DIR GOLDEN_DIR CANDIDATE_DIR FILES, LANES from the environment
+EQUIV_RTL = env THREADS=$(THREADS) bash tools/equiv_rtl.sh
+
 # Place and route: laypnr runs one flow script and exits; $(call PNR,LOG) names its log
 PNR = laypnr -threads $(THREADS) -no_splash -exit -log $(1)
 PNR_VERSION = $(shell laypnr --version 2>&1)
