@@ -385,9 +385,12 @@ fragments are written. A write displaced by a drain read waits in a
 one-entry buffer, which forwards like the pipeline and goes first in the
 next cycle, so it never overflows. Drain reads run up to two records ahead
 of the raster output, and their data returns two cycles after the read is
-issued. Besides the compare's result register and the buffer, a one-entry
-register of the last write covers the write that lands on the edge after a
-read; the bank Murphi model shows that this window is enough.
+issued. Besides the compare's result register and the buffer, the compare
+must see the write that lands on the edge after its read. The buffer loads
+every result, written or displaced, and a compare always follows a fill read
+that had the port to itself, so at that compare the buffer is empty and
+still holds the last write. A flag marks that write as valid. The bank
+Murphi model shows that this window is enough.
 
 The sweep writes the empty record ``{511, 55'b0}`` to all 1,024 words, after
 a core reset and at each field action.

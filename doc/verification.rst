@@ -880,3 +880,20 @@ runs of the stage2 case. The bad lane case differs first in the register
 Note that the lane proof shows the mutant equal to the RTL only at the ports
 of the lane, and that the proof's preparation models the lane's asynchronous
 reset as a synchronous one. The mutation does not touch the reset.
+
+Proofs against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-release`` proves the resolve bank, the readout and the crossbar
+each equal to its own release 1.3 RTL, the RTL of commit ``0008fc8``. It
+synthesizes the unit as it stands and runs the equivalence checker against a
+reference of the release files, with the unit's wrappers, from a reset of
+two clock cycles and with ``scan_en`` at 0. Registers are free, so a register
+that was taken out or is now derived from others is matched through the
+state that it stands for, and an invariant of the reachable states may carry
+the proof. The claim holds at the unit's ports and at the SRAM's pins. It
+says nothing about scan shift, and the crossbar is proved with the top's
+three lanes. ``make prove-release-bad`` runs the bank's proof on a copy whose
+buffer hit ignores ``buffer_valid`` (``tests/equiv/release_bad.patch``), the
+mutant that the bench misses, and passes only if the proof finds a
+difference.

@@ -56,8 +56,6 @@ module wae_bank (
     reg        buffer_valid;
     reg [63:0] buffer_data;
     reg        last_valid;
-    reg [8:0]  last_index;
-    reg [18:0] last_key;
     reg        drain_access;
     reg        drain_return;
     reg        sweep_pending;
@@ -119,17 +117,19 @@ module wae_bank (
     // Compare against the newest record for the word. Writes still pending
     // are in the result register and the buffer. A write made in the cycle
     // after the read went out is in the SRAM but not in the captured data,
-    // so it is kept in the last-write register.
+    // so last_valid marks it.
     wire [8:0]  compare_index = compare_data[63:55];
     wire [18:0] compare_key = compare_data[53:35];
 
+    // The last write is read from the buffer, which loads every result. A
+    // compare follows a fill read, which had the port to itself, so in that
+    // cycle the buffer is empty and still holds the write of the cycle before.
     wire hit_result = result_valid & (result_data[63:55] == compare_index);
     wire hit_buffer = buffer_valid & (buffer_data[63:55] == compare_index);
-    wire hit_last = last_valid & (last_index == compare_index);
+    wire hit_last = last_valid & (buffer_data[63:55] == compare_index);
 
     wire beats_result = key_greater(compare_key, result_data[53:35]);
     wire beats_buffer = key_greater(compare_key, buffer_data[53:35]);
-    wire beats_last = key_greater(compare_key, last_key);
     wire beats_capture = key_greater(compare_key, capture[53:35]);
     wire capture_stale = capture[63:55] != fill_tag;
 
@@ -138,12 +138,15 @@ module wae_bank (
     always @(*) begin
         if (hit_result)
             wins = beats_result;
-        else if (hit_buffer)
+        else if (hit_buffer | hit_last)
             wins = beats_buffer;
-        else if (hit_last)
-            wins = beats_last;
         else
             wins = capture_stale | beats_capture;
+    end
+
+    always @(posedge clk) begin
+        if (compare_valid & last_valid)
+            assert (!buffer_valid) else $error("bank last write taken from a buffer that holds a newer write");
     end
 
     // queue head to read issue
@@ -273,6 +276,8 @@ module wae_bank (
     end
 
     // Write buffer: open while the result is valid
+    // The buffer also stands for the last write, so it loads a result that
+    // is written as well as one that is displaced.
     wire buffer_enable = result_valid | ~rst_n;
     wire buffer_clock;
 
@@ -285,35 +290,12 @@ module wae_bank (
 
     always @(posedge clk) begin
         if (!buffer_enable)
-            assert (!buffer_valid_next || buffer_data == result_data) else $error("bank buffer gate shut on a displaced write");
+            assert (!(buffer_valid_next | write_result) || buffer_data == result_data)
+                else $error("bank buffer gate shut on a displaced or written result");
     end
 
     always @(posedge buffer_clock) begin
         buffer_data <= result_data;
-    end
-
-    // Last write: open while a write waits in the result or the buffer
-    wire last_enable = result_valid | buffer_valid | ~rst_n;
-    wire last_clock;
-    wire [27:0] last_next = buffer_valid ? {buffer_data[63:55], buffer_data[53:35]}
-                                         : {result_data[63:55], result_data[53:35]};
-
-    wae_clock_gate last_gate (
-        .clk     (clk),
-        .en      (last_enable),
-        .scan_en (scan_en),
-        .gclk    (last_clock)
-    );
-
-    always @(posedge clk) begin
-        if (!last_enable)
-            assert (!last_valid_next || {last_index, last_key} == last_next) else $error("bank last-write gate shut on a write");
-    end
-
-    // last write, for the compare two cycles after a read
-    always @(posedge last_clock) begin
-        last_index <= last_next[27:19];
-        last_key <= last_next[18:0];
     end
 
     // Capture: open in the cycle after a fill read or a drain read

@@ -30,6 +30,7 @@ const
   --   4 a line starts before the drain of the line two back
   --   5 the field action does not wait for the last drain
   --   6 the field action also waits for a line strobe, which never comes
+  --   7 the buffer loads only a displaced result, not a written one
   FAULT: 0;
 
 type
@@ -85,8 +86,6 @@ var
   buf_v: boolean;
   buf: seq_t;
   lw_v: boolean;
-  lw_idx: idx_t;
-  lw_key: key_t;
   drain_d1: boolean;
   drain_d2: boolean;
   sw_pend: boolean;
@@ -181,8 +180,8 @@ begin
     stored := fr_key[res];
   elsif FAULT != 2 & buf_v & fr_idx[buf] = i then
     stored := fr_key[buf];
-  elsif FAULT != 1 & lw_v & lw_idx = i then
-    stored := lw_key;
+  elsif FAULT != 1 & lw_v & fr_idx[buf] = i then
+    stored := fr_key[buf];
   elsif cap.tag != fill_tag then
     return true;
   else
@@ -250,6 +249,7 @@ begin
   end;
 
   -- compare
+  assert !(cmp_v & lw_v & buf_v) "last write taken from a buffer that holds a newer write";
   win := false;
   if cmp_v then
     win := compare_wins(cmp);
@@ -312,27 +312,14 @@ begin
   else
   end;
 
-  -- last write
-  if op = WRITE_BUFFER then
-    lw_v := true;
-    lw_idx := fr_idx[buf];
-    lw_key := fr_key[buf];
-  elsif op = WRITE_RESULT then
-    lw_v := true;
-    lw_idx := fr_idx[res];
-    lw_key := fr_key[res];
-  else
-    lw_v := false;
-    undefine lw_idx;
-    undefine lw_key;
-  end;
+  -- last write, whose word and key stay in the buffer
+  lw_v := op = WRITE_BUFFER | op = WRITE_RESULT;
 
-  -- write buffer takes a displaced result
-  if res_v & op != WRITE_RESULT then
-    buf_v := true;
+  -- write buffer loads every result and holds a displaced one
+  buf_v := res_v & op != WRITE_RESULT;
+  if res_v & (FAULT != 7 | buf_v) then
     buf := res;
-  else
-    buf_v := false;
+  elsif !lw_v then
     undefine buf;
   end;
 
@@ -578,8 +565,6 @@ begin
   buf_v := false;
   undefine buf;
   lw_v := false;
-  undefine lw_idx;
-  undefine lw_key;
   drain_d1 := false;
   drain_d2 := false;
   sw_pend := true;
