@@ -19,18 +19,24 @@ if [ -z "${EQUIV_RTL:-}" ]; then
 fi
 
 # Files of each unit, with the wrappers they hold
+# The readout counts its reads from the records it takes, which holds only
+# where a bank returns every read and no other, so it is proved behind the
+# four banks in the drain path (wae_drain), hooked up as in the top.
 declare -A files=(
     [wae_bank]="rtl/wae_bank.v rtl/wae_sram_1024x64.v rtl/wae_clock_gate.v"
     [wae_readout]="rtl/wae_readout.v rtl/wae_recip_table.v rtl/wae_clock_gate.v"
+    [wae_drain]="tests/equiv/wae_drain.v rtl/wae_readout.v rtl/wae_recip_table.v rtl/wae_bank.v rtl/wae_sram_1024x64.v rtl/wae_clock_gate.v"
     [wae_xbar]="rtl/wae_xbar.v rtl/wae_clock_gate.v"
 )
-units=${*:-"wae_bank wae_readout wae_xbar"}
+units=${*:-"wae_bank wae_drain wae_xbar"}
 
-# Take the golden RTL from the release commit
+# Take the golden RTL from the release commit, and the drain path into both
 rm -rf "$work/golden" "$work/candidate"
-mkdir -p "$work/golden" "$work/candidate"
+mkdir -p "$work/golden/tests/equiv" "$work/candidate/tests/equiv"
 git -C "$ROOT" archive "$commit" rtl | tar -x -C "$work/golden" || exit 1
 cp -r "$ROOT/rtl" "$work/candidate/"
+cp "$HERE/wae_drain.v" "$work/golden/tests/equiv/"
+cp "$HERE/wae_drain.v" "$work/candidate/tests/equiv/"
 echo "prove_release: golden RTL from $(git -C "$ROOT" rev-parse --short "$commit")"
 
 # Break the candidate on purpose for the bad run, which every proof must fail
