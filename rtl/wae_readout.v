@@ -41,10 +41,11 @@ module wae_readout (
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : bank
+            reg [9:0]  request_left;
             reg [8:0]  request_index;
             reg [1:0]  credit;
             reg        request;
-            reg        full;
+            reg [1:0]  fill;
             reg        write_slot;
             reg        read_slot;
             reg [51:0] slot0;
@@ -58,18 +59,9 @@ module wae_readout (
             // count the bank's records in the line
             wire [12:0] line_records = ({1'b0, drain_width} + 13'd3 - b) >> 2;
 
-            // Count the records still to read from the pixels left, since the
-            // raster takes the banks in turn from pick. Those not yet taken,
-            // less the credit, are the reads not yet made (modulo 1,024, as a
-            // 10-bit count of the line's records would hold them).
-            wire [1:0]  offset = b - pick;
-            wire [11:0] ahead = pixels_left + {10'd0, 2'd3 - offset};
-            wire [9:0]  untaken = ahead[11:2];
-
             // allow two reads ahead of the raster
             wire [1:0] credit_next = credit + {1'b0, fire} - {1'b0, take};
-            wire [2:0] requested = {1'b0, credit} + {2'd0, fire};
-            wire       left_after = untaken != {7'd0, requested};
+            wire       left_after = fire ? (request_left != 10'd1) : (request_left != 10'd0);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -84,7 +76,7 @@ module wae_readout (
                 end
             end
 
-            // Read address: open on a drain start and while a read is requested
+            // Read address and count: open on a drain start and while a read is requested
             wire address_enable = drain_start | request | ~rst_n;
             wire address_clock;
 
@@ -102,26 +94,25 @@ module wae_readout (
 
             always @(posedge address_clock or negedge rst_n) begin
                 if (!rst_n) begin
+                    request_left <= 10'd0;
                     request_index <= 9'd0;
                 end else if (start) begin
+                    request_left <= line_records[9:0];
                     request_index <= 9'd0;
                 end else if (fire) begin
+                    request_left <= request_left - 10'd1;
                     request_index <= request_index + 9'd1;
                 end
             end
 
-            // Track the two slots. The slot pointers differ exactly when one
-            // record is held, so only a full pair needs a flag of its own.
-            wire [1:0] fill = {full, write_slot ^ read_slot};
-            wire [1:0] fill_next = fill + {1'b0, rvalid} - {1'b0, take};
-
+            // track the two slots
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    full <= 1'b0;
+                    fill <= 2'd0;
                     write_slot <= 1'b0;
                     read_slot <= 1'b0;
                 end else begin
-                    full <= fill_next == 2'd2;
+                    fill <= fill + {1'b0, rvalid} - {1'b0, take};
                     if (rvalid)
                         write_slot <= ~write_slot;
                     if (take)
@@ -225,15 +216,19 @@ module wae_readout (
 
     assign drain_busy = busy;
 
-    // shift valid flags
+    // shift valid and last flags
     reg  [4:1] valid_pipe;
+    reg  [4:1] last_pipe;
     wire [4:1] valid_next = advance ? {valid_pipe[3:1], pop} : valid_pipe;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_pipe <= 4'd0;
+            last_pipe <= 4'd0;
         end else begin
             valid_pipe <= valid_next;
+            if (advance)
+                last_pipe <= {last_pipe[3:1], pixels_left == 12'd1};
         end
     end
 
@@ -381,10 +376,7 @@ module wae_readout (
 
     // hold the word for the sink
     wire       incoming = advance & valid_pipe[4];
-
-    // The line's last pixel is the youngest in the pipeline once no pixel is
-    // left to pop, so it needs no flag of its own.
-    wire       incoming_last = (pixels_left == 12'd0) & (valid_pipe[3:1] == 3'd0);
+    wire       incoming_last = last_pipe[4];
     reg [32:0] out_word;
     reg [32:0] skid_word;
     reg        skid_last;
