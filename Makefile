@@ -556,15 +556,15 @@ prove-mutants-bad:
 
 # Proofs that the resolve banks, the readout and the crossbar equal those of release 1.3 from a reset,
 # and the failure of the bank's proof on a broken copy
-RELEASE_1_3_COMMIT := 0008fc872f1432e6a0323e4cbe9cc6da1c2a5f6b
-PROVE_RELEASE ?= build/prove-release
-.PHONY: prove-release prove-release-bad
+UNITS_BASE_COMMIT := 0008fc872f1432e6a0323e4cbe9cc6da1c2a5f6b
+PROVE_UNITS ?= build/prove-units
+.PHONY: prove-units prove-units-bad
 
-prove-release:
-	EQUIV_RTL="$(EQUIV_RTL)" bash tests/equiv/prove_release.sh $(RELEASE_1_3_COMMIT) $(PROVE_RELEASE) good
+prove-units:
+	EQUIV_RTL="$(EQUIV_RTL)" bash tests/equiv/prove_units.sh $(UNITS_BASE_COMMIT) $(PROVE_UNITS) good
 
-prove-release-bad:
-	EQUIV_RTL="$(EQUIV_RTL)" bash tests/equiv/prove_release.sh $(RELEASE_1_3_COMMIT) $(PROVE_RELEASE)-bad bad wae_bank
+prove-units-bad:
+	EQUIV_RTL="$(EQUIV_RTL)" bash tests/equiv/prove_units.sh $(UNITS_BASE_COMMIT) $(PROVE_UNITS)-bad bad wae_bank
 
 # Constraints and taps before routing, on the placed layout once it exists
 EARLY_INPUT := $(if $(wildcard flow/place.tcl),build/place/wae.def,build/synth/wae.v)

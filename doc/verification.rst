@@ -884,7 +884,7 @@ reset as a synchronous one. The mutation does not touch the reset.
 Proofs against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make prove-release`` proves the resolve bank, the readout and the crossbar
+``make prove-units`` proves the resolve bank, the readout and the crossbar
 each equal to its own release 1.3 RTL, the RTL of commit ``0008fc8``. It
 synthesizes the unit as it stands and runs the equivalence checker against a
 reference of the release files, with the unit's wrappers, from a reset of
@@ -896,28 +896,29 @@ says nothing about scan shift, and the crossbar is proved with the top's
 three lanes. The readout counts its drain reads from the records that it
 takes, which holds only where each bank returns every read and no other, so
 it is proved behind the four banks, hooked up as in the top
-(``tests/equiv/wae_drain.v``). ``make prove-release-bad`` runs the bank's
+(``tests/equiv/wae_drain.v``). ``make prove-units-bad`` runs the bank's
 proof on a copy whose buffer hit ignores ``buffer_valid``
-(``tests/equiv/release_bad.patch``), the mutant that the bench misses, and
+(``tests/equiv/units_bad.patch``), the mutant that the bench misses, and
 passes only if the proof finds a difference.
 
-==================  ==========================================  ================================  =====
-Unit                Change since release 1.3                    Result                            Time
-==================  ==========================================  ================================  =====
-``wae_bank``        last write read from the write buffer       equivalent, exit 0                7 s
-``wae_drain``       readout's read counts, last-pixel flag and  no answer, exit 2: no relation    990 s
-                    slot count derived                          between the registers found
-``wae_xbar``        none                                        equivalent, exit 0                2 s
-bad bank            buffer hit without ``buffer_valid``         different, exit 1, as it should   3 s
-==================  ==========================================  ================================  =====
+==================  ==========================================  ====================================
+Unit                Change since release 1.3                    Result
+==================  ==========================================  ====================================
+``wae_bank``        last write read from the write buffer       equivalent, exit 0
+``wae_readout``     none (proved behind the four banks)         equivalent, exit 0
+``wae_xbar``        none                                        equivalent, exit 0
+bad bank            buffer hit without ``buffer_valid``         different, exit 1, as it should be
+==================  ==========================================  ====================================
 
-These runs were made on three threads on 2026-12-24, on commit ``c91c012``,
-with the default budget of 1,200 s a unit. The drain path is a
-listed miss, so ``make prove-release`` fails on it. The checker does not find
-the readout's counting relation, and the same proof of the readout alone,
-with ``dr_rvalid`` free, finds the two designs apart because a free input can
-drive the counts apart. The readout's evidence is its unit test and the
-bench. The checker also gave no answer within 240 s on a readout whose only
-change stored 15 of the 16 bits of each stage's seed (bit 15 of every table
-entry is 1), which changes the multipliers' operands, so that change was not
-made.
+These runs were made on three threads on 2026-12-25, on the bank change
+with the readout as released.
+
+A readout that derived its read counts, its last-pixel flag and half of its
+slot count from registers that already hold them (48 flops fewer) passed its
+unit test and the bench, but the checker gave no answer on the drain path
+after 990 s: it does not find the readout's counting relation, and the
+readout alone, with ``dr_rvalid`` free, is found apart because a free input
+can drive the counts apart. Without a proof that change was taken back. The
+checker also gave no answer within 240 s on a readout whose only change
+stored 15 of the 16 bits of each stage's seed (bit 15 of every table entry
+is 1), which changes the multipliers' operands, so that change was not made.
