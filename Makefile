@@ -82,8 +82,13 @@ endef
 floorplan: build/floorplan/wae.def
 place: build/place/wae.def build/place/wae_placed.png
 
+# DERIVE_OUTLINE=1 takes the outline that the netlist gives at the starting utilization, for a trial
+# before RTL freeze; without it the floorplan takes the outline fixed in flow/common.tcl
+DERIVE_OUTLINE ?= 0
+export DERIVE_OUTLINE
+
 build/floorplan/inputs.sha256: $(NETLIST) FORCE
-	$(call hash_inputs,$(NETLIST) $(FLOORPLAN_SCRIPTS:%=flow/%.tcl) $(FLOW_INPUTS),$(FLOW_SETTINGS))
+	$(call hash_inputs,$(NETLIST) $(FLOORPLAN_SCRIPTS:%=flow/%.tcl) $(FLOW_INPUTS),$(FLOW_SETTINGS) derive=$(DERIVE_OUTLINE))
 
 build/floorplan/wae.def: build/floorplan/inputs.sha256
 	@rm -f $@
@@ -511,7 +516,7 @@ build/equiv/pass: build/equiv/inputs.sha256
 # Equivalence of the routed netlist, the one that sign-off reads, with the RTL, and its failure on a
 # copy with one gate complemented in the cone of a multiplier register. The routed database is taken
 # as it stands, so run these after routing.
-.PHONY: equiv-routed equiv-routed-bad prove-mutants prove-mutants-bad
+.PHONY: equiv-routed equiv-routed-bad prove-mutants prove-mutants-bad prove-release prove-release-bad
 EQUIV_ROUTED ?= build/equiv-routed
 EQUIV_BAD := tests/cases/equiv_bad
 EQUIV_BAD_REGISTER := \u_xform.product[20]
@@ -564,6 +569,44 @@ PROVE_FIELD ?= build/prove-field
 prove-field:
 	python3 tests/equiv/prove_field.py --work $(PROVE_FIELD) --reference $(FIELD_BASE_COMMIT) $(FIELD_PROOFS)
 
+# The span lane proved equal to release 1.3's at its ports, for each lane index of three. The bad
+# target breaks the lane's surviving mutant (seed_inverted[1] stuck at 1) in a copy and expects the
+# proof to find the difference within 8 cycles of a reset.
+.PHONY: prove-lane prove-lane-bad
+PROVE_LANE ?= build/prove-lane
+PROVE_LANE_CASE := tests/equiv/lane_release_1_3.json
+
+prove-lane:
+	python3 tests/equiv/prove_lane.py --work $(PROVE_LANE) $(PROVE_LANE_CASE)
+
+prove-lane-bad:
+	python3 tests/equiv/prove_lane.py --work $(PROVE_LANE)-bad --indexes 1 --depth 8 --expect different \
+		--mutate 'operand_b0 <= seed_inverted;' 'operand_b0 <= seed_inverted | 27'"'"'sd2;' $(PROVE_LANE_CASE)
+
+# Proofs that a unit's RTL still equals its release 2.0 starting point (release 1.3), and the
+# failure of the same proof on a copy with a fault. A case lives in tests/equiv/NAME/.
+RELEASE_PROOFS := walk
+RELEASE_PROOFS_BAD := walk_bad
+PROVE_RELEASE ?= build/prove-release
+
+prove-release:
+	python3 tests/equiv/prove_release.py --work $(PROVE_RELEASE) $(RELEASE_PROOFS)
+
+prove-release-bad:
+	python3 tests/equiv/prove_release.py --work $(PROVE_RELEASE)-bad $(RELEASE_PROOFS_BAD)
+
+# Proofs that the resolve banks, the readout and the crossbar equal those of release 1.3 from a reset,
+# and the failure of the bank's proof on a broken copy
+UNITS_BASE_COMMIT := 0008fc872f1432e6a0323e4cbe9cc6da1c2a5f6b
+PROVE_UNITS ?= build/prove-units
+.PHONY: prove-units prove-units-bad
+
+prove-units:
+	EQUIV_RTL="$(EQUIV_RTL)" bash tests/equiv/prove_units.sh $(UNITS_BASE_COMMIT) $(PROVE_UNITS) good
+
+prove-units-bad:
+	EQUIV_RTL="$(EQUIV_RTL)" bash tests/equiv/prove_units.sh $(UNITS_BASE_COMMIT) $(PROVE_UNITS)-bad bad wae_bank
+
 # Constraints and taps before routing, on the placed layout once it exists
 EARLY_INPUT := $(if $(wildcard flow/place.tcl),build/place/wae.def,build/synth/wae.v)
 
@@ -604,9 +647,8 @@ BAD_PINS := tests/cases/pins_bad
 .PHONY: check-pins-bad
 check-pins-bad: $(NETLIST)
 	@mkdir -p build/pins-bad
-	@python3 $(BAD_PINS)/make_bad_pins.py flow/pins.tcl build/pins-bad/pins.tcl
 	@status=0; NETLIST=$(NETLIST) SDC_FILE=$(TOP_SDC) STAGE_DIR=build/pins-bad THREADS=$(THREADS) \
-		LAYOUT_AIM=$(LAYOUT_AIM) PINS_FILE=build/pins-bad/pins.tcl \
+		LAYOUT_AIM=$(LAYOUT_AIM) PINS_FILE=$(BAD_PINS)/bad_pins.tcl \
 		$(call PNR,build/pins-bad/floorplan.log) flow/floorplan.tcl > build/pins-bad/floorplan.out 2>&1 || status=$$?; \
 	failed=$$(grep -o "pins off their stretch: .*" build/pins-bad/floorplan.out | head -1 \
 		| sed 's/^pins off their stretch: //; s/ ([^)]*)//g; s/,//g' | tr ' ' '\n' | sort | xargs); \
@@ -717,7 +759,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congest
 	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
-signoff: finish release-1.2
+signoff: finish release-1.3
 	@signoff run signoff/wae.toml $(if $(filter 1,$(RECORD)),--record) -j $(THREADS) --out build/signoff/wae; \
 	verdict=$$?; failed=0; for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check CURRENT_REPORT=build/signoff/wae; then echo "PASS $$check"; \
@@ -749,9 +791,10 @@ sim:
 	@tail -1 build/sim/$(TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(TEST) did not end in BENCH PASS"; exit 1; }
 
 # Released layouts, each rebuilt from its release commit in a folder of its own, so that a
-# released block stays buildable as the head moves on (release 1.2 is the start of the frozen comparison)
+# released block stays buildable as the head moves on (release 1.3 is the start of the frozen comparison)
 RELEASE_1_1_COMMIT := 360e19a7aa7101fdef73f1dca47ab6b47f055382
 RELEASE_1_2_COMMIT := cb3053c104511cdb594a9001baebbd1174d6d65e
+RELEASE_1_3_COMMIT := b1a5e6205fc6e147cefde145bc2f8dffe59e14d3
 
 define release_target
 .PHONY: release-$(1)
@@ -765,6 +808,7 @@ release-$(1):
 endef
 $(eval $(call release_target,1.1,$(RELEASE_1_1_COMMIT)))
 $(eval $(call release_target,1.2,$(RELEASE_1_2_COMMIT)))
+$(eval $(call release_target,1.3,$(RELEASE_1_3_COMMIT)))
 
 # Murphi models and the model's own checks, outside CI
 .PHONY: model-accuracy model-selftest
@@ -806,3 +850,54 @@ FORCE:
 POWER_SIGNOFF ?= build/signoff/wae
 power-record:
 	checks/power_record.sh $(POWER_SIGNOFF) build/power-record
+
+# Standard-cell area by unit and class on the floorplan's count, the cells that the later stages add,
+# and each register group's width and placed setup slack. AREA_BUILD is a built tree (synth, floorplan
+# to eco) and AREA_HIER a synthesis that kept the hierarchy.
+AREA_BUILD ?= build
+AREA_HIER ?= build/synth-hier
+AREA_OUT ?= build/area-split
+AREA_STAGES := floorplan=floorplan/wae_scan.odb place=place/wae_gp.odb stitch=place/wae.odb cts=cts/wae.odb \
+	groute=groute/wae_gr.odb route=route/wae.odb eco=eco/wae.odb
+AREA_SPLIT = python3 checks/area_split.py $(AREA_BUILD)/synth/wae.v --floorplan-report $(AREA_BUILD)/floorplan/floorplan.rpt \
+	--out $(AREA_OUT) --hierarchy $(AREA_HIER) \
+	--cells $(foreach item,$(AREA_STAGES),$(firstword $(subst =, ,$(item)))=$(AREA_OUT)/cells/$(firstword $(subst =, ,$(item))).tsv) \
+	--slack signoff=$(AREA_OUT)/slack_corners.tsv placement=$(AREA_OUT)/slack_placement.tsv
+AREA_BAD := $(AREA_OUT)-bad
+
+.PHONY: area-split area-split-bad
+area-split:
+	@mkdir -p $(AREA_OUT)/cells
+	@for item in $(AREA_STAGES); do stage=$${item%%=*}; layout=$(AREA_BUILD)/$${item#*=}; \
+		echo "area-split: cells of $$layout"; \
+		AREA_LAYOUT=$$layout AREA_CELLS=$(AREA_OUT)/cells/$$stage.tsv $(call PNR,$(AREA_OUT)/cells/$$stage.log) \
+			checks/area_cells.tcl > $(AREA_OUT)/cells/$$stage.out 2>&1 || { tail -5 $(AREA_OUT)/cells/$$stage.out; exit 1; }; \
+	done
+	@for view in corners placement; do echo "area-split: register slack on the placed layout, $$view view"; \
+		DB_IN=$(AREA_BUILD)/place/wae.odb SDC_FILE=$(TOP_SDC) STAGE_DIR=$(AREA_OUT) THREADS=$(THREADS) \
+		LAYOUT_AIM=$(LAYOUT_AIM) LAYOUT_BACKEND=$(LAYOUT_BACKEND) SLACK_VIEW=$$view SLACK_TABLE=$(AREA_OUT)/slack_$$view.tsv \
+		$(call PNR,$(AREA_OUT)/slack_$$view.log) checks/register_slack.tcl > $(AREA_OUT)/slack_$$view.out 2>&1 \
+			|| { tail -5 $(AREA_OUT)/slack_$$view.out; exit 1; }; \
+		grep "^register_slack:" $(AREA_OUT)/slack_$$view.out; \
+	done
+	$(AREA_SPLIT) | tee $(AREA_OUT)/split.log
+
+# Each bad input must stop the split with its own message; the cut cell list needs area-split first
+area-split-bad:
+	@rm -rf $(AREA_BAD) && mkdir -p $(AREA_BAD)
+	@lines=$$(wc -l < $(AREA_BUILD)/synth/wae.v); head -n $$((lines / 2)) $(AREA_BUILD)/synth/wae.v > $(AREA_BAD)/cut.v
+	@sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nand2_1 + /' $(AREA_BUILD)/synth/wae.v > $(AREA_BAD)/unparsed.v
+	@sed 's/^cell_area_um2 .*/cell_area_um2            1450168.0/' $(AREA_BUILD)/floorplan/floorplan.rpt > $(AREA_BAD)/floorplan.rpt
+	@head -n 1000 $(AREA_OUT)/cells/eco.tsv > $(AREA_BAD)/eco.tsv
+	@failed=0; for case in "cut|$(AREA_BAD)/cut.v|ends inside a module, the netlist is cut short" \
+		"unparsed|$(AREA_BAD)/unparsed.v|unparsed line: sg13g2_nand2_1 \+" \
+		"total|--floorplan-report $(AREA_BAD)/floorplan.rpt|floorplan count 1450471.3 um2, expected 1450168.0 um2" \
+		"cells|--cells floorplan=$(AREA_OUT)/cells/floorplan.tsv eco=$(AREA_BAD)/eco.tsv|eco.tsv: no END line"; do \
+		name=$${case%%|*}; rest=$${case#*|}; input=$${rest%%|*}; pattern=$${rest#*|}; \
+		netlist=$(AREA_BUILD)/synth/wae.v; options="--floorplan-report $(AREA_BUILD)/floorplan/floorplan.rpt"; \
+		case $$name in cut|unparsed) netlist=$$input;; *) options="$$input";; esac; \
+		status=0; python3 checks/area_split.py $$netlist $$options --out $(AREA_BAD)/$$name > $(AREA_BAD)/$$name.log 2>&1 || status=$$?; \
+		if [ $$status -eq 1 ] && grep -Eq "FAIL .*$$pattern" $(AREA_BAD)/$$name.log; then \
+			echo "area-split-bad: $$name: $$(grep FAIL $(AREA_BAD)/$$name.log)"; \
+		else echo "area-split-bad: $$name: expected exit 1 and /$$pattern/, got exit $$status"; tail -3 $(AREA_BAD)/$$name.log; failed=1; fi; \
+	done; test $$failed -eq 0 && echo "area-split-bad: the split failed as it should on every bad input"

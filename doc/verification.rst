@@ -640,7 +640,7 @@ takes ``drain_start`` out of the readout's line gate in a copy of the RTL
 and passes only when that gate's assertion fires on the copy and the
 readout unit test passes on the RTL. The lane unit test breaks four gate
 enables in turn (a setup step, the capture, the idle take and the offered
-output word) and expects each gate's rule to fail.
+fragment) and expects each gate's rule to fail.
 
 Some rules can only fail on a wrong hookup of the gate. Where a group's gate
 opens exactly on its load, as for the lanes' single-step setup groups, the
@@ -881,8 +881,8 @@ Note that the lane proof shows the mutant equal to the RTL only at the ports
 of the lane, and that the proof's preparation models the lane's asynchronous
 reset as a synchronous one. The mutation does not touch the reset.
 
-Proofs against release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Transform, control and ring against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 trims registers that release 1.3 held wider or twice. Each unit
 so changed is proved to act as its release 1.3 RTL at its ports with
@@ -933,3 +933,151 @@ control, ring  12-induction, both clocks free           900 s  equivalent  47 s
 
 Note that these proofs hold at the ports of each unit alone. The locked bench
 and the unit tests cover the units together.
+
+Lane against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 takes registers out of the span lane without moving a cycle, and
+``make prove-lane`` proves the lane equal to release 1.3's (commit
+``0008fc8``) at its ports, once for each lane index of three.
+``tests/equiv/prove_lane.py`` builds a miter of the two lanes, each inside
+``tests/equiv/lane_ports.v``, and proves it by 3-induction. The case
+``tests/equiv/lane_release_1_3.json`` names the registers that only one lane
+holds, and ``lane_release_1_3.svh`` states where each of them agrees with
+the other lane's registers: the heights and span width in steps 2, 3 and 10,
+the parked gradient work from step 13 on, and the older lane's output word
+and accumulator stage against accumulators that hold the fragment on offer.
+Every other register is asserted equal in both lanes.
+
+The claim rests on these conditions:
+
+* Both lanes start in reset, and ``scan_en`` is held at 0.
+* Each clock gate is taken as the enable that it is with ``scan_en`` at 0, and
+  the asynchronous reset as a synchronous one.
+* The two multipliers of each lane are cut to free products, equal in both
+  lanes for equal operands, as in the mutant proofs.
+* The fragment word is compared only while it is offered, because the
+  crossbar reads a lane's word only in a cycle where the lane offers it.
+
+``make prove-lane-bad`` sets ``seed_inverted[1]`` of ``operand_b0`` to 1 in a
+copy of the current lane and passes only if the proof finds the difference
+within 8 cycles of a reset. The equivalence checker's own mode with free
+registers gave no answer on the first of these changes, with the reset named,
+``scan_en`` held at 0, and registers without a reset chosen after it.
+
+=======================  ============================  ===================  =====
+Run                      Lane                          Result               Time
+=======================  ============================  ===================  =====
+``make prove-lane``      lane 0                        equivalent           615 s
+``make prove-lane``      lane 1                        equivalent           626 s
+``make prove-lane``      lane 2                        equivalent           632 s
+``make prove-lane-bad``  lane 1, ``seed_inverted[1]``  different at step 4  20 s
+=======================  ============================  ===================  =====
+
+These are the runs on the RTL of the area recovery's last lane change, one
+lane index to a run with the arguments that ``make prove-lane`` gives, each
+on one thread beside other work, on 2026-12-24. Note that the proof covers
+the lane at its ports. The crossbar's reading of the fragment word only
+while it is offered is taken from the RTL of ``wae_xbar``, not proved.
+
+Release proofs
+~~~~~~~~~~~~~~
+
+A change to a unit that is meant to keep every output cycle for cycle is
+proved against release 1.3 (commit ``0008fc8``) with ``make prove-release``.
+``tests/equiv/prove_release.py`` takes the unit's files from that commit and
+from the work tree, builds a Yosys miter of the two flattened copies and
+proves with SymbiYosys, by induction, that their outputs stay equal in every
+step from a reset. The clock gates are modelled by the project's own model
+of the gate cell, so each step is half a clock cycle and ``clk`` toggles in
+every step. The unit's own assertions are left out, since the bench checks
+them. Every register that both copies hold under one name and width is
+powered up alike and asserted equal in every step. The others are listed in
+the case as changed, and its ``environment.svh`` states how they relate.
+``make prove-release-bad`` runs the same proof on a copy with a fault and
+passes only if no proof is found.
+
+The equivalence checker was tried first, in its mode that lets registers
+merge and move. It gave no answer on the walker's read metadata, because it
+found no relation between a register that holds v and one that holds the
+row that v comes from.
+
+The ``walk`` case proves ``wae_walk`` (``LANES`` 3) with every input free
+after a start in reset and ``scan_en`` at 0. Release 2.0 carries each tile
+word's row through the read pipeline and queue, where release 1.3 carried its
+v, and forms v at the operand register. The case asserts that a word in
+flight or queued holds the release's bottom flag, first flag, column and
+data, and a row whose v is the release's, and that the row pair's top row
+gives the release's top and bottom v while a pair is read. The walker of
+release 2.0 also keeps no third queue entry: while three words wait, the
+third is the last word read, which still stands at ``rd_data`` and in the
+second flight stage. The case relates the release's third entry to those,
+and asserts that the credits in use equal the words in flight, queued and in
+the operand register. It assumes that ``rd_data`` holds while three words
+wait, which the tile does because no read can be in flight then, and which
+the walker asserts in every bench run. The products are
+cut to free values. The two attribute products, the column's u and the row
+pair's base address are assumed equal in both copies when their operands are.
+Each product of a row and dv is taken from a free table of 16 entries that
+holds still while dv does. These abstractions are sound, because the real
+multipliers meet them, so any difference of the design is also one of the
+abstraction. Without the cuts, the base case of 6 steps had not finished
+after 38 minutes. The ``walk_bad`` case drops the bottom row's step from the
+row that a read carries.
+
+==============  =====================================  =======  =========================  =====
+Case            Method                                 Limit    Result                     Time
+==============  =====================================  =======  =========================  =====
+``walk``        4-step induction, products cut         3,600 s  equivalent                 101 s
+``walk_bad``    4-step induction, products cut         1,800 s  no proof (the read's row   24 s
+                                                                fails its relation)
+==============  =====================================  =======  =========================  =====
+
+These are the runs of both targets on 2026-12-24, one thread each, on a
+shared machine. The ``walk`` case proves the walker only at its ports, with
+``scan_en`` at 0, so scan shift is not covered. Its base case starts from
+reset and is 4 steps long, so a reachable difference that first shows after
+two clock cycles is found only as a failed induction, and ``walk_bad`` ends
+that way.
+
+Proofs against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-units`` proves the resolve bank, the readout and the crossbar
+each equal to its own release 1.3 RTL, the RTL of commit ``0008fc8``. It
+synthesizes the unit as it stands and runs the equivalence checker against a
+reference of the release files, with the unit's wrappers, from a reset of
+two clock cycles and with ``scan_en`` at 0. Registers are free, so a register
+that was taken out or is now derived from others is matched through the
+state that it stands for, and an invariant of the reachable states may carry
+the proof. The claim holds at the unit's ports and at the SRAM's pins. It
+says nothing about scan shift, and the crossbar is proved with the top's
+three lanes. The readout counts its drain reads from the records that it
+takes, which holds only where each bank returns every read and no other, so
+it is proved behind the four banks, hooked up as in the top
+(``tests/equiv/wae_drain.v``). ``make prove-units-bad`` runs the bank's
+proof on a copy whose buffer hit ignores ``buffer_valid``
+(``tests/equiv/units_bad.patch``), the mutant that the bench misses, and
+passes only if the proof finds a difference.
+
+==================  ==========================================  ====================================
+Unit                Change since release 1.3                    Result
+==================  ==========================================  ====================================
+``wae_bank``        last write read from the write buffer       equivalent, exit 0
+``wae_readout``     none (proved behind the four banks)         equivalent, exit 0
+``wae_xbar``        none                                        equivalent, exit 0
+bad bank            buffer hit without ``buffer_valid``         different, exit 1, as it should be
+==================  ==========================================  ====================================
+
+These runs were made on three threads on 2026-12-25, on the bank change
+with the readout as released.
+
+A readout that derived its read counts, its last-pixel flag and half of its
+slot count from registers that already hold them (48 flops fewer) passed its
+unit test and the bench, but the checker gave no answer on the drain path
+after 990 s: it does not find the readout's counting relation, and the
+readout alone, with ``dr_rvalid`` free, is found apart because a free input
+can drive the counts apart. Without a proof that change was taken back. The
+checker also gave no answer within 240 s on a readout whose only change
+stored 15 of the 16 bits of each stage's seed (bit 15 of every table entry
+is 1), which changes the multipliers' operands, so that change was not made.

@@ -32,12 +32,10 @@ module wae_lane #(
     // span register and stepping slot control
     reg        ready_valid;
     reg        stepping;
-    reg        acc_valid;
     reg        out_valid;
     reg        blocked;
     wire       move = ready_valid & ~stepping;
     wire       accepted = frag_accept & frag_valid;
-    wire       advance = ~out_valid | accepted;
 
     // A finished setup is captured at the end of step 16 only if the span
     // register is free by then, else the slot stays in step 16. The next
@@ -47,10 +45,8 @@ module wae_lane #(
     assign tri_ready = ~setting_up | capture;
     wire take = tri_valid & tri_ready;
 
-    // Capture and take as the clock gates see them. These read the stepping
-    // slot's valid bits where the loads read its stepping flag, so the gates'
-    // rules also check that both agree.
-    wire slot_busy = acc_valid | out_valid;
+    // capture and take as the clock gates see them
+    wire slot_busy = stepping;
     wire ready_enable = step[16] & ~(ready_valid & slot_busy);
     wire take_enable = tri_valid & (~setting_up | ready_enable);
 
@@ -62,10 +58,8 @@ module wae_lane #(
     localparam [16:1] CROSSING11_STEPS = 16'b0000_0100_0000_0000;
     localparam [16:1] START_STEPS = 16'b0100_0000_0000_0000;
     localparam [16:1] EDGE_STEPS = 16'b0000_0000_0000_0001;
-    localparam [16:1] HEIGHT_STEPS = 16'b0000_0001_0000_0001;
     localparam [16:1] ENDS_STEPS = 16'b0000_0001_0000_0000;
     localparam [16:1] GRADIENT_Q_STEPS = 16'b0010_0000_0000_0000;
-    localparam [16:1] GRADIENT_U_STEPS = 16'b0100_0000_0000_0000;
     localparam [16:1] PRODUCT_HOLD_STEPS = 16'b0011_0000_0011_0010;
     localparam [16:1] GRADIENT_HOLD_STEPS = 16'b0111_0000_0000_0000;
     localparam [16:1] OPERAND_A0_STEPS = 16'b0010_1110_0010_1110;
@@ -80,7 +74,9 @@ module wae_lane #(
     // the span's start values entry 2, each once its last reader is done.
     // An entry's attributes are separate registers, grouped by the step
     // that overwrites them, each group behind its own clock gate.
-    reg signed [19:0] vertex_y [0:2];
+    reg signed [19:0] vertex0_y;
+    reg signed [19:0] vertex1_y;
+    reg signed [19:0] vertex2_y;
     reg signed [19:0] vertex0_x;
     reg signed [19:0] vertex1_x;
     reg signed [19:0] vertex2_x;
@@ -93,11 +89,15 @@ module wae_lane #(
     reg        [24:0] vertex0_v;
     reg        [24:0] vertex1_v;
     reg        [24:0] vertex2_v;
+    wire signed [19:0] vertex_y [0:2];
     wire signed [19:0] vertex_x [0:2];
     wire       [22:0] vertex_q [0:2];
     wire       [25:0] vertex_u [0:2];
     wire       [24:0] vertex_v [0:2];
 
+    assign vertex_y[0] = vertex0_y;
+    assign vertex_y[1] = vertex1_y;
+    assign vertex_y[2] = vertex2_y;
     assign vertex_x[0] = vertex0_x;
     assign vertex_x[1] = vertex1_x;
     assign vertex_x[2] = vertex2_x;
@@ -112,7 +112,7 @@ module wae_lane #(
     assign vertex_v[2] = vertex2_v;
 
     // multiplier operands and their addend modes
-    reg signed [25:0] operand_a0;
+    reg        [24:0] operand_a0;
     reg signed [26:0] operand_b0;
     reg signed [26:0] operand_c0;
     reg        [2:0]  mode0;
@@ -133,20 +133,15 @@ module wae_lane #(
     reg [2:0]  a_end_b;
     reg [2:0]  b_end_b;
     reg        degenerate;
-    reg [19:0] height_a;
-    reg [19:0] height_b;
     reg [4:0]  shift_a;
     reg [4:0]  shift_b;
     reg [43:0] product_hold;
-    reg [43:0] gradient_hold;
     reg        back;
     reg        left_is_a;
     reg        same_x;
     reg [11:0] span_xs;
     reg signed [12:0] span_xe;
     reg        empty;
-    reg signed [39:0] gradient_q;
-    reg signed [39:0] gradient_u;
 
     wire signed [52:0] product0;
     wire signed [52:0] product1;
@@ -157,9 +152,7 @@ module wae_lane #(
     assign tri_word[1] = tri_p1;
     assign tri_word[2] = tri_p2;
 
-    integer v;
-
-    // Triangle registers: open on a take
+    // Vertex 2's y: open on a take
     wire triangle_enable = take_enable;
     wire triangle_clock;
 
@@ -179,10 +172,74 @@ module wae_lane #(
     end
 
     always @(posedge triangle_clock) begin
-        for (v = 0; v < 3; v = v + 1)
-            vertex_y[v] <= tri_word[v][93:74];
-        vertex2_x <= tri_word[2][113:94];
-        vertex2_u <= tri_word[2][50:25];
+        vertex2_y <= tri_word[2][93:74];
+    end
+
+    // The y entries and vertex 2's x and u are not read after step 9, so
+    // steps 13 to 15 park the gradient work in them rather than in registers
+    // of its own: the products behind Gq and Gu and then Gu in vertex 2's x
+    // and u, and Gq in the first two y entries. All of it is captured at the
+    // end of step 16, where a take may load the entries again.
+    wire signed [39:0] gradient_q = {vertex1_y, vertex0_y};
+    wire signed [39:0] gradient_u = {vertex2_x[13:0], vertex2_u};
+    wire        [43:0] gradient_hold = {vertex2_x[17:0], vertex2_u};
+    wire signed [39:0] gradient;
+
+    // Vertex 0 and 1's y, then Gq: open on a take and in step 14
+    wire gradient_q_enable = take_enable | (|(step & GRADIENT_Q_STEPS));
+    wire gradient_q_clock;
+
+    wae_clock_gate gradient_q_gate (
+        .clk     (clk),
+        .en      (gradient_q_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (gradient_q_clock)
+    );
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert ((gradient_q_enable ^ (take | step[14])) !== 1'b1)
+                else $error("y entries and Gq: clock gate differs from the load");
+    end
+
+    always @(posedge gradient_q_clock) begin
+        if (take) begin
+            vertex0_y <= tri_word[0][93:74];
+            vertex1_y <= tri_word[1][93:74];
+        end else begin
+            vertex0_y <= gradient[19:0];
+            vertex1_y <= gradient[39:20];
+        end
+    end
+
+    // Vertex 2's x and u, then the gradient products and Gu: open on a take and in steps 13 to 15
+    wire gradient_hold_enable = take_enable | (|(step & GRADIENT_HOLD_STEPS));
+    wire gradient_hold_clock;
+
+    wae_clock_gate gradient_hold_gate (
+        .clk     (clk),
+        .en      (gradient_hold_enable | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (gradient_hold_clock)
+    );
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert ((gradient_hold_enable ^ (take | step[13] | step[14] | step[15])) !== 1'b1)
+                else $error("vertex 2's x and u and the gradient work: clock gate differs from the load");
+    end
+
+    always @(posedge gradient_hold_clock) begin
+        if (take) begin
+            vertex2_x <= tri_word[2][113:94];
+            vertex2_u <= tri_word[2][50:25];
+        end else if (step[15]) begin
+            vertex2_x <= {{6{gradient[39]}}, gradient[39:26]};
+            vertex2_u <= gradient[25:0];
+        end else begin
+            vertex2_x <= {{2{product0[43]}}, product0[43:26]};
+            vertex2_u <= product0[25:0];
+        end
     end
 
     // Edge A's x: open on a take and in step 7
@@ -368,11 +425,6 @@ module wae_lane #(
     wire [2:0] lower_b = |(edge_b_i & at_or_below) ? edge_b_i : edge_b_j;
     wire [2:0] upper_b = |(edge_b_i & at_or_below) ? edge_b_j : edge_b_i;
 
-    wire signed [20:0] rise_a = pick_y(upper_a, vertex_y[0], vertex_y[1], vertex_y[2])
-        - pick_y(lower_a, vertex_y[0], vertex_y[1], vertex_y[2]);
-    wire signed [20:0] rise_b = pick_y(upper_b, vertex_y[0], vertex_y[1], vertex_y[2])
-        - pick_y(lower_b, vertex_y[0], vertex_y[1], vertex_y[2]);
-
     // Edge choice: open in step 1
     wire edge_enable = |(step & EDGE_STEPS);
     wire edge_clock;
@@ -396,11 +448,19 @@ module wae_lane #(
         a_end_b <= lower_b;
         b_end_b <= upper_b;
         degenerate <= ~(cross01 | cross12 | cross20);
-        height_b <= rise_b[19:0];
     end
 
+    // Edge heights from the chosen ends in steps 2 and 3, and the span's
+    // width in step 10. The y and x entries hold still from step 1 to 3 and
+    // from step 9 to 10, so these need no registers of their own.
+    wire signed [20:0] height_a = pick_y(b_end_a, vertex_y[0], vertex_y[1], vertex_y[2])
+        - pick_y(a_end_a, vertex_y[0], vertex_y[1], vertex_y[2]);
+    wire signed [20:0] height_b = pick_y(b_end_b, vertex_y[0], vertex_y[1], vertex_y[2])
+        - pick_y(a_end_b, vertex_y[0], vertex_y[1], vertex_y[2]);
+    wire signed [20:0] span_width;
+
     // reciprocal seed, shared by both edges and the span
-    wire [19:0] normalize_in = step[3] ? height_b : height_a;
+    wire [19:0] normalize_in = step[3] ? height_b[19:0] : (step[10] ? span_width[19:0] : height_a[19:0]);
 
     function [4:0] leading_zeros;
         input [19:0] value;
@@ -439,6 +499,8 @@ module wae_lane #(
     wire signed [20:0] end_limit = (start_right < width_signed) ? start_right : width_signed;
     wire signed [20:0] last_pixel = end_limit - 21'sd1;
 
+    assign span_width = a_is_left ? cross_diff_ba : cross_diff_ab;
+
     // Span ends: open in step 9
     wire ends_enable = |(step & ENDS_STEPS);
     wire ends_clock;
@@ -468,30 +530,6 @@ module wae_lane #(
             empty <= degenerate | same_x | ($signed({1'b0, span_xs}) > span_xe);
     end
 
-    // Edge height, then span width: open in steps 1 and 9
-    wire height_enable = |(step & HEIGHT_STEPS);
-    wire height_clock;
-
-    wae_clock_gate height_gate (
-        .clk     (clk),
-        .en      (height_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (height_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((height_enable ^ (step[1] | step[9])) !== 1'b1)
-                else $error("height: clock gate differs from the load");
-    end
-
-    always @(posedge height_clock) begin
-        if (step[1])
-            height_a <= rise_a[19:0];
-        else
-            height_a <= a_is_left ? cross_diff_ba[19:0] : cross_diff_ab[19:0];
-    end
-
     // exponents of the edge and span reciprocals
     always @(posedge clk) begin
         if (step[2] | step[10])
@@ -508,54 +546,14 @@ module wae_lane #(
     wire [24:0] fraction = fraction_over ? 25'h1000000 : fraction_rounded[25:1];
 
     // G: sat(SHR(D * r, k - 4), -2^39, 2^39 - 1), as ((X << 5 >>> k) + 1) >>> 1
-    wire signed [48:0] gradient_scaled = $signed({gradient_hold, 5'd0}) >>> shift_a;
+    // Gv's product stays in product_hold from step 14 on.
+    wire        [43:0] gradient_product = step[16] ? product_hold : gradient_hold;
+    wire signed [48:0] gradient_scaled = $signed({gradient_product, 5'd0}) >>> shift_a;
     wire signed [48:0] gradient_rounded = gradient_scaled + 49'sd1;
     wire signed [47:0] gradient_wide = gradient_rounded[48:1];
     wire               gradient_fits = (gradient_wide[47:39] == {9{gradient_wide[39]}});
-    wire signed [39:0] gradient = gradient_fits ? gradient_wide[39:0]
+    assign gradient = gradient_fits ? gradient_wide[39:0]
         : (gradient_wide[47] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}});
-
-    // Gradient of q: open in step 14
-    wire gradient_q_enable = |(step & GRADIENT_Q_STEPS);
-    wire gradient_q_clock;
-
-    wae_clock_gate gradient_q_gate (
-        .clk     (clk),
-        .en      (gradient_q_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (gradient_q_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((gradient_q_enable ^ step[14]) !== 1'b1)
-                else $error("gradient of q: clock gate differs from the load");
-    end
-
-    always @(posedge gradient_q_clock) begin
-        gradient_q <= gradient;
-    end
-
-    // Gradient of u: open in step 15
-    wire gradient_u_enable = |(step & GRADIENT_U_STEPS);
-    wire gradient_u_clock;
-
-    wae_clock_gate gradient_u_gate (
-        .clk     (clk),
-        .en      (gradient_u_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (gradient_u_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((gradient_u_enable ^ step[15]) !== 1'b1)
-                else $error("gradient of u: clock gate differs from the load");
-    end
-
-    always @(posedge gradient_u_clock) begin
-        gradient_u <= gradient;
-    end
 
     // Held product: open in steps 2, 5, 6, 13 and 14
     wire product_hold_enable = |(step & PRODUCT_HOLD_STEPS);
@@ -579,30 +577,6 @@ module wae_lane #(
             product_hold <= product1[43:0];
         else
             product_hold <= product0[43:0];
-    end
-
-    // Held gradient product: open in steps 13 to 15
-    wire gradient_hold_enable = |(step & GRADIENT_HOLD_STEPS);
-    wire gradient_hold_clock;
-
-    wae_clock_gate gradient_hold_gate (
-        .clk     (clk),
-        .en      (gradient_hold_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (gradient_hold_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((gradient_hold_enable ^ (step[13] | step[14] | step[15])) !== 1'b1)
-                else $error("held gradient product: clock gate differs from the load");
-    end
-
-    always @(posedge gradient_hold_clock) begin
-        if (step[13] | step[14])
-            gradient_hold <= product0[43:0];
-        else
-            gradient_hold <= product_hold;
     end
 
     // step 3: back face from the sign of area - 1
@@ -710,8 +684,9 @@ module wae_lane #(
     //   15    F * Dq + q_L       F * Dv + v_L        Gu
     //   16    F * Du + u_L                           Gv
     //
-    // Operands, modes and gradient_hold are not loaded in step 16, so its
-    // results stay valid while the slot waits there for the span register.
+    // Operands, modes and the parked gradient work are not loaded in step 16,
+    // so its results stay valid while the slot waits there for the span
+    // register.
 
     // multiplier 0 operands
     // Multiplier 0's a and mode: open in steps 2 to 4, 6, 10 to 12 and 14
@@ -734,13 +709,13 @@ module wae_lane #(
 
     always @(posedge operand_a0_clock) begin
         if (step[4] | step[12])
-            operand_a0 <= {9'd0, recip0};
+            operand_a0 <= {8'd0, recip0};
         else if (step[3] | step[11])
-            operand_a0 <= {10'd0, ~operand_b0[15:0]};
+            operand_a0 <= {9'd0, ~operand_b0[15:0]};
         else if (step[2] | step[10])
-            operand_a0 <= {10'd0, mantissa};
+            operand_a0 <= {9'd0, mantissa};
         else
-            operand_a0 <= {1'b0, fraction};
+            operand_a0 <= fraction;
 
         if (step[2] | step[10])
             mode0 <= 3'b001;
@@ -905,8 +880,9 @@ module wae_lane #(
         | {53{mode1[MODE_AREA1]}}
         | ({53{mode1[MODE_AREA2]}} & {{9{product_hold[43]}}, product_hold});
 
+    // Multiplier 0's a is never negative, so its sign bit is a constant 0.
     wae_lane_multiplier #(.A_WIDTH(26), .B_WIDTH(27), .P_WIDTH(53)) multiplier0 (
-        .a(operand_a0),
+        .a({1'b0, operand_a0}),
         .b(operand_b0),
         .c(addend0),
         .p(product0)
@@ -1011,16 +987,12 @@ module wae_lane #(
     reg               span_back;
     reg        [10:0] span_cur;
     reg        [10:0] span_last;
-    reg        [10:0] acc_x;
-    reg               acc_last;
     reg signed [39:0] acc_q;
     reg signed [39:0] acc_u;
     reg signed [39:0] acc_v;
     reg signed [39:0] step_q;
     reg signed [39:0] step_u;
     reg signed [39:0] step_v;
-    reg        [65:0] out_data;
-    reg               out_last;
 
     // accumulators on the square-root carry-select adder with Brent-Kung
     // prefix, section 4, with block carries as in the carry-select adder with
@@ -1101,11 +1073,16 @@ module wae_lane #(
         span_last <= ready_xe;
     end
 
-    // Accumulators: open on a move and while a valid accumulator can go on.
-    // The crossbar's accept arrives late, so the gate opens whenever the
-    // output word is free or offered, and the load still waits for advance.
-    wire step_possible = ~out_valid | ~blocked;
-    wire accumulator_enable = move | (acc_valid & step_possible);
+    // The accumulators hold the fragment on offer, and its record is formed
+    // from them on the way out, so the slot needs no output word. An accept
+    // steps them on to the next pixel.
+    wire at_last = (span_cur == span_last);
+
+    // Accumulators: open on a move and while the fragment is offered. The
+    // crossbar's accept arrives late, so the gate opens on the offer and the
+    // load still waits for the accept.
+    wire offered = out_valid & ~blocked;
+    wire accumulator_enable = move | offered;
     wire accumulator_clock;
 
     wae_clock_gate accumulator_gate (
@@ -1117,7 +1094,7 @@ module wae_lane #(
 
     always @(posedge clk) begin
         if (rst_n)
-            assert ((~accumulator_enable & (move | (advance & acc_valid))) !== 1'b1)
+            assert ((~accumulator_enable & (move | accepted)) !== 1'b1)
                 else $error("accumulators loaded behind a shut gate");
     end
 
@@ -1126,67 +1103,33 @@ module wae_lane #(
             acc_q <= {5'd0, ready_q, 12'h800};
             acc_u <= {2'd0, ready_u, 12'h800};
             acc_v <= {3'd0, ready_v, 12'h800};
-            acc_x <= ready_xs;
-            acc_last <= (ready_xs == ready_xe);
-        end else if (advance & acc_valid) begin
+        end else if (accepted) begin
             acc_q <= next_q;
             acc_u <= next_u;
             acc_v <= next_v;
-            acc_x <= acc_x + 11'd1;
-            acc_last <= (acc_x + 11'd1 == span_last);
         end
     end
 
-    // Output word: open while a valid accumulator can move into it. A word
-    // loaded while acc_valid is low is never offered, so the gate skips it.
-    wire output_enable = acc_valid & step_possible;
-    wire output_clock;
-
-    wae_clock_gate output_gate (
-        .clk     (clk),
-        .en      (output_enable | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (output_clock)
-    );
-
-    always @(posedge clk) begin
-        if (rst_n)
-            assert ((~output_enable & advance & acc_valid) !== 1'b1)
-                else $error("valid output word lost behind a shut gate");
-    end
-
-    always @(posedge output_clock) begin
-        if (advance) begin
-            out_data <= {acc_x, span_back, 1'b0, exponent_q, shifted_q[14:0], record_u, record_v};
-            out_last <= acc_last;
-        end
-    end
-
+    // A span is offered from the cycle after its move until its last pixel is accepted.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stepping <= 1'b0;
-            acc_valid <= 1'b0;
             out_valid <= 1'b0;
             span_cur <= 11'd0;
         end else if (line_start) begin
             stepping <= 1'b0;
-            acc_valid <= 1'b0;
             out_valid <= 1'b0;
-        end else begin
-            if (move) begin
-                stepping <= 1'b1;
-                acc_valid <= 1'b1;
-                span_cur <= ready_xs;
-            end else begin
-                if (advance & acc_valid & acc_last)
-                    acc_valid <= 1'b0;
-                if (accepted)
-                    span_cur <= span_cur + 11'd1;
-                if (accepted & out_last)
-                    stepping <= 1'b0;
+        end else if (move) begin
+            stepping <= 1'b1;
+            span_cur <= ready_xs;
+        end else if (accepted) begin
+            span_cur <= span_cur + 11'd1;
+            if (at_last) begin
+                stepping <= 1'b0;
+                out_valid <= 1'b0;
             end
-            if (advance)
-                out_valid <= acc_valid;
+        end else if (stepping) begin
+            out_valid <= 1'b1;
         end
     end
 
@@ -1254,8 +1197,8 @@ module wae_lane #(
             blocked <= |blocks_now;
     end
 
-    assign frag_valid = out_valid & ~blocked;
-    assign frag_data = out_data;
+    assign frag_valid = offered;
+    assign frag_data = {span_cur, span_back, 1'b0, exponent_q, shifted_q[14:0], record_u, record_v};
 
     // step 16's ends are final, so from then on the span blocks only its own range
     assign order_state = {ready_valid, ready_seq, ready_xs, ready_xe,

@@ -121,8 +121,7 @@ module wae_walk #(
     reg        bottom;
     reg [8:0]  addr_top;
     reg [8:0]  addr_bottom;
-    reg [14:0] v_top;
-    reg [14:0] v_bottom;
+    reg [3:0]  row_top;
     reg [2:0]  credit_used;
 
     // Lowest row pair left
@@ -144,34 +143,36 @@ module wae_walk #(
     wire [5:0]  cols = {1'b0, cols_m1} + 6'd1;
     wire [9:0]  pair_base = pair * cols;
     wire [8:0]  pair_top = pair_base[8:0] + {4'd0, pair_first};
-    wire [19:0] pair_v = pair * dv;
-    wire [19:0] pair_v_next = pair_v + {4'd0, dv};
-    wire [14:0] pair_v_sat = (pair_v > 20'd32767) ? 15'h7FFF : pair_v[14:0];
-    wire [14:0] pair_v_next_sat = (pair_v_next > 20'd32767) ? 15'h7FFF : pair_v_next[14:0];
 
     wire issue = (state == SCAN) & (credit_used != CREDITS);
     wire column_end = (col == end_col);
 
-    // Read pipeline metadata: bottom row, first column, column, v
+    // Read pipeline metadata: bottom row, first column, column, row. The
+    // row rather than its v travels with the word, and v is formed at the
+    // operand register, to keep the pipeline and queue narrow.
     reg        flight1_valid;
-    reg [21:0] flight1_meta;
+    reg [10:0] flight1_meta;
     reg        flight2_valid;
-    reg [21:0] flight2_meta;
-    wire [21:0] issue_meta = {bottom, leading, col, bottom ? v_bottom : v_top};
+    reg [10:0] flight2_meta;
+    wire [3:0]  issue_row = row_top + {3'd0, bottom};
+    wire [10:0] issue_meta = {bottom, leading, col, issue_row};
 
-    // Queue of tile words waiting for the operand register
-    reg [85:0] queue0;
-    reg [85:0] queue1;
-    reg [85:0] queue2;
+    // Queue of tile words waiting for the operand register. A third word
+    // waiting is held where it arrived, in the tile's capture and the second
+    // flight stage, because the credits let no read be in flight while three
+    // words wait.
+    reg [74:0] queue0;
+    reg [74:0] queue1;
     reg [1:0]  queue_count;
 
     wire queue_empty = (queue_count == 2'd0);
-    wire [85:0] incoming = {flight2_meta, rd_data};
-    wire [85:0] source = queue_empty ? incoming : queue0;
+    wire [74:0] incoming = {flight2_meta, rd_data};
+    wire [74:0] source = queue_empty ? incoming : queue0;
     wire source_valid = ~queue_empty | flight2_valid;
-    wire source_bottom = source[85];
-    wire source_first = source[84];
-    wire [4:0] source_col = source[83:79];
+    wire source_bottom = source[74];
+    wire source_first = source[73];
+    wire [4:0] source_col = source[72:68];
+    wire [3:0] source_row = source[67:64];
 
     // Multiplier operands, straight from flops
     reg         operand_valid;
@@ -236,6 +237,10 @@ module wae_walk #(
     // u of the column, saturating
     wire [20:0] u_product = source_col * du;
     wire [15:0] source_u = (u_product[20:16] != 5'd0) ? 16'hFFFF : u_product[15:0];
+
+    // v of the row, saturating
+    wire [19:0] v_product = source_row * dv;
+    wire [14:0] source_v = (v_product > 20'd32767) ? 15'h7FFF : v_product[14:0];
 
     // Attributes, RND(., 13)
     wire [38:0] au_product = operand_u * operand_aq + 39'd4096;
@@ -380,7 +385,7 @@ module wae_walk #(
         end
     end
 
-    // Row pair v: open in the pair step
+    // Row pair's top row: open in the pair step
     wire pair_load = (state == PAIR);
     wire pair_open = (state == PAIR) | ~rst_n;
     wire pair_clock;
@@ -393,22 +398,21 @@ module wae_walk #(
     );
 
     always @(posedge pair_clock) begin
-        v_top <= pair_v_sat;
-        v_bottom <= pair_v_next_sat;
+        row_top <= pair;
     end
 
-    // Check v is taken in every pair step and holds the pair's v after it
-    reg        pair_taken;
-    reg [14:0] pair_taken_v;
+    // Check the row is taken in every pair step and holds the pair after it
+    reg       pair_taken;
+    reg [3:0] pair_taken_row;
 
     always @(posedge clk) begin
         pair_taken <= rst_n & pair_load;
-        pair_taken_v <= pair_v_sat;
+        pair_taken_row <= pair;
         if (rst_n & ~pair_open) begin
-            assert (!pair_load) else $error("walk: row pair v missed a pair step");
+            assert (!pair_load) else $error("walk: row pair's row missed a pair step");
         end
         if (rst_n & pair_taken) begin
-            assert (v_top === pair_taken_v) else $error("walk: row pair v not taken in its pair step");
+            assert (row_top === pair_taken_row) else $error("walk: row pair's row not taken in its pair step");
         end
     end
 
@@ -502,17 +506,14 @@ module wae_walk #(
 
     // Queue entries: the head opens while a word returns or the queue can
     // pop, the second entry while the queue holds a word that returns or
-    // can pop, the last while a word returns to a queue of two or more
+    // can pop
     wire [1:0] push_slot = queue_count - {1'b0, pop};
     wire queue0_load = pop | (push & (push_slot == 2'd0));
     wire queue1_load = pop | (push & (push_slot == 2'd1));
-    wire queue2_load = push & (push_slot[1] == 1'b1);
     wire queue0_open = flight2_valid | (~queue_empty & operand_move) | ~rst_n;
     wire queue1_open = (~queue_empty & (flight2_valid | operand_move)) | ~rst_n;
-    wire queue2_open = (flight2_valid & queue_count[1]) | ~rst_n;
     wire queue0_clock;
     wire queue1_clock;
-    wire queue2_clock;
 
     wae_clock_gate queue0_gate (
         .clk     (clk),
@@ -528,13 +529,6 @@ module wae_walk #(
         .gclk    (queue1_clock)
     );
 
-    wae_clock_gate queue2_gate (
-        .clk     (clk),
-        .en      (queue2_open),
-        .scan_en (scan_en),
-        .gclk    (queue2_clock)
-    );
-
     always @(posedge queue0_clock) begin
         if (pop) begin
             queue0 <= queue1;
@@ -544,31 +538,29 @@ module wae_walk #(
         end
     end
 
+    // Take the second entry from the arriving word, or on a pop of a full
+    // queue from the third word, which the same path still shows
     always @(posedge queue1_clock) begin
-        if (pop) begin
-            queue1 <= queue2;
-        end
-        if (push & (push_slot == 2'd1)) begin
+        if (queue1_load) begin
             queue1 <= incoming;
         end
     end
 
-    always @(posedge queue2_clock) begin
-        if (push & push_slot[1]) begin
-            queue2 <= incoming;
-        end
-    end
+    // Check no entry is written behind its shut gate, and that the third
+    // word holds at the tile while three words wait
+    reg [63:0] queue_word_last;
 
-    // Check no entry is written behind its shut gate
     always @(posedge clk) begin
+        queue_word_last <= rd_data;
+        if (rst_n & (queue_count == 2'd3)) begin
+            assert (rd_data === queue_word_last) else $error("walk: third queued word changed at the tile");
+            assert (!flight1_valid & !flight2_valid) else $error("walk: read in flight while three words wait");
+        end
         if (rst_n & ~queue0_open) begin
             assert (!queue0_load) else $error("walk: queue head written behind a shut gate");
         end
         if (rst_n & ~queue1_open) begin
             assert (!queue1_load) else $error("walk: second queue entry written behind a shut gate");
-        end
-        if (rst_n & ~queue2_open) begin
-            assert (!queue2_load) else $error("walk: last queue entry written behind a shut gate");
         end
     end
 
@@ -587,7 +579,7 @@ module wae_walk #(
         if (load) begin
             operand_bottom <= source_bottom;
             operand_first <= source_first;
-            operand_v <= source[78:64];
+            operand_v <= source_v;
             operand_sx <= source[63:44];
             operand_sy <= source[43:24];
             operand_aq <= source[22:0];
