@@ -980,8 +980,8 @@ on one thread beside other work, on 2026-12-24. Note that the proof covers
 the lane at its ports. The crossbar's reading of the fragment word only
 while it is offered is taken from the RTL of ``wae_xbar``, not proved.
 
-Release proofs
-~~~~~~~~~~~~~~
+Walker against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A change to a unit that is meant to keep every output cycle for cycle is
 proved against release 1.3 (commit ``0008fc8``) with ``make prove-release``.
@@ -1040,8 +1040,8 @@ reset and is 4 steps long, so a reachable difference that first shows after
 two clock cycles is found only as a failed induction, and ``walk_bad`` ends
 that way.
 
-Proofs against release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Banks, readout and crossbar against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make prove-units`` proves the resolve bank, the readout and the crossbar
 each equal to its own release 1.3 RTL, the RTL of commit ``0008fc8``. It
