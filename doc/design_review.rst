@@ -254,3 +254,44 @@ and against the budgets, on the release 1.2 RTL, clock tree records and flow.
      - An assertion in a unit test runs once on its unit's stimulus and never on the locked cases, so a later edit that drops an enable term still passes CI.
      - Each gate's rule is an assertion in the RTL beside the gate, which every bench run in CI and sign-off checks.
      - The bench in CI and sign-off. ``tests/unit/readout/missed_start.sh`` drops ``drain_start`` from the readout's line gate in a copy of the RTL and passes only if that gate's assertion fails, and the lane unit test breaks four gate enables in turn and sees each gate's rule fail.
+
+Release 2.0 takes area out of the logic and fixes a smaller outline at its
+own RTL freeze, with the function, ports, pin edges and pin order of release
+1.3 and the bench unchanged. Its plan was read once for faults in operation,
+at limits and mode changes, and against the budgets, on the release 1.3 RTL,
+floorplan and pin scripts and records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - The locked bench misses two mutants of release 1.3 in exactly the registers that this release cuts (a bank's ``buffer_valid`` in the buffer hit, a lane's ``seed_inverted[1]``), so a wrong merge there passes CI and sign-off and sends wrong addresses.
+     - Every RTL change passes the unit tests of each unit that it touches, and each cut is proved equal to release 1.3's RTL at the unit's ports. A bank change also passes the bank model.
+     - ``make prove-lane`` (the lanes), ``make prove-release`` (the walker), ``make prove-units`` (the banks, the readout behind the banks and the crossbar) and ``make prove-field`` (the transform, control and the ring node), each against release 1.3. ``make prove-lane-bad`` and ``make prove-units-bad`` break the two surviving mutants and see the proof find them. The unit tests, ``make model`` and the bench.
+   * - A2
+     - high
+     - Pins spread over the new edges by scaling release 1.3's positions put the clock, resets, strobes and core scan under a south bank and vertex pins behind the tiles, and release 1.1's absolute positions put the east pins outside a smaller die.
+     - Each pin group is placed in release 1.3's order (``flow/pin_order.txt``) at two tracks from a centre that the floorplan finds from the macro placement: the channel between the tiles, the core's mid-height on the east edge, the gap between the south banks, and the ring's stretch west of them.
+     - The floorplan's stretch check and ``make check-pins-bad``. Sign-off's ``frozen`` with ``ports`` and ``pin_order`` against the layout that ``make release-1.3`` rebuilds.
+   * - A3
+     - medium
+     - Taking the gate off a group that shrinks below 16 registers brings its enable multiplexers back, and merging it under a neighbour's gate opens it on the other group's load.
+     - A group that shrinks keeps its own gate and assertion. The tree stage buffers every gated net that its build leaves on the gate's own output, so a group of ten registers or fewer still gets a tree. A gate whose group is gone entirely goes with it.
+     - Each gate's assertion in every bench run, sign-off's clock checks, and the tree stage's count of buffered gated nets.
+   * - A4
+     - medium
+     - Balancing the gated trees with the SRAMs' early clock would undo the designed SRAM lead, and on one placement a balanced tree needed five times the hold buffers and lost most of the SRAM read's slack.
+     - Skew is brought back among register leaves only, gated and ungated. The ECO stage resizes the tree's own cells towards the mean arrival on the extracted wires and leaves the trunk, heads and SRAM branches as built.
+     - The clock report's skew and SRAM lead at the slow and fast corners (``build/final/clocks.rpt``), recorded against release 1.3.
+   * - A5
+     - medium
+     - Counting the cells that the flow adds after the floorplan, or flops at their plain area, overstates what a cut does to the die. Sharing a lane's multipliers would need 25 cycles a span, and the transform has only one.
+     - The target and the area table are kept on the floorplan's count, with the flow's added cells listed apart. Multiplier sharing is struck from the candidates.
+     - The area record of release 1.3 (``make area-split``) before any change, and the floorplan's count at the RTL freeze.
