@@ -916,8 +916,10 @@ failed), which shows the proof can fail.
 
 Control and the ring node are proved together, joined as in the top by
 ``tests/equiv/field/field_pair.v``, because bits 7:3 of the status word are
-0 in release 1.3 only from the core's first load of the word on, and the
-ring node copies the word only after that load. The proof starts with both
+0 only from the core's first load of the word on, and the ring node's copy,
+which no longer holds them, takes the word only after that load. Control
+keeps its whole 48-bit word, so that the status crossing leaves from the
+registers that the constraints and the crossing list name. The proof starts with both
 resets low, lets both clocks run freely and compares every port in every
 cycle. Its invariants relate the trimmed registers to release 1.3's and tie
 a status word that has never been loaded to an idle handshake. A copy in
@@ -928,7 +930,7 @@ failed, and the base case found no trace within the limit).
 Unit           Method                                   Limit  Result      Time
 =============  =======================================  =====  ==========  ====
 transform      8-induction (4 cycles), multiplier cut   900 s  equivalent  11 s
-control, ring  12-induction, both clocks free           900 s  equivalent  47 s
+control, ring  12-induction, both clocks free           900 s  equivalent  50 s
 =============  =======================================  =====  ==========  ====
 
 Note that these proofs hold at the ports of each unit alone. The locked bench

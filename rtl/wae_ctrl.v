@@ -146,8 +146,7 @@ module wae_ctrl #(
     // Handshakes
     reg        ack;
     reg        status_pending;
-    reg [47:8] status_word;
-    reg [2:0]  status_sticky;
+    reg [47:0] status_word;
 
     // The fill is complete when the walker has issued its last triangle and
     // lanes, crossbar and banks are empty. Each unit's idle flag is a register
@@ -593,15 +592,14 @@ module wae_ctrl #(
     end
 
     // The held word has no reset: a reset that cleared it could change it
-    // while the ring node copies it. STATUS bits 7:3 read as 0 and are not held.
+    // while the ring node copies it.
     always @(posedge clk) begin
         if (status_load) begin
-            status_word <= {line_last, line_max, cut_count};
-            status_sticky <= {cut, repeated, overrun};
+            status_word <= {line_last, line_max, cut_count, 5'd0, cut, repeated, overrun};
         end
     end
 
     assign status_req = status_pending;
-    assign status_data = {status_word, 5'd0, status_sticky};
+    assign status_data = status_word;
 
 endmodule

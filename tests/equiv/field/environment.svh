@@ -35,8 +35,6 @@
   // Power up the registers that changed width with their common bits alike
   always @* if ($initstate) begin
     assume (\gold.ctrl.ys_line [20:3] == \gate.ctrl.ys_line );
-    assume (\gold.ctrl.status_word [47:8] == \gate.ctrl.status_word );
-    assume (\gold.ctrl.status_word [2:0] == \gate.ctrl.status_sticky );
     assume (\gold.ring.status_copy [47:8] == \gate.ring.status_copy );
     assume (\gold.ring.status_copy [2:0] == \gate.ring.status_sticky );
   end
@@ -48,8 +46,6 @@
   always @* begin
     assert (\gold.ctrl.ys_line [20:3] == \gate.ctrl.ys_line );
     assert (\gold.ctrl.ys_line [2:0] == {3{\gold.ctrl.ys_line [3]}});
-    assert (\gold.ctrl.status_word [47:8] == \gate.ctrl.status_word );
-    assert (\gold.ctrl.status_word [2:0] == \gate.ctrl.status_sticky );
     assert (\gold.ring.status_copy [47:8] == \gate.ring.status_copy );
     assert (\gold.ring.status_copy [2:0] == \gate.ring.status_sticky );
     if (!$initstate) begin
