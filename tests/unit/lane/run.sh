@@ -150,5 +150,14 @@ gate_control ready_busy_slot "ready_enable = step\[16\] & ~(ready_valid & slot_b
 gate_control sequence_idle_offer "sequence_enable = setting_up | tri_valid;" "sequence_enable = setting_up;"
 gate_control accumulator_offered "accumulator_enable = move | offered;" "accumulator_enable = move;"
 
+# the multiplier against release 1.3's Booth tree, on corners and random operands
+echo "== multiplier against the Booth tree"
+if OUT="$build" RTL="$source_dir" THREADS="$threads" bash "$here/multiplier_compare.sh" > "$build/multiplier_compare.log" 2>&1; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+fi
+grep -E "^(   [0-9]+ passed|   fault|multiplier compare)" "$build/multiplier_compare.log" | sed 's/^ */   /'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
