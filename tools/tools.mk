@@ -28,6 +28,10 @@ SIM_VERSION = $(shell poppy --version 2>&1)
 EQUIV = THREADS=$(THREADS) CELL_LIB=$(CELL_LIB) SRAM_LIBS="$(SRAM_LIBS)" LANES="$(LANES)" bash tools/equiv.sh
 EQUIV_VERSION = $(shell eqcheck --version 2>&1; gatesyn --version 2>&1)
 
+# Equivalence of one module's two RTL forms, through a netlist of the second:
+# tools/equiv_module.sh TOP WORK_DIR GOLDEN_DIR CANDIDATE_DIR
+EQUIV_MODULE = THREADS=$(THREADS) CELL_LIB=$(CELL_LIB) CELL_TECH_LEF=$(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef bash tools/equiv_module.sh
+
 # Place and route: laypnr runs one flow script and exits; $(call PNR,LOG) names its log
 PNR = laypnr -threads $(THREADS) -no_splash -exit -log $(1)
 PNR_VERSION = $(shell laypnr --version 2>&1)
