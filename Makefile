@@ -562,6 +562,22 @@ prove-mutants-bad:
 # The span lane proved equal to release 1.3's at its ports, for each lane index of three. The bad
 # target breaks the lane's surviving mutant (seed_inverted[1] stuck at 1) in a copy and expects the
 # proof to find the difference within 8 cycles of a reset.
+# The lane multiplier against release 1.3's Booth tree for every input, and the same proof on a Booth
+# tree that has lost its last row's negation, which must end in a difference
+.PHONY: prove-multiplier prove-multiplier-bad
+PROVE_MULTIPLIER ?= build/prove-multiplier
+
+prove-multiplier:
+	MODULE_EQUIV="$(EQUIV_MODULE)" bash tests/equiv/prove_multiplier.sh $(PROVE_MULTIPLIER)
+
+prove-multiplier-bad:
+	@mkdir -p $(PROVE_MULTIPLIER)-bad
+	@status=0; MODULE_EQUIV="$(EQUIV_MODULE)" bash tests/equiv/prove_multiplier.sh $(PROVE_MULTIPLIER)-bad --break \
+		> $(PROVE_MULTIPLIER)-bad/check.log 2>&1 || status=$$?; cat $(PROVE_MULTIPLIER)-bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^equiv: DIFFERENT" $(PROVE_MULTIPLIER)-bad/check.log; then \
+		echo "prove-multiplier-bad: the proof failed as it should, with a difference"; \
+	else echo "prove-multiplier-bad: expected a difference, got exit $$status"; exit 1; fi
+
 .PHONY: prove-lane prove-lane-bad
 PROVE_LANE ?= build/prove-lane
 PROVE_LANE_CASE := tests/equiv/lane_release_1_3.json
