@@ -852,7 +852,11 @@ and rises only after at least 8 rising edges of ``ring_clk``, the minimum
 reset of the interface specification. ``clk`` and the other inputs are free.
 
 The ``wae_lane.v`` cases run on ``wae_lane`` alone (``LANES`` 3, ``INDEX`` 1)
-with every input free after a first cycle in reset. The two multipliers of
+with every input free after a first cycle in reset. Each clock gate is taken
+as the enable that it is with ``scan_en`` at 0, by the same rewrite as in the
+lane proof (``clock_gates`` in ``case.json``), and the gates' own assertions
+are left to the simulator. The patch is written against ``wae_lane.v`` as it
+stands and is applied before the rewrite. The two multipliers of
 each copy are cut to free products (``multiplier_cut.v``), and a product is
 assumed equal in both copies only when its operands are. This abstraction is
 sound, because the real multipliers meet the assumption, so any difference
@@ -866,16 +870,24 @@ mutated copy.
 ==========================  ==============================  =======  ====================  =====
 Case                        Method                          Limit    Result                Time
 ==========================  ==============================  =======  ====================  =====
-``mutant_sync_stage2``      property-directed reachability  900 s    equivalent            133 s
-``mutant_lane_same_x``      2-induction, multipliers cut    1,200 s  equivalent            79 s
-``mutant_sync_stage1_bad``  property-directed reachability  900 s    different at step 8   61 s
-``mutant_lane_same_x_bad``  16-induction, multipliers cut   1,200 s  different at step 12  270 s
+``mutant_sync_stage2``      property-directed reachability  900 s    equivalent            188 s
+``mutant_lane_same_x``      3-induction, multipliers cut    2,400 s  equivalent            912 s
+``mutant_sync_stage1_bad``  property-directed reachability  900 s    different at step 8   62 s
+``mutant_lane_same_x_bad``  16-induction, multipliers cut   2,400 s  different at step 12  380 s
 ==========================  ==============================  =======  ====================  =====
 
-These are the runs of both targets on 2026-12-23, one thread each, with the
-work folder outside ``build``. Reachability took 96 s and 235 s in two earlier
-runs of the stage2 case. The bad lane case differs first in the register
-``empty``, on a trace from reset that the base case found.
+These are the runs of both targets on 2026-12-25, on the lane of commit
+``38ae5b3``, one thread each and side by side with other work. Reachability
+took 96 s, 133 s and 235 s in earlier runs of the stage2 case. The bad lane
+case differs first in the register ``empty``, on a trace from reset that the
+base case found.
+
+The lane cases were written against release 1.1's lane and still applied to
+release 1.2's. Release 1.3 moved the span ends behind a clock gate, so the
+patches no longer applied and the proof had no way to take a gated register.
+The patches now make the same change in the gated block, and the induction
+is one step deeper: at depth 2 the lane case gave no answer within 1,200 s,
+and depth 3 closed in 1,067 s in a trial and in 912 s in the run above.
 
 Note that the lane proof shows the mutant equal to the RTL only at the ports
 of the lane, and that the proof's preparation models the lane's asynchronous

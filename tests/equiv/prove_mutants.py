@@ -10,6 +10,8 @@ import sys
 import time
 from pathlib import Path
 
+from prove_lane import CHECK, gates_as_enables
+
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
 
@@ -29,6 +31,20 @@ def copy_sources(case, folder):
         target = folder / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / name, target)
+
+
+def take_gates_as_enables(case, folder):
+    """Clock each gated register from clk with its gate's enable, and drop the gates' own rules."""
+    total = 0
+    for name in case["files"]:
+        path = folder / name
+        text = path.read_text()
+        if "wae_clock_gate " not in text or "module wae_clock_gate" in text:
+            continue
+        text, count = gates_as_enables(CHECK.sub("\n", text))
+        path.write_text(text)
+        total += count
+    return total
 
 
 def read_design(case, folder, name):
@@ -120,6 +136,13 @@ def prove(name, work_root):
     if not changed:
         raise SystemExit("prove_mutants: %s changes nothing" % patch)
     print("%s: mutated %s, top %s" % (name, ", ".join(changed), case["top"]), flush=True)
+
+    # Take the clock gates as enables after the patch, which is written against the RTL as it stands
+    if case.get("clock_gates") == "enables":
+        counts = (take_gates_as_enables(case, work / "gold"), take_gates_as_enables(case, work / "gate"))
+        if not all(counts):
+            raise SystemExit("prove_mutants: no clock gate found in %s" % ", ".join(case["files"]))
+        print("%s: %d and %d clock gates taken as enables" % (name, counts[0], counts[1]), flush=True)
 
     build_miter(case, work)
     count = add_environment(case_dir, case, work)
