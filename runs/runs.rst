@@ -29,12 +29,14 @@ fill_density (fill grounded)          frozen   extracted       0.982    0.000   
 release_1_1 (whole run, filled)       frozen   sign-off        1.359    0.000    0.055    0         0     1,618,309
 release_1_2 (whole run, filled)       span     sign-off        1.289    0.000    0.049    0         0     1,679,886
 release_1_3 (whole run, filled)       gates    sign-off        1.316    0.000    0.071    0         0     1,657,825
+lane_multiplier (Booth tree)          trim     global route    1.397    0.000    0.065    0         n/a   1,577,826
+lane_multiplier (operators)           mul      global route    0.872    0.000    0.067    0         n/a   1,581,059
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
 The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
 ``build/synth/wae.v`` (95,554 cells), and the gated one a later synthesis of
 it with 31 clock gates (96,481 cells), and the frozen one that of commit
-``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The gates netlist is that of commit ``ecb646f`` with 200 clock gates (84,928 cells, 11,905 registers). The first synthesis record
+``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The gates netlist is that of commit ``ecb646f`` with 200 clock gates (84,928 cells, 11,905 registers). The trim netlist is that of commit ``38ae5b3`` with the trimmed lanes (84,294 cells, 11,170 registers), and the mul netlist that of commit ``bb79622`` with the lane multipliers written as operators (83,566 cells, 11,170 registers). The first synthesis record
 gives the cell counts for each lane count. Sign-off's own timing of the three
 routed layouts read setup 1.537, 1.376 and 1.743 ns and hold 0.091, 0.119 and
 0.069 ns.
@@ -60,4 +62,5 @@ record gives the gates, the power and clock figures, its whole run and
 release run against release 1.2. The release 1.3 area record splits the
 floorplan's cell count by unit and class, lists the cells that the stages
 after the floorplan add, and gives each register group's width and placed
-slack, with the candidates for the area recovery of release 2.0.
+slack, with the candidates for the area recovery of release 2.0. The lane multiplier record compares the Booth tree with the multiplier
+written as operators, through global routing.
