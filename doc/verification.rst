@@ -938,3 +938,41 @@ lane index to a run with the arguments that ``make prove-lane`` gives, each
 on one thread beside other work, on 2026-12-24. Note that the proof covers
 the lane at its ports. The crossbar's reading of the fragment word only
 while it is offered is taken from the RTL of ``wae_xbar``, not proved.
+
+Lane multiplier
+~~~~~~~~~~~~~~~
+
+The lane multiplier is written as a signed product and a sum, which synthesis
+builds itself. ``make prove-multiplier`` proves it equal, for every input, to
+release 1.3's radix-4 Booth tree with its carry-select final adder (commit
+``0008fc8``). ``tests/equiv/prove_multiplier.sh`` takes the Booth tree from
+that commit and synthesizes it alone, and the equivalence checker then proves
+two references against that one netlist: first the Booth tree's own RTL, then
+the new RTL. The second pass is the hard one, because the two structures have
+nothing in common below the outputs. ``make prove-multiplier-bad`` runs the
+same proof on a Booth tree whose last row has lost its negation and passes
+only on a difference.
+
+The lane unit test compares the two modules in the simulator as well
+(``tests/unit/lane/multiplier_compare.sh``), each also against a 64-bit
+product worked out in the testbench. It runs every combination of 11 values
+of a, 11 of b and 7 of c (zero, one, two, all ones, the largest and the most
+negative values, alternating bits), one bit walked through a and b, and one
+million random vectors from each of two seeds. The same comparison on the
+broken Booth tree must fail.
+
+=============================  ===============  ==============================  =======
+Run                            Candidate        Result                          Time
+=============================  ===============  ==============================  =======
+``make prove-multiplier``      release 1.3      equivalent, 53 of 53 outputs    2,329 s
+``make prove-multiplier-bad``  broken last row  different                       6 s
+``multiplier_compare.sh``      release 1.3      2,004,026 vectors, none differ  19 s
+``multiplier_compare.sh``      broken last row  5,856 of 12,013 vectors differ  1 s
+=============================  ===============  ==============================  =======
+
+These are the runs on the RTL of commit ``bb79622``, with three threads beside
+other work, on 2026-12-25. The second pass took 1,138 s in an earlier run on
+two threads. The reverse proof, the Booth tree's RTL against a netlist of the
+new form, also ended equivalent, in about 1,300 s on two threads. Note that
+the proof rests on the checker's reading of both RTL forms, and that
+``make prove-lane`` cuts the multipliers, so it says nothing about them.
