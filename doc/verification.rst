@@ -852,7 +852,11 @@ and rises only after at least 8 rising edges of ``ring_clk``, the minimum
 reset of the interface specification. ``clk`` and the other inputs are free.
 
 The ``wae_lane.v`` cases run on ``wae_lane`` alone (``LANES`` 3, ``INDEX`` 1)
-with every input free after a first cycle in reset. The two multipliers of
+with every input free after a first cycle in reset. Each clock gate is taken
+as the enable that it is with ``scan_en`` at 0, by the same rewrite as in the
+lane proof (``clock_gates`` in ``case.json``), and the gates' own assertions
+are left to the simulator. The patch is written against ``wae_lane.v`` as it
+stands and is applied before the rewrite. The two multipliers of
 each copy are cut to free products (``multiplier_cut.v``), and a product is
 assumed equal in both copies only when its operands are. This abstraction is
 sound, because the real multipliers meet the assumption, so any difference
@@ -866,16 +870,24 @@ mutated copy.
 ==========================  ==============================  =======  ====================  =====
 Case                        Method                          Limit    Result                Time
 ==========================  ==============================  =======  ====================  =====
-``mutant_sync_stage2``      property-directed reachability  900 s    equivalent            133 s
-``mutant_lane_same_x``      2-induction, multipliers cut    1,200 s  equivalent            79 s
-``mutant_sync_stage1_bad``  property-directed reachability  900 s    different at step 8   61 s
-``mutant_lane_same_x_bad``  16-induction, multipliers cut   1,200 s  different at step 12  270 s
+``mutant_sync_stage2``      property-directed reachability  900 s    equivalent            188 s
+``mutant_lane_same_x``      3-induction, multipliers cut    2,400 s  equivalent            912 s
+``mutant_sync_stage1_bad``  property-directed reachability  900 s    different at step 8   62 s
+``mutant_lane_same_x_bad``  16-induction, multipliers cut   2,400 s  different at step 12  380 s
 ==========================  ==============================  =======  ====================  =====
 
-These are the runs of both targets on 2026-12-23, one thread each, with the
-work folder outside ``build``. Reachability took 96 s and 235 s in two earlier
-runs of the stage2 case. The bad lane case differs first in the register
-``empty``, on a trace from reset that the base case found.
+These are the runs of both targets on 2026-12-25, on the lane of commit
+``38ae5b3``, one thread each and side by side with other work. Reachability
+took 96 s, 133 s and 235 s in earlier runs of the stage2 case. The bad lane
+case differs first in the register ``empty``, on a trace from reset that the
+base case found.
+
+The lane cases were written against release 1.1's lane and still applied to
+release 1.2's. Release 1.3 moved the span ends behind a clock gate, so the
+patches no longer applied and the proof had no way to take a gated register.
+The patches now make the same change in the gated block, and the induction
+is one step deeper: at depth 2 the lane case gave no answer within 1,200 s,
+and depth 3 closed in 1,067 s in a trial and in 912 s in the run above.
 
 Note that the lane proof shows the mutant equal to the RTL only at the ports
 of the lane, and that the proof's preparation models the lane's asynchronous
@@ -1083,3 +1095,41 @@ can drive the counts apart. Without a proof that change was taken back. The
 checker also gave no answer within 240 s on a readout whose only change
 stored 15 of the 16 bits of each stage's seed (bit 15 of every table entry
 is 1), which changes the multipliers' operands, so that change was not made.
+
+Lane multiplier
+~~~~~~~~~~~~~~~
+
+The lane multiplier is written as a signed product and a sum, which synthesis
+builds itself. ``make prove-multiplier`` proves it equal, for every input, to
+release 1.3's radix-4 Booth tree with its carry-select final adder (commit
+``0008fc8``). ``tests/equiv/prove_multiplier.sh`` takes the Booth tree from
+that commit and synthesizes it alone, and the equivalence checker then proves
+two references against that one netlist: first the Booth tree's own RTL, then
+the new RTL. The second pass is the hard one, because the two structures have
+nothing in common below the outputs. ``make prove-multiplier-bad`` runs the
+same proof on a Booth tree whose last row has lost its negation and passes
+only on a difference.
+
+The lane unit test compares the two modules in the simulator as well
+(``tests/unit/lane/multiplier_compare.sh``), each also against a 64-bit
+product worked out in the testbench. It runs every combination of 11 values
+of a, 11 of b and 7 of c (zero, one, two, all ones, the largest and the most
+negative values, alternating bits), one bit walked through a and b, and one
+million random vectors from each of two seeds. The same comparison on the
+broken Booth tree must fail.
+
+=============================  ===============  ==============================  =======
+Run                            Candidate        Result                          Time
+=============================  ===============  ==============================  =======
+``make prove-multiplier``      release 1.3      equivalent, 53 of 53 outputs    2,329 s
+``make prove-multiplier-bad``  broken last row  different                       6 s
+``multiplier_compare.sh``      release 1.3      2,004,026 vectors, none differ  19 s
+``multiplier_compare.sh``      broken last row  5,856 of 12,013 vectors differ  1 s
+=============================  ===============  ==============================  =======
+
+These are the runs on the RTL of commit ``bb79622``, with three threads beside
+other work, on 2026-12-25. The second pass took 1,138 s in an earlier run on
+two threads. The reverse proof, the Booth tree's RTL against a netlist of the
+new form, also ended equivalent, in about 1,300 s on two threads. Note that
+the proof rests on the checker's reading of both RTL forms, and that
+``make prove-lane`` cuts the multipliers, so it says nothing about them.

@@ -32,6 +32,10 @@ EQUIV_VERSION = $(shell eqcheck --version 2>&1; gatesyn --version 2>&1)
 # tools/equiv_rtl.sh TOP WORK_DIR GOLDEN_DIR CANDIDATE_DIR FILES, LANES from the environment
 EQUIV_RTL = env THREADS=$(THREADS) bash tools/equiv_rtl.sh
 
+# Equivalence of one module's two RTL forms, through a netlist of the second:
+# tools/equiv_module.sh TOP WORK_DIR GOLDEN_DIR CANDIDATE_DIR
+EQUIV_MODULE = THREADS=$(THREADS) CELL_LIB=$(CELL_LIB) CELL_TECH_LEF=$(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef bash tools/equiv_module.sh
+
 # Place and route: laypnr runs one flow script and exits; $(call PNR,LOG) names its log
 PNR = laypnr -threads $(THREADS) -no_splash -exit -log $(1)
 PNR_VERSION = $(shell laypnr --version 2>&1)
