@@ -621,7 +621,7 @@ a commit clears ``LINE_LAST``                              ``synthetic`` fails: 
 
 The bench of release 1.2 fails on release 1.1, on the overrun line among
 others, as the run record *Bench of release 1.2 on release 1.1* shows.
-=======
+
 The twelve runs take about 24 s together in Verilator, ``reset_sweep`` about
 12 s of it. On commit ``a27c6eb`` the sign-off's bench check passed three
 times on a shared machine, with 21.7, 25.7 and 23.4 s of simulation for all
