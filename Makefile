@@ -785,7 +785,20 @@ signoff: finish release-1.3
 	echo "own checks: $$failed failed"; test $$failed -eq 0 -a $$verdict -eq 0
 
 # Test steps in order; each runs, and a step that cannot run fails
-TEST_STEPS := signoff-ci synth floorplan check-pins-bad place equiv early check-floorplan check-floorplan-bad
+# The unit tests, each unit's own testbench and the two that must catch the mutants the bench misses
+.PHONY: unit-tests
+UNIT_TESTS := tests/unit/bank/run.sh tests/unit/bank/buffer_hit_miss.sh tests/unit/ctrl/run.sh \
+	tests/unit/front/run.sh tests/unit/lane/run.sh tests/unit/readout/run.sh tests/unit/readout/missed_start.sh \
+	tests/unit/xbar/run.sh
+
+unit-tests:
+	@mkdir -p build; failed=0; for test in $(UNIT_TESTS); do \
+		if THREADS=$(THREADS) bash $$test > build/unit-tests.log 2>&1; then echo "PASS $$test"; \
+		else tail -20 build/unit-tests.log; echo "FAIL $$test"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit tests: $$failed failed"; test $$failed -eq 0
+
+TEST_STEPS := signoff-ci unit-tests synth floorplan check-pins-bad place equiv early check-floorplan check-floorplan-bad
 
 define test_step
 echo "=== $(1)"; if $(MAKE) --no-print-directory $(1); then echo "PASS $(1)"; passed=$$((passed + 1)); \
