@@ -18,13 +18,14 @@ set core_chains 7
 set ring_chain 7
 
 # Outline, fixed at RTL freeze
-# The frozen netlist (RTL of d29da95, 11,310 flops counted as scan cells, 1,513,560 um2 of cells and
-# 1,355,989 um2 of macros) filled 46.03% of this core at a 1.4 aspect. A new netlist changes only the
-# utilization that the floorplan reports, never the die, the pins or the feed points.
-set die_width 2981.28
-set die_height 2128.14
-set core_width 2961.12
-set core_height 2105.46
+# The release 2.0 netlist (RTL of c389838, 10,812 flops counted as scan cells, 1,354,671 um2 of cells
+# and 1,355,989 um2 of macros) fills 45.94% of this core at a 1.4 aspect, on whole rows and sites.
+# A later netlist changes only the utilization that the floorplan reports, never the die, the pins or
+# the feed points.
+set die_width 2900.16
+set die_height 2071.44
+set core_width 2880.00
+set core_height 2048.76
 set target_utilization 0.46
 set die_aspect 1.4
 # Margins are whole sites and rows, as the core's corner snaps to the site grid

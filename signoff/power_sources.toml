@@ -533,20 +533,6 @@ sources.VDD = [
     ["TopMetal1", 2858.68, 1735.71],
     ["TopMetal1", 2858.68, 1885.71],
     ["TopMetal1", 2858.68, 2035.71],
-    ["TopMetal1", 2934.28, 85.71],
-    ["TopMetal1", 2934.28, 235.71],
-    ["TopMetal1", 2934.28, 385.71],
-    ["TopMetal1", 2934.28, 535.71],
-    ["TopMetal1", 2934.28, 685.71],
-    ["TopMetal1", 2934.28, 835.71],
-    ["TopMetal1", 2934.28, 985.71],
-    ["TopMetal1", 2934.28, 1135.71],
-    ["TopMetal1", 2934.28, 1285.71],
-    ["TopMetal1", 2934.28, 1435.71],
-    ["TopMetal1", 2934.28, 1585.71],
-    ["TopMetal1", 2934.28, 1735.71],
-    ["TopMetal1", 2934.28, 1885.71],
-    ["TopMetal1", 2934.28, 2035.71],
 ]
 sources.VSS = [
     ["TopMetal1", 23.68, 85.71],
@@ -1081,18 +1067,4 @@ sources.VSS = [
     ["TopMetal1", 2820.88, 1735.71],
     ["TopMetal1", 2820.88, 1885.71],
     ["TopMetal1", 2820.88, 2035.71],
-    ["TopMetal1", 2896.48, 85.71],
-    ["TopMetal1", 2896.48, 235.71],
-    ["TopMetal1", 2896.48, 385.71],
-    ["TopMetal1", 2896.48, 535.71],
-    ["TopMetal1", 2896.48, 685.71],
-    ["TopMetal1", 2896.48, 835.71],
-    ["TopMetal1", 2896.48, 985.71],
-    ["TopMetal1", 2896.48, 1135.71],
-    ["TopMetal1", 2896.48, 1285.71],
-    ["TopMetal1", 2896.48, 1435.71],
-    ["TopMetal1", 2896.48, 1585.71],
-    ["TopMetal1", 2896.48, 1735.71],
-    ["TopMetal1", 2896.48, 1885.71],
-    ["TopMetal1", 2896.48, 2035.71],
 ]
