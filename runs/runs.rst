@@ -67,4 +67,5 @@ slack, with the candidates for the area recovery of release 2.0. The clock
 skew record finds where the skew of ``clk`` grows after routing, and evens it
 out in the ECO stage on the extracted wires. The lane multiplier record
 compares the Booth tree with the multiplier written as operators, through
-global routing.
+global routing. The release 2.0 area record gives the recovery
+unit by unit against release 1.3, the three attempts and what limits them.
