@@ -87,7 +87,7 @@ carry-save rows over the full 53 bits. Written as ``a * b + c``, which
 synthesis builds itself, the six take 181,346 um2 in place of 195,143 um2 in
 the hierarchical synthesis, and the floorplan's count falls by 13,677 um2
 (1.0%). ``make prove-multiplier`` proves the two forms equal for every input.
-The run record *Lane multiplier* gives the timing through global routing.
+The run record *Lane multiplier as an operator* gives the timing through global routing.
 
 By unit and class
 -----------------
