@@ -1,17 +1,88 @@
 Integration notes
 =================
 
-``wae`` is one flat hard macro on IHP SG13G2, 2981.28 x 2128.14 um, with six
+``wae`` is one flat hard macro on IHP SG13G2, 2900.16 x 2071.44 um, with six
 SRAM macros inside, routed on Metal1 to TopMetal1. TopMetal2 is left to the
 chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
-Unless a table names another source, the figures come from the release 1.3
-layout, built at commit ``b1a5e62``, and from its whole sign-off
-(``runs/release_1_3.rst``, ``SIGNOFF PASS``). Outline, pins, supplies
-and scan chains are fixed by the floorplan and the frozen netlist. The
-figures that routing moves, such as clock insertion, static drop and metal
-density, are kept in the tables marked "layout figures".
+Unless a table names another source, the figures come from the release 2.0
+layout, built at commit ``874d845``. Outline, pins, supplies and scan chains
+are fixed by the floorplan and the frozen netlist. The figures that routing
+moves, such as clock insertion, static drop and metal density, are kept in
+the tables marked "layout figures". A few figures come only from a whole
+sign-off or from a check run on its layout: power and static drop, the
+reference registers of the port budgets, the abstract's antenna data, DRC
+and LVS, metal density and timing with the fill. Each paragraph that gives
+one of them names its run, which for most is release 1.3's whole sign-off
+(``runs/release_1_3.rst``, ``SIGNOFF PASS``).
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 has the function, the ports and the port budgets of release
+1.3, on a smaller outline. Its RTL trims registers that release 1.3 held
+wider or twice, and each changed unit is proved to act as its release 1.3
+RTL at its ports in operation (verification plan, section Equivalence). The
+address stream therefore carries the same words at the same cycles for every
+input. The netlist has 10,812 registers and 184 clock gates, against 11,905
+and 200, and the outline was fixed anew from it at 46% starting utilization
+and the same 1.4 aspect.
+
+Every pin keeps its name, direction, layer, shape (0.20 x 0.72 um), edge and
+place in the order along its edge, but every pin moves. The macros, the
+keep-out, the supply straps and the feed points move with the outline. The
+chip must take the new abstract (``wae.lef``) and place the pins at their
+new positions, and its TopMetal2 grid must reach the new straps. Replace
+every other view with release 2.0's as well. Sign-off's ``frozen`` check
+compares the ports and the pin order with the release 1.3 layout (``make
+release-1.3`` rebuilds it).
+
+==================================  =======================  =========================
+Item                                Release 1.3              Release 2.0
+==================================  =======================  =========================
+die (um)                            2981.28 x 2128.14        2900.16 x 2071.44
+die area                            6,344,581 um2            6,007,507 um2
+core (um)                           2961.12 x 2105.46,       2880.00 x 2048.76,
+                                    557 rows                 542 rows
+utilization at the floorplan        45.01%                   45.94%
+tiles' origin, y (x = 10.08 um)     772.56 and 1164.24       746.10 and 1134.00
+banks' origin, x                    1362.24 and 2186.72      1281.12 and 2105.60
+north banks' origin, y              1780.34                  1723.64
+keep-out, lower left corner         1132.51, 1125.48         1100.06, 1094.29
+pin names, directions, layers,      release 1.1's            unchanged
+shapes, edges and order
+vertex stream pins, y               973.98 to 1047.06        1008.42 to 1063.02
+address stream pins, y              964.74 to 1039.50        1021.44 to 1050.00
+ring and scan chain 7 pins, x       20.64 to 1349.28         627.84 to 663.36
+pins between banks 2 and 3, x       2148.96 to 2184.48       2076.48 to 2094.72
+pitch of neighbouring pins          two tracks or more       two tracks
+TopMetal1 straps (pins) per net     39, up to y = 2117.02    38, up to y = 2060.32
+feed points per net                 546                      532
+``clk`` mean arrival, slow / fast   2.929 / 1.263 ns         2.820 / 1.222 ns
+``clk`` skew, slow / fast           0.252 / 0.171 ns         0.198 / 0.134 ns
+``clk`` SRAM lead at slow           0.913 to 1.087 ns        0.907 to 1.066 ns
+``ring_clk`` mean arrival, slow     0.901 / 0.401 ns         0.923 / 0.407 ns
+and fast
+clock gates, worst enable slack     200, 1.660 ns            184, 1.842 ns
+at slow
+scan chains 0 to 6, chain 7         1,635 flops each, 460    1,479 or 1,480 flops,
+                                                             455
+abstract (``wae.lef``)              release 1.1's pins       new outline, pin
+                                                             positions and straps
+other views (GDS, Liberty,          release 1.3              all new
+netlists, SPEF, SDC)
+port budgets and mode files         release 1.1              unchanged
+==================================  =======================  =========================
+
+What stays as it was: the ports and their budgets, the mode files, the clocks
+and their periods, the resets and their minimum low time, the scan modes and
+chain ports, the layers (TopMetal2 is the chip's), the keep-out's size and
+rules, the allowed orientations, and the supply rules (strap widths and
+pitches, the first straps' x positions and the 150 um feed pitch with the
+same rows of feed points). The scan chains are shorter and hold other flops,
+so release 1.3's test patterns do not apply. The power figures in these
+notes are still release 1.3's (see Supplies).
 
 Changes in release 1.3
 ----------------------
@@ -122,20 +193,22 @@ straps parallel to the chip's TopMetal2 grid.
 Outline
 -------
 
-The die is 2981.28 x 2128.14 um (6,344,581 um2), with its origin at the lower
+The die is 2900.16 x 2071.44 um (6,007,507 um2), with its origin at the lower
 left corner. The core sits 10.08 um inside the east and west edges and 11.34
-um inside the north and south edges. The SRAMs lie along the west, north and
-south edges, with no pins on the north edge.
+um inside the north and south edges, which gives 2880.00 x 2048.76 um in 542
+rows. The SRAMs lie along the west, north and south edges, with no pins on
+the north edge. The channel between the tiles is 196.56 um high and the gap
+between banks 2 and 3 is 40 um wide.
 
 =================================  ======  ================  ===============
 Macro                              Orient  Origin (um)       Size (um)
 =================================  ======  ================  ===============
-``u_tile.tile0.macro``             FS      10.08, 772.56     784.48 x 191.34
-``u_tile.tile1.macro``             N       10.08, 1164.24    784.48 x 191.34
-``g_bank[0].u_bank.sram.macro``    N       1362.24, 1780.34  784.48 x 336.46
-``g_bank[1].u_bank.sram.macro``    N       2186.72, 1780.34  784.48 x 336.46
-``g_bank[2].u_bank.sram.macro``    FS      1362.24, 11.34    784.48 x 336.46
-``g_bank[3].u_bank.sram.macro``    FS      2186.72, 11.34    784.48 x 336.46
+``u_tile.tile0.macro``             FS      10.08, 746.10     784.48 x 191.34
+``u_tile.tile1.macro``             N       10.08, 1134.00    784.48 x 191.34
+``g_bank[0].u_bank.sram.macro``    N       1281.12, 1723.64  784.48 x 336.46
+``g_bank[1].u_bank.sram.macro``    N       2105.60, 1723.64  784.48 x 336.46
+``g_bank[2].u_bank.sram.macro``    FS      1281.12, 11.34    784.48 x 336.46
+``g_bank[3].u_bank.sram.macro``    FS      2105.60, 11.34    784.48 x 336.46
 =================================  ======  ================  ===============
 
 Pins
@@ -143,62 +216,70 @@ Pins
 
 The block has 159 signal pins. Each is a shape at the die edge, 0.72 um deep
 and 0.20 um wide. West and east pins are on Metal3, south pins on Metal2.
-Positions below are pin centres along the edge. Bits of a bus are not in
-index order within their span, so take each pin's position from ``wae.lef``.
-Neighbouring pins are at least two tracks apart (0.84 um on Metal3, 0.96 um
-on Metal2).
+The floorplan places each group below in release 1.3's order along its edge
+(``flow/pin_order.txt``), two tracks apart (0.84 um on Metal3, 0.96 um on
+Metal2), spread evenly about a centre that it finds from the macros: the
+middle of the channel between the tiles, the core's mid-height on the east
+edge, the middle of the south edge's stretch west of bank 2, and the middle
+of the gap between banks 2 and 3. Positions below are pin centres along the
+edge, from the filled DEF (``build/fill/wae.def``). Bits of a bus are not in
+index order within their span, so take each pin's position from
+``wae.lef``.
 
-West edge, x = 0, Metal3, in the channel between the tiles:
-
-==================  ====  =====  ===================
-Pins                Dir   Count  y (um)
-==================  ====  =====  ===================
-``vtx_data[63:0]``  in    64     973.98 to 1047.06
-``vtx_ready``       out   1      974.82
-``vtx_valid``       in    1      975.66
-==================  ====  =====  ===================
-
-East edge, x = 2981.28, Metal3, between the north and south banks:
+West edge, x = 0, Metal3, in the channel between the tiles (centre y =
+1035.72 um):
 
 ==================  ====  =====  ===================
 Pins                Dir   Count  y (um)
 ==================  ====  =====  ===================
-``adr_data[32:0]``  out   33     964.74 to 1039.50
-``adr_ready``       in    1      974.82
-``adr_valid``       out   1      975.66
+``vtx_data[63:0]``  in    64     1008.42 to 1063.02
+``vtx_ready``       out   1      1009.26
+``vtx_valid``       in    1      1010.10
 ==================  ====  =====  ===================
 
-South edge, y = 0, Metal2, west of bank 2 (the ring and scan chain 7):
+East edge, x = 2900.16, Metal3, between the north and south banks (centre y
+= 1035.72 um):
+
+==================  ====  =====  ===================
+Pins                Dir   Count  y (um)
+==================  ====  =====  ===================
+``adr_data[32:0]``  out   33     1021.44 to 1050.00
+``adr_ready``       in    1      1030.68
+``adr_valid``       out   1      1031.52
+==================  ====  =====  ===================
+
+South edge, y = 0, Metal2, west of bank 2 (the ring and scan chain 7, centre
+x = 645.60 um):
 
 =======================  ====  =====  ===================
 Pins                     Dir   Count  x (um)
 =======================  ====  =====  ===================
-``scan_in[7]``           in    1      20.64
-``ring_in_data[15:0]``   in    16     382.56 to 570.72
-``ring_out_data[15:0]``  out   16     492.96 to 592.80
-``ring_clk``             in    1      539.04
-``ring_in_valid``        in    1      582.24
-``ring_out_valid``       out   1      596.64
-``ring_rst_n``           in    1      684.00
-``scan_out[7]``          out   1      1349.28
+``scan_in[7]``           in    1      627.84
+``ring_in_data[15:0]``   in    16     628.80 to 650.88
+``ring_out_data[15:0]``  out   16     638.40 to 660.48
+``ring_clk``             in    1      647.04
+``ring_in_valid``        in    1      655.68
+``ring_out_valid``       out   1      661.44
+``ring_rst_n``           in    1      662.40
+``scan_out[7]``          out   1      663.36
 =======================  ====  =====  ===================
 
-South edge, y = 0, Metal2, in the 40 um gap between banks 2 and 3 (x 2146.72
-to 2186.72):
+South edge, y = 0, Metal2, in the 40 um gap between banks 2 and 3 (x 2065.60
+to 2105.60):
 
 ===============  ====  =======  ===============  ====  =======
 Pin              Dir   x (um)   Pin              Dir   x (um)
 ===============  ====  =======  ===============  ====  =======
-``rst_n``        in    2148.96  ``scan_in[0]``   in    2158.56
-``scan_en``      in    2149.92  ``scan_out[3]``  out   2159.52
-``strb_field``   in    2150.88  ``scan_in[2]``   in    2160.48
-``strb_line``    in    2151.84  ``scan_in[3]``   in    2161.44
-``test_mode``    in    2152.80  ``scan_in[4]``   in    2162.40
-``scan_out[1]``  out   2153.76  ``scan_out[5]``  out   2165.28
-``scan_out[2]``  out   2154.72  ``scan_out[4]``  out   2169.12
-``scan_out[0]``  out   2155.68  ``scan_out[6]``  out   2172.00
-``clk``          in    2156.64  ``scan_in[5]``   in    2183.52
-``scan_in[1]``   in    2157.60  ``scan_in[6]``   in    2184.48
+``rst_n``        in    2076.48  ``scan_in[0]``   in    2086.08
+``scan_en``      in    2077.44  ``scan_out[3]``  out   2087.04
+``strb_field``   in    2078.40  ``scan_in[2]``   in    2088.00
+``strb_line``    in    2079.36  ``scan_in[3]``   in    2088.96
+``test_mode``    in    2080.32  ``scan_in[4]``   in    2089.92
+``scan_out[1]``  out   2081.28  ``scan_out[5]``  out   2090.88
+``scan_out[2]``  out   2082.24  ``scan_out[4]``  out   2091.84
+``scan_out[0]``  out   2083.20  ``scan_out[6]``  out   2092.80
+``clk``          in    2084.16  ``scan_in[5]``   in    2093.76
+``scan_in[1]``   in    2085.12  ``scan_in[6]``   in    2094.72
 ===============  ====  =======  ===============  ====  =======
 
 Keep-out
@@ -208,22 +289,22 @@ The chip places its process and temperature monitor in a keep-out over the
 die's hot spot, centred at 40% of the die's width and 55% of its height. The
 block puts no cell in it or in its 10 um halo, and no wire on Metal1, Metal2
 or Metal3 in it. Metal4 and higher layers of the block pass over it, and the
-chip's TopMetal2 may pass over it too. The contents below were read from
-``build/final/wae.gds`` of commit ``7e14ca2``. The wires above the keep-out
-follow the routing and were not read again from the release layout; the
-floorplan check held the release layout's Metal1 to Metal3 clear of it.
+chip's TopMetal2 may pass over it too. The contents below were read from the
+filled DEF (``build/fill/wae.def``), its routing, supply straps and fill.
 
 ================================  ==========================================================
 Item                              Value
 ================================  ==========================================================
-Keep-out                          1132.51, 1125.48 to 1252.51, 1215.48 um (120 x 90 um)
-Halo, no cells                    1122.51, 1115.48 to 1262.51, 1225.48 um
-Inside, Metal1 to Metal3          nothing, and no cell or device layer
+Keep-out                          1100.06, 1094.29 to 1220.06, 1184.29 um (120 x 90 um)
+Halo, no cells                    1090.06, 1084.29 to 1230.06, 1194.29 um
+Inside, Metal1 to Metal3          nothing, no cell and no fill
 Inside, Metal4                    signal wires, with Via4 cuts up to Metal5
-Inside, Metal5                    signal wires and one supply strap
-Inside, TopMetal1                 three supply straps (left edges at x 1156.58 for VSS,
-                                  1194.38 for VDD and 1232.18 for VSS) and signal wires
-Halo                              the block's Metal2 and Metal3 wires pass through it
+Inside, Metal5                    signal wires, with TopVia1 cuts up to TopMetal1, and
+                                  two supply straps (centres at y 1120.27 for VSS and
+                                  1169.41 for VDD)
+Inside, TopMetal1                 three supply straps (left edges at x 1118.78 for VDD,
+                                  1156.58 for VSS and 1194.38 for VDD) and signal wires
+Halo                              the block's Metal2 to Metal5 wires pass through it
 ================================  ==========================================================
 
 Note that the block gives the monitor no pins, no routing channel and no
@@ -244,27 +325,31 @@ supply pins are the vertical TopMetal1 straps of the block's grid.
 ==========================  ==============================================================
 Item                        Value
 ==========================  ==============================================================
-TopMetal1 straps (pins)     39 per net, 2.2 um wide, 75.6 um apart, from y = 10.71 to
-                            2117.43 um. The first VSS strap starts at x = 22.58 um and the
-                            first VDD strap at x = 60.38 um.
+TopMetal1 straps (pins)     38 per net, 2.2 um wide, 75.6 um apart. The pins run from
+                            y = 11.12 to 2060.32 um, and the VSS straps' wires 0.41 um
+                            further at each end. The first VSS strap starts at x = 22.58
+                            um and the first VDD strap at x = 60.38 um. The last VDD
+                            strap ends at x = 2859.78 um.
 Metal5 straps               1.0 um wide, every 98.28 um, halfway between two rails
 Metal1 rails                0.44 um, on every row
 Over each SRAM              Metal5 straps, 4.0 um wide every 40 um, across the SRAM's
                             Metal4 supply pins
 ==========================  ==============================================================
 
-The chip's TopMetal2 grid feeds the block. Sign-off assumed horizontal
+The chip's TopMetal2 grid feeds the block. Sign-off assumes horizontal
 TopMetal2 straps every 150 um, from y = 85.71 to 2035.71 um, each crossing
-every TopMetal1 strap, which gives 546 feed points per net
+every TopMetal1 strap, which gives 532 feed points per net
 (``signoff/power_sources.toml``, written by ``flow/feed_points.py`` from the
-routed DEF, and compared with the committed copy by sign-off). The drop was
+filled DEF, and compared with the committed copy by sign-off). The drop is
 computed with ideal sources at those points. Your grid must therefore reach
 every TopMetal1 strap of each net with TopVia2 at least every 150 um along
 its length. VDD and VSS straps of TopMetal2 cannot share one height, so each
 net needs its own straps at that pitch. The grid is ``flow/pdn.tcl``.
 
-Layout figures, from the sign-off report (``build/signoff/wae/report.json``),
-at the workload's power at the typical corner:
+The drop and power below are release 1.3's, from its whole sign-off
+(``build/signoff/wae/report.json`` of that run), at the workload's power at
+the typical corner. Its grid had one strap more per net on a larger outline,
+and 546 feed points per net on the same rows:
 
 =================  ==========================================================
 Figure             Value
@@ -277,15 +362,15 @@ Power, idle        6.5 mW with both clocks running and every input still
                    (``checks/power_idle.sh``, ``runs/release_1_3.rst``)
 =================  ==========================================================
 
-Both worst points lie by the clock root at the die centre, the VDD one at
-the root buffer and the VSS one at the first buffer of an SRAM branch, as in
-release 1.1.
+In release 1.3 both worst points lay by the clock root at the die centre,
+the VDD one at the root buffer and the VSS one at the first buffer of an
+SRAM branch.
 
 Drops at the two levels add. The block's share of a 3% rail budget is its
-own 0.066%, measured from the feed points down, so the chip's grid from its
-supply pads to the feed points can take the remaining 2.9%. The check
-``check-current`` found the DC current density of every supply wire and via
-within the technology LEF's limits in the same run.
+own drop, measured from the feed points down (0.066% in release 1.3), so the
+chip's grid from its supply pads to the feed points can take the remaining
+2.9%. The check ``check-current`` found the DC current density of every
+supply wire and via within the technology LEF's limits in release 1.3's run.
 
 Clocks
 ------
@@ -297,42 +382,56 @@ handshakes cross, each through a two-flop synchroniser with its held data
 word, and each crossing is bounded by ``set_max_delay`` in
 ``constraints/func.sdc``.
 
-The ``clk`` tree is rooted at the die centre. A trunk runs from the ``clk``
-pin north out of the gap between banks 2 and 3 to the root buffer, which
-drives the register tree and six branches of their own to the SRAM clock
-pins. The SRAM branches reach their pins ahead of the registers, which helps
-the SRAM read and the hold at the SRAM inputs. The ``ring_clk`` tree serves
-only the ring node, which sits in the south-west by its pins.
+The ``clk`` tree is rooted at the die centre (1450.1, 1035.7 um). A trunk of
+five buffers runs from the ``clk`` pin north out of the gap between banks 2
+and 3 to the root buffer, which drives the register tree and six branches of
+their own to the SRAM clock pins. The SRAM branches reach their pins ahead of
+the registers, which helps the SRAM read and the hold at the SRAM inputs. The
+``ring_clk`` tree serves only the ring node, which sits in the south-west by
+its pins.
 
 The port budgets count from the register nearest the mean clock arrival at
 the block's registers, so your clock tree sees the block as a sink with about
 the insertion delay below.
 The Liberty models carry it in their arcs.
 
-Layout figures, clock arrival from each pin, in ns:
+Layout figures, clock arrival from each pin, in ns, from the flow's own
+extraction of the filled layout (``build/final/clocks.rpt`` and
+``build/final/finish.log``, the mean of early and late arrival at each clock
+pin):
 
-===========================================  ===============  ========  ===============
-Figure                                       Slow             Typical   Fast
-===========================================  ===============  ========  ===============
-``clk``, mean arrival at registers           2.929            1.863     1.263
-``clk``, register arrival range              2.830 to 3.082             1.203 to 1.374
-``clk``, SRAM clock lead on the registers    0.913 to 1.087             0.413 to 0.480
-``clk``, port registers from the mean        0.084            0.052     0.034
-``ring_clk``, mean arrival at registers      0.901            0.585     0.401
-``ring_clk``, register arrival range         0.867 to 0.940             0.388 to 0.420
-``ring_clk``, port registers from the mean   0.038            0.027     0.020
-===========================================  ===============  ========  ===============
+===========================================  ===============  ===============
+Figure                                       Slow             Fast
+===========================================  ===============  ===============
+``clk``, mean arrival at registers           2.820            1.222
+``clk``, register arrival range              2.707 to 2.905   1.153 to 1.287
+``clk``, skew at registers                   0.198            0.134
+``clk``, SRAM clock lead on the registers    0.907 to 1.066   0.410 to 0.478
+``ring_clk``, mean arrival at registers      0.923            0.407
+``ring_clk``, register arrival range         0.888 to 0.956   0.384 to 0.424
+``ring_clk``, skew at registers              0.069            0.040
+===========================================  ===============  ===============
 
-Mean arrivals and the rows of port registers (the largest distance of a
-port register's arrival from the mean) come from the sign-off report of
-release 1.3. The register ranges and the SRAM lead are the flow's own
-extraction of the same layout (``build/final/clocks.rpt`` and
-``build/final/finish.log``, the mean of early and late arrival). Most
-registers now sit behind clock gates, whose trees are balanced with the
-rest only coarsely, so the register range of ``clk`` is 0.252 ns wide at
-slow, against 0.114 ns in release 1.2. The port registers stay within
-0.084 ns of the mean. Sign-off gives a worst clock slew of 84.2 ps at
-typical (limit 150 ps).
+The typical corner and the port registers (the largest distance of a port
+register's arrival from the mean) come from sign-off only. The table below
+gives release 1.3's, from its whole sign-off, with its mean arrivals for
+comparison. Sign-off gave a worst clock slew of 84.2 ps at typical in that
+run (limit 150 ps).
+
+===========================================  =====  ========  =====
+Release 1.3, sign-off                        Slow   Typical   Fast
+===========================================  =====  ========  =====
+``clk``, mean arrival at registers           2.929  1.863     1.263
+``clk``, port registers from the mean        0.084  0.052     0.034
+``ring_clk``, mean arrival at registers      0.901  0.585     0.401
+``ring_clk``, port registers from the mean   0.038  0.027     0.020
+===========================================  =====  ========  =====
+
+Most registers sit behind the 184 clock gates, whose trees are balanced with
+the rest only coarsely. The ECO stage evens out the ``clk`` tree on the
+extracted wires by resizing its cells (``runs/cts_skew.rst``), so the
+register range of ``clk`` is 0.198 ns wide at slow, against 0.252 ns in
+release 1.3. The worst setup slack of a gate's enable is 1.842 ns at slow.
 
 Resets
 ------
@@ -415,8 +514,8 @@ The register is picked afresh at each corner, and is the same in both modes.
 The head of each file names it, and ``build/views/wae_reference.tsv`` lists
 them all.
 
-Layout figures, with the arrivals from the block's ``clk`` and ``ring_clk``
-pins and the 5% derates, in ns:
+Layout figures of release 1.3, with the arrivals from the block's ``clk``
+and ``ring_clk`` pins and the 5% derates, in ns:
 
 ======  ============  =================================================  =====  =====
 Corner  Clock         Reference register (clock pin), both modes         Late   Early
@@ -429,9 +528,12 @@ fast    ``clk``       ``u_tile.ymin0[56]$_DFFE_PP_/CLK``                 1.326  
 fast    ``ring_clk``  ``u_ring.stage[8].value[15]$_DFF_P_/CLK``          0.421  0.381
 ======  ============  =================================================  =====  =====
 
-The figures are those of the release 1.3 layout (``build/views/wae_reference.tsv``
-of its whole run). The mean of late and early equals the
-arrival that sign-off's timing checks of the same layout give at each corner. Another layout picks other registers.
+The table gives release 1.3's registers and arrivals, from
+``build/views/wae_reference.tsv`` of its whole run, because only the
+sign-off's timing picks them. The mean of late and early equals the arrival
+that sign-off's timing checks of the same layout give at each corner.
+Another layout picks other registers, so take release 2.0's from the head of
+its files and its ``wae_reference.tsv``.
 
 To time the block flat, read its netlist (``wae.v``), the SPEF of the corner
 (``wae_slow.spef``, ``wae.spef`` or ``wae_fast.spef``) and the cell and SRAM
@@ -488,8 +590,9 @@ arrival is the one at the block's clock pin plus the register's latency
 inside the block, which is its late or early arrival in
 ``wae_reference.tsv`` less the delay of the ``sg13g2_buf_4`` driver at the
 block's clock port in the same timing (at slow 0.076 ns late and 0.069 ns
-early on ``clk``). The block's mean arrival is no stand-in: at slow the late
-arrival at the reference register is about 0.15 ns after it.
+early on ``clk`` in release 1.3's sign-off). The block's mean arrival is no
+stand-in: in that run the late arrival at the reference register was about
+0.15 ns after it at slow.
 
 The reset pins' bound in the mode files (``set_max_delay -ignore_clock_latency``)
 cannot act on a model, because a model's arcs count from its clock pin. The
@@ -500,7 +603,7 @@ your reset driver.
 Scan
 ----
 
-All 11,310 flops are scan flops (``sg13g2_sdfrbpq_1`` or ``_2``). The chains
+All 10,812 flops are scan flops (``sg13g2_sdfrbpq_1`` or ``_2``). The chains
 were stitched by location after the first global placement
 (``flow/scan_stitch.tcl``), and no chain ends on a synchroniser's first stage.
 The netlist sets the chain lengths, while the first and last flop of each
@@ -509,14 +612,14 @@ chain follow the placement (``build/place/chains.rpt``).
 =====  ============  ======  ====================  ======================
 Chain  Clock         Length  In                    Out
 =====  ============  ======  ====================  ======================
-0      ``clk``       1,552   ``scan_in[0]``        ``scan_out[0]``
-1      ``clk``       1,552   ``scan_in[1]``        ``scan_out[1]``
-2      ``clk``       1,552   ``scan_in[2]``        ``scan_out[2]``
-3      ``clk``       1,553   ``scan_in[3]``        ``scan_out[3]``
-4      ``clk``       1,552   ``scan_in[4]``        ``scan_out[4]``
-5      ``clk``       1,552   ``scan_in[5]``        ``scan_out[5]``
-6      ``clk``       1,553   ``scan_in[6]``        ``scan_out[6]``
-7      ``ring_clk``  444     ``scan_in[7]``        ``scan_out[7]``
+0      ``clk``       1,479   ``scan_in[0]``        ``scan_out[0]``
+1      ``clk``       1,480   ``scan_in[1]``        ``scan_out[1]``
+2      ``clk``       1,479   ``scan_in[2]``        ``scan_out[2]``
+3      ``clk``       1,480   ``scan_in[3]``        ``scan_out[3]``
+4      ``clk``       1,479   ``scan_in[4]``        ``scan_out[4]``
+5      ``clk``       1,480   ``scan_in[5]``        ``scan_out[5]``
+6      ``clk``       1,480   ``scan_in[6]``        ``scan_out[6]``
+7      ``ring_clk``  455     ``scan_in[7]``        ``scan_out[7]``
 =====  ============  ======  ====================  ======================
 
 ==========  ===========  =============  ==================  ==========================
@@ -565,48 +668,72 @@ block draws nothing on TopMetal2 and no front-end fill. Do not let the chip's
 fill tool add metal inside the outline on Metal1 to TopMetal1, which the
 abstract blocks anyway.
 
-Layout figures, from ``build/fill/fill.rpt`` and ``make metal-density`` of the
-fill stage's first build, on the ECO layout of commit ``abc072a``
-(``runs/fill_density.rst``). The windows are every 800 um window wholly inside
-the outline, stepped by 100 um from each edge:
+Layout figures, from ``build/fill/fill.rpt``:
 
-===========  =========  ===========  ===========  ===========  ===========
-Layer        Fill       Fill area    Outline,     Outline,     Window min,
-             shapes     (um2)        no fill      filled       filled
-===========  =========  ===========  ===========  ===========  ===========
-Metal1       159,075    1,281,403    24.44%       44.64%       42.04%
-Metal2       238,418    1,433,477    13.68%       36.28%       29.60%
-Metal3       203,565    1,332,503    16.13%       37.13%       28.52%
-Metal4       212,113    1,622,847    15.89%       41.47%       30.42%
-Metal5       294,374    2,431,423    9.29%        47.61%       35.10%
-TopMetal1    33,285     1,664,250    7.60%        33.83%       27.29%
-TopMetal2    none       none         0%           0%           0%
-===========  =========  ===========  ===========  ===========  ===========
+===========  =========  ===========  ==============
+Layer        Fill       Fill area    Share of the
+             shapes     (um2)        outline
+===========  =========  ===========  ==============
+Metal1       147,181    1,207,418    20.10%
+Metal2       228,382    1,394,179    23.21%
+Metal3       188,463    1,245,879    20.74%
+Metal4       194,529    1,470,312    24.47%
+Metal5       265,724    2,176,551    36.23%
+TopMetal1    30,042     1,502,100    25.00%
+TopMetal2    none       none         0%
+===========  =========  ===========  ==============
 
-The block meets every rule of the kit's density deck on its own metal: 35% to
-60% over its outline and 25% to 75% in every window on Metal1 to Metal5, and
-25% to 70% on TopMetal1. The lowest windows of Metal2 to Metal5 cover the
-keep-out, which holds no fill, and the dense logic south of it. The front end
-meets the GatPoly minimum (25.48%) and the Activ window rules. Two global rules
-are left to the chip:
+The density figures below come from ``make metal-density`` on the ECO layout
+of commit ``abc072a``, the fill stage's first build (``runs/fill_density.rst``).
+The windows are every 800 um window wholly inside the outline, stepped by 100
+um from each edge. Release 1.3's run of the density deck gave 44.78%, 36.83%,
+37.25%, 41.79% and 47.15% on Metal1 to Metal5 and 33.13% on TopMetal1 over
+the outline (``runs/release_1_3.rst``, section Density deck).
+
+===========  ===========  ===========  ===========
+Layer        Outline,     Outline,     Window min,
+             no fill      filled       filled
+===========  ===========  ===========  ===========
+Metal1       24.44%       44.64%       42.04%
+Metal2       13.68%       36.28%       29.60%
+Metal3       16.13%       37.13%       28.52%
+Metal4       15.89%       41.47%       30.42%
+Metal5       9.29%        47.61%       35.10%
+TopMetal1    7.60%        33.83%       27.29%
+TopMetal2    0%           0%           0%
+===========  ===========  ===========  ===========
+
+In both runs the block met every rule of the kit's density deck on its own
+metal: 35% to 60% over its outline and 25% to 75% in every window on Metal1
+to Metal5, and 25% to 70% on TopMetal1. The lowest windows of Metal2 to
+Metal5 cover the keep-out, which holds no fill, and the dense logic south of
+it. The front end met the GatPoly minimum (25.48%) and the Activ window
+rules. Two global rules are left to the chip:
 
 ===========  =====================  ===========================================
 Rule         Block                  Chip's task
 ===========  =====================  ===========================================
 TM2.c, 25%   0% (nothing drawn)     Bring the die to 25% TopMetal2 with your
                                     grid and fill; the block's outline alone
-                                    needs 1,586,145 um2 for it
-AFil.g, 35%  32.13% Activ, no fill  Give the rest of the die enough Activ over
-                                    35% (Activ fill) to make up the block's
-                                    182,159 um2
+                                    needs 1,501,877 um2 for it
+AFil.g, 35%  32.30% Activ in        Give the rest of the die enough Activ over
+             release 1.3, no fill   35% (Activ fill) to make up the block's
+                                    shortfall (2.70% of its outline in
+                                    release 1.3)
 ===========  =====================  ===========================================
 
-Sign-off extracts the wires without their fill, so its slack (1.359 ns
-setup at slow, 0.055 ns hold at fast) is that of the unfilled layout.
-``make fill-timing`` times the filled block with every fill shape counted as
-grounded metal in sign-off's extraction, which bounds the floating fill from
-above. It added 147.75 pF to the 941.09 pF of the block's nets. Worst slack
-in ns, at each corner with sign-off's scaling of the capacitance:
+Sign-off extracts the wires without their fill, so its slack is that of the
+unfilled layout. The finish step's extraction of the release 2.0 layout gives
+1.527 ns of setup slack at slow and 0.047 ns of hold at fast
+(``build/final/finish.log``). ``make fill-timing`` times the filled block
+with every fill shape counted as grounded metal in sign-off's extraction,
+which bounds the floating fill from above. On release 1.3 it gave 0.308 ns
+of setup at slow and 0.070 ns of hold at fast (``runs/release_1_3.rst``).
+The table below is from the layout of commit ``abc072a``
+(``runs/fill_density.rst``), where the fill added 147.75 pF to the 941.09 pF
+of the block's nets and sign-off gave 1.359 ns and 0.055 ns without it.
+Worst slack in ns, at each corner with sign-off's scaling of the
+capacitance:
 
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ns)   Hold (ns)
@@ -631,11 +758,14 @@ metal inside the block, and the largest cumulative ratio that the block's
 own wiring already reaches (``ANTENNAMAXAREACAR``). Your router must add its
 wire to those figures and hold the technology LEF's limits for a net without
 a diode, a cumulative ratio of 200 on each metal and 20 on each via layer. Every output presents its driver's diffusion
-(1.41 um2), which protects the net. No input has a diode except ``ring_clk``,
-whose net inside runs on TopMetal1 and carries one.
+(1.41 um2), which protects the net.
 
 Layout figures, from ``build/views/wae.lef`` of the layout of commit
-``7e14ca2``; they were not read again from the release layout:
+``7e14ca2``, where no input had a diode but ``ring_clk``. They were not read
+again from a release layout. The release 2.0 layout places no diode cell,
+and the router's antenna check found no violation on it
+(``build/route/route.log``), so take each pin's figures from release 2.0's
+``wae.lef``:
 
 ===============================================  ==========  ===============  ==========
 Inputs                                           Gate (um2)  Largest ratio    Diode
@@ -668,7 +798,8 @@ shape, and each SRAM matches its own GDS file. Pin shapes are on datatype 2
 and labels on datatype 25 of Metal2, Metal3 and TopMetal1, one label for each
 of the 161 ports, so your LVS can find the block's ports from the GDS.
 
-Layout figures, from the sign-off report and ``make check-antenna-strict``:
+Layout figures of release 1.3, from its whole sign-off and ``make
+check-antenna-strict`` on the same layout:
 
 ======================  ===================================================
 Check                   Result
@@ -683,9 +814,14 @@ Antennas, strict deck   0 markers in 31 rules
 What was not checked
 --------------------
 
-* The whole sign-off does not run the kit's density deck. It ran once, on
-  the same filled layout, with a configuration of its own
-  (``signoff/wae_density.toml``, ``runs/fill_density.rst``).
+* Power, static drop, the reference registers, the abstract's antenna data,
+  DRC, LVS, metal density and timing with the fill were not measured on the
+  release 2.0 layout. The notes give the figures of the runs that they name.
+* The proofs against release 1.3 hold at each unit's ports in operation, and
+  say nothing about scan shift.
+* The whole sign-off does not run the kit's density deck. It ran on the
+  layout of commit ``abc072a`` and on release 1.3's, with a configuration of
+  its own (``signoff/wae_density.toml``, ``runs/fill_density.rst``).
 * Sign-off's extraction does not see the fill. ``make fill-timing`` bounds
   its capacitance with every fill shape grounded.
 * The insides of the SRAMs were not checked in DRC or LVS.
