@@ -7,8 +7,8 @@ outline from 46% starting utilization at its RTL freeze (commit
 as its 63.504 um2 scan twin) falls from 1,450,471.3 um2 to 1,354,671.0 um2,
 95,800.3 um2 or 6.6% less. The aim was about 1,171,800 um2 (19.2% less),
 which a die of 5,600,000 um2 needs. The best figure after three attempts
-gives a die of 2900.16 x 2071.44 um, 6,007,451 um2, 5.3% below release 1.3's
-6,344,470 um2. What limits it is listed at the end.
+gives a die of 2900.16 x 2071.44 um, 6,007,507 um2, 5.3% below release 1.3's
+6,344,581 um2. What limits it is listed at the end.
 
 The figures after the change come from ``make area-split`` on the build of
 ``c389838`` with the derived outline (the layout that the fixed outline of
