@@ -11,6 +11,8 @@ STATEMENT_END = re.compile(r";\s*$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)")
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+# Timing repair can put a pair of inverters on a scan path
+INVERTERS = re.compile(r"^sg13g2_inv_\w+$")
 
 
 def read_length(path, chain):
@@ -23,20 +25,22 @@ def read_length(path, chain):
 
 
 def scan_loads(net, cells, loads):
-    """Scan inputs that a net reaches through buffers alone"""
+    """Scan inputs that a net reaches through buffers and pairs of inverters"""
     found = []
-    pending = [net]
+    pending = [(net, False)]
     seen = set()
     while pending:
-        net = pending.pop()
-        if net in seen:
+        net, inverted = pending.pop()
+        if (net, inverted) in seen:
             continue
-        seen.add(net)
+        seen.add((net, inverted))
         for name, pin in loads.get(net, []):
-            if pin == "SCD":
+            if pin == "SCD" and not inverted:
                 found.append(name)
             elif pin == "A" and BUFFERS.match(cells[name][0]):
-                pending.append(cells[name][1]["X"])
+                pending.append((cells[name][1]["X"], inverted))
+            elif pin == "A" and INVERTERS.match(cells[name][0]):
+                pending.append((cells[name][1]["Y"], not inverted))
     return found
 
 
