@@ -663,7 +663,13 @@ replaced three more as proved equivalent. The clock gates of release 1.3
 change the RTL and so the draw. Its run on the release 1.3 layout caught 28
 of 30 and 19 of 20 (``runs/release_1_3.rst``). The survivors were the crossbar
 mutant and the two that ``make prove-mutants`` proves equivalent, whose
-proofs passed again on the release 1.2 lane. The table lists every mutant
+proofs passed again on the release 1.2 lane. Release 2.0 changes the RTL
+and the draw again. Its whole run caught 28 of 30 and 19 of 20
+(``runs/release_2_0.rst``); the survivors were ``wae_sync.v``'s stage 2,
+which ``make prove-mutants`` proves equivalent, lane 1's
+``seed_inverted[1]``, which the lane unit test and ``make prove-lane-bad``
+catch, and bank 1's ``buffer_valid`` in the buffer hit, which the bank unit
+test and ``make prove-units-bad`` catch. The table lists every mutant
 that survived a whole run since commit ``7e14ca2`` and what became of it,
 with the line numbers of release 1.1's RTL (lane 1's ``span_cur`` is at line
 642 and ``same_x`` at line 224 of release 1.2's ``wae_lane.v``). The

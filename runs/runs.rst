@@ -32,12 +32,13 @@ release_1_3 (whole run, filled)       gates    sign-off        1.316    0.000   
 cts_skew (clock resized in the ECO)   gates    extracted       1.343    0.000    0.078    0         0     1,647,756
 lane_multiplier (Booth tree)          trim     global route    1.397    0.000    0.065    0         n/a   1,577,826
 lane_multiplier (operators)           mul      global route    0.872    0.000    0.067    0         n/a   1,581,059
+release_2_0 (whole run, filled)       area     sign-off        1.528    0.000    0.067    0         0     1,512,778
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
 The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
 ``build/synth/wae.v`` (95,554 cells), and the gated one a later synthesis of
 it with 31 clock gates (96,481 cells), and the frozen one that of commit
-``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The gates netlist is that of commit ``ecb646f`` with 200 clock gates (84,928 cells, 11,905 registers). The trim netlist is that of commit ``38ae5b3`` with the trimmed lanes (84,294 cells, 11,170 registers), and the mul netlist that of commit ``bb79622`` with the lane multipliers written as operators (83,566 cells, 11,170 registers). The first synthesis record
+``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The gates netlist is that of commit ``ecb646f`` with 200 clock gates (84,928 cells, 11,905 registers). The trim netlist is that of commit ``38ae5b3`` with the trimmed lanes (84,294 cells, 11,170 registers), and the mul netlist that of commit ``bb79622`` with the lane multipliers written as operators (83,566 cells, 11,170 registers). The area netlist is that of commit ``c389838``, release 2.0's RTL freeze (82,126 cells, 10,812 registers). The first synthesis record
 gives the cell counts for each lane count. Sign-off's own timing of the three
 routed layouts read setup 1.537, 1.376 and 1.743 ns and hold 0.091, 0.119 and
 0.069 ns.
