@@ -77,6 +77,29 @@ does:
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS wae: 32 passed; not applicable: levels, faults
 
+Density deck
+------------
+
+``signoff run signoff/wae_density.toml --only drc --out
+build/signoff/density`` ran the kit's density deck on the filled GDS of the
+same build once the release run had ended. Its density table took 1,228 s,
+and the run was then stopped, since its main and extra decks repeat the
+whole run's. The deck failed the same two rules as in releases 1.1 and 1.3,
+both of which are the chip's:
+
+===========  =========  ===========  ===========================================
+Rule         Limit      Block        Why
+===========  =========  ===========  ===========================================
+AFil.g       Activ 35%  32.21%       the block places no Activ fill, which the
+                                     chip's fill over the whole die supplies
+                                     (release 1.3: 32.30%)
+TM2.c        25%        0.00%        TopMetal2 is the chip's, which carries its
+                                     supply grid over the block
+===========  =========  ===========  ===========================================
+
+Every other density rule passed: GatPoly 25.45%, Metal1 to Metal5 44.80%,
+36.88%, 37.24%, 41.00% and 46.42%, TopMetal1 33.07%.
+
 Outline
 -------
 
