@@ -819,6 +819,89 @@ sim:
 	$(SIM) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +period_ns=9.708 2>&1 | tee build/sim/$(TEST).log
 	@tail -1 build/sim/$(TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(TEST) did not end in BENCH PASS"; exit 1; }
 
+# Trial metal-only change, never released: the patched RTL copies and their design file
+# The committed trial/design.json must equal the one written here from design.json.
+TRIAL_PATCH := trial/rtl.patch
+TRIAL_DESIGN := trial/design.json
+TRIAL_RTL_FILES := $(patsubst rtl/%,build/trial/rtl/%,$(RTL_FILES))
+TRIAL_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: trial-rtl trial-test trial-test-released trial-sim trial-synth trial-changed trial-changed-bad
+trial-rtl: build/trial/design.json
+
+build/trial/inputs.sha256: FORCE
+	$(call hash_inputs,design.json $(RTL_FILES) $(TRIAL_PATCH) $(TRIAL_DESIGN) trial/make_design.py,)
+
+build/trial/design.json: build/trial/inputs.sha256
+	@rm -rf build/trial/rtl && mkdir -p build/trial/rtl
+	@cp $(RTL_FILES) build/trial/rtl/
+	@echo "trial-rtl: applying $(TRIAL_PATCH) to build/trial/rtl"
+	@patch -p1 -s -d build/trial --no-backup-if-mismatch < $(TRIAL_PATCH)
+	@python3 trial/make_design.py design.json build/trial/rtl $@.new
+	@cmp -s $@.new $(TRIAL_DESIGN) || { echo "trial-rtl: $(TRIAL_DESIGN) differs from the file written from design.json"; \
+		diff $(TRIAL_DESIGN) $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# The trial's own testbench on the patched RTL, and once on the released RTL, where it must fail
+TRIAL_SIM = $(call RTL_SIM,trial_tb)
+
+trial-test: build/trial/design.json
+	TRIAL_SIM="$(TRIAL_SIM)" TRIAL_DESIGN=build/trial/design.json TRIAL_WORK=build/trial/unit \
+		bash tests/unit/trial/run.sh
+
+trial-test-released:
+	@mkdir -p build/trial/unit-released
+	@status=0; TRIAL_SIM="$(TRIAL_SIM)" TRIAL_DESIGN=design.json TRIAL_WORK=build/trial/unit-released \
+		bash tests/unit/trial/run.sh > build/trial/unit-released/run.log 2>&1 || status=$$?; \
+	cat build/trial/unit-released/run.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL WIDTH reads 0780 after a write of 8780" build/trial/unit-released/run.log \
+		&& grep -q "^FAIL [1-9][0-9]* back-face words with CULL = 1" build/trial/unit-released/run.log; then \
+		echo "trial-test-released: the test failed as it should on the released RTL"; \
+	else echo "trial-test-released: expected exit 1 with the read-back and cull failures, got exit $$status"; exit 1; fi
+
+# The locked bench on the patched RTL, every run
+trial-sim: build/trial/design.json
+	@mkdir -p build/trial/sim
+	@failed=0; for run in $(TRIAL_BENCH_RUNS); do \
+		$(SIM) $(TRIAL_RTL_FILES) $(BENCH_FILES) +test=$$run +period_ns=9.708 > build/trial/sim/$$run.log 2>&1 || true; \
+		if [ "$$(tail -1 build/trial/sim/$$run.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
+		else echo "FAIL $$run, see build/trial/sim/$$run.log"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "trial-sim: $$failed of $(words $(TRIAL_BENCH_RUNS)) runs failed"; test $$failed -eq 0
+
+# Synthesis of the patched RTL, flat as for the release
+trial-synth: build/trial/synth/wae.v
+
+build/trial/synth/inputs.sha256: build/trial/design.json FORCE
+	$(call hash_inputs,build/trial/design.json $(TRIAL_RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) /opt/signoff/sdc.tcl,$(SYNTH_SETTINGS))
+
+build/trial/synth/wae.v: build/trial/synth/inputs.sha256
+	@echo "trial-synth: running, log in build/trial/synth/synth.log"
+	@rm -rf build/trial/synth/stages
+	@$(SYNTH) out=build/trial/synth lanes=$(LANES) sdc=$(TOP_SDC) $(TRIAL_RTL_FILES) > build/trial/synth/synth.log 2>&1 \
+		|| { tail -20 build/trial/synth/synth.log; exit 1; }
+	@grep "^synthesis:" build/trial/synth/synth.log
+
+# Registers and outputs whose fan-in function the trial changes, from both flat netlists,
+# against trial/changed.txt; the bad twin turns one NAND2 of the trial netlist into a NOR2
+TRIAL_COMPARE = python3 trial/compare_netlists.py --lib $(CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib))
+
+trial-changed: build/synth/wae.v build/trial/synth/wae.v
+	$(TRIAL_COMPARE) build/synth/wae.v build/trial/synth/wae.v --out build/trial/changed.txt
+	@diff trial/changed.txt build/trial/changed.txt \
+		|| { echo "trial-changed: the changed points differ from trial/changed.txt"; exit 1; }
+	@echo "trial-changed: $$(wc -l < trial/changed.txt) registers and outputs, as in trial/changed.txt"
+
+trial-changed-bad: build/synth/wae.v build/trial/synth/wae.v
+	@mkdir -p build/trial/changed-bad
+	@sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' build/trial/synth/wae.v > build/trial/changed-bad/wae.v
+	@status=0; { $(TRIAL_COMPARE) build/synth/wae.v build/trial/changed-bad/wae.v --out build/trial/changed-bad/changed.txt \
+		&& diff trial/changed.txt build/trial/changed-bad/changed.txt; } > build/trial/changed-bad/check.log 2>&1 || status=$$?; \
+	cat build/trial/changed-bad/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^> " build/trial/changed-bad/check.log; then \
+		echo "trial-changed-bad: the comparison found the changed gate, as it should"; \
+	else echo "trial-changed-bad: expected a point beyond trial/changed.txt, got exit $$status"; exit 1; fi
+
 # Released layouts, each rebuilt from its release commit in a folder of its own, so that a
 # released block stays buildable as the head moves on (release 1.3 is the start of the frozen comparison)
 RELEASE_1_1_COMMIT := 360e19a7aa7101fdef73f1dca47ab6b47f055382
