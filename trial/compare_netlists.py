@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Registers and outputs whose fan-in function differs between two flat netlists.
+"""Changed registers between two flat netlists."""Registers and outputs whose fan-in function differs between two flat netlists.
 
 Every register output, macro output and input port is a free input, given the same random
 values in both netlists under its name. Every register and macro input pin and every output
@@ -319,7 +319,7 @@ def main():
     print(f"compare_netlists: {len(first.points)} and {len(second.points)} compared points, "
           f"{len(first.kind)} and {len(second.kind)} logic cells, {WIDTH} random values each")
 
-    # Compare the points of both
+    # Compare the points of both; random values show a change but cannot prove a point unchanged
     changed = collections.OrderedDict()
     for key in sorted(set(first.points) | set(second.points)):
         if key not in first.points:
