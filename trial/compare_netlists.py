@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Changed registers between two flat netlists."""Registers and outputs whose fan-in function differs between two flat netlists.
-
-Every register output, macro output and input port is a free input, given the same random
-values in both netlists under its name. Every register and macro input pin and every output
-port is then compared over those values. A point that differs has changed; one that agrees
-on every value is taken as unchanged, which random values cannot prove. The new logic is the
-part of a changed point's cone whose values no net of the first netlist carries.
-"""
+"""Changed registers between two flat netlists."""
 
 import argparse
 import collections
