@@ -30,6 +30,8 @@ CHANNEL_TOLERANCE = 10.0
 TILE_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 BANK_MASTER = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
+# Spare cells are placed after global placement and stitching, each named with this prefix
+SPARE_PREFIX = "spare_"
 CORE_CHAINS = 7
 RING_CHAIN = 7
 MANUFACTURING_GRID = 0.005
@@ -138,6 +140,10 @@ class Def:
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def is_spare(name):
+    return unescape(name).startswith(SPARE_PREFIX)
 
 
 def box_of(component, sizes):
@@ -257,6 +263,8 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL")
     parser.add_argument("--filled", help="DEF of the fill stage (build/fill/wae.def), for the fill item")
+    parser.add_argument("--spares-on-chains", default="",
+                        help="comma-separated spare flops that a trial change stitches into chains")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
@@ -314,10 +322,23 @@ def main():
            f"{setting}, target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.1f} at RTL freeze, "
            f"{100 * low:.1f}% to {100 * high:.1f}% after it on the fixed outline as a sanity bound"
            + (f"; no LEF for {sorted(missing)}" if missing else ""))
-    placed_cells = sum(sizes.get(c[0], (0, 0))[0] * sizes.get(c[0], (0, 0))[1]
-                       for c in placed.components.values() if c[0] not in (TILE_MASTER, BANK_MASTER))
-    progress(f"after placement and repair the cells and macros fill "
-             f"{100 * (placed_cells + macro_area) / core_area:.2f}% of the core")
+
+    # Spares are placed after the floorplan, so its count above holds none; the placed area gives them apart
+    placed_cells = 0.0
+    spare_cells = 0
+    spare_area = 0.0
+    for name, (master, *_) in placed.components.items():
+        if master in (TILE_MASTER, BANK_MASTER):
+            continue
+        area = sizes.get(master, (0, 0))[0] * sizes.get(master, (0, 0))[1]
+        if is_spare(name):
+            spare_cells += 1
+            spare_area += area
+        else:
+            placed_cells += area
+    progress(f"after placement and repair the design's cells and macros fill "
+             f"{100 * (placed_cells + macro_area) / core_area:.2f}% of the core, and {spare_cells} spare cells "
+             f"({spare_area:.0f} um2) another {100 * spare_area / core_area:.2f} points")
 
     # Die aspect
     aspect = die_width / die_height
@@ -594,16 +615,40 @@ def main():
         if end != f"scan_out[{index}]":
             problems.append(f"chain {index} ends at {end}")
         chains.append(flops)
+    # Spare flops have a tied clock and are on no chain by design, so they are counted apart
     scan_flops = [n for n, c in placed.components.items() if c[0].startswith("sg13g2_sdf")]
-    loose = [unescape(n) for n in scan_flops if n not in covered]
+    design_flops = [n for n in scan_flops if not is_spare(n)]
+    spare_flops = [n for n in scan_flops if is_spare(n)]
+    loose = [unescape(n) for n in design_flops if n not in covered]
+    on_chains = len([n for n in design_flops if n in covered])
     report("chains_count", not problems and not loose and len(chains) == CORE_CHAINS + 1,
-           f"{len([c for c in chains if c])} chains hold {len(covered)} of {len(scan_flops)} scan flops"
+           f"{len([c for c in chains if c])} chains hold {on_chains} of the design's {len(design_flops)} scan flops, "
+           f"{len(spare_flops)} spare flops counted apart"
            + (": " + "; ".join(problems[:4]) if problems else "")
-           + (f"; {len(loose)} scan flops on no chain ({', '.join(loose[:3])})" if loose else ""))
+           + (f"; {len(loose)} scan flops of the design on no chain ({', '.join(loose[:3])})" if loose else ""))
 
-    lengths = [len(c) if c else 0 for c in chains[:CORE_CHAINS]]
+    # A spare joins a chain only in a metal-only change, whose trial lists it
+    allowed = {name for name in args.spares_on_chains.split(",") if name}
+    spare_names = {unescape(n): n for n in spare_flops}
+    stitched = sorted(unescape(n) for n in spare_flops if n in covered)
+    trial = [name for name in stitched if name in allowed]
+    problems = [f"{name} on chain {covered[spare_names[name]]}" for name in stitched if name not in allowed]
+    problems += [f"{name} is listed but is no spare flop" for name in sorted(allowed - set(spare_names))]
+    problems += [f"{name} is listed but on no chain" for name in sorted(allowed & set(spare_names))
+                 if name not in stitched]
+    report("chains_spares", not problems,
+           f"{len(spare_flops) - len(stitched)} spare flops on no chain, by design"
+           + (f", {len(trial)} listed spares on chains for a trial change" if trial else "")
+           + (": " + "; ".join(problems[:4]) if problems else ""))
+
+    # Balance the chains on the design's flops, and state what the listed spares add
+    lengths = [len([f for f in c if unescape(f) not in allowed]) if c else 0 for c in chains[:CORE_CHAINS]]
+    with_spares = [len(c) if c else 0 for c in chains[:CORE_CHAINS]]
+    ring_length = len(chains[RING_CHAIN]) if chains[RING_CHAIN] else 0
     report("chains_balance", bool(lengths) and min(lengths) > 0 and max(lengths) - min(lengths) <= 1,
-           f"clk chain lengths {lengths}, ring chain {len(chains[RING_CHAIN]) if chains[RING_CHAIN] else 0}")
+           f"clk chain lengths {lengths}, ring chain {ring_length}"
+           + (f"; with the listed spares {with_spares}, a spread of {max(with_spares) - min(with_spares)} that "
+              f"the trial allows" if trial else ""))
 
     problems = []
     for index, flops in enumerate(chains):

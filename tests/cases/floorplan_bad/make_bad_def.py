@@ -5,8 +5,12 @@
 # The DEF it writes is generated and is not committed, since it follows the layout.
 
 import glob
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "spares"))
+import spares  # noqa: E402
 
 
 def fail(text):
@@ -146,6 +150,26 @@ def main():
     renamed = f"u_ring.{sorted(names)[0]}.stage1\\[9\\]$_DFF_PP0_"
     text = text.replace(f"- {last} ", f"- {renamed} ").replace(f"( {last} ", f"( {renamed} ")
     print(f"make_bad_def: renamed {last}, the end of chain 7, to {renamed}")
+
+    # chains_spares: stitch a spare flop into chain 2 at its head
+    cells, gates = spares.groups(4, 2)
+    text = spares.add_to_def(text, cells, gates)
+    print(f"make_bad_def: added {len(cells)} spare cells")
+    spare = "spare_f001_flop_0"
+    head_2, first_2 = scd_head(text, "scan_in[2]")
+    text = replace_in_net(text, "spare_f001_lo_0", f" ( {spare} SCD )", "")
+    text = replace_in_net(text, head_2, f"( {first_2} SCD )", f"( {spare} SCD )")
+    text = replace_in_net(text, "spare_f001_lo_0", f" ( {spare} CLK )", "")
+    text = replace_in_net(text, net_with(text, f"( {first_2} CLK )"), f"( {first_2} CLK )",
+                          f"( {first_2} CLK ) ( {spare} CLK )")
+    start, end = section(text, "NETS")
+    text = text[:end - len("END NETS\n")] + f"    - {spare}_q ( {spare} Q ) ( {first_2} SCD ) ;\n" \
+        + text[end - len("END NETS\n"):]
+    print(f"make_bad_def: stitched {spare} into chain 2 ahead of {first_2}")
+
+    # chains_count: drop the prefix of another spare flop, which then reads as a loose flop of the design
+    text = text.replace("- spare_f002_flop_1 ", "- f002_flop_1 ").replace("( spare_f002_flop_1 ", "( f002_flop_1 ")
+    print("make_bad_def: renamed spare_f002_flop_1 to f002_flop_1")
 
     # routing_layers: add tracks on TopMetal2
     index = text.rfind("\nTRACKS ")
