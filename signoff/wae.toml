@@ -12,12 +12,12 @@ gds = "build/final/wae.gds"
 committed = "signoff/power_sources.toml"
 built = "build/final/power_sources.toml"
 
-# Release 2.0 gives the chip a smaller abstract: the outline and the pins' places move with it, while
-# the ports and the order of the pins along each edge stay those of release 1.3 (make release-1.3
-# rebuilds the start)
+# Release 2.1 adds spare cells in the layout and keeps release 2.0's abstract, so its ports, pin shapes,
+# pin order and outline must be those of release 2.0 (make release-2.0 rebuilds the start)
 [frozen]
-start = "build/release-1.3/build/fill/wae.def"
-keep = ["ports", "pin_order"]
+start = "build/release-2.0/build/fill/wae.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.1 is a drop-in for release 2.0 at the chip level"
 
 [[mode]]
 name = "func"
