@@ -14,7 +14,9 @@ CLOCKS = {"clk", "ring_clk"}
 TESTBENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
 TIMEOUT_S = 900
 
-FLOP = re.compile(r"^\s*(sg13g2_(?:s?e?df|dll|dlh)\w*)\s")
+FLOP = re.compile(r"^\s*(sg13g2_(?:s?e?df|dll|dlh)\w*)\s+\\?(\S+)")
+# Spare flops are placed after stitching with a tied clock, so no chain holds them
+SPARE_PREFIX = "spare_"
 EMPTY_CELL = re.compile(r"^\s*sg13g2_(?:fill|decap)_\d+\s+\S+\s*\(\s*\)\s*;\s*$")
 
 
@@ -51,6 +53,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the stitcher")
     parser.add_argument("--simulator", required=True, help="gate-level simulator command, top included")
     parser.add_argument("--work", required=True, help="folder for the copy and the log")
+    parser.add_argument("--spares-on-chains", default="",
+                        help="comma-separated spare flops that a trial change stitches into chains")
     args = parser.parse_args()
 
     passed = 0
@@ -68,24 +72,37 @@ def main():
     total = sum(length for _, length, _, _ in chains.values())
     print(f"scan shift: {CHAINS} chains, {total} flops in {args.chains}")
 
-    # Count the flops and drop the empty fill cells from a copy
+    # Count the flops, spares apart, and drop the empty fill cells from a copy
     flops = {}
+    spares = []
     copy = os.path.join(args.work, "netlist_sim.v")
     with open(args.netlist) as source, open(copy, "w") as sink:
         for line in source:
             if EMPTY_CELL.match(line):
                 continue
             match = FLOP.match(line)
-            if match:
+            if match and match.group(2).startswith(SPARE_PREFIX):
+                spares.append(match.group(2))
+            elif match:
                 flops[match.group(1)] = flops.get(match.group(1), 0) + 1
             sink.write(line)
     found = sum(flops.values())
     kinds = ", ".join(f"{count} {cell}" for cell, count in sorted(flops.items()))
-    if found == total:
-        print(f"PASS flops: {found} in {args.netlist} ({kinds}), as many as the chains hold")
+    listed = [name for name in args.spares_on_chains.split(",") if name]
+    unknown = sorted(set(listed) - set(spares))
+    stitched = len(listed) - len(unknown)
+    apart = f"{len(spares) - stitched} spare flops on no chain and not shifted"
+    if stitched:
+        apart += f", {stitched} listed spares counted into the chains for a trial change"
+    if unknown:
+        print(f"FAIL flops: listed spares not in {args.netlist}: {', '.join(unknown[:3])}")
+        failed += 1
+    elif found + stitched == total:
+        print(f"PASS flops: {found} of the design in {args.netlist} ({kinds}), as many as the chains hold"
+              f"{' with the listed spares' if stitched else ''}; {apart}")
         passed += 1
     else:
-        print(f"FAIL flops: {found} in {args.netlist} ({kinds}), but the chains hold {total}")
+        print(f"FAIL flops: {found} of the design in {args.netlist} ({kinds}), but the chains hold {total}; {apart}")
         failed += 1
 
     # Shift every chain in the simulator

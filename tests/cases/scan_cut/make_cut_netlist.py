@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 """Netlist with one scan chain cut"""
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "spares"))
+import spares  # noqa: E402
 
 # Cut chain 3 at its middle flop, whose scan input is left open
 CHAIN = 3
@@ -86,10 +90,17 @@ def main():
     text = "".join(lines[begin:end])
     cut = re.sub(r"\.SCD\(\s*(\\\S+\s|[^()]*?)\s*\)", ".SCD()", text, count=1)
     lines[begin:end] = [cut]
-    with open(output, "w") as handle:
-        handle.writelines(lines)
     print(f"make_cut_netlist: chain {CHAIN} cut at flop {length // 2 + 1} of {length}, "
-          f"{flop.lstrip(chr(92))} (scan input was {pins['SCD']}), in {output}")
+          f"{flop.lstrip(chr(92))} (scan input was {pins['SCD']})")
+
+    # Add spare groups, and drop one spare flop's prefix so that the design seems to gain a flop
+    cells, gates = spares.groups(4, 2)
+    text = spares.add_to_netlist("".join(lines), cells, gates)
+    text = text.replace(" spare_f002_flop_1 (", " f002_flop_1 (")
+    with open(output, "w") as handle:
+        handle.write(text)
+    print(f"make_cut_netlist: added {len(cells)} spare cells and renamed spare_f002_flop_1 to f002_flop_1, "
+          f"in {output}")
 
 
 if __name__ == "__main__":
