@@ -772,7 +772,8 @@ signoff-ci:
 # A failing own check whose name stands in signoff/pending is open, not failed.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congestion-bad check-scan check-scan-bad \
 	check-fourstate check-fourstate-bad check-current check-current-bad check-antenna-strict check-antenna-strict-bad \
-	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad
+	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad \
+	power-split power-split-bad
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
 signoff: finish release-2.0
@@ -881,6 +882,23 @@ FORCE:
 POWER_SIGNOFF ?= build/signoff/wae
 power-record:
 	checks/power_record.sh $(POWER_SIGNOFF) build/power-record
+
+# Power split of the sign-off's workload, then with synthetic spare groups, on which it must pass,
+# and with one spare flop's prefix dropped, on which it must stop at a register of the design on no clock
+POWER_SPLIT := checks/power_split.py
+POWER_SPLIT_BAD := tests/cases/power_split_bad
+POWER_SPLIT_WORK := build/checks/power-split
+.PHONY: power-split power-split-bad
+
+power-split:
+	python3 $(POWER_SPLIT) $(POWER_SIGNOFF) --out $(POWER_SPLIT_WORK)/workload
+
+power-split-bad: power-split
+	@python3 $(POWER_SPLIT_BAD)/make_bad_power.py $(POWER_SPLIT_WORK)/workload/nets.tsv $(POWER_SIGNOFF)/power/instances.tsv \
+		$(POWER_SPLIT_WORK)
+	python3 $(POWER_SPLIT) $(POWER_SIGNOFF) --nets $(POWER_SPLIT_WORK)/spares/nets.tsv \
+		--power $(POWER_SPLIT_WORK)/spares/instances.tsv --out $(POWER_SPLIT_WORK)/spares | grep -E "spare|total"
+	$(call expect_failures,power-split-bad,python3 $(POWER_SPLIT) $(POWER_SIGNOFF) --nets $(POWER_SPLIT_WORK)/bad/nets.tsv --power $(POWER_SPLIT_WORK)/bad/instances.tsv --out $(POWER_SPLIT_WORK)/bad,$(POWER_SPLIT_WORK)/bad.log,s/^power_split: FAIL \([^,]*\)$(comma).*/\1/p,$(POWER_SPLIT_BAD)/expected_failures.txt)
 
 # Standard-cell area by unit and class on the floorplan's count, the cells that the later stages add,
 # and each register group's width and placed setup slack. AREA_BUILD is a built tree (synth, floorplan

@@ -22,13 +22,17 @@ UNIT_PREFIXES = [
     (r"u_readout\.", "readout"),
     (r"u_ctrl\.", "control"),
     (r"u_ring\.", "ring"),
+    (r"spare_", "spares"),
 ]
 UNIT_ORDER = ["transform", "tiles", "walker", "lane 0", "lane 1", "lane 2", "crossbar",
               "bank 0", "bank 1", "bank 2", "bank 3", "readout", "control", "ring",
-              "clock head", "reset and scan", "unattributed"]
+              "clock head", "reset and scan", "spares", "unattributed"]
 CLOCK_HEAD = "clock head"
 RESET_SCAN = "reset and scan"
 UNATTRIBUTED = "unattributed"
+# Spare cells carry this prefix; spare flops have a tied clock and spare clock gates an open output
+SPARE_PREFIX = "spare_"
+SPARES = "spares"
 
 # register groups with a common load enable, named as the duty probe names them
 LANE_GROUPS = [
@@ -113,6 +117,10 @@ def is_clock_gate(master):
 
 def is_sram(master):
     return master.startswith("RM_IHPSG13")
+
+
+def is_spare(inst):
+    return inst.startswith(SPARE_PREFIX)
 
 
 def unit_by_name(name):
@@ -212,6 +220,7 @@ def trace_clocks(clock_ports, masters, pins, outputs, ports):
     domain = {}
     gated = set()
     stray = []
+    spare_gates = set()
     for port in clock_ports:
         if port not in ports:
             fail(f"no clock port {port} in the layout")
@@ -234,6 +243,15 @@ def trace_clocks(clock_ports, masters, pins, outputs, ports):
                 if is_clock_gate(master) and pin != "CLK":
                     stray.append((net, inst, pin))
                     continue
+
+                # A spare clock gate's output stays open until a change uses it, so it ends the tree as a sink
+                if is_clock_gate(master) and not outputs.get(inst):
+                    if not is_spare(inst):
+                        fail(f"clock gate {inst} of the design has no output net")
+                    sinks[parent].append(inst)
+                    domain[inst] = port
+                    spare_gates.add(inst)
+                    continue
                 if not outputs.get(inst):
                     continue
                 if inst in cells:
@@ -242,7 +260,7 @@ def trace_clocks(clock_ports, masters, pins, outputs, ports):
                 domain[inst] = port
                 for next_net in outputs[inst]:
                     frontier.append((next_net, inst, behind_gate or is_clock_gate(master)))
-    return cells, sinks, domain, gated, stray
+    return cells, sinks, domain, gated, stray, spare_gates
 
 
 def main():
@@ -292,20 +310,38 @@ def main():
             fail(f"{inst} is {cell} in the power table and {masters[inst]} in the layout")
 
     # trace the clock trees from the clock ports to the register and macro clock pins
-    clock_cells, sinks, domain, gated, stray = trace_clocks(args.clocks.split(","), masters, pins, outputs, ports)
+    clock_cells, sinks, domain, gated, stray, spare_gates = trace_clocks(
+        args.clocks.split(","), masters, pins, outputs, ports)
     if stray:
         fail(f"{len(stray)} clock nets reach a data pin, first {stray[:3]}")
-    registers = [inst for inst, master in masters.items() if is_register(master)]
+    registers = [inst for inst, master in masters.items() if is_register(master) and not is_spare(inst)]
     srams = [inst for inst, master in masters.items() if is_sram(master)]
     unclocked = [inst for inst in registers + srams if inst not in domain]
     if unclocked:
-        fail(f"{len(unclocked)} registers or macros are on no traced clock, first {unclocked[:3]}")
-    print(f"power_split: {len(clock_cells)} clock cells drive {len(registers)} registers and {len(srams)} macros")
+        fail(f"{len(unclocked)} registers or macros of the design are on no traced clock, first {unclocked[:3]}")
 
-    # registers and macros by their RTL path
+    # spare flops apart: on no clock their clock pin must be tied
+    spare_flops = [inst for inst, master in masters.items() if is_register(master) and is_spare(inst)]
+    tied = []
+    loose = []
+    for inst in spare_flops:
+        if inst in domain:
+            continue
+        clock_nets = [net for net, pin in inputs.get(inst, []) if pin == "CLK"]
+        drivers = [masters[other] for net in clock_nets for other, _, direction in pins[net] if direction == "OUTPUT"]
+        (tied if drivers and all(master.startswith("sg13g2_tie") for master in drivers) else loose).append(inst)
+    if loose:
+        fail(f"{len(loose)} spare flops are neither on a traced clock nor tied, first {loose[:3]}")
+    clocked_spares = len(spare_flops) - len(tied)
+    print(f"power_split: {len(clock_cells)} clock cells drive {len(registers)} registers of the design, "
+          f"{len(srams)} macros and {len(spare_gates)} spare clock gates as clock sinks"
+          + (f", and {clocked_spares} spare flops that a change clocks" if clocked_spares else "")
+          + f"; {len(tied)} spare flops with a tied clock are counted apart")
+
+    # registers, macros and spare sinks by their RTL path
     unit = {}
     local = {}
-    for inst in registers + srams:
+    for inst in registers + srams + spare_flops + sorted(spare_gates):
         name_unit, rest = unit_by_name(inst)
         unit[inst] = name_unit or UNATTRIBUTED
         local[inst] = rest
@@ -320,7 +356,8 @@ def main():
         for child in children[cell]:
             below |= reach[child]
         reach[cell] = below
-        unit[cell] = next(iter(below)) if len(below) == 1 else CLOCK_HEAD
+        real = below - {SPARES}
+        unit[cell] = next(iter(real)) if len(real) == 1 else (SPARES if below == {SPARES} else CLOCK_HEAD)
 
     # what the clock head would give each unit if shared by sink count
     head_share = defaultdict(float)
@@ -438,7 +475,7 @@ def main():
     # class of each instance
     def class_of(inst):
         master = masters[inst]
-        if inst in clock_cells:
+        if inst in clock_cells or inst in spare_gates:
             return "clock"
         if is_register(master):
             return "register"
@@ -500,6 +537,17 @@ def main():
         for where in UNIT_ORDER:
             file.write(f"{where}\t{head_share[where] * 1e3:.4f}\n")
     print(f"power_split: cells {' '.join(f'{name} {sum(counts[(where, name)] for where in UNIT_ORDER)}' for name in CLASSES)}")
+
+    # spares apart from the design
+    def milliwatts(members):
+        return (sum(sum(power[inst][1:]) for inst in members) * 1e3,
+                sum(power[inst][3] for inst in members) * 1e3)
+
+    spare_cells = [inst for inst in power if is_spare(inst)]
+    print(f"power_split: {len(spare_gates)} spare clock gates as clock sinks, %.4f mW (leakage %.4f mW); "
+          % milliwatts(spare_gates)
+          + f"{len(spare_flops)} spare flops, %.4f mW (leakage %.4f mW); " % milliwatts(spare_flops)
+          + f"{len(spare_cells)} spare cells in all, %.4f mW (leakage %.4f mW)" % milliwatts(spare_cells))
     print(f"power_split: {args.label} total {split_total * 1e3:.4f} mW, sign-off report {signoff_mw:.4f} mW"
           + (f", expected {expect_mw:.4f} mW, PASS" if expect_mw is not None else ""))
 

@@ -122,9 +122,9 @@ def add_to_power(nets_text, power_text, cells, gates):
     end = f"END\t{int(instances) + len(cells)}\t{int(pin_count) + len(added_pins)}"
     nets_text = "\n".join(lines[:-1] + added_instances + added_pins + [end]) + "\n"
 
-    # leakage only, a picowatt a cell, so that the split's own sums are tested too
+    # leakage only, 0.1 uW a cell, so that the spares show in the sums
     power_text = power_text.rstrip("\n") + "\n" + "".join(
-        f"{name}\t{master}\t0.0\t0.0\t1e-12\t1e-12\n" for name, master, _ in cells)
+        f"{name}\t{master}\t0.0\t0.0\t1e-07\t1e-07\n" for name, master, _ in cells)
     return nets_text, power_text
 
 

@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Power split inputs with spares"""
+
+# Writes two copies of a connectivity dump and its power table with synthetic spare groups: spares/,
+# on which the split must pass, and bad/, in which one spare flop has lost its prefix and so reads
+# as a register of the design on no clock. The copies are generated and are not committed.
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "spares"))
+import spares  # noqa: E402
+
+RENAMED = "spare_f002_flop_1"
+
+
+def main():
+    nets_path, power_path, out = sys.argv[1:4]
+    cells, gates = spares.groups(8, 4)
+    nets, power = spares.add_to_power(open(nets_path).read(), open(power_path).read(), cells, gates)
+
+    # write the good copy, then the copy with one prefix dropped
+    for name, nets_text, power_text in (
+            ("spares", nets, power),
+            ("bad", nets.replace(f"\t{RENAMED}\t", f"\t{RENAMED[len(spares.PREFIX):]}\t"),
+             power.replace(f"{RENAMED}\t", f"{RENAMED[len(spares.PREFIX):]}\t"))):
+        os.makedirs(os.path.join(out, name), exist_ok=True)
+        with open(os.path.join(out, name, "nets.tsv"), "w") as handle:
+            handle.write(nets_text)
+        with open(os.path.join(out, name, "instances.tsv"), "w") as handle:
+            handle.write(power_text)
+    print(f"make_bad_power: added {len(cells)} spare cells ({len(gates)} clock gates) in {out}/spares, "
+          f"and renamed {RENAMED} in {out}/bad")
+
+
+if __name__ == "__main__":
+    main()
