@@ -46,13 +46,23 @@ estimate_parasitics -global_routing
 report_corner_timing "after repair on global routes"
 
 # Protect long nets with diodes, then legalise and update the routes
+# The repair returns a status, not its cells, so the diodes are counted before and after it.
+proc count_instances {master} {
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { incr count }
+    }
+    return $count
+}
+set diodes_before [count_instances $antenna_cell]
 global_route -start_incremental
-set diodes [repair_antennas $antenna_cell -ratio_margin $antenna_margin]
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 check_placement -verbose
 connect_supplies
 global_route -end_incremental
-puts "layout: antenna repair added [llength $diodes] diodes"
+set diodes_after [count_instances $antenna_cell]
+puts "layout: antenna repair added [expr {$diodes_after - $diodes_before}] diodes, $diodes_after in the layout"
 
 # Route every net afresh, since the incremental updates can leave single gcells short
 global_route -congestion_iterations 100 -allow_congestion
