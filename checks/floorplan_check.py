@@ -323,7 +323,7 @@ def main():
            f"{100 * low:.1f}% to {100 * high:.1f}% after it on the fixed outline as a sanity bound"
            + (f"; no LEF for {sorted(missing)}" if missing else ""))
 
-    # Spares are placed after the floorplan, so its count above holds none; the placed area gives them apart
+    # Spares are placed after the floorplan, so only the placed area holds them
     placed_cells = 0.0
     spare_cells = 0
     spare_area = 0.0

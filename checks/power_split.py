@@ -320,7 +320,7 @@ def main():
     if unclocked:
         fail(f"{len(unclocked)} registers or macros of the design are on no traced clock, first {unclocked[:3]}")
 
-    # spare flops apart: on no clock their clock pin must be tied
+    # spare flops off the clock must have a tied clock pin
     spare_flops = [inst for inst, master in masters.items() if is_register(master) and is_spare(inst)]
     tied = []
     loose = []
