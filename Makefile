@@ -773,7 +773,7 @@ signoff-ci:
 OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congestion-bad check-scan check-scan-bad \
 	check-fourstate check-fourstate-bad check-current check-current-bad check-antenna-strict check-antenna-strict-bad \
 	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad \
-	power-split power-split-bad
+	power-split power-split-bad power-idle-bad
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
 signoff: finish release-2.0
@@ -882,6 +882,16 @@ FORCE:
 POWER_SIGNOFF ?= build/signoff/wae
 power-record:
 	checks/power_record.sh $(POWER_SIGNOFF) build/power-record
+
+# Idle power on a sign-off folder whose power table was cut short, which must stop before the build
+POWER_IDLE_BAD := tests/cases/power_idle_bad
+POWER_IDLE_BAD_WORK := build/checks/power-idle-bad
+.PHONY: power-idle-bad
+
+power-idle-bad:
+	@rm -rf $(POWER_IDLE_BAD_WORK)
+	@python3 $(POWER_IDLE_BAD)/make_bad_signoff.py $(POWER_SIGNOFF) $(POWER_IDLE_BAD_WORK)/signoff
+	$(call expect_failures,power-idle-bad,checks/power_idle.sh $(POWER_IDLE_BAD_WORK)/signoff $(POWER_IDLE_BAD_WORK)/idle,$(POWER_IDLE_BAD_WORK)/check.log,s/^power_idle: FAIL \([^:]*\):.*/\1/p,$(POWER_IDLE_BAD)/expected_failures.txt)
 
 # Power split of the sign-off's workload, then with synthetic spare groups, on which it must pass,
 # and with one spare flop's prefix dropped, on which it must stop at a register of the design on no clock

@@ -16,6 +16,44 @@ for file in "$netlist" "$layout" "$spef" "$signoff/power/instances.tsv" "$cells/
     [ -s "$file" ] || { echo "power_idle: FAIL missing input $file"; exit 1; }
 done
 
+# Read a power table in full: header, six fields a line, numbers that add up, each instance once.
+# The idle tables must hold exactly the sign-off table's instances, so a cut table never passes.
+check_table() {
+    local name="$1" table="$2" names="$3"
+    awk -F '\t' -v name="$name" '
+        NR == 1 {
+            if ($0 != "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w") {
+                print "power_idle: FAIL " name ": unexpected header " $0; bad = 1; exit 1
+            }
+            next
+        }
+        {
+            number = "^-?[0-9.]+([eE][-+]?[0-9]+)?$"
+            if (NF != 6 || $3 !~ number || $4 !~ number || $5 !~ number || $6 !~ number) {
+                print "power_idle: FAIL " name ": line " NR " unparsed: " substr($0, 1, 80); bad = 1; exit 1
+            }
+            sum = $3 + $4 + $5
+            if (sum - $6 > 1e-9 + 1e-6 * $6 || $6 - sum > 1e-9 + 1e-6 * $6) {
+                print "power_idle: FAIL " name ": line " NR " parts do not add up to the total"; bad = 1; exit 1
+            }
+            if ($1 in seen) { print "power_idle: FAIL " name ": instance " $1 " twice"; bad = 1; exit 1 }
+            seen[$1] = 1; total += $6; count++
+        }
+        END {
+            if (bad) exit 1
+            if (count == 0) { print "power_idle: FAIL " name ": no instances"; exit 1 }
+            printf "power_idle: %s holds %d instances, %.6f mW\n", name, count, total * 1e3
+        }
+    ' "$table" || return 1
+    if [ -n "$names" ]; then
+        if ! cmp -s <(tail -n +2 "$table" | cut -f 1 | LC_ALL=C sort) "$names"; then
+            echo "power_idle: FAIL $name: its instances differ from the sign-off table's"; return 1
+        fi
+    fi
+}
+check_table "sign-off power table" "$signoff/power/instances.tsv" "" || exit 1
+tail -n +2 "$signoff/power/instances.tsv" | cut -f 1 | LC_ALL=C sort > "$out/signoff_instances.txt"
+
 # take the kit's cells less those with models of our own
 models="$out/models"
 mkdir -p "$models"
@@ -64,7 +102,7 @@ for start in zero random; do
     echo "== run from $start, log in $run/run.log"
     "$out/obj/Vpower_idle_tb" "${options[@]}" +vcd="$run/idle.vcd" > "$run/run.log" 2>&1 \
         || { tail -20 "$run/run.log"; echo "power_idle: FAIL run"; exit 1; }
-    grep "^idle:" "$run/run.log"
+    grep "^idle:" "$run/run.log" || { echo "power_idle: FAIL run printed no progress"; exit 1; }
     grep -q "^idle: done" "$run/run.log" || { echo "power_idle: FAIL run did not finish"; exit 1; }
     [ -s "$run/idle.vcd" ] || { echo "power_idle: FAIL no VCD"; exit 1; }
 
@@ -81,5 +119,8 @@ for start in zero random; do
     grep "^POWER instances" "$run/power.log"
     grep -Eq "^POWER instances .* unannotated_pins 0$" "$run/power.log" \
         || { echo "power_idle: FAIL pins without VCD activity, listed in $run/instances.tsv.unannotated"; exit 1; }
+
+    # the table in full, against the sign-off's instances
+    check_table "idle power table from $start" "$run/instances.tsv" "$out/signoff_instances.txt" || exit 1
 done
 echo "power_idle: done"
