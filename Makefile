@@ -772,10 +772,11 @@ signoff-ci:
 # A failing own check whose name stands in signoff/pending is open, not failed.
 OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congestion-bad check-scan check-scan-bad \
 	check-fourstate check-fourstate-bad check-current check-current-bad check-antenna-strict check-antenna-strict-bad \
-	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad
+	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad \
+	power-split power-split-bad power-idle-bad
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
-signoff: finish release-1.3
+signoff: finish release-2.0
 	@signoff run signoff/wae.toml $(if $(filter 1,$(RECORD)),--record) -j $(THREADS) --out build/signoff/wae; \
 	verdict=$$?; failed=0; for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check CURRENT_REPORT=build/signoff/wae; then echo "PASS $$check"; \
@@ -903,10 +904,11 @@ trial-changed-bad: build/synth/wae.v build/trial/synth/wae.v
 	else echo "trial-changed-bad: expected a point beyond trial/changed.txt, got exit $$status"; exit 1; fi
 
 # Released layouts, each rebuilt from its release commit in a folder of its own, so that a
-# released block stays buildable as the head moves on (release 1.3 is the start of the frozen comparison)
+# released block stays buildable as the head moves on (release 2.0 is the start of the frozen comparison)
 RELEASE_1_1_COMMIT := 360e19a7aa7101fdef73f1dca47ab6b47f055382
 RELEASE_1_2_COMMIT := cb3053c104511cdb594a9001baebbd1174d6d65e
 RELEASE_1_3_COMMIT := b1a5e6205fc6e147cefde145bc2f8dffe59e14d3
+RELEASE_2_0_COMMIT := 874d8452e5b8397b776533b2876a52804ec6f282
 
 define release_target
 .PHONY: release-$(1)
@@ -921,6 +923,7 @@ endef
 $(eval $(call release_target,1.1,$(RELEASE_1_1_COMMIT)))
 $(eval $(call release_target,1.2,$(RELEASE_1_2_COMMIT)))
 $(eval $(call release_target,1.3,$(RELEASE_1_3_COMMIT)))
+$(eval $(call release_target,2.0,$(RELEASE_2_0_COMMIT)))
 
 # Murphi models and the model's own checks, outside CI
 .PHONY: model-accuracy model-selftest
@@ -962,6 +965,33 @@ FORCE:
 POWER_SIGNOFF ?= build/signoff/wae
 power-record:
 	checks/power_record.sh $(POWER_SIGNOFF) build/power-record
+
+# Idle power on a sign-off folder whose power table was cut short, which must stop before the build
+POWER_IDLE_BAD := tests/cases/power_idle_bad
+POWER_IDLE_BAD_WORK := build/checks/power-idle-bad
+.PHONY: power-idle-bad
+
+power-idle-bad:
+	@rm -rf $(POWER_IDLE_BAD_WORK)
+	@python3 $(POWER_IDLE_BAD)/make_bad_signoff.py $(POWER_SIGNOFF) $(POWER_IDLE_BAD_WORK)/signoff
+	$(call expect_failures,power-idle-bad,checks/power_idle.sh $(POWER_IDLE_BAD_WORK)/signoff $(POWER_IDLE_BAD_WORK)/idle,$(POWER_IDLE_BAD_WORK)/check.log,s/^power_idle: FAIL \([^:]*\):.*/\1/p,$(POWER_IDLE_BAD)/expected_failures.txt)
+
+# Power split of the sign-off's workload, then with synthetic spare groups, on which it must pass,
+# and with one spare flop's prefix dropped, on which it must stop at a register of the design on no clock
+POWER_SPLIT := checks/power_split.py
+POWER_SPLIT_BAD := tests/cases/power_split_bad
+POWER_SPLIT_WORK := build/checks/power-split
+.PHONY: power-split power-split-bad
+
+power-split:
+	python3 $(POWER_SPLIT) $(POWER_SIGNOFF) --out $(POWER_SPLIT_WORK)/workload
+
+power-split-bad: power-split
+	@python3 $(POWER_SPLIT_BAD)/make_bad_power.py $(POWER_SPLIT_WORK)/workload/nets.tsv $(POWER_SIGNOFF)/power/instances.tsv \
+		$(POWER_SPLIT_WORK)
+	python3 $(POWER_SPLIT) $(POWER_SIGNOFF) --nets $(POWER_SPLIT_WORK)/spares/nets.tsv \
+		--power $(POWER_SPLIT_WORK)/spares/instances.tsv --out $(POWER_SPLIT_WORK)/spares | grep -E "spare|total"
+	$(call expect_failures,power-split-bad,python3 $(POWER_SPLIT) $(POWER_SIGNOFF) --nets $(POWER_SPLIT_WORK)/bad/nets.tsv --power $(POWER_SPLIT_WORK)/bad/instances.tsv --out $(POWER_SPLIT_WORK)/bad,$(POWER_SPLIT_WORK)/bad.log,s/^power_split: FAIL \([^,]*\)$(comma).*/\1/p,$(POWER_SPLIT_BAD)/expected_failures.txt)
 
 # Standard-cell area by unit and class on the floorplan's count, the cells that the later stages add,
 # and each register group's width and placed setup slack. AREA_BUILD is a built tree (synth, floorplan
