@@ -66,7 +66,8 @@ load_ff = 20
 figure = "bench_line_cycles"
 max = 3052
 
-# Outline fixed at each RTL freeze from 46% starting utilization; no larger than 2981.28 x 2128.14 um
+# Outline fixed at the release 2.0 RTL freeze from 46% starting utilization: 2900.16 x 2071.44 um
 [[goal]]
 figure = "die_area_um2"
-max = 6345000
+min = 6007000
+max = 6008000
