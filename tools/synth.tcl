@@ -1,7 +1,7 @@
 # Synthesis of wae
 
 # Take name=value settings, then the RTL files in design order
-set settings [dict create top wae out build/synth lanes {} threads 4 hierarchy 0 sdc constraints/func.sdc]
+set settings [dict create top wae out build/synth lanes {} threads 4 hierarchy 0 sdc constraints/func.sdc only {}]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -32,6 +32,28 @@ read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # Bar the cells the layout keeps for itself
 # Scan flops are swapped in after the floorplan, so synthesis must not use them as enable muxes.
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Map onto the listed cells alone, for a change that must be made of spare kinds
+# only= takes comma-separated patterns; every other cell of the library is barred.
+if {[dict get $settings only] ne ""} {
+    set patterns [split [dict get $settings only] ,]
+    set handle [open $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set barred {}
+    foreach {-> cell} [regexp -all -inline {\ycell\s*\(\s*"?(\w+)"?\s*\)} [read $handle]] {
+        set allowed 0
+        foreach pattern $patterns {
+            if {[string match $pattern $cell]} {
+                set allowed 1
+            }
+        }
+        if {!$allowed} {
+            lappend barred $cell
+        }
+    }
+    close $handle
+    set_dont_use $barred
+    puts "synthesis: only [join $patterns {, }]; [llength $barred] cells barred"
+}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Keep every register of the RTL under its own name and polarity
