@@ -61,7 +61,7 @@ build/synth-hier/cells.txt: build/synth-hier/inputs.sha256
 # its .odb and .def in STAGE_DIR. NETLIST may be set to try the flow on another netlist.
 NETLIST ?= build/synth/wae.v
 FLOORPLAN_SCRIPTS := floorplan scan_swap pdn
-PLACE_SCRIPTS := place scan_stitch
+PLACE_SCRIPTS := place spares scan_stitch
 BACKEND_SCRIPTS := corners cts global_route route eco fill finish route_picture
 FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views views_sdc write_model
 FLOW_TOOLS := flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
@@ -103,7 +103,8 @@ build/place/inputs.sha256: build/floorplan/wae.def FORCE
 build/place/wae.def: build/place/inputs.sha256
 	@rm -f $@
 	$(call run_script,place,build/floorplan/wae.odb)
-	$(call run_script,scan_stitch,build/place/wae_gp.odb)
+	$(call run_script,spares,build/place/wae_gp.odb)
+	$(call run_script,scan_stitch,build/place/wae_spares.odb)
 	@test -s $@ || { echo "place: flow/scan_stitch.tcl wrote no $@"; exit 1; }
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF

@@ -670,13 +670,14 @@ Floorplan
 The die is a rectangle with its width 1.4 times its height. The core is the
 die less a margin on each side. It is sized so that the standard cells after
 the scan swap plus the six macros fill 46% of it. The macros take 1,355,990
-um2. The outline was sized at RTL freeze from the synthesized and scan-mapped
-cell area and is now fixed: a die of 2981.28 x 2128.14 um (6,344,581 um2)
-with a core of 2961.12 x 2105.46 um, 10.08 um in from the die's east and
-west edges and 11.34 um from its north and south edges. The frozen netlist
-fills 46.03% of that core. The floorplan takes the outline as a setting and
-reports the utilization that the netlist it reads gives in the fixed core,
-so a new netlist never moves the die, the pins or the supply feed points.
+um2. The outline was sized at the release 2.0 RTL freeze from the synthesized
+and scan-mapped cell area and is now fixed: a die of 2900.16 x 2071.44 um
+(6,007,507 um2) with a core of 2880.00 x 2048.76 um, 10.08 um in from the
+die's east and west edges and 11.34 um from its north and south edges. The
+frozen netlist fills 45.94% of that core. The floorplan takes the outline as
+a setting and reports the utilization that the netlist it reads gives in the
+fixed core, so a new netlist never moves the die, the pins or the supply feed
+points.
 
 .. list-table::
    :header-rows: 1
@@ -727,6 +728,107 @@ The tree is rooted at the die centre. The SRAMs' clock pins are clocked about
 0.4 ns ahead of the logic. That helps the read, which binds, and the inputs'
 hold (about 0.4 ns at the fast corner), and the inputs' setup slack of over
 5 ns absorbs it. The Liberty fanout limit of 8 binds the tree.
+
+Spare cells
+-----------
+
+The base layers carry groups of spare cells, so that a change of function
+after the chip's base masks are made needs new metal masks only. Every spare
+is named ``spare_`` followed by its group (``g``, ``f`` or ``r`` and a number),
+its kind and an index, for example ``spare_g017_nand2_0``. The floorplan
+check, the scan shift check and the power split count spares apart from the
+design's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 14 16
+
+   * - Group
+     - Cells
+     - Area
+     - Pitch
+   * - gate
+     - 2 NAND2, 2 NOR2, AND2, OR2, XOR2, XNOR2, A21OI, O21AI, A22OI, MUX2,
+       2 ``inv_2``, 2 ``buf_4``, 2 ``dlygate4sd3_1``, 2 ``antennanp``, 5 tie-low
+     - 246.8 um2
+     - 150 um
+   * - flop
+     - 2 ``sdfrbpq_1``, ``slgcp_1`` on ``clk``, 2 tie-low, 1 tie-high
+     - 179.6 um2
+     - 300 um
+   * - ring flop
+     - as the flop group, with the clock gate on ``ring_clk``
+     - 179.6 um2
+     - 2 groups
+
+The gate kinds are those that make up most of the netlist (A22OI, OAI21,
+NAND2 and NOR2 lead it) and those that a late fix needs most. The delay cells
+and diodes let the metal-only stage mend hold and antenna misses without new
+cells, and the buffers and inverters are of medium drive, since a late change
+often has to reach across a unit. Each group's area is the sum of the
+Liberty areas of its cells. Both kinds of group sit on two rows, 33.12 um
+(gate) or 24.96 um (flop) wide.
+
+Every spare input is tied on its own pin, and no tie cell drives more than 8
+pins, the Liberty fanout limit. A gate group has 37 inputs and so five tie-low
+cells. The flops' active-low resets are tied high and their clock, data and
+scan pins low. Outputs float. The flops are on no chain and no clock, so the
+tree's leaf nets keep their fanout and slew. Each flop group's clock gate has
+its clock pin on the tree from the start, a sink that the tree builder
+balances, with its enable and test enable tied low. A change that uses a spare
+flop clocks it from its group's clock gate and connects that gate's enable to
+the load condition (or high) and its test enable to ``scan_en`` by metal. The
+staging registers are on ``ring_clk``, so a new register field needs a spare
+flop there too. Two ring flop groups sit at the ring registers' median place
+for that.
+
+The count follows from the reach. A gate group on a square grid of pitch p
+leaves every point within p of a group, Manhattan, so a reach of 150 um gives
+a 150 um grid, 20 x 14 points on the core. A point that falls on a macro or
+its 10 um halo, a blockage, the keep-out and its halo, or within 30 um of a
+pin moves by up to 75 um to a free place on two whole rows, or is dropped. A
+logic cell still out of reach then gets a group of its own within reach. The
+quarter of the grid's inner corners whose four squares hold the most logic
+area get one more group each, which halves the reach where the logic is
+densest. In the release 2.1 layout those are mostly in the lanes, then the
+crossbar and the walker. Flop groups stand on a 300 um grid: a late change
+needs a flop far less often than a gate, each flop group adds a clock sink,
+and a flop's only wires to the logic are its data pins. The spares must add
+under 1.5 points of utilization on the fixed core, 88,506 um2, and the stage
+stops above that.
+
+The groups are placed after global placement and before detailed placement,
+at fixed places found by query. Gates and ties are dont_touch. The flops and
+clock gates are left free, since the tree builder stops on a dont_touch cell
+that it has to connect. The release 2.1 run gave 298 gate, 68 flop and 2 ring
+flop groups, 7,870 cells and 86,108 um2, 1.46 points of utilization. Every
+logic cell but 23 lies within 150 um of a gate group (99% within 135 um). The
+23 are ring port buffers and a synchroniser in the 20 um strip between the
+south banks' halos, which no group fits, the farthest 410 um away.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change of function after release is made by ``make eco-metal`` on the
+release's routed database, with the changed RTL as a patch in ``eco/``. The
+changed RTL is synthesized flat, which gives the netlist that sign-off
+compares, and once more onto the spare kinds alone. The registers whose next
+state changes are listed with the patch, and added registers are found by
+name. Their fan-in cones in the second netlist are copied into the layout,
+and the copy stops at every net that already gives the same function, found
+by simulating both netlists on 65,536 random patterns from the same register,
+port and macro values. Each new gate takes the nearest free spare of its kind
+within 300 um, a new register the nearest free spare flop of its clock within
+600 um, and a net longer than 500 um gets a spare buffer at its middle. The
+stage stops with a plain message when a kind has no free spare in reach.
+
+The stage then cuts the ties, connects the spares, destroys the wires of every
+touched net and routes them again, the rest kept. Antenna misses get a spare
+diode, and hold misses a spare delay cell at their end. No cell is added,
+moved or resized, which the stage checks, and sign-off's ``frozen`` check with
+``base_layers`` confirms. Fill is redone on the metal layers, and extraction,
+timing and the GDS follow as for the release. A used spare flop is left off
+the scan chains, and the change lists it as unscanned.
 
 Test
 ----

@@ -7,6 +7,12 @@ read_stage_corners 1
 # Setup and hold repair then aim 30 ps past zero, since rerouted wires come out a little different
 # from the repair's estimate.
 set setup_aim 0.03
+
+# Repair setup up to the release's floor at the slow corner
+# A release gives back at most 0.1 ns of the slack that the one before it signed off (1.528 ns at slow
+# in release 2.0), and extraction and routing noise move the worst path by a few tens of ps, so every
+# path under 1.55 ns is repaired. About 40 endpoints sit under it.
+set setup_floor_release 1.55
 set hold_aim 0.03
 set hold_cell sg13g2_dlygate4sd3_1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -92,7 +98,7 @@ proc write_summary {items} {
 set start [clock seconds]
 lassign [time_extracted "before the ECO" [file rootname $::env(DB_IN)].def] setup_before hold_before slew cap fanout
 set limits_before [expr {$slew + $cap + $fanout}]
-set repair_setup [expr {$setup_before < 0.0}]
+set repair_setup [expr {$setup_before < $setup_floor_release}]
 # Measure the port budgets' reference at the fast corner against sign-off's
 # Sign-off times one corner at a time and takes the register nearest that corner's mean arrival. This
 # session holds both corners and takes one register for both, which can sit off sign-off's at the fast
@@ -337,12 +343,12 @@ if {$repair_limits} {
     repair_design
 }
 if {$repair_setup} {
-    repair_timing -setup -setup_margin $setup_aim {*}[eco_repair_options few]
+    repair_timing -setup -setup_margin [expr {$setup_floor_release + $setup_aim}] {*}[eco_repair_options few]
 }
 
 # Repair setup in full where a few cells were not enough
-if {$repair_setup && [worst_slack -max] < 0.0} {
-    repair_timing -setup -setup_margin $setup_aim {*}[eco_repair_options setup]
+if {$repair_setup && [worst_slack -max -scene slow] < $setup_floor_release} {
+    repair_timing -setup -setup_margin [expr {$setup_floor_release + $setup_aim}] {*}[eco_repair_options setup]
 }
 if {$repair_hold} {
     repair_timing -hold -hold_margin $hold_aim {*}[eco_repair_options hold]
