@@ -63,8 +63,8 @@ NETLIST ?= build/synth/wae.v
 FLOORPLAN_SCRIPTS := floorplan scan_swap pdn
 PLACE_SCRIPTS := place spares scan_stitch
 BACKEND_SCRIPTS := corners cts global_route route eco fill finish route_picture
-FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views views_sdc write_model
-FLOW_TOOLS := flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
+FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views views_sdc write_model eco_metal
+FLOW_TOOLS := flow/eco_patch.py flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) $(FLOW_TOOLS),$(wildcard flow/*))
 FLOW_INPUTS = $(FLOW_SHARED) $(TOP_SDC) /opt/signoff/sdc.tcl $(LAYOUT_AIM)
 FLOW_SETTINGS = $(PNR_VERSION) $(KIT_LIBS)
@@ -822,9 +822,9 @@ sim:
 	@tail -1 build/sim/$(TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(TEST) did not end in BENCH PASS"; exit 1; }
 
 # Trial metal-only change, never released: the patched RTL copies and their design file
-# The committed trial/design.json must equal the one written here from design.json.
-TRIAL_PATCH := trial/rtl.patch
-TRIAL_DESIGN := trial/design.json
+# The committed eco/trial/design.json must equal the one written here from design.json.
+TRIAL_PATCH := eco/trial/rtl.patch
+TRIAL_DESIGN := eco/trial/design.json
 TRIAL_RTL_FILES := $(patsubst rtl/%,build/trial/rtl/%,$(RTL_FILES))
 TRIAL_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
@@ -832,14 +832,14 @@ TRIAL_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=",
 trial-rtl: build/trial/design.json
 
 build/trial/inputs.sha256: FORCE
-	$(call hash_inputs,design.json $(RTL_FILES) $(TRIAL_PATCH) $(TRIAL_DESIGN) trial/make_design.py,)
+	$(call hash_inputs,design.json $(RTL_FILES) $(TRIAL_PATCH) $(TRIAL_DESIGN) eco/trial/make_design.py,)
 
 build/trial/design.json: build/trial/inputs.sha256
 	@rm -rf build/trial/rtl && mkdir -p build/trial/rtl
 	@cp $(RTL_FILES) build/trial/rtl/
 	@echo "trial-rtl: applying $(TRIAL_PATCH) to build/trial/rtl"
 	@patch -p1 -s -d build/trial --no-backup-if-mismatch < $(TRIAL_PATCH)
-	@python3 trial/make_design.py design.json build/trial/rtl $@.new
+	@python3 eco/trial/make_design.py design.json build/trial/rtl $@.new
 	@cmp -s $@.new $(TRIAL_DESIGN) || { echo "trial-rtl: $(TRIAL_DESIGN) differs from the file written from design.json"; \
 		diff $(TRIAL_DESIGN) $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
@@ -885,24 +885,121 @@ build/trial/synth/wae.v: build/trial/synth/inputs.sha256
 	@grep "^synthesis:" build/trial/synth/synth.log
 
 # Registers and outputs whose fan-in function the trial changes, from both flat netlists,
-# against trial/changed.txt; the bad twin turns one NAND2 of the trial netlist into a NOR2
-TRIAL_COMPARE = python3 trial/compare_netlists.py --lib $(CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib))
+# against eco/trial/changed.txt; the bad twin turns one NAND2 of the trial netlist into a NOR2
+TRIAL_COMPARE = python3 eco/trial/compare_netlists.py --lib $(CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib))
 
 trial-changed: build/synth/wae.v build/trial/synth/wae.v
 	$(TRIAL_COMPARE) build/synth/wae.v build/trial/synth/wae.v --out build/trial/changed.txt
-	@diff trial/changed.txt build/trial/changed.txt \
-		|| { echo "trial-changed: the changed points differ from trial/changed.txt"; exit 1; }
-	@echo "trial-changed: $$(wc -l < trial/changed.txt) registers and outputs, as in trial/changed.txt"
+	@diff eco/trial/changed.txt build/trial/changed.txt \
+		|| { echo "trial-changed: the changed points differ from eco/trial/changed.txt"; exit 1; }
+	@echo "trial-changed: $$(wc -l < eco/trial/changed.txt) registers and outputs, as in eco/trial/changed.txt"
 
 trial-changed-bad: build/synth/wae.v build/trial/synth/wae.v
 	@mkdir -p build/trial/changed-bad
 	@sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' build/trial/synth/wae.v > build/trial/changed-bad/wae.v
 	@status=0; { $(TRIAL_COMPARE) build/synth/wae.v build/trial/changed-bad/wae.v --out build/trial/changed-bad/changed.txt \
-		&& diff trial/changed.txt build/trial/changed-bad/changed.txt; } > build/trial/changed-bad/check.log 2>&1 || status=$$?; \
+		&& diff eco/trial/changed.txt build/trial/changed-bad/changed.txt; } > build/trial/changed-bad/check.log 2>&1 || status=$$?; \
 	cat build/trial/changed-bad/check.log; \
 	if [ $$status -ne 0 ] && grep -q "^> " build/trial/changed-bad/check.log; then \
 		echo "trial-changed-bad: the comparison found the changed gate, as it should"; \
-	else echo "trial-changed-bad: expected a point beyond trial/changed.txt, got exit $$status"; exit 1; fi
+	else echo "trial-changed-bad: expected a point beyond eco/trial/changed.txt, got exit $$status"; exit 1; fi
+# Metal-only change on the released layout
+# The changed RTL is synthesized flat as for the release (the change's netlist, which sign-off compares)
+# and once more onto the spare kinds alone, whose cones flow/eco_patch.py maps onto the nearest free
+# spares of the routed layout. flow/eco_metal.tcl connects them, reroutes the touched nets and mends
+# antenna and hold misses with spares only; fill, extraction and the GDS follow as for the release.
+ECO_OUT ?= build/trial
+ECO_RTL_FILES ?= $(TRIAL_RTL_FILES)
+ECO_RTL_STAMP ?= build/trial/design.json
+ECO_CHANGED ?= eco/trial/changed.txt
+ECO_START := build/eco/wae.def
+ECO_KINDS := sg13g2_nand2_1,sg13g2_nor2_1,sg13g2_and2_1,sg13g2_or2_1,sg13g2_xor2_1,sg13g2_xnor2_1,sg13g2_a21oi_1,sg13g2_o21ai_1,sg13g2_a22oi_1,sg13g2_mux2_1,sg13g2_inv_2,sg13g2_buf_4,sg13g2_dfrbpq_*,sg13g2_slgcp_1,sg13g2_tie*
+ECO_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_PATCH_RUN = python3 flow/eco_patch.py --liberty $(ECO_LIB) --layout $(ECO_START)
+.PHONY: eco-metal eco-metal-bad
+
+eco-metal: $(ECO_OUT)/final/timing.rpt $(ECO_OUT)/final/wae.gds $(ECO_OUT)/final/power_sources.toml
+
+$(ECO_OUT)/final/feed.sha256: $(ECO_OUT)/fill/wae.def FORCE
+	$(call hash_inputs,$(ECO_OUT)/fill/wae.def flow/feed_points.py,)
+
+$(ECO_OUT)/final/power_sources.toml: $(ECO_OUT)/final/feed.sha256
+	@python3 flow/feed_points.py $(ECO_OUT)/fill/wae.def $@
+
+$(ECO_OUT)/synth-spare/inputs.sha256: $(ECO_RTL_STAMP) FORCE
+	$(call hash_inputs,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) /opt/signoff/sdc.tcl,$(SYNTH_SETTINGS) $(ECO_KINDS))
+
+$(ECO_OUT)/synth-spare/wae.v: $(ECO_OUT)/synth-spare/inputs.sha256
+	@echo "eco-metal: synthesis onto the spare kinds, log in $(@D)/synth.log"
+	@rm -rf $(@D)/stages
+	@$(SYNTH) out=$(@D) lanes=$(LANES) sdc=$(TOP_SDC) only=$(ECO_KINDS) $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
+	@grep "^synthesis:" $(@D)/synth.log
+
+$(ECO_OUT)/patch/inputs.sha256: $(ECO_OUT)/synth-spare/wae.v $(ECO_START) FORCE
+	$(call hash_inputs,$(ECO_OUT)/synth-spare/wae.v $(ECO_START) $(ECO_CHANGED) flow/eco_patch.py $(ECO_LIB),)
+
+$(ECO_OUT)/patch/patch.tcl: $(ECO_OUT)/patch/inputs.sha256
+	@echo "eco-metal: mapping the change onto spares, log in $(@D)/patch.log"
+	@$(ECO_PATCH_RUN) --changed $(ECO_OUT)/synth-spare/wae.v --registers $(ECO_CHANGED) --patch $@.new \
+		--report $(@D)/spares.tsv > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	@grep "^eco_patch:" $(@D)/patch.log | tail -3
+	@mv $@.new $@
+
+$(ECO_OUT)/eco/inputs.sha256: $(ECO_OUT)/patch/patch.tcl $(ECO_START) FORCE
+	$(call hash_inputs,$(ECO_OUT)/patch/patch.tcl $(ECO_START) flow/eco_metal.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS) threads=$(ROUTE_THREADS))
+
+$(ECO_OUT)/eco/wae.def: export LAYOUT_BACKEND := $(LAYOUT_BACKEND)
+$(ECO_OUT)/eco/wae.def: export ECO_PATCH := $(ECO_OUT)/patch/patch.tcl
+$(ECO_OUT)/eco/wae.def: THREADS = $(ROUTE_THREADS)
+$(ECO_OUT)/eco/wae.def: $(ECO_OUT)/eco/inputs.sha256
+	@rm -f $@
+	$(call run_script,eco_metal,build/eco/wae.odb)
+	@test -s $@ || { echo "eco-metal: flow/eco_metal.tcl wrote no $@"; exit 1; }
+
+$(ECO_OUT)/fill/inputs.sha256: $(ECO_OUT)/eco/wae.def FORCE
+	$(call hash_inputs,$(ECO_OUT)/eco/wae.def flow/fill.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(FLOW_INPUTS),$(FLOW_SETTINGS))
+
+$(ECO_OUT)/fill/wae.def: $(ECO_OUT)/fill/inputs.sha256
+	@rm -f $@
+	$(call run_script,fill,$(ECO_OUT)/eco/wae.odb)
+	@test -s $@ || { echo "eco-metal: flow/fill.tcl wrote no $@"; exit 1; }
+
+$(ECO_OUT)/final/inputs.sha256: $(ECO_OUT)/fill/wae.def FORCE
+	$(call hash_inputs,$(ECO_OUT)/fill/wae.def flow/finish.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS))
+
+$(ECO_OUT)/final/timing.rpt: export LAYOUT_BACKEND := $(LAYOUT_BACKEND)
+$(ECO_OUT)/final/timing.rpt: $(ECO_OUT)/final/inputs.sha256
+	@rm -f $@
+	$(call run_script,finish,$(ECO_OUT)/fill/wae.odb)
+	@test -s $@ || { echo "eco-metal: flow/finish.tcl wrote no $@"; exit 1; }
+
+$(ECO_OUT)/final/gds.sha256: $(ECO_OUT)/fill/wae.def FORCE
+	$(call hash_inputs,$(ECO_OUT)/fill/wae.def flow/merge_gds.py $(KLAYOUT_TECH) $(LAYOUT_LEFS) $(LAYOUT_GDS),$(shell klayout -v 2>&1))
+
+$(ECO_OUT)/final/wae.gds: $(ECO_OUT)/final/gds.sha256
+	@echo "eco-metal: merging $@, log in $(@D)/merge_gds.log"
+	@rm -f $@
+	@klayout -b -r flow/merge_gds.py -rd def=$(ECO_OUT)/fill/wae.def -rd gds=$@ -rd lyt=$(KLAYOUT_TECH) \
+		-rd lefs="$(LAYOUT_LEFS)" -rd cells="$(LAYOUT_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		> $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
+	@test -s $@
+
+# The mapping must stop with a plain message on a change it cannot make in metal: a netlist with kinds
+# that no spare group holds (the flat netlist), and spares out of reach (a reach of 1 um)
+ECO_BAD := $(ECO_OUT)/patch-bad
+eco-metal-bad: $(ECO_OUT)/synth-spare/wae.v
+	@mkdir -p $(ECO_BAD)
+	@failed=0; for case in "kinds|$(ECO_OUT)/synth/wae.v|300|which no spare group holds" \
+		"reach|$(ECO_OUT)/synth-spare/wae.v|1|within 1 um of"; do \
+		IFS='|' read name netlist reach pattern <<< "$$case"; \
+		status=0; $(ECO_PATCH_RUN) --changed $$netlist --registers $(ECO_CHANGED) --reach $$reach \
+			--patch $(ECO_BAD)/$$name.tcl --report $(ECO_BAD)/$$name.tsv > $(ECO_BAD)/$$name.log 2>&1 || status=$$?; \
+		if [ $$status -eq 1 ] && grep -q "^eco_patch: STOP .*$$pattern" $(ECO_BAD)/$$name.log; then \
+			echo "eco-metal-bad: $$name: $$(grep STOP $(ECO_BAD)/$$name.log)"; \
+		else echo "eco-metal-bad: $$name: expected exit 1 and a stop on /$$pattern/, got exit $$status"; \
+			tail -3 $(ECO_BAD)/$$name.log; failed=1; fi; \
+	done; test $$failed -eq 0 && echo "eco-metal-bad: the mapping stopped as it should on both bad inputs"
 
 # Released layouts, each rebuilt from its release commit in a folder of its own, so that a
 # released block stays buildable as the head moves on (release 2.0 is the start of the frozen comparison)

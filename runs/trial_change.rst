@@ -3,7 +3,7 @@ Trial metal-only change: back-face cull
 
 This change is the trial that proves the metal-only stage of release 2.1 on
 the spare cells. It is never released. The released RTL and design file stay
-as they are, and ``trial/rtl.patch`` makes patched copies of the RTL
+as they are, and ``eco/trial/rtl.patch`` makes patched copies of the RTL
 (``make trial-rtl``, in ``build/trial/rtl``). It adds one field to the live
 set. With ``CULL`` set, the span lanes drop every triangle whose screen
 winding makes it a back face, so each pixel shows the nearest front face
@@ -61,10 +61,10 @@ Changed registers and outputs
 
 ``make trial-changed`` synthesizes the released and the patched RTL flat, as
 ``make synth`` does, and compares the two netlists with
-``trial/compare_netlists.py``. Register outputs, macro outputs and input
+``eco/trial/compare_netlists.py``. Register outputs, macro outputs and input
 ports are free inputs with the same 65,536 random values under their names
 in both netlists, and every register input pin and output port is compared.
-``trial/changed.txt`` holds the result, which must match. No output port
+``eco/trial/changed.txt`` holds the result, which must match. No output port
 changes, because the ring output is registered.
 
 ====================================  ========  ===================================  ===========  =========
@@ -157,13 +157,13 @@ on the read-back and on the back faces:
     trial-test-released: the test failed as it should on the released RTL
 
 ``make trial-changed-bad`` turns one NAND2 of the patched netlist into a
-NOR2, and the comparison then lists registers beyond ``trial/changed.txt``.
+NOR2, and the comparison then lists registers beyond ``eco/trial/changed.txt``.
 
 Sign-off configuration
 ----------------------
 
 ``signoff/trial.toml`` holds the limits of the release, the trial's design
-file ``trial/design.json`` (the released design file with the patched RTL,
+file ``eco/trial/design.json`` (the released design file with the patched RTL,
 which ``make trial-rtl`` writes again and compares) and the layout of the
 metal-only stage under ``build/trial``. Its ``frozen`` table compares that
 layout with the routed layout of release 2.1 and keeps the ports, pins, pin

@@ -1,6 +1,6 @@
 # Mealworm-WAE trial metal-only change, never released
 include = ["signoff/wae.limits.toml", "signoff/power_sources.toml"]
-design = "trial/design.json"
+design = "eco/trial/design.json"
 
 # The metal-only stage writes the changed layout under build/trial
 [files]
