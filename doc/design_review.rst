@@ -295,3 +295,48 @@ floorplan and pin scripts and records.
      - Counting the cells that the flow adds after the floorplan, or flops at their plain area, overstates what a cut does to the die. Sharing a lane's multipliers would need 25 cycles a span, and the transform has only one.
      - The target and the area table are kept on the floorplan's count, with the flow's added cells listed apart. Multiplier sharing is struck from the candidates.
      - The area record of release 1.3 (``make area-split``) before any change, and the floorplan's count at the RTL freeze.
+
+Release 2.1 plan
+----------------
+
+Release 2.1 puts spare cells into the base layers and adds a scripted
+metal-only change stage, proved on a trial change that is not released, with
+the RTL, function, ports, pins, pin order and outline of release 2.0. Its
+plan was read once for faults in operation, at limits and mode changes, and
+against the budgets, on the release 2.0 flow scripts, checks, interface and
+records and on the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - Spare scan flops with a tied clock and on no chain fail the floorplan check's chain count, the scan shift check's flop count and the power split's clock trace, and a used spare stitched into a chain breaks the chain balance.
+     - Spares carry the prefix ``spare_``. The floorplan check, the scan shift check and the power split count them apart from the design's flops and say so, and a spare on a chain fails the released layout. A trial that stitches a spare states the imbalance it allows.
+     - ``make check-floorplan``, ``make check-scan`` and ``make power-split`` on the release 2.1 build, and their bad twins ``check-floorplan-bad``, ``check-scan-bad`` and ``power-split-bad``, each in the whole sign-off's own checks.
+   * - M2
+     - high
+     - One tie cell a group would drive about 36 spare pins against the Liberty fanout limit of 8, and the group is about 386 um2 by the Liberty areas, not 250.
+     - No tie cell drives more than 8 spare pins (five tie-low cells a gate group, two tie-low and one tie-high a flop group). Each group's area is the sum of its cells' Liberty areas, and the count follows from the reach, bounded by 1.5 points of utilization, at which the spare stage stops.
+     - Sign-off's fanout check on the release 2.1 layout. The spare stage's report of count, area and utilization (``build/place/spares.rpt``) in the release 2.1 record.
+   * - M3
+     - high
+     - A spare flop clocked from the nearest leaf net puts a ninth sink and up to 150 um of wire on a leaf at its fanout and slew limits, and a logic buffer in the clock path eats the skew and hold margin.
+     - Each flop group's clock gate has its clock pin on the tree from the start, a sink that the tree builder balances, with its enable and test enable tied low. A used spare flop is clocked from its own group's gate, whose enable and test enable the change connects by metal.
+     - The clock report (sinks, skew, SRAM lead) and the power split of the release 2.1 build, and the trial change's timing.
+   * - M4
+     - medium
+     - The metal-only stage cannot mend antenna or hold misses, since the flow's antenna fix adds diodes and the hold cell is missing from the group.
+     - Each gate group holds two ``sg13g2_antennanp`` and two ``sg13g2_dlygate4sd3_1``. The metal-only stage leaves layer changes to the router, connects a spare diode to a net still in violation, and mends hold misses with spare delay cells only.
+     - The trial change's antenna check and hold at the fast corner, with and without fill.
+   * - M5
+     - medium
+     - The trial's sign-off would compare the trial netlist with the released RTL, and the interface reserves no field, so a control bit in a reserved field does not exist.
+     - The trial has its own sign-off configuration (``signoff/trial.toml``) and design file (``eco/trial/design.json``) listing the patched RTL and the locked bench, with its patch in ``eco/trial``. The trial bit is a new field of the live set, with its staging copy, reset value and read-back rule written as a change to the interface specification in the trial's record, and its own test.
+     - The trial's sign-off run, ``make trial-test`` and ``make trial-test-released``.

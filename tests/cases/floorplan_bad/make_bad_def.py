@@ -152,14 +152,16 @@ def main():
     print(f"make_bad_def: renamed {last}, the end of chain 7, to {renamed}")
 
     # chains_spares: stitch a spare flop into chain 2 at its head
-    cells, gates = spares.groups(4, 2)
-    text = spares.add_to_def(text, cells, gates)
-    print(f"make_bad_def: added {len(cells)} spare cells")
+    # A layout without spares gets synthetic groups first
     spare = "spare_f001_flop_0"
+    if f"- {spare} " not in text:
+        cells, gates = spares.groups(4, 2)
+        text = spares.add_to_def(text, cells, gates)
+        print(f"make_bad_def: added {len(cells)} spare cells")
     head_2, first_2 = scd_head(text, "scan_in[2]")
-    text = replace_in_net(text, "spare_f001_lo_0", f" ( {spare} SCD )", "")
+    text = replace_in_net(text, net_with(text, f"( {spare} SCD )"), f" ( {spare} SCD )", "")
     text = replace_in_net(text, head_2, f"( {first_2} SCD )", f"( {spare} SCD )")
-    text = replace_in_net(text, "spare_f001_lo_0", f" ( {spare} CLK )", "")
+    text = replace_in_net(text, net_with(text, f"( {spare} CLK )"), f" ( {spare} CLK )", "")
     text = replace_in_net(text, net_with(text, f"( {first_2} CLK )"), f"( {first_2} CLK )",
                           f"( {first_2} CLK ) ( {spare} CLK )")
     start, end = section(text, "NETS")

@@ -93,13 +93,20 @@ def main():
     print(f"make_cut_netlist: chain {CHAIN} cut at flop {length // 2 + 1} of {length}, "
           f"{flop.lstrip(chr(92))} (scan input was {pins['SCD']})")
 
-    # Add spare groups, and drop one spare flop's prefix so that the design seems to gain a flop
-    cells, gates = spares.groups(4, 2)
-    text = spares.add_to_netlist("".join(lines), cells, gates)
-    text = text.replace(" spare_f002_flop_1 (", " f002_flop_1 (")
+    # Add spare groups to a netlist without them, and drop one spare flop's prefix so that the
+    # design seems to gain a flop
+    text = "".join(lines)
+    added = 0
+    if not re.search(r"\s\\?spare_f002_flop_1\s", text):
+        cells, gates = spares.groups(4, 2)
+        text = spares.add_to_netlist(text, cells, gates)
+        added = len(cells)
+    renamed = re.sub(r"(\s)\\?spare_f002_flop_1(\s)", r"\1f002_flop_1\2", text, count=1)
+    if renamed == text:
+        sys.exit("make_cut_netlist: no spare_f002_flop_1 to rename")
     with open(output, "w") as handle:
-        handle.write(text)
-    print(f"make_cut_netlist: added {len(cells)} spare cells and renamed spare_f002_flop_1 to f002_flop_1, "
+        handle.write(renamed)
+    print(f"make_cut_netlist: added {added} spare cells and renamed spare_f002_flop_1 to f002_flop_1, "
           f"in {output}")
 
 
