@@ -64,7 +64,7 @@ FLOORPLAN_SCRIPTS := floorplan scan_swap pdn
 PLACE_SCRIPTS := place spares scan_stitch
 BACKEND_SCRIPTS := corners cts global_route route eco fill finish route_picture
 FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views views_sdc write_model eco_metal
-FLOW_TOOLS := flow/eco_patch.py flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
+FLOW_TOOLS := flow/eco_patch.py flow/eco_sdc.py flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) $(FLOW_TOOLS),$(wildcard flow/*))
 FLOW_INPUTS = $(FLOW_SHARED) $(TOP_SDC) /opt/signoff/sdc.tcl $(LAYOUT_AIM)
 FLOW_SETTINGS = $(PNR_VERSION) $(KIT_LIBS)
@@ -912,6 +912,7 @@ ECO_OUT ?= build/trial
 ECO_RTL_FILES ?= $(TRIAL_RTL_FILES)
 ECO_RTL_STAMP ?= build/trial/design.json
 ECO_CHANGED ?= eco/trial/changed.txt
+ECO_NAMES ?= eco/trial/names.tsv
 ECO_START := build/eco/wae.def
 ECO_KINDS := sg13g2_nand2_1,sg13g2_nor2_1,sg13g2_and2_1,sg13g2_or2_1,sg13g2_xor2_1,sg13g2_xnor2_1,sg13g2_a21oi_1,sg13g2_o21ai_1,sg13g2_a22oi_1,sg13g2_mux2_1,sg13g2_inv_2,sg13g2_buf_4,sg13g2_dfrbpq_*,sg13g2_slgcp_1,sg13g2_tie*
 ECO_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -942,12 +943,23 @@ $(ECO_OUT)/patch/inputs.sha256: $(ECO_OUT)/synth-spare/wae.v $(ECO_START) FORCE
 $(ECO_OUT)/patch/patch.tcl: $(ECO_OUT)/patch/inputs.sha256
 	@echo "eco-metal: mapping the change onto spares, log in $(@D)/patch.log"
 	@$(ECO_PATCH_RUN) --changed $(ECO_OUT)/synth-spare/wae.v --registers $(ECO_CHANGED) --patch $@.new \
-		--report $(@D)/spares.tsv > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+		--report $(@D)/spares.tsv --names $(@D)/names.tsv > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	@grep "^eco_patch:" $(@D)/patch.log | tail -3
+	@grep -v "^#" $(@D)/names.tsv | cmp -s - $(ECO_NAMES) || { echo "eco-metal: the new registers' spares in \
+		$(@D)/names.tsv differ from $(ECO_NAMES), which the change's sign-off configuration names"; exit 1; }
 	@mv $@.new $@
 
-$(ECO_OUT)/eco/inputs.sha256: $(ECO_OUT)/patch/patch.tcl $(ECO_START) FORCE
-	$(call hash_inputs,$(ECO_OUT)/patch/patch.tcl $(ECO_START) flow/eco_metal.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS) threads=$(ROUTE_THREADS))
+# A new register is held by a spare flop under the spare's name, so the constraints' cell lists that
+# take the register by its RTL name take the spare too
+ECO_SDCS := $(MODE_SDCS:constraints/%=$(ECO_OUT)/constraints/%)
+$(ECO_OUT)/constraints/%.sdc: constraints/%.sdc $(ECO_OUT)/patch/patch.tcl flow/eco_sdc.py
+	@mkdir -p $(@D)
+	@python3 flow/eco_sdc.py $< $(ECO_OUT)/patch/names.tsv $@
+
+$(ECO_OUT)/eco/inputs.sha256: $(ECO_OUT)/patch/patch.tcl $(ECO_START) $(ECO_SDCS) FORCE
+	$(call hash_inputs,$(ECO_OUT)/patch/patch.tcl $(ECO_START) $(ECO_SDCS) flow/eco_metal.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS) threads=$(ROUTE_THREADS))
+
+$(ECO_OUT)/eco/wae.def $(ECO_OUT)/final/timing.rpt: TOP_SDC = $(ECO_OUT)/constraints/func.sdc
 
 $(ECO_OUT)/eco/wae.def: export LAYOUT_BACKEND := $(LAYOUT_BACKEND)
 $(ECO_OUT)/eco/wae.def: export ECO_PATCH := $(ECO_OUT)/patch/patch.tcl
@@ -966,7 +978,7 @@ $(ECO_OUT)/fill/wae.def: $(ECO_OUT)/fill/inputs.sha256
 	@test -s $@ || { echo "eco-metal: flow/fill.tcl wrote no $@"; exit 1; }
 
 $(ECO_OUT)/final/inputs.sha256: $(ECO_OUT)/fill/wae.def FORCE
-	$(call hash_inputs,$(ECO_OUT)/fill/wae.def flow/finish.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS))
+	$(call hash_inputs,$(ECO_OUT)/fill/wae.def $(ECO_SDCS) flow/finish.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS))
 
 $(ECO_OUT)/final/timing.rpt: export LAYOUT_BACKEND := $(LAYOUT_BACKEND)
 $(ECO_OUT)/final/timing.rpt: $(ECO_OUT)/final/inputs.sha256

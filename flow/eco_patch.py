@@ -287,6 +287,7 @@ def main():
     parser.add_argument("--registers", required=True, help="file of changed register names, one a line")
     parser.add_argument("--patch", required=True, help="Tcl patch to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--names", help="file to write each new register's spare flop to")
     parser.add_argument("--width", type=int, default=65536, help="random patterns per net")
     parser.add_argument("--reach", type=float, default=300.0, help="largest distance to a spare, um")
     parser.add_argument("--repeat", type=float, default=500.0, help="wire length that takes a spare buffer, um")
@@ -321,9 +322,19 @@ def main():
     lost = sorted(layout_registers - changed_registers)
     if lost:
         stop(f"{len(lost)} layout registers are missing from the changed netlist, first {lost[:3]}: a removed register is not a metal-only change here")
+    # Take a listed name with or without synthesis's cell-kind suffix ($_DFF_P_ and the like)
+    by_base = defaultdict(list)
+    for inst in changed_registers:
+        by_base[re.sub(r"\$_\w+_$", "", inst)].append(inst)
+    listed = []
     for name in registers:
-        if name not in changed_registers:
+        if name in changed_registers:
+            listed.append(name)
+        elif len(by_base.get(name, [])) == 1:
+            listed.append(by_base[name][0])
+        else:
             stop(f"changed register {name} is not in the changed netlist")
+    registers = listed
     targets = sorted(set(registers) | set(new_registers))
     progress(f"{len(new_registers)} new registers, {len(targets)} registers to patch")
 
@@ -378,6 +389,10 @@ def main():
         if net.startswith("const:"):
             mapped[net] = net
             return net
+        value = changed_sim.value(net)
+        if value in (0, changed_sim.mask):
+            mapped[net] = "const:1" if value else "const:0"
+            return mapped[net]
         driver = changed.drivers.get(net)
         if driver and driver[0] != "port" and driver[0] in new_registers:
             ref = f"flop:{driver[0]}"
@@ -442,6 +457,63 @@ def main():
                 stop(f"{name} is clocked through {master}")
         stop(f"clock of {name} does not reach a port")
 
+    # Place each new register at the middle of the layout cells round it: those its next state and its
+    # clock enable read, and the changed registers that read it. One that touches only new registers
+    # takes their places, so the places are found in rounds.
+    def inputs_of(inst):
+        master, pins = changed.cells[inst]
+        cell = library.get(master, {"pins": {}})
+        return [pins[p] for p, (d, _) in cell["pins"].items() if d == "input" and p in pins]
+
+    def cone_places(start_nets):
+        places, new_sources = [], set()
+        frontier, seen = list(start_nets), set()
+        while frontier and len(seen) < 400:
+            net = frontier.pop()
+            if net is None or net in seen or net.startswith("const:"):
+                continue
+            seen.add(net)
+            driver = changed.drivers.get(net)
+            if driver and driver[0] in new_registers:
+                new_sources.add(driver[0])
+                continue
+            old, _ = reuse(net, (0, 0))
+            if old is not None and location_of(old):
+                places.append(location_of(old))
+                continue
+            if driver and driver[0] != "port" and driver[0] in changed.cells:
+                frontier.extend(inputs_of(driver[0]))
+        return places, new_sources
+
+    readers = defaultdict(set)
+    for name in registers:
+        _, sources = cone_places([changed.cells[name][1].get("D")])
+        for source in sources:
+            readers[source].add(name)
+    around = {}
+    for name in new_registers:
+        pins = changed.cells[name][1]
+        starts = [pins.get("D")]
+        gate = changed.drivers.get(pins.get("CLK"))
+        if gate and gate[0] != "port" and library.get(changed.cells[gate[0]][0], {}).get("kind") == "clock_gate":
+            starts.append(changed.cells[gate[0]][1].get("GATE"))
+        places, sources = cone_places(starts)
+        places += [layout.locations[r] for r in readers[name] if r in layout.locations]
+        around[name] = (places, sources | {r for r in readers[name] if r in new_registers})
+    for _ in range(len(new_registers) + 1):
+        for name, (places, others) in around.items():
+            if name in anchors:
+                continue
+            points = places + [anchors[o] for o in others if o in anchors]
+            if points:
+                xs = sorted(p[0] for p in points)
+                ys = sorted(p[1] for p in points)
+                anchors[name] = (xs[len(xs) // 2], ys[len(ys) // 2])
+    for name in new_registers:
+        if name not in anchors:
+            stop(f"new register {name} touches nothing the layout places")
+        progress(f"new register {name} placed near {anchors[name][0] / args.dbu:.1f} {anchors[name][1] / args.dbu:.1f} um")
+
     # Patch the registers, existing ones first so that new ones find their places near them
     plan = []
     flop_targets = {}
@@ -450,30 +522,7 @@ def main():
         if name in layout_registers:
             near = anchors[name]
         else:
-            # Place a new register at the middle of the layout cells that its next state reads
-            cone_sources = []
-            frontier = [pins.get("D")]
-            seen = set()
-            while frontier and len(seen) < 400:
-                net = frontier.pop()
-                if net is None or net in seen or net.startswith("const:"):
-                    continue
-                seen.add(net)
-                old, _ = reuse(net, (0, 0))
-                if old is not None and location_of(old):
-                    cone_sources.append(location_of(old))
-                    continue
-                driver = changed.drivers.get(net)
-                if driver and driver[0] != "port" and driver[0] in changed.cells and driver[0] not in new_registers:
-                    frontier.extend(changed.cells[driver[0]][1][p] for p, (d, _) in
-                                    library.get(changed.cells[driver[0]][0], {"pins": {}})["pins"].items()
-                                    if d == "input" and p in changed.cells[driver[0]][1])
-            if not cone_sources:
-                stop(f"new register {name} reads nothing the layout places")
-            xs = sorted(p[0] for p in cone_sources)
-            ys = sorted(p[1] for p in cone_sources)
-            near = (xs[len(xs) // 2], ys[len(ys) // 2])
-            anchors[name] = near
+            near = anchors[name]
         d_ref = map_net(pins["D"], near)
         if name in layout_registers:
             plan.append(("reconnect", name, "D", d_ref))
@@ -627,19 +676,24 @@ def main():
         xs = [places[canonical(commands[k][0])][0] for k in far]
         ys = [places[canonical(commands[k][0])][1] for k in far]
         middle = (sum(xs) // len(xs), sum(ys) // len(ys))
-        halfway = ((places[driver][0] + middle[0]) // 2, (places[driver][1] + middle[1]) // 2)
-        pool = free.get(REPEATER, set())
-        if not pool:
-            stop(f"no free {REPEATER} left to repeat {net}")
-        best = min(pool, key=lambda s: (manhattan(places[s], halfway), s))
-        pool.discard(best)
+        length = manhattan(places[driver], middle)
+        count = int(length // limit)
+        source = net
+        for step in range(1, count + 1):
+            point = (places[driver][0] + (middle[0] - places[driver][0]) * step // (count + 1),
+                     places[driver][1] + (middle[1] - places[driver][1]) * step // (count + 1))
+            pool = free.get(REPEATER, set())
+            if not pool:
+                stop(f"no free {REPEATER} left to repeat {net}")
+            best = min(pool, key=lambda s: (manhattan(places[s], point), s))
+            pool.discard(best)
+            commands.append([best, "A", source])
+            commands.append([best, "X", f"eco_{best}"])
+            source = f"eco_{best}"
+            report.append(["repeater", best, REPEATER, f"{manhattan(places[best], point) / args.dbu:.1f}",
+                           f"{step} of {count} on {net}, {length / args.dbu:.0f} um from its driver to {len(far)} loads"])
         for k in far:
-            commands[k][2] = f"eco_{best}"
-        commands.append([best, "A", net])
-        commands.append([best, "X", f"eco_{best}"])
-        length = manhattan(places[driver], middle) / args.dbu
-        report.append(["repeater", best, REPEATER, f"{manhattan(places[best], halfway) / args.dbu:.1f}",
-                       f"{net}, {length:.0f} um from its driver to {len(far)} loads"])
+            commands[k][2] = source
 
     with open(args.patch, "w") as out:
         out.write("# Metal-only change, written by flow/eco_patch.py\n")
@@ -650,6 +704,11 @@ def main():
         out.write("use\tinstance\tmaster\tdistance_um\tfor\n")
         for line in report:
             out.write("\t".join(line) + "\n")
+    if args.names:
+        with open(args.names, "w") as out:
+            out.write("# New registers and the spare flops that hold them, written by flow/eco_patch.py\n")
+            for name, (flop, gate, group, distance) in sorted(flop_assignment.items()):
+                out.write(f"{name}\t{flop}\n")
     gates = len(cells)
     repeaters = sum(1 for line in report if line[0] == "repeater")
     progress(f"{gates} spare gates, {len(flop_assignment)} spare flops, {repeaters} spare buffers as repeaters, "

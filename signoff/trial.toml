@@ -18,14 +18,16 @@ built = "build/trial/final/power_sources.toml"
 [frozen]
 start = "build/fill/wae.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "a metal-only change keeps the base layers and the chip's view of the block"
 
+# The change's constraints name its new registers' spare flops beside their RTL names
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/trial/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/trial/constraints/shift.sdc"]
 
 # Scan ports carry nothing in operation, where the chains' ends are still timed; half a core period
 # keeps them short (chain 7, on ring_clk, has the ring ports' 20 ns)
@@ -69,10 +71,11 @@ scheme = "synchroniser"
 from = ["u_ctrl.ack", "u_ctrl.status_pending"]
 reason = "commit acknowledge and status request, levels held until the ring node answers, into u_ring.core_sync"
 
-# CULL's staging copy is bit 15 of staging register 0x1D, so it is one of these
+# CULL's staging copy is bit 15 of staging register 0x1D, held by the spare flop spare_r001_flop_1
+# (eco/trial/names.tsv), so it is one of these
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.stage*"]
+from = ["u_ring.stage*", "spare_r001_flop_1"]
 reason = "staging registers, held still while commit_req is high; the core copies them into the live set only while it sees the synchronised request"
 
 [[crossing]]
