@@ -57,7 +57,7 @@ build/synth-hier/cells.txt: build/synth-hier/inputs.sha256
 	@grep "^synthesis:" build/synth-hier/synth.log
 
 # Layout stages, each a sequence of flow scripts that hand the layout on as .odb
-# A flow script reads NETLIST or DB_IN, SDC_FILE, STAGE_DIR and THREADS from the environment and saves
+# A flow script reads NETLIST or DB_IN, SDC_FILE (the third argument, else TOP_SDC), STAGE_DIR and THREADS from the environment and saves
 # its .odb and .def in STAGE_DIR. NETLIST may be set to try the flow on another netlist.
 NETLIST ?= build/synth/wae.v
 FLOORPLAN_SCRIPTS := floorplan scan_swap pdn
@@ -73,7 +73,7 @@ OPENROAD = openroad -threads $(THREADS) -no_splash -exit
 define run_script
 	@echo "$(notdir $(@D)): running flow/$(1).tcl, log in $(@D)/$(1).log"
 	@start=$$(date +%s); \
-	NETLIST=$(NETLIST) DB_IN=$(2) SDC_FILE=$(TOP_SDC) STAGE_DIR=$(@D) THREADS=$(THREADS) LAYOUT_AIM=$(LAYOUT_AIM) \
+	NETLIST=$(NETLIST) DB_IN=$(2) SDC_FILE=$(if $(3),$(3),$(TOP_SDC)) STAGE_DIR=$(@D) THREADS=$(THREADS) LAYOUT_AIM=$(LAYOUT_AIM) \
 		$(call PNR,$(@D)/$(1).log) flow/$(1).tcl > $(@D)/$(1).out 2>&1 || { tail -20 $(@D)/$(1).out; exit 1; }; \
 	grep "^layout:" $(@D)/$(1).out | sed 's/^layout:/  /' || true; \
 	echo "$(notdir $(@D)): flow/$(1).tcl took $$(( $$(date +%s) - start )) s"
@@ -959,14 +959,13 @@ $(ECO_OUT)/constraints/%.sdc: constraints/%.sdc $(ECO_OUT)/patch/patch.tcl flow/
 $(ECO_OUT)/eco/inputs.sha256: $(ECO_OUT)/patch/patch.tcl $(ECO_START) $(ECO_SDCS) FORCE
 	$(call hash_inputs,$(ECO_OUT)/patch/patch.tcl $(ECO_START) $(ECO_SDCS) flow/eco_metal.tcl $(BACKEND_INPUTS),$(FLOW_SETTINGS) threads=$(ROUTE_THREADS))
 
-$(ECO_OUT)/eco/wae.def $(ECO_OUT)/final/timing.rpt: TOP_SDC = $(ECO_OUT)/constraints/func.sdc
 
 $(ECO_OUT)/eco/wae.def: export LAYOUT_BACKEND := $(LAYOUT_BACKEND)
 $(ECO_OUT)/eco/wae.def: export ECO_PATCH := $(ECO_OUT)/patch/patch.tcl
 $(ECO_OUT)/eco/wae.def: THREADS = $(ROUTE_THREADS)
 $(ECO_OUT)/eco/wae.def: $(ECO_OUT)/eco/inputs.sha256
 	@rm -f $@
-	$(call run_script,eco_metal,build/eco/wae.odb)
+	$(call run_script,eco_metal,build/eco/wae.odb,$(ECO_OUT)/constraints/func.sdc)
 	@test -s $@ || { echo "eco-metal: flow/eco_metal.tcl wrote no $@"; exit 1; }
 
 $(ECO_OUT)/fill/inputs.sha256: $(ECO_OUT)/eco/wae.def FORCE
@@ -983,7 +982,7 @@ $(ECO_OUT)/final/inputs.sha256: $(ECO_OUT)/fill/wae.def FORCE
 $(ECO_OUT)/final/timing.rpt: export LAYOUT_BACKEND := $(LAYOUT_BACKEND)
 $(ECO_OUT)/final/timing.rpt: $(ECO_OUT)/final/inputs.sha256
 	@rm -f $@
-	$(call run_script,finish,$(ECO_OUT)/fill/wae.odb)
+	$(call run_script,finish,$(ECO_OUT)/fill/wae.odb,$(ECO_OUT)/constraints/func.sdc)
 	@test -s $@ || { echo "eco-metal: flow/finish.tcl wrote no $@"; exit 1; }
 
 $(ECO_OUT)/final/gds.sha256: $(ECO_OUT)/fill/wae.def FORCE
