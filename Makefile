@@ -64,7 +64,7 @@ FLOORPLAN_SCRIPTS := floorplan scan_swap pdn
 PLACE_SCRIPTS := place spares scan_stitch
 BACKEND_SCRIPTS := corners cts global_route route eco fill finish route_picture
 FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views views_sdc write_model eco_metal
-FLOW_TOOLS := flow/eco_patch.py flow/eco_sdc.py flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
+FLOW_TOOLS := flow/eco_patch.py flow/eco_record.py flow/eco_sdc.py flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) $(FLOW_TOOLS),$(wildcard flow/*))
 FLOW_INPUTS = $(FLOW_SHARED) $(TOP_SDC) /opt/signoff/sdc.tcl $(LAYOUT_AIM)
 FLOW_SETTINGS = $(PNR_VERSION) $(KIT_LIBS)
@@ -919,7 +919,11 @@ ECO_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_PATCH_RUN = python3 flow/eco_patch.py --liberty $(ECO_LIB) --layout $(ECO_START)
 .PHONY: eco-metal eco-metal-bad
 
-eco-metal: $(ECO_OUT)/final/timing.rpt $(ECO_OUT)/final/wae.gds $(ECO_OUT)/final/power_sources.toml
+eco-metal: $(ECO_OUT)/final/timing.rpt $(ECO_OUT)/final/wae.gds $(ECO_OUT)/final/power_sources.toml $(ECO_OUT)/eco/nets.tsv
+
+# Nets that the change rerouted, new or touched, and those that the router moved besides, with their layers
+$(ECO_OUT)/eco/nets.tsv: $(ECO_OUT)/eco/wae.def flow/eco_record.py
+	@python3 flow/eco_record.py $(ECO_START) $(ECO_OUT)/eco/wae.def $(ECO_OUT)/eco/eco_metal.rpt $@
 
 $(ECO_OUT)/final/feed.sha256: $(ECO_OUT)/fill/wae.def FORCE
 	$(call hash_inputs,$(ECO_OUT)/fill/wae.def flow/feed_points.py,)

@@ -24,6 +24,8 @@ WIRES = (120, 150, 200)
 MACRO = (74, 118, 168)
 MACRO_EDGE = (30, 50, 80)
 KEEPOUT = (200, 40, 40)
+SPARE_GATES = (235, 200, 0)
+SPARE_FLOPS = (220, 0, 160)
 PIN_GROUPS = [
     ("vertex stream", re.compile(r"^vtx_"), (30, 150, 60)),
     ("address stream", re.compile(r"^adr_"), (230, 130, 20)),
@@ -99,12 +101,18 @@ def main():
     density = numpy.zeros((height, width))
     macros = []
     cells = 0
+    spare_groups = {}
     for name, component in layout.components.items():
         box = box_of(component, sizes)
         if box is None:
             continue
         if component[0] in (TILE_MASTER, BANK_MASTER):
             macros.append(box)
+            continue
+        if name.startswith("spare_"):
+            group = name.split("_")[1]
+            old = spare_groups.get(group, box)
+            spare_groups[group] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
             continue
         if component[0].startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
@@ -154,6 +162,15 @@ def main():
         image[top:bottom, right - thickness:right] = KEEPOUT
         image[top:top + thickness, left:right] = KEEPOUT
         image[bottom - thickness:bottom, left:right] = KEEPOUT
+
+    # Mark each spare group at its middle, gates and flops apart
+    size = max(2, int(round(12 / scale)))
+    for group, box in spare_groups.items():
+        cx = int(((box[0] + box[2]) / 2 - x0) / scale)
+        cy = int((y1 - (box[1] + box[3]) / 2) / scale)
+        colour = SPARE_GATES if group.startswith("g") else SPARE_FLOPS
+        image[max(cy - size, 0):cy + size, max(cx - size, 0):cx + size] = colour
+    print(f"overview_picture: {len(spare_groups)} spare groups marked", flush=True)
 
     # Mark each signal pin on its edge, coloured by interface
     marks = 0
