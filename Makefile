@@ -922,7 +922,10 @@ ECO_PATCH_RUN = python3 flow/eco_patch.py --liberty $(ECO_LIB) --layout $(ECO_ST
 eco-metal: $(ECO_OUT)/final/timing.rpt $(ECO_OUT)/final/wae.gds $(ECO_OUT)/final/power_sources.toml $(ECO_OUT)/eco/nets.tsv
 
 # Nets that the change rerouted, new or touched, and those that the router moved besides, with their layers
-$(ECO_OUT)/eco/nets.tsv: $(ECO_OUT)/eco/wae.def flow/eco_record.py
+$(ECO_OUT)/eco/nets.sha256: $(ECO_OUT)/eco/wae.def FORCE
+	$(call hash_inputs,$(ECO_START) $(ECO_OUT)/eco/wae.def flow/eco_record.py,)
+
+$(ECO_OUT)/eco/nets.tsv: $(ECO_OUT)/eco/nets.sha256
 	@python3 flow/eco_record.py $(ECO_START) $(ECO_OUT)/eco/wae.def $(ECO_OUT)/eco/eco_metal.rpt $@
 
 $(ECO_OUT)/final/feed.sha256: $(ECO_OUT)/fill/wae.def FORCE
