@@ -950,7 +950,7 @@ $(ECO_OUT)/patch/inputs.sha256: $(ECO_OUT)/synth-spare/wae.v $(ECO_START) FORCE
 $(ECO_OUT)/patch/patch.tcl: $(ECO_OUT)/patch/inputs.sha256
 	@echo "eco-metal: mapping the change onto spares, log in $(@D)/patch.log"
 	@$(ECO_PATCH_RUN) --changed $(ECO_OUT)/synth-spare/wae.v --registers $(ECO_CHANGED) --patch $@.new \
-		--report $(@D)/spares.tsv --names $(@D)/names.tsv > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+		--report $(@D)/spares.tsv --names $(@D)/names.tsv --work $(@D)/proof > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	@grep "^eco_patch:" $(@D)/patch.log | tail -3
 	@grep -v "^#" $(@D)/names.tsv | cmp -s - $(ECO_NAMES) || { echo "eco-metal: the new registers' spares in \
 		$(@D)/names.tsv differ from $(ECO_NAMES), which the change's sign-off configuration names"; exit 1; }
@@ -1004,20 +1004,22 @@ $(ECO_OUT)/final/wae.gds: $(ECO_OUT)/final/gds.sha256
 	@test -s $@
 
 # The mapping must stop with a plain message on a change it cannot make in metal: a netlist with kinds
-# that no spare group holds (the flat netlist), and spares out of reach (a reach of 1 um)
+# that no spare group holds (the flat netlist), spares out of reach (a reach of 1 um), and a reused net
+# that its proof refutes with no second mapping allowed (the trial's first mapping reuses one such net)
 ECO_BAD := $(ECO_OUT)/patch-bad
 eco-metal-bad: $(ECO_OUT)/synth-spare/wae.v
 	@mkdir -p $(ECO_BAD)
-	@failed=0; for case in "kinds|$(ECO_OUT)/synth/wae.v|300|which no spare group holds" \
-		"reach|$(ECO_OUT)/synth-spare/wae.v|1|within 1 um of"; do \
-		IFS='|' read name netlist reach pattern <<< "$$case"; \
-		status=0; $(ECO_PATCH_RUN) --changed $$netlist --registers $(ECO_CHANGED) --reach $$reach \
-			--patch $(ECO_BAD)/$$name.tcl --report $(ECO_BAD)/$$name.tsv > $(ECO_BAD)/$$name.log 2>&1 || status=$$?; \
+	@failed=0; for case in "kinds|$(ECO_OUT)/synth/wae.v|300|8|which no spare group holds" \
+		"reach|$(ECO_OUT)/synth-spare/wae.v|1|8|within 1 um of" \
+		"proof|$(ECO_OUT)/synth-spare/wae.v|300|1|reused nets still differ after 1 mappings"; do \
+		IFS='|' read name netlist reach rounds pattern <<< "$$case"; \
+		status=0; $(ECO_PATCH_RUN) --changed $$netlist --registers $(ECO_CHANGED) --reach $$reach --rounds $$rounds \
+			--patch $(ECO_BAD)/$$name.tcl --report $(ECO_BAD)/$$name.tsv --work $(ECO_BAD)/$$name-proof > $(ECO_BAD)/$$name.log 2>&1 || status=$$?; \
 		if [ $$status -eq 1 ] && grep -q "^eco_patch: STOP .*$$pattern" $(ECO_BAD)/$$name.log; then \
 			echo "eco-metal-bad: $$name: $$(grep STOP $(ECO_BAD)/$$name.log)"; \
 		else echo "eco-metal-bad: $$name: expected exit 1 and a stop on /$$pattern/, got exit $$status"; \
 			tail -3 $(ECO_BAD)/$$name.log; failed=1; fi; \
-	done; test $$failed -eq 0 && echo "eco-metal-bad: the mapping stopped as it should on both bad inputs"
+	done; test $$failed -eq 0 && echo "eco-metal-bad: the mapping stopped as it should on every bad input"
 
 # Released layouts, each rebuilt from its release commit in a folder of its own, so that a
 # released block stays buildable as the head moves on (release 2.0 is the start of the frozen comparison)

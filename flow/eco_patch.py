@@ -293,6 +293,8 @@ def main():
     parser.add_argument("--repeat", type=float, default=500.0, help="wire length that takes a spare buffer, um")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--limit", type=int, default=200, help="most cells a change may take")
+    parser.add_argument("--rounds", type=int, default=8, help="mappings to try before stopping")
+    parser.add_argument("--work", default="build/eco-proof", help="folder for the proofs of reused nets")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -366,172 +368,188 @@ def main():
             return layout.locations[driver[0]]
         return None
 
-    # Copy each target's cone, reusing layout nets of the same function
-    cells = {}       # id -> {"master", "pins": {pin: ref}, "out": pin, "target", "source"}
-    mapped = {}      # changed net -> ref
-    anchors = {}     # target register -> layout place
-    for name in targets:
-        if name in layout.locations:
-            anchors[name] = layout.locations[name]
+    # Map the change, prove every reused net equal to the changed netlist's, and map again without
+    # any that fails: random patterns can miss a difference that only rare inputs show
+    excluded = set()
+    for attempt in range(1, args.rounds + 1):
+        reused = []
+        # Copy each target's cone, reusing layout nets of the same function
+        cells = {}       # id -> {"master", "pins": {pin: ref}, "out": pin, "target", "source"}
+        mapped = {}      # changed net -> ref
+        anchors = {}     # target register -> layout place
+        for name in targets:
+            if name in layout.locations:
+                anchors[name] = layout.locations[name]
 
-    def reuse(net, near):
-        value = changed_sim.value(net)
-        for candidate_value, invert in ((value, False), ((~value) & changed_sim.mask, True)):
-            candidates = by_value.get(candidate_value)
-            if candidates:
-                best = min(candidates, key=lambda c: (manhattan(location_of(c) or FAR, near), c))
-                return best, invert
-        return None, False
+        def reuse(net, near):
+            value = changed_sim.value(net)
+            for candidate_value, invert in ((value, False), ((~value) & changed_sim.mask, True)):
+                candidates = [c for c in by_value.get(candidate_value, []) if (net, c) not in excluded]
+                if candidates:
+                    best = min(candidates, key=lambda c: (manhattan(location_of(c) or FAR, near), c))
+                    return best, invert
+            return None, False
 
-    def map_net(net, near, depth=0):
-        if net in mapped:
-            return mapped[net]
-        if net.startswith("const:"):
-            mapped[net] = net
-            return net
-        value = changed_sim.value(net)
-        if value in (0, changed_sim.mask):
-            mapped[net] = "const:1" if value else "const:0"
-            return mapped[net]
-        driver = changed.drivers.get(net)
-        if driver and driver[0] != "port" and driver[0] in new_registers:
-            ref = f"flop:{driver[0]}"
-            mapped[net] = ref
-            return ref
-        old, invert = reuse(net, near)
-        if old is not None and not invert:
-            mapped[net] = f"old:{old}"
-            return mapped[net]
-        if old is not None:
-            ref = f"new:{len(cells)}"
-            cells[len(cells)] = {"master": INVERTER, "pins": {"A": f"old:{old}"}, "out": "Y", "target": near,
-                                 "source": f"inverse of {old}"}
-            mapped[net] = ref
-            return ref
-        if driver is None or driver[0] == "port":
-            stop(f"net {net} of the changed netlist has no driver the layout knows")
-        inst, pin = driver
-        master, pins = changed.cells[inst]
-        cell = library.get(master)
-        if cell is None or cell["kind"] != "logic":
-            stop(f"{inst} ({master}) in a changed cone is not logic: a metal-only change cannot add it")
-        if master in (TIE_LOW, TIE_HIGH):
-            mapped[net] = "const:0" if master == TIE_LOW else "const:1"
-            return mapped[net]
-        if master not in spare_kinds:
-            stop(f"{inst} is a {master}, which no spare group holds")
-        ident = len(cells)
-        cells[ident] = {"master": master, "pins": {}, "out": pin, "target": near, "source": inst}
-        mapped[net] = f"new:{ident}"
-        if len(cells) > args.limit:
-            stop(f"the change takes more than {args.limit} cells")
-        for input_pin, (direction, _) in cell["pins"].items():
-            if direction == "input":
-                cells[ident]["pins"][input_pin] = map_net(pins.get(input_pin, "const:0"), near, depth + 1)
-        return mapped[net]
-
-    # Clock and enable of each new register
-    def clock_of(name):
-        net = changed.cells[name][1].get("CLK")
-        enable = "const:1"
-        test_enable = None
-        for _ in range(64):
+        def map_net(net, near, depth=0):
+            if net in mapped:
+                return mapped[net]
+            if net.startswith("const:"):
+                mapped[net] = net
+                return net
+            value = changed_sim.value(net)
+            if value in (0, changed_sim.mask):
+                mapped[net] = "const:1" if value else "const:0"
+                return mapped[net]
             driver = changed.drivers.get(net)
-            if driver is None:
-                stop(f"clock of {name} has no driver")
-            if driver[0] == "port":
-                if driver[1] not in CLOCK_PORTS:
-                    stop(f"{name} is clocked by port {driver[1]}")
-                return driver[1], enable, test_enable
-            master, pins = changed.cells[driver[0]]
-            kind = library.get(master, {}).get("kind")
-            if kind == "clock_gate":
-                if enable != "const:1":
-                    stop(f"{name} sits behind two clock gates")
-                enable = pins.get("GATE", "const:0")
-                test_enable = pins.get("SCE", "const:0")
-                net = pins["CLK"]
-            elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
-                net = pins["A"]
+            if driver and driver[0] != "port" and driver[0] in new_registers:
+                ref = f"flop:{driver[0]}"
+                mapped[net] = ref
+                return ref
+            old, invert = reuse(net, near)
+            if old is not None:
+                reused.append((net, old, invert))
+            if old is not None and not invert:
+                mapped[net] = f"old:{old}"
+                return mapped[net]
+            if old is not None:
+                ref = f"new:{len(cells)}"
+                cells[len(cells)] = {"master": INVERTER, "pins": {"A": f"old:{old}"}, "out": "Y", "target": near,
+                                     "source": f"inverse of {old}"}
+                mapped[net] = ref
+                return ref
+            if driver is None or driver[0] == "port":
+                stop(f"net {net} of the changed netlist has no driver the layout knows")
+            inst, pin = driver
+            master, pins = changed.cells[inst]
+            cell = library.get(master)
+            if cell is None or cell["kind"] != "logic":
+                stop(f"{inst} ({master}) in a changed cone is not logic: a metal-only change cannot add it")
+            if master in (TIE_LOW, TIE_HIGH):
+                mapped[net] = "const:0" if master == TIE_LOW else "const:1"
+                return mapped[net]
+            if master not in spare_kinds:
+                stop(f"{inst} is a {master}, which no spare group holds")
+            ident = len(cells)
+            cells[ident] = {"master": master, "pins": {}, "out": pin, "target": near, "source": inst}
+            mapped[net] = f"new:{ident}"
+            if len(cells) > args.limit:
+                stop(f"the change takes more than {args.limit} cells")
+            for input_pin, (direction, _) in cell["pins"].items():
+                if direction == "input":
+                    cells[ident]["pins"][input_pin] = map_net(pins.get(input_pin, "const:0"), near, depth + 1)
+            return mapped[net]
+
+        # Clock and enable of each new register
+        def clock_of(name):
+            net = changed.cells[name][1].get("CLK")
+            enable = "const:1"
+            test_enable = None
+            for _ in range(64):
+                driver = changed.drivers.get(net)
+                if driver is None:
+                    stop(f"clock of {name} has no driver")
+                if driver[0] == "port":
+                    if driver[1] not in CLOCK_PORTS:
+                        stop(f"{name} is clocked by port {driver[1]}")
+                    return driver[1], enable, test_enable
+                master, pins = changed.cells[driver[0]]
+                kind = library.get(master, {}).get("kind")
+                if kind == "clock_gate":
+                    if enable != "const:1":
+                        stop(f"{name} sits behind two clock gates")
+                    enable = pins.get("GATE", "const:0")
+                    test_enable = pins.get("SCE", "const:0")
+                    net = pins["CLK"]
+                elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                    net = pins["A"]
+                else:
+                    stop(f"{name} is clocked through {master}")
+            stop(f"clock of {name} does not reach a port")
+
+        # Place each new register at the middle of the layout cells round it: those its next state and its
+        # clock enable read, and the changed registers that read it. One that touches only new registers
+        # takes their places, so the places are found in rounds.
+        def inputs_of(inst):
+            master, pins = changed.cells[inst]
+            cell = library.get(master, {"pins": {}})
+            return [pins[p] for p, (d, _) in cell["pins"].items() if d == "input" and p in pins]
+
+        def cone_places(start_nets):
+            places, new_sources = [], set()
+            frontier, seen = list(start_nets), set()
+            while frontier and len(seen) < 400:
+                net = frontier.pop()
+                if net is None or net in seen or net.startswith("const:"):
+                    continue
+                seen.add(net)
+                driver = changed.drivers.get(net)
+                if driver and driver[0] in new_registers:
+                    new_sources.add(driver[0])
+                    continue
+                old, _ = reuse(net, (0, 0))
+                if old is not None and location_of(old):
+                    places.append(location_of(old))
+                    continue
+                if driver and driver[0] != "port" and driver[0] in changed.cells:
+                    frontier.extend(inputs_of(driver[0]))
+            return places, new_sources
+
+        readers = defaultdict(set)
+        for name in registers:
+            _, sources = cone_places([changed.cells[name][1].get("D")])
+            for source in sources:
+                readers[source].add(name)
+        around = {}
+        for name in new_registers:
+            pins = changed.cells[name][1]
+            starts = [pins.get("D")]
+            gate = changed.drivers.get(pins.get("CLK"))
+            if gate and gate[0] != "port" and library.get(changed.cells[gate[0]][0], {}).get("kind") == "clock_gate":
+                starts.append(changed.cells[gate[0]][1].get("GATE"))
+            places, sources = cone_places(starts)
+            places += [layout.locations[r] for r in readers[name] if r in layout.locations]
+            around[name] = (places, sources | {r for r in readers[name] if r in new_registers})
+        for _ in range(len(new_registers) + 1):
+            for name, (places, others) in around.items():
+                if name in anchors:
+                    continue
+                points = places + [anchors[o] for o in others if o in anchors]
+                if points:
+                    xs = sorted(p[0] for p in points)
+                    ys = sorted(p[1] for p in points)
+                    anchors[name] = (xs[len(xs) // 2], ys[len(ys) // 2])
+        for name in new_registers:
+            if name not in anchors:
+                stop(f"new register {name} touches nothing the layout places")
+            progress(f"new register {name} placed near {anchors[name][0] / args.dbu:.1f} {anchors[name][1] / args.dbu:.1f} um")
+
+        # Patch the registers, existing ones first so that new ones find their places near them
+        plan = []
+        flop_targets = {}
+        for name in [n for n in targets if n in layout_registers] + [n for n in targets if n not in layout_registers]:
+            pins = changed.cells[name][1]
+            if name in layout_registers:
+                near = anchors[name]
             else:
-                stop(f"{name} is clocked through {master}")
-        stop(f"clock of {name} does not reach a port")
+                near = anchors[name]
+            d_ref = map_net(pins["D"], near)
+            if name in layout_registers:
+                plan.append(("reconnect", name, "D", d_ref))
+            else:
+                domain, enable, test_enable = clock_of(name)
+                enable_ref = enable if enable.startswith("const:") else map_net(enable, near)
+                test_ref = None if test_enable is None else map_net(test_enable, near)
+                reset_ref = map_net(pins.get("RESET_B", "const:1"), near)
+                flop_targets[name] = (domain, near, d_ref, reset_ref, enable_ref, test_ref)
 
-    # Place each new register at the middle of the layout cells round it: those its next state and its
-    # clock enable read, and the changed registers that read it. One that touches only new registers
-    # takes their places, so the places are found in rounds.
-    def inputs_of(inst):
-        master, pins = changed.cells[inst]
-        cell = library.get(master, {"pins": {}})
-        return [pins[p] for p, (d, _) in cell["pins"].items() if d == "input" and p in pins]
 
-    def cone_places(start_nets):
-        places, new_sources = [], set()
-        frontier, seen = list(start_nets), set()
-        while frontier and len(seen) < 400:
-            net = frontier.pop()
-            if net is None or net in seen or net.startswith("const:"):
-                continue
-            seen.add(net)
-            driver = changed.drivers.get(net)
-            if driver and driver[0] in new_registers:
-                new_sources.add(driver[0])
-                continue
-            old, _ = reuse(net, (0, 0))
-            if old is not None and location_of(old):
-                places.append(location_of(old))
-                continue
-            if driver and driver[0] != "port" and driver[0] in changed.cells:
-                frontier.extend(inputs_of(driver[0]))
-        return places, new_sources
-
-    readers = defaultdict(set)
-    for name in registers:
-        _, sources = cone_places([changed.cells[name][1].get("D")])
-        for source in sources:
-            readers[source].add(name)
-    around = {}
-    for name in new_registers:
-        pins = changed.cells[name][1]
-        starts = [pins.get("D")]
-        gate = changed.drivers.get(pins.get("CLK"))
-        if gate and gate[0] != "port" and library.get(changed.cells[gate[0]][0], {}).get("kind") == "clock_gate":
-            starts.append(changed.cells[gate[0]][1].get("GATE"))
-        places, sources = cone_places(starts)
-        places += [layout.locations[r] for r in readers[name] if r in layout.locations]
-        around[name] = (places, sources | {r for r in readers[name] if r in new_registers})
-    for _ in range(len(new_registers) + 1):
-        for name, (places, others) in around.items():
-            if name in anchors:
-                continue
-            points = places + [anchors[o] for o in others if o in anchors]
-            if points:
-                xs = sorted(p[0] for p in points)
-                ys = sorted(p[1] for p in points)
-                anchors[name] = (xs[len(xs) // 2], ys[len(ys) // 2])
-    for name in new_registers:
-        if name not in anchors:
-            stop(f"new register {name} touches nothing the layout places")
-        progress(f"new register {name} placed near {anchors[name][0] / args.dbu:.1f} {anchors[name][1] / args.dbu:.1f} um")
-
-    # Patch the registers, existing ones first so that new ones find their places near them
-    plan = []
-    flop_targets = {}
-    for name in [n for n in targets if n in layout_registers] + [n for n in targets if n not in layout_registers]:
-        pins = changed.cells[name][1]
-        if name in layout_registers:
-            near = anchors[name]
-        else:
-            near = anchors[name]
-        d_ref = map_net(pins["D"], near)
-        if name in layout_registers:
-            plan.append(("reconnect", name, "D", d_ref))
-        else:
-            domain, enable, test_enable = clock_of(name)
-            enable_ref = enable if enable.startswith("const:") else map_net(enable, near)
-            test_ref = None if test_enable is None else map_net(test_enable, near)
-            reset_ref = map_net(pins.get("RESET_B", "const:1"), near)
-            flop_targets[name] = (domain, near, d_ref, reset_ref, enable_ref, test_ref)
+        failed = prove_reuse(reused, changed, layout, library, args.work)
+        progress(f"mapping {attempt}: {len(reused)} nets reused, {len(failed)} of them not equal by proof")
+        if not failed:
+            break
+        excluded |= failed
+    else:
+        stop(f"reused nets still differ after {args.rounds} mappings")
 
     # New registers first: a free spare flop of the register's clock nearest its place, whose group's
     # clock gate is free or already carries the same enable
@@ -714,6 +732,110 @@ def main():
     progress(f"{gates} spare gates, {len(flop_assignment)} spare flops, {repeaters} spare buffers as repeaters, "
              f"{len(plan)} registers reconnected, {len(commands)} pin connections")
     progress(f"wrote {args.patch} and {args.report}")
+
+
+def verilog_function(function, names):
+    """A Liberty function as a Verilog expression over the given wire names"""
+    def name(match):
+        token = match.group(0)
+        return names[token] if token in names else token
+    expression = re.sub(r"[A-Za-z_]\w*", name, function)
+    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"(?<![\w'])1(?![\w'])", "1'b1", expression)
+    return re.sub(r"(?<![\w'])0(?![\w'])", "1'b0", expression)
+
+
+def prove_reuse(reused, changed, layout, library, work):
+    """Prove each reused layout net equal to its net of the changed netlist, or to its complement;
+    return the pairs that are not proved"""
+    import os
+    import subprocess
+    pairs = sorted(set(reused))
+    if not pairs:
+        return set()
+    os.makedirs(work, exist_ok=True)
+    leaves = {}
+    wires = {}
+    lines = []
+
+    def leaf(key):
+        if key not in leaves:
+            leaves[key] = f"leaf_{len(leaves)}"
+        return leaves[key]
+
+    def wire_of(netlist, tag, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = (tag, current)
+            if key in wires:
+                stack.pop()
+                continue
+            if current.startswith("const:"):
+                wires[key] = "1'b1" if current == "const:1" else "1'b0"
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            if driver is None:
+                wires[key] = "1'b0"
+                stack.pop()
+                continue
+            inst, pin = driver
+            if inst == "port":
+                wires[key] = leaf(f"port:{pin}")
+                stack.pop()
+                continue
+            master, pins = netlist.cells[inst]
+            cell = library.get(master)
+            if cell is None:
+                wires[key] = leaf(f"macro:{inst}/{pin}")
+                stack.pop()
+                continue
+            if cell["kind"] != "logic":
+                wires[key] = leaf(f"{cell['kind']}:{inst}/{pin}")
+                stack.pop()
+                continue
+            inputs = [name for name, (direction, _) in cell["pins"].items() if direction == "input"]
+            missing = [pins.get(n, "const:0") for n in inputs if (tag, pins.get(n, "const:0")) not in wires]
+            if missing:
+                stack.extend(missing)
+                continue
+            name = f"{tag}_{len(wires)}"
+            expression = verilog_function(cell["pins"][pin][1] or "0",
+                                          {n: wires[(tag, pins.get(n, "const:0"))] for n in inputs})
+            lines.append(f"  wire {name} = {expression};")
+            wires[key] = name
+            stack.pop()
+        return wires[(tag, net)]
+
+    outputs = []
+    for k, (new_net, old_net, invert) in enumerate(pairs):
+        left = wire_of(changed, "c", new_net)
+        right = wire_of(layout, "l", old_net)
+        outputs.append(f"  assign eq_{k} = {'' if invert else '~'}({left} ^ {right});")
+    with open(os.path.join(work, "reuse.v"), "w") as out:
+        ports = [f"input {name}" for name in leaves.values()] + [f"output eq_{k}" for k in range(len(pairs))]
+        out.write("module reuse_check(" + ", ".join(ports) + ");\n")
+        out.write("\n".join(lines) + "\n" + "\n".join(outputs) + "\nendmodule\n")
+    script = ["read_verilog reuse.v", "hierarchy -top reuse_check"]
+    for k in range(len(pairs)):
+        script += [f"log ECO_PAIR {k}", f"sat -timeout 120 -prove eq_{k} 1"]
+    with open(os.path.join(work, "reuse.ys"), "w") as out:
+        out.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", "reuse.log", "reuse.ys"], cwd=work,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    text = open(os.path.join(work, "reuse.log")).read()
+    verdicts = {}
+    for k, block in re.findall(r"ECO_PAIR (\d+)\n(.*?)(?=ECO_PAIR |\Z)", text, re.S):
+        verdicts[int(k)] = "SUCCESS!" in block and "FAIL!" not in block
+    failed = set()
+    for k, (new_net, old_net, invert) in enumerate(pairs):
+        if not verdicts.get(k, False):
+            failed.add((new_net, old_net))
+            progress(f"reused net {old_net} is not proved equal to {new_net}{' inverted' if invert else ''}")
+    if result.returncode != 0 and not verdicts:
+        stop(f"the proof of the reused nets did not run, see {work}/reuse.log")
+    return failed
 
 
 def reuse_port(port, layout, simulator, by_value, near, location_of):
