@@ -1004,13 +1004,13 @@ $(ECO_OUT)/final/wae.gds: $(ECO_OUT)/final/gds.sha256
 	@test -s $@
 
 # The mapping must stop with a plain message on a change it cannot make in metal: a netlist with kinds
-# that no spare group holds (the flat netlist), spares out of reach (a reach of 1 um), and a reused net
+# that no spare group holds (the flat netlist), spares out of reach (a reach of 1 um, 2 um for flops), and a reused net
 # that its proof refutes with no second mapping allowed (the trial's first mapping reuses one such net)
 ECO_BAD := $(ECO_OUT)/patch-bad
 eco-metal-bad: $(ECO_OUT)/synth-spare/wae.v
 	@mkdir -p $(ECO_BAD)
 	@failed=0; for case in "kinds|$(ECO_OUT)/synth/wae.v|300|8|which no spare group holds" \
-		"reach|$(ECO_OUT)/synth-spare/wae.v|1|8|within 1 um of" \
+		"reach|$(ECO_OUT)/synth-spare/wae.v|1|8|no free spare .* within [12] um of" \
 		"proof|$(ECO_OUT)/synth-spare/wae.v|300|1|reused nets still differ after 1 mappings"; do \
 		IFS='|' read name netlist reach rounds pattern <<< "$$case"; \
 		status=0; $(ECO_PATCH_RUN) --changed $$netlist --registers $(ECO_CHANGED) --reach $$reach --rounds $$rounds \

@@ -817,10 +817,15 @@ state changes are listed with the patch, and added registers are found by
 name. Their fan-in cones in the second netlist are copied into the layout,
 and the copy stops at every net that already gives the same function, found
 by simulating both netlists on 65,536 random patterns from the same register,
-port and macro values. Each new gate takes the nearest free spare of its kind
+port and macro values. Random patterns can miss a difference that only rare
+inputs show, so each reused net is then proved equal to its net of the
+changed netlist by SAT on the two cones, and the change is mapped again
+without any that fails. Each new gate takes the nearest free spare of its kind
 within 300 um, a new register the nearest free spare flop of its clock within
 600 um, and a net longer than 500 um gets a spare buffer at its middle. The
-stage stops with a plain message when a kind has no free spare in reach.
+stage stops with a plain message when a kind has no free spare in reach, when
+the change needs a kind that no group holds, and when a refuted net leaves no
+further mapping.
 
 The stage then cuts the ties, connects the spares, destroys the wires of every
 touched net and routes them again, the rest kept. Antenna misses get a spare
