@@ -519,6 +519,7 @@ build/equiv/pass: build/equiv/inputs.sha256
 # as it stands, so run these after routing.
 .PHONY: equiv-routed equiv-routed-bad prove-mutants prove-mutants-bad prove-release prove-release-bad
 EQUIV_ROUTED ?= build/equiv-routed
+EQUIV_STAGES ?= build/synth/stages
 EQUIV_BAD := tests/cases/equiv_bad
 EQUIV_BAD_REGISTER := \u_xform.product[20]
 
@@ -533,7 +534,7 @@ $(EQUIV_ROUTED)/inputs.sha256: $(EQUIV_ROUTED)/routed.v FORCE
 
 $(EQUIV_ROUTED)/pass: $(EQUIV_ROUTED)/inputs.sha256
 	@rm -f $@
-	@SCAN=1 $(EQUIV) $(EQUIV_ROUTED)/routed.v build/synth/stages $(EQUIV_ROUTED)/proof $(RTL_FILES)
+	@SCAN=1 $(EQUIV) $(EQUIV_ROUTED)/routed.v $(EQUIV_STAGES) $(EQUIV_ROUTED)/proof $(RTL_FILES)
 	@touch $@
 
 equiv-routed: $(EQUIV_ROUTED)/pass
@@ -883,6 +884,13 @@ build/trial/synth/wae.v: build/trial/synth/inputs.sha256
 	@$(SYNTH) out=build/trial/synth lanes=$(LANES) sdc=$(TOP_SDC) $(TRIAL_RTL_FILES) > build/trial/synth/synth.log 2>&1 \
 		|| { tail -20 build/trial/synth/synth.log; exit 1; }
 	@grep "^synthesis:" build/trial/synth/synth.log
+
+# The trial's changed and filled layout proved equal to the patched RTL, as make equiv-routed proves
+# the release's
+.PHONY: trial-equiv-routed
+trial-equiv-routed: build/trial/synth/wae.v
+	@$(MAKE) --no-print-directory equiv-routed EQUIV_ROUTED=build/trial/equiv-routed ROUTED_DB=build/trial/fill/wae.odb \
+		RTL_FILES="$(TRIAL_RTL_FILES)" EQUIV_STAGES=build/synth/stages
 
 # Registers and outputs whose fan-in function the trial changes, from both flat netlists,
 # against eco/trial/changed.txt; the bad twin turns one NAND2 of the trial netlist into a NOR2
