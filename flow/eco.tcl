@@ -191,6 +191,9 @@ remove_fillers
 global_route -start_incremental
 
 # Resize the tree's cells from the head down, each towards the mean arrival of the registers below it
+# A cell is only ever made smaller, which delays the early branches. Upsizing the late ones as well
+# drew 26.27 mW on the workload in release 2.1's first run, with 34 buf_16 in the control unit's
+# tree alone, against 25.78 mW and 0.200 ns of skew at slow when the sizes only fall.
 # This runs ahead of the repairs, which time new wires by estimate, so that every size is judged on
 # the extraction. Only the tree builder's own cells of clk are resized, never the trunk, the heads or
 # the SRAM branches, so the SRAMs' lead stays as built. A size that costs worst setup or hold slack
@@ -244,6 +247,9 @@ proc trim_cell {inst sample slew_limit} {
     set best_size $size
     set best_cost inf
     foreach candidate {1 2 4 8 16} {
+        if {$candidate > $size} {
+            continue
+        }
         replace_cell $cell ${family}_$candidate
         if {[get_property $output slew_max] > $slew_limit && $candidate != $size} {
             continue
