@@ -64,7 +64,7 @@ FLOORPLAN_SCRIPTS := floorplan scan_swap pdn
 PLACE_SCRIPTS := place spares scan_stitch
 BACKEND_SCRIPTS := corners cts global_route route eco fill finish route_picture
 FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views views_sdc write_model eco_metal
-FLOW_TOOLS := flow/eco_patch.py flow/eco_record.py flow/eco_sdc.py flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
+FLOW_TOOLS := flow/eco_patch.py flow/eco_record.py flow/eco_sdc.py flow/spare_reach.py flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) $(FLOW_TOOLS),$(wildcard flow/*))
 FLOW_INPUTS = $(FLOW_SHARED) $(TOP_SDC) /opt/signoff/sdc.tcl $(LAYOUT_AIM)
 FLOW_SETTINGS = $(PNR_VERSION) $(KIT_LIBS)
@@ -911,6 +911,11 @@ trial-changed-bad: build/synth/wae.v build/trial/synth/wae.v
 	if [ $$status -ne 0 ] && grep -q "^> " build/trial/changed-bad/check.log; then \
 		echo "trial-changed-bad: the comparison found the changed gate, as it should"; \
 	else echo "trial-changed-bad: expected a point beyond eco/trial/changed.txt, got exit $$status"; exit 1; fi
+# Reach of the spare groups on the routed layout: each logic cell's distance to the nearest group
+.PHONY: spare-reach
+spare-reach: $(ROUTED_DEF)
+	@python3 flow/spare_reach.py $(ROUTED_DEF) build/final/spare_reach.tsv
+
 # Metal-only change on the released layout
 # The changed RTL is synthesized flat as for the release (the change's netlist, which sign-off compares)
 # and once more onto the spare kinds alone, whose cones flow/eco_patch.py maps onto the nearest free

@@ -800,11 +800,13 @@ stops above that.
 The groups are placed after global placement and before detailed placement,
 at fixed places found by query. Gates and ties are dont_touch. The flops and
 clock gates are left free, since the tree builder stops on a dont_touch cell
-that it has to connect. The release 2.1 run gave 298 gate, 68 flop and 2 ring
-flop groups, 7,870 cells and 86,108 um2, 1.46 points of utilization. Every
-logic cell but 23 lies within 150 um of a gate group (99% within 135 um). The
-23 are ring port buffers and a synchroniser in the 20 um strip between the
-south banks' halos, which no group fits, the farthest 410 um away.
+that it has to connect. The release 2.1 layout has 298 gate, 68 flop and 2 ring
+flop groups, 7,870 cells and 86,108 um2, 1.46 points of utilization. On the
+routed layout every logic cell lies within 150.2 um of a gate group (99%
+within 134 um) and within 299 um of a flop group (``make spare-reach``). At
+global placement, where the stage measures, 23 cells still sat over the
+south banks and their gap, up to 410 um from a group, and legalization moved
+them within reach.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
