@@ -885,6 +885,15 @@ build/trial/synth/wae.v: build/trial/synth/inputs.sha256
 		|| { tail -20 build/trial/synth/synth.log; exit 1; }
 	@grep "^synthesis:" build/trial/synth/synth.log
 
+# The trial's feed points, committed for its sign-off's rebuilt check once they are seen to equal the
+# release's apart from the title line, since a metal-only change keeps the supply straps
+.PHONY: trial-power-sources
+trial-power-sources: build/trial/final/power_sources.toml
+	@diff <(grep -v "^#" $<) <(grep -v "^#" signoff/power_sources.toml) > /dev/null \
+		|| { echo "trial-power-sources: the trial's feed points differ from the release's"; exit 1; }
+	@cp $< eco/trial/power_sources.toml
+	@echo "trial-power-sources: the release's feed points, written to eco/trial/power_sources.toml"
+
 # The trial's changed and filled layout proved equal to the patched RTL, as make equiv-routed proves
 # the release's
 .PHONY: trial-equiv-routed

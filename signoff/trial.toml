@@ -8,9 +8,10 @@ synth = "build/trial/synth/wae.v"
 def = "build/trial/fill/wae.def"
 gds = "build/trial/final/wae.gds"
 
-# The outline is release 2.1's, so the feed points stay as committed
+# The outline and straps are release 2.1's, so the feed points are the release's
+# (make trial-power-sources compares them and commits the trial's copy)
 [[rebuilt]]
-committed = "signoff/power_sources.toml"
+committed = "eco/trial/power_sources.toml"
 built = "build/trial/final/power_sources.toml"
 
 # A metal-only change keeps every base layer of release 2.1, whose spare cells it connects,
