@@ -64,7 +64,7 @@ FLOORPLAN_SCRIPTS := floorplan scan_swap pdn
 PLACE_SCRIPTS := place spares scan_stitch
 BACKEND_SCRIPTS := corners cts global_route route eco fill finish route_picture
 FLOW_STAGES := $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) picture $(BACKEND_SCRIPTS) views views_sdc write_model eco_metal
-FLOW_TOOLS := flow/eco_patch.py flow/eco_record.py flow/eco_sdc.py flow/spare_reach.py flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
+FLOW_TOOLS := flow/eco_patch.py flow/eco_prove.py flow/eco_record.py flow/eco_sdc.py flow/spare_reach.py flow/merge_gds.py flow/feed_points.py flow/metal_density.py flow/overview_picture.py flow/write_model.py
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl) $(FLOW_TOOLS),$(wildcard flow/*))
 FLOW_INPUTS = $(FLOW_SHARED) $(TOP_SDC) /opt/signoff/sdc.tcl $(LAYOUT_AIM)
 FLOW_SETTINGS = $(PNR_VERSION) $(KIT_LIBS)
@@ -884,6 +884,22 @@ build/trial/synth/wae.v: build/trial/synth/inputs.sha256
 	@$(SYNTH) out=build/trial/synth lanes=$(LANES) sdc=$(TOP_SDC) $(TRIAL_RTL_FILES) > build/trial/synth/synth.log 2>&1 \
 		|| { tail -20 build/trial/synth/synth.log; exit 1; }
 	@grep "^synthesis:" build/trial/synth/synth.log
+
+# Each changed and new register's data, reset and clock enable in the trial's layout proved equal to
+# the trial's flat netlist by SAT, from the same registers, ports and macro pins (every other register
+# keeps the release's connections), and the same proof on the released layout, which lacks the change
+ECO_PROVE = python3 flow/eco_prove.py --liberty $(ECO_LIB) --changed build/trial/synth/wae.v \
+	--registers $(ECO_CHANGED) --names $(ECO_NAMES)
+.PHONY: trial-prove trial-prove-bad
+trial-prove: build/trial/eco/wae.def build/trial/synth/wae.v
+	$(ECO_PROVE) --layout build/trial/eco/wae.def --work build/trial/prove
+
+trial-prove-bad: build/trial/synth/wae.v
+	@status=0; $(ECO_PROVE) --layout $(ECO_START) --work build/trial/prove-bad > build/trial/prove-bad.log 2>&1 \
+		|| status=$$?; grep -E "^(FAIL|eco_prove)" build/trial/prove-bad.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL g_lane\[0\].u_lane.ready_valid.* D:" build/trial/prove-bad.log; then \
+		echo "trial-prove-bad: the proof failed as it should on the released layout"; \
+	else echo "trial-prove-bad: expected exit 1 with lane 0's ready_valid failing, got exit $$status"; exit 1; fi
 
 # The trial's feed points, committed for its sign-off's rebuilt check once they are seen to equal the
 # release's apart from the title line, since a metal-only change keeps the supply straps
