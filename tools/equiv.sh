@@ -12,6 +12,12 @@ if [ $# -eq 0 ]; then
 fi
 threads=${THREADS:-4}
 budget=${EQUIV_BUDGET_S:-1200}
+# EQUIV_RESET names the resets for modes that start from one, such as "rst_n: 0, ring_rst_n: 0"
+reset=""
+if [ -n "${EQUIV_RESET:-}" ]; then
+    reset="reset: {$EQUIV_RESET}
+reset_cycles: ${EQUIV_RESET_CYCLES:-2}"
+fi
 parameters=()
 if [ -n "${LANES:-}" ]; then
     parameters=(-G "LANES=$LANES")
@@ -87,6 +93,7 @@ budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'equiv.log'
 $constants
+$reset
 EOF
 
 echo "equiv: proving $(basename "$netlist") against the RTL"
