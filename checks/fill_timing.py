@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--grounded", help="an extraction with the fill grounded to take instead of making one")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--sdc-dir", default="constraints", help="folder of the modes' constraints")
     args = parser.parse_args()
 
     start = time.time()
@@ -187,7 +188,7 @@ def main():
         result = os.path.join(args.work, f"{mode}_{corner}.txt")
         if os.path.exists(result):
             os.remove(result)
-        env = dict(os.environ, FILL_LIBS=" ".join(libs), FILL_DB=database, FILL_SDC=" ".join(MODES[mode]),
+        env = dict(os.environ, FILL_LIBS=" ".join(libs), FILL_DB=database, FILL_SDC=" ".join(os.path.join(args.sdc_dir, os.path.basename(sdc)) for sdc in MODES[mode]),
                    FILL_SPEF=os.path.join(args.work, f"bounded_{corner}.spef"), FILL_RESULT=result)
         log = os.path.join(args.work, f"{mode}_{corner}.log")
         status = run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit",

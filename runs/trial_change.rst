@@ -172,11 +172,109 @@ order, outline and base layers. ``signoff validate`` accepts it.
 Layout
 ------
 
-.. note::
+``make eco-metal`` ran on the routed layout of release 2.1 (commit
+``460111d``, the layout of its whole run, whose filled DEF is byte for byte
+the one that ``frozen`` starts from). It synthesized the patched RTL flat
+(82,346 cells, 10,814 registers) and onto the spare kinds alone (89,439
+cells), mapped the six changed registers' cones onto spares and routed
+them. The first mapping reused one net in lane 0 that 65,536 random
+patterns had not told apart from the patched netlist's, and its SAT proof
+refuted it; the second mapping reused 56 nets, each proved equal. An
+earlier run without the proofs had taken that net, and sign-off's
+equivalence check and the workload on the changed netlist both failed on
+lane 0's ``ready_valid``.
 
-   To be filled from the metal-only stage's run: spares used by kind, the
-   wires added, setup and hold at both corners with and without fill, the
-   antenna and hold repairs, and the sign-off figures against release 2.1.
+=====================  =====  ===================================================
+Spare                  Used   Job
+=====================  =====  ===================================================
+``sdfrbpq_1``          2      ``CULL``'s staging copy (``spare_r001_flop_1``, on
+                              ``ring_clk``) and live copy (``spare_f031_flop_0``)
+``slgcp_1``            2      their groups' clock gates, enabled by staging
+                              register 0x1D's write and by the live set's commit
+``nand2_1``            11     the three lanes' ``ready_valid`` and the read of
+``a22oi_1``            8      bit 15 of 0x1D
+``o21ai_1``            4
+``a21oi_1``            3
+``nor2_1``             3
+``inv_2``              2
+``and2_1``             1
+``buf_4``              4      repeaters on the 2,046 um from the staging copy
+                              to the live copy
+=====================  =====  ===================================================
+
+Each gate sits within 145 um of the middle of what it connects (median
+64 um), the live copy 23 um from its place and the staging copy 131 um. The
+staging copy takes its clock from ``spare_r001_clock_gate``, whose enable is
+the net that already enables staging register 0x1D's own gate, and the live
+copy from ``spare_f031_clock_gate``, enabled by the live set's load. Both
+gates take ``scan_en`` as their test enable from the nearest leaf of its
+tree, and the live copy takes the core reset from the nearest leaf of its
+tree. Neither spare flop was put on a scan chain: the two flops are
+unscanned, so their stuck-at faults and those of the cones that only they
+read are not tested by scan.
+
+The stage touched 146 nets: 40 new ones and 106 that gained or lost pins,
+among them the tie nets of the used spares (``build/trial/eco/nets.tsv``).
+The router also rewired 8 untouched nets beside them. The change added
+582 um of Metal2, 2,203 um of Metal3, 8,118 um of Metal4, 6,743 um of
+Metal5 and 779 um of TopMetal1. No antenna violation and no hold miss was
+left after routing, so no spare diode or delay cell was needed; the first
+run, whose constraints still named the staging copy by its RTL name alone,
+had mended two hold misses with spare delay cells. Fill was redone on the
+metal layers.
+
+The trial's sign-off (``signoff run signoff/trial.toml``, every check but
+DRC and LVS, ``build/trial/signoff``) on the changed layout:
+
+::
+
+    PASS  frozen       5 of 5 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=155
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    ERROR equiv        5 of 6 items passed
+            error registers: 842 of 10814 registers' next states are undecided
+
+``frozen`` kept the ports, pins, pin order, outline and base layers: no
+cell added, removed, resized or moved, fill cells included. Every other
+check of that run passed, ``rebuilt`` once the trial's feed points had their
+own committed copy (they equal the release's but for the title line).
+
+=====================================  ===============  ===============
+Figure                                 Release 2.1      Trial
+=====================================  ===============  ===============
+setup, func, slow / typical / fast     FILL_SETUP       1.282 / 3.186 / 3.678
+hold, func, slow / typical / fast      FILL_HOLD        0.212 / 0.143 / 0.078
+setup, shift, slow                     FILL_SHIFT       11.322
+``clk`` skew at registers, slow        FILL_SKEW        0.244
+power, workload at typical             FILL_POWER       25.78 mW
+static drop                            FILL_IR          0.085%
+registers                              10,812           10,814
+=====================================  ===============  ===============
+
+The worst setup path of the trial is not a new one: control's
+``walk_pulse`` reaches lane 1's ``stepping`` through a chain of inverters,
+and the change hangs spare inputs on nets of that chain (``net6375``, driven
+by ``rebuffer6375``), which slows it to 1.280 ns of slack at slow. The ``clk`` skew rises because the live
+copy is clocked through its spare gate, whose clock pin the tree balances as
+a sink, so the flop sees the gate's delay on top (2.991 ns at slow against
+the design's latest register at 2.944 ns). ``ring_clk`` skew rises from
+0.071 to 0.179 ns at slow for the same reason.
+
+Sign-off's equivalence check compares the changed layout with the trial's
+own synthesis. That synthesis rebuilt logic far from the change, and the
+check left the lanes' operand registers, whose cones hold the multipliers,
+undecided between the two structures; an undecided point fails it. The
+equivalence checker gave no answer either (``make trial-equiv-routed``,
+1,800 s with and without the resets named). ``make trial-prove`` stands in:
+it proves by SAT that the data, reset and clock enable of each changed and
+new register in the layout equal the trial netlist's, from the same
+registers, ports and macro pins (18 inputs), and ``make trial-prove-bad``
+sees the same proof fail on the released layout. Every other register keeps
+the release's connections, which the release's own equivalence check covers,
+and sign-off's RTL check passes against the patched RTL.
 
 Not checked
 -----------
