@@ -16,8 +16,15 @@ RENAMED = "spare_f002_flop_1"
 
 def main():
     nets_path, power_path, out = sys.argv[1:4]
-    cells, gates = spares.groups(8, 4)
-    nets, power = spares.add_to_power(open(nets_path).read(), open(power_path).read(), cells, gates)
+    nets, power = open(nets_path).read(), open(power_path).read()
+
+    # add synthetic groups to a layout without spares of its own
+    cells, gates = [], []
+    if f"\t{RENAMED}\t" not in nets:
+        cells, gates = spares.groups(8, 4)
+        nets, power = spares.add_to_power(nets, power, cells, gates)
+    if f"\t{RENAMED}\t" not in nets or f"\n{RENAMED}\t" not in power:
+        sys.exit(f"make_bad_power: no {RENAMED} to rename")
 
     # write the good copy, then the copy with one prefix dropped
     for name, nets_text, power_text in (
