@@ -6,16 +6,76 @@ SRAM macros inside, routed on Metal1 to TopMetal1. TopMetal2 is left to the
 chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
-Unless a table names another source, the figures come from the release 2.0
-layout, built at commit ``874d845``. Outline, pins, supplies and scan chains
+Unless a table names another source, the figures come from the release 2.1
+layout, built at commit ``8608abd``. Outline, pins, supplies and scan chains
 are fixed by the floorplan and the frozen netlist. The figures that routing
 moves, such as clock insertion, static drop and metal density, are kept in
 the tables marked "layout figures". A few figures come only from a whole
 sign-off or from a check run on its layout: power and static drop, the
 reference registers of the port budgets, the abstract's antenna data, DRC
 and LVS, metal density and timing with the fill. Each paragraph that gives
-one of them names its run, which for most is release 1.3's whole sign-off
-(``runs/release_1_3.rst``, ``SIGNOFF PASS``).
+one of them names its run, which for most is release 2.1's whole sign-off
+(*Release 2.1*). ``runs/integration_figures.py`` reads every figure of these
+notes from a build folder and its sign-off, and prints each with the file and
+line or report key that it comes from.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 adds spare cells to the base layers, so that a later change of
+function can be made in the metal and via masks alone (see Spare cells and
+metal-only changes). The RTL, the function, the ports, the pins, their order
+along each edge and the outline are release 2.0's, and so are the supply
+straps and the 532 feed points of each net. The abstract (``wae.lef``) is
+unchanged, so your floorplan, your TopMetal2 grid over the block and your
+routing to its pins need no change. Sign-off's ``frozen`` check compares the
+ports, the pin shapes, the pin order and the outline with the release 2.0
+layout (``make release-2.0`` rebuilds it). Its result in release 2.1's
+whole sign-off is not yet read into these notes.
+
+Replace every other view with release 2.1's. The GDS and both netlists
+contain the 7,870 spare cells, and the detailed placement of the design's
+cells and all of its routing are new, so the SPEF, the Liberty models and
+the plain SDC are new as well. The RTL is release 2.0's, so the address
+stream carries the same words at the same cycles for every input. The scan
+chains keep their lengths and their first and last flops
+(``build/place/chains.rpt``).
+
+Layout figures of both releases, the release 2.0 column from its whole
+sign-off and layout (*Release 2.0*) and the release 2.1 column from the
+files that each section below names. "Not yet read" marks a figure of
+release 2.1's whole sign-off that these notes do not give yet.
+
+==================================  =======================  =========================
+Item                                Release 2.0              Release 2.1
+==================================  =======================  =========================
+spare cells                         none                     7,870 in 298 gate, 68
+                                                             flop and 2 ring flop
+                                                             groups, 86,108 um2
+utilization at the floorplan        45.94%                   45.94%, and 1.46 points
+                                                             of spares after global
+                                                             placement
+cells after routing, area           95,716, 1,512,778 um2    not yet read
+clock gates                         184                      254 (184 of the design,
+                                                             70 spare)
+``clk`` and ``ring_clk`` sinks      10,812 registers and     the same, and the clock
+                                    6 SRAMs                  pins of the 68 and 2
+                                                             spare clock gates
+``clk`` mean arrival, slow / fast   2.820 / 1.222 ns         2.842 / 1.223 ns
+``clk`` skew, slow / fast           0.198 / 0.134 ns         0.192 / 0.103 ns
+``clk`` SRAM lead at slow           0.907 to 1.066 ns        0.903 to 1.083 ns
+``ring_clk`` mean arrival, slow     0.923 / 0.407 ns         0.918 / 0.404 ns
+and fast
+worst gate enable setup at slow     1.842 ns                 1.648 ns
+power, workload at typical          25.46 mW                 not yet read
+power, idle with clocks running     6.53 mW                  not yet read
+static drop, VDD / VSS              0.072% / 0.052%          not yet read
+abstract (``wae.lef``)              new outline, pin         unchanged
+                                    positions and straps
+other views (GDS, Liberty,          all new                  all new
+netlists, SPEF, SDC)
+port budgets and mode files         release 1.1              unchanged
+==================================  =======================  =========================
 
 Changes in release 2.0
 ----------------------
@@ -81,8 +141,7 @@ chain ports, the layers (TopMetal2 is the chip's), the keep-out's size and
 rules, the allowed orientations, and the supply rules (strap widths and
 pitches, the first straps' x positions and the 150 um feed pitch with the
 same rows of feed points). The scan chains are shorter and hold other flops,
-so release 1.3's test patterns do not apply. The power figures in these
-notes are still release 1.3's (see Supplies).
+so release 1.3's test patterns do not apply.
 
 Changes in release 1.3
 ----------------------
@@ -403,13 +462,13 @@ pin):
 ===========================================  ===============  ===============
 Figure                                       Slow             Fast
 ===========================================  ===============  ===============
-``clk``, mean arrival at registers           2.820            1.222
-``clk``, register arrival range              2.707 to 2.905   1.153 to 1.287
-``clk``, skew at registers                   0.198            0.134
-``clk``, SRAM clock lead on the registers    0.907 to 1.066   0.410 to 0.478
-``ring_clk``, mean arrival at registers      0.923            0.407
-``ring_clk``, register arrival range         0.888 to 0.956   0.384 to 0.424
-``ring_clk``, skew at registers              0.069            0.040
+``clk``, mean arrival at registers           2.842            1.223
+``clk``, register arrival range              2.730 to 2.922   1.166 to 1.269
+``clk``, skew at registers                   0.192            0.103
+``clk``, SRAM clock lead on the registers    0.903 to 1.083   0.405 to 0.486
+``ring_clk``, mean arrival at registers      0.918            0.404
+``ring_clk``, register arrival range         0.883 to 0.954   0.379 to 0.425
+``ring_clk``, skew at registers              0.071            0.046
 ===========================================  ===============  ===============
 
 The typical corner and the port registers (the largest distance of a port
@@ -427,11 +486,14 @@ Release 1.3, sign-off                        Slow   Typical   Fast
 ``ring_clk``, port registers from the mean   0.038  0.027     0.020
 ===========================================  =====  ========  =====
 
-Most registers sit behind the 184 clock gates, whose trees are balanced with
-the rest only coarsely. The ECO stage evens out the ``clk`` tree on the
-extracted wires by resizing its cells (``runs/cts_skew.rst``), so the
-register range of ``clk`` is 0.198 ns wide at slow, against 0.252 ns in
-release 1.3. The worst setup slack of a gate's enable is 1.842 ns at slow.
+Most registers sit behind the design's 184 clock gates, whose trees are
+balanced with the rest only coarsely. The 70 spare clock gates are sinks of
+the same trees, with their outputs still (see Spare cells and metal-only
+changes). The ECO stage evens out the ``clk`` tree on the extracted wires by
+resizing its cells (*Skew of clk after routing*), so the register range of
+``clk`` is 0.192 ns wide at slow, against 0.198 ns in release 2.0. The worst
+setup slack of an enable over all 254 gates is 1.648 ns at slow
+(``build/final/clocks.rpt``), against 1.842 ns over release 2.0's 184.
 
 Resets
 ------
@@ -603,11 +665,13 @@ your reset driver.
 Scan
 ----
 
-All 10,812 flops are scan flops (``sg13g2_sdfrbpq_1`` or ``_2``). The chains
-were stitched by location after the first global placement
-(``flow/scan_stitch.tcl``), and no chain ends on a synchroniser's first stage.
-The netlist sets the chain lengths, while the first and last flop of each
-chain follow the placement (``build/place/chains.rpt``).
+All 10,812 flops of the design are scan flops (``sg13g2_sdfrbpq_1`` or
+``_2``). The chains were stitched by location after the first global
+placement (``flow/scan_stitch.tcl``), and no chain ends on a synchroniser's
+first stage. The netlist sets the chain lengths, while the first and last
+flop of each chain follow the placement (``build/place/chains.rpt``). The 140
+spare flops are placed after stitching, with their clocks tied, and are on no
+chain.
 
 =====  ============  ======  ====================  ======================
 Chain  Clock         Length  In                    Out
@@ -674,12 +738,12 @@ Layout figures, from ``build/fill/fill.rpt``:
 Layer        Fill       Fill area    Share of the
              shapes     (um2)        outline
 ===========  =========  ===========  ==============
-Metal1       147,181    1,207,418    20.10%
-Metal2       228,382    1,394,179    23.21%
-Metal3       188,463    1,245,879    20.74%
-Metal4       194,529    1,470,312    24.47%
-Metal5       265,724    2,176,551    36.23%
-TopMetal1    30,042     1,502,100    25.00%
+Metal1       143,467    1,172,857    19.52%
+Metal2       228,728    1,376,641    22.92%
+Metal3       184,254    1,216,672    20.25%
+Metal4       192,769    1,457,606    24.26%
+Metal5       267,669    2,195,357    36.54%
+TopMetal1    29,730     1,486,500    24.74%
 TopMetal2    none       none         0%
 ===========  =========  ===========  ==============
 
@@ -810,6 +874,108 @@ LVS                     clean, 396,493 instances, 110,200 nets and 161
 Antennas, sign-off      0 nets over a rule
 Antennas, strict deck   0 markers in 31 rules
 ======================  ===================================================
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers of release 2.1 carry 7,870 spare cells in groups spread over
+the core, so that a change of function after your base masks are made needs
+new metal and via masks only. Each spare's instance name begins with
+``spare_``, followed by its group (``g``, ``f`` or ``r`` and a number), its
+kind and an index, for example ``spare_g017_nand2_0`` or
+``spare_f012_clock_gate``. Counts from the filled DEF (``build/fill/wae.def``)
+and ``build/place/spares.rpt``:
+
+============  ======  =========================================  ===============================
+Group         Groups  Cells in each group                        Place
+============  ======  =========================================  ===============================
+``spare_g``   298     2 NAND2, 2 NOR2, AND2, OR2, XOR2, XNOR2,   150 um grid, one more at each
+                      A21OI, O21AI, A22OI, MUX2, 2 ``inv_2``,    of the 62 densest inner corners,
+                      2 ``buf_4``, 2 ``dlygate4sd3_1``,          and 12 where logic was out of
+                      2 ``antennanp``, 5 tie-low (25 cells)      reach
+``spare_f``   68      2 ``sdfrbpq_1``, an ``slgcp_1`` clock      300 um grid, and 8 where logic
+                      gate on ``clk``, 2 tie-low, 1 tie-high     was out of reach
+``spare_r``   2       as ``spare_f``, with the clock gate on     by the ring registers, at
+                      ``ring_clk``                               644.9, 204.6 um
+============  ======  =========================================  ===============================
+
+The spares take 86,108 um2, 1.46 points of utilization of the core. Every
+spare input is tied, each on its own pin of a tie cell, and no tie cell
+drives more than 8 pins. Every spare output is left open. The 140 spare
+flops have their resets tied high and their clock, data and scan inputs tied
+low, and are on no scan chain. Your test patterns therefore see them as
+unscanned flops that hold their value, and the chains are those of the Scan
+section. Each flop group's clock gate has its clock pin on the clock tree as
+a sink (68 on ``clk`` and 2 on ``ring_clk``), with its enable and test
+enable tied low, so its output does not toggle. The 70 gates add their pin
+load to the clock trees, which the tree builder balances, and their share
+of clock power is in the power figures (see Supplies). Your LVS sees every
+spare in the netlists (``wae.v``, ``wae_pg.v``) and the GDS, with its
+outputs open.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change makes new masks for Metal1 to TopMetal1, the via layers
+between them, and the fill on those metals. Every base layer (wells,
+diffusion, poly, implants and contacts) stays as released, and so does every
+cell and its place. The change cuts spares from their ties, connects them
+and routes the nets that it touches again, and the rest of the routing
+stays.
+
+A change is made with ``make eco-metal`` on the released routed database,
+with the changed RTL as a patch in ``eco/`` and a sign-off configuration of
+its own, as ``signoff/trial.toml`` is for the trial change (*Trial
+metal-only change: back-face cull*). The stage synthesizes the changed RTL
+onto the spare kinds alone, copies the cones of the registers whose next
+state changes onto the nearest free spares, routes them, mends antenna and
+hold misses with spare diodes and delay cells, and then redoes fill,
+extraction and the GDS. The change's sign-off runs on the changed layout
+against the same limits, and its ``frozen`` check compares it with the
+release's layout and keeps the ports, the pins, their order, the outline and
+the base layers.
+
+When you receive a metal-only change of release 2.1:
+
+===================================  ================================================
+View                                 With the change
+===================================  ================================================
+``wae.gds``                          new, with release 2.1's base layers
+``wae.v``, ``wae_pg.v``              new, with the used spares connected
+``wae.lef``, pins, outline, straps,  unchanged
+feed points and keep-out
+===================================  ================================================
+
+Replace the GDS and the netlists, and keep the abstract and your floorplan.
+Then run your own checks of the chip again, because the block's wiring and
+its timing at the ports have changed: LVS and DRC of the merged chip, your
+antenna check, and your timing with the change's netlist and parasitics. A
+register that the change adds is held by a spare flop under the spare's
+name, and the change's constraints name the spare beside the register's RTL
+name.
+
+A change is limited by the spares that lie in reach. Each new gate takes the
+nearest free spare of its kind within 300 um, a new register the nearest
+free spare flop of its clock within 600 um, and a net longer than 500 um
+gets a spare buffer at its middle. The stage stops on a kind with no free
+spare in reach. Distances from each logic cell to its nearest group, from
+``build/place/spares.rpt`` (Manhattan, cell centre to group centre):
+
+===================  =======  ===============  ========
+Group                Median   99th percentile  Largest
+===================  =======  ===============  ========
+gate groups          60.9 um  134.7 um         410.5 um
+flop groups          136.7    273.1            524.1
+===================  =======  ===============  ========
+
+Every logic cell but 23 lies within 150 um of a gate group. The 23 are ring
+port buffers and a synchroniser in the 20 um strip between the south banks'
+halos, where no group fits, at 289.6 to 410.5 um from the nearest one
+(``build/place/spares.log``), so a change there may find no spare in reach.
+A spare flop that a change uses is left off the scan chains and is listed
+as unscanned, unless the change stitches it into a chain in metal. The
+Mealworm-WAE specification gives the choice of kinds, the grids and the
+reach (section Spare cells).
 
 What was not checked
 --------------------
