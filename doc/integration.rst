@@ -30,8 +30,10 @@ straps and the 532 feed points of each net. The abstract (``wae.lef``) is
 unchanged, so your floorplan, your TopMetal2 grid over the block and your
 routing to its pins need no change. Sign-off's ``frozen`` check compares the
 ports, the pin shapes, the pin order and the outline with the release 2.0
-layout (``make release-2.0`` rebuilds it). Its result in release 2.1's
-whole sign-off is not yet read into these notes.
+layout (``make release-2.0`` rebuilds it), and in release 2.1's whole
+sign-off (*Release 2.1*) it found 0 changes in each. It also counts 13,539
+cells added, 6,815 removed, 4,575 resized and 24,169 moved against release
+2.0, which those items allow.
 
 Replace every other view with release 2.1's. The GDS and both netlists
 contain the 7,870 spare cells, and the detailed placement of the design's
@@ -41,10 +43,10 @@ stream carries the same words at the same cycles for every input. The scan
 chains keep their lengths and their first and last flops
 (``build/place/chains.rpt``).
 
-Layout figures of both releases, the release 2.0 column from its whole
-sign-off and layout (*Release 2.0*) and the release 2.1 column from the
-files that each section below names. "Not yet read" marks a figure of
-release 2.1's whole sign-off that these notes do not give yet.
+Layout figures of both releases, each from its whole sign-off and the
+layout that it signed off (*Release 2.0*, *Release 2.1*). The sections below
+name the file of each release 2.1 figure. Idle power was measured on release
+2.0 only:
 
 ==================================  =======================  =========================
 Item                                Release 2.0              Release 2.1
@@ -55,21 +57,24 @@ spare cells                         none                     7,870 in 298 gate, 
 utilization at the floorplan        45.94%                   45.94%, and 1.46 points
                                                              of spares after global
                                                              placement
-cells after routing, area           95,716, 1,512,778 um2    not yet read
+cells after routing, area           95,716, 1,512,778 um2    103,036, 1,597,684 um2
+utilization after routing           48.62%                   50.06%
 clock gates                         184                      254 (184 of the design,
                                                              70 spare)
 ``clk`` and ``ring_clk`` sinks      10,812 registers and     the same, and the clock
-                                    6 SRAMs                  pins of the 68 and 2
-                                                             spare clock gates
+                                    6 SRAMs                  pins of 68 and 2 spare
+                                                             clock gates
 ``clk`` mean arrival, slow / fast   2.820 / 1.222 ns         2.842 / 1.223 ns
 ``clk`` skew, slow / fast           0.198 / 0.134 ns         0.192 / 0.103 ns
 ``clk`` SRAM lead at slow           0.907 to 1.066 ns        0.903 to 1.083 ns
 ``ring_clk`` mean arrival, slow     0.923 / 0.407 ns         0.918 / 0.404 ns
 and fast
 worst gate enable setup at slow     1.842 ns                 1.648 ns
-power, workload at typical          25.46 mW                 not yet read
-power, idle with clocks running     6.53 mW                  not yet read
-static drop, VDD / VSS              0.072% / 0.052%          not yet read
+setup at slow / hold at fast        1.528 / 0.067 ns         1.568 / 0.074 ns
+power, workload at typical          25.46 mW                 26.27 mW
+clock network's share               6.58 mW                  7.28 mW
+power, idle with clocks running     6.53 mW                  not measured
+static drop, VDD / VSS              0.072% / 0.052%          0.084% / 0.059%
 abstract (``wae.lef``)              new outline, pin         unchanged
                                     positions and straps
 other views (GDS, Liberty,          all new                  all new
@@ -215,7 +220,7 @@ Views
 layout and its extraction, and runs the stages before them where their inputs
 changed. The Liberty models are written from flat timing of the routed
 netlist, as the section Timing models describes. ``make views-check`` reads
-the views back (``runs/views_readback.rst``).
+the views back (*Hand-off views read back*).
 
 ===============================  ==========================================================
 File                             Contents
@@ -385,8 +390,9 @@ supply pins are the vertical TopMetal1 straps of the block's grid.
 Item                        Value
 ==========================  ==============================================================
 TopMetal1 straps (pins)     38 per net, 2.2 um wide, 75.6 um apart. The pins run from
-                            y = 11.12 to 2060.32 um, and the VSS straps' wires 0.41 um
-                            further at each end. The first VSS strap starts at x = 22.58
+                            y = 11.12 to 2060.32 um, but for the 17 VSS pins from x =
+                            22.58 to 1234.38 um, which run 0.41 um further at each end
+                            with their wires. The first VSS strap starts at x = 22.58
                             um and the first VDD strap at x = 60.38 um. The last VDD
                             strap ends at x = 2859.78 um.
 Metal5 straps               1.0 um wide, every 98.28 um, halfway between two rails
@@ -405,31 +411,32 @@ every TopMetal1 strap of each net with TopVia2 at least every 150 um along
 its length. VDD and VSS straps of TopMetal2 cannot share one height, so each
 net needs its own straps at that pitch. The grid is ``flow/pdn.tcl``.
 
-The drop and power below are release 1.3's, from its whole sign-off
-(``build/signoff/wae/report.json`` of that run), at the workload's power at
-the typical corner. Its grid had one strap more per net on a larger outline,
-and 546 feed points per net on the same rows:
+The drop and power below are release 2.1's, from its whole sign-off
+(*Release 2.1*, ``build/signoff/wae/report.json``), at the workload's power
+at the typical corner. Idle power was not measured on release 2.1, and the
+table gives release 2.0's, from its power record (*Release 2.0*):
 
 =================  ==========================================================
 Figure             Value
 =================  ==========================================================
-Static drop, VDD   0.058% (0.698 mV), limit 3%
-Static drop, VSS   0.066% (0.792 mV), limit 3%
-Power              26.7 mW, of which the clock takes 7.2 mW, the registers
-                   8.3 mW, the SRAMs 7.9 mW and leakage 0.03 mW
-Power, idle        6.5 mW with both clocks running and every input still
-                   (``checks/power_idle.sh``, ``runs/release_1_3.rst``)
+Static drop, VDD   0.084% (1.005 mV), limit 3%
+Static drop, VSS   0.059% (0.705 mV), limit 3%
+Power              26.27 mW, of which the clock network takes 7.28 mW, the
+                   registers 7.82 mW, the SRAMs 7.87 mW and leakage 0.025 mW
+Power, idle        6.53 mW in release 2.0, with both clocks running and
+                   every input still (``checks/power_idle.sh``)
 =================  ==========================================================
 
-In release 1.3 both worst points lay by the clock root at the die centre,
-the VDD one at the root buffer and the VSS one at the first buffer of an
-SRAM branch.
+Both worst points lie by the clock root at the die centre, the VDD one at
+the root buffer (1450.32, 1035.21 um) and the VSS one at a buffer of the
+SRAM branches (``clk_sram_1_2``, 1444.28, 1039.20 um).
 
 Drops at the two levels add. The block's share of a 3% rail budget is its
-own drop, measured from the feed points down (0.066% in release 1.3), so the
+own drop, measured from the feed points down (0.084% in release 2.1), so the
 chip's grid from its supply pads to the feed points can take the remaining
 2.9%. The check ``check-current`` found the DC current density of every
-supply wire and via within the technology LEF's limits in release 1.3's run.
+supply wire and via within the technology LEF's limits in release 2.1's
+whole run, the worst at 0.26 of the limit on a Metal1 rail.
 
 Clocks
 ------
@@ -473,17 +480,18 @@ Figure                                       Slow             Fast
 
 The typical corner and the port registers (the largest distance of a port
 register's arrival from the mean) come from sign-off only. The table below
-gives release 1.3's, from its whole sign-off, with its mean arrivals for
-comparison. Sign-off gave a worst clock slew of 84.2 ps at typical in that
+gives release 2.1's, from its whole sign-off (*Release 2.1*, the ``clocks``
+check of ``build/signoff/wae/report.json``), with its mean arrivals for
+comparison. Sign-off gave a worst clock slew of 115.2 ps at typical in that
 run (limit 150 ps).
 
 ===========================================  =====  ========  =====
-Release 1.3, sign-off                        Slow   Typical   Fast
+Release 2.1, sign-off                        Slow   Typical   Fast
 ===========================================  =====  ========  =====
-``clk``, mean arrival at registers           2.929  1.863     1.263
-``clk``, port registers from the mean        0.084  0.052     0.034
-``ring_clk``, mean arrival at registers      0.901  0.585     0.401
-``ring_clk``, port registers from the mean   0.038  0.027     0.020
+``clk``, mean arrival at registers           2.842  1.810     1.223
+``clk``, port registers from the mean        0.055  0.038     0.042
+``ring_clk``, mean arrival at registers      0.918  0.593     0.404
+``ring_clk``, port registers from the mean   0.035  0.029     0.025
 ===========================================  =====  ========  =====
 
 Most registers sit behind the design's 184 clock gates, whose trees are
@@ -607,7 +615,7 @@ the arrivals in the table include the driver at the block's clock port.
 ``make sdc-check`` reads each file back in the timer with the block's netlist,
 SPEF and Liberty, and compares the constraints as read, the reference
 registers, the worst slack of each check and the slack of every endpoint with
-sign-off's timing of the same layout (``runs/sdc_readback.rst``).
+sign-off's timing of the same layout (*Plain constraints read back*).
 
 Timing models
 -------------
@@ -821,32 +829,31 @@ The abstract carries each pin's antenna data: the gate area behind it, the
 metal inside the block, and the largest cumulative ratio that the block's
 own wiring already reaches (``ANTENNAMAXAREACAR``). Your router must add its
 wire to those figures and hold the technology LEF's limits for a net without
-a diode, a cumulative ratio of 200 on each metal and 20 on each via layer. Every output presents its driver's diffusion
-(1.41 um2), which protects the net.
+a diode, a cumulative ratio of 200 on each metal and 20 on each via layer.
+Every output presents its driver's diffusion (1.41 um2), which protects the
+net.
 
-Layout figures, from ``build/views/wae.lef`` of the layout of commit
-``7e14ca2``, where no input had a diode but ``ring_clk``. They were not read
-again from a release layout. The release 2.0 layout places no diode cell,
-and the router's antenna check found no violation on it
-(``build/route/route.log``), so take each pin's figures from release 2.0's
-``wae.lef``:
+Layout figures, from ``build/views/wae.lef`` of release 2.1's whole run
+(*Release 2.1*). The layout has no diode cell but the 596 spare ones, which
+no net of the design uses, and the router's antenna check found no violation
+after routing and after the ECO stage (``build/route/route.log``,
+``build/eco/eco.log``):
 
 ===============================================  ==========  ===============  ==========
 Inputs                                           Gate (um2)  Largest ratio    Diode
                                                              inside
 ===============================================  ==========  ===============  ==========
-``adr_ready``, ``strb_field``, ``strb_line``,    0.109       63.7             none
-``vtx_data[6]``
-six bits of ``ring_in_data``                     0.181       23.3             none
-87 other inputs                                  0.315       21.1             none
-``clk``                                          0.725       2.2              none
-``ring_clk``                                     4.352       150.4            2.02 um2
+``strb_field``, ``strb_line``                    0.181       5.0              none
+95 other inputs                                  0.315       23.6             none
+``clk``                                          0.725       103.5            none
+``ring_clk``                                     3.869       91.0             none
 ===============================================  ==========  ===============  ==========
 
-The four inputs with 0.109 um2 of gate can take only 15 to 19 um2 more metal
-before a diode, about 75 um of minimum-width Metal2 or Metal3. Put a diode
-(``sg13g2_antennanp``) or a buffer next to each such pin on any longer net,
-or jump to a higher layer close to the pin. Inside the block, sign-off's
+The two strobes, with the least gate, can each take about 35 um2 more metal
+before a diode, about 175 um of minimum-width Metal2 or Metal3, and every
+other input at least 55 um2. Put a diode (``sg13g2_antennanp``) or a
+buffer next to such a pin on any longer net, or jump to a higher layer
+close to the pin. Inside the block, sign-off's
 antenna check and ``check-antenna-strict`` (``checks/strict_antenna.py``),
 which counts a diode only where each layer's ratio sees it, both passed
 (see the table under DRC and LVS). Both see the block's nets only up to its
@@ -862,14 +869,14 @@ shape, and each SRAM matches its own GDS file. Pin shapes are on datatype 2
 and labels on datatype 25 of Metal2, Metal3 and TopMetal1, one label for each
 of the 161 ports, so your LVS can find the block's ports from the GDS.
 
-Layout figures of release 1.3, from its whole sign-off and ``make
-check-antenna-strict`` on the same layout:
+Layout figures of release 2.1, from its whole sign-off (*Release 2.1*) and
+``make check-antenna-strict`` on the same layout (``build/antenna/strict.lyrdb``):
 
 ======================  ===================================================
 Check                   Result
 ======================  ===================================================
 DRC                     0 markers from 862 rules
-LVS                     clean, 396,493 instances, 110,200 nets and 161
+LVS                     clean, 357,063 instances, 102,925 nets and 161
                         ports compared
 Antennas, sign-off      0 nets over a rule
 Antennas, strict deck   0 markers in 31 rules
@@ -980,14 +987,17 @@ reach (section Spare cells).
 What was not checked
 --------------------
 
-* Power, static drop, the reference registers, the abstract's antenna data,
-  DRC, LVS, metal density and timing with the fill were not measured on the
-  release 2.0 layout. The notes give the figures of the runs that they name.
-* The proofs against release 1.3 hold at each unit's ports in operation, and
-  say nothing about scan shift.
+* Idle power and the kit's density deck were not run on the release 2.1
+  layout. The notes give release 2.0's figures and say so where they do.
+* The proofs of release 2.0 against release 1.3 hold at each unit's ports in
+  operation, and say nothing about scan shift.
 * The whole sign-off does not run the kit's density deck. It ran on the
-  layout of commit ``abc072a`` and on release 1.3's, with a configuration of
-  its own (``signoff/wae_density.toml``, ``runs/fill_density.rst``).
+  layout of commit ``abc072a`` and on releases 1.3 and 2.0, with a
+  configuration of its own (``signoff/wae_density.toml``, *Metal fill and
+  density*).
+* No metal-only change of release 2.1 has been laid out and signed off for
+  these notes. The trial change's record gives its RTL, its test and its
+  sign-off configuration (*Trial metal-only change: back-face cull*).
 * Sign-off's extraction does not see the fill. ``make fill-timing`` bounds
   its capacitance with every fill shape grounded.
 * The insides of the SRAMs were not checked in DRC or LVS.
@@ -1000,10 +1010,13 @@ What was not checked
   outline.
 * Only the scan shift was timed and simulated. Capture with ``test_mode``
   high and test patterns were not, and there is no memory BIST.
-* The Liberty models agree with flat timing of the block within 6 ps at every
-  port, corner and mode (``runs/views_readback.rst``), at the sign-off
+* The Liberty models agreed with flat timing of the block within 6 ps at
+  every port, corner and mode in release 1.3 (*Hand-off views read back*);
+  release 2.1's views check is not yet read into these notes. The check
+  compares them at the sign-off
   driver and the 20 fF load only. Other drivers and loads rest on tables of
   four points. The comparison leaves out the crossing bounds, which name
   inner cells, and times the resets against a zero budget.
-* In the equivalence of the RTL with the routed netlist, 267 of 35,694 compare
-  points rest on 20,000 random cycles rather than a proof.
+* In the equivalence of the RTL with the routed netlist, 1,537 of 34,200
+  compare points rest on 20,000 random cycles rather than a proof (release
+  2.1's whole sign-off, ``rtl`` check).

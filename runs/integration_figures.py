@@ -111,6 +111,8 @@ def report_figures(signoff):
         value(key, "{:.2f}")
     value("leakage_power_mw", "{:.3f}")
     item("power", "total")
+    value("ir_drop_pct", "{:.3f}")
+    value("ir_drop_mv", "{:.3f}")
     for net in ("VDD", "VSS"):
         text = item("ir", f"drop/{net}")
         if text:
@@ -154,7 +156,7 @@ def report_figures(signoff):
             item("frozen", name)
         else:
             figures.put(f"frozen/{name}", "(not an item of this run)", f"{path} checks.frozen")
-    for key in ("cells_added", "cells_removed", "cells_resized", "cells_moved"):
+    for key in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
         value(key, "{:,.0f}")
     item("antenna", "nets")
     item("drc", "deck")
