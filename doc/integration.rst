@@ -584,26 +584,26 @@ The register is picked afresh at each corner, and is the same in both modes.
 The head of each file names it, and ``build/views/wae_reference.tsv`` lists
 them all.
 
-Layout figures of release 1.3, with the arrivals from the block's ``clk``
+Layout figures of release 2.1, with the arrivals from the block's ``clk``
 and ``ring_clk`` pins and the 5% derates, in ns:
 
 ======  ============  =================================================  =====  =====
 Corner  Clock         Reference register (clock pin), both modes         Late   Early
 ======  ============  =================================================  =====  =====
-slow    ``clk``       ``g_lane[1].u_lane.vertex2_q[18]$_DFF_P_/CLK``     3.076  2.783
-slow    ``ring_clk``  ``u_ring.stage[18].value[12]$_DFF_P_/CLK``         0.946  0.856
-typ     ``clk``       ``g_lane[0].u_lane.ready_q[9]$_DFF_P_/CLK``        1.956  1.770
-typ     ``ring_clk``  ``u_ring.stage[18].value[9]$_DFF_P_/CLK``          0.614  0.556
-fast    ``clk``       ``u_tile.ymin0[56]$_DFFE_PP_/CLK``                 1.326  1.200
-fast    ``ring_clk``  ``u_ring.stage[8].value[15]$_DFF_P_/CLK``          0.421  0.381
+slow    ``clk``       ``u_walk.operand_sx[0]$_DFFE_PP_/CLK``             2.984  2.700
+slow    ``ring_clk``  ``u_ring.status_copy[31]$_DFFE_PP0P_/CLK``         0.964  0.872
+typ     ``clk``       ``g_lane[2].u_lane.ready_q[1]$_DFF_P_/CLK``        1.901  1.720
+typ     ``ring_clk``  ``u_ring.stage[25].value[7]$_DFF_P_/CLK``          0.623  0.564
+fast    ``clk``       ``u_walk.operand_sx[19]$_DFFE_PP_/CLK``            1.284  1.161
+fast    ``ring_clk``  ``u_ring.stage[25].value[15]$_DFF_P_/CLK``         0.424  0.383
 ======  ============  =================================================  =====  =====
 
-The table gives release 1.3's registers and arrivals, from
-``build/views/wae_reference.tsv`` of its whole run, because only the
-sign-off's timing picks them. The mean of late and early equals the arrival
-that sign-off's timing checks of the same layout give at each corner.
-Another layout picks other registers, so take release 2.0's from the head of
-its files and its ``wae_reference.tsv``.
+The table gives release 2.1's registers and arrivals, from
+``build/views/wae_reference.tsv`` of its whole run (*Release 2.1*), because
+only the sign-off's timing picks them. The mean of late and early equals,
+within 0.1 ps, the arrival that sign-off's timing checks of the same layout
+give at each corner. Another layout picks other registers, so take each
+release's from the head of its files and its ``wae_reference.tsv``.
 
 To time the block flat, read its netlist (``wae.v``), the SPEF of the corner
 (``wae_slow.spef``, ``wae.spef`` or ``wae_fast.spef``) and the cell and SRAM
@@ -659,10 +659,15 @@ each budget from the reference register's arrival (see Constraints). That
 arrival is the one at the block's clock pin plus the register's latency
 inside the block, which is its late or early arrival in
 ``wae_reference.tsv`` less the delay of the ``sg13g2_buf_4`` driver at the
-block's clock port in the same timing (at slow 0.076 ns late and 0.069 ns
-early on ``clk`` in release 1.3's sign-off). The block's mean arrival is no
-stand-in: in that run the late arrival at the reference register was about
-0.15 ns after it at slow.
+block's clock port. In release 2.1's views check, that driver reaches the
+model's ``clk`` pin 0.065 ns late and 0.059 ns early at slow, and its
+``ring_clk`` pin 0.095 ns late and 0.086 ns early (``make views-check``,
+``build/checks/views/check.log``). Those figures load the driver with the
+model's pin capacitance, and flat timing loads it with the extracted port
+net, which read 4 ps later on ``clk`` in release 1.3 (*Hand-off views read
+back*). The block's mean arrival is no stand-in:
+in the same run the late arrival at the reference register was 0.142 ns
+after it at slow.
 
 The reset pins' bound in the mode files (``set_max_delay -ignore_clock_latency``)
 cannot act on a model, because a model's arcs count from its clock pin. The
@@ -1010,10 +1015,9 @@ What was not checked
   outline.
 * Only the scan shift was timed and simulated. Capture with ``test_mode``
   high and test patterns were not, and there is no memory BIST.
-* The Liberty models agreed with flat timing of the block within 6 ps at
-  every port, corner and mode in release 1.3 (*Hand-off views read back*);
-  release 2.1's views check is not yet read into these notes. The check
-  compares them at the sign-off
+* The Liberty models agree with flat timing of the block within 5.3 ps at
+  every port, corner and mode (``make views-check`` in release 2.1's whole
+  run, *Hand-off views read back*), at the sign-off
   driver and the 20 fF load only. Other drivers and loads rest on tables of
   four points. The comparison leaves out the crossing bounds, which name
   inner cells, and times the resets against a zero budget.

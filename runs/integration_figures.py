@@ -530,6 +530,13 @@ def views_figures(build, log):
     for number, match in rows:
         figures.put(f"reference {match[1]} {match[2]}", f"{match[3]} {float(match[4]):.3f} {float(match[5]):.3f}",
                     line_source(path, number))
+    for name in ("wae.v", "wae_pg.v"):
+        path = build / "views" / name
+        if path.is_file():
+            count = sum(1 for line in lines_of(path) if re.match(r"\s*sg13g2_\S+ spare_", line))
+            figures.put(f"spare instances in {name}", f"{count:,}", str(path))
+        else:
+            figures.lack(f"spare instances in {name}", str(path))
     path = build / "views" / "views.log"
     for number, match in grep(path, r"abstract open over the keep-out, (.+) um, on (.+)$", "keep-out in the abstract"):
         figures.put("keep-out open in the abstract", f"{match[1]} on {match[2]}", line_source(path, number))
