@@ -14,8 +14,8 @@ the tables marked "layout figures". A few figures come only from a whole
 sign-off or from a check run on its layout: power and static drop, the
 reference registers of the port budgets, the abstract's antenna data, DRC
 and LVS, metal density and timing with the fill. Each paragraph that gives
-one of them names its run, which for most is release 2.1's whole sign-off
-(*Release 2.1*). ``runs/integration_figures.py`` reads every figure of these
+one of them names its run, which for most is the whole sign-off of commit
+``8608abd`` (*Release 2.1*). ``runs/integration_figures.py`` reads every figure of these
 notes from a build folder and its sign-off, and prints each with the file and
 line or report key that it comes from.
 
@@ -760,32 +760,37 @@ TopMetal1    29,730     1,486,500    24.74%
 TopMetal2    none       none         0%
 ===========  =========  ===========  ==============
 
-The density figures below come from ``make metal-density`` on the ECO layout
-of commit ``abc072a``, the fill stage's first build (``runs/fill_density.rst``).
-The windows are every 800 um window wholly inside the outline, stepped by 100
-um from each edge. Release 1.3's run of the density deck gave 44.78%, 36.83%,
-37.25%, 41.79% and 47.15% on Metal1 to Metal5 and 33.13% on TopMetal1 over
-the outline (``runs/release_1_3.rst``, section Density deck).
+Release 2.1's whole run stopped before its metal density, fill timing and
+power split checks, and the kit's density deck is not part of it. The
+figures below are therefore release 2.0's, on the same outline. Its fill
+took 20.10%, 23.21%, 20.74%, 24.47%, 36.23% and 25.00% of the outline on
+Metal1 to TopMetal1, within 0.6% of release 2.1's on every layer (release
+2.0's ``build/fill/fill.rpt``). The density figures come from ``make
+metal-density`` in release 2.0's whole run, on its filled GDS and on the same
+layout merged without fill. The windows are every 800 um window wholly
+inside the outline, stepped by 100 um from each edge (572 windows). Release
+2.0's run of the density deck gave the same figures over the outline
+(*Release 2.0*, section Density deck).
 
 ===========  ===========  ===========  ===========
 Layer        Outline,     Outline,     Window min,
              no fill      filled       filled
 ===========  ===========  ===========  ===========
-Metal1       24.44%       44.64%       42.04%
-Metal2       13.68%       36.28%       29.60%
-Metal3       16.13%       37.13%       28.52%
-Metal4       15.89%       41.47%       30.42%
-Metal5       9.29%        47.61%       35.10%
-TopMetal1    7.60%        33.83%       27.29%
+Metal1       24.70%       44.80%       41.91%
+Metal2       13.67%       36.88%       30.65%
+Metal3       16.50%       37.24%       29.15%
+Metal4       16.52%       41.00%       29.74%
+Metal5       10.19%       46.42%       33.36%
+TopMetal1    8.07%        33.07%       27.27%
 TopMetal2    0%           0%           0%
 ===========  ===========  ===========  ===========
 
-In both runs the block met every rule of the kit's density deck on its own
-metal: 35% to 60% over its outline and 25% to 75% in every window on Metal1
-to Metal5, and 25% to 70% on TopMetal1. The lowest windows of Metal2 to
-Metal5 cover the keep-out, which holds no fill, and the dense logic south of
-it. The front end met the GatPoly minimum (25.48%) and the Activ window
-rules. Two global rules are left to the chip:
+In both runs of release 2.0 the block met every rule of the kit's density
+deck on its own metal: 35% to 60% over its outline and 25% to 75% in every
+window on Metal1 to Metal5, and 25% to 70% on TopMetal1. The lowest windows
+of Metal2 to Metal5 all cover the keep-out, which holds no fill. The front
+end met the GatPoly minimum (25.45%) and the Activ window rules. Two global
+rules are left to the chip:
 
 ===========  =====================  ===========================================
 Rule         Block                  Chip's task
@@ -793,34 +798,36 @@ Rule         Block                  Chip's task
 TM2.c, 25%   0% (nothing drawn)     Bring the die to 25% TopMetal2 with your
                                     grid and fill; the block's outline alone
                                     needs 1,501,877 um2 for it
-AFil.g, 35%  32.30% Activ in        Give the rest of the die enough Activ over
-             release 1.3, no fill   35% (Activ fill) to make up the block's
-                                    shortfall (2.70% of its outline in
-                                    release 1.3)
+AFil.g, 35%  32.21% Activ in        Give the rest of the die enough Activ over
+             release 2.0, no fill   35% (Activ fill) to make up the block's
+                                    shortfall (2.79% of its outline in
+                                    release 2.0)
 ===========  =====================  ===========================================
 
+The spares of release 2.1 add diffusion, so its Activ share differs from
+release 2.0's. It was not measured.
+
 Sign-off extracts the wires without their fill, so its slack is that of the
-unfilled layout. The finish step's extraction of the release 2.0 layout gives
-1.527 ns of setup slack at slow and 0.047 ns of hold at fast
-(``build/final/finish.log``). ``make fill-timing`` times the filled block
-with every fill shape counted as grounded metal in sign-off's extraction,
-which bounds the floating fill from above. On release 1.3 it gave 0.308 ns
-of setup at slow and 0.070 ns of hold at fast (``runs/release_1_3.rst``).
-The table below is from the layout of commit ``abc072a``
-(``runs/fill_density.rst``), where the fill added 147.75 pF to the 941.09 pF
-of the block's nets and sign-off gave 1.359 ns and 0.055 ns without it.
-Worst slack in ns, at each corner with sign-off's scaling of the
-capacitance:
+unfilled layout. The finish step's extraction of the release 2.1 layout gives
+1.567 ns of setup slack at slow and 0.074 ns of hold at fast
+(``build/final/finish.log``), and release 2.1's whole sign-off 1.568 ns and
+0.074 ns. ``make fill-timing`` times the filled block with every fill shape
+counted as grounded metal in sign-off's extraction, which bounds the
+floating fill from above. It did not run on release 2.1. The table below is
+release 2.0's, from its whole run (*Release 2.0*), where the fill added
+133.07 pF to the 895.64 pF of the block's nets at typical and sign-off gave
+1.528 ns and 0.067 ns without it. Worst slack in ns, at each corner with
+sign-off's scaling of the capacitance:
 
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ns)   Hold (ns)
 ======  ======  ===========  ==========
-func    slow    0.982        0.210
-func    typ     2.681        0.115
-func    fast    3.371        0.056
-shift   slow    12.835       0.210
-shift   typ     15.593       0.115
-shift   fast    17.103       0.056
+func    slow    1.090        0.246
+func    typ     2.594        0.152
+func    fast    3.388        0.048
+shift   slow    12.047       0.246
+shift   typ     15.069       0.152
+shift   fast    16.797       0.048
 ======  ======  ===========  ==========
 
 These figures hold for the block's own fill. Your TopMetal2 over the block,
@@ -992,8 +999,14 @@ reach (section Spare cells).
 What was not checked
 --------------------
 
-* Idle power and the kit's density deck were not run on the release 2.1
-  layout. The notes give release 2.0's figures and say so where they do.
+* Release 2.1's whole run (commit ``8608abd``) ended in ``SIGNOFF PASS``.
+  Its own checks then passed up to ``views-check`` but for
+  ``check-congestion``, which found one crossbar tile at 93.8% of its Metal4
+  tracks against a 90% limit, and the run stopped after ``views-check``.
+  The plain SDC read-back, the timing with the fill grounded, the metal
+  density and the power split were therefore not run on release 2.1, nor
+  were idle power and the kit's density deck. The notes give release 2.0's
+  figures for them and say so where they do.
 * The proofs of release 2.0 against release 1.3 hold at each unit's ports in
   operation, and say nothing about scan shift.
 * The whole sign-off does not run the kit's density deck. It ran on the

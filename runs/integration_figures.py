@@ -4,7 +4,6 @@
 import argparse
 import json
 import re
-import statistics
 import sys
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
@@ -30,6 +29,7 @@ class Figures:
     def put(self, name, value, source):
         self.count += 1
         source = self.short(source)
+        value = self.short(str(value))
         print(f"{name:<44} {value:<40} {source}")
 
     def lack(self, name, source, why="missing"):
@@ -573,6 +573,9 @@ def own_check_figures(build, log):
     for mode in ("func", "shift"):
         for corner in CORNERS:
             path = build / "checks" / "fill-timing" / f"{mode}_{corner}.txt"
+            if not path.is_file():
+                figures.lack(f"fill-timing {mode} {corner}", str(path))
+                continue
             setup = grep(path, r"^setup (\S+)", f"fill-timing {mode} {corner}")
             hold = grep(path, r"^hold (\S+)", f"fill-timing {mode} {corner}")
             if setup and hold:
@@ -604,7 +607,7 @@ def own_check_figures(build, log):
 
     def within(check, pattern, name, every=False):
         if check not in segments:
-            figures.lack(name, f"{log}, output of {check}", "not run yet")
+            figures.lack(name, f"{log}, output of {check}", "not in the output")
             return []
         first, end = segments[check]
         found = [(number, re.search(pattern, text[number - 1])) for number in range(first + 1, end + 1)]
@@ -682,9 +685,11 @@ def main():
     parser.add_argument("--power-record", type=Path, help="power record folder, for idle power")
     args = parser.parse_args()
     signoff = args.signoff or args.build / "signoff" / "wae"
-    figures.roots = [(str(signoff) + "/", "build/signoff/wae/"), (str(args.build) + "/", "build/")]
-    print(f"# Integration notes' figures, written by runs/integration_figures.py from {args.build} (build/) "
-          f"and {signoff} (build/signoff/wae/)")
+    figures.roots = [(str(signoff), "build/signoff/wae"), (str(args.build) + "/", "build/")]
+    if args.log:
+        figures.roots.insert(0, (str(args.log), "run.log"))
+    print("# Integration notes' figures, written by runs/integration_figures.py from a build folder (build/), "
+          "its sign-off (build/signoff/wae/) and the whole run's output (run.log)")
     print(f"# figure, value, source (file:line or JSON key)")
 
     report = report_figures(signoff)
