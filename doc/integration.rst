@@ -7,7 +7,7 @@ chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
 Unless a table names another source, the figures come from the release 2.1
-layout, built at commit ``8608abd``. Outline, pins, supplies and scan chains
+layout, built at commit ``460111d``. Outline, pins, supplies and scan chains
 are fixed by the floorplan and the frozen netlist. The figures that routing
 moves, such as clock insertion, static drop and metal density, are kept in
 the tables marked "layout figures". A few figures come only from a whole
@@ -15,9 +15,9 @@ sign-off or from a check run on its layout: power and static drop, the
 reference registers of the port budgets, the abstract's antenna data, DRC
 and LVS, metal density and timing with the fill. Each paragraph that gives
 one of them names its run, which for most is the whole sign-off of commit
-``8608abd`` (*Release 2.1*). ``runs/integration_figures.py`` reads every figure of these
-notes from a build folder and its sign-off, and prints each with the file and
-line or report key that it comes from.
+``460111d`` (*Release 2.1*). ``runs/integration_figures.py`` reads every
+figure of these notes from a build folder and its sign-off, and prints each
+with the file and line or report key that it comes from.
 
 Changes in release 2.1
 ----------------------
@@ -31,8 +31,8 @@ unchanged, so your floorplan, your TopMetal2 grid over the block and your
 routing to its pins need no change. Sign-off's ``frozen`` check compares the
 ports, the pin shapes, the pin order and the outline with the release 2.0
 layout (``make release-2.0`` rebuilds it), and in release 2.1's whole
-sign-off (*Release 2.1*) it found 0 changes in each. It also counts 13,539
-cells added, 6,815 removed, 4,575 resized and 24,169 moved against release
+sign-off (*Release 2.1*) it found 0 changes in each. It also counts 13,890
+cells added, 6,821 removed, 4,685 resized and 24,185 moved against release
 2.0, which those items allow.
 
 Replace every other view with release 2.1's. The GDS and both netlists
@@ -57,24 +57,24 @@ spare cells                         none                     7,870 in 298 gate, 
 utilization at the floorplan        45.94%                   45.94%, and 1.46 points
                                                              of spares after global
                                                              placement
-cells after routing, area           95,716, 1,512,778 um2    103,036, 1,597,684 um2
-utilization after routing           48.62%                   50.06%
+cells after routing, area           95,716, 1,512,778 um2    103,382, 1,600,382 um2
+utilization after routing           48.62%                   50.10%
 clock gates                         184                      254 (184 of the design,
                                                              70 spare)
 ``clk`` and ``ring_clk`` sinks      10,812 registers and     the same, and the clock
                                     6 SRAMs                  pins of 68 and 2 spare
                                                              clock gates
-``clk`` mean arrival, slow / fast   2.820 / 1.222 ns         2.842 / 1.223 ns
-``clk`` skew, slow / fast           0.198 / 0.134 ns         0.192 / 0.103 ns
-``clk`` SRAM lead at slow           0.907 to 1.066 ns        0.903 to 1.083 ns
-``ring_clk`` mean arrival, slow     0.923 / 0.407 ns         0.918 / 0.404 ns
+``clk`` mean arrival, slow / fast   2.820 / 1.222 ns         2.843 / 1.218 ns
+``clk`` skew, slow / fast           0.198 / 0.134 ns         0.198 / 0.108 ns
+``clk`` SRAM lead at slow           0.907 to 1.066 ns        0.896 to 1.060 ns
+``ring_clk`` mean arrival, slow     0.923 / 0.407 ns         0.917 / 0.403 ns
 and fast
-worst gate enable setup at slow     1.842 ns                 1.648 ns
-setup at slow / hold at fast        1.528 / 0.067 ns         1.568 / 0.074 ns
-power, workload at typical          25.46 mW                 26.27 mW
-clock network's share               6.58 mW                  7.28 mW
+worst gate enable setup at slow     1.842 ns                 2.031 ns
+setup at slow / hold at fast        1.528 / 0.067 ns         1.588 / 0.079 ns
+power, workload at typical          25.46 mW                 25.78 mW
+clock network's share               6.58 mW                  6.79 mW
 power, idle with clocks running     6.53 mW                  not measured
-static drop, VDD / VSS              0.072% / 0.052%          0.084% / 0.059%
+static drop, VDD / VSS              0.072% / 0.052%          0.085% / 0.060%
 abstract (``wae.lef``)              new outline, pin         unchanged
                                     positions and straps
 other views (GDS, Liberty,          all new                  all new
@@ -419,10 +419,10 @@ table gives release 2.0's, from its power record (*Release 2.0*):
 =================  ==========================================================
 Figure             Value
 =================  ==========================================================
-Static drop, VDD   0.084% (1.005 mV), limit 3%
-Static drop, VSS   0.059% (0.705 mV), limit 3%
-Power              26.27 mW, of which the clock network takes 7.28 mW, the
-                   registers 7.82 mW, the SRAMs 7.87 mW and leakage 0.025 mW
+Static drop, VDD   0.085% (1.016 mV), limit 3%
+Static drop, VSS   0.060% (0.718 mV), limit 3%
+Power              25.78 mW, of which the clock network takes 6.79 mW, the
+                   registers 7.81 mW, the SRAMs 7.87 mW and leakage 0.025 mW
 Power, idle        6.53 mW in release 2.0, with both clocks running and
                    every input still (``checks/power_idle.sh``)
 =================  ==========================================================
@@ -432,11 +432,11 @@ the root buffer (1450.32, 1035.21 um) and the VSS one at a buffer of the
 SRAM branches (``clk_sram_1_2``, 1444.28, 1039.20 um).
 
 Drops at the two levels add. The block's share of a 3% rail budget is its
-own drop, measured from the feed points down (0.084% in release 2.1), so the
+own drop, measured from the feed points down (0.085% in release 2.1), so the
 chip's grid from its supply pads to the feed points can take the remaining
 2.9%. The check ``check-current`` found the DC current density of every
 supply wire and via within the technology LEF's limits in release 2.1's
-whole run, the worst at 0.26 of the limit on a Metal1 rail.
+whole run, the worst at 0.16 of the limit on Metal1.
 
 Clocks
 ------
@@ -469,28 +469,28 @@ pin):
 ===========================================  ===============  ===============
 Figure                                       Slow             Fast
 ===========================================  ===============  ===============
-``clk``, mean arrival at registers           2.842            1.223
-``clk``, register arrival range              2.730 to 2.922   1.166 to 1.269
-``clk``, skew at registers                   0.192            0.103
-``clk``, SRAM clock lead on the registers    0.903 to 1.083   0.405 to 0.486
-``ring_clk``, mean arrival at registers      0.918            0.404
-``ring_clk``, register arrival range         0.883 to 0.954   0.379 to 0.425
-``ring_clk``, skew at registers              0.071            0.046
+``clk``, mean arrival at registers           2.843            1.218
+``clk``, register arrival range              2.746 to 2.944   1.158 to 1.266
+``clk``, skew at registers                   0.198            0.108
+``clk``, SRAM clock lead on the registers    0.896 to 1.060   0.398 to 0.471
+``ring_clk``, mean arrival at registers      0.917            0.403
+``ring_clk``, register arrival range         0.883 to 0.956   0.379 to 0.425
+``ring_clk``, skew at registers              0.073            0.046
 ===========================================  ===============  ===============
 
 The typical corner and the port registers (the largest distance of a port
 register's arrival from the mean) come from sign-off only. The table below
 gives release 2.1's, from its whole sign-off (*Release 2.1*, the ``clocks``
 check of ``build/signoff/wae/report.json``), with its mean arrivals for
-comparison. Sign-off gave a worst clock slew of 115.2 ps at typical in that
+comparison. Sign-off gave a worst clock slew of 126.8 ps at typical in that
 run (limit 150 ps).
 
 ===========================================  =====  ========  =====
 Release 2.1, sign-off                        Slow   Typical   Fast
 ===========================================  =====  ========  =====
-``clk``, mean arrival at registers           2.842  1.810     1.223
-``clk``, port registers from the mean        0.055  0.038     0.042
-``ring_clk``, mean arrival at registers      0.918  0.593     0.404
+``clk``, mean arrival at registers           2.843  1.807     1.217
+``clk``, port registers from the mean        0.080  0.051     0.038
+``ring_clk``, mean arrival at registers      0.917  0.593     0.403
 ``ring_clk``, port registers from the mean   0.035  0.029     0.025
 ===========================================  =====  ========  =====
 
@@ -498,9 +498,10 @@ Most registers sit behind the design's 184 clock gates, whose trees are
 balanced with the rest only coarsely. The 70 spare clock gates are sinks of
 the same trees, with their outputs still (see Spare cells and metal-only
 changes). The ECO stage evens out the ``clk`` tree on the extracted wires by
-resizing its cells (*Skew of clk after routing*), so the register range of
-``clk`` is 0.192 ns wide at slow, against 0.198 ns in release 2.0. The worst
-setup slack of an enable over all 254 gates is 1.648 ns at slow
+resizing its cells (*Skew of clk after routing*). In release 2.1 it only
+makes cells smaller, which delays the early branches, and the register range
+of ``clk`` is 0.198 ns wide at slow, as in release 2.0. The worst setup slack
+of an enable over all 254 gates is 2.031 ns at slow
 (``build/final/clocks.rpt``), against 1.842 ns over release 2.0's 184.
 
 Resets
@@ -590,12 +591,12 @@ and ``ring_clk`` pins and the 5% derates, in ns:
 ======  ============  =================================================  =====  =====
 Corner  Clock         Reference register (clock pin), both modes         Late   Early
 ======  ============  =================================================  =====  =====
-slow    ``clk``       ``u_walk.operand_sx[0]$_DFFE_PP_/CLK``             2.984  2.700
-slow    ``ring_clk``  ``u_ring.status_copy[31]$_DFFE_PP0P_/CLK``         0.964  0.872
-typ     ``clk``       ``g_lane[2].u_lane.ready_q[1]$_DFF_P_/CLK``        1.901  1.720
-typ     ``ring_clk``  ``u_ring.stage[25].value[7]$_DFF_P_/CLK``          0.623  0.564
-fast    ``clk``       ``u_walk.operand_sx[19]$_DFFE_PP_/CLK``            1.284  1.161
-fast    ``ring_clk``  ``u_ring.stage[25].value[15]$_DFF_P_/CLK``         0.424  0.383
+slow    ``clk``       ``u_ctrl.dy[15]$_DFF_PP0_/CLK``                    2.985  2.701
+slow    ``ring_clk``  ``u_ring.stage[1].value[3]$_DFF_P_/CLK``           0.963  0.872
+typ     ``clk``       ``u_tile.dv0[10]$_DFF_PP0_/CLK``                   1.897  1.716
+typ     ``ring_clk``  ``u_ring.stage[25].value[0]$_DFF_P_/CLK``          0.623  0.563
+fast    ``clk``       ``g_lane[2].u_lane.operand_b1[14]$_DFF_P_/CLK``    1.278  1.156
+fast    ``ring_clk``  ``u_ring.stage[25].value[14]$_DFF_P_/CLK``         0.423  0.383
 ======  ============  =================================================  =====  =====
 
 The table gives release 2.1's registers and arrivals, from
@@ -615,7 +616,9 @@ the arrivals in the table include the driver at the block's clock port.
 ``make sdc-check`` reads each file back in the timer with the block's netlist,
 SPEF and Liberty, and compares the constraints as read, the reference
 registers, the worst slack of each check and the slack of every endpoint with
-sign-off's timing of the same layout (*Plain constraints read back*).
+sign-off's timing of the same layout (*Plain constraints read back*). In
+release 2.1's whole run it passed in both modes at every corner, and every
+endpoint's slack was within 0.02 ps of sign-off's.
 
 Timing models
 -------------
@@ -660,7 +663,7 @@ arrival is the one at the block's clock pin plus the register's latency
 inside the block, which is its late or early arrival in
 ``wae_reference.tsv`` less the delay of the ``sg13g2_buf_4`` driver at the
 block's clock port. In release 2.1's views check, that driver reaches the
-model's ``clk`` pin 0.065 ns late and 0.059 ns early at slow, and its
+model's ``clk`` pin 0.071 ns late and 0.064 ns early at slow, and its
 ``ring_clk`` pin 0.095 ns late and 0.086 ns early (``make views-check``,
 ``build/checks/views/check.log``). Those figures load the driver with the
 model's pin capacitance, and flat timing loads it with the extracted port
@@ -751,46 +754,40 @@ Layout figures, from ``build/fill/fill.rpt``:
 Layer        Fill       Fill area    Share of the
              shapes     (um2)        outline
 ===========  =========  ===========  ==============
-Metal1       143,467    1,172,857    19.52%
-Metal2       228,728    1,376,641    22.92%
-Metal3       184,254    1,216,672    20.25%
-Metal4       192,769    1,457,606    24.26%
-Metal5       267,669    2,195,357    36.54%
-TopMetal1    29,730     1,486,500    24.74%
+Metal1       143,354    1,171,794    19.51%
+Metal2       228,585    1,375,813    22.90%
+Metal3       184,994    1,219,925    20.31%
+Metal4       191,949    1,447,449    24.09%
+Metal5       264,788    2,172,192    36.16%
+TopMetal1    29,504     1,475,200    24.56%
 TopMetal2    none       none         0%
 ===========  =========  ===========  ==============
 
-Release 2.1's whole run stopped before its metal density, fill timing and
-power split checks, and the kit's density deck is not part of it. The
-figures below are therefore release 2.0's, on the same outline. Its fill
-took 20.10%, 23.21%, 20.74%, 24.47%, 36.23% and 25.00% of the outline on
-Metal1 to TopMetal1, within 0.6% of release 2.1's on every layer (release
-2.0's ``build/fill/fill.rpt``). The density figures come from ``make
-metal-density`` in release 2.0's whole run, on its filled GDS and on the same
-layout merged without fill. The windows are every 800 um window wholly
-inside the outline, stepped by 100 um from each edge (572 windows). Release
-2.0's run of the density deck gave the same figures over the outline
-(*Release 2.0*, section Density deck).
+The density figures come from ``make metal-density`` in release 2.1's whole
+run (*Release 2.1*), on its filled GDS and on the same layout merged without
+fill. The windows are every 800 um window wholly inside the outline, stepped
+by 100 um from each edge (572 windows). The kit's density deck, run on its
+own on the same filled GDS (*Release 2.1*), gave the same figures over the
+outline.
 
 ===========  ===========  ===========  ===========
 Layer        Outline,     Outline,     Window min,
              no fill      filled       filled
 ===========  ===========  ===========  ===========
-Metal1       24.70%       44.80%       41.91%
-Metal2       13.67%       36.88%       30.65%
-Metal3       16.50%       37.24%       29.15%
-Metal4       16.52%       41.00%       29.74%
-Metal5       10.19%       46.42%       33.36%
-TopMetal1    8.07%        33.07%       27.27%
+Metal1       25.11%       44.62%       41.72%
+Metal2       13.73%       36.63%       30.39%
+Metal3       16.69%       37.00%       28.90%
+Metal4       16.67%       40.76%       29.50%
+Metal5       10.25%       46.41%       33.26%
+TopMetal1    8.23%        32.79%       26.92%
 TopMetal2    0%           0%           0%
 ===========  ===========  ===========  ===========
 
-In both runs of release 2.0 the block met every rule of the kit's density
-deck on its own metal: 35% to 60% over its outline and 25% to 75% in every
-window on Metal1 to Metal5, and 25% to 70% on TopMetal1. The lowest windows
-of Metal2 to Metal5 all cover the keep-out, which holds no fill. The front
-end met the GatPoly minimum (25.45%) and the Activ window rules. Two global
-rules are left to the chip:
+The block met every rule of the kit's density deck on its own metal: 35% to
+60% over its outline and 25% to 75% in every window on Metal1 to Metal5, and
+25% to 70% on TopMetal1. The lowest windows of Metal2 to Metal5 all cover
+the keep-out, which holds no fill. The front end met the GatPoly minimum
+(25.16%) and the Activ window rules. Two global rules are left to the chip:
 
 ===========  =====================  ===========================================
 Rule         Block                  Chip's task
@@ -798,36 +795,33 @@ Rule         Block                  Chip's task
 TM2.c, 25%   0% (nothing drawn)     Bring the die to 25% TopMetal2 with your
                                     grid and fill; the block's outline alone
                                     needs 1,501,877 um2 for it
-AFil.g, 35%  32.21% Activ in        Give the rest of the die enough Activ over
-             release 2.0, no fill   35% (Activ fill) to make up the block's
-                                    shortfall (2.79% of its outline in
-                                    release 2.0)
+AFil.g, 35%  32.44% Activ, no fill  Give the rest of the die enough Activ over
+                                    35% (Activ fill) to make up the block's
+                                    shortfall (2.56% of its outline)
 ===========  =====================  ===========================================
 
-The spares of release 2.1 add diffusion, so its Activ share differs from
-release 2.0's. It was not measured.
+The spare cells add diffusion, so the block's Activ share is higher than
+release 2.0's (32.21%).
 
 Sign-off extracts the wires without their fill, so its slack is that of the
 unfilled layout. The finish step's extraction of the release 2.1 layout gives
-1.567 ns of setup slack at slow and 0.074 ns of hold at fast
-(``build/final/finish.log``), and release 2.1's whole sign-off 1.568 ns and
-0.074 ns. ``make fill-timing`` times the filled block with every fill shape
+1.587 ns of setup slack at slow and 0.079 ns of hold at fast
+(``build/final/finish.log``), and release 2.1's whole sign-off 1.588 ns and
+0.079 ns. ``make fill-timing`` times the filled block with every fill shape
 counted as grounded metal in sign-off's extraction, which bounds the
-floating fill from above. It did not run on release 2.1. The table below is
-release 2.0's, from its whole run (*Release 2.0*), where the fill added
-133.07 pF to the 895.64 pF of the block's nets at typical and sign-off gave
-1.528 ns and 0.067 ns without it. Worst slack in ns, at each corner with
-sign-off's scaling of the capacitance:
+floating fill from above. In release 2.1's whole run (*Release 2.1*) the
+fill added 133.41 pF to the 920.85 pF of the block's nets at typical. Worst
+slack in ns, at each corner with sign-off's scaling of the capacitance:
 
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ns)   Hold (ns)
 ======  ======  ===========  ==========
-func    slow    1.090        0.246
-func    typ     2.594        0.152
-func    fast    3.388        0.048
-shift   slow    12.047       0.246
-shift   typ     15.069       0.152
-shift   fast    16.797       0.048
+func    slow    1.019        0.060
+func    typ     3.009        0.056
+func    fast    3.563        0.047
+shift   slow    10.788       0.060
+shift   typ     14.351       0.056
+shift   fast    16.377       0.047
 ======  ======  ===========  ==========
 
 These figures hold for the block's own fill. Your TopMetal2 over the block,
@@ -846,18 +840,18 @@ Every output presents its driver's diffusion (1.41 um2), which protects the
 net.
 
 Layout figures, from ``build/views/wae.lef`` of release 2.1's whole run
-(*Release 2.1*). The layout has no diode cell but the 596 spare ones, which
-no net of the design uses, and the router's antenna check found no violation
-after routing and after the ECO stage (``build/route/route.log``,
-``build/eco/eco.log``):
+(*Release 2.1*). Besides the 596 spare diodes, which no net of the design
+uses, the layout has one diode that the router added (``ANTENNA_1``). The
+router's antenna check found no violation after routing and after the ECO
+stage (``build/route/route.log``, ``build/eco/eco.log``):
 
 ===============================================  ==========  ===============  ==========
 Inputs                                           Gate (um2)  Largest ratio    Diode
                                                              inside
 ===============================================  ==========  ===============  ==========
-``strb_field``, ``strb_line``                    0.181       5.0              none
+``strb_field``, ``strb_line``                    0.181       5.5              none
 95 other inputs                                  0.315       23.6             none
-``clk``                                          0.725       103.5            none
+``clk``                                          0.725       103.4            none
 ``ring_clk``                                     3.869       91.0             none
 ===============================================  ==========  ===============  ==========
 
@@ -888,7 +882,7 @@ Layout figures of release 2.1, from its whole sign-off (*Release 2.1*) and
 Check                   Result
 ======================  ===================================================
 DRC                     0 markers from 862 rules
-LVS                     clean, 357,063 instances, 102,925 nets and 161
+LVS                     clean, 357,097 instances, 103,270 nets and 161
                         ports compared
 Antennas, sign-off      0 nets over a rule
 Antennas, strict deck   0 markers in 31 rules
@@ -928,7 +922,9 @@ section. Each flop group's clock gate has its clock pin on the clock tree as
 a sink (68 on ``clk`` and 2 on ``ring_clk``), with its enable and test
 enable tied low, so its output does not toggle. The 70 gates add their pin
 load to the clock trees, which the tree builder balances, and their share
-of clock power is in the power figures (see Supplies). Your LVS sees every
+of clock power is in the power figures (see Supplies). The power split of
+release 2.1's whole run (``make power-split``) gives the spares 0.19 mW of
+the workload's 25.78 mW, nearly all of it clock power. Your LVS sees every
 spare in the netlists (``wae.v``, ``wae_pg.v``) and the GDS, with its
 outputs open.
 
@@ -977,20 +973,23 @@ A change is limited by the spares that lie in reach. Each new gate takes the
 nearest free spare of its kind within 300 um, a new register the nearest
 free spare flop of its clock within 600 um, and a net longer than 500 um
 gets a spare buffer at its middle. The stage stops on a kind with no free
-spare in reach. Distances from each logic cell to its nearest group, from
-``build/place/spares.rpt`` (Manhattan, cell centre to group centre):
+spare in reach. Distances from each logic cell to its nearest group on the
+routed layout, from ``make spare-reach`` (Manhattan, cell centre to group
+centre):
 
 ===================  =======  ===============  ========
 Group                Median   99th percentile  Largest
 ===================  =======  ===============  ========
-gate groups          60.9 um  134.7 um         410.5 um
-flop groups          136.7    273.1            524.1
+gate groups          60.7 um  134.1 um         150.2 um
+flop groups          136.2    272.2            299.1
 ===================  =======  ===============  ========
 
-Every logic cell but 23 lies within 150 um of a gate group. The 23 are ring
-port buffers and a synchroniser in the 20 um strip between the south banks'
-halos, where no group fits, at 289.6 to 410.5 um from the nearest one
-(``build/place/spares.log``), so a change there may find no spare in reach.
+Every logic cell therefore lies well within the reach of a new gate and of
+a new register. The spare stage measures at global placement
+(``build/place/spares.rpt``), where 23 cells still sat 289.6 to 410.5 um
+from the nearest gate group (``build/place/spares.log``). They are ring port
+buffers and a synchroniser in the 20 um strip between the south banks'
+halos, which detailed placement moved within reach.
 A spare flop that a change uses is left off the scan chains and is listed
 as unscanned, unless the change stitches it into a chain in metal. The
 Mealworm-WAE specification gives the choice of kinds, the grids and the
@@ -999,23 +998,22 @@ reach (section Spare cells).
 What was not checked
 --------------------
 
-* Release 2.1's whole run (commit ``8608abd``) ended in ``SIGNOFF PASS``.
-  Its own checks then passed up to ``views-check`` but for
-  ``check-congestion``, which found one crossbar tile at 93.8% of its Metal4
-  tracks against a 90% limit, and the run stopped after ``views-check``.
-  The plain SDC read-back, the timing with the fill grounded, the metal
-  density and the power split were therefore not run on release 2.1, nor
-  were idle power and the kit's density deck. The notes give release 2.0's
-  figures for them and say so where they do.
+* Release 2.1's whole run (commit ``460111d``, *Release 2.1*) ended in
+  ``SIGNOFF PASS``, and every own check passed but ``power-split-bad``. That
+  test adds synthetic spare groups to the power table, and their names
+  clash with release 2.1's own spares, so it stopped on a duplicate instance
+  before it reached its bad case. The power split itself passed.
+* The whole run does not measure idle power, and it was not measured on
+  release 2.1. The notes give release 2.0's figure and say so.
 * The proofs of release 2.0 against release 1.3 hold at each unit's ports in
   operation, and say nothing about scan shift.
-* The whole sign-off does not run the kit's density deck. It ran on the
-  layout of commit ``abc072a`` and on releases 1.3 and 2.0, with a
-  configuration of its own (``signoff/wae_density.toml``, *Metal fill and
-  density*).
-* No metal-only change of release 2.1 has been laid out and signed off for
-  these notes. The trial change's record gives its RTL, its test and its
-  sign-off configuration (*Trial metal-only change: back-face cull*).
+* The whole sign-off does not run the kit's density deck. It ran on its own
+  on release 2.1's filled GDS and found only the two global rules that are
+  left to the chip (see Fill and density).
+* No metal-only change of release 2.1 has been released. The trial change
+  was laid out on release 2.1's layout, and its sign-off, run without DRC
+  and LVS, passed but for the equivalence check, which left 842 registers
+  undecided (*Trial metal-only change: back-face cull*).
 * Sign-off's extraction does not see the fill. ``make fill-timing`` bounds
   its capacitance with every fill shape grounded.
 * The insides of the SRAMs were not checked in DRC or LVS.
@@ -1034,6 +1032,6 @@ What was not checked
   driver and the 20 fF load only. Other drivers and loads rest on tables of
   four points. The comparison leaves out the crossing bounds, which name
   inner cells, and times the resets against a zero budget.
-* In the equivalence of the RTL with the routed netlist, 1,537 of 34,200
+* In the equivalence of the RTL with the routed netlist, 1,538 of 34,200
   compare points rest on 20,000 random cycles rather than a proof (release
   2.1's whole sign-off, ``rtl`` check).

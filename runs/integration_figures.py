@@ -333,6 +333,7 @@ def pin_figures(build, width):
         figures.put("die in the DEF", f"{width:.2f} x {int(match[2]) / 1000.0:.2f}", line_source(path, number))
     pins = def_pins(path)
     spares = {}
+    diodes = []
     with open(path) as handle:
         inside = False
         for line in handle:
@@ -345,10 +346,16 @@ def pin_figures(build, width):
             if found:
                 spares.setdefault(found[1], {}).setdefault(found[2], 0)
                 spares[found[1]][found[2]] += 1
+                continue
+            found = re.match(r"\s*- (\S+) sg13g2_antennanp .*\( (\d+) (\d+) \)", line)
+            if found:
+                diodes.append(f"{found[1]} at {int(found[2]) / 1000:.2f}, {int(found[3]) / 1000:.2f}")
     for group, kinds in sorted(spares.items()):
         figures.put(f"spare_{group}* cells", f"{sum(kinds.values())}: " + ", ".join(
             f"{count} {kind.removeprefix('sg13g2_')}" for kind, count in sorted(kinds.items()))[:100],
             f"{path} COMPONENTS spare_{group}*")
+    figures.put("diodes of the design", f"{len(diodes)}" + (": " + ", ".join(diodes[:4]) if diodes else ""),
+                f"{path} COMPONENTS sg13g2_antennanp")
     signals = {name: pin for name, pin in pins.items() if pin.get("use") == "SIGNAL"}
     figures.put("pins: signal, all", f"{len(signals)}, {len(pins)}", f"{path} PINS")
 
@@ -632,6 +639,16 @@ def own_check_figures(build, log):
                                 "floorplan check", every=True):
         figures.put(f"floorplan check {match[2]}", f"{match[1]} {match[3]}"[:100], line_source(log, number))
 
+    # plain constraints read back
+    for number, match in within("sdc-check", r"sdc-check: (\w+)/(\w+): (clk|ring_clk) counts from (\S+), late (\S+) ns, "
+                                r"early (\S+) ns, mean (\S+) ns at sign-off too", "sdc-check references", every=True):
+        figures.put(f"sdc-check {match[1]} {match[2]} {match[3]}", f"{match[4]} {match[5]} {match[6]}, mean {match[7]}",
+                    line_source(log, number))
+    for number, match in within("sdc-check", r"sdc-check: (\w+)/(\w+): (\d+) endpoint slacks compared, largest "
+                                r"difference (\S+) ps", "sdc-check endpoints", every=True):
+        figures.put(f"sdc-check {match[1]} {match[2]} endpoints", f"{match[3]}, largest difference {match[4]} ps",
+                    line_source(log, number))
+
     # metal density tables
     for title in ("Before fill", "Judged"):
         for start, _ in within("metal-density", rf"^{title}:", f"metal density, {title.lower()}"):
@@ -649,12 +666,27 @@ def own_check_figures(build, log):
         figures.put("density windows", match[1], line_source(log, number))
 
 
+def deck_file(folder, suffix):
+    """The deck's log or marker database, from sign-off's folder or a run of the kit's run_drc.py"""
+    path = folder / "drc" / f"density{suffix}"
+    if path.is_file():
+        return path
+    found = sorted(folder.glob(f"*_density{suffix}"))
+    return found[0] if len(found) == 1 else path
+
+
 def density_deck_figures(folder):
     figures.section("kit's density deck")
-    path = folder / "drc" / "density.log"
-    for number, match in grep(path, r"(\w+)\s+Density % =\s*([0-9.]+)%\s*\[(.+)\]", "density deck", every=True):
-        figures.put(f"deck {match[1]}", f"{match[2]}% [{match[3]}]", line_source(path, number))
-    path = folder / "drc" / "density.lyrdb"
+    path = deck_file(folder, ".log")
+    for number, match in grep(path, r"Total Area\s+=\s*([0-9.]+)", "density deck area"):
+        figures.put("deck area", f"{float(match[1]):,.0f} um2", line_source(path, number))
+    for number, match in grep(path, r"(\w+)\s+Density % =\s*([0-9.]+)%\s*(?:\[(.+)\])?", "density deck", every=True):
+        figures.put(f"deck {match[1]}", f"{match[2]}% [{match[3] or 'no limit'}]", line_source(path, number))
+    rules = grep(path, r"Executing rule (\S+)", "density deck rules", every=True)
+    if rules:
+        figures.put("deck rules run", f"{len(rules)}: " + " ".join(match[1] for _, match in rules)[:100],
+                    f"{path}:{rules[0][0]}-{rules[-1][0]}")
+    path = deck_file(folder, ".lyrdb")
     if path.is_file():
         root = ElementTree.parse(path).getroot()
         items = root.find("items")
@@ -666,6 +698,14 @@ def density_deck_figures(folder):
                     f"{path} items")
     else:
         figures.lack("deck markers", str(path))
+
+
+def reach_figures(path):
+    figures.section("spare reach on the routed layout")
+    for number, match in grep(path, r"spare_reach: (gate|flop) groups (\d+): largest ([0-9.]+) um, 99th percentile "
+                              r"([0-9.]+) um, median ([0-9.]+) um; (\d+) cells beyond", "spare reach", every=True):
+        figures.put(f"routed reach, {match[1]} groups: median, 99th, largest",
+                    f"{match[5]}, {match[4]}, {match[3]} um; {match[6]} cells beyond 150 um", line_source(path, number))
 
 
 def idle_figures(folder):
@@ -681,15 +721,22 @@ def main():
     parser.add_argument("build", type=Path, help="build folder of the release")
     parser.add_argument("--signoff", type=Path, help="its whole sign-off's folder (default BUILD/signoff/wae)")
     parser.add_argument("--log", type=Path, help="the whole run's output, for the own checks that print alone")
-    parser.add_argument("--density", type=Path, help="sign-off folder of the kit's density deck")
+    parser.add_argument("--density", type=Path, help="folder of the kit's density deck, its sign-off or run_drc.py")
     parser.add_argument("--power-record", type=Path, help="power record folder, for idle power")
+    parser.add_argument("--reach", type=Path, help="output of make spare-reach on the routed layout")
     args = parser.parse_args()
     signoff = args.signoff or args.build / "signoff" / "wae"
     figures.roots = [(str(signoff), "build/signoff/wae"), (str(args.build) + "/", "build/")]
     if args.log:
         figures.roots.insert(0, (str(args.log), "run.log"))
+    if args.reach:
+        figures.roots.insert(0, (str(args.reach), "spare-reach.log"))
     print("# Integration notes' figures, written by runs/integration_figures.py from a build folder (build/), "
           "its sign-off (build/signoff/wae/) and the whole run's output (run.log)")
+    if args.density or args.reach:
+        print("# with " + " and ".join(text for text, given in (
+            ("the kit's density deck (--density)", args.density),
+            ("the output of make spare-reach (spare-reach.log)", args.reach)) if given))
     print(f"# figure, value, source (file:line or JSON key)")
 
     report = report_figures(signoff)
@@ -709,6 +756,8 @@ def main():
         density_deck_figures(args.density)
     if args.power_record:
         idle_figures(args.power_record)
+    if args.reach:
+        reach_figures(args.reach)
 
     print(f"\nintegration figures: {figures.count} read, {len(figures.missing)} missing")
     for entry in figures.missing:
