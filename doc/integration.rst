@@ -6,16 +6,81 @@ SRAM macros inside, routed on Metal1 to TopMetal1. TopMetal2 is left to the
 chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
-Unless a table names another source, the figures come from the release 2.0
-layout, built at commit ``874d845``. Outline, pins, supplies and scan chains
+Unless a table names another source, the figures come from the release 2.1
+layout, built at commit ``460111d``. Outline, pins, supplies and scan chains
 are fixed by the floorplan and the frozen netlist. The figures that routing
 moves, such as clock insertion, static drop and metal density, are kept in
 the tables marked "layout figures". A few figures come only from a whole
 sign-off or from a check run on its layout: power and static drop, the
 reference registers of the port budgets, the abstract's antenna data, DRC
 and LVS, metal density and timing with the fill. Each paragraph that gives
-one of them names its run, which for most is release 1.3's whole sign-off
-(``runs/release_1_3.rst``, ``SIGNOFF PASS``).
+one of them names its run, which for most is the whole sign-off of commit
+``460111d`` (*Release 2.1*). ``runs/integration_figures.py`` reads every
+figure of these notes from a build folder and its sign-off, and prints each
+with the file and line or report key that it comes from.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 adds spare cells to the base layers, so that a later change of
+function can be made in the metal and via masks alone (see Spare cells and
+metal-only changes). The RTL, the function, the ports, the pins, their order
+along each edge and the outline are release 2.0's, and so are the supply
+straps and the 532 feed points of each net. The abstract (``wae.lef``) is
+unchanged, so your floorplan, your TopMetal2 grid over the block and your
+routing to its pins need no change. Sign-off's ``frozen`` check compares the
+ports, the pin shapes, the pin order and the outline with the release 2.0
+layout (``make release-2.0`` rebuilds it), and in release 2.1's whole
+sign-off (*Release 2.1*) it found 0 changes in each. It also counts 13,890
+cells added, 6,821 removed, 4,685 resized and 24,185 moved against release
+2.0, which those items allow.
+
+Replace every other view with release 2.1's. The GDS and both netlists
+contain the 7,870 spare cells, and the detailed placement of the design's
+cells and all of its routing are new, so the SPEF, the Liberty models and
+the plain SDC are new as well. The RTL is release 2.0's, so the address
+stream carries the same words at the same cycles for every input. The scan
+chains keep their lengths and their first and last flops
+(``build/place/chains.rpt``).
+
+Layout figures of both releases, each from its whole sign-off and the
+layout that it signed off (*Release 2.0*, *Release 2.1*). The sections below
+name the file of each release 2.1 figure. Idle power was measured on release
+2.0 only:
+
+==================================  =======================  =========================
+Item                                Release 2.0              Release 2.1
+==================================  =======================  =========================
+spare cells                         none                     7,870 in 298 gate, 68
+                                                             flop and 2 ring flop
+                                                             groups, 86,108 um2
+utilization at the floorplan        45.94%                   45.94%, and 1.46 points
+                                                             of spares after global
+                                                             placement
+cells after routing, area           95,716, 1,512,778 um2    103,382, 1,600,382 um2
+utilization after routing           48.62%                   50.10%
+clock gates                         184                      254 (184 of the design,
+                                                             70 spare)
+``clk`` and ``ring_clk`` sinks      10,812 registers and     the same, and the clock
+                                    6 SRAMs                  pins of 68 and 2 spare
+                                                             clock gates
+``clk`` mean arrival, slow / fast   2.820 / 1.222 ns         2.843 / 1.218 ns
+``clk`` skew, slow / fast           0.198 / 0.134 ns         0.198 / 0.108 ns
+``clk`` SRAM lead at slow           0.907 to 1.066 ns        0.896 to 1.060 ns
+``ring_clk`` mean arrival, slow     0.923 / 0.407 ns         0.917 / 0.403 ns
+and fast
+worst gate enable setup at slow     1.842 ns                 2.031 ns
+setup at slow / hold at fast        1.528 / 0.067 ns         1.588 / 0.079 ns
+power, workload at typical          25.46 mW                 25.78 mW
+clock network's share               6.58 mW                  6.79 mW
+power, idle with clocks running     6.53 mW                  not measured
+static drop, VDD / VSS              0.072% / 0.052%          0.085% / 0.060%
+abstract (``wae.lef``)              new outline, pin         unchanged
+                                    positions and straps
+other views (GDS, Liberty,          all new                  all new
+netlists, SPEF, SDC)
+port budgets and mode files         release 1.1              unchanged
+==================================  =======================  =========================
 
 Changes in release 2.0
 ----------------------
@@ -81,8 +146,7 @@ chain ports, the layers (TopMetal2 is the chip's), the keep-out's size and
 rules, the allowed orientations, and the supply rules (strap widths and
 pitches, the first straps' x positions and the 150 um feed pitch with the
 same rows of feed points). The scan chains are shorter and hold other flops,
-so release 1.3's test patterns do not apply. The power figures in these
-notes are still release 1.3's (see Supplies).
+so release 1.3's test patterns do not apply.
 
 Changes in release 1.3
 ----------------------
@@ -156,7 +220,7 @@ Views
 layout and its extraction, and runs the stages before them where their inputs
 changed. The Liberty models are written from flat timing of the routed
 netlist, as the section Timing models describes. ``make views-check`` reads
-the views back (``runs/views_readback.rst``).
+the views back (*Hand-off views read back*).
 
 ===============================  ==========================================================
 File                             Contents
@@ -326,8 +390,9 @@ supply pins are the vertical TopMetal1 straps of the block's grid.
 Item                        Value
 ==========================  ==============================================================
 TopMetal1 straps (pins)     38 per net, 2.2 um wide, 75.6 um apart. The pins run from
-                            y = 11.12 to 2060.32 um, and the VSS straps' wires 0.41 um
-                            further at each end. The first VSS strap starts at x = 22.58
+                            y = 11.12 to 2060.32 um, but for the 17 VSS pins from x =
+                            22.58 to 1234.38 um, which run 0.41 um further at each end
+                            with their wires. The first VSS strap starts at x = 22.58
                             um and the first VDD strap at x = 60.38 um. The last VDD
                             strap ends at x = 2859.78 um.
 Metal5 straps               1.0 um wide, every 98.28 um, halfway between two rails
@@ -346,31 +411,32 @@ every TopMetal1 strap of each net with TopVia2 at least every 150 um along
 its length. VDD and VSS straps of TopMetal2 cannot share one height, so each
 net needs its own straps at that pitch. The grid is ``flow/pdn.tcl``.
 
-The drop and power below are release 1.3's, from its whole sign-off
-(``build/signoff/wae/report.json`` of that run), at the workload's power at
-the typical corner. Its grid had one strap more per net on a larger outline,
-and 546 feed points per net on the same rows:
+The drop and power below are release 2.1's, from its whole sign-off
+(*Release 2.1*, ``build/signoff/wae/report.json``), at the workload's power
+at the typical corner. Idle power was not measured on release 2.1, and the
+table gives release 2.0's, from its power record (*Release 2.0*):
 
 =================  ==========================================================
 Figure             Value
 =================  ==========================================================
-Static drop, VDD   0.058% (0.698 mV), limit 3%
-Static drop, VSS   0.066% (0.792 mV), limit 3%
-Power              26.7 mW, of which the clock takes 7.2 mW, the registers
-                   8.3 mW, the SRAMs 7.9 mW and leakage 0.03 mW
-Power, idle        6.5 mW with both clocks running and every input still
-                   (``checks/power_idle.sh``, ``runs/release_1_3.rst``)
+Static drop, VDD   0.085% (1.016 mV), limit 3%
+Static drop, VSS   0.060% (0.718 mV), limit 3%
+Power              25.78 mW, of which the clock network takes 6.79 mW, the
+                   registers 7.81 mW, the SRAMs 7.87 mW and leakage 0.025 mW
+Power, idle        6.53 mW in release 2.0, with both clocks running and
+                   every input still (``checks/power_idle.sh``)
 =================  ==========================================================
 
-In release 1.3 both worst points lay by the clock root at the die centre,
-the VDD one at the root buffer and the VSS one at the first buffer of an
-SRAM branch.
+Both worst points lie by the clock root at the die centre, the VDD one at
+the root buffer (1450.32, 1035.21 um) and the VSS one at a buffer of the
+SRAM branches (``clk_sram_1_2``, 1444.28, 1039.20 um).
 
 Drops at the two levels add. The block's share of a 3% rail budget is its
-own drop, measured from the feed points down (0.066% in release 1.3), so the
+own drop, measured from the feed points down (0.085% in release 2.1), so the
 chip's grid from its supply pads to the feed points can take the remaining
 2.9%. The check ``check-current`` found the DC current density of every
-supply wire and via within the technology LEF's limits in release 1.3's run.
+supply wire and via within the technology LEF's limits in release 2.1's
+whole run, the worst at 0.16 of the limit on Metal1.
 
 Clocks
 ------
@@ -403,35 +469,40 @@ pin):
 ===========================================  ===============  ===============
 Figure                                       Slow             Fast
 ===========================================  ===============  ===============
-``clk``, mean arrival at registers           2.820            1.222
-``clk``, register arrival range              2.707 to 2.905   1.153 to 1.287
-``clk``, skew at registers                   0.198            0.134
-``clk``, SRAM clock lead on the registers    0.907 to 1.066   0.410 to 0.478
-``ring_clk``, mean arrival at registers      0.923            0.407
-``ring_clk``, register arrival range         0.888 to 0.956   0.384 to 0.424
-``ring_clk``, skew at registers              0.069            0.040
+``clk``, mean arrival at registers           2.843            1.218
+``clk``, register arrival range              2.746 to 2.944   1.158 to 1.266
+``clk``, skew at registers                   0.198            0.108
+``clk``, SRAM clock lead on the registers    0.896 to 1.060   0.398 to 0.471
+``ring_clk``, mean arrival at registers      0.917            0.403
+``ring_clk``, register arrival range         0.883 to 0.956   0.379 to 0.425
+``ring_clk``, skew at registers              0.073            0.046
 ===========================================  ===============  ===============
 
 The typical corner and the port registers (the largest distance of a port
 register's arrival from the mean) come from sign-off only. The table below
-gives release 1.3's, from its whole sign-off, with its mean arrivals for
-comparison. Sign-off gave a worst clock slew of 84.2 ps at typical in that
+gives release 2.1's, from its whole sign-off (*Release 2.1*, the ``clocks``
+check of ``build/signoff/wae/report.json``), with its mean arrivals for
+comparison. Sign-off gave a worst clock slew of 126.8 ps at typical in that
 run (limit 150 ps).
 
 ===========================================  =====  ========  =====
-Release 1.3, sign-off                        Slow   Typical   Fast
+Release 2.1, sign-off                        Slow   Typical   Fast
 ===========================================  =====  ========  =====
-``clk``, mean arrival at registers           2.929  1.863     1.263
-``clk``, port registers from the mean        0.084  0.052     0.034
-``ring_clk``, mean arrival at registers      0.901  0.585     0.401
-``ring_clk``, port registers from the mean   0.038  0.027     0.020
+``clk``, mean arrival at registers           2.843  1.807     1.217
+``clk``, port registers from the mean        0.080  0.051     0.038
+``ring_clk``, mean arrival at registers      0.917  0.593     0.403
+``ring_clk``, port registers from the mean   0.035  0.029     0.025
 ===========================================  =====  ========  =====
 
-Most registers sit behind the 184 clock gates, whose trees are balanced with
-the rest only coarsely. The ECO stage evens out the ``clk`` tree on the
-extracted wires by resizing its cells (``runs/cts_skew.rst``), so the
-register range of ``clk`` is 0.198 ns wide at slow, against 0.252 ns in
-release 1.3. The worst setup slack of a gate's enable is 1.842 ns at slow.
+Most registers sit behind the design's 184 clock gates, whose trees are
+balanced with the rest only coarsely. The 70 spare clock gates are sinks of
+the same trees, with their outputs still (see Spare cells and metal-only
+changes). The ECO stage evens out the ``clk`` tree on the extracted wires by
+resizing its cells (*Skew of clk after routing*). In release 2.1 it only
+makes cells smaller, which delays the early branches, and the register range
+of ``clk`` is 0.198 ns wide at slow, as in release 2.0. The worst setup slack
+of an enable over all 254 gates is 2.031 ns at slow
+(``build/final/clocks.rpt``), against 1.842 ns over release 2.0's 184.
 
 Resets
 ------
@@ -514,26 +585,26 @@ The register is picked afresh at each corner, and is the same in both modes.
 The head of each file names it, and ``build/views/wae_reference.tsv`` lists
 them all.
 
-Layout figures of release 1.3, with the arrivals from the block's ``clk``
+Layout figures of release 2.1, with the arrivals from the block's ``clk``
 and ``ring_clk`` pins and the 5% derates, in ns:
 
 ======  ============  =================================================  =====  =====
 Corner  Clock         Reference register (clock pin), both modes         Late   Early
 ======  ============  =================================================  =====  =====
-slow    ``clk``       ``g_lane[1].u_lane.vertex2_q[18]$_DFF_P_/CLK``     3.076  2.783
-slow    ``ring_clk``  ``u_ring.stage[18].value[12]$_DFF_P_/CLK``         0.946  0.856
-typ     ``clk``       ``g_lane[0].u_lane.ready_q[9]$_DFF_P_/CLK``        1.956  1.770
-typ     ``ring_clk``  ``u_ring.stage[18].value[9]$_DFF_P_/CLK``          0.614  0.556
-fast    ``clk``       ``u_tile.ymin0[56]$_DFFE_PP_/CLK``                 1.326  1.200
-fast    ``ring_clk``  ``u_ring.stage[8].value[15]$_DFF_P_/CLK``          0.421  0.381
+slow    ``clk``       ``u_ctrl.dy[15]$_DFF_PP0_/CLK``                    2.985  2.701
+slow    ``ring_clk``  ``u_ring.stage[1].value[3]$_DFF_P_/CLK``           0.963  0.872
+typ     ``clk``       ``u_tile.dv0[10]$_DFF_PP0_/CLK``                   1.897  1.716
+typ     ``ring_clk``  ``u_ring.stage[25].value[0]$_DFF_P_/CLK``          0.623  0.563
+fast    ``clk``       ``g_lane[2].u_lane.operand_b1[14]$_DFF_P_/CLK``    1.278  1.156
+fast    ``ring_clk``  ``u_ring.stage[25].value[14]$_DFF_P_/CLK``         0.423  0.383
 ======  ============  =================================================  =====  =====
 
-The table gives release 1.3's registers and arrivals, from
-``build/views/wae_reference.tsv`` of its whole run, because only the
-sign-off's timing picks them. The mean of late and early equals the arrival
-that sign-off's timing checks of the same layout give at each corner.
-Another layout picks other registers, so take release 2.0's from the head of
-its files and its ``wae_reference.tsv``.
+The table gives release 2.1's registers and arrivals, from
+``build/views/wae_reference.tsv`` of its whole run (*Release 2.1*), because
+only the sign-off's timing picks them. The mean of late and early equals,
+within 0.1 ps, the arrival that sign-off's timing checks of the same layout
+give at each corner. Another layout picks other registers, so take each
+release's from the head of its files and its ``wae_reference.tsv``.
 
 To time the block flat, read its netlist (``wae.v``), the SPEF of the corner
 (``wae_slow.spef``, ``wae.spef`` or ``wae_fast.spef``) and the cell and SRAM
@@ -545,7 +616,9 @@ the arrivals in the table include the driver at the block's clock port.
 ``make sdc-check`` reads each file back in the timer with the block's netlist,
 SPEF and Liberty, and compares the constraints as read, the reference
 registers, the worst slack of each check and the slack of every endpoint with
-sign-off's timing of the same layout (``runs/sdc_readback.rst``).
+sign-off's timing of the same layout (*Plain constraints read back*). In
+release 2.1's whole run it passed in both modes at every corner, and every
+endpoint's slack was within 0.02 ps of sign-off's.
 
 Timing models
 -------------
@@ -589,10 +662,15 @@ each budget from the reference register's arrival (see Constraints). That
 arrival is the one at the block's clock pin plus the register's latency
 inside the block, which is its late or early arrival in
 ``wae_reference.tsv`` less the delay of the ``sg13g2_buf_4`` driver at the
-block's clock port in the same timing (at slow 0.076 ns late and 0.069 ns
-early on ``clk`` in release 1.3's sign-off). The block's mean arrival is no
-stand-in: in that run the late arrival at the reference register was about
-0.15 ns after it at slow.
+block's clock port. In release 2.1's views check, that driver reaches the
+model's ``clk`` pin 0.071 ns late and 0.064 ns early at slow, and its
+``ring_clk`` pin 0.095 ns late and 0.086 ns early (``make views-check``,
+``build/checks/views/check.log``). Those figures load the driver with the
+model's pin capacitance, and flat timing loads it with the extracted port
+net, which read 4 ps later on ``clk`` in release 1.3 (*Hand-off views read
+back*). The block's mean arrival is no stand-in:
+in the same run the late arrival at the reference register was 0.142 ns
+after it at slow.
 
 The reset pins' bound in the mode files (``set_max_delay -ignore_clock_latency``)
 cannot act on a model, because a model's arcs count from its clock pin. The
@@ -603,11 +681,13 @@ your reset driver.
 Scan
 ----
 
-All 10,812 flops are scan flops (``sg13g2_sdfrbpq_1`` or ``_2``). The chains
-were stitched by location after the first global placement
-(``flow/scan_stitch.tcl``), and no chain ends on a synchroniser's first stage.
-The netlist sets the chain lengths, while the first and last flop of each
-chain follow the placement (``build/place/chains.rpt``).
+All 10,812 flops of the design are scan flops (``sg13g2_sdfrbpq_1`` or
+``_2``). The chains were stitched by location after the first global
+placement (``flow/scan_stitch.tcl``), and no chain ends on a synchroniser's
+first stage. The netlist sets the chain lengths, while the first and last
+flop of each chain follow the placement (``build/place/chains.rpt``). The 140
+spare flops are placed after stitching, with their clocks tied, and are on no
+chain.
 
 =====  ============  ======  ====================  ======================
 Chain  Clock         Length  In                    Out
@@ -674,41 +754,40 @@ Layout figures, from ``build/fill/fill.rpt``:
 Layer        Fill       Fill area    Share of the
              shapes     (um2)        outline
 ===========  =========  ===========  ==============
-Metal1       147,181    1,207,418    20.10%
-Metal2       228,382    1,394,179    23.21%
-Metal3       188,463    1,245,879    20.74%
-Metal4       194,529    1,470,312    24.47%
-Metal5       265,724    2,176,551    36.23%
-TopMetal1    30,042     1,502,100    25.00%
+Metal1       143,354    1,171,794    19.51%
+Metal2       228,585    1,375,813    22.90%
+Metal3       184,994    1,219,925    20.31%
+Metal4       191,949    1,447,449    24.09%
+Metal5       264,788    2,172,192    36.16%
+TopMetal1    29,504     1,475,200    24.56%
 TopMetal2    none       none         0%
 ===========  =========  ===========  ==============
 
-The density figures below come from ``make metal-density`` on the ECO layout
-of commit ``abc072a``, the fill stage's first build (``runs/fill_density.rst``).
-The windows are every 800 um window wholly inside the outline, stepped by 100
-um from each edge. Release 1.3's run of the density deck gave 44.78%, 36.83%,
-37.25%, 41.79% and 47.15% on Metal1 to Metal5 and 33.13% on TopMetal1 over
-the outline (``runs/release_1_3.rst``, section Density deck).
+The density figures come from ``make metal-density`` in release 2.1's whole
+run (*Release 2.1*), on its filled GDS and on the same layout merged without
+fill. The windows are every 800 um window wholly inside the outline, stepped
+by 100 um from each edge (572 windows). The kit's density deck, run on its
+own on the same filled GDS (*Release 2.1*), gave the same figures over the
+outline.
 
 ===========  ===========  ===========  ===========
 Layer        Outline,     Outline,     Window min,
              no fill      filled       filled
 ===========  ===========  ===========  ===========
-Metal1       24.44%       44.64%       42.04%
-Metal2       13.68%       36.28%       29.60%
-Metal3       16.13%       37.13%       28.52%
-Metal4       15.89%       41.47%       30.42%
-Metal5       9.29%        47.61%       35.10%
-TopMetal1    7.60%        33.83%       27.29%
+Metal1       25.11%       44.62%       41.72%
+Metal2       13.73%       36.63%       30.39%
+Metal3       16.69%       37.00%       28.90%
+Metal4       16.67%       40.76%       29.50%
+Metal5       10.25%       46.41%       33.26%
+TopMetal1    8.23%        32.79%       26.92%
 TopMetal2    0%           0%           0%
 ===========  ===========  ===========  ===========
 
-In both runs the block met every rule of the kit's density deck on its own
-metal: 35% to 60% over its outline and 25% to 75% in every window on Metal1
-to Metal5, and 25% to 70% on TopMetal1. The lowest windows of Metal2 to
-Metal5 cover the keep-out, which holds no fill, and the dense logic south of
-it. The front end met the GatPoly minimum (25.48%) and the Activ window
-rules. Two global rules are left to the chip:
+The block met every rule of the kit's density deck on its own metal: 35% to
+60% over its outline and 25% to 75% in every window on Metal1 to Metal5, and
+25% to 70% on TopMetal1. The lowest windows of Metal2 to Metal5 all cover
+the keep-out, which holds no fill. The front end met the GatPoly minimum
+(25.16%) and the Activ window rules. Two global rules are left to the chip:
 
 ===========  =====================  ===========================================
 Rule         Block                  Chip's task
@@ -716,34 +795,33 @@ Rule         Block                  Chip's task
 TM2.c, 25%   0% (nothing drawn)     Bring the die to 25% TopMetal2 with your
                                     grid and fill; the block's outline alone
                                     needs 1,501,877 um2 for it
-AFil.g, 35%  32.30% Activ in        Give the rest of the die enough Activ over
-             release 1.3, no fill   35% (Activ fill) to make up the block's
-                                    shortfall (2.70% of its outline in
-                                    release 1.3)
+AFil.g, 35%  32.44% Activ, no fill  Give the rest of the die enough Activ over
+                                    35% (Activ fill) to make up the block's
+                                    shortfall (2.56% of its outline)
 ===========  =====================  ===========================================
 
+The spare cells add diffusion, so the block's Activ share is higher than
+release 2.0's (32.21%).
+
 Sign-off extracts the wires without their fill, so its slack is that of the
-unfilled layout. The finish step's extraction of the release 2.0 layout gives
-1.527 ns of setup slack at slow and 0.047 ns of hold at fast
-(``build/final/finish.log``). ``make fill-timing`` times the filled block
-with every fill shape counted as grounded metal in sign-off's extraction,
-which bounds the floating fill from above. On release 1.3 it gave 0.308 ns
-of setup at slow and 0.070 ns of hold at fast (``runs/release_1_3.rst``).
-The table below is from the layout of commit ``abc072a``
-(``runs/fill_density.rst``), where the fill added 147.75 pF to the 941.09 pF
-of the block's nets and sign-off gave 1.359 ns and 0.055 ns without it.
-Worst slack in ns, at each corner with sign-off's scaling of the
-capacitance:
+unfilled layout. The finish step's extraction of the release 2.1 layout gives
+1.587 ns of setup slack at slow and 0.079 ns of hold at fast
+(``build/final/finish.log``), and release 2.1's whole sign-off 1.588 ns and
+0.079 ns. ``make fill-timing`` times the filled block with every fill shape
+counted as grounded metal in sign-off's extraction, which bounds the
+floating fill from above. In release 2.1's whole run (*Release 2.1*) the
+fill added 133.41 pF to the 920.85 pF of the block's nets at typical. Worst
+slack in ns, at each corner with sign-off's scaling of the capacitance:
 
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ns)   Hold (ns)
 ======  ======  ===========  ==========
-func    slow    0.982        0.210
-func    typ     2.681        0.115
-func    fast    3.371        0.056
-shift   slow    12.835       0.210
-shift   typ     15.593       0.115
-shift   fast    17.103       0.056
+func    slow    1.019        0.060
+func    typ     3.009        0.056
+func    fast    3.563        0.047
+shift   slow    10.788       0.060
+shift   typ     14.351       0.056
+shift   fast    16.377       0.047
 ======  ======  ===========  ==========
 
 These figures hold for the block's own fill. Your TopMetal2 over the block,
@@ -757,32 +835,31 @@ The abstract carries each pin's antenna data: the gate area behind it, the
 metal inside the block, and the largest cumulative ratio that the block's
 own wiring already reaches (``ANTENNAMAXAREACAR``). Your router must add its
 wire to those figures and hold the technology LEF's limits for a net without
-a diode, a cumulative ratio of 200 on each metal and 20 on each via layer. Every output presents its driver's diffusion
-(1.41 um2), which protects the net.
+a diode, a cumulative ratio of 200 on each metal and 20 on each via layer.
+Every output presents its driver's diffusion (1.41 um2), which protects the
+net.
 
-Layout figures, from ``build/views/wae.lef`` of the layout of commit
-``7e14ca2``, where no input had a diode but ``ring_clk``. They were not read
-again from a release layout. The release 2.0 layout places no diode cell,
-and the router's antenna check found no violation on it
-(``build/route/route.log``), so take each pin's figures from release 2.0's
-``wae.lef``:
+Layout figures, from ``build/views/wae.lef`` of release 2.1's whole run
+(*Release 2.1*). Besides the 596 spare diodes, which no net of the design
+uses, the layout has one diode that the router added (``ANTENNA_1``). The
+router's antenna check found no violation after routing and after the ECO
+stage (``build/route/route.log``, ``build/eco/eco.log``):
 
 ===============================================  ==========  ===============  ==========
 Inputs                                           Gate (um2)  Largest ratio    Diode
                                                              inside
 ===============================================  ==========  ===============  ==========
-``adr_ready``, ``strb_field``, ``strb_line``,    0.109       63.7             none
-``vtx_data[6]``
-six bits of ``ring_in_data``                     0.181       23.3             none
-87 other inputs                                  0.315       21.1             none
-``clk``                                          0.725       2.2              none
-``ring_clk``                                     4.352       150.4            2.02 um2
+``strb_field``, ``strb_line``                    0.181       5.5              none
+95 other inputs                                  0.315       23.6             none
+``clk``                                          0.725       103.4            none
+``ring_clk``                                     3.869       91.0             none
 ===============================================  ==========  ===============  ==========
 
-The four inputs with 0.109 um2 of gate can take only 15 to 19 um2 more metal
-before a diode, about 75 um of minimum-width Metal2 or Metal3. Put a diode
-(``sg13g2_antennanp``) or a buffer next to each such pin on any longer net,
-or jump to a higher layer close to the pin. Inside the block, sign-off's
+The two strobes, with the least gate, can each take about 35 um2 more metal
+before a diode, about 175 um of minimum-width Metal2 or Metal3, and every
+other input at least 55 um2. Put a diode (``sg13g2_antennanp``) or a
+buffer next to such a pin on any longer net, or jump to a higher layer
+close to the pin. Inside the block, sign-off's
 antenna check and ``check-antenna-strict`` (``checks/strict_antenna.py``),
 which counts a diode only where each layer's ratio sees it, both passed
 (see the table under DRC and LVS). Both see the block's nets only up to its
@@ -798,30 +875,145 @@ shape, and each SRAM matches its own GDS file. Pin shapes are on datatype 2
 and labels on datatype 25 of Metal2, Metal3 and TopMetal1, one label for each
 of the 161 ports, so your LVS can find the block's ports from the GDS.
 
-Layout figures of release 1.3, from its whole sign-off and ``make
-check-antenna-strict`` on the same layout:
+Layout figures of release 2.1, from its whole sign-off (*Release 2.1*) and
+``make check-antenna-strict`` on the same layout (``build/antenna/strict.lyrdb``):
 
 ======================  ===================================================
 Check                   Result
 ======================  ===================================================
 DRC                     0 markers from 862 rules
-LVS                     clean, 396,493 instances, 110,200 nets and 161
+LVS                     clean, 357,097 instances, 103,270 nets and 161
                         ports compared
 Antennas, sign-off      0 nets over a rule
 Antennas, strict deck   0 markers in 31 rules
 ======================  ===================================================
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers of release 2.1 carry 7,870 spare cells in groups spread over
+the core, so that a change of function after your base masks are made needs
+new metal and via masks only. Each spare's instance name begins with
+``spare_``, followed by its group (``g``, ``f`` or ``r`` and a number), its
+kind and an index, for example ``spare_g017_nand2_0`` or
+``spare_f012_clock_gate``. Counts from the filled DEF (``build/fill/wae.def``)
+and ``build/place/spares.rpt``:
+
+============  ======  =========================================  ===============================
+Group         Groups  Cells in each group                        Place
+============  ======  =========================================  ===============================
+``spare_g``   298     2 NAND2, 2 NOR2, AND2, OR2, XOR2, XNOR2,   150 um grid, one more at each
+                      A21OI, O21AI, A22OI, MUX2, 2 ``inv_2``,    of the 62 densest inner corners,
+                      2 ``buf_4``, 2 ``dlygate4sd3_1``,          and 12 where logic was out of
+                      2 ``antennanp``, 5 tie-low (25 cells)      reach
+``spare_f``   68      2 ``sdfrbpq_1``, an ``slgcp_1`` clock      300 um grid, and 8 where logic
+                      gate on ``clk``, 2 tie-low, 1 tie-high     was out of reach
+``spare_r``   2       as ``spare_f``, with the clock gate on     by the ring registers, at
+                      ``ring_clk``                               644.9, 204.6 um
+============  ======  =========================================  ===============================
+
+The spares take 86,108 um2, 1.46 points of utilization of the core. Every
+spare input is tied, each on its own pin of a tie cell, and no tie cell
+drives more than 8 pins. Every spare output is left open. The 140 spare
+flops have their resets tied high and their clock, data and scan inputs tied
+low, and are on no scan chain. Your test patterns therefore see them as
+unscanned flops that hold their value, and the chains are those of the Scan
+section. Each flop group's clock gate has its clock pin on the clock tree as
+a sink (68 on ``clk`` and 2 on ``ring_clk``), with its enable and test
+enable tied low, so its output does not toggle. The 70 gates add their pin
+load to the clock trees, which the tree builder balances, and their share
+of clock power is in the power figures (see Supplies). The power split of
+release 2.1's whole run (``make power-split``) gives the spares 0.19 mW of
+the workload's 25.78 mW, nearly all of it clock power. Your LVS sees every
+spare in the netlists (``wae.v``, ``wae_pg.v``) and the GDS, with its
+outputs open.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change makes new masks for Metal1 to TopMetal1, the via layers
+between them, and the fill on those metals. Every base layer (wells,
+diffusion, poly, implants and contacts) stays as released, and so does every
+cell and its place. The change cuts spares from their ties, connects them
+and routes the nets that it touches again, and the rest of the routing
+stays.
+
+A change is made with ``make eco-metal`` on the released routed database,
+with the changed RTL as a patch in ``eco/`` and a sign-off configuration of
+its own, as ``signoff/trial.toml`` is for the trial change (*Trial
+metal-only change: back-face cull*). The stage synthesizes the changed RTL
+onto the spare kinds alone, copies the cones of the registers whose next
+state changes onto the nearest free spares, routes them, mends antenna and
+hold misses with spare diodes and delay cells, and then redoes fill,
+extraction and the GDS. The change's sign-off runs on the changed layout
+against the same limits, and its ``frozen`` check compares it with the
+release's layout and keeps the ports, the pins, their order, the outline and
+the base layers.
+
+When you receive a metal-only change of release 2.1:
+
+===================================  ================================================
+View                                 With the change
+===================================  ================================================
+``wae.gds``                          new, with release 2.1's base layers
+``wae.v``, ``wae_pg.v``              new, with the used spares connected
+``wae.lef``, pins, outline, straps,  unchanged
+feed points and keep-out
+===================================  ================================================
+
+Replace the GDS and the netlists, and keep the abstract and your floorplan.
+Then run your own checks of the chip again, because the block's wiring and
+its timing at the ports have changed: LVS and DRC of the merged chip, your
+antenna check, and your timing with the change's netlist and parasitics. A
+register that the change adds is held by a spare flop under the spare's
+name, and the change's constraints name the spare beside the register's RTL
+name.
+
+A change is limited by the spares that lie in reach. Each new gate takes the
+nearest free spare of its kind within 300 um, a new register the nearest
+free spare flop of its clock within 600 um, and a net longer than 500 um
+gets a spare buffer at its middle. The stage stops on a kind with no free
+spare in reach. Distances from each logic cell to its nearest group on the
+routed layout, from ``make spare-reach`` (Manhattan, cell centre to group
+centre):
+
+===================  =======  ===============  ========
+Group                Median   99th percentile  Largest
+===================  =======  ===============  ========
+gate groups          60.7 um  134.1 um         150.2 um
+flop groups          136.2    272.2            299.1
+===================  =======  ===============  ========
+
+Every logic cell therefore lies well within the reach of a new gate and of
+a new register. The spare stage measures at global placement
+(``build/place/spares.rpt``), where 23 cells still sat 289.6 to 410.5 um
+from the nearest gate group (``build/place/spares.log``). They are ring port
+buffers and a synchroniser in the 20 um strip between the south banks'
+halos, which detailed placement moved within reach.
+A spare flop that a change uses is left off the scan chains and is listed
+as unscanned, unless the change stitches it into a chain in metal. The
+Mealworm-WAE specification gives the choice of kinds, the grids and the
+reach (section Spare cells).
+
 What was not checked
 --------------------
 
-* Power, static drop, the reference registers, the abstract's antenna data,
-  DRC, LVS, metal density and timing with the fill were not measured on the
-  release 2.0 layout. The notes give the figures of the runs that they name.
-* The proofs against release 1.3 hold at each unit's ports in operation, and
-  say nothing about scan shift.
-* The whole sign-off does not run the kit's density deck. It ran on the
-  layout of commit ``abc072a`` and on release 1.3's, with a configuration of
-  its own (``signoff/wae_density.toml``, ``runs/fill_density.rst``).
+* Release 2.1's whole run (commit ``460111d``, *Release 2.1*) ended in
+  ``SIGNOFF PASS``, and every own check passed but ``power-split-bad``. That
+  test adds synthetic spare groups to the power table, and their names
+  clash with release 2.1's own spares, so it stopped on a duplicate instance
+  before it reached its bad case. The power split itself passed.
+* The whole run does not measure idle power, and it was not measured on
+  release 2.1. The notes give release 2.0's figure and say so.
+* The proofs of release 2.0 against release 1.3 hold at each unit's ports in
+  operation, and say nothing about scan shift.
+* The whole sign-off does not run the kit's density deck. It ran on its own
+  on release 2.1's filled GDS and found only the two global rules that are
+  left to the chip (see Fill and density).
+* No metal-only change of release 2.1 has been released. The trial change
+  was laid out on release 2.1's layout, and its sign-off, run without DRC
+  and LVS, passed but for the equivalence check, which left 842 registers
+  undecided (*Trial metal-only change: back-face cull*).
 * Sign-off's extraction does not see the fill. ``make fill-timing`` bounds
   its capacitance with every fill shape grounded.
 * The insides of the SRAMs were not checked in DRC or LVS.
@@ -834,10 +1026,12 @@ What was not checked
   outline.
 * Only the scan shift was timed and simulated. Capture with ``test_mode``
   high and test patterns were not, and there is no memory BIST.
-* The Liberty models agree with flat timing of the block within 6 ps at every
-  port, corner and mode (``runs/views_readback.rst``), at the sign-off
+* The Liberty models agree with flat timing of the block within 5.3 ps at
+  every port, corner and mode (``make views-check`` in release 2.1's whole
+  run, *Hand-off views read back*), at the sign-off
   driver and the 20 fF load only. Other drivers and loads rest on tables of
   four points. The comparison leaves out the crossing bounds, which name
   inner cells, and times the resets against a zero budget.
-* In the equivalence of the RTL with the routed netlist, 267 of 35,694 compare
-  points rest on 20,000 random cycles rather than a proof.
+* In the equivalence of the RTL with the routed netlist, 1,538 of 34,200
+  compare points rest on 20,000 random cycles rather than a proof (release
+  2.1's whole sign-off, ``rtl`` check).
