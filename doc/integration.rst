@@ -73,7 +73,7 @@ worst gate enable setup at slow     1.842 ns                 2.031 ns
 setup at slow / hold at fast        1.528 / 0.067 ns         1.588 / 0.079 ns
 power, workload at typical          25.46 mW                 25.78 mW
 clock network's share               6.58 mW                  6.79 mW
-power, idle with clocks running     6.53 mW                  not measured
+power, idle with clocks running     6.53 mW                  6.80 mW
 static drop, VDD / VSS              0.072% / 0.052%          0.085% / 0.060%
 abstract (``wae.lef``)              new outline, pin         unchanged
                                     positions and straps
@@ -413,8 +413,8 @@ net needs its own straps at that pitch. The grid is ``flow/pdn.tcl``.
 
 The drop and power below are release 2.1's, from its whole sign-off
 (*Release 2.1*, ``build/signoff/wae/report.json``), at the workload's power
-at the typical corner. Idle power was not measured on release 2.1, and the
-table gives release 2.0's, from its power record (*Release 2.0*):
+at the typical corner. Idle power comes from ``checks/power_idle.sh`` run on
+that sign-off's folder afterwards:
 
 =================  ==========================================================
 Figure             Value
@@ -423,8 +423,8 @@ Static drop, VDD   0.085% (1.016 mV), limit 3%
 Static drop, VSS   0.060% (0.718 mV), limit 3%
 Power              25.78 mW, of which the clock network takes 6.79 mW, the
                    registers 7.81 mW, the SRAMs 7.87 mW and leakage 0.025 mW
-Power, idle        6.53 mW in release 2.0, with both clocks running and
-                   every input still (``checks/power_idle.sh``)
+Power, idle        6.80 mW with both clocks running and every input still
+                   (``checks/power_idle.sh`` on the whole run's sign-off)
 =================  ==========================================================
 
 Both worst points lie by the clock root at the die centre, the VDD one at
@@ -1000,11 +1000,14 @@ What was not checked
 
 * Release 2.1's whole run (commit ``460111d``, *Release 2.1*) ended in
   ``SIGNOFF PASS``, and every own check passed but ``power-split-bad``. That
-  test adds synthetic spare groups to the power table, and their names
-  clash with release 2.1's own spares, so it stopped on a duplicate instance
-  before it reached its bad case. The power split itself passed.
-* The whole run does not measure idle power, and it was not measured on
-  release 2.1. The notes give release 2.0's figure and say so.
+  test added synthetic spare groups to the power table, and their names
+  clashed with release 2.1's own spares, so it stopped on a duplicate
+  instance before it reached its bad case. The power split itself passed,
+  and once the test took the layout's own spares it passed on the same build;
+  the whole run was not repeated.
+* The whole run does not measure idle power. ``checks/power_idle.sh`` ran
+  on its sign-off folder afterwards (6.800 mW from zeros, 6.801 mW from random
+  values), with the project's own scan-flop models.
 * The proofs of release 2.0 against release 1.3 hold at each unit's ports in
   operation, and say nothing about scan shift.
 * The whole sign-off does not run the kit's density deck. It ran on its own
