@@ -33,9 +33,14 @@ cts_skew (clock resized in the ECO)   gates    extracted       1.343    0.000   
 lane_multiplier (Booth tree)          trim     global route    1.397    0.000    0.065    0         n/a   1,577,826
 lane_multiplier (operators)           mul      global route    0.872    0.000    0.067    0         n/a   1,581,059
 release_2_0 (whole run, filled)       area     sign-off        1.528    0.000    0.067    0         0     1,512,778
+release_2_1 (first run, Metal4 0.15)  area     sign-off        1.568    0.000    0.074    0         0     1,597,684
+release_2_1 (whole run, filled)       area     sign-off        1.588    0.000    0.079    0         0     1,600,382
+trial_change (metal-only change)      cull     sign-off        1.282    0.000    0.078    n/a       0     1,600,382
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
-The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
+The release 2.1 rows count the 86,108 um2 of spare cells in the area, and the
+cull netlist is the patched RTL of the trial change (82,346 cells, 10,814
+registers), mapped onto release 2.1's spares. The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
 ``build/synth/wae.v`` (95,554 cells), and the gated one a later synthesis of
 it with 31 clock gates (96,481 cells), and the frozen one that of commit
 ``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The gates netlist is that of commit ``ecb646f`` with 200 clock gates (84,928 cells, 11,905 registers). The trim netlist is that of commit ``38ae5b3`` with the trimmed lanes (84,294 cells, 11,170 registers), and the mul netlist that of commit ``bb79622`` with the lane multipliers written as operators (83,566 cells, 11,170 registers). The area netlist is that of commit ``c389838``, release 2.0's RTL freeze (82,126 cells, 10,812 registers). The first synthesis record

@@ -1,15 +1,15 @@
 name,figure,value
 wae,bench_line_cycles,2344
-wae,cell_area_um2,1.51278e+06
+wae,cell_area_um2,1.60038e+06
 wae,core_area_um2,5.90043e+06
 wae,die_area_um2,6.00751e+06
 wae,excepted_endpoints,4670
 wae,exceptions,24
-wae,hold_slack_ns,0.067241
+wae,hold_slack_ns,0.078751
 wae,max_delays_ns,69.708
 wae,period_ns,9.708
-wae,power_mw,25.4561
-wae,setup_slack_ns,1.52762
+wae,power_mw,25.7807
+wae,setup_slack_ns,1.58804
 wae,synth_cells,82126
 wae,timed_endpoints,47284
-wae,wire_length_um,6.31713e+06
+wae,wire_length_um,6.45862e+06

@@ -223,8 +223,9 @@ run, whose constraints still named the staging copy by its RTL name alone,
 had mended two hold misses with spare delay cells. Fill was redone on the
 metal layers.
 
-The trial's sign-off (``signoff run signoff/trial.toml``, every check but
-DRC and LVS, ``build/trial/signoff``) on the changed layout:
+The trial's sign-off ran in two parts on the changed layout: every check
+but DRC and LVS (``build/trial/signoff``), then DRC, LVS and the feed points
+(below):
 
 ::
 
@@ -242,19 +243,23 @@ cell added, removed, resized or moved, fill cells included. Every other
 check of that run passed, ``rebuilt`` once the trial's feed points had their
 own committed copy (they equal the release's but for the title line).
 
-=====================================  ===============  ===============
-Figure                                 Release 2.1      Trial
-=====================================  ===============  ===============
-setup, func, slow / typical / fast     FILL_SETUP       1.282 / 3.186 / 3.678
-hold, func, slow / typical / fast      FILL_HOLD        0.212 / 0.143 / 0.078
-setup, shift, slow                     FILL_SHIFT       11.322
-``clk`` skew at registers, slow        FILL_SKEW        0.244
-power, workload at typical             FILL_POWER       25.78 mW
-static drop                            FILL_IR          0.085%
-registers                              10,812           10,814
-=====================================  ===============  ===============
+=====================================  ======================  ======================
+Figure                                 Release 2.1             Trial
+=====================================  ======================  ======================
+setup, func, slow / typical / fast     1.588 / 3.187 / 3.678   1.282 / 3.186 / 3.678
+hold, func, slow / typical / fast      0.212 / 0.143 / 0.079   0.212 / 0.143 / 0.078
+setup, shift, slow                     11.432                  11.322
+setup at slow, fill grounded           1.019                   0.257
+hold at fast, fill grounded            0.047                   0.047
+``clk`` skew at registers, slow        0.198                   0.244
+power, workload at typical             25.78 mW                25.78 mW
+static drop                            0.085%                  0.085%
+registers                              10,812                  10,814
+=====================================  ======================  ======================
 
-The worst setup path of the trial is not a new one: control's
+With every fill shape grounded (``checks/fill_timing.py`` with the
+trial's own constraints), the trial keeps 0.257 ns of setup at slow and
+0.047 ns of hold at fast, all six corners and modes positive. The worst setup path of the trial is not a new one: control's
 ``walk_pulse`` reaches lane 1's ``stepping`` through a chain of inverters,
 and the change hangs spare inputs on nets of that chain (``net6375``, driven
 by ``rebuffer6375``), which slows it to 1.280 ns of slack at slow. The ``clk`` skew rises because the live
@@ -276,15 +281,33 @@ sees the same proof fail on the released layout. Every other register keeps
 the release's connections, which the release's own equivalence check covers,
 and sign-off's RTL check passes against the patched RTL.
 
+DRC and LVS
+-----------
+
+``signoff run signoff/trial.toml --only drc,lvs,rebuilt -j 6 --out
+build/trial/signoff-decks`` ran on the changed GDS after the release run:
+
+::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 984 s
+    PASS  drc          3 of 3 items passed, 3701 s
+
+DRC ran the main and the extra rules, 0 markers, and LVS found every pin and
+port on its net. With the run before it, every group of the trial's
+configuration ran on the changed layout, and all passed but ``equiv``, so
+the trial is not signed off; it is not meant for release.
+
 Not checked
 -----------
 
-The comparison of the netlists rests on random values, so an unchanged
-point is not proved unchanged. A paired equivalence run of the two netlists
-gave no answer, because the two added registers have no partner. The
-trial's ``lock`` check fails on ``signoff/wae.limits.toml``, whose locked
-copy holds the release 2.0 die-area goal. Main at the branch point has the
-same copy, so that failure is not the trial's. The restricted synthesis,
-the layout and every other sign-off check of the trial were not run here.
-The trial's own test and the interface change were not added to the model,
-which has no ``CULL``.
+The netlist comparison that lists the changed registers rests on random
+values, so an unchanged point is not proved unchanged; the changed layout's
+other registers keep the release's connections, and sign-off's RTL check
+passes against the patched RTL. Sign-off's equivalence check on the trial
+stays failed on undecided points, with ``make trial-prove`` standing in for
+the changed registers. No antenna or hold miss arose, so the final run did
+not use the stage's diode repair, and its delay-cell repair ran only in the
+earlier run with the release's constraints. The two spare flops are left
+off the scan chains. The trial's own test and the interface change were not
+added to the model, which has no ``CULL``.
