@@ -15,26 +15,25 @@ Spare cells
 detailed placement, as the specification's section Spare cells derives
 them. From the release build's ``build/place/spares.rpt``:
 
-======================  =====  =========  =====================================
-Master                  Count  Area um2   Group
-======================  =====  =========  =====================================
-``sdfrbpq_1``           140    8,890.6    2 a flop group
-``slgcp_1``             70     2,159.1    1 a flop group, clock pin on the tree
-``nand2_1``, ``nor2_1`` 596    4,325.5    2 each a gate group
-each
-``and2_1``, ``or2_1``,  298    2,703.5    1 each a gate group
-``a21oi_1``,
-``o21ai_1``
-``xor2_1``, ``xnor2_1`` 298    4,325.5    1 each a gate group
-``a22oi_1``             298    3,244.1    1 a gate group
-``mux2_1``              298    5,406.9    1 a gate group
-``inv_2``               596    4,325.5    2 a gate group
-``buf_4``               596    8,651.1    2 a gate group
-``dlygate4sd3_1``       596    9,732.4    2 a gate group
-``antennanp``           596    3,244.1    2 a gate group
-``tielo``               1,630  11,829.9   5 a gate group, 2 a flop group
-``tiehi``               70     508.0      1 a flop group
-======================  =====  =========  =====================================
+================================================  =====  =========  ======================================
+Masters                                           Count  Area um2   In each group
+================================================  =====  =========  ======================================
+``sdfrbpq_1``                                     140    8,890.6    2 a flop group
+``slgcp_1``                                       70     2,159.1    1 a flop group, clock pin on the tree
+``nand2_1``, ``nor2_1``                           596    4,325.5    2 each a gate group
+``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``   298    2,703.5    1 each a gate group
+``xor2_1``, ``xnor2_1``                           298    4,325.5    1 each a gate group
+``a22oi_1``                                       298    3,244.1    1 a gate group
+``mux2_1``                                        298    5,406.9    1 a gate group
+``inv_2``                                         596    4,325.5    2 a gate group
+``buf_4``                                         596    8,651.1    2 a gate group
+``dlygate4sd3_1``                                 596    9,732.4    2 a gate group
+``antennanp``                                     596    3,244.1    2 a gate group
+``tielo``                                         1,630  11,829.9   5 a gate group, 2 a flop group
+``tiehi``                                         70     508.0      1 a flop group
+================================================  =====  =========  ======================================
+
+Counts and areas of a row with several masters are each master's.
 
 That is 298 gate groups (246.8 um2 each), 68 flop groups on ``clk`` and 2 on
 ``ring_clk`` (179.6 um2 each): 7,870 cells and 86,108 um2, 1.46 points of
@@ -213,7 +212,7 @@ power, idle with clocks running (mW)      6.53                        6.80
 worst crossbar-box tile, Metal2 / 3 / 4   58.3 / 76.0 / 79.2%         62.5 / 75.5 / 85.4%
 static drop, VDD / VSS                    0.072 / 0.052%              0.085 / 0.060%
 worst page turn, ``workload``             2,344                       2,344
-``slow_walk`` figure line                 2,892                       2,892
+``slow_walk`` figure line                         2,892                       2,892
 mutants caught, all / control             28 of 30 / 19 of 20         28 of 30 / 19 of 20
 frozen against the release before         ports, pin order: 0         ports, pins, pin order,
                                           changes                     outline: 0 changes
