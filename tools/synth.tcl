@@ -1,7 +1,7 @@
 # Synthesis of wae
 
 # Take name=value settings, then the RTL files in design order
-set settings [dict create top wae out build/synth lanes {} threads 4 hierarchy 0 sdc constraints/func.sdc only {}]
+set settings [dict create top wae out build/synth lanes {} threads 4 hierarchy 0 sdc constraints/func.sdc only {} like {}]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -73,7 +73,18 @@ if {[dict get $settings lanes] ne ""} {
 read_rtl -top [dict get $settings top] {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
-synthesize -stages $out/stages
+# like= builds each operator as the earlier run whose choices file it names, where the operator is the
+# same and leads to the same registers and ports: a change's netlist then keeps the structure of the
+# release's, which an equivalence check against the release's layout can follow
+set like {}
+if {[dict get $settings like] ne ""} {
+    if {![file exists [dict get $settings like]]} {
+        error "no choices file [dict get $settings like]"
+    }
+    set like [list -like [dict get $settings like]]
+    puts "synthesis: operators built like [dict get $settings like]"
+}
+synthesize -stages $out/stages {*}$like
 
 # Write the netlist and reports
 report_results > $out/results.txt
@@ -81,6 +92,7 @@ report_cell_usage > $out/cells.txt
 report_design_area > $out/area.txt
 report_estimate > $out/estimate.txt
 report_checks -path_count 4 > $out/paths.txt
+report_choices > $out/choices.txt
 write_netlist $out/wae.v
 
 # Print cells, area and slack, and by module when the hierarchy is kept
