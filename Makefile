@@ -875,13 +875,16 @@ trial-sim: build/trial/design.json
 # Synthesis of the patched RTL, flat as for the release
 trial-synth: build/trial/synth/wae.v
 
-build/trial/synth/inputs.sha256: build/trial/design.json FORCE
-	$(call hash_inputs,build/trial/design.json $(TRIAL_RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) /opt/signoff/sdc.tcl,$(SYNTH_SETTINGS))
+# The change's netlist builds each operator as the release's synthesis did, where the operator and what
+# it leads to are the same (its choices file), so that its structure follows the release's layout and
+# sign-off's equivalence check of the changed layout against it can decide every register
+build/trial/synth/inputs.sha256: build/trial/design.json build/synth/wae.v FORCE
+	$(call hash_inputs,build/trial/design.json $(TRIAL_RTL_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) /opt/signoff/sdc.tcl build/synth/choices.txt,$(SYNTH_SETTINGS))
 
 build/trial/synth/wae.v: build/trial/synth/inputs.sha256
 	@echo "trial-synth: running, log in build/trial/synth/synth.log"
 	@rm -rf build/trial/synth/stages
-	@$(SYNTH) out=build/trial/synth lanes=$(LANES) sdc=$(TOP_SDC) $(TRIAL_RTL_FILES) > build/trial/synth/synth.log 2>&1 \
+	@$(SYNTH) out=build/trial/synth lanes=$(LANES) sdc=$(TOP_SDC) like=build/synth/choices.txt $(TRIAL_RTL_FILES) > build/trial/synth/synth.log 2>&1 \
 		|| { tail -20 build/trial/synth/synth.log; exit 1; }
 	@grep "^synthesis:" build/trial/synth/synth.log
 
@@ -911,11 +914,47 @@ trial-power-sources: build/trial/final/power_sources.toml
 	@echo "trial-power-sources: the release's feed points, written to eco/trial/power_sources.toml"
 
 # The trial's changed and filled layout proved equal to the patched RTL, as make equiv-routed proves
-# the release's
+# the release's. The checker pairs registers by name, so the spare flops that hold the new registers
+# take those registers' names in a copy of the netlist (eco/name_registers.py; names only).
+TRIAL_EQUIV := build/trial/equiv-routed
 .PHONY: trial-equiv-routed
-trial-equiv-routed: build/trial/synth/wae.v
-	@$(MAKE) --no-print-directory equiv-routed EQUIV_ROUTED=build/trial/equiv-routed ROUTED_DB=build/trial/fill/wae.odb \
-		RTL_FILES="$(TRIAL_RTL_FILES)" EQUIV_STAGES=build/synth/stages
+trial-equiv-routed: build/trial/fill/wae.odb
+	@$(MAKE) --no-print-directory $(TRIAL_EQUIV)/routed.v EQUIV_ROUTED=$(TRIAL_EQUIV) ROUTED_DB=build/trial/fill/wae.odb
+	@python3 eco/name_registers.py $(TRIAL_EQUIV)/routed.v $(ECO_NAMES) $(TRIAL_EQUIV)/named.v
+	@SCAN=1 EQUIV_BUDGET_S=1800 $(EQUIV) $(TRIAL_EQUIV)/named.v build/synth/stages $(TRIAL_EQUIV)/proof $(TRIAL_RTL_FILES)
+
+# The change's netlist for sign-off's equivalence check: the release's netlist with the changed
+# registers' cones from the trial's synthesis spliced in (eco/splice_netlist.py), so that every
+# unchanged register keeps the release's structure and names, which the check follows. The spliced
+# netlist is proved equal to the patched RTL as the release's netlist is (make trial-splice-equiv).
+TRIAL_SPLICE := build/trial/splice
+.PHONY: trial-splice trial-splice-equiv trial-splice-bad
+trial-splice: $(TRIAL_SPLICE)/wae.v
+
+$(TRIAL_SPLICE)/inputs.sha256: build/synth/wae.v build/trial/synth/wae.v FORCE
+	$(call hash_inputs,build/synth/wae.v build/trial/synth/wae.v $(ECO_CHANGED) eco/splice_netlist.py flow/eco_patch.py $(ECO_LIB),)
+
+$(TRIAL_SPLICE)/wae.v: $(TRIAL_SPLICE)/inputs.sha256
+	@rm -rf $(@D)/proof
+	@python3 eco/splice_netlist.py --liberty $(ECO_LIB) --base build/synth/wae.v --changed build/trial/synth/wae.v \
+		--registers $(ECO_CHANGED) --out $@.new --report $(@D)/splice.tsv --work $(@D)/proof > $(@D)/splice.log 2>&1 \
+		|| { tail -20 $(@D)/splice.log; exit 1; }
+	@grep "^splice_netlist:" $(@D)/splice.log | tail -3
+	@mv $@.new $@
+
+trial-splice-equiv: $(TRIAL_SPLICE)/wae.v
+	@SCAN=0 EQUIV_BUDGET_S=1800 $(EQUIV) $< build/synth/stages $(TRIAL_SPLICE)/equiv $(TRIAL_RTL_FILES)
+
+# Its twin: the first copied gate turned from a NAND3 into a NOR3 must give a difference
+trial-splice-bad: $(TRIAL_SPLICE)/wae.v
+	@rm -rf $(TRIAL_SPLICE)-bad && mkdir -p $(TRIAL_SPLICE)-bad
+	@sed 's/^  sg13g2_nand3_1 eco_splice_0 (/  sg13g2_nor3_1 eco_splice_0 (/' $< > $(TRIAL_SPLICE)-bad/wae.v
+	@! cmp -s $< $(TRIAL_SPLICE)-bad/wae.v || { echo "trial-splice-bad: no NAND3 eco_splice_0 to turn"; exit 1; }
+	@status=0; SCAN=0 EQUIV_BUDGET_S=1800 $(EQUIV) $(TRIAL_SPLICE)-bad/wae.v build/synth/stages $(TRIAL_SPLICE)-bad/equiv \
+		$(TRIAL_RTL_FILES) > $(TRIAL_SPLICE)-bad/check.log 2>&1 || status=$$?; cat $(TRIAL_SPLICE)-bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^equiv: DIFFERENT" $(TRIAL_SPLICE)-bad/check.log; then \
+		echo "trial-splice-bad: the proof failed as it should, with a difference"; \
+	else echo "trial-splice-bad: expected a difference, got exit $$status"; exit 1; fi
 
 # Registers and outputs whose fan-in function the trial changes, from both flat netlists,
 # against eco/trial/changed.txt; the bad twin turns one NAND2 of the trial netlist into a NOR2

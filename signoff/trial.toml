@@ -2,9 +2,11 @@
 include = ["signoff/wae.limits.toml", "signoff/power_sources.toml"]
 design = "eco/trial/design.json"
 
-# The metal-only stage writes the changed layout under build/trial
+# The metal-only stage writes the changed layout under build/trial. The change's netlist is the
+# release's with the changed registers' cones of the trial's synthesis spliced in (make trial-splice),
+# which keeps the release's structure and names where nothing changed
 [files]
-synth = "build/trial/synth/wae.v"
+synth = "build/trial/splice/wae.v"
 def = "build/trial/fill/wae.def"
 gds = "build/trial/final/wae.gds"
 
