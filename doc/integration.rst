@@ -630,7 +630,9 @@ cell and SRAM Liberty of the corner in the static timer, one corner and mode
 a session. It reads the mode file without its port budgets, loads and data
 port drivers, gives every port a zero budget on one clock at a time, and
 takes the worst path from or to each port at four input slews and four
-output loads. It then times each input once more behind the mode's driver
+output loads. Each corner has a session of its own, because a timer with
+several corners loaded can give the fast model the slow clock-to-output,
+which would hide hold misses at the chip. It then times each input once more behind the mode's driver
 (``sg13g2_buf_4``), and the constraint tables are moved to agree with that
 point. ``flow/write_model.py`` joins both modes of a corner into one file.
 
