@@ -36,11 +36,10 @@ SPARES = "spares"
 
 # register groups with a common load enable, named as the duty probe names them
 LANE_GROUPS = [
-    ("setup", r"(vertex_[xyquv]|operand_[abc][01]|mode[01]|[ab]_end_[ab]|height_[ab]|shift_[ab]|product_hold"
-              r"|gradient_hold|span_xs|span_xe|gradient_q|gradient_u)\[|(degenerate|back|left_is_a|same_x|empty)\$"),
+    ("setup", r"(vertex[012]_[xyquv]|operand_[abc][01]|mode[01]|[ab]_end_[ab]|shift_[ab]|product_hold|span_xs"
+              r"|span_xe)\[|(degenerate|back|left_is_a|same_x|empty)\$"),
     ("span_register", r"ready_(q|u|v|gradient_q|gradient_u|gradient_v|xs|xe|seq)\[|ready_back\$"),
-    ("stepping", r"(acc_q|acc_u|acc_v|step_q|step_u|step_v|acc_x|span_seq|span_last)\[|(acc_last|span_back)\$"),
-    ("output", r"out_data\[|out_last\$"),
+    ("stepping", r"(acc_q|acc_u|acc_v|step_q|step_u|step_v|span_seq|span_last)\[|span_back\$"),
 ]
 BANK_GROUPS = [
     ("issue", r"issue_data\["),
@@ -49,26 +48,25 @@ BANK_GROUPS = [
     ("result", r"result_data\["),
     ("buffer", r"buffer_data\["),
     ("capture", r"capture\["),
-    ("last_write", r"last_(index|key)\["),
 ]
 GROUPS = {
     "transform": [
         ("live_set", r"(matrix|cols_m1|rows_m1|du|dv)\["),
         ("vertex", r"(vx|vy|vz)\["),
-        ("schedule", r"(op_a|op_b|w|x_sum|y_sum|mant|aq_shift|seed|aq|sx|sy)\["),
+        ("schedule", r"(op_a|op_b|x_sum|y_sum|mant|aq_shift|aq|sx|sy)\["),
         ("accumulator", r"(product|acc)\["),
         ("row_range", r"(row_min|row_max)\["),
     ],
     "tiles": [
         ("row_ranges", r"(ymin0|ymin1|ymax0|ymax1)\["),
-        ("mesh", r"(cols[01]?_m1|rows[01]?_m1|du[01]?|dv[01]?)\["),
+        ("mesh", r"(cols[01]_m1|rows[01]_m1|du[01]|dv[01])\["),
         ("capture", r"(capture0|capture1)\["),
     ],
     "walker": [
         ("line", r"(ys|cols_m1|du|dv)\["),
         ("address", r"(addr_top|addr_bottom|row_top)\["),
         ("flight", r"flight[12]_meta\["),
-        ("queue", r"queue[012]\["),
+        ("queue", r"queue[01]\["),
         ("operand", r"operand_(sx|sy|aq|u|v)\[|operand_(bottom|first)\$"),
         ("quad", r"quad_[abcd]\[|right_first\$"),
         ("search", r"(row_low|run_start|run_end)\[|(corner_above|corner_below|run_open)\$"),
@@ -90,7 +88,7 @@ GROUPS = {
     ],
     "ring": [
         ("staging", r"stage\[\d+\]\.value\["),
-        ("status_copy", r"status_copy\["),
+        ("status_copy", r"(status_copy|status_sticky)\["),
     ],
 }
 for lane in range(3):
