@@ -12,7 +12,7 @@ cd "$root"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
 echo "== build, log in $build/build.log"
-verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module wae_tb -Mdir "$build/obj" \
+verilator --binary --timing -j 4 -Wno-fatal -Werror-IMPLICIT -DFUNCTIONAL --top-module wae_tb -Mdir "$build/obj" \
     tb/wae_tb.sv "${rtl[@]}" tests/models/sg13g2_slgcp_1.v \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
