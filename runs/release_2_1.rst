@@ -234,14 +234,37 @@ layout, is recorded in *Trial metal-only change: back-face cull*: 40 spares
 taken, no base-layer cell added, removed, resized or moved, and setup and
 hold positive at every corner in both modes, with and without the fill.
 
+Register groups
+---------------
+
+The power record's split by register group (``make power-record``) had
+stopped since release 2.0 on the lanes' output group, which that RTL
+removed. The duty probe (``tests/probe/duty_probe.sv``) and the groups of
+``checks/power_split.py`` were brought to the present RTL after the release
+commit, and the probe's build now stops on any name that the RTL lacks. On
+this run's sign-off folder the record reproduces the workload's 25.781 mW
+and the idle 6.800 mW, and splits the registers' clock power as follows:
+
+==========================================  ========  ========
+Register clock power, mW                    Workload  Idle
+==========================================  ========  ========
+all registers, with their leaf clock cells  9.756     3.675
+in groups not yet behind a clock gate       1.434     0.881
+saving if every group were gated at duty    1.285     0.795
+==========================================  ========  ========
+
+The groups not yet gated are the lanes' setup registers (0.25 to 0.27 mW
+each), control's status word, line timer and queue ages, and the ring's
+status copy. The lanes' figure is high, because twelve of the setup
+group's 603 flops clock every cycle and the split then counts the whole
+group as ungated. ``span_cur`` stays among each lane's other registers,
+since it has a reset and no gate.
+
 Not checked
 -----------
 
 The reach of the spares is measured from cell centres to group centres,
 Manhattan, which leaves out the wire's detours round macros. The spare
 stage's own report measures at global placement, before legalization. The
-power record's split by register group (``make power-record``) stops on
-the lanes' output group, which release 2.0's RTL removed, and was not run;
-the split by class and unit and the idle power were. The model has no
-spares and no metal-only stage. The stage was proved on the one trial change
+model has no spares and no metal-only stage. The stage was proved on the one trial change
 alone, whose record lists what it left out.
