@@ -921,7 +921,8 @@ TRIAL_EQUIV := build/trial/equiv-routed
 trial-equiv-routed: build/trial/fill/wae.odb
 	@$(MAKE) --no-print-directory $(TRIAL_EQUIV)/routed.v EQUIV_ROUTED=$(TRIAL_EQUIV) ROUTED_DB=build/trial/fill/wae.odb
 	@python3 eco/name_registers.py $(TRIAL_EQUIV)/routed.v $(ECO_NAMES) $(TRIAL_EQUIV)/named.v
-	@SCAN=1 EQUIV_BUDGET_S=1800 $(EQUIV) $(TRIAL_EQUIV)/named.v build/synth/stages $(TRIAL_EQUIV)/proof $(TRIAL_RTL_FILES)
+	@SCAN=1 EQUIV_BUDGET_S=1800 EQUIV_RESET="rst_n: 0, ring_rst_n: 0" $(EQUIV) $(TRIAL_EQUIV)/named.v build/synth/stages \
+		$(TRIAL_EQUIV)/proof $(TRIAL_RTL_FILES)
 
 # The change's netlist for sign-off's equivalence check: the release's netlist with the changed
 # registers' cones from the trial's synthesis spliced in (eco/splice_netlist.py), so that every
