@@ -950,7 +950,12 @@ hold misses with spare diodes and delay cells, and then redoes fill,
 extraction and the GDS. The change's sign-off runs on the changed layout
 against the same limits, and its ``frozen`` check compares it with the
 release's layout and keeps the ports, the pins, their order, the outline and
-the base layers.
+the base layers. Its equivalence check reads the release's netlist with the
+changed registers' cones of the change's own synthesis spliced in (``make
+trial-splice``), which is proved equal to the changed RTL (``make
+trial-splice-equiv``). Against a fresh synthesis of the changed RTL, whose
+nets are all named anew, that check leaves the lanes' multiplier registers
+undecided.
 
 When you receive a metal-only change of release 2.1:
 
@@ -1016,9 +1021,8 @@ What was not checked
   on release 2.1's filled GDS and found only the two global rules that are
   left to the chip (see Fill and density).
 * No metal-only change of release 2.1 has been released. The trial change
-  was laid out on release 2.1's layout, and its sign-off, run without DRC
-  and LVS, passed but for the equivalence check, which left 842 registers
-  undecided (*Trial metal-only change: back-face cull*).
+  was laid out on release 2.1's layout and signed off on it (*Trial
+  metal-only change: back-face cull*).
 * Sign-off's extraction does not see the fill. ``make fill-timing`` bounds
   its capacitance with every fill shape grounded.
 * The insides of the SRAMs were not checked in DRC or LVS.

@@ -223,9 +223,9 @@ run, whose constraints still named the staging copy by its RTL name alone,
 had mended two hold misses with spare delay cells. Fill was redone on the
 metal layers.
 
-The trial's sign-off ran in two parts on the changed layout: every check
-but DRC and LVS (``build/trial/signoff``), then DRC, LVS and the feed points
-(below):
+The trial's first sign-off ran in two parts on the changed layout, with
+the trial's own synthesis as its netlist: every check but DRC and LVS, then
+DRC, LVS and the feed points (below):
 
 ::
 
@@ -268,18 +268,10 @@ a sink, so the flop sees the gate's delay on top (2.991 ns at slow against
 the design's latest register at 2.944 ns). ``ring_clk`` skew rises from
 0.071 to 0.179 ns at slow for the same reason.
 
-Sign-off's equivalence check compares the changed layout with the trial's
-own synthesis. That synthesis rebuilt logic far from the change, and the
-check left the lanes' operand registers, whose cones hold the multipliers,
-undecided between the two structures; an undecided point fails it. The
-equivalence checker gave no answer either (``make trial-equiv-routed``,
-1,800 s with and without the resets named). ``make trial-prove`` stands in:
-it proves by SAT that the data, reset and clock enable of each changed and
-new register in the layout equal the trial netlist's, from the same
-registers, ports and macro pins (18 inputs), and ``make trial-prove-bad``
-sees the same proof fail on the released layout. Every other register keeps
-the release's connections, which the release's own equivalence check covers,
-and sign-off's RTL check passes against the patched RTL.
+The first run's equivalence check compared the changed layout with the
+trial's own synthesis, whose internal nets are all named afresh. It left the
+lanes' operand registers, whose cones hold the multipliers, undecided
+between the two structures (842 registers), and an undecided point fails it.
 
 DRC and LVS
 -----------
@@ -295,18 +287,86 @@ build/trial/signoff-decks`` ran on the changed GDS after the release run:
 
 DRC ran the main and the extra rules, 0 markers, and LVS found every pin and
 port on its net. With the run before it, every group of the trial's
-configuration ran on the changed layout, and all passed but ``equiv``, so
-the trial is not signed off; it is not meant for release.
+configuration ran on the changed layout, and all passed but ``equiv``.
+
+Spliced netlist
+---------------
+
+The change's netlist that sign-off now reads is the release's netlist with
+the changed registers' cones spliced in (``make trial-splice``, by
+``eco/splice_netlist.py``). Each of the six changed registers takes the
+trial synthesis's cone of its data and reset, copied cell by cell down to
+nets of the release's netlist with the same function. These are found on
+65,536 random patterns and each is proved by SAT, as in the mapping onto
+spares. The two new registers are added under their synthesis names, on the
+clock gates of the same instance names. Every other cell and net keeps the
+release's name, so the equivalence check meets the release's structure
+everywhere but in the change.
+
+===========================================  =====
+Splice                                       Count
+===========================================  =====
+cells copied from the trial's synthesis      20
+nets of the release's netlist reused         27
+registers added                              2
+register pins rewired                        12
+cells removed, loading nothing afterwards    13
+===========================================  =====
+
+The first splice reused, for the staging copy's tied reset, a net that the
+random patterns showed constant, and its SAT proof refuted it; a constant
+is now copied with its tie cell. The trial's synthesis now builds each
+operator as the release's did (its choices file), which gave the same
+netlist byte for byte as before. That points to the fresh names, rather
+than the structure, as what kept the first run's check from deciding.
+
+The equivalence checker proves the spliced netlist equal to the patched RTL
+(``make trial-splice-equiv``, 97 s), and finds the difference once the
+first copied gate is turned from a NAND3 into a NOR3 (``make
+trial-splice-bad``, at a bank's SRAM address). Sign-off's ``equiv`` then
+proves the changed layout equal to the spliced netlist, and ``rtl`` compares
+the layout with the patched RTL, so both links of the chain are checked. The
+direct proof of the changed layout against the patched RTL (``make
+trial-equiv-routed``) still gives no answer within 1,800 s. With the spare
+flops named as the registers they hold (``eco/name_registers.py``), every
+register pairs, and 15 bits of the readout's Newton step
+(``u_readout.s3_r``) stay undecided. Hints from the trial's own synthesis
+left 1,133 points undecided.
+
+Whole run
+---------
+
+``signoff run signoff/trial.toml --record -j 6 --out build/trial/signoff``
+ran every check of the trial's configuration on the same changed layout,
+after the splice (commit ``31799b0``), and wrote the trial's row of
+``runs/signoff.csv``. A run just before it, without ``--record``, passed the
+same 31 checks and failed only ``record``, for want of that row.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  frozen       5 of 5 items passed, 463 s
+    PASS  slack        39 of 39 items passed, 333 s
+    PASS  gatesim      24 of 24 items passed, 596 s
+    PASS  rtl          7 of 7 items passed, 1256 s
+    PASS  lvs          11 of 11 items passed, 1301 s
+    PASS  drc          3 of 3 items passed, 3667 s
+    SIGNOFF PASS trial: 31 passed; not applicable: levels, faults, record
+
+``frozen`` reports 0 cells added, removed, resized or moved and 155 nets
+rerouted. DRC ran the main and the extra rules with 0 markers. The trial
+change is signed off on its changed layout, with the base layers of release
+2.1. It is not meant for release.
 
 Not checked
 -----------
 
 The netlist comparison that lists the changed registers rests on random
-values, so an unchanged point is not proved unchanged; the changed layout's
-other registers keep the release's connections, and sign-off's RTL check
-passes against the patched RTL. Sign-off's equivalence check on the trial
-stays failed on undecided points, with ``make trial-prove`` standing in for
-the changed registers. No antenna or hold miss arose, so the final run did
+values, so an unchanged point is not proved unchanged. The splice and
+sign-off's ``equiv`` still prove every register of the changed layout
+against the spliced netlist, which the equivalence checker proves equal to
+the patched RTL. In sign-off's ``rtl`` check 1,538 of 34,206 points rest on
+random cycles, as in the release's. No antenna or hold miss arose, so the final run did
 not use the stage's diode repair, and its delay-cell repair ran only in the
 earlier run with the release's constraints. The two spare flops are left
 off the scan chains. The trial's own test and the interface change were not
