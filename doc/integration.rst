@@ -1010,8 +1010,9 @@ What was not checked
   test added synthetic spare groups to the power table, and their names
   clashed with release 2.1's own spares, so it stopped on a duplicate
   instance before it reached its bad case. The power split itself passed,
-  and once the test took the layout's own spares it passed on the same build;
-  the whole run was not repeated.
+  and once the test took the layout's own spares it passed on the same build.
+  A second whole run from commit ``b353436`` built the same layout and passed
+  every check, this one included.
 * The whole run does not measure idle power. ``checks/power_idle.sh`` ran
   on its sign-off folder afterwards (6.800 mW from zeros, 6.801 mW from random
   values), with the project's own scan-flop models.

@@ -102,8 +102,30 @@ and on a layout that already holds spares it gave ``spare_f000_flop_0``
 twice, so the split stopped on the duplicate before the bad run. The split
 itself passed. Commit ``1990702`` takes the layout's own spares where it has
 them, and ``power-split`` and ``power-split-bad`` then passed on the same
-build (the bad run stops on the spare flop whose prefix it drops). The
-whole run was not repeated on that commit.
+build (the bad run stops on the spare flop whose prefix it drops).
+
+The whole run was repeated from a clean clone of commit ``b353436``, which
+holds that fix, the trial's splice and the register groups brought to the
+present RTL, on another new build folder with the same command. Its layout
+came out as the release commit's: the filled DEF equal byte for byte, and
+the GDS equal but for its time stamps. Sign-off ended in ``SIGNOFF PASS wae:
+31 passed`` with the lock compared, DRC with 0 markers (3,694 s) and LVS
+clean, and every figure of ``runs/signoff.csv`` came out unchanged. Every own
+check and twin passed:
+
+::
+
+    PASS check-congestion (Metal2 62.5%, Metal3 75.5%, Metal4 85.4%)
+    PASS check-scan (10,812 flops on the chains, 140 spare flops counted apart)
+    PASS check-antenna-strict (0 markers in 31 antenna rules)
+    PASS views-check (5.3 ps)
+    PASS sdc-check (0.02 ps)
+    PASS fill-timing (setup 1.019 ns at slow, hold 0.047 ns at fast)
+    PASS metal-density (lowest window 28.90%, Metal3)
+    PASS power-split (25.7807 mW against sign-off's 25.7807 mW)
+    PASS power-split-bad
+    PASS power-idle-bad
+    own checks: 0 failed
 
 Release run
 -----------

@@ -329,9 +329,9 @@ the layout with the patched RTL, so both links of the chain are checked. The
 direct proof of the changed layout against the patched RTL (``make
 trial-equiv-routed``) still gives no answer within 1,800 s. With the spare
 flops named as the registers they hold (``eco/name_registers.py``), every
-register pairs, and 15 bits of the readout's Newton step
-(``u_readout.s3_r``) stay undecided. Hints from the trial's own synthesis
-left 1,133 points undecided.
+register pairs, and 13 of the 15 bits of the readout's Newton step
+(``u_readout.s3_r``) stay undecided (all 15 in a first run of the same
+job). Hints from the trial's own synthesis left 1,133 points undecided.
 
 Whole run
 ---------
