@@ -36,6 +36,8 @@ release_2_0 (whole run, filled)       area     sign-off        1.528    0.000   
 release_2_1 (first run, Metal4 0.15)  area     sign-off        1.568    0.000    0.074    0         0     1,597,684
 release_2_1 (whole run, filled)       area     sign-off        1.588    0.000    0.079    0         0     1,600,382
 trial_change (metal-only change)      cull     sign-off        1.282    0.000    0.078    n/a       0     1,600,382
+release_2_1 (second run, b353436)     area     sign-off        1.588    0.000    0.079    0         0     1,600,382
+trial_change (spliced netlist)        cull     sign-off        1.282    0.000    0.078    n/a       0     1,600,382
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
 The release 2.1 rows count the 86,108 um2 of spare cells in the area, and the
