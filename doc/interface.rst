@@ -65,9 +65,16 @@ set when the first vertex is accepted and hold for the whole mesh.
 * A word without ``first`` while no mesh is in progress is accepted and
   dropped.
 * Once the last vertex of a mesh is accepted, ``vtx_ready`` stays low until
-  the next field action has swapped the tiles (and applied any pending
-  commit). The completed mesh is therefore always shown, and the next mesh
-  sees the matrix committed for it.
+  a field action has swapped the tiles (and applied any pending commit). The
+  completed mesh is therefore always shown, and the next mesh sees the matrix
+  committed for it.
+* The back tile counts as complete once the transform has written the last
+  vertex, 19 cycles after the vertex is accepted. A field action that follows
+  its strobe at once needs the tile complete 2 cycles after the strobe, so the
+  last vertex must be accepted at least 17 cycles before the field strobe
+  (counted between the ``clk`` edges that take them) for the mesh to be shown
+  in that field. Otherwise the field action can find the tile incomplete, set
+  ``STATUS.repeat`` and show the mesh from the next field.
 * The transform accepts at least one vertex every 32 cycles.
 * ``vtx_ready`` is low while the core is in reset.
 
@@ -101,8 +108,8 @@ field. Line ``L`` samples the mesh at
 
 with ``Y0`` and ``DY`` from the live register set. There is no half-line
 offset: ``Y0`` is the sample position of line 0, and ``DY`` may be 0. A field
-holds at most 1,022 lines. Further line strobes of the field are dropped and
-set ``STATUS.overrun``.
+holds at most 1,022 lines, held line strobes included. A further line strobe
+of the field is dropped on arrival and sets ``STATUS.overrun``.
 
 The block holds up to two strobes of either kind, in arrival order, while it
 is busy. A line strobe that cannot start when it arrives is held and sets
@@ -113,8 +120,9 @@ the previous line's fill is complete and the drain of the line before that,
 which used the same half of the resolve banks, is complete.
 
 The field action takes place when the field strobe is at the head of the
-queue and the last line of the previous field has been sent in full. The last
-line drains without a further line strobe. The field action then:
+queue, the last line of the previous field has been sent in full and the
+sweep of the previous field action or core reset has ended. The last line
+drains without a further line strobe. The field action then:
 
 1. clears the sticky bits of ``STATUS`` (an event in the same cycle leaves
    its bit set), and applies the staged register set if a commit is pending,
@@ -123,6 +131,10 @@ line drains without a further line strobe. The field action then:
    the front mesh and sets ``STATUS.repeat``,
 3. sets the line index to 0,
 4. sweeps the resolve banks (1,024 cycles).
+
+The sticky bits clear one cycle before ``LINE_MAX`` clears and ``repeat`` is
+set, so a status copy can show the steps apart. For a field that repeats,
+``STATUS`` can then read ``repeat`` = 0 until the next copy.
 
 The field strobe must come at least 3,052 cycles (one line time) after the
 last line strobe of the field, and the first line strobe of the new field at
@@ -144,8 +156,8 @@ whether or not ``LINE_MAX`` changes, and a commit does not clear it. A line
 whose strobe was held counts from the strobe, so its time includes the wait
 until it could start. A dropped strobe starts no line and leaves
 ``LINE_LAST`` unchanged. Both registers reach the ring side with ``STATUS``
-and can be a few ring cycles old, so a line's time can be read until about
-100 cycles before the next line finishes.
+up to 0.44 us late (section Registers), so a line's time can be read from
+then until the next line finishes.
 
 Register ring
 -------------
@@ -161,9 +173,11 @@ node by its position on the ring.
 Bits       Name     Header word
 =========  =======  ===========================================================
 15         write    1 for a write, 0 for a read
-14         refused  set by the node when it refuses a write
+14         refused  set by the node when it refuses a write. A node never
+                    clears it and acts on a write whatever its value, so the
+                    master sends it as 0.
 13:10      hop      hop count, decremented modulo 16 by every node
-9:8                 0, passed on unchanged
+9:8                 ignored and passed on unchanged, sent as 0
 7:0        address  register address
 =========  =======  ===========================================================
 
@@ -270,9 +284,14 @@ coefficient is signed 24 bits, held in a pair of registers: ``_LO`` holds bits
      - 0
 
 ``STATUS``, ``LINE_MAX`` and ``LINE_LAST`` are read only: writes to them are
-taken and ignored. They are copied from the core in the background and can be a few
-ring cycles old. The sticky bits cover the current field, since each field
-action clears them. The count of meshes cut short clears only on a core
+taken and ignored. They are copied from the core in the background through
+a four-phase handshake and can be up to 11 ring cycles (0.44 us) old. Each of
+the handshake's four crossings takes at most three cycles of the receiving
+clock, so a round takes at most 6 ring and 6 ``clk`` cycles, and a copy
+reaches the ring side at most 3 ring cycles after the core takes it. A read
+just before a copy therefore returns values taken up to 9 ring and 6 ``clk``
+cycles (418 ns) earlier. The sticky bits cover the current field, since each
+field action clears them. The count of meshes cut short clears only on a core
 reset. ``WIDTH`` bits 11:2 of 0 mean 512 quads (2,048 pixels, the bank's
 size); values above 512 are not supported. Bits of a register outside its
 fields read as 0.
@@ -308,10 +327,12 @@ Commit
 ------
 
 To change the live set, write the staging registers and then write 1 to
-``CONTROL`` bit 0. The commit is pending until the core applies it at the
-next field action and the acknowledge has returned to the ring side, a few
-ring cycles later. While it is pending, ``CONTROL`` reads 1 and writes to
-staging registers and ``CONTROL`` are refused. The line geometry (``Y0``,
+``CONTROL`` bit 0. The core sees the request two to three ``clk`` cycles
+after the ``ring_clk`` edge that takes the data word of the write, and applies
+it at the first field action after that. The commit is pending until the
+acknowledge of that copy has returned to the ring side, a few ring cycles
+after the field action. While it is pending, ``CONTROL`` reads 1 and writes
+to staging registers and ``CONTROL`` are refused. The line geometry (``Y0``,
 ``DY``, ``WIDTH``) applies from that field. The matrix, ``MESH``, ``DU`` and
 ``DV`` apply from the next mesh whose first vertex is accepted after it, so a
 new matrix is seen one field after a new geometry.
@@ -346,32 +367,56 @@ Ring                      passes frames                ``ring_out_valid`` low,
 
 The status registers are ``STATUS``, ``LINE_MAX`` and ``LINE_LAST``.
 
-After ``rst_n`` rises, the core accepts a vertex two or three cycles later.
-After ``ring_rst_n`` rises, the ring node takes the first frame that starts
-two ``ring_clk`` edges later; a frame cut by the release is dropped whole.
+Count the first rising edge of the domain's clock after a reset pin rises as
+edge 1. The core counts a strobe from ``clk`` edge 3 and ignores earlier ones,
+and accepts a vertex from edge 4 on. The ring node takes a frame whose header
+comes at ``ring_clk`` edge 3 or later and drops an earlier frame whole. Each of
+these comes one edge later if the release falls close enough to edge 1 for
+the synchroniser to take an extra edge.
 While the ring side sees the core in reset, which lasts up to three
 ``ring_clk`` cycles after ``rst_n`` rises, a write to ``CONTROL`` is refused.
 Staging writes are still taken then.
 During the sweep that follows, line and field strobes are held as described
-above. The live set is never partly written: a commit is copied in one cycle,
-and a core reset forces every live register to its default at once.
+above. Line strobes before the first field strobe run as lines of the default
+set from line 0. The live set is never partly written: a commit is copied in
+one cycle, and a core reset forces every live register to its default at
+once.
 
 Where requests meet
 -------------------
 
-=================================================  ==============================================
-Case                                               Outcome
-=================================================  ==============================================
-Two fragments to one pixel                         The larger 1/w is kept; on equal 1/w the one
-                                                   earlier in walk order is kept
-Walk order                                         Row pair ascending, column ascending, lower
-                                                   triangle first, then x ascending in a span
-Ring write while a commit is pending               Refused, ``refused`` set in the header
-Commit request while one is pending                Refused
-Line strobe during the sweep or a drain            Held (up to two strobes), ``STATUS.overrun`` set
-Field strobe during a line                         Held until the last line has been sent
-Reset during a vertex transfer                     The mesh in progress is lost
-Reset during a ring frame                          The frame is lost; a write is done only if
-                                                   its data word was taken before the reset
-First vertex during a mesh in progress             The old mesh is discarded and counted
-=================================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Two fragments to one pixel
+     - The larger 1/w is kept; on equal 1/w the one earlier in walk order is
+       kept
+   * - Walk order
+     - Row pair ascending, column ascending, lower triangle first, then x
+       ascending in a span
+   * - Write to a staging register or ``CONTROL`` while a commit is pending
+     - Refused, ``refused`` set in the header
+   * - Commit request while one is pending
+     - Refused
+   * - Commit request near a field action
+     - Applied at that field action or the next (section Commit)
+   * - Line strobe during the sweep or a drain
+     - Held (up to two strobes), ``STATUS.overrun`` set
+   * - Line strobe and field strobe in one cycle
+     - The field strobe goes first and the line strobe is held behind it as
+       line 0 of the new field, or dropped if the queue is then full. Either
+       sets ``STATUS.overrun``, which the field action then clears
+   * - Field strobe during a line
+     - Held until the last line has been sent
+   * - Field strobe during the sweep
+     - Held until the sweep ends
+   * - Reset during a vertex transfer
+     - The mesh in progress is lost
+   * - Reset during a ring frame
+     - The frame is lost; a write is done only if its data word was taken
+       before the reset
+   * - First vertex during a mesh in progress
+     - The old mesh is discarded and counted
