@@ -519,15 +519,19 @@ Minimum low time            320 ns (8 ``ring_clk`` cycles)       320 ns
 Release                     synchronised into ``clk``, and into  synchronised into ``ring_clk``, and
                             ``ring_clk`` for the ring side's     into ``clk`` for the core's
                             handshake flops                      handshake flops
-After release               first vertex accepted 2 or 3 cycles  first frame taken two ``ring_clk``
-                            later, then the banks are swept for  edges later
+After release               strobes counted from ``clk`` edge    a frame taken if its header comes
+                            3 and a vertex accepted from edge    at ``ring_clk`` edge 3 or later
+                            4, while the banks are swept for
                             1,024 cycles
 Budget inside the block     9.708 ns from the pin, no hold       9.708 ns from the pin, no hold
                             check (20 ns in shift)               check (20 ns in shift)
 ==========================  ===================================  ===================================
 
-The 320 ns covers both synchronisers into the other domain and back. What
-each reset clears is given in the interface specification (section Resets).
+Edge 1 is the first rising edge of the domain's clock after the release.
+Each edge named comes one later if the release falls close enough to edge 1
+for the synchroniser to take an extra edge. The 320 ns covers both
+synchronisers into the other domain and back. What each reset clears is given
+in the interface specification (section Resets).
 With ``test_mode`` high the synchronisers are bypassed and each reset pin
 reaches the clear pins of its whole domain directly.
 
