@@ -156,7 +156,7 @@ whether or not ``LINE_MAX`` changes, and a commit does not clear it. A line
 whose strobe was held counts from the strobe, so its time includes the wait
 until it could start. A dropped strobe starts no line and leaves
 ``LINE_LAST`` unchanged. Both registers reach the ring side with ``STATUS``
-up to 0.44 us late (section Registers), so a line's time can be read from
+up to 0.48 us late (section Registers), so a line's time can be read from
 then until the next line finishes.
 
 Register ring
@@ -285,12 +285,13 @@ coefficient is signed 24 bits, held in a pair of registers: ``_LO`` holds bits
 
 ``STATUS``, ``LINE_MAX`` and ``LINE_LAST`` are read only: writes to them are
 taken and ignored. They are copied from the core in the background through
-a four-phase handshake and can be up to 11 ring cycles (0.44 us) old. Each of
+a four-phase handshake and can be up to 12 ring cycles (0.48 us) old. Each of
 the handshake's four crossings takes at most three cycles of the receiving
 clock, so a round takes at most 6 ring and 6 ``clk`` cycles, and a copy
 reaches the ring side at most 3 ring cycles after the core takes it. A read
 just before a copy therefore returns values taken up to 9 ring and 6 ``clk``
-cycles (418 ns) earlier. The sticky bits cover the current field, since each
+cycles (418 ns) earlier. Allow one more ring cycle for the strobe's input
+registers and the node's read of the copy. The sticky bits cover the current field, since each
 field action clears them. The count of meshes cut short clears only on a core
 reset. ``WIDTH`` bits 11:2 of 0 mean 512 quads (2,048 pixels, the bank's
 size); values above 512 are not supported. Bits of a register outside its
