@@ -18,10 +18,10 @@ from wae_model import (  # noqa: E402
     RING_READ, RING_RESET, RING_WRITE, RING_WRITE_REFUSED, STAGING_BITS, WAIT,
     ScenarioError, bank_counts, encode_op, line_fragments, line_ys, matrix_registers,
     run_scenario, tile_fields, vertex_word, winner_count, xform_vertex, rnd,
-    span_setup, span_steps, triangles_for_line, span_fragments, record_key, readout_word,
+    span_setup, span_steps, triangles_for_line, span_fragments, record_key, readout_word, line_words,
     quad_triangles, crosses, edge_crossing, bank_winners, line_time_count,
     LANES, LINE_RANGE, SETUP_CYCLES, fill_time_bounds,
-    LAST_RANGE, REG_LINE_LAST, drain_count, held_line_count, setup_line_count,
+    LAST_RANGE, REG_LINE_LAST, drain_count, held_line_count, setup_line_count, drain_reads,
 )
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -303,15 +303,22 @@ def screen_lines(tiles, width, height=1080):
     return np.bincount(line, minlength=height), np.stack(banks, axis=1).astype(np.int64)
 
 
+def line_drain(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE):
+    """Drain reads per bank of the line at ys, beside the fill of the line after it."""
+    return drain_reads(line_words(tiles, cols, 16, du, dv, ys, width))
+
+
 def line_counts(tiles, ys, width):
-    """Exact crossing triangles, fragments and winners per bank of one line."""
+    """Exact crossing triangles, fragments and winners per bank of one line, counted with
+    the line 2 pixels above it drained beside it."""
     triangles = triangles_for_line(tiles, 32, 16, DU_PAGE, DV_PAGE, ys)
     frags = []
     for tri in triangles:
         frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
     banks, wins = bank_counts(frags), bank_winners(frags, width)
+    drain = line_drain(tiles, 32, ys - 2 * 256, width)
     return {"triangles": len(triangles), "fragments": len(frags), "banks": banks, "wins": wins,
-            "cycles": line_time_count(len(triangles), banks, wins, width)}
+            "cycles": line_time_count(len(triangles), banks, wins, width, drain=drain)}
 
 
 def turn_mesh(curl, axis, radius, focal):
@@ -1088,7 +1095,7 @@ def overrun_lines(case):
 
     # bounds of the three lines
     overrun_count = setup_line_count(counts["triangles"], counts["last_span"]) + WALK_MARGIN
-    empty = line_counts_at(tiles, 32, ys + 70 * 256, 1920)
+    empty = line_counts_at(tiles, 32, ys + 70 * 256, 1920, drain=line_drain(tiles, 32, ys, 1920))
     if empty["triangles"]:
         raise ScenarioError("the line after the overrun line crosses %d triangles" % empty["triangles"])
     held_count = held_line_count(overrun_count - LINE_TIME, empty["cycles"], 1920)
@@ -1220,16 +1227,16 @@ def held_step_lines(case):
     case.read(REG_LINE_MAX)
 
 
-def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE):
-    triangles = triangles_for_line(tiles, cols, 16, du, dv, ys)
+def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE, drain=None, rows=16):
+    triangles = triangles_for_line(tiles, cols, rows, du, dv, ys)
     frags = []
     for tri in triangles:
         frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
     banks, wins = bank_counts(frags), bank_winners(frags, width)
     last_span = len(span_fragments(span_setup(*triangles[-1], ys, width))) if triangles else 0
     return {"triangles": len(triangles), "fragments": len(frags), "banks": banks, "wins": wins,
-            "last_span": last_span,
-            "cycles": line_time_count(len(triangles), banks, wins, width, last_span=last_span)}
+            "last_span": last_span, "drain": drain,
+            "cycles": line_time_count(len(triangles), banks, wins, width, last_span=last_span, drain=drain)}
 
 
 def searched_lines(case, points, ys):
@@ -1355,6 +1362,7 @@ def full_walk_lines(case):
     pairs = pairs_in_range(tiles, 32, 16, ys)
     if pairs != [13, 14] or pairs_in_range(tiles, 32, 16, ys - WALK_DY * 256):
         raise ScenarioError("full walk: row pairs %s in range" % pairs)
+    # bound the drain reads by a previous line that wrote every group
     counts = line_counts_at(tiles, 32, ys, WALK_WIDTH)
 
     # The specification's count, which assumes the search, and two tile words a column for each
@@ -1934,6 +1942,18 @@ def write_case(case, result):
             out.write("%010x\n" % entry)
 
 
+def scenario_count(line):
+    """Count of a line as the scenario ran it. The first line of a field drains nothing
+    beside it, since the field action waits for the last line of the field before."""
+    stats = line.stats
+    previous = getattr(line, "previous", None)
+    drain = [0, 0, 0, 0]
+    if previous is not None and previous.field == line.field:
+        drain = drain_reads(previous.words)
+    return line_time_count(stats["triangles"], stats["banks"], stats["bank_wins"], len(line.words),
+                           last_span=stats["last_span"], drain=drain)
+
+
 def report(case, result):
     fast, slow = result["fast"], result["slow"]
     print("case %s: %d ops, %d meshes, %d expected entries, %d to %d cycles"
@@ -1943,8 +1963,9 @@ def report(case, result):
     for line in fast.lines:
         stats = line.stats
         print("    field %d line %3d  ys %7.2f  %4d triangles  %5d fragments  banks %s  worst %4d  wins %5d"
+              "  count %4d"
               % (line.field, line.index, stats["ys"] / 256.0, stats["triangles"], stats["fragments"],
-                 stats["banks"], max(stats["banks"]), stats["wins"]))
+                 stats["banks"], max(stats["banks"]), stats["wins"], scenario_count(line)))
     held = [entry for entry in fast.log if "held" in entry or "dropped" in entry or "ignored" in entry]
     for entry in held:
         print("    fast %s" % entry.strip())

@@ -299,6 +299,9 @@ SETUP_TAIL = 8
 # Drain of a line once it is due, which the slow timing bound below uses too
 DRAIN_LATENCY = 40
 
+# Pixels of a bank's written flag, 16 words of each bank
+GROUP_PIXELS = 64
+
 
 def setup_line_count(triangles, last_span, lanes=LANES):
     """Line time of the specification's count for a line bound by span setup: the first take,
@@ -307,14 +310,27 @@ def setup_line_count(triangles, last_span, lanes=LANES):
     return TAKE_START + (lanes - 1) + SETUP_CYCLES * ceil_div(triangles, lanes) + last_span + SETUP_TAIL
 
 
-def line_time_count(triangles, bank_fragments, bank_wins, width, lanes=LANES, last_span=0):
-    """Line time of the specification's count: the busiest bank's reads and writes, one
-    access a cycle, plus a drain read for every fourth pixel of the previous line, or the
-    lanes' span setup when spans are short."""
-    accesses = max(f + w for f, w in zip(bank_fragments, bank_wins))
-    banks = LINE_START + accesses + width // 4 + LINE_FINISH
+def line_time_count(triangles, bank_fragments, bank_wins, width, lanes=LANES, last_span=0, drain=None):
+    """Line time of the specification's count: the busiest bank's reads, writes and drain
+    reads of the previous line, one access a cycle, or the lanes' span setup when spans are
+    short. drain gives each bank's drain reads; without it the previous line of the same
+    width wrote every group, a read for every fourth pixel."""
+    if drain is None:
+        drain = [width // 4] * 4
+    accesses = max(f + w + d for f, w, d in zip(bank_fragments, bank_wins, drain))
+    banks = LINE_START + accesses + LINE_FINISH
     setup = setup_line_count(triangles, last_span, lanes) if triangles else 0
     return max(banks, setup)
+
+
+def drain_reads(words):
+    """Drain reads of a line in each bank: every word of a 64-pixel group that the line's
+    fill wrote in that bank, and none of a group it left unwritten."""
+    written = set((x % 4, x // GROUP_PIXELS) for x, word in enumerate(words) if word >> 32)
+    reads = [0, 0, 0, 0]
+    for x in range(len(words)):
+        reads[x % 4] += (x % 4, x // GROUP_PIXELS) in written
+    return reads
 
 
 def drain_count(width):
@@ -574,16 +590,20 @@ class Scenario:
         if key not in self.cache:
             if tile.words is None:
                 self.cache[key] = ([0] * width, {"fragments": 0, "banks": [0, 0, 0, 0],
-                                                 "triangles": 0, "wins": 0, "ys": ys})
+                                                 "triangles": 0, "wins": 0, "ys": ys,
+                                                 "bank_wins": [0, 0, 0, 0], "last_span": 0})
             else:
                 tris = triangles_for_line(tile.words, tile.cols, tile.rows, tile.du, tile.dv, ys)
                 frags = []
+                span = []
                 for tri in tris:
-                    frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
+                    span = span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width))
+                    frags.extend(span)
                 kept = resolve(frags, width)
                 words = [readout_word(rec) for rec in kept]
                 stats = {"fragments": len(frags), "banks": bank_counts(frags),
-                         "triangles": len(tris), "wins": winner_count(frags, width), "ys": ys}
+                         "triangles": len(tris), "wins": winner_count(frags, width), "ys": ys,
+                         "bank_wins": bank_winners(frags, width), "last_span": len(span)}
                 self.cache[key] = (words, stats)
         return self.cache[key]
 
