@@ -68,7 +68,12 @@
       "+test=order",
       "+test=slow_walk",
       "+test=extremes",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=sequence_hang",
+      "+test=sequence_tie",
+      "+test=search_lag",
+      "+test=bank_runs",
+      "+test=pair_range"
     ]
   },
   "spec": "doc/plan.rst",

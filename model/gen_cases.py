@@ -57,8 +57,11 @@ class Case:
     def write_refused(self, addr, data):
         self.add(RING_WRITE_REFUSED, addr=addr, data=data & 0xFFFF)
 
-    def read(self, addr, limit_mask=0xFFFF):
-        self.add(RING_READ, addr=addr, limit_mask=limit_mask)
+    def read(self, addr, limit_mask=0xFFFF, required=None):
+        if required is None:
+            self.add(RING_READ, addr=addr, limit_mask=limit_mask)
+        else:
+            self.add(RING_READ, addr=addr, limit_mask=limit_mask, required=required)
 
     def registers(self, regs):
         for addr in sorted(regs):
@@ -1904,9 +1907,312 @@ def case_reset_sweep():
     return case
 
 
+# Spans far apart in walk order
+
+SEQUENCE_REACH = 2040
+SEQUENCE_ROWS = (-100, 100)
+SEQUENCE_DRAIN = 20000
+
+
+def sequence_points(sides, depths):
+    """Two rows across the line, each column at the left (L) or the right (R) of the
+    picture. A quad whose columns lie on one side gives two empty spans, and one that
+    changes side gives a span over the whole line."""
+    points = []
+    for y in SEQUENCE_ROWS:
+        for side, w in zip(sides, depths):
+            points.append(screen_point(SEQUENCE_REACH if side == "R" else -SEQUENCE_REACH, y, w))
+    return points
+
+
+def line_spans(tiles, cols, rows, du, dv, ys, width):
+    """Number of crossing triangles, and the crossing index, first and last pixel and
+    fragments of each triangle that has fragments."""
+    spans = []
+    triangles = triangles_for_line(tiles, cols, rows, du, dv, ys)
+    for number, tri in enumerate(triangles):
+        frags = span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width))
+        if frags:
+            spans.append((number, frags[0][0], frags[-1][0], frags))
+    return len(triangles), spans
+
+
+def sequence_registers(cols, width=512):
+    return registers(cols=cols, rows=2, du=0x100, dv=0x100, y0=0, dy=0x10, width=width)
+
+
+def case_sequence_hang():
+    case = Case("sequence_hang")
+    sides = "L" + "R" * 11 + "L" * 11 + "R"
+    depths = [1.0 + 0.01 * c for c in range(len(sides))]
+    points = sequence_points(sides, depths)
+    tiles = transformed(points, DEPTH_MATRIX)
+    count, spans = line_spans(tiles, len(sides), 2, 0x100, 0x100, 0, 512)
+    layout = [(number, first, last) for number, first, last, _ in spans]
+    if count != 46 or layout != [(1, 0, 511), (22, 0, 511), (45, 0, 511)]:
+        raise ScenarioError("sequence hang: %d crossing triangles, spans %s" % (count, layout))
+    case.notes.append("%d columns %s, %d crossing triangles, spans over the whole line at %s"
+                      % (len(sides), sides, count, [number for number, _, _ in layout]))
+    _, spans = line_spans(tiles, len(sides), 2, 0x100, 0x100, 256, 512)
+    case.notes.append("line 1: spans %s" % [(number, first, last) for number, first, last, _ in spans])
+
+    case.setup(sequence_registers(len(sides)))
+    case.show_mesh(0, mesh_words(points))
+    case.line()
+    case.drain(timeout=SEQUENCE_DRAIN)
+    case.line()
+    case.drain(timeout=SEQUENCE_DRAIN)
+    case.read(REG_STATUS)
+    case.end()
+    return case
+
+
+# Equal 1/w from a front face and a back face the given number of crossing triangles
+# later, first the fault's own distance, then either side of 32
+SEQUENCE_TIES = [(20, 39), (16, 31), (17, 33)]
+SEQUENCE_TIE_PIXEL = 177
+SEQUENCE_TIE_WORDS = (0x100458080, 0x18a3a8080)
+
+
+def case_sequence_tie():
+    case = Case("sequence_tie")
+    for part, (run, apart) in enumerate(SEQUENCE_TIES):
+        sides = "L" + "R" * run + "LL"
+        points = sequence_points(sides, [1.0] * len(sides))
+        tiles = transformed(points, DEPTH_MATRIX)
+        count, spans = line_spans(tiles, len(sides), 2, 0x100, 0x100, 0, 512)
+        layout = [(number, first, last) for number, first, last, _ in spans]
+        if layout != [(1, 0, 511), (1 + apart, 0, 511)]:
+            raise ScenarioError("sequence tie %d apart: spans %s" % (apart, layout))
+
+        # equal keys everywhere, the front face earlier, other words from the back face
+        front, back = spans[0][3], spans[1][3]
+        differ = 0
+        for (x, near), (_, far) in zip(front, back):
+            if record_key(near) != record_key(far) or near >> 54 != 0 or far >> 54 != 1:
+                raise ScenarioError("sequence tie %d apart: pixel %d is no tie of front and back" % (apart, x))
+            differ += readout_word(near) != readout_word(far)
+        if differ != 512:
+            raise ScenarioError("sequence tie %d apart: the two faces give one word on %d pixels" % (apart, 512 - differ))
+        words = (readout_word(front[SEQUENCE_TIE_PIXEL][1]), readout_word(back[SEQUENCE_TIE_PIXEL][1]))
+        if part == 0 and words != SEQUENCE_TIE_WORDS:
+            raise ScenarioError("sequence tie: pixel %d gives %09x and %09x" % ((SEQUENCE_TIE_PIXEL,) + words))
+        case.notes.append("%d columns %s: front face at crossing triangle 1, back face at %d, pixel %d "
+                          "%09x (back %09x)" % ((len(sides), sides, 1 + apart, SEQUENCE_TIE_PIXEL) + words))
+
+        if part == 0:
+            case.setup(sequence_registers(len(sides)))
+        else:
+            case.write(REG_MESH, (1 << 8) | (len(sides) - 1))
+            case.commit()
+            case.wait(50)
+            case.field()
+            case.commit_wait()
+        case.show_mesh(part, mesh_words(points))
+        case.line()
+        case.drain(timeout=SEQUENCE_DRAIN)
+    case.end()
+    return case
+
+
+# Lines whose search comes late
+
+SEARCH_LINES = 8
+SEARCH_Y0 = 100
+
+
+def search_lag_points():
+    """Row pairs 0 to 11 reach the lines only in their last quad, and row pairs 12 to 14
+    lay three layers over 1,540 pixels, each nearer than the one before."""
+    points = []
+    for r in range(16):
+        for c in range(32):
+            if r < 12 and c < 31:
+                x, y, w = 1896.3 * c / 30, 40.25, 1.3
+            elif r < 12:
+                x, y, w = 1900.3, 120.25 if r % 2 else 95.25, 1.3
+            else:
+                x, y, w = 150.3 + 1540.0 * c / 31, 125.25 if r % 2 else 90.25, (1.2, 1.2, 1.1, 1.0)[r - 12]
+            points.append(screen_point(x, y, w))
+    return points
+
+
+def line_stream(case, lines, counts):
+    """Strobes lines on time, then holds the longest to 3,052 cycles and STATUS.overrun to 0."""
+    if max(counts) > LINE_TIME:
+        raise ScenarioError("%s: the specification's count reaches %d cycles" % (case.name, max(counts)))
+    case.lines(lines)
+    case.drain()
+    case.figure()
+
+    # every line within its time, so no strobe was held
+    case.read(REG_STATUS, required=(0, 1))
+
+
+def field_counts(tiles, cols, rows, ys_list, width):
+    """Counts of a field's lines, the first with no drain beside it."""
+    counts, drain = [], [0, 0, 0, 0]
+    for ys in ys_list:
+        counts.append(line_counts_at(tiles, cols, ys, width, drain=drain, rows=rows))
+        drain = drain_reads(line_words(tiles, cols, rows, DU_PAGE, DV_PAGE, ys, width))
+    return counts
+
+
+def case_search_lag():
+    case = Case("search_lag")
+    points = search_lag_points()
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys_list = [line_ys(SEARCH_Y0 * 16, 0x20, line) for line in range(SEARCH_LINES)]
+    counts = field_counts(tiles, 32, 16, ys_list, 1920)
+    for ys, line in zip(ys_list, counts):
+        bands = row_pair_bands(tiles, ys)
+        if line["fragments"] > 4800 or any(bands.get(r) != (30, 30) for r in range(12)):
+            raise ScenarioError("search lag line at y = %.2f: %d fragments, bands %s"
+                                % (ys / 256.0, line["fragments"], bands))
+        case.notes.append("y %.2f  %d triangles  %d fragments, %d winning  banks %s  count %d"
+                          % (ys / 256.0, line["triangles"], line["fragments"], sum(line["wins"]), line["banks"],
+                             line["cycles"]))
+
+    case.setup(registers(y0=SEARCH_Y0 * 16, dy=0x20))
+    case.show_mesh(0, mesh_words(points))
+    line_stream(case, SEARCH_LINES, [line["cycles"] for line in counts])
+    case.end()
+    return case
+
+
+# Short runs that start on one bank
+
+RUN_LINES = 6
+RUN_Y0 = 100
+
+
+def bank_run_points():
+    """Each row pair's quads fold back and forth over the same 33 pixels, from
+    100 + 360 r, each nearer than the one before."""
+    points = []
+    for r in range(6):
+        for c in range(30):
+            x = -79.75 + 360 * r + (32.5 if c % 2 else 0.0)
+            points.append(screen_point(x, 105 if r % 2 else 95, 1.5 - 0.02 * c))
+    return points
+
+
+def case_bank_runs():
+    case = Case("bank_runs")
+    points = bank_run_points()
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = RUN_Y0 * 256
+    counts = field_counts(tiles, 30, 6, [ys] * RUN_LINES, 1920)
+    line = counts[0]
+    _, spans = line_spans(tiles, 30, 6, DU_PAGE, DV_PAGE, ys, 1920)
+    covered = sorted(set(x for _, _, _, frags in spans for x, _ in frags))
+    runs = [x for x in covered if x - 1 not in covered]
+    if line["fragments"] != 4785 or sum(line["wins"]) != 4785 or line["banks"][0] != 1305 \
+            or line["triangles"] != 290 or runs != [100 + 360 * r for r in range(5)] or len(covered) != 5 * 33:
+        raise ScenarioError("bank runs: %d fragments, %d winning, banks %s, %d triangles, runs from %s"
+                            % (line["fragments"], sum(line["wins"]), line["banks"], line["triangles"], runs))
+    case.notes.append("%d triangles, %d fragments all winning, banks %s, runs of 33 pixels from %s, "
+                      "drain reads %s, counts %s" % (line["triangles"], line["fragments"], line["banks"], runs,
+                                                     counts[1]["drain"], [count["cycles"] for count in counts]))
+
+    case.setup(registers(cols=30, rows=6, y0=RUN_Y0 * 16, dy=0))
+    case.show_mesh(0, mesh_words(points))
+    line_stream(case, RUN_LINES, [count["cycles"] for count in counts])
+    case.end()
+    return case
+
+
+# Row pairs whose range ends in the line's pixel row
+
+PAIR_X = (9.5, 0.5)
+PAIR_ROWS = (5, 13)
+PAIR_STEP = 128
+PAIR_Y0 = 1
+PAIR_WIDTH = 16
+PAIR_GAP = 30
+REPORT_Y0 = 9
+REPORT_WIDTH = 304
+REPORT_GAP = 10
+
+
+def pair_points():
+    points = []
+    for r in range(16):
+        for c in range(32):
+            points.append(exact_point(int((PAIR_X[0] * c + PAIR_X[1]) * 256), PAIR_ROWS[r % 2] * 256, 1.0))
+    return points
+
+
+def pixel_pairs(tiles, ys):
+    """Row pairs whose range holds the sample y when both are cut to whole pixels."""
+    rows = [[tile_fields(tiles[r * 32 + c])[1] >> 8 for c in range(32)] for r in range(16)]
+    return [r for r in range(15) if min(rows[r] + rows[r + 1]) <= ys >> 8 <= max(rows[r] + rows[r + 1])]
+
+
+def case_pair_range():
+    case = Case("pair_range")
+    points = pair_points()
+    tiles = transformed(points, DEPTH_MATRIX)
+    step = (PAIR_ROWS[1] - PAIR_Y0) * 16 + PAIR_STEP // 16
+    report_step = (PAIR_ROWS[1] - REPORT_Y0) * 16 + PAIR_STEP // 16
+    ys = line_ys(PAIR_Y0 * 16, step, 1)
+    if ys != line_ys(REPORT_Y0 * 16, report_step, 1) or ys != PAIR_ROWS[1] * 256 + PAIR_STEP:
+        raise ScenarioError("pair range: line 1 samples y = %.3f" % (ys / 256.0))
+    if pairs_in_range(tiles, 32, 16, ys) or pixel_pairs(tiles, ys) != list(range(15)) \
+            or pairs_in_range(tiles, 32, 16, line_ys(PAIR_Y0 * 16, step, 0)):
+        raise ScenarioError("pair range: row pairs %s in range, %s by whole pixels"
+                            % (pairs_in_range(tiles, 32, 16, ys), pixel_pairs(tiles, ys)))
+
+    # an empty line, then one strobed before its search can finish, walked in full
+    first = line_counts_at(tiles, 32, line_ys(PAIR_Y0 * 16, step, 0), PAIR_WIDTH, drain=[0, 0, 0, 0])
+    second = line_counts_at(tiles, 32, ys, PAIR_WIDTH, drain=[0, 0, 0, 0])
+    walked = second["cycles"] + 2 * 32 * len(pairs_in_range(tiles, 32, 16, ys))
+    last_address = first["cycles"] + drain_count(PAIR_WIDTH)
+    high = max(max(PAIR_GAP, first["cycles"]) + walked, last_address) - PAIR_GAP
+    case.notes.append("line 1 at y = %.3f, row pairs in range none, by whole pixels all 15; empty line 0 "
+                      "counts %d, line 1 strobed %d later counts %d, walked in full %d, line 0's last address "
+                      "by %d, bound %d" % (ys / 256.0, first["cycles"], PAIR_GAP, second["cycles"], walked,
+                                           last_address, high))
+    case.setup(registers(y0=PAIR_Y0 * 16, dy=step, width=PAIR_WIDTH))
+    case.show_mesh(0, mesh_words(points))
+    case.line()
+    case.wait(PAIR_GAP - 1)
+    case.line()
+    case.drain()
+    case.last_range(1, high)
+    case.add(LINE_RANGE, low=1, high=high)
+
+    # the line behind a line across all 930 triangles, held until that line's fill ends
+    heavy = line_counts_at(tiles, 32, line_ys(REPORT_Y0 * 16, report_step, 0), REPORT_WIDTH, drain=[0, 0, 0, 0])
+    if heavy["triangles"] != 930:
+        raise ScenarioError("pair range: the heavy line crosses %d triangles" % heavy["triangles"])
+    behind = line_counts_at(tiles, 32, ys, REPORT_WIDTH, drain=drain_reads(
+        line_words(tiles, 32, 16, DU_PAGE, DV_PAGE, line_ys(REPORT_Y0 * 16, report_step, 0), REPORT_WIDTH)))
+    heavy_low = fill_time_bounds(heavy)[0]
+    heavy_high = setup_line_count(heavy["triangles"], heavy["last_span"]) + WALK_MARGIN
+    low = heavy_low - REPORT_GAP + REPORT_WIDTH
+    high = heavy_high - REPORT_GAP + max(behind["cycles"], drain_count(REPORT_WIDTH))
+    case.notes.append("heavy line %d triangles, fill %d to %d cycles; the line %d later counts %d, bound %d to %d"
+                      % (heavy["triangles"], heavy_low, heavy_high, REPORT_GAP, behind["cycles"], low, high))
+    case.registers({REG_Y0: REPORT_Y0 * 16, REG_DY: report_step, REG_WIDTH: REPORT_WIDTH})
+    case.commit()
+    case.wait(50)
+    case.field()
+    case.commit_wait()
+    case.wait(FIELD_TO_LINE)
+    case.line()
+    case.wait(REPORT_GAP - 1)
+    case.line()
+    case.drain()
+    case.last_range(low, high)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_synthetic, case_backpressure, case_resets, case_reset_both,
          case_ring, case_field_end, case_mesh, case_order, case_slow_walk, case_extremes,
-         case_reset_sweep]
+         case_reset_sweep, case_sequence_hang, case_sequence_tie, case_search_lag, case_bank_runs,
+         case_pair_range]
 
 
 # Output
@@ -1916,6 +2222,14 @@ def finish(case):
     for position, op in enumerate(case.ops):
         if op["op"] == RING_READ:
             value, mask = result["reads"][position]
+
+            # bits that a rule fixes even where the slow bound's fills run late
+            if "required" in op:
+                need, need_mask = op["required"]
+                if (value ^ need) & mask & need_mask:
+                    raise ScenarioError("%s: read of 0x%02X at op %d gives %04x, the rule needs %04x under %04x"
+                                        % (case.name, op["addr"], position, value, need, need_mask))
+                value, mask = (value & ~need_mask) | (need & need_mask), mask | need_mask
             if mask == 0:
                 raise ScenarioError("%s: read of 0x%02X at op %d checks nothing" % (case.name, op["addr"], position))
             op["expect"], op["mask"] = value, mask
