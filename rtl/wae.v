@@ -335,6 +335,7 @@ module wae #(
                 .scan_en     (scan_en),
                 .fill_half   (fill_half),
                 .fill_tag    (fill_tag),
+                .line_start  (line_start),
                 .q_valid     (q_valid[bank]),
                 .q_data      (q_data[bank*64 +: 64]),
                 .q_pop       (q_pop[bank]),

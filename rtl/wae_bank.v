@@ -6,6 +6,7 @@ module wae_bank (
     input  wire      scan_en,
     input  wire        fill_half,
     input  wire [8:0]  fill_tag,
+    input  wire        line_start,
     input  wire        q_valid,
     input  wire [63:0] q_data,
     output wire        q_pop,
@@ -58,19 +59,28 @@ module wae_bank (
     reg        last_valid;
     reg        drain_access;
     reg        drain_return;
+    reg        empty_access;
+    reg        empty_return;
+    wire [63:0] written;
     reg        sweep_pending;
     reg        sweep_active;
     reg [9:0]  sweep_address;
 
     wire pipe_empty = ~issue_valid & ~access_valid & ~compare_valid & ~result_valid & ~buffer_valid;
 
+    // A drain read of a group that the fill never wrote is answered at once
+    // with the empty record and leaves the port to the fill.
+    wire drain_written = written[dr_addr[9:4]];
+    wire drain_read = dr_req & drain_written;
+    wire drain_empty = dr_req & ~drain_written;
+
     // Port order: sweep, buffered write, drain read, pipeline write, fill
     // read. A drain read displaces the pipeline's write into the buffer, and
     // the buffer writes in the next cycle, so it never overflows.
     wire write_buffer = ~sweep_active & buffer_valid;
-    wire drain_go = ~sweep_active & ~buffer_valid & dr_req;
-    wire write_result = ~sweep_active & ~buffer_valid & ~dr_req & result_valid;
-    wire fill_go = ~sweep_active & ~buffer_valid & ~dr_req & ~result_valid & issue_valid;
+    wire drain_go = ~sweep_active & ~buffer_valid & drain_read;
+    wire write_result = ~sweep_active & ~buffer_valid & ~drain_read & result_valid;
+    wire fill_go = ~sweep_active & ~buffer_valid & ~drain_read & ~result_valid & issue_valid;
 
     wire [9:0] buffer_address = {fill_half, buffer_data[63:55]};
     wire [9:0] result_address = {fill_half, result_data[63:55]};
@@ -84,7 +94,7 @@ module wae_bank (
             sram_address = sweep_address;
         else if (buffer_valid)
             sram_address = buffer_address;
-        else if (dr_req)
+        else if (drain_read)
             sram_address = dr_addr;
         else if (result_valid)
             sram_address = result_address;
@@ -101,8 +111,8 @@ module wae_bank (
             sram_write_data = {fill_tag, result_data[54:0]};
     end
 
-    wire sram_enable = sweep_active | buffer_valid | dr_req | result_valid | issue_valid;
-    wire sram_write = sweep_active | buffer_valid | (~dr_req & result_valid);
+    wire sram_enable = sweep_active | buffer_valid | drain_read | result_valid | issue_valid;
+    wire sram_write = sweep_active | buffer_valid | (~drain_read & result_valid);
     wire [63:0] sram_read_data;
 
     wae_sram_1024x64 sram (
@@ -200,6 +210,8 @@ module wae_bank (
             last_valid <= 1'b0;
             drain_access <= 1'b0;
             drain_return <= 1'b0;
+            empty_access <= 1'b0;
+            empty_return <= 1'b0;
         end else begin
             access_valid <= fill_go;
             compare_valid <= compare_valid_next;
@@ -208,6 +220,8 @@ module wae_bank (
             last_valid <= last_valid_next;
             drain_access <= drain_go;
             drain_return <= drain_return_next;
+            empty_access <= drain_empty;
+            empty_return <= empty_access;
         end
     end
 
@@ -345,9 +359,58 @@ module wae_bank (
 
     assign bank_busy = sweep_pending | sweep_active | ~pipe_empty;
 
-    // drain reads return two cycles after they are issued
-    assign dr_ack = drain_go;
-    assign dr_rvalid = drain_return;
-    assign dr_rdata = capture;
+    // Written flags, one per group of 16 words in each half. A fill write
+    // sets its group's flag. A line start clears the flags of the half it
+    // fills, since the drain of that half's last line is over by then, and
+    // the sweep clears them all.
+    wire       fill_write = write_buffer | write_result;
+    wire [4:0] write_group = write_buffer ? buffer_data[63:59] : result_data[63:59];
+
+    always @(posedge clk) begin
+        if (line_start)
+            assert (!fill_write) else $error("bank fill write in the cycle a line starts");
+    end
+
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : flags
+            wire        filling = fill_half == half;
+            wire        clear = sweep_active | (line_start & filling);
+            wire        set = fill_write & filling;
+            reg  [31:0] bits;
+            wire [31:0] bits_next = clear ? 32'd0 : bits | ({31'd0, set} << write_group);
+
+            // Flags of the half: open on a fill write, a line start or the sweep
+            wire flags_enable = clear | set | ~rst_n;
+            wire flags_clock;
+
+            wae_clock_gate flags_gate (
+                .clk     (clk),
+                .en      (flags_enable),
+                .scan_en (scan_en),
+                .gclk    (flags_clock)
+            );
+
+            always @(posedge clk) begin
+                if (!flags_enable)
+                    assert (!(sram_enable & sram_write & sram_address[9] == half) & !(line_start & filling))
+                        else $error("bank flags gate of half %0d shut on a write or a line start", half);
+            end
+
+            always @(posedge flags_clock or negedge rst_n) begin
+                if (!rst_n)
+                    bits <= 32'd0;
+                else
+                    bits <= bits_next;
+            end
+
+            assign written[32 * half +: 32] = bits;
+        end
+    endgenerate
+
+    // drain reads return two cycles after they are issued, read or not
+    assign dr_ack = drain_go | drain_empty;
+    assign dr_rvalid = drain_return | empty_return;
+    assign dr_rdata = empty_return ? {9'd511, 55'd0} : capture;
 
 endmodule

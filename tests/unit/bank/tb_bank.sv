@@ -10,6 +10,7 @@ module tb_bank;
     // stimulus
     logic        fill_half = 1'b0;
     logic [8:0]  fill_tag = 9'd0;
+    logic        line_start = 1'b0;
     logic        q_valid = 1'b0;
     logic [63:0] q_data = 64'd0;
     logic        sweep_start = 1'b0;
@@ -27,6 +28,7 @@ module tb_bank;
         .scan_en     (1'b0),
         .fill_half   (fill_half),
         .fill_tag    (fill_tag),
+        .line_start  (line_start),
         .q_valid     (q_valid),
         .q_data      (q_data),
         .q_pop       (q_pop),
@@ -40,7 +42,7 @@ module tb_bank;
     );
 
     // test settings
-    typedef enum int { RANDOM, BACK_TO_BACK, GAP, EQUAL_KEYS, ASCENDING, DESCENDING, SPANS, STALE_BUFFER } pattern_t;
+    typedef enum int { RANDOM, BACK_TO_BACK, GAP, EQUAL_KEYS, ASCENDING, DESCENDING, SPANS, STALE_BUFFER, GROUPS } pattern_t;
 
     string    test_name;
     int       seed = 1;
@@ -51,6 +53,7 @@ module tb_bank;
     int       fragments = 40;
     int       index_range = 8;
     int       words = 16;
+    int       group_count = 0;
     int       wide_keys = 0;
     int       feed_rate = 100;
     int       ask_rate = 100;
@@ -119,6 +122,21 @@ module tb_bank;
             kept[{half, i[8:0]}] = 1'b0;
     endfunction
 
+    // A group of 16 words is written in a line exactly when it keeps a record.
+    function automatic bit group_written(logic [9:0] address);
+        for (int i = 0; i < 16; i++)
+            if (kept[{address[9:4], i[3:0]}])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic int groups_written(bit half);
+        int count = 0;
+        for (int group = 0; group < (words + 15) / 16; group++)
+            count += group_written({half, group[4:0], 4'd0});
+        return count;
+    endfunction
+
     // fragment stream of one line
     logic [63:0] feed [$];
     int          feed_head = 0;
@@ -154,6 +172,17 @@ module tb_bank;
         int other;
         int run;
         int base = feed.size();
+        int groups [$];
+
+        // choose the groups of a line that leaves the others unwritten
+        if (pattern == GROUPS) begin
+            for (int group = 0; group < words / 16; group++)
+                if (group_count == 0 ? chance(50) : below(words / 16 - group) < group_count - groups.size())
+                    groups.push_back(group);
+            if (groups.size() == 0)
+                return;
+        end
+
         while (feed.size() - base < count) begin
             case (pattern)
                 BACK_TO_BACK: begin
@@ -205,6 +234,7 @@ module tb_bank;
                     add(stale_index, stale_key);
                     stale_lines++;
                 end
+                GROUPS: add(16 * groups[below(groups.size())] + below(16), make_key());
                 default: add(below(index_range), make_key());
             endcase
         end
@@ -286,9 +316,11 @@ module tb_bank;
             displaced_closes <= displaced_closes + 1;
     end
 
-    // The port must be used in every cycle in which work waits.
+    // The port must be used in every cycle in which work waits. A drain read
+    // of a group that the line never wrote is no work for the port.
     always @(posedge clk) begin
-        if (rst_n && !macro_enable && (dut.issue_valid || dut.result_valid || dut.buffer_valid || dr_req || dut.sweep_active))
+        if (rst_n && !macro_enable && (dut.issue_valid || dut.result_valid || dut.buffer_valid || dut.sweep_active
+                || (dr_req && group_written(dr_addr))))
             fail($sformatf("cycle %0d: port idle while work waits", cycle));
     end
 
@@ -302,6 +334,8 @@ module tb_bank;
     int          drain_held = 0;
     int          take_wait = 0;
     int          ack_cycle [$];
+    int          drain_port_reads = 0;
+    int          drain_empty_reads = 0;
 
     always @(posedge clk) begin
         if (rst_n && draining) begin
@@ -314,6 +348,22 @@ module tb_bank;
                 requested++;
                 ack_cycle.push_back(cycle);
             end
+
+            // a written group is read through the port, any other answered at once without it
+            if (dr_req && group_written(dr_addr)) begin
+                if (dr_ack && !(macro_enable && !macro_write && macro_address == dr_addr))
+                    fail($sformatf("cycle %0d: drain of word %0d in a written group acknowledged without its read",
+                                   cycle, dr_addr));
+                if (dr_ack)
+                    drain_port_reads <= drain_port_reads + 1;
+            end else if (dr_req) begin
+                if (!dr_ack)
+                    fail($sformatf("cycle %0d: drain of word %0d in an unwritten group not acknowledged at once",
+                                   cycle, dr_addr));
+                if (macro_enable && !macro_write && macro_address == dr_addr)
+                    fail($sformatf("cycle %0d: drain of word %0d in an unwritten group used the port", cycle, dr_addr));
+                drain_empty_reads <= drain_empty_reads + 1;
+            end
             if (dr_rvalid) begin
                 logic [9:0] address;
                 address = {drain_half, drain_returned[8:0]};
@@ -321,7 +371,11 @@ module tb_bank;
                     fail($sformatf("cycle %0d: drain data not two cycles after its read", cycle));
                 if (ack_cycle.size() != 0)
                     void'(ack_cycle.pop_front());
-                if (kept[address]) begin
+                if (!group_written(address)) begin
+                    if (dr_rdata != {9'd511, 55'd0})
+                        fail($sformatf("drain of word %0d in an unwritten group gave %h, not the empty record",
+                                       address, dr_rdata));
+                end else if (kept[address]) begin
                     if (dr_rdata != {drain_tag, kept_record[address]})
                         fail($sformatf("drain of word %0d gave %h, walk order gives %h", address, dr_rdata,
                                        {drain_tag, kept_record[address]}));
@@ -361,6 +415,17 @@ module tb_bank;
     task automatic fill_line(int line_index, int count);
         fill_half <= line_index[0];
         fill_tag <= line_index[9:1];
+
+        // Pulse the line start between edges, so that the gated flops and
+        // the others see it at the same edge.
+        fork
+            begin
+                @(negedge clk);
+                line_start = 1'b1;
+                @(negedge clk);
+                line_start = 1'b0;
+            end
+        join_none
         tick();
         forget_half(line_index[0]);
         make_line(count);
@@ -440,12 +505,14 @@ module tb_bank;
         for (int line_index = 0; line_index < lines; line_index++) begin
             int start;
             int count;
+            int previous_groups;
             while (drained < line_index - 1)
                 tick();
             count = fragments;
             if (measure && line_index == 1) begin
                 count = measure;
                 pattern = SPANS;
+                previous_groups = groups_written(1'b0);
             end
             start = cycle;
             fill_line(line_index, count);
@@ -453,9 +520,10 @@ module tb_bank;
                 while (drained < 1)
                     tick();
                 // the port's accesses plus the pipeline's latency
-                $display("FIGURE fill_cycles %0d", cycle - start);
-                if (cycle - start > 2 * measure + words + 10)
-                    fail($sformatf("measured line took %0d cycles, more than %0d", cycle - start, 2 * measure + words + 10));
+                $display("FIGURE fill_cycles %0d previous_groups %0d", cycle - start, previous_groups);
+                if (cycle - start > 2 * measure + 16 * previous_groups + 10)
+                    fail($sformatf("measured line took %0d cycles, more than %0d", cycle - start,
+                                   2 * measure + 16 * previous_groups + 10));
             end
             fork
                 automatic int line_drained = line_index;
@@ -498,6 +566,25 @@ module tb_bank;
             "sweep_fields": begin fields = 3; lines = 3; index_range = 4; feed_rate = 60; ask_rate = 70; end
             "sweep_mid_fill": begin sweep_mid_fill = 1; fields = 3; lines = 2; index_range = 4; end
             "stale_buffer": begin pattern = STALE_BUFFER; fields = 2; lines = 4; fragments = 12; end
+            "unwritten_groups": begin
+                pattern = GROUPS;
+                words = 128;
+                fragments = 40;
+                lines = 8;
+                fields = 2;
+                feed_rate = 80;
+                take_rate = 70;
+            end
+            "sparse_packing": begin
+                pattern = GROUPS;
+                group_count = 2;
+                lines = 2;
+                words = 480;
+                fragments = 200;
+                measure = 1400;
+                take_period = 4;
+                wide_keys = 1;
+            end
             "r1_packing": begin
                 lines = 2;
                 words = 480;
@@ -544,6 +631,11 @@ module tb_bank;
                 fail($sformatf("%0d compares against a held buffer record, expected %0d", stale_compares,
                                fields * lines - 1));
         end
+
+        // the drains must have met written and unwritten groups
+        $display("FIGURE drain_port_reads %0d drain_empty_reads %0d", drain_port_reads, drain_empty_reads);
+        if (pattern == GROUPS && (drain_port_reads == 0 || drain_empty_reads == 0))
+            fail("the drains did not meet both written and unwritten groups");
 
         if (dut.sram.macro.conflicts != 0)
             fail("read and write in one access");
