@@ -405,6 +405,21 @@ Murphi model shows that this window is enough.
 The sweep writes the empty record ``{511, 55'b0}`` to all 1,024 words, after
 a core reset and at each field action.
 
+Each bank keeps a written flag for every group of 16 words in each half, 64
+flags in all. Group g of a half holds words 16g to 16g + 15, which are pixels
+64g to 64g + 63 of the line. A fill write, from the pipeline or from the
+buffer, sets the flag of its word's group. When a line starts filling a half
+(``line_start`` from ``wae_ctrl``), the flags of that half are cleared. No
+drain needs them then, because a line starts only after the drain of the
+line two back is complete. The sweep and the core reset clear every flag.
+
+A drain read of a word whose group flag is clear does not use the port. The
+bank acknowledges it in the cycle it is asked and returns the empty record
+two cycles later, as it would a read, so the readout sends an uncovered
+pixel. The drain of a line therefore costs each bank 16 port accesses for
+every group that the line wrote in that bank, and none for the others. The
+flags of each half sit behind a clock gate of their own.
+
 Readout
 ~~~~~~~
 
@@ -570,34 +585,55 @@ Ring and control
 Line time
 ---------
 
-A line lasts 3,052 cycles. Each bank has one single-port access a cycle. Per
-line it spends ``width / 4`` = 480 drain reads, one read per fragment and one
-write per fragment that wins. With 4,800 fragments spread by x mod 4, the
-worst bank sees about 1,215, since the spans of one surface tile a
-contiguous run of the line and each run is even across banks to within one
-fragment. Every fragment winning, that bank needs 2 x 1,215 + 480 = 2,910
-accesses, 95% of the line. The bank therefore issues an access in every cycle
-while work waits, resolves hazards by forwarding and never by stalling, and
-writes only winners.
+A line lasts 3,052 cycles. Each bank has one single-port access a cycle. In
+a line it spends one fill read per fragment, one write per winning fragment
+and 16 drain reads for each of its 64-pixel groups that the previous line
+wrote, which is at most ``width / 4`` = 480. The bank therefore issues an
+access in every cycle while work waits, resolves hazards by forwarding and
+never by stalling, and writes only winners.
 
 The fill of line L and the drain of line L - 1 share each bank's port. A
 line starts when the previous line's fill is complete and the drain of line
 L - 2 is complete. A drain starts as soon as its line's fill is complete and
 the previous drain is done, so a drain can begin before the next strobe.
 
-The worst line, counted cycle by cycle for the worst bank:
+A line is counted cycle by cycle for its worst bank, with 32 fixed cycles
+around that bank's accesses. Two lines of about 4,800 fragments, every
+fragment winning, show the count:
 
-====================================  =========  ===========================
-Step                                  Cycles     Note
-====================================  =========  ===========================
-line strobe to first triangle         11         control, walker start, reads
-first span set up                     16         lane setup
-crossbar and queue                    2
-worst bank, 1,215 reads and writes    2,430      one access a cycle
-the same bank's 480 drain reads       480        taken between fill accesses
-last write after its read             3          pipeline
-total                                 2,942      of 3,052
-====================================  =========  ===========================
+* Spread: 4,800 fragments spread by x mod 4. The worst bank sees about 1,215,
+  because the spans of one surface tile a contiguous run of the line and each
+  run is even across banks to within one fragment. The previous line wrote all
+  30 groups.
+* Folded: a 30 x 6 mesh whose quads fold back and forth over the same 33
+  pixels in each row pair, each quad nearer than the one before. The line has
+  145 runs of 33 pixels that each start on bank 0, so bank 0 sees 1,305 of
+  its 4,785 fragments. The previous line is the same line and wrote 7 groups
+  of each bank.
+
+====================================  ========  ========  ===========================
+Step                                  Spread    Folded    Note
+====================================  ========  ========  ===========================
+line strobe to first triangle         11        11        control, walker start, reads
+first span set up                     16        16        lane setup
+crossbar and queue                    2         2
+worst bank's fill reads               1,215     1,305     one per fragment
+worst bank's writes                   1,215     1,305     one per winning fragment
+worst bank's drain reads              480       112       16 per group written by the
+                                                          previous line, taken between
+                                                          fill accesses
+last write after its read             3         3         pipeline
+total                                 2,942     2,754     of 3,052
+====================================  ========  ========  ===========================
+
+A line therefore meets 3,052 cycles when, for every bank, its fill reads,
+its writes and its drain reads add up to at most 3,020. Every line whose
+banks each take at most 1,270 fragments meets it, whatever the
+previous line wrote (2 x 1,270 + 480 = 3,020). A bank with more needs a
+previous line that wrote fewer of its groups. The folded line, for example,
+still meets it after a line that wrote up to 25 groups of bank 0. A line
+whose worst bank has more than 1,510 winning fragments does not meet it even
+after an empty line.
 
 Span setup bounds a line of many short spans. The 16 cycles of a setup are
 counted from one take to the next in a lane with work waiting. The walker
