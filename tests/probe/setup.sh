@@ -42,6 +42,7 @@ python3 "$here/setup_cases.py" "$build/cases" > "$build/cases.log" 2>&1 || { tai
 grep "mesh" "$build/cases.log"
 
 logs=()
+overruns=()
 for lanes in $lanes_list; do
     work="$build/lanes$lanes"
     rm -rf "$work"
@@ -63,10 +64,21 @@ for lanes in $lanes_list; do
     grep -qx "BENCH PASS" "$work/bench.log" || { tail -20 "$work/bench.log"; echo "setup probe: FAIL no BENCH PASS (exit $status)"; exit 1; }
     echo "   BENCH PASS"
     logs+=("$lanes=$work/bench.log")
+
+    # the bench's overrun line, whose other bounds hold only at three lanes
+    echo "== $lanes lanes, overrun line of synthetic, log in $work/overrun.log"
+    rm -f "$work/tests/cases"
+    ln -s "$root/tests/cases" "$work/tests/cases"
+    status=0
+    (cd "$work" && $sim "$root/tb/wae_tb.sv" rtl/*.v +test=synthetic +period_ns=9.708) > "$work/overrun.log" 2>&1 || status=$?
+    grep -E "^wae_tb: LINE_MAX" "$work/overrun.log" | sed 's/^/   /' || true
+    echo "   $(grep -E "^BENCH (PASS|FAIL)" "$work/overrun.log" || echo "no verdict, exit $status")"
+    overruns+=(--overrun-log "$lanes=$work/overrun.log")
 done
 
 echo "== line times against the count and the bound, also in $build/setup_lines.tsv"
-python3 "$here/setup_table.py" "$build/cases/setup_lines/lines.tsv" "${logs[@]}" --out "$build/setup_lines.tsv"
+python3 "$here/setup_table.py" "$build/cases/setup_lines/lines.tsv" "${logs[@]}" \
+    --overrun "$build/cases/setup_lines/overrun.tsv" "${overruns[@]}" --out "$build/setup_lines.tsv"
 
 # each bad log must fail with its own message
 bad() {
@@ -90,7 +102,10 @@ lanes="${logs[0]%%=*}"
 sed '0,/^wae_tb: LINE_LAST/{/^wae_tb: LINE_LAST/d}' "$first" > "$build/bad_missing.log"
 sed -E '0,/^wae_tb: LINE_LAST/s/LINE_LAST [0-9]+/LINE_LAST 9999/' "$first" > "$build/bad_over.log"
 grep -vx "BENCH PASS" "$first" > "$build/bad_fail.log"
+grep -v "^wae_tb: LINE_MAX" "$build/lanes$lanes/overrun.log" > "$build/bad_overrun.log"
 bad missing "FAIL .* readings of LINE_LAST, expected" "$lanes=$build/bad_missing.log"
 bad over "FAIL .* over the bound" "$lanes=$build/bad_over.log"
 bad fail "FAIL .* no BENCH PASS" "$lanes=$build/bad_fail.log"
+bad overrun "FAIL .* 0 readings of LINE_MAX" "$lanes=$first" --overrun "$build/cases/setup_lines/overrun.tsv" \
+    --overrun-log "$lanes=$build/bad_overrun.log"
 echo "setup probe: done, RTL from $label"

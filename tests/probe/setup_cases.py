@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(here, "..", "..", "model"))
 import gen_cases  # noqa: E402
 from gen_cases import (  # noqa: E402
     DEPTH_MATRIX, DU_PAGE, DV_PAGE, SYNTHETIC_YS, Case, finish, grid_points, mesh_words, registers,
-    transformed, write_case, zigzag,
+    line_counts_at, overrun_grid, transformed, write_case, zigzag,
 )
 from wae_model import REG_DY, REG_MESH, span_fragments, span_setup, triangles_for_line  # noqa: E402
 
@@ -94,6 +94,13 @@ def main():
         for row in lines:
             out.write("%d\t%d\t%d\t%d\t%d\n" % row)
     print("  %d lines, %d expected entries" % (len(lines), len(result["entries"])))
+
+    # the bench's overrun line, which its case synthetic shows
+    counts = line_counts_at(transformed(grid_points(overrun_grid()), DEPTH_MATRIX), 32, SYNTHETIC_YS * 256, 1920)
+    with open(os.path.join(args.cases, args.name, "overrun.tsv"), "w") as out:
+        out.write("columns\trows\ttriangles\tlast_span\tfragments\n")
+        out.write("32\t16\t%d\t%d\t%d\n" % (counts["triangles"], counts["last_span"], counts["fragments"]))
+    print("  overrun line: %d crossing triangles, last span %d pixels" % (counts["triangles"], counts["last_span"]))
     return 0
 
 

@@ -14,6 +14,7 @@ from setup_takes import SETUP, TAIL, count, line_take, walker_allowance  # noqa:
 QUEUE_WAIT = 1
 
 READING = re.compile(r"^wae_tb: LINE_LAST (\d+) cycles")
+MAXIMUM = re.compile(r"^wae_tb: LINE_MAX (\d+) cycles")
 
 
 def fail(text):
@@ -46,24 +47,47 @@ def readings(lanes, path):
     return values
 
 
+def overrun_reading(lanes, path):
+    """LINE_MAX at the end of the bench's case synthetic, the overrun line's time. Its other
+    bounds are set for three lanes, so the bench's verdict is not needed."""
+    values = []
+    with open(path) as log:
+        for text in log:
+            match = MAXIMUM.match(text)
+            if match:
+                values.append(int(match.group(1)))
+    if len(values) != 1:
+        fail("%d lanes: %d readings of LINE_MAX in %s, expected 1" % (lanes, len(values), path))
+    return values[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lines", help="lines.tsv of the case")
     parser.add_argument("logs", nargs="+", help="LANES=bench.log")
+    parser.add_argument("--overrun", help="overrun.tsv of the case")
+    parser.add_argument("--overrun-log", action="append", default=[], help="LANES=bench.log of synthetic")
     parser.add_argument("--out")
     args = parser.parse_args()
 
     lines = read_lines(args.lines)
+    overrun = read_lines(args.overrun) if args.overrun else []
+    overrun_logs = dict(item.split("=", 1) for item in args.overrun_log)
     rows = []
+    checked = []
     for item in args.logs:
         lanes, path = item.split("=", 1)
-        lanes = int(lanes)
-        values = readings(lanes, path)
+        values = readings(int(lanes), path)
         if len(values) != len(lines):
-            fail("%d lanes: %d readings of LINE_LAST, expected %d" % (lanes, len(values), len(lines)))
+            fail("%s lanes: %d readings of LINE_LAST, expected %d" % (lanes, len(values), len(lines)))
+        pairs = [(line, value, True) for line, value in zip(lines, values)]
+        if lanes in overrun_logs:
+            pairs.append((overrun[0], overrun_reading(int(lanes), overrun_logs[lanes]), False))
+        lanes = int(lanes)
         allowance = walker_allowance(lanes)[-1]
         print("  %d lanes: walker allowance %d cycles" % (lanes, allowance), flush=True)
-        for line, measured in zip(lines, values):
+        for line, measured, modelled_check in pairs:
+            checked.append(modelled_check)
             pairs = [[2] * (line["columns"] - 1)] * (line["rows"] - 1)
             triangles, last_span = line["triangles"], line["last_span"]
             counted = count(lanes, triangles, last_span)
@@ -90,16 +114,16 @@ def main():
         print("  %d lanes: largest excess over the count %d cycles (%d triangles), bound %d over the count"
               % (lanes, top[7], top[3], top[10] - top[6]))
     failed = 0
-    for row in rows:
+    for row, modelled_check in zip(rows, checked):
         if row[5] > row[10]:
             print("FAIL %d lanes, %d triangles: %d cycles, %d over the bound" % (row[0], row[3], row[5], row[5] - row[10]))
             failed += 1
-        if not 0 <= row[9] <= QUEUE_WAIT:
+        if modelled_check and not 0 <= row[9] <= QUEUE_WAIT:
             print("FAIL %d lanes, %d triangles: %d cycles, %d off the take model" % (row[0], row[3], row[5], row[9]))
             failed += 1
     if failed:
         return 1
-    print("  every line within its bound and within %d cycle of the take model" % QUEUE_WAIT)
+    print("  every line within its bound, the probe's lines within %d cycle of the take model" % QUEUE_WAIT)
     return 0
 
 
