@@ -599,13 +599,22 @@ last write after its read             3          pipeline
 total                                 2,942      of 3,052
 ====================================  =========  ===========================
 
-Span setup bounds a line of many short spans. The 16 cycles of a setup are
-counted from one take to the next in a lane with work waiting. The walker
-gives one triangle a cycle to the lowest open lane, so lane i takes its first
-triangle i cycles after lane 0. For N crossing triangles, and a triangle
-waiting whenever a lane can take one, the fill of such a line ends at most
+Span setup bounds a line of many short spans. A lane with work waiting takes
+a triangle every 16 cycles, and the walker gives one triangle a cycle to the
+lowest open lane, so lane i takes its first triangle about i cycles after
+lane 0. The walker cannot always have a triangle ready, though. It takes a
+quad's next words only in the cycle that the quad's last crossing triangle
+goes, so the next quad's first triangle goes two cycles after it at the
+earliest. At a row pair change the first column's two words carry no
+triangle, and the gap is four cycles. A lane that reaches step 16 in such a
+gap waits, and so does a lane that opens in the same cycle as a lower one.
+Each wait delays all of that lane's later takes. The lanes then settle into
+phases in which every step 16 meets a triangle, until a row pair change
+upsets them again, so the delay grows with the row pairs rather than with N.
 
-    11 + (LANES - 1) + 16 x ceil(N / LANES) + n + 8
+For N crossing triangles the fill of such a line ends at most
+
+    11 + (LANES - 1) + 16 x ceil(N / LANES) + n + 8 + G
 
 cycles after the line strobe, where n is the last span's length in pixels:
 
@@ -618,21 +627,34 @@ setups of the busiest lane            16 each    ceil(N / ``LANES``) takes
 last span's fragments                 n          one a cycle
 capture to the last write             8          span register, stepping slot,
                                                  crossbar, queue, bank
+walker's gaps and bank queue, G       7          10 at four lanes, 21 at five
 ====================================  =========  ===========================
 
-A line of short spans therefore meets 3,052 cycles with up to 567 crossing
-triangles at three lanes when its last span has at most 7 pixels, close to
-``LANES * 3,052 / 16`` = 572. The bench's overrun line, 930 crossing
-triangles in 1,920 pixels whose last span has 5, counts
-11 + 2 + 16 x 310 + 5 + 8 = 4,986 cycles. The worst page turn that the case
-generator finds crosses 124 a line.
+G is the largest delay of the last take over the count's, plus one cycle in
+which a last fragment can wait behind another lane's in a bank queue. The
+delay is 6, 9 and 20 cycles at three, four and five lanes. It comes from a
+cycle-by-cycle model of the walker's issue rule and the lanes' takes, with
+the tile words always ready, searched over every line of 1 to 15 row pairs
+of 1 to 31 quads each. Every quad gives both triangles, except that the
+first and the last quad of a row pair may give one. The model gives each
+measured setup-bound line to within the one cycle of the bank queue. Lines
+outside it can take longer. They include a row pair whose walked columns
+hold a quad with no crossing triangle or, inside the run, with only one, and
+lanes held by a full span register or held back by the walker.
 
-The walker issues up to two triangles in three cycles, well above the three
-in 16 that the lanes take, but it loads a quad only after both triangles of
-the previous one have gone. A lane whose step 16 falls in the cycle after a
-quad's second triangle therefore waits one or two cycles for the next quad,
-and keeps that phase. On the overrun line that happens five times in lanes 1
-and 2 and adds 6 cycles to the count.
+A line of short spans therefore meets 3,052 cycles with up to 564 crossing
+triangles at three lanes when its last span has at most 7 pixels
+(11 + 2 + 16 x 188 + 7 + 8 + 7 = 3,043 cycles). The bench's overrun line, 930
+crossing triangles in 1,920 pixels whose last span has 5, counts
+11 + 2 + 16 x 310 + 5 + 8 = 4,986 cycles and is bounded by 4,993. The worst
+page turn that the case generator finds crosses 124 a line.
+
+The setup probe (``tests/probe/setup.sh``, run on ``cf88ffa``) measures
+lines with the walker's search finished, on folded meshes of narrow quads
+from 60 to 930 crossing triangles over 3 to 15 row pairs. Their fill ends at
+most 6, 3 and 20 cycles after the count at three, four and five lanes, and
+the overrun line takes 4,992, 3,754 and 3,016 cycles against counts of
+4,986, 3,755 and 3,004.
 
 A line whose strobe is held counts from its strobe. Its time is the wait
 until it can start, which is the previous line's fill end less this line's
