@@ -301,6 +301,15 @@ a long span would hold back every younger span over its x range in the
 other lanes, while the walker holds back only the triangles behind it. The
 choice of lane changes no triangle, order or sequence number.
 
+The triangle also waits while a live span is 32 or more sequence numbers
+behind it, that is while (n - s) mod 64 >= 32 for the triangle's number n
+and the number s of any span in setup, in a span register or stepping, in
+any lane. The lanes' order state carries these numbers and their valid
+bits. Every two live spans are therefore at most 31 numbers apart, which the
+lanes' order compare needs. Empty spans are numbered too, so a run of empty
+triangles between two long spans can reach that distance. The wait changes
+no triangle, order or sequence number.
+
 While it has no line to walk, the walker searches the front tile ahead for
 the sample y of the next line, ``next_ys`` from ``wae_ctrl``. It reads each
 tile word once, one a cycle, and records for each row pair the first and the
@@ -362,9 +371,10 @@ span O older than S (in any lane and either slot):
   16 or in the span register).
 
 A fragment counts as ahead of its span until the crossbar accepts it, not
-when the lane offers it. Older and younger follow from the sequence numbers
-modulo 64; at most 3 x ``LANES`` spans are live. Using a value of O.cur up to
-a cycle old is safe, since cur only grows.
+when the lane offers it. O is older than S when S's sequence number less
+O's, modulo 64, is 1 to 31. The compare is exact because the walker keeps
+every two live spans at most 31 numbers apart (section Walker). Using a
+value of O.cur up to a cycle old is safe, since cur only grows.
 
 Crossbar
 ~~~~~~~~

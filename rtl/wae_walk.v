@@ -200,6 +200,7 @@ module wae_walk #(
     // The pixels ahead are those of the stepping span, the span register and
     // a span that finishes its setup in this cycle.
     wire [LANES-1:0] lane_open;
+    wire [LANES-1:0] lane_far;
 
     genvar lane;
     generate
@@ -218,12 +219,37 @@ module wae_walk #(
                 + ({13{finishing}} & {2'd0, finishing_left})
                 + {11'd0, waiting & stepping} + {11'd0, finishing & (waiting | stepping)};
             assign lane_open[lane] = tri_ready[lane] & (ahead < {2'd0, NEAR});
+
+            // Numbers behind the next triangle, modulo 64
+            wire [5:0] waiting_behind = seq - state[86:81];
+            wire [5:0] stepping_behind = seq - state[57:52];
+            wire [5:0] setup_behind = seq - state[27:22];
+            wire       setting_up = state[29];
+
+            assign lane_far[lane] = (waiting & waiting_behind[5]) | (stepping & stepping_behind[5])
+                | (setting_up & setup_behind[5]);
+
+            // Check every live span is 1 to 32 numbers behind the next triangle
+            always @(posedge clk) begin
+                if (rst_n) begin
+                    assert (~waiting | ((waiting_behind != 6'd0) & (waiting_behind <= 6'd32)))
+                        else $error("walk: span register of lane %0d is %0d numbers behind", lane, waiting_behind);
+                    assert (~stepping | ((stepping_behind != 6'd0) & (stepping_behind <= 6'd32)))
+                        else $error("walk: stepping span of lane %0d is %0d numbers behind", lane, stepping_behind);
+                    assert (~setting_up | ((setup_behind != 6'd0) & (setup_behind <= 6'd32)))
+                        else $error("walk: span in setup in lane %0d is %0d numbers behind", lane, setup_behind);
+                end
+            end
         end
     endgenerate
 
-    // Triangle issue to the lowest open lane
+    // Triangle issue to the lowest open lane. The next triangle waits while
+    // a live span is 32 or more numbers behind it, so every two live spans
+    // stay within 31 numbers and the lanes' modulo-64 age compare holds.
     wire have = pending0 | pending1;
-    wire fire = have & (|lane_open);
+    wire far = |lane_far;
+    wire offer = have & ~far;
+    wire fire = offer & (|lane_open);
     wire pending0_next = pending0 & ~fire;
     wire pending1_next = pending1 & ~(fire & ~pending0);
     wire quad_free = ~pending0_next & ~pending1_next;
@@ -892,9 +918,9 @@ module wae_walk #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_offer
             if (lane == 0) begin : g_first
-                assign tri_valid[lane] = have & lane_open[lane];
+                assign tri_valid[lane] = offer & lane_open[lane];
             end else begin : g_rest
-                assign tri_valid[lane] = have & lane_open[lane] & ~|lane_open[lane - 1:0];
+                assign tri_valid[lane] = offer & lane_open[lane] & ~|lane_open[lane - 1:0];
             end
         end
     endgenerate

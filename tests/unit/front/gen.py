@@ -783,6 +783,16 @@ def walk_script(seed, count):
         s.lines_for(3)
     s.emit("busy 0")
     s.emit("ready 0")
+
+    # Live spans up to 32 numbers behind the next triangle, which waits at 32
+    s.emit("case sequence-distance-hold")
+    s.emit("busy 5")
+    for mode in (0, 1, 2):
+        s.emit("ready %d" % mode)
+        s.lines_for(3)
+    s.emit("far_holds")
+    s.emit("busy 0")
+    s.emit("ready 0")
     s.emit("end")
     return s.lines
 

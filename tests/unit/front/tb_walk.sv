@@ -109,7 +109,8 @@ module tb_walk;
 
     // Spans ahead of a new one in each lane's order state: 0 none, 1 random,
     // 2 a long stepping span in lane 0, 3 long and summed spans in lanes 0 to 2,
-    // 4 totals of 31 to 33 pixels
+    // 4 totals of 31 to 33 pixels, 5 random with live spans up to 32 numbers
+    // behind the next triangle
     int busy_mode = 0;
 
     localparam int NEAR_PIXELS = 32;
@@ -174,6 +175,22 @@ module tb_walk;
         return state;
     endfunction
 
+    // Valid bits and sequence numbers of the span register, the stepping span
+    // and the span in setup
+    localparam int LIVE_BITS[3] = '{87, 58, 29};
+    localparam int SEQ_TOPS[3] = '{86, 57, 27};
+
+    // Number each live span 1 to reach numbers behind the next triangle,
+    // often exactly reach
+    function automatic logic [87:0] number_spans(logic [87:0] state, int reach);
+        int behind;
+        foreach (LIVE_BITS[k]) begin
+            behind = ($urandom_range(0, 3) == 0) ? reach : $urandom_range(1, reach);
+            if (state[LIVE_BITS[k]]) state[SEQ_TOPS[k] -: 6] = tri_seq - 6'(behind);
+        end
+        return state;
+    endfunction
+
     always @(negedge clk) begin
         for (int i = 0; i < LANES; i++) begin
             int count;
@@ -181,7 +198,7 @@ module tb_walk;
             logic [87:0] state;
             case (busy_mode)
                 0: state = spans_totalling(0, 0);
-                1: begin
+                1, 5: begin
                     count = $urandom_range(0, 3);
                     case ($urandom_range(0, 9))
                         0, 1, 2, 3, 4: total = count + $urandom_range(0, 40);
@@ -215,7 +232,7 @@ module tb_walk;
                 end
                 default: state = spans_totalling($urandom_range(NEAR_PIXELS - 1, NEAR_PIXELS + 1), $urandom_range(1, 3));
             endcase
-            order_state_all[i * 88 +: 88] <= state;
+            order_state_all[i * 88 +: 88] <= number_spans(state, (busy_mode == 5) ? 32 : 31);
         end
     end
 
@@ -239,6 +256,22 @@ module tb_walk;
             open[i] = tri_ready[i] && pixels_ahead(i) <= NEAR_PIXELS;
         return open;
     endfunction
+
+    // A live span 32 numbers behind the next triangle holds it
+    function automatic logic far_behind();
+        logic [87:0] state;
+        logic [5:0] behind;
+        for (int i = 0; i < LANES; i++) begin
+            state = order_state_all[i * 88 +: 88];
+            foreach (LIVE_BITS[k]) begin
+                behind = tri_seq - state[SEQ_TOPS[k] -: 6];
+                if (state[LIVE_BITS[k]] && behind >= 6'd32) return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    int far_holds = 0;
 
     function automatic string ahead_list();
         string text;
@@ -306,7 +339,9 @@ module tb_walk;
             @(posedge clk);
             cycles++;
             if (rd_en && !walk_done) reads++;
+            if (walk.have && far_behind()) far_holds++;
             if (tri_valid != 0) begin
+                if (far_behind()) error($sformatf("cycle %0d: triangle %0d offered behind a span 32 numbers back", cycles, tri_seq));
                 lane = -1;
                 open = open_lanes();
                 for (int i = LANES - 1; i >= 0; i--) if (open[i]) lane = i;
@@ -323,7 +358,7 @@ module tb_walk;
                     if (tri_seq !== issued[5:0]) error($sformatf("triangle %0d has seq %0d", issued, tri_seq));
                 end
                 issued++;
-            end else if (walk.have && open_lanes() != '0) begin
+            end else if (walk.have && open_lanes() != '0 && !far_behind()) begin
                 error($sformatf("cycle %0d: triangle held with open lanes %b, pixels ahead%s", cycles, open_lanes(),
                                 ahead_list()));
             end
@@ -395,6 +430,10 @@ module tb_walk;
                 void'($fscanf(fd, "%d", ready_mode));
             end else if (op == "busy") begin
                 void'($fscanf(fd, "%d", busy_mode));
+            end else if (op == "far_holds") begin
+                $display("  %s: %0d cycles held by a span 32 numbers back", case_name, far_holds);
+                if (far_holds == 0) error("no triangle held by a span 32 numbers back");
+                far_holds = 0;
             end else if (op == "wr") begin
                 w = '0;
                 void'($fscanf(fd, "%d %h %d %d %h %h %h %h", arg, value, first, last, cols_m1, rows_m1, du, dv));
