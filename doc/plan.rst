@@ -278,28 +278,30 @@ The transform is time-multiplexed over one 24 x 24 signed multiplier and
 takes at most 32 cycles a vertex. The first vertex of a mesh restarts the
 back tile and latches the matrix, ``MESH``, ``DU`` and ``DV`` from the live
 set. A mesh cut short is discarded and counted. For each mesh row the
-transform records the least and greatest SY of the row's vertices. The row
-ranges, mesh size, ``DU``, ``DV`` and a valid flag belong to each tile and
-swap with it. A core reset clears both valid flags. An invalid front tile
-issues no triangles, so every line drains with coverage 0.
+transform records the least and greatest SY of the row's vertices, with all
+20 bits. The row ranges, mesh size, ``DU``, ``DV`` and a valid flag belong
+to each tile and swap with it. A core reset clears both valid flags. An
+invalid front tile issues no triangles, so every line drains with coverage
+0.
 
 Walker
 ~~~~~~
 
 For each line the walker visits the row pairs whose combined y range holds
-YS. In a row pair it reads two tile words a column, keeping the previous
-column's two, and tests and issues the quad's two triangles. It reads at most
-2 x 32 x 15 = 960 words a line. It gives each triangle a 6-bit sequence
-number, counted from 0 at the line's start, and hands it to the
-lowest-numbered open lane. A lane is open when it can take a triangle
-(``tri_ready``) and has at most 32 pixels, twice the setup time, still to
-step ahead of the new span. Those are the pixels left in its stepping slot,
-in its span register and in a span that ends its setup in the same cycle,
-from the lane's order state. While no lane is open the triangle waits in the
-walker. A set-up span that waited in a lane behind
-a long span would hold back every younger span over its x range in the
-other lanes, while the walker holds back only the triangles behind it. The
-choice of lane changes no triangle, order or sequence number.
+YS, that is min(SY) <= YS < max(SY) over the vertices of the pair's two
+rows, compared with every bit of SY and YS. In a row pair it reads two tile
+words a column, keeping the previous column's two, and tests and issues the
+quad's two triangles. It reads at most 2 x 32 x 15 = 960 words a line. It
+gives each triangle a 6-bit sequence number, counted from 0 at the line's
+start, and hands it to the lowest-numbered open lane. A lane is open when it
+can take a triangle (``tri_ready``) and has at most 32 pixels, twice the
+setup time, still to step ahead of the new span. Those are the pixels left
+in its stepping slot, in its span register and in a span that ends its setup
+in the same cycle, from the lane's order state. While no lane is open the
+triangle waits in the walker. A set-up span that waited in a lane behind a
+long span would hold back every younger span over its x range in the other
+lanes, while the walker holds back only the triangles behind it. The choice
+of lane changes no triangle, order or sequence number.
 
 The triangle also waits while a live span is 32 or more sequence numbers
 behind it, that is while (n - s) mod 64 >= 32 for the triangle's number n

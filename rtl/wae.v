@@ -81,8 +81,8 @@ module wae #(
     wire [15:0] mesh_dv;
     wire        row_range_we;
     wire [3:0]  row_range_row;
-    wire [11:0] row_ymin;
-    wire [11:0] row_ymax;
+    wire [19:0] row_ymin;
+    wire [19:0] row_ymax;
 
     // tiles to walker
     wire         rd_en;
@@ -93,8 +93,8 @@ module wae #(
     wire [3:0]   front_rows_m1;
     wire [15:0]  front_du;
     wire [15:0]  front_dv;
-    wire [191:0] front_ymin;
-    wire [191:0] front_ymax;
+    wire [319:0] front_ymin;
+    wire [319:0] front_ymax;
 
     // walker to lanes
     wire [LANES-1:0] tri_valid;

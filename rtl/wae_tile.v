@@ -16,8 +16,8 @@ module wae_tile (
     input  wire [15:0]   mesh_dv,
     input  wire          row_range_we,
     input  wire [3:0]    row_range_row,
-    input  wire [11:0]   row_ymin,
-    input  wire [11:0]   row_ymax,
+    input  wire [19:0]   row_ymin,
+    input  wire [19:0]   row_ymax,
     input  wire          tile_swap,
 
     input  wire          rd_en,
@@ -28,8 +28,8 @@ module wae_tile (
     output wire [3:0]    front_rows_m1,
     output wire [15:0]   front_du,
     output wire [15:0]   front_dv,
-    output wire [191:0]  front_ymin,
-    output wire [191:0]  front_ymax
+    output wire [319:0]  front_ymin,
+    output wire [319:0]  front_ymax
 );
 
     // Bank 1 is the front when front is set
@@ -43,10 +43,10 @@ module wae_tile (
     reg [15:0] du1;
     reg [15:0] dv0;
     reg [15:0] dv1;
-    reg [191:0] ymin0;
-    reg [191:0] ymin1;
-    reg [191:0] ymax0;
-    reg [191:0] ymax1;
+    reg [319:0] ymin0;
+    reg [319:0] ymin1;
+    reg [319:0] ymax0;
+    reg [319:0] ymax1;
 
     wire back = ~front;
     wire swap = tile_swap & valid[back];
@@ -173,15 +173,15 @@ module wae_tile (
 
             always @(posedge range0_clock) begin
                 if (load) begin
-                    ymin0[12*row +: 12] <= row_ymin;
-                    ymax0[12*row +: 12] <= row_ymax;
+                    ymin0[20*row +: 20] <= row_ymin;
+                    ymax0[20*row +: 20] <= row_ymax;
                 end
             end
 
             always @(posedge range1_clock) begin
                 if (load) begin
-                    ymin1[12*row +: 12] <= row_ymin;
-                    ymax1[12*row +: 12] <= row_ymax;
+                    ymin1[20*row +: 20] <= row_ymin;
+                    ymax1[20*row +: 20] <= row_ymax;
                 end
             end
         end

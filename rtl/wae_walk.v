@@ -22,8 +22,8 @@ module wae_walk #(
     input  wire [3:0]       front_rows_m1,
     input  wire [15:0]      front_du,
     input  wire [15:0]      front_dv,
-    input  wire [191:0]     front_ymin,
-    input  wire [191:0]     front_ymax,
+    input  wire [319:0]     front_ymin,
+    input  wire [319:0]     front_ymax,
 
     output wire [LANES-1:0] tri_valid,
     input  wire [LANES-1:0] tri_ready,
@@ -50,8 +50,7 @@ module wae_walk #(
     integer lowest;
     integer bit_index;
 
-    // Row pairs that can hold the line
-    wire signed [12:0] line_row = line_ys[20:8];
+    // Row pairs whose y range holds the line, min SY <= YS < max SY
     reg  [15:0] below;
     reg  [15:0] above;
     reg  [14:0] pair_hit;
@@ -59,13 +58,8 @@ module wae_walk #(
 
     always @(*) begin
         for (row = 0; row < 16; row = row + 1) begin
-            below[row] = line_row < $signed({front_ymin[row * 12 + 11], front_ymin[row * 12 +: 12]});
-            // A ymax of -2048 stands for 2048
-            if (front_ymax[row * 12 +: 12] == 12'h800) begin
-                above[row] = line_row >= $signed(13'h0800);
-            end else begin
-                above[row] = line_row >= $signed({front_ymax[row * 12 + 11], front_ymax[row * 12 +: 12]});
-            end
+            below[row] = $signed(line_ys) < $signed({front_ymin[row * 20 + 19], front_ymin[row * 20 +: 20]});
+            above[row] = $signed(line_ys) >= $signed({front_ymax[row * 20 + 19], front_ymax[row * 20 +: 20]});
         end
         for (row = 0; row < 15; row = row + 1) begin
             pair_exists[row] = row < front_rows_m1;

@@ -29,8 +29,8 @@ module wae_xform (
     output wire [15:0]   mesh_dv,
     output wire          row_range_we,
     output wire [3:0]    row_range_row,
-    output wire [11:0]   row_ymin,
-    output wire [11:0]   row_ymax
+    output wire [19:0]   row_ymin,
+    output wire [19:0]   row_ymax
 );
 
     localparam [4:0] STEP_WRITE = 5'd18;
@@ -73,8 +73,8 @@ module wae_xform (
     reg [23:0]        y_sum;
     reg [19:0]        sx;
     reg [19:0]        sy;
-    reg [11:0]        row_min;
-    reg [11:0]        row_max;
+    reg [19:0]        row_min;
+    reg [19:0]        row_max;
 
     wire accept = ready & vtx_valid;
     wire word_first = vtx_data[63];
@@ -329,15 +329,12 @@ module wae_xform (
     wire screen_overflow = ~(&screen_sum[47:38] | ~|screen_sum[47:38]);
     wire [19:0] screen_sat = screen_overflow ? {screen_sum[47], {19{~screen_sum[47]}}} : screen_sum[38:19];
 
-    // Row y range, restarted at column 0. Only the whole-pixel bits of SY
-    // leave the transform, and the least and greatest of those bits equal
-    // those bits of the least and greatest SY, so the range keeps no more.
-    wire [11:0] sy_pixel = sy[19:8];
+    // Row y range, restarted at column 0
     wire first_in_row = (vertex_col == 5'd0);
-    wire below = $signed(sy_pixel) < $signed(row_min);
-    wire above = $signed(sy_pixel) > $signed(row_max);
-    wire [11:0] range_min = (first_in_row | below) ? sy_pixel : row_min;
-    wire [11:0] range_max = (first_in_row | above) ? sy_pixel : row_max;
+    wire below = $signed(sy) < $signed(row_min);
+    wire above = $signed(sy) > $signed(row_max);
+    wire [19:0] range_min = (first_in_row | below) ? sy : row_min;
+    wire [19:0] range_max = (first_in_row | above) ? sy : row_max;
 
     // Multiplier and accumulator: open while a vertex is in work. Between
     // vertices the step rests past the write, so nothing picks up their
@@ -604,10 +601,9 @@ module wae_xform (
     assign mesh_du = du;
     assign mesh_dv = dv;
 
-    // A ymax of 2048 wraps to -2048, which no real bound takes
     assign row_range_we = write & vertex_row_end;
     assign row_range_row = vertex_row;
     assign row_ymin = range_min;
-    assign row_ymax = range_max + 12'd1;
+    assign row_ymax = range_max;
 
 endmodule

@@ -34,13 +34,8 @@ def row_bounds(words, cols, rows):
     bounds = []
     for r in range(rows):
         ys = [fields(words[r * cols + c])[1] for c in range(cols)]
-        bounds.append((min(ys) >> 8, (max(ys) >> 8) + 1))
+        bounds.append((min(ys), max(ys)))
     return bounds
-
-
-def bound_code(v):
-    # 2048 is carried as 0x800, its 12-bit wrap
-    return v & 0xFFF
 
 
 # Transform and tile
@@ -216,7 +211,7 @@ class XformScript:
         self.emit("front 1 %s %s %s %s" % (hexw(m["cols"] - 1, 5), hexw(m["rows"] - 1, 4),
                                             hexw(m["du"], 16), hexw(m["dv"], 16)))
         for r, (lo, hi) in enumerate(row_bounds(m["words"], m["cols"], m["rows"])):
-            self.emit("range %d %s %s" % (r, hexw(bound_code(lo), 12), hexw(bound_code(hi), 12)))
+            self.emit("range %d %s %s" % (r, hexw(lo, 20), hexw(hi, 20)))
         n = len(m["words"])
         picks = range(n) if full else sorted(set([0, n - 1] + [self.rng.randrange(n) for _ in range(8)]))
         for a in picks:
@@ -404,7 +399,7 @@ class WalkScript:
             if (a + 1) % m["cols"] == 0:
                 r = a // m["cols"]
                 ymin, ymax = m["bounds"][r]
-                self.emit("range %d %s %s" % (r, hexw(bound_code(ymin), 12), hexw(bound_code(ymax), 12)))
+                self.emit("range %d %s %s" % (r, hexw(ymin, 20), hexw(ymax, 20)))
 
     def new_mesh(self, cols, rows, kind, slack=False):
         rng = self.rng
@@ -412,7 +407,7 @@ class WalkScript:
         bounds = row_bounds(words, cols, rows)
         if slack:
             # Wider bounds change the speed, never the triangles
-            bounds = [(max(lo - rng.randrange(0, 300), -2048), min(hi + rng.randrange(0, 300), 2048))
+            bounds = [(max(lo - rng.randrange(0, 300 * 256), -(1 << 19)), min(hi + rng.randrange(0, 300 * 256), (1 << 19) - 1))
                       for lo, hi in bounds]
         du = rng.choice([rng.randrange(1 << 16), rng.randrange(1 << 12), 65535])
         dv = rng.choice([rng.randrange(1 << 16), rng.randrange(1 << 12), 65535])
@@ -459,11 +454,10 @@ class WalkScript:
         if m is not None:
             tris = wm.triangles_for_line(m["words"], m["cols"], m["rows"], m["du"], m["dv"], ys)
             if m["cols"] >= 2 and m["rows"] >= 2:
-                fy = ys >> 8
                 for r in range(m["rows"] - 1):
                     lo = min(m["bounds"][r][0], m["bounds"][r + 1][0])
                     hi = max(m["bounds"][r][1], m["bounds"][r + 1][1])
-                    if lo <= fy < hi:
+                    if lo <= ys < hi:
                         full["once"] = 0
                         full["limit"] += 2 * m["cols"] + 1 + self.doubles(r, ys)
                         full["reads"] += 2 * m["cols"]
@@ -667,6 +661,24 @@ def search_cases(s):
             s.any_line(rng.randrange(min(sys_) - 256, max(sys_) + 256))
 
 
+def exact_pair_cases(s):
+    # Rows at exactly 5 and 13 pixels, lines on, just inside and just outside
+    # both bounds and at every sixteenth of the pixel row above
+    s.emit("case exact-pair-range")
+    s.emit("ready 0")
+    mesh = s.new_mesh(32, 16, "grid")
+    mesh["words"] = [tile_word(int((9.5 * c + 0.5) * 256), (5 if r % 2 == 0 else 13) * 256, 1 << 19)
+                     for r in range(16) for c in range(32)]
+    mesh["bounds"] = row_bounds(mesh["words"], 32, 16)
+    swap_in(s, mesh)
+    lines = [5 * 256 - 256, 5 * 256 - 1, 5 * 256, 5 * 256 + 1, 13 * 256 - 1, 13 * 256, 13 * 256 + 1]
+    lines += list(range(13 * 256 + 16, 14 * 256, 16))
+    for ys in lines:
+        s.scanned_line(ys)
+    s.searched_line(13 * 256 + 16)
+    s.searched_line(13 * 256 - 1)
+
+
 def walk_script(seed, count):
     rng = random.Random(seed)
     s = WalkScript(rng)
@@ -793,6 +805,8 @@ def walk_script(seed, count):
     s.emit("far_holds")
     s.emit("busy 0")
     s.emit("ready 0")
+
+    exact_pair_cases(s)
     s.emit("end")
     return s.lines
 

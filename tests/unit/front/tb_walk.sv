@@ -22,8 +22,8 @@ module tb_walk;
     logic [15:0]  mesh_dv = '0;
     logic         row_range_we = 1'b0;
     logic [3:0]   row_range_row = '0;
-    logic [11:0]  row_ymin = '0;
-    logic [11:0]  row_ymax = '0;
+    logic [19:0]  row_ymin = '0;
+    logic [19:0]  row_ymax = '0;
     logic         tile_swap = 1'b0;
 
     logic         rd_en;
@@ -34,8 +34,8 @@ module tb_walk;
     logic [3:0]   front_rows_m1;
     logic [15:0]  front_du;
     logic [15:0]  front_dv;
-    logic [191:0] front_ymin;
-    logic [191:0] front_ymax;
+    logic [319:0] front_ymin;
+    logic [319:0] front_ymax;
 
     logic             walk_start = 1'b0;
     logic [20:0]      line_ys = '0;
@@ -64,8 +64,8 @@ module tb_walk;
         logic [15:0] du;
         logic [15:0] dv;
         logic [3:0]  row;
-        logic [11:0] ymin;
-        logic [11:0] ymax;
+        logic [19:0] ymin;
+        logic [19:0] ymax;
     } write_t;
 
     write_t writes[$];
@@ -402,8 +402,8 @@ module tb_walk;
     logic [3:0] rows_m1;
     logic [15:0] du;
     logic [15:0] dv;
-    logic [11:0] bound_low;
-    logic [11:0] bound_high;
+    logic [19:0] bound_low;
+    logic [19:0] bound_high;
     write_t w;
 
     initial begin

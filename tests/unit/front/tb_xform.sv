@@ -31,8 +31,8 @@ module tb_xform;
     logic [15:0]  mesh_dv;
     logic         row_range_we;
     logic [3:0]   row_range_row;
-    logic [11:0]  row_ymin;
-    logic [11:0]  row_ymax;
+    logic [19:0]  row_ymin;
+    logic [19:0]  row_ymax;
 
     logic         rd_en = 1'b0;
     logic [8:0]   rd_addr = '0;
@@ -42,8 +42,8 @@ module tb_xform;
     logic [3:0]   front_rows_m1;
     logic [15:0]  front_du;
     logic [15:0]  front_dv;
-    logic [191:0] front_ymin;
-    logic [191:0] front_ymax;
+    logic [319:0] front_ymin;
+    logic [319:0] front_ymax;
 
     wae_xform xform (.*);
     wae_tile tile (.*);
@@ -133,8 +133,8 @@ module tb_xform;
     int count;
     int arg;
     int hold;
-    logic [11:0] bound_low;
-    logic [11:0] bound_high;
+    logic [19:0] bound_low;
+    logic [19:0] bound_high;
     logic [4:0] cols_m1;
     logic [3:0] rows_m1;
     logic [15:0] du;
@@ -232,9 +232,9 @@ module tb_xform;
                 end
             end else if (op == "range") begin
                 void'($fscanf(fd, "%d %h %h", arg, bound_low, bound_high));
-                if (front_ymin[arg * 12 +: 12] !== bound_low || front_ymax[arg * 12 +: 12] !== bound_high)
-                    error($sformatf("row %0d range %h %h, expected %h %h", arg, front_ymin[arg * 12 +: 12],
-                          front_ymax[arg * 12 +: 12], bound_low, bound_high));
+                if (front_ymin[arg * 20 +: 20] !== bound_low || front_ymax[arg * 20 +: 20] !== bound_high)
+                    error($sformatf("row %0d range %h %h, expected %h %h", arg, front_ymin[arg * 20 +: 20],
+                          front_ymax[arg * 20 +: 20], bound_low, bound_high));
             end else if (op == "word") begin
                 void'($fscanf(fd, "%d %h", arg, value));
                 read_word(arg, data);
