@@ -312,30 +312,33 @@ lanes' order compare needs. Empty spans are numbered too, so a run of empty
 triangles between two long spans can reach that distance. The wait changes
 no triangle, order or sequence number.
 
-While it has no line to walk, the walker searches the front tile ahead for
-the sample y of the next line, ``next_ys`` from ``wae_ctrl``. It reads each
-tile word once, one a cycle, and records for each row pair the first and the
-last quad column where T0 or T1 crosses that y, or that none does. A quad
-has a crossing triangle unless its four corners lie on one side of the line.
-The search of a 32 x 16 mesh takes about 515 cycles, and it runs after the
-walk of each line and during the sweep after a field action.
+The walker also searches the front tile ahead for the sample y of the next
+line, ``next_ys`` from ``wae_ctrl``. The search reads the tile in every
+cycle in which the walk does not, each word once, and records for each row
+pair the first and the last quad column where T0 or T1 crosses that y, or
+that none does. A quad has a crossing triangle unless its four corners lie
+on one side of the line. The search of a 32 x 16 mesh takes about 515
+cycles of free tile. It runs during the walk of each line, while the walk
+waits for a lane or has its reads in flight, after the walk and during the
+sweep after a field action.
 
 When a line starts with the searched y and the same front tile, the walker
-skips the row pairs that have no crossing and reads each other row pair
-from its first crossing column to the right-hand column of its last.
-Otherwise it walks every row pair in range, as above. Either way the
-triangles, their order and their sequence numbers are the same. Only reads
-that would find nothing are left out. A line walked in full reads two tile
-words a column, one a cycle, from the row pairs whose combined y range holds
-YS and from no other, so it takes at most 2 x ``cols`` cycles more for each
-such row pair than the count of the section Line time.
+copies the search's columns into a table of its own, so that the search can
+go on to the next line's y during the walk. It then skips the row pairs that
+have no crossing and reads each other row pair from its first crossing
+column to the right-hand column of its last. Otherwise it walks every row
+pair in range, as above. Either way the triangles, their order and their
+sequence numbers are the same. Only reads that would find nothing are left
+out. A line walked in full reads two tile words a column, one a cycle, from
+the row pairs whose combined y range holds YS and from no other, so it
+takes at most 2 x ``cols`` cycles more for each such row pair than the count
+of the section Line time.
 
-The search never holds up a line. It reads the tile only while the walk is
-done, and a line start drops a search that has not finished, which then
-starts again after the walk. A tile swap or a reset drops the search,
-finished or not. A change of ``next_ys`` restarts a search in progress,
-while a finished search stays valid for its own y, so lines with DY = 0 all
-use one search.
+The search never holds up a line, because the walk's reads always go first.
+A line that starts before the search for its y has finished is walked in
+full. A change of ``next_ys`` restarts a search in progress, while a
+finished search stays valid for its own y, so lines with DY = 0 all use one
+search. A tile swap or a reset drops the search, finished or not.
 
 Span lane
 ~~~~~~~~~
@@ -662,8 +665,11 @@ The first triangle comes 11 cycles after the strobe whenever the walker's
 search for the line has finished, because the walk then starts at the first
 crossing column. Without the search, row pairs that reach the line only in
 their last column cost 64 reads each before the banks get work, far more
-than the margin of 110 cycles. A line that starts before its search has
-finished is walked in full, at up to 960 reads.
+than the margin of 110 cycles. The search for a line starts when the line
+before it starts and uses every cycle in which that line's walk leaves the
+tile free. A walk reads at most 960 words, so a line that starts 3,052
+cycles after the one before always finds its search finished. A line that
+starts before its search has finished is walked in full, at up to 960 reads.
 
 The count assumes that the worst bank always has a fragment waiting. A line
 whose last spans overlap, each nearer than the one before, breaks that

@@ -94,6 +94,11 @@ module wae_walk #(
     reg [74:0] run_last;
     reg [14:0] run_any;
 
+    // The walk's copy of the crossing columns, so that the search can go on
+    // to the next line's y during the walk
+    reg [74:0] walk_first;
+    reg [74:0] walk_last;
+
     // Use the search when it covers this line on this front tile
     wire search_hit = search_valid & (search_ys == line_ys) & ~tile_swap;
     wire [14:0] start_mask = ~mesh_ok ? 15'd0
@@ -131,8 +136,8 @@ module wae_walk #(
 
     // Columns of the row pair, from its first crossing quad to the right
     // column of its last one
-    wire [4:0]  pair_first = use_runs ? run_first[pair * 5 +: 5] : 5'd0;
-    wire [4:0]  pair_end = use_runs ? run_last[pair * 5 +: 5] + 5'd1 : cols_m1;
+    wire [4:0]  pair_first = use_runs ? walk_first[pair * 5 +: 5] : 5'd0;
+    wire [4:0]  pair_end = use_runs ? walk_last[pair * 5 +: 5] + 5'd1 : cols_m1;
 
     wire [5:0]  cols = {1'b0, cols_m1} + 6'd1;
     wire [9:0]  pair_base = pair * cols;
@@ -151,12 +156,13 @@ module wae_walk #(
     wire [3:0]  issue_row = row_top + {3'd0, bottom};
     wire [10:0] issue_meta = {bottom, leading, col, issue_row};
 
-    // Queue of tile words waiting for the operand register. A third word
-    // waiting is held where it arrived, in the tile's capture and the second
-    // flight stage, because the credits let no read be in flight while three
-    // words wait.
+    // Queue of tile words waiting for the operand register. The credits let
+    // no read be in flight while three words wait, so the third word's
+    // metadata stays in the second flight stage. Its data gets a register of
+    // its own, because search reads reuse the tile's capture meanwhile.
     reg [74:0] queue0;
     reg [74:0] queue1;
+    reg [63:0] queue2;
     reg [1:0]  queue_count;
 
     wire queue_empty = (queue_count == 2'd0);
@@ -559,21 +565,36 @@ module wae_walk #(
     end
 
     // Take the second entry from the arriving word, or on a pop of a full
-    // queue from the third word, which the same path still shows
+    // queue from the third word
     always @(posedge queue1_clock) begin
         if (queue1_load) begin
-            queue1 <= incoming;
+            queue1 <= (queue_count == 2'd3) ? {flight2_meta, queue2} : incoming;
         end
     end
 
-    // Check no entry is written behind its shut gate, and that the third
-    // word holds at the tile while three words wait
-    reg [63:0] queue_word_last;
+    // Third entry's data: open while a word arrives at a queue of two
+    wire queue2_load = push & (push_slot == 2'd2);
+    wire queue2_open = (flight2_valid & (queue_count == 2'd2)) | ~rst_n;
+    wire queue2_clock;
 
+    wae_clock_gate queue2_gate (
+        .clk     (clk),
+        .en      (queue2_open),
+        .scan_en (scan_en),
+        .gclk    (queue2_clock)
+    );
+
+    always @(posedge queue2_clock) begin
+        queue2 <= rd_data;
+    end
+
+    // Check no entry is written behind its shut gate, and that no read is
+    // in flight while three words wait
     always @(posedge clk) begin
-        queue_word_last <= rd_data;
+        if (rst_n & ~queue2_open) begin
+            assert (!queue2_load) else $error("walk: third queue entry written behind a shut gate");
+        end
         if (rst_n & (queue_count == 2'd3)) begin
-            assert (rd_data === queue_word_last) else $error("walk: third queued word changed at the tile");
             assert (!flight1_valid & !flight2_valid) else $error("walk: read in flight while three words wait");
         end
         if (rst_n & ~queue0_open) begin
@@ -676,16 +697,16 @@ module wae_walk #(
         end
     end
 
-    // The search reads the front tile for next_ys while the walker is idle.
-    // A walk start, a tile swap or a move of next_ys drops a search in
+    // The search reads the front tile for next_ys in every cycle that the
+    // walk does not. A tile swap or a move of next_ys drops a search in
     // progress, and only a swap drops a finished one, which stays true for
     // its own y. The move is seen a cycle late to keep the compare off the
     // tile's read enable, and a search that ends meanwhile is still true for
     // the y it searched.
-    wire search_stop = walk_start | tile_swap | (search_active & search_moved);
-    wire search_go = (state == IDLE) & ~search_stop & ~search_active & mesh_ok
+    wire search_stop = tile_swap | (search_active & search_moved);
+    wire search_go = ~search_stop & ~search_active & mesh_ok
                    & ~(search_valid & (search_ys == next_ys));
-    wire search_issue = search_active & ~search_issued & (state == IDLE) & ~search_stop;
+    wire search_issue = search_active & ~search_issued & ~issue & ~search_stop;
     wire search_row_end = search_col == front_cols_m1;
     wire search_return = search_flight2;
     wire return_row_end = return_col == front_cols_m1;
@@ -899,13 +920,43 @@ module wae_walk #(
             assert (record_load == 15'd0) else $error("walk: row pair recorded behind a shut gate");
         end
         if (rst_n & record_open) begin
-            assert (state == IDLE) else $error("walk: row pair records changed during a walk");
+            assert (!search_valid) else $error("walk: row pair records changed under a finished search");
         end
     end
 
-    // Tile port, the walk's reads or the search's when idle
+    // Walk's copy of the crossing columns: open on a walk start that uses
+    // the search
+    wire runs_load = walk_start & search_hit;
+    wire runs_open = runs_load | ~rst_n;
+    wire runs_clock;
+
+    wae_clock_gate runs_gate (
+        .clk     (clk),
+        .en      (runs_open),
+        .scan_en (scan_en),
+        .gclk    (runs_clock)
+    );
+
+    always @(posedge runs_clock) begin
+        walk_first <= run_first;
+        walk_last <= run_last;
+    end
+
+    // Check the copy is taken on every walk start that uses the search
+    reg        runs_taken;
+    reg [74:0] runs_taken_last;
+
+    always @(posedge clk) begin
+        runs_taken <= rst_n & runs_load;
+        runs_taken_last <= run_last;
+        if (rst_n & runs_taken) begin
+            assert (walk_last === runs_taken_last) else $error("walk: crossing columns not copied at the walk start");
+        end
+    end
+
+    // Tile port, the walk's reads first and the search's in the cycles between
     assign rd_en = issue | search_issue;
-    assign rd_addr = (state == IDLE) ? search_addr : (bottom ? addr_bottom : addr_top);
+    assign rd_addr = issue ? (bottom ? addr_bottom : addr_top) : search_addr;
     assign walk_done = done;
 
     // Lowest open lane takes the triangle

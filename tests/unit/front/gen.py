@@ -679,6 +679,37 @@ def exact_pair_cases(s):
     s.searched_line(13 * 256 - 1)
 
 
+def search_during_walk_cases(s):
+    # A long walk under lane backpressure, with the next line's y set at its
+    # start as the control does. The search for that y runs during the walk,
+    # so the next line, started at once, uses it.
+    rng = s.rng
+    s.emit("case search-during-walk")
+    base = 200 * 256
+    later = base + 100 * 256
+    words = []
+    for r in range(16):
+        for c in range(32):
+            if r < 12:
+                sy = base + (1 if r % 2 else -1) * rng.randrange(20, 40) * 256
+            else:
+                sy = later - 200 * 256 + r * 64 + (400 * 256 if c == 31 - r % 3 else 0)
+            words.append(tile_word(c * 40 * 256 + rng.randrange(-2000, 2000), sy, rng.randrange(1 << 16, 1 << 23)))
+    mesh = s.new_mesh(32, 16, "grid")
+    mesh["words"] = words
+    mesh["bounds"] = row_bounds(words, 32, 16)
+    swap_in(s, mesh)
+    for first, second in ((base, later), (base + 3 * 256, base + 3 * 256), (base, base - 5 * 256)):
+        s.emit("ready 0")
+        s.emit("next %s" % hexw(first, 21))
+        s.emit("wait %d" % (s.words() + 40))
+        s.emit("ready 2")
+        s.emit("next_at_start %s" % hexw(second, 21))
+        s.line(first, None, "hit")
+        s.line(second, None, "hit")
+    s.emit("ready 0")
+
+
 def walk_script(seed, count):
     rng = random.Random(seed)
     s = WalkScript(rng)
@@ -807,6 +838,7 @@ def walk_script(seed, count):
     s.emit("ready 0")
 
     exact_pair_cases(s)
+    search_during_walk_cases(s)
     s.emit("end")
     return s.lines
 

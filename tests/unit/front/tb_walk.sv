@@ -309,6 +309,10 @@ module tb_walk;
         #1;
     endtask
 
+    // next_ys to set with the next walk start, as the control does
+    logic [20:0] start_next_ys;
+    bit start_next_set = 0;
+
     // Walk reads expected of the next line: 0 a full scan, 1 the search's runs, 2 either
     int expect_mode = 2;
     int expect_hit = 0;
@@ -330,6 +334,10 @@ module tb_walk;
         @(negedge clk);
         line_ys = ys;
         walk_start = 1'b1;
+        if (start_next_set) begin
+            next_ys = start_next_ys;
+            start_next_set = 0;
+        end
         @(negedge clk);
         walk_start = 1'b0;
         line_ys = $urandom;
@@ -338,7 +346,7 @@ module tb_walk;
         while (cycles < 40000) begin
             @(posedge clk);
             cycles++;
-            if (rd_en && !walk_done) reads++;
+            if (walk.issue) reads++;
             if (walk.have && far_behind()) far_holds++;
             if (tri_valid != 0) begin
                 if (far_behind()) error($sformatf("cycle %0d: triangle %0d offered behind a span 32 numbers back", cycles, tri_seq));
@@ -461,6 +469,9 @@ module tb_walk;
                 void'($fscanf(fd, "%h", ys));
                 @(negedge clk);
                 next_ys = ys;
+            end else if (op == "next_at_start") begin
+                void'($fscanf(fd, "%h", start_next_ys));
+                start_next_set = 1;
             end else if (op == "wait") begin
                 void'($fscanf(fd, "%d", arg));
                 repeat (arg) @(negedge clk);
