@@ -278,53 +278,67 @@ The transform is time-multiplexed over one 24 x 24 signed multiplier and
 takes at most 32 cycles a vertex. The first vertex of a mesh restarts the
 back tile and latches the matrix, ``MESH``, ``DU`` and ``DV`` from the live
 set. A mesh cut short is discarded and counted. For each mesh row the
-transform records the least and greatest SY of the row's vertices. The row
-ranges, mesh size, ``DU``, ``DV`` and a valid flag belong to each tile and
-swap with it. A core reset clears both valid flags. An invalid front tile
-issues no triangles, so every line drains with coverage 0.
+transform records the least and greatest SY of the row's vertices, with all
+20 bits. The row ranges, mesh size, ``DU``, ``DV`` and a valid flag belong
+to each tile and swap with it. A core reset clears both valid flags. An
+invalid front tile issues no triangles, so every line drains with coverage
+0.
 
 Walker
 ~~~~~~
 
 For each line the walker visits the row pairs whose combined y range holds
-YS. In a row pair it reads two tile words a column, keeping the previous
-column's two, and tests and issues the quad's two triangles. It reads at most
-2 x 32 x 15 = 960 words a line. It gives each triangle a 6-bit sequence
-number, counted from 0 at the line's start, and hands it to the
-lowest-numbered open lane. A lane is open when it can take a triangle
-(``tri_ready``) and has at most 32 pixels, twice the setup time, still to
-step ahead of the new span. Those are the pixels left in its stepping slot,
-in its span register and in a span that ends its setup in the same cycle,
-from the lane's order state. While no lane is open the triangle waits in the
-walker. A set-up span that waited in a lane behind
-a long span would hold back every younger span over its x range in the
-other lanes, while the walker holds back only the triangles behind it. The
-choice of lane changes no triangle, order or sequence number.
+YS, that is min(SY) <= YS < max(SY) over the vertices of the pair's two
+rows, compared with every bit of SY and YS. In a row pair it reads two tile
+words a column, keeping the previous column's two, and tests and issues the
+quad's two triangles. It reads at most 2 x 32 x 15 = 960 words a line. It
+gives each triangle a 6-bit sequence number, counted from 0 at the line's
+start, and hands it to the lowest-numbered open lane. A lane is open when it
+can take a triangle (``tri_ready``) and has at most 32 pixels, twice the
+setup time, still to step ahead of the new span. Those are the pixels left
+in its stepping slot, in its span register and in a span that ends its setup
+in the same cycle, from the lane's order state. While no lane is open the
+triangle waits in the walker. A set-up span that waited in a lane behind a
+long span would hold back every younger span over its x range in the other
+lanes, while the walker holds back only the triangles behind it. The choice
+of lane changes no triangle, order or sequence number.
 
-While it has no line to walk, the walker searches the front tile ahead for
-the sample y of the next line, ``next_ys`` from ``wae_ctrl``. It reads each
-tile word once, one a cycle, and records for each row pair the first and the
-last quad column where T0 or T1 crosses that y, or that none does. A quad
-has a crossing triangle unless its four corners lie on one side of the line.
-The search of a 32 x 16 mesh takes about 515 cycles, and it runs after the
-walk of each line and during the sweep after a field action.
+The triangle also waits while a live span is 32 or more sequence numbers
+behind it, that is while (n - s) mod 64 >= 32 for the triangle's number n
+and the number s of any span in setup, in a span register or stepping, in
+any lane. The lanes' order state carries these numbers and their valid
+bits. Every two live spans are therefore at most 31 numbers apart, which the
+lanes' order compare needs. Empty spans are numbered too, so a run of empty
+triangles between two long spans can reach that distance. The wait changes
+no triangle, order or sequence number.
+
+The walker also searches the front tile ahead for the sample y of the next
+line, ``next_ys`` from ``wae_ctrl``. The search reads the tile in every
+cycle in which the walk does not, each word once, and records for each row
+pair the first and the last quad column where T0 or T1 crosses that y, or
+that none does. A quad has a crossing triangle unless its four corners lie
+on one side of the line. The search of a 32 x 16 mesh takes about 515
+cycles of free tile. It runs during the walk of each line, while the walk
+waits for a lane or has its reads in flight, after the walk and during the
+sweep after a field action.
 
 When a line starts with the searched y and the same front tile, the walker
-skips the row pairs that have no crossing and reads each other row pair
-from its first crossing column to the right-hand column of its last.
-Otherwise it walks every row pair in range, as above. Either way the
-triangles, their order and their sequence numbers are the same. Only reads
-that would find nothing are left out. A line walked in full reads two tile
-words a column, one a cycle, from the row pairs whose combined y range holds
-YS and from no other, so it takes at most 2 x ``cols`` cycles more for each
-such row pair than the count of the section Line time.
+copies the search's columns into a table of its own, so that the search can
+go on to the next line's y during the walk. It then skips the row pairs that
+have no crossing and reads each other row pair from its first crossing
+column to the right-hand column of its last. Otherwise it walks every row
+pair in range, as above. Either way the triangles, their order and their
+sequence numbers are the same. Only reads that would find nothing are left
+out. A line walked in full reads two tile words a column, one a cycle, from
+the row pairs whose combined y range holds YS and from no other, so it
+takes at most 2 x ``cols`` cycles more for each such row pair than the count
+of the section Line time.
 
-The search never holds up a line. It reads the tile only while the walk is
-done, and a line start drops a search that has not finished, which then
-starts again after the walk. A tile swap or a reset drops the search,
-finished or not. A change of ``next_ys`` restarts a search in progress,
-while a finished search stays valid for its own y, so lines with DY = 0 all
-use one search.
+The search never holds up a line, because the walk's reads always go first.
+A line that starts before the search for its y has finished is walked in
+full. A change of ``next_ys`` restarts a search in progress, while a
+finished search stays valid for its own y, so lines with DY = 0 all use one
+search. A tile swap or a reset drops the search, finished or not.
 
 Span lane
 ~~~~~~~~~
@@ -362,9 +376,10 @@ span O older than S (in any lane and either slot):
   16 or in the span register).
 
 A fragment counts as ahead of its span until the crossbar accepts it, not
-when the lane offers it. Older and younger follow from the sequence numbers
-modulo 64; at most 3 x ``LANES`` spans are live. Using a value of O.cur up to
-a cycle old is safe, since cur only grows.
+when the lane offers it. O is older than S when S's sequence number less
+O's, modulo 64, is 1 to 31. The compare is exact because the walker keeps
+every two live spans at most 31 numbers apart (section Walker). Using a
+value of O.cur up to a cycle old is safe, since cur only grows.
 
 Crossbar
 ~~~~~~~~
@@ -708,8 +723,11 @@ The first triangle comes 11 cycles after the strobe whenever the walker's
 search for the line has finished, because the walk then starts at the first
 crossing column. Without the search, row pairs that reach the line only in
 their last column cost 64 reads each before the banks get work, far more
-than the margin of 110 cycles. A line that starts before its search has
-finished is walked in full, at up to 960 reads.
+than the margin of 110 cycles. The search for a line starts when the line
+before it starts and uses every cycle in which that line's walk leaves the
+tile free. A walk reads at most 960 words, so a line that starts 3,052
+cycles after the one before always finds its search finished. A line that
+starts before its search has finished is walked in full, at up to 960 reads.
 
 The count assumes that the worst bank always has a fragment waiting. A line
 whose last spans overlap, each nearer than the one before, breaks that
