@@ -12,12 +12,12 @@ gds = "build/final/wae.gds"
 committed = "signoff/power_sources.toml"
 built = "build/final/power_sources.toml"
 
-# Release 2.1 adds spare cells in the layout and keeps release 2.0's abstract, so its ports, pin shapes,
-# pin order and outline must be those of release 2.0 (make release-2.0 rebuilds the start)
+# Release 2.2 mends the function behind unchanged ports and keeps release 2.1's abstract, so its ports,
+# pin shapes, pin order and outline must be those of release 2.1 (make release-2.1 rebuilds the start)
 [frozen]
-start = "build/release-2.0/build/fill/wae.def"
+start = "build/release-2.1/build/fill/wae.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 is a drop-in for release 2.0 at the chip level"
+reason = "release 2.2 is a drop-in for release 2.1 at the chip level"
 
 [[mode]]
 name = "func"
