@@ -340,3 +340,43 @@ records and on the kit's Liberty.
      - The trial's sign-off would compare the trial netlist with the released RTL, and the interface reserves no field, so a control bit in a reserved field does not exist.
      - The trial has its own sign-off configuration (``signoff/trial.toml``) and design file (``eco/trial/design.json``) listing the patched RTL and the locked bench, with its patch in ``eco/trial``. The trial bit is a new field of the live set, with its staging copy, reset value and read-back rule written as a change to the interface specification in the trial's record, and its own test.
      - The trial's sign-off run, ``make trial-test`` and ``make trial-test-released``.
+
+Release 2.2 plan
+----------------
+
+Release 2.2 mends four faults of release 2.1's function, each seen at the
+ports with a mesh of legal input, and lays the design out anew behind the
+same ports, pins and outline. Its changes (a bound on sequence distance in
+the walker, the look-ahead search during the walk, exact row ranges, and
+written flags in the banks) were read once for faults against the
+specification, the RTL and the line-time count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - Spans 32 or more crossing triangles apart are live at once when many empty triangles follow a long span. Older and younger then read wrong modulo 64: three spans that cover a 512-pixel line at triangles 1, 22 and 45 each wait for another and the line never ends, and a back face 33 triangles after a front face at equal 1/w replaces it.
+     - The walker holds the next triangle while any live span is 32 or more sequence numbers behind it, so every two live spans are at most 31 apart. An assertion in the lanes checks the distance in every run.
+     - Bench runs ``sequence_hang`` and ``sequence_tie`` (spans 31, 33 and 39 apart).
+   * - F2
+     - high
+     - The look-ahead search ran only while the walker was idle. A line of 4,660 fragments ends its walk near the end of its fill, so the next line starts unsearched, is walked in full through twelve sagging row pairs, and each line after it is later (5,335 cycles by line 7).
+     - The search reads the front tile in every cycle that the walk leaves free, and the walk keeps its own copy of the crossing columns taken at its start.
+     - Bench run ``search_lag``.
+   * - F3
+     - high
+     - 145 runs of 33 pixels that all start on bank 0 give it 1,305 fragments, and with the previous line's 480 drain reads the bank needs 3,090 accesses a line.
+     - Each bank keeps a written flag for each 16-word group of each half, and a drain read of an unwritten group returns the empty record without using the port. The line-time count counts drain reads by written group.
+     - Bench run ``bank_runs``. Bank unit test (unwritten and written groups, a sparse line of 1,400 winning fragments).
+   * - F4
+     - medium
+     - Row ranges at whole pixels let a line walked in full read every row pair whose range ends in the pixel row of YS, up to 960 cycles on a line that crosses nothing.
+     - The row ranges and the walker's pair test keep SY at full precision.
+     - Bench run ``pair_range`` (a line walked in full 30 cycles after an empty line).
