@@ -801,7 +801,7 @@ unit-tests:
 	done; \
 	echo "unit tests: $$failed failed"; test $$failed -eq 0
 
-TEST_STEPS := signoff-ci unit-tests synth floorplan check-pins-bad place equiv early check-floorplan check-floorplan-bad
+TEST_STEPS := signoff-ci bench-more unit-tests synth floorplan check-pins-bad place equiv early check-floorplan check-floorplan-bad
 
 define test_step
 echo "=== $(1)"; if $(MAKE) --no-print-directory $(1); then echo "PASS $(1)"; passed=$$((passed + 1)); \
@@ -821,6 +821,18 @@ sim:
 	@mkdir -p build/sim
 	$(SIM) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +period_ns=9.708 2>&1 | tee build/sim/$(TEST).log
 	@tail -1 build/sim/$(TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(TEST) did not end in BENCH PASS"; exit 1; }
+
+# Bench runs beyond sign-off's twelve, which it caps: the locked bench on the RTL, one run a case
+BENCH_MORE := sequence_hang sequence_tie search_lag bank_runs pair_range
+
+.PHONY: bench-more
+bench-more:
+	@mkdir -p build/sim; failed=0; for name in $(BENCH_MORE); do \
+		if [ ! -f tests/cases/$$name/script.hex ]; then echo "bench-more: tests/cases/$$name has no script"; failed=$$((failed + 1)); continue; fi; \
+		$(SIM) $(RTL_FILES) $(BENCH_FILES) +test=$$name +period_ns=9.708 > build/sim/$$name.log 2>&1; \
+		if tail -1 build/sim/$$name.log | grep -qx "BENCH PASS"; then echo "PASS bench $$name"; \
+		else tail -5 build/sim/$$name.log; echo "FAIL bench $$name"; failed=$$((failed + 1)); fi; \
+	done; echo "bench-more: $$failed failed"; test $$failed -eq 0
 
 # Trial metal-only change, never released: the patched RTL copies and their design file
 # The committed eco/trial/design.json must equal the one written here from design.json.

@@ -68,12 +68,7 @@
       "+test=order",
       "+test=slow_walk",
       "+test=extremes",
-      "+test=reset_sweep",
-      "+test=sequence_hang",
-      "+test=sequence_tie",
-      "+test=search_lag",
-      "+test=bank_runs",
-      "+test=pair_range"
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

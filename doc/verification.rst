@@ -213,7 +213,25 @@ Run                Covers                                                       
                    in every cycle of a commit and of a status read, each
                    followed by an access in the first cycle after the
                    release, a commit and a checked line
+``sequence_hang``  three spans over a 512-pixel line at crossing triangles 1,   F1
+                   22 and 45 among 43 empty ones, then a second line and a
+                   ``STATUS`` read
+``sequence_tie``   a front face and a back face at equal 1/w over the whole     F1
+                   line, 39, 31 and 33 crossing triangles apart
+``search_lag``     eight 1080i lines of about 4,700 fragments strobed on time,  F2
+                   whose first twelve row pairs reach them only in their last
+                   quad; prints the figure
+``bank_runs``      six lines of 145 runs of 33 pixels that each start on bank   F3
+                   0, 1,305 of 4,785 fragments on that bank; prints the figure
+``pair_range``     a line walked in full 30 cycles after an empty line, with    F4
+                   every row pair's range ending in its pixel row, held to its
+                   count; then the same sample y right behind the overrun line
 =================  ===========================================================  ==========
+
+Sign-off's bench check plays at most twelve runs, which the first twelve
+cases fill. The last five run in ``make bench-more``, a step of ``make
+test``, on the RTL in the simulator with the same bench. They do not run on
+the netlists or under mutants.
 
 The ``workload`` case is the worst page turn that the case generator finds
 on a grid of curls past 90 degrees. The generator counts each line's busiest
@@ -230,10 +248,10 @@ measured lines.
 The ``slow_walk`` run holds the walker's look-ahead search and its choice of
 lane to the line time (design review S3). It fails on a figure over 3,052
 cycles like the other figure runs. Its last two lines sample y 1/16 pixel
-apart, so the second line starts on the search that ran after the first
+apart, so the second line starts on the search that ran during the first
 line's walk, and a ``LINE_RANGE`` step holds that pair to 3,052 cycles too.
-Walked in full, as when the walker never returns to idle after a walk, the
-second line takes 3,254 cycles.
+Walked in full, as when the search never runs, the second line takes 3,254
+cycles.
 
 The overrun line at the end of ``synthetic`` (design review S5) crosses all
 930 triangles of a 32 x 16 zigzag in 4,800 fragments. Its setup alone needs
