@@ -829,7 +829,7 @@ BENCH_MORE := sequence_hang sequence_tie search_lag bank_runs pair_range
 bench-more:
 	@mkdir -p build/sim; failed=0; for name in $(BENCH_MORE); do \
 		if [ ! -f tests/cases/$$name/script.hex ]; then echo "bench-more: tests/cases/$$name has no script"; failed=$$((failed + 1)); continue; fi; \
-		$(SIM) $(RTL_FILES) $(BENCH_FILES) +test=$$name +period_ns=9.708 > build/sim/$$name.log 2>&1; \
+		$(SIM) $(RTL_FILES) $(BENCH_FILES) +test=$$name +period_ns=9.708 > build/sim/$$name.log 2>&1 || true; \
 		if tail -1 build/sim/$$name.log | grep -qx "BENCH PASS"; then echo "PASS bench $$name"; \
 		else tail -5 build/sim/$$name.log; echo "FAIL bench $$name"; failed=$$((failed + 1)); fi; \
 	done; echo "bench-more: $$failed failed"; test $$failed -eq 0
