@@ -565,10 +565,12 @@ Banks, readout and control
 Signal                  Width  Meaning
 ======================  =====  ====================================================
 ``sweep_start``         1      pulse: sweep every word
+``line_start``          1      pulse: a line starts filling ``fill_half``
 ``bank_busy[b]``        1      sweep, pipeline or write buffer not empty
 ``dr_req[b]``           1      readout asks for a drain read
 ``dr_addr[b]``          10     ``{half, idx}``
-``dr_ack[b]``           1      the bank issues that read this cycle
+``dr_ack[b]``           1      the bank takes that read this cycle, from the port or
+                               as an empty record of an unwritten group
 ``dr_rvalid[b]``        1      read data returns, in request order
 ``dr_rdata[b]``         64     the record
 ``drain_start``         1      pulse: drain a line
@@ -649,6 +651,12 @@ previous line that wrote fewer of its groups. The folded line, for example,
 still meets it after a line that wrote up to 25 groups of bank 0. A line
 whose worst bank has more than 1,510 winning fragments does not meet it even
 after an empty line.
+
+The count takes the worst bank as busy from its first fragment on. While the
+first spans start, the bank can wait a few cycles for work, which drain reads
+of the previous line fill when it has any. The folded line's first line after
+a field action, with nothing to drain, takes 2,646 cycles against its count of
+2,642.
 
 Span setup bounds a line of many short spans. A lane with work waiting takes
 a triangle every 16 cycles, and the walker gives one triangle a cycle to the
