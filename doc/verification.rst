@@ -768,6 +768,24 @@ never reset                                    (``make prove-mutants``) for a ri
                                                unit test's ``stale_buffer`` case fails on it
                                                (``tests/unit/bank/buffer_hit_miss.sh``); the
                                                bench is locked.
+``wae_walk.v`` line 346, ``finish`` stuck at   Survives the bench since release 2.2. The
+0 in the logic of ``state`` (control)          walker stays in FLUSH after a walk instead of
+                                               going idle, and ``done`` still sets. Since
+                                               the search runs in every cycle that the walk
+                                               leaves the tile free and a walk start leaves
+                                               any state, nothing reads the difference, so
+                                               the mutant is taken as equivalent. No proof
+                                               of that has run.
+``wae_bank.v`` line 379, bank 2's              Survives the bench since release 2.2. The
+``flags[0].set`` stuck at 1                    flags of half 0 are set by every cycle's
+                                               group, so drain reads of unwritten groups
+                                               use the port. The words sent are the same
+                                               and only time changes, by 16 reads a group
+                                               on lines that leave groups unwritten. The
+                                               bank unit test's ``sparse_packing`` case
+                                               fails on the same change made in every
+                                               bank (drain reads of unwritten groups on
+                                               the port); the bench is locked.
 =============================================  ===============================================
 
 Checks on the netlist and the layout
