@@ -49,6 +49,19 @@ def take_gates_as_enables(case, folder):
 
 def read_design(case, folder, name):
     files = " ".join(str(folder / item) for item in case["files"] + case.get("models", []))
+
+    # Read a unit whose own assertions carry an else action with the slang frontend, and drop
+    # those assertions, which the simulator checks, so that only the equivalence is proved.
+    # Cut the case's named wires to free values, which its environment ties between the copies,
+    # and keep the wires that the environment reads.
+    if case.get("frontend") == "slang":
+        parameters = " ".join("-G %s=%s" % item for item in case.get("parameters", {}).items())
+        cuts = ["setattr -set keep 1 w:%s" % wire for wire in case.get("keep", [])]
+        cuts += ["cutpoint w:%s" % wire for wire in case.get("cut", [])]
+        return ["read_slang %s %s --top %s" % (files, parameters, case["top"]),
+                "hierarchy -check -top %s" % case["top"], "proc", "chformal -remove", "delete t:$check",
+                "flatten", "opt_clean"] + cuts + ["rename %s %s" % (case["top"], name)]
+
     lines = ["read_verilog -sv %s" % files]
     for key, value in case.get("parameters", {}).items():
         lines.append("chparam -set %s %s %s" % (key, value, case["top"]))
