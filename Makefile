@@ -548,11 +548,11 @@ equiv-routed-bad: $(EQUIV_ROUTED)/routed.v
 		echo "equiv-routed-bad: the proof failed as it should, with a difference"; \
 	else echo "equiv-routed-bad: expected a difference, got exit $$status"; exit 1; fi
 
-# Proofs that two surviving mutants are equivalent to the RTL, and the failure of the same proofs
+# Proofs that three surviving mutants are equivalent to the RTL, and the failure of the same proofs
 # on mutants that are not. Each case's time limit is timeout_s in its case.json, and a case that
 # runs out of time fails.
-MUTANT_PROOFS := mutant_sync_stage2 mutant_lane_same_x
-MUTANT_PROOFS_BAD := mutant_sync_stage1_bad mutant_lane_same_x_bad
+MUTANT_PROOFS := mutant_sync_stage2 mutant_lane_same_x mutant_walk_flush
+MUTANT_PROOFS_BAD := mutant_sync_stage1_bad mutant_lane_same_x_bad mutant_walk_flush_bad
 PROVE_MUTANTS ?= build/prove-mutants
 
 prove-mutants:

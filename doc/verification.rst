@@ -768,6 +768,15 @@ never reset                                    (``make prove-mutants``) for a ri
                                                unit test's ``stale_buffer`` case fails on it
                                                (``tests/unit/bank/buffer_hit_miss.sh``); the
                                                bench is locked.
+``wae_walk.v`` line 346 at commit               Equivalent to the RTL, proved on ``wae_walk``
+``a69d40d``, ``finish`` stuck at 0 in the      (``make prove-mutants``) with scan shift off.
+logic of ``state`` (control)                   The walker stays in FLUSH with ``walk_done``
+                                               set where it would go idle. Nothing reads
+                                               the idle state, because the search runs in
+                                               every cycle the walk leaves the tile free,
+                                               and a walk start sets the state from either.
+                                               The proof takes the walker's products as
+                                               free values, equal where their operands are.
 =============================================  ===============================================
 
 Checks on the netlist and the layout
@@ -860,9 +869,10 @@ macro pin.
 Mutant proofs
 ~~~~~~~~~~~~~
 
-``make prove-mutants`` proves the two surviving mutants of ``wae_sync.v`` and
-``wae_lane.v`` equivalent to the RTL, and ``make prove-mutants-bad`` checks
-that the same proofs find a difference in two mutants that are wrong.
+``make prove-mutants`` proves the three surviving mutants of ``wae_sync.v``,
+``wae_lane.v`` and ``wae_walk.v`` equivalent to the RTL, and
+``make prove-mutants-bad`` checks that the same proofs find a difference in
+three mutants that are wrong.
 ``tests/equiv/prove_mutants.py`` applies each case's patch to a second copy of
 the sources, builds a Yosys miter of the two flattened copies, starts both in
 one arbitrary state and proves with SymbiYosys that the outputs stay equal.
@@ -891,27 +901,49 @@ answer in an hour. The induction also asserts that every register pair but
 span. The bad lane case, ``same_x`` stuck at 1, drops that invariant for the
 mutated copy.
 
-==========================  ==============================  =======  ====================  =====
-Case                        Method                          Limit    Result                Time
-==========================  ==============================  =======  ====================  =====
-``mutant_sync_stage2``      property-directed reachability  900 s    equivalent            188 s
-``mutant_lane_same_x``      3-induction, multipliers cut    2,400 s  equivalent            912 s
-``mutant_sync_stage1_bad``  property-directed reachability  900 s    different at step 8   62 s
-``mutant_lane_same_x_bad``  16-induction, multipliers cut   2,400 s  different at step 12  380 s
-==========================  ==============================  =======  ====================  =====
+The ``wae_walk.v`` cases run on ``wae_walk`` alone (``LANES`` 4) with a first
+cycle in reset, ``scan_en`` at 0 and every other input free. The walker's own
+assertions carry an else action, which the Yosys Verilog frontend does not
+read, so these cases read the sources with the slang frontend (``frontend`` in
+``case.json``) and drop the assertions, which are left to the simulator. The
+clock gates are taken as enables as in the lane cases. The five products
+``au_product``, ``av_product``, ``u_product``, ``v_product`` and ``pair_base``
+are cut to free values (``cut`` in ``case.json``) and assumed equal in both
+copies where their operands are, which is sound for the same reason. Without
+the cut, 1-induction gave no answer in 30 minutes. The induction asserts that
+every register pair but ``state`` stays equal, and that the two ``state``
+registers are equal, or the original's is IDLE and the mutant's is FLUSH with
+``done`` set in both. The bad walker case keeps the state change and loses
+``done <= 1'b1`` when the walk finishes, so ``walk_done`` stays low.
 
-These are the runs of both targets on 2026-12-25, on the lane of commit
-``38ae5b3``, one thread each and side by side with other work. Reachability
-took 96 s, 133 s and 235 s in earlier runs of the stage2 case. The bad lane
-case differs first in the register ``empty``, on a trace from reset that the
-base case found.
+==========================  ==============================  =======  ====================  =======
+Case                        Method                          Limit    Result                Time
+==========================  ==============================  =======  ====================  =======
+``mutant_sync_stage2``      property-directed reachability  900 s    equivalent            208 s
+``mutant_lane_same_x``      3-induction, multipliers cut    2,400 s  equivalent            1,333 s
+``mutant_walk_flush``       1-induction, products cut       600 s    equivalent            38 s
+``mutant_sync_stage1_bad``  property-directed reachability  900 s    different at step 8   55 s
+``mutant_lane_same_x_bad``  16-induction, multipliers cut   2,400 s  different at step 12  649 s
+``mutant_walk_flush_bad``   12-induction, products cut      1,800 s  different at step 11  467 s
+==========================  ==============================  =======  ====================  =======
+
+These are the runs of both targets on 2026-12-26, on the RTL of commit
+``95827ee``, one case at a time with up to two threads and side by side with
+other work. The lane case took 912 s and its bad twin 380 s in a run on
+2026-12-25. Reachability took 96 s, 133 s and 235 s in
+earlier runs of the stage2 case. The bad lane case differs first in the
+register ``empty``, on a trace from reset that the base case found. The bad
+walker case differs first in ``walk_done``, which the original sets at the end
+of the walk and the mutant leaves low, on a trace from reset that the base
+case found. Its base case must reach the end of a walk, so it is 12 steps
+long, where the equivalent walker case needs one.
 
 The lane cases were written against release 1.1's lane and still applied to
 release 1.2's. Release 1.3 moved the span ends behind a clock gate, so the
 patches no longer applied and the proof had no way to take a gated register.
 The patches now make the same change in the gated block, and the induction
 is one step deeper: at depth 2 the lane case gave no answer within 1,200 s,
-and depth 3 closed in 1,067 s in a trial and in 912 s in the run above.
+and depth 3 closed in 1,067 s in a trial and in 912 s and 1,333 s in later runs.
 
 Note that the lane proof shows the mutant equal to the RTL only at the ports
 of the lane, and that the proof's preparation models the lane's asynchronous
