@@ -14,16 +14,16 @@ trial,synth_cells,82135
 trial,timed_endpoints,47294
 trial,wire_length_um,6.47705e+06
 wae,bench_line_cycles,2344
-wae,cell_area_um2,1.60038e+06
+wae,cell_area_um2,1.72321e+06
 wae,core_area_um2,5.90043e+06
 wae,die_area_um2,6.00751e+06
-wae,excepted_endpoints,4670
+wae,excepted_endpoints,5218
 wae,exceptions,24
-wae,hold_slack_ns,0.078751
+wae,hold_slack_ns,0.082592
 wae,max_delays_ns,69.708
 wae,period_ns,9.708
-wae,power_mw,25.7807
-wae,setup_slack_ns,1.58804
-wae,synth_cells,82126
-wae,timed_endpoints,47284
-wae,wire_length_um,6.45862e+06
+wae,power_mw,26.2252
+wae,setup_slack_ns,1.5855
+wae,synth_cells,86444
+wae,timed_endpoints,51852
+wae,wire_length_um,6.80891e+06
