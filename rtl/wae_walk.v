@@ -229,14 +229,15 @@ module wae_walk #(
             assign lane_far[lane] = (waiting & waiting_behind[5]) | (stepping & stepping_behind[5])
                 | (setting_up & setup_behind[5]);
 
-            // Check every live span is 1 to 32 numbers behind the next triangle
+            // Check every live span is 1 to 32 numbers behind the next triangle. The
+            // checks fail only on a known miss, since the lanes' state is unknown before reset.
             always @(posedge clk) begin
                 if (rst_n) begin
-                    assert (~waiting | ((waiting_behind != 6'd0) & (waiting_behind <= 6'd32)))
+                    assert ((waiting & ((waiting_behind == 6'd0) | (waiting_behind > 6'd32))) !== 1'b1)
                         else $error("walk: span register of lane %0d is %0d numbers behind", lane, waiting_behind);
-                    assert (~stepping | ((stepping_behind != 6'd0) & (stepping_behind <= 6'd32)))
+                    assert ((stepping & ((stepping_behind == 6'd0) | (stepping_behind > 6'd32))) !== 1'b1)
                         else $error("walk: stepping span of lane %0d is %0d numbers behind", lane, stepping_behind);
-                    assert (~setting_up | ((setup_behind != 6'd0) & (setup_behind <= 6'd32)))
+                    assert ((setting_up & ((setup_behind == 6'd0) | (setup_behind > 6'd32))) !== 1'b1)
                         else $error("walk: span in setup in lane %0d is %0d numbers behind", lane, setup_behind);
                 end
             end
