@@ -100,3 +100,71 @@ on a tree with release 2.1's RTL every one of them fails.
 The locked cases' line figures on release 2.2: ``workload`` 2,344 cycles
 (unchanged), ``synthetic`` 2,805 (2,891 on release 2.1), ``slow_walk``
 2,850 (2,892), the overrun line 4,992 (unchanged).
+
+Whole run
+---------
+
+``make signoff RECORD=1 THREADS=8 ROUTE_THREADS=8`` on commit ``44133c3``
+(RTL of commit ``e9fd38e``), which also rebuilt release 2.1 from its commit
+as ``frozen``'s start, ended in::
+
+    PASS  frozen       4 of 4 items passed, 896 s
+    PASS  slack        39 of 39 items passed, 668 s
+    PASS  lvs          11 of 11 items passed, 2527 s
+    PASS  drc          3 of 3 items passed, 8479 s
+    SIGNOFF PASS wae: 31 passed; not applicable: levels, faults, record
+
+with ``signoff/pending`` empty. DRC took 141 minutes against release 2.1's
+62, on a machine shared with other runs. ``frozen`` found the ports, pin
+shapes, pin order and outline of release 2.1, and counted 30,128 cells added,
+22,752 removed, 52,967 resized and 74,529 moved, which those items allow.
+The mutant check caught 28 of 30 and 17 of 20; the survivors are listed in
+the verification plan (Surviving mutants).
+
+The project's own checks then ran in the same call. The four-state check
+failed::
+
+    ERROR: rtl/wae_walk.v:236: walk: span register of lane 0 is x numbers behind
+    FAIL simulation: exit 1 and '5 passed, 0 failed' against 5 outputs passed
+
+The walker's new assertions on the sequence distance read the lanes' state
+before the first reset, when it is unknown, and failed on an unknown result.
+Commit ``81608c6`` writes them as the other assertions of the RTL are written,
+failing only on a known miss. It changes no logic: synthesis of the new RTL
+gave the same netlist byte for byte, and the flow then redid no stage. On
+that tree, ``make check-fourstate`` passed (5 passed, 0 failed), and
+``signoff run signoff/wae.toml --only
+lock,design,size,bench,coverage,mutants,rtl,equiv,gatesim`` passed each
+check it ran. With the distance hold removed, the rewritten assertion still
+fires in ``sequence_tie`` ("stepping span of lane 1 is 33 numbers
+behind"). The whole run was not repeated on the new RTL.
+
+@OWN@
+
+Release 2.2 against release 2.1, each from its whole sign-off:
+
+========================================  ======================  ======================
+Figure                                    Release 2.1             Release 2.2
+========================================  ======================  ======================
+registers                                 10,812                  11,817
+cells, logic (sign-off's ceiling 99,000)  79,056                  82,822
+cells, synthesized in all                 82,126                  86,444
+cells after routing                       103,382                 110,762
+cell area after routing (um2)             1,600,382               1,723,214
+utilization at the floorplan              45.94%                  47.59%
+spare cells, area                         7,870, 86,108 um2       7,902, 86,062 um2
+setup, func, slow / typical / fast        1.588 / 3.187 / 3.678   1.586 / 2.874 / 3.472
+hold, func, slow / typical / fast         0.212 / 0.143 / 0.079   0.222 / 0.163 / 0.083
+setup, shift, slow                        11.432                  11.682
+congestion, Metal2 / 3 / 4                62.5 / 75.5 / 85.4%     68.8 / 75.0 / 81.2%
+IR drop, worst                            0.085%                  0.048%
+power, workload at typical (mW)           25.78                   26.23
+DRC markers, LVS                          0, clean                0, clean
+line time, ``workload``                   2,344                   2,344
+line time, ``synthetic``, ``slow_walk``   2,891, 2,892            2,805, 2,850
+========================================  ======================  ======================
+
+The mends add 1,005 registers: 512 for the row ranges' full SY in both
+tiles and 16 in the transform, 150 for the walk's copy of the crossing
+columns, 63 for the walk's third queued word (a 64th bit is constant), and 66
+in each bank for the written flags and their returns.
