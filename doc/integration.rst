@@ -6,8 +6,8 @@ SRAM macros inside, routed on Metal1 to TopMetal1. TopMetal2 is left to the
 chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
-Unless a table names another source, the figures come from the release 2.1
-layout, built at commit ``460111d``. Outline, pins, supplies and scan chains
+Unless a table names another source, the figures come from the release 2.2
+layout, built at commit ``@COMMIT@``. Outline, pins, supplies and scan chains
 are fixed by the floorplan and the frozen netlist. The figures that routing
 moves, such as clock insertion, static drop and metal density, are kept in
 the tables marked "layout figures". A few figures come only from a whole
@@ -15,72 +15,86 @@ sign-off or from a check run on its layout: power and static drop, the
 reference registers of the port budgets, the abstract's antenna data, DRC
 and LVS, metal density and timing with the fill. Each paragraph that gives
 one of them names its run, which for most is the whole sign-off of commit
-``460111d`` (*Release 2.1*). ``runs/integration_figures.py`` reads every
+``@COMMIT@`` (*Release 2.2*). ``runs/integration_figures.py`` reads every
 figure of these notes from a build folder and its sign-off, and prints each
 with the file and line or report key that it comes from.
 
-Changes in release 2.1
+Changes in release 2.2
 ----------------------
 
-Release 2.1 adds spare cells to the base layers, so that a later change of
-function can be made in the metal and via masks alone (see Spare cells and
-metal-only changes). The RTL, the function, the ports, the pins, their order
-along each edge and the outline are release 2.0's, and so are the supply
-straps and the 532 feed points of each net. The abstract (``wae.lef``) is
-unchanged, so your floorplan, your TopMetal2 grid over the block and your
-routing to its pins need no change. Sign-off's ``frozen`` check compares the
-ports, the pin shapes, the pin order and the outline with the release 2.0
-layout (``make release-2.0`` rebuilds it), and in release 2.1's whole
-sign-off (*Release 2.1*) it found 0 changes in each. It also counts 13,890
-cells added, 6,821 removed, 4,685 resized and 24,185 moved against release
-2.0, which those items allow.
+Release 2.2 is a new layout of changed RTL behind release 2.1's ports, pins,
+pin order and outline. The abstract (``wae.lef``) is unchanged, and so are
+the supply straps, the 532 feed points of each net and the keep-out, so your
+floorplan, your TopMetal2 grid over the block and your routing to its pins
+need no change. Sign-off's ``frozen`` check compares the ports, the pin
+shapes, the pin order and the outline with the release 2.1 layout (``make
+release-2.1`` rebuilds it), and in release 2.2's whole sign-off (*Release
+2.2*) it found 0 changes in each.
 
-Replace every other view with release 2.1's. The GDS and both netlists
-contain the 7,870 spare cells, and the detailed placement of the design's
-cells and all of its routing are new, so the SPEF, the Liberty models and
-the plain SDC are new as well. The RTL is release 2.0's, so the address
-stream carries the same words at the same cycles for every input. The scan
-chains keep their lengths and their first and last flops
-(``build/place/chains.rpt``).
+Replace every other view with release 2.2's. The netlist, the placement and
+all of the routing are new, so the GDS, both netlists, the SPEF, the Liberty
+models and the plain SDC are new as well. The scan chains are longer and hold
+other flops (see Scan), so release 2.1's test patterns do not apply.
 
-Layout figures of both releases, each from its whole sign-off and the
-layout that it signed off (*Release 2.0*, *Release 2.1*). The sections below
-name the file of each release 2.1 figure. Idle power was measured on release
-2.0 only:
+Four mends change the function at the ports, each where release 2.1 hung,
+sent a wrong address or overran on legal input (*Release 2.2*):
 
-==================================  =======================  =========================
-Item                                Release 2.0              Release 2.1
-==================================  =======================  =========================
-spare cells                         none                     7,870 in 298 gate, 68
-                                                             flop and 2 ring flop
-                                                             groups, 86,108 um2
-utilization at the floorplan        45.94%                   45.94%, and 1.46 points
-                                                             of spares after global
-                                                             placement
-cells after routing, area           95,716, 1,512,778 um2    103,382, 1,600,382 um2
-utilization after routing           48.62%                   50.10%
-clock gates                         184                      254 (184 of the design,
-                                                             70 spare)
-``clk`` and ``ring_clk`` sinks      10,812 registers and     the same, and the clock
-                                    6 SRAMs                  pins of 68 and 2 spare
-                                                             clock gates
-``clk`` mean arrival, slow / fast   2.820 / 1.222 ns         2.843 / 1.218 ns
-``clk`` skew, slow / fast           0.198 / 0.134 ns         0.198 / 0.108 ns
-``clk`` SRAM lead at slow           0.907 to 1.066 ns        0.896 to 1.060 ns
-``ring_clk`` mean arrival, slow     0.923 / 0.407 ns         0.917 / 0.403 ns
+* The walker holds the next triangle while a live span is 32 or more
+  sequence numbers behind it, so the lanes order every two live spans
+  correctly. Lines whose spans lay that far apart hung the block or kept the
+  later of two fragments at equal 1/w.
+* The walker's look-ahead search reads the tile in every cycle that the walk
+  leaves free, so the next line's search runs during this line's walk. A
+  fragment-heavy line no longer leaves the next line unsearched and every
+  later line late.
+* The row ranges keep every bit of SY, so a line walked in full reads only
+  the row pairs whose range holds its sample y.
+* Each resolve bank keeps a written flag for every 64-pixel group of a line,
+  and a drain read of a group that the line never wrote skips the SRAM port.
+
+The lines that hung or overran on release 2.1 through these faults now meet
+3,052 cycles and leave ``STATUS.overrun`` at 0. The specification (section
+Line time) gives the condition for any line to meet it, and a line outside
+it still overruns and is reported in ``STATUS``. Other lines can take a
+different number of cycles than on release 2.1 (the walker's hold takes one
+bench line from 779 to 1,104 cycles), so a chip test must not expect release
+2.1's cycle counts.
+
+Layout figures of both releases, each from its whole sign-off and the layout
+that it signed off (*Release 2.1*, *Release 2.2*). The sections below name
+the file of each release 2.2 figure. Idle power was not measured on release
+2.2, so its row gives release 2.1's figure only:
+
+==================================  =========================  =========================
+Item                                Release 2.1                Release 2.2
+==================================  =========================  =========================
+registers                           10,812                     11,817
+clock gates                         254 (184 of the design,    261 (194 of the design,
+                                    70 spare)                  67 spare)
+spare cells                         7,870 in 298 gate, 68      7,902 in 300 gate, 65
+                                    flop and 2 ring flop       flop and 2 ring flop
+                                    groups, 86,108 um2         groups, 86,062 um2
+utilization at the floorplan        45.94%, and 1.46 points    47.59%, and 1.46 points
+                                    of spares                  of spares
+cells after routing, area           103,382, 1,600,382 um2     110,762, 1,723,214 um2
+utilization after routing           50.10%                     52.19%
+scan chains 0 to 6, chain 7         1,479 or 1,480 flops, 455  1,623 or 1,624 flops, 455
+``clk`` mean arrival, slow / fast   2.843 / 1.218 ns           2.863 / 1.221 ns
+``clk`` skew, slow / fast           0.198 / 0.108 ns           0.279 / 0.143 ns
+``clk`` SRAM lead at slow           0.896 to 1.060 ns          0.923 to 1.082 ns
+``ring_clk`` mean arrival, slow     0.917 / 0.403 ns           0.946 / 0.414 ns
 and fast
-worst gate enable setup at slow     1.842 ns                 2.031 ns
-setup at slow / hold at fast        1.528 / 0.067 ns         1.588 / 0.079 ns
-power, workload at typical          25.46 mW                 25.78 mW
-clock network's share               6.58 mW                  6.79 mW
-power, idle with clocks running     6.53 mW                  6.80 mW
-static drop, VDD / VSS              0.072% / 0.052%          0.085% / 0.060%
-abstract (``wae.lef``)              new outline, pin         unchanged
-                                    positions and straps
-other views (GDS, Liberty,          all new                  all new
+worst gate enable setup at slow     2.031 ns                   1.690 ns
+setup at slow / hold at fast        1.588 / 0.079 ns           1.586 / 0.083 ns
+power, workload at typical          25.78 mW                   26.23 mW
+clock network's share               6.79 mW                    6.94 mW
+power, idle with clocks running     6.80 mW                    not measured
+static drop, VDD / VSS              0.085% / 0.060%            0.048% / 0.042%
+abstract (``wae.lef``)              unchanged                  unchanged
+other views (GDS, Liberty,          all new                    all new
 netlists, SPEF, SDC)
-port budgets and mode files         release 1.1              unchanged
-==================================  =======================  =========================
+port budgets and mode files         unchanged                  unchanged
+==================================  =========================  =========================
 
 Changes in release 2.0
 ----------------------
@@ -411,31 +425,32 @@ every TopMetal1 strap of each net with TopVia2 at least every 150 um along
 its length. VDD and VSS straps of TopMetal2 cannot share one height, so each
 net needs its own straps at that pitch. The grid is ``flow/pdn.tcl``.
 
-The drop and power below are release 2.1's, from its whole sign-off
-(*Release 2.1*, ``build/signoff/wae/report.json``), at the workload's power
-at the typical corner. Idle power comes from ``checks/power_idle.sh`` run on
-that sign-off's folder afterwards:
+The drop and power below are release 2.2's, from its whole sign-off
+(*Release 2.2*, ``build/signoff/wae/report.json``), at the workload's power
+at the typical corner. Idle power was not measured on release 2.2. The
+figure given is release 2.1's, from ``checks/power_idle.sh`` run on release
+2.1's sign-off folder (*Release 2.1*):
 
 =================  ==========================================================
 Figure             Value
 =================  ==========================================================
-Static drop, VDD   0.085% (1.016 mV), limit 3%
-Static drop, VSS   0.060% (0.718 mV), limit 3%
-Power              25.78 mW, of which the clock network takes 6.79 mW, the
-                   registers 7.81 mW, the SRAMs 7.87 mW and leakage 0.025 mW
-Power, idle        6.80 mW with both clocks running and every input still
-                   (``checks/power_idle.sh`` on the whole run's sign-off)
+Static drop, VDD   0.048% (0.574 mV), limit 3%
+Static drop, VSS   0.042% (0.508 mV), limit 3%
+Power              26.23 mW, of which the clock network takes 6.94 mW, the
+                   registers 7.97 mW, the SRAMs 7.87 mW and leakage 0.027 mW
+Power, idle        release 2.1's 6.80 mW with both clocks running and every
+                   input still, not measured on release 2.2
 =================  ==========================================================
 
-Both worst points lie by the clock root at the die centre, the VDD one at
-the root buffer (1450.32, 1035.21 um) and the VSS one at a buffer of the
-SRAM branches (``clk_sram_1_2``, 1444.28, 1039.20 um).
+The VDD worst point lies at a logic cell just east of the keep-out's halo
+(``_093426_``, 1247.52, 1095.78 um), and the VSS one at the clock root buffer
+at the die centre (1448.40, 1039.11 um).
 
 Drops at the two levels add. The block's share of a 3% rail budget is its
-own drop, measured from the feed points down (0.085% in release 2.1), so the
+own drop, measured from the feed points down (0.048% in release 2.2), so the
 chip's grid from its supply pads to the feed points can take the remaining
-2.9%. The check ``check-current`` found the DC current density of every
-supply wire and via within the technology LEF's limits in release 2.1's
+2.95%. The check ``check-current`` found the DC current density of every
+supply wire and via within the technology LEF's limits in release 2.2's
 whole run, the worst at 0.16 of the limit on Metal1.
 
 Clocks
@@ -469,40 +484,41 @@ pin):
 ===========================================  ===============  ===============
 Figure                                       Slow             Fast
 ===========================================  ===============  ===============
-``clk``, mean arrival at registers           2.843            1.218
-``clk``, register arrival range              2.746 to 2.944   1.158 to 1.266
-``clk``, skew at registers                   0.198            0.108
-``clk``, SRAM clock lead on the registers    0.896 to 1.060   0.398 to 0.471
-``ring_clk``, mean arrival at registers      0.917            0.403
-``ring_clk``, register arrival range         0.883 to 0.956   0.379 to 0.425
-``ring_clk``, skew at registers              0.073            0.046
+``clk``, mean arrival at registers           2.863            1.221
+``clk``, register arrival range              2.732 to 3.011   1.147 to 1.290
+``clk``, skew at registers                   0.279            0.143
+``clk``, SRAM clock lead on the registers    0.923 to 1.082   0.404 to 0.472
+``ring_clk``, mean arrival at registers      0.946            0.414
+``ring_clk``, register arrival range         0.917 to 0.998   0.383 to 0.443
+``ring_clk``, skew at registers              0.081            0.059
 ===========================================  ===============  ===============
 
 The typical corner and the port registers (the largest distance of a port
 register's arrival from the mean) come from sign-off only. The table below
-gives release 2.1's, from its whole sign-off (*Release 2.1*, the ``clocks``
+gives release 2.2's, from its whole sign-off (*Release 2.2*, the ``clocks``
 check of ``build/signoff/wae/report.json``), with its mean arrivals for
-comparison. Sign-off gave a worst clock slew of 126.8 ps at typical in that
+comparison. Sign-off gave a worst clock slew of 126.0 ps at typical in that
 run (limit 150 ps).
 
 ===========================================  =====  ========  =====
-Release 2.1, sign-off                        Slow   Typical   Fast
+Release 2.2, sign-off                        Slow   Typical   Fast
 ===========================================  =====  ========  =====
-``clk``, mean arrival at registers           2.843  1.807     1.217
-``clk``, port registers from the mean        0.080  0.051     0.038
-``ring_clk``, mean arrival at registers      0.917  0.593     0.403
-``ring_clk``, port registers from the mean   0.035  0.029     0.025
+``clk``, mean arrival at registers           2.863  1.818     1.220
+``clk``, port registers from the mean        0.130  0.082     0.048
+``ring_clk``, mean arrival at registers      0.946  0.611     0.414
+``ring_clk``, port registers from the mean   0.051  0.035     0.029
 ===========================================  =====  ========  =====
 
-Most registers sit behind the design's 184 clock gates, whose trees are
-balanced with the rest only coarsely. The 70 spare clock gates are sinks of
+Most registers sit behind the design's 194 clock gates, whose trees are
+balanced with the rest only coarsely. The 67 spare clock gates are sinks of
 the same trees, with their outputs still (see Spare cells and metal-only
 changes). The ECO stage evens out the ``clk`` tree on the extracted wires by
-resizing its cells (*Skew of clk after routing*). In release 2.1 it only
-makes cells smaller, which delays the early branches, and the register range
-of ``clk`` is 0.198 ns wide at slow, as in release 2.0. The worst setup slack
-of an enable over all 254 gates is 2.031 ns at slow
-(``build/final/clocks.rpt``), against 1.842 ns over release 2.0's 184.
+resizing its cells (*Skew of clk after routing*). In release 2.2 it resized
+331 of the tree's 2,475 cells and took the register range at slow from 0.291
+to 0.286 ns (``build/eco/eco.log``). After fill the range of ``clk`` is
+0.279 ns wide at slow, against 0.198 ns in release 2.1. The worst setup
+slack of an enable over all 261 gates is 1.690 ns at slow
+(``build/final/clocks.rpt``), against 2.031 ns over release 2.1's 254.
 
 Resets
 ------
@@ -590,7 +606,8 @@ The head of each file names it, and ``build/views/wae_reference.tsv`` lists
 them all.
 
 Layout figures of release 2.1, with the arrivals from the block's ``clk``
-and ``ring_clk`` pins and the 5% derates, in ns:
+and ``ring_clk`` pins and the 5% derates, in ns. Release 2.2's registers are
+not yet given here:
 
 ======  ============  =================================================  =====  =====
 Corner  Clock         Reference register (clock pin), both modes         Late   Early
@@ -687,24 +704,24 @@ your reset driver.
 Scan
 ----
 
-All 10,812 flops of the design are scan flops (``sg13g2_sdfrbpq_1`` or
+All 11,817 flops of the design are scan flops (``sg13g2_sdfrbpq_1`` or
 ``_2``). The chains were stitched by location after the first global
 placement (``flow/scan_stitch.tcl``), and no chain ends on a synchroniser's
 first stage. The netlist sets the chain lengths, while the first and last
-flop of each chain follow the placement (``build/place/chains.rpt``). The 140
+flop of each chain follow the placement (``build/place/chains.rpt``). The 134
 spare flops are placed after stitching, with their clocks tied, and are on no
 chain.
 
 =====  ============  ======  ====================  ======================
 Chain  Clock         Length  In                    Out
 =====  ============  ======  ====================  ======================
-0      ``clk``       1,479   ``scan_in[0]``        ``scan_out[0]``
-1      ``clk``       1,480   ``scan_in[1]``        ``scan_out[1]``
-2      ``clk``       1,479   ``scan_in[2]``        ``scan_out[2]``
-3      ``clk``       1,480   ``scan_in[3]``        ``scan_out[3]``
-4      ``clk``       1,479   ``scan_in[4]``        ``scan_out[4]``
-5      ``clk``       1,480   ``scan_in[5]``        ``scan_out[5]``
-6      ``clk``       1,480   ``scan_in[6]``        ``scan_out[6]``
+0      ``clk``       1,623   ``scan_in[0]``        ``scan_out[0]``
+1      ``clk``       1,623   ``scan_in[1]``        ``scan_out[1]``
+2      ``clk``       1,623   ``scan_in[2]``        ``scan_out[2]``
+3      ``clk``       1,623   ``scan_in[3]``        ``scan_out[3]``
+4      ``clk``       1,623   ``scan_in[4]``        ``scan_out[4]``
+5      ``clk``       1,623   ``scan_in[5]``        ``scan_out[5]``
+6      ``clk``       1,624   ``scan_in[6]``        ``scan_out[6]``
 7      ``ring_clk``  455     ``scan_in[7]``        ``scan_out[7]``
 =====  ============  ======  ====================  ======================
 
@@ -760,21 +777,21 @@ Layout figures, from ``build/fill/fill.rpt``:
 Layer        Fill       Fill area    Share of the
              shapes     (um2)        outline
 ===========  =========  ===========  ==============
-Metal1       143,354    1,171,794    19.51%
-Metal2       228,585    1,375,813    22.90%
-Metal3       184,994    1,219,925    20.31%
-Metal4       191,949    1,447,449    24.09%
-Metal5       264,788    2,172,192    36.16%
-TopMetal1    29,504     1,475,200    24.56%
+Metal1       138,636    1,113,549    18.54%
+Metal2       226,564    1,319,268    21.96%
+Metal3       178,490    1,151,958    19.18%
+Metal4       190,375    1,414,865    23.55%
+Metal5       264,774    2,144,136    35.69%
+TopMetal1    29,101     1,455,050    24.22%
 TopMetal2    none       none         0%
 ===========  =========  ===========  ==============
 
-The density figures come from ``make metal-density`` in release 2.1's whole
-run (*Release 2.1*), on its filled GDS and on the same layout merged without
-fill. The windows are every 800 um window wholly inside the outline, stepped
-by 100 um from each edge (572 windows). The kit's density deck, run on its
-own on the same filled GDS (*Release 2.1*), gave the same figures over the
-outline.
+The density figures below are release 2.1's, from ``make metal-density`` in
+its whole run (*Release 2.1*), on its filled GDS and on the same layout
+merged without fill. Release 2.2's are not yet given here, and its fill
+takes 0.34 to 1.13 points less of the outline on each layer (table above). The
+windows are every 800 um window wholly inside the outline, stepped by 100 um
+from each edge (572 windows).
 
 ===========  ===========  ===========  ===========
 Layer        Outline,     Outline,     Window min,
@@ -789,11 +806,16 @@ TopMetal1    8.23%        32.79%       26.92%
 TopMetal2    0%           0%           0%
 ===========  ===========  ===========  ===========
 
-The block met every rule of the kit's density deck on its own metal: 35% to
-60% over its outline and 25% to 75% in every window on Metal1 to Metal5, and
-25% to 70% on TopMetal1. The lowest windows of Metal2 to Metal5 all cover
-the keep-out, which holds no fill. The front end met the GatPoly minimum
-(25.16%) and the Activ window rules. Two global rules are left to the chip:
+Release 2.1's block met every rule of the kit's density deck on its own
+metal: 35% to 60% over its outline and 25% to 75% in every window on Metal1
+to Metal5, and 25% to 70% on TopMetal1. The lowest windows of Metal2 to
+Metal5 all cover the keep-out, which holds no fill.
+
+The kit's density deck was not run on release 2.2, so its front-end
+figures below are release 2.1's. On release 2.1's filled GDS (*Release 2.1*)
+the deck gave the same metal figures over the outline as ``make
+metal-density``, and the front end met the GatPoly minimum (25.16%) and the
+Activ window rules. Two global rules are left to the chip:
 
 ===========  =====================  ===========================================
 Rule         Block                  Chip's task
@@ -801,19 +823,17 @@ Rule         Block                  Chip's task
 TM2.c, 25%   0% (nothing drawn)     Bring the die to 25% TopMetal2 with your
                                     grid and fill; the block's outline alone
                                     needs 1,501,877 um2 for it
-AFil.g, 35%  32.44% Activ, no fill  Give the rest of the die enough Activ over
-                                    35% (Activ fill) to make up the block's
-                                    shortfall (2.56% of its outline)
+AFil.g, 35%  32.44% Activ in        Give the rest of the die enough Activ over
+             release 2.1, no fill   35% (Activ fill) to make up the block's
+                                    shortfall (2.56% of its outline in
+                                    release 2.1)
 ===========  =====================  ===========================================
 
-The spare cells add diffusion, so the block's Activ share is higher than
-release 2.0's (32.21%).
-
 Sign-off extracts the wires without their fill, so its slack is that of the
-unfilled layout. The finish step's extraction of the release 2.1 layout gives
-1.587 ns of setup slack at slow and 0.079 ns of hold at fast
-(``build/final/finish.log``), and release 2.1's whole sign-off 1.588 ns and
-0.079 ns. ``make fill-timing`` times the filled block with every fill shape
+unfilled layout. The finish step's extraction of the release 2.2 layout gives
+1.585 ns of setup slack at slow and 0.083 ns of hold at fast
+(``build/final/finish.log``), and release 2.2's whole sign-off 1.586 ns and
+0.083 ns. ``make fill-timing`` times the filled block with every fill shape
 counted as grounded metal in sign-off's extraction, which bounds the
 floating fill from above. In release 2.1's whole run (*Release 2.1*) the
 fill added 133.41 pF to the 920.85 pF of the block's nets at typical. Worst
@@ -845,11 +865,12 @@ a diode, a cumulative ratio of 200 on each metal and 20 on each via layer.
 Every output presents its driver's diffusion (1.41 um2), which protects the
 net.
 
-Layout figures, from ``build/views/wae.lef`` of release 2.1's whole run
-(*Release 2.1*). Besides the 596 spare diodes, which no net of the design
-uses, the layout has one diode that the router added (``ANTENNA_1``). The
-router's antenna check found no violation after routing and after the ECO
-stage (``build/route/route.log``, ``build/eco/eco.log``):
+Besides the 600 spare diodes, which no net of the design uses, the release
+2.2 layout has one diode that the router added (``ANTENNA_1``). The router's
+antenna check found no violation after routing and after the ECO stage
+(``build/route/checks.txt``, ``build/eco/eco.log``). The pins' figures below
+are release 2.1's, from ``build/views/wae.lef`` of its whole run (*Release
+2.1*), and release 2.2's are not yet given here:
 
 ===============================================  ==========  ===============  ==========
 Inputs                                           Gate (um2)  Largest ratio    Diode
@@ -881,14 +902,15 @@ shape, and each SRAM matches its own GDS file. Pin shapes are on datatype 2
 and labels on datatype 25 of Metal2, Metal3 and TopMetal1, one label for each
 of the 161 ports, so your LVS can find the block's ports from the GDS.
 
-Layout figures of release 2.1, from its whole sign-off (*Release 2.1*) and
-``make check-antenna-strict`` on the same layout (``build/antenna/strict.lyrdb``):
+Layout figures of release 2.2, from its whole sign-off (*Release 2.2*). The
+strict deck's figure is release 2.1's, from ``make check-antenna-strict`` on
+that layout (``build/antenna/strict.lyrdb``):
 
 ======================  ===================================================
 Check                   Result
 ======================  ===================================================
 DRC                     0 markers from 862 rules
-LVS                     clean, 357,097 instances, 103,270 nets and 161
+LVS                     clean, 358,907 instances, 110,646 nets and 161
                         ports compared
 Antennas, sign-off      0 nets over a rule
 Antennas, strict deck   0 markers in 31 rules
@@ -897,7 +919,7 @@ Antennas, strict deck   0 markers in 31 rules
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers of release 2.1 carry 7,870 spare cells in groups spread over
+The base layers of release 2.2 carry 7,902 spare cells in groups spread over
 the core, so that a change of function after your base masks are made needs
 new metal and via masks only. Each spare's instance name begins with
 ``spare_``, followed by its group (``g``, ``f`` or ``r`` and a number), its
@@ -908,25 +930,25 @@ and ``build/place/spares.rpt``:
 ============  ======  =========================================  ===============================
 Group         Groups  Cells in each group                        Place
 ============  ======  =========================================  ===============================
-``spare_g``   298     2 NAND2, 2 NOR2, AND2, OR2, XOR2, XNOR2,   150 um grid, one more at each
+``spare_g``   300     2 NAND2, 2 NOR2, AND2, OR2, XOR2, XNOR2,   150 um grid, one more at each
                       A21OI, O21AI, A22OI, MUX2, 2 ``inv_2``,    of the 62 densest inner corners,
-                      2 ``buf_4``, 2 ``dlygate4sd3_1``,          and 12 where logic was out of
+                      2 ``buf_4``, 2 ``dlygate4sd3_1``,          and 14 where logic was out of
                       2 ``antennanp``, 5 tie-low (25 cells)      reach
-``spare_f``   68      2 ``sdfrbpq_1``, an ``slgcp_1`` clock      300 um grid, and 8 where logic
+``spare_f``   65      2 ``sdfrbpq_1``, an ``slgcp_1`` clock      300 um grid, and 5 where logic
                       gate on ``clk``, 2 tie-low, 1 tie-high     was out of reach
 ``spare_r``   2       as ``spare_f``, with the clock gate on     by the ring registers, at
-                      ``ring_clk``                               644.9, 204.6 um
+                      ``ring_clk``                               628.3, 176.6 um
 ============  ======  =========================================  ===============================
 
-The spares take 86,108 um2, 1.46 points of utilization of the core. Every
+The spares take 86,062 um2, 1.46 points of utilization of the core. Every
 spare input is tied, each on its own pin of a tie cell, and no tie cell
-drives more than 8 pins. Every spare output is left open. The 140 spare
+drives more than 8 pins. Every spare output is left open. The 134 spare
 flops have their resets tied high and their clock, data and scan inputs tied
 low, and are on no scan chain. Your test patterns therefore see them as
 unscanned flops that hold their value, and the chains are those of the Scan
 section. Each flop group's clock gate has its clock pin on the clock tree as
-a sink (68 on ``clk`` and 2 on ``ring_clk``), with its enable and test
-enable tied low, so its output does not toggle. The 70 gates add their pin
+a sink (65 on ``clk`` and 2 on ``ring_clk``), with its enable and test
+enable tied low, so its output does not toggle. The 67 gates add their pin
 load to the clock trees, which the tree builder balances, and their share
 of clock power is in the power figures (see Supplies). The power split of
 release 2.1's whole run (``make power-split``) gives the spares 0.19 mW of
@@ -961,12 +983,12 @@ trial-splice-equiv``). Against a fresh synthesis of the changed RTL, whose
 nets are all named anew, that check leaves the lanes' multiplier registers
 undecided.
 
-When you receive a metal-only change of release 2.1:
+When you receive a metal-only change of release 2.2:
 
 ===================================  ================================================
 View                                 With the change
 ===================================  ================================================
-``wae.gds``                          new, with release 2.1's base layers
+``wae.gds``                          new, with release 2.2's base layers
 ``wae.v``, ``wae_pg.v``              new, with the used spares connected
 ``wae.lef``, pins, outline, straps,  unchanged
 feed points and keep-out
@@ -984,23 +1006,23 @@ A change is limited by the spares that lie in reach. Each new gate takes the
 nearest free spare of its kind within 300 um, a new register the nearest
 free spare flop of its clock within 600 um, and a net longer than 500 um
 gets a spare buffer at its middle. The stage stops on a kind with no free
-spare in reach. Distances from each logic cell to its nearest group on the
-routed layout, from ``make spare-reach`` (Manhattan, cell centre to group
+spare in reach. Distances from each logic cell to its nearest group on
+release 2.2's routed layout, from ``make spare-reach`` (Manhattan, cell centre to group
 centre):
 
 ===================  =======  ===============  ========
 Group                Median   99th percentile  Largest
 ===================  =======  ===============  ========
-gate groups          60.7 um  134.1 um         150.2 um
-flop groups          136.2    272.2            299.1
+gate groups          61.2 um  133.2 um         150.0 um
+flop groups          136.1    271.8            300.2
 ===================  =======  ===============  ========
 
 Every logic cell therefore lies well within the reach of a new gate and of
 a new register. The spare stage measures at global placement
-(``build/place/spares.rpt``), where 23 cells still sat 289.6 to 410.5 um
-from the nearest gate group (``build/place/spares.log``). They are ring port
-buffers and a synchroniser in the 20 um strip between the south banks'
-halos, which detailed placement moved within reach.
+(``build/place/spares.rpt``), where 22 cells still sat 300.0 to 408.2 um
+from the nearest gate group (``build/place/spares.log``). They are buffers
+and a synchroniser along the south edge at and west of the gap between banks
+2 and 3, which detailed placement moved within reach.
 A spare flop that a change uses is left off the scan chains and is listed
 as unscanned, unless the change stitches it into a chain in metal. The
 Mealworm-WAE specification gives the choice of kinds, the grids and the
@@ -1009,25 +1031,28 @@ reach (section Spare cells).
 What was not checked
 --------------------
 
-* Release 2.1's whole run (commit ``460111d``, *Release 2.1*) ended in
-  ``SIGNOFF PASS``, and every own check passed but ``power-split-bad``. That
-  test added synthetic spare groups to the power table, and their names
-  clashed with release 2.1's own spares, so it stopped on a duplicate
-  instance before it reached its bad case. The power split itself passed,
-  and once the test took the layout's own spares it passed on the same build.
-  A second whole run from commit ``b353436`` built the same layout and passed
-  every check, this one included.
-* The whole run does not measure idle power. ``checks/power_idle.sh`` ran
-  on its sign-off folder afterwards (6.800 mW from zeros, 6.801 mW from random
-  values), with the project's own scan-flop models.
+* Release 2.2's whole run (commit ``@COMMIT@``, *Release 2.2*) ended in
+  ``SIGNOFF PASS`` with 31 checks passed. Of the own checks that it had run
+  when these figures were read, all passed but ``check-fourstate``: the
+  walker's assertions on the sequence distance fired on the unknown state
+  before reset, although every output was known in every sample. The
+  assertions now fire only on a known miss, synthesis of the mended RTL gives
+  the same netlist byte for byte, and ``make check-fourstate`` passed on it.
+  The strict antenna deck, the views and their check, the plain SDC
+  read-back, fill timing, metal density and the power split had not finished
+  on release 2.2, and the notes give release 2.1's figures for them.
+* The whole run does not measure idle power, and it was not measured on
+  release 2.2. ``checks/power_idle.sh`` ran on release 2.1's sign-off folder
+  (6.800 mW from zeros, 6.801 mW from random values), with the project's own
+  scan-flop models.
 * The proofs of release 2.0 against release 1.3 hold at each unit's ports in
   operation, and say nothing about scan shift.
-* The whole sign-off does not run the kit's density deck. It ran on its own
-  on release 2.1's filled GDS and found only the two global rules that are
-  left to the chip (see Fill and density).
-* No metal-only change of release 2.1 has been released. The trial change
-  was laid out on release 2.1's layout and signed off on it (*Trial
-  metal-only change: back-face cull*).
+* The whole sign-off does not run the kit's density deck, and it was not run
+  on release 2.2. It ran on its own on release 2.1's filled GDS and found
+  only the two global rules that are left to the chip (see Fill and density).
+* No metal-only change of release 2.2 has been made. The trial change was
+  laid out on release 2.1's layout and signed off on it (*Trial metal-only
+  change: back-face cull*).
 * Sign-off's extraction does not see the fill. ``make fill-timing`` bounds
   its capacitance with every fill shape grounded.
 * The insides of the SRAMs were not checked in DRC or LVS.
@@ -1046,6 +1071,6 @@ What was not checked
   driver and the 20 fF load only. Other drivers and loads rest on tables of
   four points. The comparison leaves out the crossing bounds, which name
   inner cells, and times the resets against a zero budget.
-* In the equivalence of the RTL with the routed netlist, 1,538 of 34,200
+* In the equivalence of the RTL with the routed netlist, 1,538 of 37,215
   compare points rest on 20,000 random cycles rather than a proof (release
-  2.1's whole sign-off, ``rtl`` check).
+  2.2's whole sign-off, ``rtl`` check).
