@@ -23,10 +23,13 @@ Changes in release 2.2
 ----------------------
 
 Release 2.2 is a new layout of changed RTL behind release 2.1's ports, pins,
-pin order and outline. The abstract (``wae.lef``) is unchanged, and so are
-the supply straps, the 532 feed points of each net and the keep-out, so your
-floorplan, your TopMetal2 grid over the block and your routing to its pins
-need no change. Sign-off's ``frozen`` check compares the ports, the pin
+pin order and outline. The abstract (``wae.lef``) keeps its outline, pins and
+supply straps, and the 532 feed points of each net and the keep-out are
+unchanged, so your floorplan, your TopMetal2 grid over the block and your
+routing to its pins need no change. The pins' antenna figures in the
+abstract are new, and 14 ``vtx_data`` inputs now take only 11.4 to 16.8 um2
+of your metal before a diode (see Antennas), so take the new ``wae.lef`` for
+your antenna check. Sign-off's ``frozen`` check compares the ports, the pin
 shapes, the pin order and the outline with the release 2.1 layout (``make
 release-2.1`` rebuilds it), and in release 2.2's whole sign-off (*Release
 2.2*) it found 0 changes in each.
@@ -90,7 +93,9 @@ power, workload at typical          25.78 mW                   26.23 mW
 clock network's share               6.79 mW                    6.94 mW
 power, idle with clocks running     6.80 mW                    not measured
 static drop, VDD / VSS              0.085% / 0.060%            0.048% / 0.042%
-abstract (``wae.lef``)              unchanged                  unchanged
+abstract (``wae.lef``)              unchanged                  outline, pins and straps
+                                                               unchanged, antenna
+                                                               figures new
 other views (GDS, Liberty,          all new                    all new
 netlists, SPEF, SDC)
 port budgets and mode files         unchanged                  unchanged
@@ -605,25 +610,24 @@ The register is picked afresh at each corner, and is the same in both modes.
 The head of each file names it, and ``build/views/wae_reference.tsv`` lists
 them all.
 
-Layout figures of release 2.1, with the arrivals from the block's ``clk``
-and ``ring_clk`` pins and the 5% derates, in ns. Release 2.2's registers are
-not yet given here:
+Layout figures of release 2.2, with the arrivals from the block's ``clk``
+and ``ring_clk`` pins and the 5% derates, in ns:
 
 ======  ============  =================================================  =====  =====
 Corner  Clock         Reference register (clock pin), both modes         Late   Early
 ======  ============  =================================================  =====  =====
-slow    ``clk``       ``u_ctrl.dy[15]$_DFF_PP0_/CLK``                    2.985  2.701
-slow    ``ring_clk``  ``u_ring.stage[1].value[3]$_DFF_P_/CLK``           0.963  0.872
-typ     ``clk``       ``u_tile.dv0[10]$_DFF_PP0_/CLK``                   1.897  1.716
-typ     ``ring_clk``  ``u_ring.stage[25].value[0]$_DFF_P_/CLK``          0.623  0.563
-fast    ``clk``       ``g_lane[2].u_lane.operand_b1[14]$_DFF_P_/CLK``    1.278  1.156
-fast    ``ring_clk``  ``u_ring.stage[25].value[14]$_DFF_P_/CLK``         0.423  0.383
+slow    ``clk``       ``u_readout.s1_r0[6]$_DFF_P_/CLK``                 3.006  2.720
+slow    ``ring_clk``  ``u_ring.stage[3].value[4]$_DFF_P_/CLK``           0.993  0.899
+typ     ``clk``       ``u_tile.ymin0[139]$_DFFE_PP_/CLK``                1.909  1.727
+typ     ``ring_clk``  ``u_ring.stage[27].value[5]$_DFF_P_/CLK``          0.640  0.579
+fast    ``clk``       ``g_bank[0].u_bank.buffer_data[26]$_DFF_P_/CLK``   1.282  1.159
+fast    ``ring_clk``  ``u_ring.stage[27].value[7]$_DFF_P_/CLK``          0.434  0.393
 ======  ============  =================================================  =====  =====
 
-The table gives release 2.1's registers and arrivals, from
-``build/views/wae_reference.tsv`` of its whole run (*Release 2.1*), because
+The table gives release 2.2's registers and arrivals, from
+``build/views/wae_reference.tsv`` of its whole run (*Release 2.2*), because
 only the sign-off's timing picks them. The mean of late and early equals,
-within 0.1 ps, the arrival that sign-off's timing checks of the same layout
+within 1 ps, the arrival that sign-off's timing checks of the same layout
 give at each corner. Another layout picks other registers, so take each
 release's from the head of its files and its ``wae_reference.tsv``.
 
@@ -638,8 +642,8 @@ the arrivals in the table include the driver at the block's clock port.
 SPEF and Liberty, and compares the constraints as read, the reference
 registers, the worst slack of each check and the slack of every endpoint with
 sign-off's timing of the same layout (*Plain constraints read back*). In
-release 2.1's whole run it passed in both modes at every corner, and every
-endpoint's slack was within 0.02 ps of sign-off's.
+release 2.2's whole run it passed in both modes at every corner, and every
+endpoint's slack equalled sign-off's to 0.01 ps.
 
 Timing models
 -------------
@@ -685,14 +689,14 @@ each budget from the reference register's arrival (see Constraints). That
 arrival is the one at the block's clock pin plus the register's latency
 inside the block, which is its late or early arrival in
 ``wae_reference.tsv`` less the delay of the ``sg13g2_buf_4`` driver at the
-block's clock port. In release 2.1's views check, that driver reaches the
-model's ``clk`` pin 0.071 ns late and 0.064 ns early at slow, and its
-``ring_clk`` pin 0.095 ns late and 0.086 ns early (``make views-check``,
+block's clock port. In release 2.2's views check, that driver reaches the
+model's ``clk`` pin 0.064 ns late and 0.058 ns early at slow, and its
+``ring_clk`` pin 0.107 ns late and 0.097 ns early (``make views-check``,
 ``build/checks/views/check.log``). Those figures load the driver with the
 model's pin capacitance, and flat timing loads it with the extracted port
 net, which read 4 ps later on ``clk`` in release 1.3 (*Hand-off views read
 back*). The block's mean arrival is no stand-in:
-in the same run the late arrival at the reference register was 0.142 ns
+in the same run the late arrival at the reference register was 0.143 ns
 after it at slow.
 
 The reset pins' bound in the mode files (``set_max_delay -ignore_clock_latency``)
@@ -786,30 +790,28 @@ TopMetal1    29,101     1,455,050    24.22%
 TopMetal2    none       none         0%
 ===========  =========  ===========  ==============
 
-The density figures below are release 2.1's, from ``make metal-density`` in
-its whole run (*Release 2.1*), on its filled GDS and on the same layout
-merged without fill. Release 2.2's are not yet given here, and its fill
-takes 0.34 to 1.13 points less of the outline on each layer (table above). The
-windows are every 800 um window wholly inside the outline, stepped by 100 um
-from each edge (572 windows).
+The density figures come from ``make metal-density`` in release 2.2's whole
+run (*Release 2.2*), on its filled GDS and on the same layout merged without
+fill. The windows are every 800 um window wholly inside the outline, stepped
+by 100 um from each edge (572 windows).
 
 ===========  ===========  ===========  ===========
 Layer        Outline,     Outline,     Window min,
              no fill      filled       filled
 ===========  ===========  ===========  ===========
-Metal1       25.11%       44.62%       41.72%
-Metal2       13.73%       36.63%       30.39%
-Metal3       16.69%       37.00%       28.90%
-Metal4       16.67%       40.76%       29.50%
-Metal5       10.25%       46.41%       33.26%
-TopMetal1    8.23%        32.79%       26.92%
+Metal1       25.73%       44.26%       41.88%
+Metal2       14.06%       36.02%       30.70%
+Metal3       17.11%       36.28%       28.74%
+Metal4       16.94%       40.49%       28.99%
+Metal5       10.42%       46.11%       32.87%
+TopMetal1    8.53%        32.75%       26.80%
 TopMetal2    0%           0%           0%
 ===========  ===========  ===========  ===========
 
-Release 2.1's block met every rule of the kit's density deck on its own
+In that run the block met every rule of the kit's density deck on its own
 metal: 35% to 60% over its outline and 25% to 75% in every window on Metal1
-to Metal5, and 25% to 70% on TopMetal1. The lowest windows of Metal2 to
-Metal5 all cover the keep-out, which holds no fill.
+to Metal5, and 25% to 70% on TopMetal1. The lowest windows of Metal2 to Metal5 all cover
+the keep-out, which holds no fill.
 
 The kit's density deck was not run on release 2.2, so its front-end
 figures below are release 2.1's. On release 2.1's filled GDS (*Release 2.1*)
@@ -835,19 +837,19 @@ unfilled layout. The finish step's extraction of the release 2.2 layout gives
 (``build/final/finish.log``), and release 2.2's whole sign-off 1.586 ns and
 0.083 ns. ``make fill-timing`` times the filled block with every fill shape
 counted as grounded metal in sign-off's extraction, which bounds the
-floating fill from above. In release 2.1's whole run (*Release 2.1*) the
-fill added 133.41 pF to the 920.85 pF of the block's nets at typical. Worst
+floating fill from above. In release 2.2's whole run (*Release 2.2*) the
+fill added 142.10 pF to the 967.66 pF of the block's nets at typical. Worst
 slack in ns, at each corner with sign-off's scaling of the capacitance:
 
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ns)   Hold (ns)
 ======  ======  ===========  ==========
-func    slow    1.019        0.060
-func    typ     3.009        0.056
-func    fast    3.563        0.047
-shift   slow    10.788       0.060
-shift   typ     14.351       0.056
-shift   fast    16.377       0.047
+func    slow    1.030        0.163
+func    typ     2.723        0.136
+func    fast    3.380        0.067
+shift   slow    11.115       0.163
+shift   typ     14.569       0.136
+shift   fast    16.496       0.067
 ======  ======  ===========  ==========
 
 These figures hold for the block's own fill. Your TopMetal2 over the block,
@@ -868,25 +870,26 @@ net.
 Besides the 600 spare diodes, which no net of the design uses, the release
 2.2 layout has one diode that the router added (``ANTENNA_1``). The router's
 antenna check found no violation after routing and after the ECO stage
-(``build/route/checks.txt``, ``build/eco/eco.log``). The pins' figures below
-are release 2.1's, from ``build/views/wae.lef`` of its whole run (*Release
-2.1*), and release 2.2's are not yet given here:
+(``build/route/checks.txt``, ``build/eco/eco.log``). Layout figures, from
+``build/views/wae.lef`` of release 2.2's whole run (*Release 2.2*):
 
 ===============================================  ==========  ===============  ==========
 Inputs                                           Gate (um2)  Largest ratio    Diode
                                                              inside
 ===============================================  ==========  ===============  ==========
-``strb_field``, ``strb_line``                    0.181       5.5              none
-95 other inputs                                  0.315       23.6             none
-``clk``                                          0.725       103.4            none
-``ring_clk``                                     3.869       91.0             none
+``vtx_data`` bits 2 to 5, 8, 10, 18, 23 to 26,   0.109       95.5             none
+29, 32 and 39 (14 pins)
+``vtx_data[63]``                                 0.181       25.8             none
+82 other inputs                                  0.315       23.5             none
+``clk``                                          0.725       2.8              none
+``ring_clk``                                     3.869       118.1            none
 ===============================================  ==========  ===============  ==========
 
-The two strobes, with the least gate, can each take about 35 um2 more metal
-before a diode, about 175 um of minimum-width Metal2 or Metal3, and every
-other input at least 55 um2. Put a diode (``sg13g2_antennanp``) or a
-buffer next to such a pin on any longer net, or jump to a higher layer
-close to the pin. Inside the block, sign-off's
+The 14 ``vtx_data`` pins with the least gate can each take only 11.4 to 16.8
+um2 more metal before a diode, about 57 to 84 um of minimum-width Metal3,
+``vtx_data[63]`` 31.5 um2 (about 157 um), and every other input at least 55
+um2. Put a diode (``sg13g2_antennanp``) or a buffer next to such a pin on
+any longer net, or jump to a higher layer close to the pin. Inside the block, sign-off's
 antenna check and ``check-antenna-strict`` (``checks/strict_antenna.py``),
 which counts a diode only where each layer's ratio sees it, both passed
 (see the table under DRC and LVS). Both see the block's nets only up to its
@@ -902,9 +905,8 @@ shape, and each SRAM matches its own GDS file. Pin shapes are on datatype 2
 and labels on datatype 25 of Metal2, Metal3 and TopMetal1, one label for each
 of the 161 ports, so your LVS can find the block's ports from the GDS.
 
-Layout figures of release 2.2, from its whole sign-off (*Release 2.2*). The
-strict deck's figure is release 2.1's, from ``make check-antenna-strict`` on
-that layout (``build/antenna/strict.lyrdb``):
+Layout figures of release 2.2, from its whole sign-off (*Release 2.2*) and
+``make check-antenna-strict`` on the same layout (``build/antenna/strict.lyrdb``):
 
 ======================  ===================================================
 Check                   Result
@@ -1007,8 +1009,8 @@ nearest free spare of its kind within 300 um, a new register the nearest
 free spare flop of its clock within 600 um, and a net longer than 500 um
 gets a spare buffer at its middle. The stage stops on a kind with no free
 spare in reach. Distances from each logic cell to its nearest group on
-release 2.2's routed layout, from ``make spare-reach`` (Manhattan, cell centre to group
-centre):
+release 2.2's routed layout, from ``make spare-reach`` (Manhattan, cell
+centre to group centre):
 
 ===================  =======  ===============  ========
 Group                Median   99th percentile  Largest
@@ -1038,9 +1040,8 @@ What was not checked
   before reset, although every output was known in every sample. The
   assertions now fire only on a known miss, synthesis of the mended RTL gives
   the same netlist byte for byte, and ``make check-fourstate`` passed on it.
-  The strict antenna deck, the views and their check, the plain SDC
-  read-back, fill timing, metal density and the power split had not finished
-  on release 2.2, and the notes give release 2.1's figures for them.
+  The power split had not finished on release 2.2, and the notes give
+  release 2.1's figure for the spares' share of power.
 * The whole run does not measure idle power, and it was not measured on
   release 2.2. ``checks/power_idle.sh`` ran on release 2.1's sign-off folder
   (6.800 mW from zeros, 6.801 mW from random values), with the project's own
@@ -1065,8 +1066,8 @@ What was not checked
   outline.
 * Only the scan shift was timed and simulated. Capture with ``test_mode``
   high and test patterns were not, and there is no memory BIST.
-* The Liberty models agree with flat timing of the block within 5.3 ps at
-  every port, corner and mode (``make views-check`` in release 2.1's whole
+* The Liberty models agree with flat timing of the block within 5.4 ps at
+  every port, corner and mode (``make views-check`` in release 2.2's whole
   run, *Hand-off views read back*), at the sign-off
   driver and the 20 fF load only. Other drivers and loads rest on tables of
   four points. The comparison leaves out the crossing bounds, which name
