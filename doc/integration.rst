@@ -7,7 +7,7 @@ chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
 Unless a table names another source, the figures come from the release 2.2
-layout, built at commit ``@COMMIT@``. Outline, pins, supplies and scan chains
+layout, built at commit ``44133c3``. Outline, pins, supplies and scan chains
 are fixed by the floorplan and the frozen netlist. The figures that routing
 moves, such as clock insertion, static drop and metal density, are kept in
 the tables marked "layout figures". A few figures come only from a whole
@@ -15,7 +15,7 @@ sign-off or from a check run on its layout: power and static drop, the
 reference registers of the port budgets, the abstract's antenna data, DRC
 and LVS, metal density and timing with the fill. Each paragraph that gives
 one of them names its run, which for most is the whole sign-off of commit
-``@COMMIT@`` (*Release 2.2*). ``runs/integration_figures.py`` reads every
+``44133c3`` (*Release 2.2*). ``runs/integration_figures.py`` reads every
 figure of these notes from a build folder and its sign-off, and prints each
 with the file and line or report key that it comes from.
 
@@ -1033,7 +1033,7 @@ reach (section Spare cells).
 What was not checked
 --------------------
 
-* Release 2.2's whole run (commit ``@COMMIT@``, *Release 2.2*) ended in
+* Release 2.2's whole run (commit ``44133c3``, *Release 2.2*) ended in
   ``SIGNOFF PASS`` with 31 checks passed. Of the own checks that it had run
   when these figures were read, all passed but ``check-fourstate``: the
   walker's assertions on the sequence distance fired on the unknown state
