@@ -139,7 +139,13 @@ check it ran. With the distance hold removed, the rewritten assertion still
 fires in ``sequence_tie`` ("stepping span of lane 1 is 33 numbers
 behind"). The whole run was not repeated on the new RTL.
 
-@OWN@
+Every other own check and every twin passed in the same run (``own checks:
+1 failed``): floorplan (47.59%), congestion (Metal2 to Metal4 68.8, 75.0 and
+81.2%), scan shift (11,817 flops on the chains, 134 spare flops apart),
+current density, the stricter antenna deck, views (models within 5.4 ps),
+SDC read-back (0.00 ps), timing with the fill grounded (setup 1.030 ns at
+slow, hold 0.067 ns at fast), metal density (lowest window 28.74%, Metal3),
+the power split and the idle power check's twin.
 
 Release 2.2 against release 2.1, each from its whole sign-off:
 
