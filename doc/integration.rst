@@ -953,8 +953,8 @@ a sink (65 on ``clk`` and 2 on ``ring_clk``), with its enable and test
 enable tied low, so its output does not toggle. The 67 gates add their pin
 load to the clock trees, which the tree builder balances, and their share
 of clock power is in the power figures (see Supplies). The power split of
-release 2.1's whole run (``make power-split``) gives the spares 0.19 mW of
-the workload's 25.78 mW, nearly all of it clock power. Your LVS sees every
+release 2.2's whole run (``make power-split``) gives the spares 0.20 mW of
+the workload's 26.23 mW, nearly all of it clock power. Your LVS sees every
 spare in the netlists (``wae.v``, ``wae_pg.v``) and the GDS, with its
 outputs open.
 
@@ -1034,14 +1034,12 @@ What was not checked
 --------------------
 
 * Release 2.2's whole run (commit ``44133c3``, *Release 2.2*) ended in
-  ``SIGNOFF PASS`` with 31 checks passed. Of the own checks that it had run
-  when these figures were read, all passed but ``check-fourstate``: the
+  ``SIGNOFF PASS`` with 31 checks passed. Every own check passed but
+  ``check-fourstate``: the
   walker's assertions on the sequence distance fired on the unknown state
   before reset, although every output was known in every sample. The
   assertions now fire only on a known miss, synthesis of the mended RTL gives
   the same netlist byte for byte, and ``make check-fourstate`` passed on it.
-  The power split had not finished on release 2.2, and the notes give
-  release 2.1's figure for the spares' share of power.
 * The whole run does not measure idle power, and it was not measured on
   release 2.2. ``checks/power_idle.sh`` ran on release 2.1's sign-off folder
   (6.800 mW from zeros, 6.801 mW from random values), with the project's own
