@@ -102,10 +102,10 @@ module wae #(
     wire [113:0]     tri_p0;
     wire [113:0]     tri_p1;
     wire [113:0]     tri_p2;
-    wire [5:0]       tri_seq;
+    wire [9:0]       tri_seq;
 
     // lanes to crossbar
-    wire [LANES*88-1:0] order_state_all;
+    wire [LANES*100-1:0] order_state_all;
     wire [LANES-1:0]    frag_valid;
     wire [LANES*66-1:0] frag_data;
     wire [LANES-1:0]    frag_accept;
@@ -300,7 +300,7 @@ module wae #(
                 .tri_p2          (tri_p2),
                 .tri_seq         (tri_seq),
                 .order_state_all (order_state_all),
-                .order_state     (order_state_all[lane*88 +: 88]),
+                .order_state     (order_state_all[lane*100 +: 100]),
                 .frag_valid      (frag_valid[lane]),
                 .frag_data       (frag_data[lane*66 +: 66]),
                 .frag_accept     (frag_accept[lane]),

@@ -57,11 +57,16 @@ module wae_bank (
     reg        buffer_valid;
     reg [63:0] buffer_data;
     reg        last_valid;
+    reg [8:0]  last_index;
+    reg [18:0] last_key;
+    reg        access_skip;
+    reg        compare_skip;
     reg        drain_access;
     reg        drain_return;
     reg        empty_access;
     reg        empty_return;
     wire [63:0] written;
+    wire [479:0] word_written;
     reg        sweep_pending;
     reg        sweep_active;
     reg [9:0]  sweep_address;
@@ -80,7 +85,20 @@ module wae_bank (
     wire write_buffer = ~sweep_active & buffer_valid;
     wire drain_go = ~sweep_active & ~buffer_valid & drain_read;
     wire write_result = ~sweep_active & ~buffer_valid & ~drain_read & result_valid;
-    wire fill_go = ~sweep_active & ~buffer_valid & ~drain_read & ~result_valid & issue_valid;
+
+    // A fragment to a word that the line has not written yet needs no fill
+    // read, since the word can only hold an older line's record. It skips the
+    // port and meets the empty record at the compare. A write to its word in
+    // the same cycle would reach neither the flags nor the compare's
+    // forwarding, so the fragment then waits for a read.
+    wire fill_write = write_buffer | write_result;
+    wire [8:0] write_index = write_buffer ? buffer_data[63:55] : result_data[63:55];
+    wire [8:0] issue_index = issue_data[63:55];
+    wire issue_written = (issue_index >= 9'd480) | word_written[issue_index]
+                       | (fill_write & (write_index == issue_index));
+    wire fill_skip = ~sweep_active & issue_valid & ~issue_written;
+    wire fill_go = ~sweep_active & ~buffer_valid & ~drain_read & ~result_valid & issue_valid & issue_written;
+    wire fill_next = fill_go | fill_skip;
 
     wire [9:0] buffer_address = {fill_half, buffer_data[63:55]};
     wire [9:0] result_address = {fill_half, result_data[63:55]};
@@ -111,7 +129,7 @@ module wae_bank (
             sram_write_data = {fill_tag, result_data[54:0]};
     end
 
-    wire sram_enable = sweep_active | buffer_valid | drain_read | result_valid | issue_valid;
+    wire sram_enable = sweep_active | buffer_valid | drain_read | result_valid | fill_go;
     wire sram_write = sweep_active | buffer_valid | (~drain_read & result_valid);
     wire [63:0] sram_read_data;
 
@@ -125,21 +143,20 @@ module wae_bank (
     );
 
     // Compare against the newest record for the word. Writes still pending
-    // are in the result register and the buffer. A write made in the cycle
-    // after the read went out is in the SRAM but not in the captured data,
-    // so last_valid marks it.
+    // are in the result register and the buffer, newest first. A write made
+    // in the cycle after the read went out, or after the fragment skipped the
+    // port, is in the SRAM but not in the captured data, so the last write's
+    // index and key are kept for it.
     wire [8:0]  compare_index = compare_data[63:55];
     wire [18:0] compare_key = compare_data[53:35];
 
-    // The last write is read from the buffer, which loads every result. A
-    // compare follows a fill read, which had the port to itself, so in that
-    // cycle the buffer is empty and still holds the write of the cycle before.
     wire hit_result = result_valid & (result_data[63:55] == compare_index);
     wire hit_buffer = buffer_valid & (buffer_data[63:55] == compare_index);
-    wire hit_last = last_valid & (buffer_data[63:55] == compare_index);
+    wire hit_last = last_valid & (last_index == compare_index);
 
     wire beats_result = key_greater(compare_key, result_data[53:35]);
     wire beats_buffer = key_greater(compare_key, buffer_data[53:35]);
+    wire beats_last = key_greater(compare_key, last_key);
     wire beats_capture = key_greater(compare_key, capture[53:35]);
     wire capture_stale = capture[63:55] != fill_tag;
 
@@ -148,26 +165,23 @@ module wae_bank (
     always @(*) begin
         if (hit_result)
             wins = beats_result;
-        else if (hit_buffer | hit_last)
+        else if (hit_buffer)
             wins = beats_buffer;
+        else if (hit_last)
+            wins = beats_last;
         else
-            wins = capture_stale | beats_capture;
-    end
-
-    always @(posedge clk) begin
-        if (compare_valid & last_valid)
-            assert (!buffer_valid) else $error("bank last write taken from a buffer that holds a newer write");
+            wins = compare_skip | capture_stale | beats_capture;
     end
 
     // queue head to read issue
-    assign q_pop = q_valid & ~sweep_pending & ~sweep_active & (~issue_valid | fill_go);
+    assign q_pop = q_valid & ~sweep_pending & ~sweep_active & (~issue_valid | fill_next);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_valid <= 1'b0;
         end else if (q_pop) begin
             issue_valid <= 1'b1;
-        end else if (fill_go) begin
+        end else if (fill_next) begin
             issue_valid <= 1'b0;
         end
     end
@@ -175,7 +189,7 @@ module wae_bank (
     // Issue register: open on a pop of the queue head
     wire issue_enable = q_pop | ~rst_n;
     wire issue_clock;
-    wire issue_load = q_valid & ~sweep_pending & ~sweep_active & (~issue_valid | fill_go);
+    wire issue_load = q_valid & ~sweep_pending & ~sweep_active & (~issue_valid | fill_next);
 
     wae_clock_gate issue_gate (
         .clk     (clk),
@@ -208,13 +222,17 @@ module wae_bank (
             result_valid <= 1'b0;
             buffer_valid <= 1'b0;
             last_valid <= 1'b0;
+            access_skip <= 1'b0;
+            compare_skip <= 1'b0;
             drain_access <= 1'b0;
             drain_return <= 1'b0;
             empty_access <= 1'b0;
             empty_return <= 1'b0;
         end else begin
-            access_valid <= fill_go;
+            access_valid <= fill_next;
+            access_skip <= fill_skip;
             compare_valid <= compare_valid_next;
+            compare_skip <= access_skip;
             result_valid <= result_valid_next;
             buffer_valid <= buffer_valid_next;
             last_valid <= last_valid_next;
@@ -242,7 +260,7 @@ module wae_bank (
 
     always @(posedge clk) begin
         if (!access_enable)
-            assert (!fill_go || access_data == issue_data) else $error("bank access gate shut on a fill read");
+            assert (!fill_next || access_data == issue_data) else $error("bank access gate shut on a fill read");
     end
 
     always @(posedge access_clock) begin
@@ -313,7 +331,7 @@ module wae_bank (
     end
 
     // Capture: open in the cycle after a fill read or a drain read
-    wire capture_enable = access_valid | drain_access | ~rst_n;
+    wire capture_enable = (access_valid & ~access_skip) | drain_access | ~rst_n;
     wire capture_clock;
 
     wae_clock_gate capture_gate (
@@ -327,7 +345,7 @@ module wae_bank (
     // gate must leave neither stage valid, unless the word is unchanged.
     always @(posedge clk) begin
         if (!capture_enable)
-            assert (!(compare_valid_next | drain_return_next) || capture == sram_read_data)
+            assert (!((compare_valid_next & ~access_skip) | drain_return_next) || capture == sram_read_data)
                 else $error("bank capture gate shut before a compare or a drain return");
     end
 
@@ -359,12 +377,27 @@ module wae_bank (
 
     assign bank_busy = sweep_pending | sweep_active | ~pipe_empty;
 
+    // Last write: open on a fill write
+    wire last_enable = fill_write | ~rst_n;
+    wire last_clock;
+
+    wae_clock_gate last_gate (
+        .clk     (clk),
+        .en      (last_enable),
+        .scan_en (scan_en),
+        .gclk    (last_clock)
+    );
+
+    always @(posedge last_clock) begin
+        last_index <= write_index;
+        last_key <= write_buffer ? buffer_data[53:35] : result_data[53:35];
+    end
+
     // Written flags, one per group of 16 words in each half. A fill write
     // sets its group's flag. A line start clears the flags of the half it
     // fills, since the drain of that half's last line is over by then, and
     // the sweep clears them all.
-    wire       fill_write = write_buffer | write_result;
-    wire [4:0] write_group = write_buffer ? buffer_data[63:59] : result_data[63:59];
+    wire [4:0] write_group = write_index[8:4];
 
     always @(posedge clk) begin
         if (line_start)
@@ -405,6 +438,38 @@ module wae_bank (
             end
 
             assign written[32 * half +: 32] = bits;
+        end
+    endgenerate
+
+    // Word flags of the half being filled, one per word of a 1,920-pixel
+    // line, cleared like the group flags, in groups of 16 behind a gate each
+    genvar group;
+    generate
+        for (group = 0; group < 30; group = group + 1) begin : words
+            wire        clear = sweep_active | line_start;
+            wire        set = fill_write & (write_group == group);
+            reg  [15:0] bits;
+
+            wire words_enable = clear | set | ~rst_n;
+            wire words_clock;
+
+            wae_clock_gate words_gate (
+                .clk     (clk),
+                .en      (words_enable),
+                .scan_en (scan_en),
+                .gclk    (words_clock)
+            );
+
+            always @(posedge words_clock or negedge rst_n) begin
+                if (!rst_n)
+                    bits <= 16'd0;
+                else if (clear)
+                    bits <= 16'd0;
+                else
+                    bits <= bits | (16'd1 << write_index[3:0]);
+            end
+
+            assign word_written[16 * group +: 16] = bits;
         end
     endgenerate
 

@@ -15,9 +15,9 @@ module wae_lane #(
     input  wire [113:0]         tri_p0,
     input  wire [113:0]         tri_p1,
     input  wire [113:0]         tri_p2,
-    input  wire [5:0]           tri_seq,
-    input  wire [LANES*88-1:0]  order_state_all,
-    output wire [87:0]          order_state,
+    input  wire [9:0]           tri_seq,
+    input  wire [LANES*100-1:0] order_state_all,
+    output wire [99:0]          order_state,
     output wire                 frag_valid,
     output wire [65:0]          frag_data,
     input  wire                 frag_accept,
@@ -26,7 +26,7 @@ module wae_lane #(
 
     // setup slot control
     reg [16:1] step;
-    reg [5:0]  setup_seq;
+    reg [9:0]  setup_seq;
     wire       setting_up = |step;
 
     // span register and stepping slot control
@@ -921,7 +921,7 @@ module wae_lane #(
     always @(posedge sequence_clock or negedge rst_n) begin
         if (!rst_n) begin
             step <= 16'd0;
-            setup_seq <= 6'd0;
+            setup_seq <= 10'd0;
         end else begin
             step <= step_next;
             if (seq_load)
@@ -939,7 +939,7 @@ module wae_lane #(
     reg        [10:0] ready_xs;
     reg        [10:0] ready_xe;
     reg               ready_back;
-    reg        [5:0]  ready_seq;
+    reg        [9:0]  ready_seq;
 
     // Span register: open when step 16 ends into a free register
     wire ready_clock;
@@ -983,7 +983,7 @@ module wae_lane #(
     end
 
     // stepping slot
-    reg        [5:0]  span_seq;
+    reg        [9:0]  span_seq;
     reg               span_back;
     reg        [10:0] span_cur;
     reg        [10:0] span_last;
@@ -1148,28 +1148,25 @@ module wae_lane #(
                 assign blocks_now[lane] = 1'b0;
                 assign blocks_after[lane] = 1'b0;
             end else begin : foreign
-                wire [87:0] state = order_state_all[88*lane +: 88];
-                wire        o_r_valid = state[87];
-                wire [5:0]  o_r_seq = state[86:81];
-                wire [11:0] o_r_xs = {1'b0, state[80:70]};
-                wire [11:0] o_r_xe = {1'b0, state[69:59]};
-                wire        o_a_valid = state[58];
-                wire [5:0]  o_a_seq = state[57:52];
-                wire [11:0] o_a_cur = {1'b0, state[51:41]};
-                wire [11:0] o_a_xe = {1'b0, state[40:30]};
-                wire        o_b_valid = state[29];
-                wire        o_b_done = state[28];
-                wire [5:0]  o_b_seq = state[27:22];
+                wire [99:0] state = order_state_all[100*lane +: 100];
+                wire        o_r_valid = state[99];
+                wire [9:0]  o_r_seq = state[98:89];
+                wire [11:0] o_r_xs = {1'b0, state[88:78]};
+                wire [11:0] o_r_xe = {1'b0, state[77:67]};
+                wire        o_a_valid = state[66];
+                wire [9:0]  o_a_seq = state[65:56];
+                wire [11:0] o_a_cur = {1'b0, state[55:45]};
+                wire [11:0] o_a_xe = {1'b0, state[44:34]};
+                wire        o_b_valid = state[33];
+                wire        o_b_done = state[32];
+                wire [9:0]  o_b_seq = state[31:22];
                 wire [11:0] o_b_xs = {1'b0, state[21:11]};
                 wire [11:0] o_b_xe = {1'b0, state[10:0]};
 
-                // older means 1 to 31 behind modulo 64
-                wire [5:0] age_r = span_seq - o_r_seq;
-                wire [5:0] age_a = span_seq - o_a_seq;
-                wire [5:0] age_b = span_seq - o_b_seq;
-                wire       older_r = o_r_valid & (age_r != 6'd0) & ~age_r[5];
-                wire       older_a = o_a_valid & (age_a != 6'd0) & ~age_a[5];
-                wire       older_b = o_b_valid & (age_b != 6'd0) & ~age_b[5];
+                // Numbers count the line's triangles from 0 and never wrap
+                wire older_r = o_r_valid & (o_r_seq < span_seq);
+                wire older_a = o_a_valid & (o_a_seq < span_seq);
+                wire older_b = o_b_valid & (o_b_seq < span_seq);
 
                 wire in_r_now = (cur_now >= o_r_xs) & (cur_now <= o_r_xe);
                 wire in_r_after = (cur_plus >= o_r_xs) & (cur_plus <= o_r_xe);

@@ -27,11 +27,11 @@ module wae_walk #(
 
     output wire [LANES-1:0] tri_valid,
     input  wire [LANES-1:0] tri_ready,
-    input  wire [LANES*88-1:0] order_state_all,
+    input  wire [LANES*100-1:0] order_state_all,
     output wire [113:0]     tri_p0,
     output wire [113:0]     tri_p1,
     output wire [113:0]     tri_p2,
-    output wire [5:0]       tri_seq
+    output wire [9:0]       tri_seq
 );
 
     localparam [1:0] IDLE = 2'd0;
@@ -192,7 +192,7 @@ module wae_walk #(
     reg         right_first;
     reg         pending0;
     reg         pending1;
-    reg [5:0]   seq;
+    reg [9:0]   seq;
 
     // A triangle waits here rather than in a lane with more than 32 pixels
     // still to step ahead of it, because a set-up span that waits for its
@@ -200,17 +200,17 @@ module wae_walk #(
     // The pixels ahead are those of the stepping span, the span register and
     // a span that finishes its setup in this cycle.
     wire [LANES-1:0] lane_open;
-    wire [LANES-1:0] lane_far;
 
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_open
-            wire [87:0] state = order_state_all[lane * 88 +: 88];
-            wire        waiting = state[87];
-            wire        stepping = state[58];
-            wire        finishing = state[29] & state[28];
-            wire [10:0] waiting_left = state[69:59] - state[80:70];
-            wire [10:0] stepping_left = state[40:30] - state[51:41];
+            wire [99:0] state = order_state_all[lane * 100 +: 100];
+            wire        waiting = state[99];
+            wire        stepping = state[66];
+            wire        setting_up = state[33];
+            wire        finishing = state[33] & state[32];
+            wire [10:0] waiting_left = state[77:67] - state[88:78];
+            wire [10:0] stepping_left = state[44:34] - state[55:45];
             wire [10:0] finishing_left = state[10:0] - state[21:11];
 
             // count each span's pixels less one, and one more per span behind the first
@@ -220,37 +220,32 @@ module wae_walk #(
                 + {11'd0, waiting & stepping} + {11'd0, finishing & (waiting | stepping)};
             assign lane_open[lane] = tri_ready[lane] & (ahead < {2'd0, NEAR});
 
-            // Numbers behind the next triangle, modulo 64
-            wire [5:0] waiting_behind = seq - state[86:81];
-            wire [5:0] stepping_behind = seq - state[57:52];
-            wire [5:0] setup_behind = seq - state[27:22];
-            wire       setting_up = state[29];
-
-            assign lane_far[lane] = (waiting & waiting_behind[5]) | (stepping & stepping_behind[5])
-                | (setting_up & setup_behind[5]);
-
-            // Check every live span is 1 to 32 numbers behind the next triangle. The
-            // checks fail only on a known miss, since the lanes' state is unknown before reset.
+            // Check every live span is older than the next triangle. The checks
+            // fail only on a known miss, since the lanes' state is unknown before reset.
             always @(posedge clk) begin
                 if (rst_n) begin
-                    assert ((waiting & ((waiting_behind == 6'd0) | (waiting_behind > 6'd32))) !== 1'b1)
-                        else $error("walk: span register of lane %0d is %0d numbers behind", lane, waiting_behind);
-                    assert ((stepping & ((stepping_behind == 6'd0) | (stepping_behind > 6'd32))) !== 1'b1)
-                        else $error("walk: stepping span of lane %0d is %0d numbers behind", lane, stepping_behind);
-                    assert ((setting_up & ((setup_behind == 6'd0) | (setup_behind > 6'd32))) !== 1'b1)
-                        else $error("walk: span in setup in lane %0d is %0d numbers behind", lane, setup_behind);
+                    assert ((waiting & (state[98:89] >= seq)) !== 1'b1)
+                        else $error("walk: span register of lane %0d holds number %0d, next is %0d", lane, state[98:89], seq);
+                    assert ((stepping & (state[65:56] >= seq)) !== 1'b1)
+                        else $error("walk: stepping span of lane %0d holds number %0d, next is %0d", lane, state[65:56], seq);
+                    assert ((setting_up & (state[31:22] >= seq)) !== 1'b1)
+                        else $error("walk: span in setup in lane %0d holds number %0d, next is %0d", lane, state[31:22], seq);
                 end
             end
         end
     endgenerate
 
-    // Triangle issue to the lowest open lane. The next triangle waits while
-    // a live span is 32 or more numbers behind it, so every two live spans
-    // stay within 31 numbers and the lanes' modulo-64 age compare holds.
+    // Triangle issue to the lowest open lane. Triangles are numbered from 0
+    // in each line, and a mesh has at most 930, so the number never wraps and
+    // the lanes compare ages exactly.
     wire have = pending0 | pending1;
-    wire far = |lane_far;
-    wire offer = have & ~far;
-    wire fire = offer & (|lane_open);
+    wire fire = have & (|lane_open);
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert ((fire & (&seq)) !== 1'b1) else $error("walk: triangle number wrapped");
+    end
+
     wire pending0_next = pending0 & ~fire;
     wire pending1_next = pending1 & ~(fire & ~pending0);
     wire quad_free = ~pending0_next & ~pending1_next;
@@ -303,7 +298,7 @@ module wae_walk #(
             operand_valid <= 1'b0;
             pending0 <= 1'b0;
             pending1 <= 1'b0;
-            seq <= 6'd0;
+            seq <= 10'd0;
         end else if (walk_start) begin
             state <= (start_mask == 15'd0) ? IDLE : PAIR;
             done <= (start_mask == 15'd0);
@@ -316,7 +311,7 @@ module wae_walk #(
             operand_valid <= 1'b0;
             pending0 <= 1'b0;
             pending1 <= 1'b0;
-            seq <= 6'd0;
+            seq <= 10'd0;
         end else begin
             case (state)
                 PAIR: begin
@@ -365,7 +360,7 @@ module wae_walk #(
             end
 
             if (fire) begin
-                seq <= seq + 6'd1;
+                seq <= seq + 10'd1;
             end
             if (accept & operand_bottom & ~right_first) begin
                 pending0 <= cross0;
@@ -964,9 +959,9 @@ module wae_walk #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_offer
             if (lane == 0) begin : g_first
-                assign tri_valid[lane] = offer & lane_open[lane];
+                assign tri_valid[lane] = have & lane_open[lane];
             end else begin : g_rest
-                assign tri_valid[lane] = offer & lane_open[lane] & ~|lane_open[lane - 1:0];
+                assign tri_valid[lane] = have & lane_open[lane] & ~|lane_open[lane - 1:0];
             end
         end
     endgenerate
