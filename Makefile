@@ -770,21 +770,34 @@ CI_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutan
 signoff-ci:
 	signoff run signoff/wae.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff-ci
 
-# Whole sign-off: every stage, the sign-off command, then the project's own checks
-# A failing own check whose name stands in signoff/pending is open, not failed.
-OWN_CHECKS := check-floorplan check-floorplan-bad check-congestion check-congestion-bad check-scan check-scan-bad \
-	check-fourstate check-fourstate-bad check-current check-current-bad check-antenna-strict check-antenna-strict-bad \
-	views-check views-check-bad sdc-check sdc-check-bad fill-timing fill-timing-bad metal-density metal-density-bad \
+# Whole sign-off: every stage, then the sign-off command with the project's own checks beside it
+# The checks that read only the build run while the command runs, and those that read its report
+# after it. A failing own check whose name stands in signoff/pending is open, not failed.
+OWN_CHECKS_BUILD := check-floorplan check-floorplan-bad check-congestion check-congestion-bad check-scan check-scan-bad \
+	check-fourstate check-fourstate-bad check-antenna-strict check-antenna-strict-bad fill-timing fill-timing-bad \
+	metal-density metal-density-bad
+OWN_CHECKS_REPORT := check-current check-current-bad views-check views-check-bad sdc-check sdc-check-bad \
 	power-split power-split-bad power-idle-bad
+OWN_CHECKS := $(OWN_CHECKS_BUILD) $(OWN_CHECKS_REPORT)
+
+define own_checks
+for check in $(1); do \
+	if $(MAKE) --no-print-directory $$check CURRENT_REPORT=build/signoff/wae; then echo "PASS $$check"; \
+	elif grep -q "^$$check " signoff/pending; then echo "OPEN $$check, listed in signoff/pending"; \
+	else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
+done
+endef
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
 signoff: finish release-2.2
-	@signoff run signoff/wae.toml $(if $(filter 1,$(RECORD)),--record) -j $(THREADS) --out build/signoff/wae; \
-	verdict=$$?; failed=0; for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check CURRENT_REPORT=build/signoff/wae; then echo "PASS $$check"; \
-		elif grep -q "^$$check " signoff/pending; then echo "OPEN $$check, listed in signoff/pending"; \
-		else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
-	done; \
+	@rm -rf build/signoff/wae; mkdir -p build/signoff
+	@echo "signoff: sign-off command running, log in build/signoff/wae.log"
+	@signoff run signoff/wae.toml $(if $(filter 1,$(RECORD)),--record) -j $(THREADS) --out build/signoff/wae \
+		> build/signoff/wae.log 2>&1 & command=$$!; \
+	failed=0; $(call own_checks,$(OWN_CHECKS_BUILD)); \
+	$(MAKE) --no-print-directory views > build/signoff/views.log 2>&1 || echo "signoff: views failed, see build/signoff/views.log"; \
+	verdict=0; wait $$command || verdict=$$?; cat build/signoff/wae.log; \
+	$(call own_checks,$(OWN_CHECKS_REPORT)); \
 	echo "own checks: $$failed failed"; test $$failed -eq 0 -a $$verdict -eq 0
 
 # Test steps in order; each runs, and a step that cannot run fails
