@@ -16,7 +16,7 @@ from wae_model import (  # noqa: E402
     ADR_READY, COMMIT_WAIT, CORE_RESET, DRAIN, END, FIELD, FIGURE_LINES, LINE, MESH, MESH_WAIT,
     REG_CONTROL, REG_DU, REG_DV, REG_DY, REG_LINE_MAX, REG_MESH, REG_STATUS, REG_WIDTH, REG_Y0,
     RING_READ, RING_RESET, RING_WRITE, RING_WRITE_REFUSED, STAGING_BITS, WAIT,
-    ScenarioError, bank_counts, encode_op, line_fragments, line_ys, matrix_registers,
+    ScenarioError, bank_counts, bank_pixels, encode_op, line_fragments, line_ys, matrix_registers,
     run_scenario, tile_fields, vertex_word, winner_count, xform_vertex, rnd,
     span_setup, span_steps, triangles_for_line, span_fragments, record_key, readout_word, line_words,
     quad_triangles, crosses, edge_crossing, bank_winners, line_time_count,
@@ -318,10 +318,11 @@ def line_counts(tiles, ys, width):
     frags = []
     for tri in triangles:
         frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
-    banks, wins = bank_counts(frags), bank_winners(frags, width)
+    banks, wins, pixels = bank_counts(frags), bank_winners(frags, width), bank_pixels(frags)
     drain = line_drain(tiles, 32, ys - 2 * 256, width)
     return {"triangles": len(triangles), "fragments": len(frags), "banks": banks, "wins": wins,
-            "cycles": line_time_count(len(triangles), banks, wins, width, drain=drain)}
+            "pixels": pixels, "cycles": line_time_count(len(triangles), banks, wins, width, drain=drain,
+                                                        pixels=pixels)}
 
 
 def turn_mesh(curl, axis, radius, focal):
@@ -353,7 +354,7 @@ def worst_page_turn(width=1920):
                         screened.append((max(b for b, _ in bound.values()), (curl, axis, radius, focal), bound))
     screened.sort(key=lambda item: -item[0])
 
-    # the bound takes every fragment as a winner; the screen's spans may end a pixel off
+    # the bound takes every fragment as a fill read and a winner; the screen's spans may end a pixel off
     worst, counted, miss = [], 0, 0
     for _, curl, bound in screened[:TURN_CURLS_COUNTED]:
         tiles = turn_mesh(*curl)[2]
@@ -1230,16 +1231,19 @@ def held_step_lines(case):
     case.read(REG_LINE_MAX)
 
 
-def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE, drain=None, rows=16):
+def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE, drain=None, rows=16, spared_reads=True):
+    """Counts of one line. Without spared_reads every fragment takes a fill read, the first
+    to each pixel too."""
     triangles = triangles_for_line(tiles, cols, rows, du, dv, ys)
     frags = []
     for tri in triangles:
         frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
-    banks, wins = bank_counts(frags), bank_winners(frags, width)
+    banks, wins, pixels = bank_counts(frags), bank_winners(frags, width), bank_pixels(frags)
     last_span = len(span_fragments(span_setup(*triangles[-1], ys, width))) if triangles else 0
     return {"triangles": len(triangles), "fragments": len(frags), "banks": banks, "wins": wins,
-            "last_span": last_span, "drain": drain,
-            "cycles": line_time_count(len(triangles), banks, wins, width, last_span=last_span, drain=drain)}
+            "pixels": pixels, "last_span": last_span, "drain": drain,
+            "cycles": line_time_count(len(triangles), banks, wins, width, last_span=last_span, drain=drain,
+                                      pixels=pixels if spared_reads else None)}
 
 
 def searched_lines(case, points, ys):
@@ -1366,7 +1370,8 @@ def full_walk_lines(case):
     if pairs != [13, 14] or pairs_in_range(tiles, 32, 16, ys - WALK_DY * 256):
         raise ScenarioError("full walk: row pairs %s in range" % pairs)
     # bound the drain reads by a previous line that wrote every group
-    counts = line_counts_at(tiles, 32, ys, WALK_WIDTH)
+    # keep the count without spared fill reads, which is higher and still bounds the line
+    counts = line_counts_at(tiles, 32, ys, WALK_WIDTH, spared_reads=False)
 
     # The specification's count, which assumes the search, and two tile words a column for each
     # row pair in range
@@ -2265,7 +2270,7 @@ def scenario_count(line):
     if previous is not None and previous.field == line.field:
         drain = drain_reads(previous.words)
     return line_time_count(stats["triangles"], stats["banks"], stats["bank_wins"], len(line.words),
-                           last_span=stats["last_span"], drain=drain)
+                           last_span=stats["last_span"], drain=drain, pixels=stats["bank_pixels"])
 
 
 def report(case, result):

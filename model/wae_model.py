@@ -265,6 +265,14 @@ def bank_counts(fragments):
     return counts
 
 
+def bank_pixels(fragments):
+    """Distinct pixels of each bank that the fragments reach."""
+    pixels = [set(), set(), set(), set()]
+    for x, _ in fragments:
+        pixels[x & 3].add(x)
+    return [len(reached) for reached in pixels]
+
+
 def winner_count(fragments, width):
     kept = [None] * width
     wins = 0
@@ -310,14 +318,21 @@ def setup_line_count(triangles, last_span, lanes=LANES):
     return TAKE_START + (lanes - 1) + SETUP_CYCLES * ceil_div(triangles, lanes) + last_span + SETUP_TAIL
 
 
-def line_time_count(triangles, bank_fragments, bank_wins, width, lanes=LANES, last_span=0, drain=None):
-    """Line time of the specification's count: the busiest bank's reads, writes and drain
+def line_time_count(triangles, bank_fragments, bank_wins, width, lanes=LANES, last_span=0, drain=None,
+                    pixels=None):
+    """Line time of the specification's count: the busiest bank's fill reads, writes and drain
     reads of the previous line, one access a cycle, or the lanes' span setup when spans are
-    short. drain gives each bank's drain reads; without it the previous line of the same
-    width wrote every group, a read for every fourth pixel."""
+    short. The first fragment to a pixel in a line is compared with the empty record and needs
+    no fill read, so pixels gives the distinct pixels of each bank that the fragments reach;
+    without it every fragment is read. A fragment that meets the first write to its pixel in
+    the bank's pipeline is spared a read too, which the count leaves out, so it stays a bound.
+    drain gives each bank's drain reads; without it the previous line of the same width wrote
+    every group, a read for every fourth pixel."""
+    if pixels is None:
+        pixels = [0, 0, 0, 0]
     if drain is None:
         drain = [width // 4] * 4
-    accesses = max(f + w + d for f, w, d in zip(bank_fragments, bank_wins, drain))
+    accesses = max(f - p + w + d for f, p, w, d in zip(bank_fragments, pixels, bank_wins, drain))
     banks = LINE_START + accesses + LINE_FINISH
     setup = setup_line_count(triangles, last_span, lanes) if triangles else 0
     return max(banks, setup)
@@ -591,7 +606,8 @@ class Scenario:
             if tile.words is None:
                 self.cache[key] = ([0] * width, {"fragments": 0, "banks": [0, 0, 0, 0],
                                                  "triangles": 0, "wins": 0, "ys": ys,
-                                                 "bank_wins": [0, 0, 0, 0], "last_span": 0})
+                                                 "bank_wins": [0, 0, 0, 0], "last_span": 0,
+                                                 "bank_pixels": [0, 0, 0, 0]})
             else:
                 tris = triangles_for_line(tile.words, tile.cols, tile.rows, tile.du, tile.dv, ys)
                 frags = []
@@ -603,7 +619,8 @@ class Scenario:
                 words = [readout_word(rec) for rec in kept]
                 stats = {"fragments": len(frags), "banks": bank_counts(frags),
                          "triangles": len(tris), "wins": winner_count(frags, width), "ys": ys,
-                         "bank_wins": bank_winners(frags, width), "last_span": len(span)}
+                         "bank_wins": bank_winners(frags, width), "last_span": len(span),
+                         "bank_pixels": bank_pixels(frags)}
                 self.cache[key] = (words, stats)
         return self.cache[key]
 
