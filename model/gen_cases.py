@@ -153,6 +153,9 @@ def registers(matrix=DEPTH_MATRIX, cols=32, rows=16, du=DU_PAGE, dv=DV_PAGE, y0=
 def mesh_words(points):
     words = []
     for i, (x, y, z) in enumerate(points):
+        # refuse a coordinate that the vertex word would wrap, because the counts take it whole
+        if not all(-(1 << 20) <= value < (1 << 20) for value in (x, y, z)):
+            raise ScenarioError("vertex %d at (%d, %d, %d) does not fit 21 bits" % (i, x, y, z))
         words.append(vertex_word(1 if i == 0 else 0, x, y, z))
     return words
 
@@ -2054,12 +2057,12 @@ def line_stream(case, lines, counts):
     case.read(REG_STATUS, required=(0, 1))
 
 
-def field_counts(tiles, cols, rows, ys_list, width):
+def field_counts(tiles, cols, rows, ys_list, width, du=DU_PAGE, dv=DV_PAGE):
     """Counts of a field's lines, the first with no drain beside it."""
     counts, drain = [], [0, 0, 0, 0]
     for ys in ys_list:
-        counts.append(line_counts_at(tiles, cols, ys, width, drain=drain, rows=rows))
-        drain = drain_reads(line_words(tiles, cols, rows, DU_PAGE, DV_PAGE, ys, width))
+        counts.append(line_counts_at(tiles, cols, ys, width, du=du, dv=dv, drain=drain, rows=rows))
+        drain = drain_reads(line_words(tiles, cols, rows, du, dv, ys, width))
     return counts
 
 
@@ -2214,10 +2217,144 @@ def case_pair_range():
     return case
 
 
+# One long span among many short ones
+
+LONG_LINES = 8
+LONG_Y0 = 100
+LONG_COLS = 24
+LONG_ROWS = 12
+LONG_ROW_YS = (101, 99, 99, 101, 101, 99, 99, 101, 101, 99)
+VERTEX_X_MAX = (1 << 20) - 1
+
+
+def long_span_points():
+    """Row pair 0 gives a span over pixels 180 to 1,918 as crossing triangle 1, and its other
+    quads lie at or past the right edge. Row pairs 2 to 10 fold short spans over pixels 8 to
+    127. Returns the points and the columns whose x is cut to the vertex's range."""
+    points, cut = [], set()
+    for r in range(LONG_ROWS):
+        for c in range(LONG_COLS):
+            if r < 2:
+                x = 160 if c == 0 else 1919 + 40 * max(c - 1, 0)
+                y = (100 * 256 - 3 if r == 0 else 101 * 256) / 256.0
+                w = 1.5
+            else:
+                x, y, w = 8.3 + 10 * (c % 12) + 3 * (r % 4), LONG_ROW_YS[r - 2], 1 + 0.01 * r
+            vx, vy, vz = screen_point(x, y, w)
+
+            # cut x to the largest that the vertex holds, so columns past it land on one SX
+            if vx > VERTEX_X_MAX:
+                vx = VERTEX_X_MAX
+                cut.add(c)
+            points.append((vx, vy, vz))
+    return points, sorted(cut)
+
+
+def case_long_span():
+    case = Case("long_span")
+    points, cut = long_span_points()
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = LONG_Y0 * 256
+    counts = field_counts(tiles, LONG_COLS, LONG_ROWS, [ys] * LONG_LINES, 1920, du=0x100, dv=0x100)
+    line = counts[0]
+
+    # check the rows and spans that the line is built on
+    row_ys = [sorted(set(tile_fields(tiles[r * LONG_COLS + c])[1] for c in range(LONG_COLS)))
+              for r in range(2)]
+    if row_ys != [[100 * 256 - 3], [101 * 256]]:
+        raise ScenarioError("long span: rows 0 and 1 at SY %s" % row_ys)
+    _, spans = line_spans(tiles, LONG_COLS, LONG_ROWS, 0x100, 0x100, ys, 1920)
+    pair_zero = len(triangles_for_line(tiles[:2 * LONG_COLS], LONG_COLS, 2, 0x100, 0x100, ys))
+    first = [(number, low, high) for number, low, high, _ in spans if number < 2]
+    edge = [(number, low, high) for number, low, high, _ in spans if 2 <= number < 46]
+    short = [(number, low, high) for number, low, high, _ in spans if number >= 46]
+    if pair_zero != 46 or first != [(0, 160, 179), (1, 180, 1918)] \
+            or any((low, high) != (1919, 1919) for _, low, high in edge) \
+            or any(low < 8 or high > 127 for _, low, high in short):
+        raise ScenarioError("long span: row pair 0 crosses %d triangles, spans %s, at the edge %s"
+                            % (pair_zero, first, edge))
+    if line["triangles"] != 276 or line["fragments"] != 3410 or max(line["banks"]) != 854:
+        raise ScenarioError("long span: %d triangles, %d fragments, banks %s"
+                            % (line["triangles"], line["fragments"], line["banks"]))
+    sx_cut = tile_fields(tiles[cut[0]])[0] if cut else 0
+    case.notes.append("x of row 0 and 1 columns %s cut to %d (SX %d); %d triangles, %d fragments, "
+                      "%d winning, banks %s, pixels %s; row pair 0 spans %s and %d more triangles at the "
+                      "right edge, %d of them on pixel 1919; %d short spans over pixels %d to %d; "
+                      "drain reads %s, counts %s"
+                      % (cut, VERTEX_X_MAX, sx_cut, line["triangles"], line["fragments"], sum(line["wins"]),
+                         line["banks"], line["pixels"], first, pair_zero - 2, len(edge), len(short),
+                         min(low for _, low, _ in short), max(high for _, _, high in short), counts[1]["drain"],
+                         [count["cycles"] for count in counts]))
+
+    case.setup(registers(cols=LONG_COLS, rows=LONG_ROWS, du=0x100, dv=0x100, y0=LONG_Y0 * 16, dy=0))
+    case.show_mesh(0, mesh_words(points))
+    line_stream(case, LONG_LINES, [count["cycles"] for count in counts])
+    case.end()
+    return case
+
+
+# Runs that start on one bank, after a line that wrote every group
+
+# Five lines, because the model's slow bound fills this line in 5,160 cycles and would drop
+# the sixth strobe, which makes the stream depend on timing
+SPREAD_LINES = 5
+SPREAD_Y0 = 100
+SPREAD_COLS = 17
+SPREAD_ROWS = 15
+
+
+def spread_run_points():
+    """Row pair r lays quad 2j over pixels 128 r + 24 j to 128 r + 24 j + 32 and folds quad
+    2j + 1 back over the last 9 of them, each quad nearer than the one before."""
+    points = []
+    for r in range(SPREAD_ROWS):
+        base = 256 * (r // 2)
+        for c in range(SPREAD_COLS):
+            x = base + 24 * (c // 2) + (32.75 if c % 2 else 0.25)
+            points.append(screen_point(x, 105 if r % 2 else 95, 1.9 - 0.005 * (16 * r + c)))
+    return points
+
+
+def case_spread_runs():
+    case = Case("spread_runs")
+    points = spread_run_points()
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = SPREAD_Y0 * 256
+    counts = field_counts(tiles, SPREAD_COLS, SPREAD_ROWS, [ys] * SPREAD_LINES, 1920, du=0x100, dv=0x100)
+    line = counts[0]
+
+    # check each quad's run, its first bank and the groups written
+    _, spans = line_spans(tiles, SPREAD_COLS, SPREAD_ROWS, 0x100, 0x100, ys, 1920)
+    runs = {}
+    for number, _, _, frags in spans:
+        runs.setdefault(number // 2, set()).update(x for x, _ in frags)
+    runs = [run for _, run in sorted(runs.items())]
+    layout = [(min(run), len(run)) for run in runs]
+    gaps = sum(max(run) - min(run) + 1 != len(run) for run in runs)
+    want = [(128 * r + 24 * j + (24 if fold else 0), 9 if fold else 33)
+            for r in range(SPREAD_ROWS - 1) for j in range(SPREAD_COLS // 2) for fold in range(2)]
+    written = drain_reads(line_words(tiles, SPREAD_COLS, SPREAD_ROWS, 0x100, 0x100, ys, 1920))
+    if layout != want or gaps or line["fragments"] != 4704 or sum(line["wins"]) != 4704 or line["banks"][0] != 1344 \
+            or line["triangles"] != 448 or written != [480] * 4:
+        raise ScenarioError("spread runs: %d fragments, %d winning, banks %s, %d triangles, drain reads %s, "
+                            "runs %s, %d with gaps" % (line["fragments"], sum(line["wins"]), line["banks"],
+                                                       line["triangles"], written, layout, gaps))
+    case.notes.append("%d triangles, %d runs of 33 and 9 pixels from bank 0, %d fragments all winning, "
+                      "banks %s, pixels %s, drain reads %s, counts %s"
+                      % (line["triangles"], len(layout), line["fragments"], line["banks"], line["pixels"],
+                         counts[1]["drain"], [count["cycles"] for count in counts]))
+
+    case.setup(registers(cols=SPREAD_COLS, rows=SPREAD_ROWS, du=0x100, dv=0x100, y0=SPREAD_Y0 * 16, dy=0))
+    case.show_mesh(0, mesh_words(points))
+    line_stream(case, SPREAD_LINES, [count["cycles"] for count in counts])
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_synthetic, case_backpressure, case_resets, case_reset_both,
          case_ring, case_field_end, case_mesh, case_order, case_slow_walk, case_extremes,
          case_reset_sweep, case_sequence_hang, case_sequence_tie, case_search_lag, case_bank_runs,
-         case_pair_range]
+         case_pair_range, case_long_span, case_spread_runs]
 
 
 # Output
