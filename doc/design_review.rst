@@ -380,3 +380,30 @@ specification, the RTL and the line-time count.
      - Row ranges at whole pixels let a line walked in full read every row pair whose range ends in the pixel row of YS, up to 960 cycles on a line that crosses nothing.
      - The row ranges and the walker's pair test keep SY at full precision.
      - Bench run ``pair_range`` (a line walked in full 30 cycles after an empty line).
+
+Release 2.3 plan
+----------------
+
+Release 2.3 mends two line-time faults of release 2.2, each seen at the
+ports with a mesh of legal input, and lays the design out anew behind the
+same ports, pins and outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The walker's hold of release 2.2 (F1) stops every lane behind a long span. A line with a 1,739-pixel span at triangle 1 and 230 short spans over pixels 8 to 127 gives no lane a triangle from triangle 33 until the long span ends, and takes 3,161 cycles, growing by about 113 a line.
+     - Triangles are numbered from 0 in each line with ten bits, which the 930 triangles of the largest mesh never wrap, and the lanes compare the numbers directly. The hold is gone. The walker asserts that every live span's number is below the next triangle's and that the number never wraps.
+     - Bench run ``long_span``. Lane and walker unit tests with spans more than 64 numbers apart.
+   * - G2
+     - high
+     - 224 runs of 33 and 9 pixels spread along the line, each starting on bank 0, give bank 0 1,344 winning fragments, and with the previous line's 480 drain reads the bank needs 3,168 accesses a line. The written flags of F3 do not help when the previous line wrote every group.
+     - Each bank keeps a flag for each word of the half being filled, and a fragment to a word that the line has not written skips the fill read. A register keeps the last write for the compare, since a skipped fragment can follow any write. The line-time count takes fill reads only for words already written (467 fewer on bank 0 here).
+     - Bench run ``spread_runs``. Bank unit test (skips beside writes and drain reads, no read of an unwritten word). Bank Murphi model with the skip and its faults.

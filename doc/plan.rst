@@ -292,7 +292,7 @@ YS, that is min(SY) <= YS < max(SY) over the vertices of the pair's two
 rows, compared with every bit of SY and YS. In a row pair it reads two tile
 words a column, keeping the previous column's two, and tests and issues the
 quad's two triangles. It reads at most 2 x 32 x 15 = 960 words a line. It
-gives each triangle a 6-bit sequence number, counted from 0 at the line's
+gives each triangle a 10-bit sequence number, counted from 0 at the line's
 start, and hands it to the lowest-numbered open lane. A lane is open when it
 can take a triangle (``tri_ready``) and has at most 32 pixels, twice the
 setup time, still to step ahead of the new span. Those are the pixels left
@@ -303,14 +303,10 @@ long span would hold back every younger span over its x range in the other
 lanes, while the walker holds back only the triangles behind it. The choice
 of lane changes no triangle, order or sequence number.
 
-The triangle also waits while a live span is 32 or more sequence numbers
-behind it, that is while (n - s) mod 64 >= 32 for the triangle's number n
-and the number s of any span in setup, in a span register or stepping, in
-any lane. The lanes' order state carries these numbers and their valid
-bits. Every two live spans are therefore at most 31 numbers apart, which the
-lanes' order compare needs. Empty spans are numbered too, so a run of empty
-triangles between two long spans can reach that distance. The wait changes
-no triangle, order or sequence number.
+A line has at most 2 x 31 x 15 = 930 triangles, so the number never wraps
+within a line, and a younger span always has the larger number. No triangle
+waits for an older span to end, however long it is, so short spans run in
+the free lanes beside it.
 
 The walker also searches the front tile ahead for the sample y of the next
 line, ``next_ys`` from ``wae_ctrl``. The search reads the tile in every
@@ -376,10 +372,9 @@ span O older than S (in any lane and either slot):
   16 or in the span register).
 
 A fragment counts as ahead of its span until the crossbar accepts it, not
-when the lane offers it. O is older than S when S's sequence number less
-O's, modulo 64, is 1 to 31. The compare is exact because the walker keeps
-every two live spans at most 31 numbers apart (section Walker). Using a
-value of O.cur up to a cycle old is safe, since cur only grows.
+when the lane offers it. O is older than S when O's sequence number is the
+smaller. Using a value of O.cur up to a cycle old is safe, since cur only
+grows.
 
 Crossbar
 ~~~~~~~~
@@ -410,11 +405,23 @@ fragments are written. A write displaced by a drain read waits in a
 one-entry buffer, which forwards like the pipeline and goes first in the
 next cycle, so it never overflows. Drain reads run up to two records ahead
 of the raster output, and their data returns two cycles after the read is
-issued. Besides the compare's result register and the buffer, the compare
-must see the write that lands on the edge after its read. The buffer loads
-every result, written or displaced, and a compare always follows a fill read
-that had the port to itself, so at that compare the buffer is empty and
-still holds the last write. A flag marks that write as valid. The bank
+issued.
+
+A fragment makes a fill read only if the line has already written its word.
+Each bank keeps a flag for every word of the half being filled, 480 in all,
+set by each fill write and cleared when a line starts filling and by the
+sweep. A fragment whose word's flag is clear, and whose word is not being
+written in the same cycle, skips the port: it moves on to the compare stage
+in the next cycle whatever the port does, and meets the empty record there.
+A fragment whose word is being written in that cycle waits for a read,
+because neither the flags nor the compare would see that write.
+
+Besides the compare's result register and the buffer, the compare must see
+the write that lands on the edge after its read or skip. A register keeps
+the index and key of the last fill write for that, with a flag that marks it
+as valid in the next cycle. The compare takes the newest record for its
+word from the result register, then the buffer, then the last write, and
+only then the captured data, or the empty record after a skip. The bank
 Murphi model shows that this window is enough.
 
 The sweep writes the empty record ``{511, 55'b0}`` to all 1,024 words, after
@@ -512,9 +519,9 @@ Signal                Width  Meaning
 ``tri_ready[i]``      1      lane i takes a triangle offered this cycle
 ``tri_p0..p2``        114    each vertex ``{SX[19:0], SY[19:0], AQ[22:0], AU[25:0],
                              AV[24:0]}``, broadcast
-``tri_seq``           6      sequence number
+``tri_seq``           10     sequence number
 ``walk_done``         1      the line's last triangle has been issued
-``order_state_all``   88     per lane, the lanes' order state (below), which the
+``order_state_all``   100    per lane, the lanes' order state (below), which the
                              walker reads to choose a lane
 ====================  =====  ======================================================
 
@@ -527,9 +534,9 @@ Lane order state
 ~~~~~~~~~~~~~~~~
 
 Each lane exports, and every lane reads all lanes', the state of its three
-spans: ``{r_valid, r_seq[5:0], r_xs[10:0], r_xe[10:0], a_valid, a_seq[5:0],
-a_cur[10:0], a_xe[10:0], b_valid, b_done, b_seq[5:0], b_xs[10:0],
-b_xe[10:0]}`` (88 bits), where a is the stepping span, r the span register
+spans: ``{r_valid, r_seq[9:0], r_xs[10:0], r_xe[10:0], a_valid, a_seq[9:0],
+a_cur[10:0], a_xe[10:0], b_valid, b_done, b_seq[9:0], b_xs[10:0],
+b_xe[10:0]}`` (100 bits), where a is the stepping span, r the span register
 and b the span in the setup slot (``b_done`` in step 16, when its ends are
 final).
 
@@ -603,11 +610,13 @@ Line time
 ---------
 
 A line lasts 3,052 cycles. Each bank has one single-port access a cycle. In
-a line it spends one fill read per fragment, one write per winning fragment
-and 16 drain reads for each of its 64-pixel groups that the previous line
-wrote, which is at most ``width / 4`` = 480. The bank therefore issues an
-access in every cycle while work waits, resolves hazards by forwarding and
-never by stalling, and writes only winners.
+a line it spends one write per winning fragment, 16 drain reads for each of
+its 64-pixel groups that the previous line wrote, which is at most
+``width / 4`` = 480, and one fill read per fragment to a pixel that the line
+has already written. The first fragment to each pixel skips the port
+(section Resolve bank). In every cycle in which work waits, the bank either
+makes an access or moves a skipping fragment on. It resolves hazards by
+forwarding and never by stalling, and writes only winners.
 
 The fill of line L and the drain of line L - 1 share each bank's port. A
 line starts when the previous line's fill is complete and the drain of line
@@ -615,48 +624,60 @@ L - 2 is complete. A drain starts as soon as its line's fill is complete and
 the previous drain is done, so a drain can begin before the next strobe.
 
 A line is counted cycle by cycle for its worst bank, with 32 fixed cycles
-around that bank's accesses. Two lines of about 4,800 fragments, every
-fragment winning, show the count:
+around that bank's accesses. A bank that takes f fragments over p pixels, w
+of them winning, and d drain reads makes f - p + w + d accesses. A skip
+needs no access, but it takes a cycle of its own when no access waits beside
+it, for example while a fragment that needs a read holds up the skips behind
+it. The bank is therefore busy for at least f - p + w + d cycles and at most
+f + w + d. The count takes the first. Three lines of about 4,800 fragments,
+every fragment winning, show it:
 
-* Spread: 4,800 fragments spread by x mod 4. The worst bank sees about 1,215,
-  because the spans of one surface tile a contiguous run of the line and each
-  run is even across banks to within one fragment. The previous line wrote all
-  30 groups.
+* Spread: 4,800 fragments spread by x mod 4. The worst bank sees 1,211 over
+  457 pixels, because the spans of one surface tile a contiguous run of the
+  line and each run is even across banks to within one fragment. The
+  previous line wrote all 30 groups.
 * Folded: a 30 x 6 mesh whose quads fold back and forth over the same 33
   pixels in each row pair, each quad nearer than the one before. The line has
   145 runs of 33 pixels that each start on bank 0, so bank 0 sees 1,305 of
-  its 4,785 fragments. The previous line is the same line and wrote 7 groups
-  of each bank.
+  its 4,785 fragments, over 45 pixels. The previous line is the same line and
+  wrote 7 groups of each bank.
+* Spread runs: 224 runs of 33 and 9 pixels along the whole line, each
+  starting on bank 0 and each nearer than the one before, so bank 0 sees
+  1,344 of 4,704 fragments, over 467 pixels. The previous line wrote all 30
+  groups.
 
-====================================  ========  ========  ===========================
-Step                                  Spread    Folded    Note
-====================================  ========  ========  ===========================
-line strobe to first triangle         11        11        control, walker start, reads
-first span set up                     16        16        lane setup
-crossbar and queue                    2         2
-worst bank's fill reads               1,215     1,305     one per fragment
-worst bank's writes                   1,215     1,305     one per winning fragment
-worst bank's drain reads              480       112       16 per group written by the
-                                                          previous line, taken between
-                                                          fill accesses
-last write after its read             3         3         pipeline
-total                                 2,942     2,754     of 3,052
-====================================  ========  ========  ===========================
+====================================  ========  ========  ===========  ===========================
+Step                                  Spread    Folded    Spread runs  Note
+====================================  ========  ========  ===========  ===========================
+line strobe to first triangle         11        11        11           control, walker start, reads
+first span set up                     16        16        16           lane setup
+crossbar and queue                    2         2         2
+worst bank's fill reads               754       1,260     877          one per fragment to a
+                                                                       pixel already written
+worst bank's writes                   1,211     1,305     1,344        one per winning fragment
+worst bank's drain reads              480       112       480          16 per group written by the
+                                                                       previous line, taken between
+                                                                       fill accesses
+last write after its read             3         3         3            pipeline
+total                                 2,477     2,709     2,733        of 3,052
+bench run                             2,477     2,713     2,772        ``synthetic``,
+                                                                       ``bank_runs``, ``spread_runs``
+====================================  ========  ========  ===========  ===========================
 
-A line therefore meets 3,052 cycles when, for every bank, its fill reads,
-its writes and its drain reads add up to at most 3,020. Every line whose
-banks each take at most 1,270 fragments meets it, whatever the
-previous line wrote (2 x 1,270 + 480 = 3,020). A bank with more needs a
-previous line that wrote fewer of its groups. The folded line, for example,
-still meets it after a line that wrote up to 25 groups of bank 0. A line
-whose worst bank has more than 1,510 winning fragments does not meet it even
-after an empty line.
+A line therefore meets 3,052 cycles when, for every bank, f + w + d is at
+most 3,020. Every line whose banks each take at most 1,270 fragments meets
+it, whatever the previous line wrote (2 x 1,270 + 480 = 3,020). Above that,
+a line meets it only if its skips overlap its accesses, as those of the three
+lines above do: on the bench's lines a bank took at most 39 cycles more than
+its count. A line whose worst bank's count exceeds 3,020 does not meet it.
+An example is 4,800 fragments in runs of 9 pixels that each start on bank 0,
+after a line that wrote every group: bank 0 takes 1,600 fragments over its
+480 pixels and counts 1,120 + 1,600 + 480 = 3,200 accesses.
 
-The count takes the worst bank as busy from its first fragment on. While the
-first spans start, the bank can wait a few cycles for work, which drain reads
-of the previous line fill when it has any. The folded line's first line after
-a field action, with nothing to drain, takes 2,646 cycles against its count of
-2,642.
+While the first spans start, the bank can wait a few cycles for work, which
+drain reads of the previous line fill when it has any. The folded line's
+first line after a field action, with nothing to drain, takes 2,628 cycles
+against its count of 2,597.
 
 Span setup bounds a line of many short spans. A lane with work waiting takes
 a triangle every 16 cycles, and the walker gives one triangle a cycle to the
@@ -698,8 +719,12 @@ of 1 to 31 quads each. Every quad gives both triangles, except that the
 first and the last quad of a row pair may give one. The model gives each
 measured setup-bound line to within the one cycle of the bank queue. Lines
 outside it can take longer. They include a row pair whose walked columns
-hold a quad with no crossing triangle or, inside the run, with only one, and
-lanes held by a full span register or held back by the walker.
+hold a quad with no crossing triangle or, inside the run, with only one,
+lanes held by a full span register, and a lane that steps a long span,
+which takes no triangle while more than 32 of its pixels are ahead, so that
+the other lanes share the setups meanwhile. The bench run ``long_span`` (276
+crossing triangles, one span of 1,739 pixels) takes 2,154 cycles against a
+count of 1,498.
 
 A line of short spans therefore meets 3,052 cycles with up to 564 crossing
 triangles at three lanes when its last span has at most 7 pixels
