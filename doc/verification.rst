@@ -226,14 +226,13 @@ Run                Covers                                                       
 ``pair_range``     a line walked in full 30 cycles after an empty line, with    F4
                    every row pair's range ending in its pixel row, held to its
                    count; then the same sample y right behind the overrun line
-``long_span``      eight lines strobed on time, on which crossing triangle 1    (plan,
-                   spans 1,739 pixels and 274 crossing triangles with short or  Walker,
-                   empty spans follow it; prints the figure, and                Line time)
+``long_span``      eight lines strobed on time, on which crossing triangle 1    G1
+                   spans 1,739 pixels and 274 crossing triangles with short or
+                   empty spans follow it; prints the figure, and
                    ``STATUS.overrun`` must stay clear
-``spread_runs``    five lines strobed on time, each of 224 runs that start on   (plan,
-                   bank 0 after a line that wrote every group of every bank;    Resolve
-                   prints the figure, and ``STATUS.overrun`` must stay clear    bank, Line
-                                                                                time)
+``spread_runs``    five lines strobed on time, each of 224 runs that start on   G2
+                   bank 0 after a line that wrote every group of every bank;
+                   prints the figure, and ``STATUS.overrun`` must stay clear
 =================  ===========================================================  ==========
 
 Sign-off's bench check plays at most twelve runs, which the first twelve
