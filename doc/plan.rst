@@ -733,7 +733,7 @@ crossing triangles in 1,920 pixels whose last span has 5, counts
 11 + 2 + 16 x 310 + 5 + 8 = 4,986 cycles and is bounded by 4,993. The worst
 page turn that the case generator finds crosses 124 a line.
 
-The setup probe (``tests/probe/setup.sh``, run on ``de7116c``) measures
+The setup probe (``tests/probe/setup.sh``, run on ``eefa8b5``) measures
 lines with the walker's search finished, on folded meshes of narrow quads
 from 60 to 930 crossing triangles over 3 to 15 row pairs. Their fill ends at
 most 6, 3 and 20 cycles after the count at three, four and five lanes, and
