@@ -9,6 +9,7 @@
 
 const
   NADDR: 2;       -- words per half
+  GROUP: 1;       -- words per written flag of the drain
   NF: 3;          -- fragments per line
   NKEY: 2;        -- depth key values
   NTAG: 2;        -- line tags in use
@@ -30,7 +31,11 @@ const
   --   4 a line starts before the drain of the line two back
   --   5 the field action does not wait for the last drain
   --   6 the field action also waits for a line strobe, which never comes
-  --   7 the buffer loads only a displaced result, not a written one
+  --   7 the last write is read from the buffer, which loads every result
+  --   8 a skip ignores a fill write to its word in the same cycle
+  --   9 a buffered write does not set its word's flag
+  --  10 a skipped fragment meets the empty record ahead of all forwarding
+  --  11 a line start leaves the word flags set
   FAULT: 0;
 
 type
@@ -86,8 +91,15 @@ var
   buf_v: boolean;
   buf: seq_t;
   lw_v: boolean;
+  lw: seq_t;
+  acc_skip: boolean;
+  cmp_skip: boolean;
   drain_d1: boolean;
   drain_d2: boolean;
+  empty_d1: boolean;
+  empty_d2: boolean;
+  word_written: array [idx_t] of boolean;
+  group_written: array [half_t] of array [idx_t] of boolean;
   sw_pend: boolean;
   sw_act: boolean;
   sw_ptr: word_t;
@@ -176,13 +188,18 @@ var
 begin
   i := fr_idx[s];
   k := fr_key[s];
+  if FAULT = 10 & cmp_skip then
+    return true;
+  end;
   if res_v & fr_idx[res] = i then
     stored := fr_key[res];
   elsif FAULT != 2 & buf_v & fr_idx[buf] = i then
     stored := fr_key[buf];
-  elsif FAULT != 1 & lw_v & fr_idx[buf] = i then
+  elsif FAULT = 7 & lw_v & fr_idx[buf] = i then
     stored := fr_key[buf];
-  elsif cap.tag != fill_tag then
+  elsif FAULT != 1 & FAULT != 7 & lw_v & fr_idx[lw] = i then
+    stored := fr_key[lw];
+  elsif cmp_skip | cap.tag != fill_tag then
     return true;
   else
     stored := cap.key;
@@ -211,6 +228,13 @@ rule "clock"
 ==>
 var
   op: op_t;
+  drain_read: boolean;
+  drain_empty: boolean;
+  fill_write: boolean;
+  written_seq: seq_t;
+  issue_written: boolean;
+  fill_skip: boolean;
+  fill_next: boolean;
   q_pop: boolean;
   win: boolean;
   fill_done: boolean;
@@ -225,6 +249,10 @@ var
   read: record_t;
   xq_n_next: qcount_t;
 begin
+  -- drain of an unwritten group, answered without the port
+  drain_read := dr_req & group_written[drain_half][dr_next / GROUP];
+  drain_empty := dr_req & !group_written[drain_half][dr_next / GROUP];
+
   -- port: buffered write, drain read, pipeline write, fill read
   if sw_act then
     op := SWEEP;
@@ -232,24 +260,43 @@ begin
     op := WRITE_BUFFER;
   elsif WRITE_FIRST & res_v then
     op := WRITE_RESULT;
-  elsif dr_req then
+  elsif drain_read then
     op := DRAIN;
   elsif res_v then
     op := WRITE_RESULT;
-  elsif iss_v then
-    op := FILL;
   else
     op := IDLE;
   end;
 
+  -- skip the fill read of a word the line has not written
+  -- A write to the word in this cycle would reach neither the flags nor the
+  -- last-write register in time for the compare, so it forces a fill read.
+  fill_write := op = WRITE_BUFFER | op = WRITE_RESULT;
+  if op = WRITE_BUFFER then
+    written_seq := buf;
+  elsif op = WRITE_RESULT then
+    written_seq := res;
+  end;
+  issue_written := false;
+  if iss_v then
+    issue_written := word_written[fr_idx[iss]];
+    if FAULT != 8 & fill_write then
+      issue_written := issue_written | (fr_idx[written_seq] = fr_idx[iss]);
+    end;
+  end;
+  fill_skip := !sw_act & iss_v & !issue_written;
+  if op = IDLE & iss_v & issue_written then
+    op := FILL;
+  end;
+  fill_next := op = FILL | fill_skip;
+
   assert !(buf_v & op != WRITE_BUFFER) "buffered write displaced";
   assert !(sw_act & (iss_v | acc_v | cmp_v | res_v | buf_v)) "sweep beside a fragment";
-  if dr_req & op != DRAIN then
+  if dr_req & op != DRAIN & !drain_empty then
     assert dr_wait < DRAIN_WAIT "drain read starved";
   end;
 
   -- compare
-  assert !(cmp_v & lw_v & buf_v) "last write taken from a buffer that holds a newer write";
   win := false;
   if cmp_v then
     win := compare_wins(cmp);
@@ -272,7 +319,7 @@ begin
 
   -- crossbar pop
   pipe_empty := !iss_v & !acc_v & !cmp_v & !res_v & !buf_v;
-  q_pop := xq_n > 0 & !sw_pend & !sw_act & (!iss_v | op = FILL);
+  q_pop := xq_n > 0 & !sw_pend & !sw_act & (!iss_v | fill_next);
   if xq_n > 0 & !sw_pend & !sw_act & !q_pop then
     assert hd_wait < HEAD_WAIT "queue head starved";
   end;
@@ -285,11 +332,15 @@ begin
     assert draining "drain data outside a drain";
     assert matches(cap, expect[drain_half][dr_ret], drain_tag) "drained record differs from walk order";
   end;
+  if empty_d2 then
+    assert draining "drain data outside a drain";
+    assert !expect[drain_half][dr_ret].kept "drained record differs from walk order";
+  end;
 
   ------------------------------------------------------------------ edge
 
   -- SRAM access and capture
-  if acc_v | drain_d1 then
+  if (acc_v & !acc_skip) | drain_d1 then
     cap := dout;
   else
     undefine cap;
@@ -312,14 +363,41 @@ begin
   else
   end;
 
-  -- last write, whose word and key stay in the buffer
-  lw_v := op = WRITE_BUFFER | op = WRITE_RESULT;
+  -- word and group flags
+  if fill_write then
+    if FAULT != 9 | op != WRITE_BUFFER then
+      word_written[fr_idx[written_seq]] := true;
+    end;
+    group_written[fill_half][fr_idx[written_seq] / GROUP] := true;
+  end;
+  if sw_act then
+    for i: idx_t do
+      word_written[i] := false;
+      for h: half_t do
+        group_written[h][i] := false;
+      end;
+    end;
+  end;
 
-  -- write buffer loads every result and holds a displaced one
+  -- last-write register
+  lw_v := fill_write;
+  if fill_write then
+    lw := written_seq;
+  else
+    undefine lw;
+  end;
+
+  -- write buffer holds a displaced result
   buf_v := res_v & op != WRITE_RESULT;
-  if res_v & (FAULT != 7 | buf_v) then
+  if FAULT = 7 then
+    if res_v then
+      buf := res;
+    elsif !lw_v then
+      undefine buf;
+    end;
+  elsif buf_v then
     buf := res;
-  elsif !lw_v then
+  else
     undefine buf;
   end;
 
@@ -340,31 +418,35 @@ begin
     cmp_v := false;
     undefine cmp;
   end;
-  if op = FILL then
+  cmp_skip := acc_skip;
+  if fill_next then
     acc_v := true;
     acc := iss;
   else
     acc_v := false;
     undefine acc;
   end;
+  acc_skip := fill_skip;
 
   -- read issue register
   if q_pop then
     iss_v := true;
     iss := xq[0];
-  elsif op = FILL then
+  elsif fill_next then
     iss_v := false;
     undefine iss;
   end;
 
   -- drain return
-  if drain_d2 then
+  if drain_d2 | empty_d2 then
     dr_ret := dr_ret + 1;
     dr_out := dr_out - 1;
     dr_have := dr_have + 1;
   end;
   drain_d2 := drain_d1;
   drain_d1 := op = DRAIN;
+  empty_d2 := empty_d1;
+  empty_d1 := drain_empty;
 
   -- sweep
   if sweep_start then
@@ -432,7 +514,7 @@ begin
   xq_ready := xq_n_next < QDEPTH;
 
   -- readout requests and the raster
-  if dr_req & op = DRAIN then
+  if dr_req & (op = DRAIN | drain_empty) then
     dr_next := dr_next + 1;
     dr_out := dr_out + 1;
     dr_wait := 0;
@@ -447,7 +529,7 @@ begin
   end;
 
   -- the readout raises a request when it chooses and holds it until taken
-  if draining & !(dr_req & op != DRAIN) then
+  if draining & !(dr_req & op != DRAIN & !drain_empty) then
     dr_req := ask & dr_next < NADDR & dr_out + dr_have < AHEAD;
   end;
 
@@ -522,6 +604,12 @@ begin
     walk_done := false;
     npushed := 0;
     for i: idx_t do
+      if FAULT != 11 then
+        word_written[i] := false;
+      end;
+      group_written[new_half][i] := false;
+    end;
+    for i: idx_t do
       expect[new_half][i].kept := false;
       undefine expect[new_half][i].key;
       undefine expect[new_half][i].seq;
@@ -565,8 +653,19 @@ begin
   buf_v := false;
   undefine buf;
   lw_v := false;
+  undefine lw;
+  acc_skip := false;
+  cmp_skip := false;
   drain_d1 := false;
   drain_d2 := false;
+  empty_d1 := false;
+  empty_d2 := false;
+  for i: idx_t do
+    word_written[i] := false;
+    for h: half_t do
+      group_written[h][i] := false;
+    end;
+  end;
   sw_pend := true;
   sw_act := false;
   undefine sw_ptr;
