@@ -272,6 +272,34 @@ def long_short_lines(rng, lines, triangles):
     return out
 
 
+def long_far_lines(rng, lines, triangles):
+    """Lines of one long span and many short ones that pass beside it.
+
+    The short spans lie clear of the long span, except a few over its last
+    pixels at numbers 32 to 63 and 96 to 127 after it. These must wait for
+    it, and a compare of the numbers modulo 64 takes them as the older."""
+    out = []
+    for _ in range(lines):
+        ys = rng.randrange(-(1 << 18), 1 << 18)
+        width = rng.choice([1920, 2048])
+        chosen = [span_of(rng, ys, width, lambda span: not span["empty"] and span["xe"] - span["xs"] + 1 >= 900)]
+        low, high = chosen[0][2]["xs"], chosen[0][2]["xe"]
+        inside = set(rng.sample(range(32, 64), 2) + rng.sample(range(96, min(128, triangles)), 1))
+
+        def clear(span):
+            return (not span["empty"] and span["xe"] - span["xs"] + 1 <= 12
+                    and (span["xe"] < low or span["xs"] > high))
+
+        def over_end(span):
+            return (not span["empty"] and span["xe"] - span["xs"] + 1 <= 12 and span["xs"] >= high - 200
+                    and span["xe"] <= high)
+
+        while len(chosen) < triangles:
+            chosen.append(span_of(rng, ys, width, over_end if len(chosen) in inside else clear))
+        out.append((ys, width, chosen))
+    return out
+
+
 def line_ys_value(rng):
     return rng.choice([rng.randrange(-(1 << 19), 1 << 19), rng.randrange(0, 600 * 256),
                        rng.randrange(-(1 << 19) + 1, -(1 << 19) + 5000), rng.randrange((1 << 19) - 5000, 1 << 19)])
@@ -284,15 +312,16 @@ def main():
     parser.add_argument("--lines", type=int, default=60)
     parser.add_argument("--triangles", type=int, default=24)
     parser.add_argument("--hunt", type=int, default=30000)
-    parser.add_argument("--pattern", choices=["random", "long-short"], default="random")
+    parser.add_argument("--pattern", choices=["random", "long-short", "long-far"], default="random")
     args = parser.parse_args()
 
-    if args.pattern == "long-short":
+    if args.pattern in ("long-short", "long-far"):
         words = []
         triangles = 0
         fragments = 0
         longest = 0
-        for ys, width, chosen in long_short_lines(random.Random(args.seed), args.lines, args.triangles):
+        make = long_short_lines if args.pattern == "long-short" else long_far_lines
+        for ys, width, chosen in make(random.Random(args.seed), args.lines, args.triangles):
             words.append((TAG_LINE << 124) | ((width & 0xFFF) << 32) | (ys & 0x1FFFFF))
             for tri, _, span in chosen:
                 frags = model.span_fragments(span)
@@ -304,8 +333,8 @@ def main():
         with open(args.out, "w") as handle:
             for word in words:
                 handle.write("%032x\n" % word)
-        print("lane vectors: %d long-short lines, %d triangles, %d fragments, longest span %d -> %s"
-              % (args.lines, triangles, fragments, longest, args.out))
+        print("lane vectors: %d %s lines, %d triangles, %d fragments, longest span %d -> %s"
+              % (args.lines, args.pattern, triangles, fragments, longest, args.out))
         return
 
     rng = random.Random(args.seed)

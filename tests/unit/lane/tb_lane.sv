@@ -25,9 +25,9 @@ module tb_lane;
     reg [113:0] tri_p0;
     reg [113:0] tri_p1;
     reg [113:0] tri_p2;
-    reg [5:0] tri_seq;
-    wire [NLANES*88-1:0] order_state_all;
-    wire [NLANES*88-1:0] order_state_seen;
+    reg [9:0] tri_seq;
+    wire [NLANES*100-1:0] order_state_all;
+    wire [NLANES*100-1:0] order_state_seen;
     wire [NLANES-1:0] frag_valid;
     wire [NLANES*66-1:0] frag_data;
     reg [NLANES-1:0] frag_accept;
@@ -57,7 +57,8 @@ module tb_lane;
     wire [10:0] register_xs [NLANES];
     wire [10:0] register_xe [NLANES];
     wire        register_back [NLANES];
-    wire [5:0]  register_seq [NLANES];
+    wire [9:0]  register_seq [NLANES];
+    wire        offering [NLANES];
 
     genvar g;
     generate
@@ -82,6 +83,7 @@ module tb_lane;
             assign register_xe[g] = dut.ready_xe;
             assign register_back[g] = dut.ready_back;
             assign register_seq[g] = dut.ready_seq;
+            assign offering[g] = dut.out_valid;
 
             wae_lane #(.LANES(NLANES), .INDEX(g)) dut (
                 .clk(clk),
@@ -97,7 +99,7 @@ module tb_lane;
                 .tri_p2(tri_p2),
                 .tri_seq(tri_seq),
                 .order_state_all(order_state_seen),
-                .order_state(order_state_all[88*g +: 88]),
+                .order_state(order_state_all[100*g +: 100]),
                 .frag_valid(frag_valid[g]),
                 .frag_data(frag_data[66*g +: 66]),
                 .frag_accept(frag_accept[g]),
@@ -243,9 +245,83 @@ module tb_lane;
         return triangle_start[t][96:86];
     endfunction
 
-    function automatic logic [87:0] state_of(int i);
-        return order_state_all[88*i +: 88];
+    function automatic logic [99:0] state_of(int i);
+        return order_state_all[100*i +: 100];
     endfunction
+
+    // Offers that a compare of 6-bit numbers modulo 64, as the lanes of
+    // release 2.2 made it, would hold or free the other way
+    int modulo_near = 0;
+    int modulo_far = 0;
+    int widest_gap = 0;
+    int expect_apart = 0;
+
+    function automatic bit older(logic [9:0] other, logic [9:0] own, bit modulo);
+        logic [5:0] age;
+        age = own[5:0] - other[5:0];
+        return modulo ? (age != 6'd0 && !age[5]) : other < own;
+    endfunction
+
+    // the widest distance in numbers to a span of another lane over x that the two compares take differently
+    function automatic int differing_gap(logic [99:0] state, logic [10:0] x, logic [9:0] seq);
+        logic [9:0] numbers [3];
+        bit live [3];
+        bit over [3];
+        int gap;
+        numbers = '{state[98:89], state[65:56], state[31:22]};
+        live = '{state[99], state[66], state[33]};
+        over = '{x >= state[88:78] && x <= state[77:67], x >= state[55:45] && x <= state[44:34],
+                 !state[32] || (x >= state[21:11] && x <= state[10:0])};
+        gap = 0;
+        for (int k = 0; k < 3; k++)
+            if (live[k] && over[k] && older(numbers[k], seq, 0) != older(numbers[k], seq, 1)) begin
+                int apart;
+                apart = int'(seq) - int'(numbers[k]);
+                if (apart < 0)
+                    apart = -apart;
+                if (apart > gap)
+                    gap = apart;
+            end
+        return gap;
+    endfunction
+
+    // valid bits and number fields of the span register, stepping span and span in setup
+    localparam int LIVE_BITS[3] = '{99, 66, 33};
+    localparam int NUMBER_LOWS[3] = '{89, 56, 22};
+
+    task automatic count_modulo();
+        int low;
+        int high;
+        low = 1024;
+        high = -1;
+        for (int i = 0; i < NLANES; i++) begin
+            logic [99:0] state;
+            state = state_of(i);
+            foreach (LIVE_BITS[k])
+                if (state[LIVE_BITS[k]]) begin
+                    int number;
+                    number = int'(state[NUMBER_LOWS[k] +: 10]);
+                    low = number < low ? number : low;
+                    high = number > high ? number : high;
+                end
+            if (offering[i]) begin
+                int gap;
+                gap = 0;
+                for (int j = 0; j < NLANES; j++)
+                    if (j != i) begin
+                        int apart;
+                        apart = differing_gap(state_of(j), state[55:45], state[65:56]);
+                        gap = apart > gap ? apart : gap;
+                    end
+                if (gap >= 64)
+                    modulo_far++;
+                else if (gap > 0)
+                    modulo_near++;
+            end
+        end
+        if (high - low > widest_gap)
+            widest_gap = high - low;
+    endtask
 
     // close out finished triangles of a lane, counting them
     task automatic close_empty(int i);
@@ -360,7 +436,7 @@ module tb_lane;
     // waiting for it takes at once, unless step 16 waits for a full span register.
     task automatic check_spacing(int i, bit took);
         bit waiting;
-        logic [87:0] state;
+        logic [99:0] state;
         state = state_of(i);
         waiting = presenting;
         for (int k = 0; k < i; k++)
@@ -391,7 +467,7 @@ module tb_lane;
         end else if (spacing_last[i] >= 0 && spacing_open[i] && cycle - spacing_last[i] >= spacing_min[i]) begin
             if (!waiting)
                 spacing_open[i] = 0;
-            else if (spacing_min[i] == 16 && state[87] && state[58])
+            else if (spacing_min[i] == 16 && state[99] && state[66])
                 spacing_hold[i]++;
             else begin
                 spacing_failed++;
@@ -459,33 +535,33 @@ module tb_lane;
 
     // the lane's tri_ready, order state and idle flag against the slot model
     task automatic compare_model(int i);
-        logic [87:0] state;
-        logic [87:0] want;
-        logic [87:0] mask;
+        logic [99:0] state;
+        logic [99:0] want;
+        logic [99:0] mask;
         int t;
         state = state_of(i);
         want = '0;
         mask = '0;
-        mask[87] = 1'b1;
-        want[87] = model_register[i];
+        mask[99] = 1'b1;
+        want[99] = model_register[i];
         if (model_register[i]) begin
             t = model_register_t[i];
-            mask[86:59] = '1;
-            want[86:59] = {6'(triangle_seq[t]), span_first(t), span_last(t)};
+            mask[98:67] = '1;
+            want[98:67] = {10'(triangle_seq[t]), span_first(t), span_last(t)};
         end
-        mask[58] = 1'b1;
-        want[58] = model_stepping[i];
+        mask[66] = 1'b1;
+        want[66] = model_stepping[i];
         if (model_stepping[i]) begin
             t = model_stepping_t[i];
-            mask[57:30] = '1;
-            want[57:30] = {6'(triangle_seq[t]), span_first(t) + 11'(model_accepted[i]), span_last(t)};
+            mask[65:34] = '1;
+            want[65:34] = {10'(triangle_seq[t]), span_first(t) + 11'(model_accepted[i]), span_last(t)};
         end
-        mask[29:28] = 2'b11;
-        want[29:28] = {model_step[i] != 0, model_step[i] == 16};
+        mask[33:32] = 2'b11;
+        want[33:32] = {model_step[i] != 0, model_step[i] == 16};
         if (model_step[i] != 0) begin
             t = model_setup[i];
-            mask[27:22] = '1;
-            want[27:22] = 6'(triangle_seq[t]);
+            mask[31:22] = '1;
+            want[31:22] = 10'(triangle_seq[t]);
         end
         if (model_step[i] == 16) begin
             mask[21:0] = '1;
@@ -503,7 +579,7 @@ module tb_lane;
             model_bad[i] = 1;
             slot_errors++;
             if (slot_errors < 4)
-                $display("FAIL slot model: cycle %0d lane %0d state %022h tri_ready %b idle %b, model step %0d%s, want %022h under %022h",
+                $display("FAIL slot model: cycle %0d lane %0d state %025h tri_ready %b idle %b, model step %0d%s, want %025h under %025h",
                          cycle, i, state, tri_ready[i], lane_idle[i], model_step[i], slots, want, mask);
         end
     endtask
@@ -511,7 +587,7 @@ module tb_lane;
     // set-up span in every cycle of step 16 against the model's, counted once a triangle
     task automatic check_step16(int i);
         bit done_now;
-        done_now = order_state_all[88*i + 29] && order_state_all[88*i + 28];
+        done_now = order_state_all[100*i + 33] && order_state_all[100*i + 32];
         if (done_now) begin
             int t;
             logic [127:0] gw;
@@ -536,7 +612,7 @@ module tb_lane;
                              setup_xs[i], $signed(setup_xe[i]), setup_back[i]);
                 step16_bad[i] = 1;
             end
-            if (order_state_all[88*i + 87] && order_state_all[88*i + 58])
+            if (order_state_all[100*i + 99] && order_state_all[100*i + 66])
                 held_cycles++;
         end else if (in_step16[i]) begin
             in_step16[i] = 0;
@@ -558,7 +634,7 @@ module tb_lane;
         if (register_gq[i] !== gw[119:80] || register_gu[i] !== gw[79:40] || register_gv[i] !== gw[39:0]
                 || register_sq[i] !== sw[22:0] || register_su[i] !== sw[48:23] || register_sv[i] !== sw[73:49]
                 || register_xs[i] !== sw[84:74] || register_xe[i] !== sw[96:86] || register_back[i] !== sw[99]
-                || register_seq[i] !== 6'(triangle_seq[t])) begin
+                || register_seq[i] !== 10'(triangle_seq[t])) begin
             register_failed++;
             if (register_failed < 4)
                 $display("FAIL span register: cycle %0d lane %0d triangle %0d G %h %h %h S %h %h %h xs %0d xe %0d back %0d seq %0d",
@@ -595,7 +671,7 @@ module tb_lane;
                 tri_p0 = {18'($urandom), $urandom, $urandom, $urandom};
                 tri_p1 = {18'($urandom), $urandom, $urandom, $urandom};
                 tri_p2 = {18'($urandom), $urandom, $urandom, $urandom};
-                tri_seq = 6'($urandom);
+                tri_seq = 10'($urandom);
             end
         end
         for (int i = 0; i < NLANES; i++)
@@ -625,6 +701,7 @@ module tb_lane;
                 check_transfer(i);
         end
 
+        count_modulo();
         for (int i = 0; i < NLANES; i++) begin
             compare_model(i);
             check_step16(i);
@@ -641,8 +718,8 @@ module tb_lane;
                 logic b_valid;
                 logic b_done;
                 t = lane_fifo[i][(lane_tail[i] + 4095) % 4096];
-                b_valid = order_state_all[88*i + 29];
-                b_done = order_state_all[88*i + 28];
+                b_valid = order_state_all[100*i + 33];
+                b_done = order_state_all[100*i + 32];
                 take_pending[i] = 0;
                 if (span_empty(t) ? !b_valid : (b_valid && b_done))
                     latency_passed++;
@@ -686,6 +763,8 @@ module tb_lane;
         if (check_rate)
             $display("one fragment a clock: %0d passed, %0d failed", rate_passed, rate_failed);
         $display("idle at line start: %0d failed", idle_failed);
+        $display("offers a modulo-64 compare takes the other way: %0d at 32 to 63 numbers apart, %0d at 64 or more (widest live gap %0d)",
+                 modulo_near, modulo_far, widest_gap);
         $display("%0d passed, %0d failed",
                  triangles_passed + order_passed + latency_passed + rate_passed + setup_passed + register_passed
                      + slot_passed + spacing_16 + spacing_12 + spacing_held,
@@ -719,6 +798,8 @@ module tb_lane;
         expect_every16 = $test$plusargs("expect_every16");
         expect_held = $test$plusargs("expect_held");
         late_model = $test$plusargs("late_model");
+        if (!$value$plusargs("expect_apart=%d", expect_apart))
+            expect_apart = 0;
         break_interlock = $test$plusargs("break_interlock");
         if (!$value$plusargs("corrupt=%d", corrupt_index))
             corrupt_index = -1;
@@ -802,8 +883,8 @@ module tb_lane;
                 tri_p0 = triangle_p0[t];
                 tri_p1 = triangle_p1[t];
                 tri_p2 = triangle_p2[t];
-                tri_seq = seq[5:0];
-                triangle_seq[t] = seq % 64;
+                tri_seq = seq[9:0];
+                triangle_seq[t] = seq;
                 tri_valid = '0;
                 tri_valid[chosen] = 1'b1;
                 offer_take[chosen] = 1;
@@ -844,7 +925,7 @@ module tb_lane;
                 if (timeout > 200000) begin
                     $display("FAIL timeout: line %0d did not drain, %0d triangles outstanding", line, outstanding);
                     for (int i = 0; i < NLANES; i++)
-                        $display("  lane %0d state %022h valid %b idle %b", i, order_state_all[88*i +: 88],
+                        $display("  lane %0d state %025h valid %b idle %b", i, order_state_all[100*i +: 100],
                                  frag_valid[i], lane_idle[i]);
                     triangles_failed += outstanding;
                     timeout_failed++;
@@ -866,6 +947,11 @@ module tb_lane;
         if (expect_held && (spacing_held == 0 || held_cycles == 0)) begin
             coverage_failed++;
             $display("FAIL coverage: step 16 never waited for a full span register");
+        end
+        if (expect_apart >= 32 && modulo_near == 0 || expect_apart >= 64 && modulo_far == 0) begin
+            coverage_failed++;
+            $display("FAIL coverage: no offer that a modulo-64 compare takes the other way at %0d or more numbers apart",
+                     modulo_near == 0 ? 32 : 64);
         end
 
         report();

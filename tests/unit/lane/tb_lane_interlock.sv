@@ -20,16 +20,16 @@ module tb_lane_interlock;
     reg [113:0] tri_p0;
     reg [113:0] tri_p1;
     reg [113:0] tri_p2;
-    reg [5:0] tri_seq;
-    wire [87:0] real_state;
-    reg [87:0] model_state;
-    wire [87:0] shown_state;
+    reg [9:0] tri_seq;
+    wire [99:0] real_state;
+    reg [99:0] model_state;
+    wire [99:0] shown_state;
     bit hide_setup;
     bit hide_register;
 
     // the negative controls show a span in setup as set up, or hide the span register
-    assign shown_state = hide_setup ? (model_state | (88'(model_state[29]) << 28))
-                       : hide_register ? (model_state & ~(88'd1 << 87)) : model_state;
+    assign shown_state = hide_setup ? (model_state | (100'(model_state[33]) << 32))
+                       : hide_register ? (model_state & ~(100'd1 << 99)) : model_state;
     wire frag_valid;
     wire [65:0] frag_data;
     reg frag_accept;
@@ -88,6 +88,19 @@ module tb_lane_interlock;
     int b_xe;
     int b_wait;
     int step_percent;
+    int short_percent;
+    int accept_percent;
+
+    // A lingering model span, the line's number 0, stays at its first pixel
+    // until the real lane has offered the target triangle for 16 cycles. It
+    // covers exactly the target's pixels, which no earlier triangle of the
+    // line touches, and no other model span is issued meanwhile, so the
+    // target's number is its distance from the lingering span.
+    bit linger = 0;
+    bit lingering = 0;
+    int linger_target = -1;
+    int linger_offered = 0;
+    int linger_lines = 0;
 
     int safety_passed = 0;
     int safety_failed = 0;
@@ -99,6 +112,17 @@ module tb_lane_interlock;
     int triangles_failed = 0;
     int cycle = 0;
 
+    // offers that a modulo-64 compare takes the other way, and the widest
+    // distance from an offer back to a live model span
+    int older_near = 0;
+    int older_far = 0;
+    int newer_near = 0;
+    int newer_far = 0;
+    int widest_gap = 0;
+    bit expect_far = 0;
+    localparam int LIVE_BITS[3] = '{99, 66, 33};
+    localparam int NUMBER_LOWS[3] = '{89, 56, 22};
+
     // fragments of the real lane
     int fifo [0:4095];
     int head = 0;
@@ -107,44 +131,46 @@ module tb_lane_interlock;
     bit bad = 0;
 
     // the order state, with random fields where a span is not valid or its ends not final
-    function automatic logic [87:0] pack_state();
-        logic [87:0] state;
-        state = {24'($urandom), $urandom, $urandom};
-        state[87] = r_valid;
+    function automatic logic [99:0] pack_state();
+        logic [99:0] state;
+        state = {4'($urandom), $urandom, $urandom, $urandom};
+        state[99] = r_valid;
         if (r_valid)
-            state[86:59] = {r_seq[5:0], r_xs[10:0], r_xe[10:0]};
-        state[58] = a_valid;
+            state[98:67] = {r_seq[9:0], r_xs[10:0], r_xe[10:0]};
+        state[66] = a_valid;
         if (a_valid)
-            state[57:30] = {a_seq[5:0], a_cur[10:0], a_xe[10:0]};
-        state[29:28] = {b_valid, b_done};
+            state[65:34] = {a_seq[9:0], a_cur[10:0], a_xe[10:0]};
+        state[33:32] = {b_valid, b_done};
         if (b_valid)
-            state[27:22] = b_seq[5:0];
+            state[31:22] = b_seq[9:0];
         if (b_valid && b_done)
             state[21:0] = {b_xs[10:0], b_xe[10:0]};
         return state;
     endfunction
 
+    // Older is a smaller number, and with modulo set, 1 to 31 behind modulo
+    // 64 as the lanes of release 2.2 took it with 6-bit numbers
+    function automatic bit older(logic [9:0] other, logic [9:0] own, bit modulo);
+        logic [5:0] age;
+        age = own[5:0] - other[5:0];
+        return modulo ? (age != 6'd0 && !age[5]) : other < own;
+    endfunction
+
     // does this model state hold back a fragment at x of span seq
-    function automatic bit blocks(logic [87:0] state, int x, logic [5:0] seq, output bit by_setup,
+    function automatic bit blocks(logic [99:0] state, int x, logic [9:0] seq, output bit by_setup,
                                   output bit by_register);
-        logic [5:0] age_r;
-        logic [5:0] age_a;
-        logic [5:0] age_b;
         bit hold;
-        age_r = seq - state[86:81];
-        age_a = seq - state[57:52];
-        age_b = seq - state[27:22];
         hold = 0;
         by_setup = 0;
         by_register = 0;
-        if (state[87] && age_r != 0 && age_r < 32 && x >= state[80:70] && x <= state[69:59]) begin
+        if (state[99] && older(state[98:89], seq, 0) && x >= state[88:78] && x <= state[77:67]) begin
             hold = 1;
             by_register = 1;
         end
-        if (state[58] && age_a != 0 && age_a < 32 && x >= state[51:41] && x <= state[40:30])
+        if (state[66] && older(state[65:56], seq, 0) && x >= state[55:45] && x <= state[44:34])
             hold = 1;
-        if (state[29] && age_b != 0 && age_b < 32) begin
-            if (!state[28]) begin
+        if (state[33] && older(state[31:22], seq, 0)) begin
+            if (!state[32]) begin
                 hold = 1;
                 by_setup = 1;
             end else if (x >= state[21:11] && x <= state[10:0])
@@ -153,8 +179,32 @@ module tb_lane_interlock;
         return hold;
     endfunction
 
+    // The distance in numbers to the farthest model span that the two
+    // compares take differently, negative for a span newer than the offer
+    function automatic int differing_gap(logic [99:0] state, int x, logic [9:0] seq);
+        logic [9:0] numbers [3];
+        bit live [3];
+        bit over [3];
+        int gap;
+        numbers = '{state[98:89], state[65:56], state[31:22]};
+        live = '{state[99], state[66], state[33]};
+        over = '{x >= state[88:78] && x <= state[77:67], x >= state[55:45] && x <= state[44:34],
+                 !state[32] || (x >= state[21:11] && x <= state[10:0])};
+        gap = 0;
+        for (int k = 0; k < 3; k++)
+            if (live[k] && over[k] && older(numbers[k], seq, 0) != older(numbers[k], seq, 1)) begin
+                int apart;
+                apart = int'(seq) - int'(numbers[k]);
+                if ((apart < 0 ? -apart : apart) > (gap < 0 ? -gap : gap))
+                    gap = apart;
+            end
+        return gap;
+    endfunction
+
     task automatic close_empty();
         while (tail != head && position == tcount[fifo[head]]) begin
+            if (fifo[head] == linger_target)
+                lingering = 0;
             if (bad)
                 triangles_failed++;
             else
@@ -165,9 +215,36 @@ module tb_lane_interlock;
         end
     endtask
 
+    // first and last pixel of a real triangle
+    function automatic int first_x(int t);
+        return int'(expected[tfirst[t]][65:55]);
+    endfunction
+
+    function automatic int last_x(int t);
+        return int'(expected[tfirst[t] + tcount[t] - 1][65:55]);
+    endfunction
+
+    // a target numbered low to high, clear of every earlier triangle of the line
+    function automatic int find_linger(int line, int low, int high);
+        for (int t = line_first[line]; t < line_first[line] + line_count[line]; t++) begin
+            int number;
+            bit clear;
+            number = t - line_first[line] + 1;
+            if (number < low || number > high || tcount[t] == 0)
+                continue;
+            clear = 1;
+            for (int k = line_first[line]; k < t; k++)
+                if (tcount[k] != 0 && first_x(k) <= last_x(t) && last_x(k) >= first_x(t))
+                    clear = 0;
+            if (clear)
+                return t;
+        end
+        return -1;
+    endfunction
+
     // advance the model lane by one cycle: step, move the span register on, capture step 16, set up
     task automatic model_step(int width);
-        if (a_valid && $urandom_range(99) < step_percent) begin
+        if (a_valid && !(lingering && a_seq == 0) && $urandom_range(99) < step_percent) begin
             a_cur++;
             if (a_cur > a_xe)
                 a_valid = 0;
@@ -200,12 +277,13 @@ module tb_lane_interlock;
         bit by_register;
         bit hold;
         int x;
-        logic [5:0] seq;
+        logic [9:0] seq;
+        int gap;
         @(negedge clk);
-        frag_accept = frag_valid && ($urandom_range(99) < 60);
+        frag_accept = frag_valid && ($urandom_range(99) < accept_percent);
         #1;
         x = frag_data[65:55];
-        seq = real_state[57:52];
+        seq = real_state[65:56];
 
         // the model changes at the falling edge, so the lane's view of it is
         // never older than this cycle's; never offered past an older span
@@ -214,7 +292,7 @@ module tb_lane_interlock;
             if (hold) begin
                 safety_failed++;
                 if (safety_failed < 4)
-                    $display("FAIL safety: cycle %0d, x %0d of span %0d offered past state %022h", cycle, x, seq,
+                    $display("FAIL safety: cycle %0d, x %0d of span %0d offered past state %025h", cycle, x, seq,
                              model_state);
             end else
                 safety_passed++;
@@ -226,14 +304,33 @@ module tb_lane_interlock;
                 blocked_by_setup++;
             if (hold && by_register)
                 blocked_by_register++;
+            gap = differing_gap(model_state, x, seq);
+            if (gap >= 64)
+                older_far++;
+            else if (gap > 0)
+                older_near++;
+            else if (gap <= -64)
+                newer_far++;
+            else if (gap < 0)
+                newer_near++;
+            foreach (LIVE_BITS[k])
+                if (model_state[LIVE_BITS[k]] && int'(seq) - int'(model_state[NUMBER_LOWS[k] +: 10]) > widest_gap)
+                    widest_gap = int'(seq) - int'(model_state[NUMBER_LOWS[k] +: 10]);
             if (frag_valid == !hold)
                 exact_passed++;
             else begin
                 exact_failed++;
                 if (exact_failed < 4)
-                    $display("FAIL interlock: cycle %0d, x %0d span %0d valid %0d, state %022h", cycle, x,
+                    $display("FAIL interlock: cycle %0d, x %0d span %0d valid %0d, state %025h", cycle, x,
                              seq, frag_valid, model_state);
             end
+        end
+
+        // release the lingering span once the target has waited behind it
+        if (lingering && tail != head && fifo[head] == linger_target && dut.out_valid) begin
+            linger_offered++;
+            if (linger_offered >= 16)
+                lingering = 0;
         end
 
         // data of every fragment taken
@@ -260,14 +357,27 @@ module tb_lane_interlock;
 
     int timeout_failed = 0;
 
+    function automatic bit far_missing();
+        return older_near == 0 || older_far == 0 || newer_near == 0 || newer_far == 0;
+    endfunction
+
     task automatic report();
         $display("triangles: %0d passed, %0d failed", triangles_passed, triangles_failed);
         $display("offers clear of older spans: %0d passed, %0d failed", safety_passed, safety_failed);
         $display("offered exactly when clear: %0d passed, %0d failed (%0d held by a span in setup, %0d by a span register)",
                  exact_passed, exact_failed, blocked_by_setup, blocked_by_register);
+        $display("offers a modulo-64 compare takes the other way past older spans: %0d at 32 to 63 numbers, %0d at 64 or more",
+                 older_near, older_far);
+        $display("offers a modulo-64 compare takes the other way beside newer spans: %0d at 32 to 63 numbers, %0d at 64 or more",
+                 newer_near, newer_far);
+        $display("widest gap from an offer back to a live model span: %0d numbers", widest_gap);
+        if (linger)
+            $display("lingering spans: %0d lines", linger_lines);
+        if (expect_far && far_missing())
+            $display("FAIL coverage: offers that a modulo-64 compare takes the other way missing in one of the four classes");
         $display("%0d passed, %0d failed", triangles_passed + safety_passed + exact_passed,
                  triangles_failed + safety_failed + exact_failed + timeout_failed + (blocked_by_setup == 0 ? 1 : 0)
-                     + (blocked_by_register == 0 ? 1 : 0));
+                     + (blocked_by_register == 0 ? 1 : 0) + (expect_far && far_missing() ? 1 : 0));
     endtask
 
     initial begin
@@ -282,6 +392,12 @@ module tb_lane_interlock;
             void'($urandom(seed));
         hide_setup = $test$plusargs("hide_setup");
         hide_register = $test$plusargs("hide_register");
+        expect_far = $test$plusargs("expect_far");
+        if (!$value$plusargs("short=%d", short_percent))
+            short_percent = 0;
+        linger = $test$plusargs("linger");
+        if (!$value$plusargs("accept=%d", accept_percent))
+            accept_percent = 60;
         $readmemh(path, words);
         n = 0;
         while (words[n][127:124] != TAG_END) begin
@@ -334,13 +450,37 @@ module tb_lane_interlock;
             seq = 0;
             t = line_first[line];
             timeout = 0;
+
+            // every third line runs free, so that model spans run far ahead of a long real span
+            case (linger ? line % 3 : 2)
+                0: linger_target = find_linger(line, 32, 63);
+                1: linger_target = find_linger(line, 96, 127);
+                default: linger_target = -1;
+            endcase
+            if (linger_target >= 0) begin
+                b_valid = 1;
+                b_done = 0;
+                b_seq = 0;
+                b_xs = first_x(linger_target);
+                b_xe = last_x(linger_target);
+                b_wait = 0;
+                lingering = 1;
+                linger_offered = 0;
+                linger_lines++;
+                model_state = pack_state();
+                seq++;
+                tick(width);
+            end
             while (t < line_first[line] + line_count[line]) begin
-                if (!b_valid && $urandom_range(99) < 45) begin
+                if (!b_valid && !lingering && $urandom_range(99) < 45) begin
                     b_valid = 1;
                     b_done = 0;
-                    b_seq = seq % 64;
+                    b_seq = seq;
                     b_xs = $urandom_range(width - 1);
-                    b_xe = b_xs + $urandom_range(width - 1 - b_xs);
+                    if ($urandom_range(99) < short_percent)
+                        b_xe = b_xs + $urandom_range(width - 1 - b_xs < 11 ? width - 1 - b_xs : 11);
+                    else
+                        b_xe = b_xs + $urandom_range(width - 1 - b_xs);
                     b_wait = $urandom_range(3) == 0 ? $urandom_range(20, 60) : $urandom_range(0, 12);
                     model_state = pack_state();
                     seq++;
@@ -349,7 +489,7 @@ module tb_lane_interlock;
                     tri_p0 = tp0[t];
                     tri_p1 = tp1[t];
                     tri_p2 = tp2[t];
-                    tri_seq = seq[5:0];
+                    tri_seq = seq[9:0];
                     tri_valid = 1'b1;
                     fifo[tail] = t;
                     tail = (tail + 1) % 4096;
