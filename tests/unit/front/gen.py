@@ -503,6 +503,19 @@ class WalkScript:
         self.emit("wait %d" % self.rng.randrange(0, self.words() + 20))
         self.line(ys, None, "any")
 
+    def crowded_lines(self, count, least):
+        # Lines of the front mesh with at least least triangles
+        m = self.front
+        sys_ = sorted(fields(w)[1] for w in m["words"])
+        picks = []
+        for _ in range(20000):
+            ys = self.rng.randrange(sys_[0], sys_[-1] + 1)
+            if len(wm.triangles_for_line(m["words"], m["cols"], m["rows"], m["du"], m["dv"], ys)) >= least:
+                picks.append(ys)
+                if len(picks) == count:
+                    return picks
+        raise SystemExit("gen: no line of %d triangles in the front mesh" % least)
+
     def lines_for(self, count):
         rng = self.rng
         m = self.front
@@ -827,13 +840,16 @@ def walk_script(seed, count):
     s.emit("busy 0")
     s.emit("ready 0")
 
-    # Live spans up to 32 numbers behind the next triangle, which waits at 32
-    s.emit("case sequence-distance-hold")
+    # Live spans at any number below the next triangle's, in lines of over
+    # 100 triangles, hold no triangle from an open lane
+    s.emit("case sequence-distance-free")
+    swap_in(s, s.new_mesh(32, 16, "fold"))
     s.emit("busy 5")
     for mode in (0, 1, 2):
         s.emit("ready %d" % mode)
-        s.lines_for(3)
-    s.emit("far_holds")
+        for ys in s.crowded_lines(2, 100):
+            s.any_line(ys)
+    s.emit("far_offers")
     s.emit("busy 0")
     s.emit("ready 0")
 

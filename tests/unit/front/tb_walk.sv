@@ -43,11 +43,11 @@ module tb_walk;
     logic             walk_done;
     logic [LANES-1:0] tri_valid;
     logic [LANES-1:0] tri_ready = '0;
-    logic [LANES*88-1:0] order_state_all = '0;
+    logic [LANES*100-1:0] order_state_all = '0;
     logic [113:0]     tri_p0;
     logic [113:0]     tri_p1;
     logic [113:0]     tri_p2;
-    logic [5:0]       tri_seq;
+    logic [9:0]       tri_seq;
 
     wae_tile tile (.*);
     wae_walk #(.LANES(LANES)) walk (.*);
@@ -109,31 +109,31 @@ module tb_walk;
 
     // Spans ahead of a new one in each lane's order state: 0 none, 1 random,
     // 2 a long stepping span in lane 0, 3 long and summed spans in lanes 0 to 2,
-    // 4 totals of 31 to 33 pixels, 5 random with live spans up to 32 numbers
-    // behind the next triangle
+    // 4 totals of 31 to 33 pixels, 5 random with live spans at any number
+    // below the next triangle's
     int busy_mode = 0;
 
     localparam int NEAR_PIXELS = 32;
 
     // Place one span of the given length in entry 0 (span register), 1 (stepping) or 2 (step 16)
-    function automatic logic [87:0] place_span(logic [87:0] state, int entry, int length);
+    function automatic logic [99:0] place_span(logic [99:0] state, int entry, int length);
         logic [10:0] first;
         logic [10:0] last;
         first = 11'($urandom_range(0, 2048 - length));
         last = first + 11'(length - 1);
         case (entry)
             0: begin
-                state[87] = 1'b1;
-                state[80:70] = first;
-                state[69:59] = last;
+                state[99] = 1'b1;
+                state[88:78] = first;
+                state[77:67] = last;
             end
             1: begin
-                state[58] = 1'b1;
-                state[51:41] = first;
-                state[40:30] = last;
+                state[66] = 1'b1;
+                state[55:45] = first;
+                state[44:34] = last;
             end
             default: begin
-                state[29:28] = 2'b11;
+                state[33:32] = 2'b11;
                 state[21:11] = first;
                 state[10:0] = last;
             end
@@ -142,19 +142,19 @@ module tb_walk;
     endfunction
 
     // Random fields with no valid span, then spans in count random entries adding up to total pixels
-    function automatic logic [87:0] spans_totalling(int total, int count);
-        logic [87:0] state;
+    function automatic logic [99:0] spans_totalling(int total, int count);
+        logic [99:0] state;
         int parts[3];
         int entries[3];
         int cut0;
         int cut1;
-        state = {24'($urandom), $urandom, $urandom};
-        state[87] = 1'b0;
-        state[58] = 1'b0;
+        state = {4'($urandom), $urandom, $urandom, $urandom};
+        state[99] = 1'b0;
+        state[66] = 1'b0;
         case ($urandom_range(0, 2))
-            0: state[29:28] = 2'b00;
-            1: state[29:28] = 2'b01;
-            default: state[29:28] = 2'b10;
+            0: state[33:32] = 2'b00;
+            1: state[33:32] = 2'b01;
+            default: state[33:32] = 2'b10;
         endcase
         if (count == 0) return state;
 
@@ -177,16 +177,31 @@ module tb_walk;
 
     // Valid bits and sequence numbers of the span register, the stepping span
     // and the span in setup
-    localparam int LIVE_BITS[3] = '{87, 58, 29};
-    localparam int SEQ_TOPS[3] = '{86, 57, 27};
+    localparam int LIVE_BITS[3] = '{99, 66, 33};
+    localparam int SEQ_TOPS[3] = '{98, 65, 31};
 
-    // Number each live span 1 to reach numbers behind the next triangle,
-    // often exactly reach
-    function automatic logic [87:0] number_spans(logic [87:0] state, int reach);
+    // Number each live span below the next triangle, 1 to 31 behind it or,
+    // with far set, anywhere down to the line's first number. Before the
+    // line's first triangle no span can be live.
+    function automatic logic [99:0] number_spans(logic [99:0] state, bit far);
         int behind;
+        int reach;
+        reach = int'(tri_seq);
         foreach (LIVE_BITS[k]) begin
-            behind = ($urandom_range(0, 3) == 0) ? reach : $urandom_range(1, reach);
-            if (state[LIVE_BITS[k]]) state[SEQ_TOPS[k] -: 6] = tri_seq - 6'(behind);
+            if (reach == 0) begin
+                state[LIVE_BITS[k]] = 1'b0;
+                continue;
+            end
+            if (!far)
+                behind = $urandom_range(1, reach < 31 ? reach : 31);
+            else
+                case ($urandom_range(0, 3))
+                    0: behind = reach;
+                    1: behind = $urandom_range(1, reach);
+                    2: behind = reach < 32 ? reach : $urandom_range(32, reach < 63 ? reach : 63);
+                    default: behind = reach < 64 ? reach : $urandom_range(64, reach);
+                endcase
+            if (state[LIVE_BITS[k]]) state[SEQ_TOPS[k] -: 10] = tri_seq - 10'(behind);
         end
         return state;
     endfunction
@@ -195,7 +210,7 @@ module tb_walk;
         for (int i = 0; i < LANES; i++) begin
             int count;
             int total;
-            logic [87:0] state;
+            logic [99:0] state;
             case (busy_mode)
                 0: state = spans_totalling(0, 0);
                 1, 5: begin
@@ -210,9 +225,9 @@ module tb_walk;
                 2: begin
                     state = spans_totalling(0, 0);
                     if (i == 0) begin
-                        state[58] = 1'b1;
-                        state[51:41] = 11'd100;
-                        state[40:30] = 11'd400;
+                        state[66] = 1'b1;
+                        state[55:45] = 11'd100;
+                        state[44:34] = 11'd400;
                     end
                 end
                 3: begin
@@ -232,20 +247,20 @@ module tb_walk;
                 end
                 default: state = spans_totalling($urandom_range(NEAR_PIXELS - 1, NEAR_PIXELS + 1), $urandom_range(1, 3));
             endcase
-            order_state_all[i * 88 +: 88] <= number_spans(state, (busy_mode == 5) ? 32 : 31);
+            order_state_all[i * 100 +: 100] <= number_spans(state, busy_mode == 5);
         end
     end
 
     // Pixels still to step ahead of a new span: the stepping span's, the span
     // register's and a span in step 16
     function automatic int pixels_ahead(int i);
-        logic [87:0] state;
+        logic [99:0] state;
         int ahead;
-        state = order_state_all[i * 88 +: 88];
+        state = order_state_all[i * 100 +: 100];
         ahead = 0;
-        if (state[87]) ahead += int'(state[69:59]) - int'(state[80:70]) + 1;
-        if (state[58]) ahead += int'(state[40:30]) - int'(state[51:41]) + 1;
-        if (state[29] && state[28]) ahead += int'(state[10:0]) - int'(state[21:11]) + 1;
+        if (state[99]) ahead += int'(state[77:67]) - int'(state[88:78]) + 1;
+        if (state[66]) ahead += int'(state[44:34]) - int'(state[55:45]) + 1;
+        if (state[33] && state[32]) ahead += int'(state[10:0]) - int'(state[21:11]) + 1;
         return ahead;
     endfunction
 
@@ -257,21 +272,25 @@ module tb_walk;
         return open;
     endfunction
 
-    // A live span 32 numbers behind the next triangle holds it
-    function automatic logic far_behind();
-        logic [87:0] state;
-        logic [5:0] behind;
+    // Numbers from the farthest live span to the next triangle
+    function automatic int farthest_behind();
+        logic [99:0] state;
+        int behind;
+        int farthest;
+        farthest = 0;
         for (int i = 0; i < LANES; i++) begin
-            state = order_state_all[i * 88 +: 88];
+            state = order_state_all[i * 100 +: 100];
             foreach (LIVE_BITS[k]) begin
-                behind = tri_seq - state[SEQ_TOPS[k] -: 6];
-                if (state[LIVE_BITS[k]] && behind >= 6'd32) return 1'b1;
+                behind = int'(tri_seq) - int'(state[SEQ_TOPS[k] -: 10]);
+                if (state[LIVE_BITS[k]] && behind > farthest) farthest = behind;
             end
         end
-        return 1'b0;
+        return farthest;
     endfunction
 
-    int far_holds = 0;
+    // Offers made with a live span 32 to 63 and 64 or more numbers behind
+    int far_offers_32 = 0;
+    int far_offers_64 = 0;
 
     function automatic string ahead_list();
         string text;
@@ -341,15 +360,16 @@ module tb_walk;
         @(negedge clk);
         walk_start = 1'b0;
         line_ys = $urandom;
+        if (tri_seq !== 10'd0) error($sformatf("ys %h: number %0d after the walk start", ys, tri_seq));
         if (once == 1 && !walk_done) error($sformatf("ys %h: walk_done not high at once", ys));
         if (once == 0 && walk_done) error($sformatf("ys %h: walk_done high after the start", ys));
         while (cycles < 40000) begin
             @(posedge clk);
             cycles++;
             if (walk.issue) reads++;
-            if (walk.have && far_behind()) far_holds++;
             if (tri_valid != 0) begin
-                if (far_behind()) error($sformatf("cycle %0d: triangle %0d offered behind a span 32 numbers back", cycles, tri_seq));
+                if (farthest_behind() >= 64) far_offers_64++;
+                else if (farthest_behind() >= 32) far_offers_32++;
                 lane = -1;
                 open = open_lanes();
                 for (int i = LANES - 1; i >= 0; i--) if (open[i]) lane = i;
@@ -363,10 +383,10 @@ module tb_walk;
                     if (tri_p0 !== expect_p0[issued] || tri_p1 !== expect_p1[issued] || tri_p2 !== expect_p2[issued])
                         error($sformatf("ys %h: triangle %0d is %h %h %h, expected %h %h %h", ys, issued,
                               tri_p0, tri_p1, tri_p2, expect_p0[issued], expect_p1[issued], expect_p2[issued]));
-                    if (tri_seq !== issued[5:0]) error($sformatf("triangle %0d has seq %0d", issued, tri_seq));
+                    if (tri_seq !== 10'(issued)) error($sformatf("triangle %0d has number %0d", issued, tri_seq));
                 end
                 issued++;
-            end else if (walk.have && open_lanes() != '0 && !far_behind()) begin
+            end else if (walk.have && open_lanes() != '0) begin
                 error($sformatf("cycle %0d: triangle held with open lanes %b, pixels ahead%s", cycles, open_lanes(),
                                 ahead_list()));
             end
@@ -378,6 +398,7 @@ module tb_walk;
             end
         end
         if (!done_seen) error($sformatf("ys %h: walk not done", ys));
+        if (done_seen && tri_seq !== 10'(count)) error($sformatf("ys %h: number %0d after %0d triangles", ys, tri_seq, count));
         if (ready_mode == 0 && busy_mode == 0 && done_cycle > limit)
             error($sformatf("ys %h: line took %0d cycles, more than %0d", ys, done_cycle, limit));
         if (expect_mode == 0 && reads != expect_full)
@@ -438,10 +459,13 @@ module tb_walk;
                 void'($fscanf(fd, "%d", ready_mode));
             end else if (op == "busy") begin
                 void'($fscanf(fd, "%d", busy_mode));
-            end else if (op == "far_holds") begin
-                $display("  %s: %0d cycles held by a span 32 numbers back", case_name, far_holds);
-                if (far_holds == 0) error("no triangle held by a span 32 numbers back");
-                far_holds = 0;
+            end else if (op == "far_offers") begin
+                $display("  %s: %0d offers with a live span 32 to 63 numbers back, %0d with one 64 or more back", case_name,
+                         far_offers_32, far_offers_64);
+                if (far_offers_32 == 0) error("no offer with a live span 32 to 63 numbers back");
+                if (far_offers_64 == 0) error("no offer with a live span 64 or more numbers back");
+                far_offers_32 = 0;
+                far_offers_64 = 0;
             end else if (op == "wr") begin
                 w = '0;
                 void'($fscanf(fd, "%d %h %d %d %h %h %h %h", arg, value, first, last, cols_m1, rows_m1, du, dv));
