@@ -42,7 +42,8 @@ module tb_bank;
     );
 
     // test settings
-    typedef enum int { RANDOM, BACK_TO_BACK, GAP, EQUAL_KEYS, ASCENDING, DESCENDING, SPANS, STALE_BUFFER, GROUPS } pattern_t;
+    typedef enum int { RANDOM, BACK_TO_BACK, GAP, EQUAL_KEYS, ASCENDING, DESCENDING, SPANS, STALE_BUFFER, GROUPS,
+                       FIRST_WRITES } pattern_t;
 
     string    test_name;
     int       seed = 1;
@@ -62,6 +63,9 @@ module tb_bank;
     int       sweep_mid_fill = 0;
     int       measure = 0;
     int       cycle_limit = 200000;
+    bit       expect_first_writes = 0;
+    bit       expect_reuse = 0;
+    bit       expect_swept = 0;
 
     // errors
     int errors = 0;
@@ -166,6 +170,20 @@ module tb_bank;
     int stale_index = 0;
     int stale_key = 0;
 
+    // words the directed line has used so far
+    bit used [0:511];
+
+    function automatic int fresh_word();
+        int index;
+        for (int tries = 0; tries < 64; tries++) begin
+            index = below(words);
+            if (!used[index])
+                break;
+        end
+        used[index] = 1'b1;
+        return index;
+    endfunction
+
     // The feed only grows, so the queue head process owns its pointer.
     function automatic void make_line(int count);
         int index;
@@ -173,6 +191,9 @@ module tb_bank;
         int run;
         int base = feed.size();
         int groups [$];
+
+        for (int i = 0; i < 512; i++)
+            used[i] = 1'b0;
 
         // choose the groups of a line that leaves the others unwritten
         if (pattern == GROUPS) begin
@@ -235,6 +256,20 @@ module tb_bank;
                     stale_lines++;
                 end
                 GROUPS: add(16 * groups[below(groups.size())] + below(16), make_key());
+                FIRST_WRITES: begin
+                    // A word new to the line, 0 to 3 other new words, then
+                    // the first word again, which meets its first write in
+                    // the result register, the buffer, the port or the last
+                    // write
+                    index = fresh_word();
+                    add(index, make_key());
+                    run = below(4);
+                    for (int i = 0; i < run; i++)
+                        add(fresh_word(), make_key());
+                    add(index, make_key());
+                    if (chance(30))
+                        add(index, make_key());
+                end
                 default: add(below(index_range), make_key());
             endcase
         end
@@ -308,20 +343,189 @@ module tb_bank;
     int displaced_closes = 0;
 
     always @(posedge clk) begin
-        if (rst_n && dut.compare_valid && !dut.buffer_valid && !dut.hit_result && !dut.hit_last
-                && dut.capture_stale && dut.buffer_data[63:55] == dut.compare_index
-                && dut.compare_key <= dut.buffer_data[53:35])
-            stale_compares <= stale_compares + 1;
         if (rst_n && dut.buffer_valid && dut.buffer_data[53:35] >= 19'd300000)
             displaced_closes <= displaced_closes + 1;
     end
 
-    // The port must be used in every cycle in which work waits. A drain read
-    // of a group that the line never wrote is no work for the port.
+    // Words that the fill has written to the SRAM since the line start or
+    // the sweep, from the writes seen at the macro. Words once written and
+    // then cleared hold an older line's record or, after a sweep in the
+    // line, the empty one.
+    bit line_written [0:1023];
+    bit earlier_written [0:1023];
+    bit swept_written [0:1023];
+
+    wire [9:0] issue_address = {fill_half, dut.issue_data[63:55]};
+    wire       sweep_write = macro_enable && macro_write && dut.sweep_active;
+    wire       fill_write = macro_enable && macro_write && !dut.sweep_active;
+    wire       drain_read = dr_req && dr_ack && macro_enable && !macro_write && macro_address == dr_addr;
+    wire       fill_read = macro_enable && !macro_write && !drain_read;
+
+    // Words 480 to 511 lie past a line and are always read
+    function automatic bit needs_read(logic [9:0] address, bit written_now);
+        return address[8:0] >= 9'd480 || line_written[address] || written_now;
+    endfunction
+
+    // fill reads, and the fragments that left the issue register
+    int fill_reads = 0;
+    int reads_needed = 0;
+    int fill_skips = 0;
+    int departures = 0;
+
+    // hazards the directed lines reach
+    int skips_meeting_result = 0;
+    int skips_meeting_buffer = 0;
+    int skips_meeting_last = 0;
+    int reads_meeting_last = 0;
+    int same_cycle_waits = 0;
+    int skips_while_writing = 0;
+    int earlier_word_skips = 0;
+    int swept_word_skips = 0;
+    int drain_wait = 0;
+    int drain_wait_most = 0;
+
+    // the issue register in the cycle before, the fragment now in the
+    // access stage, and the fill write of the cycle before
+    bit         was_issue_valid = 1'b0;
+    logic [9:0] was_address;
+    bit         was_needed;
+    bit         was_read;
+    bit         was_writing;
+    bit         was_earlier;
+    bit         was_swept;
+    bit         was_sweeping;
+    bit         comparing = 1'b0;
+    logic [9:0] comparing_address;
+    bit         comparing_skipped;
+    bit         last_write_valid = 1'b0;
+    logic [9:0] last_write_address;
+
     always @(posedge clk) begin
-        if (rst_n && !macro_enable && (dut.issue_valid || dut.result_valid || dut.buffer_valid || dut.sweep_active
-                || (dr_req && group_written(dr_addr))))
-            fail($sformatf("cycle %0d: port idle while work waits", cycle));
+        if (rst_n) begin
+            bit needed;
+            bit written_now;
+
+            // The fragment that left the issue register two cycles ago meets
+            // the newer records of its word: the result register, the
+            // buffer, or the write of the cycle before, made after its read
+            // or its skip.
+            if (comparing && dut.compare_valid) begin
+                bit in_result;
+                bit in_buffer;
+                bit in_last;
+                in_result = dut.result_valid && dut.result_data[63:55] == comparing_address[8:0];
+                in_buffer = dut.buffer_valid && dut.buffer_data[63:55] == comparing_address[8:0];
+                in_last = last_write_valid && last_write_address == comparing_address;
+                // Only the buffer, no longer valid, matches the word. It
+                // holds the previous line's record, which a skip or a read
+                // of an older line's record must beat.
+                if (!dut.buffer_valid && !in_result && !in_last && (comparing_skipped || dut.capture_stale)
+                        && dut.buffer_data[63:55] == comparing_address[8:0]
+                        && dut.compare_data[53:35] <= dut.buffer_data[53:35])
+                    stale_compares++;
+                if (comparing_skipped && in_result)
+                    skips_meeting_result++;
+                else if (comparing_skipped && in_buffer)
+                    skips_meeting_buffer++;
+                else if (comparing_skipped && in_last)
+                    skips_meeting_last++;
+                else if (!in_result && !in_buffer && in_last)
+                    reads_meeting_last++;
+            end
+            comparing = 1'b0;
+
+            // A fragment leaves the issue register with a fill read exactly
+            // when its word has been written in the line, and at once when
+            // it has not
+            if (was_issue_valid && dut.access_valid) begin
+                departures++;
+                if (was_read && !was_needed)
+                    fail($sformatf("cycle %0d: fragment to word %0d, not written in the line, left with a fill read",
+                                   cycle - 1, was_address));
+                if (!was_read && was_needed)
+                    fail($sformatf("cycle %0d: fragment to word %0d, written in the line, left without a fill read",
+                                   cycle - 1, was_address));
+                if (was_needed)
+                    reads_needed++;
+                if (!was_read) begin
+                    fill_skips++;
+                    if (was_writing)
+                        skips_while_writing++;
+                    if (was_earlier)
+                        earlier_word_skips++;
+                    if (was_swept)
+                        swept_word_skips++;
+                end
+                comparing = 1'b1;
+                comparing_address = was_address;
+                comparing_skipped = !was_read;
+            end else if (was_issue_valid && !was_needed && !was_sweeping) begin
+                fail($sformatf("cycle %0d: fragment to word %0d, not written in the line, waited in the issue register",
+                               cycle - 1, was_address));
+            end
+
+            // a fragment to a word written in this very cycle waits for a read
+            written_now = fill_write && macro_address == issue_address;
+            needed = dut.issue_valid && needs_read(issue_address, written_now);
+            if (dut.issue_valid && written_now && !needs_read(issue_address, 1'b0))
+                same_cycle_waits++;
+
+            // no fill read of a word that the line has not written
+            if (fill_read) begin
+                fill_reads++;
+                if (!needs_read(macro_address, 1'b0))
+                    fail($sformatf("cycle %0d: fill read of word %0d, which the line has not written", cycle,
+                                   macro_address));
+                if (!dut.issue_valid || macro_address != issue_address)
+                    fail($sformatf("cycle %0d: fill read of word %0d with no fragment to it waiting", cycle,
+                                   macro_address));
+            end
+
+            // The port must be used in every cycle in which work waits: a
+            // fragment that needs a read, a result, the buffer, the sweep, or
+            // a drain read of a written group. A drain read of a group that
+            // the line never wrote is no work for the port.
+            if (!macro_enable && (needed || dut.result_valid || dut.buffer_valid || dut.sweep_active
+                    || (dr_req && group_written(dr_addr))))
+                fail($sformatf("cycle %0d: port idle while work waits", cycle));
+
+            // longest wait of a drain request
+            drain_wait = dr_req && !dr_ack ? drain_wait + 1 : 0;
+            if (drain_wait > drain_wait_most)
+                drain_wait_most = drain_wait;
+
+            was_issue_valid = dut.issue_valid;
+            was_address = issue_address;
+            was_needed = needed;
+            was_read = fill_read;
+            was_writing = macro_enable && macro_write;
+            was_earlier = earlier_written[issue_address];
+            was_swept = swept_written[issue_address];
+            was_sweeping = dut.sweep_active;
+            last_write_valid = fill_write;
+            last_write_address = macro_address;
+
+            // the words written, and those the sweep clears
+            if (fill_write)
+                line_written[macro_address] = 1'b1;
+            if (sweep_write && line_written[macro_address]) begin
+                line_written[macro_address] = 1'b0;
+                swept_written[macro_address] = 1'b1;
+                earlier_written[macro_address] = 1'b1;
+            end
+        end
+
+        // a line start clears the words of the half it fills
+        if (line_start) begin
+            for (int i = 0; i < 512; i++) begin
+                logic [9:0] address;
+                address = {fill_half, i[8:0]};
+                if (line_written[address])
+                    earlier_written[address] = 1'b1;
+                line_written[address] = 1'b0;
+                swept_written[address] = 1'b0;
+            end
+        end
     end
 
     // drain reader: requests held until taken, at most two records ahead
@@ -564,8 +768,35 @@ module tb_bank;
             "drain_pressure": begin index_range = 4; fragments = 60; ask_rate = 100; take_rate = 100; end
             "drain_collisions": begin pattern = GAP; gap = 1; index_range = 3; words = 64; fragments = 200; lines = 12; ask_rate = 40; end
             "sweep_fields": begin fields = 3; lines = 3; index_range = 4; feed_rate = 60; ask_rate = 70; end
-            "sweep_mid_fill": begin sweep_mid_fill = 1; fields = 3; lines = 2; index_range = 4; end
+            "sweep_mid_fill": begin sweep_mid_fill = 1; fields = 3; lines = 2; index_range = 4; expect_swept = 1; end
             "stale_buffer": begin pattern = STALE_BUFFER; fields = 2; lines = 4; fragments = 12; end
+            "first_writes": begin
+                pattern = FIRST_WRITES;
+                words = 512;
+                fragments = 300;
+                lines = 6;
+                wide_keys = 1;
+                expect_first_writes = 1;
+            end
+            "first_writes_sparse": begin
+                pattern = FIRST_WRITES;
+                words = 512;
+                fragments = 200;
+                lines = 6;
+                feed_rate = 50;
+                ask_rate = 60;
+                take_rate = 60;
+                expect_first_writes = 1;
+            end
+            "reused_words": begin
+                index_range = 24;
+                words = 32;
+                fragments = 30;
+                lines = 8;
+                fields = 2;
+                feed_rate = 70;
+                expect_reuse = 1;
+            end
             "unwritten_groups": begin
                 pattern = GROUPS;
                 words = 128;
@@ -631,6 +862,35 @@ module tb_bank;
                 fail($sformatf("%0d compares against a held buffer record, expected %0d", stale_compares,
                                fields * lines - 1));
         end
+
+        // fill reads exactly for the fragments that need them, and the hazards reached
+        $display("FIGURE fill_reads %0d reads_needed %0d skips %0d departures %0d popped %0d", fill_reads,
+                 reads_needed, fill_skips, departures, popped);
+        $display("FIGURE skips_meeting result %0d buffer %0d last %0d reads_meeting_last %0d same_cycle_waits %0d skips_while_writing %0d",
+                 skips_meeting_result, skips_meeting_buffer, skips_meeting_last, reads_meeting_last, same_cycle_waits,
+                 skips_while_writing);
+        $display("FIGURE earlier_word_skips %0d swept_word_skips %0d drain_wait_most %0d", earlier_word_skips,
+                 swept_word_skips, drain_wait_most);
+        if (fill_reads != reads_needed)
+            fail($sformatf("%0d fill reads for %0d fragments that needed one", fill_reads, reads_needed));
+        if (departures != popped)
+            fail($sformatf("%0d fragments left the issue register, %0d were popped", departures, popped));
+        if (expect_first_writes) begin
+            if (skips_meeting_result == 0)
+                fail("no skip met the first write of its word in the result register");
+            if (skips_meeting_buffer == 0)
+                fail("no skip met the first write of its word in the buffer");
+            if (skips_meeting_last == 0)
+                fail("no skip met the first write of its word as the last write");
+            if (same_cycle_waits == 0)
+                fail("no fragment waited on the first write of its word in the same cycle");
+            if (skips_while_writing == 0)
+                fail("no skip in a cycle in which the port wrote");
+        end
+        if (expect_reuse && earlier_word_skips == 0)
+            fail("no skip of a word that an earlier line of the half wrote");
+        if (expect_swept && swept_word_skips == 0)
+            fail("no skip of a word written before the sweep in its line");
 
         // the drains must have met written and unwritten groups
         $display("FIGURE drain_port_reads %0d drain_empty_reads %0d", drain_port_reads, drain_empty_reads);
