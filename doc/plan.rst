@@ -416,6 +416,13 @@ in the next cycle whatever the port does, and meets the empty record there.
 A fragment whose word is being written in that cycle waits for a read,
 because neither the flags nor the compare would see that write.
 
+Skipped fragments that win can give the port a write in every cycle. A
+drain read then displaces one write into the buffer, the buffer takes the
+next cycle, and the next result is displaced in turn, so drain reads wait
+until such a run ends, and the address stream pauses meanwhile (474 cycles
+in the bank unit test's ``r1_packing``). The line time counts the same
+accesses either way.
+
 Besides the compare's result register and the buffer, the compare must see
 the write that lands on the edge after its read or skip. A register keeps
 the index and key of the last fill write for that, with a flag that marks it
