@@ -801,9 +801,10 @@ signoff: finish release-2.2
 	echo "own checks: $$failed failed"; test $$failed -eq 0 -a $$verdict -eq 0
 
 # Test steps in order; each runs, and a step that cannot run fails
-# The unit tests, each unit's own testbench and the three that must catch the mutants the bench misses
+# The unit tests, each unit's own testbench and the four that must catch the mutants the bench misses
 .PHONY: unit-tests
 UNIT_TESTS := tests/unit/bank/run.sh tests/unit/bank/buffer_hit_miss.sh tests/unit/bank/last_write_miss.sh \
+	tests/unit/bank/mutant_kills.sh \
 	tests/unit/ctrl/run.sh tests/unit/front/run.sh tests/unit/lane/run.sh tests/unit/readout/run.sh \
 	tests/unit/readout/missed_start.sh tests/unit/xbar/run.sh
 

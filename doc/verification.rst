@@ -694,14 +694,41 @@ and the draw again. Its whole run caught 28 of 30 and 19 of 20
 which ``make prove-mutants`` proves equivalent, lane 1's
 ``seed_inverted[1]``, which the lane unit test and ``make prove-lane-bad``
 catch, and bank 1's ``buffer_valid`` in the buffer hit, which the bank unit
-test and ``make prove-units-bad`` catch. The table lists every mutant
-that survived a whole run since commit ``7e14ca2`` and what became of it,
-with the line numbers of release 1.1's RTL (lane 1's ``span_cur`` is at line
-642 and ``same_x`` at line 224 of release 1.2's ``wae_lane.v``). The
-kills of the walker's ``above[12]``, lane 1's ``span_cur[1]`` and the three
-``beats_result`` nodes were also shown on copies of the RTL with the mutation
-applied by hand, where the named run fails and passes without it. The
-figures of the crossbar mutant come from such a copy in Verilator.
+test and ``make prove-units-bad`` catch.
+
+The mutant check on release 2.3's RTL (commit ``eefa8b5``) caught 28 of 30
+and 15 of 20. Two survivors are proved equivalent by ``make prove-mutants``,
+``wae_sync.v``'s stage 2 and the walker's ``finish`` (now at line 342), and
+bank 1's ``buffer_valid`` in the buffer hit survives as before. The other
+four are in the banks. One is in the word flags that release 2.3 adds. The
+other three are the ``beats_result`` nodes that ``order`` killed up to
+release 2.2, which the bench no longer reaches because the fill-read skip
+of release 2.3 changed the bank's timing. The bank unit test fails on all
+four. ``tests/unit/bank/mutant_kills.sh`` makes a copy of ``wae_bank.v`` for
+each with the mutation applied by hand, checks that the copy differs from
+the RTL only there, and passes only when the named case fails on every seed
+of each copy and passes on the RTL. The function ``key_greater`` serves
+four compares, and each of these mutants is in the one for
+``beats_result``, so those copies give ``beats_result`` its own copy of the
+function with the one node changed.
+
+The bank unit test's ``near_keys`` case is written for the compare against
+the result register. It sends pairs of fragments to a word new to the line,
+back to back, so that the second skips the port and meets the first in the
+result register. The two keys agree above a random bit, which decides the
+compare either way, or they are equal. The case fails unless every key bit
+decides at least one such compare each way and an equal pair meets there.
+In seeds 1 to 3 each bit decided between 4 and 21 compares each way.
+
+The table lists every mutant that survived a whole run since commit
+``7e14ca2``, or the mutant check on release 2.3's RTL, and what became of
+it. Line numbers are those of release 1.1's RTL unless the row names a
+commit (lane 1's ``span_cur`` is at line 642 and ``same_x`` at line 224 of
+release 1.2's ``wae_lane.v``). The kills of the walker's ``above[12]``, lane
+1's ``span_cur[1]`` and the three ``beats_result`` nodes were also shown on
+copies of the RTL with the mutation applied by hand, where the named run
+fails and passes without it. The figures of the crossbar mutant come from
+such a copy in Verilator.
 
 =============================================  ===============================================
 Survivor                                       What is known
@@ -737,17 +764,47 @@ bit inverted for bank 1                        offering lane other than the one 
                                                and 741 first. The same inversion in lane 0
                                                or lane 2 fails there too, at pixels 260 and
                                                500.
-``wae_bank.v`` lines 37 and 38, one node of    Killed by ``order``, with 111 words wrong
-the key compare's prefix tree stuck at 0 in    for line 38 in bank 3, 106 for line 37 in
-the result compare of banks 2 and 3 (three     bank 3 and 22 for line 37 in bank 2. The
+``wae_bank.v`` lines 37 and 38, one node of    Killed by ``order`` up to release 2.2, with 111
+the key compare's prefix tree stuck at 0 in    words wrong for line 38 in bank 3, 106 for line
+the result compare of banks 2 and 3 (three     37 in bank 3 and 22 for line 37 in bank 2. The
 mutants, control)                              nodes are in ``beats_result``, the compare
-                                               against the result register, which a
-                                               pixel's second fragment meets when it is
-                                               read in the cycle after the first. The
-                                               near-equal ramps of ``order`` give banks 2
-                                               and 3 such reads on many pixels where the
-                                               second fragment wins by a key that agrees
-                                               above bit 8 or bit 4.
+                                               against the result register, which a pixel's
+                                               second fragment meets when it is read in the
+                                               cycle after the first. The near-equal ramps of
+                                               ``order`` give banks 2 and 3 such reads on many
+                                               pixels where the second fragment wins by a key
+                                               that agrees above bit 8 or bit 4. The rows
+                                               below give the same nodes at release 2.3.
+``wae_bank.v`` line 40 at commit ``eefa8b5``,  Survives the bench since release 2.3. A
+the propagate node of key bits 15:8 stuck at   fragment that beats the result register's
+0 in bank 3's ``beats_result`` (control)       record by a key that agrees with it in bits
+                                               18:8 then loses, and its write is lost.
+                                               ``near_keys`` fails on every seed (``line 0:
+                                               word 2 holds 006813813de8a7a1, walk order gives
+                                               006813ab5c3340a2`` for seed 1), and so do 25 of
+                                               the 66 runs of the bank unit test's other
+                                               cases, ``back_to_back`` on every seed among
+                                               them.
+``wae_bank.v`` line 39 at commit ``eefa8b5``,  Survives the bench since release 2.3. A
+the generate node of key bits 3:2 stuck at 0   fragment that beats the result register's
+in bank 2's ``beats_result`` (control)         record in bits 3:2, with bits 18:4 equal and
+                                               bits 1:0 not above the record's, then loses,
+                                               and its write is lost. ``near_keys`` fails on
+                                               every seed (``line 0: word 39 holds
+                                               0008b211ec6c1d83, walk order gives
+                                               0008b231badcd026`` for seed 1). Of the 66 runs
+                                               of the bank unit test's other cases only
+                                               ``ascending`` fails, on its three seeds.
+``wae_bank.v`` line 39 at commit ``eefa8b5``,  Survives the bench since release 2.3. A
+the term that carries the generate of key      fragment that beats the result register's
+bits 3:0 through bits 7:4 stuck at 0 in bank   record in bits 3:0, with bits 18:4 equal, then
+3's ``beats_result`` (control)                 loses, and its write is lost. ``near_keys``
+                                               fails on every seed (``line 0: word 2 holds
+                                               006813813de8a7a1, walk order gives
+                                               006813ab5c3340a2`` for seed 1), and so do 24 of
+                                               the 66 runs of the bank unit test's other
+                                               cases, ``back_to_back`` on every seed among
+                                               them.
 ``wae_bank.v`` line 37, bank 1's               Killed by ``workload``. The worst page turn
 ``beats_result`` node inverted                 alone does not kill it, so the run leads with
                                                the busiest eight lines of the full-roll
@@ -766,10 +823,10 @@ never reset                                    (``make prove-mutants``) for a ri
 ``operand_b0``                                 it, with a span register that differs from
                                                the model. The bench is locked, so no case
                                                was added there.
-``wae_bank.v`` line 127, bank 1's              Survives the bench since release 1.3, where
-``buffer_valid`` stuck at 1 in                 the buffer stage's gate holds the last record
-``hit_buffer`` (control)                       instead of loading every cycle. It shows only
-                                               when the first record of a line or field has
+``wae_bank.v`` line 127 at commit              Survives the bench since release 1.3, where
+``5a21822`` (line 154 at ``eefa8b5``), bank    the buffer stage's gate holds the last record
+1's ``buffer_valid`` stuck at 1 in             instead of loading every cycle. It shows only
+``hit_buffer`` (control)                       when the first record of a line or field has
                                                the held record's index and a key at or below
                                                its key, and the write is then lost. The bank
                                                unit test's ``stale_buffer`` case fails on it
@@ -784,9 +841,9 @@ logic of ``state`` (control)                   The walker stays in FLUSH with ``
                                                and a walk start sets the state from either.
                                                The proof takes the walker's products as
                                                free values, equal where their operands are.
-``wae_bank.v`` line 379, bank 2's              Survives the bench since release 2.2. The
-``flags[0].set`` stuck at 1                    flags of half 0 are set by every cycle's
-                                               group, so drain reads of unwritten groups
+``wae_bank.v`` line 379 at commit              Survives the bench since release 2.2. The
+``fa7312b``, bank 2's ``flags[0].set`` stuck   flags of half 0 are set by every cycle's
+at 1                                           group, so drain reads of unwritten groups
                                                use the port. The words sent are the same
                                                and only time changes, by 16 reads a group
                                                on lines that leave groups unwritten. The
@@ -794,6 +851,18 @@ logic of ``state`` (control)                   The walker stays in FLUSH with ``
                                                fails on the same change made in every
                                                bank (drain reads of unwritten groups on
                                                the port); the bench is locked.
+``wae_bank.v`` line 469 at commit              Survives the bench since release 2.3. Word 23
+``eefa8b5``, bank 1's flag of word 23          is taken as written once the line writes any
+(``words[1].bits[7]``) set by every write to   word from 16 to 31, so its first fragment in a
+words 16 to 31                                 line makes a fill read instead of skipping the
+                                               port. The bench sees the same words, and only
+                                               the port's use and the time change. The bank
+                                               unit test's rule that no fill read goes to a
+                                               word the line has not written fails on it in 19
+                                               of the 66 runs of its other cases,
+                                               ``reused_words`` on every seed (``cycle 1187:
+                                               fill read of word 23, which the line has not
+                                               written`` for seed 1).
 =============================================  ===============================================
 
 Checks on the netlist and the layout

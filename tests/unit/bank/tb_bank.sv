@@ -43,7 +43,7 @@ module tb_bank;
 
     // test settings
     typedef enum int { RANDOM, BACK_TO_BACK, GAP, EQUAL_KEYS, ASCENDING, DESCENDING, SPANS, STALE_BUFFER, GROUPS,
-                       FIRST_WRITES } pattern_t;
+                       FIRST_WRITES, NEAR_KEYS } pattern_t;
 
     string    test_name;
     int       seed = 1;
@@ -64,6 +64,7 @@ module tb_bank;
     int       measure = 0;
     int       cycle_limit = 200000;
     bit       expect_first_writes = 0;
+    bit       expect_near_keys = 0;
     bit       expect_reuse = 0;
     bit       expect_swept = 0;
 
@@ -189,6 +190,9 @@ module tb_bank;
         int index;
         int other;
         int run;
+        int first_key;
+        int second_key;
+        int position;
         int base = feed.size();
         int groups [$];
 
@@ -270,6 +274,28 @@ module tb_bank;
                     if (chance(30))
                         add(index, make_key());
                 end
+                NEAR_KEYS: begin
+                    // Two fragments to a new word, back to back, so that the
+                    // second meets the first in the result register. The
+                    // keys agree above a random bit, which decides the
+                    // compare either way, or they are equal (position 19).
+                    index = fresh_word();
+                    position = below(20);
+                    first_key = random_next() & 19'h7ffff;
+                    second_key = random_next() & ((1 << position) - 1);
+                    if (position == 19) begin
+                        second_key = first_key;
+                    end else begin
+                        second_key |= first_key & ~((2 << position) - 1);
+                        first_key &= ~(1 << position);
+                        if (chance(50))
+                            second_key |= 1 << position;
+                        else
+                            first_key |= 1 << position;
+                    end
+                    add(index, first_key);
+                    add(index, second_key);
+                end
                 default: add(below(index_range), make_key());
             endcase
         end
@@ -345,6 +371,37 @@ module tb_bank;
     always @(posedge clk) begin
         if (rst_n && dut.buffer_valid && dut.buffer_data[53:35] >= 19'd300000)
             displaced_closes <= displaced_closes + 1;
+    end
+
+    // Count compares that meet a record for the same word in the result
+    // register, by the highest bit in which the two keys differ (19 when
+    // they are equal) and by whether the compared fragment must win.
+    int near_wins [0:19];
+    int near_losses [0:19];
+
+    initial begin
+        for (int i = 0; i < 20; i++) begin
+            near_wins[i] = 0;
+            near_losses[i] = 0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && dut.compare_valid && dut.result_valid && dut.result_data[63:55] == dut.compare_data[63:55]) begin
+            logic [18:0] compare_key;
+            logic [18:0] result_key;
+            int position;
+            compare_key = dut.compare_data[53:35];
+            result_key = dut.result_data[53:35];
+            position = 19;
+            for (int i = 0; i < 19; i++)
+                if (compare_key[i] != result_key[i])
+                    position = i;
+            if (compare_key > result_key)
+                near_wins[position]++;
+            else
+                near_losses[position]++;
+        end
     end
 
     // Words that the fill has written to the SRAM since the line start or
@@ -788,6 +845,13 @@ module tb_bank;
                 take_rate = 60;
                 expect_first_writes = 1;
             end
+            "near_keys": begin
+                pattern = NEAR_KEYS;
+                words = 256;
+                fragments = 160;
+                lines = 6;
+                expect_near_keys = 1;
+            end
             "reused_words": begin
                 index_range = 24;
                 words = 32;
@@ -887,6 +951,25 @@ module tb_bank;
             if (skips_while_writing == 0)
                 fail("no skip in a cycle in which the port wrote");
         end
+
+        // Every key bit must decide a compare against the result register
+        // both ways, and equal keys must meet there.
+        if (expect_near_keys) begin
+            string wins = "";
+            string losses = "";
+            for (int i = 0; i < 20; i++) begin
+                wins = {wins, $sformatf(" %0d", near_wins[i])};
+                losses = {losses, $sformatf(" %0d", near_losses[i])};
+                if (i < 19 && near_wins[i] == 0)
+                    fail($sformatf("no compare against the result register won on key bit %0d", i));
+                if (near_losses[i] == 0)
+                    fail(i < 19 ? $sformatf("no compare against the result register lost on key bit %0d", i)
+                                : "no compare against the result register met an equal key");
+            end
+            $display("FIGURE near_wins%s", wins);
+            $display("FIGURE near_losses%s", losses);
+        end
+
         if (expect_reuse && earlier_word_skips == 0)
             fail("no skip of a word that an earlier line of the half wrote");
         if (expect_swept && swept_word_skips == 0)
