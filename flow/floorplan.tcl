@@ -158,8 +158,10 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Keep a strip beside the tiles' east ends free of cells
 # Wires from the channel to the north and south turn past the tiles' corners, and the pins of cells
-# placed there filled Metal4 beyond 90% at global routing.
-set tile_strip 40.0
+# placed there filled Metal4 beyond 90% at global routing. At 40 um the wires of the logic south of
+# the lower tile filled Metal2 in the strip to 93.2% once the banks' word flags had added 2,000
+# registers; 60 um leaves 79.7%, and 80 um overflowed a gcell.
+set tile_strip 60.0
 foreach {y0 y1} [list $lower_tile_y $channel_y0 $channel_y1 [expr {$channel_y1 + $tile_height}]] {
     odb::dbBlockage_create [block] [dbu $tile_x1] [dbu $y0] [dbu [expr {$tile_x1 + $tile_strip}]] [dbu $y1]
 }
