@@ -1,0 +1,121 @@
+Release 2.3
+===========
+
+Release 2.3 mends two line-time faults of release 2.2 that a mesh of legal
+input shows at the ports. Both need RTL changes, so the release is a new
+layout of the changed RTL behind release 2.2's ports, pins, pin order and
+outline. Each fault has a bench case that fails on release 2.2's RTL and
+passes on release 2.3's. The twelve locked cases and the five cases of
+release 2.2 are unchanged and pass.
+
+Faults and fixes
+----------------
+
+Lanes idle behind a long span
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 held the next triangle in the walker while any live span was 32
+or more sequence numbers behind it, so that the lanes' modulo-64 age compare
+stayed right. A span of 1,739 pixels at triangle 1 stays live for about
+1,750 cycles, and from triangle 33 on no lane got a triangle until it ended,
+though two lanes were free and the short spans lay far from it. The line of
+``long_span`` took 3,161 cycles, and each later line started later (3,952 by
+line 7). Release 2.1, which ran the short spans beside the long one, took
+2,810 to 2,839.
+
+The walker now numbers the triangles of a line from 0 with ten bits. The
+largest mesh has 930 triangles, so the number never wraps within a line, and
+the lanes take the smaller number as the older span. The hold is gone. The
+walker asserts in every simulation that each live span's number is below the
+next triangle's and that the number never wraps. The lanes' order state grows
+from 88 to 100 bits.
+
+Runs spread along the line on one bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line of ``spread_runs`` has 224 runs of 33 and 9 pixels along the whole
+line, each starting on bank 0 and each nearer than the one before. Bank 0
+takes 1,344 of the 4,704 fragments, all winning, and after a line that wrote
+every group it made 1,344 fill reads, 1,344 writes and 480 drain reads, 3,168
+accesses a line. The written groups of release 2.2 save drain reads only where
+the previous line left groups unwritten, so every line after the first
+overran, by 148 cycles more each line.
+
+Each bank now keeps a flag for every word of the half being filled, set by
+each fill write and cleared at a line start and by the sweep. A fragment to
+a word that the line has not written yet skips the fill read and meets the
+empty record at the compare. Bank 0 of ``spread_runs`` then makes 877 fill
+reads instead of 1,344, because its fragments reach 467 of its pixels. A
+skipped fragment can follow any write, so the last write's index and key now
+have a register of their own for the compare, where release 2.2 read them
+from the write buffer. The bank's Murphi model follows the new bank and passes
+(13.5 million states), and fails on each of three new faults (the skip blind
+to a write in its cycle, a buffered write that sets no flag, a skip that
+bypasses forwarding).
+
+Line times
+----------
+
+Each line's time from its strobe, before (release 2.2's RTL, commit
+``c782d60``) and after (release 2.3's RTL, commit ``eefa8b5``), from
+``tests/probe/line_times.sh``, at three lanes and, in a scratch copy of the
+bench that sets ``LANES`` to 5, at five:
+
+================  =====  ============================================  ==============================================
+Case              Lanes  Release 2.2                                   Release 2.3
+================  =====  ============================================  ==============================================
+``long_span``     3      3,161, 3,274, 3,387, 3,500, 3,613, 3,726,     2,109, 2,115, 2,154, 2,109, 2,115, 2,154,
+                         3,839, 3,952; overrun                          2,109, 2,115
+``long_span``     5      2,623 each                                    1,814, 1,872, 1,887, then 1,891 each
+``spread_runs``   3      2,727, 3,117, 3,265, 3,413, 3,561; overrun     2,483, 2,736, 2,770, 2,772, 2,769
+``spread_runs``   5      2,723, 3,111, 3,257, 3,403, 3,549; overrun     2,434, 2,699, 2,741, 2,752, 2,763
+``sequence_hang`` 3      1,150, 1,112                                  942, 935
+``sequence_tie``  3      1,104, 729, 1,080                             777, 729, 741
+``bank_runs``     3      2,646, then 2,726 each                        2,628, 2,703, 2,705, 2,713, 2,709, 2,705
+``search_lag``    3      2,506, 2,815, 2,872, 2,874, 2,851, 2,838,     2,289, 2,392, 2,395, 2,392, 2,371, 2,358,
+                         2,827, 2,818                                  2,353, 2,346
+================  =====  ============================================  ==============================================
+
+``spread_runs`` strobes five lines, not eight: the case generator refuses a
+case whose address stream would depend on timing, and with the model's
+slowest allowed fill (5,160 cycles a line) an eighth line's strobe would be
+dropped. ``make bench-more`` plays the seven cases beyond sign-off's twelve;
+on release 2.2's RTL ``long_span`` and ``spread_runs`` fail and the other
+five pass.
+
+The locked cases' line figures on release 2.3: ``workload`` 1,807 cycles
+(2,344 on release 2.2), ``synthetic`` 2,477 (2,805), ``slow_walk`` 2,563
+(2,850), the overrun line 4,992 (unchanged). The skipped reads shorten every
+line whose pixels take one fragment each, and the long spans no longer idle
+the lanes.
+
+First whole run: congestion beside the lower tile
+-------------------------------------------------
+
+The first whole run, on commit ``b0f67ef``, failed the congestion check at
+global routing::
+
+    congestion: Metal2: 2256 tiles in the box, mean use 25.4%, 2 over 90%
+    congestion:      93.2%  138 of 148 tracks at 806.40 748.80 to 835.20 777.60 um
+    congestion:      90.6%  58 of 64 tracks at 792.00 748.80 to 806.40 777.60 um
+    FAIL Metal2: 2 tiles over 90%, worst 93.2%
+
+Both tiles lie in the cell-free strip east of the lower tile. The nets that
+cross them join cells south of the lower tile, most of them buffers that
+repair put on long wires, to the tile channel north of it. Those wires turn
+the tile's corner through the strip, where release 2.2 filled 11 to 13 of
+each gcell's 15 Metal2 tracks and release 2.3, with 2,080 more registers on
+the same outline, 14 to 15. The run was stopped there. Widening the strip
+judged at global routing:
+
+===========  ==========  ==========  ==========  ========
+Strip        Metal2      Metal3      Metal4      Overflow
+===========  ==========  ==========  ==========  ========
+40 um        93.2%       74.0%       82.0%       0
+60 um        79.7%       71.4%       79.4%       0
+80 um        71.9%       72.9%       81.0%       1 gcell
+===========  ==========  ==========  ==========  ========
+
+Commit ``99da011`` sets the strip to 60 um. The first run's sign-off
+checks that finished before the stop all passed, ``frozen`` against release
+2.2 among them.
