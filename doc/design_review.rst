@@ -363,7 +363,7 @@ specification, the RTL and the line-time count.
    * - F1
      - high
      - Spans 32 or more crossing triangles apart are live at once when many empty triangles follow a long span. Older and younger then read wrong modulo 64: three spans that cover a 512-pixel line at triangles 1, 22 and 45 each wait for another and the line never ends, and a back face 33 triangles after a front face at equal 1/w replaces it.
-     - The walker holds the next triangle while any live span is 32 or more sequence numbers behind it, so every two live spans are at most 31 apart. An assertion in the lanes checks the distance in every run.
+     - Release 2.2 held the next triangle in the walker while any live span was 32 or more sequence numbers behind it. Release 2.3 numbers the triangles of a line exactly instead, and the hold is gone (G1).
      - Bench runs ``sequence_hang`` and ``sequence_tie`` (spans 31, 33 and 39 apart).
    * - F2
      - high
