@@ -120,6 +120,14 @@ set metal_space 0.42
 set narrow_shapes {{1.0 5.0} {1.0 2.0}}
 set narrow_space 0.42
 
+# Fill the gaps between wires last with shapes along each layer's routing direction, down to the kit's
+# 1.0 um square (MFil.a1)
+# With release 2.3's registers the first two passes left Metal2 at 34.63% and Metal3 at 34.94% of the
+# outline, under the kit's 35% (MFil.j). The narrow shapes stand upright, across Metal3's wires, and
+# few of them fit the short gaps between Metal2's wire ends.
+set slot_shapes_vertical {{1.0 3.0} {1.0 1.0}}
+set slot_shapes_horizontal {{3.0 1.0} {2.0 1.0} {1.0 1.0}}
+
 # Write a rules file for one layer and one pass, and fill the layer inside the outline less its space
 proc fill_pass {layer pass shapes space_to_fill space_to_non_fill} {
     set name [$layer getName]
@@ -154,6 +162,11 @@ foreach layer $fill_layers {
     } else {
         fill_pass $layer 1 $shapes [dict get $platform_shapes space_to_fill] $metal_space
         fill_pass $layer 2 $narrow_shapes $narrow_space $metal_space
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            fill_pass $layer 3 $slot_shapes_horizontal $narrow_space $metal_space
+        } else {
+            fill_pass $layer 3 $slot_shapes_vertical $narrow_space $metal_space
+        }
     }
 }
 
