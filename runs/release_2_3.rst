@@ -119,3 +119,83 @@ Strip        Metal2      Metal3      Metal4      Overflow
 Commit ``99da011`` sets the strip to 60 um. The first run's sign-off
 checks that finished before the stop all passed, ``frozen`` against release
 2.2 among them.
+
+Whole run
+---------
+
+``make signoff RECORD=1 THREADS=8 ROUTE_THREADS=8`` on commit ``99da011``,
+which also rebuilt release 2.2 from its commit as ``frozen``'s start, gave::
+
+    PASS  frozen       4 of 4 items passed, 966 s
+    PASS  mutants      2 of 2 items passed, 2235 s
+    PASS  lvs          11 of 11 items passed, 3168 s
+    PASS  drc          3 of 3 items passed, 9634 s
+    SIGNOFF PASS wae: 31 passed; not applicable: levels, faults, record
+
+``frozen`` found the ports, pin shapes, pin order and outline of release
+2.2, and counted 41,770 cells added, 29,620 removed, 52,198 resized and
+75,050 moved, which those items allow. The mutant check caught 28 of 30 and
+15 of 20 (17 of 20 on release 2.2). The bank unit test catches the four
+bank survivors (verification plan, Surviving mutants). DRC took 161 minutes
+on a machine shared with the project's checks.
+
+The project's checks ran in the same call, those on the build beside the
+sign-off command. Every check and twin passed but the metal density check
+and its twin::
+
+    FAIL M2.j: Metal2 34.63% over the outline, limit min 35%, 22,382 um2 short
+    FAIL M3.j: Metal3 34.94% over the outline, limit min 35%, 3,897 um2 short
+    metal-density-bad: expected exit 1 and failures on M3.j M3Fil.h M5Fil.k, got exit 1 and M2.j M3.j M3Fil.h M5Fil.k
+
+The twin fails only because its doctored copy keeps the real layout's
+Metal2 miss. The fill's first two passes lay shapes that stand across
+Metal3's wires, and few fit the short gaps between Metal2's wire ends, while
+release 2.3's 2,080 more registers leave less room for them. Commit
+``8356326`` adds a third pass of shapes along each layer's routing
+direction, down to the kit's 1.0 um square. On the same routed layout (the
+build of ``99da011`` with only the fill and its later stages redone) it adds
+43,077 um2 of Metal2 and 25,764 um2 of Metal3 fill, and ``make
+metal-density`` passes every rule: Metal2 35.34%, Metal3 35.36%, lowest
+window 28.58% (Metal3). Sign-off's DRC and the project's checks have not
+run on that fill in a whole run, so release 2.3 is not signed off and
+``metal-density`` stands in ``signoff/pending``.
+
+The other checks: floorplan (50.94%), congestion (Metal2 to Metal4 79.7,
+71.4 and 79.4%), scan shift (13,897 flops on the chains, 136 spare flops
+apart), four-state run, current density, the stricter antenna deck (0
+markers), views (models within 7.0 ps), SDC read-back (0.00 ps), timing
+with the fill grounded (setup 0.997 ns at slow, hold 0.067 ns at fast), the
+power split and the idle power check's twin.
+
+During the run a ``make spare-reach`` with another thread count reran the
+route and ECO stages of the same build. Their outputs were the same byte
+for byte, since the fill stage's input hash did not change and the fill,
+GDS and extraction kept their files from before the sign-off command
+started.
+
+Release 2.3 against release 2.2, each from its whole sign-off:
+
+========================================  ======================  ======================
+Figure                                    Release 2.2             Release 2.3
+========================================  ======================  ======================
+registers                                 11,817                  13,897
+cells, logic (sign-off's ceiling 99,000)  82,822                  91,804
+cells, synthesized in all                 86,444                  96,189
+cells after routing                       110,762                 122,903
+cell area after routing (um2)             1,723,214               1,950,863
+utilization at the floorplan              47.59%                  50.94%
+spare cells, area                         7,902, 86,062 um2       7,808, 85,255 um2
+setup, func, slow / typical / fast        1.586 / 2.874 / 3.472   1.580 / 2.947 / 3.539
+hold, func, slow / typical / fast         0.222 / 0.163 / 0.083   0.237 / 0.140 / 0.076
+setup, shift, slow                        11.682                  12.790
+congestion, Metal2 / 3 / 4                68.8 / 75.0 / 81.2%     79.7 / 71.4 / 79.4%
+IR drop, worst                            0.048%                  0.064%
+power, workload at typical (mW)           26.23                   25.51
+DRC markers, LVS                          0, clean                0, clean
+line time, ``workload``                   2,344                   1,807
+line time, ``synthetic``, ``slow_walk``   2,805, 2,850            2,477, 2,563
+========================================  ======================  ======================
+
+The changes add 2,080 registers: 1,920 word flags, 112 for the banks'
+last-write registers, 40 for the wider triangle numbers in the walker and
+the lanes, and 8 for the banks' skip bits.
