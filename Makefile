@@ -1210,6 +1210,8 @@ POWER_SPLIT_WORK := build/checks/power-split
 .PHONY: power-split power-split-bad
 
 power-split:
+	@# The connectivity dump is kept only within one run, so that a new layout never meets an old dump
+	@rm -rf $(POWER_SPLIT_WORK)
 	python3 $(POWER_SPLIT) $(POWER_SIGNOFF) --out $(POWER_SPLIT_WORK)/workload
 
 power-split-bad: power-split
