@@ -140,8 +140,8 @@ bank survivors (verification plan, Surviving mutants). DRC took 161 minutes
 on a machine shared with the project's checks.
 
 The project's checks ran in the same call, those on the build beside the
-sign-off command. Every check and twin passed but the metal density check
-and its twin::
+sign-off command (``own checks: 4 failed``). Every check and twin passed but
+the metal density check, the power split and their twins. The density::
 
     FAIL M2.j: Metal2 34.63% over the outline, limit min 35%, 22,382 um2 short
     FAIL M3.j: Metal3 34.94% over the outline, limit min 35%, 3,897 um2 short
@@ -160,12 +160,23 @@ window 28.58% (Metal3). Sign-off's DRC and the project's checks have not
 run on that fill in a whole run, so release 2.3 is not signed off and
 ``metal-density`` stands in ``signoff/pending``.
 
+The power split failed before it split anything::
+
+    power_split: FAIL 249218 instances of the power table are not in the layout (first ['FILLER_0_1196', 'FILLER_0_1198', 'FILLER_0_1202']), 245514 of the layout not in the table (first ['ANTENNA_1', 'FILLER_0_1200', 'FILLER_0_1208'])
+
+It writes the layout's connectivity only where its work folder has none,
+and release 2.2's run had left one there, dated 04:20 that morning. The
+recipe now removes the folder first. On the same sign-off folder the split
+then passed, workload 25.508 mW as sign-off reports, with the spares at
+0.211 mW and the SRAMs at 5.498 mW, and its twin failed as it should. It
+stands in ``signoff/pending`` beside the density until a whole run.
+
 The other checks: floorplan (50.94%), congestion (Metal2 to Metal4 79.7,
 71.4 and 79.4%), scan shift (13,897 flops on the chains, 136 spare flops
 apart), four-state run, current density, the stricter antenna deck (0
 markers), views (models within 7.0 ps), SDC read-back (0.00 ps), timing
-with the fill grounded (setup 0.997 ns at slow, hold 0.067 ns at fast), the
-power split and the idle power check's twin.
+with the fill grounded (setup 0.997 ns at slow, hold 0.067 ns at fast) and
+the idle power check's twin.
 
 During the run a ``make spare-reach`` with another thread count reran the
 route and ECO stages of the same build. Their outputs were the same byte
