@@ -176,7 +176,9 @@ The other checks: floorplan (50.94%), congestion (Metal2 to Metal4 79.7,
 apart), four-state run, current density, the stricter antenna deck (0
 markers), views (models within 7.0 ps), SDC read-back (0.00 ps), timing
 with the fill grounded (setup 0.997 ns at slow, hold 0.067 ns at fast) and
-the idle power check's twin.
+the idle power check's twin. ``make power-record`` on the same sign-off
+folder gives 8.38 mW idle with both clocks running (6.80 mW on release
+2.1; release 2.2 was not measured).
 
 During the run a ``make spare-reach`` with another thread count reran the
 route and ECO stages of the same build. Their outputs were the same byte
