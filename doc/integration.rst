@@ -6,96 +6,122 @@ SRAM macros inside, routed on Metal1 to TopMetal1. TopMetal2 is left to the
 chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
-Unless a table names another source, the figures come from the release 2.2
-layout, built at commit ``44133c3``. Outline, pins, supplies and scan chains
+Unless a table names another source, the figures come from the release 2.3
+layout, built at commit ``99da011``. Outline, pins, supplies and scan chains
 are fixed by the floorplan and the frozen netlist. The figures that routing
 moves, such as clock insertion, static drop and metal density, are kept in
 the tables marked "layout figures". A few figures come only from a whole
 sign-off or from a check run on its layout: power and static drop, the
 reference registers of the port budgets, the abstract's antenna data, DRC
 and LVS, metal density and timing with the fill. Each paragraph that gives
-one of them names its run, which for most is the whole sign-off of commit
-``44133c3`` (*Release 2.2*). ``runs/integration_figures.py`` reads every
-figure of these notes from a build folder and its sign-off, and prints each
-with the file and line or report key that it comes from.
+one of them names its run, which for most is release 2.3's whole run, the
+whole sign-off of commit ``99da011`` with the checks that follow it.
+``runs/integration_figures.py`` reads the figures of these notes from a
+build folder, its sign-off and the whole run's output, and prints each with
+the file and line or report key that it comes from.
+``runs/integration_figures_2_3.txt`` is its output for release 2.3.
 
-Changes in release 2.2
+Changes in release 2.3
 ----------------------
 
-Release 2.2 is a new layout of changed RTL behind release 2.1's ports, pins,
-pin order and outline. The abstract (``wae.lef``) keeps its outline, pins and
-supply straps, and the 532 feed points of each net and the keep-out are
-unchanged, so your floorplan, your TopMetal2 grid over the block and your
-routing to its pins need no change. The pins' antenna figures in the
-abstract are new, and 14 ``vtx_data`` inputs now take only 11.4 to 16.8 um2
-of your metal before a diode (see Antennas), so take the new ``wae.lef`` for
-your antenna check. Sign-off's ``frozen`` check compares the ports, the pin
-shapes, the pin order and the outline with the release 2.1 layout (``make
-release-2.1`` rebuilds it), and in release 2.2's whole sign-off (*Release
-2.2*) it found 0 changes in each.
+Release 2.3 is a new layout of changed RTL behind release 2.2's ports, pins,
+pin order and outline. The abstract (``wae.lef``) keeps its outline, pins,
+supply straps and blockages, and the 532 feed points of each net and the
+keep-out are unchanged, so your floorplan, your TopMetal2 grid over the
+block and your routing to its pins need no change. The abstract is still a
+new file, because the routing inside the block changed the antenna figures
+of 142 of its 161 pins, and only those lines differ from release 2.2's
+``wae.lef`` (see Antennas), so take the new ``wae.lef`` for your antenna
+check. Sign-off's ``frozen`` check compares the ports, the pin shapes, the
+pin order and the outline with the release 2.2 layout (``make release-2.2``
+rebuilds it), and in release 2.3's whole sign-off it found 0 changes in
+each.
 
-Replace every other view with release 2.2's. The netlist, the placement and
+Replace every other view with release 2.3's. The netlist, the placement and
 all of the routing are new, so the GDS, both netlists, the SPEF, the Liberty
-models and the plain SDC are new as well. The scan chains are longer and hold
-other flops (see Scan), so release 2.1's test patterns do not apply.
+models, the plain SDC and ``wae_reference.tsv`` are new as well. The design
+has 13,897 flops against 11,817, every one of them on a scan chain, so the
+chains are longer (see Scan) and release 2.2's test patterns do not apply.
 
-Four mends change the function at the ports, each where release 2.1 hung,
-sent a wrong address or overran on legal input (*Release 2.2*):
+At the ports only the timing of the address stream changes. Every line sends
+the same words in the same order as on release 2.2. Two mends of the RTL
+bring lines of legal input that overran on release 2.2 back within 3,052
+cycles (design review, section Release 2.3 plan), so the strobes after them
+are no longer held or dropped:
 
-* The walker holds the next triangle while a live span is 32 or more
-  sequence numbers behind it, so the lanes order every two live spans
-  correctly. Lines whose spans lay that far apart hung the block or kept the
-  later of two fragments at equal 1/w.
-* The walker's look-ahead search reads the tile in every cycle that the walk
-  leaves free, so the next line's search runs during this line's walk. A
-  fragment-heavy line no longer leaves the next line unsearched and every
-  later line late.
-* The row ranges keep every bit of SY, so a line walked in full reads only
-  the row pairs whose range holds its sample y.
-* Each resolve bank keeps a written flag for every 64-pixel group of a line,
-  and a drain read of a group that the line never wrote skips the SRAM port.
+* The walker numbers the triangles of a line from 0 with ten bits, which
+  never wrap, and the lanes compare the numbers directly. No triangle waits
+  any longer for an old span to end, so short spans run in the free lanes
+  beside a long one. The bench case ``long_span``, a span of 1,739 pixels
+  with 230 short spans over pixels 8 to 127 behind it, takes 3,161 cycles a
+  line on release 2.2's RTL, about 113 more on each later line, and 2,154 on
+  release 2.3's (specification, section Line time).
+* Each resolve bank keeps a written flag for every word of the line being
+  filled, and the first fragment to each pixel skips the fill read. The
+  bench case ``spread_runs``, 224 runs that each start on bank 0 after a
+  line that wrote every group, needs 3,168 accesses of bank 0 a line on
+  release 2.2 and takes 2,772 cycles on release 2.3 (specification, section
+  Line time).
 
-The lines that hung or overran on release 2.1 through these faults now meet
-3,052 cycles and leave ``STATUS.overrun`` at 0. The specification (section
-Line time) gives the condition for any line to meet it, and a line outside
-it still overruns and is reported in ``STATUS``. Other lines can take a
-different number of cycles than on release 2.1 (the walker's hold takes one
-bench line from 779 to 1,104 cycles), so a chip test must not expect release
-2.1's cycle counts.
+Most lines take fewer cycles than before, because a line now makes a fill
+read only for a fragment to a pixel that it has already written. The longest
+line of the workload, which sign-off's bench reports, takes 1,807 cycles
+against 2,344 in release 2.2's whole run. Release 2.2's four mends of
+release 2.1 stay, among them the written flag of each 64-pixel group, with
+which a drain read of a group that the line never wrote skips the SRAM port.
 
-Layout figures of both releases, each from its whole sign-off and the layout
-that it signed off (*Release 2.1*, *Release 2.2*). The sections below name
-the file of each release 2.2 figure. Idle power was not measured on release
-2.2, so its row gives release 2.1's figure only:
+The address stream can now pause in the middle of a line. A run of winning
+fragments that skip their fill reads gives a bank's port a write in every
+cycle, the drain reads that feed the stream wait until the run ends, and
+``adr_valid`` stays low meanwhile (specification, section Resolve bank). The
+bank unit test shows such a pause of 474 cycles. The pause adds no access to
+the specification's line-time count. Your filter must take a line's words
+with gaps between them, as the valid/ready rule allows, and a chip test must
+not expect release 2.2's cycle counts or the words of a line without gaps.
+The specification (section Line time) gives the condition for a line to meet
+3,052 cycles. A line outside it still overruns, holds the next strobe and
+sets ``STATUS.overrun``.
+
+Layout figures of both releases, each from its whole run and the layout that
+it signed off (*Release 2.2* and release 2.3's whole run). The sections
+below name the file of each release 2.3 figure. Idle power was not measured
+on release 2.2, so its row gives release 2.1's figure, and release 2.3's
+comes from its power record, which ran on the whole run's sign-off folder:
 
 ==================================  =========================  =========================
-Item                                Release 2.1                Release 2.2
+Item                                Release 2.2                Release 2.3
 ==================================  =========================  =========================
-registers                           10,812                     11,817
-clock gates                         254 (184 of the design,    261 (194 of the design,
-                                    70 spare)                  67 spare)
-spare cells                         7,870 in 298 gate, 68      7,902 in 300 gate, 65
+registers                           11,817                     13,897
+clock gates                         261 (194 of the design,    386 (318 of the design,
+                                    67 spare)                  68 spare)
+spare cells                         7,902 in 300 gate, 65      7,808 in 296 gate, 66
                                     flop and 2 ring flop       flop and 2 ring flop
-                                    groups, 86,108 um2         groups, 86,062 um2
-utilization at the floorplan        45.94%, and 1.46 points    47.59%, and 1.46 points
+                                    groups, 86,062 um2         groups, 85,255 um2
+cell-free strip east of the tiles   40 um                      60 um
+utilization at the floorplan        47.59%, and 1.46 points    50.94%, and 1.44 points
                                     of spares                  of spares
-cells after routing, area           103,382, 1,600,382 um2     110,762, 1,723,214 um2
-utilization after routing           50.10%                     52.19%
-scan chains 0 to 6, chain 7         1,479 or 1,480 flops, 455  1,623 or 1,624 flops, 455
-``clk`` mean arrival, slow / fast   2.843 / 1.218 ns           2.863 / 1.221 ns
-``clk`` skew, slow / fast           0.198 / 0.108 ns           0.279 / 0.143 ns
-``clk`` SRAM lead at slow           0.896 to 1.060 ns          0.923 to 1.082 ns
-``ring_clk`` mean arrival, slow     0.917 / 0.403 ns           0.946 / 0.414 ns
+cells after routing, area           110,762, 1,723,214 um2     122,903, 1,950,863 um2
+utilization after routing           52.19%                     56.04%
+scan chains 0 to 6, chain 7         1,623 or 1,624 flops, 455  1,920 or 1,921 flops, 455
+``clk`` mean arrival, slow / fast   2.863 / 1.221 ns           2.798 / 1.203 ns
+``clk`` skew, slow / fast           0.279 / 0.143 ns           0.225 / 0.099 ns
+``clk`` SRAM lead at slow           0.923 to 1.082 ns          0.893 to 1.059 ns
+``ring_clk`` mean arrival, slow     0.946 / 0.414 ns           1.052 / 0.461 ns
 and fast
-worst gate enable setup at slow     2.031 ns                   1.690 ns
-setup at slow / hold at fast        1.588 / 0.079 ns           1.586 / 0.083 ns
-power, workload at typical          25.78 mW                   26.23 mW
-clock network's share               6.79 mW                    6.94 mW
-power, idle with clocks running     6.80 mW                    not measured
-static drop, VDD / VSS              0.085% / 0.060%            0.048% / 0.042%
-abstract (``wae.lef``)              unchanged                  outline, pins and straps
-                                                               unchanged, antenna
-                                                               figures new
+worst gate enable setup at slow     1.690 ns                   1.802 ns
+setup at slow / hold at fast        1.586 / 0.083 ns           1.580 / 0.076 ns
+longest workload line, bench        2,344 cycles               1,807 cycles
+power, workload at typical          26.23 mW                   25.51 mW
+clock network's share               6.94 mW                    8.54 mW
+SRAMs' share                        7.87 mW                    5.50 mW
+power, idle with clocks running     not measured (release      8.38 mW
+                                    2.1: 6.80 mW)
+static drop, VDD / VSS              0.048% / 0.042%            0.064% / 0.064%
+Metal2 / Metal3 over the outline    36.02% / 36.28%            34.63% / 34.94%, below
+                                                               the 35% minimum
+abstract (``wae.lef``)              outline, pins and straps   outline, pins and straps
+                                    unchanged, antenna         unchanged, antenna
+                                    figures new                figures new on 142 pins
 other views (GDS, Liberty,          all new                    all new
 netlists, SPEF, SDC)
 port budgets and mode files         unchanged                  unchanged
@@ -430,33 +456,32 @@ every TopMetal1 strap of each net with TopVia2 at least every 150 um along
 its length. VDD and VSS straps of TopMetal2 cannot share one height, so each
 net needs its own straps at that pitch. The grid is ``flow/pdn.tcl``.
 
-The drop and power below are release 2.2's, from its whole sign-off
-(*Release 2.2*, ``build/signoff/wae/report.json``), at the workload's power
-at the typical corner. Idle power was not measured on release 2.2. The
-figure given is release 2.1's, from ``checks/power_idle.sh`` run on release
-2.1's sign-off folder (*Release 2.1*):
+The drop and power below are release 2.3's, from its whole sign-off
+(``build/signoff/wae/report.json``), at the workload's power at the typical
+corner. Idle power comes from the power record of release 2.3, which
+``checks/power_record.sh`` made after the whole run from its sign-off folder
+(``build/power-record/idle_zero.log``):
 
 =================  ==========================================================
 Figure             Value
 =================  ==========================================================
-Static drop, VDD   0.048% (0.574 mV), limit 3%
-Static drop, VSS   0.042% (0.508 mV), limit 3%
-Power              26.23 mW, of which the clock network takes 6.94 mW, the
-                   registers 7.97 mW, the SRAMs 7.87 mW and leakage 0.027 mW
-Power, idle        release 2.1's 6.80 mW with both clocks running and every
-                   input still, not measured on release 2.2
+Static drop, VDD   0.064% (0.765 mV), limit 3%
+Static drop, VSS   0.064% (0.772 mV), limit 3%
+Power              25.51 mW, of which the clock network takes 8.54 mW, the
+                   registers 8.03 mW, the SRAMs 5.50 mW and leakage 0.030 mW
+Power, idle        8.38 mW with both clocks running and every input still
 =================  ==========================================================
 
-The VDD worst point lies at a logic cell just east of the keep-out's halo
-(``_093426_``, 1247.52, 1095.78 um), and the VSS one at the clock root buffer
+The VDD worst point lies at a logic cell east of the die centre
+(``_093899_``, 1817.28, 967.19 um), and the VSS one at the clock root buffer
 at the die centre (1448.40, 1039.11 um).
 
 Drops at the two levels add. The block's share of a 3% rail budget is its
-own drop, measured from the feed points down (0.048% in release 2.2), so the
+own drop, measured from the feed points down (0.064% in release 2.3), so the
 chip's grid from its supply pads to the feed points can take the remaining
-2.95%. The check ``check-current`` found the DC current density of every
-supply wire and via within the technology LEF's limits in release 2.2's
-whole run, the worst at 0.16 of the limit on Metal1.
+2.94%. The check ``check-current`` found the DC current density of every
+supply wire and via within the technology LEF's limits in release 2.3's
+whole run, the worst at 0.29 of the limit on Metal1.
 
 Clocks
 ------
@@ -489,41 +514,41 @@ pin):
 ===========================================  ===============  ===============
 Figure                                       Slow             Fast
 ===========================================  ===============  ===============
-``clk``, mean arrival at registers           2.863            1.221
-``clk``, register arrival range              2.732 to 3.011   1.147 to 1.290
-``clk``, skew at registers                   0.279            0.143
-``clk``, SRAM clock lead on the registers    0.923 to 1.082   0.404 to 0.472
-``ring_clk``, mean arrival at registers      0.946            0.414
-``ring_clk``, register arrival range         0.917 to 0.998   0.383 to 0.443
-``ring_clk``, skew at registers              0.081            0.059
+``clk``, mean arrival at registers           2.798            1.203
+``clk``, register arrival range              2.693 to 2.918   1.147 to 1.246
+``clk``, skew at registers                   0.225            0.099
+``clk``, SRAM clock lead on the registers    0.893 to 1.059   0.400 to 0.473
+``ring_clk``, mean arrival at registers      1.052            0.461
+``ring_clk``, register arrival range         1.018 to 1.081   0.443 to 0.487
+``ring_clk``, skew at registers              0.062            0.045
 ===========================================  ===============  ===============
 
 The typical corner and the port registers (the largest distance of a port
 register's arrival from the mean) come from sign-off only. The table below
-gives release 2.2's, from its whole sign-off (*Release 2.2*, the ``clocks``
-check of ``build/signoff/wae/report.json``), with its mean arrivals for
-comparison. Sign-off gave a worst clock slew of 126.0 ps at typical in that
-run (limit 150 ps).
+gives release 2.3's, from its whole sign-off (the ``clocks`` check of
+``build/signoff/wae/report.json``), with its mean arrivals for comparison.
+Sign-off gave a worst clock slew of 114.2 ps at typical in that run (limit
+150 ps).
 
 ===========================================  =====  ========  =====
-Release 2.2, sign-off                        Slow   Typical   Fast
+Release 2.3, sign-off                        Slow   Typical   Fast
 ===========================================  =====  ========  =====
-``clk``, mean arrival at registers           2.863  1.818     1.220
-``clk``, port registers from the mean        0.130  0.082     0.048
-``ring_clk``, mean arrival at registers      0.946  0.611     0.414
-``ring_clk``, port registers from the mean   0.051  0.035     0.029
+``clk``, mean arrival at registers           2.798  1.781     1.203
+``clk``, port registers from the mean        0.087  0.060     0.044
+``ring_clk``, mean arrival at registers      1.052  0.678     0.460
+``ring_clk``, port registers from the mean   0.033  0.026     0.027
 ===========================================  =====  ========  =====
 
-Most registers sit behind the design's 194 clock gates, whose trees are
-balanced with the rest only coarsely. The 67 spare clock gates are sinks of
+Most registers sit behind the design's 318 clock gates, whose trees are
+balanced with the rest only coarsely. The 68 spare clock gates are sinks of
 the same trees, with their outputs still (see Spare cells and metal-only
 changes). The ECO stage evens out the ``clk`` tree on the extracted wires by
-resizing its cells (*Skew of clk after routing*). In release 2.2 it resized
-331 of the tree's 2,475 cells and took the register range at slow from 0.291
-to 0.286 ns (``build/eco/eco.log``). After fill the range of ``clk`` is
-0.279 ns wide at slow, against 0.198 ns in release 2.1. The worst setup
-slack of an enable over all 261 gates is 1.690 ns at slow
-(``build/final/clocks.rpt``), against 2.031 ns over release 2.1's 254.
+resizing its cells (*Skew of clk after routing*). In release 2.3 it resized
+589 of the tree's 3,395 cells and took the register range at slow from 0.225
+to 0.224 ns (``build/eco/eco.log``). After fill the range of ``clk`` is
+0.225 ns wide at slow, against 0.279 ns in release 2.2. The worst setup
+slack of an enable over all 386 gates is 1.802 ns at slow
+(``build/final/clocks.rpt``), against 1.690 ns over release 2.2's 261.
 
 Resets
 ------
@@ -610,22 +635,22 @@ The register is picked afresh at each corner, and is the same in both modes.
 The head of each file names it, and ``build/views/wae_reference.tsv`` lists
 them all.
 
-Layout figures of release 2.2, with the arrivals from the block's ``clk``
+Layout figures of release 2.3, with the arrivals from the block's ``clk``
 and ``ring_clk`` pins and the 5% derates, in ns:
 
-======  ============  =================================================  =====  =====
-Corner  Clock         Reference register (clock pin), both modes         Late   Early
-======  ============  =================================================  =====  =====
-slow    ``clk``       ``u_readout.s1_r0[6]$_DFF_P_/CLK``                 3.006  2.720
-slow    ``ring_clk``  ``u_ring.stage[3].value[4]$_DFF_P_/CLK``           0.993  0.899
-typ     ``clk``       ``u_tile.ymin0[139]$_DFFE_PP_/CLK``                1.909  1.727
-typ     ``ring_clk``  ``u_ring.stage[27].value[5]$_DFF_P_/CLK``          0.640  0.579
-fast    ``clk``       ``g_bank[0].u_bank.buffer_data[26]$_DFF_P_/CLK``   1.282  1.159
-fast    ``ring_clk``  ``u_ring.stage[27].value[7]$_DFF_P_/CLK``          0.434  0.393
-======  ============  =================================================  =====  =====
+======  ============  ====================================================  =====  =====
+Corner  Clock         Reference register (clock pin), both modes            Late   Early
+======  ============  ====================================================  =====  =====
+slow    ``clk``       ``g_bank[1].u_bank.last_key[4]$_DFF_P_/CLK``          2.938  2.658
+slow    ``ring_clk``  ``u_ring.stage[25].value[2]$_DFF_P_/CLK``             1.104  0.999
+typ     ``clk``       ``u_readout.bank[2].slot1[18]$_DFF_P_/CLK``           1.870  1.692
+typ     ``ring_clk``  ``u_ring.stage[14].value[6]$_DFF_P_/CLK``             0.712  0.644
+fast    ``clk``       ``g_bank[1].u_bank.flags[0].bits[31]$_DFF_PP0_/CLK``  1.263  1.143
+fast    ``ring_clk``  ``u_ring.stage[0].value[14]$_DFF_P_/CLK``             0.483  0.438
+======  ============  ====================================================  =====  =====
 
-The table gives release 2.2's registers and arrivals, from
-``build/views/wae_reference.tsv`` of its whole run (*Release 2.2*), because
+The table gives release 2.3's registers and arrivals, from
+``build/views/wae_reference.tsv`` of its whole run, because
 only the sign-off's timing picks them. The mean of late and early equals,
 within 1 ps, the arrival that sign-off's timing checks of the same layout
 give at each corner. Another layout picks other registers, so take each
@@ -642,8 +667,8 @@ the arrivals in the table include the driver at the block's clock port.
 SPEF and Liberty, and compares the constraints as read, the reference
 registers, the worst slack of each check and the slack of every endpoint with
 sign-off's timing of the same layout (*Plain constraints read back*). In
-release 2.2's whole run it passed in both modes at every corner, and every
-endpoint's slack equalled sign-off's to 0.01 ps.
+release 2.3's whole run it passed in both modes at every corner, and every
+endpoint's slack equalled sign-off's to 0.02 ps.
 
 Timing models
 -------------
@@ -689,14 +714,14 @@ each budget from the reference register's arrival (see Constraints). That
 arrival is the one at the block's clock pin plus the register's latency
 inside the block, which is its late or early arrival in
 ``wae_reference.tsv`` less the delay of the ``sg13g2_buf_4`` driver at the
-block's clock port. In release 2.2's views check, that driver reaches the
-model's ``clk`` pin 0.064 ns late and 0.058 ns early at slow, and its
-``ring_clk`` pin 0.107 ns late and 0.097 ns early (``make views-check``,
+block's clock port. In release 2.3's views check, that driver reaches the
+model's ``clk`` pin 0.068 ns late and 0.061 ns early at slow, and its
+``ring_clk`` pin 0.110 ns late and 0.099 ns early (``make views-check``,
 ``build/checks/views/check.log``). Those figures load the driver with the
 model's pin capacitance, and flat timing loads it with the extracted port
 net, which read 4 ps later on ``clk`` in release 1.3 (*Hand-off views read
 back*). The block's mean arrival is no stand-in:
-in the same run the late arrival at the reference register was 0.143 ns
+in the same run the late arrival at the reference register was 0.140 ns
 after it at slow.
 
 The reset pins' bound in the mode files (``set_max_delay -ignore_clock_latency``)
@@ -708,24 +733,24 @@ your reset driver.
 Scan
 ----
 
-All 11,817 flops of the design are scan flops (``sg13g2_sdfrbpq_1`` or
+All 13,897 flops of the design are scan flops (``sg13g2_sdfrbpq_1`` or
 ``_2``). The chains were stitched by location after the first global
 placement (``flow/scan_stitch.tcl``), and no chain ends on a synchroniser's
 first stage. The netlist sets the chain lengths, while the first and last
-flop of each chain follow the placement (``build/place/chains.rpt``). The 134
+flop of each chain follow the placement (``build/place/chains.rpt``). The 136
 spare flops are placed after stitching, with their clocks tied, and are on no
 chain.
 
 =====  ============  ======  ====================  ======================
 Chain  Clock         Length  In                    Out
 =====  ============  ======  ====================  ======================
-0      ``clk``       1,623   ``scan_in[0]``        ``scan_out[0]``
-1      ``clk``       1,623   ``scan_in[1]``        ``scan_out[1]``
-2      ``clk``       1,623   ``scan_in[2]``        ``scan_out[2]``
-3      ``clk``       1,623   ``scan_in[3]``        ``scan_out[3]``
-4      ``clk``       1,623   ``scan_in[4]``        ``scan_out[4]``
-5      ``clk``       1,623   ``scan_in[5]``        ``scan_out[5]``
-6      ``clk``       1,624   ``scan_in[6]``        ``scan_out[6]``
+0      ``clk``       1,920   ``scan_in[0]``        ``scan_out[0]``
+1      ``clk``       1,920   ``scan_in[1]``        ``scan_out[1]``
+2      ``clk``       1,920   ``scan_in[2]``        ``scan_out[2]``
+3      ``clk``       1,921   ``scan_in[3]``        ``scan_out[3]``
+4      ``clk``       1,920   ``scan_in[4]``        ``scan_out[4]``
+5      ``clk``       1,920   ``scan_in[5]``        ``scan_out[5]``
+6      ``clk``       1,921   ``scan_in[6]``        ``scan_out[6]``
 7      ``ring_clk``  455     ``scan_in[7]``        ``scan_out[7]``
 =====  ============  ======  ====================  ======================
 
@@ -781,43 +806,52 @@ Layout figures, from ``build/fill/fill.rpt``:
 Layer        Fill       Fill area    Share of the
              shapes     (um2)        outline
 ===========  =========  ===========  ==============
-Metal1       138,636    1,113,549    18.54%
-Metal2       226,564    1,319,268    21.96%
-Metal3       178,490    1,151,958    19.18%
-Metal4       190,375    1,414,865    23.55%
-Metal5       264,774    2,144,136    35.69%
-TopMetal1    29,101     1,455,050    24.22%
+Metal1       130,355    998,808      16.63%
+Metal2       221,357    1,193,718    19.87%
+Metal3       164,947    1,016,819    16.93%
+Metal4       187,468    1,363,988    22.70%
+Metal5       262,231    2,120,137    35.29%
+TopMetal1    28,665     1,433,250    23.86%
 TopMetal2    none       none         0%
 ===========  =========  ===========  ==============
 
-The density figures come from ``make metal-density`` in release 2.2's whole
-run (*Release 2.2*), on its filled GDS and on the same layout merged without
-fill. The windows are every 800 um window wholly inside the outline, stepped
-by 100 um from each edge (572 windows).
+The density figures come from ``make metal-density`` in release 2.3's whole
+run, on its filled GDS and on the same layout merged without fill. The
+windows are every 800 um window wholly inside the outline, stepped by 100 um
+from each edge (572 windows).
 
 ===========  ===========  ===========  ===========
 Layer        Outline,     Outline,     Window min,
              no fill      filled       filled
 ===========  ===========  ===========  ===========
-Metal1       25.73%       44.26%       41.88%
-Metal2       14.06%       36.02%       30.70%
-Metal3       17.11%       36.28%       28.74%
-Metal4       16.94%       40.49%       28.99%
-Metal5       10.42%       46.11%       32.87%
-TopMetal1    8.53%        32.75%       26.80%
+Metal1       26.86%       43.49%       41.91%
+Metal2       14.76%       34.63%       29.77%
+Metal3       18.01%       34.94%       28.10%
+Metal4       17.41%       40.12%       29.70%
+Metal5       10.53%       45.82%       33.37%
+TopMetal1    8.73%        32.58%       27.15%
 TopMetal2    0%           0%           0%
 ===========  ===========  ===========  ===========
 
-In that run the block met every rule of the kit's density deck on its own
-metal: 35% to 60% over its outline and 25% to 75% in every window on Metal1
-to Metal5, and 25% to 70% on TopMetal1. The lowest windows of Metal2 to Metal5 all cover
-the keep-out, which holds no fill.
+In that run the block missed two rules of the kit's density deck on its own
+metal, and ``make metal-density`` failed. Metal2 covers 34.63% and Metal3
+34.94% of the outline, below the minimum of 35% (rules M2.j and M3.j), which
+leaves the outline 22,382 um2 of Metal2 and 3,897 um2 of Metal3 short. In
+release 2.2 they covered 36.02% and 36.28%. The release 2.3 layout carries
+less fill on both layers (19.87% and 16.93% of the outline, against 21.96%
+and 19.18%). Every other rule was met: at most 60% over the outline and 25%
+to 75% in every window on Metal1 to Metal5, and 25% to 70% on TopMetal1. The
+lowest windows of Metal2 to Metal5 all cover the keep-out, which holds no
+fill. M2.j and M3.j are global rules of the die, and the abstract blocks
+both layers over the outline outside the keep-out, so as released the rest
+of your die must carry the block's shortfall on both layers.
 
-The kit's density deck was not run on release 2.2, so its front-end
-figures below are release 2.1's. On release 2.1's filled GDS (*Release 2.1*)
-the deck gave the same metal figures over the outline as ``make
-metal-density``, and the front end met the GatPoly minimum (25.16%) and the
-Activ window rules. Two global rules are left to the chip:
+The kit's density deck was run on neither release 2.2 nor release 2.3, so
+its front-end figures below are release 2.1's, not measured since. On
+release 2.1's filled GDS (*Release 2.1*) the deck gave the same metal
+figures over the outline as ``make metal-density``, and the front end met
+the GatPoly minimum (25.16%) and the Activ window rules. Two global rules
+are left to the chip by design:
 
 ===========  =====================  ===========================================
 Rule         Block                  Chip's task
@@ -832,24 +866,24 @@ AFil.g, 35%  32.44% Activ in        Give the rest of the die enough Activ over
 ===========  =====================  ===========================================
 
 Sign-off extracts the wires without their fill, so its slack is that of the
-unfilled layout. The finish step's extraction of the release 2.2 layout gives
-1.585 ns of setup slack at slow and 0.083 ns of hold at fast
-(``build/final/finish.log``), and release 2.2's whole sign-off 1.586 ns and
-0.083 ns. ``make fill-timing`` times the filled block with every fill shape
+unfilled layout. The finish step's extraction of the release 2.3 layout gives
+1.580 ns of setup slack at slow and 0.076 ns of hold at fast
+(``build/final/finish.log``), and release 2.3's whole sign-off 1.580 ns and
+0.076 ns. ``make fill-timing`` times the filled block with every fill shape
 counted as grounded metal in sign-off's extraction, which bounds the
-floating fill from above. In release 2.2's whole run (*Release 2.2*) the
-fill added 142.10 pF to the 967.66 pF of the block's nets at typical. Worst
+floating fill from above. In release 2.3's whole run the fill added
+154.64 pF to the 1,067.00 pF of the block's nets at typical. Worst
 slack in ns, at each corner with sign-off's scaling of the capacitance:
 
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ns)   Hold (ns)
 ======  ======  ===========  ==========
-func    slow    1.030        0.163
-func    typ     2.723        0.136
-func    fast    3.380        0.067
-shift   slow    11.115       0.163
-shift   typ     14.569       0.136
-shift   fast    16.496       0.067
+func    slow    0.997        0.204
+func    typ     2.767        0.121
+func    fast    3.434        0.067
+shift   slow    12.034       0.204
+shift   typ     15.301       0.121
+shift   fast    16.985       0.067
 ======  ======  ===========  ==========
 
 These figures hold for the block's own fill. Your TopMetal2 over the block,
@@ -867,29 +901,28 @@ a diode, a cumulative ratio of 200 on each metal and 20 on each via layer.
 Every output presents its driver's diffusion (1.41 um2), which protects the
 net.
 
-Besides the 600 spare diodes, which no net of the design uses, the release
-2.2 layout has one diode that the router added (``ANTENNA_1``). The router's
-antenna check found no violation after routing and after the ECO stage
+Besides the 592 spare diodes, which no net of the design uses, the release
+2.3 layout has no diode, because the router added none. The router's antenna
+check found no violation after routing and after the ECO stage
 (``build/route/checks.txt``, ``build/eco/eco.log``). Layout figures, from
-``build/views/wae.lef`` of release 2.2's whole run (*Release 2.2*):
+``build/views/wae.lef`` of release 2.3's whole run:
 
 ===============================================  ==========  ===============  ==========
 Inputs                                           Gate (um2)  Largest ratio    Diode
                                                              inside
 ===============================================  ==========  ===============  ==========
-``vtx_data`` bits 2 to 5, 8, 10, 18, 23 to 26,   0.109       95.5             none
-29, 32 and 39 (14 pins)
-``vtx_data[63]``                                 0.181       25.8             none
-82 other inputs                                  0.315       23.5             none
-``clk``                                          0.725       2.8              none
-``ring_clk``                                     3.869       118.1            none
+``scan_in[5]``                                   0.181       11.4             none
+96 other inputs                                  0.315       23.6             none
+``clk``                                          0.725       103.4            none
+``ring_clk``                                     3.869       74.9             none
 ===============================================  ==========  ===============  ==========
 
-The 14 ``vtx_data`` pins with the least gate can each take only 11.4 to 16.8
-um2 more metal before a diode, about 57 to 84 um of minimum-width Metal3,
-``vtx_data[63]`` 31.5 um2 (about 157 um), and every other input at least 55
-um2. Put a diode (``sg13g2_antennanp``) or a buffer next to such a pin on
-any longer net, or jump to a higher layer close to the pin. Inside the block, sign-off's
+``scan_in[5]`` can take 34.1 um2 more metal before a diode, about 170 um of
+minimum-width Metal2, ``clk`` 70.0 um2 (about 350 um), and every other input
+at least 55.5 um2. In release 2.2, 14 ``vtx_data`` pins could take only 11.4
+to 16.8 um2 and ``clk`` 143.1 um2, so check your routing to ``clk`` again.
+Put a diode (``sg13g2_antennanp``) or a buffer next to such a pin on any
+longer net, or jump to a higher layer close to the pin. Inside the block, sign-off's
 antenna check and ``check-antenna-strict`` (``checks/strict_antenna.py``),
 which counts a diode only where each layer's ratio sees it, both passed
 (see the table under DRC and LVS). Both see the block's nets only up to its
@@ -905,14 +938,14 @@ shape, and each SRAM matches its own GDS file. Pin shapes are on datatype 2
 and labels on datatype 25 of Metal2, Metal3 and TopMetal1, one label for each
 of the 161 ports, so your LVS can find the block's ports from the GDS.
 
-Layout figures of release 2.2, from its whole sign-off (*Release 2.2*) and
-``make check-antenna-strict`` on the same layout (``build/antenna/strict.lyrdb``):
+Layout figures of release 2.3, from its whole sign-off and ``make
+check-antenna-strict`` on the same layout (``build/antenna/strict.lyrdb``):
 
 ======================  ===================================================
 Check                   Result
 ======================  ===================================================
 DRC                     0 markers from 862 rules
-LVS                     clean, 358,907 instances, 110,646 nets and 161
+LVS                     clean, 362,611 instances, 122,796 nets and 161
                         ports compared
 Antennas, sign-off      0 nets over a rule
 Antennas, strict deck   0 markers in 31 rules
@@ -921,7 +954,7 @@ Antennas, strict deck   0 markers in 31 rules
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers of release 2.2 carry 7,902 spare cells in groups spread over
+The base layers of release 2.3 carry 7,808 spare cells in groups spread over
 the core, so that a change of function after your base masks are made needs
 new metal and via masks only. Each spare's instance name begins with
 ``spare_``, followed by its group (``g``, ``f`` or ``r`` and a number), its
@@ -932,29 +965,30 @@ and ``build/place/spares.rpt``:
 ============  ======  =========================================  ===============================
 Group         Groups  Cells in each group                        Place
 ============  ======  =========================================  ===============================
-``spare_g``   300     2 NAND2, 2 NOR2, AND2, OR2, XOR2, XNOR2,   150 um grid, one more at each
+``spare_g``   296     2 NAND2, 2 NOR2, AND2, OR2, XOR2, XNOR2,   150 um grid, one more at each
                       A21OI, O21AI, A22OI, MUX2, 2 ``inv_2``,    of the 62 densest inner corners,
-                      2 ``buf_4``, 2 ``dlygate4sd3_1``,          and 14 where logic was out of
+                      2 ``buf_4``, 2 ``dlygate4sd3_1``,          and 10 where logic was out of
                       2 ``antennanp``, 5 tie-low (25 cells)      reach
-``spare_f``   65      2 ``sdfrbpq_1``, an ``slgcp_1`` clock      300 um grid, and 5 where logic
+``spare_f``   66      2 ``sdfrbpq_1``, an ``slgcp_1`` clock      300 um grid, and 6 where logic
                       gate on ``clk``, 2 tie-low, 1 tie-high     was out of reach
 ``spare_r``   2       as ``spare_f``, with the clock gate on     by the ring registers, at
-                      ``ring_clk``                               628.3, 176.6 um
+                      ``ring_clk``                               615.6, 111.2 um
 ============  ======  =========================================  ===============================
 
-The spares take 86,062 um2, 1.46 points of utilization of the core. Every
+The spares take 85,255 um2, 1.44 points of utilization of the core. Every
 spare input is tied, each on its own pin of a tie cell, and no tie cell
-drives more than 8 pins. Every spare output is left open. The 134 spare
+drives more than 8 pins. Every spare output is left open. The 136 spare
 flops have their resets tied high and their clock, data and scan inputs tied
 low, and are on no scan chain. Your test patterns therefore see them as
 unscanned flops that hold their value, and the chains are those of the Scan
 section. Each flop group's clock gate has its clock pin on the clock tree as
-a sink (65 on ``clk`` and 2 on ``ring_clk``), with its enable and test
-enable tied low, so its output does not toggle. The 67 gates add their pin
+a sink (66 on ``clk`` and 2 on ``ring_clk``), with its enable and test
+enable tied low, so its output does not toggle. The 68 gates add their pin
 load to the clock trees, which the tree builder balances, and their share
-of clock power is in the power figures (see Supplies). The power split of
-release 2.2's whole run (``make power-split``) gives the spares 0.20 mW of
-the workload's 26.23 mW, nearly all of it clock power. Your LVS sees every
+of clock power is in the power figures (see Supplies). The power record of
+release 2.3 splits sign-off's workload power by unit
+(``build/power-record/workload.log``) and gives the spares 0.21 mW of the
+workload's 25.51 mW, nearly all of it clock power. Your LVS sees every
 spare in the netlists (``wae.v``, ``wae_pg.v``) and the GDS, with its
 outputs open.
 
@@ -985,12 +1019,12 @@ trial-splice-equiv``). Against a fresh synthesis of the changed RTL, whose
 nets are all named anew, that check leaves the lanes' multiplier registers
 undecided.
 
-When you receive a metal-only change of release 2.2:
+When you receive a metal-only change of release 2.3:
 
 ===================================  ================================================
 View                                 With the change
 ===================================  ================================================
-``wae.gds``                          new, with release 2.2's base layers
+``wae.gds``                          new, with release 2.3's base layers
 ``wae.v``, ``wae_pg.v``              new, with the used spares connected
 ``wae.lef``, pins, outline, straps,  unchanged
 feed points and keep-out
@@ -1009,22 +1043,23 @@ nearest free spare of its kind within 300 um, a new register the nearest
 free spare flop of its clock within 600 um, and a net longer than 500 um
 gets a spare buffer at its middle. The stage stops on a kind with no free
 spare in reach. Distances from each logic cell to its nearest group on
-release 2.2's routed layout, from ``make spare-reach`` (Manhattan, cell
-centre to group centre):
+release 2.3's routed layout, from the script of ``make spare-reach``
+(Manhattan, cell centre to group centre):
 
 ===================  =======  ===============  ========
 Group                Median   99th percentile  Largest
 ===================  =======  ===============  ========
-gate groups          61.2 um  133.2 um         150.0 um
-flop groups          136.1    271.8            300.2
+gate groups          62.1 um  134.3 um         148.8 um
+flop groups          134.1    270.7            304.2
 ===================  =======  ===============  ========
 
 Every logic cell therefore lies well within the reach of a new gate and of
 a new register. The spare stage measures at global placement
-(``build/place/spares.rpt``), where 22 cells still sat 300.0 to 408.2 um
-from the nearest gate group (``build/place/spares.log``). They are buffers
-and a synchroniser along the south edge at and west of the gap between banks
-2 and 3, which detailed placement moved within reach.
+(``build/place/spares.rpt``), where 23 cells still sat 275.8 to 413.2 um
+from the nearest gate group (``build/place/spares.log``). They are buffers,
+inverters, a multiplexer and a reset synchroniser's flop along the south
+edge, from x = 1491 to 2188 um, which detailed placement moved within
+reach.
 A spare flop that a change uses is left off the scan chains and is listed
 as unscanned, unless the change stitches it into a chain in metal. The
 Mealworm-WAE specification gives the choice of kinds, the grids and the
@@ -1033,23 +1068,27 @@ reach (section Spare cells).
 What was not checked
 --------------------
 
-* Release 2.2's whole run (commit ``44133c3``, *Release 2.2*) ended in
-  ``SIGNOFF PASS`` with 31 checks passed. Every own check passed but
-  ``check-fourstate``: the
-  walker's assertions on the sequence distance fired on the unknown state
-  before reset, although every output was known in every sample. The
-  assertions now fire only on a known miss, synthesis of the mended RTL gives
-  the same netlist byte for byte, and ``make check-fourstate`` passed on it.
-* The whole run does not measure idle power, and it was not measured on
-  release 2.2. ``checks/power_idle.sh`` ran on release 2.1's sign-off folder
-  (6.800 mW from zeros, 6.801 mW from random values), with the project's own
-  scan-flop models.
+* Release 2.3's whole run (commit ``99da011``) ended in ``SIGNOFF PASS``
+  with 31 checks passed, and 4 of the project's 23 own checks failed.
+  ``make metal-density`` failed on rules M2.j and M3.j (see Fill and
+  density). ``make metal-density-bad`` failed because its altered GDS missed
+  M2.j too, beside the three rules that it must miss. ``make power-split``
+  stopped because it read the connectivity table left in its folder by
+  release 2.2's run, which does not match release 2.3's power table, and
+  ``make power-split-bad``, which runs it first, failed with it and never
+  reached its own case. The power figures of these notes come from sign-off
+  and the power record, not from that check.
+* The whole run does not measure idle power. Release 2.3's power record ran
+  ``checks/power_idle.sh`` on the whole run's sign-off folder after the run
+  (8.383 mW from zeros, 8.385 mW from random values), with the project's own
+  scan-flop models. Idle power was not measured on release 2.2.
 * The proofs of release 2.0 against release 1.3 hold at each unit's ports in
   operation, and say nothing about scan shift.
 * The whole sign-off does not run the kit's density deck, and it was not run
-  on release 2.2. It ran on its own on release 2.1's filled GDS and found
-  only the two global rules that are left to the chip (see Fill and density).
-* No metal-only change of release 2.2 has been made. The trial change was
+  on release 2.2 or release 2.3. It ran on its own on release 2.1's filled
+  GDS and found only the two global rules that are left to the chip (see
+  Fill and density).
+* No metal-only change of release 2.3 has been made. The trial change was
   laid out on release 2.1's layout and signed off on it (*Trial metal-only
   change: back-face cull*).
 * Sign-off's extraction does not see the fill. ``make fill-timing`` bounds
@@ -1064,12 +1103,12 @@ What was not checked
   outline.
 * Only the scan shift was timed and simulated. Capture with ``test_mode``
   high and test patterns were not, and there is no memory BIST.
-* The Liberty models agree with flat timing of the block within 5.4 ps at
-  every port, corner and mode (``make views-check`` in release 2.2's whole
+* The Liberty models agree with flat timing of the block within 7.0 ps at
+  every port, corner and mode (``make views-check`` in release 2.3's whole
   run, *Hand-off views read back*), at the sign-off
   driver and the 20 fF load only. Other drivers and loads rest on tables of
   four points. The comparison leaves out the crossing bounds, which name
   inner cells, and times the resets against a zero budget.
-* In the equivalence of the RTL with the routed netlist, 1,538 of 37,215
+* In the equivalence of the RTL with the routed netlist, 1,538 of 43,455
   compare points rest on 20,000 random cycles rather than a proof (release
-  2.2's whole sign-off, ``rtl`` check).
+  2.3's whole sign-off, ``rtl`` check).
