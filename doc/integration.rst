@@ -842,9 +842,11 @@ less fill on both layers (19.87% and 16.93% of the outline, against 21.96%
 and 19.18%). Every other rule was met: at most 60% over the outline and 25%
 to 75% in every window on Metal1 to Metal5, and 25% to 70% on TopMetal1. The
 lowest windows of Metal2 to Metal5 all cover the keep-out, which holds no
-fill. M2.j and M3.j are global rules of the die, and the abstract blocks
-both layers over the outline outside the keep-out, so as released the rest
-of your die must carry the block's shortfall on both layers.
+fill. The fill of commit ``8356326`` adds a third pass and, on the same
+routed layout, covers 35.34% of Metal2 and 35.36% of Metal3 with every rule
+met, but it has not been through a whole sign-off, so release 2.3 is not
+signed off (*Release 2.3*). Take the block's views only from a signed-off
+run.
 
 The kit's density deck was run on neither release 2.2 nor release 2.3, so
 its front-end figures below are release 2.1's, not measured since. On

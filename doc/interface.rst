@@ -149,7 +149,9 @@ With ``adr_ready`` held high, a line of up to 1,920 pixels and 4,800
 fragments completes within 3,052 cycles, unless it crosses more triangles
 than the lanes can set up in that time or gives one bank more accesses than
 its port can make (specification, Line time). A line completes when its last
-fragment is written and the previous line's last address is accepted. ``LINE_MAX`` gives the
+fragment is written and the previous line's last address is accepted. The
+address stream can pause within a line, for example while a bank's writes
+hold its drain reads back (specification, Resolve bank). ``LINE_MAX`` gives the
 longest such time since the last commit.
 
 ``LINE_LAST`` gives the time of the last line to finish, counted the same
