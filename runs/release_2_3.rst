@@ -61,20 +61,20 @@ Each line's time from its strobe, before (release 2.2's RTL, commit
 ``tests/probe/line_times.sh``, at three lanes and, in a scratch copy of the
 bench that sets ``LANES`` to 5, at five:
 
-================  =====  ============================================  ==============================================
-Case              Lanes  Release 2.2                                   Release 2.3
-================  =====  ============================================  ==============================================
-``long_span``     3      3,161, 3,274, 3,387, 3,500, 3,613, 3,726,     2,109, 2,115, 2,154, 2,109, 2,115, 2,154,
-                         3,839, 3,952; overrun                          2,109, 2,115
-``long_span``     5      2,623 each                                    1,814, 1,872, 1,887, then 1,891 each
-``spread_runs``   3      2,727, 3,117, 3,265, 3,413, 3,561; overrun     2,483, 2,736, 2,770, 2,772, 2,769
-``spread_runs``   5      2,723, 3,111, 3,257, 3,403, 3,549; overrun     2,434, 2,699, 2,741, 2,752, 2,763
-``sequence_hang`` 3      1,150, 1,112                                  942, 935
-``sequence_tie``  3      1,104, 729, 1,080                             777, 729, 741
-``bank_runs``     3      2,646, then 2,726 each                        2,628, 2,703, 2,705, 2,713, 2,709, 2,705
-``search_lag``    3      2,506, 2,815, 2,872, 2,874, 2,851, 2,838,     2,289, 2,392, 2,395, 2,392, 2,371, 2,358,
-                         2,827, 2,818                                  2,353, 2,346
-================  =====  ============================================  ==============================================
+=================  =====  ==========================================  =========================================
+Case               Lanes  Release 2.2                                 Release 2.3
+=================  =====  ==========================================  =========================================
+``long_span``      3      3,161, 3,274, 3,387, 3,500, 3,613, 3,726,   2,109, 2,115, 2,154, 2,109, 2,115, 2,154,
+                          3,839, 3,952; overrun                       2,109, 2,115
+``long_span``      5      2,623 each                                  1,814, 1,872, 1,887, then 1,891 each
+``spread_runs``    3      2,727, 3,117, 3,265, 3,413, 3,561; overrun  2,483, 2,736, 2,770, 2,772, 2,769
+``spread_runs``    5      2,723, 3,111, 3,257, 3,403, 3,549; overrun  2,434, 2,699, 2,741, 2,752, 2,763
+``sequence_hang``  3      1,150, 1,112                                942, 935
+``sequence_tie``   3      1,104, 729, 1,080                           777, 729, 741
+``bank_runs``      3      2,646, then 2,726 each                      2,628, 2,703, 2,705, 2,713, 2,709, 2,705
+``search_lag``     3      2,506, 2,815, 2,872, 2,874, 2,851, 2,838,   2,289, 2,392, 2,395, 2,392, 2,371, 2,358,
+                          2,827, 2,818                                2,353, 2,346
+=================  =====  ==========================================  =========================================
 
 ``spread_runs`` strobes five lines, not eight: the case generator refuses a
 case whose address stream would depend on timing, and with the model's
@@ -85,9 +85,8 @@ five pass.
 
 The locked cases' line figures on release 2.3: ``workload`` 1,807 cycles
 (2,344 on release 2.2), ``synthetic`` 2,477 (2,805), ``slow_walk`` 2,563
-(2,850), the overrun line 4,992 (unchanged). The skipped reads shorten every
-line whose pixels take one fragment each, and the long spans no longer idle
-the lanes.
+(2,850), the overrun line 4,992 (unchanged). The skipped reads shorten the
+lines that the banks bound.
 
 First whole run: congestion beside the lower tile
 -------------------------------------------------
