@@ -119,8 +119,8 @@ Commit ``99da011`` sets the strip to 60 um. The first run's sign-off
 checks that finished before the stop all passed, ``frozen`` against release
 2.2 among them.
 
-Whole run
----------
+Second whole run: the fill short of the density
+------------------------------------------------
 
 ``make signoff RECORD=1 THREADS=8 ROUTE_THREADS=8`` on commit ``99da011``,
 which also rebuilt release 2.2 from its commit as ``frozen``'s start, gave::
@@ -155,9 +155,8 @@ direction, down to the kit's 1.0 um square. On the same routed layout (the
 build of ``99da011`` with only the fill and its later stages redone) it adds
 43,077 um2 of Metal2 and 25,764 um2 of Metal3 fill, and ``make
 metal-density`` passes every rule: Metal2 35.34%, Metal3 35.36%, lowest
-window 28.58% (Metal3). Sign-off's DRC and the project's checks have not
-run on that fill in a whole run, so release 2.3 is not signed off and
-``metal-density`` stands in ``signoff/pending``.
+window 28.58% (Metal3). ``metal-density`` and its twin stood in
+``signoff/pending`` until the release run.
 
 The power split failed before it split anything::
 
@@ -168,7 +167,7 @@ and release 2.2's run had left one there, dated 04:20 that morning. The
 recipe now removes the folder first. On the same sign-off folder the split
 then passed, workload 25.508 mW as sign-off reports, with the spares at
 0.211 mW and the SRAMs at 5.498 mW, and its twin failed as it should. It
-stands in ``signoff/pending`` beside the density until a whole run.
+stood in ``signoff/pending`` beside the density until the release run.
 
 The other checks: floorplan (50.94%), congestion (Metal2 to Metal4 79.7,
 71.4 and 79.4%), scan shift (13,897 flops on the chains, 136 spare flops
@@ -184,6 +183,85 @@ route and ECO stages of the same build. Their outputs were the same byte
 for byte, since the fill stage's input hash did not change and the fill,
 GDS and extraction kept their files from before the sign-off command
 started.
+
+Third whole run: stopped for memory
+-----------------------------------
+
+The same command on commit ``5bde25b``, which holds both mends, redid the
+fill and every later stage on the same routed layout. Once the filled GDS
+was written, the kit's density deck was started beside it (``signoff run
+signoff/wae_density.toml --only drc -j 3``), which also started a second set
+of the extra rules' decks. With both sign-off commands, the stricter antenna
+deck and the project's checks running, the machine ran out of memory 37
+minutes into sign-off, and the kernel stopped the sign-off command, which
+held 13.8 GiB. Its checks up to ``mutants`` had passed. The project's checks
+on the build passed, the metal density and its twin among them (Metal2
+35.34%, Metal3 35.36%), and those that read sign-off's report failed for
+want of it. The run was made again with nothing beside it.
+
+Whole run
+---------
+
+``make signoff RECORD=1 THREADS=8 ROUTE_THREADS=8`` on commit ``5bde25b``,
+the release commit, ran on the build that the third run had left, so the
+flow's stages were up to date and the run went straight to its checks. It
+took 3 hours and gave::
+
+    PASS  frozen       4 of 4 items passed, 972 s
+    PASS  mutants      2 of 2 items passed, 2200 s
+    PASS  ir           2 of 2 items passed, 2472 s
+    PASS  lvs          11 of 11 items passed, 2908 s
+    PASS  drc          3 of 3 items passed, 9416 s
+    SIGNOFF PASS wae: 31 passed; not applicable: levels, faults, record
+
+``frozen`` again found release 2.2's ports, pin shapes, pin order and
+outline. DRC ran the main and extra rules, 862 in all, on the filled GDS
+with the third fill pass, and found no marker. LVS was clean. The mutant
+check caught 28 of 30 and 15 of 20, as in the second run. Every figure
+that the run wrote to ``runs/signoff.csv`` equals the second run's, since
+sign-off's extraction does not see the fill.
+
+The project's checks in the same call: ``own checks: 0 failed``. The four
+checks that ``signoff/pending`` listed passed, and the file is now empty:
+
+* ``metal-density``: Metal2 35.34%, Metal3 35.36%, every rule met, lowest
+  window 28.58% (Metal3); its twin failed on its three doctored rules
+  alone.
+* ``power-split``: workload 25.508 mW, equal to sign-off's, spares 0.211
+  mW; its twin failed on the renamed spare flop.
+
+The rest passed as in the second run: floorplan (50.94%), congestion (79.7,
+71.4 and 79.4%), scan shift (13,897 flops), four-state, current density,
+the stricter antenna deck (0 markers), views (models within 7.0 ps of flat
+timing), SDC read-back (0.00 ps) and the idle power check's twin. With the
+fill grounded, setup at slow is 0.984 ns and hold at fast 0.067 ns; the
+fill adds 158.04 pF to the 1,067.00 pF of the nets at typical, against
+154.64 pF with two passes. The idle power was not measured again: the
+power record of the second run (8.38 mW) reads the same routed netlist and
+sign-off's extraction, which the fill does not change.
+
+Density deck
+------------
+
+The kit's density deck ran on the filled GDS of commit ``5bde25b`` in the
+third run above. Its density table took 2,859 s on the shared machine, and
+the sign-off command that ran it was then stopped, since its main and extra
+decks repeat the whole run's. It failed the same two rules as in releases
+1.1, 1.3, 2.0 and 2.1, both of which are the chip's:
+
+===========  =========  ===========  ===========================================
+Rule         Limit      Block        Why
+===========  =========  ===========  ===========================================
+AFil.g       Activ 35%  33.16%       the block places no Activ fill, which the
+                                     chip's fill over the whole die supplies
+                                     (release 2.1: 32.44%)
+TM2.c        25%        0.00%        TopMetal2 is the chip's, which carries its
+                                     supply grid over the block
+===========  =========  ===========  ===========================================
+
+Every other density rule passed: GatPoly 23.85%, Metal1 to Metal5 43.85%,
+35.34%, 35.36%, 40.35% and 46.10%, TopMetal1 32.58%. The metal figures
+equal those of ``make metal-density``.
 
 Release 2.3 against release 2.2, each from its whole sign-off:
 
