@@ -7,7 +7,7 @@ chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
 Unless a table names another source, the figures come from the release 2.3
-layout, built at commit ``99da011``. Outline, pins, supplies and scan chains
+layout, built at commit ``5bde25b``. Outline, pins, supplies and scan chains
 are fixed by the floorplan and the frozen netlist. The figures that routing
 moves, such as clock insertion, static drop and metal density, are kept in
 the tables marked "layout figures". A few figures come only from a whole
@@ -15,7 +15,7 @@ sign-off or from a check run on its layout: power and static drop, the
 reference registers of the port budgets, the abstract's antenna data, DRC
 and LVS, metal density and timing with the fill. Each paragraph that gives
 one of them names its run, which for most is release 2.3's whole run, the
-whole sign-off of commit ``99da011`` with the checks that follow it.
+whole sign-off of commit ``5bde25b`` with the checks that follow it.
 ``runs/integration_figures.py`` reads the figures of these notes from a
 build folder, its sign-off and the whole run's output, and prints each with
 the file and line or report key that it comes from.
@@ -86,7 +86,9 @@ Layout figures of both releases, each from its whole run and the layout that
 it signed off (*Release 2.2* and release 2.3's whole run). The sections
 below name the file of each release 2.3 figure. Idle power was not measured
 on release 2.2, so its row gives release 2.1's figure, and release 2.3's
-comes from its power record, which ran on the whole run's sign-off folder:
+comes from its power record, which ran on the sign-off folder of the whole
+run of commit ``99da011``, whose routed netlist and extraction the release
+shares (only the fill differs):
 
 ==================================  =========================  =========================
 Item                                Release 2.2                Release 2.3
@@ -117,8 +119,7 @@ SRAMs' share                        7.87 mW                    5.50 mW
 power, idle with clocks running     not measured (release      8.38 mW
                                     2.1: 6.80 mW)
 static drop, VDD / VSS              0.048% / 0.042%            0.064% / 0.064%
-Metal2 / Metal3 over the outline    36.02% / 36.28%            34.63% / 34.94%, below
-                                                               the 35% minimum
+Metal2 / Metal3 over the outline    36.02% / 36.28%            35.34% / 35.36%
 abstract (``wae.lef``)              outline, pins and straps   outline, pins and straps
                                     unchanged, antenna         unchanged, antenna
                                     figures new                figures new on 142 pins
@@ -459,7 +460,8 @@ net needs its own straps at that pitch. The grid is ``flow/pdn.tcl``.
 The drop and power below are release 2.3's, from its whole sign-off
 (``build/signoff/wae/report.json``), at the workload's power at the typical
 corner. Idle power comes from the power record of release 2.3, which
-``checks/power_record.sh`` made after the whole run from its sign-off folder
+``checks/power_record.sh`` made from the sign-off folder of the whole run
+of commit ``99da011``, with the same routed netlist and extraction
 (``build/power-record/idle_zero.log``):
 
 =================  ==========================================================
@@ -806,11 +808,11 @@ Layout figures, from ``build/fill/fill.rpt``:
 Layer        Fill       Fill area    Share of the
              shapes     (um2)        outline
 ===========  =========  ===========  ==============
-Metal1       130,355    998,808      16.63%
-Metal2       221,357    1,193,718    19.87%
-Metal3       164,947    1,016,819    16.93%
-Metal4       187,468    1,363,988    22.70%
-Metal5       262,231    2,120,137    35.29%
+Metal1       152,121    1,020,574    16.99%
+Metal2       264,270    1,236,795    20.59%
+Metal3       190,567    1,042,583    17.35%
+Metal4       201,246    1,378,086    22.94%
+Metal5       277,981    2,136,622    35.57%
 TopMetal1    28,665     1,433,250    23.86%
 TopMetal2    none       none         0%
 ===========  =========  ===========  ==============
@@ -824,36 +826,30 @@ from each edge (572 windows).
 Layer        Outline,     Outline,     Window min,
              no fill      filled       filled
 ===========  ===========  ===========  ===========
-Metal1       26.86%       43.49%       41.91%
-Metal2       14.76%       34.63%       29.77%
-Metal3       18.01%       34.94%       28.10%
-Metal4       17.41%       40.12%       29.70%
-Metal5       10.53%       45.82%       33.37%
+Metal1       26.86%       43.85%       42.23%
+Metal2       14.76%       35.34%       30.65%
+Metal3       18.01%       35.36%       28.58%
+Metal4       17.41%       40.35%       29.89%
+Metal5       10.53%       46.10%       33.58%
 TopMetal1    8.73%        32.58%       27.15%
 TopMetal2    0%           0%           0%
 ===========  ===========  ===========  ===========
 
-In that run the block missed two rules of the kit's density deck on its own
-metal, and ``make metal-density`` failed. Metal2 covers 34.63% and Metal3
-34.94% of the outline, below the minimum of 35% (rules M2.j and M3.j), which
-leaves the outline 22,382 um2 of Metal2 and 3,897 um2 of Metal3 short. In
-release 2.2 they covered 36.02% and 36.28%. The release 2.3 layout carries
-less fill on both layers (19.87% and 16.93% of the outline, against 21.96%
-and 19.18%). Every other rule was met: at most 60% over the outline and 25%
-to 75% in every window on Metal1 to Metal5, and 25% to 70% on TopMetal1. The
-lowest windows of Metal2 to Metal5 all cover the keep-out, which holds no
-fill. The fill of commit ``8356326`` adds a third pass and, on the same
-routed layout, covers 35.34% of Metal2 and 35.36% of Metal3 with every rule
-met, but it has not been through a whole sign-off, so release 2.3 is not
-signed off (*Release 2.3*). Take the block's views only from a signed-off
-run.
+Every rule is met: at least 35% and at most 60% over the outline and 25%
+to 75% in every window on Metal1 to Metal5, and 25% to 70% on TopMetal1.
+Metal2 and Metal3 are the closest, 0.34 and 0.36 points over the minimum.
+The fill's third pass, of shapes along each layer's routing direction down
+to the kit's 1.0 um square, brings them there: release 2.3's registers leave
+less room on those layers than release 2.2's, and without it the second
+whole run covered 34.63% and 34.94% (``runs/release_2_3.rst``). The lowest
+windows of Metal2 to Metal5 all cover the keep-out, which holds no fill.
 
-The kit's density deck was run on neither release 2.2 nor release 2.3, so
-its front-end figures below are release 2.1's, not measured since. On
-release 2.1's filled GDS (*Release 2.1*) the deck gave the same metal
-figures over the outline as ``make metal-density``, and the front end met
-the GatPoly minimum (25.16%) and the Activ window rules. Two global rules
-are left to the chip by design:
+The kit's density deck ran on the same filled GDS (``signoff run
+signoff/wae_density.toml --only drc``, stopped after its density table;
+``runs/release_2_3.rst``). It gave the same metal figures over the outline
+as ``make metal-density``, and the front end met the GatPoly minimum
+(23.85%) and the Activ window rules. Two global rules are left to the chip
+by design:
 
 ===========  =====================  ===========================================
 Rule         Block                  Chip's task
@@ -861,10 +857,9 @@ Rule         Block                  Chip's task
 TM2.c, 25%   0% (nothing drawn)     Bring the die to 25% TopMetal2 with your
                                     grid and fill; the block's outline alone
                                     needs 1,501,877 um2 for it
-AFil.g, 35%  32.44% Activ in        Give the rest of the die enough Activ over
-             release 2.1, no fill   35% (Activ fill) to make up the block's
-                                    shortfall (2.56% of its outline in
-                                    release 2.1)
+AFil.g, 35%  33.16% Activ, no fill  Give the rest of the die enough Activ over
+                                    35% (Activ fill) to make up the block's
+                                    shortfall (1.84% of its outline)
 ===========  =====================  ===========================================
 
 Sign-off extracts the wires without their fill, so its slack is that of the
@@ -874,18 +869,18 @@ unfilled layout. The finish step's extraction of the release 2.3 layout gives
 0.076 ns. ``make fill-timing`` times the filled block with every fill shape
 counted as grounded metal in sign-off's extraction, which bounds the
 floating fill from above. In release 2.3's whole run the fill added
-154.64 pF to the 1,067.00 pF of the block's nets at typical. Worst
+158.04 pF to the 1,067.00 pF of the block's nets at typical. Worst
 slack in ns, at each corner with sign-off's scaling of the capacitance:
 
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ns)   Hold (ns)
 ======  ======  ===========  ==========
-func    slow    0.997        0.204
-func    typ     2.767        0.121
-func    fast    3.434        0.067
-shift   slow    12.034       0.204
-shift   typ     15.301       0.121
-shift   fast    16.985       0.067
+func    slow    0.984        0.204
+func    typ     2.765        0.121
+func    fast    3.433        0.067
+shift   slow    12.022       0.204
+shift   typ     15.297       0.121
+shift   fast    16.983       0.067
 ======  ======  ===========  ==========
 
 These figures hold for the block's own fill. Your TopMetal2 over the block,
@@ -1070,26 +1065,17 @@ reach (section Spare cells).
 What was not checked
 --------------------
 
-* Release 2.3's whole run (commit ``99da011``) ended in ``SIGNOFF PASS``
-  with 31 checks passed, and 4 of the project's 23 own checks failed.
-  ``make metal-density`` failed on rules M2.j and M3.j (see Fill and
-  density). ``make metal-density-bad`` failed because its altered GDS missed
-  M2.j too, beside the three rules that it must miss. ``make power-split``
-  stopped because it read the connectivity table left in its folder by
-  release 2.2's run, which does not match release 2.3's power table, and
-  ``make power-split-bad``, which runs it first, failed with it and never
-  reached its own case. The power figures of these notes come from sign-off
-  and the power record, not from that check.
 * The whole run does not measure idle power. Release 2.3's power record ran
-  ``checks/power_idle.sh`` on the whole run's sign-off folder after the run
+  ``checks/power_idle.sh`` on the sign-off folder of the whole run of commit
+  ``99da011``, whose routed netlist the release shares,
   (8.383 mW from zeros, 8.385 mW from random values), with the project's own
   scan-flop models. Idle power was not measured on release 2.2.
 * The proofs of release 2.0 against release 1.3 hold at each unit's ports in
   operation, and say nothing about scan shift.
-* The whole sign-off does not run the kit's density deck, and it was not run
-  on release 2.2 or release 2.3. It ran on its own on release 2.1's filled
-  GDS and found only the two global rules that are left to the chip (see
-  Fill and density).
+* The whole sign-off does not run the kit's density deck. It ran on its own
+  on release 2.3's filled GDS, as far as its density table, and found only
+  the two global rules that are left to the chip (see Fill and density). It
+  was not run on release 2.2.
 * No metal-only change of release 2.3 has been made. The trial change was
   laid out on release 2.1's layout and signed off on it (*Trial metal-only
   change: back-face cull*).
