@@ -22,6 +22,7 @@ from wae_model import (  # noqa: E402
     quad_triangles, crosses, edge_crossing, bank_winners, line_time_count,
     LANES, LINE_RANGE, SETUP_CYCLES, fill_time_bounds,
     LAST_RANGE, REG_LINE_LAST, drain_count, held_line_count, setup_line_count, drain_reads,
+    history_fill_reads,
 )
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -314,18 +315,23 @@ def line_drain(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE):
     return drain_reads(line_words(tiles, cols, 16, du, dv, ys, width))
 
 
+def crossing_spans(tiles, cols, rows, du, dv, ys, width):
+    """Fragments of each crossing triangle in walk order, an empty list for an empty span."""
+    return [span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width))
+            for tri in triangles_for_line(tiles, cols, rows, du, dv, ys)]
+
+
 def line_counts(tiles, ys, width):
     """Exact crossing triangles, fragments and winners per bank of one line, counted with
     the line 2 pixels above it drained beside it."""
-    triangles = triangles_for_line(tiles, 32, 16, DU_PAGE, DV_PAGE, ys)
-    frags = []
-    for tri in triangles:
-        frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
+    spans = crossing_spans(tiles, 32, 16, DU_PAGE, DV_PAGE, ys, width)
+    frags = [frag for span in spans for frag in span]
     banks, wins, pixels = bank_counts(frags), bank_winners(frags, width), bank_pixels(frags)
+    reads = history_fill_reads(spans)
     drain = line_drain(tiles, 32, ys - 2 * 256, width)
-    return {"triangles": len(triangles), "fragments": len(frags), "banks": banks, "wins": wins,
-            "pixels": pixels, "cycles": line_time_count(len(triangles), banks, wins, width, drain=drain,
-                                                        pixels=pixels)}
+    return {"triangles": len(spans), "fragments": len(frags), "banks": banks, "wins": wins,
+            "pixels": pixels, "reads": reads,
+            "cycles": line_time_count(len(spans), banks, wins, width, drain=drain, reads=reads)}
 
 
 def turn_mesh(curl, axis, radius, focal):
@@ -1234,19 +1240,21 @@ def held_step_lines(case):
     case.read(REG_LINE_MAX)
 
 
-def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE, drain=None, rows=16, spared_reads=True):
+def line_counts_at(tiles, cols, ys, width, du=DU_PAGE, dv=DV_PAGE, drain=None, rows=16, spared_reads=True,
+                   history=True):
     """Counts of one line. Without spared_reads every fragment takes a fill read, the first
-    to each pixel too."""
-    triangles = triangles_for_line(tiles, cols, rows, du, dv, ys)
-    frags = []
-    for tri in triangles:
-        frags.extend(span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)))
+    to each pixel too. Without history every fragment but the first to each pixel takes one,
+    as in a bank without the write history."""
+    spans = crossing_spans(tiles, cols, rows, du, dv, ys, width)
+    frags = [frag for span in spans for frag in span]
     banks, wins, pixels = bank_counts(frags), bank_winners(frags, width), bank_pixels(frags)
-    last_span = len(span_fragments(span_setup(*triangles[-1], ys, width))) if triangles else 0
-    return {"triangles": len(triangles), "fragments": len(frags), "banks": banks, "wins": wins,
-            "pixels": pixels, "last_span": last_span, "drain": drain,
-            "cycles": line_time_count(len(triangles), banks, wins, width, last_span=last_span, drain=drain,
-                                      pixels=pixels if spared_reads else None)}
+    reads = history_fill_reads(spans)
+    last_span = len(spans[-1]) if spans else 0
+    cycles = line_time_count(len(spans), banks, wins, width, last_span=last_span, drain=drain,
+                             pixels=pixels if spared_reads else None,
+                             reads=reads if spared_reads and history else None)
+    return {"triangles": len(spans), "fragments": len(frags), "banks": banks, "wins": wins,
+            "pixels": pixels, "reads": reads, "last_span": last_span, "drain": drain, "cycles": cycles}
 
 
 def searched_lines(case, points, ys):
@@ -2407,7 +2415,7 @@ def scenario_count(line):
     if previous is not None and previous.field == line.field:
         drain = drain_reads(previous.words)
     return line_time_count(stats["triangles"], stats["banks"], stats["bank_wins"], len(line.words),
-                           last_span=stats["last_span"], drain=drain, pixels=stats["bank_pixels"])
+                           last_span=stats["last_span"], drain=drain, reads=stats["bank_reads"])
 
 
 def report(case, result):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Mealworm-WAE reference model
 
+import bisect
 import random
 import sys
 
@@ -310,6 +311,12 @@ DRAIN_LATENCY = 40
 # Pixels of a bank's written flag, 16 words of each bank
 GROUP_PIXELS = 64
 
+# Slots of a bank's write history, taken by word index modulo 16
+HISTORY_SLOTS = 16
+
+# Spans that can be in the lanes or their set-up registers, and two for fragments waiting in the crossbar
+HISTORY_WINDOW = 2 * LANES + 2
+
 
 def setup_line_count(triangles, last_span, lanes=LANES):
     """Line time of the specification's count for a line bound by span setup: the first take,
@@ -318,21 +325,55 @@ def setup_line_count(triangles, last_span, lanes=LANES):
     return TAKE_START + (lanes - 1) + SETUP_CYCLES * ceil_div(triangles, lanes) + last_span + SETUP_TAIL
 
 
+def history_fill_reads(spans, window=HISTORY_WINDOW):
+    """Fill reads of each bank with the write history, from the fragments of each crossing
+    triangle in walk order (an empty list for an empty span). The lanes interleave spans, so
+    a fragment is spared its read only when it is sure to hit: no span from window before the
+    last winner at its pixel to window after its own sends a fragment to another word of the
+    bank in the same history slot. The first fragment to a pixel needs no read. A fragment
+    whose word is written in the cycle it issues, or that finds its word in the history in
+    spite of such a near fragment, is spared a read too, which the count leaves out, so it
+    stays a bound."""
+    order = [(number, x, record_key(rec)) for number, frags in enumerate(spans) for x, rec in frags]
+
+    # spans of each history slot's and each pixel's fragments, in walk order
+    by_slot, by_pixel = {}, {}
+    for number, x, _ in order:
+        by_slot.setdefault((x & 3, (x >> 2) % HISTORY_SLOTS), []).append(number)
+        by_pixel.setdefault(x, []).append(number)
+
+    def within(numbers, low, high):
+        return bisect.bisect_right(numbers, high) - bisect.bisect_left(numbers, low)
+
+    # walk the line, keeping each pixel's key and the span of its last winner
+    reads = [0, 0, 0, 0]
+    kept, winner = {}, {}
+    for number, x, key in order:
+        if x in kept:
+            low, high = winner[x] - window, number + window
+            if within(by_slot[(x & 3, (x >> 2) % HISTORY_SLOTS)], low, high) > within(by_pixel[x], low, high):
+                reads[x & 3] += 1
+        if x not in kept or key > kept[x]:
+            kept[x], winner[x] = key, number
+    return reads
+
+
 def line_time_count(triangles, bank_fragments, bank_wins, width, lanes=LANES, last_span=0, drain=None,
-                    pixels=None):
+                    pixels=None, reads=None):
     """Line time of the specification's count: the busiest bank's fill reads, writes and drain
     reads of the previous line, one access a cycle, or the lanes' span setup when spans are
-    short. The first fragment to a pixel in a line is compared with the empty record and needs
-    no fill read, so pixels gives the distinct pixels of each bank that the fragments reach;
-    without it every fragment is read. A fragment that meets the first write to its pixel in
-    the bank's pipeline is spared a read too, which the count leaves out, so it stays a bound.
-    drain gives each bank's drain reads; without it the previous line of the same width wrote
-    every group, a read for every fourth pixel."""
-    if pixels is None:
-        pixels = [0, 0, 0, 0]
+    short. reads gives each bank's fill reads, as history_fill_reads counts them. Without it,
+    pixels gives the distinct pixels of each bank that the fragments reach, since the first
+    fragment to a pixel in a line is compared with the empty record and needs no fill read,
+    and every other fragment is read; without either every fragment is read. A fragment that
+    meets the first write to its pixel in the bank's pipeline is spared a read too, which the
+    count leaves out, so it stays a bound. drain gives each bank's drain reads; without it the
+    previous line of the same width wrote every group, a read for every fourth pixel."""
+    if reads is None:
+        reads = [f - p for f, p in zip(bank_fragments, pixels or [0, 0, 0, 0])]
     if drain is None:
         drain = [width // 4] * 4
-    accesses = max(f - p + w + d for f, p, w, d in zip(bank_fragments, pixels, bank_wins, drain))
+    accesses = max(r + w + d for r, w, d in zip(reads, bank_wins, drain))
     banks = LINE_START + accesses + LINE_FINISH
     setup = setup_line_count(triangles, last_span, lanes) if triangles else 0
     return max(banks, setup)
@@ -607,20 +648,17 @@ class Scenario:
                 self.cache[key] = ([0] * width, {"fragments": 0, "banks": [0, 0, 0, 0],
                                                  "triangles": 0, "wins": 0, "ys": ys,
                                                  "bank_wins": [0, 0, 0, 0], "last_span": 0,
-                                                 "bank_pixels": [0, 0, 0, 0]})
+                                                 "bank_pixels": [0, 0, 0, 0], "bank_reads": [0, 0, 0, 0]})
             else:
                 tris = triangles_for_line(tile.words, tile.cols, tile.rows, tile.du, tile.dv, ys)
-                frags = []
-                span = []
-                for tri in tris:
-                    span = span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width))
-                    frags.extend(span)
+                spans = [span_fragments(span_setup(tri[0], tri[1], tri[2], ys, width)) for tri in tris]
+                frags = [frag for span in spans for frag in span]
                 kept = resolve(frags, width)
                 words = [readout_word(rec) for rec in kept]
                 stats = {"fragments": len(frags), "banks": bank_counts(frags),
                          "triangles": len(tris), "wins": winner_count(frags, width), "ys": ys,
-                         "bank_wins": bank_winners(frags, width), "last_span": len(span),
-                         "bank_pixels": bank_pixels(frags)}
+                         "bank_wins": bank_winners(frags, width), "last_span": len(spans[-1]) if spans else 0,
+                         "bank_pixels": bank_pixels(frags), "bank_reads": history_fill_reads(spans)}
                 self.cache[key] = (words, stats)
         return self.cache[key]
 
@@ -1204,6 +1242,48 @@ def test_records(rng):
     check(readout_word(None) == 0, "uncovered word")
 
 
+def test_history():
+    def run(first, last, key):
+        return [(x, key << 35) for x in range(first, last + 1)]
+
+    empty = [[]]
+    near, far = run(0, 7, 20), run(0, 7, 10)
+    other = run(64, 71, 30)
+
+    # two runs over one word pair, and a run over words of the same slots between them
+    check(history_fill_reads([run(0, 7, 10), run(0, 7, 20)]) == [0, 0, 0, 0], "folded run spared")
+    check(history_fill_reads([run(0, 7, 10), other, run(0, 7, 20)]) == [2, 2, 2, 2], "slot taken between")
+    check(history_fill_reads([run(0, 7, 10), run(68, 68, 30), run(0, 7, 20)]) == [1, 0, 0, 0],
+          "one pixel of bank 0 in the slot of word 1")
+    check(history_fill_reads([run(0, 7, 10), run(128, 135, 30), run(0, 7, 20)]) == [2, 2, 2, 2],
+          "two slots further round")
+    check(history_fill_reads([run(0, 7, 10), run(8, 71, 30)[:56], run(0, 7, 20)]) == [0, 0, 0, 0],
+          "other slots between")
+
+    # the window reaches HISTORY_WINDOW spans past the fragment and before its pixel's winner
+    check(history_fill_reads([run(0, 7, 10), near] + empty * (HISTORY_WINDOW - 1) + [other]) == [2, 2, 2, 2],
+          "slot taken within the window after")
+    check(history_fill_reads([run(0, 7, 10), near] + empty * HISTORY_WINDOW + [other]) == [0, 0, 0, 0],
+          "slot taken past the window after")
+    check(history_fill_reads([other] + empty * (HISTORY_WINDOW - 1) + [run(0, 7, 10), near]) == [2, 2, 2, 2],
+          "slot taken within the window before")
+    check(history_fill_reads([other] + empty * HISTORY_WINDOW + [run(0, 7, 10), near]) == [0, 0, 0, 0],
+          "slot taken past the window before")
+
+    # a losing fragment leaves the window at the last winner
+    losing = [near, other] + empty * HISTORY_WINDOW + [far] + empty * HISTORY_WINDOW + [run(0, 7, 30)]
+    check(history_fill_reads(losing) == [4, 4, 4, 4], "window from the last winner")
+    winning = [far, other] + empty * HISTORY_WINDOW + [near] + empty * HISTORY_WINDOW + [run(0, 7, 30)]
+    check(history_fill_reads(winning) == [2, 2, 2, 2], "window from a later winner")
+
+    # the count takes the reads in place of the pixels
+    reads = history_fill_reads([run(0, 7, 10), other, run(0, 7, 20)])
+    check(line_time_count(0, [6, 6, 6, 6], [6, 6, 6, 6], 16, drain=[0, 0, 0, 0], reads=reads)
+          == LINE_START + 2 + 6 + LINE_FINISH, "line count with the history's reads")
+    check(line_time_count(0, [6, 6, 6, 6], [6, 6, 6, 6], 16, drain=[0, 0, 0, 0], pixels=[4, 4, 4, 4])
+          == LINE_START + 2 + 6 + LINE_FINISH, "line count with the pixels")
+
+
 def test_readout(rng):
     worst = [0, 0]
     width = 1920
@@ -1319,6 +1399,7 @@ def selftest():
         ("span covers the pixel centres", lambda: "%d spans" % test_span_cover(rng)),
         ("shared edges on random meshes", lambda: "%d lines" % test_shared_edges(rng)),
         ("records and resolve", lambda: test_records(rng)),
+        ("fill reads with the write history", lambda: test_history()),
         ("readout of constant u and v", lambda: "worst u %d, v %d LSB" % tuple(test_readout(rng))),
         ("page edges at u = 0 and v = 0", lambda: "%d steps below zero" % test_page_edges(rng)),
         ("scenario strobes, resets, commits", lambda: test_scenario()),
