@@ -539,6 +539,15 @@ def fill_time_bounds(stats):
     return max(4 + worst, setup), max(200 + 2 * worst + 480 + 4 * stats["triangles"], 680 + setup)
 
 
+def bank_fill_time_bounds(stats):
+    """Fill bounds for a case of bank-bound lines strobed on time, which the slow bound above
+    would hold back. The slow bound is the longest that the specification lets a bank be busy,
+    a cycle for every fragment beside its write and 480 drain reads."""
+    fast, _ = fill_time_bounds(stats)
+    busy = max(fragments + wins + 480 for fragments, wins in zip(stats["banks"], stats["bank_wins"]))
+    return fast, max(200 + busy, 680 + SETUP_CYCLES * stats["triangles"] // LANES)
+
+
 class ScenarioError(Exception):
     pass
 
@@ -567,11 +576,12 @@ class Line:
 class Scenario:
     """Runs one case script against the interface's rules at one timing bound."""
 
-    def __init__(self, ops, meshes, timing, line_cache):
+    def __init__(self, ops, meshes, timing, line_cache, bounds=fill_time_bounds):
         self.ops = ops
         self.meshes = meshes
         self.timing = timing
         self.cache = line_cache
+        self.bounds = bounds
         self.now = 0
         self.log = []
 
@@ -663,7 +673,7 @@ class Scenario:
         return self.cache[key]
 
     def fill_time(self, stats):
-        return fill_time_bounds(stats)[0 if self.timing is FAST else 1]
+        return self.bounds(stats)[0 if self.timing is FAST else 1]
 
     def line_can_start(self):
         if self.in_reset() or self.now < self.sweep_until or self.fill is not None:
@@ -979,10 +989,11 @@ class Scenario:
         self.block_start = len(self.stream)
 
 
-def run_scenario(ops, meshes, cache=None):
-    """Runs a script at both timing bounds and returns the expected entries and read values."""
+def run_scenario(ops, meshes, cache=None, bounds=fill_time_bounds):
+    """Runs a script at both timing bounds and returns the expected entries and read values.
+    bounds gives a line's shortest and longest fill from its stats."""
     cache = {} if cache is None else cache
-    runs = [Scenario(ops, meshes, timing, cache).run() for timing in (FAST, SLOW)]
+    runs = [Scenario(ops, meshes, timing, cache, bounds).run() for timing in (FAST, SLOW)]
     fast, slow = runs
     if fast.stream != slow.stream:
         raise ScenarioError("the address stream depends on timing (%d against %d words)"
@@ -1015,6 +1026,11 @@ def run_scenario(ops, meshes, cache=None):
         i += 1
     return {"entries": entries, "reads": reads, "drain_entries": drain_entries,
             "fast": fast, "slow": slow}
+
+
+def run_bank_scenario(ops, meshes, cache=None):
+    """Runs a script of bank-bound lines with the slow fill at a bank's longest busy time."""
+    return run_scenario(ops, meshes, cache, bounds=bank_fill_time_bounds)
 
 
 # Self-test
@@ -1379,6 +1395,13 @@ def test_scenario():
     marker = result["entries"][16]
     check(marker >> 39 == 1 and marker & 0xFFFF == 16 and len(result["entries"]) == 33,
           "reset marker before the cut line")
+
+    # a bank-bound line's slow fill is a bank's longest busy time, a setup-bound one's its setup
+    stats = {"banks": [1350, 1125, 1125, 1125], "bank_wins": [1350, 1125, 1125, 1125], "triangles": 450}
+    check(fill_time_bounds(stats) == (2400, 5180) and bank_fill_time_bounds(stats) == (2400, 3380),
+          "bank-bound fill bounds %s" % (bank_fill_time_bounds(stats),))
+    stats = {"banks": [100, 90, 90, 90], "bank_wins": [60, 90, 90, 90], "triangles": 930}
+    check(bank_fill_time_bounds(stats) == (4960, 5640), "setup-bound fill bounds %s" % (bank_fill_time_bounds(stats),))
 
     # a write during a pending commit must be refused
     try:
