@@ -2053,12 +2053,24 @@ def search_lag_points():
     return points
 
 
-def line_stream(case, lines, counts):
-    """Strobes lines on time, then holds the longest to 3,052 cycles and STATUS.overrun to 0."""
+def line_stream(case, lines, counts, last_low=None):
+    """Strobes lines on time, then holds the longest to 3,052 cycles and STATUS.overrun to 0.
+    With last_low, each line's LINE_LAST is read while the next line runs, and after the
+    drain for the last line, and held to last_low to 3,052 cycles."""
     if max(counts) > LINE_TIME:
         raise ScenarioError("%s: the specification's count reaches %d cycles" % (case.name, max(counts)))
-    case.lines(lines)
+    if last_low is None:
+        case.lines(lines)
+    else:
+        case.lines(1)
+        for _ in range(lines - 1):
+            case.line()
+            case.wait(LAST_READ_LAG - 1)
+            case.last_range(last_low, LINE_TIME)
+            case.wait(LINE_TIME - LAST_READ_LAG - FRAME_CYCLES)
     case.drain()
+    if last_low is not None:
+        case.last_range(last_low, LINE_TIME)
     case.figure()
 
     # every line within its time, so no strobe was held
@@ -2359,10 +2371,98 @@ def case_spread_runs():
     return case
 
 
+# Runs folded many times over the same pixels, after a line that wrote every group
+
+FOLD_LINES = 8
+FOLD_Y0 = 100
+FOLD_SIZE = 16
+FOLD_RUN = (56, 76)
+
+# Largest distance of a row pair's edge from its place, in 1/256 pixel, well inside the quarter
+# pixel to the nearest pixel centre
+FOLD_EDGE_TOLERANCE = 32
+
+
+def folded_run_points():
+    """Row pair r crosses the line with its even columns' edges at pixel 128 r + 56.25 and its
+    odd columns' at 128 r + 76.75, so that each of its 15 quads covers pixels 128 r + 56 to
+    128 r + 76, each nearer than the one before."""
+    points = []
+    for r in range(FOLD_SIZE):
+        for c in range(FOLD_SIZE):
+            x = 128 * r - 8 + 0.25 + 20.5 * (c % 2)
+            points.append(screen_point(x, 105 if r % 2 else 95, 1.5 - 0.02 * c))
+    return points
+
+
+def folded_edges(tiles, ys):
+    """Largest distance of a column's edge from its place where each row pair crosses the line."""
+    worst = 0
+    for r in range(FOLD_SIZE - 1):
+        for c in range(FOLD_SIZE):
+            upper = wae_model.vertex_attributes(tiles[r * FOLD_SIZE + c], c, r, 0x100, 0x100)
+            lower = wae_model.vertex_attributes(tiles[(r + 1) * FOLD_SIZE + c], c, r + 1, 0x100, 0x100)
+            crossing = edge_crossing(upper, lower, ys)
+            if crossing is None:
+                raise ScenarioError("folded runs: edge of row pair %d, column %d misses the line" % (r, c))
+            place = 256 * 128 * r + (FOLD_RUN[1] * 256 + 192 if c % 2 else FOLD_RUN[0] * 256 + 64)
+            worst = max(worst, abs(crossing[0] - place))
+    return worst
+
+
+def case_folded_runs():
+    case = Case("folded_runs")
+    points = folded_run_points()
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = FOLD_Y0 * 256
+    counts = field_counts(tiles, FOLD_SIZE, FOLD_SIZE, [ys] * FOLD_LINES, 1920, du=0x100, dv=0x100)
+    line = counts[0]
+
+    # check each quad's run, the edges, bank 0 and the groups written
+    _, spans = line_spans(tiles, FOLD_SIZE, FOLD_SIZE, 0x100, 0x100, ys, 1920)
+    quads = {}
+    for number, _, _, frags in spans:
+        quads.setdefault(number // 2, []).extend(x for x, _ in frags)
+    want = [sorted(range(128 * (quad // 15) + FOLD_RUN[0], 128 * (quad // 15) + FOLD_RUN[1] + 1))
+            for quad in range(15 * 15)]
+    layout = [sorted(pixels) for _, pixels in sorted(quads.items())]
+    edge = folded_edges(tiles, ys)
+    written = drain_reads(line_words(tiles, FOLD_SIZE, FOLD_SIZE, 0x100, 0x100, ys, 1920))
+    if layout != want or edge > FOLD_EDGE_TOLERANCE or line["triangles"] != 450 or line["fragments"] != 4725 \
+            or sum(line["wins"]) != 4725 or line["banks"][0] != 1350 or line["pixels"][0] != 90 \
+            or written != [480] * 4:
+        raise ScenarioError("folded runs: %d triangles, %d fragments, %d winning, banks %s, pixels %s, drain reads "
+                            "%s, edges %d/256 pixel from their places, %d of %d quads on their run"
+                            % (line["triangles"], line["fragments"], sum(line["wins"]), line["banks"], line["pixels"],
+                               written, edge, sum(got == run for got, run in zip(layout, want)), len(want)))
+
+    # check that the count needs the history's spared reads
+    bare = line_counts_at(tiles, FOLD_SIZE, ys, 1920, du=0x100, dv=0x100, drain=counts[1]["drain"], rows=FOLD_SIZE,
+                          history=False)
+    if bare["cycles"] <= LINE_TIME:
+        raise ScenarioError("folded runs: %d cycles without the write history" % bare["cycles"])
+    low = fill_time_bounds(line)[0]
+    case.notes.append("%d triangles, %d quads over pixels 128 r + %d to %d, edges within %d/256 pixel, %d fragments "
+                      "all winning, banks %s, pixels %s, drain reads %s"
+                      % (line["triangles"], len(layout), FOLD_RUN[0], FOLD_RUN[1], edge, line["fragments"],
+                         line["banks"], line["pixels"], counts[1]["drain"]))
+    case.notes.append("fill reads %s with the write history (window %d spans), %s without; counts %s, %d without; "
+                      "LINE_LAST %d to %d" % (line["reads"], wae_model.HISTORY_WINDOW,
+                                              [f - p for f, p in zip(line["banks"], line["pixels"])],
+                                              [count["cycles"] for count in counts], bare["cycles"], low, LINE_TIME))
+
+    case.setup(registers(cols=FOLD_SIZE, rows=FOLD_SIZE, du=0x100, dv=0x100, y0=FOLD_Y0 * 16, dy=0))
+    case.show_mesh(0, mesh_words(points))
+    line_stream(case, FOLD_LINES, [count["cycles"] for count in counts], last_low=low)
+    case.end()
+    case.runner = wae_model.run_bank_scenario
+    return case
+
+
 CASES = [case_workload, case_synthetic, case_backpressure, case_resets, case_reset_both,
          case_ring, case_field_end, case_mesh, case_order, case_slow_walk, case_extremes,
          case_reset_sweep, case_sequence_hang, case_sequence_tie, case_search_lag, case_bank_runs,
-         case_pair_range, case_long_span, case_spread_runs]
+         case_pair_range, case_long_span, case_spread_runs, case_folded_runs]
 
 
 # Output
