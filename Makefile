@@ -837,7 +837,7 @@ sim:
 	@tail -1 build/sim/$(TEST).log | grep -qx "BENCH PASS" || { echo "sim: $(TEST) did not end in BENCH PASS"; exit 1; }
 
 # Bench runs beyond sign-off's twelve, which it caps: the locked bench on the RTL, one run a case
-BENCH_MORE := sequence_hang sequence_tie search_lag bank_runs pair_range long_span spread_runs
+BENCH_MORE := sequence_hang sequence_tie search_lag bank_runs pair_range long_span spread_runs folded_runs
 
 .PHONY: bench-more
 bench-more:
