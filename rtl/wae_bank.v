@@ -61,12 +61,17 @@ module wae_bank (
     reg [18:0] last_key;
     reg        access_skip;
     reg        compare_skip;
+    reg        access_known;
+    reg        compare_known;
+    reg [18:0] access_key;
+    reg [18:0] compare_key_known;
     reg        drain_access;
     reg        drain_return;
     reg        empty_access;
     reg        empty_return;
     wire [63:0] written;
     wire [479:0] word_written;
+    wire [24:0] history [0:15];
     reg        sweep_pending;
     reg        sweep_active;
     reg [9:0]  sweep_address;
@@ -86,18 +91,24 @@ module wae_bank (
     wire drain_go = ~sweep_active & ~buffer_valid & drain_read;
     wire write_result = ~sweep_active & ~buffer_valid & ~drain_read & result_valid;
 
-    // A fragment to a word that the line has not written yet needs no fill
-    // read, since the word can only hold an older line's record. It skips the
-    // port and meets the empty record at the compare. A write to its word in
-    // the same cycle would reach neither the flags nor the compare's
-    // forwarding, so the fragment then waits for a read.
+    // A fragment needs no fill read when its word's record is known without
+    // one: the line has not written the word, so it holds an older line's
+    // record, or the write history holds the word's last write, or the word
+    // is written in this very cycle. The fragment skips the port and carries
+    // the known key, or none for the empty record, to the compare.
     wire fill_write = write_buffer | write_result;
     wire [8:0] write_index = write_buffer ? buffer_data[63:55] : result_data[63:55];
+    wire [18:0] write_key = write_buffer ? buffer_data[53:35] : result_data[53:35];
     wire [8:0] issue_index = issue_data[63:55];
-    wire issue_written = (issue_index >= 9'd480) | word_written[issue_index]
-                       | (fill_write & (write_index == issue_index));
-    wire fill_skip = ~sweep_active & issue_valid & ~issue_written;
-    wire fill_go = ~sweep_active & ~buffer_valid & ~drain_read & ~result_valid & issue_valid & issue_written;
+    wire same_write = fill_write & (write_index == issue_index);
+    wire issue_unwritten = (issue_index < 9'd480) & ~word_written[issue_index] & ~same_write;
+    wire [24:0] history_slot = history[issue_index[3:0]];
+    wire history_hit = history_slot[24] & (history_slot[23:19] == issue_index[8:4]);
+    wire issue_known = same_write | history_hit;
+    wire [18:0] known_key = same_write ? write_key : history_slot[18:0];
+    wire fill_skip = ~sweep_active & issue_valid & (issue_unwritten | issue_known);
+    wire fill_go = ~sweep_active & ~buffer_valid & ~drain_read & ~result_valid & issue_valid
+                 & ~issue_unwritten & ~issue_known;
     wire fill_next = fill_go | fill_skip;
 
     wire [9:0] buffer_address = {fill_half, buffer_data[63:55]};
@@ -145,8 +156,8 @@ module wae_bank (
     // Compare against the newest record for the word. Writes still pending
     // are in the result register and the buffer, newest first. A write made
     // in the cycle after the read went out, or after the fragment skipped the
-    // port, is in the SRAM but not in the captured data, so the last write's
-    // index and key are kept for it.
+    // port, is in the SRAM but not in the captured data or the known key, so
+    // the last write's index and key are kept for it.
     wire [8:0]  compare_index = compare_data[63:55];
     wire [18:0] compare_key = compare_data[53:35];
 
@@ -157,6 +168,7 @@ module wae_bank (
     wire beats_result = key_greater(compare_key, result_data[53:35]);
     wire beats_buffer = key_greater(compare_key, buffer_data[53:35]);
     wire beats_last = key_greater(compare_key, last_key);
+    wire beats_known = key_greater(compare_key, compare_key_known);
     wire beats_capture = key_greater(compare_key, capture[53:35]);
     wire capture_stale = capture[63:55] != fill_tag;
 
@@ -169,6 +181,8 @@ module wae_bank (
             wins = beats_buffer;
         else if (hit_last)
             wins = beats_last;
+        else if (compare_known)
+            wins = beats_known;
         else
             wins = compare_skip | capture_stale | beats_capture;
     end
@@ -224,6 +238,8 @@ module wae_bank (
             last_valid <= 1'b0;
             access_skip <= 1'b0;
             compare_skip <= 1'b0;
+            access_known <= 1'b0;
+            compare_known <= 1'b0;
             drain_access <= 1'b0;
             drain_return <= 1'b0;
             empty_access <= 1'b0;
@@ -231,8 +247,10 @@ module wae_bank (
         end else begin
             access_valid <= fill_next;
             access_skip <= fill_skip;
+            access_known <= fill_skip & issue_known;
             compare_valid <= compare_valid_next;
             compare_skip <= access_skip;
+            compare_known <= access_known;
             result_valid <= result_valid_next;
             buffer_valid <= buffer_valid_next;
             last_valid <= last_valid_next;
@@ -260,11 +278,13 @@ module wae_bank (
 
     always @(posedge clk) begin
         if (!access_enable)
-            assert (!fill_next || access_data == issue_data) else $error("bank access gate shut on a fill read");
+            assert (!fill_next || (access_data == issue_data && access_key == known_key))
+                else $error("bank access gate shut on a fill read or skip");
     end
 
     always @(posedge access_clock) begin
         access_data <= issue_data;
+        access_key <= known_key;
     end
 
     // Compare stage: open while the access stage is valid
@@ -280,11 +300,13 @@ module wae_bank (
 
     always @(posedge clk) begin
         if (!compare_enable)
-            assert (!compare_valid_next || compare_data == access_data) else $error("bank compare gate shut on a valid access");
+            assert (!compare_valid_next || (compare_data == access_data && compare_key_known == access_key))
+                else $error("bank compare gate shut on a valid access");
     end
 
     always @(posedge compare_clock) begin
         compare_data <= access_data;
+        compare_key_known <= access_key;
     end
 
     // Result register: open while the compare stage is valid
@@ -390,7 +412,7 @@ module wae_bank (
 
     always @(posedge last_clock) begin
         last_index <= write_index;
-        last_key <= write_buffer ? buffer_data[53:35] : result_data[53:35];
+        last_key <= write_key;
     end
 
     // Written flags, one per group of 16 words in each half. A fill write
@@ -470,6 +492,51 @@ module wae_bank (
             end
 
             assign word_written[16 * group +: 16] = bits;
+        end
+    endgenerate
+
+    // Write history, one slot per word index mod 16, each with the index and
+    // key of the last fill write to it. A line start and the sweep clear it,
+    // like the word flags.
+    genvar slot;
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : slots
+            wire       clear = sweep_active | line_start;
+            wire       set = fill_write & (write_index[3:0] == slot);
+            reg        valid;
+            reg [4:0]  index_high;
+            reg [18:0] key;
+
+            // Slot: open on a fill write to it, a line start or the sweep
+            wire slot_enable = clear | set | ~rst_n;
+            wire slot_clock;
+
+            wae_clock_gate slot_gate (
+                .clk     (clk),
+                .en      (slot_enable),
+                .scan_en (scan_en),
+                .gclk    (slot_clock)
+            );
+
+            always @(posedge clk) begin
+                if (!slot_enable)
+                    assert (!(fill_write & (write_index[3:0] == slot)))
+                        else $error("bank history gate of slot %0d shut on a fill write", slot);
+            end
+
+            always @(posedge slot_clock or negedge rst_n) begin
+                if (!rst_n)
+                    valid <= 1'b0;
+                else
+                    valid <= ~clear;
+            end
+
+            always @(posedge slot_clock) begin
+                index_high <= write_index[8:4];
+                key <= write_key;
+            end
+
+            assign history[slot] = {valid, index_high, key};
         end
     endgenerate
 
