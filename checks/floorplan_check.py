@@ -15,8 +15,9 @@ UTILIZATION_TOLERANCE = 0.005
 # The bound is then only a sanity bound, which catches a netlist that lost or gained whole units
 # (release 1.2's span registers read 46.92%, release 1.3's clock gates, which drop enable multiplexers,
 # 45.0%; release 2.0 fixed its own outline at 45.94%; release 2.2's mends of the walker and banks add
-# about 1,000 registers, 47.59%; release 2.3's word flags in the banks add about 2,000, 50.94%).
-UTILIZATION_AFTER_FREEZE = (0.40, 0.52)
+# about 1,000 registers, 47.59%; release 2.3's word flags in the banks add about 2,000, 50.94%;
+# release 2.4's write histories in the banks add about 1,800, 53.20%).
+UTILIZATION_AFTER_FREEZE = (0.40, 0.55)
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.005
 OUTLINE = (2900.16, 2071.44)

@@ -407,14 +407,25 @@ next cycle, so it never overflows. Drain reads run up to two records ahead
 of the raster output, and their data returns two cycles after the read is
 issued.
 
-A fragment makes a fill read only if the line has already written its word.
-Each bank keeps a flag for every word of the half being filled, 480 in all,
-set by each fill write and cleared when a line starts filling and by the
-sweep. A fragment whose word's flag is clear, and whose word is not being
-written in the same cycle, skips the port: it moves on to the compare stage
-in the next cycle whatever the port does, and meets the empty record there.
-A fragment whose word is being written in that cycle waits for a read,
-because neither the flags nor the compare would see that write.
+A fragment makes a fill read only if the bank cannot know its word's record
+without one. Each bank keeps a flag for every word of the half being filled,
+480 in all, set by each fill write and cleared when a line starts filling
+and by the sweep. A fragment whose word's flag is clear meets the empty
+record. Each bank also keeps a write history of 16 slots, one for each value
+of the word index mod 16. Every fill write stores its word index and key in
+its slot, and a line start and the sweep clear every slot. A fragment whose
+slot holds its own word meets the key of that word's last write. So does a
+fragment whose word is being written in the same cycle, which takes the
+key of that write. Each of these fragments skips the port: it moves on to
+the compare stage in the next cycle whatever the port does. Any other
+fragment waits for a fill read.
+
+The history serves lines that come back to the same pixels soon, such as a
+mesh folded back and forth over a few pixels, in which every later fragment
+to a word would otherwise need a read. A fragment to a word last written
+before another word of the same slot still needs a read, so the slot is
+chosen by the low bits of the word index, and words within 64 pixels of each
+other never share one.
 
 Skipped fragments that win can give the port a write in every cycle. A
 drain read then displaces one write into the buffer, the buffer takes the
@@ -428,8 +439,10 @@ the write that lands on the edge after its read or skip. A register keeps
 the index and key of the last fill write for that, with a flag that marks it
 as valid in the next cycle. The compare takes the newest record for its
 word from the result register, then the buffer, then the last write, and
-only then the captured data, or the empty record after a skip. The bank
-Murphi model shows that this window is enough.
+then the key that a skipped fragment carries from the history or a write
+in its issue cycle, and only then the captured data, or the empty record
+after a skip of an unwritten word. The bank Murphi model shows that this
+window is enough.
 
 The sweep writes the empty record ``{511, 55'b0}`` to all 1,024 words, after
 a core reset and at each field action.
