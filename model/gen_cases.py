@@ -2441,7 +2441,9 @@ def case_folded_runs():
                           history=False)
     if bare["cycles"] <= LINE_TIME:
         raise ScenarioError("folded runs: %d cycles without the write history" % bare["cycles"])
-    low = fill_time_bounds(line)[0]
+
+    # bound LINE_LAST below by a cycle for each of the busiest bank's fragments, at any lane count
+    low = 4 + max(line["banks"])
     case.notes.append("%d triangles, %d quads over pixels 128 r + %d to %d, edges within %d/256 pixel, %d fragments "
                       "all winning, banks %s, pixels %s, drain reads %s"
                       % (line["triangles"], len(layout), FOLD_RUN[0], FOLD_RUN[1], edge, line["fragments"],
