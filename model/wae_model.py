@@ -375,8 +375,11 @@ def line_time_count(triangles, bank_fragments, bank_wins, width, lanes=LANES, la
         drain = [width // 4] * 4
     accesses = max(r + w + d for r, w, d in zip(reads, bank_wins, drain))
     banks = LINE_START + accesses + LINE_FINISH
+
+    # a lane stepping a span gives one bank at most one fragment in four cycles
+    delivery = LINE_START + ceil_div(4 * max(bank_fragments), lanes) + LINE_FINISH
     setup = setup_line_count(triangles, last_span, lanes) if triangles else 0
-    return max(banks, setup)
+    return max(banks, delivery, setup)
 
 
 def drain_reads(words):
