@@ -632,11 +632,12 @@ Line time
 A line lasts 3,052 cycles. Each bank has one single-port access a cycle. In
 a line it spends one write per winning fragment, 16 drain reads for each of
 its 64-pixel groups that the previous line wrote, which is at most
-``width / 4`` = 480, and one fill read per fragment to a pixel that the line
-has already written. The first fragment to each pixel skips the port
-(section Resolve bank). In every cycle in which work waits, the bank either
-makes an access or moves a skipping fragment on. It resolves hazards by
-forwarding and never by stalling, and writes only winners.
+``width / 4`` = 480, and one fill read per fragment whose word's record it
+cannot know without one. The first fragment to each pixel skips the port,
+and so does a later one whose word the write history still holds (section
+Resolve bank). In every cycle in which work waits, the bank either makes an
+access or moves a skipping fragment on. It resolves hazards by forwarding
+and never by stalling, and writes only winners.
 
 The fill of line L and the drain of line L - 1 share each bank's port. A
 line starts when the previous line's fill is complete and the drain of line
@@ -644,18 +645,32 @@ L - 2 is complete. A drain starts as soon as its line's fill is complete and
 the previous drain is done, so a drain can begin before the next strobe.
 
 A line is counted cycle by cycle for its worst bank, with 32 fixed cycles
-around that bank's accesses. A bank that takes f fragments over p pixels, w
-of them winning, and d drain reads makes f - p + w + d accesses. A skip
-needs no access, but it takes a cycle of its own when no access waits beside
-it, for example while a fragment that needs a read holds up the skips behind
-it. The bank is therefore busy for at least f - p + w + d cycles and at most
-f + w + d. The count takes the first. Three lines of about 4,800 fragments,
-every fragment winning, show it:
+around that bank's accesses. A bank that takes f fragments, w of them
+winning, r of them needing a fill read, and d drain reads makes r + w + d
+accesses. A skip needs no access, but it takes a cycle of its own when no
+access waits beside it, for example while a fragment that needs a read holds
+up the skips behind it. The bank is therefore busy for at least r + w + d
+cycles and at most f + w + d. The count takes the first.
+
+The lanes interleave their spans, so the order in which a bank sees the
+fragments is not the walk order, and the count cannot tell exactly which
+fragments find their word in the history. It takes a fragment as served
+only when no fragment of the spans from 2 x ``LANES`` + 2 before the last
+winner at its pixel to 2 x ``LANES`` + 2 after its own reaches another word
+of the same slot in that bank. Two more bounds apply to every line. A lane
+stepping a span gives a bank at most one fragment in four cycles, so a bank
+that takes f fragments needs at least 4f / ``LANES`` cycles. Span setup
+bounds a line of many short spans (below). The count is the largest of the
+three.
+
+Four lines of about 4,800 fragments, every fragment winning, show it:
 
 * Spread: 4,800 fragments spread by x mod 4. The worst bank sees 1,211 over
-  457 pixels, because the spans of one surface tile a contiguous run of the
-  line and each run is even across banks to within one fragment. The
-  previous line wrote all 30 groups.
+  345 pixels, because the spans of one surface tile a contiguous run of the
+  line and each run is even across banks to within one fragment. A pixel is
+  reached again only a whole surface later, so the history serves none of
+  the later fragments. The previous line is the same line and wrote 23
+  groups of each bank.
 * Folded: a 30 x 6 mesh whose quads fold back and forth over the same 33
   pixels in each row pair, each quad nearer than the one before. The line has
   145 runs of 33 pixels that each start on bank 0, so bank 0 sees 1,305 of
@@ -665,39 +680,52 @@ every fragment winning, show it:
   starting on bank 0 and each nearer than the one before, so bank 0 sees
   1,344 of 4,704 fragments, over 467 pixels. The previous line wrote all 30
   groups.
+* Folded runs: a 16 x 16 mesh whose 15 quads in each row pair cover the
+  same 21 pixels, each nearer than the one before, so bank 0 sees 1,350 of
+  4,725 fragments, 15 on each of its 90 pixels. The previous line wrote all
+  30 groups.
 
-====================================  ========  ========  ===========  ===========================
-Step                                  Spread    Folded    Spread runs  Note
-====================================  ========  ========  ===========  ===========================
-line strobe to first triangle         11        11        11           control, walker start, reads
-first span set up                     16        16        16           lane setup
-crossbar and queue                    2         2         2
-worst bank's fill reads               754       1,260     877          one per fragment to a
-                                                                       pixel already written
-worst bank's writes                   1,211     1,305     1,344        one per winning fragment
-worst bank's drain reads              480       112       480          16 per group written by the
-                                                                       previous line, taken between
-                                                                       fill accesses
-last write after its read             3         3         3            pipeline
-total                                 2,477     2,709     2,733        of 3,052
-bench run                             2,477     2,713     2,772        ``synthetic``,
-                                                                       ``bank_runs``, ``spread_runs``
-====================================  ========  ========  ===========  ===========================
+====================================  ========  ========  ===========  ===========  ===========================
+Step                                  Spread    Folded    Spread runs  Folded runs  Note
+====================================  ========  ========  ===========  ===========  ===========================
+line strobe to first triangle         11        11        11           11           control, walker start, reads
+first span set up                     16        16        16           16           lane setup
+crossbar and queue                    2         2         2            2
+worst bank's fill reads               866       96        209          588          fragments the history is not
+                                                                                    sure to serve
+worst bank's writes                   1,211     1,305     1,344        1,350        one per winning fragment
+worst bank's drain reads              368       112       480          480          16 per group written by the
+                                                                                    previous line
+last write after its read             3         3         3            3            pipeline
+bank's total                          2,477     1,545     2,065        2,450
+lanes' delivery                       1,647     1,772     1,824        1,832        4f / ``LANES`` + 32
+span setup                            341       1,590     2,425        2,431        section below
+count                                 2,477     1,772     2,425        2,450        the largest
+bench run                             2,477     1,943     2,432        2,433        ``synthetic``, ``bank_runs``,
+                                                                                    ``spread_runs``,
+                                                                                    ``folded_runs``
+====================================  ========  ========  ===========  ===========  ===========================
 
-A line therefore meets 3,052 cycles when, for every bank, f + w + d is at
-most 3,020. Every line whose banks each take at most 1,270 fragments meets
-it, whatever the previous line wrote (2 x 1,270 + 480 = 3,020). Above that,
-a line meets it only if its skips overlap its accesses, as those of the three
-lines above do: on the bench's lines a bank took at most 39 cycles more than
-its count. A line whose worst bank's count exceeds 3,020 does not meet it.
-An example is 4,800 fragments in runs of 9 pixels that each start on bank 0,
-after a line that wrote every group: bank 0 takes 1,600 fragments over its
-480 pixels and counts 1,120 + 1,600 + 480 = 3,200 accesses.
+Without the history the last three lines would count 2,709, 2,733 and 3,122
+cycles. A line meets 3,052 cycles when, for every bank, f + w + d is at most
+3,020, whatever the history serves. Every line whose banks each take at most
+1,270 fragments meets it, whatever the previous line wrote (2 x 1,270 + 480
+= 3,020). Above that, a line meets it if its skips overlap its accesses, as
+on the bench's lines, where a line took at most 171 cycles more than its
+count (``bank_runs``, whose bank 0 gets its fragments in bursts from the
+folds).
+
+A line whose worst bank's count exceeds 3,020 does not meet it. The history
+serves a fragment only while its slot holds its word, so such a line must
+bring one bank back to many words whose slots other words have taken since.
+An example is 145 quads that alternate between two places 64 pixels apart,
+each a run of 33 pixels that starts on bank 0 and is nearer than the one
+before, after a line that wrote every group. Bank 0 takes 1,305 fragments
+over 18 pixels, words 16 apart share their slots, and it counts 1,287 +
+1,305 + 480 = 3,072 accesses.
 
 While the first spans start, the bank can wait a few cycles for work, which
-drain reads of the previous line fill when it has any. The folded line's
-first line after a field action, with nothing to drain, takes 2,628 cycles
-against its count of 2,597.
+drain reads of the previous line fill when it has any.
 
 Span setup bounds a line of many short spans. A lane with work waiting takes
 a triangle every 16 cycles, and the walker gives one triangle a cycle to the
