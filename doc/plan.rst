@@ -711,9 +711,9 @@ cycles. A line meets 3,052 cycles when, for every bank, f + w + d is at most
 3,020, whatever the history serves. Every line whose banks each take at most
 1,270 fragments meets it, whatever the previous line wrote (2 x 1,270 + 480
 = 3,020). Above that, a line meets it if its skips overlap its accesses, as
-on the bench's lines, where a line took at most 171 cycles more than its
+on the bench's lines. There a line took at most 171 cycles more than its
 count (``bank_runs``, whose bank 0 gets its fragments in bursts from the
-folds).
+folds), apart from the long span of ``long_span`` (below).
 
 A line whose worst bank's count exceeds 3,020 does not meet it. The history
 serves a fragment only while its slot holds its word, so such a line must
