@@ -789,7 +789,7 @@ done
 endef
 
 # RECORD=1 renews runs/signoff.csv from this run's figures, to be committed
-signoff: finish release-2.2
+signoff: finish release-2.3
 	@rm -rf build/signoff/wae; mkdir -p build/signoff
 	@echo "signoff: sign-off command running, log in build/signoff/wae.log"
 	@signoff run signoff/wae.toml $(if $(filter 1,$(RECORD)),--record) -j $(THREADS) --out build/signoff/wae \
@@ -1126,13 +1126,14 @@ eco-metal-bad: $(ECO_OUT)/synth-spare/wae.v
 	done; test $$failed -eq 0 && echo "eco-metal-bad: the mapping stopped as it should on every bad input"
 
 # Released layouts, each rebuilt from its release commit in a folder of its own, so that a
-# released block stays buildable as the head moves on (release 2.2 is the start of the frozen comparison)
+# released block stays buildable as the head moves on (release 2.3 is the start of the frozen comparison)
 RELEASE_1_1_COMMIT := 360e19a7aa7101fdef73f1dca47ab6b47f055382
 RELEASE_1_2_COMMIT := cb3053c104511cdb594a9001baebbd1174d6d65e
 RELEASE_1_3_COMMIT := b1a5e6205fc6e147cefde145bc2f8dffe59e14d3
 RELEASE_2_0_COMMIT := 874d8452e5b8397b776533b2876a52804ec6f282
 RELEASE_2_1_COMMIT := 460111d0f561f924433e533799d71a6ad3475835
 RELEASE_2_2_COMMIT := 44133c3389ac92e607e997be45fff4448632e587
+RELEASE_2_3_COMMIT := 5bde25bf249713bcfe425542fad2e1f62035009e
 
 define release_target
 .PHONY: release-$(1)
@@ -1150,6 +1151,7 @@ $(eval $(call release_target,1.3,$(RELEASE_1_3_COMMIT)))
 $(eval $(call release_target,2.0,$(RELEASE_2_0_COMMIT)))
 $(eval $(call release_target,2.1,$(RELEASE_2_1_COMMIT)))
 $(eval $(call release_target,2.2,$(RELEASE_2_2_COMMIT)))
+$(eval $(call release_target,2.3,$(RELEASE_2_3_COMMIT)))
 
 # Murphi models and the model's own checks, outside CI
 .PHONY: model-accuracy model-selftest

@@ -15,9 +15,9 @@ built = "build/final/power_sources.toml"
 # Release 2.2 mends the function behind unchanged ports and keeps release 2.1's abstract, so its ports,
 # pin shapes, pin order and outline must be those of release 2.1 (make release-2.1 rebuilds the start)
 [frozen]
-start = "build/release-2.2/build/fill/wae.def"
+start = "build/release-2.3/build/fill/wae.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.3 is a drop-in for release 2.2 at the chip level"
+reason = "release 2.4 is a drop-in for release 2.3 at the chip level"
 
 [[mode]]
 name = "func"
