@@ -7,7 +7,7 @@ HERE=$ROOT/tests/unit/bank
 WORK=${BANK_WORK:-$ROOT/build/bank/unit}
 BANK_RTL=${BANK_RTL:-$ROOT/rtl/wae_bank.v}
 SEEDS=${SEEDS:-"1 2 3"}
-TESTS=${TESTS:-"back_to_back gap_1 gap_2 gap_3 gap_4 equal_keys ascending descending stale_tags random_small random_wide drain_pressure drain_collisions sweep_fields sweep_mid_fill stale_buffer r1_packing unwritten_groups sparse_packing first_writes first_writes_sparse reused_words near_keys"}
+TESTS=${TESTS:-"back_to_back gap_1 gap_2 gap_3 gap_4 equal_keys ascending descending stale_tags random_small random_wide drain_pressure drain_collisions sweep_fields sweep_mid_fill stale_buffer r1_packing unwritten_groups sparse_packing first_writes first_writes_sparse reused_words near_keys history_fold slot_conflicts history_line_change history_sweep history_priority same_cycle_write history_losers"}
 mkdir -p "$WORK"
 
 # build

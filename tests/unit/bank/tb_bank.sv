@@ -43,7 +43,8 @@ module tb_bank;
 
     // test settings
     typedef enum int { RANDOM, BACK_TO_BACK, GAP, EQUAL_KEYS, ASCENDING, DESCENDING, SPANS, STALE_BUFFER, GROUPS,
-                       FIRST_WRITES, NEAR_KEYS } pattern_t;
+                       FIRST_WRITES, NEAR_KEYS, FOLD, CONFLICTS, LINE_CHANGE, SWEEP_FOLD, PRIORITY,
+                       LOSERS } pattern_t;
 
     string    test_name;
     int       seed = 1;
@@ -63,17 +64,46 @@ module tb_bank;
     int       sweep_mid_fill = 0;
     int       measure = 0;
     int       cycle_limit = 200000;
+    int       set_least = 1;
+    int       set_most = 16;
+    int       past_words = 0;
+    int       between_least = 0;
+    int       between_most = 3;
+    bit       pace = 0;
     bit       expect_first_writes = 0;
     bit       expect_near_keys = 0;
     bit       expect_reuse = 0;
     bit       expect_swept = 0;
+    bit       expect_fold = 0;
+    bit       expect_conflicts = 0;
+    bit       expect_priority = 0;
+    bit       expect_same_cycle = 0;
+    bit       expect_losers = 0;
 
     // errors
     int errors = 0;
+    int rule_errors = 0;
+    int key_errors = 0;
 
     function automatic void fail(string message);
         errors++;
-        if (errors <= 10)
+        if (errors - rule_errors - key_errors <= 10)
+            $display("  error: %s", message);
+    endfunction
+
+    // Show port rule errors and wrong carried keys apart, so that they never
+    // hide the writes that go wrong with them
+    function automatic void fail_rule(string message);
+        errors++;
+        rule_errors++;
+        if (rule_errors <= 10)
+            $display("  error: %s", message);
+    endfunction
+
+    function automatic void fail_key(string message);
+        errors++;
+        key_errors++;
+        if (key_errors <= 5)
             $display("  error: %s", message);
     endfunction
 
@@ -185,6 +215,40 @@ module tb_bank;
         return index;
     endfunction
 
+    // words of a history pattern, one to a slot, the first past_words of
+    // them from 480 up
+    int set_words [$];
+    int top_keys [0:15];
+
+    function automatic void choose_words(int count);
+        int slots [0:15];
+        int other;
+        int swap;
+        for (int i = 0; i < 16; i++)
+            slots[i] = i;
+        for (int i = 15; i > 0; i--) begin
+            other = below(i + 1);
+            swap = slots[i];
+            slots[i] = slots[other];
+            slots[other] = swap;
+        end
+        set_words.delete();
+        for (int i = 0; i < count; i++)
+            set_words.push_back(i < past_words ? 480 + 16 * below(2) + slots[i] : 16 * below(30) + slots[i]);
+    endfunction
+
+    // lines of LINE_CHANGE so far, whose keys fall from line to line
+    int change_lines = 0;
+
+    // Fragments of the line ahead of a mid-fill sweep, and the feed entry
+    // that the queue head stops at until the sweep is requested
+    bit sweep_line = 1'b0;
+    int split_at = 0;
+    int feed_limit = 32'h3fffffff;
+
+    // history slots that the mid-fill sweeps must meet, one per word of each split line
+    int swept_slots_due = 0;
+
     // The feed only grows, so the queue head process owns its pointer.
     function automatic void make_line(int count);
         int index;
@@ -192,7 +256,7 @@ module tb_bank;
         int run;
         int first_key;
         int second_key;
-        int position;
+        int position = 0;
         int base = feed.size();
         int groups [$];
 
@@ -206,6 +270,29 @@ module tb_bank;
                     groups.push_back(group);
             if (groups.size() == 0)
                 return;
+        end
+
+        // choose the words of a line that uses the history
+        case (pattern)
+            FOLD, SWEEP_FOLD, LOSERS, PRIORITY: choose_words(set_least + below(set_most - set_least + 1));
+            LINE_CHANGE: if (set_words.size() == 0) choose_words(set_most);
+            CONFLICTS: begin
+                index = 16 * below(28) + below(16);
+                set_words.delete();
+                for (int i = 0; i < 2 + below(2); i++)
+                    set_words.push_back(index + 16 * i);
+            end
+            default: ;
+        endcase
+        for (int i = 0; i < set_words.size(); i++)
+            top_keys[i] = 200000 + below(100000);
+        split_at = 0;
+        if (pattern == SWEEP_FOLD) begin
+            split_at = count / 2 / set_words.size() * set_words.size();
+            if (sweep_line) begin
+                feed_limit = base + split_at;
+                swept_slots_due += set_words.size();
+            end
         end
 
         while (feed.size() - base < count) begin
@@ -296,11 +383,63 @@ module tb_bank;
                     add(index, first_key);
                     add(index, second_key);
                 end
+                FOLD, CONFLICTS: begin
+                    // passes over the words, every fragment nearer than the last to its word
+                    position = feed.size() - base;
+                    add(set_words[position % set_words.size()], 1000 + position / set_words.size());
+                end
+                LOSERS: begin
+                    // a pass that writes every word, then passes at or below its key
+                    position = feed.size() - base;
+                    run = position % set_words.size();
+                    if (position < set_words.size() || chance(50))
+                        add(set_words[run], top_keys[run]);
+                    else
+                        add(set_words[run], top_keys[run] - 1 - below(1000));
+                end
+                SWEEP_FOLD: begin
+                    // Passes with rising keys, then passes over the same words
+                    // with lower keys, which win only because the sweep comes
+                    // between them
+                    position = feed.size() - base;
+                    run = position < split_at ? position : position - split_at;
+                    add(set_words[run % set_words.size()],
+                        (position < split_at ? 300000 : 1000) + run / set_words.size());
+                end
+                LINE_CHANGE: begin
+                    // The same words in every line, each line's keys below the
+                    // previous line's, so a slot left from that line would
+                    // make the first fragments lose
+                    position = feed.size() - base;
+                    add(set_words[position % set_words.size()],
+                        400000 - 1000 * change_lines + position / set_words.size());
+                end
+                PRIORITY: begin
+                    // A word of the set nearer than before, other words, then
+                    // the word again with a key between its last two. It
+                    // skips with the older key from the history, or with the
+                    // newer key of a write in the same cycle, and the newer
+                    // write in the result register, the buffer or the last
+                    // write must decide its compare.
+                    position++;
+                    run = set_words.size();
+                    index = set_words[below(run)];
+                    add(index, 1000 * position + 900);
+                    for (int i = between_least + below(between_most - between_least + 1); i > 0; i--) begin
+                        do
+                            other = set_words[below(run)];
+                        while (other == index);
+                        add(other, 1000 * position + below(1000));
+                    end
+                    add(index, 1000 * position + 100 + below(700));
+                end
                 default: add(below(index_range), make_key());
             endcase
         end
         while (feed.size() - base > count)
             void'(feed.pop_back());
+        if (pattern == LINE_CHANGE)
+            change_lines++;
     endfunction
 
     // queue head, held until the bank pops it
@@ -315,8 +454,11 @@ module tb_bank;
                 popped <= popped + 1;
                 next_head = feed_head + 1;
             end
+            // With pace set, a fragment is offered only once the bank has
+            // written every fragment before it.
             if (!q_valid || q_pop) begin
-                if (next_head < feed.size() && chance(feed_rate)) begin
+                if (next_head < feed.size() && next_head < feed_limit && chance(feed_rate)
+                        && (!pace || (!bank_busy && !(q_valid && q_pop)))) begin
                     q_valid <= 1'b1;
                     q_data <= feed[next_head];
                 end else begin
@@ -412,15 +554,48 @@ module tb_bank;
     bit earlier_written [0:1023];
     bit swept_written [0:1023];
 
-    wire [9:0] issue_address = {fill_half, dut.issue_data[63:55]};
-    wire       sweep_write = macro_enable && macro_write && dut.sweep_active;
-    wire       fill_write = macro_enable && macro_write && !dut.sweep_active;
-    wire       drain_read = dr_req && dr_ack && macro_enable && !macro_write && macro_address == dr_addr;
-    wire       fill_read = macro_enable && !macro_write && !drain_read;
+    // words that a fragment has gone to since the line start or the sweep
+    bit touched [0:1023];
 
-    // Words 480 to 511 lie past a line and are always read
+    // Shadow of the write history: the valid bit, index bits 8:4 and key of
+    // the last fill write to each slot, and the slots as the line start or
+    // the sweep found them before clearing them
+    bit          slot_valid [0:15];
+    logic [4:0]  slot_high [0:15];
+    logic [18:0] slot_key [0:15];
+    bit          line_slot_valid [0:15];
+    logic [4:0]  line_slot_high [0:15];
+    bit          sweep_slot_valid [0:15];
+    logic [4:0]  sweep_slot_high [0:15];
+
+    wire [9:0]  issue_address = {fill_half, dut.issue_data[63:55]};
+    wire        sweep_write = macro_enable && macro_write && dut.sweep_active;
+    wire        fill_write = macro_enable && macro_write && !dut.sweep_active;
+    wire        drain_read = dr_req && dr_ack && macro_enable && !macro_write && macro_address == dr_addr;
+    wire        fill_read = macro_enable && !macro_write && !drain_read;
+    wire [18:0] macro_key = macro_data[53:35];
+
+    function automatic bit history_holds(logic [9:0] address);
+        return slot_valid[address[3:0]] && slot_high[address[3:0]] == address[8:4];
+    endfunction
+
+    // A fragment needs a fill read unless its word is written in the same
+    // cycle, the history holds its word, or the line has not written its
+    // word. Words 480 to 511 lie past a line and have no flag.
     function automatic bit needs_read(logic [9:0] address, bit written_now);
-        return address[8:0] >= 9'd480 || line_written[address] || written_now;
+        return !written_now && !history_holds(address) && (address[8:0] >= 9'd480 || line_written[address]);
+    endfunction
+
+    function automatic string read_reason(logic [9:0] address, bit written_now);
+        if (written_now)
+            return "written in the same cycle";
+        if (history_holds(address))
+            return "held by the history";
+        if (address[8:0] >= 9'd480)
+            return "past the line and not in the history";
+        if (line_written[address])
+            return "written in the line and not in the history";
+        return "not written in the line";
     endfunction
 
     // fill reads, and the fragments that left the issue register
@@ -434,28 +609,56 @@ module tb_bank;
     int skips_meeting_buffer = 0;
     int skips_meeting_last = 0;
     int reads_meeting_last = 0;
-    int same_cycle_waits = 0;
+    int same_cycle_firsts = 0;
     int skips_while_writing = 0;
     int earlier_word_skips = 0;
     int swept_word_skips = 0;
     int drain_wait = 0;
     int drain_wait_most = 0;
 
+    // history cases the directed lines reach
+    int history_skips = 0;
+    int same_cycle_skips = 0;
+    int same_cycle_over_history = 0;
+    int conflict_reads = 0;
+    int written_word_fragments = 0;
+    int later_fragments = 0;
+    int later_reads = 0;
+    int history_meeting_result = 0;
+    int history_meeting_buffer = 0;
+    int history_meeting_last = 0;
+    int history_losses = 0;
+    int history_ties = 0;
+    int stale_line_slots = 0;
+    int stale_sweep_slots = 0;
+
     // the issue register in the cycle before, the fragment now in the
     // access stage, and the fill write of the cycle before
-    bit         was_issue_valid = 1'b0;
-    logic [9:0] was_address;
-    bit         was_needed;
-    bit         was_read;
-    bit         was_writing;
-    bit         was_earlier;
-    bit         was_swept;
-    bit         was_sweeping;
-    bit         comparing = 1'b0;
-    logic [9:0] comparing_address;
-    bit         comparing_skipped;
-    bit         last_write_valid = 1'b0;
-    logic [9:0] last_write_address;
+    bit          was_issue_valid = 1'b0;
+    logic [9:0]  was_address;
+    bit          was_needed;
+    string       was_reason;
+    bit          was_read;
+    bit          was_writing;
+    bit          was_earlier;
+    bit          was_swept;
+    bit          was_sweeping;
+    bit          was_same;
+    bit          was_history;
+    bit          was_known;
+    logic [18:0] was_key;
+    bit          was_first_write;
+    bit          was_other_key;
+    bit          was_written_word;
+    bit          was_conflict;
+    bit          comparing = 1'b0;
+    logic [9:0]  comparing_address;
+    bit          comparing_skipped;
+    bit          comparing_history;
+    logic [18:0] comparing_key;
+    bit          last_write_valid = 1'b0;
+    logic [9:0]  last_write_address;
+    logic [18:0] last_write_key;
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -488,22 +691,68 @@ module tb_bank;
                     skips_meeting_last++;
                 else if (!in_result && !in_buffer && in_last)
                     reads_meeting_last++;
+
+                // A skip with the key from the history meets a newer record
+                // of its word with another key, or the history's key alone
+                // decides, and the fragment must lose at or below it
+                if (comparing_history) begin
+                    if (in_result && dut.result_data[53:35] != comparing_key)
+                        history_meeting_result++;
+                    else if (!in_result && in_buffer && dut.buffer_data[53:35] != comparing_key)
+                        history_meeting_buffer++;
+                    else if (!in_result && !in_buffer && in_last && last_write_key != comparing_key)
+                        history_meeting_last++;
+                    else if (!in_result && !in_buffer && !in_last && dut.compare_data[53:35] <= comparing_key) begin
+                        history_losses++;
+                        if (dut.compare_data[53:35] == comparing_key)
+                            history_ties++;
+                    end
+                end
             end
             comparing = 1'b0;
 
             // A fragment leaves the issue register with a fill read exactly
-            // when its word has been written in the line, and at once when
-            // it has not
+            // when it needs one, and at once when it does not. A skip
+            // carries the key of the write in the same cycle or, failing
+            // that, the history's key, and no key when the line has not
+            // written its word.
             if (was_issue_valid && dut.access_valid) begin
                 departures++;
                 if (was_read && !was_needed)
-                    fail($sformatf("cycle %0d: fragment to word %0d, not written in the line, left with a fill read",
-                                   cycle - 1, was_address));
+                    fail_rule($sformatf("cycle %0d: fragment to word %0d, %s, left with a fill read", cycle - 1,
+                                        was_address, was_reason));
                 if (!was_read && was_needed)
-                    fail($sformatf("cycle %0d: fragment to word %0d, written in the line, left without a fill read",
-                                   cycle - 1, was_address));
+                    fail_rule($sformatf("cycle %0d: fragment to word %0d, %s, left without a fill read", cycle - 1,
+                                        was_address, was_reason));
+                if (was_read && dut.access_known)
+                    fail_key($sformatf("cycle %0d: fragment to word %0d left with a fill read and a known key",
+                                       cycle - 1, was_address));
+                else if (!was_read && was_known && !dut.access_known)
+                    fail_key($sformatf("cycle %0d: fragment to word %0d, %s, skipped without a known key", cycle - 1,
+                                       was_address, was_reason));
+                else if (!was_read && !was_known && dut.access_known)
+                    fail_key($sformatf("cycle %0d: fragment to word %0d, %s, skipped with a known key", cycle - 1,
+                                       was_address, was_reason));
+                else if (!was_read && was_known && dut.access_key != was_key)
+                    fail_key($sformatf("cycle %0d: fragment to word %0d, %s, skipped with key %0d, expected %0d",
+                                       cycle - 1, was_address, was_reason, dut.access_key, was_key));
                 if (was_needed)
                     reads_needed++;
+                if (was_read && was_conflict)
+                    conflict_reads++;
+                if (was_written_word)
+                    written_word_fragments++;
+                if (touched[was_address]) begin
+                    later_fragments++;
+                    if (was_read)
+                        later_reads++;
+                end else begin
+                    if (line_slot_valid[was_address[3:0]] && line_slot_high[was_address[3:0]] == was_address[8:4])
+                        stale_line_slots++;
+                    if (sweep_slot_valid[was_address[3:0]] && sweep_slot_high[was_address[3:0]] == was_address[8:4])
+                        stale_sweep_slots++;
+                end
+                touched[was_address] = 1'b1;
                 if (!was_read) begin
                     fill_skips++;
                     if (was_writing)
@@ -512,30 +761,42 @@ module tb_bank;
                         earlier_word_skips++;
                     if (was_swept)
                         swept_word_skips++;
+                    if (was_same) begin
+                        same_cycle_skips++;
+                        if (was_first_write)
+                            same_cycle_firsts++;
+                        if (was_history && was_other_key)
+                            same_cycle_over_history++;
+                    end else if (was_history) begin
+                        history_skips++;
+                    end
                 end
                 comparing = 1'b1;
                 comparing_address = was_address;
                 comparing_skipped = !was_read;
+                comparing_history = !was_read && was_history && !was_same;
+                comparing_key = was_key;
             end else if (was_issue_valid && !was_needed && !was_sweeping) begin
-                fail($sformatf("cycle %0d: fragment to word %0d, not written in the line, waited in the issue register",
-                               cycle - 1, was_address));
+                fail_rule($sformatf("cycle %0d: fragment to word %0d, %s, waited in the issue register", cycle - 1,
+                                    was_address, was_reason));
             end
 
-            // a fragment to a word written in this very cycle waits for a read
+            // what the fragment in the issue register needs
             written_now = fill_write && macro_address == issue_address;
             needed = dut.issue_valid && needs_read(issue_address, written_now);
-            if (dut.issue_valid && written_now && !needs_read(issue_address, 1'b0))
-                same_cycle_waits++;
 
-            // no fill read of a word that the line has not written
+            // a fill read only for a fragment that needs it
             if (fill_read) begin
                 fill_reads++;
-                if (!needs_read(macro_address, 1'b0))
-                    fail($sformatf("cycle %0d: fill read of word %0d, which the line has not written", cycle,
-                                   macro_address));
+                if (history_holds(macro_address))
+                    fail_rule($sformatf("cycle %0d: fill read of word %0d, which the history holds", cycle,
+                                        macro_address));
+                else if (!needs_read(macro_address, 1'b0))
+                    fail_rule($sformatf("cycle %0d: fill read of word %0d, which the line has not written", cycle,
+                                        macro_address));
                 if (!dut.issue_valid || macro_address != issue_address)
-                    fail($sformatf("cycle %0d: fill read of word %0d with no fragment to it waiting", cycle,
-                                   macro_address));
+                    fail_rule($sformatf("cycle %0d: fill read of word %0d with no fragment to it waiting", cycle,
+                                        macro_address));
             end
 
             // The port must be used in every cycle in which work waits: a
@@ -544,7 +805,7 @@ module tb_bank;
             // the line never wrote is no work for the port.
             if (!macro_enable && (needed || dut.result_valid || dut.buffer_valid || dut.sweep_active
                     || (dr_req && group_written(dr_addr))))
-                fail($sformatf("cycle %0d: port idle while work waits", cycle));
+                fail_rule($sformatf("cycle %0d: port idle while work waits", cycle));
 
             // longest wait of a drain request
             drain_wait = dr_req && !dr_ack ? drain_wait + 1 : 0;
@@ -554,17 +815,44 @@ module tb_bank;
             was_issue_valid = dut.issue_valid;
             was_address = issue_address;
             was_needed = needed;
+            was_reason = read_reason(issue_address, written_now);
             was_read = fill_read;
             was_writing = macro_enable && macro_write;
             was_earlier = earlier_written[issue_address];
             was_swept = swept_written[issue_address];
             was_sweeping = dut.sweep_active;
+            was_same = written_now;
+            was_history = history_holds(issue_address);
+            was_known = written_now || was_history;
+            was_key = written_now ? macro_key : slot_key[issue_address[3:0]];
+            was_first_write = written_now && !line_written[issue_address];
+            was_other_key = slot_key[issue_address[3:0]] != macro_key;
+            was_written_word = written_now || line_written[issue_address];
+            was_conflict = slot_valid[issue_address[3:0]] && !was_history;
             last_write_valid = fill_write;
             last_write_address = macro_address;
+            last_write_key = macro_key;
 
-            // the words written, and those the sweep clears
-            if (fill_write)
+            // the words written and the history, and what the sweep clears
+            if (fill_write) begin
                 line_written[macro_address] = 1'b1;
+                slot_valid[macro_address[3:0]] = 1'b1;
+                slot_high[macro_address[3:0]] = macro_address[8:4];
+                slot_key[macro_address[3:0]] = macro_key;
+            end
+            if (sweep_write && macro_address == 10'd0) begin
+                for (int i = 0; i < 16; i++) begin
+                    sweep_slot_valid[i] = slot_valid[i];
+                    sweep_slot_high[i] = slot_high[i];
+                    line_slot_valid[i] = 1'b0;
+                end
+                for (int i = 0; i < 1024; i++)
+                    touched[i] = 1'b0;
+            end
+            if (sweep_write) begin
+                for (int i = 0; i < 16; i++)
+                    slot_valid[i] = 1'b0;
+            end
             if (sweep_write && line_written[macro_address]) begin
                 line_written[macro_address] = 1'b0;
                 swept_written[macro_address] = 1'b1;
@@ -572,7 +860,7 @@ module tb_bank;
             end
         end
 
-        // a line start clears the words of the half it fills
+        // a line start clears the words of the half it fills and the history
         if (line_start) begin
             for (int i = 0; i < 512; i++) begin
                 logic [9:0] address;
@@ -582,6 +870,14 @@ module tb_bank;
                 line_written[address] = 1'b0;
                 swept_written[address] = 1'b0;
             end
+            for (int i = 0; i < 16; i++) begin
+                line_slot_valid[i] = slot_valid[i];
+                line_slot_high[i] = slot_high[i];
+                sweep_slot_valid[i] = 1'b0;
+                slot_valid[i] = 1'b0;
+            end
+            for (int i = 0; i < 1024; i++)
+                touched[i] = 1'b0;
         end
     end
 
@@ -689,10 +985,14 @@ module tb_bank;
         join_none
         tick();
         forget_half(line_index[0]);
+        sweep_line = sweep_mid_fill && line_index == 0;
         make_line(count);
-        if (sweep_mid_fill && line_index == 0) begin
+
+        // A split line holds its second part at the queue head until the
+        // sweep is requested, 0 to 2 cycles after the first part is taken.
+        if (sweep_line) begin
             int base = popped;
-            int at = 1 + below(count > 1 ? count - 1 : 1);
+            int at = split_at > 0 ? split_at : 1 + below(count > 1 ? count - 1 : 1);
             while (popped - base < at)
                 tick();
             repeat (below(3))
@@ -701,6 +1001,7 @@ module tb_bank;
             sweep_start <= 1'b1;
             tick();
             sweep_start <= 1'b0;
+            feed_limit = 32'h3fffffff;
         end
         while (feed_head < feed.size() || q_valid || bank_busy)
             tick();
@@ -889,6 +1190,68 @@ module tb_bank;
                 take_period = 4;
                 wide_keys = 1;
             end
+            "history_fold": begin
+                pattern = FOLD;
+                words = 480;
+                fragments = 240;
+                lines = 6;
+                fields = 2;
+                expect_fold = 1;
+            end
+            "slot_conflicts": begin
+                pattern = CONFLICTS;
+                words = 480;
+                fragments = 40;
+                lines = 4;
+                pace = 1;
+                expect_conflicts = 1;
+            end
+            "history_line_change": begin
+                pattern = LINE_CHANGE;
+                words = 512;
+                set_most = 12;
+                past_words = 4;
+                fragments = 48;
+                lines = 6;
+                fields = 2;
+            end
+            "history_sweep": begin
+                pattern = SWEEP_FOLD;
+                sweep_mid_fill = 1;
+                words = 512;
+                set_least = 4;
+                past_words = 2;
+                fragments = 96;
+                lines = 2;
+                fields = 3;
+                expect_swept = 1;
+            end
+            "history_priority": begin
+                pattern = PRIORITY;
+                words = 480;
+                set_least = 3;
+                fragments = 200;
+                lines = 6;
+                expect_priority = 1;
+            end
+            "same_cycle_write": begin
+                pattern = PRIORITY;
+                words = 480;
+                set_least = 3;
+                between_least = 2;
+                between_most = 2;
+                fragments = 200;
+                lines = 6;
+                expect_same_cycle = 1;
+            end
+            "history_losers": begin
+                pattern = LOSERS;
+                words = 480;
+                set_least = 4;
+                fragments = 160;
+                lines = 6;
+                expect_losers = 1;
+            end
             default: begin
                 $display("FAIL %s: unknown test", test_name);
                 $finish;
@@ -930,9 +1293,11 @@ module tb_bank;
         // fill reads exactly for the fragments that need them, and the hazards reached
         $display("FIGURE fill_reads %0d reads_needed %0d skips %0d departures %0d popped %0d", fill_reads,
                  reads_needed, fill_skips, departures, popped);
-        $display("FIGURE skips_meeting result %0d buffer %0d last %0d reads_meeting_last %0d same_cycle_waits %0d skips_while_writing %0d",
-                 skips_meeting_result, skips_meeting_buffer, skips_meeting_last, reads_meeting_last, same_cycle_waits,
+        $display("FIGURE skips_meeting result %0d buffer %0d last %0d reads_meeting_last %0d same_cycle_firsts %0d skips_while_writing %0d",
+                 skips_meeting_result, skips_meeting_buffer, skips_meeting_last, reads_meeting_last, same_cycle_firsts,
                  skips_while_writing);
+        $display("FIGURE history_skips %0d same_cycle_skips %0d conflict_reads %0d written_word_fragments %0d later_fragments %0d later_reads %0d",
+                 history_skips, same_cycle_skips, conflict_reads, written_word_fragments, later_fragments, later_reads);
         $display("FIGURE earlier_word_skips %0d swept_word_skips %0d drain_wait_most %0d", earlier_word_skips,
                  swept_word_skips, drain_wait_most);
         if (fill_reads != reads_needed)
@@ -946,8 +1311,8 @@ module tb_bank;
                 fail("no skip met the first write of its word in the buffer");
             if (skips_meeting_last == 0)
                 fail("no skip met the first write of its word as the last write");
-            if (same_cycle_waits == 0)
-                fail("no fragment waited on the first write of its word in the same cycle");
+            if (same_cycle_firsts == 0)
+                fail("no fragment met the first write of its word in the same cycle");
             if (skips_while_writing == 0)
                 fail("no skip in a cycle in which the port wrote");
         end
@@ -969,6 +1334,59 @@ module tb_bank;
             $display("FIGURE near_wins%s", wins);
             $display("FIGURE near_losses%s", losses);
         end
+
+        // A fold over words of their own slots never reads after the first
+        // touches, and those skip too, since every word lies below 480
+        if (expect_fold) begin
+            $display("FIGURE fold fragments %0d fill_reads %0d to_written_words %0d", popped, fill_reads,
+                     written_word_fragments);
+            if (fill_reads != 0)
+                fail($sformatf("fold: %0d fill reads of %0d fragments, expected none", fill_reads, popped));
+        end
+
+        // Words 16 apart, taken one at a time: every fragment after the
+        // first to its word finds the other word in its slot
+        if (expect_conflicts) begin
+            $display("FIGURE conflicts later_fragments %0d later_reads %0d conflict_reads %0d", later_fragments,
+                     later_reads, conflict_reads);
+            if (later_fragments == 0 || later_reads != later_fragments || conflict_reads != later_fragments)
+                fail($sformatf("conflicts: %0d fill reads and %0d conflict reads for %0d later fragments", later_reads,
+                               conflict_reads, later_fragments));
+        end
+
+        // Every line after the first of a field opens on the words that the
+        // line before left in the history
+        if (pattern == LINE_CHANGE) begin
+            $display("FIGURE stale_line_slots %0d", stale_line_slots);
+            if (stale_line_slots != fields * (lines - 1) * set_most)
+                fail($sformatf("%0d first touches met a slot left from the line before, expected %0d",
+                               stale_line_slots, fields * (lines - 1) * set_most));
+        end
+
+        // every word of a split line is touched again after the sweep
+        if (pattern == SWEEP_FOLD) begin
+            $display("FIGURE stale_sweep_slots %0d", stale_sweep_slots);
+            if (stale_sweep_slots != swept_slots_due)
+                fail($sformatf("%0d first touches met a slot that the sweep cleared, expected %0d",
+                               stale_sweep_slots, swept_slots_due));
+        end
+
+        $display("FIGURE history_meeting result %0d buffer %0d last %0d same_cycle_over_history %0d losses %0d ties %0d",
+                 history_meeting_result, history_meeting_buffer, history_meeting_last, same_cycle_over_history,
+                 history_losses, history_ties);
+        if (expect_priority) begin
+            if (history_meeting_result == 0)
+                fail("no skip with the history's key met a newer record of its word in the result register");
+            if (history_meeting_buffer == 0)
+                fail("no skip with the history's key met a newer record of its word in the buffer");
+            if (history_meeting_last == 0)
+                fail("no skip with the history's key met a newer record of its word as the last write");
+        end
+        if (expect_same_cycle && same_cycle_over_history == 0)
+            fail("no skip met a write to its word in the same cycle while the history held another key");
+        if (expect_losers && (history_losses == 0 || history_ties == 0))
+            fail($sformatf("%0d compares lost on the history's key alone, %0d of them ties", history_losses,
+                           history_ties));
 
         if (expect_reuse && earlier_word_skips == 0)
             fail("no skip of a word that an earlier line of the half wrote");
