@@ -9,6 +9,7 @@
 
 const
   NADDR: 2;       -- words per half
+  NSLOT: 1;       -- history slots, word index mod NSLOT
   GROUP: 1;       -- words per written flag of the drain
   NF: 3;          -- fragments per line
   NKEY: 2;        -- depth key values
@@ -36,10 +37,16 @@ const
   --   9 a buffered write does not set its word's flag
   --  10 a skipped fragment meets the empty record ahead of all forwarding
   --  11 a line start leaves the word flags set
+  --  12 a history hit without the index compare
+  --  13 the known key ranks above the last-write forwarding
+  --  14 a line start leaves the history valid
+  --  15 the sweep leaves the history valid
+  --  16 the history's key is carried over a write in the same cycle
   FAULT: 0;
 
 type
   idx_t: 0..NADDR-1;
+  slot_t: 0..NSLOT-1;
   half_t: 0..1;
   seq_t: 0..NF-1;
   key_t: 0..NKEY-1;
@@ -94,12 +101,19 @@ var
   lw: seq_t;
   acc_skip: boolean;
   cmp_skip: boolean;
+  acc_known: boolean;
+  acc_key: key_t;
+  cmp_known: boolean;
+  cmp_key: key_t;
   drain_d1: boolean;
   drain_d2: boolean;
   empty_d1: boolean;
   empty_d2: boolean;
   word_written: array [idx_t] of boolean;
   group_written: array [half_t] of array [idx_t] of boolean;
+  hist_v: array [slot_t] of boolean;
+  hist_idx: array [slot_t] of idx_t;
+  hist_key: array [slot_t] of key_t;
   sw_pend: boolean;
   sw_act: boolean;
   sw_ptr: word_t;
@@ -197,8 +211,12 @@ begin
     stored := fr_key[buf];
   elsif FAULT = 7 & lw_v & fr_idx[buf] = i then
     stored := fr_key[buf];
+  elsif FAULT = 13 & cmp_known then
+    stored := cmp_key;
   elsif FAULT != 1 & FAULT != 7 & lw_v & fr_idx[lw] = i then
     stored := fr_key[lw];
+  elsif cmp_known then
+    stored := cmp_key;
   elsif cmp_skip | cap.tag != fill_tag then
     return true;
   else
@@ -233,6 +251,11 @@ var
   fill_write: boolean;
   written_seq: seq_t;
   issue_written: boolean;
+  same_write: boolean;
+  history_hit: boolean;
+  issue_known: boolean;
+  known_key: key_t;
+  slot: slot_t;
   fill_skip: boolean;
   fill_next: boolean;
   q_pop: boolean;
@@ -268,9 +291,11 @@ begin
     op := IDLE;
   end;
 
-  -- skip the fill read of a word the line has not written
-  -- A write to the word in this cycle would reach neither the flags nor the
-  -- last-write register in time for the compare, so it forces a fill read.
+  -- Skip the fill read of a word whose record is known without it: the
+  -- line has not written the word, the history holds the word's last write,
+  -- or the word is written in this cycle. A write in this cycle reaches
+  -- neither the flags nor the last-write register in time for the compare,
+  -- so the skip carries its key.
   fill_write := op = WRITE_BUFFER | op = WRITE_RESULT;
   if op = WRITE_BUFFER then
     written_seq := buf;
@@ -278,14 +303,24 @@ begin
     written_seq := res;
   end;
   issue_written := false;
+  same_write := false;
+  history_hit := false;
   if iss_v then
     issue_written := word_written[fr_idx[iss]];
-    if FAULT != 8 & fill_write then
-      issue_written := issue_written | (fr_idx[written_seq] = fr_idx[iss]);
+    same_write := FAULT != 8 & fill_write & fr_idx[written_seq] = fr_idx[iss];
+    slot := fr_idx[iss] % NSLOT;
+    history_hit := hist_v[slot] & (FAULT = 12 | hist_idx[slot] = fr_idx[iss]);
+    if FAULT = 16 & history_hit then
+      known_key := hist_key[slot];
+    elsif same_write then
+      known_key := fr_key[written_seq];
+    elsif history_hit then
+      known_key := hist_key[slot];
     end;
   end;
-  fill_skip := !sw_act & iss_v & !issue_written;
-  if op = IDLE & iss_v & issue_written then
+  issue_known := same_write | history_hit;
+  fill_skip := !sw_act & iss_v & ((!issue_written & !same_write) | issue_known);
+  if op = IDLE & iss_v & !fill_skip then
     op := FILL;
   end;
   fill_next := op = FILL | fill_skip;
@@ -379,6 +414,22 @@ begin
     end;
   end;
 
+  -- write history: the last fill write to each slot, cleared by the sweep
+  -- here and at a line start below
+  if fill_write then
+    slot := fr_idx[written_seq] % NSLOT;
+    hist_v[slot] := true;
+    hist_idx[slot] := fr_idx[written_seq];
+    hist_key[slot] := fr_key[written_seq];
+  end;
+  if sw_act & FAULT != 15 then
+    for j: slot_t do
+      hist_v[j] := false;
+      undefine hist_idx[j];
+      undefine hist_key[j];
+    end;
+  end;
+
   -- last-write register
   lw_v := fill_write;
   if fill_write then
@@ -419,6 +470,12 @@ begin
     undefine cmp;
   end;
   cmp_skip := acc_skip;
+  cmp_known := acc_known;
+  if acc_known then
+    cmp_key := acc_key;
+  else
+    undefine cmp_key;
+  end;
   if fill_next then
     acc_v := true;
     acc := iss;
@@ -427,6 +484,12 @@ begin
     undefine acc;
   end;
   acc_skip := fill_skip;
+  acc_known := fill_skip & issue_known;
+  if fill_skip & issue_known then
+    acc_key := known_key;
+  else
+    undefine acc_key;
+  end;
 
   -- read issue register
   if q_pop then
@@ -609,6 +672,13 @@ begin
       end;
       group_written[new_half][i] := false;
     end;
+    if FAULT != 14 then
+      for j: slot_t do
+        hist_v[j] := false;
+        undefine hist_idx[j];
+        undefine hist_key[j];
+      end;
+    end;
     for i: idx_t do
       expect[new_half][i].kept := false;
       undefine expect[new_half][i].key;
@@ -656,6 +726,10 @@ begin
   undefine lw;
   acc_skip := false;
   cmp_skip := false;
+  acc_known := false;
+  undefine acc_key;
+  cmp_known := false;
+  undefine cmp_key;
   drain_d1 := false;
   drain_d2 := false;
   empty_d1 := false;
@@ -665,6 +739,11 @@ begin
     for h: half_t do
       group_written[h][i] := false;
     end;
+  end;
+  for j: slot_t do
+    hist_v[j] := false;
+    undefine hist_idx[j];
+    undefine hist_key[j];
   end;
   sw_pend := true;
   sw_act := false;

@@ -9,7 +9,7 @@ build=${1:-build/murphi}
 shift 2>/dev/null
 mkdir -p "$build"
 
-runs=${*:-"design:pass: full_queue:pass:NF=4,QDEPTH=2,NSTROBE=2 live:pass:NF=2,CHECK_LIVENESS=true write_first:pass:WRITE_FIRST=true wide_group:pass:GROUP=2 stale_read:fail:FAULT=1 buffer_forward:fail:FAULT=2 equal_keys:fail:FAULT=3 early_line:fail:FAULT=4 early_field:fail:FAULT=5 buffer_last:fail:FAULT=7 skip_write:fail:FAULT=8 buffer_flag:fail:FAULT=9 skip_forward:fail:FAULT=10 field_never:fail:NF=2,CHECK_LIVENESS=true,FAULT=6"}
+runs=${*:-"design:pass: slot_pairs:pass:NADDR=3,NSLOT=2,NSTROBE=2 full_queue:pass:NF=4,QDEPTH=2,NSTROBE=2 live:pass:NF=2,CHECK_LIVENESS=true write_first:pass:WRITE_FIRST=true wide_group:pass:GROUP=2 stale_read:fail:FAULT=1 buffer_forward:fail:FAULT=2 equal_keys:fail:FAULT=3 early_line:fail:FAULT=4 early_field:fail:FAULT=5 buffer_last:fail:FAULT=7 skip_write:fail:FAULT=8 buffer_flag:fail:FAULT=9 skip_forward:fail:FAULT=10 history_index:fail:FAULT=12 known_last:fail:FAULT=13 history_line:fail:FAULT=14 history_write:fail:FAULT=16 field_never:fail:NF=2,CHECK_LIVENESS=true,FAULT=6"}
 
 passed=0
 failed=0
