@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bank mutants that the bench misses
+# Bank mutants and the unit tests that kill them
 
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -15,11 +15,22 @@ PROPAGATE='group_propagate[i] = group_propagate[2 * i + 1] & group_propagate[2 *
 RESULT='wire beats_result = key_greater(compare_key, result_data[53:35]);'
 RESULT_OWN='wire beats_result = key_greater_result(compare_key, result_data[53:35]);'
 WORD_SET="bits <= bits | (16'd1 << write_index[3:0]);"
+SLOT_VALID="valid <= ~clear;"
+HISTORY_HIT='wire history_hit = history_slot[24] & (history_slot[23:19] == issue_index[8:4]);'
+SLOT_CLEAR='wire       clear = sweep_active | line_start;'
+HIT_RESULT='wire hit_result = result_valid & (result_data[63:55] == compare_index);'
+HIT_BUFFER='wire hit_buffer = buffer_valid & (buffer_data[63:55] == compare_index);'
+HIT_LAST='wire hit_last = last_valid & (last_index == compare_index);'
+KNOWN_KEY='wire [18:0] known_key = same_write ? write_key : history_slot[18:0];'
+ISSUE_KNOWN='wire issue_known = same_write | history_hit;'
+BEATS_KNOWN='wire beats_known = key_greater(compare_key, compare_key_known);'
+WRONG_WRITE='walk order does not make|walk order gives|walk-order writes never made'
 
 rm -rf "$WORK"
 mkdir -p "$WORK"
 
-for line in "$GENERATE" "$PROPAGATE" "$RESULT" "$WORD_SET"; do
+for line in "$GENERATE" "$PROPAGATE" "$RESULT" "$WORD_SET" "$SLOT_VALID" "$HISTORY_HIT" "$SLOT_CLEAR" "$HIT_RESULT" \
+        "$HIT_BUFFER" "$HIT_LAST" "$KNOWN_KEY" "$ISSUE_KNOWN" "$BEATS_KNOWN"; do
     if [ "$(grep -cF "$line" "$RTL")" -ne 1 ]; then
         echo "mutant_kills: FAIL, '$line' is not in $RTL exactly once"
         exit 1
@@ -40,15 +51,15 @@ changed_lines() {
     grep "^$1" | sed 's/^[<>] *//' || true
 }
 
-# Copy the bank with one word flag set by every write to its group
-word_copy() {
+# Copy the bank with one line changed
+line_copy() {
     local name=$1 old=$2 new=$3
     mkdir -p "$WORK/$name/rtl"
     replace "$old" "$new" < "$RTL" > "$WORK/$name/rtl/wae_bank.v"
     diff "$RTL" "$WORK/$name/rtl/wae_bank.v" > "$WORK/$name/rtl.diff" || true
     if [ "$(changed_lines '<' < "$WORK/$name/rtl.diff")" != "$old" ] \
             || [ "$(changed_lines '>' < "$WORK/$name/rtl.diff")" != "$new" ]; then
-        echo "mutant_kills: FAIL, $name: the copy differs from the RTL elsewhere than the word flags"
+        echo "mutant_kills: FAIL, $name: the copy differs from the RTL elsewhere than the changed line"
         cat "$WORK/$name/rtl.diff"
         exit 1
     fi
@@ -135,8 +146,8 @@ expect_kill() {
 }
 
 # Make the copies
-echo "mutant_kills: copying $RTL four times, one mutant each"
-word_copy word_23_flag "$WORD_SET" \
+echo "mutant_kills: copying $RTL fifteen times, one mutant each"
+line_copy word_23_flag "$WORD_SET" \
     "bits <= bits | (16'd1 << write_index[3:0]) | (group == 1 ? 16'h0080 : 16'h0000);"
 compare_copy result_propagate_15_8 "$PROPAGATE" \
     "group_propagate[i] = (width == 4 && i == 1) ? 1'b0 : group_propagate[2 * i + 1] & group_propagate[2 * i];"
@@ -145,13 +156,31 @@ compare_copy result_generate_3_2 "$GENERATE" \
 compare_copy result_carry_7_4 "$GENERATE" \
     "group_generate[i] = group_generate[2 * i + 1] | ((width == 4 && i == 0) ? 1'b0 : group_propagate[2 * i + 1] & group_generate[2 * i]);"
 
+# Copy the bank with the write history broken
+line_copy history_off "$SLOT_VALID" "valid <= 1'b0;"
+line_copy history_index "$HISTORY_HIT" "wire history_hit = history_slot[24];"
+line_copy line_valid "$SLOT_CLEAR" "wire       clear = sweep_active;"
+line_copy sweep_valid "$SLOT_CLEAR" "wire       clear = line_start;"
+line_copy known_over_result "$HIT_RESULT" \
+    "wire hit_result = result_valid & (result_data[63:55] == compare_index) & ~compare_known;"
+line_copy known_over_buffer "$HIT_BUFFER" \
+    "wire hit_buffer = buffer_valid & (buffer_data[63:55] == compare_index) & ~compare_known;"
+line_copy known_over_last "$HIT_LAST" "wire hit_last = last_valid & (last_index == compare_index) & ~compare_known;"
+line_copy slot_over_write "$KNOWN_KEY" "wire [18:0] known_key = history_hit ? history_slot[18:0] : write_key;"
+line_copy write_unknown "$ISSUE_KNOWN" "wire issue_known = history_hit;"
+line_copy known_wins "$BEATS_KNOWN" "wire beats_known = 1'b1;"
+line_copy known_ties "$BEATS_KNOWN" "wire beats_known = compare_key >= compare_key_known;"
+
 # Run the killing tests on the RTL as it stands, which must pass
-TESTS_USED="reused_words near_keys"
+TESTS_USED="reused_words near_keys history_fold slot_conflicts history_line_change history_sweep history_priority
+    same_cycle_write history_losers"
+TESTS_USED=$(echo $TESTS_USED)
+used=$(echo $TESTS_USED | wc -w)
 echo "mutant_kills: $TESTS_USED on the RTL, seeds $SEEDS"
 status=0
 TESTS=$TESTS_USED SEEDS=$SEEDS BANK_WORK="$WORK/real" bash "$HERE/run.sh" 2>&1 | tee "$WORK/real.log" \
     | sed 's/^/    /' || status=$?
-if [ "$status" -ne 0 ] || ! grep -q "^$((2 * count)) passed, 0 failed$" "$WORK/real.log"; then
+if [ "$status" -ne 0 ] || ! grep -q "^$((used * count)) passed, 0 failed$" "$WORK/real.log"; then
     echo "mutant_kills: FAIL, the tests do not pass on the RTL (exit $status)"
     exit 1
 fi
@@ -168,4 +197,30 @@ expect_kill word_23_flag reused_words "fill read of word (23|535), which the lin
 expect_kill result_propagate_15_8 near_keys "word [0-9]+ holds [0-9a-f]+, walk order gives"
 expect_kill result_generate_3_2 near_keys "word [0-9]+ holds [0-9a-f]+, walk order gives"
 expect_kill result_carry_7_4 near_keys "word [0-9]+ holds [0-9a-f]+, walk order gives"
+
+# A history that never holds a word: the fold reads after every first touch
+expect_kill history_off history_fold "fold: [0-9]+ fill reads of [0-9]+ fragments, expected none"
+
+# A slot that holds the other word of its pair gives its key, and a word's
+# first fragment loses on the other word's equal key
+expect_kill history_index slot_conflicts "$WRONG_WRITE"
+
+# A slot left by the line before or by the sweep gives the first fragment of
+# the line, or after the sweep, an older and higher key
+expect_kill line_valid history_line_change "$WRONG_WRITE"
+expect_kill sweep_valid history_sweep "$WRONG_WRITE"
+
+# The history's older key decides where a newer write of the word is pending
+expect_kill known_over_result history_priority "$WRONG_WRITE"
+expect_kill known_over_buffer history_priority "$WRONG_WRITE"
+expect_kill known_over_last history_priority "$WRONG_WRITE"
+
+# A write in the same cycle: the history's older key is carried instead, or
+# the fragment waits a cycle for the history
+expect_kill slot_over_write same_cycle_write "$WRONG_WRITE"
+expect_kill write_unknown same_cycle_write "written in the same cycle, waited in the issue register"
+
+# A fragment at or below the history's key wins
+expect_kill known_wins history_losers "$WRONG_WRITE"
+expect_kill known_ties history_losers "$WRONG_WRITE"
 echo "mutant_kills: PASS"
