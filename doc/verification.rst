@@ -712,6 +712,40 @@ four compares, and each of these mutants is in the one for
 ``beats_result``, so those copies give ``beats_result`` its own copy of the
 function with the one node changed.
 
+The write history of the resolve bank has cases of its own in the bank unit
+test. The test keeps a shadow of the 16 slots, updated by every fill write
+it sees at the macro and cleared at a line start and by the sweep, and fails
+on any fill read that the shadow does not predict, on any missing one, and
+on a skip whose carried key differs from the shadow's. The same script
+breaks the history in eleven more copies of ``wae_bank.v``, one line each,
+and each case below fails on every seed of its copies and passes on the RTL.
+
+=========================  ===============================================  ====================================
+Case                       Copies that it kills                             Failure seen
+=========================  ===============================================  ====================================
+``history_fold``           slot valid bit never set                         fill reads in the fold, where none
+                                                                            are due
+``slot_conflicts``         history hit without the index compare            writes lost
+``history_line_change``    slot valid bit kept over a line start            writes lost
+``history_sweep``          slot valid bit kept over the sweep               writes lost
+``history_priority``       known key ranked above the result register,      wrong writes
+                           above the buffer, or above the last write
+                           (three copies)
+``same_cycle_write``       history's key carried over a write in the same   wrong writes, and a skip that
+                           cycle, or that write left out of the known key   waits in the issue register
+``history_losers``         known key always beaten, or beaten when equal    wrong writes
+=========================  ===============================================  ====================================
+
+In the run of seeds 1 to 3 on commit ``a601294``, ``history_fold`` sent
+2,880 fragments a seed with no fill read, where 2,753 to 2,778 of them went
+to words that the line had already written, and every one of the 150 to 152
+later fragments of ``slot_conflicts`` made a fill read. The bank's Murphi
+model follows the history with one slot that both of its words share, and
+with 2 slots over 3 words for two lines. Its copies without the index
+compare, with the known key above the last write, with the history kept
+over a line start and with the history's key over a write in the same cycle
+each give a counterexample (Murphi models, Resolve bank pipeline).
+
 The bank unit test's ``near_keys`` case is written for the compare against
 the result register. It sends pairs of fragments to a word new to the line,
 back to back, so that the second skips the port and meets the first in the
