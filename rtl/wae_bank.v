@@ -421,9 +421,13 @@ module wae_bank (
     // the sweep clears them all.
     wire [4:0] write_group = write_index[8:4];
 
+    // A fragment already past the read issue would keep a key from the line
+    // before, since the line start clears the write history only at its edge.
     always @(posedge clk) begin
         if (line_start)
             assert (!fill_write) else $error("bank fill write in the cycle a line starts");
+        if (line_start)
+            assert (!issue_valid & !access_valid & !compare_valid) else $error("bank fragment in the pipeline when a line starts");
     end
 
     genvar half;
