@@ -31,23 +31,6 @@ if {[info exists ::env(LAYOUT_BACKEND)] && $::env(LAYOUT_BACKEND) ne ""} {
     source $::env(LAYOUT_BACKEND)
 }
 
-# Cut routing capacity by layer
-# Metal2 and Metal3 keep the most room in hand for detailed routing. At 0.65 and 0.5 the crossbar's
-# vertical traffic overflowed Metal2. TopMetal1 keeps none: its few tracks over the tiles, between
-# the straps, came out one short wherever a reserve was kept. Metal4 keeps 0.1: at 0.15 the vertical
-# wires that pass the east banks' west edge at mid-height filled 45 of the 48 free tracks of the
-# crossbar box's edge column (93.8%) with the spares placed, and at 0.1 the worst crossbar tile on
-# Metal4 is 85.4% and detailed routing stays clean.
-# The ECO's global route takes the same cuts. Without them its routes over the tiles found no room
-# on TopMetal1, and 961 nets were taken off and routed round the lower tile, one of them 1.3 mm
-# long with 3.3 ns of slew, in release 2.4's first layout.
-set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
-proc adjust_layers {} {
-    dict for {layer adjustment} $::layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-}
-
 # Read the constraints with the tree built or not
 # Shift paths only get hold repair while scan_en is free, so the stages lift its case analysis
 # from the functional constraints. Sign-off holds it in each mode.

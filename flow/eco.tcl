@@ -188,7 +188,6 @@ if {!$repair_setup && !$repair_hold && !$repair_limits && !$trim_clock} {
 set cells_before [cell_states]
 set pins_before [net_pins]
 remove_fillers
-adjust_layers
 global_route -start_incremental
 
 # Resize the tree's cells from the head down, each towards the mean arrival of the registers below it

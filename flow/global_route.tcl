@@ -3,7 +3,17 @@
 source [file dirname [info script]]/corners.tcl
 read_stage_corners 1
 
-adjust_layers
+# Cut routing capacity by layer
+# Metal2 and Metal3 keep the most room in hand for detailed routing. At 0.65 and 0.5 the crossbar's
+# vertical traffic overflowed Metal2. TopMetal1 keeps none: its few tracks over the tiles, between
+# the straps, came out one short wherever a reserve was kept. Metal4 keeps 0.1: at 0.15 the vertical
+# wires that pass the east banks' west edge at mid-height filled 45 of the 48 free tracks of the
+# crossbar box's edge column (93.8%) with the spares placed, and at 0.1 the worst crossbar tile on
+# Metal4 is 85.4% and detailed routing stays clean.
+set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set hold_margin 0.05
 set antenna_margin 30
 set antenna_cell sg13g2_antennanp
