@@ -382,23 +382,26 @@ if {$repair_hold || $trim_clock} {
 }
 
 # Legalise the new and changed cells while the others stay locked
-set cells_repaired [cell_states]
-set locked {}
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_repaired $name]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalise_changed {states_before} {
+    set states [cell_states]
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $states_before $name] && [dict get $states_before $name] eq [dict get $states $name]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    filler_placement $::fill_cells
+    connect_supplies
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-filler_placement $fill_cells
-connect_supplies
+legalise_changed $cells_before
 
 # Compare cells and nets with the routed layout
 set cells_after [cell_states]
@@ -458,38 +461,112 @@ if {$changed == 0} {
     exit 0
 }
 
-# Take the touched nets' wires away and route them again
-foreach name $touched {
-    set wire [[[block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# Take the touched nets' wires away and route them again, then check the wiring, rules and antennas
+proc reroute_and_check {touched} {
+    foreach name $touched {
+        set wire [[[block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-global_route -end_incremental
-detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "layout: eco: detailed routing left $violations violations"
+    global_route -end_incremental
+    detailed_route -output_drc $::stage_dir/route_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "layout: eco: detailed routing left $violations violations"
 
-# Check the wiring, the rules and the antennas afresh
-set faults [wiring_faults]
-puts "layout: eco: the wiring check found $faults faults"
-drt::check_drc -output_file $stage_dir/drc.rpt
-set markers 0
-set drc [open $stage_dir/drc.rpt]
-while {[gets $drc line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
+    set faults [wiring_faults]
+    puts "layout: eco: the wiring check found $faults faults"
+    drt::check_drc -output_file $::stage_dir/drc.rpt
+    set markers 0
+    set drc [open $::stage_dir/drc.rpt]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
     }
+    close $drc
+    puts "layout: eco: check_drc found $markers violations, in $::stage_dir/drc.rpt"
+    set antennas [check_antennas -report_file $::stage_dir/antenna.rpt]
+    puts "layout: eco: check_antennas found $antennas violations"
+    return [list $violations $faults $markers $antennas]
 }
-close $drc
-puts "layout: eco: check_drc found $markers violations, in $stage_dir/drc.rpt"
-set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-puts "layout: eco: check_antennas found $antennas violations"
+lassign [reroute_and_check $touched] violations faults markers antennas
 print_area "after the ECO"
 save_stage wae
 
 # Time the result on fresh extraction, after saving, since extraction drops patches
 lassign [time_extracted "after the ECO" $stage_dir/wae.def] setup_after hold_after slew cap fanout
+
+# Buffer each net that misses slew after rerouting next to its driver, and route it again
+# Rerouting can lengthen a net that the repair left alone. In release 2.4's first layout the
+# incremental route took 961 nets off, and three from below the lower tile came back round it into
+# the channel with up to 3.34 ns of slew against a limit of 2.51 ns. Most of their drivers have no
+# stronger size, so a strong buffer takes over the long wire. Nets of registers stay as the scan
+# stage built them.
+set slew_buffer sg13g2_buf_4
+proc buffer_slow_nets {} {
+    set limit [sta::max_slew_check_limit]
+    set nets {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin slew_max] > $limit} {
+            lappend nets [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+    set buffers {}
+    foreach name [lsort -unique $nets] {
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            puts "layout: eco: net $name misses slew and has no single driver, so it is left"
+            continue
+        }
+        set inst [[block] findInst [get_full_name [get_cells -of_objects $driver]]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {df|dl|lgcp} $master]} {
+            puts "layout: eco: net $name misses slew behind register $master, so it is left"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set buffer [insert_buffer -buffer_cell $::slew_buffer -net $name -location [list [microns $x] [microns $y]] \
+            -buffer_name slew_buffer]
+        puts "layout: eco: net $name of $master buffered by [get_full_name $buffer]"
+        lappend buffers [get_full_name $buffer]
+    }
+    return $buffers
+}
+if {$slew > 0} {
+    set states_rerouted [cell_states]
+    set pins_rerouted [net_pins]
+    set buffers [buffer_slow_nets]
+    if {[llength $buffers]} {
+        remove_fillers
+        global_route -start_incremental
+        legalise_changed $states_rerouted
+        set states_buffered [cell_states]
+        set retouched {}
+        dict for {name state} $states_buffered {
+            if {![dict exists $states_rerouted $name] || [dict get $states_rerouted $name] ne $state} {
+                lappend retouched {*}[signal_nets [[block] findInst $name]]
+            }
+        }
+        set retouched [lsort -unique $retouched]
+        puts "layout: eco: [llength $buffers] nets buffered for slew, [llength $retouched] nets to reroute"
+        set report [open $stage_dir/changes.txt a]
+        foreach name $buffers {
+            puts $report "added $name $slew_buffer"
+        }
+        foreach name $retouched {
+            puts $report "rerouted $name"
+        }
+        close $report
+        lassign [reroute_and_check $retouched] violations faults markers antennas
+        print_area "after the slew pass"
+        save_stage wae
+        set added [concat $added $buffers]
+        set touched [lsort -unique [concat $touched $retouched]]
+        set changed [expr {[llength $added] + [llength $resized] + [llength $moved] + [llength $removed]}]
+        lassign [time_extracted "after the slew pass" $stage_dir/wae.def] setup_after hold_after slew cap fanout
+    }
+}
 set limits_after [expr {$slew + $cap + $fanout}]
 puts "layout: eco: $changed cells changed, [llength $touched] nets rerouted"
 puts [format "layout: eco: setup worst %.3f ns before and %.3f ns after, hold worst %.3f ns before and %.3f ns after" \
