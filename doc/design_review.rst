@@ -407,3 +407,56 @@ same ports, pins and outline.
      - 224 runs of 33 and 9 pixels spread along the line, each starting on bank 0, give bank 0 1,344 winning fragments, and with the previous line's 480 drain reads the bank needs 3,168 accesses a line. The written flags of F3 do not help when the previous line wrote every group.
      - Each bank keeps a flag for each word of the half being filled, and a fragment to a word that the line has not written skips the fill read. A register keeps the last write for the compare, since a skipped fragment can follow any write. The line-time count takes fill reads only for words already written (467 fewer on bank 0 here).
      - Bench run ``spread_runs``. Bank unit test (skips beside writes and drain reads, no read of an unwritten word). Bank Murphi model with the skip and its faults.
+
+Release 2.4 plan
+----------------
+
+Release 2.4 mends one line-time fault of release 2.3, seen at the ports with
+a mesh of legal input, by a write history in each resolve bank, and lays
+the design out anew behind the same ports, pins and outline. The plan was
+read once from outside it, on the changed specification and bank RTL, for
+the compare order, the clears, reset and scan, the issue stage's timing,
+the cell ceiling and the line-time claim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - high
+     - A 16 x 16 mesh whose 15 quads in each row pair fold over the same 21 pixels, each nearer than the one before, gives bank 0 1,350 fragments over 90 pixels. Only the first fragment to each pixel skipped its fill read, so after a line that wrote every group the bank needed 3,090 accesses, and each line after the first took about 107 cycles more than the one before.
+     - Each bank keeps a write history of 16 slots, one for each value of the word index mod 16, with the index and key of the last fill write to it. A fragment whose slot holds its word, or whose word is written in its issue cycle, skips the fill read and carries the known key, which the compare takes below the result register, the buffer and the last write. A line start and the sweep clear the slots.
+     - Bench run ``folded_runs``. Bank unit test (folds, slot conflicts, clears, priority, same-cycle writes, losers) and its mutant kills. Bank Murphi model with the history and four failing copies.
+   * - R24-1
+     - high
+     - A 30 x 10 mesh whose quads each cross the line as a pair of triangles over the same 9 pixels, in 9 row pairs (522 crossing triangles, 4,698 fragments, bank 0 1,566 over 87 pixels, 1,258 winning), repeated after a line that wrote every group, takes 2,820, 3,006, 3,041, 3,057 and 3,058 cycles with about 2,700 accesses of bank 0. The history cannot hold 87 words, and each fill read that follows skipped winners waits for their writes while the issue stage stands.
+     - None in this release: more slots cost about 880 cells per 16 slots in each bank against about 3,700 cells left under the ceiling, and a fill read that could pass the pending writes is a change to the port order. The interface's Line time states the sufficient condition (f + w + d at most 3,020 on every bank) in place of an access rule, and the README lists the line.
+     - Bench run ``fold_overrun`` in ``make bench-misses``, which fails as a listed miss.
+   * - R24-2
+     - medium
+     - The specification called the count a bound and said that a line whose count passes 3,020 misses. ``bank_runs`` takes 1,943 cycles against a count of 1,772, ``folded_runs`` 2,433 against 2,450, and a variant of the R24-1 line counts 3,220 and takes at most 3,029.
+     - The specification calls the count an estimate, keeps f + w + d at most 3,020 as the condition that a line meets the time, and gives the R24-1 line as a line above it that misses.
+     - The count against the bench's line times in the specification's Line time table.
+   * - R24-3
+     - low
+     - The count's window of 2 x ``LANES`` + 2 spans misses a long span that is still stepping in another lane. A 32 x 2 mesh with spans over pixels 0 to 999 and 1,000 to 1,499 and 60 fold triangles over 1,500 to 1,508 counts 24 fill reads on bank 0 where the bank makes 54.
+     - The specification says that the count can miss reads this way. The line is set up by the lanes long before the bank binds it.
+     - The specification's Line time section. No bench run.
+
+The reading also checked, and found sound: the compare order against every
+write in flight (the issue cycle's write, the write one cycle later as the
+last write, later ones in the result register or the buffer), with eight
+one-line mutants of the order, the clears and the same-cycle skip, seven of
+which the bank unit test kills with data errors and the eighth of which
+changes only speed; the clears at a line start, which the bank now asserts
+finds no fragment past the read issue, and by the sweep, which waits for an
+empty pipeline; the half bit; words at index 480 and above; the slots' data
+flops without reset behind a valid bit with reset, and each slot's gate
+opened by ``scan_en``; the issue stage's timing, 0.2 to 0.5 ns less slack
+at synthesis on paths with 4.2 ns or more; and the cell count, about 3,500
+cells more.

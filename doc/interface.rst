@@ -147,10 +147,9 @@ Line time
 
 With ``adr_ready`` held high, a line of up to 1,920 pixels and 4,800
 fragments completes within 3,052 cycles, unless it crosses more triangles
-than the lanes can set up in that time, or comes back to the pixels of one
-bank so often, after other pixels have taken their write history slots, that
-the bank needs more accesses than its port can make (specification, Line
-time). A line completes when its last
+than the lanes can set up in that time, or one bank's fragments, winning
+fragments and drain reads of the previous line add up to more than 3,020
+(specification, Line time). A line completes when its last
 fragment is written and the previous line's last address is accepted. The
 address stream can pause within a line, for example while a bank's writes
 hold its drain reads back (specification, Resolve bank). ``LINE_MAX`` gives the

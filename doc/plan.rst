@@ -650,14 +650,18 @@ winning, r of them needing a fill read, and d drain reads makes r + w + d
 accesses. A skip needs no access, but it takes a cycle of its own when no
 access waits beside it, for example while a fragment that needs a read holds
 up the skips behind it. The bank is therefore busy for at least r + w + d
-cycles and at most f + w + d. The count takes the first.
+cycles and at most f + w + d. The count takes the first, with an estimate
+of r.
 
 The lanes interleave their spans, so the order in which a bank sees the
 fragments is not the walk order, and the count cannot tell exactly which
 fragments find their word in the history. It takes a fragment as served
 only when no fragment of the spans from 2 x ``LANES`` + 2 before the last
 winner at its pixel to 2 x ``LANES`` + 2 after its own reaches another word
-of the same slot in that bank. Two more bounds apply to every line. A lane
+of the same slot in that bank. That mostly counts too many reads
+(``folded_runs`` counts 588 on bank 0, and the bank makes none), but a long
+span that is still stepping in another lane lies outside the window, and
+its writes can take slots that the count takes as free. Two more bounds apply to every line. A lane
 stepping a span gives a bank at most one fragment in four cycles, so a bank
 that takes f fragments needs at least 4f / ``LANES`` cycles. Span setup
 bounds a line of many short spans (below). The count is the largest of the
@@ -707,22 +711,26 @@ bench run                             2,477     1,943     2,432        2,433    
 ====================================  ========  ========  ===========  ===========  ===========================
 
 Without the history the last three lines would count 2,709, 2,733 and 3,122
-cycles. A line meets 3,052 cycles when, for every bank, f + w + d is at most
-3,020, whatever the history serves. Every line whose banks each take at most
-1,270 fragments meets it, whatever the previous line wrote (2 x 1,270 + 480
-= 3,020). Above that, a line meets it if its skips overlap its accesses, as
+cycles. The count is an estimate of a line's time, not a bound either way.
+A line meets 3,052 cycles when, for every bank, f + w + d is at most 3,020,
+whatever the history serves. Every line whose banks each take at most 1,270
+fragments meets it, whatever the previous line wrote (2 x 1,270 + 480 =
+3,020). Above that, a line meets it if its skips overlap its accesses, as
 on the bench's lines. There a line took at most 171 cycles more than its
 count (``bank_runs``, whose bank 0 gets its fragments in bursts from the
 folds), apart from the long span of ``long_span`` (below).
 
-A line whose worst bank's count exceeds 3,020 does not meet it. The history
-serves a fragment only while its slot holds its word, so such a line must
-bring one bank back to many words whose slots other words have taken since.
-An example is 145 quads that alternate between two places 64 pixels apart,
-each a run of 33 pixels that starts on bank 0 and is nearer than the one
-before, after a line that wrote every group. Bank 0 takes 1,305 fragments
-over 18 pixels, words 16 apart share their slots, and it counts 1,287 +
-1,305 + 480 = 3,072 accesses.
+A line above that condition can miss 3,052 cycles with fewer than 3,020
+accesses. A fill read that follows a run of skipped winning fragments waits
+until their writes are done, and the port then idles while the pipeline
+fills behind the read. An example is a 30 x 10 mesh whose columns sit
+alternately 200 pixels above and below the line, so that each of its quads
+crosses as a pair of triangles over the same 9 pixels, 64 (c + 1) - 4 to
+64 (c + 1) + 4 for quad c, in each of 9 row pairs. The line crosses 522
+triangles and has 4,698 fragments. Bank 0 takes 1,566 of them over 87
+pixels, 1,258 winning, and makes about 950 fill reads, 1,258 writes and 480
+drain reads, about 2,700 accesses. The same line repeated takes 2,820,
+3,006, 3,041, 3,057 and 3,058 cycles.
 
 While the first spans start, the bank can wait a few cycles for work, which
 drain reads of the previous line fill when it has any.

@@ -233,10 +233,10 @@ Run                Covers                                                       
 ``spread_runs``    five lines strobed on time, each of 224 runs that start on   G2
                    bank 0 after a line that wrote every group of every bank;
                    prints the figure, and ``STATUS.overrun`` must stay clear
-``folded_runs``    eight lines strobed on time, on which the 15 quads of each   (plan,
-                   row pair fold over the same 21 pixels, 1,350 of 4,725        Line time,
-                   fragments on bank 0, after a line that wrote every group of  Resolve
-                   every bank; each line's ``LINE_LAST`` is held to 3,052       bank)
+``folded_runs``    eight lines strobed on time, on which the 15 quads of each   H1
+                   row pair fold over the same 21 pixels, 1,350 of 4,725
+                   fragments on bank 0, after a line that wrote every group of
+                   every bank; each line's ``LINE_LAST`` is held to 3,052
                    cycles, it prints the figure, and ``STATUS.overrun`` must
                    stay clear
 =================  ===========================================================  ==========
