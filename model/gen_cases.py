@@ -2059,6 +2059,11 @@ def line_stream(case, lines, counts, last_low=None):
     drain for the last line, and held to last_low to 3,052 cycles."""
     if max(counts) > LINE_TIME:
         raise ScenarioError("%s: the specification's count reaches %d cycles" % (case.name, max(counts)))
+    timed_lines(case, lines, last_low)
+
+
+def timed_lines(case, lines, last_low=None):
+    """Strobes lines and holds them to the line time as line_stream does, whatever the count."""
     if last_low is None:
         case.lines(lines)
     else:
@@ -2461,10 +2466,103 @@ def case_folded_runs():
     return case
 
 
+# Isolated folds that miss the line time, a listed miss of release 2.4
+
+OVERRUN_LINES = 5
+OVERRUN_Y0 = 100
+OVERRUN_COLS = 30
+OVERRUN_ROWS = 10
+OVERRUN_HEIGHT = 200
+OVERRUN_WINS = 1265
+
+# 1/w of row k and column c is the entry (c + k) mod 3 of row k plus OVERRUN_SLOPE c. The slope
+# lifts every key of a quad column alike, and keeps w small enough for x to fit 21 bits.
+OVERRUN_SLOPE = 0.0165
+OVERRUN_DEPTHS = [
+    [0.144326, 2.263174, 0.097193],
+    [2.229346, 2.181114, 0.122267],
+    [2.164407, 4.278395, 0.130505],
+    [2.096582, 4.132055, 2.307439],
+    [4.190603, 3.983442, 2.243260],
+    [4.046714, 5.997350, 2.171244],
+    [3.880838, 5.768171, 4.272227],
+    [5.907756, 5.522564, 4.122604],
+    [5.650398, 7.470875, 3.954105],
+    [5.392116, 7.152809, 5.959790],
+]
+
+
+def fold_overrun_depth(k, c):
+    return OVERRUN_DEPTHS[k][(c + k) % 3] + OVERRUN_SLOPE * c
+
+
+def fold_overrun_points():
+    """Vertex columns sit alternately 200 pixels above and below the line. Even column 2j sits
+    at x = 146 j - 18 k - 111 in row k and odd column 2j + 1 at 110 j + 18 k + 231.5, so both
+    triangles of quad c in every row pair cover pixels 64 (c + 1) - 4 to 64 (c + 1) + 4."""
+    points = []
+    for k in range(OVERRUN_ROWS):
+        for c in range(OVERRUN_COLS):
+            j = c // 2
+            if c % 2:
+                x, y = 110 * j + 18 * k + 231.5, OVERRUN_Y0 + OVERRUN_HEIGHT
+            else:
+                x, y = 146 * j - 18 * k - 111, OVERRUN_Y0 - OVERRUN_HEIGHT
+            sx, sy, w = int(round(x * 256)), int(round(y * 256)), 1.0 / fold_overrun_depth(k, c)
+            try:
+                points.append(exact_point(sx, sy, w))
+            except ScenarioError:
+                points.append(exact_point(sx, sy, w, (-6, 6), (-6, 6)))
+    return points
+
+
+def case_fold_overrun():
+    case = Case("fold_overrun")
+    points = fold_overrun_points()
+    tiles = transformed(points, DEPTH_MATRIX)
+    ys = OVERRUN_Y0 * 256
+    counts = field_counts(tiles, OVERRUN_COLS, OVERRUN_ROWS, [ys] * OVERRUN_LINES, 1920, du=0x100, dv=0x100)
+    line = counts[0]
+
+    # check each span's pixels, bank 0 and the groups written
+    count, spans = line_spans(tiles, OVERRUN_COLS, OVERRUN_ROWS, 0x100, 0x100, ys, 1920)
+    quads = OVERRUN_COLS - 1
+    want = [(64 * (number % (2 * quads) // 2 + 1) - 4, 64 * (number % (2 * quads) // 2 + 1) + 4)
+            for number in range(count)]
+    layout = [(low, high) for _, low, high, _ in spans]
+    written = drain_reads(line_words(tiles, OVERRUN_COLS, OVERRUN_ROWS, 0x100, 0x100, ys, 1920))
+    if layout != want or line["triangles"] != 522 or line["fragments"] != 4698 or line["banks"][0] != 1566 \
+            or line["pixels"][0] != 87 or line["wins"][0] != OVERRUN_WINS or written != [480] * 4:
+        raise ScenarioError("fold overrun: %d triangles, %d fragments, banks %s, pixels %s, winning %s, drain reads "
+                            "%s, %d of %d spans on their pixels"
+                            % (line["triangles"], line["fragments"], line["banks"], line["pixels"], line["wins"],
+                               written, sum(got == run for got, run in zip(layout, want)), len(want)))
+
+    low = 4 + max(line["banks"])
+    case.notes.append("%d triangles, %d spans of 9 pixels, %d fragments, %d winning, banks %s, winning %s, pixels %s, "
+                      "drain reads %s" % (line["triangles"], len(layout), line["fragments"], sum(line["wins"]),
+                                          line["banks"], line["wins"], line["pixels"], counts[1]["drain"]))
+    case.notes.append("fill reads %s with the write history (window %d spans); counts %s; LINE_LAST %d to %d"
+                      % (line["reads"], wae_model.HISTORY_WINDOW, [count["cycles"] for count in counts], low,
+                         LINE_TIME))
+
+    # Strobe on time and hold each line to the line time without the count check of line_stream.
+    # The count takes every fill read that the history is not sure to spare and reaches more than
+    # 3,052 cycles, but it is only an estimate, and the line is a known miss that must stay in.
+    case.setup(registers(cols=OVERRUN_COLS, rows=OVERRUN_ROWS, du=0x100, dv=0x100, y0=OVERRUN_Y0 * 16, dy=0))
+    case.show_mesh(0, mesh_words(points))
+    timed_lines(case, OVERRUN_LINES, last_low=low)
+    case.end()
+
+    # take the slow fill at a bank's longest busy time, so that no strobe is dropped at either bound
+    case.runner = wae_model.run_bank_scenario
+    return case
+
+
 CASES = [case_workload, case_synthetic, case_backpressure, case_resets, case_reset_both,
          case_ring, case_field_end, case_mesh, case_order, case_slow_walk, case_extremes,
          case_reset_sweep, case_sequence_hang, case_sequence_tie, case_search_lag, case_bank_runs,
-         case_pair_range, case_long_span, case_spread_runs, case_folded_runs]
+         case_pair_range, case_long_span, case_spread_runs, case_folded_runs, case_fold_overrun]
 
 
 # Output
