@@ -848,6 +848,20 @@ bench-more:
 		else tail -5 build/sim/$$name.log; echo "FAIL bench $$name"; failed=$$((failed + 1)); fi; \
 	done; echo "bench-more: $$failed failed"; test $$failed -eq 0
 
+# Listed misses: cases that the RTL is known to fail, kept until it meets them and outside make test
+# Each run binds the line time probe in, so that the log gives every line's time.
+BENCH_MISSES := fold_overrun
+
+.PHONY: bench-misses
+bench-misses:
+	@mkdir -p build/sim; failed=0; for name in $(BENCH_MISSES); do \
+		if [ ! -f tests/cases/$$name/script.hex ]; then echo "bench-misses: tests/cases/$$name has no script"; failed=$$((failed + 1)); continue; fi; \
+		$(SIM) $(RTL_FILES) $(BENCH_FILES) tests/probe/line_times.sv +test=$$name +period_ns=9.708 > build/sim/$$name.log 2>&1 || true; \
+		grep "^line_time_probe:" build/sim/$$name.log || echo "bench-misses: $$name gave no line time"; \
+		if tail -1 build/sim/$$name.log | grep -qx "BENCH PASS"; then echo "PASS bench $$name"; \
+		else tail -5 build/sim/$$name.log; echo "FAIL bench $$name"; failed=$$((failed + 1)); fi; \
+	done; echo "bench-misses: $$failed failed"; test $$failed -eq 0
+
 # Trial metal-only change, never released: the patched RTL copies and their design file
 # The committed eco/trial/design.json must equal the one written here from design.json.
 TRIAL_PATCH := eco/trial/rtl.patch
