@@ -239,12 +239,26 @@ Run                Covers                                                       
                    every bank; each line's ``LINE_LAST`` is held to 3,052       bank)
                    cycles, it prints the figure, and ``STATUS.overrun`` must
                    stay clear
+``fold_overrun``   a known miss of release 2.4, which fails: five lines         (plan,
+                   strobed on time, each of 522 triangles in isolated pairs     Line time,
+                   over 9 pixels, 1,566 of 4,698 fragments on bank 0, after a   Resolve
+                   line that wrote every group; each line's ``LINE_LAST`` is    bank)
+                   held to 3,052 cycles and ``STATUS.overrun`` must stay clear
 =================  ===========================================================  ==========
 
 Sign-off's bench check plays at most twelve runs, which the first twelve
 cases fill. The last eight run in ``make bench-more``, a step of ``make
 test``, on the RTL in the simulator with the same bench. They do not run on
 the netlists or under mutants.
+
+The ``fold_overrun`` case is a listed miss and runs only in ``make
+bench-misses``, which is not a step of ``make test``. Its line is legal, and
+bank 0 makes fewer than 3,020 accesses in it, but the fill reads that follow
+runs of skipped winning fragments leave the port waiting, so the line misses
+3,052 cycles. In a ``make bench-misses`` run on the release 2.4 RTL its five
+lines took 2,820, 3,039, 3,084, 3,124 and 3,168 cycles, and the run ends in
+``BENCH FAIL`` with every word correct. The case stays in until the RTL meets
+it.
 
 The ``workload`` case is the worst page turn that the case generator finds
 on a grid of curls past 90 degrees. The generator counts each line's busiest
