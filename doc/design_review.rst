@@ -434,7 +434,7 @@ the cell ceiling and the line-time claim.
      - Bench run ``folded_runs``. Bank unit test (folds, slot conflicts, clears, priority, same-cycle writes, losers) and its mutant kills. Bank Murphi model with the history and four failing copies.
    * - R24-1
      - high
-     - A 30 x 10 mesh whose quads each cross the line as a pair of triangles over the same 9 pixels, in 9 row pairs (522 crossing triangles, 4,698 fragments, bank 0 1,566 over 87 pixels, 1,258 winning), repeated after a line that wrote every group, takes 2,820, 3,006, 3,041, 3,057 and 3,058 cycles with about 2,700 accesses of bank 0. The history cannot hold 87 words, and each fill read that follows skipped winners waits for their writes while the issue stage stands.
+     - A 30 x 10 mesh whose quads each cross the line as a pair of triangles over the same 9 pixels, in 9 row pairs (522 crossing triangles, 4,698 fragments, bank 0 1,566 over 87 pixels, 1,258 winning), repeated after a line that wrote every group, takes 2,820, 3,006, 3,041, 3,057 and 3,058 cycles with about 2,700 accesses of bank 0. With 1,265 winning the bench's version takes up to 3,168. The history cannot hold 87 words, and each fill read that follows skipped winners waits for their writes while the issue stage stands.
      - None in this release: more slots cost about 880 cells per 16 slots in each bank against about 3,700 cells left under the ceiling, and a fill read that could pass the pending writes is a change to the port order. The interface's Line time states the sufficient condition (f + w + d at most 3,020 on every bank) in place of an access rule, and the README lists the line.
      - Bench run ``fold_overrun`` in ``make bench-misses``, which fails as a listed miss.
    * - R24-2

@@ -723,14 +723,16 @@ folds), apart from the long span of ``long_span`` (below).
 A line above that condition can miss 3,052 cycles with fewer than 3,020
 accesses. A fill read that follows a run of skipped winning fragments waits
 until their writes are done, and the port then idles while the pipeline
-fills behind the read. An example is a 30 x 10 mesh whose columns sit
-alternately 200 pixels above and below the line, so that each of its quads
-crosses as a pair of triangles over the same 9 pixels, 64 (c + 1) - 4 to
-64 (c + 1) + 4 for quad c, in each of 9 row pairs. The line crosses 522
-triangles and has 4,698 fragments. Bank 0 takes 1,566 of them over 87
-pixels, 1,258 winning, and makes about 950 fill reads, 1,258 writes and 480
-drain reads, about 2,700 accesses. The same line repeated takes 2,820,
-3,006, 3,041, 3,057 and 3,058 cycles.
+fills behind the read. The bench case ``fold_overrun`` is such a line, a 30 x
+10 mesh whose columns sit alternately 200 pixels above and below the line,
+so that each of its quads crosses as a pair of triangles over the same 9
+pixels, 64 (c + 1) - 4 to 64 (c + 1) + 4 for quad c, in each of 9 row pairs.
+The line crosses 522 triangles and has 4,698 fragments. Bank 0 takes 1,566
+of them over 87 pixels, 1,265 winning, so f + w + d is 3,311. The count
+gives 3,256 cycles, and the line takes 2,820, 3,039, 3,084, 3,124 and 3,168
+cycles when repeated. A probe of bank 0's port, run once and not kept,
+counted 2,712 to 2,811 accesses a line and 140 to 184 cycles a line in
+which work waited and the port was idle.
 
 While the first spans start, the bank can wait a few cycles for work, which
 drain reads of the previous line fill when it has any.

@@ -239,10 +239,10 @@ Run                Covers                                                       
                    every bank; each line's ``LINE_LAST`` is held to 3,052
                    cycles, it prints the figure, and ``STATUS.overrun`` must
                    stay clear
-``fold_overrun``   a known miss of release 2.4, which fails: five lines         (plan,
-                   strobed on time, each of 522 triangles in isolated pairs     Line time,
-                   over 9 pixels, 1,566 of 4,698 fragments on bank 0, after a   Resolve
-                   line that wrote every group; each line's ``LINE_LAST`` is    bank)
+``fold_overrun``   a known miss of release 2.4, which fails: five lines         R24-1
+                   strobed on time, each of 522 triangles in isolated pairs
+                   over 9 pixels, 1,566 of 4,698 fragments on bank 0, after a
+                   line that wrote every group; each line's ``LINE_LAST`` is
                    held to 3,052 cycles and ``STATUS.overrun`` must stay clear
 =================  ===========================================================  ==========
 
@@ -253,9 +253,9 @@ the netlists or under mutants.
 
 The ``fold_overrun`` case is a listed miss and runs only in ``make
 bench-misses``, which is not a step of ``make test``. Its line is legal, and
-bank 0 makes fewer than 3,020 accesses in it, but the fill reads that follow
-runs of skipped winning fragments leave the port waiting, so the line misses
-3,052 cycles. In a ``make bench-misses`` run on the release 2.4 RTL its five
+a probe of bank 0's port, run once and not kept, counted 2,712 to 2,811
+accesses a line, but the fill reads that follow runs of skipped winning
+fragments leave the port waiting, so the line misses 3,052 cycles. In a ``make bench-misses`` run on the release 2.4 RTL its five
 lines took 2,820, 3,039, 3,084, 3,124 and 3,168 cycles, and the run ends in
 ``BENCH FAIL`` with every word correct. The case stays in until the RTL meets
 it.
