@@ -128,6 +128,12 @@ set narrow_space 0.42
 set slot_shapes_vertical {{1.0 3.0} {1.0 1.0}}
 set slot_shapes_horizontal {{3.0 1.0} {2.0 1.0} {1.0 1.0}}
 
+# Pack the first pass on Metal2 and Metal3 at the kit's fill spacing too
+# With release 2.4's write histories the three passes left Metal2 at 34.62% and Metal3 at 34.29% of
+# the outline. The platform's 1.2 um between its 2 x 5 um shapes gives half the density of 0.42 um in
+# open ground, and those layers' highest windows stay under 40%.
+set packed_layers {Metal2 Metal3}
+
 # Write a rules file for one layer and one pass, and fill the layer inside the outline less its space
 proc fill_pass {layer pass shapes space_to_fill space_to_non_fill} {
     set name [$layer getName]
@@ -160,7 +166,8 @@ foreach layer $fill_layers {
     if {$name eq $fill_top} {
         fill_pass $layer 1 $shapes [dict get $platform_shapes space_to_fill] [dict get $platform_shapes space_to_non_fill]
     } else {
-        fill_pass $layer 1 $shapes [dict get $platform_shapes space_to_fill] $metal_space
+        set first_space [expr {$name in $packed_layers ? $narrow_space : [dict get $platform_shapes space_to_fill]}]
+        fill_pass $layer 1 $shapes $first_space $metal_space
         fill_pass $layer 2 $narrow_shapes $narrow_space $metal_space
         if {[$layer getDirection] eq "HORIZONTAL"} {
             fill_pass $layer 3 $slot_shapes_horizontal $narrow_space $metal_space
