@@ -16,6 +16,7 @@ RESULT='wire beats_result = key_greater(compare_key, result_data[53:35]);'
 RESULT_OWN='wire beats_result = key_greater_result(compare_key, result_data[53:35]);'
 WORD_SET="bits <= bits | (16'd1 << write_index[3:0]);"
 SLOT_VALID="valid <= ~clear;"
+SLOT_ENABLE='wire slot_enable = clear | set | ~rst_n;'
 HISTORY_HIT='wire history_hit = history_slot[24] & (history_slot[23:19] == issue_index[8:4]);'
 SLOT_CLEAR='wire       clear = sweep_active | line_start;'
 HIT_RESULT='wire hit_result = result_valid & (result_data[63:55] == compare_index);'
@@ -29,7 +30,7 @@ WRONG_WRITE='walk order does not make|walk order gives|walk-order writes never m
 rm -rf "$WORK"
 mkdir -p "$WORK"
 
-for line in "$GENERATE" "$PROPAGATE" "$RESULT" "$WORD_SET" "$SLOT_VALID" "$HISTORY_HIT" "$SLOT_CLEAR" "$HIT_RESULT" \
+for line in "$GENERATE" "$PROPAGATE" "$RESULT" "$WORD_SET" "$SLOT_VALID" "$SLOT_ENABLE" "$HISTORY_HIT" "$SLOT_CLEAR" "$HIT_RESULT" \
         "$HIT_BUFFER" "$HIT_LAST" "$KNOWN_KEY" "$ISSUE_KNOWN" "$BEATS_KNOWN"; do
     if [ "$(grep -cF "$line" "$RTL")" -ne 1 ]; then
         echo "mutant_kills: FAIL, '$line' is not in $RTL exactly once"
@@ -158,6 +159,7 @@ compare_copy result_carry_7_4 "$GENERATE" \
 
 # Copy the bank with the write history broken
 line_copy history_off "$SLOT_VALID" "valid <= 1'b0;"
+line_copy slot_8_shut "$SLOT_ENABLE" "wire slot_enable = (slot == 8 ? 1'b0 : clear | set) | ~rst_n;"
 line_copy history_index "$HISTORY_HIT" "wire history_hit = history_slot[24];"
 line_copy line_valid "$SLOT_CLEAR" "wire       clear = sweep_active;"
 line_copy sweep_valid "$SLOT_CLEAR" "wire       clear = line_start;"
@@ -200,6 +202,10 @@ expect_kill result_carry_7_4 near_keys "word [0-9]+ holds [0-9a-f]+, walk order 
 
 # A history that never holds a word: the fold reads after every first touch
 expect_kill history_off history_fold "fold: [0-9]+ fill reads of [0-9]+ fragments, expected none"
+
+# Sign-off's draw of release 2.4 left slot 8's gate shut in bank 3 alive, since the bench sees only
+# the extra fill reads, which stay within its line bounds
+expect_kill slot_8_shut history_fold "history gate of slot 8 shut|fill reads of [0-9]+ fragments"
 
 # A slot that holds the other word of its pair gives its key, and a word's
 # first fragment loses on the other word's equal key
