@@ -43,6 +43,9 @@ release_2_3 (first run, strip 40)     flags    extracted       1.576    0.000   
 release_2_3 (strip 60)                flags    global route    0.740    0.000    0.063    0         n/a   n/a
 release_2_3 (second run, 99da011)     flags    sign-off        1.580    0.000    0.076    0         0     1,950,863
 release_2_3 (release run, 5bde25b)    flags    sign-off        1.580    0.000    0.076    0         0     1,950,863
+release_2_4 (ECO as release 2.3)      history  extracted       0.378    0.000    0.081    0         0     2,119,769
+release_2_4 (slew buffers)            history  extracted       1.332    0.000    0.081    0         0     2,119,813
+release_2_4 (whole run, 2d205cd)      history  sign-off        1.331    0.000    0.081    0         0     2,119,813
 ====================================  =======  ==============  =======  =======  =======  ========  ====  ==========
 
 The release 2.1 rows count the 86,108 um2 of spare cells in the area, and the
@@ -50,7 +53,7 @@ cull netlist is the patched RTL of the trial change (82,346 cells, 10,814
 registers), mapped onto release 2.1's spares. The trial netlist is ``build/flow/full/wae.v`` (104,449 cells), the real one
 ``build/synth/wae.v`` (95,554 cells), and the gated one a later synthesis of
 it with 31 clock gates (96,481 cells), and the frozen one that of commit
-``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The gates netlist is that of commit ``ecb646f`` with 200 clock gates (84,928 cells, 11,905 registers). The trim netlist is that of commit ``38ae5b3`` with the trimmed lanes (84,294 cells, 11,170 registers), and the mul netlist that of commit ``bb79622`` with the lane multipliers written as operators (83,566 cells, 11,170 registers). The area netlist is that of commit ``c389838``, release 2.0's RTL freeze (82,126 cells, 10,812 registers). The mends netlist is that of commit ``e9fd38e``, release 2.2's RTL (86,444 cells, 11,817 registers). The flags netlist is that of commit ``eefa8b5``, release 2.3's RTL (96,189 cells, 13,897 registers); its first run stopped on the congestion check, and the strip row is the floorplan of ``99da011`` judged at global routing. The release run's routed layout is the second run's, with the fill's third pass. The first synthesis record
+``d29da95`` (96,481 cells, 11,310 registers). The span netlist is that of commit ``c462340`` with the span registers (99,353 cells, 11,904 registers). The gates netlist is that of commit ``ecb646f`` with 200 clock gates (84,928 cells, 11,905 registers). The trim netlist is that of commit ``38ae5b3`` with the trimmed lanes (84,294 cells, 11,170 registers), and the mul netlist that of commit ``bb79622`` with the lane multipliers written as operators (83,566 cells, 11,170 registers). The area netlist is that of commit ``c389838``, release 2.0's RTL freeze (82,126 cells, 10,812 registers). The mends netlist is that of commit ``e9fd38e``, release 2.2's RTL (86,444 cells, 11,817 registers). The flags netlist is that of commit ``eefa8b5``, release 2.3's RTL (96,189 cells, 13,897 registers); its first run stopped on the congestion check, and the strip row is the floorplan of ``99da011`` judged at global routing. The release run's routed layout is the second run's, with the fill's third pass. The history netlist is that of commit ``50fd178``, release 2.4's RTL (100,010 cells, 15,657 registers); its ECO rows are the first and fifth of ``runs/release_2_4.rst``. The first synthesis record
 gives the cell counts for each lane count. Sign-off's own timing of the three
 routed layouts read setup 1.537, 1.376 and 1.743 ns and hold 0.091, 0.119 and
 0.069 ns.
