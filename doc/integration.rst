@@ -7,7 +7,8 @@ chip, which carries the supply grid over the block and feeds its TopMetal1
 straps. These notes are for the chip team that places the block.
 
 Unless a table names another source, the figures come from the release 2.3
-layout, built at commit ``5bde25b``. Outline, pins, supplies and scan chains
+layout, built at commit ``5bde25b``. Release 2.4's moved figures are in the
+section Changes in release 2.4. Outline, pins, supplies and scan chains
 are fixed by the floorplan and the frozen netlist. The figures that routing
 moves, such as clock insertion, static drop and metal density, are kept in
 the tables marked "layout figures". A few figures come only from a whole
@@ -20,6 +21,66 @@ whole sign-off of commit ``5bde25b`` with the checks that follow it.
 build folder, its sign-off and the whole run's output, and prints each with
 the file and line or report key that it comes from.
 ``runs/integration_figures_2_3.txt`` is its output for release 2.3.
+
+Changes in release 2.4
+----------------------
+
+Release 2.4 is a new layout of changed RTL behind release 2.3's ports,
+pins, pin order and outline. The abstract keeps its outline, pins, supply
+straps and blockages, and the feed points and the keep-out are unchanged, so
+your floorplan, your TopMetal2 grid over the block and your routing to its
+pins need no change. Sign-off's ``frozen`` check compares the ports, the pin
+shapes, the pin order and the outline with the release 2.3 layout (``make
+release-2.3`` rebuilds it). Replace every view with release 2.4's, since the
+netlist, the placement and the routing are new. The design has 15,657 flops
+against 13,897, every one of them on a scan chain, so the chains are longer
+(see Scan) and release 2.3's test patterns do not apply.
+
+At the ports only the timing of the address stream changes. Every line sends
+the same words in the same order as on release 2.3. Each resolve bank keeps
+a write history of 16 slots, and a fragment to a pixel that the bank wrote
+lately skips its fill read (specification, section Resolve bank). Lines that
+fold back over a few pixels of one bank take fewer cycles: the bench case
+``folded_runs``, 15 quads over the same 21 pixels in each row pair, took
+2,692 cycles and about 107 more on each later line on release 2.3 and takes
+2,433 on release 2.4, so the strobes after it are no longer held. The worst
+page turn's lines take 1,770 to 1,807 cycles, as on release 2.3.
+
+Folds that the history serves give a bank's port a write in every cycle, as
+the skips of release 2.3 do, so the address stream can pause within a line
+while drain reads wait (238 cycles in the bank unit test's
+``history_fold``, 474 in ``r1_packing``). The specification (section Line
+time) gives the condition for a line to meet 3,052 cycles, and a legal line
+outside it can still miss it by a few cycles. Such a line holds the next
+strobe and sets ``STATUS.overrun``, and loses no word.
+
+Layout figures that release 2.4's whole run moved, from its sign-off and
+the checks in the same run. The sections below keep release 2.3's figures
+and were not brought up to release 2.4, so take this table where the two
+differ:
+
+==================================  =========================  =========================
+Item                                Release 2.3                Release 2.4
+==================================  =========================  =========================
+registers                           13,897                     15,657
+cells after routing                 122,903                    129,233
+setup at slow, func                 1.580 ns                   1.331 ns
+hold at fast                        0.076 ns                   0.081 ns
+setup at slow, shift                12.790 ns                  11.456 ns
+fill grounded, setup and hold       0.984 and 0.067 ns         0.684 and 0.074 ns
+power, workload at typical          25.51 mW                   27.11 mW
+clock network power                 8.54 mW                    9.36 mW
+static drop                         0.064%                     0.070%
+clock skew, sign-off                0.224 ns                   0.268 ns
+port registers from the mean, clk   0.087 ns                   0.121 ns
+metal density, Metal2 and Metal3    35.34% and 35.36%          34.62% and 34.29%, under
+                                                               the kit's 35%
+==================================  =========================  =========================
+
+The metal density of release 2.4's GDS misses the kit's 35% on Metal2 and
+Metal3. The fill of commit ``6674d98`` gives 36.14% on both on the same
+routed layout but has not been through a whole run, so the GDS of that
+commit has not had DRC.
 
 Changes in release 2.3
 ----------------------
