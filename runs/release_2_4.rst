@@ -109,8 +109,8 @@ lower tile to three loads in the tile channel, with 3.34 ns of slew against
 a limit of 2.51 ns. The routed layout had taken it over the tile on
 TopMetal1, about 400 um. The ECO's incremental route took 961 nets off
 (``DRT-9862``), and this one came back round the tile's east end, about 1.3
-mm. Two more nets from the same place did the same. Three attempts in the
-ECO stage:
+mm. Two more nets from the same place did the same. The ECO stage was run
+five times on the same routed layout:
 
 ===========================================  =============  ===========  ==========
 ECO                                          Setup at slow  Slew misses  Run
