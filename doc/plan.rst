@@ -715,8 +715,9 @@ cycles. The count is an estimate of a line's time, not a bound either way.
 A line meets 3,052 cycles when, for every bank, f + w + d is at most 3,020,
 whatever the history serves. Every line whose banks each take at most 1,270
 fragments meets it, whatever the previous line wrote (2 x 1,270 + 480 =
-3,020). Above that, a line meets it if its skips overlap its accesses, as
-on the bench's lines. There a line took at most 171 cycles more than its
+3,020). Above that, a line meets it only where its skips overlap its
+accesses, as on the bench's lines but one. There a line took at most 171
+cycles more than its
 count (``bank_runs``, whose bank 0 gets its fragments in bursts from the
 folds), apart from the long span of ``long_span`` (below).
 
